@@ -1,0 +1,254 @@
+Design review
+=============
+
+The plan was checked against the requirements before design work began, by
+working concrete cases through it, and each row below gives a case that
+fails. None of the tests named here has been run yet, so every row is marked
+planned or open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - One pin bursts 256 edges behind a busy merge, which leaves its FIFO
+       draining for over 130 core cycles, and its capture clock stops and
+       restarts after the shortest stop of 32 core cycles. Emptying the FIFO
+       before the capture reset would lose the edges written after the
+       restart, or time them with the old coarse count and anchor.
+     - serious
+     - A stop neither empties nor resets the FIFOs. The capture reset clears
+       only the capture pipeline (the coarse count stays, see R14). The first
+       word after a restart is a marker that moves the normalizer to the new
+       anchor, and the core clock is gated only once the group reports
+       ``drained``.
+     - stop and restart netlist simulation, with a 32-cycle stop right after
+       a 256-edge burst while the other groups stream at full rate, and
+       bench run ``test=restart``
+     - planned
+   * - R2
+     - The bound of a stopping group was removed as soon as the stop was
+       seen, and ``wm_time`` followed the capture clock instead of what the
+       group had sent. Group 1's edge at 1100 ns then left while group 0's
+       third pending edge, at 1000.6 ns, was still on its way to the top. In
+       normal running, group 0 edges at 20, 25, 40 and 45 ns let group 1's
+       edge at 57 ns go out ahead of the ones at 40 and 45 ns.
+     - serious
+     - ``wm_time`` is the minimum of every pending edge time and the
+       published bound, and an assertion at the port checks it. A stopped
+       group keeps its frozen bound until it has drained. A bound taken from
+       a pending edge of a group with a lower index is compared strictly.
+     - bench runs ``test=order`` (the four-edge case), ``test=burst`` (all
+       eight pins at once) and ``test=restart`` (three edges pending at a
+       stop) against the reference model, and the ``wm_time`` assertion in
+       every run
+     - planned
+   * - R3
+     - With a 26-bit coarse count, the count wraps after 1.342 s, and
+       2^26 x 20000 ps is 242,665,652,224 ps modulo 2^40 rather than 0. The
+       group's times jump back by 0.243 s, its edges sort ahead of ones
+       already released, and its bound holds up every other group.
+     - serious
+     - The count is carried as 40 bits on the core side, so the product
+       stays continuous for any period. The 24-bit FIFO field is extended by
+       its signed difference from the published count, which it may lead by
+       1 or 2.
+     - unit bench of ``time_normalizer`` started just below the wrap,
+       checking that successive times differ by exactly the period, and with
+       FIFO fields 1 and 2 above the published count
+     - planned
+   * - R4
+     - A level flag on a ``cap_clk`` register freezes when the clock stops,
+       so it never falls, and a toggle freezes high in half of the stops. A
+       flag on the gated core clock never sees the restart. Holding the
+       toggle in the capture reset would put restart detection at 81.8 ns,
+       beyond the 80 ns of four capture cycles.
+     - serious
+     - ``cap_toggle`` toggles on ``cap_clk``, is cleared by the chip reset
+       only, and is synchronized by the sequencer on the ungated core clock.
+       No change for 5 core cycles means stopped, and the first change means
+       running.
+     - bench run ``test=restart`` with stops after odd and even numbers of
+       capture cycles, checking stop detection and the restart bound in both
+       phases, and the stop and restart netlist simulation
+     - planned
+   * - R5
+     - The group registers and the ring read port were on the gated clock.
+       After chip reset a group whose capture clock has not started is
+       gated, so a write of its ``PERIOD`` is never answered and the SPI
+       slave hangs.
+     - serious
+     - ``group_regs`` and the configuration port run on the ungated
+       ``core_clk``, and the partition gates only its datapath, with its own
+       clock gate enabled by ``core_clk_en``. A ring read while the group is
+       gated or in reset returns ``cfg_err``.
+     - bench run ``test=spi``, writing and reading each group while it is
+       stopped, in reset and in the cycle its gate closes, then in the first
+       cycle after release
+     - planned
+   * - R6
+     - With a registered ``ev_ready``, the top either takes one edge twice
+       or, used as a request, gets two edges every three or four cycles from
+       one group. ``merge4`` then idles during runs from one group and stays
+       under one edge per cycle.
+     - serious
+     - Edges cross with credits, and the top buffers 8 edges per group,
+       more than the five-cycle credit round trip needs.
+     - bench run ``test=workload`` with runs of three or more edges from one
+       group, measuring ``edges_per_kcycle`` against 1000, and a check that
+       no (pin, time) pair is taken twice
+     - planned
+   * - R7
+     - With the result data changing 7.27 ns before the forwarded clock
+       edge, setup at the FPGA had 1.27 ns of margin. After 0.44 ns of
+       uncertainty, 0.34 ns of pad OCV at 5 pF and the data register's
+       clock-to-output, about 0.1 ns was left, and any mismatch in the clock
+       tree made it negative.
+     - serious
+     - The ``res_clk`` pad is driven from a ``core_clk`` falling-edge
+       register beside the data registers, so the data change 3.64 ns after
+       the forwarded rising edge. That gives margins of 4.9 ns for setup and
+       2.6 ns for hold, or 4.03 and 2.15 ns after uncertainty and pad
+       figures. The pads' outside pins are listed as macro pins, because
+       5 pF is above their Liberty limit.
+     - top-level timing of ``res_data`` and ``res_valid`` against
+       ``res_clk_fwd`` at slow and fast, with output delays of 6.0 and
+       -1.0 ns, and the pads' capacitance report
+     - planned
+   * - R8
+     - Read as a valid window, "valid 1.0 to 4.5 ns after each edge" would
+       leave data stable for only 3.5 ns, which capture on the next edge
+       would miss.
+     - serious under that reading
+     - None. The figures are the front end's output delay range, so the
+       data change between 1.0 and 4.5 ns after each edge. The input budget
+       in the sign-off limits states them the same way (input delay 1.0 minimum, 4.5
+       maximum), and the plan states this reading.
+     - partition and top timing of ``cap_data`` on both edges, setup at
+       slow and hold at slow and fast
+     - planned
+   * - R9
+     - One pin failing its width at 50 M/s fills both banks in about
+       12.4 us, while the port sends one record per 16 core cycles. One
+       reference edge can raise 28 window violations (7 pins with 4 windows)
+       in one cycle.
+     - moderate
+     - One record covers all windows of one checked pin at one edge, with a
+       window mask, so a reference edge makes at most seven window records.
+       The queue depth (16) and the sustained rate (8.6 M records/s) are
+       specified, and drops are counted by cause. Because a bank is freed
+       only when sent whole, the first drop comes at about 9.2 us.
+     - bench run ``test=widths`` with one pin failing for 20 us, comparing
+       the records received and the drop counts with the reference model
+     - planned
+   * - R10
+     - A group's anchor is taken on a core cycle that depends on the
+       capture clock's phase, so each start or restart moves its alignment
+       to the other groups by up to about 7 ns. A cross-group window close
+       to its bound then fires after some restarts and not after others.
+     - moderate
+     - The alignment accuracy between groups (one core cycle, 7.3 ns) is
+       specified, an ``OFFSET`` register per group lets software calibrate
+       it, and the anchor can be read.
+     - bench run ``test=align``, the same edges on pins of two groups across
+       restarts, checking that the measured gap stays within the stated
+       accuracy
+     - planned
+   * - R11
+     - A stored last-edge time compared by the sign of the 40-bit difference
+       aliases once its pin has been idle for more than 2^39 ps (0.55 s),
+       which gives false window or width violations.
+     - moderate
+     - Every stored time has a valid bit, cleared once chip time has passed
+       it by 2^38 ps.
+     - unit benches of ``window_array`` and ``pulse_width_checker`` with
+       more than 2^39 ps between a reference edge and the pin's edge
+     - planned
+   * - R12
+     - Edges of two pins at the same time are checked only as setup or only
+       as hold, depending on which pin sorts first.
+     - minor
+     - At a distance of zero both kinds are checked on the second edge of
+       the tie.
+     - bench run ``test=windows`` with tied edges in both orders
+     - planned
+   * - R13
+     - Group 0 stops with frozen bound F, drains, and restarts 0.6 s later.
+       Since 0.6 s is more than 2^39 ps, F + 1 ps compares as later than
+       chip time, and the anchor lands about 0.5 s ahead of the other groups
+       in the modular order. All of group 0's edges wait in the merge and its
+       FIFOs overflow. The last released time fails the same way after
+       0.55 s without an edge.
+     - serious
+     - The frozen bound takes part in the anchor only while the group still
+       has a bound, not once it has drained. The last released time has a
+       valid bit that falls once chip time has passed it by 2^38 ps.
+     - unit bench of ``group_sequencer`` with a restart after 0.6 s of idle
+       time, which the top-level bench cannot reach in its run time
+     - planned
+   * - R14
+     - Group 0 has 100 edges queued on pin 0 (counts 900 to 999) and none on
+       pin 1 when ``cap_clk0`` stops at count 1010. If the capture reset
+       clears the count, the published bound falls to (0 - 1) x 20 ns plus
+       the anchor, pin 0 is never released, ``drained`` never rises, and the
+       frozen bound holds all four groups until ``cap_clk0`` runs again.
+       Treating the fall to 0 as a wrap would instead stamp the queued edges
+       0.34 s late.
+     - serious
+     - Only the chip reset clears the coarse count, and the count holds
+       while the capture side is in reset. Queued edges keep their times and
+       drain under the unchanged published bound.
+     - bench run ``test=restart``, a stop with a backlog on one pin and
+       none on the other while the capture clock stays stopped, where the
+       group must drain
+     - planned
+   * - R15
+     - All eight pins burst 256 edges, leaving about 168 in each FIFO and
+       over 1300 core cycles of drain. Within about 120 core cycles
+       ``cap_clk0`` stops for 32 core cycles, runs 20 capture cycles with an
+       edge in cycle 15, stops for 32 more and restarts with an edge in
+       cycle 6. Both restart markers are still queued when the second anchor
+       replaces the first, both load the second anchor, and the first run's
+       edge is mistimed and out of order.
+     - serious
+     - Open. The fix, a restart number in each marker and a queue of one
+       anchor per restart deep enough for the longest drain, is not built.
+       The *roubaix-tia plan* states the limitation, section "Known
+       limitations".
+     - bench run ``test=restart``, two restarts of one group within one
+       drain, which shows the stated behaviour until the fix is built
+     - planned, open
+   * - R16
+     - Each group's time is its own count times its ``PERIOD`` register. If
+       ``cap_clk0`` runs 1 ppm slower than its register says, group 0's bound
+       is 25 us behind the others after 25 s. ``merge4`` holds the edges of
+       groups 1 to 3 until it passes, and at 15 M edges/s per pin (120 M/s
+       in all, within the limit) 375 edges per pin wait, more than a FIFO
+       holds, so edges are lost at a legal load. A restart does not cure
+       it, and a 0.36 ms simulation shows under 1 ps of drift.
+     - serious
+     - Open. ``PERIOD`` has 8 fraction bits (1/256 ps, about 0.2 ppm at
+       20 ns), so software can trim it, but the chip has no measurement of a
+       group's count against chip time. The *roubaix-tia plan* states the
+       limitation and the trim accuracy needed, section "Known
+       limitations".
+     - none in the planned runs, since the bench's clocks match their
+       registers exactly
+     - open
+   * - R17
+     - Disabling a group reset the FIFO read pointer but not the write
+       pointer. After the group was enabled again, pointers of 100 and 0
+       looked like 100 stored words, and old edges were released a second
+       time.
+     - serious
+     - The FIFO pointers on both sides and the coarse count are cleared by
+       the chip reset alone, so a disable and enable leaves the FIFOs empty.
+     - bench run ``test=resets``, disabling and enabling a group after
+       traffic, where no edge may be released twice
+     - planned

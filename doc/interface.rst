@@ -1,0 +1,385 @@
+Interface specification
+=======================
+
+This document gives what roubaix-tia shows at its pins, at the ports of its
+``tia_group`` partition and in its registers, fully enough to verify the chip
+from. The plan (*roubaix-tia plan*) explains why the design is built this way.
+
+Times and numbers
+-----------------
+
+Every time is a 40-bit count of picoseconds, taken modulo 2^40. Two times are
+compared by the sign of their 40-bit difference, so ``a`` is earlier than
+``b`` when ``(b - a) mod 2^40`` lies in 1 to 2^39 - 1. A stored time that chip
+time has passed by 2^38 ps or more is treated as absent (its valid bit falls).
+
+Edges are ordered by the key (time, group, pin), compared in that order. Group
+is 0 to 3 and pin is 0 or 1 within its group. The chip pin number is
+``2 x group + pin`` (0 to 7).
+
+Period and bin registers are unsigned fixed point with 8 fraction bits (units
+of 1/256 ps).
+
+Chip pins
+---------
+
+========================  =========  ==========================================================
+Port                      Direction  Function
+========================  =========  ==========================================================
+``core_clk``              in         core clock, 137.5 MHz (7.272 ns)
+``rst_n``                 in         chip reset, active low, asynchronous assertion
+``cap_clk0`` .. ``3``     in         capture clock of group 0 to 3, 50 MHz, may stop at any time
+``cap_data0`` .. ``3``    in         DDR event data of group 0 to 3, 8 bits
+``res_clk``               out        forwarded result clock, ``core_clk`` / 2
+``res_data[7:0]``         out        result byte
+``res_valid``             out        result byte valid
+``spi_sclk``              in         SPI clock, mode 0, up to 10 MHz
+``spi_cs_n``              in         SPI chip select, active low
+``spi_mosi``              in         SPI data in
+``spi_miso``              out        SPI data out, driven low while ``spi_cs_n`` is high
+``test_mode``             in         1 in scan modes, 0 in functional mode
+``scan_en``               in         scan shift enable
+``scan_in[4:0]``          in         scan chain inputs (chain 0 to 3 through group 0 to 3, chain 4 through the top)
+``scan_out[4:0]``         out        scan chain outputs
+========================  =========  ==========================================================
+
+In functional mode ``test_mode`` and ``scan_en`` are 0.
+
+Capture port
+------------
+
+Each group has one capture clock and eight data pads. The front end launches
+one 8-bit event word at each edge of ``cap_clk``, and the data change 1.0 to
+4.5 ns after the edge. The word launched at the rising edge that starts
+capture cycle *k* is pin 0's event of cycle *k*. The word launched at the
+falling edge in the middle of cycle *k* is pin 1's event of cycle *k*.
+
+====  ==========  ===========================================
+Bit   Name        Meaning
+====  ==========  ===========================================
+7     valid       1 for an edge, 0 for no edge in this cycle
+6     polarity    1 for a rising edge of the pin, 0 for falling
+5:0   fine        interpolator code, 0 to 63
+====  ==========  ===========================================
+
+A word with valid 0 is ignored whatever its other bits hold. The time of an
+edge of cycle *k* is
+
+``t = A + floor(((k - k0) x PERIOD + fine x BIN) / 256) mod 2^40``
+
+where ``k0`` is the group's marker cycle and ``A`` the anchor of its latest
+start or restart. Cycle ``k0`` starts at the third rising edge of ``cap_clk``
+after a start or restart: the capture side leaves reset through two
+synchronizer stages and one register stage. The front end sends no edge in
+the first four capture cycles after a restart nor in the last four before a
+stop, so the first edge that counts is in cycle ``k0 + 2``. A group accepts
+edges from its fifth capture cycle after a restart.
+
+Each pin can take one edge per capture cycle (50 M edges/s). Its capture FIFO
+holds 256 words, so a burst of 256 edges at the full rate is never lost, even
+with no draining. A word that finds the FIFO full is dropped, counted in the
+group's ``OVERFLOW_COUNT`` and flagged in its ``STATUS``.
+
+Start, stop and restart
+-----------------------
+
+A group is started by setting its bit in ``CTRL.group_enable`` while its
+capture clock runs, or by starting its capture clock once the bit is set. The
+top calls a capture clock stopped when the group's activity toggle has not
+changed for 5 core cycles, and running again at its first change. At each
+start or restart the top sets the group's anchor ``A`` to the latest of:
+
+* chip time plus the group's ``OFFSET``,
+* the last released edge time plus 1 ps, while that time is valid,
+* the group's frozen bound plus 1 ps, while the group still has a bound.
+
+So no edge of the restarted group sorts before an edge that was released or
+is still pending. ``ANCHOR[g]`` reads the anchor of the latest start. The
+alignment between groups after a start is known to about one core cycle
+(7.3 ns), and ``OFFSET`` lets software calibrate it.
+
+A stop never empties the FIFOs and never resets the coarse count. Edges
+written before the stop keep their times and drain through the merge under
+the group's frozen bound. Once the group has drained, its bound is removed
+and its core-side clock is gated until the capture clock runs again.
+
+A stop lasts at least 32 core cycles. Edges are never lost, duplicated or
+reordered across a stop and restart, and the restarted group is out of reset
+within 4 of its own capture cycles. Two limits apply to this rule:
+
+* A restart whose marker is still queued in the FIFO when the next restart
+  of the same group happens is timed with the later anchor. Restarts of one
+  group must therefore be further apart than that group's drain time.
+* Each group's time is its own count times its ``PERIOD`` register. A
+  capture clock that runs off its register drifts against the other groups
+  (1 ppm gives 1 us in 1 s), and the merge holds the other groups' edges for
+  as long as the slowest group's bound lags. Software keeps the drift within
+  the FIFOs' reach by trimming ``PERIOD``, whose 8 fraction bits give steps
+  of about 0.2 ppm at 20 ns.
+
+Edge stream and merge
+---------------------
+
+Edges of all eight pins are released one per core cycle in the order of
+their keys (time, group, pin). An edge is released only when no edge with a
+smaller key can still arrive. While every enabled and running group has an
+edge waiting, one edge leaves the merge in every core cycle.
+
+A released edge goes, in this order, to the trace (when ``CTRL.trace`` is
+set), the pulse-width result (when its width flags are set and
+``CTRL.width_records`` is set) and the window array (when
+``CTRL.window_records`` is set).
+
+Pulse width
+-----------
+
+Each pin compares every edge with its previous edge of the opposite
+polarity. The time between them is the width of the high (rise then fall)
+or low (fall then rise) pulse that the edge ends.
+
+========  ===============================================================
+Flag      Set when
+========  ===============================================================
+short     ``WIDTH_MIN`` is not 0 and the width is less than ``WIDTH_MIN``
+long      ``WIDTH_MAX`` is not 0 and the width is more than ``WIDTH_MAX``
+========  ===============================================================
+
+No flag is set when the previous edge has the same polarity, when there is
+no previous edge since the group's latest start, or when the group's own
+time has passed the previous edge by 2^38 ps.
+
+Windows
+-------
+
+Each pin *p* has a reference pin ``REF`` and ``WINDOWS_PER_PIN`` windows
+(4 in this chip). Each window has an enable, a kind (setup or hold), a set
+of own polarities, a set of reference polarities and a bound in ps. The
+array keeps, for each pin, the time of its last rising and its last falling
+edge, each with a valid bit.
+
+* A hold window of pin *p* is checked when an edge of *p* with an own
+  polarity arrives. Its distance is that edge's time minus the last edge of
+  ``REF`` with a reference polarity.
+* A setup window of pin *p* is checked when an edge of ``REF`` with a
+  reference polarity arrives. Its distance is that edge's time minus the
+  last edge of *p* with an own polarity.
+* Where both polarities are selected, the later of the two stored edges is
+  used. A window whose stored edge is not valid is not checked.
+* The window is violated when the distance is less than its bound.
+* At a distance of zero (two edges with equal times) both kinds are checked
+  on the second of the two edges, whichever pin it is on.
+* A pin that is its own reference is checked against its stored edges from
+  before the arriving edge.
+
+The checks of one arriving edge run against the stored edges as they stood
+before it, and the edge is stored afterwards.
+
+Records
+-------
+
+Every record is 64 bits.
+
+=======  ====================================================================
+Bits     Field
+=======  ====================================================================
+63:62    kind: 0 window, 1 pulse width, 2 trace
+61:59    chip pin checked (window) or pin of the edge (pulse width, trace)
+58       polarity of the arriving edge
+57       window: 1 when the arriving edge is the reference pin's (a setup check)
+56:51    window: violated windows, bit *w* for window *w*
+50:49    pulse width and trace: flags long and short
+48:40    0
+39:0     time of the arriving edge
+=======  ====================================================================
+
+One released edge can make one trace record, one pulse-width record, one
+window record for its own pin (hold windows) and one window record for each
+pin whose reference it is (setup windows), in this order, with the setup
+records in rising pin order. A window record is made only when at least one
+window is violated. When the two edges of a tie are both checked, the
+record of the second edge holds both kinds for its pin, and the setup bit
+tells which edge arrived.
+
+Records enter a queue of 16 records, and the record writer takes one record
+from the queue in every core cycle into the active bank. A record that finds
+the queue full is dropped and counted in ``DROP_QUEUE``. A record that finds
+the active bank full while the other bank is still being sent is dropped and
+counted in ``DROP_BANK``.
+
+Record banks and result port
+----------------------------
+
+There are two banks of 256 records. The writer fills the active bank from
+address 0. When the result port is idle and the active bank holds at least
+one record, the banks swap: the filled bank is sent and the other becomes
+active and empty. Records therefore leave in the order in which they were
+made.
+
+The result port sends each record as eight bytes, most significant first,
+one byte per ``res_clk`` cycle, with ``res_valid`` high. The bytes of a bank
+follow each other with no gap, so the sustained rate is one record per 16
+core cycles (8.6 M records/s). The data change 3.64 ns after the rising edge
+of ``res_clk``, and the receiver samples on the rising edge of ``res_clk``.
+
+SPI
+---
+
+SPI is mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sclk`` and
+``spi_miso`` changes after its falling edge. ``spi_sclk`` is low while
+``spi_cs_n`` is high. A frame is 64 bits, most significant bit first:
+
+=========  =============================================================
+Bits       Content
+=========  =============================================================
+0          1 for a write, 0 for a read
+1:2        0
+3:15       address, 13 bits
+16:23      turnaround (``spi_mosi`` ignored, ``spi_miso`` 0)
+24:55      data: written from ``spi_mosi`` or read on ``spi_miso``
+56:63      status on ``spi_miso``: ``1010 000e``, where e is 1 on an error
+=========  =============================================================
+
+A read is issued once bit 15 has been sampled and a write once bit 55 has
+been sampled. A frame cut short by ``spi_cs_n`` rising performs no write.
+Status e is 1 when the address is unused, when a group returns
+``cfg_err``, or when a group does not answer within 64 core cycles. For a
+read the status belongs to that read. For a write it belongs to the write
+of the same frame.
+
+Address bit 12 selects the space: 0 for the top's registers (address bits
+9:0), 1 for a group (bits 11:10 give the group and bits 9:0 its register).
+
+Top registers
+-------------
+
+===========  ======================  ====  ============  =========================================================
+Address      Name                    Type  Reset         Content
+===========  ======================  ====  ============  =========================================================
+0x000        ``ID``                  ro    0x52544941    chip identifier
+0x001        ``CTRL``                rw    0x00000060    [3:0] group_enable, [4] trace, [5] width_records, [6] window_records
+0x002        ``STATUS``              ro    0             [3:0] running, [7:4] merged, [11:8] gated, [15:12] drained
+0x003        ``CHIP_TIME_LO``        ro    0             chip time [31:0]; a read latches [39:32] into ``CHIP_TIME_HI``
+0x004        ``CHIP_TIME_HI``        ro    0             [7:0] chip time [39:32] as latched
+0x005        ``CHIP_STEP``           rw    7272          [15:0] ps added to chip time per core cycle
+0x006        ``EDGE_COUNT``          ro    0             edges released, modulo 2^32
+0x007        ``RECORD_COUNT``        ro    0             records written into the banks, modulo 2^32
+0x008        ``DROP_QUEUE``          ro    0             records dropped at a full queue
+0x009        ``DROP_BANK``           ro    0             records dropped at full banks
+0x00A        ``RESTART_COUNT``       ro    0             [8g+7:8g] starts and restarts of group g, modulo 256
+0x00B        ``SNAPSHOT``            wo    n/a           any write copies EDGE_COUNT and the core cycle count
+0x00C        ``SNAP_EDGES``          ro    0             EDGE_COUNT at the last snapshot
+0x00D        ``SNAP_CYCLES``         ro    0             core cycles since reset at the last snapshot, modulo 2^32
+0x010 + g    ``OFFSET[g]``           rw    0             signed ps added to chip time in group g's anchor
+0x014 + 2g   ``ANCHOR_LO[g]``        ro    0             anchor [31:0] of group g's latest start
+0x015 + 2g   ``ANCHOR_HI[g]``        ro    0             [7:0] anchor [39:32]
+0x100 + 16p  ``REF[p]``              rw    p xor 1       [2:0] reference pin of chip pin p
+0x101 + 16p  ``WINDOW_CTRL[p][w]``   rw    0             at +2w: [0] enable, [1] kind (0 setup, 1 hold), [3:2] own polarities, [5:4] reference polarities
+0x102 + 16p  ``WINDOW_BOUND[p][w]``  rw    0             at +2w: [23:0] bound in ps
+===========  ======================  ====  ============  =========================================================
+
+In a polarity set, the lower bit selects rising edges and the upper bit
+falling edges. Windows beyond ``WINDOWS_PER_PIN`` read 0 and ignore writes.
+Any other address gives the error status.
+
+Group registers
+---------------
+
+===========  ======================  ====  ============  =========================================================
+Address      Name                    Type  Reset         Content
+===========  ======================  ====  ============  =========================================================
+0x000        ``PERIOD``              rw    0x4E2000      [23:0] capture period, 20000.0 ps
+0x001        ``BIN``                 rw    0x013880      [23:0] fine bin size, 312.5 ps
+0x002        ``WIDTH_MIN0``          rw    0             pin 0 minimum width in ps, 0 disables
+0x003        ``WIDTH_MAX0``          rw    0             pin 0 maximum width in ps, 0 disables
+0x004        ``WIDTH_MIN1``          rw    0             pin 1 minimum width
+0x005        ``WIDTH_MAX1``          rw    0             pin 1 maximum width
+0x006        ``STATUS``              r/w1c 0             [1:0] FIFO overflow seen (write 1 to clear), [2] drained
+0x007        ``OVERFLOW_COUNT``      ro    0             [15:0] pin 0, [31:16] pin 1 words dropped, saturating
+0x008        ``RING_INDEX``          ro    0             [7:0] pin 0, [15:8] pin 1: next ring entry to be written
+0x009        ``EDGE_COUNT0``         ro    0             pin 0 edges normalized, modulo 2^32
+0x00A        ``EDGE_COUNT1``         ro    0             pin 1 edges normalized, modulo 2^32
+0x00B        ``RING_HIGH``           ro    0             [15:0] bits 47:32 of the last ring entry read
+0x200        ``RING[pin][entry]``    ro    n/a           at 0x200 + 256 pin + entry: bits 31:0 of the entry
+===========  ======================  ====  ============  =========================================================
+
+A ring entry holds ``{1, polarity, short, long, 4'b0, time[39:0]}``. Each
+pin writes its edges into its ring in order, from entry 0 after chip reset,
+and wraps after 255. Group registers keep their values across stops,
+restarts and group resets, and are cleared only by the chip reset.
+
+Where requests meet
+-------------------
+
+* A ring read and an edge write to the same pin's history SRAM in one cycle:
+  the read goes first and the write waits in a holding register for the
+  next cycle. A read of the entry that is being written returns the old
+  entry.
+* A ring read while the group is gated or in group reset returns
+  ``cfg_err`` (error status) and data 0. Every other group register can be
+  read and written at any time after chip reset.
+* A bank swap and the result port: a bank is swapped only when the port is
+  idle, so a record is never sent twice or cut.
+* ``SNAPSHOT`` and edge release in the same cycle: the snapshot holds the
+  count before that cycle's release.
+* Ties in the merge: lower group first, then lower pin.
+* Ties in the window array: see Windows.
+* A full record queue, or full banks: the record is dropped and counted, as
+  in Records.
+
+Resets
+------
+
+========================  =================  ===========================================  ============================
+Reset                     Source             Clears                                       Minimum length
+========================  =================  ===========================================  ============================
+chip reset                ``rst_n`` pin      everything, registers included               8 ``core_clk`` cycles
+group reset               ``grp_rst_n``      one group's core side, not its registers     4 ``core_clk`` cycles
+capture reset             ``cap_rst_n``      one group's capture pipeline                 8 ``core_clk`` cycles
+========================  =================  ===========================================  ============================
+
+The chip reset is asserted asynchronously and released through a
+synchronizer on ``core_clk``. No port accepts a transfer while the logic
+behind it is in reset: SPI frames are ignored during the chip reset, and
+edges are not written while the capture side is in reset. The group and
+capture resets are made by the top. The capture reset is asserted at each
+stop and while a group is disabled, and released while the capture clock is
+still stopped. The group reset is asserted only while a group is disabled,
+once it has drained. The FIFO pointers on both sides and the coarse count
+are cleared by the chip reset alone, so a disable and enable leaves the
+FIFOs empty and replays nothing.
+
+``tia_group`` ports
+-------------------
+
+=================  =====  ====================================================
+Port               Dir    Function
+=================  =====  ====================================================
+``cap_clk``        in     capture clock
+``cap_data[7:0]``  in     DDR event data
+``core_clk``       in     core clock, ungated
+``core_clk_en``    in     enable of the partition's own core-side clock gate
+``cfg_rst_n``      in     chip reset, synchronous to ``core_clk``
+``grp_rst_n``      in     group reset of the core side
+``cap_rst_n``      in     capture reset request, from a ``core_clk`` register
+``ev_valid``       out    an edge is on ``ev_time``, ``ev_pin``, ``ev_pol``, ``ev_width``
+``ev_credit``      in     one entry freed in the top's buffer for this group
+``ev_time[39:0]``  out    edge time
+``ev_pin``         out    pin within the group
+``ev_pol``         out    edge polarity
+``ev_width[1:0]``  out    [1] long, [0] short
+``wm_time[39:0]``  out    lower bound on every edge not yet sent
+``anchor_time``    in     40-bit anchor of the latest start, stable before the marker arrives
+``cap_toggle``     out    activity toggle, straight from its ``cap_clk`` register
+``drained``        out    FIFOs, pipelines and output registers empty
+``st_overflow``    out    [1:0] FIFO overflow seen, per pin
+``cfg_req``        in     one-cycle request, with ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+``cfg_ack``        out    one-cycle answer, with ``cfg_err`` and ``cfg_rdata``
+``test_mode``      in     scan test mode
+``scan_en``        in     scan shift enable
+``scan_in``        in     scan chain input
+``scan_out``       out    scan chain output
+=================  =====  ====================================================
+
+The partition sends one edge in each cycle in which it holds a credit. It
+starts with 8 credits after a group reset, when the top's buffer for it is
+emptied too. ``cfg_ack`` follows ``cfg_req`` within 32 core cycles.
