@@ -91,10 +91,15 @@ start or restart the top sets the group's anchor ``A`` to the latest of:
 
 * chip time plus the group's ``OFFSET``,
 * the last released edge time plus 1 ps, while that time is valid,
-* the group's frozen bound plus 1 ps, while the group still has a bound.
+* the latest of the group's edges still waiting in the top's buffer, plus
+  1 ps, while the group still has a bound.
 
 So no edge of the restarted group sorts before an edge that was released or
-is still pending. ``ANCHOR[g]`` reads the anchor of the latest start. The
+is waiting in the top. The merge pauses for 3 core cycles at each start or
+restart, so that the last released time is settled when the anchor is
+taken. Until 64 core cycles after a restart from the gated state, the
+group's bound in the merge is its anchor, since its watermark from before
+the stop is stale. ``ANCHOR[g]`` reads the anchor of the latest start. The
 alignment between groups after a start is known to about one core cycle
 (7.3 ns), and ``OFFSET`` lets software calibrate it.
 
@@ -121,7 +126,9 @@ Edge stream and merge
 ---------------------
 
 Edges of all eight pins are released one per core cycle in the order of
-their keys (time, group, pin). An edge is released only when no edge with a
+their keys (time, group, pin). A group's bound in the merge is the head of
+its buffer in the top while the buffer holds an edge, and its ``wm_time``
+while the buffer is empty (the partition sends in order). An edge is released only when no edge with a
 smaller key can still arrive. While every enabled and running group has an
 edge waiting, one edge leaves the merge in every core cycle.
 
@@ -346,7 +353,11 @@ stop and while a group is disabled, and released while the capture clock is
 still stopped. The group reset is asserted only while a group is disabled,
 once it has drained. The FIFO pointers on both sides and the coarse count
 are cleared by the chip reset alone, so a disable and enable leaves the
-FIFOs empty and replays nothing.
+FIFOs empty and replays nothing. The group reset clears each pin's time
+base, and words read after it are dropped until the pin's next restart
+marker. The capture reset acts on the capture pipeline as a synchronous
+clear behind its synchronizer, so a group disabled while its capture clock
+runs never leaves a pointer or the coarse count half updated.
 
 ``tia_group`` ports
 -------------------
@@ -382,4 +393,6 @@ Port               Dir    Function
 
 The partition sends one edge in each cycle in which it holds a credit. It
 starts with 8 credits after a group reset, when the top's buffer for it is
-emptied too. ``cfg_ack`` follows ``cfg_req`` within 32 core cycles.
+emptied too. ``cfg_ack`` follows ``cfg_req`` within 32 core cycles: 2 cycles for a
+register and 5 for a ring read. A write to a read-only address is
+acknowledged with no effect, and an unused address answers ``cfg_err``.

@@ -38,6 +38,32 @@ package tia_pkg;
   localparam int GROUP_RESET_CYCLES = 4;
   localparam int CONFIG_TIMEOUT_CYCLES = 64;
 
+  // group capture words and pipeline tokens
+  localparam int FIFO_WORD_BITS = EVENT_BITS + COARSE_BITS;
+  localparam logic [EVENT_BITS-1:0] MARKER_EVENT = 8'h40;
+  localparam logic [1:0] TOKEN_NONE = 2'd0;
+  localparam logic [1:0] TOKEN_EDGE = 2'd1;
+  localparam logic [1:0] TOKEN_MARKER = 2'd2;
+  localparam logic [1:0] TOKEN_BOUND = 2'd3;
+
+  // group history ring
+  localparam int RING_ENTRY_BITS = 48;
+  localparam int RING_INDEX_BITS = 8;
+
+  // group register map
+  localparam logic [9:0] GROUP_PERIOD = 10'h000;
+  localparam logic [9:0] GROUP_BIN = 10'h001;
+  localparam logic [9:0] GROUP_WIDTH_MIN0 = 10'h002;
+  localparam logic [9:0] GROUP_WIDTH_MAX0 = 10'h003;
+  localparam logic [9:0] GROUP_WIDTH_MIN1 = 10'h004;
+  localparam logic [9:0] GROUP_WIDTH_MAX1 = 10'h005;
+  localparam logic [9:0] GROUP_STATUS = 10'h006;
+  localparam logic [9:0] GROUP_OVERFLOW_COUNT = 10'h007;
+  localparam logic [9:0] GROUP_RING_INDEX = 10'h008;
+  localparam logic [9:0] GROUP_EDGE_COUNT0 = 10'h009;
+  localparam logic [9:0] GROUP_EDGE_COUNT1 = 10'h00A;
+  localparam logic [9:0] GROUP_RING_HIGH = 10'h00B;
+
   // modular time order, by the sign of the 40-bit difference
   function automatic logic time_before(input logic [TIME_BITS-1:0] early, input logic [TIME_BITS-1:0] late);
     logic [TIME_BITS-1:0] difference;

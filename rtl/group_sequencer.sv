@@ -1,0 +1,265 @@
+// Enable, reset, clock-stop and anchor sequencing of one channel group.
+// The capture clock counts as stopped after STOP_CYCLES core cycles without a
+// change of the group's activity toggle and as running at its first change.
+// At each start or restart we stall the merge for a few cycles, take the latest
+// of chip time plus OFFSET, the last released time and the group's bound (its
+// latest edge still queued in the merge, else its watermark), and hand it to
+// the partition as its new anchor before its restart marker can reach the
+// normalizers.
+module group_sequencer
+  import tia_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
+
+  // partition status
+  input  logic                  cap_toggle,
+  input  logic                  drained,
+
+  // registers and chip time
+  input  logic                  group_enable,
+  input  logic [31:0]           offset,
+  input  logic [TIME_BITS-1:0]  chip_time,
+
+  // merge state
+  input  logic                  queue_empty,
+  input  logic                  last_valid,
+  input  logic [TIME_BITS-1:0]  last_time,
+  input  logic                  bound_valid,
+  input  logic [TIME_BITS-1:0]  bound_time,
+
+  // partition control
+  output logic                  cap_rst_n,
+  output logic                  grp_rst_n,
+  output logic                  core_clk_en,
+  output logic [TIME_BITS-1:0]  anchor_time,
+
+  // merge control
+  output logic                  wm_include,
+  output logic                  bound_cap,
+  output logic                  hold,
+  output logic                  flush,
+
+  // status
+  output logic                  running,
+  output logic                  drained_seen,
+  output logic [7:0]            restart_count
+);
+
+  // The merge holds still from the first step through HOLD_LAST, so the last
+  // released time is settled when we read it. The anchor is loaded at
+  // ANCHOR_STEP and reaches the merge's comparison registers one cycle later.
+  // After a start from the gated or reset state, the merge bounds the group by
+  // its anchor for SETTLE_CYCLES more, long enough for the restart marker to
+  // pass the partition's normalizers and refresh its watermark.
+  localparam int STEP_BITS = 7;
+  localparam int ANCHOR_STEP = 2;
+  localparam int HOLD_LAST = 3;
+  localparam int SETTLE_CYCLES = 64;
+  localparam int SETTLE_LAST = HOLD_LAST + SETTLE_CYCLES;
+
+  // A disabled group may still write a few words while the capture reset
+  // crosses into its capture clock and its FIFO pointers cross back, so its
+  // drained flag counts only once the capture reset has been held this long.
+  localparam int QUIET_CYCLES = 16;
+
+  // partition status registers
+  logic  toggle_sync;
+  logic  toggle_last;
+
+  sync_bit #(
+    .RESET_VALUE(1'b0)
+  ) u_toggle_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(cap_toggle),
+    .q(toggle_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_last <= 1'b0;
+      drained_seen <= 1'b0;
+    end else begin
+      toggle_last <= toggle_sync;
+      drained_seen <= drained;
+    end
+  end
+
+  // activity
+  logic [2:0]  quiet_count;
+  logic [2:0]  quiet_next;
+  logic        running_next;
+  logic        stop_seen;
+
+  always_comb begin
+    if (toggle_sync != toggle_last) begin
+      quiet_next = '0;
+    end else if (quiet_count == 3'(STOP_CYCLES)) begin
+      quiet_next = quiet_count;
+    end else begin
+      quiet_next = quiet_count + 3'd1;
+    end
+    running_next = quiet_next != 3'(STOP_CYCLES);
+    stop_seen = running & !running_next;
+  end
+
+  // start and restart steps
+  logic [STEP_BITS-1:0]  step;
+  logic [STEP_BITS-1:0]  step_next;
+  logic                  started;
+  logic                  start_request;
+  logic                  start_done;
+  logic                  group_reset;
+  logic                  gated;
+  logic                  empty_start;
+
+  always_comb begin
+    start_request = group_enable & !group_reset & running & !started & !hold;
+    start_done = hold & (step == STEP_BITS'(HOLD_LAST));
+    if (start_request) begin
+      step_next = STEP_BITS'(1);
+    end else if (step == '0 || step == STEP_BITS'(SETTLE_LAST)) begin
+      step_next = '0;
+    end else begin
+      step_next = step + STEP_BITS'(1);
+    end
+  end
+
+  // capture reset
+  logic [3:0]  pulse_count;
+  logic [3:0]  pulse_next;
+  logic        capture_hold;
+  logic        capture_hold_next;
+  logic        cap_rst_n_q;
+  logic [4:0]  capture_quiet;
+  logic        disabled_drained;
+
+  always_comb begin
+    if (stop_seen) begin
+      pulse_next = 4'(CAPTURE_RESET_CYCLES);
+    end else if (pulse_count != '0) begin
+      pulse_next = pulse_count - 4'd1;
+    end else begin
+      pulse_next = '0;
+    end
+    capture_hold_next = !group_enable | group_reset | (capture_hold & running & !start_done);
+    disabled_drained = !group_enable & drained_seen & (capture_quiet == 5'(QUIET_CYCLES));
+  end
+
+  // group reset and clock gate
+  // A disabled group's clock runs for the first GROUP_RESET_CYCLES of its
+  // reset and is then gated. On enable the clock comes back one cycle before
+  // the reset is released, so the partition's release stage sees an edge.
+  logic [2:0]  reset_count;
+  logic [2:0]  reset_count_next;
+  logic        group_reset_next;
+  logic        gated_next;
+  logic        clock_enable_next;
+  logic        include_next;
+
+  always_comb begin
+    if (!group_reset) begin
+      reset_count_next = '0;
+    end else if (core_clk_en && reset_count != 3'(GROUP_RESET_CYCLES)) begin
+      reset_count_next = reset_count + 3'd1;
+    end else begin
+      reset_count_next = reset_count;
+    end
+    if (group_reset) begin
+      group_reset_next = !(group_enable & core_clk_en & (reset_count == 3'(GROUP_RESET_CYCLES)));
+    end else begin
+      group_reset_next = disabled_drained & queue_empty;
+    end
+    gated_next = !running & (gated | drained_seen);
+    if (group_reset_next) begin
+      clock_enable_next = group_enable | (reset_count_next != 3'(GROUP_RESET_CYCLES));
+    end else begin
+      clock_enable_next = !gated_next;
+    end
+    include_next = !group_reset_next & !gated_next & !disabled_drained;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_count <= 3'(STOP_CYCLES);
+      running <= 1'b0;
+      step <= '0;
+      hold <= 1'b0;
+      bound_cap <= 1'b0;
+      empty_start <= 1'b1;
+      started <= 1'b0;
+      pulse_count <= '0;
+      capture_hold <= 1'b1;
+      cap_rst_n_q <= 1'b0;
+      capture_quiet <= '0;
+      reset_count <= '0;
+      group_reset <= 1'b1;
+      gated <= 1'b0;
+      core_clk_en <= 1'b1;
+      wm_include <= 1'b0;
+      restart_count <= '0;
+    end else begin
+      quiet_count <= quiet_next;
+      running <= running_next;
+      step <= step_next;
+      hold <= start_request | (hold & !start_done);
+      bound_cap <= start_request ? empty_start : (bound_cap & (step_next != '0));
+      empty_start <= group_reset | gated | (empty_start & !start_done);
+      started <= running & group_enable & !group_reset & (started | start_done);
+      pulse_count <= pulse_next;
+      capture_hold <= capture_hold_next;
+      cap_rst_n_q <= !capture_hold_next & (pulse_next == '0);
+      if (cap_rst_n_q) begin
+        capture_quiet <= '0;
+      end else if (capture_quiet != 5'(QUIET_CYCLES)) begin
+        capture_quiet <= capture_quiet + 5'd1;
+      end
+      reset_count <= reset_count_next;
+      group_reset <= group_reset_next;
+      gated <= gated_next;
+      core_clk_en <= clock_enable_next;
+      wm_include <= include_next;
+      if (start_done && running) begin
+        restart_count <= restart_count + 8'd1;
+      end
+    end
+  end
+
+  assign flush = group_reset;
+
+  // Scan shift must not reset the partitions, so in test mode both resets
+  // follow the chip reset pin instead of our registers.
+  assign cap_rst_n = test_mode ? rst_n : cap_rst_n_q;
+  assign grp_rst_n = test_mode ? rst_n : !group_reset;
+
+  // anchor
+  logic [TIME_BITS-1:0]  chip_candidate;
+  logic [TIME_BITS-1:0]  early_anchor;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_candidate <= '0;
+      early_anchor <= '0;
+      anchor_time <= '0;
+    end else begin
+      chip_candidate <= chip_time + {{(TIME_BITS - 32){offset[31]}}, offset};
+
+      if (last_valid && time_not_after(chip_candidate, last_time)) begin
+        early_anchor <= last_time + TIME_BITS'(1);
+      end else begin
+        early_anchor <= chip_candidate;
+      end
+
+      if (step == STEP_BITS'(ANCHOR_STEP)) begin
+        if (bound_valid && time_not_after(early_anchor, bound_time)) begin
+          anchor_time <= bound_time + TIME_BITS'(1);
+        end else begin
+          anchor_time <= early_anchor;
+        end
+      end
+    end
+  end
+
+endmodule

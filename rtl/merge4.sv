@@ -1,0 +1,332 @@
+// Four-way time-ordered merge of the partitions' edge streams.
+// Each group's edges wait in an eight-entry queue that the partition fills
+// against credits. A queue head leaves when its key (time, group, pin) is below
+// the bound of every other group, which is that group's queue head or, with an
+// empty queue, its watermark. We keep the pairwise comparisons of next cycle's
+// heads in registers, one per possible release, so the loop is only an AND and
+// a select.
+module merge4
+  import tia_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // partition edge streams
+  input  logic [GROUPS-1:0]                   ev_valid,
+  input  logic [GROUPS-1:0][TIME_BITS-1:0]    ev_time,
+  input  logic [GROUPS-1:0]                   ev_pin,
+  input  logic [GROUPS-1:0]                   ev_pol,
+  input  logic [GROUPS-1:0][1:0]              ev_width,
+  input  logic [GROUPS-1:0][TIME_BITS-1:0]    wm_time,
+  output logic [GROUPS-1:0]                   ev_credit,
+
+  // sequencer control
+  input  logic [GROUPS-1:0]                   wm_include,
+  input  logic [GROUPS-1:0]                   bound_cap,
+  input  logic [GROUPS-1:0][TIME_BITS-1:0]    anchor_time,
+  input  logic [GROUPS-1:0]                   flush,
+  input  logic [GROUPS-1:0]                   hold,
+
+  // group state for the sequencers
+  output logic [GROUPS-1:0]                   queue_empty,
+  output logic [GROUPS-1:0]                   bound_valid,
+  output logic [GROUPS-1:0][TIME_BITS-1:0]    bound_time,
+
+  // released edges
+  output logic                                rel_valid,
+  output logic [TIME_BITS-1:0]                rel_time,
+  output logic [2:0]                          rel_pin,
+  output logic                                rel_pol,
+  output logic [1:0]                          rel_width,
+
+  // last released time
+  input  logic [TIME_BITS-1:0]                chip_time,
+  output logic                                last_valid,
+  output logic [TIME_BITS-1:0]                last_time
+);
+
+  localparam int DEPTH = GROUP_CREDITS;
+  localparam int FILL_BITS = 4;
+  localparam int ENTRY_BITS = TIME_BITS + 4;
+  localparam int PIN_BIT = TIME_BITS;
+  localparam int POL_BIT = TIME_BITS + 1;
+
+  // input registers
+  logic [GROUPS-1:0]                  in_valid;
+  logic [GROUPS-1:0][ENTRY_BITS-1:0]  in_entry;
+  logic [GROUPS-1:0][TIME_BITS-1:0]   wm_in;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= '0;
+      in_entry <= '0;
+      wm_in <= '0;
+    end else begin
+      in_valid <= ev_valid;
+      for (int g = 0; g < GROUPS; g++) begin
+        in_entry[g] <= {ev_width[g], ev_pol[g], ev_pin[g], ev_time[g]};
+      end
+      wm_in <= wm_time;
+    end
+  end
+
+  // watermark bounds
+  // A group that restarts after it was gated or reset still shows the
+  // watermark from before its stop, so for a while after the restart the
+  // sequencer has us use its new anchor instead. No edge of the group can then
+  // lie below the anchor, and none is left from before the stop.
+  logic [GROUPS-1:0][TIME_BITS-1:0]   wm_bound;
+  logic [GROUPS-1:0]                  wm_active;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      wm_bound[g] = bound_cap[g] ? anchor_time[g] : wm_in[g];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wm_active <= '0;
+    end else begin
+      wm_active <= wm_include & ~flush;
+    end
+  end
+
+  // queues
+  logic [GROUPS-1:0][DEPTH-1:0][ENTRY_BITS-1:0]  queue;
+  logic [GROUPS-1:0][FILL_BITS-1:0]              fill;
+  logic [GROUPS-1:0]                             head_valid;
+  logic [GROUPS-1:0]                             in_write;
+  logic [GROUPS-1:0]                             release_now;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      head_valid[g] = fill[g] != '0;
+      in_write[g] = in_valid[g] & ~flush[g];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue <= '0;
+      fill <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (flush[g]) begin
+          fill[g] <= '0;
+        end else begin
+          fill[g] <= fill[g] - FILL_BITS'(release_now[g]) + FILL_BITS'(in_write[g]);
+        end
+        for (int i = 0; i < DEPTH; i++) begin
+          if (in_write[g] && (fill[g] - FILL_BITS'(release_now[g])) == FILL_BITS'(i)) begin
+            queue[g][i] <= in_entry[g];
+          end else if (release_now[g] && i < DEPTH - 1) begin
+            queue[g][i] <= queue[g][(i + 1) % DEPTH];
+          end
+        end
+      end
+    end
+  end
+
+  // next cycle's head, without and with a release now
+  logic [GROUPS-1:0][TIME_BITS-1:0]  stay_time;
+  logic [GROUPS-1:0][TIME_BITS-1:0]  move_time;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      stay_time[g] = head_valid[g] ? queue[g][0][TIME_BITS-1:0] : in_entry[g][TIME_BITS-1:0];
+      move_time[g] = (fill[g] > FILL_BITS'(1)) ? queue[g][1][TIME_BITS-1:0] : in_entry[g][TIME_BITS-1:0];
+    end
+  end
+
+  // head order, ahead[g][h]: g's head goes before h's
+  logic [GROUPS-1:0][GROUPS-1:0]  ahead;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : head_row
+    assign ahead[g][g] = 1'b1;
+    for (genvar h = g + 1; h < GROUPS; h++) begin : head_pair
+      logic keep_keep;
+      logic move_keep;
+      logic keep_move;
+      logic ordered;
+
+      assign keep_keep = time_not_after(stay_time[g], stay_time[h]);
+      assign move_keep = time_not_after(move_time[g], stay_time[h]);
+      assign keep_move = time_not_after(stay_time[g], move_time[h]);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          ordered <= 1'b0;
+        end else if (release_now[g]) begin
+          ordered <= move_keep;
+        end else if (release_now[h]) begin
+          ordered <= keep_move;
+        end else begin
+          ordered <= keep_keep;
+        end
+      end
+
+      assign ahead[g][h] = ordered;
+      assign ahead[h][g] = !ordered;
+    end
+  end
+
+  // watermark order, below[g][h]: g's head clears h's watermark
+  // A lower group's watermark is compared strictly, because that group may
+  // still send an edge at exactly the same time, and it would sort first.
+  logic [GROUPS-1:0][GROUPS-1:0]  below;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : mark_row
+    for (genvar h = 0; h < GROUPS; h++) begin : mark_pair
+      if (h == g) begin : own
+        assign below[g][h] = 1'b1;
+      end else begin : other
+        logic stay_clear;
+        logic move_clear;
+        logic clear;
+
+        if (h < g) begin : strict
+          assign stay_clear = time_before(stay_time[g], wm_bound[h]);
+          assign move_clear = time_before(move_time[g], wm_bound[h]);
+        end else begin : equal
+          assign stay_clear = time_not_after(stay_time[g], wm_bound[h]);
+          assign move_clear = time_not_after(move_time[g], wm_bound[h]);
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            clear <= 1'b0;
+          end else if (release_now[g]) begin
+            clear <= move_clear;
+          end else begin
+            clear <= stay_clear;
+          end
+        end
+
+        assign below[g][h] = clear;
+      end
+    end
+  end
+
+  // release select
+  // A partition sends its edges in key order, so a queued head already bounds
+  // everything that group can still send, and its watermark counts only while
+  // its queue is empty. A stopped group's watermark freezes below the edges it
+  // still holds, and with all its credits queued here that would deadlock.
+  logic [GROUPS-1:0]  ready;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      ready[g] = head_valid[g];
+      for (int h = 0; h < GROUPS; h++) begin
+        if (head_valid[h]) begin
+          ready[g] = ready[g] & ahead[g][h];
+        end else begin
+          ready[g] = ready[g] & (!wm_active[h] | below[g][h]);
+        end
+      end
+    end
+    release_now = ready & {GROUPS{~|hold}};
+  end
+
+  // released edge
+  logic [ENTRY_BITS-1:0]  selected;
+  logic [1:0]             selected_group;
+
+  always_comb begin
+    selected = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      selected = selected | ({ENTRY_BITS{release_now[g]}} & queue[g][0]);
+    end
+    selected_group[0] = release_now[1] | release_now[3];
+    selected_group[1] = release_now[2] | release_now[3];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rel_valid <= 1'b0;
+      rel_time <= '0;
+      rel_pin <= '0;
+      rel_pol <= 1'b0;
+      rel_width <= '0;
+      ev_credit <= '0;
+    end else begin
+      rel_valid <= |release_now;
+      if (|release_now) begin
+        rel_time <= selected[TIME_BITS-1:0];
+        rel_pin <= {selected_group, selected[PIN_BIT]};
+        rel_pol <= selected[POL_BIT];
+        rel_width <= selected[ENTRY_BITS-1 -: 2];
+      end
+      ev_credit <= release_now & ~flush;
+    end
+  end
+
+  // last released time, absent once chip time has passed it by 2^38 ps
+  logic [TIME_BITS-1:0]  last_age;
+  logic                  last_expired;
+
+  assign last_age = chip_time - last_time;
+  assign last_expired = (last_age >> (TIME_BITS - 2)) == TIME_BITS'(1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      last_time <= '0;
+    end else begin
+      if (|release_now) begin
+        last_time <= selected[TIME_BITS-1:0];
+      end
+      last_valid <= (|release_now) | (last_valid & !last_expired);
+    end
+  end
+
+  // group bounds for the restart anchor
+  // We give the sequencer the group's latest queued edge rather than its
+  // earliest, so that a restarted group's anchor also clears the edges that
+  // are still waiting here.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bound_valid <= '0;
+      bound_time <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        bound_valid[g] <= head_valid[g] | wm_active[g];
+        if (head_valid[g]) begin
+          bound_time[g] <= queue[g][fill[g] - FILL_BITS'(1)][TIME_BITS-1:0];
+        end else begin
+          bound_time[g] <= wm_bound[g];
+        end
+      end
+    end
+  end
+
+  assign queue_empty = ~head_valid & ~in_valid;
+
+  // ordering checks
+  // Released keys never decrease, each group sends in time order, and no edge
+  // that a group sends lies below the watermark bound that the merge took from
+  // it in the cycle before.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      if ((|release_now) && last_valid) begin
+        assert (time_not_after(rel_time, selected[TIME_BITS-1:0]));
+        assert (selected[TIME_BITS-1:0] != rel_time || {selected_group, selected[PIN_BIT]} >= rel_pin);
+      end
+      assert ((ready & (ready - GROUPS'(1))) == '0);
+      for (int g = 0; g < GROUPS; g++) begin
+        if (ev_valid[g] && wm_active[g]) begin
+          assert (time_not_after(wm_bound[g], ev_time[g]));
+        end
+        if (in_write[g] && !release_now[g]) begin
+          assert (fill[g] < FILL_BITS'(DEPTH));
+        end
+        if (in_write[g] && fill[g] != '0) begin
+          assert (time_not_after(queue[g][fill[g] - FILL_BITS'(1)][TIME_BITS-1:0], in_entry[g][TIME_BITS-1:0]));
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,10 @@
+// I/O ground pad.
+module pad_iovss;
+
+  // Nothing in the netlist reads a supply pad, so it is kept by attribute.
+  /* verilator lint_off PINMISSING */
+  (* keep *)
+  sg13g2_IOPadIOVss u_cell ();
+  /* verilator lint_on PINMISSING */
+
+endmodule

@@ -1,0 +1,10 @@
+// Core ground pad.
+module pad_vss;
+
+  // Nothing in the netlist reads a supply pad, so it is kept by attribute.
+  /* verilator lint_off PINMISSING */
+  (* keep *)
+  sg13g2_IOPadVss u_cell ();
+  /* verilator lint_on PINMISSING */
+
+endmodule

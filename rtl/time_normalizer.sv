@@ -1,0 +1,383 @@
+// Time normalizer of one pin. Each FIFO word is extended to a COUNT_BITS
+// count from its signed distance to the published count, and an edge of count
+// C gets the time A + floor(((C - C0) x PERIOD + fine x BIN) / 256) mod 2^40,
+// where a restart marker sets the base count C0 and the anchor A. When the
+// FIFO is empty we send a bound token with the published count minus one
+// through the same four stages, so the pin's bound always uses the base and
+// anchor of the words ahead of it. The whole pipeline holds when advance is
+// low.
+module time_normalizer
+  import tia_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       chip_rst_n,
+  input  logic                       advance,
+  input  logic                       head_valid,
+  input  logic [FIFO_WORD_BITS-1:0]  head_word,
+  input  logic                       fifo_idle,
+  input  logic [COUNT_BITS-1:0]      published_count,
+  input  logic [FIXED_BITS-1:0]      period,
+  input  logic [FIXED_BITS-1:0]      bin,
+  input  logic [TIME_BITS-1:0]       anchor,
+  output logic [1:0]                 token_kind,
+  output logic                       token_polarity,
+  output logic [TIME_BITS-1:0]       token_time,
+  output logic [TIME_BITS-1:0]       pin_bound,
+  output logic                       busy,
+  output logic                       edge_normalized
+);
+
+  localparam int HIGH_BITS = COUNT_BITS - COARSE_BITS;
+  localparam int FINE_BITS = EVENT_BITS - 2;
+
+  // entry token
+  logic [EVENT_BITS-1:0]   head_event;
+  logic [COARSE_BITS-1:0]  head_coarse;
+  logic [1:0]              entry_kind;
+
+  assign head_event = head_word[FIFO_WORD_BITS-1:COARSE_BITS];
+  assign head_coarse = head_word[COARSE_BITS-1:0];
+
+  always_comb begin
+    entry_kind = TOKEN_NONE;
+    if (head_valid) begin
+      if (head_event[EVENT_BITS-1]) begin
+        entry_kind = TOKEN_EDGE;
+      end else if (head_event[EVENT_BITS-2]) begin
+        entry_kind = TOKEN_MARKER;
+      end
+    end else if (fifo_idle) begin
+      entry_kind = TOKEN_BOUND;
+    end
+  end
+
+  // count extension
+  // The low bits are the coarse field itself. The high bits are those of the
+  // published count, one more when the field is ahead across a wrap and one
+  // less when it is behind across a wrap.
+  logic [COARSE_BITS:0]    coarse_difference;
+  logic                    coarse_ahead;
+  logic                    coarse_wrapped;
+  logic [HIGH_BITS-1:0]    published_high;
+  logic [HIGH_BITS-1:0]    extended_high;
+  logic [COUNT_BITS-1:0]   entry_count;
+
+  assign coarse_difference = {1'b0, head_coarse} - {1'b0, published_count[COARSE_BITS-1:0]};
+  assign coarse_ahead = !coarse_difference[COARSE_BITS-1];
+  assign coarse_wrapped = coarse_difference[COARSE_BITS];
+  assign published_high = published_count[COUNT_BITS-1:COARSE_BITS];
+
+  always_comb begin
+    if (coarse_ahead && coarse_wrapped) begin
+      extended_high = published_high + HIGH_BITS'(1);
+    end else if (!coarse_ahead && !coarse_wrapped) begin
+      extended_high = published_high - HIGH_BITS'(1);
+    end else begin
+      extended_high = published_high;
+    end
+    if (head_valid) begin
+      entry_count = {extended_high, head_coarse};
+    end else begin
+      entry_count = published_count;
+    end
+  end
+
+  // count stage
+  logic [1:0]             count_kind;
+  logic                   count_polarity;
+  logic [FINE_BITS-1:0]   count_fine;
+  logic [COUNT_BITS-1:0]  count_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_kind <= TOKEN_NONE;
+    end else if (advance) begin
+      count_kind <= entry_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      count_polarity <= head_event[EVENT_BITS-2];
+      count_fine <= head_valid ? head_event[FINE_BITS-1:0] : '0;
+      count_value <= entry_count;
+    end
+  end
+
+  // difference stage
+  // A bound token carries the published count P, and P + ~C0 is P - 1 - C0.
+  // It is negative only while P equals C0, just after a marker, and is then
+  // clamped so that the bound is the anchor itself. Edges seen before any
+  // marker since the group reset have no base and are dropped.
+  logic [COUNT_BITS-1:0]  marker_base;
+  logic                   based;
+  logic [COUNT_BITS-1:0]  difference_sum;
+  logic                   bound_clamped;
+  logic [1:0]             difference_kind;
+  logic                   difference_polarity;
+  logic [FINE_BITS-1:0]   difference_fine;
+  logic [COUNT_BITS-1:0]  difference_value;
+
+  assign difference_sum = count_value + ~marker_base + COUNT_BITS'(count_kind != TOKEN_BOUND);
+  assign bound_clamped = (count_kind == TOKEN_BOUND) & (count_value == marker_base);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_base <= '0;
+      based <= 1'b0;
+      difference_kind <= TOKEN_NONE;
+    end else if (advance) begin
+      if (count_kind == TOKEN_MARKER) begin
+        marker_base <= count_value;
+        based <= 1'b1;
+      end
+      if (count_kind == TOKEN_EDGE && !based) begin
+        difference_kind <= TOKEN_NONE;
+      end else begin
+        difference_kind <= count_kind;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      difference_polarity <= count_polarity;
+      difference_fine <= count_fine;
+      difference_value <= bound_clamped ? '0 : difference_sum;
+    end
+  end
+
+  // product stage
+  // The period is recoded as radix-4 Booth digits (-2 to 2), one row each. A
+  // negative row enters inverted, with its missing +1 collected in a
+  // correction row. Those rows, the fine code times the bin and the anchor
+  // shifted by the fraction bits go into one carry-save tree, and only its
+  // sum and carry vectors are registered. Rows are cut at bit COUNT_BITS - 1,
+  // since the time is taken modulo 2^40.
+  localparam int DIGITS = FIXED_BITS / 2 + 1;
+  localparam int FINE_ROWS = FINE_BITS;
+  localparam int ROWS = DIGITS + 1 + FINE_ROWS + 1;
+  localparam int LEVELS = tree_levels(ROWS);
+
+  function automatic int next_rows(input int rows);
+    return 2 * (rows / 3) + rows % 3;
+  endfunction
+
+  function automatic int tree_levels(input int rows);
+    int level;
+    int count;
+    level = 0;
+    count = rows;
+    while (count > 2) begin
+      count = next_rows(count);
+      level++;
+    end
+    return level;
+  endfunction
+
+  logic [TIME_BITS-1:0]                       marker_anchor;
+  logic [FIXED_BITS+2:0]                      period_digits;
+  logic [ROWS-1:0][COUNT_BITS-1:0]            product_rows;
+  // Each level of the tree reads only the level above it, so the array holds
+  // no loop even though Verilator sees it feed itself.
+  /* verilator lint_off UNOPTFLAT */
+  logic [COUNT_BITS-1:0]                      product_tree [LEVELS+1][ROWS];
+  /* verilator lint_on UNOPTFLAT */
+  logic [1:0]                                 product_kind;
+  logic                                       product_polarity;
+  logic [COUNT_BITS-1:0]                      product_sum;
+  logic [COUNT_BITS-1:0]                      product_carry;
+
+  // Digit d looks at period bits 2d + 1, 2d and 2d - 1, with a zero below
+  // bit 0 and two above bit 23 so that the period stays unsigned.
+  assign period_digits = {2'b00, period, 1'b0};
+
+  // rows
+  always_comb begin
+    logic [2:0]             digit_bits;
+    logic                   digit_one;
+    logic                   digit_two;
+    logic                   digit_negative;
+    logic [COUNT_BITS-1:0]  magnitude;
+    logic [COUNT_BITS-1:0]  correction;
+
+    correction = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      digit_bits = period_digits[2 * digit +: 3];
+      digit_one = digit_bits[1] ^ digit_bits[0];
+      digit_two = (digit_bits == 3'b100) | (digit_bits == 3'b011);
+      digit_negative = digit_bits[2];
+      if (digit_one) begin
+        magnitude = difference_value;
+      end else if (digit_two) begin
+        magnitude = difference_value << 1;
+      end else begin
+        magnitude = '0;
+      end
+      product_rows[digit] = (digit_negative ? ~magnitude : magnitude) << (2 * digit);
+      correction[2 * digit] = digit_negative;
+    end
+    product_rows[DIGITS] = correction;
+    for (int row = 0; row < FINE_ROWS; row++) begin
+      product_rows[DIGITS + 1 + row] = {{(COUNT_BITS - FIXED_BITS){1'b0}}, bin & {FIXED_BITS{difference_fine[row]}}} << row;
+    end
+    product_rows[ROWS-1] = {marker_anchor, {FRACTION_BITS{1'b0}}};
+  end
+
+  // carry-save tree
+  // Each level turns every three rows into a sum row and a carry row and
+  // passes the one or two rows left over.
+  function automatic int rows_at(input int level);
+    int count;
+    count = ROWS;
+    for (int step = 0; step < level; step++) begin
+      count = next_rows(count);
+    end
+    return count;
+  endfunction
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_tree_input
+    assign product_tree[0][row] = product_rows[row];
+  end
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_tree_level
+    localparam int COUNT = rows_at(level);
+    localparam int TRIPLES = COUNT / 3;
+
+    for (genvar triple = 0; triple < TRIPLES; triple++) begin : g_triple
+      logic [COUNT_BITS-1:0] first;
+      logic [COUNT_BITS-1:0] second;
+      logic [COUNT_BITS-1:0] third;
+
+      assign first = product_tree[level][3 * triple];
+      assign second = product_tree[level][3 * triple + 1];
+      assign third = product_tree[level][3 * triple + 2];
+      assign product_tree[level + 1][2 * triple] = first ^ second ^ third;
+      assign product_tree[level + 1][2 * triple + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+    end
+
+    for (genvar rest = 0; rest < COUNT % 3; rest++) begin : g_rest
+      assign product_tree[level + 1][2 * TRIPLES + rest] = product_tree[level][3 * TRIPLES + rest];
+    end
+
+    for (genvar unused = next_rows(COUNT); unused < ROWS; unused++) begin : g_unused
+      assign product_tree[level + 1][unused] = '0;
+    end
+  end
+
+  // A marker loads the new anchor as it enters this stage, so the word right
+  // behind it already uses it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_anchor <= '0;
+      product_kind <= TOKEN_NONE;
+    end else if (advance) begin
+      if (difference_kind == TOKEN_MARKER) begin
+        marker_anchor <= anchor;
+      end
+      product_kind <= difference_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      product_polarity <= difference_polarity;
+      product_sum <= product_tree[LEVELS][0];
+      product_carry <= product_tree[LEVELS][1];
+    end
+  end
+
+  // time stage
+  // A marker's own time is its anchor.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [COUNT_BITS-1:0]  time_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]             time_kind;
+  logic                   time_polarity;
+  logic [TIME_BITS-1:0]   time_value;
+
+  assign time_sum = product_sum + product_carry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_kind <= TOKEN_NONE;
+    end else if (advance) begin
+      time_kind <= product_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      time_polarity <= product_polarity;
+      if (product_kind == TOKEN_MARKER) begin
+        time_value <= marker_anchor;
+      end else begin
+        time_value <= time_sum[COUNT_BITS-1:FRACTION_BITS];
+      end
+    end
+  end
+
+  assign token_kind = time_kind;
+  assign token_polarity = time_polarity;
+  assign token_time = time_value;
+
+  // pin bound
+  // latest is a lower bound on every word of the pin not yet past this
+  // stage: later edges of a pin are never earlier, a marker's time is its
+  // anchor, and a bound token follows every word of a count below its own.
+  // While a new anchor waits for its marker, the bound is also held at or
+  // below that anchor, and before the first marker it is the anchor alone.
+  logic [TIME_BITS-1:0]  latest;
+  logic                  run_valid;
+  logic                  restart_pending;
+
+  assign restart_pending = (anchor != marker_anchor) | (product_kind == TOKEN_MARKER) | (time_kind == TOKEN_MARKER);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latest <= '0;
+      run_valid <= 1'b0;
+      pin_bound <= '0;
+    end else begin
+      if (advance) begin
+        if (time_kind == TOKEN_EDGE) begin
+          latest <= time_value;
+        end else if (time_kind == TOKEN_MARKER) begin
+          latest <= time_value;
+          run_valid <= 1'b1;
+        end else if (time_kind == TOKEN_BOUND && time_before(latest, time_value)) begin
+          latest <= time_value;
+        end
+      end
+      if (!run_valid) begin
+        pin_bound <= anchor;
+      end else if (restart_pending && time_before(anchor, latest)) begin
+        pin_bound <= anchor;
+      end else begin
+        pin_bound <= latest;
+      end
+    end
+  end
+
+  // activity
+  assign busy = (count_kind == TOKEN_EDGE)
+              | (count_kind == TOKEN_MARKER)
+              | (difference_kind == TOKEN_EDGE)
+              | (difference_kind == TOKEN_MARKER)
+              | (product_kind == TOKEN_EDGE)
+              | (product_kind == TOKEN_MARKER)
+              | (time_kind == TOKEN_EDGE)
+              | (time_kind == TOKEN_MARKER);
+
+  // The edge count lives on the ungated clock under the chip reset, so this
+  // strobe is kept out of the group reset.
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      edge_normalized <= 1'b0;
+    end else begin
+      edge_normalized <= advance & (time_kind == TOKEN_EDGE);
+    end
+  end
+
+endmodule

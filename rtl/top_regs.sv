@@ -1,0 +1,290 @@
+// Top register file and register bus decoder.
+// A bus request is registered, then decoded in the next cycle. Top registers
+// and the window registers answer at once. A group request goes out on that
+// group's configuration bus, and its answer, or a time-out after
+// CONFIG_TIMEOUT_CYCLES, completes the access.
+module top_regs
+  import tia_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // register bus
+  input  logic                                bus_req,
+  input  logic                                bus_we,
+  input  logic [12:0]                         bus_addr,
+  input  logic [31:0]                         bus_wdata,
+  output logic                                bus_ack,
+  output logic                                bus_err,
+  output logic [31:0]                         bus_rdata,
+
+  // group configuration buses
+  output logic [GROUPS-1:0]                   cfg_req,
+  output logic                                cfg_we,
+  output logic [9:0]                          cfg_addr,
+  output logic [31:0]                         cfg_wdata,
+  input  logic [GROUPS-1:0]                   cfg_ack,
+  input  logic [GROUPS-1:0]                   cfg_err,
+  input  logic [GROUPS-1:0][31:0]             cfg_rdata,
+
+  // window array register port
+  output logic                                reg_write,
+  output logic [9:0]                          reg_addr,
+  output logic [31:0]                         reg_wdata,
+  input  logic [31:0]                         reg_rdata,
+
+  // control
+  output logic [GROUPS-1:0]                   group_enable,
+  output logic                                trace_enable,
+  output logic                                width_enable,
+  output logic                                window_enable,
+  output logic [15:0]                         chip_step,
+  output logic [GROUPS-1:0][31:0]             offset,
+
+  // status
+  input  logic [TIME_BITS-1:0]                chip_time,
+  input  logic                                rel_valid,
+  input  logic [GROUPS-1:0]                   running,
+  input  logic [GROUPS-1:0]                   merged,
+  input  logic [GROUPS-1:0]                   clock_enabled,
+  input  logic [GROUPS-1:0]                   drained,
+  input  logic [GROUPS-1:0][TIME_BITS-1:0]    anchor_time,
+  input  logic [GROUPS-1:0][7:0]              restart_count,
+  input  logic [31:0]                         record_count,
+  input  logic [31:0]                         drop_queue,
+  input  logic [31:0]                         drop_bank
+);
+
+  localparam logic [9:0] ID_ADDRESS = 10'h000;
+  localparam logic [9:0] CTRL_ADDRESS = 10'h001;
+  localparam logic [9:0] STATUS_ADDRESS = 10'h002;
+  localparam logic [9:0] CHIP_TIME_LO_ADDRESS = 10'h003;
+  localparam logic [9:0] CHIP_TIME_HI_ADDRESS = 10'h004;
+  localparam logic [9:0] CHIP_STEP_ADDRESS = 10'h005;
+  localparam logic [9:0] EDGE_COUNT_ADDRESS = 10'h006;
+  localparam logic [9:0] RECORD_COUNT_ADDRESS = 10'h007;
+  localparam logic [9:0] DROP_QUEUE_ADDRESS = 10'h008;
+  localparam logic [9:0] DROP_BANK_ADDRESS = 10'h009;
+  localparam logic [9:0] RESTART_COUNT_ADDRESS = 10'h00A;
+  localparam logic [9:0] SNAPSHOT_ADDRESS = 10'h00B;
+  localparam logic [9:0] SNAP_EDGES_ADDRESS = 10'h00C;
+  localparam logic [9:0] SNAP_CYCLES_ADDRESS = 10'h00D;
+  localparam logic [6:0] CTRL_RESET = 7'h60;
+  localparam int TIMEOUT_BITS = 7;
+
+  // request register
+  logic                    request_we;
+  logic [12:0]             request_address;
+  logic [31:0]             request_wdata;
+  logic                    top_access;
+  logic                    group_wait;
+  logic [1:0]              group_select;
+  logic [TIMEOUT_BITS-1:0] wait_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_we <= 1'b0;
+      request_address <= '0;
+      request_wdata <= '0;
+      top_access <= 1'b0;
+      cfg_req <= '0;
+    end else begin
+      top_access <= 1'b0;
+      cfg_req <= '0;
+      if (bus_req && !top_access && !group_wait && !(|cfg_req)) begin
+        request_we <= bus_we;
+        request_address <= bus_addr;
+        request_wdata <= bus_wdata;
+        top_access <= !bus_addr[12];
+        for (int g = 0; g < GROUPS; g++) begin
+          cfg_req[g] <= bus_addr[12] && bus_addr[11:10] == 2'(g);
+        end
+      end
+    end
+  end
+
+  assign cfg_we = request_we;
+  assign cfg_addr = request_address[9:0];
+  assign cfg_wdata = request_wdata;
+  assign group_select = request_address[11:10];
+
+  // group answers
+  logic [GROUPS-1:0]        cfg_ack_q;
+  logic [GROUPS-1:0]        cfg_err_q;
+  logic [GROUPS-1:0][31:0]  cfg_rdata_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_ack_q <= '0;
+      cfg_err_q <= '0;
+      cfg_rdata_q <= '0;
+    end else begin
+      cfg_ack_q <= cfg_ack;
+      cfg_err_q <= cfg_err;
+      cfg_rdata_q <= cfg_rdata;
+    end
+  end
+
+  // top address decode
+  logic  window_space;
+  logic  top_known;
+
+  always_comb begin
+    window_space = request_address[12:7] == 6'b000010;
+    top_known = window_space;
+    if (request_address[12:10] == 3'b000) begin
+      case (request_address[9:0])
+        ID_ADDRESS, CTRL_ADDRESS, STATUS_ADDRESS, CHIP_TIME_LO_ADDRESS,
+        CHIP_TIME_HI_ADDRESS, CHIP_STEP_ADDRESS, EDGE_COUNT_ADDRESS,
+        RECORD_COUNT_ADDRESS, DROP_QUEUE_ADDRESS, DROP_BANK_ADDRESS,
+        RESTART_COUNT_ADDRESS, SNAPSHOT_ADDRESS, SNAP_EDGES_ADDRESS,
+        SNAP_CYCLES_ADDRESS: begin
+          top_known = 1'b1;
+        end
+        default: begin
+          if (request_address[9:4] == 6'h01) begin
+            top_known = request_address[3:0] <= 4'hB;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign reg_write = top_access & request_we & window_space;
+  assign reg_addr = request_address[9:0];
+  assign reg_wdata = request_wdata;
+
+  // counters
+  logic [31:0]  edge_count;
+  logic [31:0]  cycle_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_count <= '0;
+      cycle_count <= '0;
+    end else begin
+      edge_count <= edge_count + 32'(rel_valid);
+      cycle_count <= cycle_count + 32'd1;
+    end
+  end
+
+  // writable registers
+  logic [6:0]   ctrl;
+  logic [7:0]   chip_time_high;
+  logic [31:0]  snap_edges;
+  logic [31:0]  snap_cycles;
+  logic         top_write;
+  logic         chip_time_read;
+
+  assign top_write = top_access & request_we;
+  assign chip_time_read = top_access & !request_we & request_address == {3'b000, CHIP_TIME_LO_ADDRESS};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl <= CTRL_RESET;
+      chip_step <= CHIP_STEP_RESET;
+      offset <= '0;
+      chip_time_high <= '0;
+      snap_edges <= '0;
+      snap_cycles <= '0;
+    end else begin
+      if (top_write && request_address == {3'b000, CTRL_ADDRESS}) begin
+        ctrl <= request_wdata[6:0];
+      end
+      if (top_write && request_address == {3'b000, CHIP_STEP_ADDRESS}) begin
+        chip_step <= request_wdata[15:0];
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        if (top_write && request_address == 13'h010 + 13'(g)) begin
+          offset[g] <= request_wdata;
+        end
+      end
+      if (top_write && request_address == {3'b000, SNAPSHOT_ADDRESS}) begin
+        snap_edges <= edge_count;
+        snap_cycles <= cycle_count;
+      end
+      if (chip_time_read) begin
+        chip_time_high <= chip_time[TIME_BITS-1:32];
+      end
+    end
+  end
+
+  assign group_enable = ctrl[3:0];
+  assign trace_enable = ctrl[4];
+  assign width_enable = ctrl[5];
+  assign window_enable = ctrl[6];
+
+  // top read data
+  logic [31:0]  top_rdata;
+
+  always_comb begin
+    top_rdata = reg_rdata;
+    case (request_address[9:0])
+      ID_ADDRESS: top_rdata = CHIP_ID;
+      CTRL_ADDRESS: top_rdata = {25'd0, ctrl};
+      STATUS_ADDRESS: top_rdata = {16'd0, drained, ~clock_enabled, merged, running};
+      CHIP_TIME_LO_ADDRESS: top_rdata = chip_time[31:0];
+      CHIP_TIME_HI_ADDRESS: top_rdata = {24'd0, chip_time_high};
+      CHIP_STEP_ADDRESS: top_rdata = {16'd0, chip_step};
+      EDGE_COUNT_ADDRESS: top_rdata = edge_count;
+      RECORD_COUNT_ADDRESS: top_rdata = record_count;
+      DROP_QUEUE_ADDRESS: top_rdata = drop_queue;
+      DROP_BANK_ADDRESS: top_rdata = drop_bank;
+      RESTART_COUNT_ADDRESS: top_rdata = restart_count;
+      SNAP_EDGES_ADDRESS: top_rdata = snap_edges;
+      SNAP_CYCLES_ADDRESS: top_rdata = snap_cycles;
+      10'h010: top_rdata = offset[0];
+      10'h011: top_rdata = offset[1];
+      10'h012: top_rdata = offset[2];
+      10'h013: top_rdata = offset[3];
+      10'h014: top_rdata = anchor_time[0][31:0];
+      10'h015: top_rdata = {24'd0, anchor_time[0][TIME_BITS-1:32]};
+      10'h016: top_rdata = anchor_time[1][31:0];
+      10'h017: top_rdata = {24'd0, anchor_time[1][TIME_BITS-1:32]};
+      10'h018: top_rdata = anchor_time[2][31:0];
+      10'h019: top_rdata = {24'd0, anchor_time[2][TIME_BITS-1:32]};
+      10'h01A: top_rdata = anchor_time[3][31:0];
+      10'h01B: top_rdata = {24'd0, anchor_time[3][TIME_BITS-1:32]};
+      default: top_rdata = reg_rdata;
+    endcase
+  end
+
+  // answers
+  logic  timed_out;
+
+  assign timed_out = wait_count == TIMEOUT_BITS'(CONFIG_TIMEOUT_CYCLES - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_wait <= 1'b0;
+      wait_count <= '0;
+      bus_ack <= 1'b0;
+      bus_err <= 1'b0;
+      bus_rdata <= '0;
+    end else begin
+      bus_ack <= 1'b0;
+      if (|cfg_req) begin
+        group_wait <= 1'b1;
+        wait_count <= '0;
+      end else if (group_wait) begin
+        wait_count <= wait_count + TIMEOUT_BITS'(1);
+      end
+      if (top_access) begin
+        bus_ack <= 1'b1;
+        bus_err <= !top_known;
+        bus_rdata <= (top_known && !request_we) ? top_rdata : '0;
+      end else if (group_wait && cfg_ack_q[group_select]) begin
+        group_wait <= 1'b0;
+        bus_ack <= 1'b1;
+        bus_err <= cfg_err_q[group_select];
+        bus_rdata <= cfg_rdata_q[group_select];
+      end else if (group_wait && timed_out) begin
+        group_wait <= 1'b0;
+        bus_ack <= 1'b1;
+        bus_err <= 1'b1;
+        bus_rdata <= '0;
+      end
+    end
+  end
+
+endmodule
