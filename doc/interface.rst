@@ -179,7 +179,15 @@ edge, each with a valid bit.
   before the arriving edge.
 
 The checks of one arriving edge run against the stored edges as they stood
-before it, and the edge is stored afterwards.
+before it, and the edge is stored afterwards. A pin that is its own
+reference makes one window record per edge, with the setup bit 0. Where
+both polarities are selected, the pin's last stored edge is used, which in
+a time-ordered stream is the later one. ``CTRL.window_records`` stops only
+the records: released edges still update the stored times. The valid bit
+of a stored time falls once chip time has passed it by 2^38 ps, and at the
+latest by 1.5 x 2^38 ps, since only the top bits of chip time are compared.
+A change of window registers during traffic may meet an edge already in the
+array's three-cycle pipeline with part old and part new settings.
 
 Records
 -------
@@ -208,7 +216,10 @@ record of the second edge holds both kinds for its pin, and the setup bit
 tells which edge arrived.
 
 Records enter a queue of 16 records, and the record writer takes one record
-from the queue in every core cycle into the active bank. A record that finds
+from the queue in every core cycle into the active bank. The record that
+leaves the queue in a cycle frees its place for that cycle's arrivals, and an
+edge whose records don't all fit keeps its first records, in order, and
+loses the rest. A record that finds
 the queue full is dropped and counted in ``DROP_QUEUE``. A record that finds
 the active bank full while the other bank is still being sent is dropped and
 counted in ``DROP_BANK``.
@@ -219,8 +230,9 @@ Record banks and result port
 There are two banks of 256 records. The writer fills the active bank from
 address 0. When the result port is idle and the active bank holds at least
 one record, the banks swap: the filled bank is sent and the other becomes
-active and empty. Records therefore leave in the order in which they were
-made.
+active and empty. At low rates a bank can therefore carry a single record.
+Records leave in the order in which they were made, with 2 idle
+``res_clk`` cycles between banks.
 
 The result port sends each record as eight bytes, most significant first,
 one byte per ``res_clk`` cycle, with ``res_valid`` high. The bytes of a bank
