@@ -31,15 +31,15 @@ functional_checks=${CI_FUNCTIONAL_CHECKS:-lock,design,bench,mutants}
 step top_function signoff run signoff/roubaix_tia.toml -j 4 --only "$functional_checks" --out "$out/top_function"
 step group_function signoff run signoff/tia_group.toml -j 4 --only "$functional_checks" --out "$out/group_function"
 
-# partition flow through global placement
-step group_flow make tia_group-ci-flow
-step group_floorplan openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl -- tia_group build/tia_group/place.odb
-step group_floorplan_bad_input scripts/expect_failure.sh openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl -- tests/cases/bad_targets build/tia_group/place.odb
+# partition flow through placement, with its own checks
+step group_flow make tia_group-place tia_group-ci-checks
+step group_floorplan make tia_group-check-floorplan
+step group_floorplan_bad_input make tia_group-check-floorplan-bad
+step group_utilization make tia_group-utilization
 
 # constraints of both levels before routing
-step group_early signoff run signoff/tia_group.toml -j 4 --early build/tia_group/place.odb --out "$out/group_early"
-step top_synth make roubaix_tia-synth
-step top_early signoff run signoff/roubaix_tia.toml -j 4 --early build/roubaix_tia/synth.v --out "$out/top_early"
+step group_early make tia_group-early
+step top_early make roubaix_tia-early
 
 echo
 [ -z "$failures" ] || echo "failed steps:$failures"

@@ -1,0 +1,54 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+# tools
+# Every tool is held to four threads. ABC hangs where TMPDIR is long, so it is kept short.
+THREADS := 4
+export TMPDIR := /tmp
+export YOSYS_MAX_THREADS := $(THREADS)
+YOSYS := yosys
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+TCLSH := tclsh
+SIGNOFF := signoff
+
+# Tool versions go into every stage stamp, so a new tool redoes the flow.
+TOOLS := $(shell yosys -V 2>/dev/null | head -n 1) + openroad $(shell openroad -version 2>/dev/null | head -n 1)
+FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/common/abc_delay.script
+SYNTH_COMMON := flow/common/kit.tcl flow/common/design_files.tcl flow/common/abc_delay.script
+
+# $(call stage,LEVEL,STAGE,OUTPUT,INPUTS,COMMAND)
+# A stage runs again only when the content of an input has changed, which its stamp records. Its
+# output is then newer than the stamp, whatever the dates of the files that it read.
+define stage
+build/$(1)/stamps/$(2).hash: $(4) FORCE
+	@$$(TCLSH) flow/common/stamp.tcl $$@ -text '$$(TOOLS)' $(4)
+
+$(3) &: build/$(1)/stamps/$(2).hash
+	@mkdir -p build/$(1)/reports
+	@echo "$(1): $(2)"
+	@start=$$$$(date +%s); \
+	if $(5) > build/$(1)/$(2).log 2>&1; then \
+	    echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> build/$(1)/reports/runtimes.txt; \
+	else \
+	    tail -n 20 build/$(1)/$(2).log; echo "$(1): $(2) failed, see build/$(1)/$(2).log"; exit 1; \
+	fi
+	@touch $(3)
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(3)
+endef
+
+.PHONY: FORCE synth floorplan place views ci-flow
+FORCE:
+
+include $(wildcard flow/*/rules.mk)
+
+# continuous integration and protocol models
+.PHONY: ci model
+ci:
+	scripts/ci.sh
+
+model:
+	scripts/run_models.sh

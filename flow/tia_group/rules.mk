@@ -1,0 +1,55 @@
+tia_group_design ?= designs/tia_group.json
+tia_group_rtl := $(shell $(TCLSH) flow/common/design_files.tcl $(tia_group_design))
+tia_group_flow := flow/tia_group/settings.tcl $(FLOW_COMMON)
+tia_group_sdc := constraints/tia_group.func.sdc constraints/tia_group.shift.sdc
+tia_group_corners := slow typ fast
+tia_group_views := build/tia_group/views/tia_group.lef \
+    build/tia_group/views/tia_group_slow_1p08V_125C.lib \
+    build/tia_group/views/tia_group_typ_1p20V_25C.lib \
+    build/tia_group/views/tia_group_fast_1p32V_m40C.lib
+
+# stages
+tia_group_synth = DESIGN_JSON=$(tia_group_design) $(YOSYS) -c flow/tia_group/synth.tcl
+$(eval $(call stage,tia_group,synth,build/tia_group/synth.v,$(tia_group_design) $(tia_group_rtl) flow/tia_group/synth.tcl flow/tia_group/settings.tcl $(SYNTH_COMMON),$(tia_group_synth)))
+$(eval $(call stage,tia_group,floorplan,build/tia_group/floorplan.odb,build/tia_group/synth.v flow/tia_group/floorplan.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/floorplan.tcl))
+$(eval $(call stage,tia_group,scan,build/tia_group/scan.odb,build/tia_group/floorplan.odb flow/tia_group/scan.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/scan.tcl))
+$(eval $(call stage,tia_group,pdn,build/tia_group/pdn.odb,build/tia_group/scan.odb flow/tia_group/pdn.tcl $(tia_group_flow),$(OPENROAD) flow/tia_group/pdn.tcl))
+$(eval $(call stage,tia_group,place,build/tia_group/place.odb,build/tia_group/pdn.odb flow/tia_group/place.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/place.tcl))
+
+# abstract for the top, one corner a session
+tia_group_abstract = for corner in $(tia_group_corners); do LEVEL=tia_group SOURCE=place CORNER=$$$$corner $(OPENROAD) flow/common/abstract.tcl || exit 1; done
+$(eval $(call stage,tia_group,views,$(tia_group_views),build/tia_group/place.odb $(tia_group_flow) $(tia_group_sdc),$(tia_group_abstract)))
+
+# checks
+.PHONY: tia_group-check-floorplan tia_group-check-floorplan-bad tia_group-utilization tia_group-ci-checks tia_group-early tia_group-clean
+
+tia_group-check-floorplan: build/tia_group/place.odb
+	CHECK_DB=build/tia_group/place.odb CHECK_START_DB=build/tia_group/pdn.odb CHECK_TARGETS=flow/tia_group/targets.tcl LEVEL=tia_group \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/tia_group/reports/check_floorplan.txt
+
+# The check must refuse a copy of the targets with one wrong value.
+tia_group-check-floorplan-bad: build/tia_group/place.odb
+	! CHECK_DB=build/tia_group/place.odb CHECK_START_DB=build/tia_group/pdn.odb CHECK_TARGETS=tests/cases/tia_group_targets_wrong_orientation.tcl LEVEL=tia_group \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/tia_group/reports/check_floorplan_bad.txt
+
+tia_group-utilization: build/tia_group/place.odb
+	CHECK_DB=build/tia_group/pdn.odb CHECK_PLACED_DB=build/tia_group/global_place.odb LEVEL=tia_group \
+	    $(OPENROAD) scripts/measure_utilization.tcl 2>&1 | tee build/tia_group/reports/utilization.txt
+
+tia_group-ci-checks: build/tia_group/place.odb
+	for sdc in $(tia_group_sdc); do \
+	    LEVEL=tia_group SOURCE=place SDC=$$sdc $(OPENROAD) flow/common/ci_checks.tcl || exit 1; \
+	done 2>&1 | tee build/tia_group/reports/ci_checks.txt
+
+tia_group-early: build/tia_group/place.odb
+	$(SIGNOFF) run signoff/tia_group.toml --early build/tia_group/place.odb --out build/tia_group/early -j $(THREADS)
+
+tia_group-clean:
+	rm -rf build/tia_group/stamps build/tia_group/*.odb build/tia_group/*.v build/tia_group/*.log build/tia_group/reports build/tia_group/views
+
+# levels
+synth: tia_group-synth
+floorplan: tia_group-floorplan
+place: tia_group-place
+views: tia_group-views
+ci-flow: tia_group-place tia_group-ci-checks tia_group-check-floorplan tia_group-early

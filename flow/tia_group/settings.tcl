@@ -1,0 +1,58 @@
+# design
+set level tia_group
+set build_dir build/$level
+set design_json designs/$level.json
+if {[info exists ::env(DESIGN_JSON)] && $::env(DESIGN_JSON) ne ""} {
+    set design_json $::env(DESIGN_JSON)
+}
+set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set flow_sdc constraints/$level.func.sdc
+set thread_count 4
+
+# synthesis
+set synth_corner slow
+set synth_abc_period_ps 7272
+set synth_abc_driver sg13g2_buf_4
+set synth_abc_load_ff 6.0
+
+# floorplan
+set floorplan_utilization 0.54
+set floorplan_core_margin 8.0
+set floorplan_fifo_gap 64.32
+set floorplan_ring_gap 20.0
+set floorplan_halo_x 10.0
+set floorplan_halo_y 20.0
+set floorplan_min_height 400.0
+set floorplan_capture_span 40.0
+set floorplan_clock_span 12.0
+set floorplan_pin_layers {Metal2 Metal4}
+# Signals route on Metal2 to Metal5 over the cells' own Metal1, and the grid ends on TopMetal1.
+set routing_signal_layers Metal2-Metal5
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# scan
+set scan_lockup_latch sg13g2_dllrq_1
+# Capture-side flops come first, so one lockup latch sits where the chain leaves the cap_clk tree.
+set scan_clock_order {cap_clk core_clk}
+set scan_band 40.0
+
+# power grid
+set pdn_rail_width 0.44
+set pdn_strap_layer TopMetal1
+set pdn_strap_width 2.2
+set pdn_strap_pitch 75.6
+set pdn_strap_offset 13.6
+set pdn_macro_strap_width 2.4
+set pdn_macro_strap_pitch 19.2
+set pdn_macro_strap_offset 4.0
+
+# placement
+set place_port_buffer sg13g2_buf_4
+set place_held_inputs {test_mode scan_en}
+set place_density 0.62
+set place_timing_driven 1
+set place_corners {slow}
+set place_slew_margin 20
+set place_cap_margin 20
+set place_repair_timing 1
+set place_setup_margin 0.1

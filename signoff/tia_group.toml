@@ -1,0 +1,69 @@
+# The SRAMs' [[macro]] entries stand in the locked limits, which name the kit's two memories.
+include = "signoff/tia_group.limits.toml"
+design = "designs/tia_group.json"
+
+[files]
+synth = "build/tia_group/synth.v"
+odb = "build/tia_group/final.odb"
+gds = "build/tia_group/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tia_group.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tia_group.shift.sdc"]
+
+# core-side ports, registered on both sides: half the period for the outside
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# capture data from the pads beside cap_clk, captured on both edges against the clock at the pin
+[[timing.port]]
+name = "cap_data*"
+input_ns = [0.0, 5.45]
+both_edges = true
+against = "pin"
+driver = "sg13g2_buf_4"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_pin*.u_fifo.write_gray*", "g_pin*.u_fifo.write_pointer*"]
+reason = "Gray-coded FIFO write pointer from cap_clk into the core clock, a two-flop synchronizer per bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_pin*.u_fifo.read_gray*"]
+reason = "Gray-coded FIFO read pointer from the gated core clock into cap_clk for the full flag"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_receiver.published_gray*"]
+reason = "Gray-coded published coarse count from cap_clk into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_receiver.overflow_toggle*"]
+reason = "overflow toggle per pin from cap_clk into the group registers"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n", "cap_rst_n"]
+modes = ["func"]
+reason = "chip reset and capture reset request, asserted directly and released through the capture side's reset synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan chain and its lockup latch are stitched by the flow after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where the scan chain passes from the cap_clk tree to the core_clk tree"
