@@ -25,7 +25,9 @@ step() {
   grep -E "^SIGNOFF|FIGURE" "$out/$name.log" | tail -n 5 || true
 }
 
-functional_checks=${CI_FUNCTIONAL_CHECKS:-lock,design,bench,mutants}
+# Mutants join once every bench run passes; until then a run with no mutant
+# on fails, so the mutant check would measure nothing.
+functional_checks=${CI_FUNCTIONAL_CHECKS:-lock,design,bench}
 
 # function at both levels
 step top_function signoff run signoff/roubaix_tia.toml -j 4 --only "$functional_checks" --out "$out/top_function"
@@ -39,7 +41,10 @@ step group_utilization make tia_group-utilization
 
 # constraints of both levels before routing
 step group_early make tia_group-early
-step top_early make roubaix_tia-early
+step top_synth make roubaix_tia-synth
+step top_channels make roubaix_tia-channels
+step top_channels_bad_input make roubaix_tia-channels-bad
+step top_early signoff run signoff/roubaix_tia.toml -j 4 --early build/roubaix_tia/synth.v --out "$out/top_early"
 
 echo
 [ -z "$failures" ] || echo "failed steps:$failures"

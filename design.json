@@ -1,0 +1,117 @@
+{
+  "top": "roubaix_tia",
+  "files": [
+    "rtl/tia_pkg.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/sram_1p_256x48.sv",
+    "rtl/sram_1p_256x64.sv",
+    "rtl/ddr_event_rx.sv",
+    "rtl/capture_fifo.sv",
+    "rtl/time_normalizer.sv",
+    "rtl/pulse_width_checker.sv",
+    "rtl/edge_history.sv",
+    "rtl/group_merge.sv",
+    "rtl/group_regs.sv",
+    "rtl/tia_group.sv",
+    "rtl/pad_in.sv",
+    "rtl/pad_out.sv",
+    "rtl/pad_vdd.sv",
+    "rtl/pad_vss.sv",
+    "rtl/pad_iovdd.sv",
+    "rtl/pad_iovss.sv",
+    "rtl/clock_reset.sv",
+    "rtl/group_sequencer.sv",
+    "rtl/merge4.sv",
+    "rtl/window_array.sv",
+    "rtl/record_writer.sv",
+    "rtl/result_port.sv",
+    "rtl/spi_slave.sv",
+    "rtl/top_regs.sv",
+    "rtl/roubaix_tia.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.272,
+      "target_ns": 7.272
+    },
+    {
+      "port": "cap_clk0",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "cap_clk1",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "cap_clk2",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "cap_clk3",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": null,
+  "bench": {
+    "top": "roubaix_tia_tb",
+    "files": [
+      "model/tia_model.sv",
+      "tb/roubaix_tia_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 45,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=burst +seed=2",
+      "+test=order +seed=3",
+      "+test=windows +seed=4",
+      "+test=widths +seed=5",
+      "+test=overflow +seed=6",
+      "+test=spi +seed=7",
+      "+test=resets +seed=8",
+      "+test=restart +seed=9",
+      "+test=align +seed=10"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tia_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "tia_group"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/roubaix_tia/settings.tcl",
+    "sdc": [
+      "constraints/roubaix_tia.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

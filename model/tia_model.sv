@@ -1,0 +1,984 @@
+// Reference model of roubaix-tia at its pins and registers
+package tia_model;
+
+  localparam int GROUPS = 4;
+  localparam int PINS = 8;
+  localparam int WINDOWS = 4;
+  localparam int WINDOW_SLOTS = 6;
+  localparam int RING_ENTRIES = 256;
+  localparam int BANK_RECORDS = 256;
+  localparam int QUEUE_RECORDS = 16;
+
+  typedef bit [39:0] time_ps_t;
+  typedef bit [63:0] record_t;
+  typedef bit [47:0] ring_entry_t;
+
+  localparam time_ps_t HALF_RANGE = 40'h80_0000_0000;
+
+  // top registers
+  localparam bit [12:0] REG_ID = 13'h000;
+  localparam bit [12:0] REG_CTRL = 13'h001;
+  localparam bit [12:0] REG_STATUS = 13'h002;
+  localparam bit [12:0] REG_CHIP_TIME_LO = 13'h003;
+  localparam bit [12:0] REG_CHIP_TIME_HI = 13'h004;
+  localparam bit [12:0] REG_CHIP_STEP = 13'h005;
+  localparam bit [12:0] REG_EDGE_COUNT = 13'h006;
+  localparam bit [12:0] REG_RECORD_COUNT = 13'h007;
+  localparam bit [12:0] REG_DROP_QUEUE = 13'h008;
+  localparam bit [12:0] REG_DROP_BANK = 13'h009;
+  localparam bit [12:0] REG_RESTART_COUNT = 13'h00A;
+  localparam bit [12:0] REG_SNAPSHOT = 13'h00B;
+  localparam bit [12:0] REG_SNAP_EDGES = 13'h00C;
+  localparam bit [12:0] REG_SNAP_CYCLES = 13'h00D;
+
+  // group registers, offsets inside a group's space
+  localparam int GREG_PERIOD = 'h000;
+  localparam int GREG_BIN = 'h001;
+  localparam int GREG_WIDTH_MIN0 = 'h002;
+  localparam int GREG_WIDTH_MAX0 = 'h003;
+  localparam int GREG_WIDTH_MIN1 = 'h004;
+  localparam int GREG_WIDTH_MAX1 = 'h005;
+  localparam int GREG_STATUS = 'h006;
+  localparam int GREG_OVERFLOW_COUNT = 'h007;
+  localparam int GREG_RING_INDEX = 'h008;
+  localparam int GREG_EDGE_COUNT0 = 'h009;
+  localparam int GREG_EDGE_COUNT1 = 'h00A;
+  localparam int GREG_RING_HIGH = 'h00B;
+  localparam int GREG_RING = 'h200;
+
+  // register defaults
+  localparam bit [31:0] CHIP_ID = 32'h5254_4941;
+  localparam bit [31:0] CTRL_RESET = 32'h0000_0060;
+  localparam bit [23:0] PERIOD_RESET = 24'h4E_2000;
+  localparam bit [23:0] BIN_RESET = 24'h01_3880;
+  localparam bit [15:0] CHIP_STEP_RESET = 16'd7272;
+
+  // CTRL fields
+  localparam int CTRL_TRACE = 4;
+  localparam int CTRL_WIDTH_RECORDS = 5;
+  localparam int CTRL_WINDOW_RECORDS = 6;
+
+  // record kinds
+  localparam bit [1:0] KIND_WINDOW = 2'd0;
+  localparam bit [1:0] KIND_WIDTH = 2'd1;
+  localparam bit [1:0] KIND_TRACE = 2'd2;
+
+  function automatic bit [12:0] offset_address(int g);
+    return 13'h010 + 13'(g);
+  endfunction
+
+  function automatic bit [12:0] anchor_lo_address(int g);
+    return 13'h014 + 13'(2 * g);
+  endfunction
+
+  function automatic bit [12:0] anchor_hi_address(int g);
+    return 13'h015 + 13'(2 * g);
+  endfunction
+
+  function automatic bit [12:0] ref_address(int p);
+    return 13'h100 + 13'(16 * p);
+  endfunction
+
+  function automatic bit [12:0] window_ctrl_address(int p, int w);
+    return 13'h101 + 13'(16 * p + 2 * w);
+  endfunction
+
+  function automatic bit [12:0] window_bound_address(int p, int w);
+    return 13'h102 + 13'(16 * p + 2 * w);
+  endfunction
+
+  function automatic bit [12:0] group_address(int g, int register);
+    return {1'b1, 2'(g), 10'(register)};
+  endfunction
+
+  function automatic bit [12:0] ring_address(int g, int pin, int entry);
+    return group_address(g, GREG_RING + 256 * pin + entry);
+  endfunction
+
+  function automatic bit [31:0] window_ctrl_word(bit enable, bit hold, bit [1:0] own, bit [1:0] reference);
+    return {26'd0, reference, own, hold, enable};
+  endfunction
+
+  // a is earlier than b
+  function automatic bit earlier(time_ps_t a, time_ps_t b);
+    time_ps_t difference = b - a;
+    return difference != 0 && difference < HALF_RANGE;
+  endfunction
+
+  function automatic time_ps_t latest(time_ps_t a, time_ps_t b);
+    return earlier(a, b) ? b : a;
+  endfunction
+
+  function automatic time_ps_t edge_time(time_ps_t anchor, longint cycle, bit [23:0] period, bit [23:0] bin, int fine);
+    longint unsigned sum;
+    sum = longint'(cycle) * longint'(period) + longint'(fine) * longint'(bin);
+    return anchor + time_ps_t'(sum >> 8);
+  endfunction
+
+  function automatic record_t make_record(bit [1:0] kind, int pin, bit polarity, bit setup, bit [5:0] mask,
+                                          bit long_flag, bit short_flag, time_ps_t at);
+    record_t r;
+    r = '0;
+    r[63:62] = kind;
+    r[61:59] = 3'(pin);
+    r[58] = polarity;
+    r[57] = setup;
+    r[56:51] = mask;
+    r[50] = long_flag;
+    r[49] = short_flag;
+    r[39:0] = at;
+    return r;
+  endfunction
+
+  // Fields that belong to another kind of record are left unjudged.
+  function automatic record_t record_mask(record_t r);
+    if (r[63:62] == KIND_WINDOW)
+      return 64'hFFF9_FFFF_FFFF_FFFF;
+    return 64'hFC07_FFFF_FFFF_FFFF;
+  endfunction
+
+  function automatic bit same_record(record_t expected, record_t actual);
+    record_t mask;
+    mask = record_mask(expected);
+    return (expected & mask) == (actual & mask);
+  endfunction
+
+  function automatic string record_text(record_t r);
+    string kind;
+    case (r[63:62])
+      KIND_WINDOW: kind = "window";
+      KIND_WIDTH: kind = "width";
+      KIND_TRACE: kind = "trace";
+      default: kind = "kind3";
+    endcase
+    return $sformatf("%s pin %0d pol %0d setup %0d mask %02h long %0d short %0d time %0d (%016h)",
+                     kind, r[61:59], r[58], r[57], r[56:51], r[50], r[49], r[39:0], r);
+  endfunction
+
+  typedef struct {
+    int group;
+    int pin;
+    int chip_pin;
+    int epoch;
+    longint cycle;
+    bit polarity;
+    int fine;
+    realtime launched;
+    bit dropped;
+    time_ps_t at;
+    bit short_flag;
+    bit long_flag;
+    longint unsigned key;
+  } edge_t;
+
+  // One start or restart of a group. cycle_k0 counts the bench's rising edges of cap_clk.
+  typedef struct {
+    longint cycle_k0;
+    bit k0_known;
+    time_ps_t anchor;
+    bit anchor_known;
+    bit [23:0] period;
+    bit [23:0] bin;
+    longint start_cycle;
+    longint start_cap_cycle;
+    realtime start_time;
+  } epoch_t;
+
+  typedef struct {
+    int entry;
+    ring_entry_t value;
+    realtime launched;
+  } ring_write_t;
+
+  typedef struct {
+    record_t data;
+    int burst;
+    realtime received;
+  } received_t;
+
+  typedef struct {
+    bit check;
+    bit [31:0] value;
+    bit [31:0] mask;
+    bit check_error;
+    bit error;
+  } expectation_t;
+
+  typedef struct {
+    int matched;
+    int dropped;
+    int errors;
+    string first_error;
+  } comparison_t;
+
+  class chip_model;
+
+    // top registers
+    bit [31:0] ctrl;
+    bit [15:0] chip_step;
+    bit [31:0] offset[GROUPS];
+    bit [2:0] ref_pin[PINS];
+    bit [5:0] window_ctrl[PINS][WINDOWS];
+    bit [23:0] window_bound[PINS][WINDOWS];
+
+    // group registers
+    bit [23:0] period[GROUPS];
+    bit [23:0] bin[GROUPS];
+    bit [31:0] width_min[PINS];
+    bit [31:0] width_max[PINS];
+    bit overflow_seen[PINS];
+    int unsigned overflow_count[PINS];
+    int unsigned pin_edges[PINS];
+    int ring_index[PINS];
+    ring_entry_t ring[PINS][RING_ENTRIES];
+    bit ring_written[PINS][RING_ENTRIES];
+    ring_write_t ring_log[PINS][$];
+
+    // counters
+    int unsigned edge_count;
+    int unsigned record_count;
+    int unsigned drop_queue;
+    int unsigned drop_bank;
+    int unsigned restart_count[GROUPS];
+
+    // group state as driven by the bench
+    bit enabled[GROUPS];
+    bit clock_running[GROUPS];
+    epoch_t epochs[GROUPS][$];
+
+    // pulse-width state per pin
+    bit width_has_previous[PINS];
+    time_ps_t width_previous_time[PINS];
+    bit width_previous_polarity[PINS];
+    int width_previous_epoch[PINS];
+
+    // window array store
+    bit rise_valid[PINS];
+    time_ps_t rise_time[PINS];
+    bit fall_valid[PINS];
+    time_ps_t fall_time[PINS];
+
+    // last released edge, for the restart anchor
+    bit released_valid;
+    time_ps_t released_last;
+
+    // edges launched since the last resolve, and the results of the last resolve
+    edge_t pending[$];
+    edge_t released[$];
+    record_t expected[$];
+    int unsigned phase_edges;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      ctrl = CTRL_RESET;
+      chip_step = CHIP_STEP_RESET;
+      for (int g = 0; g < GROUPS; g++) begin
+        offset[g] = 0;
+        period[g] = PERIOD_RESET;
+        bin[g] = BIN_RESET;
+        restart_count[g] = 0;
+        enabled[g] = 0;
+        epochs[g].delete();
+      end
+      for (int p = 0; p < PINS; p++) begin
+        ref_pin[p] = 3'(p ^ 1);
+        for (int w = 0; w < WINDOWS; w++) begin
+          window_ctrl[p][w] = 0;
+          window_bound[p][w] = 0;
+        end
+        width_min[p] = 0;
+        width_max[p] = 0;
+        overflow_seen[p] = 0;
+        overflow_count[p] = 0;
+        pin_edges[p] = 0;
+        ring_index[p] = 0;
+        for (int e = 0; e < RING_ENTRIES; e++)
+          ring_written[p][e] = 0;
+        ring_log[p].delete();
+        width_has_previous[p] = 0;
+        rise_valid[p] = 0;
+        fall_valid[p] = 0;
+      end
+      edge_count = 0;
+      record_count = 0;
+      drop_queue = 0;
+      drop_bank = 0;
+      released_valid = 0;
+      pending.delete();
+      released.delete();
+      expected.delete();
+      phase_edges = 0;
+    endfunction
+
+    // register writes
+
+    function bit address_used(bit [12:0] address);
+      int register;
+      if (address[12]) begin
+        register = address[9:0];
+        return register <= GREG_RING_HIGH || register >= GREG_RING;
+      end
+      register = address[9:0];
+      if (address[11:10] != 0)
+        return 0;
+      if (register <= 'h00D)
+        return 1;
+      if (register >= 'h010 && register <= 'h01B)
+        return 1;
+      return register >= 'h100 && register < 'h100 + 16 * PINS;
+    endfunction
+
+    function void write_register(bit [12:0] address, bit [31:0] data);
+      int register;
+      register = address[9:0];
+      if (address[12]) begin
+        int g;
+        g = address[11:10];
+        case (register)
+          GREG_PERIOD: period[g] = data[23:0];
+          GREG_BIN: bin[g] = data[23:0];
+          GREG_WIDTH_MIN0: width_min[2 * g] = data;
+          GREG_WIDTH_MAX0: width_max[2 * g] = data;
+          GREG_WIDTH_MIN1: width_min[2 * g + 1] = data;
+          GREG_WIDTH_MAX1: width_max[2 * g + 1] = data;
+          GREG_STATUS: begin
+            if (data[0])
+              overflow_seen[2 * g] = 0;
+            if (data[1])
+              overflow_seen[2 * g + 1] = 0;
+          end
+          default: ;
+        endcase
+        return;
+      end
+      if (address[11:10] != 0)
+        return;
+      if (register == REG_CTRL) begin
+        ctrl = {25'd0, data[6:0]};
+        return;
+      end
+      if (register == REG_CHIP_STEP) begin
+        chip_step = data[15:0];
+        return;
+      end
+      if (register >= 'h010 && register <= 'h013) begin
+        offset[register - 'h010] = data;
+        return;
+      end
+      if (register >= 'h100 && register < 'h100 + 16 * PINS) begin
+        int p;
+        int slot;
+        p = (register - 'h100) / 16;
+        slot = register & 15;
+        if (slot == 0)
+          ref_pin[p] = data[2:0];
+        else if (slot <= 2 * WINDOWS) begin
+          if (slot[0])
+            window_ctrl[p][(slot - 1) / 2] = data[5:0];
+          else
+            window_bound[p][(slot - 2) / 2] = data[23:0];
+        end
+      end
+    endfunction
+
+    // Read expectations. Dynamic values are judged only with quiet set, that is
+    // when no edge or record is in flight.
+    function expectation_t expect_read(bit [12:0] address, bit quiet);
+      expectation_t e;
+      int register;
+      e.check = 1;
+      e.value = 0;
+      e.mask = 32'hFFFF_FFFF;
+      e.check_error = 1;
+      e.error = !address_used(address);
+      register = address[9:0];
+      if (e.error) begin
+        e.check = 0;
+        return e;
+      end
+      if (address[12]) begin
+        int g;
+        g = address[11:10];
+        case (register)
+          GREG_PERIOD: begin
+            e.value = {8'd0, period[g]};
+            e.mask = 32'h00FF_FFFF;
+          end
+          GREG_BIN: begin
+            e.value = {8'd0, bin[g]};
+            e.mask = 32'h00FF_FFFF;
+          end
+          GREG_WIDTH_MIN0: e.value = width_min[2 * g];
+          GREG_WIDTH_MAX0: e.value = width_max[2 * g];
+          GREG_WIDTH_MIN1: e.value = width_min[2 * g + 1];
+          GREG_WIDTH_MAX1: e.value = width_max[2 * g + 1];
+          GREG_STATUS: begin
+            e.value = {29'd0, 1'b0, overflow_seen[2 * g + 1], overflow_seen[2 * g]};
+            e.mask = 32'h0000_0003;
+            if (!clock_running[g] && enabled[g]) begin
+              e.value[2] = 1;
+              e.mask = 32'h0000_0007;
+            end
+            e.check = quiet;
+          end
+          GREG_OVERFLOW_COUNT: begin
+            e.value = {saturate16(overflow_count[2 * g + 1]), saturate16(overflow_count[2 * g])};
+            e.check = quiet;
+          end
+          GREG_RING_INDEX: begin
+            e.value = {16'd0, 8'(ring_index[2 * g + 1]), 8'(ring_index[2 * g])};
+            e.mask = 32'h0000_FFFF;
+            e.check = quiet;
+          end
+          GREG_EDGE_COUNT0: begin
+            e.value = pin_edges[2 * g];
+            e.check = quiet;
+          end
+          GREG_EDGE_COUNT1: begin
+            e.value = pin_edges[2 * g + 1];
+            e.check = quiet;
+          end
+          GREG_RING_HIGH: e.check = 0;
+          default: begin
+            int pin;
+            int entry;
+            pin = (register - GREG_RING) / 256;
+            entry = (register - GREG_RING) % 256;
+            e.check = quiet && ring_written[2 * g + pin][entry];
+            e.value = ring[2 * g + pin][entry][31:0];
+            e.check_error = 0;
+          end
+        endcase
+        return e;
+      end
+      case (register)
+        REG_ID: e.value = CHIP_ID;
+        REG_CTRL: begin
+          e.value = ctrl;
+          e.mask = 32'h0000_007F;
+        end
+        REG_STATUS: begin
+          e.check = 0;
+        end
+        REG_CHIP_TIME_LO: e.check = 0;
+        REG_CHIP_TIME_HI: e.check = 0;
+        REG_CHIP_STEP: begin
+          e.value = {16'd0, chip_step};
+          e.mask = 32'h0000_FFFF;
+        end
+        REG_EDGE_COUNT: begin
+          e.value = edge_count;
+          e.check = quiet;
+        end
+        REG_RECORD_COUNT: begin
+          e.value = record_count;
+          e.check = quiet;
+        end
+        REG_DROP_QUEUE: begin
+          e.value = drop_queue;
+          e.check = quiet;
+        end
+        REG_DROP_BANK: begin
+          e.value = drop_bank;
+          e.check = quiet;
+        end
+        REG_RESTART_COUNT: begin
+          for (int g = 0; g < GROUPS; g++)
+            e.value[8 * g +: 8] = 8'(restart_count[g]);
+        end
+        REG_SNAPSHOT: begin
+          e.check = 0;
+          e.check_error = 0;
+        end
+        REG_SNAP_EDGES: e.check = 0;
+        REG_SNAP_CYCLES: e.check = 0;
+        default: begin
+          if (register >= 'h010 && register <= 'h013)
+            e.value = offset[register - 'h010];
+          else if (register >= 'h014 && register <= 'h01B) begin
+            int g;
+            g = (register - 'h014) / 2;
+            if (epochs[g].size() == 0)
+              e.value = 0;
+            else if (!epochs[g][$].anchor_known)
+              e.check = 0;
+            else if (register[0] == 0)
+              e.value = epochs[g][$].anchor[31:0];
+            else begin
+              e.value = {24'd0, epochs[g][$].anchor[39:32]};
+              e.mask = 32'h0000_00FF;
+            end
+          end else begin
+            int p;
+            int slot;
+            p = (register - 'h100) / 16;
+            slot = register & 15;
+            if (slot == 0) begin
+              e.value = {29'd0, ref_pin[p]};
+              e.mask = 32'h0000_0007;
+            end else if (slot > 2 * WINDOWS) begin
+              e.value = 0;
+            end else if (slot[0]) begin
+              e.value = {26'd0, window_ctrl[p][(slot - 1) / 2]};
+              e.mask = 32'h0000_003F;
+            end else begin
+              e.value = {8'd0, window_bound[p][(slot - 2) / 2]};
+              e.mask = 32'h00FF_FFFF;
+            end
+          end
+        end
+      endcase
+      return e;
+    endfunction
+
+    function bit [15:0] saturate16(int unsigned count);
+      return count > 65535 ? 16'hFFFF : 16'(count);
+    endfunction
+
+    // Top STATUS in a settled state. Bits with no settled meaning are masked.
+    function expectation_t expect_status();
+      expectation_t e;
+      e.check = 1;
+      e.check_error = 1;
+      e.error = 0;
+      e.value = 0;
+      e.mask = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (enabled[g] && clock_running[g]) begin
+          e.value[g] = 1;
+          e.value[4 + g] = 1;
+          e.value[8 + g] = 0;
+          e.mask[g] = 1;
+          e.mask[4 + g] = 1;
+          e.mask[8 + g] = 1;
+        end else if (enabled[g]) begin
+          e.value[g] = 0;
+          e.value[4 + g] = 0;
+          e.value[8 + g] = 1;
+          e.value[12 + g] = 1;
+          e.mask[g] = 1;
+          e.mask[4 + g] = 1;
+          e.mask[8 + g] = 1;
+          e.mask[12 + g] = 1;
+        end else begin
+          e.value[4 + g] = 0;
+          e.mask[4 + g] = 1;
+          if (!clock_running[g]) begin
+            e.value[g] = 0;
+            e.mask[g] = 1;
+          end
+        end
+      end
+      return e;
+    endfunction
+
+    // starts and restarts
+
+    function int start_epoch(int g, longint cycle_k0, bit k0_known, longint start_cycle, longint start_cap_cycle,
+                             realtime start_time);
+      epoch_t e;
+      e.cycle_k0 = cycle_k0;
+      e.start_cap_cycle = start_cap_cycle;
+      e.k0_known = k0_known;
+      e.anchor = 0;
+      e.anchor_known = 0;
+      e.period = period[g];
+      e.bin = bin[g];
+      e.start_cycle = start_cycle;
+      e.start_time = start_time;
+      epochs[g].push_back(e);
+      restart_count[g]++;
+      return epochs[g].size() - 1;
+    endfunction
+
+    function int current_epoch(int g);
+      return epochs[g].size() - 1;
+    endfunction
+
+    function void set_anchor(int g, int epoch, time_ps_t anchor);
+      epochs[g][epoch].anchor = anchor;
+      epochs[g][epoch].anchor_known = 1;
+    endfunction
+
+    function void set_k0(int g, int epoch, longint cycle_k0);
+      epochs[g][epoch].cycle_k0 = cycle_k0;
+      epochs[g][epoch].k0_known = 1;
+    endfunction
+
+    function time_ps_t time_of(int g, int epoch, longint cycle, int fine);
+      epoch_t e;
+      e = epochs[g][epoch];
+      return edge_time(e.anchor, cycle - e.cycle_k0, e.period, e.bin, fine);
+    endfunction
+
+    // Finds the capture cycle and fine code whose time is exactly the target, or the
+    // latest one before it when no code hits it.
+    function void cycle_for_time(int g, int epoch, time_ps_t target, output longint cycle, output int fine);
+      epoch_t e;
+      time_ps_t relative;
+      longint unsigned scaled;
+      longint n;
+      e = epochs[g][epoch];
+      relative = target - e.anchor;
+      scaled = longint'(relative) * 256;
+      n = longint'(scaled / longint'(e.period));
+      cycle = e.cycle_k0 + n;
+      fine = 0;
+      for (int f = 63; f >= 0; f--) begin
+        time_ps_t candidate;
+        candidate = time_of(g, epoch, cycle, f);
+        if (!earlier(target, candidate)) begin
+          fine = f;
+          break;
+        end
+      end
+    endfunction
+
+    // edges
+
+    function void add_edge(int g, int pin, longint cycle, bit polarity, int fine, realtime launched);
+      edge_t e;
+      e.group = g;
+      e.pin = pin;
+      e.chip_pin = 2 * g + pin;
+      e.epoch = current_epoch(g);
+      e.cycle = cycle;
+      e.polarity = polarity;
+      e.fine = fine;
+      e.launched = launched;
+      e.dropped = 0;
+      e.at = 0;
+      e.short_flag = 0;
+      e.long_flag = 0;
+      e.key = 0;
+      pending.push_back(e);
+    endfunction
+
+    function int pending_count();
+      int n;
+      n = 0;
+      foreach (pending[i])
+        if (!pending[i].dropped)
+          n++;
+      return n;
+    endfunction
+
+    // Marks the last count edges of one pin, launched at or after from_time, as lost at a full FIFO.
+    function void drop_last(int chip_pin, int count, realtime from_time);
+      int marked;
+      marked = 0;
+      for (int i = pending.size() - 1; i >= 0 && marked < count; i--) begin
+        if (pending[i].chip_pin == chip_pin && pending[i].launched >= from_time && !pending[i].dropped) begin
+          pending[i].dropped = 1;
+          marked++;
+        end
+      end
+      overflow_count[chip_pin] += count;
+      if (count > 0)
+        overflow_seen[chip_pin] = 1;
+    endfunction
+
+    // Every edge of the phase needs its epoch's anchor and k0.
+    function string unresolved();
+      foreach (pending[i]) begin
+        epoch_t e;
+        e = epochs[pending[i].group][pending[i].epoch];
+        if (!e.anchor_known || !e.k0_known)
+          return $sformatf("group %0d epoch %0d has no %s", pending[i].group, pending[i].epoch,
+                           e.anchor_known ? "k0" : "anchor");
+      end
+      return "";
+    endfunction
+
+    function bit stored_latest(int p, bit [1:0] polarities, output time_ps_t at);
+      bit found;
+      found = 0;
+      at = 0;
+      if (polarities[0] && rise_valid[p]) begin
+        at = rise_time[p];
+        found = 1;
+      end
+      if (polarities[1] && fall_valid[p]) begin
+        if (!found || earlier(at, fall_time[p]))
+          at = fall_time[p];
+        found = 1;
+      end
+      return found;
+    endfunction
+
+    // Window checks of one released edge against the store as it stood before it.
+    function void check_windows(edge_t e, ref record_t out[$]);
+      bit [1:0] arriving;
+      bit [5:0] mask;
+      time_ps_t stored;
+      bit [5:0] own_mask;
+      int own_index;
+      int q;
+      q = e.chip_pin;
+      arriving = e.polarity ? 2'b01 : 2'b10;
+
+      mask = 0;
+      for (int w = 0; w < WINDOWS; w++) begin
+        bit [5:0] c;
+        int r;
+        c = window_ctrl[q][w];
+        r = ref_pin[q];
+        if (!c[0] || (c[3:2] & arriving) == 0)
+          continue;
+        if (!stored_latest(r, c[5:4], stored))
+          continue;
+        if (c[1]) begin
+          if (40'(e.at - stored) < 40'(window_bound[q][w]))
+            mask[w] = 1;
+        end else if (r != q && stored == e.at && window_bound[q][w] != 0) begin
+          mask[w] = 1;
+        end
+      end
+      // A pin that is its own reference gets one record, setup bit 0, with both kinds.
+      own_mask = mask;
+      own_index = out.size();
+      if (mask != 0)
+        out.push_back(make_record(KIND_WINDOW, q, e.polarity, 0, mask, 0, 0, e.at));
+
+      for (int p = 0; p < PINS; p++) begin
+        if (ref_pin[p] != q)
+          continue;
+        mask = 0;
+        for (int w = 0; w < WINDOWS; w++) begin
+          bit [5:0] c;
+          c = window_ctrl[p][w];
+          if (!c[0] || (c[5:4] & arriving) == 0)
+            continue;
+          if (!stored_latest(p, c[3:2], stored))
+            continue;
+          if (!c[1]) begin
+            if (40'(e.at - stored) < 40'(window_bound[p][w]))
+              mask[w] = 1;
+          end else if (p != q && stored == e.at && window_bound[p][w] != 0) begin
+            mask[w] = 1;
+          end
+        end
+        if (p == q && mask != 0) begin
+          if (own_mask != 0)
+            out[own_index] = make_record(KIND_WINDOW, q, e.polarity, 0, own_mask | mask, 0, 0, e.at);
+          else
+            out.insert(own_index, make_record(KIND_WINDOW, q, e.polarity, 0, own_mask | mask, 0, 0, e.at));
+          own_mask = own_mask | mask;
+        end else if (mask != 0) begin
+          out.push_back(make_record(KIND_WINDOW, p, e.polarity, 1, mask, 0, 0, e.at));
+        end
+      end
+
+      if (e.polarity) begin
+        rise_valid[q] = 1;
+        rise_time[q] = e.at;
+      end else begin
+        fall_valid[q] = 1;
+        fall_time[q] = e.at;
+      end
+    endfunction
+
+    // Times, widths, rings and the release order of every edge of the phase, then the
+    // records in the order the chip makes them.
+    function void resolve();
+      edge_t ordered[$];
+      time_ps_t base;
+      bit have_base;
+
+      released.delete();
+      expected.delete();
+      have_base = 0;
+      base = 0;
+
+      foreach (pending[i]) begin
+        edge_t e;
+        e = pending[i];
+        e.at = time_of(e.group, e.epoch, e.cycle, e.fine);
+        pending[i] = e;
+      end
+
+      // pulse widths and rings, in each pin's own order
+      for (int p = 0; p < PINS; p++) begin
+        edge_t own[$];
+        foreach (pending[i])
+          if (pending[i].chip_pin == p && !pending[i].dropped)
+            own.push_back(pending[i]);
+        foreach (own[i]) begin
+          edge_t e;
+          e = own[i];
+          e.short_flag = 0;
+          e.long_flag = 0;
+          if (width_has_previous[p] && width_previous_epoch[p] == e.epoch && width_previous_polarity[p] != e.polarity) begin
+            time_ps_t width;
+            width = e.at - width_previous_time[p];
+            if (width_min[p] != 0 && width < 40'(width_min[p]))
+              e.short_flag = 1;
+            if (width_max[p] != 0 && width > 40'(width_max[p]))
+              e.long_flag = 1;
+          end
+          width_has_previous[p] = 1;
+          width_previous_time[p] = e.at;
+          width_previous_polarity[p] = e.polarity;
+          width_previous_epoch[p] = e.epoch;
+          ring[p][ring_index[p]] = {1'b1, e.polarity, e.short_flag, e.long_flag, 4'd0, e.at};
+          ring_written[p][ring_index[p]] = 1;
+          ring_log[p].push_back('{ring_index[p], ring[p][ring_index[p]], e.launched});
+          ring_index[p] = (ring_index[p] + 1) % RING_ENTRIES;
+          pin_edges[p]++;
+          if (!have_base) begin
+            base = e.at - 40'h40_0000_0000;
+            have_base = 1;
+          end
+          ordered.push_back(e);
+        end
+      end
+
+      foreach (ordered[i])
+        ordered[i].key = {21'd0, 40'(ordered[i].at - base), 3'(ordered[i].chip_pin)};
+      ordered.sort() with (item.key);
+
+      foreach (ordered[i]) begin
+        edge_t e;
+        e = ordered[i];
+        released.push_back(e);
+        if (ctrl[CTRL_TRACE])
+          expected.push_back(make_record(KIND_TRACE, e.chip_pin, e.polarity, 0, 0, e.long_flag, e.short_flag, e.at));
+        if (ctrl[CTRL_WIDTH_RECORDS] && (e.long_flag || e.short_flag))
+          expected.push_back(make_record(KIND_WIDTH, e.chip_pin, e.polarity, 0, 0, e.long_flag, e.short_flag, e.at));
+        if (ctrl[CTRL_WINDOW_RECORDS])
+          check_windows(e, expected);
+        released_valid = 1;
+        released_last = e.at;
+      end
+      edge_count += ordered.size();
+      phase_edges = ordered.size();
+      pending.delete();
+    endfunction
+
+    // Compares the records received in a phase with the expected ones. Records may be
+    // missing only where drops are allowed. With bank_rule set, each run of received
+    // records between two gaps must be one full bank.
+    function comparison_t compare(const ref received_t got[$], input bit allow_drops, input bit bank_rule);
+      comparison_t c;
+      int j;
+      int run;
+      int gaps;
+      c.matched = 0;
+      c.dropped = 0;
+      c.errors = 0;
+      c.first_error = "";
+      j = 0;
+      run = 0;
+      gaps = 0;
+      foreach (got[i]) begin
+        int k;
+        k = j;
+        while (k < expected.size() && !same_record(expected[k], got[i].data))
+          k++;
+        if (k == expected.size()) begin
+          c.errors++;
+          if (c.first_error == "")
+            c.first_error = $sformatf("record %0d received at %0.1f ns is not expected here: %s; next expected %s",
+                                      i, got[i].received, record_text(got[i].data),
+                                      j < expected.size() ? record_text(expected[j]) : "none");
+          continue;
+        end
+        if (k > j) begin
+          if (!allow_drops) begin
+            c.errors++;
+            if (c.first_error == "")
+              c.first_error = $sformatf("record %0d received at %0.1f ns: %0d expected records missing before it, first %s; received %s",
+                                        i, got[i].received, k - j, record_text(expected[j]), record_text(got[i].data));
+          end else if (bank_rule && (gaps == 0 ? run < BANK_RECORDS : run != BANK_RECORDS)) begin
+            c.errors++;
+            if (c.first_error == "")
+              c.first_error = $sformatf("records dropped after a run of %0d received records, not after a full bank (record %0d at %0.1f ns)",
+                                        run, i, got[i].received);
+          end
+          if (k > j) begin
+            gaps++;
+            run = 0;
+          end
+          c.dropped += k - j;
+        end
+        run++;
+        c.matched++;
+        j = k + 1;
+      end
+      if (j < expected.size()) begin
+        if (!allow_drops) begin
+          c.errors++;
+          if (c.first_error == "")
+            c.first_error = $sformatf("%0d expected records never received, first %s", expected.size() - j, record_text(expected[j]));
+        end else if (bank_rule && (gaps == 0 ? run < BANK_RECORDS : run != BANK_RECORDS)) begin
+          c.errors++;
+          if (c.first_error == "")
+            c.first_error = $sformatf("last %0d records dropped after a run of %0d received records, not after a full bank",
+                                      expected.size() - j, run);
+        end
+        c.dropped += expected.size() - j;
+      end
+      return c;
+    endfunction
+
+    function void account(comparison_t c, int unsigned queue_drops);
+      record_count += c.matched;
+      drop_queue += queue_drops;
+      drop_bank += c.dropped - queue_drops;
+    endfunction
+
+    // A ring read at read_time may return the entry's newest value or, when that value's
+    // edge was launched less than settle ns before the read, the one it replaced.
+    function bit ring_read_matches(int p, int entry, realtime read_time, realtime settle, bit [31:0] value,
+                                   output ring_entry_t matched);
+      ring_write_t newest;
+      ring_write_t older;
+      bit have_newest;
+      bit have_older;
+      have_newest = 0;
+      have_older = 0;
+      matched = 0;
+      foreach (ring_log[p][i]) begin
+        if (ring_log[p][i].entry != entry || ring_log[p][i].launched >= read_time)
+          continue;
+        older = newest;
+        have_older = have_newest;
+        newest = ring_log[p][i];
+        have_newest = 1;
+      end
+      if (have_newest && newest.value[31:0] == value) begin
+        matched = newest.value;
+        return 1;
+      end
+      if (have_newest && have_older && read_time - newest.launched < settle && older.value[31:0] == value) begin
+        matched = older.value;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // Latest time of any edge of the phase or of the last release, for anchor bounds.
+    function bit latest_known_time(output time_ps_t at);
+      bit found;
+      found = released_valid;
+      at = released_last;
+      foreach (pending[i]) begin
+        epoch_t e;
+        time_ps_t t;
+        e = epochs[pending[i].group][pending[i].epoch];
+        if (!e.anchor_known || !e.k0_known)
+          continue;
+        t = time_of(pending[i].group, pending[i].epoch, pending[i].cycle, pending[i].fine);
+        if (!found || earlier(at, t))
+          at = t;
+        found = 1;
+      end
+      return found;
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1287 @@
+`timescale 1ns/1ps
+
+// Verdicts and random numbers of the testbench. They are classes so that Verilator
+// keeps them out of line; module tasks are inlined at every call.
+package tia_bench;
+
+  class verdict;
+    int errors;
+    int limit;
+    string test;
+
+    function new(int limit);
+      this.errors = 0;
+      this.limit = limit;
+      this.test = "";
+    endfunction
+
+    // Front-end rules that a planned edge must keep: a bench fault, still a failure.
+    function void check_edge(int p, longint cycle, longint allowed, longint current, longint stop_at, bit enabled, bit taken);
+      if (cycle < allowed || cycle <= current)
+        fail($sformatf("stimulus: edge of pin %0d planned in cycle %0d, its group accepts from %0d and is at %0d", p, cycle, allowed, current));
+      if (stop_at >= 0 && cycle > stop_at - 4)
+        fail($sformatf("stimulus: edge of pin %0d planned in cycle %0d, within four cycles of the stop", p, cycle));
+      if (!enabled)
+        fail($sformatf("stimulus: edge of pin %0d planned while its group is disabled", p));
+      if (taken)
+        fail($sformatf("stimulus: two edges of pin %0d planned in cycle %0d", p, cycle));
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      $display("ERROR at %0.1f ns in %s: %s", $realtime, test, message);
+      if (errors >= limit) begin
+        $display("BENCH FAIL %0d errors in %s", errors, test);
+        $finish;
+      end
+    endfunction
+  endclass
+
+  class random_source;
+    bit [63:0] state;
+
+    function new(int seed);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+      void'(next());
+    endfunction
+
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[47:16];
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return next() % 100 < percent;
+    endfunction
+
+    function real between(real low, real high);
+      return low + (high - low) * real'(next() % 10000) / 10000.0;
+    endfunction
+  endclass
+
+endpackage
+
+// Self-checking top-level testbench of roubaix-tia
+module roubaix_tia_tb;
+  import tia_bench::*;
+  import tia_model::*;
+
+  localparam real SPI_HALF_NS = 50.0;
+  localparam real SPI_GAP_NS = 100.0;
+  localparam int MAX_ERRORS = 10;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // drop rules of a checkpoint
+  localparam int NO_DROPS = 0;
+  localparam int BANK_DROPS = 1;
+  localparam int QUEUE_DROPS = 2;
+  localparam int LOSS_ALLOWED = 3;
+
+  // anchor expectations
+  localparam int ANCHOR_RANGE = 0;
+  localparam int ANCHOR_EXACT = 1;
+  localparam int ANCHOR_CHIP = 2;
+
+  // pins of the chip
+  logic core_clk;
+  logic rst_n;
+  logic [3:0] cap_clk;
+  logic [7:0] cap_data [4];
+  wire res_clk;
+  wire [7:0] res_data;
+  wire res_valid;
+  logic spi_sclk;
+  logic spi_cs_n;
+  logic spi_mosi;
+  wire spi_miso;
+  logic test_mode;
+  logic scan_en;
+  logic [4:0] scan_in;
+  wire [4:0] scan_out;
+
+  roubaix_tia dut (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .cap_clk0(cap_clk[0]),
+    .cap_clk1(cap_clk[1]),
+    .cap_clk2(cap_clk[2]),
+    .cap_clk3(cap_clk[3]),
+    .cap_data0(cap_data[0]),
+    .cap_data1(cap_data[1]),
+    .cap_data2(cap_data[2]),
+    .cap_data3(cap_data[3]),
+    .res_clk(res_clk),
+    .res_data(res_data),
+    .res_valid(res_valid),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  chip_model model;
+  verdict bench_verdict;
+  random_source rng;
+  int resets_seen;
+  string test_name;
+  int seed;
+  real core_period_ns;
+  bit judging;
+
+  function automatic int unsigned random32();
+    return rng.next();
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return rng.range(low, high);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return rng.chance(percent);
+  endfunction
+
+  function automatic real random_real(real low, real high);
+    return rng.between(low, high);
+  endfunction
+
+  function automatic void fail(string message);
+    bench_verdict.fail(message);
+  endfunction
+
+  function automatic void stimulus_error(string message);
+    fail({"stimulus broke a front-end rule: ", message});
+  endfunction
+
+  // core clock, free-running cycle count and the cycle in which the chip reset ended
+  longint core_cycle;
+  longint release_cycle;
+  realtime reset_release_time;
+
+  initial begin
+    core_clk = 0;
+    wait (core_period_ns > 0.0);
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ns(real ns);
+    if (ns > 0.0)
+      #(ns);
+  endtask
+
+  // chip time bounds, from CHIP_STEP writes with the cycles they may take effect in
+  typedef struct {
+    longint first;
+    longint last;
+    bit [15:0] step;
+  } step_change_t;
+  step_change_t step_changes[$];
+
+  function automatic longint unsigned chip_time_at(longint cycle, bit upper);
+    longint unsigned total;
+    longint start;
+    total = 0;
+    foreach (step_changes[i]) begin
+      longint change;
+      longint span;
+      longint signed_step;
+      signed_step = i == 0 ? longint'(step_changes[i].step) : longint'(step_changes[i].step) - longint'(step_changes[i - 1].step);
+      if (signed_step >= 0)
+        change = upper ? step_changes[i].first : step_changes[i].last;
+      else
+        change = upper ? step_changes[i].last : step_changes[i].first;
+      span = cycle - change;
+      if (span > 0)
+        total += longint'(signed_step * span);
+    end
+    return total;
+  endfunction
+
+  function automatic time_ps_t chip_time_low(longint cycle);
+    return time_ps_t'(chip_time_at(cycle, 0));
+  endfunction
+
+  function automatic time_ps_t chip_time_high(longint cycle);
+    return time_ps_t'(chip_time_at(cycle, 1));
+  endfunction
+
+  // capture clocks and front ends
+  real cap_half_ns[4];
+  bit cap_request[4];
+  bit cap_running[4];
+  longint cap_cycle[4];
+  longint cap_stop_at[4];
+  longint first_allowed[4];
+  realtime cap_stopped_time[4];
+  realtime cap_rise_time[4];
+  realtime run_start_time[4];
+  longint run_first_cycle[4];
+  bit [7:0] plan[8][longint];
+  bit pin_level[8];
+  bit random_data_when_idle;
+
+  function automatic bit [7:0] idle_word();
+    bit [7:0] w;
+    w = 8'(random32());
+    w[7] = 0;
+    return w;
+  endfunction
+
+  function automatic void launch_word(int g, int pin, longint cycle);
+    int p;
+    p = 2 * g + pin;
+    if (plan[p].exists(cycle)) begin
+      bit [7:0] w;
+      w = plan[p][cycle];
+      plan[p].delete(cycle);
+      cap_data[g] = w;
+      if (judging)
+        model.add_edge(g, pin, cycle, w[6], w[5:0], $realtime);
+    end else begin
+      cap_data[g] = random_data_when_idle ? idle_word() : 8'h00;
+    end
+  endfunction
+
+  function automatic void on_clock_start(int g);
+    if (cap_stopped_time[g] > 0.0 && $realtime - cap_stopped_time[g] < 32.0 * core_period_ns - 0.001)
+      stimulus_error($sformatf("group %0d stopped for only %0.3f ns", g, $realtime - cap_stopped_time[g]));
+    cap_running[g] = 1;
+    model.clock_running[g] = 1;
+    run_start_time[g] = $realtime;
+    run_first_cycle[g] = cap_cycle[g] + 1;
+    if (judging && model.enabled[g]) begin
+      void'(model.start_epoch(g, cap_cycle[g] + 3, 1, core_cycle, cap_cycle[g], $realtime));
+      first_allowed[g] = cap_cycle[g] + 5;
+    end else begin
+      first_allowed[g] = NEVER;
+    end
+  endfunction
+
+  function automatic void on_clock_stop(int g);
+    cap_running[g] = 0;
+    model.clock_running[g] = 0;
+    cap_stopped_time[g] = $realtime;
+    cap_stop_at[g] = -1;
+    first_allowed[g] = NEVER;
+    for (int pin = 0; pin < 2; pin++)
+      if (plan[2 * g + pin].num() != 0)
+        stimulus_error($sformatf("group %0d stopped with %0d edges still planned on pin %0d", g, plan[2 * g + pin].num(), pin));
+  endfunction
+
+  // The data change on the first core clock edge 1.0 to 4.5 ns after the capture edge, when
+  // there is one, so that they share its time step. That saves about a fifth of the run time.
+  function automatic real launch_delay();
+    real half;
+    real next_edge;
+    half = core_period_ns / 2.0;
+    next_edge = $ceil(($realtime + 1.0) / half - 0.0001) * half;
+    if (next_edge - $realtime <= 4.5)
+      return next_edge - $realtime;
+    return random_real(1.0, 4.5);
+  endfunction
+
+  for (genvar g = 0; g < 4; g++) begin : capture
+    initial begin
+      real delay;
+      cap_clk[g] = 0;
+      cap_data[g] = 0;
+      forever begin
+        wait (cap_request[g] == 1);
+        if (!cap_running[g])
+          on_clock_start(g);
+        cap_clk[g] = 1;
+        cap_cycle[g]++;
+        cap_rise_time[g] = $realtime;
+        delay = launch_delay();
+        #(delay);
+        launch_word(g, 0, cap_cycle[g]);
+        #(cap_half_ns[g] - delay);
+        cap_clk[g] = 0;
+        delay = launch_delay();
+        #(delay);
+        launch_word(g, 1, cap_cycle[g]);
+        #(cap_half_ns[g] - delay);
+        if (cap_cycle[g] == cap_stop_at[g]) begin
+          cap_request[g] = 0;
+          on_clock_stop(g);
+        end
+      end
+    end
+  end
+
+  task automatic start_clock(int g);
+    if (cap_running[g] || cap_request[g])
+      stimulus_error($sformatf("group %0d started twice", g));
+    cap_request[g] = 1;
+    #0.001;
+  endtask
+
+  // Stops the clock once the given cycle is complete. The front end sends nothing in the last four.
+  task automatic stop_clock_after(int g, longint last);
+    for (int pin = 0; pin < 2; pin++)
+      foreach (plan[2 * g + pin][c])
+        if (c > last - 4)
+          stimulus_error($sformatf("group %0d stops after cycle %0d with an edge planned in cycle %0d", g, last, c));
+    if (last <= cap_cycle[g])
+      stimulus_error($sformatf("group %0d stop after cycle %0d is in the past", g, last));
+    cap_stop_at[g] = last;
+  endtask
+
+  task automatic stop_clock(int g);
+    longint last;
+    last = cap_cycle[g] + 1;
+    for (int pin = 0; pin < 2; pin++)
+      foreach (plan[2 * g + pin][c])
+        if (c + 4 > last)
+          last = c + 4;
+    stop_clock_after(g, last);
+  endtask
+
+  task automatic wait_stopped(int g);
+    while (cap_running[g])
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_cycle(int g, longint cycle);
+    while (cap_cycle[g] < cycle)
+      @(posedge core_clk);
+  endtask
+
+  function automatic void put_edge(int g, int pin, longint cycle, bit polarity, int fine);
+    int p;
+    p = 2 * g + pin;
+    bench_verdict.check_edge(p, cycle, first_allowed[g], cap_cycle[g], cap_stop_at[g], model.enabled[g], plan[p].exists(cycle));
+    plan[p][cycle] = {1'b1, polarity, 6'(fine)};
+    pin_level[p] = polarity;
+  endfunction
+
+  // An edge of the opposite polarity to the pin's last one.
+  function automatic void put_toggle(int g, int pin, longint cycle, int fine);
+    put_edge(g, pin, cycle, !pin_level[2 * g + pin], fine);
+  endfunction
+
+  // Random edges on one pin, in each cycle with the given chance.
+  function automatic int put_stream(int g, int pin, longint first, int cycles, int percent, int same_polarity_percent);
+    int count;
+    count = 0;
+    for (longint c = first; c < first + cycles; c++) begin
+      if (!chance(percent))
+        continue;
+      if (chance(same_polarity_percent))
+        put_edge(g, pin, c, pin_level[2 * g + pin], random_range(0, 63));
+      else
+        put_toggle(g, pin, c, random_range(0, 63));
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic longint next_cycle(int g, int margin);
+    longint c;
+    c = cap_cycle[g] + margin;
+    if (c < first_allowed[g])
+      c = first_allowed[g];
+    return c;
+  endfunction
+
+  function automatic bit planned(int g);
+    return plan[2 * g].num() != 0 || plan[2 * g + 1].num() != 0;
+  endfunction
+
+  task automatic wait_planned_out();
+    for (int g = 0; g < 4; g++)
+      while (planned(g))
+        @(posedge core_clk);
+  endtask
+
+  // SPI master, mode 0 at 10 MHz
+  bit spi_busy;
+  longint spi_read_cycle;
+  realtime spi_read_time;
+  longint spi_write_cycle;
+  realtime spi_write_time;
+  realtime spi_cs_rise_time;
+  longint spi_write_cap_cycle[4];
+
+  // One process drives every frame, so that the frame code exists once in the compiled bench.
+  bit spi_request;
+  bit spi_request_write;
+  bit [12:0] spi_request_address;
+  bit [31:0] spi_request_data;
+  int spi_request_bits;
+  bit [31:0] spi_answer_data;
+  bit spi_answer_error;
+
+  initial begin : spi_master
+    bit [63:0] mosi_bits;
+    bit [63:0] miso_bits;
+    bit early;
+    int resets_before;
+    spi_request = 0;
+    forever begin
+      wait (spi_request == 1);
+      resets_before = rst_n ? resets_seen : -1;
+      mosi_bits = {spi_request_write, 2'b00, spi_request_address, 8'(random32()), spi_request_data, 8'(random32())};
+      miso_bits = '0;
+      early = 0;
+      spi_cs_n = 0;
+      spi_mosi = mosi_bits[63];
+      #(SPI_HALF_NS);
+      for (int i = 0; i < spi_request_bits; i++) begin
+        spi_sclk = 1;
+        miso_bits[63 - i] = spi_miso;
+        if (!rst_n)
+          resets_before = -1;
+        if (resets_seen == resets_before && i >= 16 && miso_bits[63 - i] !== early && (i < 24 || i > 55 || !spi_request_write))
+          fail($sformatf("spi_miso bit %0d changed later than 40 ns after spi_sclk fell (address %03h)", i, spi_request_address));
+        if (resets_seen == resets_before && i >= 16 && i < 24 && spi_miso !== 1'b0)
+          fail($sformatf("spi_miso is not 0 in turnaround bit %0d of a frame to %03h", i, spi_request_address));
+        if (i == 15) begin
+          spi_read_cycle = core_cycle;
+          spi_read_time = $realtime;
+        end
+        if (i == 55) begin
+          spi_write_cycle = core_cycle;
+          spi_write_time = $realtime;
+          for (int g = 0; g < 4; g++)
+            spi_write_cap_cycle[g] = cap_cycle[g];
+        end
+        #(SPI_HALF_NS);
+        spi_sclk = 0;
+        #5.0;
+        if (i < 63)
+          spi_mosi = mosi_bits[62 - i];
+        #35.0;
+        early = spi_miso;
+        #(SPI_HALF_NS - 40.0);
+      end
+      spi_cs_n = 1;
+      spi_cs_rise_time = $realtime;
+      spi_mosi = random32() % 2;
+      spi_answer_data = miso_bits[39:8];
+      spi_answer_error = miso_bits[0];
+      if (spi_request_bits == 64 && resets_seen == resets_before && miso_bits[7:1] != 7'b101_0000)
+        fail($sformatf("SPI status of a frame to %03h is %02h, not 1010000e", spi_request_address, miso_bits[7:0]));
+      #(SPI_GAP_NS);
+      spi_request = 0;
+    end
+  end
+
+  task automatic spi_frame(input bit write, input bit [12:0] address, input bit [31:0] data_out,
+                           output bit [31:0] data_in, output bit error, input int bits = 64);
+    while (spi_busy)
+      @(posedge core_clk);
+    spi_busy = 1;
+    spi_request_write = write;
+    spi_request_address = address;
+    spi_request_data = data_out;
+    spi_request_bits = bits;
+    spi_request = 1;
+    wait (spi_request == 0);
+    data_in = spi_answer_data;
+    error = spi_answer_error;
+    spi_busy = 0;
+  endtask
+
+  function automatic string address_text(bit [12:0] address);
+    if (address[12])
+      return $sformatf("group %0d register %03h", address[11:10], address[9:0]);
+    return $sformatf("top register %03h", address[9:0]);
+  endfunction
+
+  function automatic void note_write(bit [12:0] address, bit [31:0] data);
+    bit [3:0] enable_before;
+    if (!model.address_used(address))
+      return;
+    for (int g = 0; g < 4; g++)
+      enable_before[g] = model.enabled[g];
+    model.write_register(address, data);
+    if (address == REG_CHIP_STEP)
+      step_changes.push_back('{spi_write_cycle, spi_write_cycle + 16, data[15:0]});
+    if (address != REG_CTRL)
+      return;
+    for (int g = 0; g < 4; g++) begin
+      bit now_enabled;
+      now_enabled = data[g];
+      model.enabled[g] = now_enabled;
+      if (now_enabled && !enable_before[g] && cap_running[g]) begin
+        void'(model.start_epoch(g, spi_write_cap_cycle[g], 0, spi_write_cycle, spi_write_cap_cycle[g], spi_write_time));
+        first_allowed[g] = spi_write_cap_cycle[g] + 16;
+        if (first_allowed[g] <= cap_cycle[g])
+          first_allowed[g] = cap_cycle[g] + 1;
+      end
+      if (!now_enabled && enable_before[g]) begin
+        if (planned(g))
+          stimulus_error($sformatf("group %0d disabled with edges planned", g));
+        first_allowed[g] = NEVER;
+      end
+    end
+  endfunction
+
+  task automatic do_spi_write(bit [12:0] address, bit [31:0] data, input int bits = 64);
+    bit [31:0] ignored;
+    bit error;
+    spi_frame(1, address, data, ignored, error, bits);
+    if (bits < 64)
+      return;
+    if (model.address_used(address) == error && (!is_read_only(address) || address[12]))
+      fail($sformatf("write to %s: error status %0d, expected %0d", address_text(address), error, !model.address_used(address)));
+    note_write(address, data);
+  endtask
+
+  function automatic bit is_read_only(bit [12:0] address);
+    int register;
+    register = address[9:0];
+    if (address[12])
+      return (register >= GREG_OVERFLOW_COUNT && register <= GREG_RING_HIGH) || register >= GREG_RING;
+    return register == REG_ID || register == REG_STATUS || (register >= REG_CHIP_TIME_LO && register <= REG_CHIP_TIME_HI)
+        || (register >= REG_EDGE_COUNT && register <= REG_RESTART_COUNT) || register == REG_SNAP_EDGES
+        || register == REG_SNAP_CYCLES || (register >= 'h014 && register <= 'h01B);
+  endfunction
+
+  task automatic spi_read(input bit [12:0] address, output bit [31:0] data, output bit error);
+    spi_frame(0, address, 0, data, error);
+  endtask
+
+  // Reads a register and judges it against the model.
+  task automatic do_check_read(bit [12:0] address, bit quiet, output bit [31:0] data);
+    bit error;
+    expectation_t e;
+    spi_read(address, data, error);
+    e = model.expect_read(address, quiet);
+    if (e.check_error && error != e.error)
+      fail($sformatf("read of %s: error status %0d, expected %0d", address_text(address), error, e.error));
+    if (e.check && ((data ^ e.value) & e.mask) != 0)
+      fail($sformatf("read of %s: %08h, expected %08h (mask %08h)", address_text(address), data, e.value, e.mask));
+  endtask
+
+  task automatic set_ctrl(bit [3:0] groups, bit trace, bit width_records, bit window_records);
+    spi_write(REG_CTRL, {25'(random32()) << 7, window_records, width_records, trace, groups});
+  endtask
+
+  task automatic do_check_status();
+    bit [31:0] data;
+    bit error;
+    expectation_t e;
+    spi_read(REG_STATUS, data, error);
+    e = model.expect_status();
+    if (error)
+      fail("read of STATUS gave the error status");
+    if (((data ^ e.value) & e.mask) != 0)
+      fail($sformatf("STATUS is %04h, expected %04h under mask %04h", data[15:0], e.value[15:0], e.mask[15:0]));
+  endtask
+
+  // result port receiver
+  received_t phase_received[$];
+  bit [63:0] result_shift;
+  int result_bytes;
+  int burst_number;
+  bit in_burst;
+  realtime last_res_rise;
+
+  int res_rises;
+  bit res_valid_before;
+
+  always @(posedge res_clk) begin
+    if (judging && rst_n)
+      res_rises++;
+    if (judging && res_rises >= 2 && rst_n) begin
+      if ($realtime - last_res_rise > 2.0 * core_period_ns + 0.002 || $realtime - last_res_rise < 2.0 * core_period_ns - 0.002)
+        fail($sformatf("res_clk period %0.3f ns, expected %0.3f", $realtime - last_res_rise, 2.0 * core_period_ns));
+    end
+    last_res_rise = $realtime;
+    if (judging) begin
+      if (res_valid === 1'b1) begin
+        if (!in_burst) begin
+          in_burst = 1;
+          burst_number++;
+        end
+        result_shift = {result_shift[55:0], res_data};
+        result_bytes++;
+        if (result_bytes == 8) begin
+          phase_received.push_back('{result_shift, burst_number, $realtime});
+          result_bytes = 0;
+        end
+      end else begin
+        if (res_valid !== 1'b0)
+          fail("res_valid is unknown");
+        if (result_bytes != 0)
+          fail($sformatf("res_valid fell after %0d bytes of a record", result_bytes));
+        result_bytes = 0;
+        in_burst = 0;
+      end
+    end
+  end
+
+  // The data change half a core cycle after res_clk rises.
+  always @(res_data or res_valid) begin
+    if (judging && rst_n && res_rises >= 2 && (res_valid || res_valid_before)) begin
+      realtime since;
+      since = $realtime - last_res_rise;
+      if (since < core_period_ns / 2.0 - 0.002 || since > core_period_ns / 2.0 + 0.002)
+        fail($sformatf("res_data or res_valid changed %0.3f ns after res_clk rose, expected %0.3f", since, core_period_ns / 2.0));
+    end
+    res_valid_before = res_valid;
+  end
+
+  // spi_miso stays low while spi_cs_n is high, allowing the 40 ns that MISO has after a clock edge.
+  always @(posedge core_clk) begin
+    if (judging && rst_n && spi_cs_n && $realtime - spi_cs_rise_time > 40.0 && spi_miso !== 1'b0)
+      fail("spi_miso is not low while spi_cs_n is high");
+  end
+
+  task automatic wait_port_idle(int idle_cycles, real timeout_ns);
+    int quiet;
+    realtime start;
+    quiet = 0;
+    start = $realtime;
+    while (quiet < idle_cycles) begin
+      @(posedge core_clk);
+      quiet = res_valid ? 0 : quiet + 1;
+      if ($realtime - start > timeout_ns) begin
+        fail("the result port did not go idle");
+        return;
+      end
+    end
+  endtask
+
+  // chip reset
+
+  localparam int BEFORE_RESET_IGNORED = 0;
+  localparam int BEFORE_RESET_IN_ORDER = 1;
+  localparam int BEFORE_RESET_ONE_TRACE = 2;
+
+  // Records that left before a chip reset must still be in order, or be the one trace record planned.
+  function automatic void judge_before_reset(int rule);
+    comparison_t c;
+    string missing;
+    if (rule == BEFORE_RESET_IN_ORDER) begin
+      missing = model.unresolved();
+      if (missing != "") begin
+        stimulus_error({"reset in traffic: ", missing});
+        return;
+      end
+      model.resolve();
+      c = model.compare(phase_received, 1, 0);
+      if (c.errors != 0)
+        fail($sformatf("records before a chip reset in traffic: %0d mismatches; first: %s", c.errors, c.first_error));
+      $display("chip reset in traffic at %0.1f ns: %0d of %0d records made had left", $realtime, c.matched, model.expected.size());
+    end
+    if (rule == BEFORE_RESET_ONE_TRACE) begin
+      if (phase_received.size() > 1)
+        fail($sformatf("%0d records left for one edge before the reset", phase_received.size()));
+      foreach (phase_received[i])
+        if (phase_received[i].data[63:59] != {KIND_TRACE, 3'd0})
+          fail($sformatf("record before the reset is %s, not the trace of pin 0", record_text(phase_received[i].data)));
+    end
+  endfunction
+
+  task automatic do_apply_reset(int cycles, int judge_rule = BEFORE_RESET_IGNORED);
+    @(negedge core_clk);
+    #(random_real(0.1, core_period_ns / 2.0 - 0.1));
+    rst_n = 0;
+    judging = 0;
+    resets_seen++;
+    judge_before_reset(judge_rule);
+    wait_core(cycles);
+    #(random_real(0.5, core_period_ns / 2.0 - 0.5));
+    rst_n = 1;
+    reset_release_time = $realtime;
+    release_cycle = core_cycle;
+    forget_state();
+    judging = 1;
+  endtask
+
+  // The bench side of a chip reset: the model starts over, planned edges are dropped.
+  function automatic void forget_state();
+    model.reset();
+    for (int g = 0; g < 4; g++) begin
+      model.clock_running[g] = cap_running[g];
+      first_allowed[g] = NEVER;
+      cap_stop_at[g] = -1;
+    end
+    for (int p = 0; p < 8; p++)
+      plan[p].delete();
+    phase_received.delete();
+    result_bytes = 0;
+    in_burst = 0;
+    step_changes.delete();
+    step_changes.push_back('{release_cycle - 1, release_cycle + 8, CHIP_STEP_RESET});
+    res_rises = 0;
+    for (int g = 0; g < 4; g++) begin
+      ring_high_known[g] = 1;
+      ring_high_value[g] = 0;
+    end
+  endfunction
+
+  // starts and anchors
+
+  function automatic bit [23:0] period_code(real half_ns);
+    return 24'($rtoi(half_ns * 2.0 * 1000.0 * 256.0 + 0.5));
+  endfunction
+
+  task automatic program_periods();
+    for (int g = 0; g < 4; g++)
+      if (period_code(cap_half_ns[g]) != model.period[g])
+        spi_write(group_address(g, GREG_PERIOD), {8'(random32()), period_code(cap_half_ns[g])});
+  endtask
+
+  task automatic start_groups(bit [3:0] groups);
+    for (int g = 0; g < 4; g++) begin
+      if (!groups[g])
+        continue;
+      #(random_real(0.0, 20.0));
+      start_clock(g);
+    end
+  endtask
+
+  // Reads the anchor of the group's latest start and judges it.
+  task automatic do_read_anchor(int g, int rule, time_ps_t exact);
+    bit [31:0] low_word;
+    bit [31:0] high_word;
+    bit error;
+    int epoch;
+    time_ps_t anchor;
+    time_ps_t lower;
+    time_ps_t upper;
+    time_ps_t known;
+    time_ps_t chip_upper;
+    longint start;
+    epoch = model.current_epoch(g);
+    if (epoch < 0) begin
+      stimulus_error($sformatf("anchor of group %0d read before any start", g));
+      return;
+    end
+    while (core_cycle < model.epochs[g][epoch].start_cycle + 40)
+      @(posedge core_clk);
+    start = model.epochs[g][epoch].start_cycle;
+    lower = chip_time_low(start - 2) + time_ps_t'(longint'($signed(model.offset[g])));
+    chip_upper = chip_time_high(start + 40) + time_ps_t'(longint'($signed(model.offset[g])));
+    upper = chip_upper;
+    if (model.latest_known_time(known))
+      upper = latest(upper, known + 40'd100000);
+    spi_read(anchor_lo_address(g), low_word, error);
+    if (error)
+      fail($sformatf("read of ANCHOR_LO[%0d] gave the error status", g));
+    if (lower[39:32] == upper[39:32] && rule != ANCHOR_EXACT && chance(75)) begin
+      high_word = {24'd0, lower[39:32]};
+    end else begin
+      spi_read(anchor_hi_address(g), high_word, error);
+      if (error)
+        fail($sformatf("read of ANCHOR_HI[%0d] gave the error status", g));
+    end
+    anchor = {high_word[7:0], low_word};
+    model.set_anchor(g, epoch, anchor);
+    if (earlier(anchor, lower))
+      fail($sformatf("anchor of group %0d is %0d, before chip time plus OFFSET (%0d at the earliest)", g, anchor, lower));
+    case (rule)
+      ANCHOR_EXACT:
+        if (anchor != exact)
+          fail($sformatf("anchor of group %0d is %0d, expected %0d", g, anchor, exact));
+      ANCHOR_CHIP:
+        if (earlier(chip_upper, anchor))
+          fail($sformatf("anchor of group %0d is %0d, after chip time plus OFFSET (%0d at the latest)", g, anchor, chip_upper));
+      default:
+        if (earlier(upper, anchor))
+          fail($sformatf("anchor of group %0d is %0d, later than any term allows (%0d)", g, anchor, upper));
+    endcase
+  endtask
+
+  // After an enable of a running group, k0 follows from the time of its first edge, which we read from the ring.
+  task automatic do_resolve_k0(int g, int pin);
+    int epoch;
+    int entry;
+    int index;
+    bit [31:0] low_word;
+    bit [31:0] high_word;
+    bit error;
+    time_ps_t at;
+    bit found;
+    epoch = model.current_epoch(g);
+    index = -1;
+    foreach (model.pending[i])
+      if (model.pending[i].chip_pin == 2 * g + pin && model.pending[i].epoch == epoch) begin
+        index = i;
+        break;
+      end
+    if (index < 0) begin
+      stimulus_error($sformatf("k0 of group %0d wanted before its first edge", g));
+      return;
+    end
+    entry = ring_entry_of(index);
+    spi_read(ring_address(g, pin, entry), low_word, error);
+    spi_read(group_address(g, GREG_RING_HIGH), high_word, error);
+    ring_high_known[g] = 1;
+    ring_high_value[g] = high_word[15:0];
+    at = {high_word[7:0], low_word};
+    found = 0;
+    for (longint candidate = model.epochs[g][epoch].start_cap_cycle + 1; candidate <= model.epochs[g][epoch].start_cap_cycle + 10; candidate++) begin
+      model.set_k0(g, epoch, candidate);
+      if (model.time_of(g, epoch, model.pending[index].cycle, model.pending[index].fine) == at) begin
+        found = 1;
+        break;
+      end
+    end
+    if (!found)
+      fail($sformatf("first edge of group %0d after its enable has time %0d, which no k0 within 10 cycles of the enable gives", g, at));
+    else
+      $display("group %0d enabled while running: k0 is %0d capture cycles after the enable", g,
+               model.epochs[g][epoch].cycle_k0 - model.epochs[g][epoch].start_cap_cycle);
+  endtask
+
+  // Ring entry that the pending edge at index will take.
+  function automatic int ring_entry_of(int index);
+    int p;
+    int earlier_edges;
+    p = model.pending[index].chip_pin;
+    earlier_edges = 0;
+    for (int i = 0; i < index; i++)
+      if (model.pending[i].chip_pin == p && !model.pending[i].dropped)
+        earlier_edges++;
+    return (model.ring_index[p] + earlier_edges) % RING_ENTRIES;
+  endfunction
+
+  // RING_HIGH of each group as the bench last saw it set, once known
+  bit ring_high_known[4];
+  bit [15:0] ring_high_value[4];
+
+  // checkpoints
+
+  typedef struct {
+    int unsigned edge_count;
+    int unsigned record_count;
+    int unsigned drop_queue;
+    int unsigned drop_bank;
+  } counters_t;
+
+  task automatic read_counters(output counters_t c);
+    bit [31:0] data;
+    bit error;
+    spi_read(REG_EDGE_COUNT, data, error);
+    c.edge_count = data;
+    spi_read(REG_RECORD_COUNT, data, error);
+    c.record_count = data;
+    spi_read(REG_DROP_QUEUE, data, error);
+    c.drop_queue = data;
+    spi_read(REG_DROP_BANK, data, error);
+    c.drop_bank = data;
+  endtask
+
+  int queue_drop_kept;
+  int queue_drop_tolerance;
+
+  // Waits for every planned edge to be released and every record to leave, then judges them.
+  task automatic do_checkpoint(string label, int rule, real release_timeout_us, bit counters_too);
+    string missing;
+    bit [31:0] released;
+    bit error;
+    realtime start;
+    comparison_t c;
+    counters_t counters;
+    int unsigned queue_drops;
+
+    wait_planned_out();
+    wait_ns(1500.0);
+    missing = model.unresolved();
+    if (missing != "") begin
+      stimulus_error({label, ": ", missing});
+      return;
+    end
+    model.resolve();
+
+    // With no drops the last expected record marks the end; otherwise EDGE_COUNT does.
+    start = $realtime;
+    if (rule == NO_DROPS) begin
+      while (phase_received.size() < model.expected.size() && $realtime - start < release_timeout_us * 1000.0 + 16.0 * core_period_ns * model.expected.size())
+        @(posedge core_clk);
+    end else begin
+      forever begin
+        spi_read(REG_EDGE_COUNT, released, error);
+        if (released == model.edge_count)
+          break;
+        if ($realtime - start > release_timeout_us * 1000.0) begin
+          fail($sformatf("%s: EDGE_COUNT is %0d, expected %0d (%0d edges in this phase)", label, released, model.edge_count, model.phase_edges));
+          break;
+        end
+      end
+    end
+    wait_port_idle(80, 200_000.0);
+
+    c = model.compare(phase_received, rule != NO_DROPS, rule == BANK_DROPS);
+    if (c.errors != 0)
+      fail($sformatf("%s: %0d record mismatches; first: %s", label, c.errors, c.first_error));
+    queue_drops = rule == QUEUE_DROPS ? c.dropped : 0;
+    if (!counters_too && rule != QUEUE_DROPS) begin
+      model.account(c, queue_drops);
+      $display("checkpoint %s at %0.1f ns: %0d edges, %0d records made, %0d received, %0d dropped",
+               label, $realtime, model.phase_edges, model.expected.size(), c.matched, c.dropped);
+      phase_received.delete();
+      return;
+    end
+    read_counters(counters);
+    if (counters.edge_count != model.edge_count)
+      fail($sformatf("%s: EDGE_COUNT is %0d, expected %0d", label, counters.edge_count, model.edge_count));
+    case (rule)
+      NO_DROPS, BANK_DROPS: begin
+        if (counters.drop_queue != model.drop_queue)
+          fail($sformatf("%s: DROP_QUEUE is %0d, expected %0d", label, counters.drop_queue, model.drop_queue));
+      end
+      QUEUE_DROPS: begin
+        int estimate;
+        estimate = model.expected.size() - queue_drop_kept;
+        if (counters.drop_queue - model.drop_queue != c.dropped)
+          fail($sformatf("%s: DROP_QUEUE grew by %0d while %0d records were missing", label, counters.drop_queue - model.drop_queue, c.dropped));
+        if (int'(c.dropped) < estimate - queue_drop_tolerance || int'(c.dropped) > estimate + queue_drop_tolerance)
+          fail($sformatf("%s: %0d records dropped at the queue, expected %0d within %0d", label, c.dropped, estimate, queue_drop_tolerance));
+      end
+      default: ;
+    endcase
+    model.account(c, queue_drops);
+    if (rule != LOSS_ALLOWED) begin
+      if (counters.drop_bank != model.drop_bank)
+        fail($sformatf("%s: DROP_BANK is %0d, expected %0d", label, counters.drop_bank, model.drop_bank));
+      if (counters.record_count != model.record_count)
+        fail($sformatf("%s: RECORD_COUNT is %0d, expected %0d", label, counters.record_count, model.record_count));
+    end
+    $display("checkpoint %s at %0.1f ns: %0d edges, %0d records made, %0d received, %0d dropped",
+             label, $realtime, model.phase_edges, model.expected.size(), c.matched, c.dropped);
+    phase_received.delete();
+  endtask
+
+  // Per-group counters against the model, once quiet.
+  task automatic do_check_group_counters(int g);
+    bit [31:0] ignored;
+    do_check_read(group_address(g, GREG_EDGE_COUNT0), 1, ignored);
+    do_check_read(group_address(g, GREG_EDGE_COUNT1), 1, ignored);
+    do_check_read(group_address(g, GREG_RING_INDEX), 1, ignored);
+    do_check_read(group_address(g, GREG_OVERFLOW_COUNT), 1, ignored);
+    do_check_read(group_address(g, GREG_STATUS), 1, ignored);
+  endtask
+
+  // Reads ring entries of one pin, with RING_HIGH, once quiet.
+  task automatic do_check_ring(int p, int entries);
+    int g;
+    int pin;
+    int entry;
+    bit [31:0] low_word;
+    bit [31:0] high_word;
+    bit error;
+    g = p / 2;
+    pin = p % 2;
+    for (int i = 0; i < entries; i++) begin
+      entry = (model.ring_index[p] - 1 - i + RING_ENTRIES) % RING_ENTRIES;
+      if (!model.ring_written[p][entry])
+        break;
+      spi_read(ring_address(g, pin, entry), low_word, error);
+      if (error)
+        fail($sformatf("ring read of pin %0d entry %0d gave the error status", p, entry));
+      spi_read(group_address(g, GREG_RING_HIGH), high_word, error);
+      ring_high_known[g] = 1;
+      ring_high_value[g] = model.ring[p][entry][47:32];
+      if ({high_word[15:0], low_word} != model.ring[p][entry])
+        fail($sformatf("ring of pin %0d entry %0d holds %012h, expected %012h", p, entry, {high_word[15:0], low_word}, model.ring[p][entry]));
+    end
+  endtask
+
+  // common bring-up
+
+  task automatic bring_up(bit [3:0] groups, bit trace, bit width_records, bit window_records, bit match_periods);
+    apply_reset(random_range(8, 16));
+    if (match_periods)
+      program_periods();
+    set_ctrl(groups, trace, width_records, window_records);
+    start_groups(groups);
+    for (int g = 0; g < 4; g++)
+      if (groups[g])
+        read_anchor(g, ANCHOR_CHIP);
+  endtask
+
+  // Stops group h and restarts it once a lone edge of group g has been released, so that h's
+  // anchor becomes that edge's time plus 1 ps. Groups that share this residue can tie exactly.
+  task automatic align_anchor(int h, int g, real settle_ns);
+    longint c;
+    time_ps_t last;
+    int epoch;
+    spi_write(offset_address(h), -32'sd20_000_000);
+    if (cap_running[h]) begin
+      stop_clock(h);
+      wait_stopped(h);
+    end
+    wait_ns(1000.0);
+    c = next_cycle(g, 3);
+    epoch = model.current_epoch(g);
+    put_edge(g, 0, c, !pin_level[2 * g], 1);
+    last = model.time_of(g, epoch, c, 1);
+    wait_cycle(g, c + 1);
+    wait_ns(settle_ns);
+    start_clock(h);
+    read_anchor(h, ANCHOR_EXACT, last + 1);
+  endtask
+
+  // Command server. Register checks, checkpoints, anchors and resets run in this one
+  // process and the tasks that the runs call only hand over their arguments, which keeps
+  // the compiled bench small, since Verilator inlines every module task at each call.
+  localparam int COMMAND_WRITE = 1;
+  localparam int COMMAND_CHECK_READ = 2;
+  localparam int COMMAND_STATUS = 3;
+  localparam int COMMAND_CHECKPOINT = 4;
+  localparam int COMMAND_ANCHOR = 5;
+  localparam int COMMAND_K0 = 6;
+  localparam int COMMAND_GROUP_COUNTERS = 7;
+  localparam int COMMAND_RING = 8;
+  localparam int COMMAND_RESET = 9;
+  localparam int COMMAND_RING_READ = 10;
+  localparam int COMMAND_CHIP_TIME = 11;
+  localparam int COMMAND_SNAPSHOT = 12;
+
+  int command;
+  bit command_claimed;
+  bit [12:0] command_address;
+  bit [31:0] command_data;
+  int command_number;
+  int command_group;
+  int command_pin;
+  int command_rule;
+  bit command_flag;
+  bit command_other_flag;
+  real command_timeout;
+  time_ps_t command_exact;
+  longint command_cycle;
+  string command_label;
+  bit [31:0] command_result;
+
+  task automatic claim_commands();
+    while (command_claimed)
+      @(posedge core_clk);
+    command_claimed = 1;
+  endtask
+
+  task automatic run_command(int kind);
+    command = kind;
+    wait (command == 0);
+    command_claimed = 0;
+  endtask
+
+  initial begin : command_server
+    command = 0;
+    command_claimed = 0;
+    forever begin
+      wait (command != 0);
+      case (command)
+        COMMAND_WRITE: do_spi_write(command_address, command_data, command_number);
+        COMMAND_CHECK_READ: do_check_read(command_address, command_flag, command_result);
+        COMMAND_STATUS: do_check_status();
+        COMMAND_CHECKPOINT: do_checkpoint(command_label, command_rule, command_timeout, command_flag);
+        COMMAND_ANCHOR: do_read_anchor(command_group, command_rule, command_exact);
+        COMMAND_K0: do_resolve_k0(command_group, command_pin);
+        COMMAND_GROUP_COUNTERS: do_check_group_counters(command_group);
+        COMMAND_RING: do_check_ring(command_pin, command_number);
+        COMMAND_RESET: do_apply_reset(command_number, command_rule);
+        COMMAND_RING_READ: do_ring_read(command_group, command_pin, command_number, command_flag, command_other_flag, command_label);
+        COMMAND_CHIP_TIME: do_check_chip_time();
+        COMMAND_SNAPSHOT: do_check_snapshot(command_cycle);
+        default: fail($sformatf("unknown bench command %0d", command));
+      endcase
+      command = 0;
+    end
+  end
+
+  task automatic spi_write(bit [12:0] address, bit [31:0] data, input int bits = 64);
+    claim_commands();
+    command_address = address;
+    command_data = data;
+    command_number = bits;
+    run_command(COMMAND_WRITE);
+  endtask
+
+  task automatic check_read(bit [12:0] address, bit quiet, output bit [31:0] data);
+    claim_commands();
+    command_address = address;
+    command_flag = quiet;
+    run_command(COMMAND_CHECK_READ);
+    data = command_result;
+  endtask
+
+  task automatic check(bit [12:0] address);
+    bit [31:0] ignored;
+    check_read(address, 1, ignored);
+  endtask
+
+  task automatic check_status();
+    claim_commands();
+    run_command(COMMAND_STATUS);
+  endtask
+
+  task automatic checkpoint(string label, int rule = NO_DROPS, real release_timeout_us = 60.0, bit counters_too = 0);
+    claim_commands();
+    command_label = label;
+    command_rule = rule;
+    command_timeout = release_timeout_us;
+    command_flag = counters_too;
+    run_command(COMMAND_CHECKPOINT);
+  endtask
+
+  task automatic read_anchor(int g, int rule = ANCHOR_RANGE, time_ps_t exact = 0);
+    claim_commands();
+    command_group = g;
+    command_rule = rule;
+    command_exact = exact;
+    run_command(COMMAND_ANCHOR);
+  endtask
+
+  task automatic resolve_k0(int g, int pin);
+    claim_commands();
+    command_group = g;
+    command_pin = pin;
+    run_command(COMMAND_K0);
+  endtask
+
+  task automatic check_group_counters(int g);
+    claim_commands();
+    command_group = g;
+    run_command(COMMAND_GROUP_COUNTERS);
+  endtask
+
+  task automatic check_ring(int p, int entries);
+    claim_commands();
+    command_pin = p;
+    command_number = entries;
+    run_command(COMMAND_RING);
+  endtask
+
+  task automatic apply_reset(int cycles, int judge_rule = BEFORE_RESET_IGNORED);
+    claim_commands();
+    command_number = cycles;
+    command_rule = judge_rule;
+    run_command(COMMAND_RESET);
+  endtask
+
+  task automatic ring_read(int g, int pin, int entry, bit may_fail, bit may_succeed, string label);
+    claim_commands();
+    command_group = g;
+    command_pin = pin;
+    command_number = entry;
+    command_flag = may_fail;
+    command_other_flag = may_succeed;
+    command_label = label;
+    run_command(COMMAND_RING_READ);
+  endtask
+
+  task automatic check_chip_time();
+    claim_commands();
+    run_command(COMMAND_CHIP_TIME);
+  endtask
+
+  task automatic check_snapshot(longint write_cycle);
+    claim_commands();
+    command_cycle = write_cycle;
+    run_command(COMMAND_SNAPSHOT);
+  endtask
+
+  // tests
+
+  `include "roubaix_tia_tests.svh"
+
+  // run control
+
+  initial begin
+    resets_seen = 0;
+    judging = 0;
+    core_cycle = 0;
+    rst_n = 0;
+    spi_sclk = 0;
+    spi_cs_n = 1;
+    spi_mosi = 0;
+    spi_busy = 0;
+    spi_cs_rise_time = 0.0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    last_res_rise = 0.0;
+    result_bytes = 0;
+    burst_number = 0;
+    in_burst = 0;
+    random_data_when_idle = 1;
+    queue_drop_kept = 0;
+    queue_drop_tolerance = 0;
+    for (int g = 0; g < 4; g++) begin
+      cap_request[g] = 0;
+      cap_running[g] = 0;
+      cap_cycle[g] = 0;
+      cap_stop_at[g] = -1;
+      first_allowed[g] = NEVER;
+      cap_stopped_time[g] = 0.0;
+    end
+    for (int p = 0; p < 8; p++)
+      pin_level[p] = 0;
+    cap_half_ns[0] = 9.998;
+    cap_half_ns[1] = 10.000;
+    cap_half_ns[2] = 10.002;
+    cap_half_ns[3] = 10.004;
+    model = new();
+    release_cycle = 0;
+    res_rises = 0;
+    step_changes.push_back('{-1, 8, CHIP_STEP_RESET});
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 7.272;
+    rng = new(seed);
+    bench_verdict = new(MAX_ERRORS);
+    bench_verdict.test = test_name;
+
+    case (test_name)
+      "workload": test_workload();
+      "burst": test_burst();
+      "order": test_order();
+      "windows": test_windows();
+      "widths": test_widths();
+      "overflow": test_overflow();
+      "spi": test_spi();
+      "resets": test_resets();
+      "restart": test_restart();
+      "align": test_align();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    if (bench_verdict.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in %s", bench_verdict.errors, test_name);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us))
+      limit_us = 4000.0;
+    #(limit_us * 1000.0);
+    $display("ERROR at %0.1f ns: watchdog, the run did not finish within %0.0f us", $realtime, limit_us);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
