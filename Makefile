@@ -52,3 +52,11 @@ ci:
 
 model:
 	scripts/run_models.sh
+
+# layout picture of the placed partition, for runs/ and the README
+picture_lefs := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+.PHONY: picture
+picture: build/tia_group/place.odb
+	mkdir -p build/picture
+	PICTURE_DB=build/tia_group/place.odb PICTURE_DEF=build/picture/tia_group.def $(OPENROAD) scripts/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=build/picture/tia_group.def -rd png=runs/tia_group_place.png -rd lefs=$(picture_lefs)
