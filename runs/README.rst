@@ -11,12 +11,14 @@ Date        Level        Stage reached   WNS (ns)   TNS (ns)   Hold  Overflow  D
 ==========  ===========  ==============  =========  =========  ====  ========  ===  ==============================
 2026-12-24  tia_group    placement       +0.049     0.000      n/a   n/a       n/a  423,365 (32,987 cells)
 2026-12-24  tia_group    global route    +0.051     0.000      n/a   0         n/a  444,132 (33,923 cells)
-2026-12-24  roubaix_tia  placement       -0.007     -0.007     n/a   n/a       n/a  top's own logic, 69,125 cells
+2026-12-24  roubaix_tia  placement       -0.100     -0.171     n/a   n/a       n/a  1.05 mm2 (74,444 cells)
 ==========  ===========  ==============  =========  =========  ====  ========  ===  ==============================
 
 Records:
 
 * ``2026-12-24-tia_group-place.rst``: the first full-size placement of the
   partition.
+* ``2026-12-24-roubaix_tia-place.rst``: the first placement of the top
+  with its pad ring.
 * ``2026-12-24-sizes.rst``: cell counts at the first synthesis of both
   levels and at each ``WINDOWS_PER_PIN`` setting measured.

@@ -1,0 +1,116 @@
+yosys -import
+package require json
+source flow/common/kit.tcl
+source flow/roubaix_tia/settings.tcl
+source flow/roubaix_tia/views.tcl
+
+set channel [open $design_json]
+set design [json::json2dict [read $channel]]
+close $channel
+set top [dict get $design top]
+file mkdir $build_dir/reports
+
+# cell, pad, bank and partition views
+# The partition's own SRAMs are read too, because its RTL is parsed with the rest.
+set libraries [top_liberty $synth_corner]
+set partition_macros [lsearch -all -inline -not -exact [dict get $design macros] $group_master]
+foreach file [lsort -unique [concat $libraries [kit_macro_liberty $synth_corner $partition_macros]]] {
+    read_liberty -lib -overwrite $file
+}
+
+# elaboration
+# The partition stands as the black box of its Liberty view, so the file that defines it is left out.
+set files {}
+foreach file [dict get $design files] {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line "^\\s*module\\s+$group_master\\M" $text]} {
+        lappend files $file
+    }
+}
+set slang_args [list --threads $thread_count -D SYNTHESIS --top $top --ignore-assertions --keep-hierarchy]
+foreach directory [dict get $design inc] {
+    lappend slang_args -I$directory
+}
+foreach macro [dict get $design macros] {
+    lappend slang_args --blackboxed-module $macro
+}
+read_slang {*}$slang_args {*}$files
+setattr -unset init
+hierarchy -check -top $top
+
+# generic synthesis
+# Each module is mapped on its own and flattened last, so that every cell keeps its module's name
+# for placement and for the path reports. The top's modules meet at registers.
+yosys proc
+synth -top $top -run coarse:fine
+synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
+chformal -remove
+delete t:\$print
+
+# Flops are named after their registers, for the constraints, scan and equivalence.
+splitnets
+yosys rename -wire t:*DFF*
+opt_clean -purge
+
+# flops
+set cell_liberty [kit_cell_liberty $synth_corner]
+set dont_use_args {}
+foreach cell $kit_dont_use {
+    lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $cell_liberty {*}$dont_use_args
+opt
+
+# logic
+setundef -zero
+set constraints [open $build_dir/abc.constr w]
+puts $constraints "set_driving_cell $synth_abc_driver"
+puts $constraints "set_load $synth_abc_load_ff"
+close $constraints
+set channel [open flow/common/abc_delay.script]
+set abc_script +[string map {" " ,} [join [split [string trim [read $channel]] \n] \;]]
+close $channel
+abc -script $abc_script -liberty $cell_liberty {*}$dont_use_args \
+    -constr $build_dir/abc.constr -D $synth_abc_period_ps
+opt_clean -purge
+yosys rename -enumerate -pattern _%_ t:sg13g2_*
+flatten
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$kit_tie_high -locell {*}$kit_tie_low
+opt_clean -purge
+
+# reports
+tee -o $build_dir/reports/synth_check.txt check
+set stat_args {}
+foreach file $libraries {
+    lappend stat_args -liberty $file
+}
+tee -o $build_dir/reports/synth_stat.txt stat {*}$stat_args
+check -assert -mapped
+
+# own cells: pads, banks and partitions aside, and buffers and ties counted apart
+proc count {pattern} {
+    return [lindex [tee -q -s result.string select -count {*}$pattern] 0]
+}
+set all [count t:*]
+set pads [count t:sg13g2_IOPad*]
+set blocks [count [list t:RM_IHPSG13_* t:$group_master]]
+set buffers [count {t:sg13g2_buf_* t:sg13g2_tiehi t:sg13g2_tielo}]
+set flops [count {t:sg13g2_*df* t:sg13g2_dl*}]
+set channel [open $build_dir/reports/synth_cells.txt w]
+foreach {name value} [list \
+        cells [expr {$all - $pads - $blocks}] \
+        logic_cells [expr {$all - $pads - $blocks - $buffers}] \
+        flops $flops \
+        buffers_and_ties $buffers \
+        pads $pads \
+        macros $blocks] {
+    puts $channel [format "%-18s %d" $name $value]
+}
+close $channel
+puts [exec cat $build_dir/reports/synth_cells.txt]
+
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v

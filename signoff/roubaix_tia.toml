@@ -1,0 +1,121 @@
+include = "signoff/roubaix_tia.limits.toml"
+design = "design.json"
+
+[vars]
+group_views = "build/tia_group/views"
+
+[files]
+synth = "build/roubaix_tia/synth.v"
+odb = "build/roubaix_tia/final.odb"
+gds = "build/roubaix_tia/final.gds"
+
+# the kit's corners, with the pads' Liberty
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# the partition, hardened once and placed four times
+[[macro]]
+name = "tia_group"
+lef = "$group_views/tia_group.lef"
+gds = "build/tia_group/final.gds"
+lib = { slow = "$group_views/tia_group_slow_1p08V_125C.lib", typical = "$group_views/tia_group_typ_1p20V_25C.lib", fast = "$group_views/tia_group_fast_1p32V_m40C.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/roubaix_tia.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/roubaix_tia.shift.sdc"]
+
+# clocks, reset, mode and SPI inputs: the board's drivers
+[[timing.port]]
+name = "core_clk"
+modes = ["func"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "cap_clk*"
+modes = ["func"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "spi_*"
+modes = ["func"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+driver = "sg13g2_buf_8"
+
+# scan ports in functional mode, where the chains carry no function
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+load_ff = 5000
+
+# every port in shift, a quarter of the scan period from the scan clock at the pins
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_8"
+load_ff = 5000
+
+# Every output pad drives a 5 pF board load, above the pads' own capacitance limit; their tables
+# reach 10 to 30 pF.
+[[timing.macro_pin]]
+name = ["pad_res_data*.u_pad_res_data.high_drive.u_cell/pad", "u_pad_res_valid.high_drive.u_cell/pad",
+        "u_pad_res_clk.high_drive.u_cell/pad", "u_pad_spi_miso.normal_drive.u_cell/pad",
+        "pad_scan*.u_pad_scan_out.normal_drive.u_cell/pad"]
+reason = "output pads into the 5 pF board load of the result FPGA, the SPI master and the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "chip reset pin, asserted directly and released through the chip reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sclk", "spi_cs_n", "spi_mosi"]
+reason = "SPI pins, oversampled on core_clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cap_toggle*"]
+reason = "each partition's capture-clock activity toggle, straight from a cap_clk register into a two-flop synchronizer in its sequencer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops and chain 4 are added by the flow after synthesis"

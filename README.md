@@ -31,7 +31,7 @@ yet. The RTL is not frozen.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core_clk setup slack after placement, slow corner, partition | no worse than -0.36 ns | +0.049 ns | `runs/2026-12-24-tia_group-place.rst` |
-| core_clk setup slack after placement, slow corner, top | no worse than -0.36 ns | -0.007 ns | `runs/README.rst`, top placement |
+| core_clk setup slack after placement, slow corner, top | no worse than -0.36 ns | -0.100 ns, on a stand-in abstract of the partition | `runs/2026-12-24-roubaix_tia-place.rst` |
 | starting utilization of the partition | 54% | 53.9% at the start of global placement, 56.5% after it | `make tia_group-utilization` |
 | partition cells | about 16,000 | 34,736 (27,150 without ABC buffers) | `runs/2026-12-24-sizes.rst` |
 | top's own cells | about 16,000 | 61,633 (55,923 logic) at 4 windows per pin | `runs/2026-12-24-sizes.rst` |
@@ -41,7 +41,7 @@ yet. The RTL is not frozen.
 | cap_clk insertion and skew | 6.0 ns, 0.5 ns | not measured yet | |
 | restarted group out of reset | 4 capture cycles | 3 by construction, not yet measured on the netlist | |
 | static IR drop | 1.5% per level | not measured yet | |
-| channel between partitions | 40 um at most | `make roubaix_tia-channels` | |
+| channel between partitions | 40 um at most | 30.0 um in both rows | `make roubaix_tia-channels` |
 
 Open items are listed with their figures in `tb/pending` and
 `signoff/pending`, and in `doc/design_review.rst`. The main ones:
