@@ -36,15 +36,14 @@ yet. The RTL is not frozen.
 | partition cells | about 16,000 | 34,736 (27,150 without ABC buffers) | `runs/2026-12-24-sizes.rst` |
 | top's own cells | about 16,000 | 61,633 (55,923 logic) at 4 windows per pin | `runs/2026-12-24-sizes.rst` |
 | edges released per 1000 core cycles, all groups backlogged | 1000 | 1000 | bench run `test=workload` |
-| bench runs passing | 10 of 10 | 8 of 10 | `tb/pending` |
+| bench runs passing | 10 of 10 | 8 of 10 | `signoff/pending` |
 | core_clk insertion and skew | 6.0 ns, 0.8 ns | not measured yet | |
 | cap_clk insertion and skew | 6.0 ns, 0.5 ns | not measured yet | |
 | restarted group out of reset | 4 capture cycles | 3 by construction, not yet measured on the netlist | |
 | static IR drop | 1.5% per level | not measured yet | |
 | channel between partitions | 40 um at most | 30.0 um in both rows | `make roubaix_tia-channels` |
 
-Open items are listed with their figures in `tb/pending` and
-`signoff/pending`, and in `doc/design_review.rst`. The main ones:
+Open items are listed with their figures in `signoff/pending` and in `doc/design_review.rst`. The main ones:
 
 - The bench run `test=restart` fails: a restarted group whose time runs
   ahead of chip time gets an anchor below an edge still waiting in the top.
