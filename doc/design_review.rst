@@ -3,8 +3,9 @@ Design review
 
 The plan was checked against the requirements before design work began, by
 working concrete cases through it, and each row below gives a case that
-fails. None of the tests named here has been run yet, so every row is marked
-planned or open.
+fails. The status column gives the result of the bench runs and flow
+reports at the commit that last changed it, or says that the test is still
+planned.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ planned or open.
      - stop and restart netlist simulation, with a 32-cycle stop right after
        a 256-edge burst while the other groups stream at full rate, and
        bench run ``test=restart``
-     - planned
+     - bench run ``test=restart`` fails (anchor, listed); netlist simulation planned
    * - R2
      - The bound of a stopping group was removed as soon as the stop was
        seen, and ``wm_time`` followed the capture clock instead of what the
@@ -48,7 +49,7 @@ planned or open.
        eight pins at once) and ``test=restart`` (three edges pending at a
        stop) against the reference model, and the ``wm_time`` assertion in
        every run
-     - planned
+     - bench run ``test=burst`` passes; merge4 order assertion in every run
    * - R3
      - With a 26-bit coarse count, the count wraps after 1.342 s, and
        2^26 x 20000 ps is 242,665,652,224 ps modulo 2^40 rather than 0. The
@@ -62,7 +63,7 @@ planned or open.
      - unit bench of ``time_normalizer`` started just below the wrap,
        checking that successive times differ by exactly the period, and with
        FIFO fields 1 and 2 above the published count
-     - planned
+     - planned (unit bench); not reachable from the pins
    * - R4
      - A level flag on a ``cap_clk`` register freezes when the clock stops,
        so it never falls, and a toggle freezes high in half of the stops. A
@@ -77,7 +78,7 @@ planned or open.
      - bench run ``test=restart`` with stops after odd and even numbers of
        capture cycles, checking stop detection and the restart bound in both
        phases, and the stop and restart netlist simulation
-     - planned
+     - bench run ``test=restart`` fails (anchor, listed)
    * - R5
      - The group registers and the ring read port were on the gated clock.
        After chip reset a group whose capture clock has not started is
@@ -91,7 +92,7 @@ planned or open.
      - bench run ``test=spi``, writing and reading each group while it is
        stopped, in reset and in the cycle its gate closes, then in the first
        cycle after release
-     - planned
+     - bench run ``test=spi`` passes
    * - R6
      - With a registered ``ev_ready``, the top either takes one edge twice
        or, used as a request, gets two edges every three or four cycles from
@@ -103,7 +104,7 @@ planned or open.
      - bench run ``test=workload`` with runs of three or more edges from one
        group, measuring ``edges_per_kcycle`` against 1000, and a check that
        no (pin, time) pair is taken twice
-     - planned
+     - bench run ``test=workload`` passes, 1000 edges per 1000 cycles
    * - R7
      - With the result data changing 7.27 ns before the forwarded clock
        edge, setup at the FPGA had 1.27 ns of margin. After 0.44 ns of
@@ -120,7 +121,7 @@ planned or open.
      - top-level timing of ``res_data`` and ``res_valid`` against
        ``res_clk_fwd`` at slow and fast, with output delays of 6.0 and
        -1.0 ns, and the pads' capacitance report
-     - planned
+     - placed top, ideal clocks: ``res_clk_fwd`` +0.142 ns; sign-off planned
    * - R8
      - Read as a valid window, "valid 1.0 to 4.5 ns after each edge" would
        leave data stable for only 3.5 ns, which capture on the next edge
@@ -132,7 +133,7 @@ planned or open.
        maximum), and the plan states this reading.
      - partition and top timing of ``cap_data`` on both edges, setup at
        slow and hold at slow and fast
-     - planned
+     - placed partition: ``cap_clk`` setup +3.3 ns; hold after the tree planned
    * - R9
      - One pin failing its width at 50 M/s fills both banks in about
        12.4 us, while the port sends one record per 16 core cycles. One
@@ -146,7 +147,7 @@ planned or open.
        only when sent whole, the first drop comes at about 9.2 us.
      - bench run ``test=widths`` with one pin failing for 20 us, comparing
        the records received and the drop counts with the reference model
-     - planned
+     - bench runs ``test=widths`` and ``test=overflow`` pass
    * - R10
      - A group's anchor is taken on a core cycle that depends on the
        capture clock's phase, so each start or restart moves its alignment
@@ -159,7 +160,7 @@ planned or open.
      - bench run ``test=align``, the same edges on pins of two groups across
        restarts, checking that the measured gap stays within the stated
        accuracy
-     - planned
+     - bench run ``test=align`` fails (60 ns, listed)
    * - R11
      - A stored last-edge time compared by the sign of the 40-bit difference
        aliases once its pin has been idle for more than 2^39 ps (0.55 s),
@@ -169,7 +170,7 @@ planned or open.
        it by 2^38 ps.
      - unit benches of ``window_array`` and ``pulse_width_checker`` with
        more than 2^39 ps between a reference edge and the pin's edge
-     - planned
+     - planned; 2^38 ps is out of a bench run's reach
    * - R12
      - Edges of two pins at the same time are checked only as setup or only
        as hold, depending on which pin sorts first.
@@ -177,7 +178,7 @@ planned or open.
      - At a distance of zero both kinds are checked on the second edge of
        the tie.
      - bench run ``test=windows`` with tied edges in both orders
-     - planned
+     - bench run ``test=windows`` passes
    * - R13
      - Group 0 stops with frozen bound F, drains, and restarts 0.6 s later.
        Since 0.6 s is more than 2^39 ps, F + 1 ps compares as later than
@@ -191,7 +192,7 @@ planned or open.
        valid bit that falls once chip time has passed it by 2^38 ps.
      - unit bench of ``group_sequencer`` with a restart after 0.6 s of idle
        time, which the top-level bench cannot reach in its run time
-     - planned
+     - planned; out of a bench run's reach
    * - R14
      - Group 0 has 100 edges queued on pin 0 (counts 900 to 999) and none on
        pin 1 when ``cap_clk0`` stops at count 1010. If the capture reset
@@ -207,7 +208,7 @@ planned or open.
      - bench run ``test=restart``, a stop with a backlog on one pin and
        none on the other while the capture clock stays stopped, where the
        group must drain
-     - planned
+     - bench run ``test=resets`` (stop behind a backlog) passes
    * - R15
      - All eight pins burst 256 edges, leaving about 168 in each FIFO and
        over 1300 core cycles of drain. Within about 120 core cycles
@@ -223,7 +224,7 @@ planned or open.
        limitations".
      - bench run ``test=restart``, two restarts of one group within one
        drain, which shows the stated behaviour until the fix is built
-     - planned, open
+     - open, listed as a limit
    * - R16
      - Each group's time is its own count times its ``PERIOD`` register. If
        ``cap_clk0`` runs 1 ppm slower than its register says, group 0's bound
@@ -240,7 +241,7 @@ planned or open.
        limitations".
      - none in the planned runs, since the bench's clocks match their
        registers exactly
-     - open
+     - open, listed as a limit
    * - R17
      - Disabling a group reset the FIFO read pointer but not the write
        pointer. After the group was enabled again, pointers of 100 and 0
@@ -251,4 +252,4 @@ planned or open.
        the chip reset alone, so a disable and enable leaves the FIFOs empty.
      - bench run ``test=resets``, disabling and enabling a group after
        traffic, where no edge may be released twice
-     - planned
+     - bench run ``test=resets`` (group reset in traffic) passes
