@@ -235,16 +235,50 @@ module group_sequencer
   assign grp_rst_n = test_mode ? rst_n : !group_reset;
 
   // anchor
+  // We take chip time in the cycle where the capture clock is first seen
+  // running, then move it to the start of cycle k0, so that a start and a
+  // restart are timed alike. The toggle is seen about 8 ns after it flips.
+  // After a restart it flips from the first capture edge, and k0 comes three
+  // 20 ns capture periods later. After a start from the group reset, the
+  // toggle only begins once the capture side has left reset, which is k0
+  // itself. A start while the clock already runs, or a clock that started
+  // while the group was disabled, takes chip time at the request.
+  localparam logic [TIME_BITS-1:0] DETECT_PS = TIME_BITS'(8000);
+  localparam logic [TIME_BITS-1:0] RESTART_LEAD_PS = TIME_BITS'(60000) - DETECT_PS;
+
+  logic                  from_reset;
+  logic [TIME_BITS-1:0]  start_time;
+  logic                  fresh_start;
   logic [TIME_BITS-1:0]  chip_candidate;
   logic [TIME_BITS-1:0]  early_anchor;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      start_time <= '0;
+      fresh_start <= 1'b0;
+      from_reset <= 1'b1;
       chip_candidate <= '0;
       early_anchor <= '0;
       anchor_time <= '0;
     end else begin
-      chip_candidate <= chip_time + {{(TIME_BITS - 32){offset[31]}}, offset};
+      if (!running && running_next && group_enable) begin
+        start_time <= from_reset ? chip_time - DETECT_PS : chip_time + RESTART_LEAD_PS;
+        fresh_start <= 1'b1;
+      end else if (start_done || !running) begin
+        fresh_start <= 1'b0;
+      end
+
+      if (group_reset) begin
+        from_reset <= 1'b1;
+      end else if (start_done) begin
+        from_reset <= 1'b0;
+      end
+
+      if (start_request && !fresh_start) begin
+        chip_candidate <= chip_time + {{(TIME_BITS - 32){offset[31]}}, offset};
+      end else begin
+        chip_candidate <= start_time + {{(TIME_BITS - 32){offset[31]}}, offset};
+      end
 
       if (last_valid && time_not_after(chip_candidate, last_time)) begin
         early_anchor <= last_time + TIME_BITS'(1);

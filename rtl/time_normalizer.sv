@@ -179,11 +179,8 @@ module time_normalizer
   logic [TIME_BITS-1:0]                       marker_anchor;
   logic [FIXED_BITS+2:0]                      period_digits;
   logic [ROWS-1:0][COUNT_BITS-1:0]            product_rows;
-  // Each level of the tree reads only the level above it, so the array holds
-  // no loop even though Verilator sees it feed itself.
-  /* verilator lint_off UNOPTFLAT */
-  logic [COUNT_BITS-1:0]                      product_tree [LEVELS+1][ROWS];
-  /* verilator lint_on UNOPTFLAT */
+  logic [COUNT_BITS-1:0]                      tree_sum;
+  logic [COUNT_BITS-1:0]                      tree_carry;
   logic [1:0]                                 product_kind;
   logic                                       product_polarity;
   logic [COUNT_BITS-1:0]                      product_sum;
@@ -227,43 +224,46 @@ module time_normalizer
 
   // carry-save tree
   // Each level turns every three rows into a sum row and a carry row and
-  // passes the one or two rows left over.
-  function automatic int rows_at(input int level);
-    int count;
+  // passes the one or two rows left over. The levels are kept in local
+  // variables of one block, because a module-level array written level by
+  // level becomes a scheduling loop in Verilator and dominates simulation.
+  always_comb begin
+    logic [COUNT_BITS-1:0]  level_rows [ROWS];
+    logic [COUNT_BITS-1:0]  next_level [ROWS];
+    logic [COUNT_BITS-1:0]  first;
+    logic [COUNT_BITS-1:0]  second;
+    logic [COUNT_BITS-1:0]  third;
+    int                     count;
+
+    for (int row = 0; row < ROWS; row++) begin
+      level_rows[row] = product_rows[row];
+    end
     count = ROWS;
-    for (int step = 0; step < level; step++) begin
+
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        next_level[row] = '0;
+      end
+      for (int triple = 0; triple < ROWS / 3; triple++) begin
+        if (triple < count / 3) begin
+          first = level_rows[3 * triple];
+          second = level_rows[3 * triple + 1];
+          third = level_rows[3 * triple + 2];
+          next_level[2 * triple] = first ^ second ^ third;
+          next_level[2 * triple + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+        end
+      end
+      for (int rest = 0; rest < 2; rest++) begin
+        if (rest < count % 3) begin
+          next_level[2 * (count / 3) + rest] = level_rows[3 * (count / 3) + rest];
+        end
+      end
+      level_rows = next_level;
       count = next_rows(count);
     end
-    return count;
-  endfunction
 
-  for (genvar row = 0; row < ROWS; row++) begin : g_tree_input
-    assign product_tree[0][row] = product_rows[row];
-  end
-
-  for (genvar level = 0; level < LEVELS; level++) begin : g_tree_level
-    localparam int COUNT = rows_at(level);
-    localparam int TRIPLES = COUNT / 3;
-
-    for (genvar triple = 0; triple < TRIPLES; triple++) begin : g_triple
-      logic [COUNT_BITS-1:0] first;
-      logic [COUNT_BITS-1:0] second;
-      logic [COUNT_BITS-1:0] third;
-
-      assign first = product_tree[level][3 * triple];
-      assign second = product_tree[level][3 * triple + 1];
-      assign third = product_tree[level][3 * triple + 2];
-      assign product_tree[level + 1][2 * triple] = first ^ second ^ third;
-      assign product_tree[level + 1][2 * triple + 1] = ((first & second) | (first & third) | (second & third)) << 1;
-    end
-
-    for (genvar rest = 0; rest < COUNT % 3; rest++) begin : g_rest
-      assign product_tree[level + 1][2 * TRIPLES + rest] = product_tree[level][3 * TRIPLES + rest];
-    end
-
-    for (genvar unused = next_rows(COUNT); unused < ROWS; unused++) begin : g_unused
-      assign product_tree[level + 1][unused] = '0;
-    end
+    tree_sum = level_rows[0];
+    tree_carry = level_rows[1];
   end
 
   // A marker loads the new anchor as it enters this stage, so the word right
@@ -283,8 +283,8 @@ module time_normalizer
   always_ff @(posedge clk) begin
     if (advance) begin
       product_polarity <= difference_polarity;
-      product_sum <= product_tree[LEVELS][0];
-      product_carry <= product_tree[LEVELS][1];
+      product_sum <= tree_sum;
+      product_carry <= tree_carry;
     end
   end
 

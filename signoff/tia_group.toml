@@ -1,11 +1,30 @@
-# The SRAMs' [[macro]] entries stand in the locked limits, which name the kit's two memories.
+# The partition's SRAMs' [[macro]] entries stand in the locked limits. The bench tests the partition
+# where it stands in the chip, so the record banks of the top need an entry here too.
 include = "signoff/tia_group.limits.toml"
 design = "designs/tia_group.json"
+# The partition is 1.4 mm2 with 50,000 fill cells, so every tool gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/tia_group/synth.v"
 odb = "build/tia_group/final.odb"
 gds = "build/tia_group/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# the kit's corners, with the pads' Liberty for the same reason
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 [[mode]]
 name = "func"
