@@ -41,9 +41,9 @@ step group_utilization make tia_group-utilization
 
 # constraints of both levels before routing
 step group_early make tia_group-early
-step top_synth make roubaix_tia-synth
-step top_channels make roubaix_tia-channels
-step top_channels_bad_input make roubaix_tia-channels-bad
+step top_synth make roubaix_tia-synth GROUP_VIEWS=build/tia_group/views_placed
+step top_channels make roubaix_tia-channels GROUP_VIEWS=build/tia_group/views_placed
+step top_channels_bad_input make roubaix_tia-channels-bad GROUP_VIEWS=build/tia_group/views_placed
 step top_early signoff run signoff/roubaix_tia.toml -j 4 --early build/roubaix_tia/synth.v --out "$out/top_early"
 
 echo

@@ -11,9 +11,10 @@ read_constraints $flow_sdc
 set_parasitics
 estimate_parasitics -placement
 
-file mkdir $build_dir/views
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/views/$level.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
 }
 set name ${level}_[kit_corner_name $corner]
-write_timing_model -library_name $name -cell_name $level $build_dir/views/$name.lib
+write_timing_model -library_name $name -cell_name $level $views_dir/$name.lib

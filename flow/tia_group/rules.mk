@@ -16,9 +16,25 @@ $(eval $(call stage,tia_group,scan,build/tia_group/scan.odb,build/tia_group/floo
 $(eval $(call stage,tia_group,pdn,build/tia_group/pdn.odb,build/tia_group/scan.odb flow/tia_group/pdn.tcl $(tia_group_flow),$(OPENROAD) flow/tia_group/pdn.tcl))
 $(eval $(call stage,tia_group,place,build/tia_group/place.odb,build/tia_group/pdn.odb flow/tia_group/place.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/place.tcl))
 
-# abstract for the top, one corner a session
-tia_group_abstract = for corner in $(tia_group_corners); do LEVEL=tia_group SOURCE=place CORNER=$$$$corner $(OPENROAD) flow/common/abstract.tcl || exit 1; done
-$(eval $(call stage,tia_group,views,$(tia_group_views),build/tia_group/place.odb $(tia_group_flow) $(tia_group_sdc),$(tia_group_abstract)))
+$(eval $(call stage,tia_group,cts,build/tia_group/cts.odb,build/tia_group/place.odb flow/tia_group/cts.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/cts.tcl))
+$(eval $(call stage,tia_group,global_route,build/tia_group/global_route.odb,build/tia_group/cts.odb flow/tia_group/global_route.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/global_route.tcl))
+$(eval $(call stage,tia_group,route,build/tia_group/route.odb,build/tia_group/global_route.odb flow/tia_group/route.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/route.tcl))
+tia_group_final := build/tia_group/final.odb build/tia_group/final.def build/tia_group/final.v build/tia_group/final.spef
+$(eval $(call stage,tia_group,finish,$(tia_group_final),build/tia_group/route.odb flow/tia_group/finish.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/finish.tcl))
+
+# GDS, streamed in KLayout with the kit's layouts and the platform's layer map
+tia_group_python := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+$(eval $(call stage,tia_group,gds,build/tia_group/final.gds,build/tia_group/final.def $(tia_group_design) flow/tia_group/stream.py,$(tia_group_python) flow/tia_group/stream.py $(tia_group_design) build/tia_group/final.def build/tia_group/final.gds))
+
+# abstract of the placed partition, one corner a session
+# CI synthesizes the top against it, since the routed views take over an hour to build.
+tia_group_placed_views := $(subst build/tia_group/views/,build/tia_group/views_placed/,$(tia_group_views))
+tia_group_placed_abstract = for corner in $(tia_group_corners); do LEVEL=tia_group SOURCE=place CORNER=$$$$corner VIEWS_DIR=build/tia_group/views_placed $(OPENROAD) flow/common/abstract.tcl || exit 1; done
+$(eval $(call stage,tia_group,views_placed,$(tia_group_placed_views),build/tia_group/place.odb flow/common/abstract.tcl $(tia_group_flow) $(tia_group_sdc),$(tia_group_placed_abstract)))
+
+# abstract for the top from the routed partition, one corner a session
+tia_group_abstract = for corner in $(tia_group_corners); do CORNER=$$$$corner $(OPENROAD) flow/tia_group/views.tcl || exit 1; done
+$(eval $(call stage,tia_group,views,$(tia_group_views),$(tia_group_final) flow/tia_group/views.tcl $(tia_group_flow) $(tia_group_sdc),$(tia_group_abstract)))
 
 # checks
 .PHONY: tia_group-check-floorplan tia_group-check-floorplan-bad tia_group-utilization tia_group-ci-checks tia_group-early tia_group-clean
@@ -45,11 +61,19 @@ tia_group-early: build/tia_group/place.odb
 	$(SIGNOFF) run signoff/tia_group.toml --early build/tia_group/place.odb --out build/tia_group/early -j $(THREADS)
 
 tia_group-clean:
-	rm -rf build/tia_group/stamps build/tia_group/*.odb build/tia_group/*.v build/tia_group/*.log build/tia_group/reports build/tia_group/views
+	rm -rf build/tia_group/stamps build/tia_group/*.odb build/tia_group/*.v build/tia_group/*.log build/tia_group/reports build/tia_group/views \
+	    build/tia_group/final.def build/tia_group/final.spef build/tia_group/final.gds
 
 # levels
 synth: tia_group-synth
 floorplan: tia_group-floorplan
 place: tia_group-place
+.PHONY: gds
 views: tia_group-views
+gds: tia_group-gds
 ci-flow: tia_group-place tia_group-ci-checks tia_group-check-floorplan tia_group-early
+
+# layout picture for the README
+.PHONY: tia_group-picture
+tia_group-picture: build/tia_group/final.gds
+	$(tia_group_python) flow/tia_group/picture.py build/tia_group/final.gds build/tia_group/tia_group.png

@@ -56,3 +56,39 @@ set place_slew_margin 20
 set place_cap_margin 20
 set place_repair_timing 1
 set place_setup_margin 0.1
+
+# clock tree
+# The stages from the clock tree on run on six threads and repair at the slow and fast corners.
+set layout_thread_count 6
+set layout_corners {slow fast}
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Clock nets route on Metal3 to Metal5, and the tree is built for Metal4's resistance.
+set cts_clock_layers Metal3-Metal5
+set cts_clock_rc_layer Metal4
+set cts_root_buffer sg13g2_buf_16
+set cts_library sg13g2_stdcell_slow_1p08V_125C
+# Liberty's fanout limit of 8 holds on clock nets too, so leaves take eight sinks at most.
+set cts_cluster_size 8
+set cts_cluster_diameter 150
+set cts_buffer_distance 200
+set cts_cluster_buffer sg13g2_buf_8
+# Sign-off's slow corner carries 12% more wire capacitance than the flow's extraction, and the
+# detailed router took 0.1 ns of hold, so the repairs keep margins.
+set cts_setup_margin 0.2
+set cts_hold_margin 0.1
+
+# global route
+set route_setup_margin 0.25
+set route_hold_margin 0.1
+set route_antenna_diode sg13g2_antennanp
+set route_antenna_iterations 5
+set route_antenna_margin 10
+# Plain fill only: the kit's decap cells break M1.b beside some neighbours.
+set route_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# detailed route
+set route_end_iteration 64
+set route_antenna_rounds 3
+
+# finish
+set finish_extraction_rules rcx_patterns.rules

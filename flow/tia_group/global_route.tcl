@@ -1,0 +1,66 @@
+source flow/tia_group/settings.tcl
+source flow/common/openroad.tcl
+set_thread_count $layout_thread_count
+
+read_checkpoint cts
+read_libraries $layout_corners $macros
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_parasitics
+set_routing
+set_routing_layers -signal $routing_signal_layers -clock $cts_clock_layers
+set_dont_use $kit_dont_use
+
+# input diodes
+# The top's wires end on these pins, and its view of the partition carries no antenna figures, so
+# each input gets a diode beside the cell that it drives.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $route_antenna_diode]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set load [lindex [$net getITerms] 0]
+    set diode [odb::dbInst_create $block $diode_master input_diode_[string map {\[ _ \] {}} [$bterm getName]]]
+    [$diode findITerm A] connect $net
+    lassign [[$load getInst] getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+}
+detailed_placement
+global_connect
+
+# global route
+global_route -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+foreach corner $layout_corners {
+    puts "global route, $corner: setup [worst_slack -max -corner $corner] ns, hold [worst_slack -min -corner $corner] ns"
+}
+
+# repair at global route
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_repair_congestion.rpt
+estimate_parasitics -global_routing
+foreach corner $layout_corners {
+    puts "after repair, $corner: setup [worst_slack -max -corner $corner] ns, hold [worst_slack -min -corner $corner] ns"
+}
+
+# antennas
+repair_antennas $route_antenna_diode -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
+check_placement
+check_antennas -report_file $build_dir/reports/global_route_antennas.txt
+
+# fill
+filler_placement $route_fill_cells
+check_placement
+global_connect
+
+estimate_parasitics -global_routing
+report_stage global_route
+report_paths global_route
+save_checkpoint global_route
