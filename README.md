@@ -24,9 +24,11 @@ edge, history SRAMs along the south edge, logic between them
 ## Status
 
 The design is **not signed off**. Both levels are synthesized and placed at
-full size on their floorplans; the partition is going through its clock
-tree and routing, and no whole `signoff run` has been made at either level
-yet. The RTL is not frozen.
+full size on their floorplans. One earlier snapshot of the partition was
+routed to GDS and given a whole `signoff run`, which failed on slack and
+scan-enable slew and passed DRC, LVS, routing, antenna, clocks and grid
+(`runs/2026-12-24-tia_group-route.rst`). The top is not routed yet. The RTL
+is not frozen.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,8 +39,8 @@ yet. The RTL is not frozen.
 | top's own cells | about 16,000 | 61,633 (55,923 logic) at 4 windows per pin | `runs/2026-12-24-sizes.rst` |
 | edges released per 1000 core cycles, all groups backlogged | 1000 | 1000 | bench run `test=workload` |
 | bench runs passing | 10 of 10 | 9 of 10 | `signoff/pending` |
-| core_clk insertion and skew | 6.0 ns, 0.8 ns | not measured yet | |
-| cap_clk insertion and skew | 6.0 ns, 0.5 ns | not measured yet | |
+| core_clk insertion and skew inside the partition | 2.0 ns budget, 0.8 ns chip-wide | 1.70 to 2.07 ns, 0.22 ns skew on the routed snapshot | `runs/2026-12-24-tia_group-route.rst` |
+| cap_clk insertion and skew | 6.0 ns, 0.5 ns | 0.95 to 1.06 ns on the routed snapshot | `runs/2026-12-24-tia_group-route.rst` |
 | restarted group out of reset | 4 capture cycles | 3 by construction, not yet measured on the netlist | |
 | static IR drop | 1.5% per level | not measured yet | |
 | channel between partitions | 40 um at most | 30.0 um in both rows | `make roubaix_tia-channels` |
