@@ -44,6 +44,8 @@ endef
 FORCE:
 
 include $(wildcard flow/*/rules.mk)
+include checks/rules.mk
+include $(wildcard tb/unit/rules.mk)
 
 # continuous integration and protocol models
 .PHONY: ci model

@@ -14,6 +14,7 @@
     "rtl/time_normalizer.sv",
     "rtl/pulse_width_checker.sv",
     "rtl/edge_history.sv",
+    "rtl/restart_anchor.sv",
     "rtl/group_merge.sv",
     "rtl/group_regs.sv",
     "rtl/tia_group.sv",

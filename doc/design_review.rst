@@ -218,13 +218,16 @@ planned.
        replaces the first, both load the second anchor, and the first run's
        edge is mistimed and out of order.
      - serious
-     - Open. The fix, a restart number in each marker and a queue of one
-       anchor per restart deep enough for the longest drain, is not built.
-       The *roubaix-tia plan* states the limitation, section "Known
-       limitations".
+     - Order is now kept (see R18): the second restart's anchor is settled
+       only once both pins have reached its marker, so it lies after every
+       edge of the first run. The first run can still be timed with the
+       second proposal, which shifts its edges later. The full fix, a restart
+       number in each marker and a queue of one anchor per restart deep
+       enough for the longest drain, is not built. The *roubaix-tia plan*
+       states the limitation, section "Known limitations".
      - bench run ``test=restart``, two restarts of one group within one
-       drain, which shows the stated behaviour until the fix is built
-     - open, listed as a limit
+       drain, checking order and the times that the specification fixes
+     - open for timing, listed as a limit
    * - R16
      - Each group's time is its own count times its ``PERIOD`` register. If
        ``cap_clk0`` runs 1 ppm slower than its register says, group 0's bound
@@ -253,3 +256,32 @@ planned.
      - bench run ``test=resets``, disabling and enabling a group after
        traffic, where no edge may be released twice
      - bench run ``test=resets`` (group reset in traffic) passes
+   * - R18
+     - Group 3's ``PERIOD`` says 25 ns while its clock runs at 20 ns, so its
+       time runs ahead of chip time by far more than a stop. It stops with
+       five edges still inside the partition, waiting for credits, and
+       restarts after 32 core cycles. The anchor (chip time, or the latest
+       edge in the top's buffer, plus 1 ps) lies below those five edges, and
+       the restarted edges sort ahead of them. Drift of 1 ppm reaches the
+       same state after a quarter of a second.
+     - serious
+     - Each pin holds its restart marker until both pins have reached their
+       markers, and the partition then takes the later of the top's proposal
+       and its latest edge since the previous marker plus 1 ps, unless its
+       clock was gated meanwhile. A pin held at its marker does not hold
+       back the other pin's older edges.
+     - bench run ``test=restart``, restart with edges waiting in the top and
+       the partition, and the group's ``ANCHOR`` register
+     - planned; the bench follows the new register
+   * - R19
+     - A pin's maximum high width is 1 ms. It goes high and falls 1.1000 s
+       later. Edge times wrap at 2^40 ps (1.0995 s), so the difference reads
+       0.49 ms and nothing is flagged. A level held for 2^40 ps plus 1 ns
+       reads as 1 ns and is flagged short.
+     - serious
+     - Once the pin's bound has passed the previous edge by 2^38 ps, the
+       pulse counts as longer than any maximum: it is flagged long and never
+       short.
+     - unit bench of ``pulse_width_checker`` with pulses of 1.1 s and
+       2^40 ps plus 1 ns, which the top-level bench cannot reach
+     - planned

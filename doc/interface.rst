@@ -68,12 +68,15 @@ edge of cycle *k* is
 ``t = A + floor(((k - k0) x PERIOD + fine x BIN) / 256) mod 2^40``
 
 where ``k0`` is the group's marker cycle and ``A`` the anchor of its latest
-start or restart. Cycle ``k0`` starts at the third rising edge of ``cap_clk``
+start or restart (section "Start, stop and restart"). Cycle ``k0`` starts at the third rising edge of ``cap_clk``
 after a start or restart: the capture side leaves reset through two
 synchronizer stages and one register stage. The front end sends no edge in
 the first four capture cycles after a restart nor in the last four before a
 stop, so the first edge that counts is in cycle ``k0 + 2``. A group accepts
 edges from its fifth capture cycle after a restart.
+
+``PERIOD`` and ``BIN`` are applied to each word as it is normalized, so they
+should be changed only while the group is disabled, or stopped and drained.
 
 Each pin can take one edge per capture cycle (50 M edges/s). Its capture FIFO
 holds 256 words, so a burst of 256 edges at the full rate is never lost, even
@@ -87,19 +90,35 @@ A group is started by setting its bit in ``CTRL.group_enable`` while its
 capture clock runs, or by starting its capture clock once the bit is set. The
 top calls a capture clock stopped when the group's activity toggle has not
 changed for 5 core cycles, and running again at its first change. At each
-start or restart the top sets the group's anchor ``A`` to the latest of:
+start or restart the top proposes an anchor, the latest of:
 
 * chip time plus the group's ``OFFSET``,
 * the last released edge time plus 1 ps, while that time is valid,
 * the latest of the group's edges still waiting in the top's buffer, plus
   1 ps, while the group still has a bound.
 
-So no edge of the restarted group sorts before an edge that was released or
-is waiting in the top. The merge pauses for 3 core cycles at each start or
-restart, so that the last released time is settled when the anchor is
-taken. Until 64 core cycles after a restart from the gated state, the
-group's bound in the merge is its anchor, since its watermark from before
-the stop is stale. ``ANCHOR[g]`` reads the anchor of the latest start. The
+The merge pauses for 3 core cycles at each start or restart, so that the last
+released time is settled when the proposal is taken, and ``ANCHOR[g]`` reads
+the proposal of the latest start.
+
+The partition then settles the anchor ``A`` itself. Each pin holds its restart
+marker at the entry of its normalizer until both pins have reached their
+markers and nothing of either pin is still being normalized. ``A`` is then the
+later of the proposal and the latest edge time that either pin normalized
+since the previous marker, plus 1 ps. The second term counts only while the
+group's core clock has not been gated since the previous marker, because a
+gated group has sent every such edge to the top, where the proposal already
+covers it. Both markers load the same ``A``, and the group register
+``ANCHOR`` reads it. While one pin holds its marker, the other pin's edges from
+before the restart leave without waiting for it, since every edge after the
+marker is later than all of them.
+
+So no edge of the restarted group sorts before an edge that was released, is
+waiting in the top or is still inside the partition. This holds even when
+the group's own time ran ahead of chip time by more than the stop (a
+``PERIOD`` above the capture clock's true period, or drift). Until 64 core
+cycles after a restart from the gated state, the group's bound in the merge
+is the proposal, since its watermark from before the stop is stale. The
 alignment between groups after a start is known to about one core cycle
 (7.3 ns), and ``OFFSET`` lets software calibrate it.
 
@@ -151,9 +170,13 @@ short     ``WIDTH_MIN`` is not 0 and the width is less than ``WIDTH_MIN``
 long      ``WIDTH_MAX`` is not 0 and the width is more than ``WIDTH_MAX``
 ========  ===============================================================
 
-No flag is set when the previous edge has the same polarity, when there is
-no previous edge since the group's latest start, or when the group's own
-time has passed the previous edge by 2^38 ps.
+No flag is set when the previous edge has the same polarity or when there is
+no previous edge since the group's latest start. Once the group's own time
+has passed the previous edge by 2^38 ps, the width counts as longer than any
+``WIDTH_MAX``: the pulse that the next edge of the opposite polarity ends is
+flagged long (when ``WIDTH_MAX`` is not 0) and never short, however small the
+40-bit difference of the two times. So a level held for 1.1 s, or for
+2^40 ps plus 1 ns, is reported as long.
 
 Windows
 -------
@@ -289,7 +312,7 @@ Address      Name                    Type  Reset         Content
 0x00C        ``SNAP_EDGES``          ro    0             EDGE_COUNT at the last snapshot
 0x00D        ``SNAP_CYCLES``         ro    0             core cycles since reset at the last snapshot, modulo 2^32
 0x010 + g    ``OFFSET[g]``           rw    0             signed ps added to chip time in group g's anchor
-0x014 + 2g   ``ANCHOR_LO[g]``        ro    0             anchor [31:0] of group g's latest start
+0x014 + 2g   ``ANCHOR_LO[g]``        ro    0             proposed anchor [31:0] of group g's latest start
 0x015 + 2g   ``ANCHOR_HI[g]``        ro    0             [7:0] anchor [39:32]
 0x100 + 16p  ``REF[p]``              rw    p xor 1       [2:0] reference pin of chip pin p
 0x101 + 16p  ``WINDOW_CTRL[p][w]``   rw    0             at +2w: [0] enable, [1] kind (0 setup, 1 hold), [3:2] own polarities, [5:4] reference polarities
@@ -318,6 +341,8 @@ Address      Name                    Type  Reset         Content
 0x009        ``EDGE_COUNT0``         ro    0             pin 0 edges normalized, modulo 2^32
 0x00A        ``EDGE_COUNT1``         ro    0             pin 1 edges normalized, modulo 2^32
 0x00B        ``RING_HIGH``           ro    0             [15:0] bits 47:32 of the last ring entry read
+0x00C        ``ANCHOR_LO``           ro    0             anchor [31:0] of the group's latest start or restart, once both markers have taken it
+0x00D        ``ANCHOR_HI``           ro    0             [7:0] anchor [39:32]
 0x200        ``RING[pin][entry]``    ro    n/a           at 0x200 + 256 pin + entry: bits 31:0 of the entry
 ===========  ======================  ====  ============  =========================================================
 

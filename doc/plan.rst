@@ -67,8 +67,9 @@ edge and leave at the core-side interface in its south-east corner.
      - Extends the 24-bit coarse field to a 40-bit count by its signed
        difference from the published count, whose wraps are counted on the
        core side. It computes anchor + count x period + fine x bin modulo
-       2^40. A restart marker switches the pin to the anchor on
-       ``anchor_time`` and clears its width state.
+       2^40. A restart marker waits at the entry until both pins have
+       reached theirs, then switches the pin to the group's restart anchor
+       and clears its width state.
      - several stages for the product, every one covered by ``wm_time``
    * - ``pulse_width_checker``, one per pin
      - Flags a high or low pulse shorter than ``WIDTH_MIN`` or longer than
@@ -82,11 +83,20 @@ edge and leave at the core-side interface in its south-east corner.
    * - ``group_merge``
      - Releases the earlier head of the two pins when it is no later than
        the other pin's head or, while that pin has nothing pending, than the
-       published bound, (published count - 1) x period + anchor. It drives
-       ``wm_time``, the minimum of every pending edge time (FIFO, normalizer,
-       merge and boundary registers) and the published bound, and sends
-       edges to the top against credits.
+       published bound, (published count - 1) x period + anchor. A pin that
+       holds its restart marker with nothing queued holds nothing back. It
+       drives ``wm_time``, the minimum of every pending edge time (FIFO,
+       normalizer, merge and boundary registers) and the published bound,
+       and sends edges to the top against credits.
      - one edge per core cycle while it holds credits
+   * - ``restart_anchor``
+     - Once both pins hold their restart markers with nothing else in their
+       normalizers, takes the later of the top's proposal on
+       ``anchor_time`` and the group's latest edge since the previous marker
+       plus 1 ps (left out if the clock was gated meanwhile), and releases
+       both markers with it. So the group's time never steps back, even when
+       it ran ahead of chip time.
+     - two core cycles after both markers arrive
    * - ``group_regs``
      - Holds the group's registers on the configuration bus. It runs on the
        ungated ``core_clk`` and only the chip reset clears it, so a stopped
@@ -280,11 +290,13 @@ is never more than one step behind.
 
 The restart marker's anchor handover is a race between clocks rather than a
 timed path. The first ``cap_clk`` edge after a restart changes the toggle,
-and the sequencer has the new anchor stable on ``anchor_time`` about 30 ns
+and the sequencer has the new proposal stable on ``anchor_time`` about 30 ns
 later. The marker is written at the third edge, 40 ns after the first, and
 takes at least two more core cycles of pointer synchronization to reach the
-normalizer, so the anchor leads by about 25 ns. An assertion checks in every
-run that no marker reaches a normalizer before its anchor is set.
+head of its FIFO, where ``restart_anchor`` reads the proposal one cycle
+later, so the proposal leads by about 18 ns. Every start brings a new
+proposal, and an assertion in ``restart_anchor`` checks in every bench run
+that no decision sees the proposal of the start before.
 
 Resets
 ------
@@ -678,13 +690,15 @@ Known limitations
 -----------------
 
 A second restart during a drain mistimes the first. Each group has one
-anchor on ``anchor_time``. If a group restarts while the marker of its
-previous restart is still queued in a FIFO, both markers load the later
-anchor, and the edges between them are timed wrongly and can be misordered.
-This needs two restarts of one group within the drain time of its queue,
-which is up to about 2000 core cycles (15 us) when all four groups are
-backlogged. The fix, numbering the restarts in their markers and queueing
-one anchor per restart, is not built.
+proposal on ``anchor_time``. If a group restarts while the marker of its
+previous restart is still queued in a FIFO, the first marker can take the
+later proposal, and the edges between the two markers are then timed later
+than they were. They stay in order, because the second anchor is settled
+only after every one of them has been normalized. This needs two restarts of
+one group within the drain time of its queue, which is up to about 2000 core
+cycles (15 us) when all four groups are backlogged. The fix, numbering the
+restarts in their markers and queueing one proposal per restart, is not
+built.
 
 Group times can drift apart. Each group's time is its own count times its
 ``PERIOD`` register, so a capture clock whose true period differs from the

@@ -15,7 +15,9 @@ module group_regs
   input  logic [TIME_BITS-1:0]             anchor_time,
   input  logic                             core_rst_n,
   output logic                             clock_enable,
+  output logic                             gate_open,
   output logic [TIME_BITS-1:0]             anchor,
+  input  logic [TIME_BITS-1:0]             restart_anchor,
   input  logic                             cfg_req,
   input  logic                             cfg_we,
   input  logic [9:0]                       cfg_addr,
@@ -44,7 +46,6 @@ module group_regs
   // boundary inputs
   // gate_was_open tells whether the gated clock had an edge at the last
   // clock edge, since the gate latches clock_enable in the low phase before.
-  logic  gate_open;
   logic  gate_was_open;
 
   assign gate_open = clock_enable | test_mode;
@@ -237,6 +238,8 @@ module group_regs
       GROUP_EDGE_COUNT0: register_data = edge_count[0];
       GROUP_EDGE_COUNT1: register_data = edge_count[1];
       GROUP_RING_HIGH: register_data = {16'b0, ring_high};
+      GROUP_ANCHOR_LO: register_data = restart_anchor[31:0];
+      GROUP_ANCHOR_HI: register_data = {24'b0, restart_anchor[TIME_BITS-1:32]};
       default: register_error = !ring_address;
     endcase
     if (request_write) begin

@@ -2,8 +2,9 @@
 // compared with the pin's previous edge: when that edge has the opposite
 // polarity, their distance is the width of the pulse that this edge ends and
 // is flagged short or long against the pin's width registers. The previous
-// edge is forgotten at a restart marker, and once the pin's bound has passed
-// it by 2^38 ps so that an idle pin never aliases.
+// edge is forgotten at a restart marker. Once the pin's bound has passed it by
+// 2^38 ps we mark it old, and the pulse that it starts then counts as longer
+// than any maximum, since its 40-bit difference may have wrapped.
 module pulse_width_checker
   import tia_pkg::*;
 (
@@ -23,6 +24,7 @@ module pulse_width_checker
   logic [TIME_BITS-1:0]  previous_time;
   logic                  previous_polarity;
   logic                  previous_valid;
+  logic                  previous_old;
   logic [TIME_BITS-1:0]  width;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [TIME_BITS-1:0]  idle_time;
@@ -36,9 +38,9 @@ module pulse_width_checker
   assign width = token_time - previous_time;
   assign idle_time = pin_bound - previous_time;
   assign expired = (idle_time[TIME_BITS-1:TIME_BITS-2] == 2'b01);
-  assign pulse_ended = previous_valid & !expired & (previous_polarity != token_polarity);
-  assign too_short = pulse_ended & (width_min != 32'd0) & (width < {{(TIME_BITS - 32){1'b0}}, width_min});
-  assign too_long = pulse_ended & (width_max != 32'd0) & (width > {{(TIME_BITS - 32){1'b0}}, width_max});
+  assign pulse_ended = previous_valid & (previous_polarity != token_polarity);
+  assign too_short = pulse_ended & !previous_old & !expired & (width_min != 32'd0) & (width < {{(TIME_BITS - 32){1'b0}}, width_min});
+  assign too_long = pulse_ended & (width_max != 32'd0) & (previous_old | expired | (width > {{(TIME_BITS - 32){1'b0}}, width_max}));
 
   assign push = advance & (token_kind == TOKEN_EDGE);
   assign push_width = {too_long, too_short};
@@ -47,12 +49,15 @@ module pulse_width_checker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_valid <= 1'b0;
+      previous_old <= 1'b0;
     end else if (push) begin
       previous_valid <= 1'b1;
+      previous_old <= 1'b0;
     end else if (advance && token_kind == TOKEN_MARKER) begin
       previous_valid <= 1'b0;
+      previous_old <= 1'b0;
     end else if (expired) begin
-      previous_valid <= 1'b0;
+      previous_old <= 1'b1;
     end
   end
 

@@ -117,6 +117,13 @@ module tia_group
 
   // registers
   logic [TIME_BITS-1:0]             anchor;
+  logic                             gate_open;
+  logic [TIME_BITS-1:0]             restart_anchor;
+  logic [1:0]                       marker_release;
+  logic [1:0]                       marker_waiting;
+  logic [1:0]                       marker_taken;
+  logic [1:0]                       last_edge_valid;
+  logic [1:0][TIME_BITS-1:0]        last_edge_time;
   logic [FIXED_BITS-1:0]            period;
   logic [FIXED_BITS-1:0]            bin;
   logic [1:0][31:0]                 width_min;
@@ -139,7 +146,9 @@ module tia_group
     .anchor_time(anchor_time),
     .core_rst_n(core_rst_n),
     .clock_enable(clock_enable),
+    .gate_open(gate_open),
     .anchor(anchor),
+    .restart_anchor(restart_anchor),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),
@@ -182,6 +191,7 @@ module tia_group
     logic                       head_valid;
     logic [FIFO_WORD_BITS-1:0]  head_word;
     logic [1:0]                 token_kind;
+    logic                       entry_ready;
 
     capture_fifo u_fifo (
       .write_clk(cap_clk),
@@ -192,7 +202,7 @@ module tia_group
       .read_clk(gated_clk),
       .sync_clk(core_clk),
       .read_rst_n(chip_rst_n),
-      .read_ready(advance[pin]),
+      .read_ready(advance[pin] & entry_ready),
       .head_valid(head_valid),
       .head_word(head_word),
       .idle(fifo_idle[pin])
@@ -210,6 +220,13 @@ module tia_group
       .period(period),
       .bin(bin),
       .anchor(anchor),
+      .marker_release(marker_release[pin]),
+      .restart_anchor(restart_anchor),
+      .entry_ready(entry_ready),
+      .marker_waiting(marker_waiting[pin]),
+      .marker_taken(marker_taken[pin]),
+      .last_edge_valid(last_edge_valid[pin]),
+      .last_edge_time(last_edge_time[pin]),
       .token_kind(token_kind),
       .token_polarity(push_polarity[pin]),
       .token_time(push_time[pin]),
@@ -249,6 +266,21 @@ module tia_group
     );
   end
 
+  // restart anchor
+  restart_anchor u_restart_anchor (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .chip_rst_n(chip_rst_n),
+    .gate_open(gate_open),
+    .proposal(anchor),
+    .marker_waiting(marker_waiting),
+    .marker_taken(marker_taken),
+    .last_edge_valid(last_edge_valid),
+    .last_edge_time(last_edge_time),
+    .marker_release(marker_release),
+    .restart_anchor(restart_anchor)
+  );
+
   // merge
   group_merge u_merge (
     .clk(gated_clk),
@@ -259,6 +291,7 @@ module tia_group
     .push_polarity(push_polarity),
     .push_width(push_width),
     .pin_bound(pin_bound),
+    .marker_waiting(marker_waiting),
     .history_ready(history_ready),
     .advance(advance),
     .send(send),

@@ -63,6 +63,8 @@ package tia_pkg;
   localparam logic [9:0] GROUP_EDGE_COUNT0 = 10'h009;
   localparam logic [9:0] GROUP_EDGE_COUNT1 = 10'h00A;
   localparam logic [9:0] GROUP_RING_HIGH = 10'h00B;
+  localparam logic [9:0] GROUP_ANCHOR_LO = 10'h00C;
+  localparam logic [9:0] GROUP_ANCHOR_HI = 10'h00D;
 
   // modular time order, by the sign of the 40-bit difference
   function automatic logic time_before(input logic [TIME_BITS-1:0] early, input logic [TIME_BITS-1:0] late);

@@ -4,8 +4,9 @@
 // where a restart marker sets the base count C0 and the anchor A. When the
 // FIFO is empty we send a bound token with the published count minus one
 // through the same four stages, so the pin's bound always uses the base and
-// anchor of the words ahead of it. The whole pipeline holds when advance is
-// low.
+// anchor of the words ahead of it. A marker waits at the entry until the
+// group releases it with the anchor that both pins take. The whole pipeline
+// holds when advance is low.
 module time_normalizer
   import tia_pkg::*;
 (
@@ -20,6 +21,13 @@ module time_normalizer
   input  logic [FIXED_BITS-1:0]      period,
   input  logic [FIXED_BITS-1:0]      bin,
   input  logic [TIME_BITS-1:0]       anchor,
+  input  logic                       marker_release,
+  input  logic [TIME_BITS-1:0]       restart_anchor,
+  output logic                       entry_ready,
+  output logic                       marker_waiting,
+  output logic                       marker_taken,
+  output logic                       last_edge_valid,
+  output logic [TIME_BITS-1:0]       last_edge_time,
   output logic [1:0]                 token_kind,
   output logic                       token_polarity,
   output logic [TIME_BITS-1:0]       token_time,
@@ -35,16 +43,22 @@ module time_normalizer
   logic [EVENT_BITS-1:0]   head_event;
   logic [COARSE_BITS-1:0]  head_coarse;
   logic [1:0]              entry_kind;
+  logic                    head_marker;
 
   assign head_event = head_word[FIFO_WORD_BITS-1:COARSE_BITS];
   assign head_coarse = head_word[COARSE_BITS-1:0];
+
+  assign head_marker = head_valid & !head_event[EVENT_BITS-1] & head_event[EVENT_BITS-2];
+  assign entry_ready = !head_marker | marker_release;
+  assign marker_waiting = head_marker & !marker_release & !busy;
+  assign marker_taken = advance & head_marker & marker_release;
 
   always_comb begin
     entry_kind = TOKEN_NONE;
     if (head_valid) begin
       if (head_event[EVENT_BITS-1]) begin
         entry_kind = TOKEN_EDGE;
-      end else if (head_event[EVENT_BITS-2]) begin
+      end else if (head_event[EVENT_BITS-2] && marker_release) begin
         entry_kind = TOKEN_MARKER;
       end
     end else if (fifo_idle) begin
@@ -266,15 +280,15 @@ module time_normalizer
     tree_carry = level_rows[1];
   end
 
-  // A marker loads the new anchor as it enters this stage, so the word right
-  // behind it already uses it.
+  // A marker loads the group's restart anchor as it enters this stage, so the
+  // word right behind it already uses it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_anchor <= '0;
       product_kind <= TOKEN_NONE;
     end else if (advance) begin
       if (difference_kind == TOKEN_MARKER) begin
-        marker_anchor <= anchor;
+        marker_anchor <= restart_anchor;
       end
       product_kind <= difference_kind;
     end
@@ -328,11 +342,43 @@ module time_normalizer
   // anchor, and a bound token follows every word of a count below its own.
   // While a new anchor waits for its marker, the bound is also held at or
   // below that anchor, and before the first marker it is the anchor alone.
+  // The proposal that the top put on anchor_time at the latest marker tells
+  // us when a new restart is on its way, since the anchor that the marker
+  // loads can be later than the proposal.
   logic [TIME_BITS-1:0]  latest;
   logic                  run_valid;
   logic                  restart_pending;
+  logic [TIME_BITS-1:0]  taken_proposal;
 
-  assign restart_pending = (anchor != marker_anchor) | (product_kind == TOKEN_MARKER) | (time_kind == TOKEN_MARKER);
+  assign restart_pending = (anchor != taken_proposal)
+                         | head_marker
+                         | (count_kind == TOKEN_MARKER)
+                         | (difference_kind == TOKEN_MARKER)
+                         | (product_kind == TOKEN_MARKER)
+                         | (time_kind == TOKEN_MARKER);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_proposal <= '0;
+    end else if (marker_taken) begin
+      taken_proposal <= anchor;
+    end
+  end
+
+  // last edge of the run
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_edge_valid <= 1'b0;
+      last_edge_time <= '0;
+    end else if (advance) begin
+      if (time_kind == TOKEN_EDGE) begin
+        last_edge_valid <= 1'b1;
+        last_edge_time <= time_value;
+      end else if (time_kind == TOKEN_MARKER) begin
+        last_edge_valid <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,0 +1,2 @@
+# project checks beside the sign-off command, one rules file per check
+include $(wildcard checks/*/rules.mk)
