@@ -182,7 +182,7 @@ Windows
 -------
 
 Each pin *p* has a reference pin ``REF`` and ``WINDOWS_PER_PIN`` windows
-(4 in this chip). Each window has an enable, a kind (setup or hold), a set
+(2 in this chip). Each window has an enable, a kind (setup or hold), a set
 of own polarities, a set of reference polarities and a bound in ps. The
 array keeps, for each pin, the time of its last rising and its last falling
 edge, each with a valid bit.

@@ -140,7 +140,7 @@ Top
      - one edge per core cycle
    * - ``window_array``
      - Keeps, per pin, the last rising and falling edge times with valid
-       bits, a reference pin and ``WINDOWS_PER_PIN`` windows (4 in this chip,
+       bits, a reference pin and ``WINDOWS_PER_PIN`` windows (2 in this chip,
        2 to 6 accepted). A hold window is checked at the pin's own edge and a
        setup window at its reference pin's edge. At a distance of zero both
        are checked on the second edge. A stored time expires once chip time

@@ -7,7 +7,7 @@
 module window_array
   import tia_pkg::*;
 #(
-  parameter int WINDOWS_PER_PIN = 4
+  parameter int WINDOWS_PER_PIN = 2
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

@@ -22,7 +22,8 @@ Design                                      Cells        Note
 windows per pin bring the top nearest 16,000, but even then it stays about
 three times over, because ``merge4`` (46 registered 40-bit comparisons and
 1,408 queue bits) and the 16-record queue of ``record_writer`` do not depend
-on it. The setting stays at the planned 4 for this pass, since the bench's
-window cases use windows 2 and 3. Moving it to 2 is open.
+on it. The first pass kept the planned 4, since the bench's window cases
+used windows 2 and 3. The second pass sets 2, the setting nearest 16,000,
+with the bench's window cases following the parameter.
 
 Neither level was padded or cut to reach an estimate.
