@@ -296,7 +296,8 @@ takes at least two more core cycles of pointer synchronization to reach the
 head of its FIFO, where ``restart_anchor`` reads the proposal one cycle
 later, so the proposal leads by about 18 ns. Every start brings a new
 proposal, and an assertion in ``restart_anchor`` checks in every bench run
-that no decision sees the proposal of the start before.
+that each decision has a proposal of its own, so that no marker overtook the
+sequencer.
 
 Resets
 ------

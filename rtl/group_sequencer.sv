@@ -2,10 +2,9 @@
 // The capture clock counts as stopped after STOP_CYCLES core cycles without a
 // change of the group's activity toggle and as running at its first change.
 // At each start or restart we stall the merge for a few cycles, take the latest
-// of chip time plus OFFSET, the last released time and the group's bound (its
-// latest edge still queued in the merge, else its watermark), and hand it to
-// the partition as its new anchor before its restart marker can reach the
-// normalizers.
+// of chip time plus OFFSET, the last released time and the group's latest edge
+// still waiting in the merge, and hand it to the partition as the proposal
+// that its restart anchor starts from.
 module group_sequencer
   import tia_pkg::*;
 (

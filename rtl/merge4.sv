@@ -281,21 +281,23 @@ module merge4
     end
   end
 
-  // group bounds for the restart anchor
-  // We give the sequencer the group's latest queued edge rather than its
+  // latest waiting edge for the restart anchor
+  // We give the sequencer the group's latest edge here rather than its
   // earliest, so that a restarted group's anchor also clears the edges that
-  // are still waiting here.
+  // are still waiting. Edges still inside the partition are the partition's
+  // own floor, and a watermark is no edge: an old one would alias after
+  // 2^39 ps and pull the anchor back.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bound_valid <= '0;
       bound_time <= '0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
-        bound_valid[g] <= head_valid[g] | wm_active[g];
-        if (head_valid[g]) begin
-          bound_time[g] <= queue[g][fill[g] - FILL_BITS'(1)][TIME_BITS-1:0];
+        bound_valid[g] <= head_valid[g] | in_valid[g];
+        if (in_valid[g]) begin
+          bound_time[g] <= in_entry[g][TIME_BITS-1:0];
         end else begin
-          bound_time[g] <= wm_bound[g];
+          bound_time[g] <= queue[g][fill[g] - FILL_BITS'(1)][TIME_BITS-1:0];
         end
       end
     end

@@ -96,19 +96,28 @@ module restart_anchor
 
 `ifndef SYNTHESIS
   // anchor handover race
-  // Every start gets a new proposal, so a decision that sees the previous
-  // one means that a marker overtook the sequencer.
-  logic [TIME_BITS-1:0]  decided_proposal;
+  // Every start brings a new proposal, so each decision after the first must
+  // have a proposal change of its own to consume. A decision without one means
+  // that a marker overtook the sequencer. Two markers queued behind a backlog
+  // may both take the later of two proposals, which this allows.
+  logic [TIME_BITS-1:0]  previous_proposal;
   logic                  decided_once;
+  int                    unused_proposals;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      previous_proposal <= '0;
       decided_once <= 1'b0;
-      decided_proposal <= '0;
-    end else if (decide) begin
-      assert (!decided_once || proposal != decided_proposal);
-      decided_once <= 1'b1;
-      decided_proposal <= proposal;
+      unused_proposals <= 0;
+    end else begin
+      previous_proposal <= proposal;
+      if (decide) begin
+        assert (!decided_once || unused_proposals > 0 || proposal != previous_proposal);
+        decided_once <= 1'b1;
+        unused_proposals <= decided_once ? unused_proposals - 1 + int'(proposal != previous_proposal) : 0;
+      end else if (proposal != previous_proposal) begin
+        unused_proposals <= unused_proposals + 1;
+      end
     end
   end
 `endif
