@@ -20,6 +20,10 @@ is 0 to 3 and pin is 0 or 1 within its group. The chip pin number is
 Period and bin registers are unsigned fixed point with 8 fraction bits (units
 of 1/256 ps).
 
+Chip time counts ``CHIP_STEP`` ps per core cycle. It is 0 at the third rising
+edge of ``core_clk`` after ``rst_n`` rises, when the chip reset synchronizer
+releases, and grows by ``CHIP_STEP`` at each edge after that.
+
 Chip pins
 ---------
 

@@ -235,17 +235,20 @@ module group_sequencer
 
   // anchor
   // We take chip time in the cycle where the capture clock is first seen
-  // running, then move it to the start of cycle k0, so that a start and a
-  // restart are timed alike. The toggle is seen about 8 ns after it flips.
-  // After a restart it flips from the first capture edge, and k0 comes three
-  // 20 ns capture periods later. After a start from the group reset, the
-  // toggle only begins once the capture side has left reset, which is k0
-  // itself. A start while the clock already runs, or a clock that started
-  // while the group was disabled, takes chip time at the request.
-  localparam logic [TIME_BITS-1:0] DETECT_PS = TIME_BITS'(8000);
-  localparam logic [TIME_BITS-1:0] RESTART_LEAD_PS = TIME_BITS'(60000) - DETECT_PS;
+  // running and move it to the start of the marker cycle k0, the third rising
+  // capture edge, so that every kind of start is timed alike. The toggle is
+  // seen about 11 ns after it flips. It flips from the first capture edge
+  // after a restart, so k0 comes two 20 ns periods after that edge. After a
+  // chip reset the toggle only begins one edge after k0, since the capture
+  // side leaves the chip reset then. A start by the enable bit while the
+  // clock already runs takes chip time at the request, and k0 follows it by
+  // about 37 ns, once the capture reset has crossed into the capture clock.
+  localparam logic [TIME_BITS-1:0] DETECT_PS = TIME_BITS'(10900);
+  localparam logic [TIME_BITS-1:0] RESTART_LEAD_PS = TIME_BITS'(40000) - DETECT_PS;
+  localparam logic [TIME_BITS-1:0] FIRST_LAG_PS = TIME_BITS'(20000) + DETECT_PS;
+  localparam logic [TIME_BITS-1:0] ENABLE_LEAD_PS = TIME_BITS'(37000);
 
-  logic                  from_reset;
+  logic                  toggle_seen;
   logic [TIME_BITS-1:0]  start_time;
   logic                  fresh_start;
   logic [TIME_BITS-1:0]  chip_candidate;
@@ -255,26 +258,24 @@ module group_sequencer
     if (!rst_n) begin
       start_time <= '0;
       fresh_start <= 1'b0;
-      from_reset <= 1'b1;
+      toggle_seen <= 1'b0;
       chip_candidate <= '0;
       early_anchor <= '0;
       anchor_time <= '0;
     end else begin
       if (!running && running_next && group_enable) begin
-        start_time <= from_reset ? chip_time - DETECT_PS : chip_time + RESTART_LEAD_PS;
+        start_time <= toggle_seen ? chip_time + RESTART_LEAD_PS : chip_time - FIRST_LAG_PS;
         fresh_start <= 1'b1;
       end else if (start_done || !running) begin
         fresh_start <= 1'b0;
       end
 
-      if (group_reset) begin
-        from_reset <= 1'b1;
-      end else if (start_done) begin
-        from_reset <= 1'b0;
+      if (running_next) begin
+        toggle_seen <= 1'b1;
       end
 
       if (start_request && !fresh_start) begin
-        chip_candidate <= chip_time + {{(TIME_BITS - 32){offset[31]}}, offset};
+        chip_candidate <= chip_time + ENABLE_LEAD_PS + {{(TIME_BITS - 32){offset[31]}}, offset};
       end else begin
         chip_candidate <= start_time + {{(TIME_BITS - 32){offset[31]}}, offset};
       end
