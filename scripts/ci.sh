@@ -33,6 +33,10 @@ functional_checks=${CI_FUNCTIONAL_CHECKS:-lock,design,bench}
 step top_function signoff run signoff/roubaix_tia.toml -j 4 --only "$functional_checks" --out "$out/top_function"
 step group_function signoff run signoff/tia_group.toml -j 4 --only "$functional_checks" --out "$out/group_function"
 
+# unit benches for states out of the top-level bench's reach, and their bad inputs
+step unit make unit
+step unit_bad_input make unit-bad
+
 # partition flow through placement, with its own checks
 step group_flow make tia_group-place tia_group-ci-checks
 step group_floorplan make tia_group-check-floorplan
