@@ -1,0 +1,137 @@
+# Scan shift simulation of one level's final netlist in Icarus, run from rules.mk beside it
+
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/netlist.tcl
+
+proc fail {message} {
+    puts "scan shift: $message"
+    puts "SCAN SHIFT FAIL"
+    exit 1
+}
+
+set options [dict create -level "" -netlist "" -partition "" -out ""]
+foreach {key value} $argv {
+    if {![dict exists $options $key]} {
+        fail "unknown option $key"
+    }
+    dict set options $key $value
+}
+set level [dict get $options -level]
+set out [dict get $options -out]
+if {$level ni {tia_group roubaix_tia} || $out eq ""} {
+    fail "give -level tia_group or roubaix_tia, -netlist and -out"
+}
+
+# tools and inputs
+foreach tool {iverilog vvp} {
+    if {[auto_execok $tool] eq ""} {
+        fail "$tool is not installed"
+    }
+}
+if {![info exists ::env(PDK_ROOT)]} {
+    fail "PDK_ROOT is not set"
+}
+set netlists [list [dict get $options -netlist]]
+if {$level eq "roubaix_tia"} {
+    lappend netlists [dict get $options -partition]
+}
+foreach file $netlists {
+    if {$file eq "" || ![file isfile $file]} {
+        fail "netlist '$file' is missing"
+    }
+}
+file delete -force $out
+file mkdir $out
+set start [clock seconds]
+
+# chains and their flops
+# Each level stitches all of its own scan flops into one chain, so a chain's length is the count of
+# scan flops in its module. A lockup latch opens in the low phase of its launching clock and adds no
+# shift cycle.
+if {[catch {set modules [netlist::read $netlists]} message]} {
+    fail $message
+}
+foreach module [list $level tia_group] {
+    if {![dict exists $modules $module]} {
+        fail "no module $module in [join $netlists {, }]"
+    }
+}
+set partition_flops [netlist::count $modules tia_group netlist::is_scan_flop]
+set partition_latches [netlist::count $modules tia_group netlist::is_latch]
+set chains {}
+if {$level eq "tia_group"} {
+    lappend chains [list "scan_in to scan_out" $partition_flops $partition_latches]
+} else {
+    set groups [netlist::instances $modules roubaix_tia tia_group]
+    for {set g 0} {$g < 4} {incr g} {
+        if {[list tia_group u_group$g] ni $groups} {
+            fail "the top has no tia_group instance u_group$g"
+        }
+        lappend chains [list "scan_in\[$g\] to scan_out\[$g\] through u_group$g" $partition_flops $partition_latches]
+    }
+    lappend chains [list "scan_in\[4\] to scan_out\[4\] through the top" \
+        [netlist::count $modules roubaix_tia netlist::is_scan_flop] [netlist::count $modules roubaix_tia netlist::is_latch]]
+}
+
+set report [open $out/report.txt w]
+proc note {line} {
+    puts $line
+    puts $::report $line
+}
+note "scan shift of $level, netlists [join $netlists {, }]"
+set plusargs {}
+set index 0
+set empty 0
+foreach chain $chains {
+    lassign $chain path flops latches
+    note [format "chain %d: %s, %d scan flops, %d lockup latches" $index $path $flops $latches]
+    if {$flops == 0} {
+        note "chain $index has no scan flops in the netlist"
+        set empty 1
+    }
+    lappend plusargs +chain${index}_flops=$flops
+    incr index
+}
+
+# models
+if {[catch {exec [info nameofexecutable] $script_dir/kit_models.tcl $out/sg13g2_stdcell.v >@ stdout} message]} {
+    fail "cell models: $message"
+}
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set models [list $out/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v]
+if {[catch {lappend models {*}[netlist::sram_models $modules]} message]} {
+    fail $message
+}
+if {$level eq "roubaix_tia"} {
+    lappend models $kit/sg13g2_io/verilog/sg13g2_io.v
+}
+
+# compile and run
+set bench [list $script_dir/${level}_scan_tb.sv $script_dir/scan_chain_check.sv]
+if {[catch {exec iverilog -g2012 -DFUNCTIONAL -s ${level}_scan_tb -o $out/scan.vvp {*}$bench {*}$netlists {*}$models >& $out/compile.log}]} {
+    puts [exec tail -n 20 $out/compile.log]
+    fail "compilation failed, see $out/compile.log"
+}
+catch {exec vvp -n $out/scan.vvp {*}$plusargs >& $out/simulation.log}
+set handle [open $out/simulation.log]
+set lines [split [string trim [read $handle]] \n]
+close $handle
+foreach line $lines {
+    if {[regexp {^(chain \d+|  chain \d+)} $line]} {
+        note $line
+    }
+}
+note "runtime [expr {[clock seconds] - $start}] s"
+set verdict [lsearch -inline -regexp $lines {^SCAN SHIFT (PASS|FAIL)$}]
+if {$verdict eq "SCAN SHIFT PASS" && [lsearch -regexp $lines {: FAIL$}] < 0 && !$empty} {
+    note $verdict
+    close $report
+    exit 0
+}
+if {$verdict eq ""} {
+    puts [join [lrange $lines end-10 end] \n]
+    note "the simulation ended without a verdict, see $out/simulation.log"
+}
+note "SCAN SHIFT FAIL"
+close $report
+exit 1
