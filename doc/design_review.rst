@@ -267,8 +267,9 @@ planned.
      - serious
      - Each pin holds its restart marker until both pins have reached their
        markers, and the partition then takes the later of the top's proposal
-       and its latest edge since the previous marker plus 1 ps, unless its
-       clock was gated meanwhile. A pin held at its marker does not hold
+       and its floor, the latest edge since the previous marker plus 1 ps or
+       the previous anchor after a run without edges, unless its clock was
+       gated meanwhile. A pin held at its marker does not hold
        back the other pin's older edges.
      - bench run ``test=restart``, restart with edges waiting in the top and
        the partition, and the group's ``ANCHOR`` register

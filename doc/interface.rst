@@ -108,11 +108,12 @@ the proposal of the latest start.
 The partition then settles the anchor ``A`` itself. Each pin holds its restart
 marker at the entry of its normalizer until both pins have reached their
 markers and nothing of either pin is still being normalized. ``A`` is then the
-later of the proposal and the latest edge time that either pin normalized
-since the previous marker, plus 1 ps. The second term counts only while the
-group's core clock has not been gated since the previous marker, because a
-gated group has sent every such edge to the top, where the proposal already
-covers it. Both markers load the same ``A``, and the group register
+later of the proposal and the group's floor. The floor is the latest edge time
+that either pin normalized since the previous marker, plus 1 ps, or the
+previous anchor in use when there was no such edge. The floor counts only
+while the group's core clock has not been gated since the previous marker
+(and not at the first start after a group reset), because a gated group has
+sent every earlier edge to the top, where the proposal already covers it. Both markers load the same ``A``, and the group register
 ``ANCHOR`` reads it. While one pin holds its marker, the other pin's edges from
 before the restart leave without waiting for it, since every edge after the
 marker is later than all of them.

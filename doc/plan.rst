@@ -92,8 +92,9 @@ edge and leave at the core-side interface in its south-east corner.
    * - ``restart_anchor``
      - Once both pins hold their restart markers with nothing else in their
        normalizers, takes the later of the top's proposal on
-       ``anchor_time`` and the group's latest edge since the previous marker
-       plus 1 ps (left out if the clock was gated meanwhile), and releases
+       ``anchor_time`` and the group's floor, its latest edge since the
+       previous marker plus 1 ps or else the previous anchor (left out if the
+       clock was gated meanwhile), and releases
        both markers with it. So the group's time never steps back, even when
        it ran ahead of chip time.
      - two core cycles after both markers arrive

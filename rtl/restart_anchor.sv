@@ -1,10 +1,12 @@
 // Restart anchor of one group. Both pins hold their restart markers until
 // each has reached its marker with nothing else in its normalizer, so every
 // edge from before the restart has been timed. We then take the later of the
-// top's proposal and the latest of those edges plus 1 ps, and release both
-// markers with it, so that the group's time never steps back even when it ran
-// ahead of chip time. The edge term is left out once the group's clock has
-// been gated, since every such edge has then reached the top, which covers it.
+// top's proposal and a floor, the latest of the run's edges plus 1 ps or the
+// run's own anchor when it had no edge, and release both markers with it. So
+// the group's time never steps back, even when it ran ahead of chip time or
+// restarted twice behind a backlog. The floor is left out once the group's
+// clock has been gated, since every earlier edge has then reached the top,
+// which covers it.
 module restart_anchor
   import tia_pkg::*;
 (
@@ -21,9 +23,11 @@ module restart_anchor
   output logic [TIME_BITS-1:0]       restart_anchor
 );
 
-  // latest edge of the run, plus 1 ps
-  // The pins are quiet while both wait, so this register has settled one cycle
-  // after they both start waiting.
+  // floor of the run
+  // The pins are quiet while both wait, so these registers have settled one
+  // cycle after they both start waiting. Edges of a run are never below its
+  // anchor, so the anchor stands in for a run without edges.
+  logic                  run_anchored;
   logic                  floor_valid;
   logic [TIME_BITS-1:0]  floor_time;
   logic                  pin1_later;
@@ -35,8 +39,12 @@ module restart_anchor
       floor_valid <= 1'b0;
       floor_time <= '0;
     end else begin
-      floor_valid <= |last_edge_valid;
-      floor_time <= (pin1_later ? last_edge_time[1] : last_edge_time[0]) + TIME_BITS'(1);
+      floor_valid <= (|last_edge_valid) | run_anchored;
+      if (|last_edge_valid) begin
+        floor_time <= (pin1_later ? last_edge_time[1] : last_edge_time[0]) + TIME_BITS'(1);
+      end else begin
+        floor_time <= restart_anchor;
+      end
     end
   end
 
@@ -60,6 +68,7 @@ module restart_anchor
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gated_seen <= 1'b0;
+      run_anchored <= 1'b0;
       waiting_settled <= 1'b0;
       armed <= 1'b0;
       taken <= '0;
@@ -70,6 +79,9 @@ module restart_anchor
         gated_seen <= 1'b0;
       end
       waiting_settled <= both_waiting & !armed;
+      if (decide) begin
+        run_anchored <= 1'b1;
+      end
       if (decide) begin
         armed <= 1'b1;
         taken <= '0;
@@ -96,26 +108,43 @@ module restart_anchor
 
 `ifndef SYNTHESIS
   // anchor handover race
-  // Every start brings a new proposal, so each decision after the first must
-  // have a proposal change of its own to consume. A decision without one means
-  // that a marker overtook the sequencer. Two markers queued behind a backlog
-  // may both take the later of two proposals, which this allows.
+  // Each decision after the first consumes one change of the proposal. A
+  // decision with none left is allowed, since two starts can propose the same
+  // time (both the last released time plus 1 ps), but then the proposal must
+  // stay put for WATCH_CYCLES: a change in that time means that a marker
+  // overtook the sequencer and took the proposal of the start before.
+  localparam int WATCH_CYCLES = 16;
+
   logic [TIME_BITS-1:0]  previous_proposal;
+  logic                  proposal_changed;
   logic                  decided_once;
   int                    unused_proposals;
+  int                    watch;
+
+  assign proposal_changed = proposal != previous_proposal;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_proposal <= '0;
       decided_once <= 1'b0;
       unused_proposals <= 0;
+      watch <= 0;
     end else begin
       previous_proposal <= proposal;
+      if (watch > 0) begin
+        assert (!proposal_changed);
+        watch <= watch - 1;
+      end
       if (decide) begin
-        assert (!decided_once || unused_proposals > 0 || proposal != previous_proposal);
         decided_once <= 1'b1;
-        unused_proposals <= decided_once ? unused_proposals - 1 + int'(proposal != previous_proposal) : 0;
-      end else if (proposal != previous_proposal) begin
+        if (!decided_once) begin
+          unused_proposals <= 0;
+        end else if (unused_proposals > 0 || proposal_changed) begin
+          unused_proposals <= unused_proposals - 1 + int'(proposal_changed);
+        end else begin
+          watch <= WATCH_CYCLES;
+        end
+      end else if (proposal_changed) begin
         unused_proposals <= unused_proposals + 1;
       end
     end
