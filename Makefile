@@ -47,10 +47,14 @@ include $(wildcard flow/*/rules.mk)
 include checks/rules.mk
 include $(wildcard tb/unit/rules.mk)
 
-# continuous integration and protocol models
-.PHONY: ci model
+# continuous integration, sign-off and protocol models
+.PHONY: ci signoff model
 ci:
 	scripts/ci.sh
+
+# Hours long: every level to GDS, the sign-off command at each level, and the project's own checks.
+signoff:
+	scripts/signoff.sh
 
 model:
 	scripts/run_models.sh

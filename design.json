@@ -78,7 +78,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 45,
+    "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=burst +seed=2",
@@ -89,7 +89,9 @@
       "+test=spi +seed=7",
       "+test=resets +seed=8",
       "+test=restart +seed=9",
-      "+test=align +seed=10"
+      "+test=align +seed=10",
+      "+test=queued +seed=11",
+      "+test=protocol +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -63,7 +63,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 45,
+    "seconds": 40,
     "instance": "dut.u_group0",
     "plusargs": [
       "+test=workload +seed=1",
@@ -75,7 +75,9 @@
       "+test=spi +seed=7",
       "+test=resets +seed=8",
       "+test=restart +seed=9",
-      "+test=align +seed=10"
+      "+test=align +seed=10",
+      "+test=queued +seed=11",
+      "+test=protocol +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,7 +3,6 @@ package tia_model;
 
   localparam int GROUPS = 4;
   localparam int PINS = 8;
-  localparam int WINDOWS = 4;
   localparam int WINDOW_SLOTS = 6;
   localparam int RING_ENTRIES = 256;
   localparam int BANK_RECORDS = 256;
@@ -14,6 +13,7 @@ package tia_model;
   typedef bit [47:0] ring_entry_t;
 
   localparam time_ps_t HALF_RANGE = 40'h80_0000_0000;
+  localparam longint unsigned WIDTH_EXPIRY = 64'h40_0000_0000;
 
   // top registers
   localparam bit [12:0] REG_ID = 13'h000;
@@ -44,6 +44,8 @@ package tia_model;
   localparam int GREG_EDGE_COUNT0 = 'h009;
   localparam int GREG_EDGE_COUNT1 = 'h00A;
   localparam int GREG_RING_HIGH = 'h00B;
+  localparam int GREG_ANCHOR_LO = 'h00C;
+  localparam int GREG_ANCHOR_HI = 'h00D;
   localparam int GREG_RING = 'h200;
 
   // register defaults
@@ -109,10 +111,15 @@ package tia_model;
     return earlier(a, b) ? b : a;
   endfunction
 
-  function automatic time_ps_t edge_time(time_ps_t anchor, longint cycle, bit [23:0] period, bit [23:0] bin, int fine);
+  // Picoseconds from the anchor, without the 40-bit wrap.
+  function automatic longint unsigned edge_offset(longint cycle, bit [23:0] period, bit [23:0] bin, int fine);
     longint unsigned sum;
     sum = longint'(cycle) * longint'(period) + longint'(fine) * longint'(bin);
-    return anchor + time_ps_t'(sum >> 8);
+    return sum >> 8;
+  endfunction
+
+  function automatic time_ps_t edge_time(time_ps_t anchor, longint cycle, bit [23:0] period, bit [23:0] bin, int fine);
+    return anchor + time_ps_t'(edge_offset(cycle, period, bin, fine));
   endfunction
 
   function automatic record_t make_record(bit [1:0] kind, int pin, bit polarity, bit setup, bit [5:0] mask,
@@ -169,14 +176,21 @@ package tia_model;
     bit short_flag;
     bit long_flag;
     longint unsigned key;
+    int serial;
   } edge_t;
 
   // One start or restart of a group. cycle_k0 counts the bench's rising edges of cap_clk.
+  // The proposal is what the top's ANCHOR[g] reads, the anchor the one in use.
   typedef struct {
     longint cycle_k0;
     bit k0_known;
+    time_ps_t proposal;
+    bit proposal_known;
+    bit overtaken;
+    bit after_group_reset;
     time_ps_t anchor;
     bit anchor_known;
+    bit anchor_read;
     bit [23:0] period;
     bit [23:0] bin;
     longint start_cycle;
@@ -218,8 +232,10 @@ package tia_model;
     bit [15:0] chip_step;
     bit [31:0] offset[GROUPS];
     bit [2:0] ref_pin[PINS];
-    bit [5:0] window_ctrl[PINS][WINDOWS];
-    bit [23:0] window_bound[PINS][WINDOWS];
+    bit [5:0] window_ctrl[PINS][WINDOW_SLOTS];
+    bit [23:0] window_bound[PINS][WINDOW_SLOTS];
+    int windows;
+    bit windows_known;
 
     // group registers
     bit [23:0] period[GROUPS];
@@ -244,11 +260,15 @@ package tia_model;
     // group state as driven by the bench
     bit enabled[GROUPS];
     bit clock_running[GROUPS];
+    bit group_reset_seen[GROUPS];
     epoch_t epochs[GROUPS][$];
+    edge_t group_edges[GROUPS][$];
+    bit dropped_serial[int];
+    int next_serial;
 
     // pulse-width state per pin
     bit width_has_previous[PINS];
-    time_ps_t width_previous_time[PINS];
+    longint unsigned width_previous_offset[PINS];
     bit width_previous_polarity[PINS];
     int width_previous_epoch[PINS];
 
@@ -268,7 +288,10 @@ package tia_model;
     record_t expected[$];
     int unsigned phase_edges;
 
+    // The window count is the design's, found by the bench, and survives a chip reset.
     function new();
+      windows = 2;
+      windows_known = 0;
       reset();
     endfunction
 
@@ -281,11 +304,15 @@ package tia_model;
         bin[g] = BIN_RESET;
         restart_count[g] = 0;
         enabled[g] = 0;
+        group_reset_seen[g] = 0;
         epochs[g].delete();
+        group_edges[g].delete();
       end
+      dropped_serial.delete();
+      next_serial = 0;
       for (int p = 0; p < PINS; p++) begin
         ref_pin[p] = 3'(p ^ 1);
-        for (int w = 0; w < WINDOWS; w++) begin
+        for (int w = 0; w < WINDOW_SLOTS; w++) begin
           window_ctrl[p][w] = 0;
           window_bound[p][w] = 0;
         end
@@ -319,7 +346,7 @@ package tia_model;
       int register;
       if (address[12]) begin
         register = address[9:0];
-        return register <= GREG_RING_HIGH || register >= GREG_RING;
+        return register <= GREG_ANCHOR_HI || register >= GREG_RING;
       end
       register = address[9:0];
       if (address[11:10] != 0)
@@ -375,7 +402,7 @@ package tia_model;
         slot = register & 15;
         if (slot == 0)
           ref_pin[p] = data[2:0];
-        else if (slot <= 2 * WINDOWS) begin
+        else if (slot <= 2 * windows) begin
           if (slot[0])
             window_ctrl[p][(slot - 1) / 2] = data[5:0];
           else
@@ -442,6 +469,11 @@ package tia_model;
             e.check = quiet;
           end
           GREG_RING_HIGH: e.check = 0;
+          GREG_ANCHOR_LO, GREG_ANCHOR_HI: begin
+            time_ps_t in_use;
+            e.check = quiet && group_anchor(g, in_use);
+            e.value = register == GREG_ANCHOR_LO ? in_use[31:0] : {24'd0, in_use[39:32]};
+          end
           default: begin
             int pin;
             int entry;
@@ -503,12 +535,12 @@ package tia_model;
             g = (register - 'h014) / 2;
             if (epochs[g].size() == 0)
               e.value = 0;
-            else if (!epochs[g][$].anchor_known)
+            else if (!epochs[g][$].proposal_known)
               e.check = 0;
             else if (register[0] == 0)
-              e.value = epochs[g][$].anchor[31:0];
+              e.value = epochs[g][$].proposal[31:0];
             else begin
-              e.value = {24'd0, epochs[g][$].anchor[39:32]};
+              e.value = {24'd0, epochs[g][$].proposal[39:32]};
               e.mask = 32'h0000_00FF;
             end
           end else begin
@@ -519,7 +551,7 @@ package tia_model;
             if (slot == 0) begin
               e.value = {29'd0, ref_pin[p]};
               e.mask = 32'h0000_0007;
-            end else if (slot > 2 * WINDOWS) begin
+            end else if (slot > 2 * windows) begin
               e.value = 0;
             end else if (slot[0]) begin
               e.value = {26'd0, window_ctrl[p][(slot - 1) / 2]};
@@ -583,8 +615,14 @@ package tia_model;
       e.cycle_k0 = cycle_k0;
       e.start_cap_cycle = start_cap_cycle;
       e.k0_known = k0_known;
+      e.proposal = 0;
+      e.proposal_known = 0;
+      e.overtaken = 0;
+      e.after_group_reset = group_reset_seen[g];
+      group_reset_seen[g] = 0;
       e.anchor = 0;
       e.anchor_known = 0;
+      e.anchor_read = 0;
       e.period = period[g];
       e.bin = bin[g];
       e.start_cycle = start_cycle;
@@ -598,9 +636,68 @@ package tia_model;
       return epochs[g].size() - 1;
     endfunction
 
-    function void set_anchor(int g, int epoch, time_ps_t anchor);
+    function void set_proposal(int g, int epoch, time_ps_t proposal);
+      epochs[g][epoch].proposal = proposal;
+      epochs[g][epoch].proposal_known = 1;
+    endfunction
+
+    // The markers of this start were still queued in the FIFO when the group started
+    // again, so they take the later proposal.
+    function void overtake(int g, int epoch);
+      epochs[g][epoch].overtaken = 1;
+    endfunction
+
+    // The anchor in use is the later of the proposal and the latest edge of the run before,
+    // plus 1 ps. That edge counts only while the group was not gated since the marker
+    // before; a group that was gated has released or buffered every such edge, so the
+    // proposal is at least as late and we need not know when the gate closed. A disable
+    // gates the group, and its group reset forgets the edge.
+    function bit settle(int g, int epoch);
+      int source;
+      time_ps_t anchor;
+      time_ps_t last;
+      bit found;
+      if (epoch < 0 || epoch >= epochs[g].size())
+        return 0;
+      if (epochs[g][epoch].anchor_known)
+        return 1;
+      source = epoch;
+      while (epochs[g][source].overtaken && source + 1 < epochs[g].size())
+        source++;
+      if (epochs[g][source].overtaken || !epochs[g][source].proposal_known)
+        return 0;
+      anchor = epochs[g][source].proposal;
+      found = 0;
+      last = 0;
+      if (epoch > 0 && !epochs[g][epoch].after_group_reset) begin
+        foreach (group_edges[g][i]) begin
+          time_ps_t t;
+          if (group_edges[g][i].epoch != epoch - 1 || dropped_serial.exists(group_edges[g][i].serial))
+            continue;
+          if (!settle(g, epoch - 1) || !epochs[g][epoch - 1].k0_known)
+            return 0;
+          t = time_of(g, epoch - 1, group_edges[g][i].cycle, group_edges[g][i].fine);
+          if (!found || earlier(last, t))
+            last = t;
+          found = 1;
+        end
+      end
+      if (found)
+        anchor = latest(anchor, last + 1);
       epochs[g][epoch].anchor = anchor;
       epochs[g][epoch].anchor_known = 1;
+      return 1;
+    endfunction
+
+    // What the group's ANCHOR register holds once every marker has been taken.
+    function bit group_anchor(int g, output time_ps_t at);
+      at = 0;
+      if (epochs[g].size() == 0)
+        return 1;
+      if (!settle(g, current_epoch(g)))
+        return 0;
+      at = epochs[g][$].anchor;
+      return 1;
     endfunction
 
     function void set_k0(int g, int epoch, longint cycle_k0);
@@ -610,8 +707,15 @@ package tia_model;
 
     function time_ps_t time_of(int g, int epoch, longint cycle, int fine);
       epoch_t e;
+      void'(settle(g, epoch));
       e = epochs[g][epoch];
       return edge_time(e.anchor, cycle - e.cycle_k0, e.period, e.bin, fine);
+    endfunction
+
+    function longint unsigned offset_of(int g, int epoch, longint cycle, int fine);
+      epoch_t e;
+      e = epochs[g][epoch];
+      return edge_offset(cycle - e.cycle_k0, e.period, e.bin, fine);
     endfunction
 
     // Finds the capture cycle and fine code whose time is exactly the target, or the
@@ -621,6 +725,7 @@ package tia_model;
       time_ps_t relative;
       longint unsigned scaled;
       longint n;
+      void'(settle(g, epoch));
       e = epochs[g][epoch];
       relative = target - e.anchor;
       scaled = longint'(relative) * 256;
@@ -654,7 +759,19 @@ package tia_model;
       e.short_flag = 0;
       e.long_flag = 0;
       e.key = 0;
+      e.serial = next_serial++;
       pending.push_back(e);
+      group_edges[g].push_back(e);
+    endfunction
+
+    // Edges of the phase launched before a time, not lost at a FIFO.
+    function int launched_before(realtime at);
+      int n;
+      n = 0;
+      foreach (pending[i])
+        if (!pending[i].dropped && pending[i].launched < at)
+          n++;
+      return n;
     endfunction
 
     function int pending_count();
@@ -673,6 +790,7 @@ package tia_model;
       for (int i = pending.size() - 1; i >= 0 && marked < count; i--) begin
         if (pending[i].chip_pin == chip_pin && pending[i].launched >= from_time && !pending[i].dropped) begin
           pending[i].dropped = 1;
+          dropped_serial[pending[i].serial] = 1;
           marked++;
         end
       end
@@ -685,10 +803,12 @@ package tia_model;
     function string unresolved();
       foreach (pending[i]) begin
         epoch_t e;
+        bit settled;
+        settled = settle(pending[i].group, pending[i].epoch);
         e = epochs[pending[i].group][pending[i].epoch];
-        if (!e.anchor_known || !e.k0_known)
+        if (!settled || !e.k0_known)
           return $sformatf("group %0d epoch %0d has no %s", pending[i].group, pending[i].epoch,
-                           e.anchor_known ? "k0" : "anchor");
+                           settled ? "k0" : "anchor");
       end
       return "";
     endfunction
@@ -721,7 +841,7 @@ package tia_model;
       arriving = e.polarity ? 2'b01 : 2'b10;
 
       mask = 0;
-      for (int w = 0; w < WINDOWS; w++) begin
+      for (int w = 0; w < windows; w++) begin
         bit [5:0] c;
         int r;
         c = window_ctrl[q][w];
@@ -747,7 +867,7 @@ package tia_model;
         if (ref_pin[p] != q)
           continue;
         mask = 0;
-        for (int w = 0; w < WINDOWS; w++) begin
+        for (int w = 0; w < windows; w++) begin
           bit [5:0] c;
           c = window_ctrl[p][w];
           if (!c[0] || (c[5:4] & arriving) == 0)
@@ -808,19 +928,26 @@ package tia_model;
             own.push_back(pending[i]);
         foreach (own[i]) begin
           edge_t e;
+          longint unsigned offset;
           e = own[i];
           e.short_flag = 0;
           e.long_flag = 0;
+          offset = offset_of(e.group, e.epoch, e.cycle, e.fine);
           if (width_has_previous[p] && width_previous_epoch[p] == e.epoch && width_previous_polarity[p] != e.polarity) begin
-            time_ps_t width;
-            width = e.at - width_previous_time[p];
-            if (width_min[p] != 0 && width < 40'(width_min[p]))
-              e.short_flag = 1;
-            if (width_max[p] != 0 && width > 40'(width_max[p]))
-              e.long_flag = 1;
+            longint unsigned gap;
+            gap = offset - width_previous_offset[p];
+            if (gap >= WIDTH_EXPIRY) begin
+              // the pin's own time passed the previous edge by 2^38 ps
+              e.long_flag = width_max[p] != 0;
+            end else begin
+              if (width_min[p] != 0 && gap < longint'(width_min[p]))
+                e.short_flag = 1;
+              if (width_max[p] != 0 && gap > longint'(width_max[p]))
+                e.long_flag = 1;
+            end
           end
           width_has_previous[p] = 1;
-          width_previous_time[p] = e.at;
+          width_previous_offset[p] = offset;
           width_previous_polarity[p] = e.polarity;
           width_previous_epoch[p] = e.epoch;
           ring[p][ring_index[p]] = {1'b1, e.polarity, e.short_flag, e.long_flag, 4'd0, e.at};
@@ -968,8 +1095,10 @@ package tia_model;
       foreach (pending[i]) begin
         epoch_t e;
         time_ps_t t;
+        if (!settle(pending[i].group, pending[i].epoch))
+          continue;
         e = epochs[pending[i].group][pending[i].epoch];
-        if (!e.anchor_known || !e.k0_known)
+        if (!e.k0_known)
           continue;
         t = time_of(pending[i].group, pending[i].epoch, pending[i].cycle, pending[i].fine);
         if (!found || earlier(at, t))

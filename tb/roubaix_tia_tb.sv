@@ -512,6 +512,13 @@ module roubaix_tia_tb;
     bit [3:0] enable_before;
     if (!model.address_used(address))
       return;
+    check_window_slot(address);
+    if (address[12] && (address[9:0] == GREG_PERIOD || address[9:0] == GREG_BIN)) begin
+      int g;
+      g = address[11:10];
+      if (model.enabled[g] && !timing_write_allowed[g])
+        stimulus_error($sformatf("PERIOD or BIN of group %0d written while it is enabled and not known to be stopped and drained", g));
+    end
     for (int g = 0; g < 4; g++)
       enable_before[g] = model.enabled[g];
     model.write_register(address, data);
@@ -530,11 +537,20 @@ module roubaix_tia_tb;
           first_allowed[g] = cap_cycle[g] + 1;
       end
       if (!now_enabled && enable_before[g]) begin
+        model.group_reset_seen[g] = 1;
         if (planned(g))
           stimulus_error($sformatf("group %0d disabled with edges planned", g));
         first_allowed[g] = NEVER;
       end
     end
+  endfunction
+
+  // Windows from 2 on exist only up to the design's count, which the bench must know first.
+  function automatic void check_window_slot(bit [12:0] address);
+    int slot;
+    slot = address[3:0];
+    if (!address[12] && address[9:7] == 3'b010 && slot >= 5 && !model.windows_known)
+      stimulus_error($sformatf("window register %03h used before the window count was read", address[9:0]));
   endfunction
 
   task automatic do_spi_write(bit [12:0] address, bit [31:0] data, input int bits = 64);
@@ -552,7 +568,7 @@ module roubaix_tia_tb;
     int register;
     register = address[9:0];
     if (address[12])
-      return (register >= GREG_OVERFLOW_COUNT && register <= GREG_RING_HIGH) || register >= GREG_RING;
+      return (register >= GREG_OVERFLOW_COUNT && register <= GREG_ANCHOR_HI) || register >= GREG_RING;
     return register == REG_ID || register == REG_STATUS || (register >= REG_CHIP_TIME_LO && register <= REG_CHIP_TIME_HI)
         || (register >= REG_EDGE_COUNT && register <= REG_RESTART_COUNT) || register == REG_SNAP_EDGES
         || register == REG_SNAP_CYCLES || (register >= 'h014 && register <= 'h01B);
@@ -567,6 +583,7 @@ module roubaix_tia_tb;
     bit error;
     expectation_t e;
     spi_read(address, data, error);
+    check_window_slot(address);
     e = model.expect_read(address, quiet);
     if (e.check_error && error != e.error)
       fail($sformatf("read of %s: error status %0d, expected %0d", address_text(address), error, e.error));
@@ -643,10 +660,13 @@ module roubaix_tia_tb;
     res_valid_before = res_valid;
   end
 
-  // spi_miso stays low while spi_cs_n is high, allowing the 40 ns that MISO has after a clock edge.
+  // spi_miso stays low while spi_cs_n is high, allowing the 40 ns that MISO has after a clock edge,
+  // and a chip reset clears it at once. Both hold from the first reset on.
   always @(posedge core_clk) begin
-    if (judging && rst_n && spi_cs_n && $realtime - spi_cs_rise_time > 40.0 && spi_miso !== 1'b0)
+    if (resets_seen > 0 && spi_cs_n && $realtime - spi_cs_rise_time > 40.0 && spi_miso !== 1'b0)
       fail("spi_miso is not low while spi_cs_n is high");
+    if (resets_seen > 0 && !rst_n && spi_miso !== 1'b0)
+      fail("spi_miso is not low during a chip reset");
   end
 
   task automatic wait_port_idle(int idle_cycles, real timeout_ns);
@@ -739,10 +759,59 @@ module roubaix_tia_tb;
     return 24'($rtoi(half_ns * 2.0 * 1000.0 * 256.0 + 0.5));
   endfunction
 
+  // PERIOD and BIN apply to each word as it is normalized, so an enabled group takes
+  // them only once it is stopped and drained.
+  bit timing_write_allowed[4];
+
+  task automatic write_timing(int g, int register, bit [23:0] value);
+    bit [31:0] status;
+    bit error;
+    realtime start;
+    if (model.enabled[g]) begin
+      if (cap_running[g])
+        stimulus_error($sformatf("timing register of group %0d written while its clock runs", g));
+      start = $realtime;
+      status = 0;
+      while (!status[2] && $realtime - start < 60_000.0)
+        spi_read(group_address(g, GREG_STATUS), status, error);
+      if (!status[2])
+        fail($sformatf("group %0d is not drained 60 us after its stop", g));
+    end
+    timing_write_allowed[g] = 1;
+    spi_write(group_address(g, register), {8'(random32()), value});
+    timing_write_allowed[g] = 0;
+  endtask
+
+  // The design's window count. Windows beyond it read 0 and ignore writes, so we write
+  // a bound into each window from 2 on until one reads back 0.
+  task automatic find_windows();
+    bit [31:0] data;
+    bit error;
+    bit [23:0] bounds[WINDOW_SLOTS];
+    int count;
+    count = WINDOW_SLOTS;
+    for (int w = 2; w < WINDOW_SLOTS; w++) begin
+      bounds[w] = 24'(random32()) | 24'h1;
+      spi_frame(1, window_bound_address(7, w), {8'(random32()), bounds[w]}, data, error);
+      spi_read(window_bound_address(7, w), data, error);
+      if (data == 0) begin
+        count = w;
+        break;
+      end
+      if (data != {8'd0, bounds[w]})
+        fail($sformatf("window %0d of pin 7 reads bound %08h after a write of %06h", w, data, bounds[w]));
+    end
+    model.windows = count;
+    model.windows_known = 1;
+    for (int w = 2; w < count; w++)
+      model.write_register(window_bound_address(7, w), {8'd0, bounds[w]});
+    $display("WINDOWS_PER_PIN reads as %0d", count);
+  endtask
+
   task automatic program_periods();
     for (int g = 0; g < 4; g++)
       if (period_code(cap_half_ns[g]) != model.period[g])
-        spi_write(group_address(g, GREG_PERIOD), {8'(random32()), period_code(cap_half_ns[g])});
+        write_timing(g, GREG_PERIOD, period_code(cap_half_ns[g]));
   endtask
 
   task automatic start_groups(bit [3:0] groups);
@@ -755,7 +824,7 @@ module roubaix_tia_tb;
   endtask
 
   // Reads the anchor of the group's latest start and judges it.
-  task automatic do_read_anchor(int g, int rule, time_ps_t exact);
+  task automatic do_read_anchor(int g, int rule, time_ps_t exact, bit in_use_given, time_ps_t in_use);
     bit [31:0] low_word;
     bit [31:0] high_word;
     bit error;
@@ -790,7 +859,7 @@ module roubaix_tia_tb;
         fail($sformatf("read of ANCHOR_HI[%0d] gave the error status", g));
     end
     anchor = {high_word[7:0], low_word};
-    model.set_anchor(g, epoch, anchor);
+    model.set_proposal(g, epoch, anchor);
     if (earlier(anchor, lower))
       fail($sformatf("anchor of group %0d is %0d, before chip time plus OFFSET (%0d at the earliest)", g, anchor, lower));
     case (rule)
@@ -804,6 +873,67 @@ module roubaix_tia_tb;
         if (earlier(upper, anchor))
           fail($sformatf("anchor of group %0d is %0d, later than any term allows (%0d)", g, anchor, upper));
     endcase
+    do_check_group_anchor(g, epoch, in_use_given, in_use);
+  endtask
+
+  // Reads the anchor in use from the group's ANCHOR register. Until both markers have
+  // taken it, the register still holds the anchor of the start before, and we judge it
+  // again at the next checkpoint.
+  task automatic do_check_group_anchor(int g, int epoch, bit exact_given, time_ps_t exact);
+    bit [31:0] low_word;
+    bit [31:0] high_word;
+    bit error;
+    time_ps_t expected;
+    time_ps_t value;
+    bit earlier_value;
+    bit high_bits;
+    if (!model.settle(g, epoch))
+      return;
+    expected = model.epochs[g][epoch].anchor;
+    if (exact_given && expected != exact)
+      stimulus_error($sformatf("group %0d: the model gives anchor %0d, the case expects %0d", g, expected, exact));
+    high_bits = expected[39:32] != 0;
+    for (int e = 0; e < epoch; e++)
+      if (model.epochs[g][e].anchor_known && model.epochs[g][e].anchor[39:32] != 0)
+        high_bits = 1;
+    spi_read(group_address(g, GREG_ANCHOR_LO), low_word, error);
+    if (error)
+      fail($sformatf("read of group %0d ANCHOR_LO gave the error status", g));
+    if (high_bits || chance(25)) begin
+      spi_read(group_address(g, GREG_ANCHOR_HI), high_word, error);
+      if (error || high_word[31:8] != 0)
+        fail($sformatf("read of group %0d ANCHOR_HI gave %08h, error %0d", g, high_word, error));
+    end else begin
+      high_word = {24'd0, expected[39:32]};
+    end
+    value = {high_word[7:0], low_word};
+    earlier_value = epoch == 0 && value == 0;
+    for (int e = 0; e < epoch; e++)
+      if (model.epochs[g][e].anchor_known && value == model.epochs[g][e].anchor)
+        earlier_value = 1;
+    if (value == expected)
+      model.epochs[g][epoch].anchor_read = 1;
+    else if (!earlier_value)
+      fail($sformatf("group %0d ANCHOR is %0d, expected %0d (proposal %0d)", g, value, expected, model.epochs[g][epoch].proposal));
+  endtask
+
+  // Anchors in use that were not yet taken when read, once quiet.
+  task automatic check_waiting_anchors();
+    for (int g = 0; g < 4; g++) begin
+      int epoch;
+      bit [31:0] low_word;
+      bit [31:0] high_word;
+      bit error;
+      epoch = model.current_epoch(g);
+      if (epoch < 0 || model.epochs[g][epoch].anchor_read || !model.settle(g, epoch))
+        continue;
+      spi_read(group_address(g, GREG_ANCHOR_LO), low_word, error);
+      spi_read(group_address(g, GREG_ANCHOR_HI), high_word, error);
+      if ({high_word[7:0], low_word} != model.epochs[g][epoch].anchor)
+        fail($sformatf("group %0d ANCHOR is %0d once quiet, expected %0d (proposal %0d)", g, {high_word[7:0], low_word},
+                       model.epochs[g][epoch].anchor, model.epochs[g][epoch].proposal));
+      model.epochs[g][epoch].anchor_read = 1;
+    end
   endtask
 
   // After an enable of a running group, k0 follows from the time of its first edge, which we read from the ring.
@@ -859,6 +989,8 @@ module roubaix_tia_tb;
         earlier_edges++;
     return (model.ring_index[p] + earlier_edges) % RING_ENTRIES;
   endfunction
+
+  bit ring_read_refused;
 
   // RING_HIGH of each group as the bench last saw it set, once known
   bit ring_high_known[4];
@@ -925,6 +1057,7 @@ module roubaix_tia_tb;
       end
     end
     wait_port_idle(80, 200_000.0);
+    check_waiting_anchors();
 
     c = model.compare(phase_received, rule != NO_DROPS, rule == BANK_DROPS);
     if (c.errors != 0)
@@ -1065,6 +1198,8 @@ module roubaix_tia_tb;
   bit command_other_flag;
   real command_timeout;
   time_ps_t command_exact;
+  bit command_in_use_given;
+  time_ps_t command_in_use;
   longint command_cycle;
   string command_label;
   bit [31:0] command_result;
@@ -1091,7 +1226,7 @@ module roubaix_tia_tb;
         COMMAND_CHECK_READ: do_check_read(command_address, command_flag, command_result);
         COMMAND_STATUS: do_check_status();
         COMMAND_CHECKPOINT: do_checkpoint(command_label, command_rule, command_timeout, command_flag);
-        COMMAND_ANCHOR: do_read_anchor(command_group, command_rule, command_exact);
+        COMMAND_ANCHOR: do_read_anchor(command_group, command_rule, command_exact, command_in_use_given, command_in_use);
         COMMAND_K0: do_resolve_k0(command_group, command_pin);
         COMMAND_GROUP_COUNTERS: do_check_group_counters(command_group);
         COMMAND_RING: do_check_ring(command_pin, command_number);
@@ -1140,11 +1275,13 @@ module roubaix_tia_tb;
     run_command(COMMAND_CHECKPOINT);
   endtask
 
-  task automatic read_anchor(int g, int rule = ANCHOR_RANGE, time_ps_t exact = 0);
+  task automatic read_anchor(int g, int rule = ANCHOR_RANGE, time_ps_t exact = 0, bit in_use_given = 0, time_ps_t in_use = 0);
     claim_commands();
     command_group = g;
     command_rule = rule;
     command_exact = exact;
+    command_in_use_given = in_use_given;
+    command_in_use = in_use;
     run_command(COMMAND_ANCHOR);
   endtask
 
@@ -1200,6 +1337,7 @@ module roubaix_tia_tb;
   // tests
 
   `include "roubaix_tia_tests.svh"
+  `include "roubaix_tia_protocol_tests.svh"
 
   // run control
 
@@ -1224,6 +1362,7 @@ module roubaix_tia_tb;
     queue_drop_kept = 0;
     queue_drop_tolerance = 0;
     for (int g = 0; g < 4; g++) begin
+      timing_write_allowed[g] = 0;
       cap_request[g] = 0;
       cap_running[g] = 0;
       cap_cycle[g] = 0;
@@ -1263,6 +1402,8 @@ module roubaix_tia_tb;
       "resets": test_resets();
       "restart": test_restart();
       "align": test_align();
+      "queued": test_queued();
+      "protocol": test_protocol();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -100,8 +100,8 @@
     spi_write(group_address(3, GREG_WIDTH_MAX0), 60000);
     spi_write(window_ctrl_address(1, 0), window_ctrl_word(1, 1, 2'b01, 2'b11));
     spi_write(window_bound_address(1, 0), 600);
-    spi_write(window_ctrl_address(6, 2), window_ctrl_word(1, 0, 2'b10, 2'b11));
-    spi_write(window_bound_address(6, 2), 800);
+    spi_write(window_ctrl_address(6, 1), window_ctrl_word(1, 0, 2'b10, 2'b11));
+    spi_write(window_bound_address(6, 1), 800);
     set_ctrl(4'hF, 0, 1, 1);
 
     for (int g = 0; g < 4; g++)
@@ -341,8 +341,11 @@
 
   task automatic test_windows();
     bit [31:0] data;
+    int last;
 
     bring_up(4'hF, 1, 0, 1, 0);
+    find_windows();
+    last = model.windows - 1;
     align_anchor(3, 0, 600.0);
     align_anchor(2, 0, 1200.0);
     align_anchor(1, 0, 2000.0);
@@ -350,9 +353,11 @@
 
     // pin 1 against pin 0 and pin 0 against pin 1, as after reset
     configure_window(1, 0, 1, 1, 2'b01, 2'b01, 938);
-    configure_window(1, 1, 1, 0, 2'b10, 2'b01, 1250);
-    configure_window(1, 2, 1, 1, 2'b11, 2'b11, 313);
+    configure_window(1, last, 1, 0, 2'b10, 2'b01, 1250);
     configure_window(0, 0, 1, 0, 2'b11, 2'b01, 625);
+    configure_window(0, last, 1, 1, 2'b11, 2'b11, 313);
+    for (int w = 1; w < last; w++)
+      configure_window(1, w, 1, w % 2, 2'b11, 2'b10, 24'(20000 * w + 313));
 
     // pin 5 is its own reference
     spi_write(ref_address(5), 5);
@@ -369,13 +374,15 @@
     spi_write(ref_address(4), 0);
     spi_write(ref_address(7), 0);
     configure_window(4, 0, 1, 0, 2'b11, 2'b01, 24'hFF_FFFF);
-    configure_window(7, 3, 1, 0, 2'b01, 2'b11, 24'hFF_FFFF);
-    configure_window(3, 1, 1, 1, 2'b11, 2'b11, 0);
-    check(window_ctrl_address(7, 3));
+    configure_window(7, last, 1, 0, 2'b01, 2'b11, 24'hFF_FFFF);
+    configure_window(3, last, 1, 1, 2'b11, 2'b11, 0);
+    check(window_ctrl_address(7, last));
 
-    // windows beyond WINDOWS_PER_PIN read 0 and ignore writes
-    spi_write(window_ctrl_address(2, 4), 32'h0000_003F);
-    check(window_ctrl_address(2, 4));
+    // the first window beyond WINDOWS_PER_PIN, or the spare offsets at six, reads 0 and ignores writes
+    spi_write(window_ctrl_address(2, model.windows), 32'h0000_003F);
+    spi_write(window_bound_address(2, model.windows), 32'h00FF_FFFF);
+    check(window_ctrl_address(2, model.windows));
+    check(window_bound_address(2, model.windows));
 
     window_event(5, 19688, 2'b10);
     window_event(5, 20000, 2'b10);
@@ -553,6 +560,7 @@
     int p;
     p = 2 * g + pin;
     spi_read(ring_address(g, pin, entry), data, error);
+    ring_read_refused = error;
     if (error) begin
       if (!may_fail)
         fail($sformatf("%s: ring read of pin %0d entry %0d gave the error status", label, p, entry));
@@ -609,6 +617,7 @@
   } collision_t;
 
   task automatic test_spi();
+    string outcomes;
     bit [31:0] data;
     bit error;
     int g;
@@ -621,6 +630,7 @@
     bit [12:0] rw_addresses[$];
 
     apply_reset(random_range(8, 16));
+    find_windows();
     spi_write(REG_CHIP_STEP, {16'(random32()), 16'hFFFF});
 
     // values after reset
@@ -640,8 +650,8 @@
     check(anchor_hi_address(g ^ 1));
     p = random_range(0, 7);
     check(ref_address(p));
-    check(window_bound_address(p ^ 3, random_range(0, 3)));
-    for (int r = 0; r <= GREG_EDGE_COUNT1; r += 2)
+    check(window_bound_address(p ^ 3, random_range(0, WINDOW_SLOTS - 1)));
+    for (int r = 0; r <= GREG_ANCHOR_LO; r += 2)
       check(group_address(g, r));
     check(group_address(g ^ 1, GREG_BIN));
     check(group_address(g ^ 2, GREG_RING_INDEX));
@@ -652,7 +662,7 @@
     spi_write(REG_CHIP_STEP, {16'(random32()), CHIP_STEP_RESET});
 
     // writes read back
-    rw_addresses = '{offset_address(3), ref_address(2), window_ctrl_address(5, 2), window_bound_address(6, 3),
+    rw_addresses = '{offset_address(3), ref_address(2), window_ctrl_address(5, model.windows - 1), window_bound_address(6, model.windows - 1),
                      group_address(2, GREG_BIN), group_address(0, GREG_WIDTH_MAX1), REG_CTRL};
     foreach (rw_addresses[i]) begin
       spi_write(rw_addresses[i], random32() & (rw_addresses[i] == REG_CTRL ? 32'hFFFF_FFF0 : 32'hFFFF_FFFF));
@@ -667,12 +677,13 @@
     spi_write(group_address(2, GREG_BIN), BIN_RESET);
     spi_write(REG_ID, random32());
     spi_write(group_address(1, GREG_EDGE_COUNT0), random32());
+    spi_write(group_address(3, GREG_ANCHOR_HI), random32());
 
     // unused addresses
     check(13'h00E);
     check(13'h01C);
     check(13'h180);
-    check(group_address(1, 'h00C));
+    check(group_address(1, 'h00E));
     spi_write(group_address(2, 'h0FF), random32());
 
     // frames cut short perform no write
@@ -683,6 +694,7 @@
     check(offset_address(1));
     check(REG_ID);
     check(group_address(1, GREG_EDGE_COUNT0));
+    check(group_address(3, GREG_ANCHOR_HI));
 
     // snapshot with nothing moving
     spi_write(REG_SNAPSHOT, random32());
@@ -742,6 +754,25 @@
       wait_ns(32.0 * core_period_ns);
     end
     checkpoint("restarts with ring reads", NO_DROPS);
+
+    // Ring reads swept across the cycle in which the gate closes after a stop, on two
+    // entries in turn, so that a read that the SRAM never saw cannot pass with the entry
+    // of the read before.
+    outcomes = "";
+    for (int k = 0; k < 10; k++) begin
+      start_clock(2);
+      stop = cap_cycle[2] + 90;
+      stop_clock_after(2, stop);
+      issue = rise_time_of(2, stop) + 2.0 * cap_half_ns[2] + real'(k - 5) * core_period_ns;
+      wait_ns(issue - $realtime - 50.0 - 15.0 * 2.0 * SPI_HALF_NS);
+      ring_read(2, 0, (entry + RING_ENTRIES - k % 2) % RING_ENTRIES, 1, 1, "ring read swept across the gate closing");
+      outcomes = {outcomes, ring_read_refused ? "e" : "d"};
+      wait_stopped(2);
+      wait_ns(32.0 * core_period_ns);
+    end
+    $display("ring reads from 5 core cycles before to 4 after the capture edge that did not come: %s (d data, e error)", outcomes);
+    if (outcomes[0] != "d" || outcomes[9] != "e")
+      stimulus_error($sformatf("the sweep of ring reads did not cross the gate closing: %s", outcomes));
 
     // disabled and in group reset
     set_ctrl(4'b0001, 1, 1, 0);
@@ -1038,6 +1069,10 @@
     longint base[4];
     int epoch;
     time_ps_t last;
+    bit [31:0] data;
+    bit error;
+    int backlog;
+    realtime stopped_at;
 
     bring_up(4'hF, 1, 0, 0, 0);
 
@@ -1068,7 +1103,12 @@
     checkpoint("short stops", BANK_DROPS);
     check(REG_RESTART_COUNT);
 
-    // a stop of 32 core cycles right after a 256-edge burst, while the other groups stream at full rate
+    // A stop of 32 core cycles right after a 256-edge burst, while the other groups stream at
+    // full rate. Group 3 stops too, so that it restarts with its own edges still buffered in
+    // the top, all earlier than chip time, and its proposal must be chip time. The burst
+    // starts early in a span of chip time whose bit 24 is 0, so that those times and chip
+    // time differ only in their low 24 bits.
+    wait_chip_time_span(1_000_000);
     for (int g = 0; g < 4; g++)
       base[g] = next_cycle(g, 6);
     void'(put_burst(0, 0, base[0], 256));
@@ -1076,16 +1116,55 @@
       for (int pin = 0; pin < 2; pin++)
         void'(put_burst(g, pin, base[g], 256));
     stop_clock_after(0, base[0] + 259);
+    stop_clock_after(3, base[3] + 259);
     wait_stopped(0);
+    wait_stopped(3);
     wait_ns(32.0 * core_period_ns + 0.01);
     start_clock(0);
+    start_clock(3);
     void'(put_burst(0, 1, first_allowed[0], 40));
     for (int g = 1; g < 4; g++)
       for (int pin = 0; pin < 2; pin++)
         void'(put_stream(g, pin, next_cycle(g, 2), 60, 30, 0));
     read_anchor(0);
+    read_anchor(3, ANCHOR_CHIP);
     checkpoint("stop right after a 256-edge burst", BANK_DROPS, 80.0);
     check(group_address(0, GREG_OVERFLOW_COUNT));
+
+    // A stop of 20 us with a backlog on pin 0 and none on pin 1: the group drains with its
+    // own times and is gated, and the others stream on. Only pin 0 makes records, each
+    // edge a short pulse, so that the banks lose none of them.
+    spi_write(group_address(0, GREG_WIDTH_MIN0), 32'h7FFF_FFFF);
+    set_ctrl(4'hF, 0, 1, 0);
+    for (int g = 0; g < 4; g++)
+      base[g] = next_cycle(g, 6);
+    void'(put_burst(0, 0, base[0], 200));
+    for (int g = 1; g < 4; g++)
+      for (int pin = 0; pin < 2; pin++) begin
+        void'(put_burst(g, pin, base[g], 200));
+        void'(put_stream(g, pin, base[g] + 200, 1200, 8, 0));
+      end
+    stop_clock_after(0, base[0] + 203);
+    wait_stopped(0);
+    stopped_at = $realtime;
+    spi_read(group_address(0, GREG_EDGE_COUNT0), data, error);
+    backlog = 200 - int'(data - model.pin_edges[0]);
+    $display("pin 0 still holds %0d edges %0.1f ns after its stop", backlog, spi_read_time - stopped_at);
+    if (backlog < 50)
+      stimulus_error($sformatf("the backlog of pin 0 is only %0d edges", backlog));
+    wait_ns(9000.0 - ($realtime - stopped_at));
+    check_status();
+    spi_read(REG_EDGE_COUNT, data, error);
+    check_streaming(data, spi_read_time, 1500.0);
+    wait_ns(20000.0 - ($realtime - stopped_at));
+    start_clock(0);
+    void'(put_burst(0, 1, first_allowed[0], 8));
+    void'(put_burst(0, 0, first_allowed[0] + 4, 8));
+    read_anchor(0);
+    checkpoint("backlog on one pin at a stop of 20 us", NO_DROPS, 80.0, 1);
+    check_group_counters(0);
+    spi_write(group_address(0, GREG_WIDTH_MIN0), 0);
+    set_ctrl(4'hF, 1, 0, 0);
 
     // a stopped group that has drained is gated
     stop_clock(1);
@@ -1104,8 +1183,7 @@
     // After its restart the anchor follows the latest of them, and the new edges sort after them.
     stop_clock(3);
     wait_stopped(3);
-    wait_ns(1000.0);
-    spi_write(group_address(3, GREG_PERIOD), 25000 * 256);
+    write_timing(3, GREG_PERIOD, 25000 * 256);
     start_clock(3);
     read_anchor(3);
     c = next_cycle(3, 4);
@@ -1122,8 +1200,77 @@
     foreach (model.pending[i])
       if (model.pending[i].group == 3 && model.pending[i].epoch == epoch)
         last = model.time_of(3, epoch, model.pending[i].cycle, model.pending[i].fine);
-    read_anchor(3, ANCHOR_EXACT, last + 1);
+    read_anchor(3, ANCHOR_RANGE, 0, 1, last + 1);
     checkpoint("restart with edges waiting in the top", NO_DROPS, 80.0, 1);
+    check(REG_RESTART_COUNT);
+  endtask
+
+  // Waits until chip time lies the given ps into a span of 2^24 ps in which its bit 24 is 0.
+  task automatic wait_chip_time_span(longint into);
+    longint phase;
+    phase = longint'(chip_time_low(core_cycle)) % (64'd1 << 25);
+    if (phase > into)
+      phase -= longint'(64'd1 << 25);
+    wait_ns(real'(into - phase) / 1000.0);
+  endtask
+
+  // Released edges at a read of EDGE_COUNT: every edge launched more than lag ns before it,
+  // at most those launched before it.
+  task automatic check_streaming(bit [31:0] count, realtime at, real lag);
+    int unsigned low;
+    int unsigned high;
+    low = model.edge_count + model.launched_before(at - lag);
+    high = model.edge_count + model.launched_before(at + 100.0);
+    if (count < low || count > high)
+      fail($sformatf("EDGE_COUNT is %0d at %0.1f ns, expected %0d to %0d while the other groups stream", count, at, low, high));
+  endtask
+
+  // A second restart of group 0 while the markers of its first restart still wait behind
+  // a backlog of all eight pins. The first run is timed with the later proposal. Pin 0
+  // is its own reference, with a hold window on rising edges that every one of them
+  // violates, so its records show the order and times of its edges across both restarts.
+  task automatic test_queued();
+    longint base[4];
+    longint c;
+    int first;
+    bit [31:0] data;
+    bit error;
+
+    bring_up(4'hF, 0, 0, 1, 0);
+    spi_write(ref_address(0), 0);
+    configure_window(0, 0, 1, 1, 2'b01, 2'b11, 24'hFF_FFFF);
+    for (int g = 0; g < 4; g++)
+      base[g] = next_cycle(g, 6);
+    for (int g = 0; g < 4; g++)
+      for (int pin = 0; pin < 2; pin++)
+        void'(put_burst(g, pin, base[g], 256));
+    stop_clock_after(0, base[0] + 259);
+    wait_stopped(0);
+    wait_ns(32.0 * core_period_ns + 0.01);
+
+    // a run of 20 capture cycles with an edge in cycle 15
+    start_clock(0);
+    first = model.current_epoch(0);
+    c = run_first_cycle[0];
+    put_edge(0, 0, c + 14, 1, random_range(0, 63));
+    stop_clock_after(0, c + 19);
+    wait_stopped(0);
+    wait_ns(32.0 * core_period_ns + 0.01);
+
+    // the second restart, with an edge in cycle 6
+    start_clock(0);
+    model.overtake(0, first);
+    put_edge(0, 0, run_first_cycle[0] + 5, 1, random_range(0, 63));
+    spi_read(group_address(0, GREG_EDGE_COUNT0), data, error);
+    $display("pin 0 had normalized %0d of its 256 burst edges %0.1f ns after the second restart", data, spi_read_time - run_start_time[0]);
+    if (data >= 256)
+      stimulus_error("the markers of the first restart were no longer queued at the second");
+    read_anchor(0);
+    checkpoint("second restart behind a backlog", NO_DROPS, 80.0, 1);
+    $display("group 0: proposal %0d at the second restart, anchors in use %0d and %0d (proposal of the first start not read)",
+             model.epochs[0][first + 1].proposal, model.epochs[0][first].anchor, model.epochs[0][first + 1].anchor);
+    check_ring(0, 3);
+    check_group_counters(0);
     check(REG_RESTART_COUNT);
   endtask
 
