@@ -188,6 +188,7 @@ package tia_model;
     bit proposal_known;
     bit overtaken;
     bit after_group_reset;
+    bit gated_before;
     time_ps_t anchor;
     bit anchor_known;
     bit anchor_read;
@@ -262,6 +263,7 @@ package tia_model;
     bit clock_running[GROUPS];
     bit group_reset_seen[GROUPS];
     epoch_t epochs[GROUPS][$];
+    string settle_problem;
     edge_t group_edges[GROUPS][$];
     bit dropped_serial[int];
     int next_serial;
@@ -620,6 +622,7 @@ package tia_model;
       e.overtaken = 0;
       e.after_group_reset = group_reset_seen[g];
       group_reset_seen[g] = 0;
+      e.gated_before = 0;
       e.anchor = 0;
       e.anchor_known = 0;
       e.anchor_read = 0;
@@ -647,15 +650,27 @@ package tia_model;
       epochs[g][epoch].overtaken = 1;
     endfunction
 
-    // The anchor in use is the later of the proposal and the latest edge of the run before,
-    // plus 1 ps. That edge counts only while the group was not gated since the marker
-    // before; a group that was gated has released or buffered every such edge, so the
-    // proposal is at least as late and we need not know when the gate closed. A disable
-    // gates the group, and its group reset forgets the edge.
+    // The bench saw the group gated (STATUS) after its stop and before this start.
+    function void note_gated(int g, int epoch);
+      epochs[g][epoch].gated_before = 1;
+    endfunction
+
+    // The anchor in use is the later of the proposal and the floor. The floor is the latest
+    // edge of the run before plus 1 ps, or that run's own anchor when it had no edge. It
+    // counts only while the group was not gated since the marker before, and not at the
+    // first start after a group reset (a disable gates the group too).
+    //
+    // A gated group has sent every edge of the run before to the top, where the proposal
+    // covers it, so the edge floor needs no knowledge of the gate. The anchor floor does,
+    // because OFFSET can be lowered between starts. The gate closes only once the markers
+    // have left, so a run whose markers were overtaken was never gated. In any other case
+    // the bench must have seen the gate, or the anchor stays unknown and the checkpoint
+    // fails.
     function bit settle(int g, int epoch);
       int source;
       time_ps_t anchor;
       time_ps_t last;
+      time_ps_t previous;
       bit found;
       if (epoch < 0 || epoch >= epochs[g].size())
         return 0;
@@ -664,22 +679,43 @@ package tia_model;
       source = epoch;
       while (epochs[g][source].overtaken && source + 1 < epochs[g].size())
         source++;
-      if (epochs[g][source].overtaken || !epochs[g][source].proposal_known)
+      if (epochs[g][source].overtaken || !epochs[g][source].proposal_known) begin
+        settle_problem = "no proposal read";
         return 0;
+      end
       anchor = epochs[g][source].proposal;
       found = 0;
       last = 0;
-      if (epoch > 0 && !epochs[g][epoch].after_group_reset) begin
+      if (epoch > 0 && !epochs[g][epoch].after_group_reset && !epochs[g][epoch].gated_before) begin
         foreach (group_edges[g][i]) begin
           time_ps_t t;
           if (group_edges[g][i].epoch != epoch - 1 || dropped_serial.exists(group_edges[g][i].serial))
             continue;
-          if (!settle(g, epoch - 1) || !epochs[g][epoch - 1].k0_known)
+          if (!settle(g, epoch - 1))
             return 0;
+          if (!epochs[g][epoch - 1].k0_known) begin
+            settle_problem = "no k0 for the run before";
+            return 0;
+          end
           t = time_of(g, epoch - 1, group_edges[g][i].cycle, group_edges[g][i].fine);
           if (!found || earlier(last, t))
             last = t;
           found = 1;
+        end
+
+        // run without edges
+        if (!found) begin
+          if (!settle(g, epoch - 1))
+            return 0;
+          previous = epochs[g][epoch - 1].anchor;
+          if (earlier(anchor, previous)) begin
+            if (!epochs[g][epoch - 1].overtaken) begin
+              settle_problem = $sformatf("the run before had no edge and its anchor %0d is above the proposal %0d, but the bench did not see whether the group was gated",
+                                         previous, anchor);
+              return 0;
+            end
+            anchor = previous;
+          end
         end
       end
       if (found)
@@ -808,7 +844,7 @@ package tia_model;
         e = epochs[pending[i].group][pending[i].epoch];
         if (!settled || !e.k0_known)
           return $sformatf("group %0d epoch %0d has no %s", pending[i].group, pending[i].epoch,
-                           settled ? "k0" : "anchor");
+                           settled ? "k0" : {"anchor: ", settle_problem});
       end
       return "";
     endfunction

@@ -1175,6 +1175,36 @@
     start_clock(1);
     read_anchor(1);
 
+    // A run without edges, a stop until the gate closes and a restart with OFFSET 200 us
+    // lower. The gate drops the floor, so the new run is timed from the proposal, below
+    // the anchor of the empty run.
+    epoch = model.current_epoch(1);
+    wait_ns(500.0);
+    stop_clock(1);
+    wait_stopped(1);
+    wait_ns(1500.0);
+    spi_read(REG_STATUS, data, error);
+    if (!data[9])
+      fail($sformatf("group 1 is not gated 1.5 us after a stop that followed a run without edges (STATUS %04h)", data[15:0]));
+    spi_write(offset_address(1), -32'sd200_000_000);
+    start_clock(1);
+    model.note_gated(1, epoch + 1);
+    void'(put_burst(1, 0, first_allowed[1], 4));
+    void'(put_burst(1, 1, first_allowed[1], 4));
+    read_anchor(1);
+    if (!earlier(model.epochs[1][epoch + 1].proposal, model.epochs[1][epoch].anchor))
+      stimulus_error($sformatf("the proposal %0d after the run without edges is not below that run's anchor %0d",
+                               model.epochs[1][epoch + 1].proposal, model.epochs[1][epoch].anchor));
+    checkpoint("gated restart after a run without edges, OFFSET lowered", NO_DROPS);
+
+    // back to chip time
+    stop_clock(1);
+    wait_stopped(1);
+    wait_ns(1500.0);
+    spi_write(offset_address(1), 0);
+    start_clock(1);
+    read_anchor(1, ANCHOR_CHIP);
+
     // the anchor after the last released edge when nothing else is later
     align_anchor(2, 0, 600.0);
     checkpoint("anchor after the last released edge", NO_DROPS);
