@@ -25,13 +25,15 @@ step() {
   grep -E "^SIGNOFF|FIGURE" "$out/$name.log" | tail -n 5 || true
 }
 
-# Mutants join once every bench run passes; until then a run with no mutant
-# on fails, so the mutant check would measure nothing.
-functional_checks=${CI_FUNCTIONAL_CHECKS:-lock,design,bench}
+# The mutant run takes about a quarter of an hour, so it runs beside the
+# flow steps and is judged at the end.
+echo "=== top_mutants: in the background"
+signoff run signoff/roubaix_tia.toml -j 3 --only lock,design,bench,mutants --out "$out/top_mutants" >"$out/top_mutants.log" 2>&1 &
+mutants_pid=$!
 
 # function at both levels
-step top_function signoff run signoff/roubaix_tia.toml -j 4 --only "$functional_checks" --out "$out/top_function"
-step group_function signoff run signoff/tia_group.toml -j 4 --only "$functional_checks" --out "$out/group_function"
+step top_function signoff run signoff/roubaix_tia.toml -j 4 --only lock,design,bench --out "$out/top_function"
+step group_function signoff run signoff/tia_group.toml -j 4 --only lock,design,bench --out "$out/group_function"
 
 # unit benches for states out of the top-level bench's reach, and their bad inputs
 step unit make unit
@@ -49,6 +51,19 @@ step top_synth make roubaix_tia-synth GROUP_VIEWS=build/tia_group/views_placed
 step top_channels make roubaix_tia-channels GROUP_VIEWS=build/tia_group/views_placed
 step top_channels_bad_input make roubaix_tia-channels-bad GROUP_VIEWS=build/tia_group/views_placed
 step top_early signoff run signoff/roubaix_tia.toml -j 4 --early build/roubaix_tia/synth.v --out "$out/top_early"
+
+# mutants
+echo "=== top_mutants: waiting"
+if wait "$mutants_pid"; then
+  passed=$((passed + 1))
+  echo "--- top_mutants: pass"
+else
+  failed=$((failed + 1))
+  failures="$failures top_mutants"
+  echo "--- top_mutants: FAIL"
+  tail -n 40 "$out/top_mutants.log"
+fi
+grep -E "^SIGNOFF|^(PASS|FAIL|OPEN) " "$out/top_mutants.log" || true
 
 echo
 [ -z "$failures" ] || echo "failed steps:$failures"
