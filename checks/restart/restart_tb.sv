@@ -1,0 +1,1136 @@
+// Stop and restart simulation of roubaix-tia, driven and observed at the chip's pins.
+`timescale 1ns/1ps
+
+module restart_tb;
+
+  // pin timing
+  localparam real CORE_HALF_NS = 3.636;
+  localparam real CAPTURE_HALF_NS = 10.0;
+  localparam real SPI_HALF_NS = 50.0;
+  localparam real MIN_STOP_NS = 233.0;
+  localparam real QUIET_NS = 3000.0;
+  localparam real GATED_STOP_NS = 730.0;
+
+  // specification figures
+  localparam longint CHIP_STEP_PS = 7272;
+  localparam longint PERIOD_FIXED = 64'h4E2000;
+  localparam longint BIN_FIXED = 64'h013880;
+  localparam longint TIME_MASK = (64'd1 << 40) - 1;
+  localparam longint HALF_RANGE = 64'd1 << 39;
+  localparam longint MARKER_LEAD_PS = 100000;
+  localparam int RESTARTS = 50;
+  localparam int BURST_EDGES = 256;
+  localparam int CYCLE_BUDGET = 50000;
+
+  // top and group registers
+  localparam int CTRL = 'h001;
+  localparam int STATUS = 'h002;
+  localparam int EDGE_COUNT = 'h006;
+  localparam int RECORD_COUNT = 'h007;
+  localparam int DROP_QUEUE = 'h008;
+  localparam int DROP_BANK = 'h009;
+  localparam int RESTART_COUNT = 'h00A;
+  localparam int OFFSET = 'h010;
+  localparam int GROUP_ANCHOR_LO = 'h00C;
+
+  // run kinds
+  localparam int MAIN = 0;
+  localparam int AHEAD = 1;
+  localparam int BACKLOG = 2;
+  localparam int FINAL = 3;
+  localparam int LAST = 4;
+
+  // OFFSET of the run that puts one group ahead of chip time
+  localparam longint AHEAD_PS = 2500000;
+
+  // chip pins
+  logic        core_clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic [3:0]  cap_clk = '0;
+  logic [7:0]  cap_data [4];
+  logic        spi_sclk = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  wire         spi_miso;
+  wire         res_clk;
+  wire [7:0]   res_data;
+  wire         res_valid;
+  wire [4:0]   scan_out;
+
+  roubaix_tia dut (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .cap_clk0(cap_clk[0]),
+    .cap_clk1(cap_clk[1]),
+    .cap_clk2(cap_clk[2]),
+    .cap_clk3(cap_clk[3]),
+    .cap_data0(cap_data[0]),
+    .cap_data1(cap_data[1]),
+    .cap_data2(cap_data[2]),
+    .cap_data3(cap_data[3]),
+    .res_clk(res_clk),
+    .res_data(res_data),
+    .res_valid(res_valid),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(5'b0),
+    .scan_out(scan_out)
+  );
+
+  // partition ports, the same names in RTL and netlist
+  wire [3:0] clock_enable_probe = {dut.u_group3.core_clk_en, dut.u_group2.core_clk_en,
+                                   dut.u_group1.core_clk_en, dut.u_group0.core_clk_en};
+  wire [3:0] capture_reset_probe = {dut.u_group3.cap_rst_n, dut.u_group2.cap_rst_n,
+                                    dut.u_group1.cap_rst_n, dut.u_group0.cap_rst_n};
+
+  // bookkeeping
+  typedef struct {
+    int      group;
+    int      pin;
+    int      run;
+    int      cycle;
+    bit      polarity;
+    longint  offset;
+    bit      may_drop;
+    int      order;
+  } sent_edge_t;
+
+  typedef struct {
+    int      kind;
+    bit      started;
+    longint  first_cycle;
+    longint  offset_ps;
+    int      cycles;
+    bit      anchor_known;
+    longint  anchor;
+    bit      register_read;
+    longint  register_anchor;
+  } run_t;
+
+  typedef struct {
+    int      group;
+    int      run;
+    int      kind;
+    bit      stop_high;
+    int      run_cycles;
+    longint  stop_cycle;
+    longint  restart_cycle;
+    real     length_ns;
+    bit      gated;
+    longint  gate_delay;
+    bit      capture_reset_seen;
+    bit      capture_reset_released;
+    bit      final_stop;
+  } stop_t;
+
+  typedef struct {
+    logic [63:0]  word;
+    longint       cycle;
+  } record_t;
+
+  sent_edge_t  sent [$];
+  int          run_list [$];
+  int          run_start [4][RESTARTS+1];
+  int          run_size [4][RESTARTS+1];
+  record_t     records [$];
+  run_t        runs [4][RESTARTS+1];
+  stop_t       stops [256];
+  int          stop_total = 0;
+  int          open_stop [4] = '{-1, -1, -1, -1};
+  int          pin_order [8] = '{default: 0};
+  longint      core_cycles = 0;
+  int          errors = 0;
+  bit          spi_busy = 1'b0;
+  bit          spi_error = 1'b0;
+  bit          drop_window = 1'b0;
+  bit          burst_go = 1'b0;
+  bit [3:0]    burst_ready = '0;
+  bit [3:0]    group_done = '0;
+  bit          offset_set = 1'b0;
+  bit          offset_cleared = 1'b0;
+  int          ahead_group;
+  int          last_group;
+  longint unsigned random_state [5];
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("RESTART ERROR at %0.0f ns: %s", $realtime, message);
+  endfunction
+
+  // random streams, one per group and one for the bench
+  function automatic longint unsigned next_random(int stream);
+    longint unsigned x = random_state[stream];
+    x ^= x >> 12;
+    x ^= x << 25;
+    x ^= x >> 27;
+    random_state[stream] = x;
+    return x * 64'h2545F4914F6CDD1D;
+  endfunction
+
+  function automatic int random_range(int stream, int low, int high);
+    return low + int'(next_random(stream) % longint'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int stream, int per_mille);
+    return random_range(stream, 0, 999) < per_mille;
+  endfunction
+
+  function automatic real random_ns(int stream, real low, real high);
+    return low + (high - low) * real'(random_range(stream, 0, 100000)) / 100000.0;
+  endfunction
+
+  // core clock and cycle count
+  initial forever #(CORE_HALF_NS) core_clk = ~core_clk;
+
+  always @(posedge core_clk) begin
+    if (rst_n)
+      core_cycles++;
+  end
+
+  function automatic longint chip_time_low(longint cycle);
+    return (cycle - 4) * CHIP_STEP_PS;
+  endfunction
+
+  function automatic longint chip_time_high(longint cycle);
+    return cycle * CHIP_STEP_PS;
+  endfunction
+
+  // probes during each stop
+  always @(posedge core_clk) begin
+    for (int g = 0; g < 4; g++) begin
+      if (open_stop[g] >= 0) begin
+        if (!clock_enable_probe[g] && !stops[open_stop[g]].gated) begin
+          stops[open_stop[g]].gated = 1'b1;
+          stops[open_stop[g]].gate_delay = core_cycles - stops[open_stop[g]].stop_cycle;
+        end
+        if (!capture_reset_probe[g])
+          stops[open_stop[g]].capture_reset_seen = 1'b1;
+      end
+    end
+  end
+
+  // result port
+  logic [63:0]  record_shift = '0;
+  int           record_bytes = 0;
+
+  always @(posedge res_clk) begin
+    if (res_valid && core_cycles > 8) begin
+      record_shift = {record_shift[55:0], res_data};
+      record_bytes++;
+      if (record_bytes == 8) begin
+        records.push_back('{word: record_shift, cycle: core_cycles});
+        record_bytes = 0;
+      end
+    end
+  end
+
+  // SPI
+  task automatic spi_frame(input bit write, input int address, input logic [31:0] write_data,
+                           output logic [31:0] read_data);
+    logic [63:0]  frame_out;
+    logic [63:0]  frame_in;
+
+    if (spi_busy)
+      fail("two SPI frames at once");
+    spi_busy = 1'b1;
+    frame_out = {write, 2'b00, address[12:0], 8'h00, write_data, 8'h00};
+    spi_cs_n = 1'b0;
+    #(2 * SPI_HALF_NS);
+    for (int i = 63; i >= 0; i--) begin
+      spi_mosi = frame_out[i];
+      #(SPI_HALF_NS);
+      spi_sclk = 1'b1;
+      frame_in[i] = spi_miso;
+      #(SPI_HALF_NS);
+      spi_sclk = 1'b0;
+    end
+    #(SPI_HALF_NS);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(4 * SPI_HALF_NS);
+    spi_busy = 1'b0;
+
+    read_data = frame_in[39:8];
+    spi_error = frame_in[7:0] != 8'b1010_0000;
+    if (spi_error)
+      fail($sformatf("SPI status %08b at address 0x%04h", frame_in[7:0], address));
+  endtask
+
+  task automatic spi_write(input int address, input logic [31:0] value);
+    logic [31:0] unused;
+    spi_frame(1'b1, address, value, unused);
+  endtask
+
+  task automatic spi_read(input int address, output logic [31:0] value);
+    spi_frame(1'b0, address, 32'h0, value);
+  endtask
+
+  function automatic int group_address(int g, int register);
+    return 'h1000 | (g << 10) | register;
+  endfunction
+
+  // capture words
+  function automatic logic [7:0] idle_word(int g);
+    return {1'b0, 7'(next_random(g))};
+  endfunction
+
+  function automatic logic [7:0] edge_word(int g, int pin, int r, int cycle);
+    sent_edge_t  e;
+    int          fine = random_range(g, 0, 63);
+
+    e.group = g;
+    e.pin = pin;
+    e.run = r;
+    e.cycle = cycle;
+    e.polarity = chance(g, 500);
+    e.offset = (longint'(cycle - 3) * PERIOD_FIXED + longint'(fine) * BIN_FIXED) >>> 8;
+    e.may_drop = drop_window;
+    e.order = pin_order[2 * g + pin];
+    pin_order[2 * g + pin]++;
+    sent.push_back(e);
+    return {1'b1, e.polarity, 6'(fine)};
+  endfunction
+
+  function automatic real launch_delay(int g);
+    return random_ns(g, 1.0, 4.5);
+  endfunction
+
+  // the first rising edge of a run ends its stop
+  function automatic void note_start(int g, int r);
+    runs[g][r].started = 1'b1;
+    runs[g][r].first_cycle = core_cycles;
+    if (open_stop[g] >= 0) begin
+      stops[open_stop[g]].restart_cycle = core_cycles;
+      stops[open_stop[g]].capture_reset_released = capture_reset_probe[g];
+      open_stop[g] = -1;
+    end
+  endfunction
+
+  task automatic capture_cycle(int g, int r, int cycle, bit [1:0] edges);
+    logic [7:0]  word0;
+    logic [7:0]  word1;
+    real         delay;
+
+    word0 = edges[0] ? edge_word(g, 0, r, cycle) : idle_word(g);
+    word1 = edges[1] ? edge_word(g, 1, r, cycle) : idle_word(g);
+    if (cycle == 1)
+      note_start(g, r);
+    runs[g][r].cycles = cycle;
+
+    cap_clk[g] = 1'b1;
+    delay = launch_delay(g);
+    #(delay);
+    cap_data[g] = word0;
+    #(CAPTURE_HALF_NS - delay);
+
+    cap_clk[g] = 1'b0;
+    delay = launch_delay(g);
+    #(delay);
+    cap_data[g] = word1;
+    #(CAPTURE_HALF_NS - delay);
+  endtask
+
+  // last cycle of a run that stops with the clock high
+  task automatic rising_edge_only(int g, int r, int cycle);
+    real delay;
+
+    runs[g][r].cycles = cycle;
+    cap_clk[g] = 1'b1;
+    delay = launch_delay(g);
+    #(delay);
+    cap_data[g] = idle_word(g);
+    #(CAPTURE_HALF_NS - delay);
+  endtask
+
+  // the stop is timed from the last clock edge to the next one
+  task automatic stop_clock(int g, int r, real length_ns, bit final_stop);
+    int s = stop_total;
+
+    stop_total++;
+    stops[s].group = g;
+    stops[s].run = r;
+    stops[s].kind = runs[g][r].kind;
+    stops[s].stop_high = cap_clk[g];
+    stops[s].run_cycles = runs[g][r].cycles;
+    stops[s].stop_cycle = core_cycles;
+    stops[s].length_ns = length_ns;
+    stops[s].final_stop = final_stop;
+    open_stop[g] = s;
+    if (final_stop)
+      return;
+
+    #(length_ns - CAPTURE_HALF_NS);
+    if (cap_clk[g]) begin
+      cap_clk[g] = 1'b0;
+      #(CAPTURE_HALF_NS);
+    end
+  endtask
+
+  // Most stops are long enough for the group to drain and its clock to be gated; the rest are
+  // as short as allowed.
+  function automatic real stop_length(int g);
+    if (chance(g, 300))
+      return random_ns(g, MIN_STOP_NS, MIN_STOP_NS + 3.0);
+    return random_ns(g, GATED_STOP_NS, 1200.0);
+  endfunction
+
+  // runs
+  // A run has edges on both pins in cycle 5 and on pin 0 in cycle 6, and none in its first four
+  // or last four cycles. Some runs add a run of four edges over two cycles, or three edges as late
+  // as the front end may send them before a stop.
+  task automatic main_run(int g, int r, int cycles, bit stop_high);
+    int  four_at = -1;
+    bit  late_three = chance(g, 200);
+
+    if (chance(g, 200))
+      four_at = random_range(g, 7, cycles - 7);
+    for (int c = 1; c <= cycles; c++) begin
+      bit [1:0] edges = '0;
+      if (c == 5)
+        edges = 2'b11;
+      else if (c == 6)
+        edges = 2'b01;
+      else if (c > 6 && c <= cycles - 4) begin
+        if (c == four_at || c == four_at + 1)
+          edges = 2'b11;
+        else if (late_three && c == cycles - 5)
+          edges = 2'b11;
+        else if (late_three && c == cycles - 4)
+          edges = 2'b01;
+        else
+          edges = {chance(g, 1), chance(g, 1)};
+      end
+      if (c == cycles && stop_high)
+        rising_edge_only(g, r, c);
+      else
+        capture_cycle(g, r, c, edges);
+    end
+  endtask
+
+  // head of a run whose length is set by events
+  task automatic run_head(input int g, input int r, output int c);
+    for (c = 1; c <= 6; c++)
+      capture_cycle(g, r, c, c == 5 ? 2'b11 : (c == 6 ? 2'b01 : 2'b00));
+  endtask
+
+  task automatic run_tail(input int g, input int r, inout int c, input bit stop_high);
+    for (int i = 0; i < 4; i++) begin
+      if (i == 3 && stop_high)
+        rising_edge_only(g, r, c);
+      else
+        capture_cycle(g, r, c, 2'b00);
+      c++;
+    end
+  endtask
+
+  // The group's anchor proposal includes OFFSET, which is then cleared, so its time runs 2.5 us
+  // ahead of chip time. Once the result port has caught up, its pin 0 bursts 256 edges, which wait
+  // in the FIFO behind the other groups, and the clock stops for 32 core cycles. A bank of 256
+  // records fills while the other is sent, so the burst must find both nearly empty.
+  task automatic ahead_run(int g, int r);
+    int c;
+
+    run_head(g, r, c);
+    fork
+      begin
+        #1000;
+        spi_write(OFFSET + g, 32'h0);
+        offset_cleared = 1'b1;
+      end
+    join_none
+    while (!offset_cleared || (sent.size() - records.size() > 2 && c < 2000)) begin
+      capture_cycle(g, r, c, 2'b00);
+      c++;
+    end
+    for (int i = 0; i < BURST_EDGES; i++) begin
+      capture_cycle(g, r, c, {chance(g, 20), 1'b1});
+      c++;
+    end
+    run_tail(g, r, c, chance(g, 500));
+  endtask
+
+  task automatic short_run(int g, int r, int body);
+    int c;
+
+    run_head(g, r, c);
+    for (int i = 0; i < body; i++) begin
+      capture_cycle(g, r, c, {chance(g, 50), chance(g, 50)});
+      c++;
+    end
+    run_tail(g, r, c, chance(g, 500));
+  endtask
+
+  // Every group waits here, sending nothing, until all eight pins can burst together. Then the
+  // other groups stream at the full rate for 50 more cycles, while the last group stops for 32
+  // core cycles with its FIFOs still full and restarts.
+  task automatic final_run(int g, int r, bit restart_after);
+    int c;
+
+    run_head(g, r, c);
+    burst_ready[g] = 1'b1;
+    while (!burst_go) begin
+      capture_cycle(g, r, c, 2'b00);
+      c++;
+    end
+    for (int i = 0; i < BURST_EDGES; i++) begin
+      capture_cycle(g, r, c, 2'b11);
+      c++;
+    end
+    if (!restart_after) begin
+      for (int i = 0; i < 50; i++) begin
+        capture_cycle(g, r, c, 2'b11);
+        c++;
+      end
+    end
+    run_tail(g, r, c, chance(g, 500));
+  endtask
+
+  // one group's schedule
+  // Run lengths are drawn around the time left to each group's end of its main runs, and their
+  // parity alternates so that half the stops follow an odd number of capture cycles.
+  task automatic group_thread(int g, real main_end_ns, int main_runs);
+    for (int r = 0; r <= RESTARTS; r++) begin
+      real  length_ns;
+      int   cycles;
+      real  budget_ns;
+      bit   stop_high;
+
+      if (r < main_runs) begin
+        runs[g][r].kind = MAIN;
+        length_ns = stop_length(g);
+        budget_ns = (main_end_ns - $realtime) / real'(main_runs - r);
+        cycles = int'((budget_ns - length_ns) * random_ns(g, 0.5, 1.5) / (2.0 * CAPTURE_HALF_NS));
+        if (cycles < 16)
+          cycles = 16;
+        if (cycles > 900)
+          cycles = 900;
+        if (cycles % 2 != (r + g) % 2)
+          cycles++;
+        stop_high = chance(g, 500);
+        main_run(g, r, cycles, stop_high);
+        if (g == ahead_group && r == main_runs - 1) begin
+          fork
+            begin
+              spi_write(OFFSET + g, 32'(AHEAD_PS));
+              offset_set = 1'b1;
+            end
+          join_none
+          stop_clock(g, r, 7500.0, 1'b0);
+          wait (offset_set);
+        end else begin
+          stop_clock(g, r, length_ns, 1'b0);
+        end
+      end else if (g == ahead_group && r == main_runs) begin
+        runs[g][r].kind = AHEAD;
+        runs[g][r].offset_ps = AHEAD_PS;
+        ahead_run(g, r);
+        stop_clock(g, r, MIN_STOP_NS, 1'b0);
+      end else if (g == ahead_group && r == main_runs + 1) begin
+        runs[g][r].kind = BACKLOG;
+        short_run(g, r, 20);
+        fork
+          read_backlog_anchor(g, r);
+        join_none
+        stop_clock(g, r, 12000.0, 1'b0);
+      end else if (g == ahead_group && r == main_runs + 2) begin
+        runs[g][r].kind = MAIN;
+        main_run(g, r, 60 + (r + g) % 2, 1'b0);
+        stop_clock(g, r, stop_length(g), 1'b0);
+      end else if (g == last_group && r == RESTARTS - 1) begin
+        runs[g][r].kind = FINAL;
+        final_run(g, r, 1'b1);
+        stop_clock(g, r, MIN_STOP_NS, 1'b0);
+      end else if (g == last_group && r == RESTARTS) begin
+        runs[g][r].kind = LAST;
+        short_run(g, r, 16);
+        stop_clock(g, r, 0.0, 1'b1);
+      end else begin
+        runs[g][r].kind = FINAL;
+        final_run(g, r, 1'b0);
+        stop_clock(g, r, 0.0, 1'b1);
+      end
+    end
+    group_done[g] = 1'b1;
+  endtask
+
+  // The anchor of the backlog run is settled once pin 0 has worked through its FIFO, so it is
+  // read during the long stop that follows.
+  task automatic read_backlog_anchor(int g, int r);
+    logic [31:0] value;
+
+    #4000;
+    spi_read(group_address(g, GROUP_ANCHOR_LO), value);
+    runs[g][r].register_read = !spi_error;
+    runs[g][r].register_anchor = longint'(value);
+  endtask
+
+  // scoreboard
+  function automatic bit time_before(longint a, longint b);
+    longint d = (b - a) & TIME_MASK;
+    return d != 0 && d < HALF_RANGE;
+  endfunction
+
+  // key (time, group, pin) of a record word
+  function automatic bit key_before(logic [63:0] a, logic [63:0] b);
+    if (a[39:0] != b[39:0])
+      return time_before(longint'(a[39:0]), longint'(b[39:0]));
+    return a[61:59] < b[61:59];
+  endfunction
+
+  // edges of each run, as one list ordered by group and run
+  task automatic index_runs();
+    int  next [4][RESTARTS+1];
+    int  total = 0;
+
+    for (int g = 0; g < 4; g++)
+      for (int r = 0; r <= RESTARTS; r++)
+        run_size[g][r] = 0;
+    foreach (sent[e])
+      run_size[sent[e].group][sent[e].run]++;
+    for (int g = 0; g < 4; g++) begin
+      for (int r = 0; r <= RESTARTS; r++) begin
+        run_start[g][r] = total;
+        next[g][r] = total;
+        total += run_size[g][r];
+      end
+    end
+    run_list.delete();
+    for (int i = 0; i < total; i++)
+      run_list.push_back(0);
+    foreach (sent[e]) begin
+      run_list[next[sent[e].group][sent[e].run]] = e;
+      next[sent[e].group][sent[e].run]++;
+    end
+  endtask
+
+  function automatic int run_edge(int g, int r, int j);
+    return run_list[run_start[g][r] + j];
+  endfunction
+
+  // Each run's anchor is the value that puts the most received edges of its group on the
+  // formula. Runs are settled in order of that count, and the records that a settled run explains
+  // vote no more, so the dense bursts cannot lend a short run a false anchor.
+  int  group_records [4][$];
+  bit  record_used [$];
+
+  task automatic best_anchor(input int g, input int r, output longint best, output int best_votes);
+    int      votes [longint];
+    longint  low = chip_time_low(runs[g][r].first_cycle) + runs[g][r].offset_ps - 50000;
+    longint  high = chip_time_high(runs[g][r].first_cycle) + runs[g][r].offset_ps + 6000000;
+    longint  nominal = chip_time_high(runs[g][r].first_cycle) + runs[g][r].offset_ps;
+    longint  distance;
+
+    votes.delete();
+    best = 0;
+    best_votes = 0;
+    foreach (group_records[g][k]) begin
+      int           i = group_records[g][k];
+      logic [63:0]  word = records[i].word;
+      longint       t = longint'(word[39:0]);
+      if (record_used[i] || t < low)
+        continue;
+      for (int j = 0; j < run_size[g][r]; j++) begin
+        int      e = run_edge(g, r, j);
+        longint  candidate;
+        if (sent[e].pin != int'(word[59]) || sent[e].polarity != word[58])
+          continue;
+        candidate = t - sent[e].offset;
+        if (candidate < low || candidate > high)
+          continue;
+        if (votes.exists(candidate))
+          votes[candidate]++;
+        else
+          votes[candidate] = 1;
+      end
+    end
+    foreach (votes[candidate]) begin
+      longint d = candidate > nominal ? candidate - nominal : nominal - candidate;
+      if (votes[candidate] > best_votes || (votes[candidate] == best_votes && d < distance)) begin
+        best_votes = votes[candidate];
+        best = candidate;
+        distance = d;
+      end
+    end
+  endtask
+
+  task automatic settle_run(int g, int r, longint anchor);
+    bit  expected [longint];
+
+    runs[g][r].anchor_known = 1'b1;
+    runs[g][r].anchor = anchor;
+    for (int j = 0; j < run_size[g][r]; j++) begin
+      int e = run_edge(g, r, j);
+      expected[(longint'(sent[e].pin) << 40) | ((anchor + sent[e].offset) & TIME_MASK)] = 1'b1;
+    end
+    foreach (group_records[g][k]) begin
+      int  i = group_records[g][k];
+      if (expected.exists((longint'(records[i].word[59]) << 40) | longint'(records[i].word[39:0])))
+        record_used[i] = 1'b1;
+    end
+  endtask
+
+  task automatic find_anchors();
+    int      score [4][RESTARTS+1];
+    longint  anchor [4][RESTARTS+1];
+    bit      open [4][RESTARTS+1];
+
+    record_used.delete();
+    foreach (records[i]) begin
+      record_used.push_back(1'b0);
+      if (records[i].word[63:62] == 2'd2)
+        group_records[records[i].word[61:60]].push_back(i);
+    end
+    for (int g = 0; g < 4; g++) begin
+      for (int r = 0; r <= RESTARTS; r++) begin
+        open[g][r] = runs[g][r].started && run_size[g][r] > 0;
+        if (open[g][r])
+          best_anchor(g, r, anchor[g][r], score[g][r]);
+      end
+    end
+
+    // lazy greedy: a run is settled once its fresh count still leads every stale one
+    forever begin
+      int      top_g = -1;
+      int      top_r = -1;
+      int      fresh;
+      longint  fresh_anchor;
+      for (int g = 0; g < 4; g++) begin
+        for (int r = 0; r <= RESTARTS; r++) begin
+          if (open[g][r] && (top_g < 0 || score[g][r] > score[top_g][top_r])) begin
+            top_g = g;
+            top_r = r;
+          end
+        end
+      end
+      if (top_g < 0 || score[top_g][top_r] == 0)
+        break;
+      best_anchor(top_g, top_r, fresh_anchor, fresh);
+      if (fresh == score[top_g][top_r]) begin
+        settle_run(top_g, top_r, fresh_anchor);
+        open[top_g][top_r] = 1'b0;
+      end else begin
+        score[top_g][top_r] = fresh;
+        anchor[top_g][top_r] = fresh_anchor;
+      end
+    end
+  endtask
+
+  // results
+  int  lost = 0;
+  int  duplicated = 0;
+  int  misordered = 0;
+  int  unexpected = 0;
+  int  dropped_seen = 0;
+  int  worst_restart = 0;
+  int  unmeasured_restarts = 0;
+  int  anchor_errors = 0;
+  int  gate_errors = 0;
+  int  reset_errors = 0;
+  longint  worst_lead = 0;
+  logic [31:0]  final_edges;
+  logic [31:0]  final_records;
+  logic [31:0]  final_drop_queue;
+  logic [31:0]  final_drop_bank;
+  logic [31:0]  final_restarts;
+  logic [31:0]  final_status;
+
+  task automatic score();
+    int      matched [$];
+    int      edge_of_key [longint];
+    int      last_order [8] = '{default: -1};
+    longint  previous_last [4];
+    bit      previous_known [4];
+    longint  earlier_latest [$];
+
+    index_runs();
+    find_anchors();
+
+    // registers read back over SPI
+    for (int g = 0; g < 4; g++) begin
+      for (int r = 0; r <= RESTARTS; r++) begin
+        if (!runs[g][r].register_read)
+          continue;
+        if (!runs[g][r].anchor_known) begin
+          runs[g][r].anchor_known = 1'b1;
+          runs[g][r].anchor = runs[g][r].register_anchor;
+        end else if ((runs[g][r].anchor & 64'hFFFF_FFFF) != runs[g][r].register_anchor) begin
+          anchor_errors++;
+          fail($sformatf("group %0d run %0d: ANCHOR reads %0d, the edges give %0d", g, r,
+                         runs[g][r].register_anchor, runs[g][r].anchor));
+        end
+      end
+    end
+
+    // expected time of every edge
+    foreach (sent[e]) begin
+      longint key;
+      matched.push_back(-1);
+      if (!runs[sent[e].group][sent[e].run].anchor_known)
+        continue;
+      key = (longint'(2 * sent[e].group + sent[e].pin) << 40)
+          | ((runs[sent[e].group][sent[e].run].anchor + sent[e].offset) & TIME_MASK);
+      if (edge_of_key.exists(key))
+        fail($sformatf("two edges of pin %0d expected at one time", 2 * sent[e].group + sent[e].pin));
+      edge_of_key[key] = e;
+    end
+
+    // records in release order
+    foreach (records[i]) begin
+      logic [63:0]  word = records[i].word;
+      longint       key = (longint'(word[61:59]) << 40) | longint'(word[39:0]);
+      bit           in_order = 1'b1;
+      int           e;
+
+      if (word[63:62] != 2'd2 || word[57:40] != '0) begin
+        unexpected++;
+        fail($sformatf("record %0d is not a plain trace record: %016h", i, word));
+        continue;
+      end
+      if (i > 0 && !key_before(records[i - 1].word, word))
+        in_order = 1'b0;
+      if (!edge_of_key.exists(key)) begin
+        unexpected++;
+        fail($sformatf("record %0d: no edge of pin %0d is due at %0d ps", i, word[61:59], word[39:0]));
+        if (!in_order)
+          misordered++;
+        continue;
+      end
+      e = edge_of_key[key];
+      if (matched[e] >= 0) begin
+        duplicated++;
+        fail($sformatf("record %0d repeats record %0d (pin %0d at %0d ps)", i, matched[e],
+                       word[61:59], word[39:0]));
+        continue;
+      end
+      matched[e] = i;
+      if (sent[e].polarity != word[58]) begin
+        unexpected++;
+        fail($sformatf("record %0d: polarity of pin %0d at %0d ps", i, word[61:59], word[39:0]));
+      end
+      if (sent[e].order < last_order[word[61:59]])
+        in_order = 1'b0;
+      else
+        last_order[word[61:59]] = sent[e].order;
+      if (!in_order) begin
+        misordered++;
+        fail($sformatf("record %0d (pin %0d at %0d ps) out of order", i, word[61:59], word[39:0]));
+      end
+    end
+
+    // edges never seen
+    foreach (sent[e]) begin
+      if (matched[e] >= 0)
+        continue;
+      if (sent[e].may_drop) begin
+        dropped_seen++;
+      end else begin
+        lost++;
+        fail($sformatf("edge lost: group %0d pin %0d run %0d cycle %0d", sent[e].group, sent[e].pin,
+                       sent[e].run, sent[e].cycle));
+      end
+    end
+
+    // counts read back over SPI
+    if (final_edges != 32'(sent.size())) begin
+      fail($sformatf("EDGE_COUNT %0d, %0d edges sent", final_edges, sent.size()));
+      if (final_edges < 32'(sent.size()))
+        lost += sent.size() - int'(final_edges);
+      else
+        duplicated += int'(final_edges) - sent.size();
+    end
+    if (final_records != 32'(records.size()))
+      fail($sformatf("RECORD_COUNT %0d, %0d records received", final_records, records.size()));
+    if (final_drop_queue + final_drop_bank != 32'(dropped_seen)) begin
+      fail($sformatf("%0d records missing in the drop window, DROP_QUEUE %0d and DROP_BANK %0d",
+                     dropped_seen, final_drop_queue, final_drop_bank));
+      if (32'(dropped_seen) > final_drop_queue + final_drop_bank)
+        lost += dropped_seen - int'(final_drop_queue + final_drop_bank);
+    end
+
+    // latest edge time sent before each edge, for the anchor's upper bound
+    for (int e = 0; e < sent.size(); e++) begin
+      longint t;
+      earlier_latest.push_back(e == 0 ? longint'(0) : earlier_latest[e - 1]);
+      if (e > 0 && runs[sent[e - 1].group][sent[e - 1].run].anchor_known) begin
+        t = runs[sent[e - 1].group][sent[e - 1].run].anchor + sent[e - 1].offset;
+        if (t > earlier_latest[e])
+          earlier_latest[e] = t;
+      end
+    end
+
+    // Anchors lie between chip time plus OFFSET at the restart, and the later of that (with the
+    // time to the marker cycle) and the latest edge sent before, plus 1 ps. The group's own runs
+    // follow each other in time.
+    for (int g = 0; g < 4; g++) begin
+      previous_known[g] = 1'b0;
+      for (int r = 0; r <= RESTARTS; r++) begin
+        longint  first_time;
+        longint  last_time;
+        longint  lead;
+        longint  ceiling;
+        bit      any = 1'b0;
+
+        if (!runs[g][r].started)
+          continue;
+        if (!runs[g][r].anchor_known) begin
+          if (run_size[g][r] > 0 && !sent[run_edge(g, r, 0)].may_drop)
+            fail($sformatf("group %0d run %0d: no edge of the run arrived", g, r));
+          previous_known[g] = 1'b0;
+          continue;
+        end
+        if (runs[g][r].anchor < chip_time_low(runs[g][r].first_cycle) + runs[g][r].offset_ps) begin
+          anchor_errors++;
+          fail($sformatf("group %0d run %0d: anchor %0d below chip time at the restart", g, r,
+                         runs[g][r].anchor));
+        end
+        lead = runs[g][r].anchor - chip_time_high(runs[g][r].first_cycle) - runs[g][r].offset_ps;
+        if (lead > worst_lead)
+          worst_lead = lead;
+        ceiling = chip_time_high(runs[g][r].first_cycle) + runs[g][r].offset_ps + MARKER_LEAD_PS;
+        if (run_size[g][r] > 0 && earlier_latest[run_edge(g, r, 0)] + 1 > ceiling)
+          ceiling = earlier_latest[run_edge(g, r, 0)] + 1;
+        if (runs[g][r].anchor > ceiling) begin
+          anchor_errors++;
+          fail($sformatf("group %0d run %0d: anchor %0d above %0d, chip time and every earlier edge",
+                         g, r, runs[g][r].anchor, ceiling));
+        end
+        for (int j = 0; j < run_size[g][r]; j++) begin
+          longint t = runs[g][r].anchor + sent[run_edge(g, r, j)].offset;
+          if (!any || t < first_time)
+            first_time = t;
+          if (!any || t > last_time)
+            last_time = t;
+          any = 1'b1;
+        end
+        if (any && previous_known[g] && !time_before(previous_last[g], first_time)) begin
+          misordered++;
+          fail($sformatf("group %0d run %0d starts at %0d ps, before its previous run's edge at %0d ps",
+                         g, r, first_time, previous_last[g]));
+        end
+        previous_known[g] = any;
+        previous_last[g] = last_time;
+      end
+    end
+
+    // restart bound: the first capture cycle whose edges the group accepted
+    for (int g = 0; g < 4; g++) begin
+      for (int r = 0; r <= RESTARTS; r++) begin
+        int  first_cycle = 1 << 30;
+        bit  unknown = 1'b0;
+        if (!runs[g][r].started || run_size[g][r] == 0)
+          continue;
+        for (int j = 0; j < run_size[g][r]; j++) begin
+          int e = run_edge(g, r, j);
+          if (matched[e] >= 0 && sent[e].cycle < first_cycle)
+            first_cycle = sent[e].cycle;
+          if (matched[e] < 0 && sent[e].may_drop && sent[e].cycle <= 5)
+            unknown = 1'b1;
+        end
+        if (unknown) begin
+          unmeasured_restarts++;
+          continue;
+        end
+        if (first_cycle > runs[g][r].cycles)
+          first_cycle = runs[g][r].cycles + 1;
+        if (first_cycle - 1 > worst_restart)
+          worst_restart = first_cycle - 1;
+      end
+    end
+
+    // stops: gated once drained, capture reset pulsed and released before the restart
+    for (int s = 0; s < stop_total; s++) begin
+      if (stops[s].final_stop) begin
+        if (!stops[s].gated) begin
+          gate_errors++;
+          fail($sformatf("group %0d: core clock not gated after its final stop", stops[s].group));
+        end
+        continue;
+      end
+      if (!stops[s].capture_reset_seen || !stops[s].capture_reset_released) begin
+        reset_errors++;
+        fail($sformatf("group %0d stop %0d: capture reset %s", stops[s].group, stops[s].run,
+                       stops[s].capture_reset_seen ? "still asserted at the restart" : "never asserted"));
+      end
+      if (stops[s].kind == AHEAD || stops[s].kind == FINAL) begin
+        if (stops[s].gated) begin
+          gate_errors++;
+          fail($sformatf("group %0d stop %0d: gated with its FIFO still holding the burst",
+                         stops[s].group, stops[s].run));
+        end
+      end else if (!stops[s].gated && stops[s].length_ns >= GATED_STOP_NS) begin
+        gate_errors++;
+        fail($sformatf("group %0d stop %0d (%0.1f ns): core clock never gated", stops[s].group,
+                       stops[s].run, stops[s].length_ns));
+      end
+    end
+  endtask
+
+  task automatic report();
+    int  restarts = 0;
+    int  odd_stops = 0;
+    int  high_stops = 0;
+    int  short_stops = 0;
+    int  gated_stops = 0;
+    int  long_stops = 0;
+    longint  worst_gate = 0;
+
+    for (int s = 0; s < stop_total; s++) begin
+      if (stops[s].final_stop)
+        continue;
+      restarts++;
+      odd_stops += stops[s].run_cycles % 2;
+      high_stops += int'(stops[s].stop_high);
+      short_stops += int'(stops[s].length_ns < MIN_STOP_NS + 3.5);
+      long_stops += int'(stops[s].length_ns >= GATED_STOP_NS);
+      if (stops[s].gated) begin
+        gated_stops++;
+        if (stops[s].kind == MAIN && stops[s].gate_delay > worst_gate)
+          worst_gate = stops[s].gate_delay;
+      end
+    end
+    for (int g = 0; g < 4; g++) begin
+      int count = 0;
+      for (int s = 0; s < stop_total; s++)
+        count += int'(stops[s].group == g && !stops[s].final_stop);
+      if (count != RESTARTS)
+        fail($sformatf("group %0d stopped and restarted %0d times", g, count));
+      if (final_restarts[8*g +: 8] != 8'(RESTARTS + 1))
+        fail($sformatf("RESTART_COUNT of group %0d is %0d, %0d starts made", g,
+                       final_restarts[8*g +: 8], RESTARTS + 1));
+    end
+    if (final_status[11:8] != 4'hF || final_status[15:12] != 4'hF)
+      fail($sformatf("STATUS 0x%08h after the final stops, every group gated and drained expected",
+                     final_status));
+    if (core_cycles >= CYCLE_BUDGET)
+      fail($sformatf("%0d core cycles, over the budget of %0d", core_cycles, CYCLE_BUDGET));
+    if (record_bytes != 0)
+      fail($sformatf("%0d bytes of a record left at the result port", record_bytes));
+
+    $display("RESTART edges sent=%0d records=%0d dropped=%0d (DROP_QUEUE %0d, DROP_BANK %0d) EDGE_COUNT=%0d",
+             sent.size(), records.size(), dropped_seen, final_drop_queue, final_drop_bank, final_edges);
+    $display("RESTART stops after odd cycle counts=%0d with the clock high=%0d of 32 core cycles=%0d",
+             odd_stops, high_stops, short_stops);
+    $display("RESTART gated stops=%0d (%0d of them %0.0f ns or longer) worst gate delay=%0d core cycles, anchor lead at most %0d ps",
+             gated_stops, long_stops, GATED_STOP_NS, worst_gate, worst_lead);
+    $display("RESTART unexpected=%0d anchor_errors=%0d gate_errors=%0d reset_errors=%0d unmeasured_restarts=%0d",
+             unexpected, anchor_errors, gate_errors, reset_errors, unmeasured_restarts);
+    $display("RESTART stops=%0d lost=%0d duplicated=%0d misordered=%0d worst_restart_cycles=%0d core_cycles=%0d",
+             restarts, lost, duplicated, misordered, worst_restart, core_cycles);
+    if (worst_restart > 4)
+      fail($sformatf("a restart took %0d capture cycles", worst_restart));
+    if (errors == 0)
+      $display("RESTART PASS");
+    else
+      $display("RESTART FAIL (%0d errors)", errors);
+  endtask
+
+  // watchdog
+  initial begin
+    #(2.0 * CORE_HALF_NS * 65000);
+    fail("watchdog");
+    $display("RESTART FAIL (watchdog at %0d core cycles)", core_cycles);
+    $finish;
+  end
+
+  // The ahead group ends its main runs early for its own three runs, and the last group keeps
+  // one restart for the all-pin burst.
+  task automatic start_group(int g);
+    #(random_ns(4, 0.0, 60.0));
+    if (g == ahead_group)
+      group_thread(g, 150000.0, RESTARTS - 3);
+    else if (g == last_group)
+      group_thread(g, 222000.0, RESTARTS - 1);
+    else
+      group_thread(g, 222000.0, RESTARTS);
+  endtask
+
+  // main sequence
+  initial begin
+    int           seed = 1;
+    logic [31:0]  value;
+
+    void'($value$plusargs("seed=%d", seed));
+    for (int s = 0; s < 5; s++)
+      random_state[s] = 64'h9E3779B97F4A7C15 * longint'(seed * 8 + s + 1) ^ 64'hD1B54A32D192ED03;
+    // the random start fills the bench's own variables as well
+    for (int g = 0; g < 4; g++)
+      for (int r = 0; r <= RESTARTS; r++)
+        runs[g][r] = '{default: 0};
+    for (int i = 0; i < 256; i++)
+      stops[i] = '{default: 0};
+    ahead_group = seed % 4;
+    last_group = (seed + 2) % 4;
+    for (int g = 0; g < 4; g++)
+      cap_data[g] = 8'h00;
+    $display("RESTART seed=%0d ahead group %0d, last group %0d", seed, ahead_group, last_group);
+
+    // chip reset
+    // The reset falls after time 0 and the capture clocks run for a while in it. A flop model
+    // resets on the reset's edge or on its own clock, and a reset synchronizer that starts
+    // low from the random start gives no edge.
+    #1;
+    rst_n = 1'b0;
+    repeat (8) begin
+      cap_clk = 4'hF;
+      #(CAPTURE_HALF_NS);
+      cap_clk = 4'h0;
+      #(CAPTURE_HALF_NS);
+    end
+    #(2.0 * CORE_HALF_NS * 16);
+    rst_n = 1'b1;
+    #(2.0 * CORE_HALF_NS * 16);
+
+    // trace every released edge, no other records
+    spi_write(CTRL, 32'h0000_001F);
+
+    fork
+      start_group(0);
+      start_group(1);
+      start_group(2);
+      start_group(3);
+    join_none
+
+    // all-pin burst once every group waits and its earlier edges are out
+    wait (burst_ready == 4'hF);
+    #(QUIET_NS);
+    drop_window = 1'b1;
+    burst_go = 1'b1;
+    $display("RESTART all-pin burst at core cycle %0d", core_cycles);
+
+    for (int g = 0; g < 4; g++) begin
+      if (g == last_group)
+        continue;
+      spi_read(group_address(g, GROUP_ANCHOR_LO), value);
+      runs[g][RESTARTS].register_read = !spi_error;
+      runs[g][RESTARTS].register_anchor = longint'(value);
+    end
+
+    // everything released
+    wait (group_done == 4'hF);
+    #(2.0 * CORE_HALF_NS * 2600);
+    spi_read(group_address(last_group, GROUP_ANCHOR_LO), value);
+    runs[last_group][RESTARTS].register_read = !spi_error;
+    runs[last_group][RESTARTS].register_anchor = longint'(value);
+    spi_read(EDGE_COUNT, final_edges);
+    spi_read(RECORD_COUNT, final_records);
+    spi_read(DROP_QUEUE, final_drop_queue);
+    spi_read(DROP_BANK, final_drop_bank);
+    spi_read(RESTART_COUNT, final_restarts);
+    spi_read(STATUS, final_status);
+
+    // the last bank
+    for (int i = 0; i < 20000 && records.size() < int'(final_records); i++)
+      @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
+
+    score();
+    report();
+    $finish;
+  end
+
+endmodule
