@@ -27,7 +27,10 @@ if [ $# -gt 0 ]; then
   runs=$(grep -v -e '^#' -e '^[[:space:]]*$' "$1")
 else
   runs="edge_order.m
-edge_order.m GROUP0_PINS=2 LAST_TIME=3"
+edge_order.m GROUP0_PINS=2 LAST_TIME=1
+edge_order.m LAST_OFFSET=3 LAST_COUNT=4 LAST_TIME=0
+edge_order.m LAST_COUNT=6 LAST_TIME=0
+edge_order.m GROUP0_PINS=2 SECOND_RESTART=true STARTS=3 OTHER_STARTS=1 LAST_TIME=1"
 fi
 
 passed=0

@@ -1,28 +1,46 @@
   // Protocol runs from the counterexamples of the edge ordering model, included in roubaix_tia_tb
 
+  // First cycle of group g whose start is at or after the given time, and no earlier
+  // than the group can still take an edge.
+  function automatic longint cycle_from(int g, time_ps_t at);
+    longint c;
+    int fine;
+    model.cycle_for_time(g, model.current_epoch(g), at, c, fine);
+    c++;
+    if (c < next_cycle(g, 8))
+      c = next_cycle(g, 8);
+    return c;
+  endfunction
+
   // Plans a tie at a cycle start of the lower group h, where h's bound can equal the
-  // time, with the edge of the higher group g on pin 0 so that it reaches merge4 first.
+  // time. h lags g, so g's edge at that time reaches merge4 long before h's.
   function automatic int put_bound_tie(int h, int g);
     longint c;
     time_ps_t t;
     bit polarity;
-    c = next_cycle(h, 8);
+    c = cycle_from(h, model.time_of(g, model.current_epoch(g), next_cycle(g, 8), 0));
     t = model.time_of(h, model.current_epoch(h), c, 0);
-    if (!can_place(g, 0, t))
+    if (!can_place(g, 0, t) || plan[2 * h + 1].exists(c))
       return 0;
     polarity = random32() % 2;
     put_edge(h, 1, c, polarity, 0);
     return put_at(g, 0, t, polarity) == t;
   endfunction
 
-  // A lone edge late in a cycle of group g, and edges of the other groups a few
-  // hundred ps after it on their pin 0, launched half a capture cycle earlier.
+  // A lone edge late in a cycle of group g, and edges of the groups that lag less a few
+  // hundred ps after it, which those groups capture first.
   function automatic int put_lone_edge(int g);
+    time_ps_t t;
     longint c;
     int fine;
-    time_ps_t t;
     int placed;
-    c = next_cycle(g, 8);
+    t = 0;
+    for (int h = 0; h < 4; h++)
+      if (h == 0 || h > g)
+        t = latest(t, model.time_of(h, model.current_epoch(h), next_cycle(h, 8), 0));
+    c = cycle_from(g, t);
+    if (plan[2 * g + 1].exists(c))
+      return 0;
     fine = random_range(40, 63);
     t = model.time_of(g, model.current_epoch(g), c, fine);
     put_toggle(g, 1, c, fine);
@@ -30,9 +48,7 @@
     for (int h = 0; h < 4; h++) begin
       time_ps_t at;
       at = t + 40'(random_range(313, 900));
-      if (h == g || !can_place(h, 0, at))
-        continue;
-      if (put_at(h, 0, at, random32() % 2) > t)
+      if ((h == 0 || h > g) && can_place(h, 0, at) && put_at(h, 0, at, random32() % 2) > t)
         placed++;
     end
     return placed;
@@ -91,18 +107,21 @@
     bit [31:0] data;
     bit error;
 
+    // Groups 1 to 3 share one residue of their anchors and lag group 0 by about 2.0,
+    // 1.2 and 0.6 us. So among them, a group's edge at a given time reaches merge4
+    // after the edges of the groups with a higher index.
     bring_up(4'hF, 1, 0, 0, 0);
-    align_anchor(1, 0, 600.0);
+    align_anchor(3, 0, 600.0);
     align_anchor(2, 0, 1200.0);
-    align_anchor(3, 0, 2000.0);
+    align_anchor(1, 0, 2000.0);
     checkpoint("aligned anchors", NO_DROPS);
 
     // STRICT_LOWER_GROUP: ties at the bound of the lower group
     placed = 0;
     for (int i = 0; i < 12; i++) begin
       int h;
-      h = i % 3;
-      placed += put_bound_tie(h, h + 1 + (i / 3) % (3 - h));
+      h = i % 3 == 2 ? 2 : 1;
+      placed += put_bound_tie(h, i % 3 == 0 ? 2 : 3);
       wait_ns(random_real(150.0, 300.0));
     end
     if (placed < 9)
@@ -112,30 +131,29 @@
     // WM_BEHIND_EDGES: edges of other groups just above a lone edge
     placed = 0;
     for (int i = 0; i < 12; i++) begin
-      placed += put_lone_edge(i % 4);
+      placed += put_lone_edge(1 + i % 2);
       wait_ns(random_real(150.0, 300.0));
     end
     if (placed < 12)
       stimulus_error($sformatf("only %0d edges placed just above a lone edge", placed));
     checkpoint("edges just above a lone edge", NO_DROPS);
 
-    // BOUND_UNTIL_DRAINED: group 2 stops behind a backlog while the others stream on
+    // BOUND_UNTIL_DRAINED: group 0 stops with a backlog in its FIFOs, held back by the
+    // lagging groups, whose edges at the same times come in over the next microseconds
     for (int g = 0; g < 4; g++)
       base[g] = next_cycle(g, 6);
-    for (int g = 0; g < 4; g++)
+    void'(put_burst(0, 0, base[0], 30));
+    void'(put_burst(0, 1, base[0], 30));
+    stop_clock_after(0, base[0] + 33);
+    for (int g = 1; g < 4; g++)
       for (int pin = 0; pin < 2; pin++)
-        void'(put_burst(g, pin, base[g], 30));
-    stop_clock_after(2, base[2] + 33);
-    for (int g = 0; g < 4; g++)
-      if (g != 2)
-        for (int pin = 0; pin < 2; pin++)
-          void'(put_stream(g, pin, base[g] + 30, 60, 30, 0));
-    wait_stopped(2);
+        void'(put_stream(g, pin, base[g], 150, 15, 0));
+    wait_stopped(0);
     wait_ns(1500.0);
-    start_clock(2);
-    void'(put_burst(2, 0, first_allowed[2], 3));
-    read_anchor(2);
-    checkpoint("stop behind a backlog while the others stream", BANK_DROPS, 80.0);
+    start_clock(0);
+    void'(put_burst(0, 0, first_allowed[0], 3));
+    read_anchor(0);
+    checkpoint("stop behind a backlog while the others stream", NO_DROPS, 80.0);
 
     // BUFFER_KEEPS_FROZEN: group 3 counts 25% fast from chip time and is gated while its
     // last eight edges still wait in the top's buffer. The proposal must clear them.
@@ -176,51 +194,45 @@
     // HELD_PIN_PASSES: pin 1 waits at its marker with nothing queued
     restart_behind_backlog(3, 0, 40, 0, "pin 1 held at its marker, pin 0 backed up");
 
-    // FLOOR_UNTIL_GATED and BOUND_CAPPED_AT_RESTART: restarts of group 1 around the
-    // moment its partition drains, behind merge backlogs of growing length. Only group 1
-    // makes records, each pin its own reference with a hold window that every rising
-    // edge violates, so the port keeps up.
+    // FLOOR_UNTIL_GATED and BOUND_CAPPED_AT_RESTART: group 0's last edges wait in merge4
+    // for the lagging groups, and it restarts 0.9 to 2.1 us after its stop, around the
+    // moment that its partition drains. From here on group 0's chip term lies far below
+    // its edges. Only group 0 makes records, each pin its own reference with a hold
+    // window that every rising edge violates, so the port keeps up.
+    spi_write(offset_address(0), -32'sd20_000_000);
     set_ctrl(4'hF, 0, 0, 1);
-    spi_write(ref_address(2), 2);
-    spi_write(ref_address(3), 3);
-    configure_window(2, 0, 1, 1, 2'b01, 2'b11, 24'hFF_FFFF);
-    configure_window(3, 0, 1, 1, 2'b01, 2'b11, 24'hFF_FFFF);
+    spi_write(ref_address(0), 0);
+    spi_write(ref_address(1), 1);
+    configure_window(0, 0, 1, 1, 2'b01, 2'b11, 24'hFF_FFFF);
+    configure_window(1, 0, 1, 1, 2'b01, 2'b11, 24'hFF_FFFF);
     for (int i = 0; i < 4; i++) begin
-      for (int g = 0; g < 3; g++)
-        base[g] = next_cycle(g, 6);
-      void'(put_burst(1, 0, base[1], 6));
-      void'(put_burst(1, 1, base[1], 6));
-      for (int pin = 0; pin < 2; pin++) begin
-        void'(put_burst(0, pin, base[0], 12 * i + 4));
-        void'(put_burst(2, pin, base[2], 12 * i + 4));
-        void'(put_stream(0, pin, base[0] + 12 * i + 4, 40, 30, 0));
-        void'(put_stream(2, pin, base[2] + 12 * i + 4, 40, 30, 0));
-      end
-      stop_clock_after(1, base[1] + 9);
-      wait_stopped(1);
-      wait_ns(32.0 * core_period_ns + 0.01);
-      start_clock(1);
-      void'(put_burst(1, 0, first_allowed[1], 4));
-      void'(put_burst(1, 1, first_allowed[1], 4));
-      read_anchor(1);
+      c = next_cycle(0, 6);
+      void'(put_burst(0, 0, c, 6));
+      void'(put_burst(0, 1, c, 6));
+      for (int g = 1; g < 3; g++)
+        for (int pin = 0; pin < 2; pin++)
+          void'(put_stream(g, pin, next_cycle(g, 6), 150, 30, 0));
+      stop_clock_after(0, c + 9);
+      wait_stopped(0);
+      wait_ns(900.0 + 400.0 * i);
+      start_clock(0);
+      void'(put_burst(0, 0, first_allowed[0], 4));
+      void'(put_burst(0, 1, first_allowed[0], 4));
+      read_anchor(0);
       wait_planned_out();
     end
     checkpoint("restarts around the drain", NO_DROPS, 80.0);
-    spi_write(window_ctrl_address(2, 0), 0);
-    spi_write(window_ctrl_address(3, 0), 0);
+    spi_write(window_ctrl_address(1, 0), 0);
 
     // FLOOR_ACROSS_MARKERS: group 0 restarts twice while the markers of the first
     // restart wait behind a backlog of six pins, with no edge in the run between.
-    // Its chip term lies far below the backlog, and pin 0's records show its order.
-    spi_write(offset_address(0), -32'sd20_000_000);
-    spi_write(ref_address(0), 0);
-    configure_window(0, 0, 1, 1, 2'b01, 2'b11, 24'hFF_FFFF);
+    // Pin 0's records show its order.
     for (int g = 0; g < 3; g++)
       base[g] = next_cycle(g, 6);
     for (int g = 0; g < 3; g++)
       for (int pin = 0; pin < 2; pin++)
-        void'(put_burst(g, pin, base[g], 100));
-    stop_clock_after(0, base[0] + 103);
+        void'(put_burst(g, pin, base[g], 220));
+    stop_clock_after(0, base[0] + 223);
     wait_stopped(0);
     wait_ns(32.0 * core_period_ns + 0.01);
     start_clock(0);
@@ -233,9 +245,9 @@
     void'(put_burst(0, 0, first_allowed[0], 4));
     void'(put_burst(0, 1, first_allowed[0], 4));
     spi_read(group_address(0, GREG_EDGE_COUNT0), data, error);
-    $display("pin 0 had normalized %0d of its 100 burst edges %0.1f ns after the second restart", data - model.pin_edges[0],
+    $display("pin 0 had normalized %0d of its 220 burst edges %0.1f ns after the second restart", data - model.pin_edges[0],
              spi_read_time - run_start_time[0]);
-    if (int'(data - model.pin_edges[0]) >= 100)
+    if (int'(data - model.pin_edges[0]) >= 220)
       stimulus_error("the markers of the first restart were no longer queued at the second");
     read_anchor(0);
     checkpoint("second restart after an empty run behind a backlog", NO_DROPS, 80.0);

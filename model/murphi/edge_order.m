@@ -1,36 +1,51 @@
 -- Edge ordering across tia_group and merge4: capture, FIFO, normalizer,
--- group_merge, credits, merge4, stop and restart.
+-- restart anchor, group_merge, credits, merge4, stop and restart.
 
 -- Times count capture periods from 0, and the anchor's 1 ps step is one unit.
 const
   GROUPS: 2;
   GROUP0_PINS: 1;
   OTHER_PINS: 1;
-  LAST_TIME: 4;
+  LAST_TIME: 2;
+  LAST_OFFSET: 2;
+  LAST_COUNT: 3;
   FIRST_EDGE: 2;
   FIFO_DEPTH: 3;
   BUFFER_DEPTH: 2;
   CREDITS: 2;
   CHANNEL_DEPTH: 3;
   STARTS: 2;
+  OTHER_STARTS: 2;
+  SECOND_RESTART: false;
 
   -- design choices under test
   STRICT_LOWER_GROUP: true;
   BOUND_UNTIL_DRAINED: true;
-  FROZEN_FROM_PUBLISHED: true;
-  BUFFER_KEEPS_FROZEN: true;
+  BUFFER_AFTER_DRAINED: true;
   WM_BEHIND_EDGES: true;
+  PARTITION_FLOOR: true;
+  FLOOR_UNTIL_GATED: true;
+  FLOOR_ACROSS_MARKERS: true;
+  LOCKSTEP_MARKERS: true;
+  HELD_PIN_PASSES: true;
+  BOUND_CAPPED_AT_RESTART: true;
+
+  TOP_TIME: LAST_TIME + STARTS * (LAST_OFFSET + 1);
+  TOP_WM: TOP_TIME + LAST_COUNT + 1;
 
 type
   group_t: 0..GROUPS-1;
   pin_t: 0..1;
-  time_t: 0..LAST_TIME+1;
-  wide_t: 0..LAST_TIME+2;
+  offset_t: 0..LAST_COUNT;
+  time_t: 0..TOP_TIME;
+  wide_t: 0..TOP_WM;
   mask_t: 0..3;
 
+  -- Words after a restart marker carry only their count since the marker,
+  -- because their anchor is settled when the marker leaves the FIFO.
   word_t: record
     marker: boolean;
-    time: time_t;
+    offset: offset_t;
   end;
 
   fifo_t: record
@@ -61,9 +76,14 @@ type
   partition_t: record
     running: boolean;
     starts: 0..STARTS;
-    next_time: time_t;
-    quiet: 0..FIRST_EDGE;
+    next_offset: offset_t;
     fifo: array[pin_t] of fifo_t;
+    anchor: array[pin_t] of time_t;
+    floor_valid: boolean;
+    floor: wide_t;
+    decided: boolean;
+    settled: time_t;
+    taken: array[pin_t] of boolean;
     credits: 0..CREDITS;
     sent_drained: boolean;
     channel: channel_t;
@@ -72,7 +92,8 @@ type
   top_t: record
     buffer: buffer_t;
     has_bound: boolean;
-    wm: time_t;
+    wm: wide_t;
+    proposal: time_t;
   end;
 
 var
@@ -94,6 +115,15 @@ begin
   endif;
 end;
 
+function starts_left(g: group_t): boolean;
+begin
+  if g = 0 then
+    return part[g].starts < STARTS;
+  else
+    return part[g].starts < OTHER_STARTS;
+  endif;
+end;
+
 function mask_has(mask: mask_t; p: pin_t): boolean;
 begin
   if p = 0 then
@@ -111,7 +141,7 @@ end;
 
 -- An edge of group g may pass the bound of group h only if no edge of h at
 -- that bound could sort before it.
-function below_group_bound(t: time_t; g: group_t; bound: time_t; h: group_t): boolean;
+function below_group_bound(t: time_t; g: group_t; bound: wide_t; h: group_t): boolean;
 begin
   if STRICT_LOWER_GROUP then
     return t < bound | (t = bound & g < h);
@@ -120,25 +150,69 @@ begin
   endif;
 end;
 
-function head_is_edge(g: group_t; p: pin_t): boolean;
+function fifo_has_marker(g: group_t; p: pin_t): boolean;
+begin
+  return exists i: 0..FIFO_DEPTH-1 do
+           i < part[g].fifo[p].count & part[g].fifo[p].word[i].marker
+         endexists;
+end;
+
+function marker_queued(g: group_t): boolean;
+begin
+  return exists p: pin_t do fifo_has_marker(g, p) endexists;
+end;
+
+function head_is_marker(g: group_t; p: pin_t): boolean;
+begin
+  return part[g].fifo[p].count > 0 & part[g].fifo[p].word[0].marker;
+end;
+
+function head_is_word(g: group_t; p: pin_t): boolean;
 begin
   return part[g].fifo[p].count > 0 & !part[g].fifo[p].word[0].marker;
 end;
 
--- The published bound is the next capture cycle's time, because the count is
--- published only after the FIFO write that covers its cycle.
-function partition_wm(g: group_t): time_t;
-var m: time_t;
+function word_time(g: group_t; p: pin_t): wide_t;
 begin
-  m := part[g].next_time;
+  return part[g].anchor[p] + part[g].fifo[p].word[0].offset;
+end;
+
+-- A pin whose FIFO holds no marker works in the current run, so its next
+-- capture cycle is the pin's anchor plus the count since the marker.
+function next_capture(g: group_t; p: pin_t): wide_t;
+begin
+  return part[g].anchor[p] + part[g].next_offset;
+end;
+
+-- wm_time: every pending edge of known time, the next capture cycle, and the
+-- proposal while a marker waits, since the anchor that it will settle is at
+-- or above the proposal.
+function partition_wm(g: group_t): wide_t;
+var m: wide_t;
+var before_marker: boolean;
+begin
+  m := TOP_WM;
   for p: pin_t do
-    for i := 0 to FIFO_DEPTH-1 do
-      if i < part[g].fifo[p].count & !part[g].fifo[p].word[i].marker then
-        if part[g].fifo[p].word[i].time < m then
-          m := part[g].fifo[p].word[i].time;
+    if pin_exists(g, p) then
+      if fifo_has_marker(g, p) then
+        if top[g].proposal < m then
+          m := top[g].proposal;
         endif;
+      elsif next_capture(g, p) < m then
+        m := next_capture(g, p);
       endif;
-    endfor;
+
+      before_marker := true;
+      for i := 0 to FIFO_DEPTH-1 do
+        if i < part[g].fifo[p].count then
+          if part[g].fifo[p].word[i].marker then
+            before_marker := false;
+          elsif before_marker & part[g].anchor[p] + part[g].fifo[p].word[i].offset < m then
+            m := part[g].anchor[p] + part[g].fifo[p].word[i].offset;
+          endif;
+        endif;
+      endfor;
+    endif;
   endfor;
   return m;
 end;
@@ -160,35 +234,34 @@ begin
   return forall p: pin_t do part[g].fifo[p].count = 0 endforall;
 end;
 
-function marker_queued(g: group_t): boolean;
-begin
-  return exists p: pin_t do
-           exists i: 0..FIFO_DEPTH-1 do
-             i < part[g].fifo[p].count & part[g].fifo[p].word[i].marker
-           endexists
-         endexists;
-end;
-
-function restart_anchor(g: group_t; chip: time_t): wide_t;
+-- the top's proposal
+function propose(g: group_t; chip: time_t): wide_t;
 var a: wide_t;
-var frozen: wide_t;
 begin
   a := chip;
   if released_valid & released_time + 1 > a then
     a := released_time + 1;
   endif;
 
-  -- Edges still in merge4's buffer are pending too, so a drained group with
-  -- a non-empty buffer keeps its frozen bound in the anchor.
-  if top[g].has_bound | (BUFFER_KEEPS_FROZEN & top[g].buffer.count > 0) then
-    if FROZEN_FROM_PUBLISHED | !top[g].has_bound then
-      frozen := part[g].next_time;
-    else
-      frozen := top[g].wm;
+  -- The buffer is in time order, so its last entry is its latest edge.
+  if top[g].buffer.count > 0 & (BUFFER_AFTER_DRAINED | top[g].has_bound) then
+    if top[g].buffer.edge[top[g].buffer.count-1].time + 1 > a then
+      a := top[g].buffer.edge[top[g].buffer.count-1].time + 1;
     endif;
-    if frozen + 1 > a then
-      a := frozen + 1;
-    endif;
+  endif;
+  return a;
+end;
+
+-- The partition's anchor is the later of the proposal and the floor, which is
+-- the latest edge normalized since the previous marker plus 1, or the previous
+-- anchor when there was none. Gating clears the floor, and nothing is
+-- normalized between gating and the next marker.
+function settled_anchor(g: group_t): wide_t;
+var a: wide_t;
+begin
+  a := top[g].proposal;
+  if PARTITION_FLOOR & part[g].floor_valid & part[g].floor > a then
+    a := part[g].floor;
   endif;
   return a;
 end;
@@ -198,15 +271,6 @@ begin
   return forall g: group_t do
            partition_empty(g) & channel_edges(g) = 0 & top[g].buffer.count = 0
          endforall;
-end;
-
--- A stopped group with nothing left anywhere has no use for its count.
-procedure forget_idle(g: group_t);
-begin
-  if !part[g].running & !top[g].has_bound & partition_empty(g)
-     & part[g].channel.count = 0 & top[g].buffer.count = 0 then
-    undefine part[g].next_time;
-  endif;
 end;
 
 -- queues
@@ -222,12 +286,12 @@ begin
   undefine part[g].fifo[p].word[part[g].fifo[p].count];
 end;
 
-procedure fifo_push(g: group_t; p: pin_t; marker: boolean; t: time_t);
+procedure fifo_push(g: group_t; p: pin_t; marker: boolean; offset: offset_t);
 begin
   assert part[g].fifo[p].count < FIFO_DEPTH "capture FIFO full";
   part[g].fifo[p].word[part[g].fifo[p].count].marker := marker;
   if !marker then
-    part[g].fifo[p].word[part[g].fifo[p].count].time := t;
+    part[g].fifo[p].word[part[g].fifo[p].count].offset := offset;
   endif;
   part[g].fifo[p].count := part[g].fifo[p].count + 1;
 end;
@@ -256,6 +320,35 @@ begin
   undefine part[g].channel.message[part[g].channel.count];
 end;
 
+-- The anchor is settled once per restart, and it is the floor of the next
+-- run until that run has an edge. The alternative leaves a run without edges
+-- without a floor.
+procedure settle(g: group_t);
+begin
+  part[g].settled := settled_anchor(g);
+  if FLOOR_ACROSS_MARKERS then
+    part[g].floor_valid := true;
+    part[g].floor := part[g].settled;
+  else
+    part[g].floor_valid := false;
+    undefine part[g].floor;
+  endif;
+end;
+
+-- After the last marker the proposal has no further use.
+procedure forget_proposal(g: group_t);
+begin
+  if !marker_queued(g) & !part[g].decided then
+    undefine top[g].proposal;
+  endif;
+end;
+
+procedure drop_floor(g: group_t);
+begin
+  part[g].floor_valid := false;
+  undefine part[g].floor;
+end;
+
 -- Nothing is pending, so the end of time is no deadlock.
 rule "everything drained"
   all_drained()
@@ -271,8 +364,8 @@ ruleset g: group_t do
     -- The last FIFO word is kept for the restart marker.
     rule "capture cycle"
       part[g].running
-      & part[g].next_time <= LAST_TIME
-      & (mask = 0 | part[g].quiet = 0)
+      & part[g].next_offset < LAST_COUNT
+      & (mask = 0 | (part[g].next_offset >= FIRST_EDGE & part[g].next_offset <= LAST_OFFSET))
       & forall p: pin_t do
           !mask_has(mask, p)
           | (pin_exists(g, p) & part[g].fifo[p].count < FIFO_DEPTH - 1)
@@ -281,13 +374,10 @@ ruleset g: group_t do
     begin
       for p: pin_t do
         if mask_has(mask, p) then
-          fifo_push(g, p, false, part[g].next_time);
+          fifo_push(g, p, false, part[g].next_offset);
         endif;
       endfor;
-      part[g].next_time := part[g].next_time + 1;
-      if part[g].quiet > 0 then
-        part[g].quiet := part[g].quiet - 1;
-      endif;
+      part[g].next_offset := part[g].next_offset + 1;
     end;
   end;
 
@@ -296,30 +386,31 @@ ruleset g: group_t do
   ==>
   begin
     part[g].running := false;
-    undefine part[g].quiet;
     if !BOUND_UNTIL_DRAINED then
       top[g].has_bound := false;
       undefine top[g].wm;
     endif;
   end;
 
-  -- Start and restart in one step: the sequencer sets the anchor before the
-  -- marker can reach a normalizer. A restart with a marker still queued is the
-  -- specification's stated limitation and is not taken. Chip time plus OFFSET
-  -- may be any value, because the group's own count drifts against it.
-  ruleset chip: time_t do
+  -- Chip time plus OFFSET may be any value at a restart, because the group's
+  -- own count drifts against it and OFFSET can be rewritten. The sequencer
+  -- puts the proposal on anchor_time before the marker can leave a FIFO.
+  ruleset chip: 0..LAST_TIME do
     rule "capture clock restarts"
       !part[g].running
-      & part[g].starts < STARTS
-      & !marker_queued(g)
-      & restart_anchor(g, chip) <= LAST_TIME
+      & starts_left(g)
+      & (SECOND_RESTART | !marker_queued(g))
+      & propose(g, chip) <= LAST_TIME
+      & forall p: pin_t do
+          !pin_exists(g, p) | part[g].fifo[p].count < FIFO_DEPTH
+        endforall
     ==>
     var a: time_t;
     var kept: channel_t;
     begin
-      a := restart_anchor(g, chip);
-      part[g].next_time := a;
-      part[g].quiet := FIRST_EDGE;
+      a := propose(g, chip);
+      top[g].proposal := a;
+      part[g].next_offset := 0;
       part[g].running := true;
       part[g].starts := part[g].starts + 1;
       part[g].sent_drained := false;
@@ -340,41 +431,86 @@ ruleset g: group_t do
       endfor;
       part[g].channel := kept;
 
+      -- merge4 bounds the group by the proposal until wm_time follows the restart
       if !top[g].has_bound then
+        top[g].wm := a;
+      elsif BOUND_CAPPED_AT_RESTART & a < top[g].wm then
         top[g].wm := a;
       endif;
       top[g].has_bound := true;
     end;
   end;
 
-  -- normalizer and group_merge
+  -- restart anchor
+
+  rule "both markers leave with the settled anchor"
+    LOCKSTEP_MARKERS
+    & forall p: pin_t do !pin_exists(g, p) | head_is_marker(g, p) endforall
+  ==>
+  begin
+    settle(g);
+    for p: pin_t do
+      if pin_exists(g, p) then
+        fifo_pop(g, p);
+        part[g].anchor[p] := part[g].settled;
+      endif;
+    endfor;
+    undefine part[g].settled;
+    forget_proposal(g);
+  end;
 
   ruleset p: pin_t do
-    rule "marker reaches normalizer"
-      part[g].fifo[p].count > 0 & part[g].fifo[p].word[0].marker
+    -- The first pin at its marker settles the anchor for both.
+    rule "marker leaves alone"
+      !LOCKSTEP_MARKERS
+      & pin_exists(g, p)
+      & head_is_marker(g, p)
     ==>
     begin
+      if !part[g].decided then
+        settle(g);
+        part[g].decided := true;
+        for q: pin_t do
+          part[g].taken[q] := false;
+        endfor;
+      endif;
       fifo_pop(g, p);
+      part[g].anchor[p] := part[g].settled;
+      part[g].taken[p] := true;
+      if forall q: pin_t do !pin_exists(g, q) | part[g].taken[q] endforall then
+        part[g].decided := false;
+        undefine part[g].settled;
+        undefine part[g].taken;
+      endif;
+      forget_proposal(g);
     end;
 
+    -- normalizer and group_merge in one step
+
     rule "group_merge sends pin head"
-      head_is_edge(g, p)
+      head_is_word(g, p)
       & part[g].credits > 0
       & part[g].channel.count < CHANNEL_DEPTH
       & forall q: pin_t do
           q = p
           | !pin_exists(g, q)
+          | (head_is_word(g, q)
+             & key_less(word_time(g, p), g, p, word_time(g, q), g, q))
           | (part[g].fifo[q].count = 0
-             & key_less(part[g].fifo[p].word[0].time, g, p, part[g].next_time, g, q))
-          | (head_is_edge(g, q)
-             & key_less(part[g].fifo[p].word[0].time, g, p,
-                        part[g].fifo[q].word[0].time, g, q))
+             & key_less(word_time(g, p), g, p, next_capture(g, q), g, q))
+          | (HELD_PIN_PASSES & head_is_marker(g, q))
         endforall
     ==>
+    var t: time_t;
     begin
-      part[g].credits := part[g].credits - 1;
-      channel_push(g, false, part[g].fifo[p].word[0].time, p);
+      t := word_time(g, p);
       fifo_pop(g, p);
+      if !part[g].floor_valid | part[g].floor <= t then
+        part[g].floor_valid := true;
+        part[g].floor := t + 1;
+      endif;
+      part[g].credits := part[g].credits - 1;
+      channel_push(g, false, t, p);
     end;
   end;
 
@@ -389,8 +525,13 @@ ruleset g: group_t do
   begin
     part[g].sent_drained := true;
     channel_push(g, true, 0, 0);
+    if !FLOOR_UNTIL_GATED then
+      drop_floor(g);
+    endif;
   end;
 
+  -- The top removes the bound and gates the core clock in one step. A
+  -- restart in between would still see the floor, which only raises it.
   rule "top takes boundary message"
     part[g].channel.count > 0
   ==>
@@ -404,7 +545,9 @@ ruleset g: group_t do
       endif;
       top[g].has_bound := false;
       undefine top[g].wm;
-      forget_idle(g);
+      drop_floor(g);
+      undefine part[g].next_offset;
+      undefine part[g].anchor;
     else
       if top[g].buffer.count = BUFFER_DEPTH then
         error "edge arrives at a full buffer";
@@ -427,13 +570,16 @@ ruleset g: group_t do
 
   -- merge4
 
+  -- A group's bound is its buffer head while it has one, since the partition
+  -- sends in order, and else its wm_time.
   rule "merge4 releases"
     top[g].buffer.count > 0
     & forall h: group_t do
         h = g
-        | ((top[h].buffer.count = 0
-            | key_less(top[g].buffer.edge[0].time, g, top[g].buffer.edge[0].pin,
-                       top[h].buffer.edge[0].time, h, top[h].buffer.edge[0].pin))
+        | (top[h].buffer.count > 0
+           & key_less(top[g].buffer.edge[0].time, g, top[g].buffer.edge[0].pin,
+                      top[h].buffer.edge[0].time, h, top[h].buffer.edge[0].pin))
+        | (top[h].buffer.count = 0
            & (!top[h].has_bound
               | below_group_bound(top[g].buffer.edge[0].time, g, top[h].wm, h)))
       endforall
@@ -463,7 +609,6 @@ ruleset g: group_t do
       error "credit returned above the start value";
     endif;
     part[g].credits := part[g].credits + 1;
-    forget_idle(g);
   end;
 
 end;
@@ -477,12 +622,16 @@ begin
   for g: group_t do
     part[g].running := false;
     part[g].starts := 0;
-    undefine part[g].next_time;
-    undefine part[g].quiet;
+    undefine part[g].next_offset;
     for p: pin_t do
       part[g].fifo[p].count := 0;
       undefine part[g].fifo[p].word;
     endfor;
+    undefine part[g].anchor;
+    drop_floor(g);
+    part[g].decided := false;
+    undefine part[g].settled;
+    undefine part[g].taken;
     part[g].credits := CREDITS;
     part[g].sent_drained := true;
     part[g].channel.count := 0;
@@ -491,6 +640,7 @@ begin
     undefine top[g].buffer.edge;
     top[g].has_bound := false;
     undefine top[g].wm;
+    undefine top[g].proposal;
   endfor;
 end;
 
@@ -501,17 +651,25 @@ invariant "credits conserved"
     part[g].credits + top[g].buffer.count + channel_edges(g) = CREDITS
   endforall;
 
--- merge4's copy of a group's bound must not pass an edge that has not
--- reached its buffer yet, or that the running capture side can still make.
-invariant "merge4 bound below every edge still to come"
+-- merge4's copy of a group's bound must not pass an edge whose time is known
+-- and that has not reached its buffer, nor the next edge that a running group
+-- can capture.
+invariant "merge4 bound below every timed edge still to come"
   forall g: group_t do
     !top[g].has_bound
-    | ((!part[g].running | top[g].wm <= part[g].next_time)
+    | ((!part[g].running | marker_queued(g)
+        | forall p: pin_t do
+            !pin_exists(g, p)
+            | top[g].wm <= next_capture(g, p)
+            | (part[g].next_offset < FIRST_EDGE
+               & top[g].wm <= part[g].anchor[p] + FIRST_EDGE)
+          endforall)
        & forall p: pin_t do
            forall i: 0..FIFO_DEPTH-1 do
-             i >= part[g].fifo[p].count | part[g].fifo[p].word[i].marker
-             | top[g].wm <= part[g].fifo[p].word[i].time
-           endforall
+               i >= part[g].fifo[p].count
+               | exists j: 0..FIFO_DEPTH-1 do j <= i & part[g].fifo[p].word[j].marker endexists
+               | top[g].wm <= part[g].anchor[p] + part[g].fifo[p].word[i].offset
+             endforall
          endforall
        & forall i: 0..CHANNEL_DEPTH-1 do
            i >= part[g].channel.count | part[g].channel.message[i].drained
