@@ -122,4 +122,23 @@ module result_port
     end
   end
 
+`ifndef SYNTHESIS
+  // hold exception of the result bytes
+  // The SDC drops hold from core_clk into the byte registers, so what they
+  // sample must never change at a core edge that is also a res_clk edge.
+  logic [RECORD_BITS+3:0]  byte_source;
+  logic [RECORD_BITS+3:0]  byte_source_before;
+  logic                    res_edge_before;
+
+  assign byte_source = {sending, byte_index, sending ? drain_data : '0};
+
+  always_ff @(posedge core_clk) begin
+    byte_source_before <= byte_source;
+    res_edge_before <= res_edge_next;
+    if (rst_n && res_edge_before) begin
+      assert (byte_source == byte_source_before);
+    end
+  end
+`endif
+
 endmodule

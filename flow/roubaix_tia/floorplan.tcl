@@ -75,13 +75,16 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set core_width [snap_up [expr {2 * $group_width + $floorplan_channel}] $site_width]
+set edge_strip [expr {$floorplan_edge_rows * $row_height}]
+set west_strip [expr {$floorplan_west_sites * $site_width}]
+set array_width [snap_up [expr {2 * $group_width + $floorplan_channel}] $site_width]
+set core_width [expr {$array_width + $west_strip}]
 set bank_area [expr {2 * ($bank_width + 2 * $floorplan_bank_halo) * ($bank_height + 2 * $floorplan_bank_halo)}]
-set band_height [expr {($cell_area / $floorplan_band_utilization + $bank_area) / $core_width}]
+set band_height [expr {($cell_area / $floorplan_band_utilization + $bank_area) / $array_width}]
 set bank_stack [expr {2 * ($bank_height + 2 * $floorplan_bank_halo) + $floorplan_writer_gap}]
 set band_height [snap_up [expr {max($band_height, $bank_stack)}] $row_height]
-set core_height [snap_up [expr {2 * $group_height + $band_height}] $row_height]
-set band_height [expr {$core_height - 2 * $group_height}]
+set core_height [snap_up [expr {2 * $group_height + $band_height + 2 * $edge_strip}] $row_height]
+set band_height [expr {$core_height - 2 * $group_height - 2 * $edge_strip}]
 
 # die with the pad ring
 set ring_offset [expr {$floorplan_bondpad_size + $floorplan_sealring_offset}]
@@ -111,14 +114,16 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # partitions in a 2 x 2 array around the band
 # Mirroring brings every partition's core-side corner to the die's middle and its capture edge to
 # its own pads.
-set band_bottom [expr {$core_bottom + $group_height}]
+set lower_row [expr {$core_bottom + $edge_strip}]
+set band_bottom [expr {$lower_row + $group_height}]
 set band_top [expr {$band_bottom + $band_height}]
-set right_column [expr {$core_left + $group_width + $floorplan_channel}]
+set left_column [expr {$core_left + $west_strip}]
+set right_column [expr {$left_column + $group_width + $floorplan_channel}]
 set group_places [dict create \
-    u_group0 [list $core_left $band_top R0] \
+    u_group0 [list $left_column $band_top R0] \
     u_group1 [list $right_column $band_top MY] \
-    u_group2 [list $core_left $core_bottom MX] \
-    u_group3 [list $right_column $core_bottom R180]]
+    u_group2 [list $left_column $lower_row MX] \
+    u_group3 [list $right_column $lower_row R180]]
 foreach group $groups {
     set name [$group getName]
     if {![dict exists $group_places $name]} {
@@ -150,6 +155,44 @@ foreach bank $banks {
 
 # rows
 cut_rows -halo_width_x $floorplan_bank_halo -halo_width_y $floorplan_bank_halo
+
+# capture clock muxes
+# Each mux stands in the rows outside its partition, under the partition's cap_clk pin, so that the
+# capture clock runs from its pad to the partition in a few tens of um.
+foreach group $groups {
+    set clock_net [[$group findITerm cap_clk] getNet]
+    set mux ""
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set mux [$iterm getInst]
+        }
+    }
+    if {$mux eq "" || ![string match sg13g2_mux2_* [[$mux getMaster] getName]]} {
+        error "no clock mux drives [$group getName]/cap_clk"
+    }
+    set pin_x [expr {([[[$group findITerm cap_clk] getBBox] xMin] + [[[$group findITerm cap_clk] getBBox] xMax]) / 2}]
+    set group_box [$group getBBox]
+    set nearest ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] > $pin_x || [$row_box xMax] < $pin_x} {
+            continue
+        }
+        set gap [expr {max([$row_box yMin] - [$group_box yMax], [$group_box yMin] - [$row_box yMax])}]
+        if {$gap >= 0 && ($nearest eq "" || $gap < [lindex $nearest 0])} {
+            set nearest [list $gap $row]
+        }
+    }
+    if {$nearest eq ""} {
+        error "no row outside [$group getName] for its capture clock mux"
+    }
+    set row [lindex $nearest 1]
+    set site_dbu [[$row getSite] getWidth]
+    set mux_x [expr {($pin_x - [[$mux getMaster] getWidth] / 2 - [[$row getBBox] xMin]) / $site_dbu * $site_dbu + [[$row getBBox] xMin]}]
+    $mux setOrient [$row getOrient]
+    $mux setLocation $mux_x [[$row getBBox] yMin]
+    $mux setPlacementStatus FIRM
+}
 
 # pad supplies
 add_global_connection -net VDD -pin_pattern {^vdd$} -power

@@ -2,6 +2,9 @@ roubaix_tia_design ?= design.json
 roubaix_tia_rtl := $(shell $(TCLSH) flow/common/design_files.tcl $(roubaix_tia_design))
 roubaix_tia_flow := flow/roubaix_tia/settings.tcl flow/roubaix_tia/views.tcl $(FLOW_COMMON)
 roubaix_tia_sdc := constraints/roubaix_tia.func.sdc constraints/roubaix_tia.shift.sdc
+# Settings of the stages from the clock tree on stand apart, so that a change there leaves
+# synthesis and placement as they are.
+roubaix_tia_layout := flow/roubaix_tia/layout.tcl flow/roubaix_tia/reports.tcl
 
 # partition views
 # GROUP_VIEWS points the top at another folder of tia_group views, such as an abstract of a partition
@@ -9,13 +12,40 @@ roubaix_tia_sdc := constraints/roubaix_tia.func.sdc constraints/roubaix_tia.shif
 roubaix_tia_group_dir := $(if $(GROUP_VIEWS),$(GROUP_VIEWS),build/tia_group/views)
 roubaix_tia_group_views := $(addprefix $(roubaix_tia_group_dir)/,tia_group.lef \
     tia_group_slow_1p08V_125C.lib tia_group_typ_1p20V_25C.lib tia_group_fast_1p32V_m40C.lib)
-roubaix_tia_env := DESIGN_JSON=$(roubaix_tia_design) GROUP_VIEWS=$(GROUP_VIEWS)
+roubaix_tia_env := DESIGN_JSON=$(roubaix_tia_design) GROUP_VIEWS=$(GROUP_VIEWS) THREADS=$(THREADS)
 
 # stages
 $(eval $(call stage,roubaix_tia,synth,build/roubaix_tia/synth.v,$(roubaix_tia_design) $(roubaix_tia_rtl) $(roubaix_tia_group_views) flow/roubaix_tia/synth.tcl $(roubaix_tia_flow),$(roubaix_tia_env) $(YOSYS) -c flow/roubaix_tia/synth.tcl))
 $(eval $(call stage,roubaix_tia,floorplan,build/roubaix_tia/floorplan.odb,build/roubaix_tia/synth.v flow/roubaix_tia/floorplan.tcl $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/floorplan.tcl))
 $(eval $(call stage,roubaix_tia,pdn,build/roubaix_tia/pdn.odb,build/roubaix_tia/floorplan.odb flow/roubaix_tia/pdn.tcl $(roubaix_tia_flow),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/pdn.tcl))
 $(eval $(call stage,roubaix_tia,place,build/roubaix_tia/place.odb,build/roubaix_tia/pdn.odb flow/roubaix_tia/place.tcl $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/place.tcl))
+$(eval $(call stage,roubaix_tia,scan,build/roubaix_tia/scan.odb,build/roubaix_tia/place.odb flow/roubaix_tia/scan.tcl $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/scan.tcl))
+$(eval $(call stage,roubaix_tia,cts,build/roubaix_tia/cts.odb,build/roubaix_tia/scan.odb flow/roubaix_tia/cts.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/cts.tcl))
+$(eval $(call stage,roubaix_tia,global_route,build/roubaix_tia/global_route.odb,build/roubaix_tia/cts.odb flow/roubaix_tia/global_route.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/global_route.tcl))
+$(eval $(call stage,roubaix_tia,route,build/roubaix_tia/route.odb,build/roubaix_tia/global_route.odb flow/roubaix_tia/route.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/route.tcl))
+roubaix_tia_final := build/roubaix_tia/final.odb build/roubaix_tia/final.def build/roubaix_tia/final.v build/roubaix_tia/final.spef
+$(eval $(call stage,roubaix_tia,finish,$(roubaix_tia_final),build/roubaix_tia/route.odb flow/roubaix_tia/finish.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/finish.tcl))
+
+# GDS with the partitions' layout, seal ring and fill
+# The partition's layout comes from the folder of its views where that holds one, else from its
+# own build.
+roubaix_tia_python := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+roubaix_tia_group_gds := $(if $(wildcard $(roubaix_tia_group_dir)/tia_group.gds),$(roubaix_tia_group_dir)/tia_group.gds,build/tia_group/final.gds)
+roubaix_tia_gds = $(roubaix_tia_python) flow/roubaix_tia/gds.py build/roubaix_tia/final.def $(roubaix_tia_group_dir)/tia_group.lef $(roubaix_tia_group_gds) build/roubaix_tia/final.gds
+$(eval $(call stage,roubaix_tia,gds,build/roubaix_tia/final.gds,build/roubaix_tia/final.def $(roubaix_tia_group_gds) $(roubaix_tia_group_dir)/tia_group.lef flow/roubaix_tia/gds.py flow/roubaix_tia/stream.py,$(roubaix_tia_gds)))
+
+# hand-off views: GDS, netlist, SPEF, constraints, and an abstract with one Liberty view a corner,
+# each corner in a session of its own
+roubaix_tia_corners := slow typ fast
+roubaix_tia_handoff := build/roubaix_tia/handoff/roubaix_tia.lef \
+    $(addprefix build/roubaix_tia/handoff/roubaix_tia_,slow_1p08V_125C.lib typ_1p20V_25C.lib fast_1p32V_m40C.lib)
+roubaix_tia_views = for corner in $(roubaix_tia_corners); do CORNER=$$$$corner $(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/handoff.tcl || exit 1; done
+$(eval $(call stage,roubaix_tia,handoff,$(roubaix_tia_handoff),$(roubaix_tia_final) flow/roubaix_tia/handoff.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_views)))
+
+.PHONY: roubaix_tia-views
+roubaix_tia-views: $(roubaix_tia_handoff) build/roubaix_tia/final.gds
+	cp build/roubaix_tia/final.gds build/roubaix_tia/final.v build/roubaix_tia/final.spef $(roubaix_tia_sdc) build/roubaix_tia/handoff/
+	ls -l build/roubaix_tia/handoff
 
 # checks
 .PHONY: roubaix_tia-check-floorplan roubaix_tia-channels roubaix_tia-channels-bad roubaix_tia-early roubaix_tia-clean
@@ -37,9 +67,19 @@ roubaix_tia-early: build/roubaix_tia/place.odb
 	$(SIGNOFF) run signoff/roubaix_tia.toml --early build/roubaix_tia/place.odb --out build/roubaix_tia/early -j $(THREADS)
 
 roubaix_tia-clean:
-	rm -rf build/roubaix_tia/stamps build/roubaix_tia/*.odb build/roubaix_tia/*.v build/roubaix_tia/*.log build/roubaix_tia/reports
+	rm -rf build/roubaix_tia/stamps build/roubaix_tia/*.odb build/roubaix_tia/*.v build/roubaix_tia/*.log build/roubaix_tia/reports \
+	    build/roubaix_tia/*.def build/roubaix_tia/*.spef build/roubaix_tia/*.gds build/roubaix_tia/handoff
 
 # levels
 synth: roubaix_tia-synth
 floorplan: roubaix_tia-floorplan
 place: roubaix_tia-place
+views: roubaix_tia-views
+gds: roubaix_tia-gds
+
+# layout picture of the routed top, for runs/ and the README
+roubaix_tia_picture_lefs := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef,$(roubaix_tia_group_dir)/tia_group.lef
+.PHONY: roubaix_tia-picture
+roubaix_tia-picture: build/roubaix_tia/final.def
+	klayout -zz -r scripts/layout_picture.py -rd def=build/roubaix_tia/final.def -rd png=runs/roubaix_tia_route.png \
+	    -rd lefs=$(roubaix_tia_picture_lefs)

@@ -8,6 +8,9 @@ if {[info exists ::env(DESIGN_JSON)] && $::env(DESIGN_JSON) ne ""} {
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist}
 set flow_sdc constraints/$level.func.sdc
 set thread_count 4
+if {[info exists ::env(THREADS)] && $::env(THREADS) ne ""} {
+    set thread_count $::env(THREADS)
+}
 
 # partition views
 set group_master tia_group
@@ -38,6 +41,11 @@ set floorplan_pad_width 80.0
 set floorplan_pad_pitch 90.0
 set floorplan_ring_space 45.0
 set floorplan_channel 30.0
+# Rows between the partitions and the core's north, south and west edges take the capture clock
+# muxes and the diodes beside the partitions' outer pins, and the core_clk trunk up the west side.
+# The rows within a bank halo of a partition are cut, which leaves two of the five.
+set floorplan_edge_rows 5
+set floorplan_west_sites 50
 set floorplan_band_utilization 0.50
 set floorplan_writer_gap 40.0
 set floorplan_port_column 60.0
@@ -70,7 +78,14 @@ set floorplan_pads_west {
 set floorplan_io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
 # scan
+# Chain 4 runs through the top's own registers, by place in bands of the given height, with the
+# falling-edge registers first and a lockup latch where it passes onto a clock mux's branch.
 set scan_chain_count 1
+set scan_top_in {scan_in[4]}
+set scan_top_out {scan_out[4]}
+set scan_enable_port scan_en
+set scan_band 40.0
+set scan_lockup_latch sg13g2_dllrq_1
 
 # power grid
 set pdn_ring_width 10.0
@@ -89,9 +104,11 @@ set pdn_bank_strap_pitch 19.2
 set place_corners {slow}
 set place_density 0.70
 set place_timing_driven 1
-# Timing-driven global placement stops on an assertion in the timer (RequiredCmp::requiredsSave)
-# in any second timing pass, on one thread or four, so it reweights nets once, at 63% overflow.
-set place_reweight_overflow {63}
+# Nets are reweighted at 79% and 63% overflow, the two passes run on this netlist. A second pass
+# once stopped on an assertion in the timer, with a stand-in view of the partition in place of its
+# routed views.
+set place_reweight_overflow {79 63}
 set place_slew_margin 20
 set place_cap_margin 20
 set place_setup_margin 0.05
+

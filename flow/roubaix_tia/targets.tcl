@@ -16,6 +16,11 @@ set target_instances {
     u_record_writer.record_bank*1*.u_sram.u_macro {master RM_IHPSG13_1P_256x64_c2_bm_bist orientation MX place {band_east band_south} pins north}
 }
 
+# Rows between each partition and the core edges that it stands at: two usable rows beyond the
+# keep-out at the north and south edges, for the capture clock muxes and the partitions' input
+# diodes, and a column at the west edge for the core_clk trunk, in um
+set target_group_inset {north 18.90 south 18.90 west 24.00}
+
 # channel between the two partitions of a row, in um
 set target_channel_max 40.0
 
@@ -34,9 +39,17 @@ set target_supply_pads {vdd 1 vss 1 iovdd 1 iovss 1}
 set target_corner_pads {core_clk rst_n}
 set target_corner_span 0.2
 
-# scan: chain 4 runs through the top's own flops, all on the core_clk tree
+# scan: chain 4 runs through the top's own flops, all on the core_clk port in shift, with a lockup
+# latch where it passes onto the branch behind the res_clk mux; chains 0 to 3 run from their pads
+# through one partition each, through buffers at most
 set target_scan_chains {{scan_in[4] scan_out[4]}}
 set target_scan_clock_order {core_clk}
+set target_partition_chains {
+    {scan_in[0] u_group0 scan_out[0]}
+    {scan_in[1] u_group1 scan_out[1]}
+    {scan_in[2] u_group2 scan_out[2]}
+    {scan_in[3] u_group3 scan_out[3]}
+}
 
 # routing layers of signals and of the grid
 set target_routing_signal_layers Metal2-Metal5

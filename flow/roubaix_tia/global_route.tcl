@@ -1,0 +1,90 @@
+source flow/roubaix_tia/settings.tcl
+source flow/roubaix_tia/layout.tcl
+source flow/common/openroad.tcl
+source flow/roubaix_tia/views.tcl
+source flow/roubaix_tia/reports.tcl
+
+read_checkpoint cts
+read_top_libraries $layout_corners
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_parasitics $layout_corners $capacitance_scale
+set_routing
+set_routing_layers -signal $routing_signal_layers -clock $cts_clock_layers
+set_dont_use $kit_dont_use
+
+# partition diodes
+# The partition's abstract carries no antenna figures, so every wire that ends on a partition
+# input gets a diode beside the pin, and every gate that a partition output drives gets one beside
+# it.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $route_antenna_diode]
+set diodes 0
+proc add_diode {net x y} {
+    set diode [odb::dbInst_create [ord::get_db_block] $::diode_master partition_diode_$::diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr ::diodes
+}
+foreach group [$block getInsts] {
+    if {[[$group getMaster] getName] ne $group_master} {
+        continue
+    }
+    foreach iterm [$group getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {[$load isInputSignal] && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
+                    lassign [$inst getLocation] x y
+                    add_diode $net $x $y
+                }
+            }
+        }
+    }
+}
+puts "partition diodes: $diodes"
+detailed_placement
+check_placement
+global_connect
+
+# global route
+global_route -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+foreach corner $layout_corners {
+    puts "global route, $corner: setup [worst_slack -max -corner $corner] ns, hold [worst_slack -min -corner $corner] ns"
+}
+
+# repair at global route
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_repair_congestion.rpt
+estimate_parasitics -global_routing
+foreach corner $layout_corners {
+    puts "after repair, $corner: setup [worst_slack -max -corner $corner] ns, hold [worst_slack -min -corner $corner] ns"
+}
+
+# antennas
+repair_antennas $route_antenna_diode -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
+check_placement
+check_antennas -report_file $build_dir/reports/global_route_antennas.txt
+
+# fill
+filler_placement $route_fill_cells
+check_placement
+global_connect
+
+estimate_parasitics -global_routing
+save_checkpoint global_route
+report_stage global_route
+report_top_paths global_route
