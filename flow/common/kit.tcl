@@ -3,7 +3,9 @@
 set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit_tech_lef $kit_platform/lef/sg13g2_tech.lef
 set kit_cell_lef $kit_platform/lef/sg13g2_stdcell.lef
-set kit_cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# The cells' Liberty comes from the flow platform, beside their LEF. The kit's own copy is a later
+# revision whose delays run up to 0.15 ns longer on a path, and sign-off times with the platform's.
+set kit_cell_lib_dir $kit_platform/lib
 set kit_sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # corners: cell library and SRAM library suffixes

@@ -37,14 +37,77 @@ proc read_constraints {sdc} {
     set ::constraint_warnings [regexp -all -inline -line {^\[WARNING STA-.*$} [utl::teeStringEnd]]
 }
 
-proc set_parasitics {} {
+# RC of the estimates. The platform's figures serve as they are. Given corners and a capacitance
+# scale for each, their capacitance is scaled by corner and every cut takes the tech LEF's
+# resistance, as in the extraction.
+proc set_parasitics {{corners {}} {scales {}}} {
     source $::kit_platform/setRC.tcl
+    set channel [open $::kit_platform/setRC.tcl]
+    set commands [regexp -all -inline -line {^set_(?:layer|wire)_rc .*$} [read $channel]]
+    close $channel
+    foreach corner $corners {
+        set scale [dict get $scales $corner]
+        foreach command $commands {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $command -> layer ohms farads]} {
+                set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
+            } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $command -> kind ohms farads]} {
+                set_wire_rc $kind -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
+            }
+        }
+        dict for {layer ohms} [tech_cut_resistances] {
+            if {$layer ne "Cont"} {
+                set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] -corner $corner
+            }
+        }
+    }
+}
+
+# the cut layers' resistances in the tech LEF, in ohms
+proc tech_cut_resistances {} {
+    set cuts {}
+    set channel [open $::kit_tech_lef]
+    set layer ""
+    foreach line [split [read $channel] \n] {
+        regexp {^LAYER (\S+)} $line -> layer
+        if {[regexp {^END } $line]} {
+            set layer ""
+        }
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        if {$tech_layer ne "NULL" && [$tech_layer getType] eq "CUT" && [regexp {^\s*RESISTANCE ([\d.]+) ;} $line -> ohms]} {
+            dict set cuts $layer $ohms
+        }
+    }
+    close $channel
+    return $cuts
 }
 
 proc set_routing {} {
     set_routing_layers -signal $::routing_signal_layers -clock $::routing_signal_layers
     foreach {layer adjustment} $::routing_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# Extracted parasitics, written as BASE.spef at the nominal corner and as BASE_CORNER.spef for each
+# corner of the scale list, whose capacitance is scaled. The platform's RC setup lowers every cut to
+# a tenth of its resistance and the database keeps that, so extraction takes the tech LEF's own
+# figures again first.
+proc write_corner_parasitics {base rules scales} {
+    dict for {layer ohms} [tech_cut_resistances] {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::kit_platform/$rules
+    write_spef $base.spef
+
+    set channel [open $base.spef]
+    set spef [read $channel]
+    close $channel
+    dict for {corner scale} $scales {
+        set channel [open ${base}_$corner.spef w]
+        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+        close $channel
     }
 }
 
@@ -110,6 +173,36 @@ proc total_negative_slack_for {clock} {
         set total [expr {$total + [get_property $path slack]}]
     }
     return $total
+}
+
+# Clock arrival at every register and macro clock pin, midway between early and late as the
+# sign-off takes it, with the spread and the latest and earliest pins of each clock and corner.
+proc report_clock_insertion {stage} {
+    set file $::build_dir/reports/${stage}_clock_insertion.txt
+    set channel [open $file w]
+    dict for {clock pins} [::clock_arrival::latencies {}] {
+        set arrivals {}
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners {
+                dict lappend arrivals $corner [list [expr {$time * 1e9}] [sta::get_full_name $pin]]
+            }
+        }
+        dict for {corner items} $arrivals {
+            set items [lsort -real -index 0 $items]
+            set total 0.0
+            foreach item $items {
+                set total [expr {$total + [lindex $item 0]}]
+            }
+            lassign [lindex $items 0] earliest earliest_pin
+            lassign [lindex $items end] latest latest_pin
+            puts $channel [format "%-8s %-6s %5d pins  min %.3f  mean %.3f  max %.3f  spread %.3f ns" $clock $corner \
+                [llength $items] $earliest [expr {$total / [llength $items]}] $latest [expr {$latest - $earliest}]]
+            puts $channel "    latest   $latest_pin"
+            puts $channel "    earliest $earliest_pin"
+        }
+    }
+    close $channel
+    puts [exec cat $file]
 }
 
 # Worst setup paths with their logic depth: gates other than buffers and inverters, and all cells.

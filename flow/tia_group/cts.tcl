@@ -1,11 +1,10 @@
 source flow/tia_group/settings.tcl
 source flow/common/openroad.tcl
-set_thread_count $layout_thread_count
 
 read_checkpoint place
 read_libraries $layout_corners $macros
 read_constraints $flow_sdc
-set_parasitics
+set_parasitics $layout_corners $capacitance_scale
 set_routing
 set_routing_layers -signal $routing_signal_layers -clock $cts_clock_layers
 set_wire_rc -clock -layer $cts_clock_rc_layer
@@ -18,6 +17,7 @@ set_dont_use $kit_dont_use
 unset_case_analysis $place_held_inputs
 estimate_parasitics -placement
 repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/cts_test_inputs_electrical.txt
 
 # scan ports
 # The chain is stitched after buffer_ports, so scan_in and scan_out get their buffers beside the
@@ -69,7 +69,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
-report_clock_latency -include_internal_latency > $build_dir/reports/cts_clock_latency.txt
 foreach corner $layout_corners {
     puts "before repair, $corner: setup [worst_slack -max -corner $corner] ns, hold [worst_slack -min -corner $corner] ns"
 }
@@ -87,5 +86,6 @@ foreach corner $layout_corners {
     puts "after repair, $corner: setup [worst_slack -max -corner $corner] ns, hold [worst_slack -min -corner $corner] ns"
 }
 report_stage cts
+report_clock_insertion cts
 report_paths cts
 save_checkpoint cts

@@ -1,12 +1,12 @@
 source flow/tia_group/settings.tcl
 source flow/common/openroad.tcl
-set_thread_count $layout_thread_count
+source flow/tia_group/buffer_chains.tcl
 
 read_checkpoint cts
 read_libraries $layout_corners $macros
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-set_parasitics
+set_parasitics $layout_corners $capacitance_scale
 set_routing
 set_routing_layers -signal $routing_signal_layers -clock $cts_clock_layers
 set_dont_use $kit_dont_use
@@ -43,6 +43,17 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+
+# buffer chains
+# A chain left by the repairs is taken out and its path repaired again.
+set chained [buffer_chains [ord::get_db_block]]
+puts "rebuffer cells in chains: [llength $chained]"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+    puts "rebuffer cells in chains after repair: [llength [buffer_chains [ord::get_db_block]]]"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_repair_congestion.rpt
 estimate_parasitics -global_routing
@@ -63,4 +74,5 @@ global_connect
 estimate_parasitics -global_routing
 report_stage global_route
 report_paths global_route
+report_clock_insertion global_route
 save_checkpoint global_route

@@ -1,12 +1,11 @@
 source flow/tia_group/settings.tcl
 source flow/common/openroad.tcl
-set_thread_count $layout_thread_count
 
 read_checkpoint global_route
 read_libraries $layout_corners $macros
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-set_parasitics
+set_parasitics $layout_corners $capacitance_scale
 set_routing
 set_routing_layers -signal $routing_signal_layers -clock $cts_clock_layers
 set_dont_use $kit_dont_use

@@ -1,6 +1,7 @@
 tia_group_design ?= designs/tia_group.json
 tia_group_rtl := $(shell $(TCLSH) flow/common/design_files.tcl $(tia_group_design))
-tia_group_flow := flow/tia_group/settings.tcl $(FLOW_COMMON)
+# A stage reads the partition's settings and the common files that its script sources.
+tia_group_flow := flow/tia_group/settings.tcl flow/common/kit.tcl flow/common/openroad.tcl
 tia_group_sdc := constraints/tia_group.func.sdc constraints/tia_group.shift.sdc
 tia_group_corners := slow typ fast
 tia_group_views := build/tia_group/views/tia_group.lef \
@@ -12,15 +13,18 @@ tia_group_views := build/tia_group/views/tia_group.lef \
 tia_group_synth = DESIGN_JSON=$(tia_group_design) $(YOSYS) -c flow/tia_group/synth.tcl
 $(eval $(call stage,tia_group,synth,build/tia_group/synth.v,$(tia_group_design) $(tia_group_rtl) flow/tia_group/synth.tcl flow/tia_group/settings.tcl $(SYNTH_COMMON),$(tia_group_synth)))
 $(eval $(call stage,tia_group,floorplan,build/tia_group/floorplan.odb,build/tia_group/synth.v flow/tia_group/floorplan.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/floorplan.tcl))
-$(eval $(call stage,tia_group,scan,build/tia_group/scan.odb,build/tia_group/floorplan.odb flow/tia_group/scan.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/scan.tcl))
+$(eval $(call stage,tia_group,scan,build/tia_group/scan.odb,build/tia_group/floorplan.odb flow/tia_group/scan.tcl flow/common/scan_chain.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/scan.tcl))
 $(eval $(call stage,tia_group,pdn,build/tia_group/pdn.odb,build/tia_group/scan.odb flow/tia_group/pdn.tcl $(tia_group_flow),$(OPENROAD) flow/tia_group/pdn.tcl))
-$(eval $(call stage,tia_group,place,build/tia_group/place.odb,build/tia_group/pdn.odb flow/tia_group/place.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/place.tcl))
+$(eval $(call stage,tia_group,place,build/tia_group/place.odb,build/tia_group/pdn.odb flow/tia_group/place.tcl flow/common/scan_chain.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/place.tcl))
 
 $(eval $(call stage,tia_group,cts,build/tia_group/cts.odb,build/tia_group/place.odb flow/tia_group/cts.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/cts.tcl))
-$(eval $(call stage,tia_group,global_route,build/tia_group/global_route.odb,build/tia_group/cts.odb flow/tia_group/global_route.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/global_route.tcl))
+$(eval $(call stage,tia_group,global_route,build/tia_group/global_route.odb,build/tia_group/cts.odb flow/tia_group/global_route.tcl flow/tia_group/buffer_chains.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/global_route.tcl))
 $(eval $(call stage,tia_group,route,build/tia_group/route.odb,build/tia_group/global_route.odb flow/tia_group/route.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/route.tcl))
-tia_group_final := build/tia_group/final.odb build/tia_group/final.def build/tia_group/final.v build/tia_group/final.spef
-$(eval $(call stage,tia_group,finish,$(tia_group_final),build/tia_group/route.odb flow/tia_group/finish.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/finish.tcl))
+tia_group_final := build/tia_group/final.odb build/tia_group/final.def build/tia_group/final.v build/tia_group/final.spef \
+    $(foreach corner,$(tia_group_corners),build/tia_group/final_$(corner).spef)
+# timing repair on the routed wires, extracted as sign-off extracts them
+$(eval $(call stage,tia_group,eco,build/tia_group/eco.odb,build/tia_group/route.odb flow/tia_group/eco.tcl flow/tia_group/buffer_chains.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/eco.tcl))
+$(eval $(call stage,tia_group,finish,$(tia_group_final),build/tia_group/eco.odb flow/tia_group/finish.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/finish.tcl))
 
 # GDS, streamed in KLayout with the kit's layouts and the platform's layer map
 tia_group_python := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -73,7 +77,7 @@ views: tia_group-views
 gds: tia_group-gds
 ci-flow: tia_group-place tia_group-ci-checks tia_group-check-floorplan tia_group-early
 
-# layout picture for the README
+# layout picture of the routed partition, for runs/ and the README
 .PHONY: tia_group-picture
 tia_group-picture: build/tia_group/final.gds
-	$(tia_group_python) flow/tia_group/picture.py build/tia_group/final.gds build/tia_group/tia_group.png
+	$(tia_group_python) flow/tia_group/picture.py build/tia_group/final.gds runs/tia_group_route.png

@@ -7,7 +7,14 @@ if {[info exists ::env(DESIGN_JSON)] && $::env(DESIGN_JSON) ne ""} {
 }
 set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 set flow_sdc constraints/$level.func.sdc
+
+# Threads follow make's THREADS, which OpenROAD gets as -threads and Yosys in its environment.
 set thread_count 4
+if {[info commands thread_count] ne ""} {
+    set thread_count [thread_count]
+} elseif {[info exists ::env(YOSYS_MAX_THREADS)]} {
+    set thread_count $::env(YOSYS_MAX_THREADS)
+}
 
 # synthesis
 set synth_corner slow
@@ -58,9 +65,11 @@ set place_repair_timing 1
 set place_setup_margin 0.1
 
 # clock tree
-# The stages from the clock tree on run on six threads and repair at the slow and fast corners.
-set layout_thread_count 6
+# The stages from the clock tree on repair at the slow and fast corners. The kit's extraction rules
+# are nominal and its other rule sets spread by 12% either way, so from here on estimates and
+# extraction scale the capacitance by that much at each corner.
 set layout_corners {slow fast}
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Clock nets route on Metal3 to Metal5, and the tree is built for Metal4's resistance.
 set cts_clock_layers Metal3-Metal5
@@ -70,7 +79,10 @@ set cts_library sg13g2_stdcell_slow_1p08V_125C
 # Liberty's fanout limit of 8 holds on clock nets too, so leaves take eight sinks at most.
 set cts_cluster_size 8
 set cts_cluster_diameter 150
-set cts_buffer_distance 200
+# Each level of the tree costs a buffer's 0.1 ns, while 400 um of Metal4 adds under 0.03 ns, so
+# buffers stand 400 um apart. That takes two levels out of the gated tree, which with the clock
+# gate sets the partition's insertion.
+set cts_buffer_distance 400
 set cts_cluster_buffer sg13g2_buf_8
 # Sign-off's slow corner carries 12% more wire capacitance than the flow's extraction, and the
 # detailed router took 0.1 ns of hold, so the repairs keep margins.

@@ -9,7 +9,7 @@ read_libraries $corner $macros
 set ::abstract_views 1
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-read_spef $build_dir/final.spef
+read_spef $build_dir/final_$corner.spef
 
 file mkdir $build_dir/views
 if {$corner eq "slow"} {
