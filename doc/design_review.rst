@@ -78,7 +78,7 @@ planned.
      - bench run ``test=restart`` with stops after odd and even numbers of
        capture cycles, checking stop detection and the restart bound in both
        phases, and the stop and restart netlist simulation
-     - bench run ``test=restart`` fails (anchor, listed)
+     - bench run ``test=restart`` passes
    * - R5
      - The group registers and the ring read port were on the gated clock.
        After chip reset a group whose capture clock has not started is
@@ -160,7 +160,9 @@ planned.
      - bench run ``test=align``, the same edges on pins of two groups across
        restarts, checking that the measured gap stays within the stated
        accuracy
-     - bench run ``test=align`` fails (60 ns, listed)
+     - bench run ``test=align`` passes, largest gap between groups
+       4,756 ps; unit bench of ``group_sequencer`` puts every kind of start
+       within 3.5 ns of chip time at cycle k0
    * - R11
      - A stored last-edge time compared by the sign of the 40-bit difference
        aliases once its pin has been idle for more than 2^39 ps (0.55 s),
@@ -170,7 +172,8 @@ planned.
        it by 2^38 ps.
      - unit benches of ``window_array`` and ``pulse_width_checker`` with
        more than 2^39 ps between a reference edge and the pin's edge
-     - planned; 2^38 ps is out of a bench run's reach
+     - unit bench of ``pulse_width_checker`` passes; ``window_array``
+       unit bench still planned, 2^38 ps being out of a bench run's reach
    * - R12
      - Edges of two pins at the same time are checked only as setup or only
        as hold, depending on which pin sorts first.
@@ -192,7 +195,8 @@ planned.
        valid bit that falls once chip time has passed it by 2^38 ps.
      - unit bench of ``group_sequencer`` with a restart after 0.6 s of idle
        time, which the top-level bench cannot reach in its run time
-     - planned; out of a bench run's reach
+     - unit benches of ``group_sequencer`` (stops of 0.3 to 1.2 s) and
+       ``tia_group`` (anchor jumps of 0.3 to 1.2 s) pass
    * - R14
      - Group 0 has 100 edges queued on pin 0 (counts 900 to 999) and none on
        pin 1 when ``cap_clk0`` stops at count 1010. If the capture reset
@@ -208,7 +212,8 @@ planned.
      - bench run ``test=restart``, a stop with a backlog on one pin and
        none on the other while the capture clock stays stopped, where the
        group must drain
-     - bench run ``test=resets`` (stop behind a backlog) passes
+     - bench run ``test=restart`` (84 edges left on pin 0 1.55 us after
+       the stop, drained with their times and gated) passes
    * - R15
      - All eight pins burst 256 edges, leaving about 168 in each FIFO and
        over 1300 core cycles of drain. Within about 120 core cycles
@@ -227,7 +232,8 @@ planned.
        states the limitation, section "Known limitations".
      - bench run ``test=restart``, two restarts of one group within one
        drain, checking order and the times that the specification fixes
-     - open for timing, listed as a limit
+     - bench run ``test=queued`` passes (2,050 edges in order); timing of
+       the first run open, listed as a limit
    * - R16
      - Each group's time is its own count times its ``PERIOD`` register. If
        ``cap_clk0`` runs 1 ppm slower than its register says, group 0's bound
@@ -273,7 +279,8 @@ planned.
        back the other pin's older edges.
      - bench run ``test=restart``, restart with edges waiting in the top and
        the partition, and the group's ``ANCHOR`` register
-     - planned; the bench follows the new register
+     - bench runs ``test=restart`` and ``test=protocol`` pass; the Murphi
+       model finds an out-of-order release without the floor
    * - R19
      - A pin's maximum high width is 1 ms. It goes high and falls 1.1000 s
        later. Edge times wrap at 2^40 ps (1.0995 s), so the difference reads
@@ -285,4 +292,4 @@ planned.
        short.
      - unit bench of ``pulse_width_checker`` with pulses of 1.1 s and
        2^40 ps plus 1 ns, which the top-level bench cannot reach
-     - planned
+     - unit bench of ``pulse_width_checker`` passes

@@ -11,6 +11,7 @@ Design                                      Cells        Note
 ==========================================  ===========  ===========================
 ``tia_group``                               34,736       27,150 without ABC buffers
 ``roubaix_tia`` own logic, 4 windows/pin    61,633       55,923 logic cells, 7,540 flops
+``roubaix_tia`` own logic, 2 windows/pin    58,057       53,052 logic cells, 7,212 flops
 ``window_array``, 2 windows per pin         11,000       unit synthesis
 ``window_array``, 4 windows per pin         14,836       unit synthesis
 ``window_array``, 6 windows per pin         18,692       unit synthesis

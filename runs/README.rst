@@ -13,6 +13,12 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-24  tia_group    global route   +0.051    0.000     n/a        0         n/a  444,132 (33,923 cells)
 2026-12-24  tia_group    routed, GDS    -0.187    -2.758    -0.038     0         0    455,491 (34,054 cells), sign-off
 2026-12-24  roubaix_tia  placement      -0.100    -0.171    n/a        n/a       n/a  1.05 mm2 (74,444 cells)
+2026-12-25  tia_group    placement      +0.071    0.000     n/a        n/a       n/a  447,674 (34,427 cells)
+2026-12-25  tia_group    global route   +0.178    0.000     n/a        0         n/a  473,807 (36,002 cells)
+2026-12-25  tia_group    routed, ECO    +0.219    0.000     +0.039     0         0    474,068 (36,022 cells), flow figures
+2026-12-25  roubaix_tia  placement      -0.621    -0.755    n/a        n/a       n/a  988,648 (69,421 cells), ideal clocks
+2026-12-25  roubaix_tia  global route   +0.03     0.000     n/a        0         n/a  1,057,118 (73,592 cells)
+2026-12-25  roubaix_tia  routed, GDS    -0.279    -3.07     +0.088     0         0    about 1.06 mm2, stale inputs
 ==========  ===========  =============  ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -25,3 +31,15 @@ Records:
   with its pad ring.
 * ``2026-12-24-sizes.rst``: cell counts at the first synthesis of both
   levels and at each ``WINDOWS_PER_PIN`` setting measured.
+* ``2026-12-24-tia_group-clock.rst``: the partition's clock tree brought
+  within its 2.0 ns budget.
+* ``2026-12-25-tia_group-signoff.rst``: the partition rebuilt on the RTL
+  with the restart anchor, the flow's timing correlated with sign-off's, the
+  ECO round on the routed database, and the sign-off run.
+* ``2026-12-24-roubaix_tia-place-reweight.rst``: the top's timing-driven
+  placement.
+* ``2026-12-24-roubaix_tia-cts.rst``: scan chain 4 and the top's clock
+  trees.
+* ``2026-12-25-roubaix_tia-route.rst``: the top's first detailed route and
+  GDS, on the RTL of 23:00 and the partition's earlier views.
+

@@ -13,81 +13,85 @@ one capture clock), hardened once and placed four times, and the top
 `roubaix_tia` with the pad ring, the four-way merge, the window array and the
 record banks. The specification is in `doc/plan.rst` (design, floorplan and
 clocking) and `doc/interface.rst` (ports, registers and behaviour), and
-`doc/design_review.rst` holds the review of the plan.
+`doc/design_review.rst` holds the review of the plan with its later rows.
 
-![tia_group after placement](runs/tia_group_place.png)
+![tia_group after routing](runs/tia_group_route.png)
 
-*The partition after detailed placement: capture FIFO SRAMs along the north
-edge, history SRAMs along the south edge, logic between them
-(`make picture`, from `build/tia_group/place.odb`).*
+*The partition after routing: capture FIFO SRAMs along the north edge,
+history SRAMs along the south edge, logic between them (`make
+tia_group-picture`, from `build/tia_group/final.gds`).*
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size on their floorplans. One earlier snapshot of the partition was
-routed to GDS and given a whole `signoff run`, which failed on slack and
-scan-enable slew and passed DRC, LVS, routing, antenna, clocks and grid
-(`runs/2026-12-24-tia_group-route.rst`). The top is not routed yet. The RTL
-is not frozen.
+The design is **not signed off**. The partition was rebuilt on the current
+RTL, routed with a scripted ECO round, streamed to GDS and given a whole
+`signoff run` (`runs/2026-12-25-tia_group-signoff.rst`). The top was routed
+to GDS once, on the RTL of 23:00 and a snapshot of the partition's earlier
+views, so it is behind the RTL and its layout must be redone on the final
+partition views before its sign-off means anything. The RTL is not frozen.
+Figures come from the commit that last changed this file.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup slack after placement, slow corner, partition | no worse than -0.36 ns | +0.049 ns | `runs/2026-12-24-tia_group-place.rst` |
-| core_clk setup slack after placement, slow corner, top | no worse than -0.36 ns | -0.100 ns, on a stand-in abstract of the partition | `runs/2026-12-24-roubaix_tia-place.rst` |
+| partition setup slack, slow, func | 0 or better | +0.219 ns in the flow after the ECO round | `runs/2026-12-25-tia_group-signoff.rst` |
+| partition hold slack, fast | 0 or better | +0.039 ns in the flow after the ECO round | `runs/2026-12-25-tia_group-signoff.rst` |
+| top setup slack, slow, func | 0 or better | -0.279 ns, routed on stale inputs | `runs/2026-12-25-roubaix_tia-route.rst` |
+| core_clk inside the partition | 2.0 ns budget | 1.56 to 1.74 ns, spread 0.18 ns | `make check-clock-tree-partition` |
+| core_clk pad to partition pin | 4.0 ns budget | 2.13 ns at the top's clock tree | `runs/2026-12-24-roubaix_tia-cts.rst` |
+| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 4.05 ns, 0.67 ns at the top's clock tree, placement parasitics | `runs/2026-12-24-roubaix_tia-cts.rst` |
+| cap_clk insertion and skew, partition | 6.0 ns, 0.5 ns | 0.72 to 0.86 ns, spread 0.14 ns | `make check-clock-tree-partition` |
 | starting utilization of the partition | 54% | 53.9% at the start of global placement, 56.5% after it | `make tia_group-utilization` |
-| partition cells | about 16,000 | 34,736 (27,150 without ABC buffers) | `runs/2026-12-24-sizes.rst` |
-| top's own cells | about 16,000 | 61,633 (55,923 logic) at 4 windows per pin | `runs/2026-12-24-sizes.rst` |
-| edges released per 1000 core cycles, all groups backlogged | 1000 | 1000 | bench run `test=workload` |
-| bench runs passing | 10 of 10 | 9 of 10 | `signoff/pending` |
-| core_clk insertion and skew inside the partition | 2.0 ns budget, 0.8 ns chip-wide | 1.70 to 2.07 ns, 0.22 ns skew on the routed snapshot | `runs/2026-12-24-tia_group-route.rst` |
-| cap_clk insertion and skew | 6.0 ns, 0.5 ns | 0.95 to 1.06 ns on the routed snapshot | `runs/2026-12-24-tia_group-route.rst` |
-| restarted group out of reset | 4 capture cycles | 3 by construction, not yet measured on the netlist | |
-| static IR drop | 1.5% per level | not measured yet | |
 | channel between partitions | 40 um at most | 30.0 um in both rows | `make roubaix_tia-channels` |
+| partition cells | about 16,000 | 36,022 after routing | `runs/2026-12-25-tia_group-signoff.rst` |
+| top's own logic cells | about 16,000 | 53,052 at 2 windows per pin | `runs/2026-12-24-sizes.rst` |
+| edges released per 1000 core cycles, all groups backlogged | 1000 | 1000 | bench run `test=workload` |
+| bench runs passing | 12 of 12 | 12 of 12, 25.1 s of simulation | `signoff run --only design,bench` |
+| mutants caught | 26 of 30 | 28 of 30, control 19 of 20 | CI step `top_mutants` |
+| stop and restart simulation | no edge lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | on RTL: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 42,993 cycles; not yet on the final netlists | `make check-restart-rtl` |
+| static IR drop | 1.5% per level | see the partition's sign-off record | `runs/2026-12-25-tia_group-signoff.rst` |
 
-Open items are listed with their figures in `signoff/pending` and in `doc/design_review.rst`. The main ones:
+Open items stand with their figures in `signoff/pending`, and the review rows
+in `doc/design_review.rst` give each case's status. The main ones:
 
-- The bench run `test=restart` fails: a group whose time runs ahead of
-  chip time restarts while edges from before its stop still wait inside
-  the partition for credits, and the anchor (the latest edge in the top
-  plus 1 ps) lies below them. The anchor rule needs an upper bound on the
-  partition's pending edges.
-- Start and restart anchors now stand for the marker cycle within about
-  5 ns (bench run `test=align`), from latency figures fitted to the 20 ns
-  capture clock rather than derived from `PERIOD`.
-- Edges still inside a partition at a restart are not covered by the anchor
-  rule (found by the Murphi model), a second restart during a drain reuses
-  the later anchor, and group times drift with their capture clocks. The
-  specification states all three as limits.
-- The top's own logic is over the size bar (55,923 logic cells against
-  48,000). `WINDOWS_PER_PIN` stays at the planned 4 for now.
-- Mutants and coverage are not in CI yet, since two bench runs fail. On the
-  passing runs the bench caught 24 of 30 mutants (bar 26) and covered 98.0%
-  of lines and 96.8% of branches.
-- Scan chains, the stop and restart netlist simulation, the scan shift and
-  four-state simulations, flat timing and the clock, spacing and IR checks
-  are still to be written or run.
+- The top must be laid out again on the current RTL and the final partition
+  views, and its slow setup miss (-0.279 ns on `merge4` and the window
+  compare) closed. Its first sign-off attempt also found a net and a clock
+  buffer both named `core_clk_north` in the netlist, which stops the
+  equivalence check.
+- The partition's scan chain ends on a register without reset, so its
+  `scan_out` is unknown after reset (`make check-four-state-partition`).
+- The top's own logic is over the size bar (53,052 logic cells against
+  48,000); `merge4` and the record queue do not depend on the window count.
+- Group times drift with their capture clocks (review row R16), and a second
+  restart during a drain can time the first run late (R15). The
+  specification states both as limits.
+- The project's own checks of the flat chip (timing, clock trees, TopMetal2
+  spacing, scan shift, four-state, stop and restart on the netlist) are
+  written and seen to fail on bad inputs, but they need the top's final
+  netlist, SPEF and GDS, which do not exist yet on the current RTL.
+- Yosys does not give the partition the same netlist twice (36,482 to 36,932
+  cells from the same inputs), so a run that redoes synthesis redoes the
+  whole layout.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff` (version 1.6d),
 which judges every level, together with Yosys (with `read_slang`),
-OpenROAD, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit in
-`$PDK_ROOT`. `make model` needs `rumur` (Debian package) and is not part of
-CI.
+OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout, and the IHP
+SG13G2 kit in `$PDK_ROOT`. `make model` needs `rumur` (Debian package) and is
+not part of CI.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench` at both levels, the partition flow through placement with its checks, and `signoff run --early` at both levels |
-| `make tia_group-place` | the partition from RTL to placement, checkpoints in `build/tia_group/` |
-| `make roubaix_tia-place` | the top from RTL to placement |
-| `make model` | the Murphi model of the edge ordering protocol |
-| `signoff run signoff/tia_group.toml` | the partition's sign-off |
+| `make ci` | the test command: `signoff run --only lock,design,bench` at both levels with mutants at the top, the unit benches, the partition flow through placement with its checks, and `signoff run --early` at both levels |
+| `make signoff` | every level to GDS, `signoff run` at each level, and the project's own checks; hours long |
+| `make tia_group-gds tia_group-views` | the partition to GDS and its views for the top |
+| `make roubaix_tia-gds` | the top to GDS on the partition's views |
+| `make unit` | unit benches for states that the top-level bench cannot reach |
+| `make check-restart` | the stop and restart simulation on the final netlists |
+| `make model` | the Murphi models of the edge ordering protocol |
 
 `build/` is a link to a cache folder on the development machine and is not
 part of the repository. Every result is rebuilt from committed files.
-
-The figures above come from the commit that adds this README and were
-measured on the working tree that it records.
