@@ -25,7 +25,9 @@ tia_group-picture`, from `build/tia_group/final.gds`).*
 
 The design is **not signed off**. The partition was rebuilt on the current
 RTL, routed with a scripted ECO round, streamed to GDS and given a whole
-`signoff run` (`runs/2026-12-25-tia_group-signoff.rst`). The top was routed
+`signoff run` (`runs/2026-12-25-tia_group-signoff.rst`). It passes timing, clocks, electrical
+rules, DRC, LVS, antenna, grid and IR drop, and fails on its gate-level run of
+`test=resets` and on its own mutant draw (25 of 30). The top was routed
 to GDS once, on the RTL of 23:00 and a snapshot of the partition's earlier
 views, so it is behind the RTL and its layout must be redone on the final
 partition views before its sign-off means anything. The RTL is not frozen.
@@ -33,10 +35,10 @@ Figures come from the commit that last changed this file.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| partition setup slack, slow, func | 0 or better | +0.219 ns in the flow after the ECO round | `runs/2026-12-25-tia_group-signoff.rst` |
-| partition hold slack, fast | 0 or better | +0.039 ns in the flow after the ECO round | `runs/2026-12-25-tia_group-signoff.rst` |
+| partition setup slack, slow, func | 0 or better | +0.219 ns at sign-off | `runs/2026-12-25-tia_group-signoff.rst` |
+| partition hold slack, fast | 0 or better | +0.039 ns at sign-off | `runs/2026-12-25-tia_group-signoff.rst` |
 | top setup slack, slow, func | 0 or better | -0.279 ns, routed on stale inputs | `runs/2026-12-25-roubaix_tia-route.rst` |
-| core_clk inside the partition | 2.0 ns budget | 1.56 to 1.74 ns, spread 0.18 ns | `make check-clock-tree-partition` |
+| core_clk inside the partition | 2.0 ns budget | mean 1.645 ns, skew 0.181 ns at sign-off | `runs/2026-12-25-tia_group-signoff.rst` |
 | core_clk pad to partition pin | 4.0 ns budget | 2.13 ns at the top's clock tree | `runs/2026-12-24-roubaix_tia-cts.rst` |
 | core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 4.05 ns, 0.67 ns at the top's clock tree, placement parasitics | `runs/2026-12-24-roubaix_tia-cts.rst` |
 | cap_clk insertion and skew, partition | 6.0 ns, 0.5 ns | 0.72 to 0.86 ns, spread 0.14 ns | `make check-clock-tree-partition` |
@@ -48,7 +50,8 @@ Figures come from the commit that last changed this file.
 | bench runs passing | 12 of 12 | 12 of 12, 25.1 s of simulation | `signoff run --only design,bench` |
 | mutants caught | 26 of 30 | 28 of 30, control 19 of 20 | CI step `top_mutants` |
 | stop and restart simulation | no edge lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | on RTL: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 42,993 cycles; not yet on the final netlists | `make check-restart-rtl` |
-| static IR drop | 1.5% per level | see the partition's sign-off record | `runs/2026-12-25-tia_group-signoff.rst` |
+| static IR drop | 1.5% per level | partition 0.099% at sign-off; top not measured | `runs/2026-12-25-tia_group-signoff.rst` |
+| partition DRC, LVS, antenna | clean | clean at sign-off | `runs/2026-12-25-tia_group-signoff.rst` |
 
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
