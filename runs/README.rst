@@ -42,4 +42,6 @@ Records:
   trees.
 * ``2026-12-25-roubaix_tia-route.rst``: the top's first detailed route and
   GDS, on the RTL of 23:00 and the partition's earlier views.
+* ``2026-12-25-roubaix_tia-signoff-stale.rst``: a sign-off run on the stale
+  routed top, which found a net and a buffer of one name in its clock tree.
 

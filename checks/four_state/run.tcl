@@ -10,48 +10,8 @@ proc fail {message} {
     exit 1
 }
 
-set options [dict create -level "" -netlist "" -partition "" -out ""]
-foreach {key value} $argv {
-    if {![dict exists $options $key]} {
-        fail "unknown option $key"
-    }
-    dict set options $key $value
-}
-set level [dict get $options -level]
-set out [dict get $options -out]
-if {$level ni {tia_group roubaix_tia} || $out eq ""} {
-    fail "give -level tia_group or roubaix_tia, -netlist and -out"
-}
-
-# tools and inputs
-foreach tool {iverilog vvp} {
-    if {[auto_execok $tool] eq ""} {
-        fail "$tool is not installed"
-    }
-}
-if {![info exists ::env(PDK_ROOT)]} {
-    fail "PDK_ROOT is not set"
-}
-set netlists [list [dict get $options -netlist]]
-if {$level eq "roubaix_tia"} {
-    lappend netlists [dict get $options -partition]
-}
-foreach file $netlists {
-    if {$file eq "" || ![file isfile $file]} {
-        fail "netlist '$file' is missing"
-    }
-}
-file delete -force $out
-file mkdir $out
-set start [clock seconds]
-if {[catch {set modules [netlist::read $netlists]} message]} {
-    fail $message
-}
-foreach module [list $level tia_group] {
-    if {![dict exists $modules $module]} {
-        fail "no module $module in [join $netlists {, }]"
-    }
-}
+set run [netlist::open_run $argv]
+dict with run {}
 
 # probes: control outputs are judged, data outputs only noted
 set partition_control {ev_valid drained cfg_ack cfg_err st_overflow cap_toggle scan_out}

@@ -113,3 +113,52 @@ proc netlist::reference {name} {
     }
     return "\\$name "
 }
+
+# Options, tools and netlists of a run, with the run folder made anew. The caller's fail proc
+# reports any fault.
+proc netlist::open_run {arguments} {
+    set options [dict create -level "" -netlist "" -partition "" -out ""]
+    foreach {key value} $arguments {
+        if {![dict exists $options $key]} {
+            fail "unknown option $key"
+        }
+        dict set options $key $value
+    }
+    set level [dict get $options -level]
+    set out [dict get $options -out]
+    if {$level ni {tia_group roubaix_tia} || $out eq ""} {
+        fail "give -level tia_group or roubaix_tia, -netlist and -out"
+    }
+
+    # tools and inputs
+    foreach tool {iverilog vvp} {
+        if {[auto_execok $tool] eq ""} {
+            fail "$tool is not installed"
+        }
+    }
+    if {![info exists ::env(PDK_ROOT)]} {
+        fail "PDK_ROOT is not set"
+    }
+    set netlists [list [dict get $options -netlist]]
+    if {$level eq "roubaix_tia"} {
+        lappend netlists [dict get $options -partition]
+    }
+    foreach file $netlists {
+        if {$file eq "" || ![file isfile $file]} {
+            fail "netlist '$file' is missing"
+        }
+    }
+    file delete -force $out
+    file mkdir $out
+    set start [clock seconds]
+    if {[catch {set modules [netlist::read $netlists]} message]} {
+        fail $message
+    }
+    foreach module [list $level tia_group] {
+        if {![dict exists $modules $module]} {
+            fail "no module $module in [join $netlists {, }]"
+        }
+    }
+    return [dict create level $level out $out netlists $netlists modules $modules start $start options $options]
+}
+

@@ -9,53 +9,9 @@ proc fail {message} {
     exit 1
 }
 
-set options [dict create -level "" -netlist "" -partition "" -out ""]
-foreach {key value} $argv {
-    if {![dict exists $options $key]} {
-        fail "unknown option $key"
-    }
-    dict set options $key $value
-}
-set level [dict get $options -level]
-set out [dict get $options -out]
-if {$level ni {tia_group roubaix_tia} || $out eq ""} {
-    fail "give -level tia_group or roubaix_tia, -netlist and -out"
-}
+set run [netlist::open_run $argv]
+dict with run {}
 
-# tools and inputs
-foreach tool {iverilog vvp} {
-    if {[auto_execok $tool] eq ""} {
-        fail "$tool is not installed"
-    }
-}
-if {![info exists ::env(PDK_ROOT)]} {
-    fail "PDK_ROOT is not set"
-}
-set netlists [list [dict get $options -netlist]]
-if {$level eq "roubaix_tia"} {
-    lappend netlists [dict get $options -partition]
-}
-foreach file $netlists {
-    if {$file eq "" || ![file isfile $file]} {
-        fail "netlist '$file' is missing"
-    }
-}
-file delete -force $out
-file mkdir $out
-set start [clock seconds]
-
-# chains and their flops
-# Each level stitches all of its own scan flops into one chain, so a chain's length is the count of
-# scan flops in its module. A lockup latch opens in the low phase of its launching clock and adds no
-# shift cycle.
-if {[catch {set modules [netlist::read $netlists]} message]} {
-    fail $message
-}
-foreach module [list $level tia_group] {
-    if {![dict exists $modules $module]} {
-        fail "no module $module in [join $netlists {, }]"
-    }
-}
 set partition_flops [netlist::count $modules tia_group netlist::is_scan_flop]
 set partition_latches [netlist::count $modules tia_group netlist::is_latch]
 set chains {}

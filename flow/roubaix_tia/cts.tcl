@@ -65,11 +65,13 @@ proc legal_spot {x y master} {
     return [lrange $best 1 end]
 }
 
+# The output net takes a name of its own, since a net and a cell of one name stop Yosys reading the
+# netlist that sign-off writes.
 proc clock_buffer {name master_name x y input_net} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm X] connect $output
