@@ -30,8 +30,28 @@ set_load 5.0 [all_outputs]
 
 # tester ports
 # The tester drives and samples every other pin a quarter period from the scan clock at its pin.
-set tester_inputs [get_ports -filter "direction == input" {cap_clk* cap_data* spi_* scan_in[*]}]
+set tester_inputs [get_ports -filter "direction == input" {cap_clk* cap_data* scan_in[*]}]
 set_input_delay -clock scan_clk -max 10.0 $tester_inputs
 set_input_delay -clock scan_clk -min 0.0 $tester_inputs
 set_output_delay -clock scan_clk -max 10.0 [all_outputs]
 set_output_delay -clock scan_clk -min 0.0 [all_outputs]
+
+# capture data
+# Every register that cap_data reaches is a capture register on a partition's chain, and scan_en
+# selects its scan input while the chain shifts, so no path from these pins is used in this mode.
+# The partition's Liberty view cannot see that select, and the scan clock reaches the capture
+# registers about 1 ns after the pads, so their hold would fail against the tester's budget.
+set_false_path -from [get_ports {cap_data*}]
+
+# SPI inputs
+# SCLK, CS_n and MOSI carry nothing while the chain shifts. They keep the functional crossing rule,
+# since they enter through the same synchronizers on the scan clock, and they get no tester budget.
+set spi_inputs [get_ports {spi_sclk spi_cs_n spi_mosi}]
+set_max_delay 7.0 -ignore_clock_latency -from $spi_inputs
+set_false_path -hold -from $spi_inputs
+
+# forwarded result clock
+# The res_clk pad shows the first register of chain 4, which shifts on the falling edge of the scan
+# clock and so has half a period to reach the pad. The tester compares only scan_out while the chain
+# shifts, so the setup check on res_clk is dropped and its hold check is kept.
+set_false_path -setup -to [get_ports res_clk]

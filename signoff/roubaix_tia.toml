@@ -98,6 +98,13 @@ name = ["pad_res_data*.u_pad_res_data.high_drive.u_cell/pad", "u_pad_res_valid.h
         "pad_scan*.u_pad_scan_out.normal_drive.u_cell/pad"]
 reason = "output pads into the 5 pF board load of the result FPGA, the SPI master and the tester"
 
+# The forwarded clock's register takes core_clk's falling edge, beside the result data registers on
+# res_clk, so that the data change mid-period at the FPGA. Its pad is timed at the pin against
+# res_clk_fwd, not against core_clk's mean arrival.
+[[timing.offset]]
+name = ["u_result_port.res_clk_q*"]
+reason = "drives the forwarded res_clk pad from core_clk's falling edge; res_data and res_valid are timed against it at the pins"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
