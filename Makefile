@@ -16,7 +16,7 @@ SIGNOFF := signoff
 # Tool versions go into every stage stamp, so a new tool redoes the flow.
 TOOLS := $(shell yosys -V 2>/dev/null | head -n 1) + openroad $(shell openroad -version 2>/dev/null | head -n 1)
 FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/common/abc_delay.script
-SYNTH_COMMON := flow/common/kit.tcl flow/common/design_files.tcl flow/common/abc_delay.script
+SYNTH_COMMON := flow/common/kit.tcl flow/common/synth_map.tcl flow/common/design_files.tcl flow/common/abc_delay.script
 
 # $(call stage,LEVEL,STAGE,OUTPUT,INPUTS,COMMAND)
 # A stage runs again only when the content of an input has changed, which its stamp records. Its

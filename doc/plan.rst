@@ -234,7 +234,9 @@ through a clock mux, the group clock gates are transparent, and every
 asynchronous reset comes straight from ``rst_n``, which is held high. There
 are five scan chains, one through each partition and one through the top. A
 partition's chain passes its capture registers and then its core registers,
-with a lockup latch between them.
+with a lockup latch between them. Every chain ends on a register that has a
+reset and is not a synchronizer's first stage, so that ``scan_out`` is known
+once the chip is out of reset in functional mode.
 
 Clock-domain crossings
 ----------------------

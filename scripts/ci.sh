@@ -50,6 +50,8 @@ step group_early make tia_group-early
 step top_synth make roubaix_tia-synth GROUP_VIEWS=build/tia_group/views_placed
 step top_channels make roubaix_tia-channels GROUP_VIEWS=build/tia_group/views_placed
 step top_channels_bad_input make roubaix_tia-channels-bad GROUP_VIEWS=build/tia_group/views_placed
+step top_floorplan make roubaix_tia-check-floorplan-early GROUP_VIEWS=build/tia_group/views_placed
+step top_floorplan_bad_input make roubaix_tia-check-floorplan-early-bad GROUP_VIEWS=build/tia_group/views_placed
 step top_early signoff run signoff/roubaix_tia.toml -j 4 --early build/roubaix_tia/synth.v --out "$out/top_early"
 
 # mutants

@@ -234,3 +234,107 @@ proc report_paths {stage {count 20}} {
     close $channel
     report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 3 >> $file
 }
+
+# layout stages
+# Settings read below come from the level's settings, as globals.
+proc open_layout {} {
+    set ::clock_tree_built 1
+    read_sdc $::flow_sdc
+    set_parasitics $::layout_corners $::capacitance_scale
+    set_routing
+    set_routing_layers -signal $::routing_signal_layers -clock $::cts_clock_layers
+    set_dont_use $::kit_dont_use
+}
+
+proc report_corner_slack {label} {
+    foreach corner $::layout_corners {
+        puts "$label, $corner: setup [worst_slack -max -corner $corner] ns, hold [worst_slack -min -corner $corner] ns"
+    }
+}
+
+# antenna diodes and fill after global routing
+proc finish_global_route {} {
+    repair_antennas $::route_antenna_diode -iterations $::route_antenna_iterations -ratio_margin $::route_antenna_margin
+    check_placement
+    check_antennas -report_file $::build_dir/reports/global_route_antennas.txt
+
+    filler_placement $::route_fill_cells
+    check_placement
+    global_connect
+}
+
+# Detailed route, then rounds of antenna repair. A diode needs a free site, so the fill is taken
+# out around each round. On routed wires the repair makes one pass a round.
+proc route_with_antenna_repair {} {
+    set route_args [list -output_drc $::build_dir/reports/route_drc.rpt -droute_end_iter $::route_end_iteration -verbose 1]
+    detailed_route {*}$route_args
+
+    set round 0
+    while {[check_antennas] > 0 && $round < $::route_antenna_rounds} {
+        remove_fillers
+        repair_antennas $::route_antenna_diode -iterations 1 -ratio_margin $::route_antenna_margin
+        detailed_placement
+        filler_placement $::route_fill_cells
+        check_placement
+        global_connect
+        detailed_route {*}$route_args
+        incr round
+    }
+    check_antennas -report_file $::build_dir/reports/route_antennas.txt
+}
+
+# Final database, DEF and netlist. They are written before extraction, which drops the router's
+# patches.
+proc write_final_design {} {
+    save_checkpoint final
+    write_def $::build_dir/final.def
+    set fill_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isFiller]} {
+            lappend fill_cells [[$inst getMaster] getName]
+        }
+    }
+    write_verilog -remove_cells [lsort -unique $fill_cells] $::build_dir/final.v
+}
+
+# extracted timing at every corner
+proc report_final_timing {} {
+    write_corner_parasitics $::build_dir/final $::finish_extraction_rules $::capacitance_scale
+    foreach corner $::layout_corners {
+        read_spef -corner $corner $::build_dir/final_$corner.spef
+    }
+
+    set channel [open $::build_dir/reports/final_timing.txt w]
+    foreach corner $::layout_corners {
+        puts $channel [format "%-5s setup wns %7.3f ns  tns %8.3f ns  hold wns %7.3f ns  tns %8.3f ns" $corner \
+            [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+            [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    }
+    close $channel
+    puts [exec cat $::build_dir/reports/final_timing.txt]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build_dir/reports/final_electrical.txt
+}
+
+# timing repair once the clock tree stands
+proc repair_after_clock_tree {} {
+    report_corner_slack "before repair"
+    repair_design
+    repair_timing -setup -setup_margin $::cts_setup_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $::cts_hold_margin -setup_margin $::cts_setup_margin
+    detailed_placement
+    check_placement
+    estimate_parasitics -placement
+    global_connect
+    report_corner_slack "after repair"
+}
+
+# Supply nets. The SRAMs' periphery (VDD!) and array (VDDARRAY!) supplies both join the core supply.
+proc connect_core_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
+    global_connect
+    set_voltage_domain -name CORE -power VDD -ground VSS
+}

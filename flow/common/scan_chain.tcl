@@ -87,6 +87,24 @@ proc scan_chain::is_first_stage {inst domains} {
     return [expr {[lindex [dict get $domains [[lindex $found 1] getName]] 0] ne [lindex [dict get $domains [$inst getName]] 0]}]
 }
 
+# A flop without a reset has its RESET_B tied high. Such a flop may not end a chain either, since
+# the scan output would then be unknown after reset in functional mode.
+proc scan_chain::has_reset {inst} {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    set found [driver [$iterm getNet]]
+    if {[lindex $found 0] eq "inst" && [string match sg13g2_tie* [[[lindex $found 1] getMaster] getName]]} {
+        return 0
+    }
+    return 1
+}
+
+proc scan_chain::may_end {inst domains} {
+    return [expr {[has_reset $inst] && ![is_first_stage $inst $domains]}]
+}
+
 proc scan_chain::net_of {iterm name} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -150,9 +168,12 @@ proc scan_chain::stitch {scan_in scan_out scan_enable port_order band} {
         error "no scan flops to stitch"
     }
 
-    # the last flop may not be a synchronizer's first stage
+    # the last flop needs a reset and may not be a synchronizer's first stage
     set last [expr {[llength $chain] - 1}]
-    for {set index $last} {$index >= 0 && [is_first_stage [lindex $chain $index] $domains]} {incr index -1} {}
+    for {set index $last} {$index >= 0 && ![may_end [lindex $chain $index] $domains]} {incr index -1} {}
+    if {$index < 0} {
+        error "no flop of the chain from $scan_in may end it"
+    }
     if {$index < $last} {
         set chain [concat [lrange $chain 0 [expr {$index - 1}]] [lrange $chain [expr {$index + 1}] end] [list [lindex $chain $index]]]
     }

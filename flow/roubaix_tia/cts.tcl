@@ -19,7 +19,7 @@ set db [ord::get_db]
 # scan_en reaches every scan flop and test_mode every clock mux, but the case analysis of the flow's
 # constraints hides their nets from repair. It is lifted while the nets are buffered, and the
 # constraints come back with the tree.
-unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_ports $place_held_inputs]
 estimate_parasitics -placement
 repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 detailed_placement
@@ -406,22 +406,10 @@ for {set step 0} {$step <= $cts_balance_steps} {incr step} {
 
 report_clock_latency -include_internal_latency > $build_dir/reports/cts_clock_latency.txt
 save_checkpoint cts_tree
-foreach corner $layout_corners {
-    puts "before repair, $corner: setup [worst_slack -max -corner $corner] ns, hold [worst_slack -min -corner $corner] ns"
-}
 
 # timing repair
-repair_design
-repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin
-detailed_placement
-check_placement
-estimate_parasitics -placement
-global_connect
+repair_after_clock_tree
 
-foreach corner $layout_corners {
-    puts "after repair, $corner: setup [worst_slack -max -corner $corner] ns, hold [worst_slack -min -corner $corner] ns"
-}
 set top_mean [mean_arrival $tap_sinks]
 set group_mean [expr {[mean_arrival $group_pins] + $internal_middle}]
 set channel [open $build_dir/reports/cts_balance.txt w]

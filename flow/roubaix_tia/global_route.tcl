@@ -6,12 +6,7 @@ source flow/roubaix_tia/reports.tcl
 
 read_checkpoint cts
 read_top_libraries $layout_corners
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-set_parasitics $layout_corners $capacitance_scale
-set_routing
-set_routing_layers -signal $routing_signal_layers -clock $cts_clock_layers
-set_dont_use $kit_dont_use
+open_layout
 
 # partition diodes
 # The partition's abstract carries no antenna figures, so every wire that ends on a partition
@@ -58,9 +53,7 @@ global_connect
 # global route
 global_route -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
-foreach corner $layout_corners {
-    puts "global route, $corner: setup [worst_slack -max -corner $corner] ns, hold [worst_slack -min -corner $corner] ns"
-}
+report_corner_slack "global route"
 
 # repair at global route
 global_route -start_incremental
@@ -70,19 +63,10 @@ repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_m
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_repair_congestion.rpt
 estimate_parasitics -global_routing
-foreach corner $layout_corners {
-    puts "after repair, $corner: setup [worst_slack -max -corner $corner] ns, hold [worst_slack -min -corner $corner] ns"
-}
+report_corner_slack "after repair"
 
-# antennas
-repair_antennas $route_antenna_diode -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
-check_placement
-check_antennas -report_file $build_dir/reports/global_route_antennas.txt
-
-# fill
-filler_placement $route_fill_cells
-check_placement
-global_connect
+# antennas and fill
+finish_global_route
 
 estimate_parasitics -global_routing
 save_checkpoint global_route

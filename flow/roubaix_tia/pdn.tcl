@@ -5,15 +5,8 @@ source flow/roubaix_tia/views.tcl
 read_checkpoint floorplan
 
 # supply nets
-# The banks' periphery (VDD!) and array (VDDARRAY!) supplies both join the core supply. The pads'
-# own supplies were joined at the floorplan.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD!$}
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+# The pads' own supplies were joined at the floorplan.
+connect_core_supplies
 
 # core grid
 # A ring on TopMetal1 and TopMetal2 takes the supply pads. TopMetal2 straps cross the whole die,

@@ -14,8 +14,12 @@ roubaix_tia_group_views := $(addprefix $(roubaix_tia_group_dir)/,tia_group.lef \
     tia_group_slow_1p08V_125C.lib tia_group_typ_1p20V_25C.lib tia_group_fast_1p32V_m40C.lib)
 roubaix_tia_env := DESIGN_JSON=$(roubaix_tia_design) GROUP_VIEWS=$(GROUP_VIEWS) THREADS=$(THREADS)
 
+# design description less its bench
+build/roubaix_tia/stamps/design.key: FORCE
+	@$(TCLSH) flow/common/design_files.tcl $(roubaix_tia_design) -key $@
+
 # stages
-$(eval $(call stage,roubaix_tia,synth,build/roubaix_tia/synth.v,$(roubaix_tia_design) $(roubaix_tia_rtl) $(roubaix_tia_group_views) flow/roubaix_tia/synth.tcl $(roubaix_tia_flow),$(roubaix_tia_env) $(YOSYS) -c flow/roubaix_tia/synth.tcl))
+$(eval $(call stage,roubaix_tia,synth,build/roubaix_tia/synth.v,build/roubaix_tia/stamps/design.key $(roubaix_tia_rtl) $(roubaix_tia_group_views) flow/roubaix_tia/synth.tcl $(roubaix_tia_flow),$(roubaix_tia_env) $(YOSYS) -c flow/roubaix_tia/synth.tcl))
 $(eval $(call stage,roubaix_tia,floorplan,build/roubaix_tia/floorplan.odb,build/roubaix_tia/synth.v flow/roubaix_tia/floorplan.tcl $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/floorplan.tcl))
 $(eval $(call stage,roubaix_tia,pdn,build/roubaix_tia/pdn.odb,build/roubaix_tia/floorplan.odb flow/roubaix_tia/pdn.tcl $(roubaix_tia_flow),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/pdn.tcl))
 $(eval $(call stage,roubaix_tia,place,build/roubaix_tia/place.odb,build/roubaix_tia/pdn.odb flow/roubaix_tia/place.tcl $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/place.tcl))
@@ -24,7 +28,9 @@ $(eval $(call stage,roubaix_tia,cts,build/roubaix_tia/cts.odb,build/roubaix_tia/
 $(eval $(call stage,roubaix_tia,global_route,build/roubaix_tia/global_route.odb,build/roubaix_tia/cts.odb flow/roubaix_tia/global_route.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/global_route.tcl))
 $(eval $(call stage,roubaix_tia,route,build/roubaix_tia/route.odb,build/roubaix_tia/global_route.odb flow/roubaix_tia/route.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/route.tcl))
 roubaix_tia_final := build/roubaix_tia/final.odb build/roubaix_tia/final.def build/roubaix_tia/final.v build/roubaix_tia/final.spef
-$(eval $(call stage,roubaix_tia,finish,$(roubaix_tia_final),build/roubaix_tia/route.odb flow/roubaix_tia/finish.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/finish.tcl))
+# timing and electrical repair on the routed wires, extracted as sign-off extracts them
+$(eval $(call stage,roubaix_tia,eco,build/roubaix_tia/eco.odb,build/roubaix_tia/route.odb flow/roubaix_tia/eco.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/eco.tcl))
+$(eval $(call stage,roubaix_tia,finish,$(roubaix_tia_final),build/roubaix_tia/eco.odb flow/roubaix_tia/finish.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/finish.tcl))
 
 # GDS with the partitions' layout, seal ring and fill
 # The partition's layout comes from the folder of its views where that holds one, else from its
@@ -32,7 +38,7 @@ $(eval $(call stage,roubaix_tia,finish,$(roubaix_tia_final),build/roubaix_tia/ro
 roubaix_tia_python := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 roubaix_tia_group_gds := $(if $(wildcard $(roubaix_tia_group_dir)/tia_group.gds),$(roubaix_tia_group_dir)/tia_group.gds,build/tia_group/final.gds)
 roubaix_tia_gds = $(roubaix_tia_python) flow/roubaix_tia/gds.py build/roubaix_tia/final.def $(roubaix_tia_group_dir)/tia_group.lef $(roubaix_tia_group_gds) build/roubaix_tia/final.gds
-$(eval $(call stage,roubaix_tia,gds,build/roubaix_tia/final.gds,build/roubaix_tia/final.def $(roubaix_tia_group_gds) $(roubaix_tia_group_dir)/tia_group.lef flow/roubaix_tia/gds.py flow/roubaix_tia/stream.py,$(roubaix_tia_gds)))
+$(eval $(call stage,roubaix_tia,gds,build/roubaix_tia/final.gds,build/roubaix_tia/final.def $(roubaix_tia_group_gds) $(roubaix_tia_group_dir)/tia_group.lef flow/roubaix_tia/gds.py flow/roubaix_tia/stream.py flow/common/stream.py,$(roubaix_tia_gds)))
 
 # hand-off views: GDS, netlist, SPEF, constraints, and an abstract with one Liberty view a corner,
 # each corner in a session of its own
@@ -48,11 +54,30 @@ roubaix_tia-views: $(roubaix_tia_handoff) build/roubaix_tia/final.gds
 	ls -l build/roubaix_tia/handoff
 
 # checks
-.PHONY: roubaix_tia-check-floorplan roubaix_tia-channels roubaix_tia-channels-bad roubaix_tia-early roubaix_tia-clean
+.PHONY: roubaix_tia-check-floorplan roubaix_tia-check-floorplan-bad roubaix_tia-check-floorplan-early roubaix_tia-check-floorplan-early-bad roubaix_tia-channels roubaix_tia-channels-bad roubaix_tia-early roubaix_tia-clean
 
-roubaix_tia-check-floorplan: build/roubaix_tia/place.odb
-	CHECK_DB=build/roubaix_tia/global_place.odb CHECK_TARGETS=flow/roubaix_tia/targets.tcl LEVEL=roubaix_tia $(roubaix_tia_env) \
+roubaix_tia-check-floorplan: build/roubaix_tia/scan.odb
+	CHECK_DB=build/roubaix_tia/scan.odb CHECK_START_DB=build/roubaix_tia/pdn.odb CHECK_TARGETS=flow/roubaix_tia/targets.tcl LEVEL=roubaix_tia $(roubaix_tia_env) \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/roubaix_tia/reports/check_floorplan.txt
+
+# The check must refuse each copy of the targets with one wrong value.
+roubaix_tia-check-floorplan-bad: build/roubaix_tia/scan.odb
+	for case in narrow_channel result_port_west swapped_chain; do \
+	    ! CHECK_DB=build/roubaix_tia/scan.odb CHECK_START_DB=build/roubaix_tia/pdn.odb CHECK_TARGETS=tests/cases/roubaix_tia_targets_$$case.tcl LEVEL=roubaix_tia $(roubaix_tia_env) \
+	        $(OPENROAD) scripts/check_floorplan.tcl || exit 1; \
+	done 2>&1 | tee build/roubaix_tia/reports/check_floorplan_bad.txt
+
+# Before scan, as in CI, which does not lay out the top: everything but the chains.
+roubaix_tia_before_scan := target_scan_chains target_scan_clock_order target_scan_end target_partition_chains
+roubaix_tia-check-floorplan-early: build/roubaix_tia/pdn.odb
+	CHECK_DB=build/roubaix_tia/pdn.odb CHECK_START_DB=build/roubaix_tia/pdn.odb CHECK_LEAVE_OUT="$(roubaix_tia_before_scan)" CHECK_TARGETS=flow/roubaix_tia/targets.tcl LEVEL=roubaix_tia $(roubaix_tia_env) \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/roubaix_tia/reports/check_floorplan_early.txt
+
+roubaix_tia-check-floorplan-early-bad: build/roubaix_tia/pdn.odb
+	for case in narrow_channel result_port_west; do \
+	    ! CHECK_DB=build/roubaix_tia/pdn.odb CHECK_START_DB=build/roubaix_tia/pdn.odb CHECK_LEAVE_OUT="$(roubaix_tia_before_scan)" CHECK_TARGETS=tests/cases/roubaix_tia_targets_$$case.tcl LEVEL=roubaix_tia $(roubaix_tia_env) \
+	        $(OPENROAD) scripts/check_floorplan.tcl || exit 1; \
+	done 2>&1 | tee build/roubaix_tia/reports/check_floorplan_early_bad.txt
 
 roubaix_tia-channels: build/roubaix_tia/floorplan.odb
 	CHECK_DB=build/roubaix_tia/floorplan.odb $(roubaix_tia_env) \

@@ -111,4 +111,5 @@ set place_reweight_overflow {79 63}
 set place_slew_margin 20
 set place_cap_margin 20
 set place_setup_margin 0.05
+set place_held_inputs {test_mode scan_en}
 

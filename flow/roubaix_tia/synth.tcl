@@ -1,6 +1,7 @@
 yosys -import
 package require json
 source flow/common/kit.tcl
+source flow/common/synth_map.tcl
 source flow/roubaix_tia/settings.tcl
 source flow/roubaix_tia/views.tcl
 
@@ -54,26 +55,9 @@ splitnets
 yosys rename -wire t:*DFF*
 opt_clean -purge
 
-# flops
+# flops and logic
 set cell_liberty [kit_cell_liberty $synth_corner]
-set dont_use_args {}
-foreach cell $kit_dont_use {
-    lappend dont_use_args -dont_use $cell
-}
-dfflibmap -liberty $cell_liberty {*}$dont_use_args
-opt
-
-# logic
-setundef -zero
-set constraints [open $build_dir/abc.constr w]
-puts $constraints "set_driving_cell $synth_abc_driver"
-puts $constraints "set_load $synth_abc_load_ff"
-close $constraints
-set channel [open flow/common/abc_delay.script]
-set abc_script +[string map {" " ,} [join [split [string trim [read $channel]] \n] \;]]
-close $channel
-abc -script $abc_script -liberty $cell_liberty {*}$dont_use_args \
-    -constr $build_dir/abc.constr -D $synth_abc_period_ps
+map_to_cells $cell_liberty
 opt_clean -purge
 yosys rename -enumerate -pattern _%_ t:sg13g2_*
 flatten

@@ -69,22 +69,9 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
-foreach corner $layout_corners {
-    puts "before repair, $corner: setup [worst_slack -max -corner $corner] ns, hold [worst_slack -min -corner $corner] ns"
-}
 
 # timing repair
-repair_design
-repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin
-detailed_placement
-check_placement
-estimate_parasitics -placement
-global_connect
-
-foreach corner $layout_corners {
-    puts "after repair, $corner: setup [worst_slack -max -corner $corner] ns, hold [worst_slack -min -corner $corner] ns"
-}
+repair_after_clock_tree
 report_stage cts
 report_clock_insertion cts
 report_paths cts

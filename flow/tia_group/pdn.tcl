@@ -4,14 +4,7 @@ source flow/common/openroad.tcl
 read_checkpoint scan
 
 # supply nets
-# The SRAMs' periphery (VDD!) and array (VDDARRAY!) supplies both join the core supply.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD!$}
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+connect_core_supplies
 
 # core grid
 # Metal1 rails under the rows, joined straight to TopMetal1 straps, which are the partition's supply

@@ -9,26 +9,30 @@ tia_group_views := build/tia_group/views/tia_group.lef \
     build/tia_group/views/tia_group_typ_1p20V_25C.lib \
     build/tia_group/views/tia_group_fast_1p32V_m40C.lib
 
+# design description less its bench
+build/tia_group/stamps/design.key: FORCE
+	@$(TCLSH) flow/common/design_files.tcl $(tia_group_design) -key $@
+
 # stages
 tia_group_synth = DESIGN_JSON=$(tia_group_design) $(YOSYS) -c flow/tia_group/synth.tcl
-$(eval $(call stage,tia_group,synth,build/tia_group/synth.v,$(tia_group_design) $(tia_group_rtl) flow/tia_group/synth.tcl flow/tia_group/settings.tcl $(SYNTH_COMMON),$(tia_group_synth)))
+$(eval $(call stage,tia_group,synth,build/tia_group/synth.v,build/tia_group/stamps/design.key $(tia_group_rtl) flow/tia_group/synth.tcl flow/tia_group/settings.tcl $(SYNTH_COMMON),$(tia_group_synth)))
 $(eval $(call stage,tia_group,floorplan,build/tia_group/floorplan.odb,build/tia_group/synth.v flow/tia_group/floorplan.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/floorplan.tcl))
 $(eval $(call stage,tia_group,scan,build/tia_group/scan.odb,build/tia_group/floorplan.odb flow/tia_group/scan.tcl flow/common/scan_chain.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/scan.tcl))
 $(eval $(call stage,tia_group,pdn,build/tia_group/pdn.odb,build/tia_group/scan.odb flow/tia_group/pdn.tcl $(tia_group_flow),$(OPENROAD) flow/tia_group/pdn.tcl))
 $(eval $(call stage,tia_group,place,build/tia_group/place.odb,build/tia_group/pdn.odb flow/tia_group/place.tcl flow/common/scan_chain.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/place.tcl))
 
 $(eval $(call stage,tia_group,cts,build/tia_group/cts.odb,build/tia_group/place.odb flow/tia_group/cts.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/cts.tcl))
-$(eval $(call stage,tia_group,global_route,build/tia_group/global_route.odb,build/tia_group/cts.odb flow/tia_group/global_route.tcl flow/tia_group/buffer_chains.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/global_route.tcl))
+$(eval $(call stage,tia_group,global_route,build/tia_group/global_route.odb,build/tia_group/cts.odb flow/tia_group/global_route.tcl flow/common/buffer_chains.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/global_route.tcl))
 $(eval $(call stage,tia_group,route,build/tia_group/route.odb,build/tia_group/global_route.odb flow/tia_group/route.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/route.tcl))
 tia_group_final := build/tia_group/final.odb build/tia_group/final.def build/tia_group/final.v build/tia_group/final.spef \
     $(foreach corner,$(tia_group_corners),build/tia_group/final_$(corner).spef)
 # timing repair on the routed wires, extracted as sign-off extracts them
-$(eval $(call stage,tia_group,eco,build/tia_group/eco.odb,build/tia_group/route.odb flow/tia_group/eco.tcl flow/tia_group/buffer_chains.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/eco.tcl))
+$(eval $(call stage,tia_group,eco,build/tia_group/eco.odb,build/tia_group/route.odb flow/tia_group/eco.tcl flow/common/eco.tcl flow/common/buffer_chains.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/eco.tcl))
 $(eval $(call stage,tia_group,finish,$(tia_group_final),build/tia_group/eco.odb flow/tia_group/finish.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/finish.tcl))
 
 # GDS, streamed in KLayout with the kit's layouts and the platform's layer map
 tia_group_python := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-$(eval $(call stage,tia_group,gds,build/tia_group/final.gds,build/tia_group/final.def $(tia_group_design) flow/tia_group/stream.py,$(tia_group_python) flow/tia_group/stream.py $(tia_group_design) build/tia_group/final.def build/tia_group/final.gds))
+$(eval $(call stage,tia_group,gds,build/tia_group/final.gds,build/tia_group/final.def $(tia_group_design) flow/tia_group/stream.py flow/common/stream.py,$(tia_group_python) flow/tia_group/stream.py $(tia_group_design) build/tia_group/final.def build/tia_group/final.gds))
 
 # abstract of the placed partition, one corner a session
 # CI synthesizes the top against it, since the routed views take over an hour to build.

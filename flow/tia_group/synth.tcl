@@ -1,6 +1,7 @@
 yosys -import
 package require json
 source flow/common/kit.tcl
+source flow/common/synth_map.tcl
 source flow/tia_group/settings.tcl
 
 set channel [open $design_json]
@@ -47,28 +48,8 @@ splitnets
 yosys rename -wire t:*DFF*
 opt_clean -purge
 
-# flops
-set dont_use_args {}
-foreach cell $kit_dont_use {
-    lappend dont_use_args -dont_use $cell
-}
-dfflibmap -liberty $cell_liberty {*}$dont_use_args
-opt
-
-# logic
-# The delay script maps for the clock period (map -B with buffering and sizing); the default
-# script gives much slower logic on this kit.
-setundef -zero
-set constraints [open $build_dir/abc.constr w]
-puts $constraints "set_driving_cell $synth_abc_driver"
-puts $constraints "set_load $synth_abc_load_ff"
-close $constraints
-# The script goes inline, because ABC fills in the delay target {D} only there.
-set channel [open flow/common/abc_delay.script]
-set abc_script +[string map {" " ,} [join [split [string trim [read $channel]] \n] \;]]
-close $channel
-abc -script $abc_script -liberty $cell_liberty {*}$dont_use_args \
-    -constr $build_dir/abc.constr -D $synth_abc_period_ps
+# flops and logic
+map_to_cells $cell_liberty
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$kit_tie_high -locell {*}$kit_tie_low

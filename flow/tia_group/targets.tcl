@@ -35,6 +35,7 @@ set target_supply_pin_layer TopMetal1
 # scan: one chain through every scan flop, a lockup latch at each change of clock tree
 set target_scan_chains {{scan_in scan_out}}
 set target_scan_clock_order {cap_clk core_clk}
+set target_scan_end {reset 1 refused {}}
 
 # routing layers of signals and of the grid
 set target_routing_top_layer Metal5
