@@ -101,41 +101,106 @@ module merge4
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      head_valid[g] = fill[g] != '0;
       in_write[g] = in_valid[g] & ~flush[g];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue <= '0;
-      fill <= '0;
-    end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        if (flush[g]) begin
-          fill[g] <= '0;
+  // Every queue register gets its next value both with and without a release,
+  // and the release, which settles last in the loop, only picks one.
+  logic [GROUPS-1:0][DEPTH-1:0][ENTRY_BITS-1:0]  keep_entry;
+  logic [GROUPS-1:0][DEPTH-1:0][ENTRY_BITS-1:0]  shift_entry;
+  logic [GROUPS-1:0][FILL_BITS-1:0]              keep_fill;
+  logic [GROUPS-1:0][FILL_BITS-1:0]              shift_fill;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      keep_fill[g] = fill[g] + FILL_BITS'(in_write[g]);
+      shift_fill[g] = fill[g] - FILL_BITS'(1) + FILL_BITS'(in_write[g]);
+      for (int i = 0; i < DEPTH; i++) begin
+        if (in_write[g] && fill[g] == FILL_BITS'(i)) begin
+          keep_entry[g][i] = in_entry[g];
         end else begin
-          fill[g] <= fill[g] - FILL_BITS'(release_now[g]) + FILL_BITS'(in_write[g]);
+          keep_entry[g][i] = queue[g][i];
         end
-        for (int i = 0; i < DEPTH; i++) begin
-          if (in_write[g] && (fill[g] - FILL_BITS'(release_now[g])) == FILL_BITS'(i)) begin
-            queue[g][i] <= in_entry[g];
-          end else if (release_now[g] && i < DEPTH - 1) begin
-            queue[g][i] <= queue[g][(i + 1) % DEPTH];
-          end
+        if (in_write[g] && (fill[g] - FILL_BITS'(1)) == FILL_BITS'(i)) begin
+          shift_entry[g][i] = in_entry[g];
+        end else if (i < DEPTH - 1) begin
+          shift_entry[g][i] = queue[g][(i + 1) % DEPTH];
+        end else begin
+          shift_entry[g][i] = queue[g][i];
         end
       end
     end
   end
 
+  // head_valid is fill != 0, kept in a flop of its own to start the loop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue <= '0;
+      fill <= '0;
+      head_valid <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (flush[g]) begin
+          fill[g] <= '0;
+          head_valid[g] <= 1'b0;
+        end else if (release_now[g]) begin
+          fill[g] <= shift_fill[g];
+          head_valid[g] <= shift_fill[g] != '0;
+        end else begin
+          fill[g] <= keep_fill[g];
+          head_valid[g] <= keep_fill[g] != '0;
+        end
+        queue[g] <= release_now[g] ? shift_entry[g] : keep_entry[g];
+      end
+    end
+  end
+
   // next cycle's head, without and with a release now
+  // Both times are formed one cycle ahead and registered, so the pairwise
+  // compares start from flops instead of from a select on fill. The edge that
+  // in_entry takes at this clock is still on the partition's port here.
   logic [GROUPS-1:0][TIME_BITS-1:0]  stay_time;
   logic [GROUPS-1:0][TIME_BITS-1:0]  move_time;
+  logic [GROUPS-1:0][TIME_BITS-1:0]  stay_unreleased;
+  logic [GROUPS-1:0][TIME_BITS-1:0]  move_unreleased;
+  logic [GROUPS-1:0][TIME_BITS-1:0]  stay_released;
+  logic [GROUPS-1:0][TIME_BITS-1:0]  move_released;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      stay_time[g] = head_valid[g] ? queue[g][0][TIME_BITS-1:0] : in_entry[g][TIME_BITS-1:0];
-      move_time[g] = (fill[g] > FILL_BITS'(1)) ? queue[g][1][TIME_BITS-1:0] : in_entry[g][TIME_BITS-1:0];
+      if (!flush[g] && keep_fill[g] != '0) begin
+        stay_unreleased[g] = keep_entry[g][0][TIME_BITS-1:0];
+      end else begin
+        stay_unreleased[g] = ev_time[g];
+      end
+      if (!flush[g] && keep_fill[g] > FILL_BITS'(1)) begin
+        move_unreleased[g] = keep_entry[g][1][TIME_BITS-1:0];
+      end else begin
+        move_unreleased[g] = ev_time[g];
+      end
+      if (!flush[g] && shift_fill[g] != '0) begin
+        stay_released[g] = shift_entry[g][0][TIME_BITS-1:0];
+      end else begin
+        stay_released[g] = ev_time[g];
+      end
+      if (!flush[g] && shift_fill[g] > FILL_BITS'(1)) begin
+        move_released[g] = shift_entry[g][1][TIME_BITS-1:0];
+      end else begin
+        move_released[g] = ev_time[g];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stay_time <= '0;
+      move_time <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        stay_time[g] <= release_now[g] ? stay_released[g] : stay_unreleased[g];
+        move_time[g] <= release_now[g] ? move_released[g] : move_unreleased[g];
+      end
     end
   end
 
@@ -309,9 +374,15 @@ module merge4
   // Released keys never decrease, each group sends in time order, and no edge
   // that a group sends lies below the watermark bound that the merge took from
   // it in the cycle before.
+  // The checks start once our own reset has acted, because a chip that starts
+  // without a reset runs from power-up values in the queues and the last
+  // released time. Synthesis drops the flag with the assertions.
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       if ((|release_now) && last_valid) begin
         assert (time_not_after(rel_time, selected[TIME_BITS-1:0]));
         assert (selected[TIME_BITS-1:0] != rel_time || {selected_group, selected[PIN_BIT]} >= rel_pin);

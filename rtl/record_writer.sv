@@ -54,11 +54,19 @@ module record_writer
     assign window_present[p] = chk_valid & window_enable & (|chk_masks[WINDOW_LIMIT*p +: WINDOW_LIMIT]);
   end
 
+  // The window records are counted as a tree of pairs, not one chain of adds.
+  logic [PINS/2-1:0][1:0]      pair_records;
+  logic [PINS/4-1:0][2:0]      quad_records;
+
   always_comb begin
-    record_total = EDGE_RECORD_BITS'(trace_present) + EDGE_RECORD_BITS'(width_present);
-    for (int p = 0; p < PINS; p++) begin
-      record_total = record_total + EDGE_RECORD_BITS'(window_present[p]);
+    for (int i = 0; i < PINS / 2; i++) begin
+      pair_records[i] = 2'(window_present[2 * i]) + 2'(window_present[2 * i + 1]);
     end
+    for (int i = 0; i < PINS / 4; i++) begin
+      quad_records[i] = 3'(pair_records[2 * i]) + 3'(pair_records[2 * i + 1]);
+    end
+    record_total = EDGE_RECORD_BITS'(quad_records[0]) + EDGE_RECORD_BITS'(quad_records[1])
+                 + EDGE_RECORD_BITS'(2'(trace_present) + 2'(width_present));
   end
 
   // queue room
@@ -74,7 +82,7 @@ module record_writer
   // arrivals, so the first record of an edge always finds room.
   assign queue_room = QUEUE_COUNT_BITS'(RECORD_QUEUE_DEPTH) - queue_count + QUEUE_COUNT_BITS'(queue_leaving);
   assign admitted = (QUEUE_COUNT_BITS'(record_total) > queue_room) ? EDGE_RECORD_BITS'(queue_room) : record_total;
-  assign edge_write = record_total != '0;
+  assign edge_write = trace_present | width_present | (|window_present);
 
   // edge entries
   logic [TIME_BITS-1:0]        entry_time     [RECORD_QUEUE_DEPTH];
@@ -84,6 +92,7 @@ module record_writer
   logic                        entry_trace    [RECORD_QUEUE_DEPTH];
   logic                        entry_pulse    [RECORD_QUEUE_DEPTH];
   logic [MASK_BITS-1:0]        entry_masks    [RECORD_QUEUE_DEPTH];
+  logic [PINS-1:0]             entry_windows  [RECORD_QUEUE_DEPTH];
   logic [EDGE_RECORD_BITS-1:0] entry_records  [RECORD_QUEUE_DEPTH];
   logic [QUEUE_INDEX_BITS-1:0] write_pointer;
   logic [QUEUE_INDEX_BITS-1:0] read_pointer;
@@ -97,6 +106,7 @@ module record_writer
       entry_trace[write_pointer] <= trace_present;
       entry_pulse[write_pointer] <= width_present;
       entry_masks[write_pointer] <= window_enable ? chk_masks : '0;
+      entry_windows[write_pointer] <= window_present;
       entry_records[write_pointer] <= admitted;
     end
   end
@@ -127,9 +137,7 @@ module record_writer
   assign head_masks = entry_masks[read_pointer];
   assign head_records = entry_records[read_pointer];
 
-  for (genvar p = 0; p < PINS; p++) begin : head_window_records
-    assign head_windows[p] = |head_masks[WINDOW_LIMIT*p +: WINDOW_LIMIT];
-  end
+  assign head_windows = entry_windows[read_pointer];
 
   // record order: trace, pulse width, own pin, then the other pins upwards
   assign head_others = head_windows & ~(PINS'(1) << head_pin);
@@ -142,6 +150,8 @@ module record_writer
   logic                   choose_other;
   logic [2:0]             other_pin;
   logic [2:0]             record_pin;
+  logic [WINDOW_LIMIT-1:0] own_masks;
+  logic [WINDOW_LIMIT-1:0] record_masks;
   logic [RECORD_BITS-1:0] record_next;
 
   assign choose_edge_record = head_choice[0] | head_choice[1];
@@ -158,13 +168,26 @@ module record_writer
 
   assign record_pin = choose_other ? other_pin : head_pin;
 
+  // The masks are picked by the one-hot choice itself, so they need not wait
+  // for the chosen pin's number.
+  assign own_masks = head_masks[WINDOW_LIMIT*head_pin +: WINDOW_LIMIT];
+
+  always_comb begin
+    record_masks = choose_other ? '0 : own_masks;
+    for (int p = 0; p < PINS; p++) begin
+      if (head_choice[3 + p]) begin
+        record_masks = record_masks | head_masks[WINDOW_LIMIT*p +: WINDOW_LIMIT];
+      end
+    end
+  end
+
   always_comb begin
     record_next = '0;
     record_next[63:62] = {head_choice[0], head_choice[1]};
     record_next[61:59] = record_pin;
     record_next[58] = head_rising;
     record_next[57] = choose_other;
-    record_next[56:51] = choose_edge_record ? '0 : head_masks[WINDOW_LIMIT*record_pin +: WINDOW_LIMIT];
+    record_next[56:51] = choose_edge_record ? '0 : record_masks;
     record_next[50:49] = choose_edge_record ? head_width : '0;
     record_next[TIME_BITS-1:0] = head_time;
   end
@@ -251,15 +274,31 @@ module record_writer
   end
 
   // counters
+  // bank counter step, split at bit 16 with the carry from an AND of the lower half
+  function automatic logic [31:0] count_step(input logic [31:0] count, input logic step);
+    logic carry;
+    carry = step & (&count[15:0]);
+    return {count[31:16] + 16'(carry), count[15:0] + 16'(step)};
+  endfunction
+
+  // The bank counters take their increments from a register, one cycle after
+  // the write or drop, to keep the bank state off their 32-bit carries.
+  logic  counted_write;
+  logic  counted_drop;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      counted_write <= 1'b0;
+      counted_drop <= 1'b0;
       record_count <= '0;
       drop_queue <= '0;
       drop_bank <= '0;
     end else begin
-      record_count <= record_count + 32'(bank_write);
+      counted_write <= bank_write;
+      counted_drop <= bank_drop;
+      record_count <= count_step(record_count, counted_write);
       drop_queue <= drop_queue + 32'(queue_dropped);
-      drop_bank <= drop_bank + 32'(bank_drop);
+      drop_bank <= count_step(drop_bank, counted_drop);
     end
   end
 

@@ -132,10 +132,16 @@ module result_port
 
   assign byte_source = {sending, byte_index, sending ? drain_data : '0};
 
+  // The check starts with the first reset, since power-up values are not judged.
+  bit                      checks_armed = 1'b0;
+
   always_ff @(posedge core_clk) begin
     byte_source_before <= byte_source;
     res_edge_before <= res_edge_next;
-    if (rst_n && res_edge_before) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && rst_n && res_edge_before) begin
       assert (byte_source == byte_source_before);
     end
   end

@@ -80,6 +80,9 @@ module top_regs
   logic                    group_wait;
   logic [1:0]              group_select;
   logic [TIMEOUT_BITS-1:0] wait_count;
+  logic                    request_taken;
+
+  assign request_taken = bus_req && !top_access && !group_wait && !(|cfg_req);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,7 +94,7 @@ module top_regs
     end else begin
       top_access <= 1'b0;
       cfg_req <= '0;
-      if (bus_req && !top_access && !group_wait && !(|cfg_req)) begin
+      if (request_taken) begin
         request_we <= bus_we;
         request_address <= bus_addr;
         request_wdata <= bus_wdata;
@@ -126,27 +129,75 @@ module top_regs
   end
 
   // top address decode
-  logic  window_space;
-  logic  top_known;
+  // We decode the bus address as the request is taken, so the register
+  // read in the next cycle is only an AND-OR of one-hot selects.
+  localparam int READ_SOURCES = 25;
+
+  logic                     window_space;
+  logic                     top_known;
+  logic                     address_known;
+  logic [READ_SOURCES-1:0]  read_select;
+  logic [READ_SOURCES-1:0]  select_next;
 
   always_comb begin
-    window_space = request_address[12:7] == 6'b000010;
-    top_known = window_space;
-    if (request_address[12:10] == 3'b000) begin
-      case (request_address[9:0])
+    address_known = bus_addr[12:7] == 6'b000010;
+    if (bus_addr[12:10] == 3'b000) begin
+      case (bus_addr[9:0])
         ID_ADDRESS, CTRL_ADDRESS, STATUS_ADDRESS, CHIP_TIME_LO_ADDRESS,
         CHIP_TIME_HI_ADDRESS, CHIP_STEP_ADDRESS, EDGE_COUNT_ADDRESS,
         RECORD_COUNT_ADDRESS, DROP_QUEUE_ADDRESS, DROP_BANK_ADDRESS,
         RESTART_COUNT_ADDRESS, SNAPSHOT_ADDRESS, SNAP_EDGES_ADDRESS,
         SNAP_CYCLES_ADDRESS: begin
-          top_known = 1'b1;
+          address_known = 1'b1;
         end
         default: begin
-          if (request_address[9:4] == 6'h01) begin
-            top_known = request_address[3:0] <= 4'hB;
+          if (bus_addr[9:4] == 6'h01) begin
+            address_known = bus_addr[3:0] <= 4'hB;
           end
         end
       endcase
+    end
+
+    select_next = '0;
+    case (bus_addr[9:0])
+      ID_ADDRESS: select_next[0] = 1'b1;
+      CTRL_ADDRESS: select_next[1] = 1'b1;
+      STATUS_ADDRESS: select_next[2] = 1'b1;
+      CHIP_TIME_LO_ADDRESS: select_next[3] = 1'b1;
+      CHIP_TIME_HI_ADDRESS: select_next[4] = 1'b1;
+      CHIP_STEP_ADDRESS: select_next[5] = 1'b1;
+      EDGE_COUNT_ADDRESS: select_next[6] = 1'b1;
+      RECORD_COUNT_ADDRESS: select_next[7] = 1'b1;
+      DROP_QUEUE_ADDRESS: select_next[8] = 1'b1;
+      DROP_BANK_ADDRESS: select_next[9] = 1'b1;
+      RESTART_COUNT_ADDRESS: select_next[10] = 1'b1;
+      SNAP_EDGES_ADDRESS: select_next[11] = 1'b1;
+      SNAP_CYCLES_ADDRESS: select_next[12] = 1'b1;
+      10'h010: select_next[13] = 1'b1;
+      10'h011: select_next[14] = 1'b1;
+      10'h012: select_next[15] = 1'b1;
+      10'h013: select_next[16] = 1'b1;
+      10'h014: select_next[17] = 1'b1;
+      10'h015: select_next[18] = 1'b1;
+      10'h016: select_next[19] = 1'b1;
+      10'h017: select_next[20] = 1'b1;
+      10'h018: select_next[21] = 1'b1;
+      10'h019: select_next[22] = 1'b1;
+      10'h01A: select_next[23] = 1'b1;
+      10'h01B: select_next[24] = 1'b1;
+      default: select_next = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_space <= 1'b0;
+      top_known <= 1'b1;
+      read_select <= READ_SOURCES'(1);
+    end else if (request_taken) begin
+      window_space <= bus_addr[12:7] == 6'b000010;
+      top_known <= address_known;
+      read_select <= select_next;
     end
   end
 
@@ -215,38 +266,34 @@ module top_regs
   assign window_enable = ctrl[6];
 
   // top read data
-  logic [31:0]  top_rdata;
+  logic [READ_SOURCES-1:0][31:0]  read_source;
+  logic [31:0]                    top_rdata;
+
+  assign read_source[0] = CHIP_ID;
+  assign read_source[1] = {25'd0, ctrl};
+  assign read_source[2] = {16'd0, drained, ~clock_enabled, merged, running};
+  assign read_source[3] = chip_time[31:0];
+  assign read_source[4] = {24'd0, chip_time_high};
+  assign read_source[5] = {16'd0, chip_step};
+  assign read_source[6] = edge_count;
+  assign read_source[7] = record_count;
+  assign read_source[8] = drop_queue;
+  assign read_source[9] = drop_bank;
+  assign read_source[10] = restart_count;
+  assign read_source[11] = snap_edges;
+  assign read_source[12] = snap_cycles;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : group_sources
+    assign read_source[13 + g] = offset[g];
+    assign read_source[17 + 2 * g] = anchor_time[g][31:0];
+    assign read_source[18 + 2 * g] = {24'd0, anchor_time[g][TIME_BITS-1:32]};
+  end
 
   always_comb begin
-    top_rdata = reg_rdata;
-    case (request_address[9:0])
-      ID_ADDRESS: top_rdata = CHIP_ID;
-      CTRL_ADDRESS: top_rdata = {25'd0, ctrl};
-      STATUS_ADDRESS: top_rdata = {16'd0, drained, ~clock_enabled, merged, running};
-      CHIP_TIME_LO_ADDRESS: top_rdata = chip_time[31:0];
-      CHIP_TIME_HI_ADDRESS: top_rdata = {24'd0, chip_time_high};
-      CHIP_STEP_ADDRESS: top_rdata = {16'd0, chip_step};
-      EDGE_COUNT_ADDRESS: top_rdata = edge_count;
-      RECORD_COUNT_ADDRESS: top_rdata = record_count;
-      DROP_QUEUE_ADDRESS: top_rdata = drop_queue;
-      DROP_BANK_ADDRESS: top_rdata = drop_bank;
-      RESTART_COUNT_ADDRESS: top_rdata = restart_count;
-      SNAP_EDGES_ADDRESS: top_rdata = snap_edges;
-      SNAP_CYCLES_ADDRESS: top_rdata = snap_cycles;
-      10'h010: top_rdata = offset[0];
-      10'h011: top_rdata = offset[1];
-      10'h012: top_rdata = offset[2];
-      10'h013: top_rdata = offset[3];
-      10'h014: top_rdata = anchor_time[0][31:0];
-      10'h015: top_rdata = {24'd0, anchor_time[0][TIME_BITS-1:32]};
-      10'h016: top_rdata = anchor_time[1][31:0];
-      10'h017: top_rdata = {24'd0, anchor_time[1][TIME_BITS-1:32]};
-      10'h018: top_rdata = anchor_time[2][31:0];
-      10'h019: top_rdata = {24'd0, anchor_time[2][TIME_BITS-1:32]};
-      10'h01A: top_rdata = anchor_time[3][31:0];
-      10'h01B: top_rdata = {24'd0, anchor_time[3][TIME_BITS-1:32]};
-      default: top_rdata = reg_rdata;
-    endcase
+    top_rdata = (read_select == '0) ? reg_rdata : '0;
+    for (int i = 0; i < READ_SOURCES; i++) begin
+      top_rdata = top_rdata | ({32{read_select[i]}} & read_source[i]);
+    end
   end
 
   // answers

@@ -32,6 +32,17 @@ module window_array
   output logic [PINS*WINDOW_LIMIT-1:0]  chk_masks
 );
 
+  // Unsigned compare of two bounds, from 8-bit compares joined at the top.
+  function automatic logic bound_below(input logic [BOUND_BITS-1:0] value, input logic [BOUND_BITS-1:0] limit);
+    logic [2:0] less;
+    logic [2:0] equal;
+    for (int i = 0; i < 3; i++) begin
+      less[i] = value[8*i +: 8] < limit[8*i +: 8];
+      equal[i] = value[8*i +: 8] == limit[8*i +: 8];
+    end
+    return less[2] | (equal[2] & (less[1] | (equal[1] & less[0])));
+  endfunction
+
   // register space 0x100 to 0x17F
   logic       window_space;
   logic [2:0] register_pin;
@@ -41,20 +52,45 @@ module window_array
   assign register_pin = reg_addr[6:4];
   assign register_offset = reg_addr[3:0];
 
+  // decoded write
+  // A write lands one cycle after the bus presents it. The decode of the
+  // bus address would otherwise reach the enables of every window register
+  // in the same cycle.
+  logic [PINS-1:0]                       reference_write;
+  logic [PINS-1:0][WINDOWS_PER_PIN-1:0]  control_write;
+  logic [PINS-1:0][WINDOWS_PER_PIN-1:0]  bound_write;
+  logic [BOUND_BITS-1:0]                 write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_write <= '0;
+      control_write <= '0;
+      bound_write <= '0;
+      write_data <= '0;
+    end else begin
+      for (int p = 0; p < PINS; p++) begin
+        reference_write[p] <= reg_write & window_space & (register_pin == 3'(p)) & (register_offset == 4'd0);
+        for (int w = 0; w < WINDOWS_PER_PIN; w++) begin
+          control_write[p][w] <= reg_write & window_space & (register_pin == 3'(p)) & (register_offset == 4'(2 * w + 1));
+          bound_write[p][w] <= reg_write & window_space & (register_pin == 3'(p)) & (register_offset == 4'(2 * w + 2));
+        end
+      end
+      if (reg_write) begin
+        write_data <= reg_wdata[BOUND_BITS-1:0];
+      end
+    end
+  end
+
   logic [2:0]            reference_pin  [PINS];
   logic [5:0]            window_control [PINS][WINDOWS_PER_PIN];
   logic [BOUND_BITS-1:0] window_bound   [PINS][WINDOWS_PER_PIN];
 
   for (genvar p = 0; p < PINS; p++) begin : pin_registers
-    logic pin_write;
-
-    assign pin_write = reg_write & window_space & (register_pin == 3'(p));
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         reference_pin[p] <= 3'(p ^ 1);
-      end else if (pin_write && register_offset == 4'd0) begin
-        reference_pin[p] <= reg_wdata[2:0];
+      end else if (reference_write[p]) begin
+        reference_pin[p] <= write_data[2:0];
       end
     end
 
@@ -64,11 +100,11 @@ module window_array
           window_control[p][w] <= '0;
           window_bound[p][w] <= '0;
         end else begin
-          if (pin_write && register_offset == 4'(2 * w + 1)) begin
-            window_control[p][w] <= reg_wdata[5:0];
+          if (control_write[p][w]) begin
+            window_control[p][w] <= write_data[5:0];
           end
-          if (pin_write && register_offset == 4'(2 * w + 2)) begin
-            window_bound[p][w] <= reg_wdata[BOUND_BITS-1:0];
+          if (bound_write[p][w]) begin
+            window_bound[p][w] <= write_data;
           end
         end
       end
@@ -110,8 +146,12 @@ module window_array
     end
   end
 
+  // upper time bits of the edge less one, for the distance test below
+  logic [TIME_BITS-BOUND_BITS-1:0] edge_high_less;
+
   always_ff @(posedge clk) begin
     edge_time <= rel_time;
+    edge_high_less <= rel_time[TIME_BITS-1:BOUND_BITS] - 1'b1;
     edge_pin <= rel_pin;
     edge_rising <= rel_pol;
     edge_width <= rel_width;
@@ -168,10 +208,21 @@ module window_array
         end
       end
 
+      // The distance is below 2^24 ps when the upper bits are equal with no
+      // borrow from the lower ones, or one apart with a borrow. We test that
+      // by equality rather than wait for the full 40-bit difference.
+      logic low_borrow;
+      logic high_equal;
+      logic high_next;
+
+      assign low_borrow = bound_below(edge_time[BOUND_BITS-1:0], stored_time[p][r][BOUND_BITS-1:0]);
+      assign high_equal = edge_time[TIME_BITS-1:BOUND_BITS] == stored_time[p][r][TIME_BITS-1:BOUND_BITS];
+      assign high_next = edge_high_less == stored_time[p][r][TIME_BITS-1:BOUND_BITS];
+
       always_ff @(posedge clk) begin
         distance_low[p][r] <= distance[BOUND_BITS-1:0];
-        distance_near[p][r] <= stored_valid[p][r] & (distance[TIME_BITS-1:BOUND_BITS] == '0);
-        distance_zero[p][r] <= stored_valid[p][r] & (distance == '0);
+        distance_near[p][r] <= stored_valid[p][r] & (low_borrow ? high_next : high_equal);
+        distance_zero[p][r] <= stored_valid[p][r] & (edge_time == stored_time[p][r]);
       end
     end
   end
@@ -292,7 +343,7 @@ module window_array
       assign main_check = (hold ? own_arrival : reference_arrival) & (|main_polarities) & pair_near[p][main_falling];
       assign tie_check = (hold ? reference_arrival : own_arrival) & (|tie_polarities) & pair_zero[p][tie_falling];
 
-      assign main_violated = main_check & (pair_low[p][main_falling] < window_bound[p][w]);
+      assign main_violated = main_check & bound_below(pair_low[p][main_falling], window_bound[p][w]);
       assign tie_violated = tie_check & (window_bound[p][w] != '0);
       assign violated[p][w] = enable & (main_violated | tie_violated);
     end
