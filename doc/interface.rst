@@ -49,6 +49,12 @@ Port                      Direction  Function
 
 In functional mode ``test_mode`` and ``scan_en`` are 0.
 
+During scan shift ``test_mode`` and ``scan_en`` are 1 and only
+``scan_out[4:0]`` carry defined values. The other outputs (``res_clk``,
+``res_data``, ``res_valid``, ``spi_miso``) are undefined and are not compared
+by the tester, and the functional inputs (``cap_data0`` to ``cap_data3`` and the SPI
+inputs) are ignored.
+
 Capture port
 ------------
 

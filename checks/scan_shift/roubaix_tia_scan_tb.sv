@@ -13,6 +13,25 @@ module roubaix_tia_scan_tb;
   logic [4:0]  scan_out;
   logic        done;
 
+  // functional inputs
+  logic [7:0]  cap_data0;
+  logic [7:0]  cap_data1;
+  logic [7:0]  cap_data2;
+  logic [7:0]  cap_data3;
+  logic        spi_sclk;
+  logic        spi_cs_n;
+  logic        spi_mosi;
+
+  shift_inputs #(
+    .WIDTH(35),
+    .PERIOD(40.0),
+    .SEED(32'h7a11_0002)
+  ) u_inputs (
+    .clock(clock),
+    .done(done),
+    .value({cap_data0, cap_data1, cap_data2, cap_data3, spi_sclk, spi_cs_n, spi_mosi})
+  );
+
   roubaix_tia dut (
     .core_clk(clock),
     .rst_n(1'b1),
@@ -20,16 +39,16 @@ module roubaix_tia_scan_tb;
     .cap_clk1(1'b0),
     .cap_clk2(1'b0),
     .cap_clk3(1'b0),
-    .cap_data0(8'h00),
-    .cap_data1(8'h00),
-    .cap_data2(8'h00),
-    .cap_data3(8'h00),
+    .cap_data0(cap_data0),
+    .cap_data1(cap_data1),
+    .cap_data2(cap_data2),
+    .cap_data3(cap_data3),
     .res_clk(),
     .res_data(),
     .res_valid(),
-    .spi_sclk(1'b0),
-    .spi_cs_n(1'b1),
-    .spi_mosi(1'b0),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
     .spi_miso(),
     .test_mode(1'b1),
     .scan_en(1'b1),
@@ -49,6 +68,7 @@ module roubaix_tia_scan_tb;
 
   initial begin
     wait (done);
+    u_inputs.verdict("cap_data0 to cap_data3, spi_sclk, spi_cs_n, spi_mosi", u_check.bits, u_check.failures);
     $finish;
   end
 

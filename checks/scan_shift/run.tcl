@@ -62,8 +62,29 @@ if {$level eq "roubaix_tia"} {
     lappend models $kit/sg13g2_io/verilog/sg13g2_io.v
 }
 
+# Bond pads are bare metal and have no model in the kit, so each type gets an empty module with
+# the pins that the netlist connects.
+set bond_pins {}
+foreach cell [dict get $modules $level] {
+    lassign $cell type name pins
+    if {[string match bondpad_* $type]} {
+        dict lappend bond_pins $type {*}[dict keys $pins]
+    }
+}
+if {[dict size $bond_pins] > 0} {
+    set handle [open $out/bond_pads.v w]
+    dict for {type pins} $bond_pins {
+        set pins [lsort -unique $pins]
+        puts $handle "module $type ([join $pins {, }]);"
+        puts $handle "  inout [join $pins {, }];"
+        puts $handle "endmodule"
+    }
+    close $handle
+    lappend models $out/bond_pads.v
+}
+
 # compile and run
-set bench [list $script_dir/${level}_scan_tb.sv $script_dir/scan_chain_check.sv]
+set bench [list $script_dir/${level}_scan_tb.sv $script_dir/scan_chain_check.sv $script_dir/shift_inputs.sv]
 if {[catch {exec iverilog -g2012 -DFUNCTIONAL -s ${level}_scan_tb -o $out/scan.vvp {*}$bench {*}$netlists {*}$models >& $out/compile.log}]} {
     puts [exec tail -n 20 $out/compile.log]
     fail "compilation failed, see $out/compile.log"
@@ -73,13 +94,17 @@ set handle [open $out/simulation.log]
 set lines [split [string trim [read $handle]] \n]
 close $handle
 foreach line $lines {
-    if {[regexp {^(chain \d+|  chain \d+)} $line]} {
+    if {[regexp {^(chain \d+|  chain \d+|functional inputs:)} $line]} {
         note $line
     }
 }
 note "runtime [expr {[clock seconds] - $start}] s"
 set verdict [lsearch -inline -regexp $lines {^SCAN SHIFT (PASS|FAIL)$}]
-if {$verdict eq "SCAN SHIFT PASS" && [lsearch -regexp $lines {: FAIL$}] < 0 && !$empty} {
+set inputs [lsearch -inline -regexp $lines {^functional inputs: .*: (pass|FAIL)$}]
+if {$verdict ne "" && $inputs eq ""} {
+    note "the bench gave no line on its functional inputs"
+}
+if {$verdict eq "SCAN SHIFT PASS" && [string match "*: pass" $inputs] && [lsearch -regexp $lines {: FAIL$}] < 0 && !$empty} {
     note $verdict
     close $report
     exit 0

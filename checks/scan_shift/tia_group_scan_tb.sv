@@ -7,35 +7,55 @@ module tia_group_scan_tb;
 
   always #20.0 clock = !clock;
 
-  // The partition's own clock gate stays closed, so that only its test enable lets the clock
-  // through.
   logic  scan_in;
   logic  scan_out;
   logic  done;
 
+  // functional inputs
+  // The clock gate enable is random too, since its test enable must hold the gate open whatever the
+  // core side asks for. Resets stay off.
+  logic         core_clk_en;
+  logic [7:0]   cap_data;
+  logic         ev_credit;
+  logic [39:0]  anchor_time;
+  logic         cfg_req;
+  logic         cfg_we;
+  logic [9:0]   cfg_addr;
+  logic [31:0]  cfg_wdata;
+
+  shift_inputs #(
+    .WIDTH(94),
+    .PERIOD(40.0),
+    .SEED(32'h7a11_0001)
+  ) u_inputs (
+    .clock(clock),
+    .done(done),
+    .value({core_clk_en, cap_data, ev_credit, anchor_time, cfg_req, cfg_we, cfg_addr, cfg_wdata})
+  );
+
   tia_group dut (
     .cap_clk(clock),
-    .cap_data(8'h00),
+    .cap_data(cap_data),
     .core_clk(clock),
-    .core_clk_en(1'b0),
+    .core_clk_en(core_clk_en),
     .cfg_rst_n(1'b1),
     .grp_rst_n(1'b1),
     .cap_rst_n(1'b1),
     .ev_valid(),
-    .ev_credit(1'b0),
+    .ev_credit(ev_credit),
     .ev_time(),
     .ev_pin(),
     .ev_pol(),
     .ev_width(),
     .wm_time(),
-    .anchor_time(40'h0),
+    .anchor_time(anchor_time),
     .cap_toggle(),
     .drained(),
     .st_overflow(),
-    .cfg_req(1'b0),
-    .cfg_we(1'b0),
-    .cfg_addr(10'h0),
-    .cfg_wdata(32'h0),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
     .cfg_ack(),
     .cfg_err(),
     .cfg_rdata(),
@@ -57,6 +77,8 @@ module tia_group_scan_tb;
 
   initial begin
     wait (done);
+    u_inputs.verdict("core_clk_en, cap_data, ev_credit, anchor_time, cfg_req, cfg_we, cfg_addr, cfg_wdata",
+                     u_check.bits, u_check.failures);
     $finish;
   end
 
