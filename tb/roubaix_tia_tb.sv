@@ -808,10 +808,18 @@ module roubaix_tia_tb;
     $display("WINDOWS_PER_PIN reads as %0d", count);
   endtask
 
+  // Group 0 gets a trim of 3/256 ps, as software sets to follow a drifting clock. With a
+  // PERIOD in whole eighths of a ps, count differences from bit 43 up drop out of every
+  // time modulo 2^40, so no run would see them.
+  localparam int PERIOD_TRIM = 3;
+
   task automatic program_periods();
-    for (int g = 0; g < 4; g++)
-      if (period_code(cap_half_ns[g]) != model.period[g])
-        write_timing(g, GREG_PERIOD, period_code(cap_half_ns[g]));
+    for (int g = 0; g < 4; g++) begin
+      bit [23:0] code;
+      code = period_code(cap_half_ns[g]) + (g == 0 ? 24'(PERIOD_TRIM) : 24'd0);
+      if (code != model.period[g])
+        write_timing(g, GREG_PERIOD, code);
+    end
   endtask
 
   task automatic start_groups(bit [3:0] groups);

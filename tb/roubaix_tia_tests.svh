@@ -501,25 +501,28 @@
     for (int g = 0; g < 4; g++)
       read_anchor(g, ANCHOR_CHIP);
 
-    // 320 edges into a FIFO of 256 that is not drained
+    // 320 edges on each pin into FIFOs of 256 that are not drained. The trace of both
+    // bursts overfills the banks.
     burst_start = $realtime;
-    void'(put_burst(0, 0, next_cycle(0, 4), 320));
+    c = next_cycle(0, 4);
+    void'(put_burst(0, 0, c, 320));
+    void'(put_burst(0, 1, c, 320));
     wait_planned_out();
     wait_ns(300.0);
     spi_read(group_address(0, GREG_OVERFLOW_COUNT), data, error);
-    dropped = data[15:0];
-    if (dropped < 320 - 256 - 48 || dropped > 320 - 256)
-      fail($sformatf("OVERFLOW_COUNT of pin 0 is %0d after 320 edges into a FIFO of 256 that was not drained", dropped));
-    if (data[31:16] != 0)
-      fail($sformatf("OVERFLOW_COUNT of pin 1 is %0d with no edges", data[31:16]));
-    model.drop_last(0, dropped, burst_start);
+    for (int pin = 0; pin < 2; pin++) begin
+      dropped = data[16 * pin +: 16];
+      if (dropped < 320 - 256 - 48 || dropped > 320 - 256)
+        fail($sformatf("OVERFLOW_COUNT of pin %0d is %0d after 320 edges into a FIFO of 256 that was not drained", pin, dropped));
+      model.drop_last(pin, dropped, burst_start);
+    end
     check(group_address(0, GREG_STATUS));
     spi_write(group_address(0, GREG_STATUS), 32'h0000_0002);
     check(group_address(0, GREG_STATUS));
     spi_write(group_address(0, GREG_STATUS), 32'h0000_0001);
     check(group_address(0, GREG_STATUS));
-    checkpoint("FIFO overflow", NO_DROPS, 80.0);
-    check(group_address(0, GREG_EDGE_COUNT0));
+    checkpoint("FIFO overflow on both pins", BANK_DROPS, 80.0);
+    check_group_counters(0);
 
     // pins 1 to 3 refer to pin 0 with a setup window that always fires
     for (int p = 2; p < 4; p++)
@@ -1302,7 +1305,70 @@
     check_ring(0, 3);
     check_group_counters(0);
     check(REG_RESTART_COUNT);
+
+    // Restarts with pin 0's last edge held in its normalizer. Group 0 runs 4 us ahead of the
+    // others, so its edges wait in merge4. Pin 1's ten edges take the group's eight credits
+    // and fill its queue, then pin 0's last three fill pin 0's queue, and the third stops
+    // one stage behind the second. Both markers then wait, and the anchor must still take
+    // the held edge. Which stage it stops in depends on the phase of the capture clock
+    // against the core clock, so the four tries step through that phase.
+    stop_clock(0);
+    wait_stopped(0);
+    spi_write(offset_address(0), 32'sd4_000_000);
+    start_clock(0);
+    read_anchor(0);
+    spi_write(offset_address(0), 0);
+    set_ctrl(4'hF, 1, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      longint last;
+      last = close_pair(0, next_cycle(0, 4) + 15) - i;
+      for (longint k = last - 12; k < last - 2; k++)
+        put_toggle(0, 1, k, random_range(0, 63));
+      for (longint k = last - 2; k <= last; k++)
+        put_toggle(0, 0, k, random_range(0, 63));
+      stop_clock_after(0, last + 4);
+      wait_stopped(0);
+      wait_ns(32.0 * core_period_ns + 0.01);
+      start_clock(0);
+      read_anchor(0);
+    end
+    checkpoint("restarts with pin 0's last edge held", NO_DROPS, 80.0);
+
+    // The pins' roles swapped, in group 3. Pin 1's edges, two capture cycles apart, take
+    // the credits and fill its queue, and its last ones stay in the FIFO behind stages
+    // that hold nothing. Pin 0 reaches its marker at once, but the anchor must wait for
+    // pin 1's last edge.
+    stop_clock(3);
+    wait_stopped(3);
+    spi_write(offset_address(3), 32'sd4_000_000);
+    start_clock(3);
+    read_anchor(3);
+    spi_write(offset_address(3), 0);
+    c = next_cycle(3, 4);
+    for (int k = 0; k < 14; k++)
+      put_toggle(3, 1, c + 2 * k, random_range(0, 63));
+    stop_clock_after(3, c + 30);
+    wait_stopped(3);
+    wait_ns(32.0 * core_period_ns + 0.01);
+    start_clock(3);
+    read_anchor(3);
+    checkpoint("restart with pin 1's last edges in its FIFO", NO_DROPS, 80.0);
   endtask
+
+  // First capture cycle of group g from first on whose rising edge comes exactly two core
+  // clock rises after the one before it, with both edges clear of a core edge.
+  function automatic longint close_pair(int g, longint first);
+    for (longint x = first; x < first + 16; x++) begin
+      real previous;
+      real current;
+      previous = (rise_time_of(g, x - 1) - core_period_ns / 2.0) / core_period_ns;
+      current = (rise_time_of(g, x) - core_period_ns / 2.0) / core_period_ns;
+      if ($floor(current) - $floor(previous) == 2 && current - $floor(current) > 0.05 && previous - $floor(previous) > 0.05)
+        return x;
+    end
+    stimulus_error($sformatf("no pair of group %0d rising edges two core cycles apart after cycle %0d", g, first));
+    return first;
+  endfunction
 
   // the same edges on pins of several groups across restarts
 

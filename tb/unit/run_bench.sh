@@ -24,6 +24,14 @@ case $bench in
     sources="rtl/tia_pkg.sv rtl/sync_bit.sv rtl/group_sequencer.sv"
     runs="+run=stops +run=starts +run=busy +run=align"
     ;;
+  ddr_event_rx)
+    sources="rtl/tia_pkg.sv rtl/sync_bit.sv rtl/ddr_event_rx.sv"
+    runs="+run=all"
+    ;;
+  time_normalizer)
+    sources="rtl/tia_pkg.sv rtl/time_normalizer.sv"
+    runs="+run=all"
+    ;;
   tia_group)
     partition=$(python3 -c 'import json; print(" ".join(json.load(open("designs/tia_group.json"))["files"]))') || exit 1
     sources="$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
