@@ -19,6 +19,7 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-25  roubaix_tia  placement      -0.621    -0.755    n/a        n/a       n/a  988,648 (69,421 cells), ideal clocks
 2026-12-25  roubaix_tia  global route   +0.03     0.000     n/a        0         n/a  1,057,118 (73,592 cells)
 2026-12-25  roubaix_tia  routed, GDS    -0.279    -3.07     +0.088     0         0    about 1.06 mm2, stale inputs
+2026-12-25  tia_group    routed, ECO    +0.185    0.000     +0.049     0         0    473,925 (36,013 cells), SIGNOFF PASS
 ==========  ===========  =============  ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -44,4 +45,7 @@ Records:
   GDS, on the RTL of 23:00 and the partition's earlier views.
 * ``2026-12-25-roubaix_tia-signoff-stale.rst``: a sign-off run on the stale
   routed top, which found a net and a buffer of one name in its clock tree.
-
+* ``2026-12-25-tia_group-chain-end.rst``: the partition rebuilt with its
+  scan chain ending on a register with reset.
+* ``2026-12-25-tia_group-signoff-pass.rst``: the partition's first sign-off
+  run with every check passing.
