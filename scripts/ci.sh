@@ -31,9 +31,9 @@ echo "=== top_mutants: in the background"
 signoff run signoff/roubaix_tia.toml -j 3 --only lock,design,bench,mutants --out "$out/top_mutants" >"$out/top_mutants.log" 2>&1 &
 mutants_pid=$!
 
-# function at both levels
-step top_function signoff run signoff/roubaix_tia.toml -j 4 --only lock,design,bench --out "$out/top_function"
-step group_function signoff run signoff/tia_group.toml -j 4 --only lock,design,bench --out "$out/group_function"
+# function and coverage at both levels
+step top_function signoff run signoff/roubaix_tia.toml -j 4 --only lock,design,bench,coverage --out "$out/top_function"
+step group_function signoff run signoff/tia_group.toml -j 4 --only lock,design,bench,coverage --out "$out/group_function"
 
 # unit benches for states out of the top-level bench's reach, and their bad inputs
 step unit make unit
