@@ -104,10 +104,10 @@ set pdn_bank_strap_pitch 19.2
 set place_corners {slow}
 set place_density 0.70
 set place_timing_driven 1
-# Nets are reweighted at 79% and 63% overflow, the two passes run on this netlist. A second pass
-# once stopped on an assertion in the timer, with a stand-in view of the partition in place of its
-# routed views.
-set place_reweight_overflow {79 63}
+# Nets are reweighted once, at 79% overflow. A second pass at 63% stopped twice on an assertion
+# in the timer (sta::Search::findRequireds, called from the rebuffering of the second pass), on
+# netlists that differed only by synthesis runs, so it is left out.
+set place_reweight_overflow {79}
 set place_slew_margin 20
 set place_cap_margin 20
 set place_setup_margin 0.05
