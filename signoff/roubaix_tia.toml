@@ -1,5 +1,8 @@
 include = "signoff/roubaix_tia.limits.toml"
 design = "design.json"
+# The die is 12 mm2 with the four partitions flat inside it, so every tool gets six times its
+# time-out.
+patience = 6
 
 [vars]
 group_views = "build/tia_group/views"

@@ -82,6 +82,7 @@ if {[catch {lappend models {*}[netlist::sram_models $modules]} message]} {
 }
 if {$level eq "roubaix_tia"} {
     lappend models $kit/sg13g2_io/verilog/sg13g2_io.v
+    lappend models {*}[netlist::bond_pad_models $modules $level $out/bond_pads.v]
 }
 
 # compile and run

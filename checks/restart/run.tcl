@@ -105,6 +105,21 @@ if {$level eq "rtl"} {
     }
     set sources [list [need $top] [need build/tia_group/final.v]]
     puts "restart: netlists $sources"
+
+    # Bond pads are bare metal and have no model in the kit, so they get an empty module whose
+    # pin only listens, since Verilator refuses an inout on an input port.
+    set handle [open $top]
+    set text [read $handle]
+    close $handle
+    if {[string first bondpad_70x70 $text] >= 0} {
+        file mkdir $out
+        set handle [open $out/bond_pads.v w]
+        puts $handle "module bondpad_70x70 (pad);"
+        puts $handle "  input pad;"
+        puts $handle "endmodule"
+        close $handle
+        lappend sources $out/bond_pads.v
+    }
 }
 
 # build

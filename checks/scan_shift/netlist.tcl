@@ -107,6 +107,30 @@ proc netlist::sram_models {modules} {
 }
 
 # the Verilog name of a netlist instance in a hierarchical reference
+# Bond pads are bare metal and have no model in the kit, so each type gets an empty module with
+# the pins that the netlist connects, written to file. Returns the files to compile.
+proc netlist::bond_pad_models {modules level file} {
+    set bond_pins {}
+    foreach cell [dict get $modules $level] {
+        lassign $cell type name pins
+        if {[string match bondpad_* $type]} {
+            dict lappend bond_pins $type {*}[dict keys $pins]
+        }
+    }
+    if {[dict size $bond_pins] == 0} {
+        return {}
+    }
+    set handle [open $file w]
+    dict for {type pins} $bond_pins {
+        set pins [lsort -unique $pins]
+        puts $handle "module $type ([join $pins {, }]);"
+        puts $handle "  inout [join $pins {, }];"
+        puts $handle "endmodule"
+    }
+    close $handle
+    return [list $file]
+}
+
 proc netlist::reference {name} {
     if {[regexp {^[A-Za-z_][\w$]*$} $name]} {
         return $name

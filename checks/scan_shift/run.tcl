@@ -62,26 +62,7 @@ if {$level eq "roubaix_tia"} {
     lappend models $kit/sg13g2_io/verilog/sg13g2_io.v
 }
 
-# Bond pads are bare metal and have no model in the kit, so each type gets an empty module with
-# the pins that the netlist connects.
-set bond_pins {}
-foreach cell [dict get $modules $level] {
-    lassign $cell type name pins
-    if {[string match bondpad_* $type]} {
-        dict lappend bond_pins $type {*}[dict keys $pins]
-    }
-}
-if {[dict size $bond_pins] > 0} {
-    set handle [open $out/bond_pads.v w]
-    dict for {type pins} $bond_pins {
-        set pins [lsort -unique $pins]
-        puts $handle "module $type ([join $pins {, }]);"
-        puts $handle "  inout [join $pins {, }];"
-        puts $handle "endmodule"
-    }
-    close $handle
-    lappend models $out/bond_pads.v
-}
+lappend models {*}[netlist::bond_pad_models $modules $level $out/bond_pads.v]
 
 # compile and run
 set bench [list $script_dir/${level}_scan_tb.sv $script_dir/scan_chain_check.sv $script_dir/shift_inputs.sv]

@@ -42,6 +42,30 @@ set views [dict get {
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $views cells].lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_[dict get $views pads].lib
 
+# Physical cells without Liberty
+# The kit's bond pad is a bare metal plate on its pad's outside pin, and the pad ring's corners and
+# fillers have supply pins only. Each stands as a cell without arcs, so that the design still
+# links with no black box.
+set physical_cells {}
+foreach netlist $netlists {
+    set channel [open $netlist]
+    lappend physical_cells {*}[regexp -all -inline {\msg13g2_(?:Corner|Filler\d+)\M} [read $channel]]
+    close $channel
+}
+set physical_liberty $report_dir/physical_cells.lib
+set channel [open $physical_liberty w]
+puts $channel "library (physical_cells) {"
+puts $channel "  delay_model : table_lookup;"
+puts $channel "  time_unit : \"1ns\";"
+puts $channel "  capacitive_load_unit (1, pf);"
+puts $channel "  cell (bondpad_70x70) { dont_use : true; pin (pad) { direction : inout; capacitance : 0.0; } }"
+foreach cell [lsort -unique $physical_cells] {
+    puts $channel "  cell ($cell) { dont_use : true; }"
+}
+puts $channel "}"
+close $channel
+read_liberty $physical_liberty
+
 set macros {}
 foreach netlist $netlists {
     set channel [open $netlist]

@@ -28,9 +28,7 @@ $(eval $(call stage,roubaix_tia,cts,build/roubaix_tia/cts.odb,build/roubaix_tia/
 $(eval $(call stage,roubaix_tia,global_route,build/roubaix_tia/global_route.odb,build/roubaix_tia/cts.odb flow/roubaix_tia/global_route.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/global_route.tcl))
 $(eval $(call stage,roubaix_tia,route,build/roubaix_tia/route.odb,build/roubaix_tia/global_route.odb flow/roubaix_tia/route.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/route.tcl))
 roubaix_tia_final := build/roubaix_tia/final.odb build/roubaix_tia/final.def build/roubaix_tia/final.v build/roubaix_tia/final.spef
-# timing and electrical repair on the routed wires, extracted as sign-off extracts them
-$(eval $(call stage,roubaix_tia,eco,build/roubaix_tia/eco.odb,build/roubaix_tia/route.odb flow/roubaix_tia/eco.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/eco.tcl))
-$(eval $(call stage,roubaix_tia,finish,$(roubaix_tia_final),build/roubaix_tia/eco.odb flow/roubaix_tia/finish.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/finish.tcl))
+$(eval $(call stage,roubaix_tia,finish,$(roubaix_tia_final),build/roubaix_tia/route.odb flow/roubaix_tia/finish.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/finish.tcl))
 
 # GDS with the partitions' layout, seal ring and fill
 # The partition's layout comes from the folder of its views where that holds one, else from its
