@@ -149,8 +149,30 @@ proc has_load {pin} {
     return $loaded
 }
 
+# A pad's outside pin meets its port on the bond pad, which lies on it, so that net has no wire
+# to extract. Such a net, with only the port, the bond pad and the pad's outside pin on it, is
+# counted apart.
+proc on_bond_pad {pin} {
+    set iterator [$pin connected_pin_iterator]
+    set bare 1
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {[$other is_top_level_port] || [$other is_hierarchical]} {
+            continue
+        }
+        set cell [get_property [get_cells -of_objects [get_pins [get_full_name $other]]] ref_name]
+        set port [get_property [get_pins [get_full_name $other]] lib_pin_name]
+        if {!([string match bondpad_* $cell] || ([string match sg13g2_IOPad* $cell] && $port eq "pad"))} {
+            set bare 0
+        }
+    }
+    $iterator finish
+    return $bare
+}
+
 set unannotated {}
 set partial {}
+set bond_pad_nets 0
 set section none
 foreach line $annotation {
     if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
@@ -159,12 +181,16 @@ foreach line $annotation {
         if {$section eq "partial"} {
             lappend partial $name
         } elseif {[set pin [sta::find_pin $name]] ne "NULL" && [has_load $pin]} {
-            lappend unannotated $name
+            if {[on_bond_pad $pin]} {
+                incr bond_pad_nets
+            } else {
+                lappend unannotated $name
+            }
         }
     }
 }
 set parasitics_complete [expr {$level_spef ne "" && ![llength $unannotated] && ![llength $partial]}]
-puts "parasitics: [llength $unannotated] loaded drivers without, [llength $partial] partly annotated"
+puts "parasitics: [llength $unannotated] loaded drivers without, [llength $partial] partly annotated, $bond_pad_nets port nets on their bond pads without wire"
 foreach name [lrange [concat $unannotated $partial] 0 9] {
     puts "  $name"
 }

@@ -24,12 +24,33 @@ set setup_check [sta::redirect_string_end]
 set channel [open $report a]
 puts $channel $setup_check
 close $channel
+# An endpoint whose every startpoint is a chip port, or the bond pad on it, is left to the chip's
+# own port constraints (shift mode cuts the capture data, for one), which the sign-off judges.
 set lost 0
+set from_ports 0
 foreach instance $partition_instances {
-    incr lost [llength [regexp -all -inline -line "^  [get_full_name $instance]/\\S+" $setup_check]]
+    foreach line [regexp -all -inline -line "^  [get_full_name $instance]/\\S+" $setup_check] {
+        set pin [get_pins [string trim $line]]
+        set internal 0
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+            if {![$start is_top_level_port]
+                    && ![string match bondpad_* [get_property [get_cells -of_objects $start] ref_name]]} {
+                set internal 1
+                if {$lost == 0} {
+                    puts "first lost endpoint [get_full_name $pin], from [get_full_name $start]"
+                }
+                break
+            }
+        }
+        if {$internal} {
+            incr lost
+        } else {
+            incr from_ports
+        }
+    }
 }
 if {[llength $partition_instances]} {
-    puts "unconstrained endpoints inside partitions: $lost"
+    puts "unconstrained endpoints inside partitions: $lost, and $from_ports reached from chip ports alone"
 }
 
 # verdict
