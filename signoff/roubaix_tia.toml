@@ -31,6 +31,8 @@ name = "tia_group"
 lef = "$group_views/tia_group.lef"
 gds = "build/tia_group/final.gds"
 lib = { slow = "$group_views/tia_group_slow_1p08V_125C.lib", typical = "$group_views/tia_group_typ_1p20V_25C.lib", fast = "$group_views/tia_group_fast_1p32V_m40C.lib" }
+# the partition's own sign-off run, as make signoff writes it
+report = "build/tia_group/signoff/report.json"
 
 [[mode]]
 name = "func"
@@ -121,8 +123,27 @@ reason = "SPI pins, oversampled on core_clk through two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cap_toggle*"]
+from = ["u_group*.cap_toggle"]
 reason = "each partition's capture-clock activity toggle, straight from a cap_clk register into a two-flop synchronizer in its sequencer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_reset_sync.release_stage"]
+to = ["u_group*.cfg_rst_n"]
+modes = ["func"]
+reason = "chip reset on core_clk into each partition, whose capture side releases it through its own reset synchronizer on cap_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["group_control[*].u_sequencer.cap_rst_n_q"]
+to = ["u_group*.cap_rst_n"]
+modes = ["func"]
+reason = "capture reset request of each sequencer, asserted directly and released through the partition's capture reset synchronizer on cap_clk"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_top_*"]
+reason = "lockup latch of chain 4 where it passes from the core_clk tree onto the res_clk mux's branch"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -28,7 +28,9 @@ $(eval $(call stage,roubaix_tia,cts,build/roubaix_tia/cts.odb,build/roubaix_tia/
 $(eval $(call stage,roubaix_tia,global_route,build/roubaix_tia/global_route.odb,build/roubaix_tia/cts.odb flow/roubaix_tia/global_route.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/global_route.tcl))
 $(eval $(call stage,roubaix_tia,route,build/roubaix_tia/route.odb,build/roubaix_tia/global_route.odb flow/roubaix_tia/route.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/route.tcl))
 roubaix_tia_final := build/roubaix_tia/final.odb build/roubaix_tia/final.def build/roubaix_tia/final.v build/roubaix_tia/final.spef
-$(eval $(call stage,roubaix_tia,finish,$(roubaix_tia_final),build/roubaix_tia/route.odb flow/roubaix_tia/finish.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/finish.tcl))
+# timing and electrical repair on the extracted routed wires, then a full reroute
+$(eval $(call stage,roubaix_tia,eco,build/roubaix_tia/eco.odb,build/roubaix_tia/route.odb flow/roubaix_tia/eco.tcl flow/roubaix_tia/repair.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/eco.tcl))
+$(eval $(call stage,roubaix_tia,finish,$(roubaix_tia_final),build/roubaix_tia/eco.odb flow/roubaix_tia/finish.tcl flow/roubaix_tia/repair.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/finish.tcl))
 
 # GDS with the partitions' layout, seal ring and fill
 # The partition's layout comes from the folder of its views where that holds one, else from its
@@ -50,6 +52,13 @@ $(eval $(call stage,roubaix_tia,handoff,$(roubaix_tia_handoff),$(roubaix_tia_fin
 roubaix_tia-views: $(roubaix_tia_handoff) build/roubaix_tia/final.gds
 	cp build/roubaix_tia/final.gds build/roubaix_tia/final.v build/roubaix_tia/final.spef $(roubaix_tia_sdc) build/roubaix_tia/handoff/
 	ls -l build/roubaix_tia/handoff
+
+# extracted timing of the ECO round, one corner a session, as sign-off reads the forwarded clocks
+.PHONY: roubaix_tia-eco-timing
+roubaix_tia-eco-timing: build/roubaix_tia/eco.odb
+	for corner in slow fast; do \
+	    CORNER=$$corner STAGE=eco PARASITICS=build/roubaix_tia/eco $(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/eco_timing.tcl || exit 1; \
+	done
 
 # checks
 .PHONY: roubaix_tia-check-floorplan roubaix_tia-check-floorplan-bad roubaix_tia-check-floorplan-early roubaix_tia-check-floorplan-early-bad roubaix_tia-channels roubaix_tia-channels-bad roubaix_tia-early roubaix_tia-clean

@@ -1,0 +1,148 @@
+source flow/roubaix_tia/settings.tcl
+source flow/roubaix_tia/layout.tcl
+source flow/common/openroad.tcl
+source flow/common/buffer_chains.tcl
+source flow/roubaix_tia/views.tcl
+source flow/roubaix_tia/repair.tcl
+source flow/roubaix_tia/reports.tcl
+
+read_checkpoint route
+read_top_libraries $layout_corners
+open_layout
+set block [ord::get_db_block]
+
+# net names
+rename_instance_nets
+
+
+# extracted timing
+write_corner_parasitics $build_dir/eco_start $finish_extraction_rules $capacitance_scale
+foreach corner $layout_corners {
+    read_spef -corner $corner $build_dir/eco_start_$corner.spef
+}
+set setup_all [worst_slack -corner slow -max]
+set hold_all [tcl::mathfunc::min [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+
+# forwarded clocks
+# With both corners in one session, res_clk and res_clk_fwd take a latency that mixes them and
+# show misses that each corner alone does not have. Their paths are dropped for this session only,
+# so that they neither start a round nor steer the repair. The round's one-corner reports judge them.
+set forwarded [get_clocks {res_clk res_clk_fwd}]
+set_false_path -from $forwarded
+set_false_path -to $forwarded
+
+# starting slack and limits
+# Slew, capacitance and fanout are counted with the test inputs free, since case analysis hides
+# their nets.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set setup_start [worst_slack -corner slow -max]
+set hold_start [tcl::mathfunc::min [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+unset_case_analysis $place_held_inputs
+set report $build_dir/reports/eco_start_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+lassign [electrical_violations $report] electrical_start pad_start
+puts [format "before the round, every clock: setup %.3f ns, hold %.3f ns" $setup_all $hold_all]
+puts [format "before the round, core_clk and cap_clk: setup %.3f ns, hold %.3f ns" $setup_start $hold_start]
+puts "before the round: $electrical_start electrical violations in the core, $pad_start at pad pins"
+if {$setup_start >= 0.0 && $hold_start >= 0.0 && $electrical_start == 0} {
+    puts "nothing to repair"
+    report_stage eco
+    save_checkpoint eco
+    exit
+}
+
+# cells before repair
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+
+# buffer chains
+set chained [buffer_chains $block]
+puts "rebuffer cells in chains: [llength $chained]"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+}
+
+# repair
+# The routed database's guides no longer meet the ports, whose pad pins the route stage took away,
+# so the incremental global route stops at once (GRT-0703). We repair with no global route in the
+# session, on the extracted wires of the nets the repair leaves alone, and route afresh after.
+repair_design
+report_corner_slack "after repair_design"
+set_case_analysis 0 [get_ports $place_held_inputs]
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+report_corner_slack "after repair_timing"
+puts "rebuffer cells in chains after the round: [llength [buffer_chains $block]]"
+
+# legal placement
+# Cells that the repair left as they were stay where they are, so only new and resized cells move.
+set held {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set kept [expr {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]}]
+    if {$kept && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    } elseif {!$kept} {
+        incr changed
+    }
+}
+puts "new or resized cells: $changed"
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# old wires
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# global route
+global_route -congestion_report_file $build_dir/reports/eco_congestion.rpt -verbose
+
+# fill
+filler_placement $route_fill_cells
+check_placement
+global_connect
+
+# detailed route and antennas
+set route_args [list -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] > 0 && $round < $route_antenna_rounds} {
+    remove_fillers
+    repair_antennas $route_antenna_diode -iterations 1 -ratio_margin $route_antenna_margin
+    detailed_placement
+    filler_placement $route_fill_cells
+    check_placement
+    global_connect
+    detailed_route {*}$route_args
+    incr round
+}
+check_antennas -report_file $build_dir/reports/eco_antennas.txt
+
+report_stage eco
+save_checkpoint eco
+
+# extracted wires of the result
+# Extraction drops the router's patches, so it follows the checkpoint. The one-corner reports read
+# these files.
+write_corner_parasitics $build_dir/eco $finish_extraction_rules $capacitance_scale
+foreach corner $layout_corners {
+    read_spef -corner $corner $build_dir/eco_$corner.spef
+}
+report_corner_slack "extracted, after the round"
+unset_case_analysis $place_held_inputs
+set report $build_dir/reports/eco_end_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+lassign [electrical_violations $report] electrical_end pad_end
+puts "after the round: $electrical_end electrical violations in the core, $pad_end at pad pins"

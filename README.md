@@ -15,66 +15,80 @@ record banks. The specification is in `doc/plan.rst` (design, floorplan and
 clocking) and `doc/interface.rst` (ports, registers and behaviour), and
 `doc/design_review.rst` holds the review of the plan with its later rows.
 
-![tia_group after routing](runs/tia_group_route.png)
+![roubaix_tia after routing](runs/roubaix_tia_route.png)
 
-*The partition after routing: capture FIFO SRAMs along the north edge,
-history SRAMs along the south edge, logic between them (`make
-tia_group-picture`, from `build/tia_group/final.gds`).*
+*The chip after routing: the four partitions in R0, MY, MX and R180 around
+the top's band, the record banks at the band's east end, and the pad ring
+(`make roubaix_tia-picture`, from `build/roubaix_tia/final.def`).*
 
 ## Status
 
-The design is **not signed off**. The partition was rebuilt on the current
-RTL, routed with a scripted ECO round, streamed to GDS and given a whole
-`signoff run` (`runs/2026-12-25-tia_group-signoff.rst`). It passes timing, clocks, electrical
-rules, DRC, LVS, antenna, grid and IR drop, and fails on its gate-level run of
-`test=resets` and on its own mutant draw (25 of 30). The top was routed
-to GDS once, on the RTL of 23:00 and a snapshot of the partition's earlier
-views, so it is behind the RTL and its layout must be redone on the final
-partition views before its sign-off means anything. The RTL is not frozen.
+The partition `tia_group` **signs off**: a whole `signoff run` of the
+routed partition gives SIGNOFF PASS with 29 checks passed
+(`runs/2026-12-25-tia_group-signoff-pass.rst`). The chip `roubaix_tia` is
+**not signed off**. It was laid out on the current RTL and the partition's
+final views, routed with no violation, filled and streamed with its seal
+ring, and the stop and restart simulation of both final netlists passes.
+Its sign-off fails on setup and slew in the register read path of
+`u_top_regs`, which the ECO stage was to repair but could not start on the
+top, on static IR drop at the die centre, and on the gate-level runs from
+random start values (`runs/2026-12-25-roubaix_tia-first-pass.rst`). The RTL
+is frozen as of commit 9edf8ec: from now on an RTL change needs a reason
+from a report, a review row or a failing test, given in its commit.
 Figures come from the commit that last changed this file.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| partition setup slack, slow, func | 0 or better | +0.219 ns at sign-off | `runs/2026-12-25-tia_group-signoff.rst` |
-| partition hold slack, fast | 0 or better | +0.039 ns at sign-off | `runs/2026-12-25-tia_group-signoff.rst` |
-| top setup slack, slow, func | 0 or better | -0.279 ns, routed on stale inputs | `runs/2026-12-25-roubaix_tia-route.rst` |
-| core_clk inside the partition | 2.0 ns budget | mean 1.645 ns, skew 0.181 ns at sign-off | `runs/2026-12-25-tia_group-signoff.rst` |
-| core_clk pad to partition pin | 4.0 ns budget | 2.13 ns at the top's clock tree | `runs/2026-12-24-roubaix_tia-cts.rst` |
-| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 4.05 ns, 0.67 ns at the top's clock tree, placement parasitics | `runs/2026-12-24-roubaix_tia-cts.rst` |
-| cap_clk insertion and skew, partition | 6.0 ns, 0.5 ns | 0.72 to 0.86 ns, spread 0.14 ns | `make check-clock-tree-partition` |
+| partition setup slack, slow, func | 0 or better | +0.185 ns at sign-off | `runs/2026-12-25-tia_group-signoff-pass.rst` |
+| partition hold slack, fast | 0 or better | +0.049 ns at sign-off | `runs/2026-12-25-tia_group-signoff-pass.rst` |
+| chip setup slack, slow, func | 0 or better | -1.168 ns (13 endpoints in `u_top_regs`), flat and at sign-off | `runs/2026-12-25-roubaix_tia-first-pass.rst` |
+| chip hold slack, slow | 0 or better | -0.014 ns at one record bank input | `runs/2026-12-25-roubaix_tia-first-pass.rst` |
+| top placed WNS, ideal clocks | -0.36 ns or better | -0.069 ns | `runs/2026-12-25-roubaix_tia-first-pass.rst` |
+| core_clk pad to partition pin | 4.0 ns budget | 1.84 ns | `make check-clock-tree` |
+| core_clk inside the partition | 2.0 ns budget | 1.72 ns | `make check-clock-tree` |
+| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.33 to 4.15 ns, spread 0.82 ns with the forwarded clock's falling-edge register | `make check-clock-tree` |
+| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.72 ns, spread 0.61 to 0.75 ns across both edges | `make check-clock-tree` |
 | starting utilization of the partition | 54% | 53.9% at the start of global placement, 56.5% after it | `make tia_group-utilization` |
 | channel between partitions | 40 um at most | 30.0 um in both rows | `make roubaix_tia-channels` |
-| partition cells | about 16,000 | 36,022 after routing | `runs/2026-12-25-tia_group-signoff.rst` |
-| top's own logic cells | about 16,000 | 53,052 at 2 windows per pin | `runs/2026-12-24-sizes.rst` |
+| partition cells | about 16,000 | 36,013 after routing | `runs/2026-12-25-tia_group-chain-end.rst` |
+| top's own logic cells | about 16,000 | 54,969 at 2 windows per pin | `signoff run --only size` |
 | edges released per 1000 core cycles, all groups backlogged | 1000 | 1000 | bench run `test=workload` |
-| bench runs passing | 12 of 12 | 12 of 12, 25.1 s of simulation | `signoff run --only design,bench` |
-| mutants caught | 26 of 30 | 28 of 30, control 19 of 20 | CI step `top_mutants` |
-| stop and restart simulation | no edge lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | on RTL: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 42,993 cycles; not yet on the final netlists | `make check-restart-rtl` |
-| static IR drop | 1.5% per level | partition 0.099% at sign-off; top not measured | `runs/2026-12-25-tia_group-signoff.rst` |
-| partition DRC, LVS, antenna | clean | clean at sign-off | `runs/2026-12-25-tia_group-signoff.rst` |
+| bench runs passing | 12 of 12 | 12 of 12, 27 s of simulation | `signoff run --only design,bench` |
+| mutants caught | 26 of 30 at each level | partition 27 of 30, top 27 of 30 | partition sign-off, CI step `top_mutants` |
+| coverage | 90% of lines and branches | top 98.3% and 97.7%, partition 97.2% and 96.8% | CI steps `top_function`, `group_function` |
+| stop and restart simulation | no edge lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | final netlists: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 42,993 cycles | `make check-restart` |
+| four-state reset simulation | no control output unknown after reset | chip: 44 outputs over 400 cycles, none unknown; partition passes | `make check-four-state` |
+| TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations among 323 wide shapes | `make check-tm2-spacing` |
+| static IR drop | 1.5% per level | partition passes at sign-off; chip 4.78% VDD, 5.31% VSS | `runs/2026-12-25-roubaix_tia-first-pass.rst` |
+| DRC, LVS, antenna | clean | partition clean at sign-off; chip antenna clean, DRC and LVS see the run record | `runs/2026-12-25-roubaix_tia-first-pass.rst` |
 
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
-- The top must be laid out again on the current RTL and the final partition
-  views, and its slow setup miss (-0.279 ns on `merge4` and the window
-  compare) closed. Its first sign-off attempt also found a net and a clock
-  buffer both named `core_clk_north` in the netlist, which stops the
-  equivalence check.
-- The partition's scan chain ends on a register without reset, so its
-  `scan_out` is unknown after reset (`make check-four-state-partition`).
-- The top's own logic is over the size bar (53,052 logic cells against
+- The chip misses setup by 1.168 ns and slew on 25 pins where weak gates of
+  the register read path drive long routed wires, and hold by 14 ps at one
+  record bank input. The shared ECO stage's incremental global route cannot
+  start on the routed top (GRT-0703), and its slack test mixes corners on
+  the forwarded clocks, so the top needs an ECO round of its own.
+- Static IR drop of the chip is 4.8% on VDD and 5.3% on VSS at the die
+  centre, against its 1.5% share; the TopMetal2 grid and its supply pads
+  must be reworked.
+- The chip's gate-level runs fail from random start values, while the RTL
+  bench from zero start and the stop and restart simulation of the
+  netlists from random values pass. The cause is not yet found.
+- The chip's clock tree check counts both clock edges in one spread, and
+  the core pad passes a falling edge 0.6 ns late, so `core_clk` (0.82 ns)
+  and each `cap_clk` (up to 0.75 ns) are over their skew targets.
+- The top's own logic is over the size bar (54,969 logic cells against
   48,000); `merge4` and the record queue do not depend on the window count.
+- Three mutants of the partition's draw need 2^17 to 2^36 capture cycles of
+  one group and survive the top-level bench; unit benches catch their
+  equivalents.
 - Group times drift with their capture clocks (review row R16), and a second
   restart during a drain can time the first run late (R15). The
   specification states both as limits.
-- The project's own checks of the flat chip (timing, clock trees, TopMetal2
-  spacing, scan shift, four-state, stop and restart on the netlist) are
-  written and seen to fail on bad inputs, but they need the top's final
-  netlist, SPEF and GDS, which do not exist yet on the current RTL.
-- Yosys does not give the partition the same netlist twice (36,482 to 36,932
-  cells from the same inputs), so a run that redoes synthesis redoes the
-  whole layout.
+- `make signoff` has run its steps one by one on this session's layouts, but
+  not yet in one run from a clean checkout.
 
 ## Tools
 
