@@ -20,6 +20,9 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-25  roubaix_tia  global route   +0.03     0.000     n/a        0         n/a  1,057,118 (73,592 cells)
 2026-12-25  roubaix_tia  routed, GDS    -0.279    -3.07     +0.088     0         0    about 1.06 mm2, stale inputs
 2026-12-25  tia_group    routed, ECO    +0.185    0.000     +0.049     0         0    473,925 (36,013 cells), SIGNOFF PASS
+2026-12-25  roubaix_tia  placement      -0.069    -0.118    n/a        n/a       n/a  3,618,803 um2 with pads (66,666 cells)
+2026-12-25  roubaix_tia  routed, GDS    -1.168    -2.579    -0.014     0         0    3,692,130 um2 with pads (71,661 cells)
+2026-12-25  roubaix_tia  ECO, on a copy -0.199    -0.837    +0.038     0         0    trial of the ECO stage, not yet in make
 ==========  ===========  =============  ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -49,3 +52,6 @@ Records:
   scan chain ending on a register with reset.
 * ``2026-12-25-tia_group-signoff-pass.rst``: the partition's first sign-off
   run with every check passing.
+* ``2026-12-25-roubaix_tia-first-pass.rst``: the chip laid out on the
+  current RTL and the partition's final views, its sign-off run, the
+  project's chip checks, and the ECO round tried on a copy.

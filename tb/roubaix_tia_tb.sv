@@ -304,6 +304,17 @@ module roubaix_tia_tb;
       real delay;
       cap_clk[g] = 0;
       cap_data[g] = 0;
+      // Two capture edges inside the power-up reset. An asynchronous clear that
+      // is low from time 0 never falls in simulation, so with the capture clock
+      // stopped the partition's capture side (simulated as RTL at the top)
+      // would keep its power-up FIFO pointers.
+      #(4.0 + 2.0 * g);
+      repeat (2) begin
+        cap_clk[g] = 1;
+        #(cap_half_ns[g] / 2.0);
+        cap_clk[g] = 0;
+        #(cap_half_ns[g] / 2.0);
+      end
       forever begin
         wait (cap_request[g] == 1);
         if (!cap_running[g])
