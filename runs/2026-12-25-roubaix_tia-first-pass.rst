@@ -76,8 +76,22 @@ runs from the FIFO SRAM's clock pin to the falling-edge capture registers,
 edges in one spread. Sign-off's clock check, which counts the top's own
 registers, passes.
 
-Failed or unchecked in this pass: the gate-level runs of the top fail from
-random start values (under diagnosis), the sign-off's comparison of the
+The gate-level runs failed from random start values (2 of 24). At the top
+the partition is simulated as its RTL, and an asynchronous clear that is low
+from time 0 never acts in simulation while the capture clock is stopped. A
+capture-side reset synchronizer that started at 0 therefore left the FIFO
+write pointers at their power-up values, and the FIFO played out random
+memory as edges (records near 1.04e12 ps at 7.8 us, wrong anchors). The
+RTL bench failed the same way from random starts. The bench now gives each
+capture clock two edges inside the power-up reset; in direct runs the RTL
+and both netlists then pass 12 of 12 from zero, ones and three random
+seeds. A top register that starts at 0 in ``u_clock_reset`` would leave the
+``res_clk`` flops of the result port at their start values in an RTL run
+from random values; the netlists have a power-on trigger and the seeds did
+not hit it, but the bench does not cover it.
+
+Failed or unchecked in this pass: the sign-off's gate-level check has not
+been run again with the new bench, the sign-off's comparison of the
 final netlist with the RTL finds 257 registers whose next states differ
 (among them ``u_window_array.stored_time``, whose netlist names do not
 match the RTL's), the sign-off's LVS did not find the partition's own

@@ -30,9 +30,12 @@ routed partition gives SIGNOFF PASS with 29 checks passed
 final views, routed with no violation, filled and streamed with its seal
 ring, and the stop and restart simulation of both final netlists passes.
 Its sign-off fails on setup and slew in the register read path of
-`u_top_regs`, which the ECO stage was to repair but could not start on the
-top, on static IR drop at the die centre, and on the gate-level runs from
-random start values (`runs/2026-12-25-roubaix_tia-first-pass.rst`). The RTL
+`u_top_regs`, which the shared ECO stage could not repair on the top, on
+static IR drop at the die centre, on the gate-level runs from random start
+values (a bench fault, now mended) and on the comparison with the RTL in
+`window_array` (`runs/2026-12-25-roubaix_tia-first-pass.rst`). The top's
+own ECO stage, tried on a copy, brings setup from -1.168 to -0.199 ns and
+clears hold; it joins the flow for the next pass. The RTL
 is frozen as of commit 9edf8ec: from now on an RTL change needs a reason
 from a report, a review row or a failing test, given in its commit.
 Figures come from the commit that last changed this file.
@@ -73,9 +76,16 @@ in `doc/design_review.rst` give each case's status. The main ones:
 - Static IR drop of the chip is 4.8% on VDD and 5.3% on VSS at the die
   centre, against its 1.5% share; the TopMetal2 grid and its supply pads
   must be reworked.
-- The chip's gate-level runs fail from random start values, while the RTL
-  bench from zero start and the stop and restart simulation of the
-  netlists from random values pass. The cause is not yet found.
+- The chip's gate-level runs failed from random start values because a
+  capture-side reset that is low from time 0 never acted in simulation
+  while the capture clock was stopped. The bench now clocks each capture
+  clock twice inside the power-up reset, and direct runs of the RTL and
+  both netlists pass from every start; the sign-off's gate-level check has
+  not been run again with it.
+- The sign-off's comparison of the final netlist with the RTL finds 257
+  registers of `window_array` whose next states differ; its two-dimensional
+  arrays of vectors take other names in the netlist, and it is not yet
+  shown whether that is all.
 - The chip's clock tree check counts both clock edges in one spread, and
   the core pad passes a falling edge 0.6 ns late, so `core_clk` (0.82 ns)
   and each `cap_clk` (up to 0.75 ns) are over their skew targets.
