@@ -52,7 +52,7 @@ setup, slow, sign-off (ns)             -0.279 (merge4)       -1.168 (register re
 hold, sign-off (ns)                    +0.088                -0.014
 slew pins over                         10                    25
 static IR drop, VDD and VSS            not run               4.78%, 5.31%
-gatesim                                not run               2 of 24
+gatesim                                not run               2 of 24, then 24 of 24
 stop and restart on the netlists       not run               pass
 four-state, chip                       not run               pass
 TopMetal2 spacing                      0 violations          0 violations, pass
@@ -90,8 +90,12 @@ seeds. A top register that starts at 0 in ``u_clock_reset`` would leave the
 from random values; the netlists have a power-on trigger and the seeds did
 not hit it, but the bench does not cover it.
 
-Failed or unchecked in this pass: the sign-off's gate-level check has not
-been run again with the new bench, the sign-off's comparison of the
+The sign-off's gate-level check, run again alone with the new bench on the
+same netlists, passes::
+
+    PASS  gatesim      24 of 24 items passed, 512 s
+
+Failed or unchecked in this pass: the sign-off's comparison of the
 final netlist with the RTL finds 257 registers whose next states differ
 (among them ``u_window_array.stored_time``, whose netlist names do not
 match the RTL's), the sign-off's LVS did not find the partition's own

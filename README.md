@@ -32,7 +32,7 @@ ring, and the stop and restart simulation of both final netlists passes.
 Its sign-off fails on setup and slew in the register read path of
 `u_top_regs`, which the shared ECO stage could not repair on the top, on
 static IR drop at the die centre, on the gate-level runs from random start
-values (a bench fault, now mended) and on the comparison with the RTL in
+values (a bench fault, mended, and 24 of 24 when run again) and on the comparison with the RTL in
 `window_array` (`runs/2026-12-25-roubaix_tia-first-pass.rst`). The top's
 own ECO stage, tried on a copy, brings setup from -1.168 to -0.199 ns and
 clears hold; it joins the flow for the next pass. The RTL
@@ -79,9 +79,8 @@ in `doc/design_review.rst` give each case's status. The main ones:
 - The chip's gate-level runs failed from random start values because a
   capture-side reset that is low from time 0 never acted in simulation
   while the capture clock was stopped. The bench now clocks each capture
-  clock twice inside the power-up reset, and direct runs of the RTL and
-  both netlists pass from every start; the sign-off's gate-level check has
-  not been run again with it.
+  clock twice inside the power-up reset, and the sign-off's gate-level
+  check, run again alone, passes 24 of 24.
 - The sign-off's comparison of the final netlist with the RTL finds 257
   registers of `window_array` whose next states differ; its two-dimensional
   arrays of vectors take other names in the netlist, and it is not yet
