@@ -158,6 +158,8 @@ module window_array
   end
 
   // stored edges and distances
+  // The registers stand in the generate blocks below, one vector each, so
+  // that synthesis and the RTL give their flops the same names.
   logic [TIME_BITS-1:0]  stored_time    [PINS][2];
   logic                  stored_valid   [PINS][2];
   logic                  last_falling   [PINS];
@@ -179,9 +181,20 @@ module window_array
     end
 
     for (genvar r = 0; r < 2; r++) begin : polarity_store
-      logic                 store;
-      logic [2:0]           age_epochs;
-      logic [TIME_BITS-1:0] distance;
+      logic                  store;
+      logic [2:0]            age_epochs;
+      logic [TIME_BITS-1:0]  distance;
+      logic [TIME_BITS-1:0]  time_held;
+      logic                  valid_held;
+      logic [BOUND_BITS-1:0] low_held;
+      logic                  near_held;
+      logic                  zero_held;
+
+      assign stored_time[p][r] = time_held;
+      assign stored_valid[p][r] = valid_held;
+      assign distance_low[p][r] = low_held;
+      assign distance_near[p][r] = near_held;
+      assign distance_zero[p][r] = zero_held;
 
       // polarity index 0 holds the rising edge, 1 the falling edge
       assign store = pin_edge & (edge_rising == (r == 0));
@@ -190,7 +203,7 @@ module window_array
 
       always_ff @(posedge clk) begin
         if (store) begin
-          stored_time[p][r] <= edge_time;
+          time_held <= edge_time;
         end
       end
 
@@ -200,11 +213,11 @@ module window_array
       // 2^24 ps, and released edges trail chip time by far less than 2^37 ps.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          stored_valid[p][r] <= 1'b0;
+          valid_held <= 1'b0;
         end else if (store) begin
-          stored_valid[p][r] <= 1'b1;
+          valid_held <= 1'b1;
         end else if (age_epochs == 3'd3) begin
-          stored_valid[p][r] <= 1'b0;
+          valid_held <= 1'b0;
         end
       end
 
@@ -220,9 +233,9 @@ module window_array
       assign high_next = edge_high_less == stored_time[p][r][TIME_BITS-1:BOUND_BITS];
 
       always_ff @(posedge clk) begin
-        distance_low[p][r] <= distance[BOUND_BITS-1:0];
-        distance_near[p][r] <= stored_valid[p][r] & (low_borrow ? high_next : high_equal);
-        distance_zero[p][r] <= stored_valid[p][r] & (edge_time == stored_time[p][r]);
+        low_held <= distance[BOUND_BITS-1:0];
+        near_held <= valid_held & (low_borrow ? high_next : high_equal);
+        zero_held <= valid_held & (edge_time == time_held);
       end
     end
   end
