@@ -288,6 +288,35 @@ remove_io_rows
 # ports on their bond pads
 place_io_terminals */pad
 
+# supply ports on every bond pad
+# place_io_terminals gives a port a single pin, so a supply with several pads would be fed at one
+# of them only. Each further bond pad on a supply net gets a pin of the net's port.
+set top_metal [[ord::get_db_tech] findLayer TopMetal2]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "bondpad_70x70"} continue
+    set net [[$inst findITerm pad] getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+    set bterms [$net getBTerms]
+    if {![llength $bterms]} {
+        error "supply net [$net getName] has no port"
+    }
+    set box [[$inst findITerm pad] getBBox]
+    set covered 0
+    foreach bterm $bterms {
+        foreach pin [$bterm getBPins] {
+            foreach shape [$pin getBoxes] {
+                if {[$shape xMin] == [$box xMin] && [$shape yMin] == [$box yMin]} {
+                    set covered 1
+                }
+            }
+        }
+    }
+    if {$covered} continue
+    set pin [odb::dbBPin_create [lindex $bterms 0]]
+    odb::dbBox_create $pin $top_metal [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $pin setPlacementStatus FIRM
+}
+
 # scan flops
 # The flops take their scan twins ahead of the power grid, since scan_replace stops on this kit once
 # the grid is built. Until the top's chain is stitched, their scan inputs are tied.

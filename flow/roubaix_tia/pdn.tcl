@@ -9,12 +9,12 @@ read_checkpoint floorplan
 connect_core_supplies
 
 # core grid
-# A ring on TopMetal1 and TopMetal2 takes the supply pads. TopMetal2 straps cross the whole die,
-# over the partitions too, and TopMetal1 straps bring them down to the Metal1 rails of the band
-# and the channels.
+# A ring on TopMetal1 and TopMetal2, with VDD outside, takes the supply pads. TopMetal2 straps cross
+# the whole die, over the partitions too, and TopMetal1 straps bring them down to the Metal1 rails
+# of the band and the channels.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $pdn_ring_width \
-    -spacings $pdn_ring_spacing -core_offsets $pdn_ring_core_offset -connect_to_pads
+    -spacings $pdn_ring_spacing -core_offsets $pdn_ring_core_offset -starts_with GROUND
 add_pdn_stripe -grid core -layer Metal1 -width $pdn_rail_width -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $pdn_band_strap_width -pitch $pdn_band_strap_pitch \
     -offset [expr {$pdn_band_strap_pitch / 4}] -extend_to_core_ring
@@ -41,6 +41,205 @@ add_pdn_connect -grid banks -layers {Metal4 Metal5}
 add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 
 pdngen
+
+# pad rails to the core ring
+# A supply pad carries the core supply on rails that run along the pad ring and stop short of the
+# pad's core-side edge, so pdngen's -connect_to_pads finds nothing to join. Straps join the rail of
+# each supply pad to its own ring: VDD on TopMetal2 from its TopMetal2 rail, VSS from its TopMetal1
+# rail on TopMetal1 at the north and south, where it passes under the VDD ring, and on TopMetal2 at
+# the east and west, where it passes over it. A strap leaves out the other net's straps.
+proc pad_strap_via {block rule width height} {
+    set name pad_strap_via_${width}_${height}
+    set via [$block findVia $name]
+    if {$via ne "NULL"} {
+        return $via
+    }
+    set tech [ord::get_db_tech]
+    set cut 900
+    set pitch 1960
+    set enclosure 550
+    set via [odb::dbVia_create $block $name]
+    $via setViaGenerateRule $rule
+    set params [$via getViaParams]
+    $params setBottomLayer [$tech findLayer TopMetal1]
+    $params setCutLayer [$tech findLayer TopVia2]
+    $params setTopLayer [$tech findLayer TopMetal2]
+    $params setXCutSize $cut
+    $params setYCutSize $cut
+    $params setXCutSpacing [expr {$pitch - $cut}]
+    $params setYCutSpacing [expr {$pitch - $cut}]
+    $params setXBottomEnclosure $enclosure
+    $params setYBottomEnclosure $enclosure
+    $params setXTopEnclosure $enclosure
+    $params setYTopEnclosure $enclosure
+    $params setNumCutCols [expr {($width - 2 * $enclosure - $cut) / $pitch + 1}]
+    $params setNumCutRows [expr {($height - 2 * $enclosure - $cut) / $pitch + 1}]
+    $via setViaParams $params
+    return $via
+}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set rule [$tech findViaGenerateRule viagen67]
+set core [$block getCoreArea]
+set um [$block getDefUnits]
+set margin [expr {10 * $um}]
+set clearance [expr {5 * $um}]
+set shortest [expr {10 * $um}]
+set straps 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_IOPadVdd"} {
+        set net_name VDD
+        set pin vdd
+        set rail_layer TopMetal2
+    } elseif {$master eq "sg13g2_IOPadVss"} {
+        set net_name VSS
+        set pin vss
+        set rail_layer TopMetal1
+    } else {
+        continue
+    }
+    set net [$block findNet $net_name]
+
+    # rail depth from the bond-side edge of the pad
+    set rail {}
+    foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq $rail_layer && [$box yMin] > 0} {
+                set rail [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    if {![llength $rail]} {
+        error "pad [$inst getName] has no $pin rail on $rail_layer"
+    }
+
+    # side, and the pad's span along it
+    set box [$inst getBBox]
+    if {[$box yMax] <= [$core yMin]} {
+        set side south
+    } elseif {[$box yMin] >= [$core yMax]} {
+        set side north
+    } elseif {[$box xMax] <= [$core xMin]} {
+        set side west
+    } else {
+        set side east
+    }
+    set across [expr {$side in {north south}}]
+    if {$across} {
+        set span [list [expr {[$box xMin] + $margin}] [expr {[$box xMax] - $margin}]]
+    } else {
+        set span [list [expr {[$box yMin] + $margin}] [expr {[$box yMax] - $margin}]]
+    }
+    switch $side {
+        south { set edge [$box yMin]; set sign 1 }
+        north { set edge [$box yMax]; set sign -1 }
+        west  { set edge [$box xMin]; set sign 1 }
+        east  { set edge [$box xMax]; set sign -1 }
+    }
+    set rail_near [expr {$edge + $sign * [lindex $rail 0]}]
+    set rail_far [expr {$edge + $sign * [lindex $rail 1]}]
+
+    # the net's ring on this side
+    set ring {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getWireShapeType] ne "RING"} continue
+            set long [expr {$across ? [$sbox getDX] > [$sbox getDY] : [$sbox getDY] > [$sbox getDX]}]
+            if {!$long} continue
+            set near [expr {$across ? ($sign > 0 ? [$sbox yMin] : [$sbox yMax]) : ($sign > 0 ? [$sbox xMin] : [$sbox xMax])}]
+            set far [expr {$across ? ($sign > 0 ? [$sbox yMax] : [$sbox yMin]) : ($sign > 0 ? [$sbox xMax] : [$sbox xMin])}]
+            if {![llength $ring] || $sign * $near < $sign * [lindex $ring 0]} {
+                set ring [list $near $far [[$sbox getTechLayer] getName]]
+            }
+        }
+    }
+    if {![llength $ring]} {
+        error "no $net_name ring faces pad [$inst getName]"
+    }
+    lassign $ring ring_near ring_far ring_layer
+
+    # strap layer and reach
+    if {$net_name eq "VDD" || !$across} {
+        set strap_layer TopMetal2
+    } else {
+        set strap_layer TopMetal1
+    }
+    if {$strap_layer eq $rail_layer} {
+        set start [expr {($rail_near + $rail_far) / 2}]
+    } else {
+        set start [expr {$rail_near + $sign * 3000}]
+    }
+    set reach [list [expr {min($start, $ring_far)}] [expr {max($start, $ring_far)}]]
+
+    # free stretches of the span
+    set blocked {}
+    foreach other [$block getNets] {
+        if {$other eq $net || [$other getSigType] ni {POWER GROUND}} continue
+        foreach swire [$other getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $strap_layer} continue
+                if {$across} {
+                    set low [$sbox xMin]; set high [$sbox xMax]; set in_low [$sbox yMin]; set in_high [$sbox yMax]
+                } else {
+                    set low [$sbox yMin]; set high [$sbox yMax]; set in_low [$sbox xMin]; set in_high [$sbox xMax]
+                }
+                if {$in_high + $clearance <= [lindex $reach 0] || $in_low - $clearance >= [lindex $reach 1]} continue
+                lappend blocked [list [expr {$low - $clearance}] [expr {$high + $clearance}]]
+            }
+        }
+    }
+    set free {}
+    set cursor [lindex $span 0]
+    foreach interval [lsort -integer -index 0 $blocked] {
+        lassign $interval low high
+        if {$high <= $cursor} continue
+        if {$low > $cursor} {
+            lappend free [list $cursor [expr {min($low, [lindex $span 1])}]]
+        }
+        set cursor [expr {max($cursor, $high)}]
+        if {$cursor >= [lindex $span 1]} break
+    }
+    if {$cursor < [lindex $span 1]} {
+        lappend free [list $cursor [lindex $span 1]]
+    }
+
+    # straps and their vias
+    set swire [odb::dbSWire_create $net ROUTED]
+    set made 0
+    foreach interval $free {
+        lassign $interval low high
+        if {$high - $low < $shortest} continue
+        set strap_box [expr {$across ? [list $low [lindex $reach 0] $high [lindex $reach 1]] : [list [lindex $reach 0] $low [lindex $reach 1] $high]}]
+        odb::dbSBox_create $swire [$tech findLayer $strap_layer] {*}$strap_box STRIPE
+        set joints {}
+        if {$strap_layer ne $ring_layer} {
+            lappend joints [list [expr {min($ring_near, $ring_far)}] [expr {max($ring_near, $ring_far)}]]
+        }
+        if {$strap_layer ne $rail_layer} {
+            lappend joints [list [expr {min($start, $rail_far)}] [expr {max($start, $rail_far)}]]
+        }
+        foreach joint $joints {
+            lassign $joint in_low in_high
+            set width [expr {$across ? $high - $low : $in_high - $in_low}]
+            set height [expr {$across ? $in_high - $in_low : $high - $low}]
+            set via [pad_strap_via $block $rule $width $height]
+            set x [expr {$across ? ($low + $high) / 2 : ($in_low + $in_high) / 2}]
+            set y [expr {$across ? ($in_low + $in_high) / 2 : ($low + $high) / 2}]
+            odb::dbSBox_create $swire $via $x $y STRIPE
+        }
+        incr made
+    }
+    if {!$made} {
+        error "no room for a strap from pad [$inst getName] to its $net_name ring"
+    }
+    incr straps $made
+    puts "pad [$inst getName]: $made straps to the $net_name ring on $side, $strap_layer"
+}
+if {!$straps} {
+    error "no supply pad joined to the core ring"
+}
 
 report_stage pdn
 save_checkpoint pdn

@@ -10,10 +10,11 @@ open_layout
 
 # port pins
 # Each port has a pin on its pad and one on its bond pad, and the router takes only one pin a port.
-# The bond pad's stays, since the pad reaches its own pin inside the cell.
+# The bond pad's stays, since the pad reaches its own pin inside the cell. Supply ports, which the
+# router leaves alone, keep a pin on each of their bond pads.
 foreach bterm [[ord::get_db_block] getBTerms] {
     set pins [$bterm getBPins]
-    if {[llength $pins] < 2} {
+    if {[llength $pins] < 2 || [[$bterm getNet] getSigType] in {POWER GROUND}} {
         continue
     }
     set largest ""

@@ -56,7 +56,8 @@ set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Pads of each side, in order (left to right, bottom to top), in clusters around an anchor: a
 # partition (its capture clock pin), the band's middle, or a fraction of the side. A pad is named by
-# its port, or for a supply pad by its instance.
+# its port, or for a supply pad by its instance. The core supply pads of the east and west sides sit
+# level with the band, whose logic draws the most current far from the north and south pads.
 set floorplan_pads_north {
     u_group0 {u_pad_top_iovss cap_data0[7] cap_data0[6] cap_data0[5] cap_data0[4] cap_clk0 cap_data0[3] cap_data0[2] cap_data0[1] cap_data0[0] u_pad_top_iovdd}
     0.5 {u_pad_top_vdd u_pad_top_vss}
@@ -68,12 +69,11 @@ set floorplan_pads_south {
     u_group3 {cap_data3[0] cap_data3[1] cap_data3[2] cap_data3[3] cap_clk3 cap_data3[4] cap_data3[5] cap_data3[6] cap_data3[7]}
 }
 set floorplan_pads_east {
-    band {u_pad_right_vss spi_miso spi_mosi spi_cs_n spi_sclk u_pad_right_iovss res_valid res_data[0] res_data[1] res_data[2] res_data[3] res_clk res_data[4] res_data[5] res_data[6] res_data[7] u_pad_right_iovdd u_pad_right_vdd}
+    band {spi_miso spi_mosi spi_cs_n spi_sclk u_pad_right_iovss u_pad_right_vss u_pad_right_vdd res_valid res_data[0] res_data[1] res_data[2] res_data[3] res_clk res_data[4] res_data[5] res_data[6] res_data[7] u_pad_right_iovdd}
 }
 set floorplan_pads_west {
     0.05 {core_clk rst_n}
-    band {u_pad_left_iovdd scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] test_mode scan_en scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] u_pad_left_iovss}
-    0.9 {u_pad_left_vdd u_pad_left_vss}
+    band {u_pad_left_iovdd scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] u_pad_left_vdd u_pad_left_vss test_mode scan_en scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] u_pad_left_iovss}
 }
 set floorplan_io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
@@ -88,13 +88,13 @@ set scan_band 40.0
 set scan_lockup_latch sg13g2_dllrq_1
 
 # power grid
-set pdn_ring_width 10.0
+set pdn_ring_width 15.0
 set pdn_ring_spacing 5.0
 set pdn_ring_core_offset 4.0
 set pdn_rail_width 0.44
 set pdn_band_strap_width 2.2
 set pdn_band_strap_pitch 50.4
-set pdn_top_strap_width 10.0
+set pdn_top_strap_width 16.0
 set pdn_top_strap_pitch 75.6
 set pdn_bank_strap_width 2.4
 set pdn_bank_strap_pitch 19.2
