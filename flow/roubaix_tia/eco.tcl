@@ -16,7 +16,10 @@ rename_instance_nets
 
 
 # extracted timing
+# Nets that the repair makes or changes fall back to placement estimates, where without them they
+# would carry no wire at all and the repair would stop short. The others keep their extracted wires.
 write_corner_parasitics $build_dir/eco_start $finish_extraction_rules $capacitance_scale
+estimate_parasitics -placement
 foreach corner $layout_corners {
     read_spef -corner $corner $build_dir/eco_start_$corner.spef
 }
@@ -34,7 +37,9 @@ set_false_path -to $forwarded
 # starting slack and limits
 # Slew, capacitance and fanout are counted with the test inputs free, since case analysis hides
 # their nets.
-set eco_setup_margin 0.05
+# The setup margin covers the gap between the estimates of the changed nets and their routed
+# wires, which left a trial round 0.25 ns short of its own figure.
+set eco_setup_margin 0.2
 set eco_hold_margin 0.05
 set setup_start [worst_slack -corner slow -max]
 set hold_start [tcl::mathfunc::min [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
@@ -76,6 +81,12 @@ set_case_analysis 0 [get_ports $place_held_inputs]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 report_corner_slack "after repair_timing"
+
+# Buffers that the timing repair adds can drive more than the fanout limit.
+unset_case_analysis $place_held_inputs
+repair_design
+set_case_analysis 0 [get_ports $place_held_inputs]
+report_corner_slack "after the second repair_design"
 puts "rebuffer cells in chains after the round: [llength [buffer_chains $block]]"
 
 # legal placement
