@@ -628,6 +628,24 @@ its own cells and banks. Its supply grid is on TopMetal2 over the whole
 die, joined to the partitions' TopMetal1 pins and to the core ring that the
 supply pads feed.
 
+The ring has a VDD loop outside a VSS loop, each 15 um wide on TopMetal2
+along the north and south sides and on TopMetal1 along the east and west
+sides. The TopMetal2 straps are 16 um wide at a 75.6 um pitch for each net.
+The kit's supply pads carry the core supply on rails that run along the pad
+ring and stop 2 um short of the pad's core-side edge, so nothing joins them
+to the core ring unless we draw it. Each VDD pad's TopMetal2 rail runs
+straight into the outer ring on TopMetal2. Each VSS pad's TopMetal1 rail
+passes under the VDD ring on TopMetal1 at the north and south, and over it on
+TopMetal2 at the east and west, to reach the inner ring through TopVia2
+arrays. A strap steps around the other net's straps. Every core supply pad
+has a pin of its port on its bond pad, so the drop analysis feeds the die
+from all of them.
+
+There is one VDD and one VSS pad on each side. On the north and south they
+sit at the middle of the side, between the partitions' capture pads. On the
+east and west they sit level with the band, whose logic draws the most
+current and lies farthest from the north and south pads.
+
 On TopMetal2, lines wider than 5 um keep 5 um apart wherever they run side
 by side for more than 50 um (the kit's rule TM2.bR). This applies to the
 straps and the ring as well as to signals, and we measure it ourselves on

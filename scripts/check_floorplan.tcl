@@ -18,6 +18,11 @@ if {[info exists ::env(CHECK_LEAVE_OUT)]} {
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
+
+# A bad case may change the database before it is checked.
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    source $::env(CHECK_CASE)
+}
 set failures {}
 set passes 0
 
@@ -515,6 +520,49 @@ if {[info exists target_supply_pads]} {
     }
 }
 
+# core supply pads joined to the core ring
+# A strap of the pad's net must lie over the pad and reach a ring shape of the same net.
+proc overlaps {a b} {
+    return [expr {[$a xMin] <= [$b xMax] && [$b xMin] <= [$a xMax] && [$a yMin] <= [$b yMax] && [$b yMin] <= [$a yMax]}]
+}
+if {[info exists target_supply_pad_joints]} {
+    dict for {master_name net_name} $target_supply_pad_joints {
+        set net [$block findNet $net_name]
+        set rings {}
+        set straps {}
+        if {$net ne "NULL"} {
+            foreach swire [$net getSWires] {
+                foreach sbox [$swire getWires] {
+                    if {[$sbox isVia]} continue
+                    if {[$sbox getWireShapeType] eq "RING"} {
+                        lappend rings $sbox
+                    } else {
+                        lappend straps $sbox
+                    }
+                }
+            }
+        }
+        set pads 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $master_name} continue
+            incr pads
+            set joined 0
+            foreach strap $straps {
+                if {![overlaps $strap [$inst getBBox]]} continue
+                foreach ring $rings {
+                    if {[overlaps $strap $ring]} {
+                        incr joined
+                        break
+                    }
+                }
+            }
+            expect {$joined > 0} "pad [$inst getName] has no strap of $net_name to the core ring"
+            puts "pad [$inst getName]: $joined straps of $net_name to the core ring"
+        }
+        expect {$pads > 0} "no $master_name pad to join to $net_name"
+    }
+}
+
 # scan chains
 # Placement repair may buffer a link of the chain, and at the chip level a link passes through a
 # pad, so each link is followed through both.
@@ -830,7 +878,7 @@ set known {target_utilization target_utilization_tolerance target_settings targe
     target_scan_clock_order target_supply_top_layer target_routing_top_layer
     target_instances target_place_tolerance target_halo target_channel_max target_channel_count
     target_band_utilization target_band_utilization_tolerance target_pads target_supply_pads
-    target_scan_end target_partition_chains target_routing_signal_layers}
+    target_supply_pad_joints target_scan_end target_partition_chains target_routing_signal_layers}
 foreach name [info vars target_*] {
     expect {$name in $known} "target $name is not checked by this script"
 }

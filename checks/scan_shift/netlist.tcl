@@ -106,10 +106,10 @@ proc netlist::sram_models {modules} {
     return $files
 }
 
-# the Verilog name of a netlist instance in a hierarchical reference
 # Bond pads are bare metal and have no model in the kit, so each type gets an empty module with
-# the pins that the netlist connects, written to file. Returns the files to compile.
-proc netlist::bond_pad_models {modules level file} {
+# the pins that the netlist connects, written to file. Verilator needs input pins, since it refuses
+# an inout on a net that the bench drives. Returns the files to compile.
+proc netlist::bond_pad_models {modules level file {direction inout}} {
     set bond_pins {}
     foreach cell [dict get $modules $level] {
         lassign $cell type name pins
@@ -124,13 +124,14 @@ proc netlist::bond_pad_models {modules level file} {
     dict for {type pins} $bond_pins {
         set pins [lsort -unique $pins]
         puts $handle "module $type ([join $pins {, }]);"
-        puts $handle "  inout [join $pins {, }];"
+        puts $handle "  $direction [join $pins {, }];"
         puts $handle "endmodule"
     }
     close $handle
     return [list $file]
 }
 
+# the Verilog name of a netlist instance in a hierarchical reference
 proc netlist::reference {name} {
     if {[regexp {^[A-Za-z_][\w$]*$} $name]} {
         return $name
@@ -140,7 +141,7 @@ proc netlist::reference {name} {
 
 # Options, tools and netlists of a run, with the run folder made anew. The caller's fail proc
 # reports any fault.
-proc netlist::open_run {arguments} {
+proc netlist::open_run {arguments {tools {iverilog vvp}}} {
     set options [dict create -level "" -netlist "" -partition "" -out ""]
     foreach {key value} $arguments {
         if {![dict exists $options $key]} {
@@ -155,7 +156,7 @@ proc netlist::open_run {arguments} {
     }
 
     # tools and inputs
-    foreach tool {iverilog vvp} {
+    foreach tool $tools {
         if {[auto_execok $tool] eq ""} {
             fail "$tool is not installed"
         }

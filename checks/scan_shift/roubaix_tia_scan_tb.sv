@@ -66,8 +66,9 @@ module roubaix_tia_scan_tb;
     .done(done)
   );
 
+  // We wait for the edge, since done may power up high in the random initial state.
   initial begin
-    wait (done);
+    @(posedge done);
     u_inputs.verdict("cap_data0 to cap_data3, spi_sclk, spi_cs_n, spi_mosi", u_check.bits, u_check.failures);
     $finish;
   end

@@ -1,4 +1,4 @@
-# Scan shift simulation of one level's final netlist in Icarus, run from rules.mk beside it
+# Scan shift simulation of one level's final netlist in Verilator, run from rules.mk beside it
 
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/netlist.tcl
@@ -9,7 +9,7 @@ proc fail {message} {
     exit 1
 }
 
-set run [netlist::open_run $argv]
+set run [netlist::open_run $argv {verilator yosys}]
 dict with run {}
 
 set partition_flops [netlist::count $modules tia_group netlist::is_scan_flop]
@@ -50,27 +50,42 @@ foreach chain $chains {
 }
 
 # models
-if {[catch {exec [info nameofexecutable] $script_dir/kit_models.tcl $out/sg13g2_stdcell.v >@ stdout} message]} {
-    fail "cell models: $message"
-}
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set models [list $out/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v]
-if {[catch {lappend models {*}[netlist::sram_models $modules]} message]} {
+if {[catch {set srams [netlist::sram_models $modules]} message]} {
     fail $message
 }
-if {$level eq "roubaix_tia"} {
-    lappend models $kit/sg13g2_io/verilog/sg13g2_io.v
+if {[catch {exec [info nameofexecutable] $script_dir/verilator_models.tcl $out/models {*}$srams >@ stdout} message]} {
+    fail "cell models: $message"
 }
+set models [list $out/models/sg13g2_stdcell.v]
+foreach file $srams {
+    lappend models $out/models/[file tail $file]
+}
+if {$level eq "roubaix_tia"} {
+    lappend models $out/models/sg13g2_io.v
+}
+lappend models {*}[netlist::bond_pad_models $modules $level $out/bond_pads.v input]
 
-lappend models {*}[netlist::bond_pad_models $modules $level $out/bond_pads.v]
-
-# compile and run
+# compile
+# Warnings other than lint and style stop the build.
 set bench [list $script_dir/${level}_scan_tb.sv $script_dir/scan_chain_check.sv $script_dir/shift_inputs.sv]
-if {[catch {exec iverilog -g2012 -DFUNCTIONAL -s ${level}_scan_tb -o $out/scan.vvp {*}$bench {*}$netlists {*}$models >& $out/compile.log}]} {
+set compile_start [clock seconds]
+if {[catch {exec verilator --binary --timing --timescale 1ns/10ps -DFUNCTIONAL \
+        -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+        -j 4 --threads 1 --top-module ${level}_scan_tb --Mdir $out/model -o scan \
+        {*}$bench {*}$netlists {*}$models >& $out/compile.log}]} {
     puts [exec tail -n 20 $out/compile.log]
     fail "compilation failed, see $out/compile.log"
 }
-catch {exec vvp -n $out/scan.vvp {*}$plusargs >& $out/simulation.log}
+set compile_time [expr {[clock seconds] - $compile_start}]
+
+# run
+# Every register and memory starts from random bits, so no chain can pass on a lucky power-up state.
+# The seed is fixed to make a failure repeatable.
+set seed 1955
+note "initial state: random, seed $seed"
+set simulation_start [clock seconds]
+catch {exec $out/model/scan {*}$plusargs +verilator+rand+reset+2 +verilator+seed+$seed >& $out/simulation.log}
+set simulation_time [expr {[clock seconds] - $simulation_start}]
 set handle [open $out/simulation.log]
 set lines [split [string trim [read $handle]] \n]
 close $handle
@@ -79,7 +94,7 @@ foreach line $lines {
         note $line
     }
 }
-note "runtime [expr {[clock seconds] - $start}] s"
+note "runtime [expr {[clock seconds] - $start}] s, of which compile $compile_time s and simulation $simulation_time s"
 set verdict [lsearch -inline -regexp $lines {^SCAN SHIFT (PASS|FAIL)$}]
 set inputs [lsearch -inline -regexp $lines {^functional inputs: .*: (pass|FAIL)$}]
 if {$verdict ne "" && $inputs eq ""} {

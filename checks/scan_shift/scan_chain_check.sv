@@ -49,10 +49,8 @@ module scan_chain_check #(
 
   task automatic explain(input int chain);
     int wrong;
-    int unknown;
     int first_wrong;
     wrong = 0;
-    unknown = 0;
     first_wrong = -1;
     for (int k = expected[chain]; k < bits; k++) begin
       if (observed[chain][k] !== pattern[chain][k - expected[chain]]) begin
@@ -61,12 +59,9 @@ module scan_chain_check #(
           first_wrong = k;
         end
       end
-      if (observed[chain][k] !== 1'b0 && observed[chain][k] !== 1'b1) begin
-        unknown++;
-      end
     end
-    $display("  chain %0d at its expected length: %0d of %0d bits wrong, %0d unknown, first wrong at shift cycle %0d",
-             chain, wrong, bits - expected[chain], unknown, first_wrong);
+    $display("  chain %0d at its expected length: %0d of %0d bits wrong, first wrong at shift cycle %0d",
+             chain, wrong, bits - expected[chain], first_wrong);
   endtask
 
   initial begin

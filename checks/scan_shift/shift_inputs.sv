@@ -30,7 +30,8 @@ module shift_inputs #(
   endtask
 
   // A new value goes out a quarter period after every edge of either polarity, so each edge
-  // samples a value that no edge before it has seen, and no change lands on an edge.
+  // samples a value that no edge before it has seen, and no change lands on an edge. done is read
+  // only after an event, since it may power up high in the random initial state.
   initial begin
     state = SEED;
     rising = 0;
@@ -38,7 +39,7 @@ module shift_inputs #(
     seen_low = '0;
     seen_high = '0;
     draw();
-    while (done !== 1'b1) begin
+    forever begin
       @(clock or posedge done);
       if (done === 1'b1) begin
         break;
@@ -57,6 +58,7 @@ module shift_inputs #(
   // register they reach.
   task automatic verdict(input string names, input int cycles, input int chain_failures);
     int idle;
+    string inputs;
     string chains;
     string result;
     idle = never_toggled();
@@ -68,9 +70,9 @@ module shift_inputs #(
     if (rising >= cycles && falling >= cycles && idle == 0 && chain_failures == 0) begin
       result = "pass";
     end
-    $display({"functional inputs: %0d bits (%s) random after %0d rising and %0d falling edges of %0d shift ",
-              "cycles, %0d bits never toggled, %s: %s"},
-             WIDTH, names, rising, falling, cycles, idle, chains, result);
+    inputs = $sformatf("%0d bits (%s) random after %0d rising and %0d falling edges of %0d shift cycles",
+                       WIDTH, names, rising, falling, cycles);
+    $display("functional inputs: %s, %0d bits never toggled, %s: %s", inputs, idle, chains, result);
   endtask
 
   function automatic int never_toggled();

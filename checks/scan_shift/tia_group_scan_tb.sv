@@ -75,8 +75,9 @@ module tia_group_scan_tb;
     .done(done)
   );
 
+  // We wait for the edge, since done may power up high in the random initial state.
   initial begin
-    wait (done);
+    @(posedge done);
     u_inputs.verdict("core_clk_en, cap_data, ev_credit, anchor_time, cfg_req, cfg_we, cfg_addr, cfg_wdata",
                      u_check.bits, u_check.failures);
     $finish;

@@ -85,6 +85,9 @@ roubaix_tia-check-floorplan-early-bad: build/roubaix_tia/pdn.odb
 	    ! CHECK_DB=build/roubaix_tia/pdn.odb CHECK_START_DB=build/roubaix_tia/pdn.odb CHECK_LEAVE_OUT="$(roubaix_tia_before_scan)" CHECK_TARGETS=tests/cases/roubaix_tia_targets_$$case.tcl LEVEL=roubaix_tia $(roubaix_tia_env) \
 	        $(OPENROAD) scripts/check_floorplan.tcl || exit 1; \
 	done 2>&1 | tee build/roubaix_tia/reports/check_floorplan_early_bad.txt
+	! CHECK_DB=build/roubaix_tia/pdn.odb CHECK_START_DB=build/roubaix_tia/pdn.odb CHECK_LEAVE_OUT="$(roubaix_tia_before_scan)" CHECK_CASE=tests/cases/roubaix_tia_unjoined_pads.tcl CHECK_TARGETS=flow/roubaix_tia/targets.tcl LEVEL=roubaix_tia $(roubaix_tia_env) \
+	    $(OPENROAD) scripts/check_floorplan.tcl > build/roubaix_tia/reports/check_floorplan_unjoined_pads.txt 2>&1
+	grep -q "has no strap of VDD to the core ring" build/roubaix_tia/reports/check_floorplan_unjoined_pads.txt
 
 roubaix_tia-channels: build/roubaix_tia/floorplan.odb
 	CHECK_DB=build/roubaix_tia/floorplan.odb $(roubaix_tia_env) \

@@ -44,6 +44,8 @@ set target_pads {
 }
 # supply pads of each side, at least
 set target_supply_pads {vdd 1 vss 1 iovdd 1 iovss 1}
+# core supply pads, each joined to its net's core ring by a strap
+set target_supply_pad_joints {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS}
 
 # scan
 # Chain 4 runs through the top's own flops, all on the core_clk port in shift, with a lockup latch
