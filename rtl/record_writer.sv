@@ -324,9 +324,13 @@ module record_writer
 
     // The macro's slow clock-to-output takes most of the cycle, so its data
     // land in this register with no logic in front.
+    logic [RECORD_BITS-1:0] read_held;
+
     always_ff @(posedge clk) begin
-      read_register[b] <= read_data[b];
+      read_held <= read_data[b];
     end
+
+    assign read_register[b] = read_held;
   end
 
   assign drain_data = bank_active ? read_register[0] : read_register[1];
