@@ -1,15 +1,15 @@
 name,figure,value
 tia_group,bench_edges_per_kcycle,1000
-tia_group,cell_area_um2,474068
-tia_group,core_area_um2,1.38382e+06
-tia_group,die_area_um2,1.4329e+06
+tia_group,cell_area_um2,477118
+tia_group,core_area_um2,1.39493e+06
+tia_group,die_area_um2,1.44413e+06
 tia_group,excepted_endpoints,266
 tia_group,exceptions,21
-tia_group,hold_slack_ns,0.038742
+tia_group,hold_slack_ns,0.058191
 tia_group,max_delays_ns,10
 tia_group,period_ns,7.272
-tia_group,power_mw,23.8183
-tia_group,setup_slack_ns,0.218651
-tia_group,synth_cells,36395
+tia_group,power_mw,23.8105
+tia_group,setup_slack_ns,0.099313
+tia_group,synth_cells,37203
 tia_group,timed_endpoints,12883
-tia_group,wire_length_um,1.60554e+06
+tia_group,wire_length_um,1.61334e+06

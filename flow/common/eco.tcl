@@ -55,7 +55,9 @@ if {[llength $chained]} {
 # repair
 repair_design
 set_case_analysis 0 [get_ports $place_held_inputs]
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+# Buffer removal is left out: its slew estimate crashed the partition's round (signal 11 in
+# Resizer::stitchTrees under UnbufferMove).
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 puts "rebuffer cells in chains after the round: [llength [buffer_chains $block]]"
 
