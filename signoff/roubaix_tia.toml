@@ -126,19 +126,22 @@ scheme = "synchroniser"
 from = ["u_group*.cap_toggle"]
 reason = "each partition's capture-clock activity toggle, straight from a cap_clk register into a two-flop synchronizer in its sequencer"
 
+# The two partition resets end on the hardened partition's pins, where the top's check sees no
+# flip-flop. Their synchronizers on cap_clk lie inside the partition, whose own sign-off run checks
+# them as reset crossings.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["u_clock_reset.u_reset_sync.release_stage"]
 to = ["u_group*.cfg_rst_n"]
 modes = ["func"]
-reason = "chip reset on core_clk into each partition, whose capture side releases it through its own reset synchronizer on cap_clk"
+reason = "chip reset on core_clk into each partition, whose capture side releases it through its own reset synchronizer on cap_clk, checked by the partition's sign-off"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["group_control[*].u_sequencer.cap_rst_n_q"]
 to = ["u_group*.cap_rst_n"]
 modes = ["func"]
-reason = "capture reset request of each sequencer, asserted directly and released through the partition's capture reset synchronizer on cap_clk"
+reason = "capture reset request of each sequencer, asserted directly and released through the partition's capture reset synchronizer on cap_clk, checked by the partition's sign-off"
 
 [[allow]]
 what = "latch"

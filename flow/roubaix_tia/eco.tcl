@@ -14,12 +14,34 @@ set block [ord::get_db_block]
 # net names
 rename_instance_nets
 
+# buffer chains
+# The nets around a removed chain lose their wires, so that extraction leaves them to their pin
+# loads rather than to half a route. The full route after the round gives them new wires.
+set chained [buffer_chains $block]
+puts "rebuffer cells in chains: [llength $chained]"
+if {[llength $chained]} {
+    set touched {}
+    foreach name $chained {
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend touched [[$iterm getNet] getName]
+            }
+        }
+    }
+    remove_buffers {*}$chained
+    foreach name [lsort -unique $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
 
 # extracted timing
-# Nets that the repair makes or changes fall back to placement estimates, where without them they
-# would carry no wire at all and the repair would stop short. The others keep their extracted wires.
+# The repair runs on extracted wires alone. Placement estimates beneath them for the nets that the
+# repair makes stop repair_design (EST-0104), so those nets carry only their pin loads, and the
+# setup margin below stands in for their wires.
 write_corner_parasitics $build_dir/eco_start $finish_extraction_rules $capacitance_scale
-estimate_parasitics -placement
 foreach corner $layout_corners {
     read_spef -corner $corner $build_dir/eco_start_$corner.spef
 }
@@ -37,9 +59,9 @@ set_false_path -to $forwarded
 # starting slack and limits
 # Slew, capacitance and fanout are counted with the test inputs free, since case analysis hides
 # their nets.
-# The setup margin covers the gap between the estimates of the changed nets and their routed
-# wires, which left a trial round 0.25 ns short of its own figure.
-set eco_setup_margin 0.2
+# The setup margin covers the wires of the nets that the round makes, which the session does not
+# see. A trial round without a margin ended 0.25 ns short of its own figure once routed.
+set eco_setup_margin 0.3
 set eco_hold_margin 0.05
 set setup_start [worst_slack -corner slow -max]
 set hold_start [tcl::mathfunc::min [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
@@ -64,13 +86,6 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# buffer chains
-set chained [buffer_chains $block]
-puts "rebuffer cells in chains: [llength $chained]"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
-}
-
 # repair
 # The routed database's guides no longer meet the ports, whose pad pins the route stage took away,
 # so the incremental global route stops at once (GRT-0703). We repair with no global route in the
@@ -78,7 +93,9 @@ if {[llength $chained]} {
 repair_design
 report_corner_slack "after repair_design"
 set_case_analysis 0 [get_ports $place_held_inputs]
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+# Buffer removal is left out: its slew estimate crashed the partition's round (signal 11 in
+# Resizer::stitchTrees under UnbufferMove).
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 report_corner_slack "after repair_timing"
 
@@ -88,6 +105,38 @@ repair_design
 set_case_analysis 0 [get_ports $place_held_inputs]
 report_corner_slack "after the second repair_design"
 puts "rebuffer cells in chains after the round: [llength [buffer_chains $block]]"
+
+# weak drivers on long wires
+# The round cannot weigh the wire of a buffer that it makes itself, so it leaves small gates
+# driving long routed wires on critical paths (a nand4_1 into 150 fF took 2.2 ns). Every driver
+# with a slow-corner slew over 1 ns and less setup slack than the margin gets a buf_4 beside it,
+# which takes over its loads.
+set weak_drivers {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || ![string match sg13g2_* $master] || [string match sg13g2_IOPad* $master]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slew_max] > 1.0 && [get_property $pin slack_max] < $eco_setup_margin} {
+            lappend weak_drivers $iterm
+        }
+    }
+}
+set index 0
+foreach iterm $weak_drivers {
+    set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location $location \
+        -buffer_name eco_drive_$index -net_name eco_drive_${index}_out
+    incr index
+}
+puts "weak drivers given a buffer: $index"
 
 # legal placement
 # Cells that the repair left as they were stay where they are, so only new and resized cells move.
