@@ -109,8 +109,9 @@ puts "rebuffer cells in chains after the round: [llength [buffer_chains $block]]
 # weak drivers on long wires
 # The round cannot weigh the wire of a buffer that it makes itself, so it leaves small gates
 # driving long routed wires on critical paths (a nand4_1 into 150 fF took 2.2 ns). Every driver
-# with a slow-corner slew over 1 ns and less setup slack than the margin gets a buf_4 beside it,
-# which takes over its loads.
+# with a slow-corner slew over 1 ns and less setup slack than the margin, or with a slew over
+# 2 ns, gets a buf_4 beside it, which takes over its loads. The second group stood within 20 ps
+# of the slew limit before the route and over it after.
 set weak_drivers {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -122,7 +123,8 @@ foreach inst [$block getInsts] {
             continue
         }
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        if {[get_property $pin slew_max] > 1.0 && [get_property $pin slack_max] < $eco_setup_margin} {
+        set slew [get_property $pin slew_max]
+        if {$slew > 2.0 || ($slew > 1.0 && [get_property $pin slack_max] < $eco_setup_margin)} {
             lappend weak_drivers $iterm
         }
     }
@@ -137,6 +139,26 @@ foreach iterm $weak_drivers {
     incr index
 }
 puts "weak drivers given a buffer: $index"
+
+# shift-mode hold
+# In shift mode the res_clk mux passes core_clk, and the result port's registers sit 0.45 ns
+# later on the tree than the core_clk registers that drive them (res_phase to sending missed hold
+# by 17 ps at the fast corner). Hold is repaired once more in that view: res_clk taken out,
+# test_mode high, and the capture clocks, whose ports then clock nothing, set aside for hold. The
+# functional constraints are read again after.
+delete_generated_clock [get_clocks res_clk]
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+set_false_path -hold -from [get_clocks cap_clk*] -to [get_clocks core_clk]
+report_corner_slack "shift view"
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+report_corner_slack "shift view, after hold repair"
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
+read_sdc $flow_sdc
+set forwarded [get_clocks {res_clk res_clk_fwd}]
+set_false_path -from $forwarded
+set_false_path -to $forwarded
 
 # legal placement
 # Cells that the repair left as they were stay where they are, so only new and resized cells move.

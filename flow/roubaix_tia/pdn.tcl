@@ -86,6 +86,8 @@ set um [$block getDefUnits]
 set margin [expr {10 * $um}]
 set clearance [expr {5 * $um}]
 set shortest [expr {10 * $um}]
+set strap_widest [expr {25 * $um}]
+set strap_gap [expr {5 * $um}]
 set straps 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -174,12 +176,17 @@ foreach inst [$block getInsts] {
     set reach [list [expr {min($start, $ring_far)}] [expr {max($start, $ring_far)}]]
 
     # free stretches of the span
+    # The net's own grid stripes block a new strap too, since a strap over one would put its via
+    # array on top of the grid's own at the ring (TV2.a, TV2.b) and make the metal too wide. Such
+    # a stripe is drawn on to the pad instead, at its own width, and needs no via at the ring.
     set blocked {}
+    set extended {}
     foreach other [$block getNets] {
-        if {$other eq $net || [$other getSigType] ni {POWER GROUND}} continue
+        if {[$other getSigType] ni {POWER GROUND}} continue
         foreach swire [$other getSWires] {
             foreach sbox [$swire getWires] {
                 if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $strap_layer} continue
+                if {$other eq $net && [$sbox getWireShapeType] ne "STRIPE"} continue
                 if {$across} {
                     set low [$sbox xMin]; set high [$sbox xMax]; set in_low [$sbox yMin]; set in_high [$sbox yMax]
                 } else {
@@ -187,6 +194,9 @@ foreach inst [$block getInsts] {
                 }
                 if {$in_high + $clearance <= [lindex $reach 0] || $in_low - $clearance >= [lindex $reach 1]} continue
                 lappend blocked [list [expr {$low - $clearance}] [expr {$high + $clearance}]]
+                if {$other eq $net && $high > [lindex $span 0] && $low < [lindex $span 1]} {
+                    lappend extended [list [expr {max($low, [lindex $span 0])}] [expr {min($high, [lindex $span 1])}]]
+                }
             }
         }
     }
@@ -206,15 +216,27 @@ foreach inst [$block getInsts] {
     }
 
     # straps and their vias
-    set swire [odb::dbSWire_create $net ROUTED]
-    set made 0
+    # A stretch is cut into straps of at most 25 um with 5 um between them, since wider top metal
+    # needs slits (Slt.c) and wide lines that run side by side keep 5 um apart.
+    set strips {}
     foreach interval $free {
         lassign $interval low high
         if {$high - $low < $shortest} continue
+        set count [expr {int(ceil(double($high - $low + $strap_gap) / ($strap_widest + $strap_gap)))}]
+        set width [expr {(($high - $low - ($count - 1) * $strap_gap) / $count) / 10 * 10}]
+        for {set i 0} {$i < $count} {incr i} {
+            set strip_low [expr {$low + $i * ($width + $strap_gap)}]
+            lappend strips [list $strip_low [expr {$strip_low + $width}]]
+        }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set made 0
+    foreach interval [concat $strips $extended] {
+        lassign $interval low high
         set strap_box [expr {$across ? [list $low [lindex $reach 0] $high [lindex $reach 1]] : [list [lindex $reach 0] $low [lindex $reach 1] $high]}]
         odb::dbSBox_create $swire [$tech findLayer $strap_layer] {*}$strap_box STRIPE
         set joints {}
-        if {$strap_layer ne $ring_layer} {
+        if {$strap_layer ne $ring_layer && $interval ni $extended} {
             lappend joints [list [expr {min($ring_near, $ring_far)}] [expr {max($ring_near, $ring_far)}]]
         }
         if {$strap_layer ne $rail_layer} {
