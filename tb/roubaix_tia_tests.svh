@@ -328,6 +328,35 @@
       void'(put_at(p / 2, p % 2, t + 40'(distance), polarities[0]));
   endtask
 
+  // Like window_event, with one more edge at t - lead on the pin that the reference itself refers to.
+  task automatic window_event_after(int p, int distance, int lead, bit [1:0] polarities);
+    int r;
+    int s;
+    time_ps_t t;
+    time_ps_t grid;
+    bit [3:0] groups;
+    r = model.ref_pin[p];
+    s = model.ref_pin[r];
+    groups = (4'b0001 << (p / 2)) | (4'b0001 << (r / 2)) | (4'b0001 << (s / 2));
+    t = future_time(groups, 8) + 40'(lead);
+    if (distance < 0)
+      t = t - 40'(distance);
+    grid = t - model.epochs[0][model.current_epoch(0)].anchor;
+    t = t + 20000 - grid % 20000 + 40'(625 * random_range(1, 30));
+    if (can_place(s / 2, s % 2, t - 40'(lead)))
+      void'(put_at(s / 2, s % 2, t - 40'(lead), polarities[0]));
+    else
+      stimulus_error($sformatf("no room for the edge of pin %0d at %0d", s, t - 40'(lead)));
+    if (can_place(r / 2, r % 2, t))
+      void'(put_at(r / 2, r % 2, t, polarities[1]));
+    else
+      stimulus_error($sformatf("no room for the edge of pin %0d at %0d", r, t));
+    if (can_place(p / 2, p % 2, t + 40'(distance)))
+      void'(put_at(p / 2, p % 2, t + 40'(distance), polarities[0]));
+    else
+      stimulus_error($sformatf("no room for the edge of pin %0d at %0d", p, t + 40'(distance)));
+  endtask
+
   task automatic window_events(int count);
     int distances[] = '{0, 0, 312, 313, -312, -313, 625, -625, 937, 938, -937, -938, 1250, -1250, 5000, -5000,
                         19999, 20000, -20000, 25000, 60000};
@@ -401,6 +430,19 @@
     window_events(32);
     checkpoint("windows, second set", NO_DROPS, 60.0, 1);
     check_read(ref_address(3), 1, data);
+
+    // A setup window of pin 6 on pin 1, whose own reference is pin 0. An edge of pin 1 must measure
+    // pin 6's setup from pin 6's last edge and never from pin 0's, so each case puts the two at
+    // different distances, one inside the bound and one outside.
+    spi_write(ref_address(6), 1);
+    configure_window(6, last, 1, 0, 2'b11, 2'b11, 1250);
+    for (int i = 0; i < 4; i++) begin
+      window_event_after(6, -625, 5000, {1'b1, i[0]});
+      wait_ns(300.0);
+      window_event_after(6, -5000, 625, {1'b0, i[0]});
+      wait_ns(300.0);
+    end
+    checkpoint("windows, setup through a chained reference", NO_DROPS);
   endtask
 
   // pulse widths
