@@ -637,9 +637,12 @@ to the core ring unless we draw it. Each VDD pad's TopMetal2 rail runs
 straight into the outer ring on TopMetal2. Each VSS pad's TopMetal1 rail
 passes under the VDD ring on TopMetal1 at the north and south, and over it on
 TopMetal2 at the east and west, to reach the inner ring through TopVia2
-arrays. A strap steps around the other net's straps. Every core supply pad
-has a pin of its port on its bond pad, so the drop analysis feeds the die
-from all of them.
+arrays. A strap steps around the other net's straps and keeps 5 um from its
+own net's grid stripes, which are drawn on to the pad instead, so that its
+via array never lands on the grid's own at the ring. Straps are at most
+25 um wide with 5 um between them, since wider top metal needs slits. Every
+core supply pad has a pin of its port on its bond pad, so the drop analysis
+feeds the die from all of them.
 
 There is one VDD and one VSS pad on each side. On the north and south they
 sit at the middle of the side, between the partitions' capture pads. On the
