@@ -23,6 +23,10 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-25  roubaix_tia  placement      -0.069    -0.118    n/a        n/a       n/a  3,618,803 um2 with pads (66,666 cells)
 2026-12-25  roubaix_tia  routed, GDS    -1.168    -2.579    -0.014     0         0    3,692,130 um2 with pads (71,661 cells)
 2026-12-25  roubaix_tia  ECO, on a copy -0.199    -0.837    +0.038     0         0    trial of the ECO stage, not yet in make
+2026-12-25  tia_group    routed, ECO    +0.099    0.000     +0.058     0         0    477,118 (36,503 cells), rebuild, SIGNOFF PASS
+2026-12-25  roubaix_tia  ECO, extracted -0.337    -0.364    +0.196     0         n/a  rebuild, repair on extracted wires alone
+2026-12-25  roubaix_tia  ECO, extracted +0.023    0.000     -0.017     0         n/a  buffered weak drivers; hold in shift mode
+2026-12-25  roubaix_tia  routed, GDS    CHIPSETUP  0.000     CHIPHOLD   0         CHIPDRC  3,701,088 um2 with pads (71,827 cells)
 ==========  ===========  =============  ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -55,3 +59,9 @@ Records:
 * ``2026-12-25-roubaix_tia-first-pass.rst``: the chip laid out on the
   current RTL and the partition's final views, its sign-off run, the
   project's chip checks, and the ECO round tried on a copy.
+* ``2026-12-25-tia_group-rebuild.rst``: the partition rebuilt from an
+  empty build folder, the ECO round without buffer removal, and its
+  sign-off pass.
+* ``2026-12-25-roubaix_tia-rebuild.rst``: the chip rebuilt with the supply
+  straps, the top's ECO round on extracted wires, the sign-off runs on the
+  way and the final pass.

@@ -1,0 +1,81 @@
+roubaix_tia, rebuilt with the supply straps and the top's ECO round
+===================================================================
+
+The chip was laid out again from synthesis in an empty build folder, at 8
+threads, on the rebuilt partition's views (see the partition's rebuild
+record). This pass carries the supply straps from the pads to the core
+ring, the register names of ``window_array`` and ``record_writer`` that the
+sign-off's RTL comparison can match, and the top's own ECO round. Synthesis
+gave 54,941 logic cells and 7,773 flops in the top's own netlist, and the
+router ended with 0 violations.
+
+ECO round
+---------
+
+The round stopped twice before it repaired anything::
+
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: eco.tcl, 72 EST-0104
+
+Placement estimates beneath the extracted wires stop both ``remove_buffers``
+and ``repair_design``. The round now removes the 48 rebuffer cells in chains
+before the parasitics are set up and repairs on extracted wires alone. Nets
+that it makes then carry only their pin loads, which a 0.3 ns setup margin
+stands in for. It reached -0.337 ns, still on the register read path of
+``u_top_regs``::
+
+    1  0.150  2.661  2.185  7.912 v u_top_regs._1398_/Y (sg13g2_nand4_1)
+    1  0.152  1.696  1.995  9.907 ^ u_top_regs._1413_/Y (sg13g2_nor3_2)
+                                   -0.337   slack (VIOLATED)
+
+The repair could not size a buffer on these nets, since it cannot weigh a
+wire that it makes itself (RSZ-0075, makeBufferedNet failed). Every driver
+with more than 1 ns of slew on a path under the margin now gets a
+``sg13g2_buf_4`` beside it that takes over its loads. Five drivers got one,
+and setup rose to +0.023 ns.
+
+Sign-off runs on the way
+------------------------
+
+A whole ``signoff run`` of the first ECO layout (-0.337 ns) passed the RTL
+comparison, the gate-level runs, LVS and the static IR drop (0.86% on VDD
+and 1.43% on VSS against 1.5%, where the earlier layout had 4.78% and
+5.31%). A second run, on the layout with the buffered drivers, passed setup,
+the RTL comparison and the drop, and was stopped in its DRC. Between them
+they failed on four things, each fixed in the pass that followed:
+
+* Crossings. The chip reset and the capture reset requests end on the
+  hardened partition's pins, where the top's check sees no flip-flop. Their
+  synchronizers lie inside the partition, whose own run checks them, so
+  they are now listed as scheme ``other``.
+* Hold in shift mode, -0.017 ns at the fast corner from ``res_phase`` to
+  ``sending``. In shift mode the ``res_clk`` mux passes ``core_clk``, and
+  the result port's registers sit 0.45 ns later on the tree than their
+  drivers. The ECO round never saw that view, since ``res_clk`` is a
+  generated clock on the mux output. It now repairs hold once more with
+  ``res_clk`` removed and ``test_mode`` high, then reads the functional
+  constraints again.
+* Slew on six pins, at most 11 ps over the 2.507 ns limit after the route.
+  Drivers over 2 ns now get a buffer as well.
+* DRC. The pad straps' TopVia2 arrays lay over the grid's own at the ring
+  (161 TV2.a and 168 TV2.b markers), the straps were 60 um wide and needed
+  slits (7 Slt.c markers), and the metal fill left pieces off the 5 nm grid
+  and too close to the seal ring's slanted corners. Straps now keep 5 um
+  from their own net's grid stripes, which are drawn on to the pad instead,
+  and are cut to 25 um with 5 um gaps.
+
+The DRC run does not count 918 Pad.fR markers where a bond pad meets its
+I/O cell, and it treats the partition as a black box. The density rules
+passed with the new fill (GatPoly 18.6%, Metal2 41.0%, every layer within
+its bounds).
+
+===============================  =====================  =====================  =====================
+Figure                           First-pass layout      First ECO              Buffered drivers
+===============================  =====================  =====================  =====================
+setup, slow, func (ns)           -1.168                 -0.337                 +0.023
+hold, fast, shift (ns)           n/a                    -0.014                 -0.017
+slew pins over the limit         25                     4                      6
+IR drop VDD / VSS                4.78% / 5.31%          0.86% / 1.43%          0.86% / 1.43%
+RTL comparison                   257 registers differ   pass                   pass
+DRC rules failing                density, unfinished    10 rules               stopped
+===============================  =====================  =====================  =====================
