@@ -79,3 +79,38 @@ IR drop VDD / VSS                4.78% / 5.31%          0.86% / 1.43%          0
 RTL comparison                   257 registers differ   pass                   pass
 DRC rules failing                density, unfinished    10 rules               stopped
 ===============================  =====================  =====================  =====================
+
+This pass
+---------
+
+The layout was rebuilt from the power grid with the cut straps and taken
+through the changed ECO round, which buffered 19 weak drivers and added one
+hold buffer in the shift view::
+
+    weak drivers given a buffer: 19
+    shift view, fast: setup -5.215 ns, hold -0.020 ns
+    shift view, after hold repair, fast: setup -5.215 ns, hold 0.050 ns
+    extracted, after the round, slow: setup 0.1027 ns, hold 0.1962 ns
+    extracted, after the round, fast: setup 2.2246 ns, hold 0.0708 ns
+
+(The shift view's setup figures count core_clk paths into the res_clk
+registers at 7.27 ns, which that view alone makes; they steer nothing.)
+
+Its sign-off run passes setup (+0.103 ns), hold in both modes (+0.071 ns),
+slew, crossings, the RTL comparison, the gate-level runs, coverage, mutants
+(28 of 30, control 18 of 20), LVS, antennas and the IR drop (0.81% VDD,
+1.44% VSS). The project's checks pass on its final netlists except flat
+timing, which misses setup by 12 ps at the slow corner::
+
+    roubaix_tia func  slow     -0.012    -0.030      3     0.078     0.000      0  FAIL (setup)
+    u_group0/u_capture_reset.u_sync.q$_DFF_PN0_/RESET_B    6.78    6.79   -0.01 (VIOLATED)
+
+The path is the chip reset's 7.0 ns bound from ``release_stage`` into group
+0's capture reset synchronizer: 5.79 ns of placement buffers in the top
+(buf_1 and buf_2 with up to 0.8 ns of slew) and 1.0 ns plus 0.22 ns of
+recovery inside the partition. The top's view of the partition's model,
+and the sign-off on it, pass the path, so the model reads the inner part
+lighter than the netlist; the ECO round never saw it fail.
+
+Unchecked: the DRC of this pass had not finished when this record was
+written.
