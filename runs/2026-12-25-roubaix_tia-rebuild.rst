@@ -6,7 +6,8 @@ threads, on the rebuilt partition's views (see the partition's rebuild
 record). This pass carries the supply straps from the pads to the core
 ring, the register names of ``window_array`` and ``record_writer`` that the
 sign-off's RTL comparison can match, and the top's own ECO round. Synthesis
-gave 54,941 logic cells and 7,773 flops in the top's own netlist, and the
+gave 54,941 logic cells and 7,773 flops in the top's own netlist, placement
+read -0.034 ns with ideal clocks, global routing had no overflow, and the
 router ended with 0 violations.
 
 ECO round

@@ -46,7 +46,7 @@ from the commit that last changed this file.
 | partition hold slack, fast | 0 or better | +0.058 ns at sign-off | `runs/2026-12-25-tia_group-rebuild.rst` |
 | chip setup slack, slow, func | 0 or better | +0.103 ns at sign-off; flat timing -0.012 ns on the chip reset's bound into group 0 (listed) | `runs/2026-12-25-roubaix_tia-rebuild.rst` |
 | chip hold slack, both modes | 0 or better | +0.071 ns at the fast corner, in func and in shift | `runs/2026-12-25-roubaix_tia-rebuild.rst` |
-| top placed WNS, ideal clocks | -0.36 ns or better | -0.069 ns | `runs/2026-12-25-roubaix_tia-first-pass.rst` |
+| top placed WNS, ideal clocks | -0.36 ns or better | -0.034 ns | `runs/2026-12-25-roubaix_tia-rebuild.rst` |
 | core_clk pad to partition pin | 4.0 ns budget | 1.86 ns | `make check-clock-tree` |
 | core_clk inside the partition | 2.0 ns budget | 1.76 ns | `make check-clock-tree` |
 | core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.37 to 4.33 ns, spread 0.25 ns (rising edge at the source) and 0.29 ns (falling) | `make check-clock-tree` |
