@@ -88,6 +88,7 @@ set clearance [expr {5 * $um}]
 set shortest [expr {10 * $um}]
 set strap_widest [expr {25 * $um}]
 set strap_gap [expr {5 * $um}]
+set narrowest [expr {5 * $um}]
 set straps 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -178,7 +179,8 @@ foreach inst [$block getInsts] {
     # free stretches of the span
     # The net's own grid stripes block a new strap too, since a strap over one would put its via
     # array on top of the grid's own at the ring (TV2.a, TV2.b) and make the metal too wide. Such
-    # a stripe is drawn on to the pad instead, at its own width, and needs no via at the ring.
+    # a stripe is drawn on to the pad instead, at its own width, and needs no via at the ring. One
+    # that only grazes the pad's span is left as it is, since its piece there would be a sliver.
     set blocked {}
     set extended {}
     foreach other [$block getNets] {
@@ -194,8 +196,10 @@ foreach inst [$block getInsts] {
                 }
                 if {$in_high + $clearance <= [lindex $reach 0] || $in_low - $clearance >= [lindex $reach 1]} continue
                 lappend blocked [list [expr {$low - $clearance}] [expr {$high + $clearance}]]
-                if {$other eq $net && $high > [lindex $span 0] && $low < [lindex $span 1]} {
-                    lappend extended [list [expr {max($low, [lindex $span 0])}] [expr {min($high, [lindex $span 1])}]]
+                set overlap_low [expr {max($low, [lindex $span 0])}]
+                set overlap_high [expr {min($high, [lindex $span 1])}]
+                if {$other eq $net && $overlap_high - $overlap_low >= $narrowest} {
+                    lappend extended [list $overlap_low $overlap_high]
                 }
             }
         }
