@@ -113,5 +113,37 @@ recovery inside the partition. The top's view of the partition's model,
 and the sign-off on it, pass the path, so the model reads the inner part
 lighter than the netlist; the ECO round never saw it fail.
 
-Unchecked: the DRC of this pass had not finished when this record was
-written.
+The DRC of this pass no longer shows the TopVia2, slit, fill spacing or
+off-grid markers. The density rules pass (Activ 39.3%, GatPoly 18.6%,
+Metal1 to Metal5 40.9% to 53.5%, TopMetal1 and TopMetal2 42.8% and 50.8%).
+One marker is left, of a rule that the strap change itself broke::
+
+    TM1.a: Min. TopMetal1 width: 1.64 um
+    edge-pair: (1863.58,318;1863.58,349.245)|(1864,347.66;1864,318)
+
+A VSS stripe on TopMetal1 overlapped the bottom VSS pad's span by 0.42 um,
+and the strap drawn on from it was that wide. The power grid script now
+draws a stripe on to the pad only where it overlaps the span by 5 um or
+more; run alone on this pass's floorplan, it leaves no supply shape on the
+top metals narrower than 1.64 um. The routed layout of this pass was not
+rebuilt with it, so the marker stands in ``signoff/pending`` until the next
+rebuild. As before, 918 Pad.fR markers where a bond pad meets its I/O cell
+and the markers inside the partition, which the run reads as a black box
+with its own passing run, are not counted.
+
+===============================  =====================  =====================
+Figure                           First-pass layout      This pass
+===============================  =====================  =====================
+setup, slow, func (ns)           -1.168                 +0.103
+hold, fast, func and shift (ns)  -0.014 (slow)          +0.071
+slew pins over the limit         25                     0
+IR drop VDD / VSS                4.78% / 5.31%          0.81% / 1.44%
+RTL comparison                   257 registers differ   pass
+crossings                        not run                pass
+DRC rules failing                density, unfinished    1 (TM1.a, 1 marker)
+flat timing, func slow (ns)      -1.168                 -0.012
+===============================  =====================  =====================
+
+Unchecked: the chip's layout was not rebuilt with the strap fix, and
+``make signoff`` did not run as one command; both levels were rebuilt with
+the same make targets and checked one step at a time.

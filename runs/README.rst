@@ -26,7 +26,7 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-25  tia_group    routed, ECO    +0.099    0.000     +0.058     0         0    477,118 (36,503 cells), rebuild, SIGNOFF PASS
 2026-12-25  roubaix_tia  ECO, extracted -0.337    -0.364    +0.196     0         n/a  rebuild, repair on extracted wires alone
 2026-12-25  roubaix_tia  ECO, extracted +0.023    0.000     -0.017     0         n/a  buffered weak drivers; hold in shift mode
-2026-12-25  roubaix_tia  routed, GDS    +0.103    0.000     +0.071     0         n/a  3,701,088 um2 with pads (71,827 cells), sign-off
+2026-12-25  roubaix_tia  routed, GDS    +0.103    0.000     +0.071     0         1    3,701,088 um2 with pads (71,827 cells), sign-off
 ==========  ===========  =============  ========  ========  =========  ========  ===  ================================
 
 Records:

@@ -31,14 +31,14 @@ from the pads to the core ring, the top's own ECO round and the register
 names that the RTL comparison matches
 (`runs/2026-12-25-roubaix_tia-rebuild.rst`). Its sign-off run now passes
 setup, hold in both modes, slew, crossings, the RTL comparison, LVS and the
-static IR drop, which were the misses of the first pass. Its DRC run was not
-finished when this was written; the earlier run of this session failed on
-TopVia2 arrays and slits of the pad straps and on fill pieces at the seal
-ring's corners, which this pass changes. The top's own logic stays over the
-size bar (54,941 logic cells against 48,000), which is listed as open. The
-RTL is frozen as of commit 9edf8ec: an RTL change needs a reason from a
-report, a review row or a failing test, given in its commit. Figures come
-from the commit that last changed this file.
+static IR drop, which were the misses of the first pass. Its DRC breaks one
+rule once (TM1.a): a VSS strap drawn 0.42 um wide beside the bottom VSS pad,
+which the power grid script no longer draws; the next rebuild takes that
+change. The density rules pass with our own fill. The top's own logic stays
+over the size bar (54,941 logic cells against 48,000), which is listed as
+open. The RTL is frozen as of commit 9edf8ec: an RTL change needs a reason
+from a report, a review row or a failing test, given in its commit. Figures
+come from the commit that last changed this file.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,7 +66,7 @@ from the commit that last changed this file.
 | scan shift through every chain | every bit intact | five chains (2,665 x 4 and 7,773 flops) come out whole | `make check-scan-shift` |
 | flat timing across the hierarchy | 0 or better, both modes, slow and fast | func slow -0.012 ns on 3 endpoints (listed); func fast, shift slow and fast pass | `make check-flat-timing` |
 | TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | `make check-tm2-spacing` |
-| DRC, LVS, antenna | clean | partition clean; chip LVS and antenna clean; DRC of this pass not finished | partition and chip sign-off |
+| DRC, LVS, antenna | clean | partition clean; chip LVS and antenna clean, DRC 1 marker (TM1.a, listed) | partition and chip sign-off |
 
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
@@ -77,6 +77,10 @@ in `doc/design_review.rst` give each case's status. The main ones:
   and the partition's timing model reads the 1.0 ns inside it lighter than
   the flat netlist does, so the top's ECO round and the sign-off both pass
   it.
+- The chip's DRC breaks TM1.a once, on a 0.42 um sliver of a VSS strap
+  that the power grid script drew from a stripe grazing the pad's span.
+  The script is fixed and checked on the pdn stage alone; the routed layout
+  of this pass still holds the sliver.
 - The top's own logic is over the size bar (54,941 logic cells against
   48,000); `merge4` and the record queue do not depend on the window count.
 - Four mutants of the top's draw and three of the partition's survive the
