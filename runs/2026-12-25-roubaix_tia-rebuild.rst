@@ -144,6 +144,16 @@ DRC rules failing                density, unfinished    1 (TM1.a, 1 marker)
 flat timing, func slow (ns)      -1.168                 -0.012
 ===============================  =====================  =====================
 
+The run's own lines::
+
+    FAIL  drc          3 of 4 items passed, 6142 s
+            fail rule/TM1.a: 1 of '5.22. TM1.a: Min. TopMetal1 width: 1.64 um.' at (1863.79, 333.62)
+    SIGNOFF FAIL roubaix_tia (not signed off): 24 passed; failed: rtl, ir, drc, slack, electrical; open: size
+
+The rtl, ir, slack and electrical failures are only their pending rows,
+under which nothing failed any more; the rows are removed. This run was made
+with ``--record`` and wrote the chip's figures to ``runs/signoff.csv``.
+
 Unchecked: the chip's layout was not rebuilt with the strap fix, and
 ``make signoff`` did not run as one command; both levels were rebuilt with
 the same make targets and checked one step at a time.

@@ -60,7 +60,7 @@ come from the commit that last changed this file.
 | edges released per 1000 core cycles, all groups backlogged | 1000 | 1000 | bench run `test=workload` |
 | bench runs passing | 12 of 12 | 12 of 12, 18.2 s of simulation | `signoff run --only design,bench` |
 | mutants caught | 85% at each level | partition 27 of 30; top 28 of 30, control 18 of 20 | partition and chip sign-off |
-| coverage | 90% of lines and branches | partition 97.2% and 96.8%; top passes the bar | sign-off `coverage` |
+| coverage | 90% of lines and branches | partition 97.2% and 96.8%; top 98.3% and 97.7% | sign-off `coverage` |
 | stop and restart simulation | no edge lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | final netlists: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 42,993 cycles | `make check-restart` |
 | four-state reset simulation | no control output unknown after reset | chip: 44 outputs over 400 cycles, none unknown | `make check-four-state` |
 | scan shift through every chain | every bit intact | five chains (2,665 x 4 and 7,773 flops) come out whole | `make check-scan-shift` |
