@@ -150,7 +150,7 @@ def squares(number, name, width, height, step_x, step_y, free, spacing):
 
 # metal fill
 # A lattice of squares goes first, at 46% metal, well under the kit's 60% for the whole die, since
-# the pad ring alone holds 81% on Metal3 to Metal5. What it leaves, mostly the gaps between wires,
+# the pad cells hold up to 81% on Metal3 to Metal5. What it leaves, mostly the gaps between wires,
 # is then filled whole: every part at least 1 um wide, cut into pieces of at most 3.6 um by lines
 # 1.4 um wide across the routing direction and, where a piece is still wider than 5 um, along it.
 # Cutting away a narrow neck can leave two pieces too close, and two 1 um squares that overlap at a
