@@ -1,57 +1,67 @@
 #!/usr/bin/env bash
 # Sign-off of every level from a clean checkout: the layouts, the sign-off
 # command at each level, then the project's own checks. Every step runs even
-# after a failure, and each is judged by its exit code.
+# after a failure, and each is judged by its exit code. A step that leaves no verdict fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/signoff
 mkdir -p "$out"
+rm -f "$out"/*.verdict "$out"/steps
 threads=${THREADS:-8}
-passed=0
-failed=0
-failures=""
 
 step() {
   local name=$1
   shift
+  echo "$name" >>"$out/steps"
   echo "=== $name: $*"
   local start=$SECONDS
   if "$@" >"$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass >"$out/$name.verdict"
     echo "--- $name: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo FAIL >"$out/$name.verdict"
     echo "--- $name: FAIL ($((SECONDS - start)) s)"
     tail -n 30 "$out/$name.log"
   fi
   grep -E "^SIGNOFF|^(PASS|FAIL|OPEN) " "$out/$name.log" | tail -n 40 || true
 }
 
-# partition, then the top on the partition's routed views
+# partition
 step tia_group_layout make THREADS="$threads" tia_group-gds tia_group-views
-step tia_group_signoff signoff run signoff/tia_group.toml -j "$threads" --out build/tia_group/signoff
-step roubaix_tia_layout make THREADS="$threads" roubaix_tia-gds roubaix_tia-views
-step roubaix_tia_signoff signoff run signoff/roubaix_tia.toml -j "$threads" --out build/roubaix_tia/signoff
 
-# floorplan targets
+# The partition's sign-off runs beside the top's layout, which reads only the partition's views.
+step tia_group_signoff signoff run signoff/tia_group.toml -j 4 --out build/tia_group/signoff &
+step roubaix_tia_layout make THREADS="$threads" roubaix_tia-gds roubaix_tia-views
+wait
+
+# The top's sign-off reads the partition's report. The project's own checks read only the
+# layouts, so they run beside it, one at a time.
+step roubaix_tia_signoff signoff run signoff/roubaix_tia.toml -j "$threads" --out build/roubaix_tia/signoff &
 step tia_group_utilization make tia_group-utilization
 step tia_group_floorplan make tia_group-check-floorplan
 step roubaix_tia_channels make roubaix_tia-channels
 step roubaix_tia_floorplan make roubaix_tia-check-floorplan
-
-# flat chip
 step flat_timing make check-flat-timing
 step clock_tree make check-clock-tree
 step tm2_spacing make check-tm2-spacing
-
-# netlist simulations
 step scan_shift make check-scan-shift
 step four_state make check-four-state
 step stop_restart make check-restart
+wait
 
+# verdicts
+expected=14
+passed=0
+failures=""
+for name in $(cat "$out/steps"); do
+  if [ "$(cat "$out/$name.verdict" 2>/dev/null)" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failures="$failures $name"
+  fi
+done
 echo
 [ -z "$failures" ] || echo "failed steps:$failures"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$passed of $expected steps passed"
+[ "$passed" -eq "$expected" ]

@@ -56,6 +56,14 @@ set forwarded [get_clocks {res_clk res_clk_fwd}]
 set_false_path -from $forwarded
 set_false_path -to $forwarded
 
+# chip reset into the capture side
+# The partition's timing model sets its capture clock's inner latency against the reset path
+# behind cfg_rst_n (setup 0.26 ns to cap_clk, for 1.0 ns of gates and 0.22 ns of recovery), which
+# a bound under -ignore_clock_latency does not allow. The round works to 6.0 ns there, so that the
+# whole path keeps within the 7.0 ns that flat timing holds it to.
+set chip_resets [get_pins u_group*/cfg_rst_n]
+set_max_delay 6.0 -ignore_clock_latency -through $chip_resets -to [get_clocks cap_clk*]
+
 # starting slack and limits
 # Slew, capacitance and fanout are counted with the test inputs free, since case analysis hides
 # their nets.
@@ -159,6 +167,7 @@ read_sdc $flow_sdc
 set forwarded [get_clocks {res_clk res_clk_fwd}]
 set_false_path -from $forwarded
 set_false_path -to $forwarded
+set_max_delay 6.0 -ignore_clock_latency -through $chip_resets -to [get_clocks cap_clk*]
 
 # legal placement
 # Cells that the repair left as they were stay where they are, so only new and resized cells move.
