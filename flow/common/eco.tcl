@@ -3,6 +3,45 @@
 
 open_layout
 
+# Drivers near a slew or capacitance limit on their extracted wires. repair_design sizes the
+# buffers that it makes by wire load alone (EST-0027), so a small driver on a long routed wire can
+# stay over a limit after the round. The margins are a quarter of the SRAM input limit (0.595 ns),
+# a fifth of the cells' (2.507 ns), and a fifth of the SRAM output limit (64 fF).
+proc near_limit_drivers {block} {
+    set drivers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver ""
+        set near 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                if {[$master isBlock]} {
+                    sta::redirect_string_begin
+                    report_net -digits 4 [get_full_name [get_nets -of_objects $pin]]
+                    set text [sta::redirect_string_end]
+                    if {[regexp {Total capacitance: ([0-9.]+)} $text -> capacitance] && $capacitance > 0.050} {
+                        set near 1
+                    }
+                    continue
+                }
+            }
+            set limit [expr {[$master isBlock] ? 0.45 : 2.0}]
+            if {[get_property $pin slew_max] > $limit} {
+                set near 1
+            }
+        }
+        if {$driver ne "" && $near} {
+            lappend drivers $driver
+        }
+    }
+    return $drivers
+}
+
 # extracted timing
 # The round starts from the routed wires, extracted and scaled by corner as the finish stage does.
 write_corner_parasitics $build_dir/eco_start $finish_extraction_rules $capacitance_scale
@@ -23,9 +62,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
 set channel [open $report]
 set electrical_start [regexp -all {\(VIOLATED\)} [read $channel]]
 close $channel
-puts [format "before the round: setup %.3f ns, hold %.3f ns, %d electrical violations" $setup_start $hold_start \
-    $electrical_start]
-if {$setup_start >= 0.0 && $hold_start >= 0.0 && $electrical_start == 0} {
+set block [ord::get_db_block]
+set near_start [llength [near_limit_drivers $block]]
+puts [format "before the round: setup %.3f ns, hold %.3f ns, %d electrical violations, %d drivers near a limit" \
+    $setup_start $hold_start $electrical_start $near_start]
+if {$setup_start >= 0.0 && $hold_start >= 0.0 && $electrical_start == 0 && $near_start == 0} {
     puts "nothing to repair"
     report_stage eco
     save_checkpoint eco
@@ -33,7 +74,6 @@ if {$setup_start >= 0.0 && $hold_start >= 0.0 && $electrical_start == 0} {
 }
 
 # cells before repair
-set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -60,6 +100,18 @@ set_case_analysis 0 [get_ports $place_held_inputs]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 puts "rebuffer cells in chains after the round: [llength [buffer_chains $block]]"
+
+# drivers near a limit
+# Each gets a buf_4 beside its output pin, which takes over its loads and the long wire.
+set index 0
+foreach iterm [near_limit_drivers $block] {
+    lassign [$iterm getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$iterm getNet] getName]] -location $location \
+        -buffer_name eco_drive_$index -net_name eco_drive_${index}_out
+    incr index
+}
+puts "drivers near a limit given a buffer: $index"
 
 # legal placement
 # Cells that the repair left as they were stay where they are, so only new and resized cells move.
