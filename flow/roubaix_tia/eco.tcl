@@ -6,7 +6,11 @@ source flow/roubaix_tia/views.tcl
 source flow/roubaix_tia/repair.tcl
 source flow/roubaix_tia/reports.tcl
 
-read_checkpoint route
+# The round runs twice, first on the routed database and then on its own result, where the nets
+# that the first round made have wires of their own.
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+read_checkpoint $eco_source
 read_top_libraries $layout_corners
 open_layout
 set block [ord::get_db_block]
@@ -41,9 +45,9 @@ if {[llength $chained]} {
 # The repair runs on extracted wires alone. Placement estimates beneath them for the nets that the
 # repair makes stop repair_design (EST-0104), so those nets carry only their pin loads, and the
 # setup margin below stands in for their wires.
-write_corner_parasitics $build_dir/eco_start $finish_extraction_rules $capacitance_scale
+write_corner_parasitics $build_dir/${eco_stage}_start $finish_extraction_rules $capacitance_scale
 foreach corner $layout_corners {
-    read_spef -corner $corner $build_dir/eco_start_$corner.spef
+    read_spef -corner $corner $build_dir/${eco_stage}_start_$corner.spef
 }
 set setup_all [worst_slack -corner slow -max]
 set hold_all [tcl::mathfunc::min [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
@@ -74,7 +78,7 @@ set eco_hold_margin 0.05
 set setup_start [worst_slack -corner slow -max]
 set hold_start [tcl::mathfunc::min [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
 unset_case_analysis $place_held_inputs
-set report $build_dir/reports/eco_start_electrical.txt
+set report $build_dir/reports/${eco_stage}_start_electrical.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
 lassign [electrical_violations $report] electrical_start pad_start
 puts [format "before the round, every clock: setup %.3f ns, hold %.3f ns" $setup_all $hold_all]
@@ -82,8 +86,8 @@ puts [format "before the round, core_clk and cap_clk: setup %.3f ns, hold %.3f n
 puts "before the round: $electrical_start electrical violations in the core, $pad_start at pad pins"
 if {$setup_start >= 0.0 && $hold_start >= 0.0 && $electrical_start == 0} {
     puts "nothing to repair"
-    report_stage eco
-    save_checkpoint eco
+    report_stage $eco_stage
+    save_checkpoint $eco_stage
     exit
 }
 
@@ -119,20 +123,42 @@ puts "rebuffer cells in chains after the round: [llength [buffer_chains $block]]
 # driving long routed wires on critical paths (a nand4_1 into 150 fF took 2.2 ns). Every driver
 # with a slow-corner slew over 1 ns and less setup slack than the margin, or with a slew over
 # 2 ns, gets a buf_4 beside it, which takes over its loads. The second group stood within 20 ps
-# of the slew limit before the route and over it after.
+# of the slew limit before the route and over it after. So does every driver of less than four
+# times the unit strength whose pins span more than 800 um, since the round's own wire buffers
+# are sized for their pin loads alone (a buf_1 that it made drove 1.6 mm and 378 fF once routed,
+# against 300).
+proc pin_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+}
 set weak_drivers {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock] || ![string match sg13g2_* $master] || [string match sg13g2_IOPad* $master]} {
         continue
     }
+    set small [regexp {_[12]$} $master]
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
             continue
         }
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         set slew [get_property $pin slew_max]
-        if {$slew > 2.0 || ($slew > 1.0 && [get_property $pin slack_max] < $eco_setup_margin)} {
+        if {$slew > 2.0 || ($slew > 1.0 && [get_property $pin slack_max] < $eco_setup_margin)
+                || ($small && [pin_span [$iterm getNet]] > 800.0)} {
             lappend weak_drivers $iterm
         }
     }
@@ -143,7 +169,7 @@ foreach iterm $weak_drivers {
     lassign [[$iterm getInst] getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location $location \
-        -buffer_name eco_drive_$index -net_name eco_drive_${index}_out
+        -buffer_name ${eco_stage}_drive_$index -net_name ${eco_stage}_drive_${index}_out
     incr index
 }
 puts "weak drivers given a buffer: $index"
@@ -198,7 +224,7 @@ foreach net [$block getNets] {
 }
 
 # global route
-global_route -congestion_report_file $build_dir/reports/eco_congestion.rpt -verbose
+global_route -congestion_report_file $build_dir/reports/${eco_stage}_congestion.rpt -verbose
 
 # fill
 filler_placement $route_fill_cells
@@ -206,7 +232,7 @@ check_placement
 global_connect
 
 # detailed route and antennas
-set route_args [list -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+set route_args [list -output_drc $build_dir/reports/${eco_stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
 detailed_route {*}$route_args
 set round 0
 while {[check_antennas] > 0 && $round < $route_antenna_rounds} {
@@ -219,21 +245,21 @@ while {[check_antennas] > 0 && $round < $route_antenna_rounds} {
     detailed_route {*}$route_args
     incr round
 }
-check_antennas -report_file $build_dir/reports/eco_antennas.txt
+check_antennas -report_file $build_dir/reports/${eco_stage}_antennas.txt
 
-report_stage eco
-save_checkpoint eco
+report_stage $eco_stage
+save_checkpoint $eco_stage
 
 # extracted wires of the result
 # Extraction drops the router's patches, so it follows the checkpoint. The one-corner reports read
 # these files.
-write_corner_parasitics $build_dir/eco $finish_extraction_rules $capacitance_scale
+write_corner_parasitics $build_dir/$eco_stage $finish_extraction_rules $capacitance_scale
 foreach corner $layout_corners {
-    read_spef -corner $corner $build_dir/eco_$corner.spef
+    read_spef -corner $corner $build_dir/${eco_stage}_$corner.spef
 }
 report_corner_slack "extracted, after the round"
 unset_case_analysis $place_held_inputs
-set report $build_dir/reports/eco_end_electrical.txt
+set report $build_dir/reports/${eco_stage}_end_electrical.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
 lassign [electrical_violations $report] electrical_end pad_end
 puts "after the round: $electrical_end electrical violations in the core, $pad_end at pad pins"

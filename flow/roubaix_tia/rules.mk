@@ -30,7 +30,9 @@ $(eval $(call stage,roubaix_tia,route,build/roubaix_tia/route.odb,build/roubaix_
 roubaix_tia_final := build/roubaix_tia/final.odb build/roubaix_tia/final.def build/roubaix_tia/final.v build/roubaix_tia/final.spef
 # timing and electrical repair on the extracted routed wires, then a full reroute
 $(eval $(call stage,roubaix_tia,eco,build/roubaix_tia/eco.odb,build/roubaix_tia/route.odb flow/roubaix_tia/eco.tcl flow/roubaix_tia/repair.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/eco.tcl))
-$(eval $(call stage,roubaix_tia,finish,$(roubaix_tia_final),build/roubaix_tia/eco.odb flow/roubaix_tia/finish.tcl flow/roubaix_tia/repair.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/finish.tcl))
+# a second round on the first round's result, whose new nets then carry their routed wires
+$(eval $(call stage,roubaix_tia,second_eco,build/roubaix_tia/second_eco.odb,build/roubaix_tia/eco.odb flow/roubaix_tia/eco.tcl flow/roubaix_tia/repair.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),ECO_SOURCE=eco ECO_STAGE=second_eco $(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/eco.tcl))
+$(eval $(call stage,roubaix_tia,finish,$(roubaix_tia_final),build/roubaix_tia/second_eco.odb flow/roubaix_tia/finish.tcl flow/roubaix_tia/repair.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/finish.tcl))
 
 # GDS with the partitions' layout, seal ring and fill
 # The partition's layout comes from the folder of its views where that holds one, else from its
@@ -55,9 +57,9 @@ roubaix_tia-views: $(roubaix_tia_handoff) build/roubaix_tia/final.gds
 
 # extracted timing of the ECO round, one corner a session, as sign-off reads the forwarded clocks
 .PHONY: roubaix_tia-eco-timing
-roubaix_tia-eco-timing: build/roubaix_tia/eco.odb
+roubaix_tia-eco-timing: build/roubaix_tia/second_eco.odb
 	for corner in slow fast; do \
-	    CORNER=$$corner STAGE=eco PARASITICS=build/roubaix_tia/eco $(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/eco_timing.tcl || exit 1; \
+	    CORNER=$$corner STAGE=second_eco PARASITICS=build/roubaix_tia/second_eco $(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/eco_timing.tcl || exit 1; \
 	done
 
 # checks
