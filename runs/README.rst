@@ -27,6 +27,12 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-25  roubaix_tia  ECO, extracted -0.337    -0.364    +0.196     0         n/a  rebuild, repair on extracted wires alone
 2026-12-25  roubaix_tia  ECO, extracted +0.023    0.000     -0.017     0         n/a  buffered weak drivers; hold in shift mode
 2026-12-25  roubaix_tia  routed, GDS    +0.103    0.000     +0.071     0         1    3,701,088 um2 with pads (71,827 cells), sign-off
+2026-12-25  tia_group    routed, ECO    +0.201    0.000     +0.066     0         0    478,920, make signoff first attempt, electrical fails
+2026-12-25  tia_group    routed, ECO    +0.143    0.000     +0.066     0         0    479,167 (36,911 cells), make signoff, SIGNOFF PASS
+2026-12-25  roubaix_tia  placement      -0.105    -0.134    n/a        n/a       n/a  3,624,616 um2 with pads (66,634 cells), make signoff
+2026-12-25  roubaix_tia  routed, GDS    -0.340    -0.614    +0.051     0         0    3,700,460 um2 with pads (71,794 cells), make signoff
+2026-12-26  roubaix_tia  ECO, trial     -0.594    n/a       +0.060     0         n/a  first round with the long-wire buffers, extracted
+2026-12-26  roubaix_tia  ECO, trial     +0.160    n/a       +0.045     0         n/a  second round on the first, extracted
 ==========  ===========  =============  ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -65,3 +71,6 @@ Records:
 * ``2026-12-25-roubaix_tia-rebuild.rst``: the chip rebuilt with the supply
   straps, the top's ECO round on extracted wires, the sign-off runs on the
   way and the final pass.
+* ``2026-12-25-make-signoff.rst``: ``make signoff`` as one command, the
+  partition's ECO fix that its first attempt called for, the chip's misses
+  after one ECO round, and the second round's trial.

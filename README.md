@@ -23,64 +23,68 @@ the top's band, the record banks at the band's east end, and the pad ring
 
 ## Status
 
-The partition `tia_group` **signs off**: its whole `signoff run`, repeated
-on a clean rebuild, gives SIGNOFF PASS with 28 checks passed
-(`runs/2026-12-25-tia_group-rebuild.rst`). The chip `roubaix_tia` is **not
-signed off yet**. This pass rebuilt it from synthesis with the supply straps
-from the pads to the core ring, the top's own ECO round and the register
-names that the RTL comparison matches
-(`runs/2026-12-25-roubaix_tia-rebuild.rst`). Its sign-off run now passes
-setup, hold in both modes, slew, crossings, the RTL comparison, LVS and the
-static IR drop, which were the misses of the first pass. Its DRC breaks one
-rule once (TM1.a): a VSS strap drawn 0.42 um wide beside the bottom VSS pad,
-which the power grid script no longer draws; the next rebuild takes that
-change. The density rules pass with our own fill. The top's own logic stays
-over the size bar (54,941 logic cells against 48,000), which is listed as
-open. The RTL is frozen as of commit 9edf8ec: an RTL change needs a reason
-from a report, a review row or a failing test, given in its commit. Figures
-come from the commit that last changed this file.
+`make signoff` has run as one command, at commit 4b0e6b7, and 12 of its 14
+steps passed (`runs/2026-12-25-make-signoff.rst`). The partition `tia_group`
+**signs off** in that run: SIGNOFF PASS with 28 checks passed. The chip
+`roubaix_tia` is **not signed off**. Its sign-off run passed 26 checks,
+among them DRC, LVS, the RTL comparison, crossings, hold in both modes and
+the static IR drop, and failed setup by 0.340 ns on six `u_merge4`
+endpoints, slew on 10 pins, capacitance on 3 pins and the record of its
+figures. The worst path and most of those pins lie on nets that the top's
+ECO round made, whose wires the round could not see before the route. The
+top's own logic also stays over its size bar (54,941 logic cells against
+48,000), which is listed as open. Of the project's own checks, flat timing
+failed on the same six endpoints, and every other check passed.
+
+Since that run the chip's flow repeats its ECO round on the first round's
+routed result (`second_eco`), and both rounds give a buffer to every small
+driver of a long net. The two rounds, run from that make signoff's routed
+database, ended at +0.160 ns with no pin over a slew or capacitance limit,
+and sign-off's slack and electrical checks passed on the result, as did flat
+timing and the project's other layout checks. The whole `make signoff` has
+not run on that commit, so the figures below are those of commit 4b0e6b7
+unless a row names the trial.
+
+The RTL is frozen as of commit 9edf8ec: an RTL change needs a reason from a
+report, a review row or a failing test, given in its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| partition setup slack, slow, func | 0 or better | +0.099 ns at sign-off | `runs/2026-12-25-tia_group-rebuild.rst` |
-| partition hold slack, fast | 0 or better | +0.058 ns at sign-off | `runs/2026-12-25-tia_group-rebuild.rst` |
-| chip setup slack, slow, func | 0 or better | +0.103 ns at sign-off; flat timing -0.012 ns on the chip reset's bound into group 0 (listed) | `runs/2026-12-25-roubaix_tia-rebuild.rst` |
-| chip hold slack, both modes | 0 or better | +0.071 ns at the fast corner, in func and in shift | `runs/2026-12-25-roubaix_tia-rebuild.rst` |
-| top placed WNS, ideal clocks | -0.36 ns or better | -0.034 ns | `runs/2026-12-25-roubaix_tia-rebuild.rst` |
-| core_clk pad to partition pin | 4.0 ns budget | 1.86 ns | `make check-clock-tree` |
-| core_clk inside the partition | 2.0 ns budget | 1.76 ns | `make check-clock-tree` |
-| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.37 to 4.33 ns, spread 0.25 ns (rising edge at the source) and 0.29 ns (falling) | `make check-clock-tree` |
-| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.18 to 3.52 ns, spread at most 0.11 ns | `make check-clock-tree` |
-| starting utilization of the partition | 54% | 53.9% at the start of global placement, 56.2% after it | `make tia_group-utilization` |
+| partition setup slack, slow, func | 0 or better | +0.143 ns at sign-off | `make signoff` |
+| partition hold slack, fast | 0 or better | +0.066 ns at sign-off | `make signoff` |
+| chip setup slack, slow, func | 0 or better | -0.340 ns at sign-off (6 endpoints); +0.160 ns after the second ECO round, on its trial | `make signoff`; `runs/2026-12-25-make-signoff.rst` |
+| chip hold slack, both modes | 0 or better | +0.051 ns at the fast corner, in func and in shift | `make signoff` |
+| top placed WNS, ideal clocks | -0.36 ns or better | -0.105 ns | `make signoff`, place stage |
+| core_clk pad to partition pin | 4.0 ns budget | 1.84 ns | `make check-clock-tree` |
+| core_clk inside the partition | 2.0 ns budget | 1.72 ns | `make check-clock-tree` |
+| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.29 to 4.28 ns, spread 0.27 ns (rising edge at the source) and 0.38 ns (falling) | `make check-clock-tree` |
+| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.41 ns, spread at most 0.15 ns | `make check-clock-tree` |
+| starting utilization of the partition | 54% | 53.9% at the start of global placement, 56.4% after it | `make tia_group-utilization` |
 | channel between partitions | 40 um at most | 30.0 um in both rows | `make roubaix_tia-channels` |
-| static IR drop, chip | 1.5% per level | 0.81% VDD, 1.44% VSS, fed from the supply pads | `runs/2026-12-25-roubaix_tia-rebuild.rst` |
-| static IR drop, partition | 1.5% per level | 0.079% VDD, 0.085% VSS | `runs/2026-12-25-tia_group-rebuild.rst` |
-| partition cells | about 16,000 | 37,203 at synthesis | `runs/2026-12-25-tia_group-rebuild.rst` |
+| static IR drop, chip | 1.5% per level | 0.81% VDD, 1.44% VSS, fed from the supply pads | `make signoff` |
+| static IR drop, partition | 1.5% per level | 0.089% VDD, 0.099% VSS | `make signoff` |
+| partition cells | about 16,000 | 37,499 at synthesis | `make signoff` |
 | top's own logic cells | about 16,000 | 54,941 at 2 windows per pin | `signoff run --only size` |
 | edges released per 1000 core cycles, all groups backlogged | 1000 | 1000 | bench run `test=workload` |
-| bench runs passing | 12 of 12 | 12 of 12, 18.2 s of simulation | `signoff run --only design,bench` |
-| mutants caught | 85% at each level | partition 27 of 30; top 28 of 30, control 18 of 20 | partition and chip sign-off |
-| coverage | 90% of lines and branches | partition 97.2% and 96.8%; top 98.3% and 97.7% | sign-off `coverage` |
+| bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only design,bench` |
+| mutants caught | 85% at each level | partition 27 of 30, control 20 of 20; top 28 of 30, control 18 of 20 | `make signoff` |
+| coverage | 90% of lines and branches | partition 97.2% and 96.8%; top 98.3% and 97.7% | `make signoff` |
 | stop and restart simulation | no edge lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | final netlists: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 42,993 cycles | `make check-restart` |
 | four-state reset simulation | no control output unknown after reset | chip: 44 outputs over 400 cycles, none unknown | `make check-four-state` |
 | scan shift through every chain | every bit intact | five chains (2,665 x 4 and 7,773 flops) come out whole | `make check-scan-shift` |
-| flat timing across the hierarchy | 0 or better, both modes, slow and fast | func slow -0.012 ns on 3 endpoints (listed); func fast, shift slow and fast pass | `make check-flat-timing` |
+| flat timing across the hierarchy | 0 or better, both modes, slow and fast | func slow -0.340 ns on 6 endpoints at 4b0e6b7; all four pass on the trial of the second ECO round (func slow +0.143 ns) | `make check-flat-timing` |
 | TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | `make check-tm2-spacing` |
-| DRC, LVS, antenna | clean | partition clean; chip LVS and antenna clean, DRC 1 marker (TM1.a, listed) | partition and chip sign-off |
+| DRC, LVS, antenna | clean | clean at both levels (the chip's 918 Pad.fR markers inside the pad cells are not counted by the deck run) | `make signoff` |
 
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
-- Flat timing of the whole chip misses setup by 12 ps at the slow corner on
-  the chip reset's 7.0 ns bound into group 0's capture reset synchronizer.
-  The top reaches the partition pin through 5.8 ns of placement buffers,
-  and the partition's timing model reads the 1.0 ns inside it lighter than
-  the flat netlist does, so the top's ECO round and the sign-off both pass
-  it.
-- The chip's DRC breaks TM1.a once, on a 0.42 um sliver of a VSS strap
-  that the power grid script drew from a stripe grazing the pad's span.
-  The script is fixed and checked on the pdn stage alone; the routed layout
-  of this pass still holds the sliver.
+- The chip missed setup, slew and capacitance after a single ECO round, on
+  nets that the round made. The second round is in the flow, and on its
+  trial sign-off's slack and electrical checks passed (+0.160 ns), but the
+  rest of the chip's sign-off has not run on it, and the record check
+  still differs on the count of endpoints under exceptions (131 against
+  123, not traced).
 - The top's own logic is over the size bar (54,941 logic cells against
   48,000); `merge4` and the record queue do not depend on the window count.
 - Four mutants of the top's draw and three of the partition's survive the
@@ -93,10 +97,9 @@ in `doc/design_review.rst` give each case's status. The main ones:
 - Group times drift with their capture clocks (review row R16), and a second
   restart during a drain can time the first run late (R15). The
   specification states both as limits.
-- `make signoff` has not yet run as one command. This pass rebuilt both
-  levels from an empty build folder with the same make targets, ran the
-  sign-off command at each level and ran every project check on the
-  result.
+- Synthesis of the partition gave 37,499 cells in this run and 37,203 in
+  the earlier rebuild of the same day, from the same inputs. The cause is
+  not known.
 
 ## Tools
 
