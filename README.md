@@ -74,7 +74,7 @@ report, a review row or a failing test, given in its commit.
 | scan shift through every chain | every bit intact | five chains (2,665 x 4 and 7,773 flops) come out whole | `make check-scan-shift` |
 | flat timing across the hierarchy | 0 or better, both modes, slow and fast | func slow -0.340 ns on 6 endpoints at 4b0e6b7; all four pass on the trial of the second ECO round (func slow +0.143 ns) | `make check-flat-timing` |
 | TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | `make check-tm2-spacing` |
-| DRC, LVS, antenna | clean | clean at both levels (the chip's 918 Pad.fR markers inside the pad cells are not counted by the deck run) | `make signoff` |
+| DRC, LVS, antenna | clean | clean at both levels; the chip's deck run does not count 918 Pad.fR markers inside the pad cells, and its antenna check leaves out the inputs of the pads and the partition, whose LEFs have no antenna data | `make signoff` |
 
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
