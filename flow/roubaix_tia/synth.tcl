@@ -1,7 +1,6 @@
 yosys -import
 package require json
 source flow/common/kit.tcl
-source flow/common/synth_map.tcl
 source flow/roubaix_tia/settings.tcl
 source flow/roubaix_tia/views.tcl
 
@@ -56,8 +55,25 @@ yosys rename -wire t:*DFF*
 opt_clean -purge
 
 # flops and logic
+# The top maps with ABC's &nf at the clock period, which recovers area, where the partition's delay
+# script duplicates logic for speed. The top's own logic was 54,941 cells that way, over the
+# specification's 48,000, and is about 45,200 with &nf, at nearly the same placed slack.
 set cell_liberty [kit_cell_liberty $synth_corner]
-map_to_cells $cell_liberty
+set dont_use_args {}
+foreach cell $kit_dont_use {
+    lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $cell_liberty {*}$dont_use_args
+opt
+setundef -zero
+
+set constraints [open $build_dir/abc.constr w]
+puts $constraints "set_driving_cell $synth_abc_driver"
+puts $constraints "set_load $synth_abc_load_ff"
+close $constraints
+set abc_script "+strash;&get,-n;&fraig,-x;&put;dc2;strash;&get,-n;&dch,-f;&nf,{D};&put"
+abc -script $abc_script -liberty $cell_liberty {*}$dont_use_args \
+    -constr $build_dir/abc.constr -D $synth_abc_period_ps
 opt_clean -purge
 yosys rename -enumerate -pattern _%_ t:sg13g2_*
 flatten
