@@ -33,6 +33,8 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-25  roubaix_tia  routed, GDS    -0.340    -0.614    +0.051     0         0    3,700,460 um2 with pads (71,794 cells), make signoff
 2026-12-26  roubaix_tia  ECO, trial     -0.594    n/a       +0.060     0         n/a  first round with the long-wire buffers, extracted
 2026-12-26  roubaix_tia  ECO, trial     +0.160    n/a       +0.045     0         n/a  second round on the first, extracted
+2026-12-26  roubaix_tia  placement      -2.535    -221.6    n/a        n/a       n/a  3,575,241 um2 with pads (55,559 cells), &nf without Kogge-Stone, 4 threads
+2026-12-26  roubaix_tia  placement      -0.212    -0.212    n/a        n/a       n/a  3,587,453 um2 with pads (56,351 cells), &nf, 4 threads
 ==========  ===========  =============  ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -74,3 +76,6 @@ Records:
 * ``2026-12-25-make-signoff.rst``: ``make signoff`` as one command, the
   partition's ECO fix that its first attempt called for, the chip's misses
   after one ECO round, and the second round's trial.
+* ``2026-12-26-roubaix_tia-synthesis.rst``: the top mapped with ``&nf``
+  to bring its own logic under the size bar, and the partition's
+  synthesis found to differ between checkout folders.
