@@ -5,7 +5,7 @@ source flow/roubaix_tia/views.tcl
 source flow/roubaix_tia/repair.tcl
 source flow/roubaix_tia/reports.tcl
 
-read_checkpoint second_eco
+read_checkpoint pad_buffers
 read_top_libraries $layout_corners
 set ::clock_tree_built 1
 read_sdc $flow_sdc

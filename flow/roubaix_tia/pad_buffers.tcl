@@ -1,0 +1,117 @@
+source flow/roubaix_tia/settings.tcl
+source flow/roubaix_tia/layout.tcl
+source flow/common/openroad.tcl
+source flow/roubaix_tia/views.tcl
+source flow/roubaix_tia/repair.tcl
+
+read_checkpoint second_eco
+read_top_libraries $layout_corners
+open_layout
+set block [ord::get_db_block]
+
+# net names
+rename_instance_nets
+
+# extracted timing
+write_corner_parasitics $build_dir/pad_buffers_start $finish_extraction_rules $capacitance_scale
+foreach corner $layout_corners {
+    read_spef -corner $corner $build_dir/pad_buffers_start_$corner.spef
+}
+unset_case_analysis $place_held_inputs
+report_corner_slack "before the buffers"
+
+# pad inputs on long wires
+# A pad's core-side output is held to 1.2 ns of slew, and repair_design in the ECO rounds cannot
+# split a routed wire, since it weighs no wire of its own (the spi_mosi pad drove 1.5 mm to its
+# synchronizer at 1.30 ns). Every pad output over 1.0 ns gets a buf_8 at its pin, which takes
+# over the wire.
+set slow_pads {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] ne "p2c"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if {$slew > 1.0} {
+            puts [format "%s/%s: %.3f ns" [$inst getName] [[$iterm getMTerm] getName] $slew]
+            lappend slow_pads $iterm
+        }
+    }
+}
+set index 0
+foreach iterm $slow_pads {
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -location $location \
+        -buffer_name pad_buffer_$index -net_name pad_buffer_${index}_out
+    incr index
+}
+puts "pad outputs given a buffer: $index"
+
+# legal placement
+# Every other cell stays where it is.
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+    if {![string match pad_buffer_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# old wires
+# As in the ECO rounds, the guides no longer meet the ports, so the whole design is routed again.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# global route and fill
+global_route -congestion_report_file $build_dir/reports/pad_buffers_congestion.rpt -verbose
+filler_placement $route_fill_cells
+check_placement
+global_connect
+
+# detailed route and antennas
+set route_args [list -output_drc $build_dir/reports/pad_buffers_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] > 0 && $round < $route_antenna_rounds} {
+    remove_fillers
+    repair_antennas $route_antenna_diode -iterations 1 -ratio_margin $route_antenna_margin
+    detailed_placement
+    filler_placement $route_fill_cells
+    check_placement
+    global_connect
+    detailed_route {*}$route_args
+    incr round
+}
+check_antennas -report_file $build_dir/reports/pad_buffers_antennas.txt
+
+report_stage pad_buffers
+save_checkpoint pad_buffers
+
+# extracted wires of the result
+write_corner_parasitics $build_dir/pad_buffers $finish_extraction_rules $capacitance_scale
+foreach corner $layout_corners {
+    read_spef -corner $corner $build_dir/pad_buffers_$corner.spef
+}
+report_corner_slack "extracted, after the buffers"
+set report $build_dir/reports/pad_buffers_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+lassign [electrical_violations $report] electrical_end pad_end
+puts "after the buffers: $electrical_end electrical violations in the core, $pad_end at pad pins"
