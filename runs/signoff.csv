@@ -1,18 +1,18 @@
 name,figure,value
 roubaix_tia,bench_edges_per_kcycle,1000
-roubaix_tia,cell_area_um2,1.06305e+06
-roubaix_tia,core_area_um2,8.07906e+06
-roubaix_tia,die_area_um2,1.2781e+07
-roubaix_tia,excepted_endpoints,123
+roubaix_tia,cell_area_um2,1.03316e+06
+roubaix_tia,core_area_um2,8.03328e+06
+roubaix_tia,die_area_um2,1.27246e+07
+roubaix_tia,excepted_endpoints,131
 roubaix_tia,exceptions,23
-roubaix_tia,hold_slack_ns,0.070783
+roubaix_tia,hold_slack_ns,0.056575
 roubaix_tia,max_delays_ns,7
 roubaix_tia,period_ns,7.272
-roubaix_tia,power_mw,184.447
-roubaix_tia,setup_slack_ns,0.102728
-roubaix_tia,synth_cells,60588
-roubaix_tia,timed_endpoints,36746
-roubaix_tia,wire_length_um,3.964e+06
+roubaix_tia,power_mw,184.137
+roubaix_tia,setup_slack_ns,0.056178
+roubaix_tia,synth_cells,45252
+roubaix_tia,timed_endpoints,36750
+roubaix_tia,wire_length_um,3.78932e+06
 tia_group,bench_edges_per_kcycle,1000
 tia_group,cell_area_um2,477118
 tia_group,core_area_um2,1.39493e+06
