@@ -35,6 +35,12 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-26  roubaix_tia  ECO, trial     +0.160    n/a       +0.045     0         n/a  second round on the first, extracted
 2026-12-26  roubaix_tia  placement      -2.535    -221.6    n/a        n/a       n/a  3,575,241 um2 with pads (55,559 cells), &nf without Kogge-Stone, 4 threads
 2026-12-26  roubaix_tia  placement      -0.212    -0.212    n/a        n/a       n/a  3,587,453 um2 with pads (56,351 cells), &nf, 4 threads
+2026-12-26  tia_group    routed, ECO    +0.143    0.000     +0.066     0         0    479,167 (36,911 cells), make signoff at 4e9f37c, SIGNOFF PASS
+2026-12-26  roubaix_tia  routed, GDS    +0.160    0.000     +0.045     0         0    3,703,692 um2 with pads (72,017 cells), make signoff at 4e9f37c, open on size and record
+2026-12-26  roubaix_tia  global route   -1.395    -3.946    n/a        0         n/a  3,663,827 um2 with pads (61,699 cells), &nf
+2026-12-26  roubaix_tia  ECO, extracted +0.137    n/a       +0.034     0         n/a  first round, 198 chained rebuffer cells removed
+2026-12-26  roubaix_tia  ECO, extracted +0.169    n/a       +0.056     0         n/a  second round; sign-off slew fails on the spi_mosi pad pin
+2026-12-26  roubaix_tia  routed, GDS    +0.056    0.000     +0.057     0         0    3,665,803 um2 with pads (61,784 cells), make signoff at 2c8a795, SIGNOFF PASS
 ==========  ===========  =============  ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -79,3 +85,6 @@ Records:
 * ``2026-12-26-roubaix_tia-synthesis.rst``: the top mapped with ``&nf``
   to bring its own logic under the size bar, and the partition's
   synthesis found to differ between checkout folders.
+* ``2026-12-26-make-signoff.rst``: make signoff at the commit with both
+  ECO rounds, the top rebuilt with the area mapping, the pad buffer stage,
+  and make signoff on that layout.
