@@ -88,10 +88,9 @@ the pad buffer stage to +0.056 ns after it, since that stage routes the
 whole chip again. Its power check needs the partition's report, which the
 running partition sign-off had just cleared, so power was recorded on its
 own with the partition's report from the first run of the day, made on the
-same partition layout. The record
-row then left ``signoff/pending``, and the clone moved to commit 2c8a795
-(the figures and the pending list only) before the chip's sign-off
-started.
+same partition layout. The record row then left ``signoff/pending``, and
+the clone moved to commit 2c8a795 (the figures and the pending list only)
+before the chip's sign-off started.
 
 =======================  ==========  ========
 Step                     Verdict     Time (s)
@@ -113,7 +112,7 @@ stop_restart             pass        685
 =======================  ==========  ========
 
 The partition gave SIGNOFF PASS with the same figures as in the first run
-of the day. The chip's run::
+of the day. Lines from the chip's report and the run's log::
 
     setup/func/slow_1p08V_125C 0.056178 ns, hold/func/fast_1p32V_m40C 0.056575 ns
     drop/VDD 0.83192 %, drop/VSS 1.443 % (at most 1.5)
