@@ -46,6 +46,7 @@ FORCE:
 include $(wildcard flow/*/rules.mk)
 include checks/rules.mk
 include $(wildcard tb/unit/rules.mk)
+include $(wildcard tb/formal/rules.mk)
 
 # continuous integration, sign-off and protocol models
 .PHONY: ci signoff model

@@ -39,6 +39,10 @@ step group_function signoff run signoff/tia_group.toml -j 4 --only lock,design,b
 step unit make unit
 step unit_bad_input make unit-bad
 
+# module proofs of mutants that the bench leaves, and their bad inputs
+step proofs make proofs
+step proofs_bad_input make proofs-bad
+
 # partition flow through placement, with its own checks
 step group_flow make tia_group-place tia_group-ci-checks
 step group_floorplan make tia_group-check-floorplan

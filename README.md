@@ -76,9 +76,11 @@ Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
 - Four mutants of the top's draw and three of the partition's survive the
-  bench. Four need 2^17 to about 2^36 capture cycles of one group; for the
-  other three no test at the pins was found to see them, a conclusion from
-  reading the RTL, with no proof run.
+  bench. Four need 2^17 to about 2^36 capture cycles of one group. For the
+  other three, proofs on their modules (`make proofs`) show that one changes
+  no output at all and that the other two change none in the states that
+  the specification allows, while that the chip never leaves those states
+  rests on reading the RTL.
 - An RTL run from random start values in which the chip reset
   synchronizer starts at 0 leaves the result port's `res_clk` registers at
   their start values; no bench run draws that state.
@@ -107,11 +109,12 @@ not part of CI.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench` at both levels with mutants at the top, the unit benches, the partition flow through placement with its checks, and `signoff run --early` at both levels |
+| `make ci` | the test command: `signoff run --only lock,design,bench` at both levels with mutants at the top, the unit benches, the module proofs, the partition flow through placement with its checks, and `signoff run --early` at both levels |
 | `make signoff` | every level to GDS, `signoff run` at each level, and the project's own checks; hours long |
 | `make tia_group-gds tia_group-views` | the partition to GDS and its views for the top |
 | `make roubaix_tia-gds` | the top to GDS on the partition's views |
 | `make unit` | unit benches for states that the top-level bench cannot reach |
+| `make proofs` | module proofs of the mutants that the bench leaves, with `make proofs-bad` for their bad inputs |
 | `make check-restart` | the stop and restart simulation on the final netlists |
 | `make model` | the Murphi models of the edge ordering protocol |
 
