@@ -6,9 +6,9 @@ Each row is one flow run that decided something. Slack is at the slow corner
 otherwise, with 5% OCV and the specification's uncertainty. Before the clock
 tree the clocks are ideal, so hold is not yet meaningful and is left out.
 
-==========  ===========  =============  ========  ========  =========  ========  ===  ================================
+==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (std cells, um2)
-==========  ===========  =============  ========  ========  =========  ========  ===  ================================
+==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 2026-12-24  tia_group    placement      +0.049    0.000     n/a        n/a       n/a  423,365 (32,987 cells)
 2026-12-24  tia_group    global route   +0.051    0.000     n/a        0         n/a  444,132 (33,923 cells)
 2026-12-24  tia_group    routed, GDS    -0.187    -2.758    -0.038     0         0    455,491 (34,054 cells), sign-off
@@ -41,7 +41,14 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-26  roubaix_tia  ECO, extracted +0.137    n/a       +0.034     0         n/a  first round, 198 chained rebuffer cells removed
 2026-12-26  roubaix_tia  ECO, extracted +0.169    n/a       +0.056     0         n/a  second round; sign-off slew fails on the spi_mosi pad pin
 2026-12-26  roubaix_tia  routed, GDS    +0.056    0.000     +0.057     0         0    3,665,803 um2 with pads (61,784 cells), make signoff at 2c8a795, SIGNOFF PASS
-==========  ===========  =============  ========  ========  =========  ========  ===  ================================
+2026-12-26  tia_group    placement      +0.054    0.000     n/a        n/a       n/a  457,325 (35,527 cells), sorted synthesis
+2026-12-26  tia_group    global route   +0.201    0.000     n/a        0         n/a  484,980 (37,208 cells), sorted synthesis
+2026-12-26  tia_group    routed, ECO    +0.243    0.000     +0.050     0         0    485,236 (37,231 cells), sorted, sign-off 26 of 27
+2026-12-26  roubaix_tia  placement      -1.506    -4.668    n/a        n/a       n/a  3,590,794 um2 with pads (56,381 cells), on the sorted partition
+2026-12-26  roubaix_tia  global route   -2.409    -14.752   n/a        0         n/a  3,663,136 um2 with pads (61,660 cells), on the sorted partition
+2026-12-26  roubaix_tia  ECO, extracted -0.715    -3.254    +0.044     0         n/a  first round, 294 chained rebuffer cells removed
+2026-12-26  roubaix_tia  ECO, extracted -0.342    n/a       +0.045     0         n/a  second round, on the sorted partition
+==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
 
@@ -88,3 +95,6 @@ Records:
 * ``2026-12-26-make-signoff.rst``: make signoff at the commit with both
   ECO rounds, the top rebuilt with the area mapping, the pad buffer stage,
   and make signoff on that layout.
+* ``2026-12-26-partition-synthesis-order.rst``: why the partition's
+  netlist changed with the folder and the thread count, the sorted
+  synthesis that repeats, and the layout on it, whose top missed setup.

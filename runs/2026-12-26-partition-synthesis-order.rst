@@ -1,0 +1,124 @@
+Partition synthesis, one netlist in every checkout
+==================================================
+
+The partition's synthesis gave a different netlist in different folders
+from one commit (36,850, 37,499 and 37,884 cells in the record of the
+top's synthesis trials), and we had not found the cause. We synthesized
+the partition again at commit b1634f9 in new clones, each with an empty
+build folder, and counted the logic cells (SRAMs aside) in
+``synth_stat.txt``.
+
+=============================================  ==================  ===========
+Clone and setting                              read_slang threads  Logic cells
+=============================================  ==================  ===========
+fresh1, ``THREADS=8``                          8                   37,499
+fresh2, ``THREADS=8``                          8                   37,499
+fresh3, ``THREADS=4``, read_slang at 8         8                   37,499
+fresh2, ``THREADS=4``                          4                   36,721
+fresh4, ``THREADS=8``, read_slang at 4         4                   36,721
+fresh2, ``THREADS=4``, beside two other runs   4                   36,463
+fresh3, read_slang at 1, twice                 1                   36,964
+a clone 21 characters deeper, read_slang at 1  1                   36,558
+=============================================  ==================  ===========
+
+The three runs with read_slang at 8 threads gave the signed-off netlist byte for byte. The
+Yosys thread count made no difference, and read_slang's did, but a single
+thread still moved with the folder. So the cause lay after elaboration.
+We wrote the design out after each early step at 1 and 8 threads. The
+elaborated design and the design after ``proc`` were the same file. After
+``splitnets`` the files held the same lines in a different order, for
+example::
+
+    <   wire offset 7 \g_pin[1].head_word[7]
+    >   wire offset 1 \g_pin[1].head_word[1]
+
+Since nothing else had changed, we take it that ``splitnets`` adds its new
+wires in an order that follows the heap's layout, which moves with the
+lengths of the paths and with the threads that read_slang ran. We did not
+read its source to confirm this. The later passes depend on the order of wires and
+cells, so ABC then saw different logic. We tried Yosys's ``sort`` after
+each ``splitnets`` and after ``flatten`` in the partition's script.
+
+==========================================  ===========  ===========
+Sorted script, clone and setting            Logic cells  Netlist MD5
+==========================================  ===========  ===========
+sortA1, ``THREADS=1``                       37,874       ba2d3c32...
+sortA4, ``THREADS=4``                       37,874       ba2d3c32...
+sortA8, ``THREADS=8``                       37,874       ba2d3c32...
+a clone 9 characters deeper, ``THREADS=4``  37,874       ba2d3c32...
+==========================================  ===========  ===========
+
+The four syntheses ran side by side, so they also saw other load. The
+top's synthesis gave the signed-off netlist byte for byte at 4 and 8
+threads and in the deeper clone, so its script was left as it is.
+
+Layout of the sorted netlist
+----------------------------
+
+We laid out the sorted netlist from synthesis in a new clone at 8
+threads, with the flow as it is. The partition closed with more setup
+margin than before. Its sign-off passed 26 checks and failed one entry of
+the configuration that followed the old netlist. Synthesis merges the top
+bit of each FIFO's Gray write pointer with the top bit of the binary one,
+and the old order kept the binary register's name::
+
+    FAIL  crossings    6 of 7 items passed, 217 s
+            fail synchroniser/g_pin*.u_fifo.write_gray*: g_pin*.u_fifo.write_pointer*: matches no crossing that an earlier entry has not taken
+
+With the entry naming ``write_gray`` alone, a run of that check passed.
+
+The partition's outline grew by 3.8 um in height, and the top's
+placement came out differently from the signed-off one, on the same
+top netlist. The top did not close. Each ECO round removed the rebuffer
+chains and buffered the weak drivers, but two rounds left it at -0.342 ns::
+
+    extracted, after the round, slow: setup -0.7149916416857227 ns, hold 0.13806955969330753 ns
+    extracted, after the round, slow: setup -0.34243009397261015 ns, hold 0.11653744965554774 ns
+
+The worst paths after the second round run from ``u_merge4.last_time`` into
+``early_anchor`` of the group 1 sequencer. There the increment
+``last_time + 1`` is a ripple chain of 20 AND gates (4.5 ns), and its last
+gate, an ``a21oi_2``, drives 158 fF to a register placed beside the
+partition's ``anchor_time`` pins, at 1.04 ns of slew::
+
+    -0.34  group_control[1].u_sequencer.early_anchor[35]$_DFF_PN0_/D
+    -0.11  u_window_array.pin_store[2].polarity_store[1].near_held$_DFF_P_/D
+    -0.07  group_control[1].u_sequencer.early_anchor[34]$_DFF_PN0_/D
+
+The signed-off layout has the same netlist and passed with +0.056 ns, so
+these paths hold little margin in any placement. They call for a change of
+the RTL or of the floorplan rather than for another repair round.
+
+==========================  =================  ================
+Figure                      Signed-off layout  Sorted partition
+==========================  =================  ================
+partition logic cells       37,499             37,874
+partition setup, sign-off   +0.143 ns          +0.243 ns
+partition hold, sign-off    +0.066 ns          +0.050 ns
+partition outline (um)      1486.56 x 971.46   1486.56 x 975.24
+top placed WNS              -0.212 ns          -1.506 ns
+top global route WNS        -1.395 ns          -2.409 ns
+top after the first round   +0.137 ns          -0.715 ns
+top after the second round  +0.169 ns          -0.342 ns
+==========================  =================  ================
+
+The placed and global-route figures of both columns carry rebuffer chains,
+of 49 cells ahead of ``early_anchor[10]`` at placement in the second.
+
+Outcome
+-------
+
+The flow keeps the unsorted script, since the sorted one would rebuild a
+layout that does not sign off. The script with the sort stays tested and
+ready. With read_slang at 8 threads, as ``make signoff`` runs it, the
+unsorted script gave the signed-off netlist in all four runs of this day
+(three new clones and the release checkout), and at 4 or 1 threads it did
+not. That is no guarantee, since one folder of the earlier trials gave
+36,850 cells at 8 threads too. Continuous integration synthesizes the
+partition at 4 threads, so its placement runs on another netlist than the
+signed-off one.
+
+Not checked: the sorted script was not run on a second machine, and the
+top's script, which also splits nets, was not given the sort. The top's
+synthesis gave the signed-off netlist byte for byte at 4 and 8 threads and
+in the deeper clone.

@@ -87,12 +87,19 @@ in `doc/design_review.rst` give each case's status. The main ones:
 - Group times drift with their capture clocks (review row R16), and a second
   restart during a drain can time the first run late (R15). The
   specification states both as limits.
-- Synthesis of the partition depends on the checkout folder. The same
-  commit gave 36,850, 37,499 and 37,884 cells in different folders, each
-  folder repeating its own figure, and the cause is not known
-  (`runs/2026-12-26-roubaix_tia-synthesis.rst`). The signed-off partition
-  is the 37,499-cell netlist. A make signoff in a fresh checkout may
-  synthesize another one, which has not been laid out.
+- Synthesis of the partition depends on the checkout folder and on
+  read_slang's thread count: the wires that `splitnets` adds come out in
+  an order that changes with them, and the later passes depend on that
+  order (`runs/2026-12-26-partition-synthesis-order.rst`). With read_slang
+  at 8 threads, as make signoff runs it, three new clones and the release
+  checkout gave the signed-off 37,499-cell netlist, but a folder of
+  earlier trials did not. Sorting the design after each split gave one
+  netlist (37,874 cells) in every clone and thread count tried. Its
+  partition passed 26 of 27 sign-off checks, and the last once a crossing
+  entry followed the new register names, but the top laid out on it missed
+  setup by 0.342 ns after two ECO rounds, on the `last_time + 1` increment
+  into the group sequencers, so the flow keeps the unsorted script for
+  now.
 - The size bar for the top, 48,000 cells (1.5 times a plan of 32,000),
   is looser than the requirements' estimate of 16,000 for the top's own
   logic. The top meets the bar and is about 2.8 times the estimate.
