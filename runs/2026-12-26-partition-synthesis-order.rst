@@ -86,8 +86,15 @@ partition's ``anchor_time`` pins, at 1.04 ns of slew::
     -0.07  group_control[1].u_sequencer.early_anchor[34]$_DFF_PN0_/D
 
 The signed-off layout has the same netlist and passed with +0.056 ns, so
-these paths hold little margin in any placement. They call for a change of
-the RTL or of the floorplan rather than for another repair round.
+these paths hold little margin in any placement. A third round, tried on a
+copy of the second round's result and stopped after its repair, could not
+move them::
+
+    after repair_timing, slow: setup -0.3404370215424351 ns, hold 0.14671198005062394 ns
+
+Nor does the mapping's delay target: the top's synthesis with ``&nf`` at
+5000 and 6000 ps gave the same netlist, byte for byte, as at the period.
+These paths call for a change of the RTL or of the floorplan.
 
 ==========================  =================  ================
 Figure                      Signed-off layout  Sorted partition
