@@ -94,7 +94,17 @@ move them::
 
 Nor does the mapping's delay target: the top's synthesis with ``&nf`` at
 5000 and 6000 ps gave the same netlist, byte for byte, as at the period.
-These paths call for a change of the RTL or of the floorplan.
+
+The pad buffer stage, which routes the whole chip again, left the layout
+at -0.199 ns at the slow corner (TNS -0.427 ns), with hold at +0.033 ns at
+the fast one, in one-corner sessions on its extracted wires. Three
+endpoints fail, ``early_anchor[34]``, ``[35]`` and ``[38]`` of the group 1
+sequencer. A trial script that gives a buffer to each weak driver ahead of
+a failing endpoint picked the ``a21oi_2`` drivers of the first two, at 0.83
+and 0.93 ns of slew, but was not routed, so its gain is unmeasured. The
+third is driven by an ``inv_4`` into 153 fF at 0.28 ns, so its register
+sits too far from its logic for a buffer to help. These paths call
+for a change of the RTL or of the floorplan.
 
 ==========================  =================  ================
 Figure                      Signed-off layout  Sorted partition
@@ -107,6 +117,7 @@ top placed WNS              -0.212 ns          -1.506 ns
 top global route WNS        -1.395 ns          -2.409 ns
 top after the first round   +0.137 ns          -0.715 ns
 top after the second round  +0.169 ns          -0.342 ns
+top after the pad buffers   +0.056 ns          -0.199 ns
 ==========================  =================  ================
 
 The placed and global-route figures of both columns carry rebuffer chains,

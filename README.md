@@ -97,9 +97,9 @@ in `doc/design_review.rst` give each case's status. The main ones:
   netlist (37,874 cells) in every clone and thread count tried. Its
   partition passed 26 of 27 sign-off checks, and the last once a crossing
   entry followed the new register names, but the top laid out on it missed
-  setup by 0.342 ns after two ECO rounds, on the `last_time + 1` increment
-  into the group sequencers, so the flow keeps the unsorted script for
-  now.
+  setup by 0.199 ns on three registers, after both ECO rounds and the pad
+  buffers, on the `last_time + 1` increment into a group sequencer, so the
+  flow keeps the unsorted script for now.
 - The size bar for the top, 48,000 cells (1.5 times a plan of 32,000),
   is looser than the requirements' estimate of 16,000 for the top's own
   logic. The top meets the bar and is about 2.8 times the estimate.
