@@ -103,8 +103,25 @@ sequencer. A trial script that gives a buffer to each weak driver ahead of
 a failing endpoint picked the ``a21oi_2`` drivers of the first two, at 0.83
 and 0.93 ns of slew, but was not routed, so its gain is unmeasured. The
 third is driven by an ``inv_4`` into 153 fF at 0.28 ns, so its register
-sits too far from its logic for a buffer to help. These paths call
-for a change of the RTL or of the floorplan.
+sits too far from its logic for a buffer to help.
+
+Every path from the three registers' Q pins had 2.9 to 3.3 ns to spare, so
+we tried a stage after the pad buffers that moves each register failing
+setup at D, with over 1 ns to spare from its Q, beside its D driver, and
+routes the chip again. It moved the three registers by up to 46 um after
+legalization, and ``core_clk`` then met setup by 3 ps at the slow corner,
+with hold at +0.046 ns at the fast one. The new routing, however, slowed
+the chip reset's buffer tree, in which ``buf_1`` cells from the placement's
+repair drive up to 183 fF at 1.16 ns of slew, and recovery at
+``u_top_regs`` failed::
+
+    u_top_regs.cfg_rdata_q[24]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)   10.15   10.83   -0.68 (VIOLATED)
+
+The signed-off layout met recovery there by 0.06 ns on the same tree. A
+stage that routes the whole chip again after the ECO rounds moves every
+long net, so the weak buffers that the rounds leave in place can fail
+after it. These paths call for a change of the RTL or of the floorplan,
+and the reset tree for a buffering that holds after a new route.
 
 ==========================  =================  ================
 Figure                      Signed-off layout  Sorted partition
@@ -118,6 +135,7 @@ top global route WNS        -1.395 ns          -2.409 ns
 top after the first round   +0.137 ns          -0.715 ns
 top after the second round  +0.169 ns          -0.342 ns
 top after the pad buffers   +0.056 ns          -0.199 ns
+top after the moves         n/a                +0.003 ns, recovery -0.68 ns
 ==========================  =================  ================
 
 The placed and global-route figures of both columns carry rebuffer chains,

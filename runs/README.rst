@@ -49,6 +49,7 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-26  roubaix_tia  ECO, extracted -0.715    -3.254    +0.044     0         n/a  first round, 294 chained rebuffer cells removed
 2026-12-26  roubaix_tia  ECO, extracted -0.342    n/a       +0.045     0         n/a  second round, on the sorted partition
 2026-12-26  roubaix_tia  routed, GDS    -0.199    -0.427    +0.033     0         n/a  after the pad buffers, on the sorted partition, one-corner sessions
+2026-12-26  roubaix_tia  routed, GDS    +0.003    0.000     +0.046     0         n/a  three registers moved, recovery -0.68 ns, trial stage not in make
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:

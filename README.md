@@ -98,8 +98,10 @@ in `doc/design_review.rst` give each case's status. The main ones:
   partition passed 26 of 27 sign-off checks, and the last once a crossing
   entry followed the new register names, but the top laid out on it missed
   setup by 0.199 ns on three registers, after both ECO rounds and the pad
-  buffers, on the `last_time + 1` increment into a group sequencer, so the
-  flow keeps the unsorted script for now.
+  buffers, on the `last_time + 1` increment into a group sequencer. A
+  trial stage that moved those registers beside their logic met setup by 3
+  ps, but its new route broke recovery on the chip reset's buffer tree
+  (-0.68 ns), so the flow keeps the unsorted script for now.
 - The size bar for the top, 48,000 cells (1.5 times a plan of 32,000),
   is looser than the requirements' estimate of 16,000 for the top's own
   logic. The top meets the bar and is about 2.8 times the estimate.
