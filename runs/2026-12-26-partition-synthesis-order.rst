@@ -77,7 +77,7 @@ chains and buffered the weak drivers, but two rounds left it at -0.342 ns::
 
 The worst paths after the second round run from ``u_merge4.last_time`` into
 ``early_anchor`` of the group 1 sequencer. There the increment
-``last_time + 1`` is a ripple chain of 20 AND gates (4.5 ns), and its last
+``last_time + 1`` comes out of ABC as a chain of 18 gates (4.9 ns), and its last
 gate, an ``a21oi_2``, drives 158 fF to a register placed beside the
 partition's ``anchor_time`` pins, at 1.04 ns of slew::
 
@@ -117,7 +117,8 @@ repair drive up to 183 fF at 1.16 ns of slew, and recovery at
 
     u_top_regs.cfg_rdata_q[24]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)   10.15   10.83   -0.68 (VIOLATED)
 
-The signed-off layout met recovery there by 0.06 ns on the same tree. A
+The signed-off layout's worst recovery slack was +0.06 ns, on its own
+reset tree. A
 stage that routes the whole chip again after the ECO rounds moves every
 long net, so the weak buffers that the rounds leave in place can fail
 after it. These paths call for a change of the RTL or of the floorplan,
@@ -145,8 +146,10 @@ Outcome
 -------
 
 The flow keeps the unsorted script, since the sorted one would rebuild a
-layout that does not sign off. The script with the sort stays tested and
-ready. With read_slang at 8 threads, as ``make signoff`` runs it, the
+layout that does not sign off. The change, once the top closes on it, is
+a ``sort`` after each of the three ``splitnets`` and after ``flatten`` in
+the partition's synthesis script, with the crossing entry naming the Gray
+pointer alone. With read_slang at 8 threads, as ``make signoff`` runs it, the
 unsorted script gave the signed-off netlist in all four runs of this day
 (three new clones and the release checkout), and at 4 or 1 threads it did
 not. That is no guarantee, since one folder of the earlier trials gave
