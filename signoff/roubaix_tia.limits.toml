@@ -78,6 +78,12 @@ load_ff = 5000
 figure = "bench_edges_per_kcycle"
 min = 1000
 
+# outline: the die around the 2 x 2 partition array, the top's band and the pad ring
+# at RTL freeze (about 12.75 mm2), with about 1% in hand
+[[goal]]
+figure = "die_area_um2"
+max = 12900000
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

@@ -31,6 +31,12 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# outline: the partition as 54% starting utilization gives it at RTL freeze
+# (1486.6 x 975.2 um), with about 1% in hand
+[[goal]]
+figure = "die_area_um2"
+max = 1470000
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
