@@ -54,8 +54,11 @@ ci:
 	scripts/ci.sh
 
 # Hours long: every level to GDS, the sign-off command at each level, and the project's own checks.
+# The release run is held to one thread count, since placement and routing repeat exactly only at a
+# fixed count.
+SIGNOFF_THREADS := 8
 signoff:
-	scripts/signoff.sh
+	THREADS=$(SIGNOFF_THREADS) scripts/signoff.sh
 
 model:
 	scripts/run_models.sh

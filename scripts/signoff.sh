@@ -8,7 +8,8 @@ cd "$(dirname "$0")/.."
 out=build/signoff
 mkdir -p "$out"
 rm -f "$out"/*.verdict "$out"/steps
-threads=${THREADS:-8}
+threads=${THREADS:?the thread count comes from the Makefile (SIGNOFF_THREADS)}
+echo "threads $threads" >"$out/threads"
 
 step() {
   local name=$1

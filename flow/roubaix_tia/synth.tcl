@@ -49,8 +49,10 @@ synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_s
 chformal -remove
 delete t:\$print
 
-# Flops are named after their registers, for the constraints, scan and equivalence.
+# Flops are named after their registers, for the constraints, scan and equivalence. Each split is
+# sorted, as in the partition's script, so that the netlist does not depend on the folder.
 splitnets
+sort
 yosys rename -wire t:*DFF*
 opt_clean -purge
 
@@ -77,7 +79,9 @@ abc -script $abc_script -liberty $cell_liberty {*}$dont_use_args \
 opt_clean -purge
 yosys rename -enumerate -pattern _%_ t:sg13g2_*
 flatten
+sort
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell {*}$kit_tie_high -locell {*}$kit_tie_low
 opt_clean -purge

@@ -30,10 +30,13 @@ hierarchy -check -top $top
 
 # flattening
 # Nets are split before flattening, so that a register keeps its own name rather than that of the
-# port it drives in a lower module.
+# port it drives in a lower module. Each split is followed by a sort, since splitnets adds wires in
+# an order that changed with the folder and read_slang's thread count, and ABC's result with it.
 yosys proc
 splitnets
+sort
 flatten
+sort
 
 # generic synthesis
 # Multipliers are Booth-encoded and carry chains are Kogge-Stone, both for the core clock's period.
@@ -45,12 +48,14 @@ delete t:\$print
 # Flops are named after the register they hold, so that the scan chain, the constraints and the
 # equivalence check find the RTL's names.
 splitnets
+sort
 yosys rename -wire t:*DFF*
 opt_clean -purge
 
 # flops and logic
 map_to_cells $cell_liberty
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell {*}$kit_tie_high -locell {*}$kit_tie_low
 opt_clean -purge
