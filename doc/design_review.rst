@@ -5,7 +5,10 @@ The plan was checked against the requirements before design work began, by
 working concrete cases through it, and each row below gives a case that
 fails. The status column gives the result of the bench runs and flow
 reports at the commit that last changed it, or says that the test is still
-planned.
+planned. Rows R20 to R32 come from the same kind of review of the changes
+after RTL freeze (the anchor queue, the snapshot and the period trim, and the
+chip reset synchronizer), held on the specification with the changes
+proposed, before their RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -223,13 +226,12 @@ planned.
        replaces the first, both load the second anchor, and the first run's
        edge is mistimed and out of order.
      - serious
-     - Order is now kept (see R18): the second restart's anchor is settled
-       only once both pins have reached its marker, so it lies after every
-       edge of the first run. The first run can still be timed with the
-       second proposal, which shifts its edges later. The full fix, a restart
-       number in each marker and a queue of one anchor per restart deep
-       enough for the longest drain, is not built. The *roubaix-tia plan*
-       states the limitation, section "Known limitations".
+     - Each restart marker carries a number, and the top keeps a queue of
+       four proposals, one per start, under the numbers of their markers.
+       The partition settles a restart only with the proposal of its own
+       number, so every run keeps its own anchor. The depth follows from the
+       longest drain of about 2,450 core cycles and the front-end rule of
+       four starts in 3,000 (see R25).
      - bench run ``test=restart``, two restarts of one group within one
        drain, checking order and the times that the specification fixes
      - bench run ``test=queued`` passes (2,050 edges in order); timing of
@@ -243,11 +245,11 @@ planned.
        holds, so edges are lost at a legal load. A restart does not cure
        it, and a 0.36 ms simulation shows under 1 ps of drift.
      - serious
-     - Open. ``PERIOD`` has 8 fraction bits (1/256 ps, about 0.2 ppm at
-       20 ns), so software can trim it, but the chip has no measurement of a
-       group's count against chip time. The *roubaix-tia plan* states the
-       limitation and the trim accuracy needed, section "Known
-       limitations".
+     - ``SNAPSHOT`` takes chip time and every group's count at one core
+       edge, the time base in use is readable, and a ``PERIOD`` write while
+       the group runs moves the time base to a later count without a step.
+       The *Interface specification* derives the 1 us lag budget and the
+       trim procedure that holds it, section "Drift and period trim".
      - none in the planned runs, since the bench's clocks match their
        registers exactly
      - open, listed as a limit
@@ -293,3 +295,137 @@ planned.
      - unit bench of ``pulse_width_checker`` with pulses of 1.1 s and
        2^40 ps plus 1 ns, which the top-level bench cannot reach
      - unit bench of ``pulse_width_checker`` passes
+   * - R20
+     - Every FIFO is backlogged. Group 0 stops, runs 5 capture cycles with no
+       edge, stops and restarts, so its two markers lie back to back and the
+       queue holds two proposals. The first decision's take reaches the top one
+       cycle after the second marker is at the entries, and the second decision
+       would read the first proposal again, about 334 ns early, which misorders
+       it against group 1's released edges.
+     - serious
+     - Each marker carries a number, and the partition decides only when the
+       number on ``anchor_number`` matches, so the second marker waits for its
+       own proposal.
+     - bench run ``test=restart`` (back-to-back markers) against the reference
+       model, and the number assertion in ``restart_anchor`` in every run
+     - planned
+   * - R21
+     - After a legal stop the capture clock gives 2 edges and stops again. The
+       sequencer sees a start and enters a proposal, but the capture reset
+       needs 3 edges to release, so no marker is written. The next restart's
+       marker would take that stale proposal, 1 ms old, and every later marker
+       the proposal of the start before it.
+     - serious
+     - A start enters its proposal under the number that its marker will carry,
+       one more than the synchronized count on ``marker_gray``, and a start
+       whose newest entry already has that number replaces it.
+     - bench run ``test=restart`` with runs of 1 and 2 capture edges between
+       stops, and the unit bench of ``group_sequencer``
+     - planned
+   * - R22
+     - A capture clock is 100 ppm slow and ``PERIOD`` keeps its reset value.
+       Its lag grows by 10 us in the first 100 ms, and with a trim clamped to
+       10 ppm it stays above 1 us for about a second, so a pin of another group
+       at 30 M/s holds over 256 words.
+     - serious
+     - Snapshots 1 ms, 10 ms and 100 ms after the start, then every 100 ms, and
+       the first trim is not clamped.
+     - bench run ``test=align`` with a capture clock 0.5% off its register,
+       trimmed as the procedure says
+     - planned
+   * - R23
+     - ``CHIP_STEP`` was a whole number of ps (7272 for 7272.73), so chip time
+       ran 100 ppm slow and a trim against it would have pulled every
+       ``PERIOD`` 100 ppm short, with every width and window distance short by
+       as much.
+     - serious
+     - ``CHIP_STEP`` has 16 fraction bits (reset 7272.7273 ps), within 0.002
+       ppm.
+     - bench run ``test=align`` (``PERIOD`` stays at its value after a trim
+       with exact clocks) and the register checks of ``test=spi``
+     - planned
+   * - R24
+     - A group has run 1 s, so k - k0 is 5 x 10^7, and ``PERIOD`` is raised by
+       51/256 ps. If the published bound used the new period while words of
+       earlier counts still used the old one, the bound would jump 10 us above
+       them and let later edges of other groups pass.
+     - serious
+     - Bound tokens go through each pin's normalizer in count order like words,
+       so the bound moves to the new period at the same count.
+     - unit bench of the period trim with k - k0 near 5 x 10^7 and trims of
+       both signs, and the ``wm_time`` assertion
+     - planned
+   * - R25
+     - The longest drain was taken as 2,200 core cycles. The starts' merge
+       pauses, the push and take latency, the pipelines and later edges of a
+       leading group within the drift budget bring it to about 2,450.
+     - moderate
+     - The specification derives 2,450 core cycles and allows four starts of a
+       group within any 3,000. A start beyond that extends the newest entry and
+       sets ``STATUS[19:16]``.
+     - unit bench of ``group_sequencer`` with a full queue
+     - planned
+   * - R26
+     - A second ``PERIOD`` write while the first is still pending in one pin
+       would move that pin to the second period at a later count while the
+       other pin already used the first, leaving the two pins 800 ps apart for
+       good.
+     - moderate
+     - A ``PERIOD`` write while a change is pending is refused with
+       ``cfg_err``, and ``STATUS[3]`` shows the pending change.
+     - bench run ``test=align`` (second write refused) and the period trim unit
+       bench
+     - planned
+   * - R27
+     - A group that leads chip time by 800 ns restarts before it has drained,
+       and the floor keeps its lead. Software that took the lag as zero after
+       each restart would let two groups drift 1.6 us apart.
+     - moderate
+     - The time base in use (``ANCHOR``, ``ANCHOR_FRACTION``, ``BASE_COUNT``)
+       is readable, so the lag is measured at every snapshot.
+     - bench run ``test=align``, which measures the lag from the registers
+     - planned
+   * - R28
+     - A group is enabled while its capture clock runs, and the start enters
+       its proposal in the cycle in which the queue is cleared by the end of
+       the group reset. The marker then meets an empty queue and an old
+       proposal.
+     - moderate
+     - The queue is emptied only while the group reset is asserted, and a start
+       comes only after it is released.
+     - bench run ``test=resets`` (enable right after a group reset) and the
+       unit bench of ``group_sequencer``
+     - planned
+   * - R29
+     - In ``shift`` mode the divider's new reset tap, the synchronizer's second
+       stage, would reset the divider from a shifted value and corrupt chain 4,
+       with no recovery check in that mode.
+     - moderate
+     - The divider's reset passes the same test mux as the chip reset, so in
+       ``shift`` it comes straight from ``rst_n``.
+     - scan shift simulation through chain 4
+     - planned
+   * - R30
+     - With the chip reset released one edge later, chip time and
+       ``SNAP_CYCLES`` start one core cycle later than the specification said,
+       and every anchor and edge time would be 7,272 ps off the model.
+     - minor
+     - The specification and the reference model count chip time from the
+       fourth edge.
+     - every bench run against the reference model
+     - planned
+   * - R31
+     - A take and a push of one group in the same cycle at a full queue would
+       replace an entry for no reason and flag an overrun.
+     - minor
+     - The take goes first. A take with the queue empty is ignored and asserted
+       against.
+     - unit bench of ``group_sequencer``
+     - planned
+   * - R32
+     - The snapshot was given as a 48-bit count while the plan still spoke of a
+       40-bit count on the core side.
+     - minor
+     - The specification states 48 bits, the width of the core-side count.
+     - bench run ``test=align`` (``SNAP_COUNT`` read)
+     - planned

@@ -20,9 +20,13 @@ is 0 to 3 and pin is 0 or 1 within its group. The chip pin number is
 Period and bin registers are unsigned fixed point with 8 fraction bits (units
 of 1/256 ps).
 
-Chip time counts ``CHIP_STEP`` ps per core cycle. It is 0 at the third rising
-edge of ``core_clk`` after ``rst_n`` rises, when the chip reset synchronizer
-releases, and grows by ``CHIP_STEP`` at each edge after that.
+Chip time counts ``CHIP_STEP`` per core cycle, in units of 1/65536 ps. It
+is 0 at the fourth rising edge of ``core_clk`` after ``rst_n`` rises, when
+the chip reset synchronizer releases, and grows by ``CHIP_STEP`` at each edge
+after that. Chip time keeps its 16 fraction bits internally, and every
+reading and every anchor uses its 40-bit integer part. The reset value of
+``CHIP_STEP``, 476,625,455, is 7272.7273 ps, so chip time is within
+0.002 ppm of the core clock's own time.
 
 Chip pins
 ---------
@@ -75,18 +79,26 @@ Bit   Name        Meaning
 A word with valid 0 is ignored whatever its other bits hold. The time of an
 edge of cycle *k* is
 
-``t = A + floor(((k - k0) x PERIOD + fine x BIN) / 256) mod 2^40``
+``t = floor((A256 + (k - k0) x PERIOD + fine x BIN) / 256) mod 2^40``
 
-where ``k0`` is the group's marker cycle and ``A`` the anchor of its latest
-start or restart (section "Start, stop and restart"). Cycle ``k0`` starts at the third rising edge of ``cap_clk``
-after a start or restart: the capture side leaves reset through two
-synchronizer stages and one register stage. The front end sends no edge in
+where ``k0`` is the pin's base count and ``A256`` its anchor in units of
+1/256 ps. A restart marker sets ``k0`` to the group's marker cycle and
+``A256`` to 256 times the anchor ``A`` of that start or restart (section
+"Start, stop and restart"). A change of ``PERIOD`` while the group runs
+moves both to a later count without a step in time (section "Drift and
+period trim"). Counts are 48 bits wide on the core side, so the product is
+continuous across every wrap of the count.
+
+The marker cycle ``k0`` starts at the third rising edge of ``cap_clk`` after
+a start or restart: the capture side leaves reset through two synchronizer
+stages and one register stage. The front end sends no edge in
 the first four capture cycles after a restart nor in the last four before a
 stop, so the first edge that counts is in cycle ``k0 + 2``. A group accepts
 edges from its fifth capture cycle after a restart.
 
-``PERIOD`` and ``BIN`` are applied to each word as it is normalized, so they
-should be changed only while the group is disabled, or stopped and drained.
+``BIN`` is applied to each word as it is normalized, so it should be changed
+only while the group is disabled, or stopped and drained. ``PERIOD`` may be
+written at any time (section "Drift and period trim").
 
 Each pin can take one edge per capture cycle (50 M edges/s). Its capture FIFO
 holds 256 words, so a burst of 256 edges at the full rate is never lost, even
@@ -111,10 +123,25 @@ The merge pauses for 3 core cycles at each start or restart, so that the last
 released time is settled when the proposal is taken, and ``ANCHOR[g]`` reads
 the proposal of the latest start.
 
+Each start's proposal waits in a queue of four entries per group in the top
+until its restart marker is decided, so a restart that comes while the group
+still drains never changes the anchor of an earlier run. The capture side
+numbers its restart markers modulo 8 (the number is cleared only by the chip
+reset) and reports the count of markers written on ``marker_gray``. A start
+enters its proposal under the number that its marker will carry, one more
+than the count of markers written so far. When the newest entry already has
+that number, the start before it wrote no marker (its run ended before the
+capture reset was released, or the group was disabled first), and the new
+proposal replaces it. The head entry's proposal and number are shown on
+``anchor_time`` and ``anchor_number``, and the partition reports each
+decision on ``anchor_taken``, which moves the queue on. The queue is emptied
+while the group reset is asserted.
+
 The partition then settles the anchor ``A`` itself. Each pin holds its restart
 marker at the entry of its normalizer until both pins have reached their
-markers and nothing of either pin is still being normalized. ``A`` is then the
-later of the proposal and the group's floor. The floor is the latest edge time
+markers, nothing of either pin is still being normalized, and the markers'
+number equals ``anchor_number``. ``A`` is then the later of the proposal and
+the group's floor. The floor is the latest edge time
 that either pin normalized since the previous marker, plus 1 ps, or the
 previous anchor in use when there was no such edge. The floor counts only
 while the group's core clock has not been gated since the previous marker
@@ -138,19 +165,82 @@ written before the stop keep their times and drain through the merge under
 the group's frozen bound. Once the group has drained, its bound is removed
 and its core-side clock is gated until the capture clock runs again.
 
-A stop lasts at least 32 core cycles. Edges are never lost, duplicated or
-reordered across a stop and restart, and the restarted group is out of reset
-within 4 of its own capture cycles. Two limits apply to this rule:
+The front end keeps to three rules. A stop lasts at least 32 core cycles. A
+run that carries an edge lasts at least 9 capture cycles, since the first
+four and the last four are quiet. A group starts or restarts at most four
+times within any 3,000 core cycles (21.8 us). Within these rules edges are
+never lost, duplicated or reordered across a stop and restart, every run is
+timed with its own anchor, and the restarted group is out of reset within 4
+of its own capture cycles.
 
-* A restart whose marker is still queued in the FIFO when the next restart
-  of the same group happens is timed with the later anchor. Restarts of one
-  group must therefore be further apart than that group's drain time.
-* Each group's time is its own count times its ``PERIOD`` register. A
-  capture clock that runs off its register drifts against the other groups
-  (1 ppm gives 1 us in 1 s), and the merge holds the other groups' edges for
-  as long as the slowest group's bound lags. Software keeps the drift within
-  the FIFOs' reach by trimming ``PERIOD``, whose 8 fraction bits give steps
-  of about 0.2 ppm at 20 ns.
+The four entries follow from the longest drain. A proposal waits until every
+word written ahead of its markers has been normalized. Ahead of them can be
+the group's own two FIFOs (512 words), older words of the other six FIFOs
+that sort first (1,536), the top's buffers (32), the pipelines (about 30) and
+up to about 280 later edges of a group that leads by the drift budget of
+2 us. The merge releases one edge per core cycle while they wait, less a
+pause of 3 cycles at each start of any group, so the longest drain is about
+2,450 core cycles, and at most four starts fall within it. Marker numbers
+run modulo 8, twice the depth, so no two waiting entries share a number.
+
+A start that finds the queue full is still taken. Its proposal replaces the
+newest entry's, which then serves that entry's marker and the new one, so the
+older run is timed with the later proposal (and kept in order by the floor),
+and the group's bit in ``STATUS[19:16]`` is set until the next chip reset.
+
+Drift and period trim
+---------------------
+
+Each group's time is its own count times its ``PERIOD`` register, so a
+capture clock that runs off its register drifts against chip time and the
+other groups. A group that lags by L holds back the later edges of the
+others, and a pin that sends at rate r keeps r x L more words in its FIFO
+(50 words at 50 M/s and 1 us). With all eight pins bursting 256 edges
+together a FIFO peaks at about 168 words, so the budget is a lag of 1 us of
+each group against chip time, or 2 us between two groups. The capture clocks
+are taken to be within 100 ppm of nominal and to wander by at most 1 ppm per
+second, and software trims each running group's ``PERIOD`` to hold it.
+
+A write of ``SNAPSHOT`` takes chip time (``SNAP_TIME``) and the 48-bit
+published count of every group (``SNAP_COUNT``) at one ``core_clk`` edge.
+With the group's time base in use (``ANCHOR``, ``ANCHOR_FRACTION`` and
+``BASE_COUNT``), the group's time at the snapshot is
+``T = A256 / 256 + (k - k0) x PERIOD / 256``, and its lag is T minus chip
+time, less the synchronizer latency of the published count (2 to 3 capture
+cycles). The procedure is:
+
+1. Take snapshots 1 ms, 10 ms and 100 ms after the group's start, and every
+   100 ms after that.
+2. At each snapshot, compute the true period p = (c2 - c1) / (k2 - k1) from
+   the last two snapshots (chip times c, counts k) and the lag L.
+3. Write ``PERIOD = round(256 x (p - L / n))``, where n is the number of
+   capture cycles to the next snapshot, so that the lag returns toward zero
+   over the next interval.
+
+The count's step of one capture cycle, plus up to one cycle of synchronizer
+phase, limits p to about 40 ppm at 1 ms, 4 ppm at 10 ms and 0.4 ppm at
+100 ms. At 100 ppm the lag is then at most 100 ns at 1 ms, 360 ns by 10 ms
+and 360 ns by 100 ms, and from then on it grows by at most 70 ns per interval
+(0.4 ppm of measurement, 0.2 ppm of ``PERIOD`` resolution and 0.1 ppm of
+wander) before each trim pulls it back. A group that has just started or
+restarted is measured like any other, since its anchor can lie after chip
+time by way of the floor.
+
+A ``PERIOD`` write while the group runs takes effect at the switch count
+C_s = published count + 3. No word or bound token of that count has been
+normalized yet, since a word's coarse field is at most 2 above the published
+count. When each pin first reaches a word or bound token of count C_s or
+later, it moves its time base to ``k0 = C_s`` and
+``A256 = A256 + (C_s - k0) x PERIOD_old``, and the words and bound tokens
+from there on use the new ``PERIOD``. Both pins move at the same count from
+the same base, so they keep one time base, and time is continuous at C_s.
+Consecutive edges of a pin keep their order, because ``fine x BIN`` (at most
+63 x 312.5 ps) is below the period. While a change is pending in either pin,
+``STATUS[3]`` is set and a further ``PERIOD`` write is refused with an error
+status and no effect. A restart marker ahead of C_s ends the pending change
+in its pin, and that run uses the new ``PERIOD`` from its marker. A write to
+a group that is disabled, or stopped and drained, takes effect at its next
+marker.
 
 Edge stream and merge
 ---------------------
@@ -310,18 +400,20 @@ Address      Name                    Type  Reset         Content
 ===========  ======================  ====  ============  =========================================================
 0x000        ``ID``                  ro    0x52544941    chip identifier
 0x001        ``CTRL``                rw    0x00000060    [3:0] group_enable, [4] trace, [5] width_records, [6] window_records
-0x002        ``STATUS``              ro    0             [3:0] running, [7:4] merged, [11:8] gated, [15:12] drained
+0x002        ``STATUS``              ro    0             [3:0] running, [7:4] merged, [11:8] gated, [15:12] drained, [19:16] anchor queue overrun seen
 0x003        ``CHIP_TIME_LO``        ro    0             chip time [31:0]; a read latches [39:32] into ``CHIP_TIME_HI``
 0x004        ``CHIP_TIME_HI``        ro    0             [7:0] chip time [39:32] as latched
-0x005        ``CHIP_STEP``           rw    7272          [15:0] ps added to chip time per core cycle
+0x005        ``CHIP_STEP``           rw    476625455     [31:0] added to chip time per core cycle, in 1/65536 ps
 0x006        ``EDGE_COUNT``          ro    0             edges released, modulo 2^32
 0x007        ``RECORD_COUNT``        ro    0             records written into the banks, modulo 2^32
 0x008        ``DROP_QUEUE``          ro    0             records dropped at a full queue
 0x009        ``DROP_BANK``           ro    0             records dropped at full banks
 0x00A        ``RESTART_COUNT``       ro    0             [8g+7:8g] starts and restarts of group g, modulo 256
-0x00B        ``SNAPSHOT``            wo    n/a           any write copies EDGE_COUNT and the core cycle count
+0x00B        ``SNAPSHOT``            wo    n/a           any write copies EDGE_COUNT, the core cycle count, chip time and each group's count
 0x00C        ``SNAP_EDGES``          ro    0             EDGE_COUNT at the last snapshot
 0x00D        ``SNAP_CYCLES``         ro    0             core cycles since reset at the last snapshot, modulo 2^32
+0x00E        ``SNAP_TIME_LO``        ro    0             chip time [31:0] at the last snapshot
+0x00F        ``SNAP_TIME_HI``        ro    0             [7:0] chip time [39:32] at the last snapshot
 0x010 + g    ``OFFSET[g]``           rw    0             signed ps added to chip time in group g's anchor
 0x014 + 2g   ``ANCHOR_LO[g]``        ro    0             proposed anchor [31:0] of group g's latest start
 0x015 + 2g   ``ANCHOR_HI[g]``        ro    0             [7:0] anchor [39:32]
@@ -337,25 +429,30 @@ Any other address gives the error status.
 Group registers
 ---------------
 
-===========  ======================  ====  ============  =========================================================
-Address      Name                    Type  Reset         Content
-===========  ======================  ====  ============  =========================================================
-0x000        ``PERIOD``              rw    0x4E2000      [23:0] capture period, 20000.0 ps
-0x001        ``BIN``                 rw    0x013880      [23:0] fine bin size, 312.5 ps
-0x002        ``WIDTH_MIN0``          rw    0             pin 0 minimum width in ps, 0 disables
-0x003        ``WIDTH_MAX0``          rw    0             pin 0 maximum width in ps, 0 disables
-0x004        ``WIDTH_MIN1``          rw    0             pin 1 minimum width
-0x005        ``WIDTH_MAX1``          rw    0             pin 1 maximum width
-0x006        ``STATUS``              r/w1c 0             [1:0] FIFO overflow seen (write 1 to clear), [2] drained
-0x007        ``OVERFLOW_COUNT``      ro    0             [15:0] pin 0, [31:16] pin 1 words dropped, saturating
-0x008        ``RING_INDEX``          ro    0             [7:0] pin 0, [15:8] pin 1: next ring entry to be written
-0x009        ``EDGE_COUNT0``         ro    0             pin 0 edges normalized, modulo 2^32
-0x00A        ``EDGE_COUNT1``         ro    0             pin 1 edges normalized, modulo 2^32
-0x00B        ``RING_HIGH``           ro    0             [15:0] bits 47:32 of the last ring entry read
-0x00C        ``ANCHOR_LO``           ro    0             anchor [31:0] of the group's latest start or restart, once both markers have taken it
-0x00D        ``ANCHOR_HI``           ro    0             [7:0] anchor [39:32]
-0x200        ``RING[pin][entry]``    ro    n/a           at 0x200 + 256 pin + entry: bits 31:0 of the entry
-===========  ======================  ====  ============  =========================================================
+===========  ======================  =====  ============  =========================================================
+Address      Name                    Type   Reset         Content
+===========  ======================  =====  ============  =========================================================
+0x000        ``PERIOD``              rw     0x4E2000      [23:0] capture period, 20000.0 ps
+0x001        ``BIN``                 rw     0x013880      [23:0] fine bin size, 312.5 ps
+0x002        ``WIDTH_MIN0``          rw     0             pin 0 minimum width in ps, 0 disables
+0x003        ``WIDTH_MAX0``          rw     0             pin 0 maximum width in ps, 0 disables
+0x004        ``WIDTH_MIN1``          rw     0             pin 1 minimum width
+0x005        ``WIDTH_MAX1``          rw     0             pin 1 maximum width
+0x006        ``STATUS``              r/w1c  0             [1:0] FIFO overflow seen (write 1 to clear), [2] drained, [3] period change pending
+0x007        ``OVERFLOW_COUNT``      ro     0             [15:0] pin 0, [31:16] pin 1 words dropped, saturating
+0x008        ``RING_INDEX``          ro     0             [7:0] pin 0, [15:8] pin 1: next ring entry to be written
+0x009        ``EDGE_COUNT0``         ro     0             pin 0 edges normalized, modulo 2^32
+0x00A        ``EDGE_COUNT1``         ro     0             pin 1 edges normalized, modulo 2^32
+0x00B        ``RING_HIGH``           ro     0             [15:0] bits 47:32 of the last ring entry read
+0x00C        ``ANCHOR_LO``           ro     0             anchor [31:0] of the group's latest start or restart, once both markers have taken it
+0x00D        ``ANCHOR_HI``           ro     0             [7:0] anchor [39:32]
+0x00E        ``SNAP_COUNT_LO``       ro     0             published count [31:0] at the last snapshot
+0x00F        ``SNAP_COUNT_HI``       ro     0             [15:0] published count [47:32] at the last snapshot
+0x010        ``ANCHOR_FRACTION``     ro     0             [7:0] fraction of the anchor in use, in 1/256 ps
+0x011        ``BASE_COUNT_LO``       ro     0             base count k0 [31:0] in use
+0x012        ``BASE_COUNT_HI``       ro     0             [15:0] base count k0 [47:32] in use
+0x200        ``RING[pin][entry]``    ro     n/a           at 0x200 + 256 pin + entry: bits 31:0 of the entry
+===========  ======================  =====  ============  =========================================================
 
 A ring entry holds ``{1, polarity, short, long, 4'b0, time[39:0]}``. Each
 pin writes its edges into its ring in order, from entry 0 after chip reset,
@@ -375,7 +472,15 @@ Where requests meet
 * A bank swap and the result port: a bank is swapped only when the port is
   idle, so a record is never sent twice or cut.
 * ``SNAPSHOT`` and edge release in the same cycle: the snapshot holds the
-  count before that cycle's release.
+  count before that cycle's release. Chip time and the four groups' counts
+  are taken at the same ``core_clk`` edge.
+* A ``PERIOD`` write while a period change is still pending in either pin
+  of the group: the write is refused with ``cfg_err`` and has no effect.
+* ``ANCHOR``, ``ANCHOR_FRACTION`` and ``BASE_COUNT`` show the time base in
+  use once both pins have taken it, at a marker or at a period change. Read
+  them while ``STATUS[3]`` is 0 and no restart is pending.
+* A start and a decision of the same group in the same cycle: the decision
+  moves the anchor queue on first, and the start is then entered.
 * Ties in the merge: lower group first, then lower pin.
 * Ties in the window array: see Windows.
 * A full record queue, or full banks: the record is dropped and counted, as
@@ -393,7 +498,11 @@ capture reset             ``cap_rst_n``      one group's capture pipeline       
 ========================  =================  ===========================================  ============================
 
 The chip reset is asserted asynchronously and released through a
-synchronizer on ``core_clk``. No port accepts a transfer while the logic
+synchronizer on ``core_clk`` at the fourth rising edge after ``rst_n``
+rises. The result clock divider leaves reset two edges earlier, so
+``res_clk`` rises once while the chip reset is still asserted and every
+``res_clk`` register is clocked in reset, whatever state the synchronizer
+started in. No port accepts a transfer while the logic
 behind it is in reset: SPI frames are ignored during the chip reset, and
 edges are not written while the capture side is in reset. The group and
 capture resets are made by the top. The capture reset is asserted at each
@@ -410,37 +519,42 @@ runs never leaves a pointer or the coarse count half updated.
 ``tia_group`` ports
 -------------------
 
-=================  =====  ====================================================
-Port               Dir    Function
-=================  =====  ====================================================
-``cap_clk``        in     capture clock
-``cap_data[7:0]``  in     DDR event data
-``core_clk``       in     core clock, ungated
-``core_clk_en``    in     enable of the partition's own core-side clock gate
-``cfg_rst_n``      in     chip reset, synchronous to ``core_clk``
-``grp_rst_n``      in     group reset of the core side
-``cap_rst_n``      in     capture reset request, from a ``core_clk`` register
-``ev_valid``       out    an edge is on ``ev_time``, ``ev_pin``, ``ev_pol``, ``ev_width``
-``ev_credit``      in     one entry freed in the top's buffer for this group
-``ev_time[39:0]``  out    edge time
-``ev_pin``         out    pin within the group
-``ev_pol``         out    edge polarity
-``ev_width[1:0]``  out    [1] long, [0] short
-``wm_time[39:0]``  out    lower bound on every edge not yet sent
-``anchor_time``    in     40-bit anchor of the latest start, stable before the marker arrives
-``cap_toggle``     out    activity toggle, straight from its ``cap_clk`` register
-``drained``        out    FIFOs, pipelines and output registers empty
-``st_overflow``    out    [1:0] FIFO overflow seen, per pin
-``cfg_req``        in     one-cycle request, with ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
-``cfg_ack``        out    one-cycle answer, with ``cfg_err`` and ``cfg_rdata``
-``test_mode``      in     scan test mode
-``scan_en``        in     scan shift enable
-``scan_in``        in     scan chain input
-``scan_out``       out    scan chain output
-=================  =====  ====================================================
+==================  =====  ====================================================
+Port                Dir    Function
+==================  =====  ====================================================
+``cap_clk``         in     capture clock
+``cap_data[7:0]``   in     DDR event data
+``core_clk``        in     core clock, ungated
+``core_clk_en``     in     enable of the partition's own core-side clock gate
+``cfg_rst_n``       in     chip reset, synchronous to ``core_clk``
+``grp_rst_n``       in     group reset of the core side
+``cap_rst_n``       in     capture reset request, from a ``core_clk`` register
+``ev_valid``        out    an edge is on ``ev_time``, ``ev_pin``, ``ev_pol``, ``ev_width``
+``ev_credit``       in     one entry freed in the top's buffer for this group
+``ev_time[39:0]``   out    edge time
+``ev_pin``          out    pin within the group
+``ev_pol``          out    edge polarity
+``ev_width[1:0]``   out    [1] long, [0] short
+``wm_time[39:0]``   out    lower bound on every edge not yet sent
+``anchor_time``     in     40-bit proposal at the head of the group's anchor queue
+``anchor_number``   in     [2:0] marker number of that proposal
+``anchor_taken``    out    one-cycle pulse after each anchor decision
+``marker_gray``     out    [2:0] Gray count of restart markers written, straight from ``cap_clk`` registers
+``count_snapshot``  in     one-cycle pulse that copies the published count into ``SNAP_COUNT``
+``cap_toggle``      out    activity toggle, straight from its ``cap_clk`` register
+``drained``         out    FIFOs, pipelines and output registers empty
+``st_overflow``     out    [1:0] FIFO overflow seen, per pin
+``cfg_req``         in     one-cycle request, with ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+``cfg_ack``         out    one-cycle answer, with ``cfg_err`` and ``cfg_rdata``
+``test_mode``       in     scan test mode
+``scan_en``         in     scan shift enable
+``scan_in``         in     scan chain input
+``scan_out``        out    scan chain output
+==================  =====  ====================================================
 
 The partition sends one edge in each cycle in which it holds a credit. It
 starts with 8 credits after a group reset, when the top's buffer for it is
 emptied too. ``cfg_ack`` follows ``cfg_req`` within 32 core cycles: 2 cycles for a
 register and 5 for a ring read. A write to a read-only address is
 acknowledged with no effect, and an unused address answers ``cfg_err``.
+

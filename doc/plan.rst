@@ -64,12 +64,14 @@ edge and leave at the core-side interface in its south-east corner.
        is dropped and counted.
      - two core cycles of pointer synchronization, then the read
    * - ``time_normalizer``, one per pin
-     - Extends the 24-bit coarse field to a 40-bit count by its signed
+     - Extends the 24-bit coarse field to a 48-bit count by its signed
        difference from the published count, whose wraps are counted on the
        core side. It computes anchor + count x period + fine x bin modulo
-       2^40. A restart marker waits at the entry until both pins have
-       reached theirs, then switches the pin to the group's restart anchor
-       and clears its width state.
+       2^40, with the anchor kept to 1/256 ps. A restart marker waits at the
+       entry until both pins have reached theirs, then switches the pin to
+       the group's restart anchor and clears its width state. A ``PERIOD``
+       write while the group runs moves the pin's anchor and base count to
+       the switch count through a rebase token, so time has no step.
      - several stages for the product, every one covered by ``wm_time``
    * - ``pulse_width_checker``, one per pin
      - Flags a high or low pulse shorter than ``WIDTH_MIN`` or longer than
@@ -91,12 +93,14 @@ edge and leave at the core-side interface in its south-east corner.
      - one edge per core cycle while it holds credits
    * - ``restart_anchor``
      - Once both pins hold their restart markers with nothing else in their
-       normalizers, takes the later of the top's proposal on
-       ``anchor_time`` and the group's floor, its latest edge since the
+       normalizers, and the markers' number equals ``anchor_number``, takes
+       the later of the top's proposal on ``anchor_time`` and the group's
+       floor, its latest edge since the
        previous marker plus 1 ps or else the previous anchor (left out if the
        clock was gated meanwhile), and releases
-       both markers with it. So the group's time never steps back, even when
-       it ran ahead of chip time.
+       both markers with it, and reports the decision on ``anchor_taken``.
+       So the group's time never steps back, even when it ran ahead of chip
+       time, and each run keeps its own proposal.
      - two core cycles after both markers arrive
    * - ``group_regs``
      - Holds the group's registers on the configuration bus. It runs on the
@@ -123,11 +127,14 @@ Top
      - Synchronizes ``cap_toggle`` on the ungated ``core_clk`` and calls the
        capture clock stopped when the toggle has not changed for 5 core
        cycles, and running again at its first change. It drives
-       ``cap_rst_n``, ``grp_rst_n``, ``core_clk_en`` and ``anchor_time``. A
-       stopped group keeps its frozen bound until its ``drained`` output is
-       set, and only then is the bound removed and the core clock gated. The
-       anchor rule is in the *Interface specification*, section "Start, stop
-       and restart".
+       ``cap_rst_n``, ``grp_rst_n`` and ``core_clk_en``. It keeps a queue
+       of four anchor proposals, one per start, each under the number of the
+       restart marker that will take it, and shows the head on
+       ``anchor_time`` and ``anchor_number``. A stopped group keeps its
+       frozen bound until its ``drained`` output is set, and only then is the
+       bound removed and the core clock gated. The anchor rule and the
+       queue's depth are in the *Interface specification*, section "Start,
+       stop and restart".
      - stop seen within about 8 core cycles of the last capture edge
    * - ``merge4``
      - Four-way time-ordered merge over an 8-entry buffer per group. A
@@ -171,7 +178,7 @@ Top
    * - ``clock_reset``
      - The chip reset synchronizer, the ``res_clk`` divider with its test
        mux, and the free-running chip time counter, which adds
-       ``CHIP_STEP`` ps per core cycle.
+       ``CHIP_STEP`` (in 1/65536 ps) per core cycle.
      - none on the data path
 
 Clocks and modes
@@ -277,6 +284,11 @@ is never more than one step behind.
      - ``cap_clk`` to ``core_clk``
      - One bit through two flops in the sequencer. The path crosses the
        partition boundary, so flat timing covers it.
+   * - ``marker_gray``
+     - ``cap_clk`` to ``core_clk``
+     - Three-bit Gray count of restart markers through two flops per bit in
+       the sequencer, read only at a start. The path crosses the partition
+       boundary, so flat timing covers it.
    * - ``cap_rst_n``
      - ``core_clk`` to ``cap_clk``
      - Asserted asynchronously, released through two ``cap_clk`` stages and
@@ -291,16 +303,17 @@ is never more than one step behind.
        as ``spi_sclk``, so it is sampled 50 ns clear of its own change at
        10 MHz.
 
-The restart marker's anchor handover is a race between clocks rather than a
-timed path. The first ``cap_clk`` edge after a restart changes the toggle,
-and the sequencer has the new proposal stable on ``anchor_time`` about 30 ns
-later. The marker is written at the third edge, 40 ns after the first, and
-takes at least two more core cycles of pointer synchronization to reach the
-head of its FIFO, where ``restart_anchor`` reads the proposal one cycle
-later, so the proposal leads by about 18 ns. Every start brings a new
-proposal, and an assertion in ``restart_anchor`` checks in every bench run
-that each decision has a proposal of its own, so that no marker overtook the
-sequencer.
+The restart marker's anchor handover is no longer a race between clocks.
+Each marker carries its number through the FIFO, and ``restart_anchor``
+decides only when the number on ``anchor_number`` matches, so a marker that
+reaches its normalizer before the sequencer has entered its proposal simply
+waits. ``marker_gray`` is a Gray count straight from ``cap_clk`` registers,
+synchronized in the sequencer by two flops per bit like ``cap_toggle``. It
+changes at most once per capture cycle, and the sequencer reads it only at a
+start, at least 32 core cycles after the previous marker was written.
+Assertions in the sequencer and in ``restart_anchor`` check in every bench
+run that each decision takes the head entry's number and that no take meets
+an empty queue.
 
 Resets
 ------
@@ -320,7 +333,7 @@ both modes.
      - Drives
    * - chip reset
      - ``rst_n`` pad
-     - two ``core_clk`` stages in ``clock_reset``, one register stage
+     - three ``core_clk`` stages in ``clock_reset``, one register stage
      - the top's registers and each partition's ``cfg_rst_n``, which drives
        ``group_regs``, the FIFO read pointers and the wrap count
    * - chip reset, capture side
@@ -338,7 +351,11 @@ both modes.
      - the capture pipeline and marker logic, not the pointers or the count
 
 In ``shift`` mode a test mux at each release point takes the reset straight
-from ``rst_n``.
+from ``rst_n``. The ``res_clk`` divider takes its reset from the chip reset
+synchronizer's second stage, through its own test mux, so it runs for one
+``res_clk`` edge before the chip reset ends. Every ``res_clk`` register is
+then clocked while in reset, which holds even when the synchronizer powers up
+with its last stage low and the reset gives no edge.
 
 The restart bound is counted in the group's own capture cycles. The
 sequencer asserts ``cap_rst_n`` within about 8 core cycles of the stop and
@@ -700,9 +717,10 @@ The project's own scripts cover the rest.
   clock 50 times at random phases, with that partition's core-side clock
   gated meanwhile, while the other groups keep streaming. It must show no
   edge lost, duplicated or misordered, and every restart within the bound,
-  in under 50,000 core cycles. Restarts of one group are spaced further
-  apart than its FIFO's drain time at the simulated load, because of the
-  first limitation below.
+  in under 50,000 core cycles. Some restarts come while the group still
+  drains, two of them inside one drain, within the front-end rule of four
+  starts in 3,000 core cycles, and every edge is checked against its own
+  run's anchor.
 * A scan shift simulation through every chain.
 * A four-state reset simulation (Icarus), in which no control output is
   unknown after reset.
@@ -714,27 +732,15 @@ The project's own scripts cover the rest.
 Known limitations
 -----------------
 
-A second restart during a drain mistimes the first. Each group has one
-proposal on ``anchor_time``. If a group restarts while the marker of its
-previous restart is still queued in a FIFO, the first marker can take the
-later proposal, and the edges between the two markers are then timed later
-than they were. They stay in order, because the second anchor is settled
-only after every one of them has been normalized. This needs two restarts of
-one group within the drain time of its queue, which is up to about 2000 core
-cycles (15 us) when all four groups are backlogged. The fix, numbering the
-restarts in their markers and queueing one proposal per restart, is not
-built.
+A front end that starts a group more than four times within 3,000 core
+cycles overruns the anchor queue. The newest entry then serves two markers,
+so the older of the two runs is timed with the later proposal. Its edges stay
+in order, since the partition's floor still lies after every earlier edge,
+and ``STATUS[19:16]`` shows the overrun.
 
-Group times can drift apart. Each group's time is its own count times its
-``PERIOD`` register, so a capture clock whose true period differs from the
-register drifts against the other groups, and a restart does not cure it. At
-1 ppm a group falls 1 us behind per second. The merge then holds the other
-groups' edges, and at 15 M edges/s per pin a 256-word FIFO overflows once the
-drift passes 17 us, after about 17 s. Software can trim ``PERIOD`` in steps
-of 1/256 ps (about 0.2 ppm at 20 ns), which leaves at most 0.2 ppm between
-two trimmed groups and about 85 s of running at that load. This holds only
-if software knows each capture clock's period to that accuracy, because the
-chip does not measure a group's count against chip time. Capture clocks taken
-from one reference do not drift against each other, as long as ``PERIOD``
-holds their exact period. Simulation cannot show the effect, since the
-bench's clocks match their registers exactly.
+Group times stay aligned only while software trims ``PERIOD``. The chip
+measures each group's count against chip time (``SNAPSHOT``) and applies a
+new ``PERIOD`` without a step in time, but it does not trim by itself. The
+procedure and its error budget are in the *Interface specification*, section
+"Drift and period trim". A group left untrimmed at 100 ppm passes the 1 us
+budget after 10 ms.
