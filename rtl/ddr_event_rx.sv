@@ -2,9 +2,10 @@
 // is captured on the falling edge and pin 1's, launched at the falling edge,
 // on the next rising edge; both are then written with the coarse count of the
 // cycle that launched them, and the first word after a capture reset is a
-// restart marker. The coarse count goes to the core side as a Gray count one
-// capture cycle after the FIFO write pointer that covers the same cycle, where
-// we extend it to COUNT_BITS by counting its wraps.
+// restart marker that carries a 3-bit marker number. The coarse count goes to
+// the core side as a Gray count one capture cycle after the FIFO write pointer
+// that covers the same cycle, where we extend it to COUNT_BITS by counting its
+// wraps, and the count of markers written goes to the top as a Gray count.
 module ddr_event_rx
   import tia_pkg::*;
 (
@@ -17,6 +18,7 @@ module ddr_event_rx
   output logic [1:0][FIFO_WORD_BITS-1:0]   write_word,
   output logic [1:0]                       overflow_toggle,
   output logic                             cap_toggle,
+  output logic [2:0]                       marker_gray,
   input  logic                             core_clk,
   input  logic                             core_rst_n,
   output logic [COUNT_BITS-1:0]            published_count
@@ -78,6 +80,9 @@ module ddr_event_rx
   logic [1:0][EVENT_BITS-1:0]  aligned_event;
   logic [1:0]                  marker_pending;
   logic [1:0]                  marker_write;
+  logic [1:0]                  marker_written;
+  logic [2:0]                  marker_number;
+  logic                        markers_done;
   logic [1:0]                  word_valid;
   logic [1:0]                  word_dropped;
 
@@ -91,10 +96,11 @@ module ddr_event_rx
     assign word_valid[pin] = counting & aligned_event[pin][EVENT_BITS-1];
     assign write_request[pin] = marker_write[pin] | word_valid[pin];
     assign word_dropped[pin] = word_valid[pin] & (marker_write[pin] | write_full[pin]);
+    assign marker_written[pin] = marker_write[pin] & !write_full[pin];
 
     always_comb begin
       if (marker_write[pin]) begin
-        write_word[pin] = {MARKER_EVENT, marker_count};
+        write_word[pin] = {MARKER_EVENT[EVENT_BITS-1:3], marker_number, marker_count};
       end else begin
         write_word[pin] = {aligned_event[pin], cycle_count};
       end
@@ -107,13 +113,29 @@ module ddr_event_rx
       end else begin
         if (!capture_rst_n) begin
           marker_pending[pin] <= 1'b1;
-        end else if (marker_write[pin] && !write_full[pin]) begin
+        end else if (marker_written[pin]) begin
           marker_pending[pin] <= 1'b0;
         end
         if (word_dropped[pin]) begin
           overflow_toggle[pin] <= !overflow_toggle[pin];
         end
       end
+    end
+  end
+
+  // marker number
+  // Both markers of a restart carry one number, which moves on once the last
+  // of them is written. It is always one more than the count of markers
+  // written, which is the number that the top expects for the next start.
+  assign markers_done = (|marker_written) & ((marker_pending & ~marker_written) == 2'b00);
+
+  always_ff @(posedge cap_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      marker_number <= 3'd1;
+      marker_gray <= '0;
+    end else if (markers_done) begin
+      marker_number <= marker_number + 3'd1;
+      marker_gray <= marker_number ^ (marker_number >> 1);
     end
   end
 

@@ -4,7 +4,9 @@
 // answered in the one after, two cycles after cfg_req. A ring read goes to the
 // pin's history SRAM and is answered five cycles after cfg_req, with cfg_err
 // when the group is gated or in reset or when the gated clock did not run for
-// the read. Requests that arrive during a ring read are not answered.
+// the read. Requests that arrive during a ring read are not answered. A
+// PERIOD write sends the switch count to both normalizers, and a further one
+// is refused while either pin still has the change pending.
 module group_regs
   import tia_pkg::*;
 (
@@ -17,7 +19,13 @@ module group_regs
   output logic                             clock_enable,
   output logic                             gate_open,
   output logic [TIME_BITS-1:0]             anchor,
-  input  logic [TIME_BITS-1:0]             restart_anchor,
+  input  logic [COUNT_BITS-1:0]            published_count,
+  input  logic                             count_snapshot,
+  input  logic [1:0]                       marker_release,
+  input  logic [1:0]                       period_pending,
+  input  logic [1:0][COUNT_BITS-1:0]       base_anchor,
+  input  logic [1:0][COUNT_BITS-1:0]       base_count,
+  input  logic [1:0]                       base_settled,
   input  logic                             cfg_req,
   input  logic                             cfg_we,
   input  logic [9:0]                       cfg_addr,
@@ -26,6 +34,9 @@ module group_regs
   output logic                             cfg_err,
   output logic [31:0]                      cfg_rdata,
   output logic [FIXED_BITS-1:0]            period,
+  output logic [FIXED_BITS-1:0]            restart_period,
+  output logic                             period_change,
+  output logic [COUNT_BITS-1:0]            switch_count,
   output logic [FIXED_BITS-1:0]            bin,
   output logic [1:0][31:0]                 width_min,
   output logic [1:0][31:0]                 width_max,
@@ -93,6 +104,9 @@ module group_regs
   logic  register_access;
   logic  write_access;
   logic  status_write;
+  logic  period_write;
+  logic  period_busy;
+  logic  period_refused;
 
   assign ring_address = request_address[9];
   assign ring_pin = request_address[8];
@@ -101,6 +115,9 @@ module group_regs
   assign ring_refused = request_valid & !ring_busy & ring_address & !request_write & !(gate_open & core_rst_n);
   assign write_access = register_access & request_write;
   assign status_write = write_access & (request_address == GROUP_STATUS);
+  assign period_write = write_access & (request_address == GROUP_PERIOD);
+  assign period_busy = period_change | (|period_pending);
+  assign period_refused = period_write & period_busy;
 
   // overflow
   logic [1:0]        overflow_synced;
@@ -165,7 +182,11 @@ module group_regs
       width_max <= '0;
     end else if (write_access) begin
       case (request_address)
-        GROUP_PERIOD: period <= request_data[FIXED_BITS-1:0];
+        GROUP_PERIOD: begin
+          if (!period_busy) begin
+            period <= request_data[FIXED_BITS-1:0];
+          end
+        end
         GROUP_BIN: bin <= request_data[FIXED_BITS-1:0];
         GROUP_WIDTH_MIN0: width_min[0] <= request_data;
         GROUP_WIDTH_MAX0: width_max[0] <= request_data;
@@ -175,6 +196,67 @@ module group_regs
       endcase
     end
   end
+
+  // period change
+  // The switch count is taken from the published count of the cycle in
+  // which the new PERIOD is written, and period_change tells the pins in the
+  // next cycle. A pin that is gated or in reset then misses it and starts on
+  // the new PERIOD at its next marker. restart_period holds the PERIOD of the
+  // latest decision until both markers have taken it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_change <= 1'b0;
+      switch_count <= '0;
+      restart_period <= PERIOD_RESET;
+    end else begin
+      period_change <= period_write & !period_busy;
+      if (period_write && !period_busy) begin
+        switch_count <= published_count + COUNT_BITS'(3);
+      end
+      if (marker_release == 2'b00) begin
+        restart_period <= period;
+      end
+    end
+  end
+
+  // count snapshot
+  logic                   snapshot_request;
+  logic [COUNT_BITS-1:0]  snap_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_request <= 1'b0;
+      snap_count <= '0;
+    end else begin
+      snapshot_request <= count_snapshot;
+      if (snapshot_request) begin
+        snap_count <= published_count;
+      end
+    end
+  end
+
+  // time base in use
+  // Both pins hold the same base once both have settled, so we show pin 0's.
+  logic [COUNT_BITS-1:0]  shown_anchor;
+  logic [COUNT_BITS-1:0]  shown_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shown_anchor <= '0;
+      shown_count <= '0;
+    end else if (&base_settled) begin
+      shown_anchor <= base_anchor[0];
+      shown_count <= base_count[0];
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (&base_settled) begin
+      assert (base_anchor[0] == base_anchor[1] && base_count[0] == base_count[1]);
+    end
+  end
+`endif
 
   // drained
   always_ff @(posedge clk or negedge rst_n) begin
@@ -232,16 +314,24 @@ module group_regs
       GROUP_WIDTH_MAX0: register_data = width_max[0];
       GROUP_WIDTH_MIN1: register_data = width_min[1];
       GROUP_WIDTH_MAX1: register_data = width_max[1];
-      GROUP_STATUS: register_data = {29'b0, drained, overflow_sticky};
+      GROUP_STATUS: register_data = {28'b0, period_busy, drained, overflow_sticky};
       GROUP_OVERFLOW_COUNT: register_data = {overflow_count[1], overflow_count[0]};
       GROUP_RING_INDEX: register_data = {16'b0, ring_index[1], ring_index[0]};
       GROUP_EDGE_COUNT0: register_data = edge_count[0];
       GROUP_EDGE_COUNT1: register_data = edge_count[1];
       GROUP_RING_HIGH: register_data = {16'b0, ring_high};
-      GROUP_ANCHOR_LO: register_data = restart_anchor[31:0];
-      GROUP_ANCHOR_HI: register_data = {24'b0, restart_anchor[TIME_BITS-1:32]};
+      GROUP_ANCHOR_LO: register_data = shown_anchor[FRACTION_BITS+31:FRACTION_BITS];
+      GROUP_ANCHOR_HI: register_data = {24'b0, shown_anchor[COUNT_BITS-1:FRACTION_BITS+32]};
+      GROUP_SNAP_COUNT_LO: register_data = snap_count[31:0];
+      GROUP_SNAP_COUNT_HI: register_data = {16'b0, snap_count[COUNT_BITS-1:32]};
+      GROUP_ANCHOR_FRACTION: register_data = {24'b0, shown_anchor[FRACTION_BITS-1:0]};
+      GROUP_BASE_COUNT_LO: register_data = shown_count[31:0];
+      GROUP_BASE_COUNT_HI: register_data = {16'b0, shown_count[COUNT_BITS-1:32]};
       default: register_error = !ring_address;
     endcase
+    if (period_refused) begin
+      register_error = 1'b1;
+    end
     if (request_write) begin
       register_data = '0;
     end

@@ -3,8 +3,10 @@
 // change of the group's activity toggle and as running at its first change.
 // At each start or restart we stall the merge for a few cycles, take the latest
 // of chip time plus OFFSET, the last released time and the group's latest edge
-// still waiting in the merge, and hand it to the partition as the proposal
-// that its restart anchor starts from.
+// still waiting in the merge, and queue it under the number that the start's
+// restart marker will carry. The partition decides the markers in order
+// against the head entry and reports each decision, which moves the head on,
+// so every run is timed with its own proposal while older runs still drain.
 module group_sequencer
   import tia_pkg::*;
 (
@@ -15,6 +17,8 @@ module group_sequencer
   // partition status
   input  logic                  cap_toggle,
   input  logic                  drained,
+  input  logic [2:0]            marker_gray,
+  input  logic                  anchor_taken,
 
   // registers and chip time
   input  logic                  group_enable,
@@ -33,6 +37,7 @@ module group_sequencer
   output logic                  grp_rst_n,
   output logic                  core_clk_en,
   output logic [TIME_BITS-1:0]  anchor_time,
+  output logic [2:0]            anchor_number,
 
   // merge control
   output logic                  wm_include,
@@ -43,7 +48,9 @@ module group_sequencer
   // status
   output logic                  running,
   output logic                  drained_seen,
-  output logic [7:0]            restart_count
+  output logic [7:0]            restart_count,
+  output logic [TIME_BITS-1:0]  proposal_time,
+  output logic                  anchor_overrun
 );
 
   // The merge holds still from the first step through HOLD_LAST, so the last
@@ -76,13 +83,38 @@ module group_sequencer
     .q(toggle_sync)
   );
 
+  // The marker count changes by one bit per marker, and markers lie a whole
+  // run apart, so a synchronizer per bit gives a count that is never torn.
+  logic [2:0]  marker_gray_sync;
+
+  for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_marker_sync
+    sync_bit #(
+      .RESET_VALUE(1'b0)
+    ) u_marker_sync (
+      .clk(clk),
+      .rst_n(rst_n),
+      .d(marker_gray[bit_index]),
+      .q(marker_gray_sync[bit_index])
+    );
+  end
+
+  logic        taken_seen;
+  logic [2:0]  markers_written;
+  logic [2:0]  start_number;
+
+  assign markers_written[2] = marker_gray_sync[2];
+  assign markers_written[1] = ^marker_gray_sync[2:1];
+  assign markers_written[0] = ^marker_gray_sync;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_last <= 1'b0;
       drained_seen <= 1'b0;
+      taken_seen <= 1'b0;
     end else begin
       toggle_last <= toggle_sync;
       drained_seen <= drained;
+      taken_seen <= anchor_taken;
     end
   end
 
@@ -184,6 +216,7 @@ module group_sequencer
     if (!rst_n) begin
       quiet_count <= 3'(STOP_CYCLES);
       running <= 1'b0;
+      start_number <= 3'd1;
       step <= '0;
       hold <= 1'b0;
       bound_cap <= 1'b0;
@@ -202,6 +235,12 @@ module group_sequencer
     end else begin
       quiet_count <= quiet_next;
       running <= running_next;
+      // The number is taken while the capture side can write no marker, so
+      // a start's own marker, written at its third capture edge, can never
+      // be counted in it.
+      if (!running_next || capture_hold) begin
+        start_number <= markers_written + 3'd1;
+      end
       step <= step_next;
       hold <= start_request | (hold & !start_done);
       bound_cap <= start_request ? empty_start : (bound_cap & (step_next != '0));
@@ -248,23 +287,43 @@ module group_sequencer
   localparam logic [TIME_BITS-1:0] FIRST_LAG_PS = TIME_BITS'(20000) + DETECT_PS;
   localparam logic [TIME_BITS-1:0] ENABLE_LEAD_PS = TIME_BITS'(37000);
 
+  // The candidates are held 1 ps early, so that the last released time
+  // enters the first comparison with no increment behind merge4's register.
+  // The anchor step adds the 1 ps back.
+  localparam logic [TIME_BITS-1:0] RESTART_EARLY_PS = RESTART_LEAD_PS - TIME_BITS'(1);
+  localparam logic [TIME_BITS-1:0] FIRST_EARLY_PS = FIRST_LAG_PS + TIME_BITS'(1);
+  localparam logic [TIME_BITS-1:0] ENABLE_EARLY_PS = ENABLE_LEAD_PS - TIME_BITS'(1);
+
   logic                  toggle_seen;
+  logic                  first_run;
   logic [TIME_BITS-1:0]  start_time;
   logic                  fresh_start;
   logic [TIME_BITS-1:0]  chip_candidate;
   logic [TIME_BITS-1:0]  early_anchor;
+  logic                  bound_later;
+  logic [TIME_BITS-1:0]  early_next;
+  logic [TIME_BITS-1:0]  bound_next;
+  logic [TIME_BITS-1:0]  proposal;
+  logic                  push;
+
+  assign bound_later = bound_valid & time_before(early_anchor, bound_time);
+  assign early_next = early_anchor + TIME_BITS'(1);
+  assign bound_next = bound_time + TIME_BITS'(1);
+  assign proposal = bound_later ? bound_next : early_next;
+  assign push = step == STEP_BITS'(ANCHOR_STEP);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_time <= '0;
       fresh_start <= 1'b0;
       toggle_seen <= 1'b0;
+      first_run <= 1'b1;
       chip_candidate <= '0;
       early_anchor <= '0;
-      anchor_time <= '0;
+      proposal_time <= '0;
     end else begin
       if (!running && running_next && group_enable) begin
-        start_time <= toggle_seen ? chip_time + RESTART_LEAD_PS : chip_time - FIRST_LAG_PS;
+        start_time <= toggle_seen ? chip_time + RESTART_EARLY_PS : chip_time - FIRST_EARLY_PS;
         fresh_start <= 1'b1;
       end else if (start_done || !running) begin
         fresh_start <= 1'b0;
@@ -275,25 +334,145 @@ module group_sequencer
       end
 
       if (start_request && !fresh_start) begin
-        chip_candidate <= chip_time + ENABLE_LEAD_PS + {{(TIME_BITS - 32){offset[31]}}, offset};
+        chip_candidate <= chip_time + ENABLE_EARLY_PS + {{(TIME_BITS - 32){offset[31]}}, offset};
       end else begin
         chip_candidate <= start_time + {{(TIME_BITS - 32){offset[31]}}, offset};
       end
 
-      if (last_valid && time_not_after(chip_candidate, last_time)) begin
-        early_anchor <= last_time + TIME_BITS'(1);
+      if (last_valid && time_before(chip_candidate, last_time)) begin
+        early_anchor <= last_time;
       end else begin
         early_anchor <= chip_candidate;
       end
 
-      if (step == STEP_BITS'(ANCHOR_STEP)) begin
-        if (bound_valid && time_not_after(early_anchor, bound_time)) begin
-          anchor_time <= bound_time + TIME_BITS'(1);
-        end else begin
-          anchor_time <= early_anchor;
+      if (push) begin
+        proposal_time <= proposal;
+        first_run <= 1'b0;
+      end
+    end
+  end
+
+  // anchor queue
+  // Entry 0 is the head, so anchor_time and anchor_number come straight from
+  // registers and keep their values while the queue is empty. An entry serves
+  // the markers from the one after the previous entry's last number up to its
+  // own last number. A decision reported by the partition is applied before a
+  // push in the same cycle.
+  localparam int QUEUE_DEPTH = 4;
+
+  logic [QUEUE_DEPTH-1:0]                 entry_valid;
+  logic [QUEUE_DEPTH-1:0][TIME_BITS-1:0]  entry_proposal;
+  logic [QUEUE_DEPTH-1:0][2:0]            entry_last;
+  logic                                   take;
+  logic                                   pop;
+  logic [2:0]                             head_next;
+  logic [QUEUE_DEPTH-1:0]                 taken_valid;
+  logic [QUEUE_DEPTH-1:0][TIME_BITS-1:0]  taken_proposal;
+  logic [QUEUE_DEPTH-1:0][2:0]            taken_last;
+  logic [QUEUE_DEPTH-1:0]                 newest;
+  logic [QUEUE_DEPTH-1:0]                 first_free;
+  logic                                   newest_match;
+  logic                                   replace;
+  logic                                   extend;
+  logic                                   append;
+  logic [QUEUE_DEPTH-1:0]                 write_proposal;
+  logic [QUEUE_DEPTH-1:0]                 write_last;
+  logic [2:0]                             push_number;
+
+  // After a chip reset the capture side writes its first marker one edge
+  // before its toggle starts, so the count can already hold it at the push.
+  // The first push after a chip reset therefore always takes number 1.
+  assign push_number = first_run ? 3'd1 : start_number;
+
+  // take
+  assign take = taken_seen & entry_valid[0];
+  assign pop = take & (anchor_number == entry_last[0]);
+
+  always_comb begin
+    head_next = take ? anchor_number + 3'd1 : anchor_number;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      taken_valid[i] = entry_valid[i] & !pop;
+      taken_proposal[i] = entry_proposal[i];
+      taken_last[i] = entry_last[i];
+    end
+    for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+      if (pop && entry_valid[i + 1]) begin
+        taken_valid[i] = 1'b1;
+        taken_proposal[i] = entry_proposal[i + 1];
+        taken_last[i] = entry_last[i + 1];
+      end
+    end
+  end
+
+  // push after the take
+  always_comb begin
+    newest = taken_valid & ~(taken_valid >> 1);
+    first_free = ~taken_valid & {taken_valid[QUEUE_DEPTH-2:0], 1'b1};
+    newest_match = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      newest_match = newest_match | (newest[i] & (taken_last[i] == push_number));
+    end
+    replace = push & newest_match;
+    extend = push & !newest_match & taken_valid[QUEUE_DEPTH-1];
+    append = push & !newest_match & !taken_valid[QUEUE_DEPTH-1];
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      write_last[i] = (append & first_free[i]) | (extend & (i == QUEUE_DEPTH - 1));
+      write_proposal[i] = write_last[i] | (replace & newest[i]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_proposal <= '0;
+      entry_last <= '0;
+      anchor_number <= 3'd1;
+      anchor_overrun <= 1'b0;
+    end else if (group_reset) begin
+      entry_valid <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        entry_valid[i] <= taken_valid[i] | (append & first_free[i]);
+        entry_proposal[i] <= write_proposal[i] ? proposal : taken_proposal[i];
+        entry_last[i] <= write_last[i] ? push_number : taken_last[i];
+      end
+      if (append && !taken_valid[0]) begin
+        anchor_number <= push_number;
+      end else begin
+        anchor_number <= head_next;
+      end
+      if (extend) begin
+        anchor_overrun <= 1'b1;
+      end
+    end
+  end
+
+  assign anchor_time = entry_proposal[0];
+
+`ifndef SYNTHESIS
+  // queue checks
+  // A decision always finds its entry, and the waiting entries never share a
+  // number, which holds while the starts keep to the specification's rule.
+  // The checks start once our own reset has acted, since a chip that starts
+  // without a reset runs from power-up values in the queue.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
+      if (taken_seen) begin
+        assert (entry_valid[0]);
+      end
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        for (int j = i + 1; j < QUEUE_DEPTH; j++) begin
+          if (entry_valid[i] && entry_valid[j]) begin
+            assert (entry_last[i] != entry_last[j]);
+          end
         end
       end
     end
   end
+`endif
 
 endmodule

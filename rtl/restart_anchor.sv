@@ -1,12 +1,12 @@
 // Restart anchor of one group. Both pins hold their restart markers until
-// each has reached its marker with nothing else in its normalizer, so every
-// edge from before the restart has been timed. We then take the later of the
-// top's proposal and a floor, the latest of the run's edges plus 1 ps or the
-// run's own anchor when it had no edge, and release both markers with it. So
-// the group's time never steps back, even when it ran ahead of chip time or
-// restarted twice behind a backlog. The floor is left out once the group's
-// clock has been gated, since every earlier edge has then reached the top,
-// which covers it.
+// each has reached its marker with nothing else in its normalizer and both
+// markers carry the number of the top's head entry, so every edge from before
+// the restart has been timed and the proposal is the one of this run. We then
+// take the later of that proposal and a floor, the latest of the run's edges
+// plus 1 ps or the run's own anchor when it had no edge, release both markers
+// with it, and report the decision to the top, which moves its queue on. The
+// floor is left out once the group's clock has been gated, since every earlier
+// edge has then reached the top, which covers it.
 module restart_anchor
   import tia_pkg::*;
 (
@@ -15,13 +15,29 @@ module restart_anchor
   input  logic                       chip_rst_n,
   input  logic                       gate_open,
   input  logic [TIME_BITS-1:0]       proposal,
+  input  logic [2:0]                 anchor_number,
   input  logic [1:0]                 marker_waiting,
+  input  logic [1:0][2:0]            marker_number,
   input  logic [1:0]                 marker_taken,
   input  logic [1:0]                 last_edge_valid,
   input  logic [1:0][TIME_BITS-1:0]  last_edge_time,
   output logic [1:0]                 marker_release,
-  output logic [TIME_BITS-1:0]       restart_anchor
+  output logic [TIME_BITS-1:0]       restart_anchor,
+  output logic                       anchor_taken
 );
+
+  // head number of the top's anchor queue
+  // It is registered beside the proposal in group_regs, on the same clock and
+  // reset, so the two always belong to one queue entry.
+  logic [2:0]  head_number;
+
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      head_number <= '0;
+    end else begin
+      head_number <= anchor_number;
+    end
+  end
 
   // floor of the run
   // The pins are quiet while both wait, so these registers have settled one
@@ -51,6 +67,7 @@ module restart_anchor
   // gated since the last restart
   logic  gated_seen;
   logic  both_waiting;
+  logic  number_match;
   logic  waiting_settled;
   logic  armed;
   logic  decide;
@@ -59,7 +76,8 @@ module restart_anchor
   logic  [1:0] taken_next;
 
   assign both_waiting = &marker_waiting;
-  assign decide = both_waiting & waiting_settled & !armed;
+  assign number_match = (marker_number[0] == head_number) & (marker_number[1] == head_number);
+  assign decide = both_waiting & waiting_settled & number_match & !armed;
   assign use_floor = floor_valid & !gated_seen & time_before(proposal, floor_time);
   // We run on the free clock, so a marker counts as taken only in a cycle in
   // which the gated clock has an edge.
@@ -72,6 +90,7 @@ module restart_anchor
       waiting_settled <= 1'b0;
       armed <= 1'b0;
       taken <= '0;
+      anchor_taken <= 1'b0;
     end else begin
       if (!gate_open) begin
         gated_seen <= 1'b1;
@@ -91,6 +110,10 @@ module restart_anchor
       end else if (armed) begin
         taken <= taken_next;
       end
+      // The decision is reported only once both markers are taken, because
+      // each normalizer reads the proposal as it takes its marker, and the
+      // report moves the head on to the next run's proposal.
+      anchor_taken <= armed & (&taken_next);
     end
   end
 
@@ -107,45 +130,29 @@ module restart_anchor
   end
 
 `ifndef SYNTHESIS
-  // anchor handover race
-  // Each decision after the first consumes one change of the proposal. A
-  // decision with none left is allowed, since two starts can propose the same
-  // time (both the last released time plus 1 ps), but then the proposal must
-  // stay put for WATCH_CYCLES: a change in that time means that a marker
-  // overtook the sequencer and took the proposal of the start before.
-  localparam int WATCH_CYCLES = 16;
-
-  logic [TIME_BITS-1:0]  previous_proposal;
-  logic                  proposal_changed;
-  logic                  decided_once;
-  int                    unused_proposals;
-  int                    watch;
-
-  assign proposal_changed = proposal != previous_proposal;
+  // decision against the queue head
+  // From a decision until its report the head's number and proposal stay
+  // those that the decision used, so the report moves the queue past the
+  // entry that timed this run.
+  // The checks start once our own reset has acted, as in the sequencer.
+  logic [2:0]            decided_number;
+  logic [TIME_BITS-1:0]  decided_proposal;
+  bit                    checks_armed = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous_proposal <= '0;
-      decided_once <= 1'b0;
-      unused_proposals <= 0;
-      watch <= 0;
-    end else begin
-      previous_proposal <= proposal;
-      if (watch > 0) begin
-        assert (!proposal_changed);
-        watch <= watch - 1;
-      end
+      decided_number <= '0;
+      decided_proposal <= '0;
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       if (decide) begin
-        decided_once <= 1'b1;
-        if (!decided_once) begin
-          unused_proposals <= 0;
-        end else if (unused_proposals > 0 || proposal_changed) begin
-          unused_proposals <= unused_proposals - 1 + int'(proposal_changed);
-        end else begin
-          watch <= WATCH_CYCLES;
-        end
-      end else if (proposal_changed) begin
-        unused_proposals <= unused_proposals + 1;
+        assert (marker_number[0] == head_number && marker_number[1] == head_number);
+        decided_number <= head_number;
+        decided_proposal <= proposal;
+      end
+      if (armed) begin
+        assert (head_number == decided_number);
+        assert (proposal == decided_proposal);
       end
     end
   end

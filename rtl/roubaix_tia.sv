@@ -114,7 +114,7 @@ module roubaix_tia
   logic                  chip_rst_n;
   logic                  result_clk;
   logic [TIME_BITS-1:0]  chip_time;
-  logic [15:0]           chip_step;
+  logic [31:0]           chip_step;
 
   clock_reset u_clock_reset (
     .core_clk(core_clk_in),
@@ -150,7 +150,11 @@ module roubaix_tia
   logic [GROUPS-1:0][1:0]             ev_width;
   logic [GROUPS-1:0][TIME_BITS-1:0]   wm_time;
   logic [GROUPS-1:0][TIME_BITS-1:0]   anchor_time;
+  logic [GROUPS-1:0][2:0]             anchor_number;
+  logic                               count_snapshot;
+  logic [GROUPS-1:0]                  anchor_taken;
   logic [GROUPS-1:0]                  cap_toggle;
+  logic [GROUPS-1:0][2:0]             marker_gray;
   logic [GROUPS-1:0]                  drained;
   logic [GROUPS-1:0]                  cfg_req;
   logic                               cfg_we;
@@ -180,7 +184,11 @@ module roubaix_tia
     .ev_width(ev_width[0]),
     .wm_time(wm_time[0]),
     .anchor_time(anchor_time[0]),
+    .anchor_number(anchor_number[0]),
+    .count_snapshot(count_snapshot),
+    .anchor_taken(anchor_taken[0]),
     .cap_toggle(cap_toggle[0]),
+    .marker_gray(marker_gray[0]),
     .drained(drained[0]),
     .st_overflow(),
     .cfg_req(cfg_req[0]),
@@ -212,7 +220,11 @@ module roubaix_tia
     .ev_width(ev_width[1]),
     .wm_time(wm_time[1]),
     .anchor_time(anchor_time[1]),
+    .anchor_number(anchor_number[1]),
+    .count_snapshot(count_snapshot),
+    .anchor_taken(anchor_taken[1]),
     .cap_toggle(cap_toggle[1]),
+    .marker_gray(marker_gray[1]),
     .drained(drained[1]),
     .st_overflow(),
     .cfg_req(cfg_req[1]),
@@ -244,7 +256,11 @@ module roubaix_tia
     .ev_width(ev_width[2]),
     .wm_time(wm_time[2]),
     .anchor_time(anchor_time[2]),
+    .anchor_number(anchor_number[2]),
+    .count_snapshot(count_snapshot),
+    .anchor_taken(anchor_taken[2]),
     .cap_toggle(cap_toggle[2]),
+    .marker_gray(marker_gray[2]),
     .drained(drained[2]),
     .st_overflow(),
     .cfg_req(cfg_req[2]),
@@ -276,7 +292,11 @@ module roubaix_tia
     .ev_width(ev_width[3]),
     .wm_time(wm_time[3]),
     .anchor_time(anchor_time[3]),
+    .anchor_number(anchor_number[3]),
+    .count_snapshot(count_snapshot),
+    .anchor_taken(anchor_taken[3]),
     .cap_toggle(cap_toggle[3]),
+    .marker_gray(marker_gray[3]),
     .drained(drained[3]),
     .st_overflow(),
     .cfg_req(cfg_req[3]),
@@ -300,6 +320,8 @@ module roubaix_tia
   logic [GROUPS-1:0]            wm_include;
   logic [GROUPS-1:0]            drained_seen;
   logic [GROUPS-1:0][7:0]       restart_count;
+  logic [GROUPS-1:0][TIME_BITS-1:0]  proposal_time;
+  logic [GROUPS-1:0]            anchor_overrun;
 
   // merge control
   logic [GROUPS-1:0]                  bound_cap;
@@ -319,6 +341,8 @@ module roubaix_tia
       .test_mode(test_mode_in),
       .cap_toggle(cap_toggle[g]),
       .drained(drained[g]),
+      .marker_gray(marker_gray[g]),
+      .anchor_taken(anchor_taken[g]),
       .group_enable(group_enable[g]),
       .offset(offset[g]),
       .chip_time(chip_time),
@@ -331,13 +355,16 @@ module roubaix_tia
       .grp_rst_n(grp_rst_n[g]),
       .core_clk_en(core_clk_en[g]),
       .anchor_time(anchor_time[g]),
+      .anchor_number(anchor_number[g]),
       .wm_include(wm_include[g]),
       .bound_cap(bound_cap[g]),
       .hold(hold[g]),
       .flush(flush[g]),
       .running(running[g]),
       .drained_seen(drained_seen[g]),
-      .restart_count(restart_count[g])
+      .restart_count(restart_count[g]),
+      .proposal_time(proposal_time[g]),
+      .anchor_overrun(anchor_overrun[g])
     );
   end
 
@@ -360,7 +387,7 @@ module roubaix_tia
     .ev_credit(ev_credit),
     .wm_include(wm_include),
     .bound_cap(bound_cap),
-    .anchor_time(anchor_time),
+    .anchor_time(proposal_time),
     .flush(flush),
     .hold(hold),
     .queue_empty(queue_empty),
@@ -514,13 +541,15 @@ module roubaix_tia
     .window_enable(window_enable),
     .chip_step(chip_step),
     .offset(offset),
+    .count_snapshot(count_snapshot),
     .chip_time(chip_time),
     .rel_valid(rel_valid),
     .running(running),
     .merged(wm_include),
     .clock_enabled(core_clk_en),
     .drained(drained_seen),
-    .anchor_time(anchor_time),
+    .anchor_overrun(anchor_overrun),
+    .anchor_time(proposal_time),
     .restart_count(restart_count),
     .record_count(record_count),
     .drop_queue(drop_queue),

@@ -21,7 +21,11 @@ module tia_group
   output logic [1:0]            ev_width,
   output logic [TIME_BITS-1:0]  wm_time,
   input  logic [TIME_BITS-1:0]  anchor_time,
+  input  logic [2:0]            anchor_number,
+  input  logic                  count_snapshot,
+  output logic                  anchor_taken,
   output logic                  cap_toggle,
+  output logic [2:0]            marker_gray,
   output logic                  drained,
   output logic [1:0]            st_overflow,
   input  logic                  cfg_req,
@@ -69,28 +73,32 @@ module tia_group
     .clk(core_clk),
     .rst_n_in(cfg_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(chip_rst_n)
+    .rst_n_out(chip_rst_n),
+    .early_rst_n_out()
   );
 
   reset_sync u_capture_chip_reset (
     .clk(cap_clk),
     .rst_n_in(cfg_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(capture_chip_rst_n)
+    .rst_n_out(capture_chip_rst_n),
+    .early_rst_n_out()
   );
 
   reset_sync u_capture_reset (
     .clk(cap_clk),
     .rst_n_in(cfg_rst_n & cap_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(capture_rst_n)
+    .rst_n_out(capture_rst_n),
+    .early_rst_n_out()
   );
 
   reset_sync u_core_reset (
     .clk(core_clk),
     .rst_n_in(cfg_rst_n & grp_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(core_rst_n)
+    .rst_n_out(core_rst_n),
+    .early_rst_n_out()
   );
 
   // capture port
@@ -110,6 +118,7 @@ module tia_group
     .write_word(write_word),
     .overflow_toggle(overflow_toggle),
     .cap_toggle(cap_toggle),
+    .marker_gray(marker_gray),
     .core_clk(core_clk),
     .core_rst_n(chip_rst_n),
     .published_count(published_count)
@@ -121,10 +130,18 @@ module tia_group
   logic [TIME_BITS-1:0]             restart_anchor;
   logic [1:0]                       marker_release;
   logic [1:0]                       marker_waiting;
+  logic [1:0][2:0]                  marker_number;
   logic [1:0]                       marker_taken;
   logic [1:0]                       last_edge_valid;
   logic [1:0][TIME_BITS-1:0]        last_edge_time;
   logic [FIXED_BITS-1:0]            period;
+  logic [FIXED_BITS-1:0]            restart_period;
+  logic                             period_change;
+  logic [COUNT_BITS-1:0]            switch_count;
+  logic [1:0]                       period_pending;
+  logic [1:0][COUNT_BITS-1:0]       base_anchor;
+  logic [1:0][COUNT_BITS-1:0]       base_count;
+  logic [1:0]                       base_settled;
   logic [FIXED_BITS-1:0]            bin;
   logic [1:0][31:0]                 width_min;
   logic [1:0][31:0]                 width_max;
@@ -148,7 +165,13 @@ module tia_group
     .clock_enable(clock_enable),
     .gate_open(gate_open),
     .anchor(anchor),
-    .restart_anchor(restart_anchor),
+    .published_count(published_count),
+    .count_snapshot(count_snapshot),
+    .marker_release(marker_release),
+    .period_pending(period_pending),
+    .base_anchor(base_anchor),
+    .base_count(base_count),
+    .base_settled(base_settled),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),
@@ -157,6 +180,9 @@ module tia_group
     .cfg_err(cfg_err),
     .cfg_rdata(cfg_rdata),
     .period(period),
+    .restart_period(restart_period),
+    .period_change(period_change),
+    .switch_count(switch_count),
     .bin(bin),
     .width_min(width_min),
     .width_max(width_max),
@@ -193,6 +219,8 @@ module tia_group
     logic [1:0]                 token_kind;
     logic                       entry_ready;
 
+    assign marker_number[pin] = head_word[COARSE_BITS+2:COARSE_BITS];
+
     capture_fifo u_fifo (
       .write_clk(cap_clk),
       .write_rst_n(capture_chip_rst_n),
@@ -218,6 +246,9 @@ module tia_group
       .fifo_idle(fifo_idle[pin]),
       .published_count(published_count),
       .period(period),
+      .restart_period(restart_period),
+      .period_change(period_change),
+      .switch_count(switch_count),
       .bin(bin),
       .anchor(anchor),
       .marker_release(marker_release[pin]),
@@ -232,6 +263,10 @@ module tia_group
       .token_time(push_time[pin]),
       .pin_bound(pin_bound[pin]),
       .busy(pipeline_busy[pin]),
+      .period_pending(period_pending[pin]),
+      .base_anchor(base_anchor[pin]),
+      .base_count(base_count[pin]),
+      .base_settled(base_settled[pin]),
       .edge_normalized(edge_normalized[pin])
     );
 
@@ -273,12 +308,15 @@ module tia_group
     .chip_rst_n(chip_rst_n),
     .gate_open(gate_open),
     .proposal(anchor),
+    .anchor_number(anchor_number),
     .marker_waiting(marker_waiting),
+    .marker_number(marker_number),
     .marker_taken(marker_taken),
     .last_edge_valid(last_edge_valid),
     .last_edge_time(last_edge_time),
     .marker_release(marker_release),
-    .restart_anchor(restart_anchor)
+    .restart_anchor(restart_anchor),
+    .anchor_taken(anchor_taken)
   );
 
   // merge

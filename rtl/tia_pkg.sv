@@ -29,7 +29,8 @@ package tia_pkg;
   // register defaults
   localparam logic [23:0] PERIOD_RESET = 24'h4E2000;
   localparam logic [23:0] BIN_RESET = 24'h013880;
-  localparam logic [15:0] CHIP_STEP_RESET = 16'd7272;
+  // The core period of 1 us / 137.5 in 1/65536 ps, rounded.
+  localparam logic [31:0] CHIP_STEP_RESET = 32'd476625455;
   localparam logic [31:0] CHIP_ID = 32'h52544941;
 
   // top sequencing
@@ -65,6 +66,11 @@ package tia_pkg;
   localparam logic [9:0] GROUP_RING_HIGH = 10'h00B;
   localparam logic [9:0] GROUP_ANCHOR_LO = 10'h00C;
   localparam logic [9:0] GROUP_ANCHOR_HI = 10'h00D;
+  localparam logic [9:0] GROUP_SNAP_COUNT_LO = 10'h00E;
+  localparam logic [9:0] GROUP_SNAP_COUNT_HI = 10'h00F;
+  localparam logic [9:0] GROUP_ANCHOR_FRACTION = 10'h010;
+  localparam logic [9:0] GROUP_BASE_COUNT_LO = 10'h011;
+  localparam logic [9:0] GROUP_BASE_COUNT_HI = 10'h012;
 
   // modular time order, by the sign of the 40-bit difference
   function automatic logic time_before(input logic [TIME_BITS-1:0] early, input logic [TIME_BITS-1:0] late);

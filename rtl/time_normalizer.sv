@@ -1,11 +1,15 @@
 // Time normalizer of one pin. Each FIFO word is extended to a COUNT_BITS
 // count from its signed distance to the published count, and an edge of count
-// C gets the time A + floor(((C - C0) x PERIOD + fine x BIN) / 256) mod 2^40,
-// where a restart marker sets the base count C0 and the anchor A. When the
-// FIFO is empty we send a bound token with the published count minus one
-// through the same four stages, so the pin's bound always uses the base and
-// anchor of the words ahead of it. A marker waits at the entry until the
-// group releases it with the anchor that both pins take. The whole pipeline
+// C gets the time floor((A256 + (C - C0) x PERIOD + fine x BIN) / 256) mod
+// 2^40, where a restart marker sets the base count C0, the anchor A256 in
+// 1/256 ps and the period of its run. When the FIFO is empty we send a bound
+// token with the published count minus one through the same four stages, so
+// the pin's bound always uses the time base of the words ahead of it. A marker
+// waits at the entry until the group releases it with the anchor that both
+// pins take. After a PERIOD write while the group runs, the first word or
+// bound token at or past the switch count waits in the count stage while a
+// rebase token of that count goes ahead with the old period, and its exact
+// time becomes the new A256 with the switch count as C0. The whole pipeline
 // holds when advance is low.
 module time_normalizer
   import tia_pkg::*;
@@ -19,6 +23,9 @@ module time_normalizer
   input  logic                       fifo_idle,
   input  logic [COUNT_BITS-1:0]      published_count,
   input  logic [FIXED_BITS-1:0]      period,
+  input  logic [FIXED_BITS-1:0]      restart_period,
+  input  logic                       period_change,
+  input  logic [COUNT_BITS-1:0]      switch_count,
   input  logic [FIXED_BITS-1:0]      bin,
   input  logic [TIME_BITS-1:0]       anchor,
   input  logic                       marker_release,
@@ -33,6 +40,10 @@ module time_normalizer
   output logic [TIME_BITS-1:0]       token_time,
   output logic [TIME_BITS-1:0]       pin_bound,
   output logic                       busy,
+  output logic                       period_pending,
+  output logic [COUNT_BITS-1:0]      base_anchor,
+  output logic [COUNT_BITS-1:0]      base_count,
+  output logic                       base_settled,
   output logic                       edge_normalized
 );
 
@@ -48,10 +59,15 @@ module time_normalizer
   assign head_event = head_word[FIFO_WORD_BITS-1:COARSE_BITS];
   assign head_coarse = head_word[COARSE_BITS-1:0];
 
+  // rebase_hold keeps the count stage and the entry while a rebase token
+  // goes ahead. It comes from registers only, because entry_ready feeds the
+  // FIFO's read issue.
+  logic                    rebase_hold;
+
   assign head_marker = head_valid & !head_event[EVENT_BITS-1] & head_event[EVENT_BITS-2];
-  assign entry_ready = !head_marker | marker_release;
+  assign entry_ready = (!head_marker | marker_release) & !rebase_hold;
   assign marker_waiting = head_marker & !marker_release & !busy;
-  assign marker_taken = advance & head_marker & marker_release;
+  assign marker_taken = advance & head_marker & marker_release & !rebase_hold;
 
   always_comb begin
     entry_kind = TOKEN_NONE;
@@ -97,35 +113,92 @@ module time_normalizer
     end
   end
 
+  // switch count reached
+  // Both counts lie within 2^23 of the published count, so the sign of the
+  // 24-bit distance orders them. A bound token stands for the published count
+  // minus one. The compare runs beside the count extension, not behind it.
+  logic [COARSE_BITS-1:0]  word_distance;
+  logic [COARSE_BITS-1:0]  bound_distance;
+  logic                    entry_reached;
+
+  assign word_distance = head_coarse - switch_count[COARSE_BITS-1:0];
+  assign bound_distance = published_count[COARSE_BITS-1:0] + ~switch_count[COARSE_BITS-1:0];
+  assign entry_reached = head_valid ? !word_distance[COARSE_BITS-1] : !bound_distance[COARSE_BITS-1];
+
   // count stage
   logic [1:0]             count_kind;
   logic                   count_polarity;
   logic [FINE_BITS-1:0]   count_fine;
   logic [COUNT_BITS-1:0]  count_value;
+  logic                   count_reached;
+  logic                   count_advance;
+  logic                   rebase_pending;
 
+  assign count_advance = advance & !rebase_hold;
+
+  // A token is checked against the switch count only from the cycle in which
+  // the count is set, since an older one may still be on switch_count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_kind <= TOKEN_NONE;
-    end else if (advance) begin
+      count_reached <= 1'b0;
+    end else if (count_advance) begin
       count_kind <= entry_kind;
+      count_reached <= entry_reached & (rebase_pending | period_change);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (count_advance) begin
       count_polarity <= head_event[EVENT_BITS-2];
       count_fine <= head_valid ? head_event[FINE_BITS-1:0] : '0;
       count_value <= entry_count;
     end
   end
 
+  // rebase
+  // The first word or bound token at or past the switch count waits in the
+  // count stage while the rebase token, of the switch count and fine 0, goes
+  // down with the old period. The token sets the base count as it enters the
+  // difference stage, the new period as it enters the product stage and its
+  // exact time as the anchor as it enters the time stage, just ahead of the
+  // word behind it. A marker taken after the write ends the pending change
+  // when it carries the new period, since its run then starts on it; one
+  // decided before the write carries the old one and its run still moves.
+  logic  count_word;
+  logic  rebase_issue;
+  logic  difference_rebase;
+  logic  product_rebase;
+  logic  marker_current;
+
+  assign count_word = (count_kind == TOKEN_EDGE) | (count_kind == TOKEN_BOUND);
+  assign rebase_issue = rebase_pending & count_reached & count_word;
+  assign rebase_hold = rebase_issue | difference_rebase;
+  assign marker_current = restart_period == period;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rebase_pending <= 1'b0;
+    end else if (marker_taken && marker_current) begin
+      rebase_pending <= 1'b0;
+    end else if (period_change) begin
+      rebase_pending <= 1'b1;
+    end else if (advance && rebase_issue) begin
+      rebase_pending <= 1'b0;
+    end
+  end
+
+  assign period_pending = rebase_pending | difference_rebase | product_rebase;
+
   // difference stage
   // A bound token carries the published count P, and P + ~C0 is P - 1 - C0.
   // It is negative only while P equals C0, just after a marker, and is then
   // clamped so that the bound is the anchor itself. Edges seen before any
-  // marker since the group reset have no base and are dropped.
+  // marker since the group reset have no base and are dropped. While the
+  // count stage holds, bubbles follow the rebase token.
   logic [COUNT_BITS-1:0]  marker_base;
   logic                   based;
+  logic [COUNT_BITS-1:0]  difference_operand;
   logic [COUNT_BITS-1:0]  difference_sum;
   logic                   bound_clamped;
   logic [1:0]             difference_kind;
@@ -133,31 +206,38 @@ module time_normalizer
   logic [FINE_BITS-1:0]   difference_fine;
   logic [COUNT_BITS-1:0]  difference_value;
 
-  assign difference_sum = count_value + ~marker_base + COUNT_BITS'(count_kind != TOKEN_BOUND);
-  assign bound_clamped = (count_kind == TOKEN_BOUND) & (count_value == marker_base);
+  assign difference_operand = rebase_issue ? switch_count : count_value;
+  assign difference_sum = difference_operand + ~marker_base + COUNT_BITS'((count_kind != TOKEN_BOUND) | rebase_issue);
+  assign bound_clamped = (count_kind == TOKEN_BOUND) & !rebase_issue & (count_value == marker_base);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_base <= '0;
       based <= 1'b0;
       difference_kind <= TOKEN_NONE;
+      difference_rebase <= 1'b0;
     end else if (advance) begin
-      if (count_kind == TOKEN_MARKER) begin
+      if (rebase_issue) begin
+        marker_base <= switch_count;
+      end else if (count_kind == TOKEN_MARKER) begin
         marker_base <= count_value;
         based <= 1'b1;
       end
-      if (count_kind == TOKEN_EDGE && !based) begin
+      if (rebase_hold) begin
+        difference_kind <= TOKEN_NONE;
+      end else if (count_kind == TOKEN_EDGE && !based) begin
         difference_kind <= TOKEN_NONE;
       end else begin
         difference_kind <= count_kind;
       end
+      difference_rebase <= rebase_issue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       difference_polarity <= count_polarity;
-      difference_fine <= count_fine;
+      difference_fine <= rebase_issue ? '0 : count_fine;
       difference_value <= bound_clamped ? '0 : difference_sum;
     end
   end
@@ -166,9 +246,10 @@ module time_normalizer
   // The period is recoded as radix-4 Booth digits (-2 to 2), one row each. A
   // negative row enters inverted, with its missing +1 collected in a
   // correction row. Those rows, the fine code times the bin and the anchor
-  // shifted by the fraction bits go into one carry-save tree, and only its
-  // sum and carry vectors are registered. Rows are cut at bit COUNT_BITS - 1,
-  // since the time is taken modulo 2^40.
+  // with its fraction go into one carry-save tree, and only its sum and carry
+  // vectors are registered. Rows are cut at bit COUNT_BITS - 1, since the time
+  // is taken modulo 2^40. The period is the pin's own copy, set by a marker or
+  // a rebase token, so the tree starts at a register beside it.
   localparam int DIGITS = FIXED_BITS / 2 + 1;
   localparam int FINE_ROWS = FINE_BITS;
   localparam int ROWS = DIGITS + 1 + FINE_ROWS + 1;
@@ -190,7 +271,9 @@ module time_normalizer
     return level;
   endfunction
 
-  logic [TIME_BITS-1:0]                       marker_anchor;
+  logic [COUNT_BITS-1:0]                      anchor_fixed;
+  logic [FIXED_BITS-1:0]                      period_in_use;
+  logic [FIXED_BITS-1:0]                      marker_period;
   logic [FIXED_BITS+2:0]                      period_digits;
   logic [ROWS-1:0][COUNT_BITS-1:0]            product_rows;
   logic [COUNT_BITS-1:0]                      tree_sum;
@@ -202,7 +285,7 @@ module time_normalizer
 
   // Digit d looks at period bits 2d + 1, 2d and 2d - 1, with a zero below
   // bit 0 and two above bit 23 so that the period stays unsigned.
-  assign period_digits = {2'b00, period, 1'b0};
+  assign period_digits = {2'b00, period_in_use, 1'b0};
 
   // rows
   always_comb begin
@@ -233,7 +316,7 @@ module time_normalizer
     for (int row = 0; row < FINE_ROWS; row++) begin
       product_rows[DIGITS + 1 + row] = {{(COUNT_BITS - FIXED_BITS){1'b0}}, bin & {FIXED_BITS{difference_fine[row]}}} << row;
     end
-    product_rows[ROWS-1] = {marker_anchor, {FRACTION_BITS{1'b0}}};
+    product_rows[ROWS-1] = anchor_fixed;
   end
 
   // carry-save tree
@@ -280,17 +363,38 @@ module time_normalizer
     tree_carry = level_rows[1];
   end
 
-  // A marker loads the group's restart anchor as it enters this stage, so the
-  // word right behind it already uses it.
+  // A marker loads the group's restart anchor and its run's period as it
+  // enters this stage, so the word right behind it already uses them. The
+  // period is the one that the group held at its decision, taken with the
+  // marker at the entry, so both pins start the run on the same period.
+  logic [COUNT_BITS-1:0]  time_sum;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      marker_anchor <= '0;
+      marker_period <= PERIOD_RESET;
+    end else if (marker_taken) begin
+      marker_period <= restart_period;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      anchor_fixed <= '0;
+      period_in_use <= PERIOD_RESET;
       product_kind <= TOKEN_NONE;
+      product_rebase <= 1'b0;
     end else if (advance) begin
       if (difference_kind == TOKEN_MARKER) begin
-        marker_anchor <= restart_anchor;
+        anchor_fixed <= {restart_anchor, {FRACTION_BITS{1'b0}}};
+        period_in_use <= marker_period;
+      end else if (difference_rebase) begin
+        period_in_use <= period;
+      end
+      if (product_rebase) begin
+        anchor_fixed <= time_sum;
       end
       product_kind <= difference_kind;
+      product_rebase <= difference_rebase;
     end
   end
 
@@ -303,10 +407,7 @@ module time_normalizer
   end
 
   // time stage
-  // A marker's own time is its anchor.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [COUNT_BITS-1:0]  time_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // A marker's own time is its anchor. A rebase token leaves as a bubble.
   logic [1:0]             time_kind;
   logic                   time_polarity;
   logic [TIME_BITS-1:0]   time_value;
@@ -325,7 +426,7 @@ module time_normalizer
     if (advance) begin
       time_polarity <= product_polarity;
       if (product_kind == TOKEN_MARKER) begin
-        time_value <= marker_anchor;
+        time_value <= anchor_fixed[COUNT_BITS-1:FRACTION_BITS];
       end else begin
         time_value <= time_sum[COUNT_BITS-1:FRACTION_BITS];
       end
@@ -414,7 +515,22 @@ module time_normalizer
               | (product_kind == TOKEN_EDGE)
               | (product_kind == TOKEN_MARKER)
               | (time_kind == TOKEN_EDGE)
-              | (time_kind == TOKEN_MARKER);
+              | (time_kind == TOKEN_MARKER)
+              | rebase_issue
+              | difference_rebase
+              | product_rebase;
+
+  // time base in use
+  // It is settled while no marker or rebase token is part way through
+  // loading it and no change is pending, and not before the first marker
+  // after a group reset.
+  assign base_anchor = anchor_fixed;
+  assign base_count = marker_base;
+  assign base_settled = based
+                      & !period_pending
+                      & !(head_marker & marker_release)
+                      & (count_kind != TOKEN_MARKER)
+                      & (difference_kind != TOKEN_MARKER);
 
   // The edge count lives on the ungated clock under the chip reset, so this
   // strobe is kept out of the group reset.

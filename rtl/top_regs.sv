@@ -38,8 +38,9 @@ module top_regs
   output logic                                trace_enable,
   output logic                                width_enable,
   output logic                                window_enable,
-  output logic [15:0]                         chip_step,
+  output logic [31:0]                         chip_step,
   output logic [GROUPS-1:0][31:0]             offset,
+  output logic                                count_snapshot,
 
   // status
   input  logic [TIME_BITS-1:0]                chip_time,
@@ -48,6 +49,7 @@ module top_regs
   input  logic [GROUPS-1:0]                   merged,
   input  logic [GROUPS-1:0]                   clock_enabled,
   input  logic [GROUPS-1:0]                   drained,
+  input  logic [GROUPS-1:0]                   anchor_overrun,
   input  logic [GROUPS-1:0][TIME_BITS-1:0]    anchor_time,
   input  logic [GROUPS-1:0][7:0]              restart_count,
   input  logic [31:0]                         record_count,
@@ -69,6 +71,8 @@ module top_regs
   localparam logic [9:0] SNAPSHOT_ADDRESS = 10'h00B;
   localparam logic [9:0] SNAP_EDGES_ADDRESS = 10'h00C;
   localparam logic [9:0] SNAP_CYCLES_ADDRESS = 10'h00D;
+  localparam logic [9:0] SNAP_TIME_LO_ADDRESS = 10'h00E;
+  localparam logic [9:0] SNAP_TIME_HI_ADDRESS = 10'h00F;
   localparam logic [6:0] CTRL_RESET = 7'h60;
   localparam int TIMEOUT_BITS = 7;
 
@@ -131,7 +135,7 @@ module top_regs
   // top address decode
   // We decode the bus address as the request is taken, so the register
   // read in the next cycle is only an AND-OR of one-hot selects.
-  localparam int READ_SOURCES = 25;
+  localparam int READ_SOURCES = 27;
 
   logic                     window_space;
   logic                     top_known;
@@ -147,7 +151,7 @@ module top_regs
         CHIP_TIME_HI_ADDRESS, CHIP_STEP_ADDRESS, EDGE_COUNT_ADDRESS,
         RECORD_COUNT_ADDRESS, DROP_QUEUE_ADDRESS, DROP_BANK_ADDRESS,
         RESTART_COUNT_ADDRESS, SNAPSHOT_ADDRESS, SNAP_EDGES_ADDRESS,
-        SNAP_CYCLES_ADDRESS: begin
+        SNAP_CYCLES_ADDRESS, SNAP_TIME_LO_ADDRESS, SNAP_TIME_HI_ADDRESS: begin
           address_known = 1'b1;
         end
         default: begin
@@ -185,6 +189,8 @@ module top_regs
       10'h019: select_next[22] = 1'b1;
       10'h01A: select_next[23] = 1'b1;
       10'h01B: select_next[24] = 1'b1;
+      SNAP_TIME_LO_ADDRESS: select_next[25] = 1'b1;
+      SNAP_TIME_HI_ADDRESS: select_next[26] = 1'b1;
       default: select_next = '0;
     endcase
   end
@@ -219,6 +225,31 @@ module top_regs
     end
   end
 
+  // snapshot of chip time
+  // Each partition registers count_snapshot at its input and copies its
+  // published count at the edge after, two edges after this one sets
+  // count_snapshot. snapshot_delayed stands for that input register, so
+  // SNAP_TIME is taken at the same edge as the four counts.
+  logic                  snapshot_write;
+  logic                  snapshot_delayed;
+  logic [TIME_BITS-1:0]  snap_time;
+
+  assign snapshot_write = top_access & request_we & request_address == {3'b000, SNAPSHOT_ADDRESS};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_snapshot <= 1'b0;
+      snapshot_delayed <= 1'b0;
+      snap_time <= '0;
+    end else begin
+      count_snapshot <= snapshot_write;
+      snapshot_delayed <= count_snapshot;
+      if (snapshot_delayed) begin
+        snap_time <= chip_time;
+      end
+    end
+  end
+
   // writable registers
   logic [6:0]   ctrl;
   logic [7:0]   chip_time_high;
@@ -243,7 +274,7 @@ module top_regs
         ctrl <= request_wdata[6:0];
       end
       if (top_write && request_address == {3'b000, CHIP_STEP_ADDRESS}) begin
-        chip_step <= request_wdata[15:0];
+        chip_step <= request_wdata;
       end
       for (int g = 0; g < GROUPS; g++) begin
         if (top_write && request_address == 13'h010 + 13'(g)) begin
@@ -271,10 +302,10 @@ module top_regs
 
   assign read_source[0] = CHIP_ID;
   assign read_source[1] = {25'd0, ctrl};
-  assign read_source[2] = {16'd0, drained, ~clock_enabled, merged, running};
+  assign read_source[2] = {12'd0, anchor_overrun, drained, ~clock_enabled, merged, running};
   assign read_source[3] = chip_time[31:0];
   assign read_source[4] = {24'd0, chip_time_high};
-  assign read_source[5] = {16'd0, chip_step};
+  assign read_source[5] = chip_step;
   assign read_source[6] = edge_count;
   assign read_source[7] = record_count;
   assign read_source[8] = drop_queue;
@@ -282,6 +313,8 @@ module top_regs
   assign read_source[10] = restart_count;
   assign read_source[11] = snap_edges;
   assign read_source[12] = snap_cycles;
+  assign read_source[25] = snap_time[31:0];
+  assign read_source[26] = {24'd0, snap_time[TIME_BITS-1:32]};
 
   for (genvar g = 0; g < GROUPS; g++) begin : group_sources
     assign read_source[13 + g] = offset[g];

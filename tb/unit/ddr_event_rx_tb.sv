@@ -21,6 +21,7 @@ module ddr_event_rx_tb;
   logic [1:0][FIFO_WORD_BITS-1:0]  write_word;
   logic [1:0]                      overflow_toggle;
   logic                            cap_toggle;
+  logic [2:0]                      marker_gray;
   logic                            core_clk;
   logic                            core_rst_n;
   logic [COUNT_BITS-1:0]           published_count;
@@ -35,6 +36,7 @@ module ddr_event_rx_tb;
     .write_word(write_word),
     .overflow_toggle(overflow_toggle),
     .cap_toggle(cap_toggle),
+    .marker_gray(marker_gray),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .published_count(published_count)

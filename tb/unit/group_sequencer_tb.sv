@@ -2,7 +2,8 @@
 
 // Unit bench of group_sequencer: the anchor proposed at starts and restarts,
 // after short stops and after stops of 0.3 to 1.2 s that the chip time jumps
-// across, with a stand-in for the top's merge.
+// across, and the anchor queue that the partition's decisions move on, with
+// stand-ins for the top's merge and the partition.
 module group_sequencer_tb;
   import tia_pkg::*;
 
@@ -30,6 +31,8 @@ module group_sequencer_tb;
   logic                  rst_n;
   logic                  cap_toggle;
   logic                  drained;
+  logic [2:0]            marker_gray;
+  logic                  anchor_taken;
   logic                  group_enable;
   logic [31:0]           offset;
   logic [TIME_BITS-1:0]  chip_time;
@@ -42,6 +45,7 @@ module group_sequencer_tb;
   logic                  grp_rst_n;
   logic                  core_clk_en;
   logic [TIME_BITS-1:0]  anchor_time;
+  logic [2:0]            anchor_number;
   logic                  wm_include;
   logic                  bound_cap;
   logic                  hold;
@@ -49,6 +53,8 @@ module group_sequencer_tb;
   logic                  running;
   logic                  drained_seen;
   logic [7:0]            restart_count;
+  logic [TIME_BITS-1:0]  proposal_time;
+  logic                  anchor_overrun;
 
   group_sequencer dut (
     .clk(core_clk),
@@ -56,6 +62,8 @@ module group_sequencer_tb;
     .test_mode(1'b0),
     .cap_toggle(cap_toggle),
     .drained(drained),
+    .marker_gray(marker_gray),
+    .anchor_taken(anchor_taken),
     .group_enable(group_enable),
     .offset(offset),
     .chip_time(chip_time),
@@ -68,13 +76,16 @@ module group_sequencer_tb;
     .grp_rst_n(grp_rst_n),
     .core_clk_en(core_clk_en),
     .anchor_time(anchor_time),
+    .anchor_number(anchor_number),
     .wm_include(wm_include),
     .bound_cap(bound_cap),
     .hold(hold),
     .flush(flush),
     .running(running),
     .drained_seen(drained_seen),
-    .restart_count(restart_count)
+    .restart_count(restart_count),
+    .proposal_time(proposal_time),
+    .anchor_overrun(anchor_overrun)
   );
 
   int     errors;
@@ -152,12 +163,30 @@ module group_sequencer_tb;
   logic [2:0]  chip_side_stages;
   logic [2:0]  capture_stages;
 
+  // Both markers of a start carry the count of markers written, after it
+  // has moved on, and the count leaves on marker_gray as a Gray code.
+  int      markers_written;
+  int      marker_numbers[$];
+  longint  marker_written_at[$];
+  longint  core_cycle;
+
+  task automatic write_marker();
+    logic [2:0] number;
+    markers_written++;
+    number = 3'(markers_written % 8);
+    marker_numbers.push_back(int'(number));
+    marker_written_at.push_back(core_cycle);
+    marker_gray = number ^ (number >> 1);
+  endtask
+
   initial begin
     forever begin
       @(rst_n or cap_rst_n);
       if (rst_n !== 1'b1) begin
         chip_side_stages = '0;
         cap_toggle = 1'b0;
+        markers_written = 0;
+        marker_gray = '0;
       end
       if (rst_n !== 1'b1 || cap_rst_n !== 1'b1)
         capture_stages = '0;
@@ -178,6 +207,7 @@ module group_sequencer_tb;
       marker_seen = 1'b1;
       marker_chip = chip_at_now();
       marker_edge = edges_since_start;
+      write_marker();
     end
 
     if (rst_n === 1'b1)
@@ -266,7 +296,153 @@ module group_sequencer_tb;
   end
 
   assign queue_empty = queue.size() == 0;
-  assign drained = partition_quiet && !partition_holding && queue.size() == 0;
+
+  // queue reference
+  // The queue as the specification gives it, fed with the sequencer's own
+  // proposal at each push and the count of markers written as the sequencer
+  // sees it through its synchronizer. A decision report is applied before a
+  // push in the same cycle. Its head must be on anchor_time and
+  // anchor_number in every cycle.
+  localparam int QUEUE_DEPTH = 4;
+
+  int                    model_count;
+  logic [TIME_BITS-1:0]  model_proposal[QUEUE_DEPTH];
+  logic [2:0]            model_last[QUEUE_DEPTH];
+  logic [2:0]            model_head;
+  bit                    model_overrun;
+  bit                    model_taken_seen;
+  bit                    model_pushed;
+  logic [2:0]            model_seen[3];
+  bit                    take_push_met;
+
+  // partition stand-in for the anchor decisions
+  // The first marker in the list is decided once decide_delay core cycles
+  // have passed since it was written, when its number is the head number and
+  // no decision is being reported. The decision is reported take_delay core
+  // cycles later. With take_on_start set, the head marker is decided in the
+  // cycle after a restart is first seen, so that the report meets the push.
+  bit                    decide_enabled;
+  int                    decide_delay;
+  int                    take_delay;
+  int                    take_countdown;
+  bit                    take_on_start;
+  bit                    running_last;
+  logic [TIME_BITS-1:0]  decided_proposals[$];
+  int                    decided_numbers[$];
+
+  assign drained = partition_quiet && !partition_holding && queue.size() == 0
+                 && marker_numbers.size() == 0 && take_countdown == 0 && !anchor_taken;
+
+  task automatic decide_head();
+    if (model_count == 0)
+      $fatal(1, "UNIT FAIL group_sequencer at %0.3f ns in %s: marker %0d decided with no proposal queued",
+             $realtime, case_name, marker_numbers[0]);
+    if (int'(anchor_number) != marker_numbers[0])
+      fail($sformatf("marker %0d decided against head number %0d", marker_numbers[0], anchor_number));
+    decided_proposals.push_back(anchor_time);
+    decided_numbers.push_back(marker_numbers[0]);
+    void'(marker_numbers.pop_front());
+    void'(marker_written_at.pop_front());
+  endtask
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    running_last <= running;
+    if (!rst_n) begin
+      marker_numbers.delete();
+      marker_written_at.delete();
+      take_countdown <= 0;
+      anchor_taken <= 1'b0;
+    end else begin
+      anchor_taken <= 1'b0;
+      if (take_countdown > 0) begin
+        take_countdown <= take_countdown - 1;
+        if (take_countdown == 1)
+          anchor_taken <= 1'b1;
+      end else if (!anchor_taken) begin
+        if (take_on_start && running && !running_last && marker_numbers.size() != 0) begin
+          decide_head();
+          take_on_start = 1'b0;
+          anchor_taken <= 1'b1;
+        end else if (decide_enabled && marker_numbers.size() != 0 && int'(anchor_number) == marker_numbers[0]
+                     && core_cycle - marker_written_at[0] >= longint'(decide_delay)) begin
+          decide_head();
+          take_countdown <= take_delay;
+        end
+      end
+    end
+  end
+
+  task automatic model_take();
+    logic [2:0] head;
+    if (model_count == 0)
+      return;
+    head = model_head;
+    model_head = model_head + 3'd1;
+    if (head == model_last[0]) begin
+      for (int i = 0; i < model_count - 1; i++) begin
+        model_proposal[i] = model_proposal[i + 1];
+        model_last[i] = model_last[i + 1];
+      end
+      model_count--;
+    end
+  endtask
+
+  task automatic model_push(logic [TIME_BITS-1:0] value, logic [2:0] number);
+    if (model_count != 0 && model_last[model_count - 1] == number) begin
+      model_proposal[model_count - 1] = value;
+    end else if (model_count == QUEUE_DEPTH) begin
+      model_proposal[QUEUE_DEPTH - 1] = value;
+      model_last[QUEUE_DEPTH - 1] = number;
+      model_overrun = 1'b1;
+    end else begin
+      if (model_count == 0)
+        model_head = number;
+      model_proposal[model_count] = value;
+      model_last[model_count] = number;
+      model_count++;
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      model_count = 0;
+      model_head = 3'd1;
+      model_overrun = 1'b0;
+      model_taken_seen = 1'b0;
+      model_pushed = 1'b0;
+      model_seen = '{3'd0, 3'd0, 3'd0};
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        model_proposal[i] = '0;
+        model_last[i] = '0;
+      end
+    end else begin
+      if (!grp_rst_n) begin
+        model_count = 0;
+      end else begin
+        if (model_taken_seen)
+          model_take();
+        if (dut.push) begin
+          if (model_taken_seen)
+            take_push_met = 1'b1;
+          model_push(dut.proposal, model_pushed ? model_seen[2] + 3'd1 : 3'd1);
+          model_pushed = 1'b1;
+        end
+      end
+      model_taken_seen = anchor_taken;
+      model_seen[2] = model_seen[1];
+      model_seen[1] = model_seen[0];
+      model_seen[0] = 3'(markers_written % 8);
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (rst_n === 1'b1) begin
+      if (anchor_time !== model_proposal[0] || anchor_number !== model_head || anchor_overrun !== model_overrun)
+        $fatal(1, "UNIT FAIL group_sequencer at %0.3f ns in %s: head %0d number %0d overrun %b, expected %0d number %0d overrun %b",
+               $realtime, case_name, anchor_time, anchor_number, anchor_overrun, model_proposal[0], model_head, model_overrun);
+    end
+  end
 
   // hold pulses and stop sequencing
   int  hold_cycles;
@@ -371,7 +547,7 @@ module group_sequencer_tb;
     chip_high = chip_term + (align_run ? CHIP_STEP_PS : RESTART_REACH_PS);
     low = extra_valid ? later(chip_low, extra_term) : chip_low;
     high = extra_valid ? later(chip_high, extra_term) : chip_high;
-    proposal = unwrap(anchor_time, low);
+    proposal = unwrap(proposal_time, low);
     if (proposal < low || proposal > high) begin
       fail($sformatf("proposed anchor %0d ps is %0d ps from the chip-time term; expected %0d to %0d ps",
                      proposal, proposal - chip_term, low - chip_term, high - chip_term));
@@ -416,12 +592,12 @@ module group_sequencer_tb;
     if (core_clk_en !== 1'b1 || cap_rst_n !== 1'b1 || grp_rst_n !== 1'b1)
       fail("the restarted group is not out of reset with its clock running");
 
-    proposal = anchor_time;
+    proposal = proposal_time;
     group_lead += new_lead;
     paused = 1'b0;
     release_allowed = 1'b1;
     core_cycles(60);
-    if (anchor_time !== proposal)
+    if (proposal_time !== proposal)
       fail("the proposed anchor changed while the group runs");
   endtask
 
@@ -473,7 +649,53 @@ module group_sequencer_tb;
     core_cycles(20);
   endtask
 
-  string run_name;
+  // decisions of one case against the proposals that they must use
+  task automatic expect_decisions(logic [TIME_BITS-1:0] proposals[$]);
+    int waited;
+    waited = 0;
+    while (decided_proposals.size() < proposals.size() && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (decided_proposals.size() != proposals.size()) begin
+      fail($sformatf("%0d of %0d markers decided", decided_proposals.size(), proposals.size()));
+    end else begin
+      foreach (proposals[i]) begin
+        if (decided_proposals[i] !== proposals[i])
+          fail($sformatf("marker %0d decided with proposal %0d, expected %0d", decided_numbers[i], decided_proposals[i], proposals[i]));
+      end
+      $display("%s: %0d markers decided, each with its expected proposal", case_name, proposals.size());
+    end
+    decided_proposals.delete();
+    decided_numbers.delete();
+  endtask
+
+  // a run of two capture edges, too short for the capture reset to be
+  // released, so that its start writes no marker
+  task automatic short_run(string name);
+    int written_before;
+    case_name = name;
+    written_before = markers_written;
+    partition_quiet = 1'b0;
+    first_toggle_seen = 1'b0;
+    edges_since_start = 0;
+    capture_running = 1'b1;
+    wait (edges_since_start == 2);
+    capture_running = 1'b0;
+    wait_for("start of the short run", 8, running, 1'b1);
+    wait_for("merge hold at the short run", 8, hold, 1'b1);
+    wait_for("end of the merge hold", 8, hold, 1'b0);
+    core_cycles(1);
+    stop(0, 1'b0, 40);
+    if (markers_written != written_before)
+      fail("bench: the short run wrote a marker");
+  endtask
+
+  string                 run_name;
+  logic [TIME_BITS-1:0]  own[$];
+  logic [TIME_BITS-1:0]  short_proposal;
+  logic [TIME_BITS-1:0]  queued_proposals[5];
+  int                    expected_restarts;
 
   initial begin
     errors = 0;
@@ -495,6 +717,16 @@ module group_sequencer_tb;
     partition_quiet = 1'b1;
     first_edge_seen = 1'b1;
     first_edge_chip = 0;
+    core_cycle = 0;
+    markers_written = 0;
+    marker_gray = '0;
+    anchor_taken = 1'b0;
+    decide_enabled = 1'b1;
+    decide_delay = 20;
+    take_delay = 3;
+    take_countdown = 0;
+    take_on_start = 1'b0;
+    take_push_met = 1'b0;
     rst_n = 1'b0;
     group_enable = 1'b0;
     offset = 32'd0;
@@ -659,10 +891,138 @@ module group_sequencer_tb;
         $display("ERROR: sequence incomplete (%0d proposals checked, %0d holds)", restarts_checked, hold_pulses);
       end
 
+    end else if (run_name == "drain" || run_name == "short" || run_name == "meet" || run_name == "full" || run_name == "reenable") begin
+      enable_running("start");
+      own = '{proposal_time};
+      core_cycles(100);
+      expect_decisions(own);
+
+      if (run_name == "drain") begin
+        // two restarts inside one drain
+        // Decisions wait 300 core cycles, as behind a backlog, so the second
+        // restart comes while the first run's marker still waits.
+        decide_delay = 300;
+        own = '{};
+        case_name = "first stop inside a drain";
+        stop(0, 1'b0, 40);
+        restart("first restart inside a drain", last_unwrapped + 1, last_valid, 0);
+        own.push_back(proposal_time);
+        case_name = "second stop inside a drain";
+        stop(0, 1'b0, 40);
+        restart("second restart inside a drain", last_unwrapped + 1, last_valid, 0);
+        own.push_back(proposal_time);
+        if (anchor_time !== own[0] || own[0] == own[1])
+          fail("the first run's proposal is not at the head while the second run's waits");
+        expect_decisions(own);
+        expected_restarts = 3;
+
+      end else if (run_name == "short") begin
+        // a start that writes no marker, then a restart
+        case_name = "stop before a short run";
+        stop(0, 1'b0, 40);
+        short_run("run of two capture edges");
+        short_proposal = proposal_time;
+        if (anchor_time !== short_proposal)
+          fail("the short run's proposal is not at the head");
+        restart("restart after a run without a marker", last_unwrapped + 1, last_valid, 0);
+        own = '{proposal_time};
+        if (own[0] == short_proposal)
+          fail("bench: the short run and the restart proposed the same time");
+        expect_decisions(own);
+        expected_restarts = 2;
+
+      end else if (run_name == "meet") begin
+        // decision report and push in one cycle
+        // Four runs fill the queue. At the fifth restart the head's marker is
+        // decided so that its report reaches the queue with the push, which
+        // must then find a free entry.
+        decide_enabled = 1'b0;
+        own = '{};
+        for (int i = 0; i < 4; i++) begin
+          case_name = "stop while the queue fills";
+          stop(0, 1'b0, 40);
+          restart($sformatf("restart %0d into the queue", i + 1), last_unwrapped + 1, last_valid, 0);
+          own.push_back(proposal_time);
+        end
+        take_on_start = 1'b1;
+        take_push_met = 1'b0;
+        case_name = "stop with the queue full";
+        stop(0, 1'b0, 40);
+        restart("restart with a decision reported at the push", last_unwrapped + 1, last_valid, 0);
+        own.push_back(proposal_time);
+        if (!take_push_met)
+          fail("bench: the decision report did not meet the push");
+        if (anchor_overrun !== 1'b0)
+          fail("the queue overran although a decision was reported with the push");
+        decide_enabled = 1'b1;
+        expect_decisions(own);
+        expected_restarts = 6;
+
+      end else if (run_name == "full") begin
+        // full queue
+        // Five runs within one drain: the fifth start finds four entries, and
+        // the newest entry takes its proposal and serves the fourth and fifth
+        // markers.
+        decide_enabled = 1'b0;
+        for (int i = 0; i < 5; i++) begin
+          case_name = "stop inside a long drain";
+          stop(0, 1'b0, 40);
+          restart($sformatf("restart %0d inside a long drain", i + 1), last_unwrapped + 1, last_valid, 0);
+          queued_proposals[i] = proposal_time;
+        end
+        if (anchor_overrun !== 1'b1)
+          fail("no overrun flag after a start that found the queue full");
+        own = '{queued_proposals[0], queued_proposals[1], queued_proposals[2], queued_proposals[4], queued_proposals[4]};
+        decide_enabled = 1'b1;
+        expect_decisions(own);
+        core_cycles(50);
+        if (anchor_overrun !== 1'b1)
+          fail("the overrun flag did not stay set");
+
+        // Neither a group reset nor the next start clears the flag, only
+        // the chip reset.
+        disable_group(1 * MS_PS);
+        enable_running("enable after an overrun");
+        own = '{proposal_time};
+        expect_decisions(own);
+        if (anchor_overrun !== 1'b1)
+          fail("a group reset cleared the overrun flag");
+        chip_reset();
+        if (anchor_overrun !== 1'b0)
+          fail("the chip reset left the overrun flag set");
+        expected_restarts = 7;
+
+      end else begin
+        // enable right after a group reset
+        // The first push after the reset must survive the queue's clear.
+        case_name = "disable";
+        paused = 1'b1;
+        release_allowed = 1'b1;
+        group_enable = 1'b0;
+        core_cycles(DRAIN_CYCLES);
+        partition_quiet = 1'b1;
+        wait_for("group reset of the disabled group", 40, grp_rst_n, 1'b0);
+        enable_running("enable in the first cycle of a group reset");
+        own = '{proposal_time};
+        expect_decisions(own);
+        expected_restarts = 2;
+      end
+
+      if (restarts_checked != expected_restarts) begin
+        errors++;
+        $display("ERROR: sequence incomplete (%0d proposals checked)", restarts_checked);
+      end
+
     end else begin
       errors++;
       $display("ERROR: unknown run %s", run_name);
     end
+
+    // Every marker written must have been decided.
+    case_name = "end";
+    core_cycles(decide_delay + 40);
+    if (marker_numbers.size() != 0)
+      fail($sformatf("%0d markers never decided", marker_numbers.size()));
 
     $display("group_sequencer %s: %0d proposals checked", run_name, restarts_checked);
     if (errors == 0) begin

@@ -22,7 +22,7 @@ case $bench in
     ;;
   group_sequencer)
     sources="rtl/tia_pkg.sv rtl/sync_bit.sv rtl/group_sequencer.sv"
-    runs="+run=stops +run=starts +run=busy +run=align"
+    runs="+run=stops +run=starts +run=busy +run=align +run=drain +run=short +run=meet +run=full +run=reenable"
     ;;
   ddr_event_rx)
     sources="rtl/tia_pkg.sv rtl/sync_bit.sv rtl/ddr_event_rx.sv"
@@ -30,6 +30,10 @@ case $bench in
     ;;
   time_normalizer)
     sources="rtl/tia_pkg.sv rtl/time_normalizer.sv"
+    runs="+run=all"
+    ;;
+  period_trim)
+    sources="rtl/tia_pkg.sv rtl/sync_bit.sv rtl/group_regs.sv rtl/time_normalizer.sv"
     runs="+run=all"
     ;;
   tia_group)

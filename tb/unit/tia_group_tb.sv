@@ -1,8 +1,9 @@
 `timescale 1ns/1ps
 
 // Unit bench of the tia_group partition at its ports: restarts after gated
-// stops that the anchor jumps across by 0.3 to 1.2 s, and short stops in
-// which the group's time is ahead of the proposed anchor.
+// stops that the anchor jumps across by 0.3 to 1.2 s, short stops in which
+// the group's time is ahead of the proposed anchor, two restarts inside one
+// drain, and a run too short to write a restart marker.
 module tia_group_tb;
   import tia_pkg::*;
 
@@ -37,7 +38,10 @@ module tia_group_tb;
   logic [1:0]            ev_width;
   logic [TIME_BITS-1:0]  wm_time;
   logic [TIME_BITS-1:0]  anchor_time;
+  logic [2:0]            anchor_number;
+  logic                  anchor_taken;
   logic                  cap_toggle;
+  logic [2:0]            marker_gray;
   logic                  drained;
   logic [1:0]            st_overflow;
   logic                  cfg_req;
@@ -65,7 +69,11 @@ module tia_group_tb;
     .ev_width(ev_width),
     .wm_time(wm_time),
     .anchor_time(anchor_time),
+    .anchor_number(anchor_number),
+    .count_snapshot(1'b0),
+    .anchor_taken(anchor_taken),
     .cap_toggle(cap_toggle),
+    .marker_gray(marker_gray),
     .drained(drained),
     .st_overflow(st_overflow),
     .cfg_req(cfg_req),
@@ -387,20 +395,87 @@ module tia_group_tb;
     end
   endtask
 
-  // restart: the top sees the first toggle, opens the clock gate and puts
-  // its proposal on anchor_time before the marker reaches the normalizers
+  // top stand-in: anchor queue
+  // Each start's proposal waits under the number that its marker will carry,
+  // one more than the count of markers written when the start is seen, and
+  // replaces the newest entry when that entry already has the number. Each
+  // decision that the partition reports moves the head on. The head is
+  // driven from the falling edge, like the credits.
+  logic [TIME_BITS-1:0]  queue_proposal[$];
+  logic [2:0]            queue_last[$];
+  int                    decisions;
+
+  function automatic logic [2:0] gray_to_binary(logic [2:0] gray);
+    return {gray[2], ^gray[2:1], ^gray};
+  endfunction
+
+  // A push is made in its own process, which keeps the code of each call of
+  // restart short, since Verilator loses a fork's join state where it splits
+  // a long initial block.
+  longint      push_value;
+  logic [2:0]  push_number;
+  event        push_request;
+
+  always @(push_request) begin
+    if (queue_last.size() != 0 && queue_last[$] == push_number) begin
+      queue_proposal[$] = to_chip(push_value);
+    end else begin
+      if (queue_last.size() == 0)
+        anchor_number = push_number;
+      queue_proposal.push_back(to_chip(push_value));
+      queue_last.push_back(push_number);
+    end
+    anchor_time = queue_proposal[0];
+  end
+
+  // The top may move its head any number of cycles after a report, so the
+  // stand-in takes TAKE_LATENCY core cycles, more than the top's own path.
+  localparam int TAKE_LATENCY = 8;
+
+  int  take_countdowns[$];
+
+  always @(negedge core_clk) begin
+    foreach (take_countdowns[i])
+      take_countdowns[i]--;
+    if (anchor_taken === 1'b1)
+      take_countdowns.push_back(TAKE_LATENCY);
+    if (take_countdowns.size() != 0 && take_countdowns[0] == 0) begin
+      void'(take_countdowns.pop_front());
+      decisions++;
+      if (queue_last.size() == 0) begin
+        fail("decision reported with no proposal queued");
+      end else begin
+        if (anchor_number == queue_last[0]) begin
+          void'(queue_proposal.pop_front());
+          void'(queue_last.pop_front());
+        end
+        anchor_number = anchor_number + 3'd1;
+        if (queue_proposal.size() != 0)
+          anchor_time = queue_proposal[0];
+      end
+    end
+  end
+
+  // restart: the top sees the first toggle, opens the clock gate and queues
+  // its proposal before the marker reaches the normalizers
+  bit          credits_held;
+  logic [2:0]  start_number;
+
   task automatic restart(longint proposal, bit gated, int edges_total);
     fork
       run_capture(edges_total);
       begin
         wait (capture_started);
+        start_number = gray_to_binary(marker_gray) + 3'd1;
         core_cycles(3);
         @(negedge core_clk);
         core_clk_en = 1'b1;
         core_cycles(3);
         @(negedge core_clk);
-        anchor_time = to_chip(proposal);
-        credits_open = 1'b1;
+        push_value = proposal;
+        push_number = start_number;
+        -> push_request;
+        credits_open = !credits_held;
         if (gated) begin
           watermark_floor_valid = 1'b0;
           watermark_wait = 64;
@@ -428,6 +503,12 @@ module tia_group_tb;
 
   longint proposal;
   longint old_latest;
+  logic [2:0] gray_before;
+
+  // last planned cycle after the marker cycle, and capture cycles, of the
+  // runs inside one drain, the second without an edge
+  int drain_last[3] = '{12, 1, 3};
+  int drain_cycles[3] = '{20, 12, 20};
 
   initial begin
     errors = 0;
@@ -439,6 +520,9 @@ module tia_group_tb;
     grp_rst_n = 1'b0;
     cap_rst_n = 1'b0;
     anchor_time = '0;
+    anchor_number = '0;
+    decisions = 0;
+    credits_held = 1'b0;
     cfg_req = 1'b0;
     cfg_we = 1'b0;
     cfg_addr = '0;
@@ -544,6 +628,11 @@ module tia_group_tb;
     check_anchor(proposal);
     stop(1'b1, 40);
 
+    // The queue cases run in their own initial block, which keeps this one
+    // short enough for Verilator.
+    -> queue_cases_start;
+    @(queue_cases_done);
+
     case_name = "end";
     if (st_overflow !== 2'b00)
       fail($sformatf("FIFO overflow reported (%b)", st_overflow));
@@ -552,13 +641,80 @@ module tia_group_tb;
     if (expected_count < 200)
       fail($sformatf("only %0d edges planned", expected_count));
 
-    $display("tia_group: %0d edges in 8 runs, ANCHOR checked at each start", received_count);
+    $display("tia_group: %0d edges in 14 runs, %0d decisions, ANCHOR checked at each start", received_count, decisions);
     if (errors == 0) begin
       $display("UNIT PASS tia_group");
       $finish;
     end else begin
       $fatal(1, "UNIT FAIL tia_group: %0d errors", errors);
     end
+  end
+
+  event queue_cases_start;
+  event queue_cases_done;
+
+  initial begin
+    @(queue_cases_start);
+
+    // a start whose run is too short to write a marker
+    // Two capture edges do not release the capture reset, so the count on
+    // marker_gray stays, and the next restart queues its proposal under the
+    // same number, in place of the short run's.
+    case_name = "run of two capture edges";
+    gray_before = marker_gray;
+    restart(latest_planned + 5 * MS_PS, 1'b1, 2);
+    stop(1'b0, 40);
+    if (marker_gray !== gray_before)
+      fail("a run of two capture edges wrote a marker");
+    proposal = latest_planned + 10 * MS_PS;
+    case_name = "restart after a run without a marker";
+    plan_run(proposal, 60, 40, MAX_CYCLES, 1'b1);
+    restart(proposal, 1'b0, 70);
+    check_anchor(proposal);
+    stop(1'b1, 40);
+
+    // three restarts inside one drain
+    // The run before them ends with an edge on both pins in every cycle while
+    // the top returns no credits, so every restart marker waits behind it in
+    // the FIFOs. Then the group stops for 40 core cycles, runs 20 capture
+    // cycles with an edge in the 15th, stops, runs 12 capture cycles without
+    // an edge, stops, and runs again with an edge in the 6th. Each run must
+    // be timed with its own proposal, and the third marker, right behind the
+    // second, must wait until the head has moved on.
+    proposal = latest_planned + 2 * MS_PS;
+    case_name = "run before three restarts";
+    plan_run(proposal, 80, 40, 40, 1'b1);
+    fork
+      restart(proposal, 1'b1, 90);
+      begin
+        wait (capture_started);
+        #(60 * 2 * CAPTURE_HALF_NS);
+        credits_held = 1'b1;
+        credits_open = 1'b0;
+      end
+    join
+    check_anchor(proposal);
+
+    for (int r = 0; r < 3; r++) begin
+      stop(1'b0, 40);
+      proposal = latest_planned + longint'(r + 1) * 20_000_000;
+      case_name = $sformatf("restart %0d inside a drain", r + 1);
+      plan_run(proposal, drain_last[r], 0, drain_last[r], 1'b1);
+      restart(proposal, 1'b0, drain_cycles[r]);
+    end
+    if (queue_last.size() != 3)
+      fail($sformatf("bench: %0d restarts queued, not 3", queue_last.size()));
+    core_cycles(20);
+    credits_held = 1'b0;
+    credits_open = 1'b1;
+    wait_edges(expected_count, 4000);
+    core_cycles(20);
+    cfg_expect(GROUP_ANCHOR_LO, 32'(to_chip(proposal)), "ANCHOR_LO after the drain");
+    if (queue_last.size() != 0)
+      fail($sformatf("%0d proposals left in the queue after the drain", queue_last.size()));
+    stop(1'b1, 40);
+
+    -> queue_cases_done;
   end
 
   initial begin

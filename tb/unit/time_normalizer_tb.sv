@@ -19,6 +19,9 @@ module time_normalizer_tb;
   logic                       fifo_idle;
   logic [COUNT_BITS-1:0]      published_count;
   logic [FIXED_BITS-1:0]      period;
+  logic [FIXED_BITS-1:0]      restart_period;
+  logic                       period_change;
+  logic [COUNT_BITS-1:0]      switch_count;
   logic [FIXED_BITS-1:0]      bin;
   logic [TIME_BITS-1:0]       anchor;
   logic                       marker_release;
@@ -33,6 +36,10 @@ module time_normalizer_tb;
   logic [TIME_BITS-1:0]       token_time;
   logic [TIME_BITS-1:0]       pin_bound;
   logic                       busy;
+  logic                       period_pending;
+  logic [COUNT_BITS-1:0]      pin_base_anchor;
+  logic [COUNT_BITS-1:0]      pin_base_count;
+  logic                       base_settled;
   logic                       edge_normalized;
 
   time_normalizer dut (
@@ -45,6 +52,9 @@ module time_normalizer_tb;
     .fifo_idle(fifo_idle),
     .published_count(published_count),
     .period(period),
+    .restart_period(restart_period),
+    .period_change(period_change),
+    .switch_count(switch_count),
     .bin(bin),
     .anchor(anchor),
     .marker_release(marker_release),
@@ -59,6 +69,10 @@ module time_normalizer_tb;
     .token_time(token_time),
     .pin_bound(pin_bound),
     .busy(busy),
+    .period_pending(period_pending),
+    .base_anchor(pin_base_anchor),
+    .base_count(pin_base_count),
+    .base_settled(base_settled),
     .edge_normalized(edge_normalized)
   );
 
@@ -126,7 +140,9 @@ module time_normalizer_tb;
   token_t               stage[4];
   bit [COUNT_BITS-1:0]  base_count;
   bit                   based;
-  bit [TIME_BITS-1:0]   base_anchor;
+  bit [TIME_BITS-1:0]   expected_anchor;
+  bit [FIXED_BITS-1:0]  run_period;
+  bit [FIXED_BITS-1:0]  taken_period;
   bit                   expected_last_valid;
   bit [TIME_BITS-1:0]   expected_last_time;
   int                   normalized_expected;
@@ -160,7 +176,9 @@ module time_normalizer_tb;
       stage[s].kind = TOKEN_NONE;
     base_count = '0;
     based = 0;
-    base_anchor = '0;
+    expected_anchor = '0;
+    run_period = PERIOD_RESET;
+    taken_period = PERIOD_RESET;
     expected_last_valid = 0;
   endfunction
 
@@ -184,10 +202,11 @@ module time_normalizer_tb;
     // product stage
     stage[2] = stage[1];
     if (stage[2].kind == TOKEN_MARKER) begin
-      base_anchor = restart_anchor;
+      expected_anchor = restart_anchor;
+      run_period = taken_period;
       stage[2].time_value = restart_anchor;
     end else begin
-      stage[2].time_value = scaled_time(base_anchor, stage[2].difference, stage[2].fine, period, bin);
+      stage[2].time_value = scaled_time(expected_anchor, stage[2].difference, stage[2].fine, run_period, bin);
     end
 
     // difference stage
@@ -219,6 +238,8 @@ module time_normalizer_tb;
         entry.kind = TOKEN_EDGE;
       else if (marker_release)
         entry.kind = TOKEN_MARKER;
+      if (entry.kind == TOKEN_MARKER)
+        taken_period = restart_period;
       if (entry.kind != TOKEN_NONE) begin
         void'(fifo.pop_front());
         if (entry.count[COUNT_BITS-1:COARSE_BITS] != published_count[COUNT_BITS-1:COARSE_BITS]) begin
@@ -373,6 +394,7 @@ module time_normalizer_tb;
     drain();
     period = number % 3 == 0 ? 24'h4E1C03 : 24'(pick(32'hFF_FFFF) | 1);
     bin = number % 3 == 0 ? BIN_RESET : 24'(pick(32'h3_FFFF));
+    restart_period = period;
     true_count = {number == 1 ? 24'h001FFF : 24'(pick(32'hFF_FFFF)) | 24'h001000, 24'hFFFF00 - 24'(pick(256))};
     published_count = true_count;
     density = 20 + pick(80);
@@ -412,6 +434,9 @@ module time_normalizer_tb;
     fifo_idle = 1'b1;
     published_count = '0;
     period = PERIOD_RESET;
+    restart_period = PERIOD_RESET;
+    period_change = 1'b0;
+    switch_count = '0;
     bin = BIN_RESET;
     anchor = '0;
     marker_release = 1'b0;
