@@ -30,6 +30,8 @@ package tia_model;
   localparam bit [12:0] REG_SNAPSHOT = 13'h00B;
   localparam bit [12:0] REG_SNAP_EDGES = 13'h00C;
   localparam bit [12:0] REG_SNAP_CYCLES = 13'h00D;
+  localparam bit [12:0] REG_SNAP_TIME_LO = 13'h00E;
+  localparam bit [12:0] REG_SNAP_TIME_HI = 13'h00F;
 
   // group registers, offsets inside a group's space
   localparam int GREG_PERIOD = 'h000;
@@ -46,6 +48,11 @@ package tia_model;
   localparam int GREG_RING_HIGH = 'h00B;
   localparam int GREG_ANCHOR_LO = 'h00C;
   localparam int GREG_ANCHOR_HI = 'h00D;
+  localparam int GREG_SNAP_COUNT_LO = 'h00E;
+  localparam int GREG_SNAP_COUNT_HI = 'h00F;
+  localparam int GREG_ANCHOR_FRACTION = 'h010;
+  localparam int GREG_BASE_COUNT_LO = 'h011;
+  localparam int GREG_BASE_COUNT_HI = 'h012;
   localparam int GREG_RING = 'h200;
 
   // register defaults
@@ -53,7 +60,8 @@ package tia_model;
   localparam bit [31:0] CTRL_RESET = 32'h0000_0060;
   localparam bit [23:0] PERIOD_RESET = 24'h4E_2000;
   localparam bit [23:0] BIN_RESET = 24'h01_3880;
-  localparam bit [15:0] CHIP_STEP_RESET = 16'd7272;
+  // 7272.7273 ps in units of 1/65536 ps
+  localparam bit [31:0] CHIP_STEP_RESET = 32'd476_625_455;
 
   // CTRL fields
   localparam int CTRL_TRACE = 4;
@@ -118,10 +126,6 @@ package tia_model;
     return sum >> 8;
   endfunction
 
-  function automatic time_ps_t edge_time(time_ps_t anchor, longint cycle, bit [23:0] period, bit [23:0] bin, int fine);
-    return anchor + time_ps_t'(edge_offset(cycle, period, bin, fine));
-  endfunction
-
   function automatic record_t make_record(bit [1:0] kind, int pin, bit polarity, bit setup, bit [5:0] mask,
                                           bit long_flag, bit short_flag, time_ps_t at);
     record_t r;
@@ -179,14 +183,27 @@ package tia_model;
     int serial;
   } edge_t;
 
+  // A change of time base inside a run: from capture cycle start on, the pin counts period
+  // from base, the offset in 1/256 ps from 256 x anchor at which the rebase token left.
+  typedef struct {
+    longint start;
+    bit [23:0] period;
+    longint unsigned base;
+  } rebase_t;
+
   // One start or restart of a group. cycle_k0 counts the bench's rising edges of cap_clk.
-  // The proposal is what the top's ANCHOR[g] reads, the anchor the one in use.
+  // The proposal is what the top's ANCHOR[g] reads, the anchor the one in use. A start
+  // whose run was too short for the capture reset to release writes no marker.
   typedef struct {
     longint cycle_k0;
     bit k0_known;
+    longint count_k0;
+    bit count_known;
     time_ps_t proposal;
     bit proposal_known;
     bit overtaken;
+    bit held;
+    bit has_marker;
     bit after_group_reset;
     bit gated_before;
     time_ps_t anchor;
@@ -194,6 +211,7 @@ package tia_model;
     bit anchor_read;
     bit [23:0] period;
     bit [23:0] bin;
+    rebase_t rebases[$];
     longint start_cycle;
     longint start_cap_cycle;
     realtime start_time;
@@ -230,7 +248,9 @@ package tia_model;
 
     // top registers
     bit [31:0] ctrl;
-    bit [15:0] chip_step;
+    bit [31:0] chip_step;
+    bit snapshot_taken;
+    bit anchor_overrun[GROUPS];
     bit [31:0] offset[GROUPS];
     bit [2:0] ref_pin[PINS];
     bit [5:0] window_ctrl[PINS][WINDOW_SLOTS];
@@ -241,6 +261,13 @@ package tia_model;
     // group registers
     bit [23:0] period[GROUPS];
     bit [23:0] bin[GROUPS];
+
+    // PERIOD written while running: the change stays pending until both pins have rebased.
+    // The bench tells the model when STATUS shows it done, and at which count.
+    bit rebase_pending[GROUPS];
+    bit rebase_state_known[GROUPS];
+    int rebase_epoch[GROUPS];
+    bit [23:0] rebase_period[GROUPS];
     bit [31:0] width_min[PINS];
     bit [31:0] width_max[PINS];
     bit overflow_seen[PINS];
@@ -300,10 +327,15 @@ package tia_model;
     function void reset();
       ctrl = CTRL_RESET;
       chip_step = CHIP_STEP_RESET;
+      snapshot_taken = 0;
       for (int g = 0; g < GROUPS; g++) begin
         offset[g] = 0;
         period[g] = PERIOD_RESET;
         bin[g] = BIN_RESET;
+        anchor_overrun[g] = 0;
+        rebase_pending[g] = 0;
+        rebase_state_known[g] = 1;
+        rebase_epoch[g] = -1;
         restart_count[g] = 0;
         enabled[g] = 0;
         group_reset_seen[g] = 0;
@@ -348,12 +380,12 @@ package tia_model;
       int register;
       if (address[12]) begin
         register = address[9:0];
-        return register <= GREG_ANCHOR_HI || register >= GREG_RING;
+        return register <= GREG_BASE_COUNT_HI || register >= GREG_RING;
       end
       register = address[9:0];
       if (address[11:10] != 0)
         return 0;
-      if (register <= 'h00D)
+      if (register <= REG_SNAP_TIME_HI)
         return 1;
       if (register >= 'h010 && register <= 'h01B)
         return 1;
@@ -367,7 +399,17 @@ package tia_model;
         int g;
         g = address[11:10];
         case (register)
-          GREG_PERIOD: period[g] = data[23:0];
+          GREG_PERIOD: begin
+            if (period_write_refused(g))
+              return;
+            period[g] = data[23:0];
+            if (enabled[g] && clock_running[g] && epochs[g].size() != 0) begin
+              rebase_pending[g] = 1;
+              rebase_state_known[g] = 1;
+              rebase_epoch[g] = current_epoch(g);
+              rebase_period[g] = data[23:0];
+            end
+          end
           GREG_BIN: bin[g] = data[23:0];
           GREG_WIDTH_MIN0: width_min[2 * g] = data;
           GREG_WIDTH_MAX0: width_max[2 * g] = data;
@@ -390,7 +432,11 @@ package tia_model;
         return;
       end
       if (register == REG_CHIP_STEP) begin
-        chip_step = data[15:0];
+        chip_step = data;
+        return;
+      end
+      if (register == REG_SNAPSHOT) begin
+        snapshot_taken = 1;
         return;
       end
       if (register >= 'h010 && register <= 'h013) begin
@@ -451,6 +497,10 @@ package tia_model;
               e.value[2] = 1;
               e.mask = 32'h0000_0007;
             end
+            if (rebase_state_known[g]) begin
+              e.value[3] = rebase_pending[g];
+              e.mask[3] = 1;
+            end
             e.check = quiet;
           end
           GREG_OVERFLOW_COUNT: begin
@@ -476,6 +526,20 @@ package tia_model;
             e.check = quiet && group_anchor(g, in_use);
             e.value = register == GREG_ANCHOR_LO ? in_use[31:0] : {24'd0, in_use[39:32]};
           end
+          GREG_SNAP_COUNT_LO, GREG_SNAP_COUNT_HI: e.check = !snapshot_taken;
+          GREG_ANCHOR_FRACTION, GREG_BASE_COUNT_LO, GREG_BASE_COUNT_HI: begin
+            time_ps_t in_use;
+            bit [7:0] fraction;
+            longint count;
+            bit count_known;
+            e.check = quiet && group_base(g, in_use, fraction, count, count_known);
+            if (register == GREG_ANCHOR_FRACTION)
+              e.value = {24'd0, fraction};
+            else begin
+              e.check = e.check && count_known;
+              e.value = register == GREG_BASE_COUNT_LO ? count[31:0] : {16'd0, count[47:32]};
+            end
+          end
           default: begin
             int pin;
             int entry;
@@ -499,10 +563,8 @@ package tia_model;
         end
         REG_CHIP_TIME_LO: e.check = 0;
         REG_CHIP_TIME_HI: e.check = 0;
-        REG_CHIP_STEP: begin
-          e.value = {16'd0, chip_step};
-          e.mask = 32'h0000_FFFF;
-        end
+        REG_CHIP_STEP: e.value = chip_step;
+        REG_SNAP_TIME_LO, REG_SNAP_TIME_HI: e.check = !snapshot_taken;
         REG_EDGE_COUNT: begin
           e.value = edge_count;
           e.check = quiet;
@@ -581,6 +643,8 @@ package tia_model;
       e.value = 0;
       e.mask = 0;
       for (int g = 0; g < GROUPS; g++) begin
+        e.value[16 + g] = anchor_overrun[g];
+        e.mask[16 + g] = 1;
         if (enabled[g] && clock_running[g]) begin
           e.value[g] = 1;
           e.value[4 + g] = 1;
@@ -617,9 +681,13 @@ package tia_model;
       e.cycle_k0 = cycle_k0;
       e.start_cap_cycle = start_cap_cycle;
       e.k0_known = k0_known;
+      e.count_k0 = 0;
+      e.count_known = 0;
       e.proposal = 0;
       e.proposal_known = 0;
       e.overtaken = 0;
+      e.held = 0;
+      e.has_marker = 1;
       e.after_group_reset = group_reset_seen[g];
       group_reset_seen[g] = 0;
       e.gated_before = 0;
@@ -628,10 +696,18 @@ package tia_model;
       e.anchor_read = 0;
       e.period = period[g];
       e.bin = bin[g];
+      e.rebases.delete();
       e.start_cycle = start_cycle;
       e.start_time = start_time;
       epochs[g].push_back(e);
       restart_count[g]++;
+
+      // The new marker cancels a rebase that its pins have not reached, and the new run
+      // counts the new PERIOD from it. When the pins get there is not known.
+      if (rebase_pending[g]) begin
+        rebase_pending[g] = 0;
+        rebase_state_known[g] = 0;
+      end
       return epochs[g].size() - 1;
     endfunction
 
@@ -639,15 +715,38 @@ package tia_model;
       return epochs[g].size() - 1;
     endfunction
 
+    // Latest start that wrote a marker, or -1.
+    function int marker_epoch(int g, int last);
+      int e;
+      e = last;
+      while (e >= 0 && !epochs[g][e].has_marker)
+        e--;
+      return e;
+    endfunction
+
     function void set_proposal(int g, int epoch, time_ps_t proposal);
       epochs[g][epoch].proposal = proposal;
       epochs[g][epoch].proposal_known = 1;
     endfunction
 
-    // The markers of this start were still queued in the FIFO when the group started
-    // again, so they take the later proposal.
+    // The group's anchor queue was full at the next start, so the newest entry, this
+    // start's, took the later proposal and serves both markers. Only the bench can know
+    // that the queue was full. The top flags the overrun until the chip reset.
     function void overtake(int g, int epoch);
       epochs[g][epoch].overtaken = 1;
+      anchor_overrun[g] = 1;
+    endfunction
+
+    // The run stopped before the capture reset released, so the start wrote no marker and
+    // the next start replaced its proposal in the queue.
+    function void no_marker(int g, int epoch);
+      epochs[g][epoch].has_marker = 0;
+    endfunction
+
+    // The bench saw this start's markers still queued at the next start, so the group was
+    // not gated in between.
+    function void held_at_next_start(int g, int epoch);
+      epochs[g][epoch].held = 1;
     endfunction
 
     // The bench saw the group gated (STATUS) after its stop and before this start.
@@ -655,29 +754,124 @@ package tia_model;
       epochs[g][epoch].gated_before = 1;
     endfunction
 
+    // BASE_COUNT as read once the markers of this start were taken: the chip's count of the
+    // marker cycle, which ties the chip's count to the bench's cycles for this run.
+    function void set_marker_count(int g, int epoch, longint count);
+      epochs[g][epoch].count_k0 = count;
+      epochs[g][epoch].count_known = 1;
+    endfunction
+
+    function bit period_write_refused(int g);
+      return rebase_pending[g] && rebase_state_known[g];
+    endfunction
+
+    // A disable resets the pins' time base, and with it any rebase still pending.
+    function void group_disabled(int g);
+      group_reset_seen[g] = 1;
+      if (rebase_pending[g]) begin
+        rebase_pending[g] = 0;
+        rebase_state_known[g] = 0;
+      end
+    endfunction
+
+    // The change is still pending, but the bench can no longer say until when.
+    function void rebase_unsettled(int g);
+      rebase_state_known[g] = 0;
+    endfunction
+
+    // STATUS showed the period change done. The pins switched at the chip's count C_s,
+    // read from BASE_COUNT, and the run goes on from the exact time of that count.
+    function string finish_rebase(int g, longint switch_count, output longint switch_cycle);
+      int epoch;
+      rebase_t r;
+      rebase_t last;
+      switch_cycle = 0;
+      epoch = rebase_epoch[g];
+      rebase_pending[g] = 0;
+      rebase_state_known[g] = 1;
+      if (epoch < 0 || epoch != current_epoch(g))
+        return "the run that took the PERIOD write has ended";
+      if (!epochs[g][epoch].count_known)
+        return "the marker's count of the run is not known";
+      switch_cycle = epochs[g][epoch].cycle_k0 + (switch_count - epochs[g][epoch].count_k0);
+      last = current_base(epochs[g][epoch]);
+      if (switch_cycle <= last.start)
+        return $sformatf("switch count %0d is not after the base count in use", switch_count);
+      r.start = switch_cycle;
+      r.period = rebase_period[g];
+      r.base = last.base + longint'(switch_cycle - last.start) * longint'(last.period);
+      epochs[g][epoch].rebases.push_back(r);
+      return "";
+    endfunction
+
+    function rebase_t current_base(epoch_t e);
+      rebase_t r;
+      if (e.rebases.size() != 0)
+        return e.rebases[$];
+      r.start = e.cycle_k0;
+      r.period = e.period;
+      r.base = 0;
+      return r;
+    endfunction
+
+    // Time base of the group's latest marker as ANCHOR, ANCHOR_FRACTION and BASE_COUNT show it.
+    function bit group_base(int g, output time_ps_t at, output bit [7:0] fraction, output longint count,
+                            output bit count_known);
+      int epoch;
+      rebase_t r;
+      at = 0;
+      fraction = 0;
+      count = 0;
+      count_known = 1;
+      if (epochs[g].size() == 0)
+        return 1;
+      if (group_reset_seen[g])
+        return 0;
+      epoch = marker_epoch(g, current_epoch(g));
+      if (epoch < 0)
+        return 1;
+      if (!settle(g, epoch))
+        return 0;
+      r = current_base(epochs[g][epoch]);
+      at = epochs[g][epoch].anchor + time_ps_t'(r.base >> 8);
+      fraction = r.base[7:0];
+      count_known = epochs[g][epoch].count_known;
+      count = epochs[g][epoch].count_k0 + (r.start - epochs[g][epoch].cycle_k0);
+      return 1;
+    endfunction
+
     // The anchor in use is the later of the proposal and the floor. The floor is the latest
     // edge of the run before plus 1 ps, or that run's own anchor when it had no edge. It
     // counts only while the group was not gated since the marker before, and not at the
-    // first start after a group reset (a disable gates the group too).
+    // first start after a group reset (a disable gates the group too). The run before is
+    // the latest one that wrote a marker. Each marker takes its own start's proposal from
+    // the queue, unless the queue overran.
     //
     // A gated group has sent every edge of the run before to the top, where the proposal
     // covers it, so the edge floor needs no knowledge of the gate. The anchor floor does,
     // because OFFSET can be lowered between starts. The gate closes only once the markers
-    // have left, so a run whose markers were overtaken was never gated. In any other case
+    // have left, so a run whose markers were overtaken, or still queued at the next start,
+    // was never gated. In any other case
     // the bench must have seen the gate, or the anchor stays unknown and the checkpoint
     // fails.
     function bit settle(int g, int epoch);
       int source;
+      int prior_run;
+      bit floor_counts;
       time_ps_t anchor;
       time_ps_t last;
       time_ps_t previous;
       bit found;
       if (epoch < 0 || epoch >= epochs[g].size())
         return 0;
+      if (!epochs[g][epoch].has_marker) begin
+        settle_problem = "the start wrote no marker";
+        return 0;
+      end
       if (epochs[g][epoch].anchor_known)
         return 1;
       source = epoch;
-      while (epochs[g][source].overtaken && source + 1 < epochs[g].size())
+      while (source + 1 < epochs[g].size() && (epochs[g][source].overtaken || (source != epoch && !epochs[g][source].has_marker)))
         source++;
       if (epochs[g][source].overtaken || !epochs[g][source].proposal_known) begin
         settle_problem = "no proposal read";
@@ -686,18 +880,23 @@ package tia_model;
       anchor = epochs[g][source].proposal;
       found = 0;
       last = 0;
-      if (epoch > 0 && !epochs[g][epoch].after_group_reset && !epochs[g][epoch].gated_before) begin
+      prior_run = marker_epoch(g, epoch - 1);
+      floor_counts = prior_run >= 0;
+      for (int e = prior_run + 1; e <= epoch; e++)
+        if (epochs[g][e].after_group_reset || epochs[g][e].gated_before)
+          floor_counts = 0;
+      if (floor_counts) begin
         foreach (group_edges[g][i]) begin
           time_ps_t t;
-          if (group_edges[g][i].epoch != epoch - 1 || dropped_serial.exists(group_edges[g][i].serial))
+          if (group_edges[g][i].epoch != prior_run || dropped_serial.exists(group_edges[g][i].serial))
             continue;
-          if (!settle(g, epoch - 1))
+          if (!settle(g, prior_run))
             return 0;
-          if (!epochs[g][epoch - 1].k0_known) begin
+          if (!epochs[g][prior_run].k0_known) begin
             settle_problem = "no k0 for the run before";
             return 0;
           end
-          t = time_of(g, epoch - 1, group_edges[g][i].cycle, group_edges[g][i].fine);
+          t = time_of(g, prior_run, group_edges[g][i].cycle, group_edges[g][i].fine);
           if (!found || earlier(last, t))
             last = t;
           found = 1;
@@ -705,11 +904,11 @@ package tia_model;
 
         // run without edges
         if (!found) begin
-          if (!settle(g, epoch - 1))
+          if (!settle(g, prior_run))
             return 0;
-          previous = epochs[g][epoch - 1].anchor;
+          previous = epochs[g][prior_run].anchor;
           if (earlier(anchor, previous)) begin
-            if (!epochs[g][epoch - 1].overtaken) begin
+            if (!epochs[g][prior_run].overtaken && !epochs[g][prior_run].held) begin
               settle_problem = $sformatf("the run before had no edge and its anchor %0d is above the proposal %0d, but the bench did not see whether the group was gated",
                                          previous, anchor);
               return 0;
@@ -725,14 +924,43 @@ package tia_model;
       return 1;
     endfunction
 
+    // ANCHOR may still show a time base from before this start's markers were taken.
+    function bit earlier_base(int g, int epoch, time_ps_t value);
+      if (marker_epoch(g, epoch - 1) < 0 && value == 0)
+        return 1;
+      for (int e = 0; e < epoch; e++) begin
+        if (!epochs[g][e].anchor_known)
+          continue;
+        if (value == epochs[g][e].anchor)
+          return 1;
+        foreach (epochs[g][e].rebases[i])
+          if (value == epochs[g][e].anchor + time_ps_t'(epochs[g][e].rebases[i].base >> 8))
+            return 1;
+      end
+      return 0;
+    endfunction
+
+    // What ANCHOR shows once this start's markers have been taken, with its rebases.
+    function time_ps_t anchor_shown(int g, int epoch);
+      rebase_t r;
+      r = current_base(epochs[g][epoch]);
+      return epochs[g][epoch].anchor + time_ps_t'(r.base >> 8);
+    endfunction
+
     // What the group's ANCHOR register holds once every marker has been taken.
     function bit group_anchor(int g, output time_ps_t at);
+      bit [7:0] fraction;
+      longint count;
+      bit count_known;
       at = 0;
       if (epochs[g].size() == 0)
         return 1;
-      if (!settle(g, current_epoch(g)))
+      if (marker_epoch(g, current_epoch(g)) < 0)
+        return 1;
+      if (!settle(g, marker_epoch(g, current_epoch(g))))
         return 0;
-      at = epochs[g][$].anchor;
+      if (!group_base(g, at, fraction, count, count_known))
+        at = epochs[g][marker_epoch(g, current_epoch(g))].anchor;
       return 1;
     endfunction
 
@@ -741,32 +969,45 @@ package tia_model;
       epochs[g][epoch].k0_known = 1;
     endfunction
 
+    // Offset in ps from the run's anchor: t = floor((A256 + (k - k0) x PERIOD + fine x BIN) / 256),
+    // with A256 and k0 those of the latest rebase at or before the cycle.
+    function longint unsigned run_offset(epoch_t e, longint cycle, int fine);
+      rebase_t r;
+      r.start = e.cycle_k0;
+      r.period = e.period;
+      r.base = 0;
+      foreach (e.rebases[i])
+        if (e.rebases[i].start <= cycle)
+          r = e.rebases[i];
+      return (r.base + longint'(cycle - r.start) * longint'(r.period) + longint'(fine) * longint'(e.bin)) >> 8;
+    endfunction
+
     function time_ps_t time_of(int g, int epoch, longint cycle, int fine);
       epoch_t e;
       void'(settle(g, epoch));
       e = epochs[g][epoch];
-      return edge_time(e.anchor, cycle - e.cycle_k0, e.period, e.bin, fine);
+      return e.anchor + time_ps_t'(run_offset(e, cycle, fine));
     endfunction
 
     function longint unsigned offset_of(int g, int epoch, longint cycle, int fine);
-      epoch_t e;
-      e = epochs[g][epoch];
-      return edge_offset(cycle - e.cycle_k0, e.period, e.bin, fine);
+      return run_offset(epochs[g][epoch], cycle, fine);
     endfunction
 
     // Finds the capture cycle and fine code whose time is exactly the target, or the
-    // latest one before it when no code hits it.
+    // latest one before it when no code hits it. Counts from the base in use.
     function void cycle_for_time(int g, int epoch, time_ps_t target, output longint cycle, output int fine);
       epoch_t e;
+      rebase_t r;
       time_ps_t relative;
-      longint unsigned scaled;
+      longint scaled;
       longint n;
       void'(settle(g, epoch));
       e = epochs[g][epoch];
+      r = current_base(e);
       relative = target - e.anchor;
-      scaled = longint'(relative) * 256;
-      n = longint'(scaled / longint'(e.period));
-      cycle = e.cycle_k0 + n;
+      scaled = longint'(relative) * 256 - longint'(r.base);
+      n = scaled / longint'(r.period);
+      cycle = r.start + n;
       fine = 0;
       for (int f = 63; f >= 0; f--) begin
         time_ps_t candidate;

@@ -102,7 +102,6 @@
     longint c;
     int placed;
     int epoch;
-    int middle;
     time_ps_t last;
     bit [31:0] data;
     bit error;
@@ -225,30 +224,44 @@
     spi_write(window_ctrl_address(1, 0), 0);
 
     // FLOOR_ACROSS_MARKERS: group 0 restarts twice while the markers of the first
-    // restart wait behind a backlog of six pins, with no edge in the run between.
-    // Pin 0's records show its order.
-    for (int g = 0; g < 3; g++)
+    // restart wait behind a backlog of all eight pins, with no edge in the run between.
+    // Pin 0's records show its order. The first restart's proposal is read in its
+    // run, before the second replaces it in ANCHOR[0], so the check that the markers
+    // were still queued comes 6 us after the second restart, and the backlog must last
+    // longer. Group 3 takes part again, at its true period, and group 0 restarts from chip
+    // time, ahead of groups 1 and 2, so that its edges sort late in the backlog. Its OFFSET
+    // then drops again for the two restarts.
+    write_timing(3, GREG_PERIOD, period_code(cap_half_ns[3]));
+    start_clock(3);
+    read_anchor(3);
+    stop_clock(0);
+    wait_stopped(0);
+    wait_ns(1500.0);
+    spi_write(offset_address(0), 0);
+    start_clock(0);
+    read_anchor(0, ANCHOR_CHIP);
+    spi_write(offset_address(0), -32'sd20_000_000);
+    for (int g = 0; g < 4; g++)
       base[g] = next_cycle(g, 6);
-    for (int g = 0; g < 3; g++)
+    for (int g = 0; g < 4; g++)
       for (int pin = 0; pin < 2; pin++)
-        void'(put_burst(g, pin, base[g], 220));
-    stop_clock_after(0, base[0] + 223);
+        void'(put_burst(g, pin, base[g], 256));
+    stop_clock_after(0, base[0] + 259);
     wait_stopped(0);
     wait_ns(32.0 * core_period_ns + 0.01);
-    start_clock(0);
-    middle = model.current_epoch(0);
+    start_reading_proposal(0);
     stop_clock_after(0, run_first_cycle[0] + 11);
     wait_stopped(0);
     wait_ns(32.0 * core_period_ns + 0.01);
     start_clock(0);
-    model.overtake(0, middle);
     void'(put_burst(0, 0, first_allowed[0], 4));
     void'(put_burst(0, 1, first_allowed[0], 4));
     spi_read(group_address(0, GREG_EDGE_COUNT0), data, error);
-    $display("pin 0 had normalized %0d of its 220 burst edges %0.1f ns after the second restart", data - model.pin_edges[0],
+    $display("pin 0 had normalized %0d of its 256 burst edges %0.1f ns after the second restart", data - model.pin_edges[0],
              spi_read_time - run_start_time[0]);
-    if (int'(data - model.pin_edges[0]) >= 220)
+    if (int'(data - model.pin_edges[0]) >= 256)
       stimulus_error("the markers of the first restart were no longer queued at the second");
+    model.held_at_next_start(0, model.current_epoch(0) - 1);
     read_anchor(0);
     checkpoint("second restart after an empty run behind a backlog", NO_DROPS, 80.0);
     check(REG_RESTART_COUNT);

@@ -162,6 +162,14 @@ module roubaix_tia_tb;
     fail({"stimulus broke a front-end rule: ", message});
   endfunction
 
+  // A deliberately wrong expectation or stimulus, chosen by +bench_fault=NAME, that shows a
+  // check failing.
+  string bench_fault_name;
+
+  function automatic bit bench_fault(string name);
+    return bench_fault_name == name;
+  endfunction
+
   // core clock, free-running cycle count and the cycle in which the chip reset ended
   longint core_cycle;
   longint release_cycle;
@@ -179,6 +187,13 @@ module roubaix_tia_tb;
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
 
+  // Chip time and SNAP_CYCLES start at the fourth core_clk edge after rst_n rises.
+  realtime origin_time;
+
+  always @(posedge core_clk)
+    if (core_cycle + 1 == release_cycle + 4)
+      origin_time = $realtime;
+
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -188,17 +203,17 @@ module roubaix_tia_tb;
       #(ns);
   endtask
 
-  // chip time bounds, from CHIP_STEP writes with the cycles they may take effect in
+  // Chip time bounds, from CHIP_STEP writes with the cycles they may take effect in. Steps
+  // are in 1/65536 ps, and chip time is the integer part of their sum.
   typedef struct {
     longint first;
     longint last;
-    bit [15:0] step;
+    bit [31:0] step;
   } step_change_t;
   step_change_t step_changes[$];
 
   function automatic longint unsigned chip_time_at(longint cycle, bit upper);
     longint unsigned total;
-    longint start;
     total = 0;
     foreach (step_changes[i]) begin
       longint change;
@@ -213,7 +228,7 @@ module roubaix_tia_tb;
       if (span > 0)
         total += longint'(signed_step * span);
     end
-    return total;
+    return total >> 16;
   endfunction
 
   function automatic time_ps_t chip_time_low(longint cycle);
@@ -235,6 +250,7 @@ module roubaix_tia_tb;
   realtime cap_rise_time[4];
   realtime run_start_time[4];
   longint run_first_cycle[4];
+  int run_epoch[4];
   bit [7:0] plan[8][longint];
   bit pin_level[8];
   bit random_data_when_idle;
@@ -268,15 +284,27 @@ module roubaix_tia_tb;
     model.clock_running[g] = 1;
     run_start_time[g] = $realtime;
     run_first_cycle[g] = cap_cycle[g] + 1;
+    run_epoch[g] = -1;
     if (judging && model.enabled[g]) begin
-      void'(model.start_epoch(g, cap_cycle[g] + 3, 1, core_cycle, cap_cycle[g], $realtime));
+      run_epoch[g] = model.start_epoch(g, cap_cycle[g] + 3, 1, core_cycle, cap_cycle[g], $realtime);
       first_allowed[g] = cap_cycle[g] + 5;
     end else begin
       first_allowed[g] = NEVER;
     end
   endfunction
 
+  // The capture side leaves reset at the third capture edge of a run, and the marker follows.
+  // A run of one or two capture cycles writes none. Whether a run of three to six cycles
+  // without edges writes one is left open, so the bench makes none.
   function automatic void on_clock_stop(int g);
+    longint length;
+    length = cap_cycle[g] - run_first_cycle[g] + 1;
+    if (judging && run_epoch[g] >= 0 && run_epoch[g] == model.current_epoch(g)) begin
+      if (length <= 2)
+        model.no_marker(g, run_epoch[g]);
+      else if (length < 7)
+        stimulus_error($sformatf("group %0d ran %0d capture cycles, which may or may not write a marker", g, length));
+    end
     cap_running[g] = 0;
     model.clock_running[g] = 0;
     cap_stopped_time[g] = $realtime;
@@ -352,7 +380,7 @@ module roubaix_tia_tb;
       foreach (plan[2 * g + pin][c])
         if (c > last - 4)
           stimulus_error($sformatf("group %0d stops after cycle %0d with an edge planned in cycle %0d", g, last, c));
-    if (last <= cap_cycle[g])
+    if (last < cap_cycle[g] || (last == cap_cycle[g] && $realtime - cap_rise_time[g] > cap_half_ns[g]))
       stimulus_error($sformatf("group %0d stop after cycle %0d is in the past", g, last));
     cap_stop_at[g] = last;
   endtask
@@ -524,17 +552,27 @@ module roubaix_tia_tb;
     if (!model.address_used(address))
       return;
     check_window_slot(address);
-    if (address[12] && (address[9:0] == GREG_PERIOD || address[9:0] == GREG_BIN)) begin
+    if (address[12] && address[9:0] == GREG_BIN) begin
       int g;
       g = address[11:10];
       if (model.enabled[g] && !timing_write_allowed[g])
-        stimulus_error($sformatf("PERIOD or BIN of group %0d written while it is enabled and not known to be stopped and drained", g));
+        stimulus_error($sformatf("BIN of group %0d written while it is enabled and not known to be stopped and drained", g));
+    end
+    if (address[12] && address[9:0] == GREG_PERIOD) begin
+      int g;
+      g = address[11:10];
+      if (model.enabled[g] && !cap_running[g] && !timing_write_allowed[g])
+        stimulus_error($sformatf("PERIOD of group %0d written while it is stopped and not known to be drained", g));
+      if (model.enabled[g] && cap_running[g] && !model.rebase_state_known[g])
+        stimulus_error($sformatf("PERIOD of group %0d written while the bench does not know whether a change is pending", g));
+      if (model.enabled[g] && cap_running[g] && !model.period_write_refused(g))
+        rebase_write_cycle[g] = spi_write_cap_cycle[g];
     end
     for (int g = 0; g < 4; g++)
       enable_before[g] = model.enabled[g];
     model.write_register(address, data);
     if (address == REG_CHIP_STEP)
-      step_changes.push_back('{spi_write_cycle, spi_write_cycle + 16, data[15:0]});
+      step_changes.push_back('{spi_write_cycle, spi_write_cycle + 16, data});
     if (address != REG_CTRL)
       return;
     for (int g = 0; g < 4; g++) begin
@@ -548,7 +586,7 @@ module roubaix_tia_tb;
           first_allowed[g] = cap_cycle[g] + 1;
       end
       if (!now_enabled && enable_before[g]) begin
-        model.group_reset_seen[g] = 1;
+        model.group_disabled(g);
         if (planned(g))
           stimulus_error($sformatf("group %0d disabled with edges planned", g));
         first_allowed[g] = NEVER;
@@ -567,11 +605,15 @@ module roubaix_tia_tb;
   task automatic do_spi_write(bit [12:0] address, bit [31:0] data, input int bits = 64);
     bit [31:0] ignored;
     bit error;
+    bit refused;
     spi_frame(1, address, data, ignored, error, bits);
     if (bits < 64)
       return;
-    if (model.address_used(address) == error && (!is_read_only(address) || address[12]))
-      fail($sformatf("write to %s: error status %0d, expected %0d", address_text(address), error, !model.address_used(address)));
+    refused = !model.address_used(address);
+    if (address[12] && address[9:0] == GREG_PERIOD && model.period_write_refused(address[11:10]) && !bench_fault("period_pending"))
+      refused = 1;
+    if (refused != error && (!is_read_only(address) || address[12]))
+      fail($sformatf("write to %s: error status %0d, expected %0d", address_text(address), error, refused));
     note_write(address, data);
   endtask
 
@@ -579,10 +621,10 @@ module roubaix_tia_tb;
     int register;
     register = address[9:0];
     if (address[12])
-      return (register >= GREG_OVERFLOW_COUNT && register <= GREG_ANCHOR_HI) || register >= GREG_RING;
+      return (register >= GREG_OVERFLOW_COUNT && register <= GREG_BASE_COUNT_HI) || register >= GREG_RING;
     return register == REG_ID || register == REG_STATUS || (register >= REG_CHIP_TIME_LO && register <= REG_CHIP_TIME_HI)
-        || (register >= REG_EDGE_COUNT && register <= REG_RESTART_COUNT) || register == REG_SNAP_EDGES
-        || register == REG_SNAP_CYCLES || (register >= 'h014 && register <= 'h01B);
+        || (register >= REG_EDGE_COUNT && register <= REG_RESTART_COUNT) || (register >= REG_SNAP_EDGES && register <= REG_SNAP_TIME_HI)
+        || (register >= 'h014 && register <= 'h01B);
   endfunction
 
   task automatic spi_read(input bit [12:0] address, output bit [31:0] data, output bit error);
@@ -615,7 +657,7 @@ module roubaix_tia_tb;
     if (error)
       fail("read of STATUS gave the error status");
     if (((data ^ e.value) & e.mask) != 0)
-      fail($sformatf("STATUS is %04h, expected %04h under mask %04h", data[15:0], e.value[15:0], e.mask[15:0]));
+      fail($sformatf("STATUS is %05h, expected %05h under mask %05h", data[19:0], e.value[19:0], e.mask[19:0]));
   endtask
 
   // result port receiver
@@ -756,7 +798,7 @@ module roubaix_tia_tb;
     result_bytes = 0;
     in_burst = 0;
     step_changes.delete();
-    step_changes.push_back('{release_cycle - 1, release_cycle + 8, CHIP_STEP_RESET});
+    step_changes.push_back('{release_cycle + 4, release_cycle + 4, CHIP_STEP_RESET});
     res_rises = 0;
     for (int g = 0; g < 4; g++) begin
       ring_high_known[g] = 1;
@@ -908,9 +950,9 @@ module roubaix_tia_tb;
     bit high_bits;
     if (!model.settle(g, epoch))
       return;
-    expected = model.epochs[g][epoch].anchor;
-    if (exact_given && expected != exact)
-      stimulus_error($sformatf("group %0d: the model gives anchor %0d, the case expects %0d", g, expected, exact));
+    expected = model.anchor_shown(g, epoch);
+    if (exact_given && model.epochs[g][epoch].anchor != exact)
+      stimulus_error($sformatf("group %0d: the model gives anchor %0d, the case expects %0d", g, model.epochs[g][epoch].anchor, exact));
     high_bits = expected[39:32] != 0;
     for (int e = 0; e < epoch; e++)
       if (model.epochs[g][e].anchor_known && model.epochs[g][e].anchor[39:32] != 0)
@@ -926,14 +968,239 @@ module roubaix_tia_tb;
       high_word = {24'd0, expected[39:32]};
     end
     value = {high_word[7:0], low_word};
-    earlier_value = epoch == 0 && value == 0;
-    for (int e = 0; e < epoch; e++)
-      if (model.epochs[g][e].anchor_known && value == model.epochs[g][e].anchor)
-        earlier_value = 1;
+    earlier_value = model.earlier_base(g, epoch, value);
     if (value == expected)
       model.epochs[g][epoch].anchor_read = 1;
     else if (!earlier_value)
       fail($sformatf("group %0d ANCHOR is %0d, expected %0d (proposal %0d)", g, value, expected, model.epochs[g][epoch].proposal));
+  endtask
+
+  // The proposal of a start that the next start replaces in ANCHOR[g] within a microsecond.
+  // The clock starts after_ns before the read of ANCHOR_LO[g] is issued at bit 15 of its
+  // frame, and ANCHOR_HI[g] is taken from the chip time bounds.
+  bit proposal_started;
+
+  task automatic do_start_reading_proposal(int g, real after_ns);
+    bit [31:0] low_word;
+    bit error;
+    int epoch;
+    longint start;
+    time_ps_t lower;
+    time_ps_t upper;
+    time_ps_t known;
+    time_ps_t anchor;
+    fork
+      spi_read(anchor_lo_address(g), low_word, error);
+      begin
+        wait (spi_request == 1);
+        wait_ns(50.0 + 15.0 * 2.0 * SPI_HALF_NS - after_ns);
+        start_clock(g);
+        epoch = model.current_epoch(g);
+        proposal_started = 1;
+      end
+    join
+    if (error)
+      fail($sformatf("read of ANCHOR_LO[%0d] gave the error status", g));
+    if (epoch < 0 || epoch >= model.epochs[g].size() || model.epochs[g][epoch].start_time > spi_read_time) begin
+      stimulus_error($sformatf("the proposal of group %0d was read before its start", g));
+      return;
+    end
+    if (epoch + 1 < model.epochs[g].size() && model.epochs[g][epoch + 1].start_time < spi_read_time + 100.0) begin
+      stimulus_error($sformatf("the proposal of group %0d was read after its next start", g));
+      return;
+    end
+    start = model.epochs[g][epoch].start_cycle;
+    lower = chip_time_low(start - 2) + time_ps_t'(longint'($signed(model.offset[g])));
+    upper = chip_time_high(start + 40) + time_ps_t'(longint'($signed(model.offset[g])));
+    if (model.latest_known_time(known))
+      upper = latest(upper, known + 40'd100000);
+    if (lower[39:32] != upper[39:32]) begin
+      stimulus_error($sformatf("the proposal of group %0d was read early with its upper bits unknown", g));
+      return;
+    end
+    anchor = {lower[39:32], low_word};
+    model.set_proposal(g, epoch, anchor);
+    $display("group %0d start %0d: proposal %0d read %0.1f ns after the start", g, epoch, anchor,
+             spi_read_time - model.epochs[g][epoch].start_time);
+    if (earlier(anchor, lower) || earlier(upper, anchor))
+      fail($sformatf("anchor of group %0d is %0d, outside %0d to %0d", g, anchor, lower, upper));
+  endtask
+
+  // BASE_COUNT once the group's latest markers have been taken: the chip's count of the
+  // marker cycle, from which the bench maps the chip's counts to its own cycles.
+  task automatic do_read_base(int g);
+    bit [31:0] low_word;
+    bit [31:0] high_word;
+    bit [31:0] fraction;
+    bit error;
+    int epoch;
+    time_ps_t expected;
+    realtime start;
+    epoch = model.marker_epoch(g, model.current_epoch(g));
+    if (epoch < 0 || !model.settle(g, epoch)) begin
+      stimulus_error($sformatf("base count of group %0d wanted before its anchor is known", g));
+      return;
+    end
+    expected = model.anchor_shown(g, epoch);
+    start = $realtime;
+    low_word = ~expected[31:0];
+    while (low_word != expected[31:0] && $realtime - start < 80_000.0)
+      spi_read(group_address(g, GREG_ANCHOR_LO), low_word, error);
+    if (low_word != expected[31:0]) begin
+      fail($sformatf("group %0d ANCHOR_LO is %08h, not %08h of its latest start, 80 us after", g, low_word, expected[31:0]));
+      return;
+    end
+    model.epochs[g][epoch].anchor_read = 1;
+    spi_read(group_address(g, GREG_BASE_COUNT_LO), low_word, error);
+    spi_read(group_address(g, GREG_BASE_COUNT_HI), high_word, error);
+    spi_read(group_address(g, GREG_ANCHOR_FRACTION), fraction, error);
+    if (high_word[31:16] != 0 || fraction[31:8] != 0)
+      fail($sformatf("group %0d BASE_COUNT_HI %08h or ANCHOR_FRACTION %08h has bits above its field", g, high_word, fraction));
+    if (model.epochs[g][epoch].rebases.size() == 0) begin
+      if (fraction != 0)
+        fail($sformatf("group %0d ANCHOR_FRACTION is %0d after a marker", g, fraction));
+      model.set_marker_count(g, epoch, longint'({high_word[15:0], low_word}));
+      $display("group %0d start %0d: marker cycle %0d has count %0d", g, epoch, model.epochs[g][epoch].cycle_k0,
+               model.epochs[g][epoch].count_k0);
+    end else begin
+      time_ps_t at;
+      bit [7:0] shown_fraction;
+      longint count;
+      bit count_known;
+      void'(model.group_base(g, at, shown_fraction, count, count_known));
+      if (count_known && ({high_word[15:0], low_word} != count[47:0] || fraction[7:0] != shown_fraction))
+        fail($sformatf("group %0d BASE_COUNT %0d and ANCHOR_FRACTION %0d, expected %0d and %0d", g, {high_word[15:0], low_word},
+                       fraction, count, shown_fraction));
+    end
+  endtask
+
+  // Waits for the period change to end in STATUS, then takes C_s from BASE_COUNT and checks
+  // the time base that ANCHOR and ANCHOR_FRACTION show against the exact token value.
+  longint rebase_write_cycle[4];
+
+  task automatic do_finish_rebase(int g);
+    bit [31:0] status;
+    bit [31:0] low_word;
+    bit [31:0] high_word;
+    bit [31:0] fraction;
+    bit error;
+    realtime start;
+    longint count;
+    longint cycle;
+    string problem;
+    time_ps_t at;
+    bit [7:0] expected_fraction;
+    longint expected_count;
+    bit count_known;
+    start = $realtime;
+    status = 32'h8;
+    while (status[3] && $realtime - start < 100_000.0)
+      spi_read(group_address(g, GREG_STATUS), status, error);
+    if (status[3]) begin
+      fail($sformatf("group %0d still shows a period change pending 100 us after the write", g));
+      return;
+    end
+    spi_read(group_address(g, GREG_BASE_COUNT_LO), low_word, error);
+    spi_read(group_address(g, GREG_BASE_COUNT_HI), high_word, error);
+    count = longint'({high_word[15:0], low_word});
+    if (bench_fault("rebase_count"))
+      count++;
+    problem = model.finish_rebase(g, count, cycle);
+    if (problem != "") begin
+      fail($sformatf("group %0d after its period change: %s", g, problem));
+      return;
+    end
+    $display("group %0d switched PERIOD at count %0d, capture cycle %0d, %0d cycles after the cycle of the write",
+             g, count, cycle, cycle - rebase_write_cycle[g]);
+    if (cycle < rebase_write_cycle[g] - 2 || cycle > rebase_write_cycle[g] + 6)
+      fail($sformatf("group %0d switched PERIOD in capture cycle %0d, the write was issued in cycle %0d", g, cycle, rebase_write_cycle[g]));
+    void'(model.group_base(g, at, expected_fraction, expected_count, count_known));
+    spi_read(group_address(g, GREG_ANCHOR_LO), low_word, error);
+    spi_read(group_address(g, GREG_ANCHOR_HI), high_word, error);
+    spi_read(group_address(g, GREG_ANCHOR_FRACTION), fraction, error);
+    if ({high_word, low_word} != {24'd0, at} || fraction != {24'd0, expected_fraction})
+      fail($sformatf("group %0d time base after its period change is %0d + %0d/256 ps, expected %0d + %0d/256", g,
+                     {high_word[7:0], low_word}, fraction, at, expected_fraction));
+    model.epochs[g][model.current_epoch(g)].anchor_read = 1;
+  endtask
+
+  // A snapshot as software takes it: chip time and the published counts at one core_clk edge.
+  time_ps_t snapshot_time;
+  longint snapshot_count[4];
+  longint snapshot_cycle[4];
+  realtime snapshot_at;
+
+  // Capture cycle in progress at a time, in the group's current run.
+  function automatic longint cycle_at(int g, realtime at);
+    return run_first_cycle[g] + longint'($floor((at - run_start_time[g]) / (2.0 * cap_half_ns[g])));
+  endfunction
+
+  int snapshots_taken;
+
+  task automatic do_take_snapshot(bit [3:0] groups);
+    bit [31:0] low_word;
+    bit [31:0] high_word;
+    bit error;
+    longint write_cycle;
+    realtime write_time;
+    longint cycles;
+    longint snapshot_edge;
+    do_spi_write(REG_SNAPSHOT, random32());
+    snapshots_taken++;
+    write_cycle = spi_write_cycle;
+    write_time = spi_write_time;
+    spi_read(REG_SNAP_TIME_LO, low_word, error);
+    if (chance(30)) begin
+      spi_read(REG_SNAP_TIME_HI, high_word, error);
+      if (high_word[31:8] != 0)
+        fail($sformatf("SNAP_TIME_HI is %08h, above its 8 bits", high_word));
+    end else begin
+      high_word = 32'(chip_time_low(write_cycle) >> 32);
+    end
+    snapshot_time = {high_word[7:0], low_word};
+    if (earlier(snapshot_time, chip_time_low(write_cycle)) || earlier(chip_time_high(write_cycle + 24), snapshot_time))
+      fail($sformatf("SNAP_TIME is %0d, the write was issued in core cycle %0d, at chip time %0d", snapshot_time, write_cycle,
+                     chip_time_low(write_cycle)));
+
+    // the core_clk edge of the snapshot, from chip time while CHIP_STEP has its reset value
+    snapshot_edge = longint'($ceil(real'(snapshot_time) * 65536.0 / real'(CHIP_STEP_RESET) - 0.000001));
+    snapshot_at = origin_time + real'(snapshot_edge) * core_period_ns;
+    spi_read(REG_SNAP_CYCLES, low_word, error);
+    cycles = longint'(low_word);
+    if (cycles < write_cycle - release_cycle - 4 || cycles > write_cycle - release_cycle - 4 + 24)
+      fail($sformatf("SNAP_CYCLES is %0d, the snapshot was written in core cycle %0d after chip time started", cycles,
+                     write_cycle - release_cycle - 4));
+    if (step_changes.size() == 1 && (cycles < snapshot_edge - 4 || cycles > snapshot_edge + 4))
+      fail($sformatf("SNAP_CYCLES is %0d, SNAP_TIME %0d is chip time at cycle %0d", cycles, snapshot_time, snapshot_edge));
+
+    for (int g = 0; g < 4; g++) begin
+      int epoch;
+      longint latency;
+      if (!groups[g])
+        continue;
+      spi_read(group_address(g, GREG_SNAP_COUNT_LO), low_word, error);
+      spi_read(group_address(g, GREG_SNAP_COUNT_HI), high_word, error);
+      if (high_word[31:16] != 0)
+        fail($sformatf("group %0d SNAP_COUNT_HI is %08h, above its 16 bits", g, high_word));
+      snapshot_count[g] = longint'({high_word[15:0], low_word});
+      if (bench_fault("snap_count"))
+        snapshot_count[g] += snapshots_taken;
+      epoch = model.marker_epoch(g, model.current_epoch(g));
+      if (epoch < 0 || !model.epochs[g][epoch].count_known || epoch != model.current_epoch(g))
+        continue;
+      snapshot_cycle[g] = model.epochs[g][epoch].cycle_k0 + (snapshot_count[g] - model.epochs[g][epoch].count_k0);
+      $display("group %0d SNAP_COUNT %0d is the count of capture cycle %0d, against cycle %0d at the snapshot", g, snapshot_count[g],
+               snapshot_cycle[g], cap_running[g] ? cycle_at(g, snapshot_at) : cap_cycle[g]);
+      if (cap_running[g] && step_changes.size() == 1) begin
+        latency = cycle_at(g, snapshot_at) - snapshot_cycle[g];
+        if (latency < 0 || latency > 4)
+          fail($sformatf("group %0d SNAP_COUNT is the count of capture cycle %0d, %0d cycles before the cycle of the snapshot",
+                         g, snapshot_cycle[g], latency));
+      end else if (!cap_running[g] && (snapshot_cycle[g] < cap_cycle[g] - 2 || snapshot_cycle[g] > cap_cycle[g] + 1)) begin
+        fail($sformatf("group %0d stopped after capture cycle %0d, but SNAP_COUNT is the count of cycle %0d", g, cap_cycle[g],
+                       snapshot_cycle[g]));
+      end
+    end
   endtask
 
   // Anchors in use that were not yet taken when read, once quiet.
@@ -948,9 +1215,9 @@ module roubaix_tia_tb;
         continue;
       spi_read(group_address(g, GREG_ANCHOR_LO), low_word, error);
       spi_read(group_address(g, GREG_ANCHOR_HI), high_word, error);
-      if ({high_word[7:0], low_word} != model.epochs[g][epoch].anchor)
+      if ({high_word[7:0], low_word} != model.anchor_shown(g, epoch))
         fail($sformatf("group %0d ANCHOR is %0d once quiet, expected %0d (proposal %0d)", g, {high_word[7:0], low_word},
-                       model.epochs[g][epoch].anchor, model.epochs[g][epoch].proposal));
+                       model.anchor_shown(g, epoch), model.epochs[g][epoch].proposal));
       model.epochs[g][epoch].anchor_read = 1;
     end
   endtask
@@ -1204,6 +1471,10 @@ module roubaix_tia_tb;
   localparam int COMMAND_RING_READ = 10;
   localparam int COMMAND_CHIP_TIME = 11;
   localparam int COMMAND_SNAPSHOT = 12;
+  localparam int COMMAND_PROPOSAL = 13;
+  localparam int COMMAND_BASE = 14;
+  localparam int COMMAND_REBASE = 15;
+  localparam int COMMAND_TAKE_SNAPSHOT = 16;
 
   int command;
   bit command_claimed;
@@ -1219,7 +1490,6 @@ module roubaix_tia_tb;
   time_ps_t command_exact;
   bit command_in_use_given;
   time_ps_t command_in_use;
-  longint command_cycle;
   string command_label;
   bit [31:0] command_result;
 
@@ -1252,7 +1522,11 @@ module roubaix_tia_tb;
         COMMAND_RESET: do_apply_reset(command_number, command_rule);
         COMMAND_RING_READ: do_ring_read(command_group, command_pin, command_number, command_flag, command_other_flag, command_label);
         COMMAND_CHIP_TIME: do_check_chip_time();
-        COMMAND_SNAPSHOT: do_check_snapshot(command_cycle);
+        COMMAND_SNAPSHOT: do_check_snapshot();
+        COMMAND_PROPOSAL: do_start_reading_proposal(command_group, command_timeout);
+        COMMAND_BASE: do_read_base(command_group);
+        COMMAND_REBASE: do_finish_rebase(command_group);
+        COMMAND_TAKE_SNAPSHOT: do_take_snapshot(command_address[3:0]);
         default: fail($sformatf("unknown bench command %0d", command));
       endcase
       command = 0;
@@ -1347,10 +1621,41 @@ module roubaix_tia_tb;
     run_command(COMMAND_CHIP_TIME);
   endtask
 
-  task automatic check_snapshot(longint write_cycle);
+  task automatic check_snapshot();
     claim_commands();
-    command_cycle = write_cycle;
     run_command(COMMAND_SNAPSHOT);
+  endtask
+
+  // Starts the group's clock with a read of its proposal under way, and returns once it runs.
+  task automatic start_reading_proposal(int g, real after_ns = 200.0);
+    proposal_started = 0;
+    fork
+      begin
+        claim_commands();
+        command_group = g;
+        command_timeout = after_ns;
+        run_command(COMMAND_PROPOSAL);
+      end
+    join_none
+    wait (proposal_started == 1);
+  endtask
+
+  task automatic read_base(int g);
+    claim_commands();
+    command_group = g;
+    run_command(COMMAND_BASE);
+  endtask
+
+  task automatic finish_rebase(int g);
+    claim_commands();
+    command_group = g;
+    run_command(COMMAND_REBASE);
+  endtask
+
+  task automatic take_snapshot(bit [3:0] groups);
+    claim_commands();
+    command_address = {9'd0, groups};
+    run_command(COMMAND_TAKE_SNAPSHOT);
   endtask
 
   // tests
@@ -1380,8 +1685,14 @@ module roubaix_tia_tb;
     random_data_when_idle = 1;
     queue_drop_kept = 0;
     queue_drop_tolerance = 0;
+    snapshots_taken = 0;
+    proposal_started = 0;
+    origin_time = 0.0;
     for (int g = 0; g < 4; g++) begin
       timing_write_allowed[g] = 0;
+      run_epoch[g] = -1;
+      rebase_write_cycle[g] = 0;
+      still_count_known[g] = 0;
       cap_request[g] = 0;
       cap_running[g] = 0;
       cap_cycle[g] = 0;
@@ -1398,7 +1709,7 @@ module roubaix_tia_tb;
     model = new();
     release_cycle = 0;
     res_rises = 0;
-    step_changes.push_back('{-1, 8, CHIP_STEP_RESET});
+    step_changes.push_back('{4, 4, CHIP_STEP_RESET});
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1406,6 +1717,10 @@ module roubaix_tia_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 7.272;
+    if (!$value$plusargs("bench_fault=%s", bench_fault_name))
+      bench_fault_name = "";
+    else
+      $display("bench fault %s: this run is expected to fail", bench_fault_name);
     rng = new(seed);
     bench_verdict = new(MAX_ERRORS);
     bench_verdict.test = test_name;

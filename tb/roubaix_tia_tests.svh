@@ -129,9 +129,9 @@
     released_before = model.edge_count;
     checkpoint("sustained workload", BANK_DROPS, 80.0, 1);
     for (int i = 0; i < 2; i++)
-      if (longint'(snap_cycles[i]) < snap_cycle[i] - release_cycle - 4 || longint'(snap_cycles[i]) > snap_cycle[i] - release_cycle + 24)
-        fail($sformatf("SNAP_CYCLES %0d is %0d, the write was issued in core cycle %0d after reset", i, snap_cycles[i],
-                       snap_cycle[i] - release_cycle));
+      if (longint'(snap_cycles[i]) < snap_cycle[i] - release_cycle - 4 || longint'(snap_cycles[i]) > snap_cycle[i] - release_cycle - 4 + 24)
+        fail($sformatf("SNAP_CYCLES %0d is %0d, the write was issued in core cycle %0d after chip time started", i, snap_cycles[i],
+                       snap_cycle[i] - release_cycle - 4));
     check_backlog(snap_time[0], snap_time[1], snap_edges[0] - released_before, snap_edges[1] - released_before);
     per_kcycle = 1000.0 * real'(snap_edges[1] - snap_edges[0]) / real'(snap_cycles[1] - snap_cycles[0]);
     $display("FIGURE edges_per_kcycle %0.1f", per_kcycle);
@@ -530,18 +530,22 @@
 
   task automatic test_overflow();
     realtime burst_start;
+    realtime written;
     bit [31:0] data;
     bit error;
     int dropped;
     longint c;
 
-    // group 1 runs 12 us behind the others, so nothing of group 0 leaves meanwhile
+    // Group 1 runs 16 us behind the others, so nothing of group 0 leaves meanwhile. Group 0's
+    // PERIOD has a fraction, so that a rebase leaves one in its anchor.
     apply_reset(random_range(8, 16));
-    spi_write(offset_address(1), -32'sd12_000_000);
+    spi_write(offset_address(1), -32'sd16_000_000);
+    spi_write(group_address(0, GREG_PERIOD), PERIOD_RESET + 3);
     set_ctrl(4'hF, 1, 0, 1);
     start_groups(4'hF);
     for (int g = 0; g < 4; g++)
       read_anchor(g, ANCHOR_CHIP);
+    read_base(0);
 
     // 320 edges on each pin into FIFOs of 256 that are not drained. The trace of both
     // bursts overfills the banks.
@@ -549,6 +553,20 @@
     c = next_cycle(0, 4);
     void'(put_burst(0, 0, c, 320));
     void'(put_burst(0, 1, c, 320));
+
+    // PERIOD written while the FIFOs hold words from before the switch count, which keeps
+    // the change pending for about 16 us. The same value again keeps every time as it was.
+    // A second write meanwhile is refused with cfg_err and has no effect.
+    wait_ns(1000.0);
+    spi_write(group_address(0, GREG_PERIOD), PERIOD_RESET + 3);
+    written = spi_write_time;
+    spi_write(group_address(0, GREG_PERIOD), PERIOD_RESET + 40);
+    spi_read(group_address(0, GREG_STATUS), data, error);
+    $display("group 0 STATUS %02h %0.1f ns after its PERIOD write", data[7:0], spi_read_time - written);
+    if (!data[3])
+      fail($sformatf("group 0 STATUS bit 3 is 0 while its period change waits behind a full FIFO (STATUS %08h)", data));
+    model.rebase_unsettled(0);
+    check(group_address(0, GREG_PERIOD));
     wait_planned_out();
     wait_ns(300.0);
     spi_read(group_address(0, GREG_OVERFLOW_COUNT), data, error);
@@ -563,6 +581,7 @@
     check(group_address(0, GREG_STATUS));
     spi_write(group_address(0, GREG_STATUS), 32'h0000_0001);
     check(group_address(0, GREG_STATUS));
+    finish_rebase(0);
     checkpoint("FIFO overflow on both pins", BANK_DROPS, 80.0);
     check_group_counters(0);
 
@@ -676,7 +695,7 @@
 
     apply_reset(random_range(8, 16));
     find_windows();
-    spi_write(REG_CHIP_STEP, {16'(random32()), 16'hFFFF});
+    spi_write(REG_CHIP_STEP, random32() | 32'h8000_0000);
 
     // values after reset
     check(REG_ID);
@@ -698,13 +717,17 @@
     check(window_bound_address(p ^ 3, random_range(0, WINDOW_SLOTS - 1)));
     for (int r = 0; r <= GREG_ANCHOR_LO; r += 2)
       check(group_address(g, r));
+    for (int r = GREG_SNAP_COUNT_LO; r <= GREG_BASE_COUNT_HI; r++)
+      check(group_address(g ^ 3, r));
+    check(REG_SNAP_TIME_LO);
+    check(REG_SNAP_TIME_HI);
     check(group_address(g ^ 1, GREG_BIN));
     check(group_address(g ^ 2, GREG_RING_INDEX));
     check(REG_CHIP_STEP);
     check_chip_time();
 
     // Chip time back at its usual rate, so that anchors follow the groups' own time again.
-    spi_write(REG_CHIP_STEP, {16'(random32()), CHIP_STEP_RESET});
+    spi_write(REG_CHIP_STEP, CHIP_STEP_RESET);
 
     // writes read back
     rw_addresses = '{offset_address(3), ref_address(2), window_ctrl_address(5, model.windows - 1), window_bound_address(6, model.windows - 1),
@@ -723,12 +746,14 @@
     spi_write(REG_ID, random32());
     spi_write(group_address(1, GREG_EDGE_COUNT0), random32());
     spi_write(group_address(3, GREG_ANCHOR_HI), random32());
+    spi_write(group_address(1, GREG_BASE_COUNT_LO), random32());
+    spi_write(group_address(0, GREG_ANCHOR_FRACTION), random32());
+    spi_write(REG_SNAP_TIME_HI, random32());
 
     // unused addresses
-    check(13'h00E);
     check(13'h01C);
     check(13'h180);
-    check(group_address(1, 'h00E));
+    check(group_address(1, 'h013));
     spi_write(group_address(2, 'h0FF), random32());
 
     // frames cut short perform no write
@@ -740,11 +765,13 @@
     check(REG_ID);
     check(group_address(1, GREG_EDGE_COUNT0));
     check(group_address(3, GREG_ANCHOR_HI));
+    check(group_address(1, GREG_BASE_COUNT_LO));
+    check(group_address(0, GREG_ANCHOR_FRACTION));
+    check(REG_SNAP_TIME_HI);
 
     // snapshot with nothing moving
-    spi_write(REG_SNAPSHOT, random32());
-    c = spi_write_cycle;
-    check_snapshot(c);
+    take_snapshot(4'b0101);
+    check_snapshot();
 
     // a group that never started answers for its registers but not for its ring
     spi_write(group_address(2, GREG_WIDTH_MAX1), 32'h0001_2345);
@@ -757,6 +784,7 @@
     start_clock(2);
     read_anchor(0);
     read_anchor(2);
+    read_base(2);
     c = next_cycle(2, 4);
     for (int i = 0; i < 6; i++) begin
       put_toggle(2, 0, c + 2 * i, random_range(0, 63));
@@ -765,10 +793,14 @@
     checkpoint("group 2 running", NO_DROPS);
     check_ring(4, 1);
 
-    // stopped and gated
+    // stopped and gated, with its count still in two snapshots
     stop_clock(2);
     wait_stopped(2);
     wait_ns(1000.0);
+    for (int i = 0; i < 2; i++) begin
+      take_snapshot(4'b0100);
+      check_snapshot();
+    end
     entry = (model.ring_index[4] + RING_ENTRIES - 1) % RING_ENTRIES;
     ring_read(2, 0, entry, 1, 0, "group 2 stopped and drained");
     spi_write(group_address(2, GREG_WIDTH_MIN1), 32'h0000_4E20);
@@ -887,21 +919,33 @@
     check(group_address(0, GREG_RING_INDEX));
 
     // snapshot and counters
-    spi_write(REG_SNAPSHOT, random32());
-    check_snapshot(spi_write_cycle);
+    take_snapshot(4'b0101);
+    check_snapshot();
     check_chip_time();
     check(REG_RESTART_COUNT);
   endtask
 
-  task automatic do_check_snapshot(longint write_cycle);
+  // After take_snapshot with nothing moving: the edges, and the counts of groups whose clocks
+  // have not run since the snapshot before.
+  bit still_count_known[4];
+  longint still_count[4];
+  longint still_cap_cycle[4];
+
+  task automatic do_check_snapshot();
     bit [31:0] data;
     bit error;
     spi_read(REG_SNAP_EDGES, data, error);
     if (data != model.edge_count)
       fail($sformatf("SNAP_EDGES is %0d with nothing moving, EDGE_COUNT is %0d", data, model.edge_count));
-    spi_read(REG_SNAP_CYCLES, data, error);
-    if (longint'(data) < write_cycle - release_cycle - 4 || longint'(data) > write_cycle - release_cycle + 24)
-      fail($sformatf("SNAP_CYCLES is %0d, the snapshot was written in core cycle %0d after reset", data, write_cycle - release_cycle));
+    for (int g = 0; g < 4; g++) begin
+      if (cap_running[g])
+        continue;
+      if (still_count_known[g] && still_cap_cycle[g] == cap_cycle[g] && still_count[g] != snapshot_count[g])
+        fail($sformatf("group %0d SNAP_COUNT moved from %0d to %0d while its clock was stopped", g, still_count[g], snapshot_count[g]));
+      still_count_known[g] = 1;
+      still_count[g] = snapshot_count[g];
+      still_cap_cycle[g] = cap_cycle[g];
+    end
   endtask
 
   // resets
@@ -1278,6 +1322,40 @@
     read_anchor(3, ANCHOR_RANGE, 0, 1, last + 1);
     checkpoint("restart with edges waiting in the top", NO_DROPS, 80.0, 1);
     check(REG_RESTART_COUNT);
+
+    // Starts whose runs of one and of two capture cycles end before the capture reset
+    // releases, so that they write no marker. Each pushes its proposal, which ANCHOR[1]
+    // shows, and the next start replaces it in the queue. That start's run is timed from
+    // its own proposal and the floor of the run with edges before the short one.
+    for (int length = 1; length <= 2; length++) begin
+      time_ps_t short_proposal;
+      int short_epoch;
+      c = next_cycle(1, 4);
+      void'(put_burst(1, 0, c, 6));
+      void'(put_burst(1, 1, c + 1, 6));
+      stop_clock_after(1, c + 10);
+      wait_stopped(1);
+      wait_ns(32.0 * core_period_ns + 0.01);
+      start_clock(1);
+      stop_clock_after(1, run_first_cycle[1] + length - 1);
+      wait_stopped(1);
+      short_epoch = model.current_epoch(1);
+      read_anchor(1);
+      short_proposal = model.epochs[1][short_epoch].proposal;
+      wait_ns(32.0 * core_period_ns + 0.01);
+      start_clock(1);
+      void'(put_burst(1, 0, first_allowed[1], 4));
+      void'(put_burst(1, 1, first_allowed[1] + 2, 4));
+      read_anchor(1);
+      if (bench_fault("short_start")) begin
+        model.set_proposal(1, model.current_epoch(1), short_proposal);
+        model.epochs[1][model.current_epoch(1)].anchor_known = 0;
+      end
+      checkpoint($sformatf("restart after a run of %0d capture cycles without a marker", length), NO_DROPS);
+      $display("group 1: proposal %0d of the start without a marker, %0d of the restart, anchor in use %0d", short_proposal,
+               model.epochs[1][short_epoch + 1].proposal, model.epochs[1][short_epoch + 1].anchor);
+    end
+    check(REG_RESTART_COUNT);
   endtask
 
   // Waits until chip time lies the given ps into a span of 2^24 ps in which its bit 24 is 0.
@@ -1300,10 +1378,11 @@
       fail($sformatf("EDGE_COUNT is %0d at %0.1f ns, expected %0d to %0d while the other groups stream", count, at, low, high));
   endtask
 
-  // A second restart of group 0 while the markers of its first restart still wait behind
-  // a backlog of all eight pins. The first run is timed with the later proposal. Pin 0
-  // is its own reference, with a hold window on rising edges that every one of them
-  // violates, so its records show the order and times of its edges across both restarts.
+  // Two restarts of group 0 within about 120 core cycles, while the markers of the first
+  // still wait behind a backlog of all eight pins. Each run must be timed with its own
+  // proposal from the group's anchor queue. Pins 0 and 1 are their own references, with
+  // hold windows on rising edges that every one of them violates, so their records show
+  // the order and times of their edges across both restarts.
   task automatic test_queued();
     longint base[4];
     longint c;
@@ -1312,8 +1391,10 @@
     bit error;
 
     bring_up(4'hF, 0, 0, 1, 0);
-    spi_write(ref_address(0), 0);
-    configure_window(0, 0, 1, 1, 2'b01, 2'b11, 24'hFF_FFFF);
+    for (int pin = 0; pin < 2; pin++) begin
+      spi_write(ref_address(pin), pin);
+      configure_window(pin, 0, 1, 1, 2'b01, 2'b11, 24'hFF_FFFF);
+    end
     for (int g = 0; g < 4; g++)
       base[g] = next_cycle(g, 6);
     for (int g = 0; g < 4; g++)
@@ -1323,8 +1404,9 @@
     wait_stopped(0);
     wait_ns(32.0 * core_period_ns + 0.01);
 
-    // a run of 20 capture cycles with an edge in cycle 15
-    start_clock(0);
+    // A run of 20 capture cycles with an edge in cycle 15. ANCHOR[0] shows the newest
+    // proposal, so this start's is read in the run, before the next start pushes its own.
+    start_reading_proposal(0);
     first = model.current_epoch(0);
     c = run_first_cycle[0];
     put_edge(0, 0, c + 14, 1, random_range(0, 63));
@@ -1332,21 +1414,27 @@
     wait_stopped(0);
     wait_ns(32.0 * core_period_ns + 0.01);
 
-    // the second restart, with an edge in cycle 6
+    // the second restart, with edges from cycle 6
     start_clock(0);
-    model.overtake(0, first);
+    if (bench_fault("overtake"))
+      model.overtake(0, first);
+    $display("group 0 restarted %0d core cycles after the first restart", model.epochs[0][first + 1].start_cycle - model.epochs[0][first].start_cycle);
     put_edge(0, 0, run_first_cycle[0] + 5, 1, random_range(0, 63));
+    void'(put_burst(0, 1, run_first_cycle[0] + 5, 4));
     spi_read(group_address(0, GREG_EDGE_COUNT0), data, error);
     $display("pin 0 had normalized %0d of its 256 burst edges %0.1f ns after the second restart", data, spi_read_time - run_start_time[0]);
     if (data >= 256)
       stimulus_error("the markers of the first restart were no longer queued at the second");
+    model.held_at_next_start(0, first);
     read_anchor(0);
     checkpoint("second restart behind a backlog", NO_DROPS, 80.0, 1);
-    $display("group 0: proposal %0d at the second restart, anchors in use %0d and %0d (proposal of the first start not read)",
+    $display("group 0: proposals %0d and %0d, anchors in use %0d and %0d", model.epochs[0][first].proposal,
              model.epochs[0][first + 1].proposal, model.epochs[0][first].anchor, model.epochs[0][first + 1].anchor);
     check_ring(0, 3);
+    check_ring(1, 2);
     check_group_counters(0);
     check(REG_RESTART_COUNT);
+    check_status();
 
     // Restarts with pin 0's last edge held in its normalizer. Group 0 runs 4 us ahead of the
     // others, so its edges wait in merge4. Pin 1's ten edges take the group's eight credits
@@ -1398,9 +1486,11 @@
   endtask
 
   // First capture cycle of group g from first on whose rising edge comes exactly two core
-  // clock rises after the one before it, with both edges clear of a core edge.
+  // clock rises after the one before it, with both edges clear of a core edge. The phase
+  // of such a pair moves by about 0.1% of a core cycle per capture cycle, so one that is
+  // too close to a core edge can take 200 cycles to leave it.
   function automatic longint close_pair(int g, longint first);
-    for (longint x = first; x < first + 16; x++) begin
+    for (longint x = first; x < first + 256; x++) begin
       real previous;
       real current;
       previous = (rise_time_of(g, x - 1) - core_period_ns / 2.0) / core_period_ns;
@@ -1422,6 +1512,7 @@
   task automatic test_align();
     shared_edge_t shared[$];
     int worst;
+    real rate_error;
 
     apply_reset(random_range(8, 16));
     program_periods();
@@ -1481,16 +1572,23 @@
                  model.epochs[g][e].anchor, model.epochs[g][e].start_time + 4.0 * cap_half_ns[g] - reset_release_time,
                  longint'(model.epochs[g][e].anchor) - longint'((model.epochs[g][e].start_time + 4.0 * cap_half_ns[g] - reset_release_time) * 1000.0));
 
+    // Chip time counts CHIP_STEP, 137.5 MHz, per cycle of the bench's core clock, which runs
+    // at the period it is given, so each anchor carries chip time's rate error since reset.
+    // That part is taken out of each gap.
+    rate_error = real'(model.chip_step) / 65536.0 / (1000.0 * core_period_ns) - 1.0;
     worst = 0;
     foreach (shared[i]) begin
       time_ps_t at[4];
+      real start[4];
       for (int g = 0; g < 4; g++)
         foreach (model.released[j])
-          if (model.released[j].chip_pin == 2 * g && model.released[j].cycle == shared[i].cycle[g])
+          if (model.released[j].chip_pin == 2 * g && model.released[j].cycle == shared[i].cycle[g]) begin
             at[g] = model.released[j].at;
+            start[g] = model.epochs[g][model.released[j].epoch].start_time;
+          end
       for (int g = 1; g < 4; g++) begin
         int gap;
-        gap = int'($signed(at[g] - at[0]));
+        gap = int'($signed(at[g] - at[0])) - int'($rtoi(rate_error * 1000.0 * (start[g] - start[0])));
         if (gap < 0)
           gap = -gap;
         if (gap > worst)
@@ -1500,4 +1598,135 @@
     $display("alignment between groups after starts: largest gap %0d ps", worst);
     if (real'(worst) > 1000.0 * core_period_ns + 2.0 * 312.5 + 2.0)
       fail($sformatf("the same edge is timed %0d ps apart on two groups, more than one core cycle", worst));
+
+    drift_and_trim(2);
+  endtask
+
+  // Drift and trim at a scale that a short run shows: one capture clock 0.5% slower than
+  // its PERIOD register, fifty times the stated accuracy, and snapshots 40, 140 and 300 us
+  // after its start in place of 1, 10 and 100 ms. At each, software's own figures give the
+  // true period and the lag, and the first two trim PERIOD so that the lag returns toward
+  // zero over the next interval. The bench's own lag is the group's time at the
+  // snapshot's core_clk edge against chip time there.
+  localparam real DRIFT = 0.005;
+  localparam real LAG_BUDGET_NS = 1000.0;
+  localparam real COUNT_LATENCY = 2.5;
+
+  function automatic void plan_drift_traffic(ref longint planned_until[4], input realtime end_time);
+    for (int g = 0; g < 4; g++) begin
+      longint last;
+      last = cycle_at(g, end_time);
+      if (last <= planned_until[g])
+        continue;
+      for (int pin = 0; pin < 2; pin++)
+        void'(put_stream(g, pin, planned_until[g], int'(last - planned_until[g]), 1, 5));
+      planned_until[g] = last;
+    end
+  endfunction
+
+  task automatic drift_and_trim(int g);
+    real schedule_us[4] = '{0.0, 40.0, 140.0, 300.0};
+    longint planned_until[4];
+    realtime started;
+    int epoch;
+    bit [23:0] period;
+    real true_period;
+    real previous_time;
+    real previous_count;
+    real drift_ppm;
+    real worst_lag_ns;
+    real true_lag_ns;
+
+    stop_clock(g);
+    wait_stopped(g);
+    wait_ns(1500.0);
+    period = model.period[g];
+    cap_half_ns[g] = $floor(real'(period) / 256.0 * (1.0 + DRIFT) / 2.0 + 0.5) / 1000.0;
+    true_period = 2.0 * cap_half_ns[g] * real'(model.chip_step) / 65536.0 / core_period_ns;
+    start_clock(g);
+    started = $realtime;
+    epoch = model.current_epoch(g);
+    for (int h = 0; h < 4; h++)
+      planned_until[h] = next_cycle(h, 8);
+    plan_drift_traffic(planned_until, started + 60_000.0);
+    read_anchor(g, ANCHOR_CHIP);
+    read_base(g);
+    $display("group %0d runs %0.3f ns per capture cycle, %0.1f ps of chip time, against PERIOD %0.3f ps", g, 2.0 * cap_half_ns[g],
+             true_period, real'(period) / 256.0);
+
+    // The start is the first reference: time A at count k0.
+    previous_time = real'(model.epochs[g][epoch].anchor);
+    previous_count = real'(model.epochs[g][epoch].count_k0);
+    worst_lag_ns = 0.0;
+    drift_ppm = 0.0;
+    for (int step = 1; step < 4; step++) begin
+      time_ps_t base_time;
+      bit [7:0] fraction;
+      longint base_count;
+      bit count_known;
+      real count;
+      real group_time;
+      real lag;
+      real measured_period;
+      longint cycle;
+      real into_cycle;
+
+      plan_drift_traffic(planned_until, started + 1000.0 * (step < 3 ? schedule_us[step + 1] : schedule_us[step]) + 60_000.0);
+      wait_ns(started + 1000.0 * schedule_us[step] - $realtime);
+      take_snapshot(4'b0001 << g);
+
+      // software's figures, from SNAP_TIME, SNAP_COUNT and the time base in use
+      void'(model.group_base(g, base_time, fraction, base_count, count_known));
+      count = real'(snapshot_count[g]) + COUNT_LATENCY;
+      group_time = real'(base_time) + real'(fraction) / 256.0 + (count - real'(base_count)) * real'(model.period[g]) / 256.0;
+      lag = group_time - real'(snapshot_time);
+      measured_period = (real'(snapshot_time) - previous_time) / (count - previous_count);
+      if (step == 1)
+        drift_ppm = (measured_period / (real'(period) / 256.0) - 1.0) * 1.0e6;
+      if (lag < 0.0 ? -lag / 1000.0 > worst_lag_ns : lag / 1000.0 > worst_lag_ns)
+        worst_lag_ns = lag < 0.0 ? -lag / 1000.0 : lag / 1000.0;
+
+      // the bench's lag at the same core_clk edge
+      cycle = cycle_at(g, snapshot_at);
+      into_cycle = (snapshot_at - (run_start_time[g] + real'(cycle - run_first_cycle[g]) * 2.0 * cap_half_ns[g])) / (2.0 * cap_half_ns[g]);
+      true_lag_ns = (real'(model.time_of(g, epoch, cycle, 0)) + into_cycle * real'(model.period[g]) / 256.0 - real'(snapshot_time)) / 1000.0;
+      $display("snapshot %0d of group %0d: chip time %0d, count %0d (%0.2f cycles behind), period %0.2f ps measured against %0.2f true, lag %0.1f ns measured, %0.1f ns true",
+               step, g, snapshot_time, snapshot_count[g], (snapshot_at - rise_time_of(g, snapshot_cycle[g])) / (2.0 * cap_half_ns[g]),
+               measured_period, true_period, lag / 1000.0, true_lag_ns);
+      if (true_lag_ns > LAG_BUDGET_NS || true_lag_ns < -LAG_BUDGET_NS)
+        fail($sformatf("group %0d lags chip time by %0.1f ns at snapshot %0d, beyond the budget of %0.0f ns", g, -true_lag_ns, step, LAG_BUDGET_NS));
+      if (lag / 1000.0 - true_lag_ns > 40.0 || lag / 1000.0 - true_lag_ns < -40.0)
+        fail($sformatf("group %0d lag from its registers is %0.1f ns, the bench's own %0.1f ns", g, lag / 1000.0, true_lag_ns));
+      if (measured_period > true_period * (1.0 + 3.0 / (count - previous_count)) || measured_period < true_period * (1.0 - 3.0 / (count - previous_count)))
+        fail($sformatf("group %0d period measured as %0.3f ps over %0.0f cycles, the true one is %0.3f ps", g, measured_period,
+                       count - previous_count, true_period));
+
+      // The reads since the snapshot take a sixth of an interval here, so the lag and the
+      // counts of the next interval are taken from the write on. At millisecond intervals
+      // the difference vanishes. A dense stretch of edges on both pins surrounds the count
+      // at which the pins switch.
+      if (step < 3 && !bench_fault("no_trim")) begin
+        real next_counts;
+        real lag_at_write;
+        bit [23:0] trimmed;
+        realtime issue;
+        issue = $realtime + 50.0 + 55.0 * 2.0 * SPI_HALF_NS;
+        lag_at_write = lag + 1000.0 * (issue - snapshot_at) * (real'(model.period[g]) / 256.0 - measured_period) / measured_period;
+        next_counts = 1000.0 * (started + 1000.0 * schedule_us[step + 1] - issue) / measured_period;
+        trimmed = 24'($rtoi(256.0 * (measured_period - lag_at_write / next_counts) + 0.5));
+        for (longint k = cycle_at(g, issue - 300.0); k <= cycle_at(g, issue + 500.0); k++)
+          for (int pin = 0; pin < 2; pin++)
+            if (!plan[2 * g + pin].exists(k))
+              put_toggle(g, pin, k, random_range(0, 63));
+        spi_write(group_address(g, GREG_PERIOD), {8'(random32()), trimmed});
+        finish_rebase(g);
+        $display("group %0d PERIOD trimmed to %0.3f ps", g, real'(trimmed) / 256.0);
+      end
+      previous_time = real'(snapshot_time);
+      previous_count = count;
+    end
+    checkpoint("PERIOD trimmed while the group runs", NO_DROPS, 80.0, 1);
+    check_group_counters(g);
+    $display("FIGURE drift_ppm %0.0f", drift_ppm);
+    $display("FIGURE lag_ns %0.1f", worst_lag_ns);
   endtask
