@@ -39,6 +39,10 @@ step group_function signoff run signoff/tia_group.toml -j 4 --only lock,design,b
 step unit make unit
 step unit_bad_input make unit-bad
 
+# chip reset from a synchronizer that starts low, and its bad input
+step four_state_start make check-four-state-start
+step four_state_start_bad_input make check-four-state-start-bad
+
 # module proofs of mutants that the bench leaves, and their bad inputs
 step proofs make proofs
 step proofs_bad_input make proofs-bad

@@ -14,7 +14,7 @@ set run [netlist::open_run $argv]
 dict with run {}
 
 # probes: control outputs are judged, data outputs only noted
-set partition_control {ev_valid drained cfg_ack cfg_err st_overflow cap_toggle scan_out}
+set partition_control {ev_valid drained cfg_ack cfg_err st_overflow cap_toggle anchor_taken marker_gray scan_out}
 set partition_data {ev_time ev_pin ev_pol ev_width wm_time cfg_rdata}
 set probes {}
 if {$level eq "tia_group"} {

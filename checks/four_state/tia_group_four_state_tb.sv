@@ -28,6 +28,8 @@ module tia_group_four_state_tb;
   logic [1:0]            ev_width;
   logic [39:0]           wm_time;
   logic                  cap_toggle;
+  logic                  anchor_taken;
+  logic [2:0]            marker_gray;
   logic                  drained;
   logic [1:0]            st_overflow;
   logic                  cfg_ack;
@@ -51,6 +53,10 @@ module tia_group_four_state_tb;
     .ev_width(ev_width),
     .wm_time(wm_time),
     .anchor_time(40'h0),
+    .anchor_number(3'd0),
+    .anchor_taken(anchor_taken),
+    .marker_gray(marker_gray),
+    .count_snapshot(1'b0),
     .cap_toggle(cap_toggle),
     .drained(drained),
     .st_overflow(st_overflow),

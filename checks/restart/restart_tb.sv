@@ -10,21 +10,37 @@ module restart_tb;
   localparam real MIN_STOP_NS = 233.0;
   localparam real QUIET_NS = 3000.0;
   localparam real GATED_STOP_NS = 730.0;
+  localparam real RECOVERY_STOP_NS = 5000.0;
 
   // specification figures
-  localparam longint CHIP_STEP_PS = 7272;
+  localparam longint CHIP_STEP = 476625455;
+  localparam longint CHIP_ORIGIN_CYCLE = 4;
   localparam longint PERIOD_FIXED = 64'h4E2000;
   localparam longint BIN_FIXED = 64'h013880;
   localparam longint TIME_MASK = (64'd1 << 40) - 1;
   localparam longint HALF_RANGE = 64'd1 << 39;
-  localparam longint MARKER_LEAD_PS = 100000;
   localparam int RESTARTS = 50;
   localparam int BURST_EDGES = 256;
   localparam int CYCLE_BUDGET = 50000;
+  localparam int MIN_STOP_CYCLES = 32;
+
+  // front-end rule on starts
+  localparam int RULE_STARTS = 4;
+  localparam int RULE_CYCLES = 3000;
+  localparam real RULE_NS = 2.0 * CORE_HALF_NS * real'(RULE_CYCLES + 5);
+  localparam real OPENING_SPACING_NS = 1300.0;
+
+  // Each group's starts follow the rule's pace, so the groups are set 1.4 us apart, longer than
+  // most stops, to keep the others streaming through each stop.
+  localparam real GROUP_STAGGER_NS = 1400.0;
+
+  // A proposal on chip time is taken within about a core cycle of the start of the marker cycle.
+  localparam longint ANCHOR_TOLERANCE_PS = 14545;
 
   // top and group registers
   localparam int CTRL = 'h001;
   localparam int STATUS = 'h002;
+  localparam int CHIP_STEP_ADDRESS = 'h005;
   localparam int EDGE_COUNT = 'h006;
   localparam int RECORD_COUNT = 'h007;
   localparam int DROP_QUEUE = 'h008;
@@ -39,9 +55,21 @@ module restart_tb;
   localparam int BACKLOG = 2;
   localparam int FINAL = 3;
   localparam int LAST = 4;
+  localparam int LEAD = 5;
+  localparam int INSIDE = 6;
+  localparam int SECOND = 7;
+  localparam int FLOOR = 8;
+
+  // what the core clock must do in the stop after each kind of run
+  localparam int GATE_FREE = 0;
+  localparam int GATE_MUST = 1;
+  localparam int GATE_NEVER = 2;
 
   // OFFSET of the run that puts one group ahead of chip time
   localparam longint AHEAD_PS = 2500000;
+
+  // OFFSET of each group's drain sequence, a lead of the drift budget between two groups
+  localparam longint LEAD_PS = 2000000;
 
   // chip pins
   logic        core_clk = 1'b0;
@@ -86,6 +114,8 @@ module restart_tb;
                                    dut.u_group1.core_clk_en, dut.u_group0.core_clk_en};
   wire [3:0] capture_reset_probe = {dut.u_group3.cap_rst_n, dut.u_group2.cap_rst_n,
                                     dut.u_group1.cap_rst_n, dut.u_group0.cap_rst_n};
+  wire [3:0] edge_out_probe = {dut.u_group3.ev_valid, dut.u_group2.ev_valid,
+                               dut.u_group1.ev_valid, dut.u_group0.ev_valid};
 
   // bookkeeping
   typedef struct {
@@ -97,27 +127,37 @@ module restart_tb;
     longint  offset;
     bit      may_drop;
     int      order;
+    real     sent_ns;
   } sent_edge_t;
 
   typedef struct {
     int      kind;
     bit      started;
     longint  first_cycle;
+    real     start_ns;
+    longint  marker_cycle;
+    real     marker_ns;
     longint  offset_ps;
     int      cycles;
+    int      pending;
+    int      old_pending;
     bit      anchor_known;
     longint  anchor;
+    int      anchor_source;
     bit      register_read;
     longint  register_anchor;
+    real     register_ns;
   } run_t;
 
   typedef struct {
     int      group;
     int      run;
     int      kind;
+    int      gate_rule;
     bit      stop_high;
     int      run_cycles;
     longint  stop_cycle;
+    real     stop_ns;
     longint  restart_cycle;
     real     length_ns;
     bit      gated;
@@ -142,6 +182,10 @@ module restart_tb;
   int          stop_total = 0;
   int          open_stop [4] = '{-1, -1, -1, -1};
   int          pin_order [8] = '{default: 0};
+  int          sent_count [4] = '{default: 0};
+  int          out_count [4] = '{default: 0};
+  int          run_end_count [4][RESTARTS+1];
+  int          gated_prefix [4][$];
   longint      core_cycles = 0;
   int          errors = 0;
   bit          spi_busy = 1'b0;
@@ -150,10 +194,28 @@ module restart_tb;
   bit          burst_go = 1'b0;
   bit [3:0]    burst_ready = '0;
   bit [3:0]    group_done = '0;
-  bit          offset_set = 1'b0;
   bit          offset_cleared = 1'b0;
+  bit [3:0]    lead_offset_cleared = '0;
+  bit [3:0]    floor_read_done = '0;
+  bit [3:0]    extendable = '0;
+  real         extendable_until [4];
+  bit [3:0]    holding = '0;
+  bit [3:0]    hold_wanted = '0;
+  int          holder [4] = '{-1, -1, -1, -1};
+
+  typedef struct {
+    int      group;
+    real     sampled_ns;
+    longint  value;
+  } offset_write_t;
+
+  offset_write_t  offset_log [$];
+  real            last_read_ns;
+  int          lead_run [4];
   int          ahead_group;
   int          last_group;
+  logic [31:0] chip_step_read;
+  bit          chip_step_done = 1'b0;
   longint unsigned random_state [5];
 
   function automatic void fail(string message);
@@ -192,12 +254,12 @@ module restart_tb;
       core_cycles++;
   end
 
-  function automatic longint chip_time_low(longint cycle);
-    return (cycle - 4) * CHIP_STEP_PS;
-  endfunction
-
-  function automatic longint chip_time_high(longint cycle);
-    return cycle * CHIP_STEP_PS;
+  // Chip time is 0 from the fourth core_clk edge after rst_n rises, where core_cycles is 4, and
+  // keeps 16 fraction bits.
+  function automatic longint chip_time(longint cycle);
+    if (cycle <= CHIP_ORIGIN_CYCLE)
+      return 0;
+    return ((cycle - CHIP_ORIGIN_CYCLE) * CHIP_STEP) >>> 16;
   endfunction
 
   // probes during each stop
@@ -213,6 +275,31 @@ module restart_tb;
       end
     end
   end
+
+  // Edges leaving each partition, and its gated cycles as a running count indexed by core cycle.
+  // Both are sampled between clock edges.
+  always @(negedge core_clk) begin
+    if (rst_n) begin
+      for (int g = 0; g < 4; g++) begin
+        out_count[g] += int'(edge_out_probe[g]);
+        if (gated_prefix[g].size() == 0)
+          gated_prefix[g].push_back(0);
+        while (longint'(gated_prefix[g].size()) <= core_cycles)
+          gated_prefix[g].push_back(gated_prefix[g][gated_prefix[g].size() - 1] + int'(!clock_enable_probe[g]));
+      end
+    end
+  end
+
+  function automatic bit gated_between(int g, longint first, longint last);
+    longint top = longint'(gated_prefix[g].size()) - 1;
+    if (first < 0)
+      first = 0;
+    if (last > top)
+      last = top;
+    if (last <= first)
+      return 1'b0;
+    return gated_prefix[g][last] != gated_prefix[g][first];
+  endfunction
 
   // result port
   logic [63:0]  record_shift = '0;
@@ -230,13 +317,16 @@ module restart_tb;
   end
 
   // SPI
+  // Frames of several threads take turns.
   task automatic spi_frame(input bit write, input int address, input logic [31:0] write_data,
                            output logic [31:0] read_data);
     logic [63:0]  frame_out;
     logic [63:0]  frame_in;
+    real          sampled_ns;
+    real          read_ns;
 
-    if (spi_busy)
-      fail("two SPI frames at once");
+    while (spi_busy)
+      @(negedge core_clk);
     spi_busy = 1'b1;
     frame_out = {write, 2'b00, address[12:0], 8'h00, write_data, 8'h00};
     spi_cs_n = 1'b0;
@@ -246,6 +336,10 @@ module restart_tb;
       #(SPI_HALF_NS);
       spi_sclk = 1'b1;
       frame_in[i] = spi_miso;
+      if (i == 8)
+        sampled_ns = $realtime;
+      if (i == 48)
+        read_ns = $realtime;
       #(SPI_HALF_NS);
       spi_sclk = 1'b0;
     end
@@ -256,7 +350,11 @@ module restart_tb;
     spi_busy = 1'b0;
 
     read_data = frame_in[39:8];
+    last_read_ns = read_ns;
     spi_error = frame_in[7:0] != 8'b1010_0000;
+    if (write && address >= OFFSET && address < OFFSET + 4)
+      offset_log.push_back('{group: address - OFFSET, sampled_ns: sampled_ns,
+                             value: longint'(signed'(write_data))});
     if (spi_error)
       fail($sformatf("SPI status %08b at address 0x%04h", frame_in[7:0], address));
   endtask
@@ -291,7 +389,9 @@ module restart_tb;
     e.offset = (longint'(cycle - 3) * PERIOD_FIXED + longint'(fine) * BIN_FIXED) >>> 8;
     e.may_drop = drop_window;
     e.order = pin_order[2 * g + pin];
+    e.sent_ns = $realtime;
     pin_order[2 * g + pin]++;
+    sent_count[g]++;
     sent.push_back(e);
     return {1'b1, e.polarity, 6'(fine)};
   endfunction
@@ -300,12 +400,17 @@ module restart_tb;
     return random_ns(g, 1.0, 4.5);
   endfunction
 
-  // the first rising edge of a run ends its stop
+  // The first rising edge of a run ends its stop. The edges still inside the partition then are
+  // those of a restart inside a drain.
   function automatic void note_start(int g, int r);
     runs[g][r].started = 1'b1;
     runs[g][r].first_cycle = core_cycles;
+    runs[g][r].start_ns = $realtime;
+    runs[g][r].pending = sent_count[g] - out_count[g];
+    runs[g][r].old_pending = r >= 2 ? run_end_count[g][r - 2] - out_count[g] : 0;
     if (open_stop[g] >= 0) begin
       stops[open_stop[g]].restart_cycle = core_cycles;
+      stops[open_stop[g]].length_ns = $realtime - stops[open_stop[g]].stop_ns;
       stops[open_stop[g]].capture_reset_released = capture_reset_probe[g];
       open_stop[g] = -1;
     end
@@ -320,6 +425,10 @@ module restart_tb;
     word1 = edges[1] ? edge_word(g, 1, r, cycle) : idle_word(g);
     if (cycle == 1)
       note_start(g, r);
+    if (cycle == 3) begin
+      runs[g][r].marker_cycle = core_cycles;
+      runs[g][r].marker_ns = $realtime;
+    end
     runs[g][r].cycles = cycle;
 
     cap_clk[g] = 1'b1;
@@ -347,6 +456,14 @@ module restart_tb;
     #(CAPTURE_HALF_NS - delay);
   endtask
 
+  function automatic int gate_rule(int kind);
+    case (kind)
+      AHEAD, FINAL, LEAD, INSIDE, SECOND: return GATE_NEVER;
+      BACKLOG, FLOOR: return GATE_MUST;
+      default: return GATE_FREE;
+    endcase
+  endfunction
+
   // the stop is timed from the last clock edge to the next one
   task automatic stop_clock(int g, int r, real length_ns, bit final_stop);
     int s = stop_total;
@@ -355,11 +472,14 @@ module restart_tb;
     stops[s].group = g;
     stops[s].run = r;
     stops[s].kind = runs[g][r].kind;
+    stops[s].gate_rule = gate_rule(runs[g][r].kind);
     stops[s].stop_high = cap_clk[g];
     stops[s].run_cycles = runs[g][r].cycles;
     stops[s].stop_cycle = core_cycles;
+    stops[s].stop_ns = $realtime - CAPTURE_HALF_NS;
     stops[s].length_ns = length_ns;
     stops[s].final_stop = final_stop;
+    run_end_count[g][r] = sent_count[g];
     open_stop[g] = s;
     if (final_stop)
       return;
@@ -371,31 +491,61 @@ module restart_tb;
     end
   endtask
 
-  // Most stops are long enough for the group to drain and its clock to be gated; the rest are
-  // as short as allowed.
-  function automatic real stop_length(int g);
-    if (chance(g, 300))
+  // front-end rule
+  // A group starts at most four times within any 3,000 core cycles, so start r comes no earlier
+  // than start r - 4 plus that (and a margin of 5 cycles). The first four starts are spaced
+  // closer than a quarter of it, which shortens the whole schedule.
+  real group_first_ns [4];
+
+  function automatic real earliest_start(int g, int r);
+    if (r < RULE_STARTS)
+      return group_first_ns[g] + real'(r) * OPENING_SPACING_NS;
+    return runs[g][r - RULE_STARTS].start_ns + RULE_NS;
+  endfunction
+
+  // A stop of at least length_ns that ends no earlier than earliest_ns.
+  task automatic stop_until(int g, int r, real length_ns, real earliest_ns);
+    real needed_ns = earliest_ns - $realtime + CAPTURE_HALF_NS;
+    stop_clock(g, r, needed_ns > length_ns ? needed_ns : length_ns, 1'b0);
+  endtask
+
+  // Most stops are long enough for the group to drain and its clock to be gated, while leaving
+  // at least 16 capture cycles of the slot to the run. The rest are as short as allowed.
+  function automatic real stop_length(int g, real slot_ns);
+    real longest = slot_ns - 17.0 * 2.0 * CAPTURE_HALF_NS;
+    if (longest > 1200.0)
+      longest = 1200.0;
+    if (chance(g, 300) || longest < GATED_STOP_NS)
       return random_ns(g, MIN_STOP_NS, MIN_STOP_NS + 3.0);
-    return random_ns(g, GATED_STOP_NS, 1200.0);
+    return random_ns(g, GATED_STOP_NS, longest);
+  endfunction
+
+  function automatic real short_stop(int g);
+    return random_ns(g, MIN_STOP_NS, MIN_STOP_NS + 3.0);
   endfunction
 
   // runs
   // A run has edges on both pins in cycle 5 and on pin 0 in cycle 6, and none in its first four
   // or last four cycles. Some runs add a run of four edges over two cycles, or three edges as late
-  // as the front end may send them before a stop.
-  task automatic main_run(int g, int r, int cycles, bit stop_high);
+  // as the front end may send them before a stop. A main run that another group has asked to
+  // hold its edges back keeps running, quiet, until the request ends.
+  task automatic main_run(int g, int r, int cycles, bit stop_high, bit may_hold = 1'b0,
+                         bit take_hold = 1'b0);
     int  four_at = -1;
     bit  late_three = chance(g, 200);
+    int  c;
 
     if (chance(g, 200))
       four_at = random_range(g, 7, cycles - 7);
-    for (int c = 1; c <= cycles; c++) begin
+    for (c = 1; c <= cycles - 4; c++) begin
       bit [1:0] edges = '0;
       if (c == 5)
         edges = 2'b11;
       else if (c == 6)
         edges = 2'b01;
-      else if (c > 6 && c <= cycles - 4) begin
+      else if (c > 6) begin
+        extendable[g] = may_hold;
+        extendable_until[g] = $realtime + real'(cycles - 4 - c) * 2.0 * CAPTURE_HALF_NS;
         if (c == four_at || c == four_at + 1)
           edges = 2'b11;
         else if (late_three && c == cycles - 5)
@@ -405,11 +555,116 @@ module restart_tb;
         else
           edges = {chance(g, 1), chance(g, 1)};
       end
-      if (c == cycles && stop_high)
-        rising_edge_only(g, r, c);
-      else
-        capture_cycle(g, r, c, edges);
+      capture_cycle(g, r, c, edges);
     end
+    while (may_hold && holding[g]) begin
+      capture_cycle(g, r, c, 2'b00);
+      c++;
+    end
+    extendable[g] = 1'b0;
+    if (take_hold)
+      take_holder(g, r, c);
+    run_tail(g, r, c, stop_high);
+  endtask
+
+  // A group that leads the others keeps its edges queued only while another group has a bound
+  // below them, and with no bound left its edges are released at once and become the next
+  // proposal of every group that restarts. So through its drain sequence it asks a running main
+  // run of another group to hold, and hands the request on to whichever main run goes on longest,
+  // so that a holder rarely has to run past its planned end.
+  task automatic take_holder(input int g, input int r, inout int c);
+    holder[g] = -1;
+    for (int i = 0; i < 2000 && holder[g] < 0; i++) begin
+      for (int k = 1; k < 4; k++) begin
+        int h = (g + k) % 4;
+        if (extendable[h] && (holder[g] < 0 || extendable_until[h] > extendable_until[holder[g]]))
+          holder[g] = h;
+      end
+      if (holder[g] < 0) begin
+        capture_cycle(g, r, c, 2'b00);
+        c++;
+      end
+    end
+    if (holder[g] >= 0) begin
+      holding[holder[g]] = 1'b1;
+      hold_wanted[g] = 1'b1;
+      fork
+        hold_relay(g);
+      join_none
+    end
+  endtask
+
+  task automatic hold_relay(int g);
+    while (hold_wanted[g]) begin
+      for (int k = 1; k < 4; k++) begin
+        int h = (g + k) % 4;
+        if (h != holder[g] && extendable[h] && !holding[h]
+            && extendable_until[h] > extendable_until[holder[g]] + 200.0
+            && extendable_until[h] > $realtime + 200.0) begin
+          holding[h] = 1'b1;
+          holding[holder[g]] = 1'b0;
+          holder[g] = h;
+        end
+      end
+      @(negedge core_clk);
+    end
+    holding[holder[g]] = 1'b0;
+    holder[g] = -1;
+  endtask
+
+  // The holder is let go once the fourth run of the sequence has started.
+  task automatic release_holder(int g);
+    #(7.0 * 2.0 * CAPTURE_HALF_NS);
+    hold_wanted[g] = 1'b0;
+  endtask
+
+  // A dense tail puts edges on both pins in each of the ten cycles before the last four, so that
+  // the lead keeps them queued across the stop.
+  task automatic dense_tail(input int g, input int r, inout int c, input bit stop_high);
+    for (int i = 0; i < 10; i++) begin
+      capture_cycle(g, r, c, 2'b11);
+      c++;
+    end
+    run_tail(g, r, c, stop_high);
+  endtask
+
+  // The first run starts the write that clears OFFSET, so that the data bit is sampled 5.7 us
+  // later, after the third start's proposal.
+  task automatic lead_run_body(int g, int r, int cycles);
+    int c;
+
+    fork
+      begin
+        #100;
+        spi_write(OFFSET + g, 32'h0);
+        lead_offset_cleared[g] = 1'b1;
+      end
+    join_none
+    run_head(g, r, c);
+    for (; c <= cycles - 14; c++)
+      capture_cycle(g, r, c, {chance(g, 1), chance(g, 1)});
+    dense_tail(g, r, c, chance(g, 500));
+  endtask
+
+  // The third run lasts until the write that clears OFFSET has been sampled.
+  task automatic second_run(int g, int r);
+    int c;
+
+    run_head(g, r, c);
+    while (!lead_offset_cleared[g]) begin
+      capture_cycle(g, r, c, {chance(g, 1), chance(g, 1)});
+      c++;
+    end
+    dense_tail(g, r, c, chance(g, 500));
+  endtask
+
+  // An OFFSET write whose data bit is sampled at sample_ns. The data bit is the 56th of the
+  // frame, 5.7 us after its start.
+  task automatic timed_offset_write(int g, longint value, real sample_ns);
+    real wait_ns = sample_ns - 5700.0 - $realtime;
+    if (wait_ns > 0.0)
+      #(wait_ns);
+    spi_write(OFFSET + g, 32'(value));
   endtask
 
   // head of a run whose length is set by events
@@ -428,21 +683,15 @@ module restart_tb;
     end
   endtask
 
-  // The group's anchor proposal includes OFFSET, which is then cleared, so its time runs 2.5 us
-  // ahead of chip time. Once the result port has caught up, its pin 0 bursts 256 edges, which wait
-  // in the FIFO behind the other groups, and the clock stops for 32 core cycles. A bank of 256
-  // records fills while the other is sent, so the burst must find both nearly empty.
+  // The group's anchor proposal includes OFFSET, which is cleared during the run, so its time
+  // runs 2.5 us ahead of chip time. Once the result port has caught up, its pin 0 bursts 256
+  // edges, which wait in the FIFO behind the other groups, and the clock stops for 32 core cycles.
+  // A bank of 256 records fills while the other is sent, so the burst must find both nearly
+  // empty.
   task automatic ahead_run(int g, int r);
     int c;
 
     run_head(g, r, c);
-    fork
-      begin
-        #1000;
-        spi_write(OFFSET + g, 32'h0);
-        offset_cleared = 1'b1;
-      end
-    join_none
     while (!offset_cleared || (sent.size() - records.size() > 2 && c < 2000)) begin
       capture_cycle(g, r, c, 2'b00);
       c++;
@@ -463,6 +712,19 @@ module restart_tb;
       c++;
     end
     run_tail(g, r, c, chance(g, 500));
+  endtask
+
+  // The floor run's anchor is settled once the second run's edges have left, and is read before
+  // the next start.
+  task automatic read_floor_anchor(int g, int r);
+    logic [31:0] value;
+
+    #2500;
+    spi_read(group_address(g, GROUP_ANCHOR_LO), value);
+    runs[g][r].register_read = !spi_error;
+    runs[g][r].register_anchor = longint'(value);
+    runs[g][r].register_ns = last_read_ns;
+    floor_read_done[g] = 1'b1;
   endtask
 
   // Every group waits here, sending nothing, until all eight pins can burst together. Then the
@@ -490,83 +752,148 @@ module restart_tb;
     run_tail(g, r, c, chance(g, 500));
   endtask
 
+  // cycles that end a run at end_ns, with the parity of r + g, so that half the stops follow an
+  // odd number of capture cycles
+  function automatic int cycles_until(int g, int r, real end_ns, int low, int high);
+    int cycles = $rtoi((end_ns - $realtime) / (2.0 * CAPTURE_HALF_NS));
+    if (cycles > high)
+      cycles = high;
+    if (cycles % 2 != (r + g) % 2)
+      cycles--;
+    if (cycles < low)
+      cycles = low + int'((low + r + g) % 2 != 0);
+    return cycles;
+  endfunction
+
   // one group's schedule
-  // Run lengths are drawn around the time left to each group's end of its main runs, and their
-  // parity alternates so that half the stops follow an odd number of capture cycles.
-  task automatic group_thread(int g, real main_end_ns, int main_runs);
+  // Each start waits for the front-end rule. The first four starts are 1.3 us apart, so every
+  // group keeps that pattern, three short runs and one of about 18 us, and each run's length is
+  // drawn so that it ends at the next start that the rule allows. A run that outlasts its slot
+  // delays that start and every fourth one after it, so the sequences below only delay starts
+  // that begin a long run, which takes up the delay.
+  //
+  // The drain sequence begins after a long run, which writes OFFSET for a lead of LEAD_PS. The
+  // next two starts come while the first run's edges still wait in the FIFOs. OFFSET is cleared
+  // during the third run, and the fourth start comes inside its drain, where the floor sets the
+  // anchor. The ahead sequence times its OFFSET writes from the long run before it, so that only
+  // its own run carries the 2.5 us lead.
+  task automatic group_thread(int g);
+    int ahead_run_index = RESTARTS - 8;
+
+    group_first_ns[g] = $realtime;
     for (int r = 0; r <= RESTARTS; r++) begin
       real  length_ns;
+      real  end_ns;
+      real  next_ns;
       int   cycles;
-      real  budget_ns;
-      bit   stop_high;
+      bit   may_hold = 1'b1;
 
-      if (r < main_runs) begin
-        runs[g][r].kind = MAIN;
-        length_ns = stop_length(g);
-        budget_ns = (main_end_ns - $realtime) / real'(main_runs - r);
-        cycles = int'((budget_ns - length_ns) * random_ns(g, 0.5, 1.5) / (2.0 * CAPTURE_HALF_NS));
-        if (cycles < 16)
-          cycles = 16;
-        if (cycles > 900)
-          cycles = 900;
-        if (cycles % 2 != (r + g) % 2)
-          cycles++;
-        stop_high = chance(g, 500);
-        main_run(g, r, cycles, stop_high);
-        if (g == ahead_group && r == main_runs - 1) begin
-          fork
-            begin
-              spi_write(OFFSET + g, 32'(AHEAD_PS));
-              offset_set = 1'b1;
-            end
-          join_none
-          stop_clock(g, r, 7500.0, 1'b0);
-          wait (offset_set);
-        end else begin
-          stop_clock(g, r, length_ns, 1'b0);
-        end
-      end else if (g == ahead_group && r == main_runs) begin
+      next_ns = earliest_start(g, r + 1);
+      runs[g][r].kind = MAIN;
+      if (g == ahead_group && r == ahead_run_index) begin
         runs[g][r].kind = AHEAD;
         runs[g][r].offset_ps = AHEAD_PS;
         ahead_run(g, r);
-        stop_clock(g, r, MIN_STOP_NS, 1'b0);
-      end else if (g == ahead_group && r == main_runs + 1) begin
+        stop_until(g, r, short_stop(g), next_ns);
+      end else if (g == ahead_group && r == ahead_run_index + 1) begin
         runs[g][r].kind = BACKLOG;
         short_run(g, r, 20);
         fork
           read_backlog_anchor(g, r);
         join_none
-        stop_clock(g, r, 12000.0, 1'b0);
-      end else if (g == ahead_group && r == main_runs + 2) begin
-        runs[g][r].kind = MAIN;
-        main_run(g, r, 60 + (r + g) % 2, 1'b0);
-        stop_clock(g, r, stop_length(g), 1'b0);
+        stop_until(g, r, 5000.0, next_ns);
       end else if (g == last_group && r == RESTARTS - 1) begin
         runs[g][r].kind = FINAL;
         final_run(g, r, 1'b1);
-        stop_clock(g, r, MIN_STOP_NS, 1'b0);
+        stop_until(g, r, short_stop(g), next_ns);
       end else if (g == last_group && r == RESTARTS) begin
         runs[g][r].kind = LAST;
         short_run(g, r, 16);
         stop_clock(g, r, 0.0, 1'b1);
-      end else begin
+      end else if (r == RESTARTS) begin
         runs[g][r].kind = FINAL;
         final_run(g, r, 1'b0);
         stop_clock(g, r, 0.0, 1'b1);
+      end else if (r == lead_run[g]) begin
+        // The next two starts follow after stops of 32 core cycles and a run of 20 capture
+        // cycles, so this run lasts until both are allowed.
+        runs[g][r].kind = LEAD;
+        runs[g][r].offset_ps = LEAD_PS;
+        end_ns = next_ns - MIN_STOP_NS - 13.0;
+        if (earliest_start(g, r + 2) - 2.0 * MIN_STOP_NS - 446.0 > end_ns)
+          end_ns = earliest_start(g, r + 2) - 2.0 * MIN_STOP_NS - 446.0;
+        cycles = cycles_until(g, r, end_ns, 40, 1500);
+        lead_run_body(g, r, cycles);
+        stop_until(g, r, short_stop(g), next_ns);
+      end else if (r == lead_run[g] + 1) begin
+        runs[g][r].kind = INSIDE;
+        runs[g][r].offset_ps = LEAD_PS;
+        short_run(g, r, 10);
+        stop_until(g, r, short_stop(g), next_ns);
+      end else if (r == lead_run[g] + 2) begin
+        runs[g][r].kind = SECOND;
+        runs[g][r].offset_ps = LEAD_PS;
+        second_run(g, r);
+        stop_until(g, r, short_stop(g), next_ns);
+      end else if (r == lead_run[g] + 3) begin
+        runs[g][r].kind = FLOOR;
+        length_ns = stop_length(g, 1.0e9);
+        if (length_ns < RECOVERY_STOP_NS)
+          length_ns = RECOVERY_STOP_NS;
+        cycles = cycles_until(g, r, next_ns - length_ns, 16, 1500);
+        fork
+          release_holder(g);
+          read_floor_anchor(g, r);
+        join_none
+        main_run(g, r, cycles, chance(g, 500));
+        stop_until(g, r, length_ns, next_ns);
+        while (!floor_read_done[g])
+          @(negedge core_clk);
+      end else begin
+        // OFFSET writes of the sequences
+        if (r == lead_run[g] - 1) begin
+          fork
+            begin
+              #200;
+              spi_write(OFFSET + g, 32'(LEAD_PS));
+            end
+          join_none
+          may_hold = 1'b0;
+        end
+        if (g == ahead_group && r == ahead_run_index - 3) begin
+          fork
+            begin
+              timed_offset_write(g, AHEAD_PS, earliest_start(g, r + 2) + 400.0);
+              spi_write(OFFSET + g, 32'h0);
+              offset_cleared = 1'b1;
+            end
+          join_none
+        end
+        if (g == ahead_group && r >= ahead_run_index - 3)
+          may_hold = 1'b0;
+
+        length_ns = stop_length(g, next_ns - $realtime);
+        end_ns = next_ns - length_ns;
+        if (length_ns >= GATED_STOP_NS && next_ns - $realtime > 3000.0)
+          end_ns = $realtime + (end_ns - $realtime) * random_ns(g, 0.6, 1.0);
+        cycles = cycles_until(g, r, end_ns, 16, 1500);
+        main_run(g, r, cycles, chance(g, 500), may_hold, r == lead_run[g] - 1);
+        stop_until(g, r, length_ns, next_ns);
       end
     end
     group_done[g] = 1'b1;
   endtask
 
-  // The anchor of the backlog run is settled once pin 0 has worked through its FIFO, so it is
-  // read during the long stop that follows.
+  // The anchor of the backlog run is settled once pin 0 has worked through its FIFO, about
+  // 1.6 us into the stop that follows, so it is read during that stop.
   task automatic read_backlog_anchor(int g, int r);
     logic [31:0] value;
 
-    #4000;
+    #1500;
     spi_read(group_address(g, GROUP_ANCHOR_LO), value);
     runs[g][r].register_read = !spi_error;
     runs[g][r].register_anchor = longint'(value);
+    runs[g][r].register_ns = last_read_ns;
   endtask
 
   // scoreboard
@@ -620,9 +947,9 @@ module restart_tb;
 
   task automatic best_anchor(input int g, input int r, output longint best, output int best_votes);
     int      votes [longint];
-    longint  low = chip_time_low(runs[g][r].first_cycle) + runs[g][r].offset_ps - 50000;
-    longint  high = chip_time_high(runs[g][r].first_cycle) + runs[g][r].offset_ps + 6000000;
-    longint  nominal = chip_time_high(runs[g][r].first_cycle) + runs[g][r].offset_ps;
+    longint  low = chip_time(runs[g][r].first_cycle - 1) + runs[g][r].offset_ps - 50000;
+    longint  high = chip_time(runs[g][r].marker_cycle) + runs[g][r].offset_ps + 6000000;
+    longint  nominal = chip_time(runs[g][r].marker_cycle) + runs[g][r].offset_ps;
     longint  distance;
 
     votes.delete();
@@ -731,7 +1058,13 @@ module restart_tb;
   int  anchor_errors = 0;
   int  gate_errors = 0;
   int  reset_errors = 0;
-  longint  worst_lead = 0;
+  int  rule_errors = 0;
+  int  on_chip_time = 0;
+  int  on_floor = 0;
+  int  on_earlier_edge = 0;
+  longint  lowest_lead = 0;
+  longint  highest_lead = 0;
+  bit      lead_seen = 1'b0;
   logic [31:0]  final_edges;
   logic [31:0]  final_records;
   logic [31:0]  final_drop_queue;
@@ -739,13 +1072,53 @@ module restart_tb;
   logic [31:0]  final_restarts;
   logic [31:0]  final_status;
 
+  // latest time of a run's edges, once its anchor is known
+  function automatic bit last_edge_time(int g, int r, output longint latest);
+    bit any = 1'b0;
+    latest = 0;
+    if (!runs[g][r].anchor_known)
+      return 1'b0;
+    for (int j = 0; j < run_size[g][r]; j++) begin
+      longint t = (runs[g][r].anchor + sent[run_edge(g, r, j)].offset) & TIME_MASK;
+      if (!any || time_before(latest, t))
+        latest = t;
+      any = 1'b1;
+    end
+    return any;
+  endfunction
+
   task automatic score();
     int      matched [$];
     int      edge_of_key [longint];
     int      last_order [8] = '{default: -1};
     longint  previous_last [4];
     bit      previous_known [4];
-    longint  earlier_latest [$];
+    real     edge_after [longint];
+
+    // OFFSET in effect at each proposal, from the times at which the writes were sampled
+    for (int g = 0; g < 4; g++) begin
+      for (int r = 0; r <= RESTARTS; r++) begin
+        longint value = 0;
+        if (!runs[g][r].started)
+          continue;
+        foreach (offset_log[i]) begin
+          if (offset_log[i].group != g)
+            continue;
+          if (offset_log[i].sampled_ns + 150.0 < runs[g][r].start_ns - 20.0) begin
+            value = offset_log[i].value;
+          end else if (offset_log[i].sampled_ns < runs[g][r].marker_ns + 60.0) begin
+            rule_errors++;
+            fail($sformatf("bench: OFFSET of group %0d written during the proposal of run %0d", g, r));
+          end
+        end
+        if (value != runs[g][r].offset_ps) begin
+          rule_errors++;
+          fail($sformatf("bench: group %0d run %0d proposed with OFFSET %0d, %0d planned", g, r, value,
+                         runs[g][r].offset_ps));
+          runs[g][r].offset_ps = value;
+        end
+      end
+    end
 
     index_runs();
     find_anchors();
@@ -755,6 +1128,11 @@ module restart_tb;
       for (int r = 0; r <= RESTARTS; r++) begin
         if (!runs[g][r].register_read)
           continue;
+        if (r < RESTARTS && runs[g][r + 1].started && runs[g][r].register_ns > runs[g][r + 1].start_ns) begin
+          rule_errors++;
+          fail($sformatf("bench: ANCHOR of group %0d run %0d read after the next start", g, r));
+          continue;
+        end
         if (!runs[g][r].anchor_known) begin
           runs[g][r].anchor_known = 1'b1;
           runs[g][r].anchor = runs[g][r].register_anchor;
@@ -852,27 +1230,30 @@ module restart_tb;
         lost += dropped_seen - int'(final_drop_queue + final_drop_bank);
     end
 
-    // latest edge time sent before each edge, for the anchor's upper bound
-    for (int e = 0; e < sent.size(); e++) begin
-      longint t;
-      earlier_latest.push_back(e == 0 ? longint'(0) : earlier_latest[e - 1]);
-      if (e > 0 && runs[sent[e - 1].group][sent[e - 1].run].anchor_known) begin
-        t = runs[sent[e - 1].group][sent[e - 1].run].anchor + sent[e - 1].offset;
-        if (t > earlier_latest[e])
-          earlier_latest[e] = t;
-      end
+    // every edge time plus 1 ps, with the time it was sent, for the released and buffered terms
+    foreach (sent[e]) begin
+      longint key;
+      if (!runs[sent[e].group][sent[e].run].anchor_known)
+        continue;
+      key = (runs[sent[e].group][sent[e].run].anchor + sent[e].offset + 1) & TIME_MASK;
+      if (!edge_after.exists(key) || sent[e].sent_ns < edge_after[key])
+        edge_after[key] = sent[e].sent_ns;
     end
 
-    // Anchors lie between chip time plus OFFSET at the restart, and the later of that (with the
-    // time to the marker cycle) and the latest edge sent before, plus 1 ps. The group's own runs
-    // follow each other in time.
+    // Each run's anchor is the later of its own proposal and the group's floor. The proposal is
+    // chip time at the marker cycle plus OFFSET, or an edge sent before plus 1 ps (the last
+    // released time, or the group's latest buffered edge). The floor is the previous run's
+    // latest edge plus 1 ps and counts unless the core clock was gated between the two markers.
+    // The group's own runs follow each other in time.
     for (int g = 0; g < 4; g++) begin
       previous_known[g] = 1'b0;
       for (int r = 0; r <= RESTARTS; r++) begin
+        longint  chip_term;
+        longint  floor_time;
+        longint  anchor;
         longint  first_time;
         longint  last_time;
-        longint  lead;
-        longint  ceiling;
+        bit      floor_counts;
         bit      any = 1'b0;
 
         if (!runs[g][r].started)
@@ -883,24 +1264,50 @@ module restart_tb;
           previous_known[g] = 1'b0;
           continue;
         end
-        if (runs[g][r].anchor < chip_time_low(runs[g][r].first_cycle) + runs[g][r].offset_ps) begin
-          anchor_errors++;
-          fail($sformatf("group %0d run %0d: anchor %0d below chip time at the restart", g, r,
-                         runs[g][r].anchor));
+        anchor = runs[g][r].anchor;
+        chip_term = chip_time(runs[g][r].marker_cycle) + runs[g][r].offset_ps;
+        floor_counts = r > 0 && !gated_between(g, runs[g][r - 1].first_cycle + 6, runs[g][r].first_cycle + 6);
+        if (floor_counts && !last_edge_time(g, r - 1, floor_time)) begin
+          floor_time = runs[g][r - 1].anchor;
+          if (!runs[g][r - 1].anchor_known) begin
+            anchor_errors++;
+            fail($sformatf("group %0d run %0d: the previous run's anchor is unknown, so is the floor", g, r));
+            floor_counts = 1'b0;
+          end
+        end else if (floor_counts) begin
+          floor_time = (floor_time + 1) & TIME_MASK;
         end
-        lead = runs[g][r].anchor - chip_time_high(runs[g][r].first_cycle) - runs[g][r].offset_ps;
-        if (lead > worst_lead)
-          worst_lead = lead;
-        ceiling = chip_time_high(runs[g][r].first_cycle) + runs[g][r].offset_ps + MARKER_LEAD_PS;
-        if (run_size[g][r] > 0 && earlier_latest[run_edge(g, r, 0)] + 1 > ceiling)
-          ceiling = earlier_latest[run_edge(g, r, 0)] + 1;
-        if (runs[g][r].anchor > ceiling) begin
+
+        if (time_before(anchor, chip_term - ANCHOR_TOLERANCE_PS)) begin
           anchor_errors++;
-          fail($sformatf("group %0d run %0d: anchor %0d above %0d, chip time and every earlier edge",
-                         g, r, runs[g][r].anchor, ceiling));
+          fail($sformatf("group %0d run %0d: anchor %0d below chip time plus OFFSET, %0d", g, r,
+                         anchor, chip_term));
+        end else if (floor_counts && time_before(anchor, floor_time)) begin
+          anchor_errors++;
+          fail($sformatf("group %0d run %0d: anchor %0d below the floor %0d", g, r, anchor, floor_time));
+        end else if (floor_counts && anchor == floor_time) begin
+          on_floor++;
+          runs[g][r].anchor_source = 2;
+        end else if (!time_before(chip_term + ANCHOR_TOLERANCE_PS, anchor)) begin
+          on_chip_time++;
+          runs[g][r].anchor_source = 1;
+          if (!lead_seen || anchor - chip_term < lowest_lead)
+            lowest_lead = anchor - chip_term;
+          if (!lead_seen || anchor - chip_term > highest_lead)
+            highest_lead = anchor - chip_term;
+          lead_seen = 1'b1;
+        end else if (edge_after.exists(anchor) && edge_after[anchor] < runs[g][r].marker_ns) begin
+          on_earlier_edge++;
+          runs[g][r].anchor_source = 3;
+        end else begin
+          anchor_errors++;
+          fail($sformatf("group %0d run %0d (%0s): anchor %0d is not chip time plus OFFSET (%0d), %0s nor an earlier edge plus 1 ps",
+                         g, r, kind_name(runs[g][r].kind), anchor, chip_term,
+                         floor_counts ? $sformatf("the floor (%0d)", floor_time) : "the floor (gated)"));
         end
+
         for (int j = 0; j < run_size[g][r]; j++) begin
-          longint t = runs[g][r].anchor + sent[run_edge(g, r, j)].offset;
+          longint t = anchor + sent[run_edge(g, r, j)].offset;
           if (!any || t < first_time)
             first_time = t;
           if (!any || t > last_time)
@@ -942,7 +1349,8 @@ module restart_tb;
       end
     end
 
-    // stops: gated once drained, capture reset pulsed and released before the restart
+    // stops: gated once drained, never with edges still queued, capture reset pulsed and released
+    // before the restart
     for (int s = 0; s < stop_total; s++) begin
       if (stops[s].final_stop) begin
         if (!stops[s].gated) begin
@@ -956,19 +1364,53 @@ module restart_tb;
         fail($sformatf("group %0d stop %0d: capture reset %s", stops[s].group, stops[s].run,
                        stops[s].capture_reset_seen ? "still asserted at the restart" : "never asserted"));
       end
-      if (stops[s].kind == AHEAD || stops[s].kind == FINAL) begin
+      if (stops[s].gate_rule == GATE_NEVER) begin
         if (stops[s].gated) begin
           gate_errors++;
-          fail($sformatf("group %0d stop %0d: gated with its FIFO still holding the burst",
-                         stops[s].group, stops[s].run));
+          fail($sformatf("group %0d stop %0d (%0s): gated with edges still queued", stops[s].group,
+                         stops[s].run, kind_name(stops[s].kind)));
         end
-      end else if (!stops[s].gated && stops[s].length_ns >= GATED_STOP_NS) begin
+      end else if (!stops[s].gated && (stops[s].gate_rule == GATE_MUST
+                                       || stops[s].length_ns >= GATED_STOP_NS)) begin
         gate_errors++;
-        fail($sformatf("group %0d stop %0d (%0.1f ns): core clock never gated", stops[s].group,
-                       stops[s].run, stops[s].length_ns));
+        fail($sformatf("group %0d stop %0d (%0s, %0.1f ns): core clock never gated", stops[s].group,
+                       stops[s].run, kind_name(stops[s].kind), stops[s].length_ns));
+      end
+    end
+
+    // the stimulus itself keeps to the front end's rules
+    for (int g = 0; g < 4; g++) begin
+      for (int r = RULE_STARTS; r <= RESTARTS; r++) begin
+        if (runs[g][r].started && runs[g][r].first_cycle - runs[g][r - RULE_STARTS].first_cycle <= RULE_CYCLES) begin
+          rule_errors++;
+          fail($sformatf("bench: group %0d starts %0d to %0d within %0d core cycles", g,
+                         r - RULE_STARTS, r, runs[g][r].first_cycle - runs[g][r - RULE_STARTS].first_cycle));
+        end
+      end
+    end
+    for (int s = 0; s < stop_total; s++) begin
+      if (!stops[s].final_stop && stops[s].length_ns < 2.0 * CORE_HALF_NS * real'(MIN_STOP_CYCLES)) begin
+        rule_errors++;
+        fail($sformatf("bench: group %0d stop %0d lasts %0.1f ns", stops[s].group, stops[s].run,
+                       stops[s].length_ns));
       end
     end
   endtask
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      MAIN: return "main";
+      AHEAD: return "ahead";
+      BACKLOG: return "backlog";
+      FINAL: return "final";
+      LAST: return "last";
+      LEAD: return "lead";
+      INSIDE: return "inside";
+      SECOND: return "second";
+      FLOOR: return "floor";
+      default: return "unknown";
+    endcase
+  endfunction
 
   task automatic report();
     int  restarts = 0;
@@ -977,6 +1419,11 @@ module restart_tb;
     int  short_stops = 0;
     int  gated_stops = 0;
     int  long_stops = 0;
+    int  drain_restarts = 0;
+    int  double_restarts = 0;
+    int  group_gated [4] = '{default: 0};
+    int  group_drain [4] = '{default: 0};
+    int  group_double [4] = '{default: 0};
     longint  worst_gate = 0;
 
     for (int s = 0; s < stop_total; s++) begin
@@ -985,14 +1432,36 @@ module restart_tb;
       restarts++;
       odd_stops += stops[s].run_cycles % 2;
       high_stops += int'(stops[s].stop_high);
-      short_stops += int'(stops[s].length_ns < MIN_STOP_NS + 3.5);
+      short_stops += int'(stops[s].length_ns < MIN_STOP_NS + 13.5);
       long_stops += int'(stops[s].length_ns >= GATED_STOP_NS);
       if (stops[s].gated) begin
         gated_stops++;
+        group_gated[stops[s].group]++;
         if (stops[s].kind == MAIN && stops[s].gate_delay > worst_gate)
           worst_gate = stops[s].gate_delay;
       end
     end
+
+    // A restart is inside a drain when edges from before its stop are still in the partition,
+    // and inside the same drain as the previous restart when edges from before that one's stop
+    // are.
+    for (int g = 0; g < 4; g++) begin
+      for (int r = 1; r <= RESTARTS; r++) begin
+        if (!runs[g][r].started)
+          continue;
+        if (runs[g][r].pending > 0) begin
+          drain_restarts++;
+          group_drain[g]++;
+        end
+        if (runs[g][r].old_pending > 0) begin
+          double_restarts++;
+          group_double[g]++;
+        end
+      end
+      if (group_double[g] == 0)
+        fail($sformatf("group %0d: no restart came inside the drain of the run before the previous one", g));
+    end
+
     for (int g = 0; g < 4; g++) begin
       int count = 0;
       for (int s = 0; s < stop_total; s++)
@@ -1006,6 +1475,12 @@ module restart_tb;
     if (final_status[11:8] != 4'hF || final_status[15:12] != 4'hF)
       fail($sformatf("STATUS 0x%08h after the final stops, every group gated and drained expected",
                      final_status));
+    if (final_status[19:16] != 4'h0)
+      fail($sformatf("STATUS 0x%08h: anchor queue overrun within the front-end rule", final_status));
+    if (!chip_step_done)
+      fail("CHIP_STEP was not read");
+    else if (chip_step_read != 32'(CHIP_STEP))
+      fail($sformatf("CHIP_STEP reads %0d after reset, the bench models %0d", chip_step_read, CHIP_STEP));
     if (core_cycles >= CYCLE_BUDGET)
       fail($sformatf("%0d core cycles, over the budget of %0d", core_cycles, CYCLE_BUDGET));
     if (record_bytes != 0)
@@ -1015,10 +1490,17 @@ module restart_tb;
              sent.size(), records.size(), dropped_seen, final_drop_queue, final_drop_bank, final_edges);
     $display("RESTART stops after odd cycle counts=%0d with the clock high=%0d of 32 core cycles=%0d",
              odd_stops, high_stops, short_stops);
-    $display("RESTART gated stops=%0d (%0d of them %0.0f ns or longer) worst gate delay=%0d core cycles, anchor lead at most %0d ps",
-             gated_stops, long_stops, GATED_STOP_NS, worst_gate, worst_lead);
-    $display("RESTART unexpected=%0d anchor_errors=%0d gate_errors=%0d reset_errors=%0d unmeasured_restarts=%0d",
-             unexpected, anchor_errors, gate_errors, reset_errors, unmeasured_restarts);
+    $display("RESTART gated stops=%0d (%0d of them %0.0f ns or longer) worst gate delay=%0d core cycles",
+             gated_stops, long_stops, GATED_STOP_NS, worst_gate);
+    $display("RESTART restarts inside a drain=%0d, of them inside the same drain as the restart before=%0d",
+             drain_restarts, double_restarts);
+    for (int g = 0; g < 4; g++)
+      $display("RESTART group %0d gated stops=%0d restarts inside a drain=%0d inside the same drain as the one before=%0d",
+               g, group_gated[g], group_drain[g], group_double[g]);
+    $display("RESTART anchors on chip time=%0d (lead %0d to %0d ps) on the floor=%0d on an earlier edge=%0d",
+             on_chip_time, lowest_lead, highest_lead, on_floor, on_earlier_edge);
+    $display("RESTART unexpected=%0d anchor_errors=%0d gate_errors=%0d reset_errors=%0d rule_errors=%0d unmeasured_restarts=%0d",
+             unexpected, anchor_errors, gate_errors, reset_errors, rule_errors, unmeasured_restarts);
     $display("RESTART stops=%0d lost=%0d duplicated=%0d misordered=%0d worst_restart_cycles=%0d core_cycles=%0d",
              restarts, lost, duplicated, misordered, worst_restart, core_cycles);
     if (worst_restart > 4)
@@ -1037,16 +1519,9 @@ module restart_tb;
     $finish;
   end
 
-  // The ahead group ends its main runs early for its own three runs, and the last group keeps
-  // one restart for the all-pin burst.
   task automatic start_group(int g);
-    #(random_ns(4, 0.0, 60.0));
-    if (g == ahead_group)
-      group_thread(g, 150000.0, RESTARTS - 3);
-    else if (g == last_group)
-      group_thread(g, 222000.0, RESTARTS - 1);
-    else
-      group_thread(g, 222000.0, RESTARTS);
+    #(real'((g - ahead_group + 4) % 4) * GROUP_STAGGER_NS + random_ns(4, 0.0, 60.0));
+    group_thread(g);
   endtask
 
   // main sequence
@@ -1058,16 +1533,22 @@ module restart_tb;
     for (int s = 0; s < 5; s++)
       random_state[s] = 64'h9E3779B97F4A7C15 * longint'(seed * 8 + s + 1) ^ 64'hD1B54A32D192ED03;
     // the random start fills the bench's own variables as well
-    for (int g = 0; g < 4; g++)
-      for (int r = 0; r <= RESTARTS; r++)
+    for (int g = 0; g < 4; g++) begin
+      for (int r = 0; r <= RESTARTS; r++) begin
         runs[g][r] = '{default: 0};
+        run_end_count[g][r] = 0;
+      end
+    end
     for (int i = 0; i < 256; i++)
       stops[i] = '{default: 0};
     ahead_group = seed % 4;
     last_group = (seed + 2) % 4;
-    for (int g = 0; g < 4; g++)
+    for (int g = 0; g < 4; g++) begin
+      lead_run[g] = 8 + 8 * g;
       cap_data[g] = 8'h00;
-    $display("RESTART seed=%0d ahead group %0d, last group %0d", seed, ahead_group, last_group);
+    end
+    $display("RESTART seed=%0d ahead group %0d, last group %0d, drain sequences from runs %0d %0d %0d %0d",
+             seed, ahead_group, last_group, lead_run[0], lead_run[1], lead_run[2], lead_run[3]);
 
     // chip reset
     // The reset falls after time 0 and the capture clocks run for a while in it. A flop model
@@ -1093,6 +1574,11 @@ module restart_tb;
       start_group(1);
       start_group(2);
       start_group(3);
+      begin
+        #1500;
+        spi_read(CHIP_STEP_ADDRESS, chip_step_read);
+        chip_step_done = !spi_error;
+      end
     join_none
 
     // all-pin burst once every group waits and its earlier edges are out
@@ -1108,19 +1594,23 @@ module restart_tb;
       spi_read(group_address(g, GROUP_ANCHOR_LO), value);
       runs[g][RESTARTS].register_read = !spi_error;
       runs[g][RESTARTS].register_anchor = longint'(value);
+      runs[g][RESTARTS].register_ns = last_read_ns;
     end
 
-    // everything released
+    // everything released once every group is gated after its final stop
     wait (group_done == 4'hF);
-    #(2.0 * CORE_HALF_NS * 2600);
+    spi_read(RESTART_COUNT, final_restarts);
+    for (int i = 0; i < 4000 && clock_enable_probe != 4'h0; i++)
+      @(posedge core_clk);
+    repeat (64) @(posedge core_clk);
     spi_read(group_address(last_group, GROUP_ANCHOR_LO), value);
     runs[last_group][RESTARTS].register_read = !spi_error;
     runs[last_group][RESTARTS].register_anchor = longint'(value);
+    runs[last_group][RESTARTS].register_ns = last_read_ns;
     spi_read(EDGE_COUNT, final_edges);
     spi_read(RECORD_COUNT, final_records);
     spi_read(DROP_QUEUE, final_drop_queue);
     spi_read(DROP_BANK, final_drop_bank);
-    spi_read(RESTART_COUNT, final_restarts);
     spi_read(STATUS, final_status);
 
     // the last bank

@@ -15,3 +15,5 @@ check-restart-cases:
 	    -mutation tests/cases/restart/drop_marker.tcl -expect fail
 	$(TCLSH) checks/restart/run.tcl -level rtl -seed $(RESTART_SEED) -out build/checks/restart/proposal_only \
 	    -mutation tests/cases/restart/proposal_only.tcl -expect fail
+	$(TCLSH) checks/restart/run.tcl -level rtl -seed $(RESTART_SEED) -out build/checks/restart/later_proposal_replaces \
+	    -mutation tests/cases/restart/later_proposal_replaces.tcl -expect fail

@@ -18,19 +18,21 @@ module tia_group_scan_tb;
   logic [7:0]   cap_data;
   logic         ev_credit;
   logic [39:0]  anchor_time;
+  logic [2:0]   anchor_number;
+  logic         count_snapshot;
   logic         cfg_req;
   logic         cfg_we;
   logic [9:0]   cfg_addr;
   logic [31:0]  cfg_wdata;
 
   shift_inputs #(
-    .WIDTH(94),
+    .WIDTH(98),
     .PERIOD(40.0),
     .SEED(32'h7a11_0001)
   ) u_inputs (
     .clock(clock),
     .done(done),
-    .value({core_clk_en, cap_data, ev_credit, anchor_time, cfg_req, cfg_we, cfg_addr, cfg_wdata})
+    .value({core_clk_en, cap_data, ev_credit, anchor_time, anchor_number, count_snapshot, cfg_req, cfg_we, cfg_addr, cfg_wdata})
   );
 
   tia_group dut (
@@ -49,6 +51,10 @@ module tia_group_scan_tb;
     .ev_width(),
     .wm_time(),
     .anchor_time(anchor_time),
+    .anchor_number(anchor_number),
+    .anchor_taken(),
+    .marker_gray(),
+    .count_snapshot(count_snapshot),
     .cap_toggle(),
     .drained(),
     .st_overflow(),
@@ -78,7 +84,7 @@ module tia_group_scan_tb;
   // We wait for the edge, since done may power up high in the random initial state.
   initial begin
     @(posedge done);
-    u_inputs.verdict("core_clk_en, cap_data, ev_credit, anchor_time, cfg_req, cfg_we, cfg_addr, cfg_wdata",
+    u_inputs.verdict("core_clk_en, cap_data, ev_credit, anchor_time, anchor_number, count_snapshot, cfg_req, cfg_we, cfg_addr, cfg_wdata",
                      u_check.bits, u_check.failures);
     $finish;
   end
