@@ -30,7 +30,7 @@ else
 edge_order.m GROUP0_PINS=2 LAST_TIME=1
 edge_order.m LAST_OFFSET=3 LAST_COUNT=4 LAST_TIME=0
 edge_order.m LAST_COUNT=6 LAST_TIME=0
-edge_order.m GROUP0_PINS=2 SECOND_RESTART=true STARTS=3 OTHER_STARTS=1 LAST_TIME=1"
+edge_order.m GROUP0_PINS=2 SECOND_RESTART=true SHORT_RUNS=true STARTS=3 OTHER_STARTS=1 LAST_TIME=1"
 fi
 
 passed=0
@@ -91,6 +91,7 @@ while read -r model settings; do
     failed=$((failed + 1))
   elif [ $status != 0 ] || ! grep -q "No error found" "$work/$name.log"; then
     echo "FAIL $name: $states in $seconds s"
+    grep 'cover ".*" not hit' "$work/$name.log"
     sed -n '/error trace for the error/,/End of the error trace/p' "$work/$name.log" \
       | grep -v -e 'Undefined' -e '^$'
     failed=$((failed + 1))

@@ -17,6 +17,9 @@ const
   STARTS: 2;
   OTHER_STARTS: 2;
   SECOND_RESTART: false;
+  SHORT_RUNS: false;
+  QUEUE_DEPTH: 2;
+  NUMBERS: 4;
 
   -- design choices under test
   STRICT_LOWER_GROUP: true;
@@ -29,6 +32,10 @@ const
   LOCKSTEP_MARKERS: true;
   HELD_PIN_PASSES: true;
   BOUND_CAPPED_AT_RESTART: true;
+  ANCHOR_QUEUE: true;
+  NUMBERED_DECISION: true;
+  TAG_MATCHES_MARKER: true;
+  REPLACE_WITHOUT_MARKER: true;
 
   TOP_TIME: LAST_TIME + STARTS * (LAST_OFFSET + 1);
   TOP_WM: TOP_TIME + LAST_COUNT + 1;
@@ -40,12 +47,16 @@ type
   time_t: 0..TOP_TIME;
   wide_t: 0..TOP_WM;
   mask_t: 0..3;
+  number_t: 0..NUMBERS-1;
 
   -- Words after a restart marker carry only their count since the marker,
-  -- because their anchor is settled when the marker leaves the FIFO.
+  -- because their anchor is settled when the marker leaves the FIFO. The
+  -- proposal of the marker's own start goes along for the check only.
   word_t: record
     marker: boolean;
     offset: offset_t;
+    number: number_t;
+    own: time_t;
   end;
 
   fifo_t: record
@@ -87,13 +98,23 @@ type
     credits: 0..CREDITS;
     sent_drained: boolean;
     channel: channel_t;
+    written: number_t;
+    takes: 0..NUMBERS;
+  end;
+
+  entry_t: record
+    proposal: time_t;
+    last: number_t;
   end;
 
   top_t: record
     buffer: buffer_t;
     has_bound: boolean;
     wm: wide_t;
-    proposal: time_t;
+    count: 0..QUEUE_DEPTH;
+    entry: array[0..QUEUE_DEPTH-1] of entry_t;
+    head: number_t;
+    overrun: boolean;
   end;
 
 var
@@ -172,6 +193,11 @@ begin
   return part[g].fifo[p].count > 0 & !part[g].fifo[p].word[0].marker;
 end;
 
+function head_number(g: group_t; p: pin_t): number_t;
+begin
+  return part[g].fifo[p].word[0].number;
+end;
+
 function word_time(g: group_t; p: pin_t): wide_t;
 begin
   return part[g].anchor[p] + part[g].fifo[p].word[0].offset;
@@ -184,9 +210,16 @@ begin
   return part[g].anchor[p] + part[g].next_offset;
 end;
 
--- wm_time: every pending edge of known time, the next capture cycle, and the
--- proposal while a marker waits, since the anchor that it will settle is at
--- or above the proposal.
+-- anchor_time is the head entry's proposal, the single proposal in the
+-- scheme without a queue.
+function anchor_time(g: group_t): time_t;
+begin
+  return top[g].entry[0].proposal;
+end;
+
+-- wm_time: every pending edge of known time, the next capture cycle, and
+-- anchor_time while a marker waits. Anchors never fall from one marker to the
+-- next, so every waiting marker settles at or above anchor_time.
 function partition_wm(g: group_t): wide_t;
 var m: wide_t;
 var before_marker: boolean;
@@ -195,10 +228,10 @@ begin
   for p: pin_t do
     if pin_exists(g, p) then
       if fifo_has_marker(g, p) then
-        if top[g].proposal < m then
-          m := top[g].proposal;
+        if anchor_time(g) < m then
+          m := anchor_time(g);
         endif;
-      elsif next_capture(g, p) < m then
+      elsif !isundefined(part[g].next_offset) & next_capture(g, p) < m then
         m := next_capture(g, p);
       endif;
 
@@ -256,14 +289,51 @@ end;
 -- the latest edge normalized since the previous marker plus 1, or the previous
 -- anchor when there was none. Gating clears the floor, and nothing is
 -- normalized between gating and the next marker.
-function settled_anchor(g: group_t): wide_t;
+function anchor_from(g: group_t; proposal: time_t): wide_t;
 var a: wide_t;
 begin
-  a := top[g].proposal;
+  a := proposal;
   if PARTITION_FLOOR & part[g].floor_valid & part[g].floor > a then
     a := part[g].floor;
   endif;
   return a;
+end;
+
+-- The number that the start's marker will carry. Markers are numbered from
+-- 0 here, so it is the count of markers written. The alternative tags one
+-- above it.
+function start_number(g: group_t): number_t;
+begin
+  if TAG_MATCHES_MARKER then
+    return part[g].written;
+  else
+    return (part[g].written + 1) % NUMBERS;
+  endif;
+end;
+
+-- The partition decides only on the markers whose number is anchor_number.
+-- The alternative decides on any markers.
+function markers_match(g: group_t): boolean;
+begin
+  return !ANCHOR_QUEUE | !NUMBERED_DECISION
+         | (top[g].count > 0
+            & forall p: pin_t do
+                !pin_exists(g, p) | head_number(g, p) = top[g].head
+              endforall);
+end;
+
+-- anchor_taken touches only the sequencer's queue, which the capture side,
+-- group_merge, the boundary, merge4 and the other groups never read. Those
+-- wait while a pulse is in flight, which drops only interleavings that end in
+-- the same states.
+function no_take_in_flight(): boolean;
+begin
+  return forall g: group_t do part[g].takes = 0 endforall;
+end;
+
+function no_other_take(g: group_t): boolean;
+begin
+  return forall h: group_t do h = g | part[h].takes = 0 endforall;
 end;
 
 function all_drained(): boolean;
@@ -286,13 +356,11 @@ begin
   undefine part[g].fifo[p].word[part[g].fifo[p].count];
 end;
 
-procedure fifo_push(g: group_t; p: pin_t; marker: boolean; offset: offset_t);
+procedure fifo_push(g: group_t; p: pin_t; offset: offset_t);
 begin
   assert part[g].fifo[p].count < FIFO_DEPTH "capture FIFO full";
-  part[g].fifo[p].word[part[g].fifo[p].count].marker := marker;
-  if !marker then
-    part[g].fifo[p].word[part[g].fifo[p].count].offset := offset;
-  endif;
+  part[g].fifo[p].word[part[g].fifo[p].count].marker := false;
+  part[g].fifo[p].word[part[g].fifo[p].count].offset := offset;
   part[g].fifo[p].count := part[g].fifo[p].count + 1;
 end;
 
@@ -323,9 +391,19 @@ end;
 -- The anchor is settled once per restart, and it is the floor of the next
 -- run until that run has an edge. The alternative leaves a run without edges
 -- without a floor.
-procedure settle(g: group_t);
+procedure settle(g: group_t; own: time_t);
 begin
-  part[g].settled := settled_anchor(g);
+  if top[g].count = 0 then
+    error "decision with no proposal";
+  endif;
+  part[g].settled := anchor_from(g, anchor_time(g));
+
+  -- A full queue times an older run with a later start's proposal, which may
+  -- be lower than its own, so after an overrun only the order is checked.
+  if !top[g].overrun & part[g].settled != anchor_from(g, own) then
+    error "run not timed with its own proposal";
+  endif;
+
   if FLOOR_ACROSS_MARKERS then
     part[g].floor_valid := true;
     part[g].floor := part[g].settled;
@@ -335,12 +413,61 @@ begin
   endif;
 end;
 
--- After the last marker the proposal has no further use.
+-- The decision is done once both markers have left.
+procedure send_taken(g: group_t);
+begin
+  if ANCHOR_QUEUE then
+    if part[g].takes = NUMBERS then
+      error "too many anchor_taken pulses in flight";
+    endif;
+    part[g].takes := part[g].takes + 1;
+  endif;
+end;
+
+-- After the last marker the single proposal has no further use.
 procedure forget_proposal(g: group_t);
 begin
-  if !marker_queued(g) & !part[g].decided then
-    undefine top[g].proposal;
+  if !ANCHOR_QUEUE & !marker_queued(g) & !part[g].decided then
+    top[g].count := 0;
+    undefine top[g].entry;
   endif;
+end;
+
+-- The sequencer's push at a start. The single proposal of the alternative is
+-- overwritten by every start. A newest entry that already has the start's
+-- number belongs to a run without marker, and the alternative keeps it.
+procedure push_proposal(g: group_t; a: time_t);
+var t: number_t;
+var n: 0..QUEUE_DEPTH;
+begin
+  t := start_number(g);
+  n := top[g].count;
+  if !ANCHOR_QUEUE then
+    top[g].count := 1;
+    top[g].entry[0].proposal := a;
+  elsif REPLACE_WITHOUT_MARKER & n > 0 & top[g].entry[n-1].last = t then
+    top[g].entry[n-1].proposal := a;
+  elsif n = QUEUE_DEPTH then
+    top[g].entry[n-1].proposal := a;
+    top[g].entry[n-1].last := t;
+    top[g].overrun := true;
+  else
+    top[g].entry[n].proposal := a;
+    top[g].entry[n].last := t;
+    top[g].count := n + 1;
+    if n = 0 then
+      top[g].head := t;
+    endif;
+  endif;
+end;
+
+procedure marker_push(g: group_t; p: pin_t; own: time_t);
+begin
+  assert part[g].fifo[p].count < FIFO_DEPTH "capture FIFO full";
+  part[g].fifo[p].word[part[g].fifo[p].count].marker := true;
+  part[g].fifo[p].word[part[g].fifo[p].count].number := part[g].written;
+  part[g].fifo[p].word[part[g].fifo[p].count].own := own;
+  part[g].fifo[p].count := part[g].fifo[p].count + 1;
 end;
 
 procedure drop_floor(g: group_t);
@@ -363,7 +490,8 @@ ruleset g: group_t do
   ruleset mask: mask_t do
     -- The last FIFO word is kept for the restart marker.
     rule "capture cycle"
-      part[g].running
+      no_take_in_flight()
+      & part[g].running
       & part[g].next_offset < LAST_COUNT
       & (mask = 0 | (part[g].next_offset >= FIRST_EDGE & part[g].next_offset <= LAST_OFFSET))
       & forall p: pin_t do
@@ -374,7 +502,7 @@ ruleset g: group_t do
     begin
       for p: pin_t do
         if mask_has(mask, p) then
-          fifo_push(g, p, false, part[g].next_offset);
+          fifo_push(g, p, part[g].next_offset);
         endif;
       endfor;
       part[g].next_offset := part[g].next_offset + 1;
@@ -382,7 +510,8 @@ ruleset g: group_t do
   end;
 
   rule "capture clock stops"
-    part[g].running
+    no_take_in_flight()
+    & part[g].running
   ==>
   begin
     part[g].running := false;
@@ -394,12 +523,15 @@ ruleset g: group_t do
 
   -- Chip time plus OFFSET may be any value at a restart, because the group's
   -- own count drifts against it and OFFSET can be rewritten. The sequencer
-  -- puts the proposal on anchor_time before the marker can leave a FIFO.
-  ruleset chip: 0..LAST_TIME do
+  -- pushes the proposal before the marker can leave a FIFO. A run that stops
+  -- before its capture reset is released writes no marker and no edge.
+  ruleset chip: 0..LAST_TIME; with_marker: boolean do
     rule "capture clock restarts"
-      !part[g].running
+      no_other_take(g)
+      & !part[g].running
       & starts_left(g)
       & (SECOND_RESTART | !marker_queued(g))
+      & (with_marker | SHORT_RUNS)
       & propose(g, chip) <= LAST_TIME
       & forall p: pin_t do
           !pin_exists(g, p) | part[g].fifo[p].count < FIFO_DEPTH
@@ -409,16 +541,28 @@ ruleset g: group_t do
     var kept: channel_t;
     begin
       a := propose(g, chip);
-      top[g].proposal := a;
-      part[g].next_offset := 0;
-      part[g].running := true;
+      cover "a start replaces the entry of a run without marker"
+        !SHORT_RUNS
+        | (ANCHOR_QUEUE & top[g].count > 0
+           & top[g].entry[top[g].count-1].last = start_number(g));
+      cover "a start finds the anchor queue full"
+        !SECOND_RESTART | STARTS <= QUEUE_DEPTH | top[g].count = QUEUE_DEPTH;
+      cover "a restart while a marker waits behind an edge"
+        !SECOND_RESTART
+        | exists p: pin_t do head_is_word(g, p) & fifo_has_marker(g, p) endexists;
+      push_proposal(g, a);
       part[g].starts := part[g].starts + 1;
       part[g].sent_drained := false;
-      for p: pin_t do
-        if pin_exists(g, p) then
-          fifo_push(g, p, true, 0);
-        endif;
-      endfor;
+      if with_marker then
+        part[g].next_offset := 0;
+        part[g].running := true;
+        for p: pin_t do
+          if pin_exists(g, p) then
+            marker_push(g, p, a);
+          endif;
+        endfor;
+        part[g].written := (part[g].written + 1) % NUMBERS;
+      endif;
 
       -- drained falls with the marker write, long before a new stop is seen
       undefine kept;
@@ -444,11 +588,22 @@ ruleset g: group_t do
   -- restart anchor
 
   rule "both markers leave with the settled anchor"
-    LOCKSTEP_MARKERS
+    no_other_take(g)
+    & LOCKSTEP_MARKERS
     & forall p: pin_t do !pin_exists(g, p) | head_is_marker(g, p) endforall
+    & markers_match(g)
   ==>
   begin
-    settle(g);
+    for p: pin_t do
+      if pin_exists(g, p) & head_number(g, p) != head_number(g, 0) then
+        error "the pins decide on markers of different starts";
+      endif;
+    endfor;
+    cover "a run is decided while a later start's proposal waits"
+      !SECOND_RESTART
+      | (top[g].count = QUEUE_DEPTH
+         & top[g].entry[top[g].count-1].proposal != top[g].entry[0].proposal);
+    settle(g, part[g].fifo[0].word[0].own);
     for p: pin_t do
       if pin_exists(g, p) then
         fifo_pop(g, p);
@@ -456,19 +611,24 @@ ruleset g: group_t do
       endif;
     endfor;
     undefine part[g].settled;
+    send_taken(g);
     forget_proposal(g);
   end;
 
   ruleset p: pin_t do
     -- The first pin at its marker settles the anchor for both.
     rule "marker leaves alone"
-      !LOCKSTEP_MARKERS
+      no_other_take(g)
+      & !LOCKSTEP_MARKERS
       & pin_exists(g, p)
       & head_is_marker(g, p)
+      & (part[g].decided
+         | !ANCHOR_QUEUE | !NUMBERED_DECISION
+         | (top[g].count > 0 & head_number(g, p) = top[g].head))
     ==>
     begin
       if !part[g].decided then
-        settle(g);
+        settle(g, part[g].fifo[p].word[0].own);
         part[g].decided := true;
         for q: pin_t do
           part[g].taken[q] := false;
@@ -481,6 +641,7 @@ ruleset g: group_t do
         part[g].decided := false;
         undefine part[g].settled;
         undefine part[g].taken;
+        send_taken(g);
       endif;
       forget_proposal(g);
     end;
@@ -488,7 +649,8 @@ ruleset g: group_t do
     -- normalizer and group_merge in one step
 
     rule "group_merge sends pin head"
-      head_is_word(g, p)
+      no_take_in_flight()
+      & head_is_word(g, p)
       & part[g].credits > 0
       & part[g].channel.count < CHANNEL_DEPTH
       & forall q: pin_t do
@@ -517,7 +679,8 @@ ruleset g: group_t do
   -- boundary
 
   rule "partition reports drained"
-    !part[g].running
+    no_take_in_flight()
+    & !part[g].running
     & !part[g].sent_drained
     & partition_empty(g)
     & part[g].channel.count < CHANNEL_DEPTH
@@ -533,7 +696,8 @@ ruleset g: group_t do
   -- The top removes the bound and gates the core clock in one step. A
   -- restart in between would still see the floor, which only raises it.
   rule "top takes boundary message"
-    part[g].channel.count > 0
+    no_take_in_flight()
+    & part[g].channel.count > 0
   ==>
   var m: message_t;
   begin
@@ -557,10 +721,36 @@ ruleset g: group_t do
     endif;
   end;
 
+  -- anchor_taken reaches the sequencer some cycles after the decision.
+  rule "sequencer takes anchor_taken"
+    part[g].takes > 0
+  ==>
+  begin
+    part[g].takes := part[g].takes - 1;
+    if top[g].count = 0 then
+      error "anchor_taken with the anchor queue empty";
+    endif;
+    if top[g].head = top[g].entry[0].last then
+      for i := 0 to QUEUE_DEPTH-2 do
+        if i + 1 < top[g].count then
+          top[g].entry[i] := top[g].entry[i+1];
+        endif;
+      endfor;
+      top[g].count := top[g].count - 1;
+      undefine top[g].entry[top[g].count];
+    endif;
+    if top[g].count = 0 then
+      undefine top[g].head;
+    else
+      top[g].head := (top[g].head + 1) % NUMBERS;
+    endif;
+  end;
+
   -- wm_time and the edges cross in the same register stages, so merge4
   -- never sees a wm_time that is newer than the edges it has received.
   rule "merge4 samples wm_time"
-    top[g].has_bound
+    (no_take_in_flight() | (no_other_take(g) & marker_queued(g)))
+    & top[g].has_bound
     & (!WM_BEHIND_EDGES | channel_edges(g) = 0)
     & top[g].wm != partition_wm(g)
   ==>
@@ -573,7 +763,8 @@ ruleset g: group_t do
   -- A group's bound is its buffer head while it has one, since the partition
   -- sends in order, and else its wm_time.
   rule "merge4 releases"
-    top[g].buffer.count > 0
+    no_take_in_flight()
+    & top[g].buffer.count > 0
     & forall h: group_t do
         h = g
         | (top[h].buffer.count > 0
@@ -640,7 +831,12 @@ begin
     undefine top[g].buffer.edge;
     top[g].has_bound := false;
     undefine top[g].wm;
-    undefine top[g].proposal;
+    top[g].count := 0;
+    undefine top[g].entry;
+    undefine top[g].head;
+    top[g].overrun := false;
+    part[g].written := 0;
+    part[g].takes := 0;
   endfor;
 end;
 
