@@ -117,6 +117,13 @@ set toggles [get_pins u_group*/cap_toggle]
 set_max_delay 7.0 -ignore_clock_latency -through $toggles
 set_false_path -hold -through $toggles
 
+# restart marker counts
+# Each partition's marker_gray is a Gray count straight from cap_clk registers, synchronized bit by
+# bit in its sequencer.
+set marker_counts [get_pins {u_group*/marker_gray[*]}]
+set_max_delay 7.0 -ignore_clock_latency -through $marker_counts
+set_false_path -hold -through $marker_counts
+
 # chip reset into the capture side
 # cfg_rst_n is synchronous to core_clk in the partition's registers, and also resets its capture
 # logic through a reset synchronizer on cap_clk. Only that second path is bounded here.

@@ -30,7 +30,7 @@ set_case_analysis 0 [get_ports scan_en]
 # drivers and loads
 # The clock ports keep no driving cell in the abstract views, because write_timing_model would
 # count it into every arc of the partition's Liberty model.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {cap_data[*] core_clk_en cfg_rst_n grp_rst_n cap_rst_n ev_credit anchor_time[*] cfg_req cfg_we cfg_addr[*] cfg_wdata[*] test_mode scan_en scan_in}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {cap_data[*] core_clk_en cfg_rst_n grp_rst_n cap_rst_n ev_credit anchor_time[*] anchor_number[*] count_snapshot cfg_req cfg_we cfg_addr[*] cfg_wdata[*] test_mode scan_en scan_in}]
 if {![info exists ::abstract_views] || !$::abstract_views} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {core_clk cap_clk}]
 }
@@ -55,8 +55,8 @@ set_input_delay -clock cap_clk -clock_fall -min 0.0 -add_delay $capture_data
 # clock-to-output (0.4 ns), 1 mm of buffered wire (0.7 ns) and the skew between the levels
 # (0.8 ns), with derates. Holds count from the top's fastest clock-to-output (0.1 ns) and its
 # flops' zero hold time, and the skew between the levels is left to the top's flat timing.
-set core_inputs [get_ports {core_clk_en cfg_rst_n grp_rst_n ev_credit anchor_time[*] cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
-set core_outputs [get_ports {ev_valid ev_time[*] ev_pin ev_pol ev_width[*] wm_time[*] drained st_overflow[*] cfg_ack cfg_err cfg_rdata[*] scan_out}]
+set core_inputs [get_ports {core_clk_en cfg_rst_n grp_rst_n ev_credit anchor_time[*] anchor_number[*] count_snapshot cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set core_outputs [get_ports {ev_valid ev_time[*] ev_pin ev_pol ev_width[*] wm_time[*] anchor_taken drained st_overflow[*] cfg_ack cfg_err cfg_rdata[*] scan_out}]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 3.6 $core_inputs
 set_input_delay {*}$outside -min 0.1 $core_inputs
@@ -99,6 +99,12 @@ set_false_path -hold -from [get_ports {cfg_rst_n cap_rst_n}] -to $capture_reset_
 set activity_toggle [get_cells {u_receiver.cap_toggle$*}]
 set_max_delay 3.0 -ignore_clock_latency -from $activity_toggle -to [get_ports cap_toggle]
 set_false_path -hold -from $activity_toggle -to [get_ports cap_toggle]
+
+# marker count
+# marker_gray leaves straight from its cap_clk registers, a Gray count that the top synchronizes
+# bit by bit, with the same share of the bound as cap_toggle.
+set_max_delay 3.0 -ignore_clock_latency -from [get_clocks cap_clk] -to [get_ports {marker_gray[*]}]
+set_false_path -hold -from [get_clocks cap_clk] -to [get_ports {marker_gray[*]}]
 
 # scan lockup
 # The chain passes from the cap_clk tree to the core_clk tree through a lockup latch that the flow

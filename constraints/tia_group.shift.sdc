@@ -33,7 +33,7 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {cfg_rst_n grp_rst_n cap_rst_n}]
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {cap_data[*] core_clk_en ev_credit anchor_time[*] cfg_req cfg_we cfg_addr[*] cfg_wdata[*] scan_in}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {cap_data[*] core_clk_en ev_credit anchor_time[*] anchor_number[*] count_snapshot cfg_req cfg_we cfg_addr[*] cfg_wdata[*] scan_in}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {core_clk cap_clk}]
 set_load 0.020 [all_outputs]
 
@@ -46,8 +46,8 @@ set_input_delay -clock cap_clk -clock_fall -max 5.45 -add_delay $capture_data
 set_input_delay -clock cap_clk -clock_fall -min 0.0 -add_delay $capture_data
 
 # core-side ports
-set core_inputs [get_ports {core_clk_en ev_credit anchor_time[*] cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
-set core_outputs [get_ports {ev_valid ev_time[*] ev_pin ev_pol ev_width[*] wm_time[*] drained st_overflow[*] cfg_ack cfg_err cfg_rdata[*] scan_out}]
+set core_inputs [get_ports {core_clk_en ev_credit anchor_time[*] anchor_number[*] count_snapshot cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set core_outputs [get_ports {ev_valid ev_time[*] ev_pin ev_pol ev_width[*] wm_time[*] anchor_taken drained st_overflow[*] cfg_ack cfg_err cfg_rdata[*] scan_out}]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 3.6 $core_inputs
 set_input_delay {*}$outside -min 0.1 $core_inputs
@@ -74,3 +74,5 @@ set_false_path -hold -from [get_clocks core_clk] -to $capture_synchronizers
 set activity_toggle [get_cells {u_receiver.cap_toggle$*}]
 set_max_delay 3.0 -ignore_clock_latency -from $activity_toggle -to [get_ports cap_toggle]
 set_false_path -hold -from $activity_toggle -to [get_ports cap_toggle]
+set_max_delay 3.0 -ignore_clock_latency -from [get_clocks cap_clk] -to [get_ports {marker_gray[*]}]
+set_false_path -hold -from [get_clocks cap_clk] -to [get_ports {marker_gray[*]}]

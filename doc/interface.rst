@@ -126,10 +126,14 @@ the proposal of the latest start.
 Each start's proposal waits in a queue of four entries per group in the top
 until its restart marker is decided, so a restart that comes while the group
 still drains never changes the anchor of an earlier run. The capture side
-numbers its restart markers modulo 8 (the number is cleared only by the chip
-reset) and reports the count of markers written on ``marker_gray``. A start
-enters its proposal under the number that its marker will carry, one more
-than the count of markers written so far. When the newest entry already has
+numbers its restart markers modulo 8, from 1 after the chip reset (no other
+reset touches the number), and reports the count of markers written on
+``marker_gray``. A start enters its proposal under the number that its
+marker will carry, one more than the count of markers written so far, which
+the sequencer takes while the capture side can write no marker (the clock
+seen stopped, or the capture reset held). The first start after a chip reset
+always takes number 1, since the capture side can write its first marker
+before its activity toggle starts. When the newest entry already has
 that number, the start before it wrote no marker (its run ended before the
 capture reset was released, or the group was disabled first), and the new
 proposal replaces it. The head entry's proposal and number are shown on
@@ -206,8 +210,10 @@ published count of every group (``SNAP_COUNT``) at one ``core_clk`` edge.
 With the group's time base in use (``ANCHOR``, ``ANCHOR_FRACTION`` and
 ``BASE_COUNT``), the group's time at the snapshot is
 ``T = A256 / 256 + (k - k0) x PERIOD / 256``, and its lag is T minus chip
-time, less the synchronizer latency of the published count (2 to 3 capture
-cycles). The procedure is:
+time, less the latency of the published count. While the group runs, the
+published count lies 3 to 4 capture cycles behind the cycle in progress (one
+capture cycle of publishing after the write pointer, and the two-flop
+synchronizer), so software subtracts 3.5 capture periods. The procedure is:
 
 1. Take snapshots 1 ms, 10 ms and 100 ms after the group's start, and every
    100 ms after that.
@@ -237,10 +243,16 @@ the same base, so they keep one time base, and time is continuous at C_s.
 Consecutive edges of a pin keep their order, because ``fine x BIN`` (at most
 63 x 312.5 ps) is below the period. While a change is pending in either pin,
 ``STATUS[3]`` is set and a further ``PERIOD`` write is refused with an error
-status and no effect. A restart marker ahead of C_s ends the pending change
-in its pin, and that run uses the new ``PERIOD`` from its marker. A write to
-a group that is disabled, or stopped and drained, takes effect at its next
-marker.
+status and no effect. A run takes the ``PERIOD`` that is held when its
+markers are decided, so a run whose markers are decided after the write
+starts with the new ``PERIOD``, and the change at C_s leaves its times as
+they are. A write to a group that is disabled or gated takes effect at its
+next marker. A write to a group that has stopped but is not yet gated leaves
+``STATUS[3]`` set until that marker, and further writes are refused until
+then, so software trims only running groups. Bound tokens of the two counts
+below C_s can follow the rebase, since a word can lead the published count
+by 2, and they take the new base. Their times lie below the rebase token's,
+so they remain lower bounds on the pin's later edges.
 
 Edge stream and merge
 ---------------------
@@ -444,7 +456,7 @@ Address      Name                    Type   Reset         Content
 0x009        ``EDGE_COUNT0``         ro     0             pin 0 edges normalized, modulo 2^32
 0x00A        ``EDGE_COUNT1``         ro     0             pin 1 edges normalized, modulo 2^32
 0x00B        ``RING_HIGH``           ro     0             [15:0] bits 47:32 of the last ring entry read
-0x00C        ``ANCHOR_LO``           ro     0             anchor [31:0] of the group's latest start or restart, once both markers have taken it
+0x00C        ``ANCHOR_LO``           ro     0             anchor [31:0] in use, once both pins have taken it at a marker or a period change
 0x00D        ``ANCHOR_HI``           ro     0             [7:0] anchor [39:32]
 0x00E        ``SNAP_COUNT_LO``       ro     0             published count [31:0] at the last snapshot
 0x00F        ``SNAP_COUNT_HI``       ro     0             [15:0] published count [47:32] at the last snapshot

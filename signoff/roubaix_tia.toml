@@ -126,6 +126,11 @@ scheme = "synchroniser"
 from = ["u_group*.cap_toggle"]
 reason = "each partition's capture-clock activity toggle, straight from a cap_clk register into a two-flop synchronizer in its sequencer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_group*.marker_gray*"]
+reason = "each partition's Gray count of restart markers, straight from cap_clk registers into a two-flop synchronizer per bit in its sequencer"
+
 # The two partition resets end on the hardened partition's pins, where the top's check sees no
 # flip-flop. Their synchronizers on cap_clk lie inside the partition, whose own sign-off run checks
 # them as reset crossings.

@@ -10,7 +10,13 @@ module group_regs_miter
   input  logic                             core_clk_en,
   input  logic [TIME_BITS-1:0]             anchor_time,
   input  logic                             core_rst_n,
-  input  logic [TIME_BITS-1:0]             restart_anchor,
+  input  logic [COUNT_BITS-1:0]            published_count,
+  input  logic                             count_snapshot,
+  input  logic [1:0]                       marker_release,
+  input  logic [1:0]                       period_pending,
+  input  logic [1:0][COUNT_BITS-1:0]       base_anchor,
+  input  logic [1:0][COUNT_BITS-1:0]       base_count,
+  input  logic [1:0]                       base_settled,
   input  logic                             cfg_req,
   input  logic                             cfg_we,
   input  logic [9:0]                       cfg_addr,
@@ -33,6 +39,9 @@ module group_regs_miter
   logic                        original_cfg_err;
   logic [31:0]                 original_cfg_rdata;
   logic [FIXED_BITS-1:0]       original_period;
+  logic [FIXED_BITS-1:0]       original_restart_period;
+  logic                        original_period_change;
+  logic [COUNT_BITS-1:0]       original_switch_count;
   logic [FIXED_BITS-1:0]       original_bin;
   logic [1:0][31:0]            original_width_min;
   logic [1:0][31:0]            original_width_max;
@@ -48,6 +57,9 @@ module group_regs_miter
   logic                        mutant_cfg_err;
   logic [31:0]                 mutant_cfg_rdata;
   logic [FIXED_BITS-1:0]       mutant_period;
+  logic [FIXED_BITS-1:0]       mutant_restart_period;
+  logic                        mutant_period_change;
+  logic [COUNT_BITS-1:0]       mutant_switch_count;
   logic [FIXED_BITS-1:0]       mutant_bin;
   logic [1:0][31:0]            mutant_width_min;
   logic [1:0][31:0]            mutant_width_max;
@@ -66,7 +78,13 @@ module group_regs_miter
     .clock_enable(original_clock_enable),
     .gate_open(original_gate_open),
     .anchor(original_anchor),
-    .restart_anchor(restart_anchor),
+    .published_count(published_count),
+    .count_snapshot(count_snapshot),
+    .marker_release(marker_release),
+    .period_pending(period_pending),
+    .base_anchor(base_anchor),
+    .base_count(base_count),
+    .base_settled(base_settled),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),
@@ -75,6 +93,9 @@ module group_regs_miter
     .cfg_err(original_cfg_err),
     .cfg_rdata(original_cfg_rdata),
     .period(original_period),
+    .restart_period(original_restart_period),
+    .period_change(original_period_change),
+    .switch_count(original_switch_count),
     .bin(original_bin),
     .width_min(original_width_min),
     .width_max(original_width_max),
@@ -102,7 +123,13 @@ module group_regs_miter
     .clock_enable(mutant_clock_enable),
     .gate_open(mutant_gate_open),
     .anchor(mutant_anchor),
-    .restart_anchor(restart_anchor),
+    .published_count(published_count),
+    .count_snapshot(count_snapshot),
+    .marker_release(marker_release),
+    .period_pending(period_pending),
+    .base_anchor(base_anchor),
+    .base_count(base_count),
+    .base_settled(base_settled),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),
@@ -111,6 +138,9 @@ module group_regs_miter
     .cfg_err(mutant_cfg_err),
     .cfg_rdata(mutant_cfg_rdata),
     .period(mutant_period),
+    .restart_period(mutant_restart_period),
+    .period_change(mutant_period_change),
+    .switch_count(mutant_switch_count),
     .bin(mutant_bin),
     .width_min(mutant_width_min),
     .width_max(mutant_width_max),
@@ -160,6 +190,9 @@ module group_regs_miter
     cfg_err_equal: assert (original_cfg_err == mutant_cfg_err);
     cfg_rdata_equal: assert (original_cfg_rdata == mutant_cfg_rdata);
     period_equal: assert (original_period == mutant_period);
+    restart_period_equal: assert (original_restart_period == mutant_restart_period);
+    period_change_equal: assert (original_period_change == mutant_period_change);
+    switch_count_equal: assert (original_switch_count == mutant_switch_count);
     bin_equal: assert (original_bin == mutant_bin);
     width_min_equal: assert (original_width_min == mutant_width_min);
     width_max_equal: assert (original_width_max == mutant_width_max);

@@ -13,6 +13,9 @@ module time_normalizer_miter
   input  logic                       fifo_idle,
   input  logic [COUNT_BITS-1:0]      published_count,
   input  logic [FIXED_BITS-1:0]      period,
+  input  logic [FIXED_BITS-1:0]      restart_period,
+  input  logic                       period_change,
+  input  logic [COUNT_BITS-1:0]      switch_count,
   input  logic [FIXED_BITS-1:0]      bin,
   input  logic [TIME_BITS-1:0]       anchor,
   input  logic                       marker_release,
@@ -30,6 +33,10 @@ module time_normalizer_miter
   logic [TIME_BITS-1:0]  original_token_time;
   logic [TIME_BITS-1:0]  original_pin_bound;
   logic                  original_busy;
+  logic                  original_period_pending;
+  logic [COUNT_BITS-1:0] original_base_anchor;
+  logic [COUNT_BITS-1:0] original_base_count;
+  logic                  original_base_settled;
   logic                  original_edge_normalized;
 
   logic                  mutant_entry_ready;
@@ -42,6 +49,10 @@ module time_normalizer_miter
   logic [TIME_BITS-1:0]  mutant_token_time;
   logic [TIME_BITS-1:0]  mutant_pin_bound;
   logic                  mutant_busy;
+  logic                  mutant_period_pending;
+  logic [COUNT_BITS-1:0] mutant_base_anchor;
+  logic [COUNT_BITS-1:0] mutant_base_count;
+  logic                  mutant_base_settled;
   logic                  mutant_edge_normalized;
 
   time_normalizer u_original (
@@ -54,6 +65,9 @@ module time_normalizer_miter
     .fifo_idle(fifo_idle),
     .published_count(published_count),
     .period(period),
+    .restart_period(restart_period),
+    .period_change(period_change),
+    .switch_count(switch_count),
     .bin(bin),
     .anchor(anchor),
     .marker_release(marker_release),
@@ -68,6 +82,10 @@ module time_normalizer_miter
     .token_time(original_token_time),
     .pin_bound(original_pin_bound),
     .busy(original_busy),
+    .period_pending(original_period_pending),
+    .base_anchor(original_base_anchor),
+    .base_count(original_base_count),
+    .base_settled(original_base_settled),
     .edge_normalized(original_edge_normalized)
   );
 
@@ -81,6 +99,9 @@ module time_normalizer_miter
     .fifo_idle(fifo_idle),
     .published_count(published_count),
     .period(period),
+    .restart_period(restart_period),
+    .period_change(period_change),
+    .switch_count(switch_count),
     .bin(bin),
     .anchor(anchor),
     .marker_release(marker_release),
@@ -95,6 +116,10 @@ module time_normalizer_miter
     .token_time(mutant_token_time),
     .pin_bound(mutant_pin_bound),
     .busy(mutant_busy),
+    .period_pending(mutant_period_pending),
+    .base_anchor(mutant_base_anchor),
+    .base_count(mutant_base_count),
+    .base_settled(mutant_base_settled),
     .edge_normalized(mutant_edge_normalized)
   );
 
@@ -158,6 +183,10 @@ module time_normalizer_miter
     token_time_equal: assert (original_token_time == mutant_token_time);
     pin_bound_equal: assert (original_pin_bound == mutant_pin_bound);
     busy_equal: assert (original_busy == mutant_busy);
+    period_pending_equal: assert (original_period_pending == mutant_period_pending);
+    base_anchor_equal: assert (original_base_anchor == mutant_base_anchor);
+    base_count_equal: assert (original_base_count == mutant_base_count);
+    base_settled_equal: assert (original_base_settled == mutant_base_settled);
     edge_normalized_equal: assert (original_edge_normalized == mutant_edge_normalized);
   end
 
