@@ -8,6 +8,18 @@ read_checkpoint floorplan
 # The pads' own supplies were joined at the floorplan.
 connect_core_supplies
 
+# TopMetal2 pitch
+# The north and south sides of the ring reach the grid only through short TopMetal1 stubs in the
+# edge rows, so only a TopMetal2 strap over those rows joins them. The pitch is stretched to fit
+# the core's height a whole number of times, which puts VDD's first strap over the south edge rows
+# and VSS's last one over the north edge rows, each a quarter pitch from the core edge. At the
+# unstretched pitch only VDD had such a strap.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_height [ord::dbu_to_microns [expr {[$core yMax] - [$core yMin]}]]
+set top_strap_pitch [expr {round($core_height / round($core_height / $pdn_top_strap_pitch) / 0.02) * 0.02}]
+puts [format "core grid: TopMetal2 straps at a %.2f um pitch" $top_strap_pitch]
+
 # core grid
 # A ring on TopMetal1 and TopMetal2, with VDD outside, takes the supply pads. TopMetal2 straps cross
 # the whole die, over the partitions too, and TopMetal1 straps bring them down to the Metal1 rails
@@ -18,8 +30,8 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $pdn_ring_width \
 add_pdn_stripe -grid core -layer Metal1 -width $pdn_rail_width -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $pdn_band_strap_width -pitch $pdn_band_strap_pitch \
     -offset [expr {$pdn_band_strap_pitch / 4}] -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width $pdn_top_strap_width -pitch $pdn_top_strap_pitch \
-    -offset [expr {$pdn_top_strap_pitch / 4}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $pdn_top_strap_width -pitch $top_strap_pitch \
+    -offset [expr {$top_strap_pitch / 4}] -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -42,14 +54,9 @@ add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 
 pdngen
 
-# pad rails to the core ring
-# A supply pad carries the core supply on rails that run along the pad ring and stop short of the
-# pad's core-side edge, so pdngen's -connect_to_pads finds nothing to join. Straps join the rail of
-# each supply pad to its own ring: VDD on TopMetal2 from its TopMetal2 rail, VSS from its TopMetal1
-# rail on TopMetal1 at the north and south, where it passes under the VDD ring, and on TopMetal2 at
-# the east and west, where it passes over it. A strap leaves out the other net's straps.
-proc pad_strap_via {block rule width height} {
-    set name pad_strap_via_${width}_${height}
+# TopVia2 arrays
+proc top_via {block rule width height} {
+    set name top_via_${width}_${height}
     set via [$block findVia $name]
     if {$via ne "NULL"} {
         return $via
@@ -78,11 +85,122 @@ proc pad_strap_via {block rule width height} {
     return $via
 }
 
-set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set rule [$tech findViaGenerateRule viagen67]
-set core [$block getCoreArea]
 set um [$block getDefUnits]
+
+# partition rows
+set array_bottom [$core yMax]
+set array_top [$core yMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $group_master} {
+        set array_bottom [expr {min($array_bottom, [[$inst getBBox] yMin])}]
+        set array_top [expr {max($array_top, [[$inst getBBox] yMax])}]
+    }
+}
+
+proc net_shapes {net layer type} {
+    set shapes {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer || [$sbox getWireShapeType] ne $type} continue
+            lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+    }
+    return $shapes
+}
+
+# inner edges of the ring's north and south sides
+set inner_south [$core yMin]
+set inner_north [$core yMax]
+set south_found 0
+set north_found 0
+foreach net_name {VDD VSS} {
+    foreach box [net_shapes [$block findNet $net_name] TopMetal2 RING] {
+        lassign $box x0 y0 x1 y1
+        if {$x1 - $x0 < $y1 - $y0} continue
+        if {$y1 <= [$core yMin] && (!$south_found || $y1 > $inner_south)} {
+            set inner_south $y1
+            set south_found 1
+        }
+        if {$y0 >= [$core yMax] && (!$north_found || $y0 < $inner_north)} {
+            set inner_north $y0
+            set north_found 1
+        }
+    }
+}
+if {!$south_found || !$north_found} {
+    error "no TopMetal2 ring on the north and south sides"
+}
+
+# edge straps
+# A TopMetal2 strap over the edge rows overlaps the ring's stubs by only a few um there, too little
+# for a via on some of them. It is widened to 24 um towards the core edge, 5 um clear of the ring
+# (TM2.bR), and every stub of its net gets a via under the added part, 1 um clear of pdngen's own.
+# Each net must join at least half of its stubs on one side this way, or its pads on the north and
+# south sides reach the grid only through the Metal1 rails.
+set edge_width [expr {24 * $um}]
+set ring_gap [expr {5 * $um}]
+set via_gap [expr {1 * $um}]
+set via_least [expr {2 * $um}]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps [net_shapes $net TopMetal2 STRIPE]
+    set stubs [net_shapes $net TopMetal1 STRIPE]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set widened 0
+    foreach side {south north} {
+        set strap {}
+        foreach box $straps {
+            if {$side eq "south" && [lindex $box 1] < $array_bottom && (![llength $strap] || [lindex $box 1] < [lindex $strap 1])} {
+                set strap $box
+            }
+            if {$side eq "north" && [lindex $box 3] > $array_top && (![llength $strap] || [lindex $box 3] > [lindex $strap 3])} {
+                set strap $box
+            }
+        }
+        if {![llength $strap]} continue
+        lassign $strap x0 y0 x1 y1
+        if {$side eq "south"} {
+            set added [list [expr {max($y1 - $edge_width, $inner_south + $ring_gap)}] $y0]
+            set via_span [list [lindex $added 0] [expr {$y0 - $via_gap}]]
+        } else {
+            set added [list $y1 [expr {min($y0 + $edge_width, $inner_north - $ring_gap)}]]
+            set via_span [list [expr {$y1 + $via_gap}] [lindex $added 1]]
+        }
+        if {[lindex $added 1] <= [lindex $added 0]} continue
+        odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x0 [lindex $added 0] $x1 [lindex $added 1] STRIPE
+        set vias 0
+        set edge_stubs 0
+        foreach stub $stubs {
+            lassign $stub sx0 sy0 sx1 sy1
+            if {$sx0 < $x0 || $sx1 > $x1} continue
+            if {$side eq "south" ? $sy0 >= $array_bottom || $sy1 <= $inner_south : $sy1 <= $array_top || $sy0 >= $inner_north} continue
+            incr edge_stubs
+            set low [expr {max($sy0, [lindex $via_span 0])}]
+            set high [expr {min($sy1, [lindex $via_span 1])}]
+            if {$high - $low < $via_least} continue
+            odb::dbSBox_create $swire [top_via $block $rule [expr {$sx1 - $sx0}] [expr {$high - $low}]] \
+                [expr {($sx0 + $sx1) / 2}] [expr {($low + $high) / 2}] STRIPE
+            incr vias
+        }
+        puts [format "edge strap of %s on the %s side widened to %.2f um, vias to %d of its %d stubs in the edge rows" \
+            $net_name $side [ord::dbu_to_microns [expr {$y1 - $y0 + [lindex $added 1] - [lindex $added 0]}]] $vias $edge_stubs]
+        if {2 * $vias >= $edge_stubs} {
+            incr widened
+        }
+    }
+    if {!$widened} {
+        error "no TopMetal2 strap of $net_name lies far enough over the edge rows to join the ring's stubs"
+    }
+}
+
+# pad rails to the core ring
+# A supply pad carries the core supply on rails that run along the pad ring and stop short of the
+# pad's core-side edge, so pdngen's -connect_to_pads finds nothing to join. Straps join the rail of
+# each supply pad to its own ring: VDD on TopMetal2 from its TopMetal2 rail, VSS from its TopMetal1
+# rail on TopMetal1 at the north and south, where it passes under the VDD ring, and on TopMetal2 at
+# the east and west, where it passes over it. A strap leaves out the other net's straps.
 set margin [expr {10 * $um}]
 set clearance [expr {5 * $um}]
 set shortest [expr {10 * $um}]
@@ -250,7 +368,7 @@ foreach inst [$block getInsts] {
             lassign $joint in_low in_high
             set width [expr {$across ? $high - $low : $in_high - $in_low}]
             set height [expr {$across ? $in_high - $in_low : $high - $low}]
-            set via [pad_strap_via $block $rule $width $height]
+            set via [top_via $block $rule $width $height]
             set x [expr {$across ? ($low + $high) / 2 : ($in_low + $in_high) / 2}]
             set y [expr {$across ? ($in_low + $in_high) / 2 : ($low + $high) / 2}]
             odb::dbSBox_create $swire $via $x $y STRIPE
