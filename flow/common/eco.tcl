@@ -7,10 +7,11 @@ open_layout
 # buffers that it makes by wire load alone (EST-0027), so a small driver on a long routed wire can
 # stay over a limit after the round. The margins are a quarter of the SRAM input limit (0.595 ns),
 # a fifth of the cells' (2.507 ns), and a fifth of the SRAM output limit (64 fF).
+# The reset trees' nets are dont_touch, which insert_buffer refuses, so they are left out.
 proc near_limit_drivers {block} {
     set drivers {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL"} {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
             continue
         }
         set driver ""
@@ -148,7 +149,7 @@ detailed_route {*}$route_args
 # antennas
 set round 0
 while {[check_antennas] > 0 && $round < $route_antenna_rounds} {
-    repair_antennas $route_antenna_diode -iterations 1 -ratio_margin $route_antenna_margin
+    repair_antennas_on_held_nets $route_antenna_diode -iterations 1 -ratio_margin $route_antenna_margin
     detailed_placement
     check_placement
     global_connect

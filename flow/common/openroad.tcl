@@ -252,9 +252,26 @@ proc report_corner_slack {label} {
     }
 }
 
+# Antenna repair joins its diodes to the nets in the database, which refuses a dont_touch net
+# (ODB-0373). The reset trees' nets are dont_touch, so they are released for the repair and held
+# again after it. A diode is the only change that the repair makes to them.
+proc repair_antennas_on_held_nets {args} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    repair_antennas {*}$args
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+}
+
 # antenna diodes and fill after global routing
 proc finish_global_route {} {
-    repair_antennas $::route_antenna_diode -iterations $::route_antenna_iterations -ratio_margin $::route_antenna_margin
+    repair_antennas_on_held_nets $::route_antenna_diode -iterations $::route_antenna_iterations -ratio_margin $::route_antenna_margin
     check_placement
     check_antennas -report_file $::build_dir/reports/global_route_antennas.txt
 
@@ -272,7 +289,7 @@ proc route_with_antenna_repair {} {
     set round 0
     while {[check_antennas] > 0 && $round < $::route_antenna_rounds} {
         remove_fillers
-        repair_antennas $::route_antenna_diode -iterations 1 -ratio_margin $::route_antenna_margin
+        repair_antennas_on_held_nets $::route_antenna_diode -iterations 1 -ratio_margin $::route_antenna_margin
         detailed_placement
         filler_placement $::route_fill_cells
         check_placement

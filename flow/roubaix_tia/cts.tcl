@@ -4,7 +4,7 @@ source flow/common/openroad.tcl
 source flow/roubaix_tia/views.tcl
 source flow/roubaix_tia/reports.tcl
 
-read_checkpoint scan
+read_checkpoint reset_tree
 read_top_libraries $layout_corners
 read_constraints $flow_sdc
 set_parasitics $layout_corners $capacitance_scale

@@ -126,7 +126,8 @@ puts "rebuffer cells in chains after the round: [llength [buffer_chains $block]]
 # of the slew limit before the route and over it after. So does every driver of less than four
 # times the unit strength whose pins span more than 800 um, since the round's own wire buffers
 # are sized for their pin loads alone (a buf_1 that it made drove 1.6 mm and 378 fF once routed,
-# against 300).
+# against 300). The reset trees' nets are dont_touch and insert_buffer refuses them, so they are
+# left to their own stage.
 proc pin_span {net} {
     set xs {}
     set ys {}
@@ -152,7 +153,8 @@ foreach inst [$block getInsts] {
     }
     set small [regexp {_[12]$} $master]
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"
+                || [[$iterm getNet] isDoNotTouch]} {
             continue
         }
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
@@ -237,7 +239,7 @@ detailed_route {*}$route_args
 set round 0
 while {[check_antennas] > 0 && $round < $route_antenna_rounds} {
     remove_fillers
-    repair_antennas $route_antenna_diode -iterations 1 -ratio_margin $route_antenna_margin
+    repair_antennas_on_held_nets $route_antenna_diode -iterations 1 -ratio_margin $route_antenna_margin
     detailed_placement
     filler_placement $route_fill_cells
     check_placement

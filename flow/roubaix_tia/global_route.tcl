@@ -15,9 +15,14 @@ open_layout
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $route_antenna_diode]
 set diodes 0
+# A reset tree's net is dont_touch, and the database refuses a connection to such a net
+# (ODB-0373), so the mark is lifted while the diode joins.
 proc add_diode {net x y} {
     set diode [odb::dbInst_create [ord::get_db_block] $::diode_master partition_diode_$::diodes]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     incr ::diodes

@@ -92,7 +92,7 @@ detailed_route {*}$route_args
 set round 0
 while {[check_antennas] > 0 && $round < $route_antenna_rounds} {
     remove_fillers
-    repair_antennas $route_antenna_diode -iterations 1 -ratio_margin $route_antenna_margin
+    repair_antennas_on_held_nets $route_antenna_diode -iterations 1 -ratio_margin $route_antenna_margin
     detailed_placement
     filler_placement $route_fill_cells
     check_placement

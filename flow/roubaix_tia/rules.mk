@@ -1,6 +1,7 @@
 roubaix_tia_design ?= design.json
 roubaix_tia_rtl := $(shell $(TCLSH) flow/common/design_files.tcl $(roubaix_tia_design))
-roubaix_tia_flow := flow/roubaix_tia/settings.tcl flow/roubaix_tia/views.tcl $(FLOW_COMMON)
+# The reset tree script is read by its own stage alone.
+roubaix_tia_flow := flow/roubaix_tia/settings.tcl flow/roubaix_tia/views.tcl $(filter-out flow/common/reset_tree.tcl,$(FLOW_COMMON))
 roubaix_tia_sdc := constraints/roubaix_tia.func.sdc constraints/roubaix_tia.shift.sdc
 # Settings of the stages from the clock tree on stand apart, so that a change there leaves
 # synthesis and placement as they are.
@@ -24,7 +25,12 @@ $(eval $(call stage,roubaix_tia,floorplan,build/roubaix_tia/floorplan.odb,build/
 $(eval $(call stage,roubaix_tia,pdn,build/roubaix_tia/pdn.odb,build/roubaix_tia/floorplan.odb flow/roubaix_tia/pdn.tcl $(roubaix_tia_flow),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/pdn.tcl))
 $(eval $(call stage,roubaix_tia,place,build/roubaix_tia/place.odb,build/roubaix_tia/pdn.odb flow/roubaix_tia/place.tcl $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/place.tcl))
 $(eval $(call stage,roubaix_tia,scan,build/roubaix_tia/scan.odb,build/roubaix_tia/place.odb flow/roubaix_tia/scan.tcl $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/scan.tcl))
-$(eval $(call stage,roubaix_tia,cts,build/roubaix_tia/cts.odb,build/roubaix_tia/scan.odb flow/roubaix_tia/cts.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/cts.tcl))
+# asynchronous reset trees, checked afresh from their checkpoint in both modes
+roubaix_tia_reset_tree = ($(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/reset_tree.tcl && \
+    RESET_TREE_CHECK=reset_tree RESET_TREE_MODE=func $(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/reset_tree.tcl && \
+    RESET_TREE_CHECK=reset_tree RESET_TREE_MODE=shift $(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/reset_tree.tcl)
+$(eval $(call stage,roubaix_tia,reset_tree,build/roubaix_tia/reset_tree.odb,build/roubaix_tia/scan.odb flow/roubaix_tia/reset_tree.tcl flow/common/reset_tree.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_reset_tree)))
+$(eval $(call stage,roubaix_tia,cts,build/roubaix_tia/cts.odb,build/roubaix_tia/reset_tree.odb flow/roubaix_tia/cts.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/cts.tcl))
 $(eval $(call stage,roubaix_tia,global_route,build/roubaix_tia/global_route.odb,build/roubaix_tia/cts.odb flow/roubaix_tia/global_route.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/global_route.tcl))
 $(eval $(call stage,roubaix_tia,route,build/roubaix_tia/route.odb,build/roubaix_tia/global_route.odb flow/roubaix_tia/route.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/route.tcl))
 roubaix_tia_final := build/roubaix_tia/final.odb build/roubaix_tia/final.def build/roubaix_tia/final.v build/roubaix_tia/final.spef
@@ -65,7 +71,13 @@ roubaix_tia-eco-timing: build/roubaix_tia/second_eco.odb
 	done
 
 # checks
-.PHONY: roubaix_tia-check-floorplan roubaix_tia-check-floorplan-bad roubaix_tia-check-floorplan-early roubaix_tia-check-floorplan-early-bad roubaix_tia-channels roubaix_tia-channels-bad roubaix_tia-early roubaix_tia-clean
+.PHONY: roubaix_tia-reset-tree-bad roubaix_tia-check-floorplan roubaix_tia-check-floorplan-bad roubaix_tia-check-floorplan-early roubaix_tia-check-floorplan-early-bad roubaix_tia-channels roubaix_tia-channels-bad roubaix_tia-early roubaix_tia-clean
+
+# The reset tree check must refuse the design after scan, whose reset nets still carry placement's
+# buffers.
+roubaix_tia-reset-tree-bad: build/roubaix_tia/scan.odb
+	! RESET_TREE_CHECK=scan $(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/reset_tree.tcl > build/roubaix_tia/reports/reset_tree_bad.txt 2>&1
+	grep -q "without dont_touch" build/roubaix_tia/reports/reset_tree_scan_func.txt
 
 roubaix_tia-check-floorplan: build/roubaix_tia/scan.odb
 	CHECK_DB=build/roubaix_tia/scan.odb CHECK_START_DB=build/roubaix_tia/pdn.odb CHECK_TARGETS=flow/roubaix_tia/targets.tcl LEVEL=roubaix_tia $(roubaix_tia_env) \

@@ -1,7 +1,7 @@
 source flow/tia_group/settings.tcl
 source flow/common/openroad.tcl
 
-read_checkpoint place
+read_checkpoint reset_tree
 read_libraries $layout_corners $macros
 read_constraints $flow_sdc
 set_parasitics $layout_corners $capacitance_scale

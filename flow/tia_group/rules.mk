@@ -21,7 +21,13 @@ $(eval $(call stage,tia_group,scan,build/tia_group/scan.odb,build/tia_group/floo
 $(eval $(call stage,tia_group,pdn,build/tia_group/pdn.odb,build/tia_group/scan.odb flow/tia_group/pdn.tcl $(tia_group_flow),$(OPENROAD) flow/tia_group/pdn.tcl))
 $(eval $(call stage,tia_group,place,build/tia_group/place.odb,build/tia_group/pdn.odb flow/tia_group/place.tcl flow/common/scan_chain.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/place.tcl))
 
-$(eval $(call stage,tia_group,cts,build/tia_group/cts.odb,build/tia_group/place.odb flow/tia_group/cts.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/cts.tcl))
+# asynchronous reset trees, checked afresh from their checkpoint in both modes
+tia_group_reset_tree = ($(OPENROAD) flow/tia_group/reset_tree.tcl && \
+    RESET_TREE_CHECK=reset_tree RESET_TREE_MODE=func $(OPENROAD) flow/tia_group/reset_tree.tcl && \
+    RESET_TREE_CHECK=reset_tree RESET_TREE_MODE=shift $(OPENROAD) flow/tia_group/reset_tree.tcl)
+$(eval $(call stage,tia_group,reset_tree,build/tia_group/reset_tree.odb,build/tia_group/place.odb flow/tia_group/reset_tree.tcl flow/common/reset_tree.tcl $(tia_group_flow) $(tia_group_sdc),$(tia_group_reset_tree)))
+
+$(eval $(call stage,tia_group,cts,build/tia_group/cts.odb,build/tia_group/reset_tree.odb flow/tia_group/cts.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/cts.tcl))
 $(eval $(call stage,tia_group,global_route,build/tia_group/global_route.odb,build/tia_group/cts.odb flow/tia_group/global_route.tcl flow/common/buffer_chains.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/global_route.tcl))
 $(eval $(call stage,tia_group,route,build/tia_group/route.odb,build/tia_group/global_route.odb flow/tia_group/route.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/route.tcl))
 tia_group_final := build/tia_group/final.odb build/tia_group/final.def build/tia_group/final.v build/tia_group/final.spef \
@@ -45,7 +51,7 @@ tia_group_abstract = for corner in $(tia_group_corners); do CORNER=$$$$corner $(
 $(eval $(call stage,tia_group,views,$(tia_group_views),$(tia_group_final) flow/tia_group/views.tcl $(tia_group_flow) $(tia_group_sdc),$(tia_group_abstract)))
 
 # checks
-.PHONY: tia_group-check-floorplan tia_group-check-floorplan-bad tia_group-utilization tia_group-ci-checks tia_group-early tia_group-clean
+.PHONY: tia_group-reset-tree-bad tia_group-check-floorplan tia_group-check-floorplan-bad tia_group-utilization tia_group-ci-checks tia_group-early tia_group-clean
 
 tia_group-check-floorplan: build/tia_group/place.odb
 	CHECK_DB=build/tia_group/place.odb CHECK_START_DB=build/tia_group/pdn.odb CHECK_TARGETS=flow/tia_group/targets.tcl LEVEL=tia_group \
@@ -55,6 +61,12 @@ tia_group-check-floorplan: build/tia_group/place.odb
 tia_group-check-floorplan-bad: build/tia_group/place.odb
 	! CHECK_DB=build/tia_group/place.odb CHECK_START_DB=build/tia_group/pdn.odb CHECK_TARGETS=tests/cases/tia_group_targets_wrong_orientation.tcl LEVEL=tia_group \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/tia_group/reports/check_floorplan_bad.txt
+
+# The reset tree check must refuse the placed design, whose reset nets still carry placement's
+# buffers.
+tia_group-reset-tree-bad: build/tia_group/place.odb
+	! RESET_TREE_CHECK=place $(OPENROAD) flow/tia_group/reset_tree.tcl > build/tia_group/reports/reset_tree_bad.txt 2>&1
+	grep -q "without dont_touch" build/tia_group/reports/reset_tree_place_func.txt
 
 tia_group-utilization: build/tia_group/place.odb
 	CHECK_DB=build/tia_group/pdn.odb CHECK_PLACED_DB=build/tia_group/global_place.odb LEVEL=tia_group \

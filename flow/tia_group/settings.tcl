@@ -64,6 +64,21 @@ set place_cap_margin 20
 set place_repair_timing 1
 set place_setup_margin 0.1
 
+# reset trees
+# The trees start at the reset synchronizers' release registers. The buffers are sized until every
+# slew in a tree is within the limit at slow.
+set reset_tree_release_pattern {*.release_stage$*}
+set reset_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Liberty's fanout limit is 8. A cluster takes one sink fewer, which leaves room for the antenna
+# diode that routing may add to its net, since dont_touch keeps later repairs from splitting it.
+set reset_tree_fanout 8
+set reset_tree_cluster_size 7
+set reset_tree_max_slew 0.4
+set reset_tree_buffer_distance 400
+# The stage times with ideal clocks, so recovery is sized with a margin for the skew that the
+# clock tree will add.
+set reset_tree_recovery_margin 0.2
+
 # clock tree
 # The stages from the clock tree on repair at the slow and fast corners. The kit's extraction rules
 # are nominal and its other rule sets spread by 12% either way, so from here on estimates and
