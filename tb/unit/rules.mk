@@ -28,6 +28,7 @@ unit-bad:
 	tb/unit/run_bench.sh group_sequencer rtl/group_sequencer.sv=tests/cases/unit/overrun_not_flagged.sed +run=full
 	tb/unit/run_bench.sh group_sequencer rtl/group_sequencer.sv=tests/cases/unit/queue_cleared_until_start.sed +run=reenable
 	tb/unit/run_bench.sh tia_group rtl/restart_anchor.sv=tests/cases/unit/floor_after_gating.sed
+	tb/unit/run_bench.sh tia_group rtl/restart_anchor.sv=tests/cases/unit/decision_ignores_number.sed
 	tb/unit/run_bench.sh time_normalizer rtl/time_normalizer.sv=tests/cases/unit/wrap_behind_high_bit.sed
 	tb/unit/run_bench.sh time_normalizer rtl/time_normalizer.sv=tests/cases/unit/difference_top_bit.sed
 	tb/unit/run_bench.sh time_normalizer rtl/time_normalizer.sv=tests/cases/unit/busy_without_product_edge.sed
