@@ -31,8 +31,43 @@ if {$corner eq "slow"} {
 
 # The forwarded clock is dropped from the timing model, since on its own port it gives res_clk arcs
 # from res_clk itself, which readers ignore (STA-1212). Without it res_clk gets its arc from the
-# falling edge of core_clk. Outputs launched on res_clk, a clock generated on an inner pin, still
-# get no arc.
+# falling edge of core_clk.
 delete_generated_clock [get_clocks res_clk_fwd]
 set name ${level}_[kit_corner_name $corner]
-write_timing_model -library_name $name -cell_name $level $handoff_dir/$name.lib
+set port_clock_model $build_dir/reports/handoff_${corner}_port_clocks.lib
+write_timing_model -library_name $name -cell_name $level $port_clock_model
+
+# res_clk outputs
+# The model relates an output only to a clock that is defined on a port, so res_data, res_valid and
+# scan_out[4], launched on res_clk at the mux output, get no arc from the sign-off clocks. For the
+# model alone we give res_clk the core_clk port as a second pin. The arcs then start at the rising
+# edge of core_clk and hold the divider, the mux and the res_clk tree, as sign-off times them.
+# res_clk is stopped at the port, so that core_clk's own registers are not launched by it a second time.
+delete_generated_clock [get_clocks res_clk]
+create_generated_clock -name res_clk -source [get_ports core_clk] -master_clock core_clk -divide_by 2 -add \
+    [list [get_pins {u_clock_reset.u_res_clk_mux.u_cell/X}] [get_ports core_clk]]
+set_propagated_clock [get_clocks res_clk]
+set_sense -type clock -stop_propagation -clocks [get_clocks res_clk] [get_ports core_clk]
+write_timing_model -library_name $name -cell_name $level $handoff_dir/$name.lib.partial
+
+# A port with two clocks gets no clock tree path arcs, so the core_clk pin is taken from the model
+# of the sign-off clocks.
+proc clock_pin_range {text} {
+    set pattern {\n    pin\("core_clk"\) \{\n.*?\n    \}\n}
+    if {[regexp -all -- $pattern $text] != 1 || ![regexp -indices -- $pattern $text range]} {
+        error "handoff: the timing model has no single core_clk pin"
+    }
+    return $range
+}
+set channel [open $port_clock_model]
+set port_clock_text [read $channel]
+close $channel
+set channel [open $handoff_dir/$name.lib.partial]
+set model_text [read $channel]
+close $channel
+set clock_pin [string range $port_clock_text {*}[clock_pin_range $port_clock_text]]
+set model_text [string replace $model_text {*}[clock_pin_range $model_text] $clock_pin]
+set channel [open $handoff_dir/$name.lib.partial w]
+puts -nonewline $channel $model_text
+close $channel
+file rename -force $handoff_dir/$name.lib.partial $handoff_dir/$name.lib
