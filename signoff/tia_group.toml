@@ -52,7 +52,7 @@ driver = "sg13g2_buf_4"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_pin*.u_fifo.write_gray*", "g_pin*.u_fifo.write_pointer*"]
+from = ["g_pin*.u_fifo.write_gray*"]
 reason = "Gray-coded FIFO write pointer from cap_clk into the core clock, a two-flop synchronizer per bit"
 
 [[crossing]]
