@@ -304,13 +304,16 @@ module group_sequencer
   logic [TIME_BITS-1:0]  early_next;
   logic [TIME_BITS-1:0]  bound_next;
   logic [TIME_BITS-1:0]  proposal;
+  logic                  anchor_step;
   logic                  push;
+  logic [TIME_BITS-1:0]  offset_time;
+  logic [TIME_BITS-1:0]  enable_offset;
 
   assign bound_later = bound_valid & time_before(early_anchor, bound_time);
   assign early_next = early_anchor + TIME_BITS'(1);
   assign bound_next = bound_time + TIME_BITS'(1);
   assign proposal = bound_later ? bound_next : early_next;
-  assign push = step == STEP_BITS'(ANCHOR_STEP);
+  assign anchor_step = step == STEP_BITS'(ANCHOR_STEP);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -321,7 +324,16 @@ module group_sequencer
       chip_candidate <= '0;
       early_anchor <= '0;
       proposal_time <= '0;
+      push <= 1'b0;
+      offset_time <= '0;
+      enable_offset <= ENABLE_EARLY_PS;
     end else begin
+      // OFFSET comes from the far end of the die and changes only by register
+      // writes, so we take it into local registers first, with the enable
+      // lead already added.
+      offset_time <= {{(TIME_BITS - 32){offset[31]}}, offset};
+      enable_offset <= ENABLE_EARLY_PS + {{(TIME_BITS - 32){offset[31]}}, offset};
+
       if (!running && running_next && group_enable) begin
         start_time <= toggle_seen ? chip_time + RESTART_EARLY_PS : chip_time - FIRST_EARLY_PS;
         fresh_start <= 1'b1;
@@ -334,9 +346,9 @@ module group_sequencer
       end
 
       if (start_request && !fresh_start) begin
-        chip_candidate <= chip_time + ENABLE_EARLY_PS + {{(TIME_BITS - 32){offset[31]}}, offset};
+        chip_candidate <= chip_time + enable_offset;
       end else begin
-        chip_candidate <= start_time + {{(TIME_BITS - 32){offset[31]}}, offset};
+        chip_candidate <= start_time + offset_time;
       end
 
       if (last_valid && time_before(chip_candidate, last_time)) begin
@@ -345,8 +357,14 @@ module group_sequencer
         early_anchor <= chip_candidate;
       end
 
-      if (push) begin
+      // The proposal is registered at the anchor step and enters the queue
+      // one cycle later, so that the queue's write logic stays off the
+      // compare and increment. Its marker waits for the number meanwhile.
+      if (anchor_step) begin
         proposal_time <= proposal;
+      end
+      push <= anchor_step;
+      if (push) begin
         first_run <= 1'b0;
       end
     end
@@ -433,7 +451,7 @@ module group_sequencer
     end else begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         entry_valid[i] <= taken_valid[i] | (append & first_free[i]);
-        entry_proposal[i] <= write_proposal[i] ? proposal : taken_proposal[i];
+        entry_proposal[i] <= write_proposal[i] ? proposal_time : taken_proposal[i];
         entry_last[i] <= write_last[i] ? push_number : taken_last[i];
       end
       if (append && !taken_valid[0]) begin

@@ -31,7 +31,7 @@ roubaix_tia_reset_tree = ($(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/reset_
     RESET_TREE_CHECK=reset_tree RESET_TREE_MODE=shift $(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/reset_tree.tcl)
 $(eval $(call stage,roubaix_tia,reset_tree,build/roubaix_tia/reset_tree.odb,build/roubaix_tia/scan.odb flow/roubaix_tia/reset_tree.tcl flow/common/reset_tree.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_reset_tree)))
 $(eval $(call stage,roubaix_tia,cts,build/roubaix_tia/cts.odb,build/roubaix_tia/reset_tree.odb flow/roubaix_tia/cts.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/cts.tcl))
-$(eval $(call stage,roubaix_tia,global_route,build/roubaix_tia/global_route.odb,build/roubaix_tia/cts.odb flow/roubaix_tia/global_route.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/global_route.tcl))
+$(eval $(call stage,roubaix_tia,global_route,build/roubaix_tia/global_route.odb,build/roubaix_tia/cts.odb flow/roubaix_tia/global_route.tcl flow/common/buffer_chains.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/global_route.tcl))
 $(eval $(call stage,roubaix_tia,route,build/roubaix_tia/route.odb,build/roubaix_tia/global_route.odb flow/roubaix_tia/route.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/route.tcl))
 roubaix_tia_final := build/roubaix_tia/final.odb build/roubaix_tia/final.def build/roubaix_tia/final.v build/roubaix_tia/final.spef
 # timing and electrical repair on the extracted routed wires, then a full reroute

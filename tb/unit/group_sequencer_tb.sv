@@ -363,7 +363,7 @@ module group_sequencer_tb;
         if (take_on_start && running && !running_last && marker_numbers.size() != 0) begin
           decide_head();
           take_on_start = 1'b0;
-          anchor_taken <= 1'b1;
+          take_countdown <= 1;
         end else if (decide_enabled && marker_numbers.size() != 0 && int'(anchor_number) == marker_numbers[0]
                      && core_cycle - marker_written_at[0] >= longint'(decide_delay)) begin
           decide_head();
@@ -425,7 +425,7 @@ module group_sequencer_tb;
         if (dut.push) begin
           if (model_taken_seen)
             take_push_met = 1'b1;
-          model_push(dut.proposal, model_pushed ? model_seen[2] + 3'd1 : 3'd1);
+          model_push(dut.proposal_time, model_pushed ? model_seen[2] + 3'd1 : 3'd1);
           model_pushed = 1'b1;
         end
       end
