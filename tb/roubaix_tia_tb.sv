@@ -1026,6 +1026,11 @@ module roubaix_tia_tb;
       fail($sformatf("anchor of group %0d is %0d, outside %0d to %0d", g, anchor, lower, upper));
   endtask
 
+  // ANCHOR_FRACTION bits read as 1 and found right, and the capture cycles from the latest
+  // PERIOD write to its switch
+  bit [7:0] fraction_ones[4];
+  longint rebase_delay[4];
+
   // BASE_COUNT once the group's latest markers have been taken: the chip's count of the
   // marker cycle, from which the bench maps the chip's counts to its own cycles.
   task automatic do_read_base(int g);
@@ -1071,6 +1076,8 @@ module roubaix_tia_tb;
       if (count_known && ({high_word[15:0], low_word} != count[47:0] || fraction[7:0] != shown_fraction))
         fail($sformatf("group %0d BASE_COUNT %0d and ANCHOR_FRACTION %0d, expected %0d and %0d", g, {high_word[15:0], low_word},
                        fraction, count, shown_fraction));
+      else if (count_known)
+        fraction_ones[g] |= fraction[7:0];
     end
   endtask
 
@@ -1112,6 +1119,7 @@ module roubaix_tia_tb;
     end
     $display("group %0d switched PERIOD at count %0d, capture cycle %0d, %0d cycles after the cycle of the write",
              g, count, cycle, cycle - rebase_write_cycle[g]);
+    rebase_delay[g] = cycle - rebase_write_cycle[g];
     if (cycle < rebase_write_cycle[g] - 2 || cycle > rebase_write_cycle[g] + 6)
       fail($sformatf("group %0d switched PERIOD in capture cycle %0d, the write was issued in cycle %0d", g, cycle, rebase_write_cycle[g]));
     void'(model.group_base(g, at, expected_fraction, expected_count, count_known));
@@ -1121,6 +1129,8 @@ module roubaix_tia_tb;
     if ({high_word, low_word} != {24'd0, at} || fraction != {24'd0, expected_fraction})
       fail($sformatf("group %0d time base after its period change is %0d + %0d/256 ps, expected %0d + %0d/256", g,
                      {high_word[7:0], low_word}, fraction, at, expected_fraction));
+    else
+      fraction_ones[g] |= fraction[7:0];
     model.epochs[g][model.current_epoch(g)].anchor_read = 1;
   endtask
 
@@ -1662,6 +1672,7 @@ module roubaix_tia_tb;
 
   `include "roubaix_tia_tests.svh"
   `include "roubaix_tia_protocol_tests.svh"
+  `include "roubaix_tia_corner_tests.svh"
 
   // run control
 
@@ -1692,6 +1703,8 @@ module roubaix_tia_tb;
       timing_write_allowed[g] = 0;
       run_epoch[g] = -1;
       rebase_write_cycle[g] = 0;
+      rebase_delay[g] = 2;
+      fraction_ones[g] = 0;
       still_count_known[g] = 0;
       cap_request[g] = 0;
       cap_running[g] = 0;

@@ -1148,6 +1148,9 @@
     join
     check(REG_CTRL);
     check(REG_ID);
+
+    starts_below_zero();
+    base_across_group_reset(2);
   endtask
 
   // stops and restarts
@@ -1483,6 +1486,10 @@
     start_clock(3);
     read_anchor(3);
     checkpoint("restart with pin 1's last edges in its FIFO", NO_DROPS, 80.0);
+
+    edges_like_a_marker(3);
+    queue_overrun(0);
+    queue_overrun(2);
   endtask
 
   // First capture cycle of group g from first on whose rising edge comes exactly two core
@@ -1624,6 +1631,94 @@
     end
   endfunction
 
+  // ANCHOR_FRACTION over every bit
+  // Further writes keep the measured period with a fraction of 1/256 ps, so each switch
+  // adds its count distance from the one before to the anchor's fraction. We time each
+  // write so that its switch lands on a fraction of 255, which sets every bit for the
+  // reads after the switch and for the group reset that follows. The switch comes 1 or 2
+  // capture cycles after the write's cycle, mostly 2, so we aim with 2 and a switch one
+  // cycle early leaves 254, which the next write makes up.
+  localparam int FRACTION_WRITES = 12;
+  localparam longint FRACTION_DELAY = 2;
+  localparam real WRITE_ISSUE_NS = 50.0 + 55.0 * 2.0 * SPI_HALF_NS;
+
+  function automatic bit [7:0] fraction_in_use(int g);
+    time_ps_t at;
+    bit [7:0] fraction;
+    longint count;
+    bit count_known;
+    void'(model.group_base(g, at, fraction, count, count_known));
+    return fraction;
+  endfunction
+
+  task automatic sweep_anchor_fraction(int g, real measured_period);
+    bit [23:0] period;
+    int epoch;
+    epoch = model.current_epoch(g);
+    period = {16'($rtoi(measured_period + 0.5)), 8'd1};
+    for (int write = 0; write < FRACTION_WRITES && (fraction_ones[g] != 8'hFF || fraction_in_use(g) != 8'hFF); write++) begin
+      realtime issue;
+      issue = $realtime + WRITE_ISSUE_NS;
+
+      // switch cycle for a fraction of 255, at least one write and its reads ahead
+      if (write > 0) begin
+        rebase_t base;
+        longint earliest;
+        longint switch_cycle;
+        base = model.current_base(model.epochs[g][epoch]);
+        earliest = cycle_at(g, $realtime + WRITE_ISSUE_NS + 100.0) + FRACTION_DELAY;
+        switch_cycle = base.start + longint'(8'(8'hFF - fraction_in_use(g)));
+        while (switch_cycle < earliest)
+          switch_cycle += 256;
+        // bit 55 in the middle of the write's capture cycle
+        issue = rise_time_of(g, switch_cycle - FRACTION_DELAY) + cap_half_ns[g];
+        $display("group %0d aims at ANCHOR_FRACTION 255 from %0d with a switch in capture cycle %0d", g, fraction_in_use(g), switch_cycle);
+        wait_ns(issue - WRITE_ISSUE_NS - $realtime);
+      end
+
+      for (longint k = cycle_at(g, issue - 300.0); k <= cycle_at(g, issue + 500.0); k++)
+        for (int pin = 0; pin < 2; pin++)
+          if (!plan[2 * g + pin].exists(k))
+            put_toggle(g, pin, k, random_range(0, 63));
+      spi_write(group_address(g, GREG_PERIOD), {8'(random32()), period});
+      finish_rebase(g);
+    end
+    $display("group %0d ANCHOR_FRACTION read with bits %08b set, %0d in use", g, fraction_ones[g], fraction_in_use(g));
+  endtask
+
+  // Group registers keep their values through a group reset, while the cleared pins no
+  // longer show their base settled, so the time base in use reads the same until the next
+  // marker. The group is then started again.
+  task automatic base_kept_in_group_reset(int g);
+    int registers[5] = '{GREG_ANCHOR_LO, GREG_ANCHOR_HI, GREG_ANCHOR_FRACTION, GREG_BASE_COUNT_LO, GREG_BASE_COUNT_HI};
+    bit [31:0] expected[5];
+    time_ps_t at;
+    bit [7:0] fraction;
+    longint count;
+    bit count_known;
+    bit [31:0] value;
+    bit error;
+
+    void'(model.group_base(g, at, fraction, count, count_known));
+    expected = '{at[31:0], {24'd0, at[39:32]}, {24'd0, fraction}, count[31:0], {16'd0, count[47:32]}};
+    stop_clock(g);
+    wait_stopped(g);
+    spi_write(REG_CTRL, model.ctrl & ~(32'd1 << g));
+    wait_ns(3000.0);
+    foreach (registers[i]) begin
+      spi_read(group_address(g, registers[i]), value, error);
+      if (error || value != expected[i])
+        fail($sformatf("group %0d register %03h reads %08h in group reset, %08h before it", g, registers[i], value, expected[i]));
+    end
+
+    spi_write(REG_CTRL, model.ctrl | (32'd1 << g));
+    start_clock(g);
+    read_anchor(g);
+    put_toggle(g, 0, next_cycle(g, 2), random_range(0, 63));
+    put_toggle(g, 1, next_cycle(g, 3), random_range(0, 63));
+    checkpoint($sformatf("group %0d started after a group reset", g), NO_DROPS);
+  endtask
+
   task automatic drift_and_trim(int g);
     real schedule_us[4] = '{0.0, 40.0, 140.0, 300.0};
     longint planned_until[4];
@@ -1636,6 +1731,7 @@
     real drift_ppm;
     real worst_lag_ns;
     real true_lag_ns;
+    real last_period;
 
     stop_clock(g);
     wait_stopped(g);
@@ -1724,9 +1820,17 @@
       end
       previous_time = real'(snapshot_time);
       previous_count = count;
+      last_period = measured_period;
     end
+    if (!bench_fault("no_fraction_sweep"))
+      sweep_anchor_fraction(g, last_period);
+    if (fraction_ones[g] != 8'hFF)
+      fail($sformatf("ANCHOR_FRACTION of group %0d was never read with bits %08b set", g, ~fraction_ones[g]));
+    if (fraction_in_use(g) != 8'hFF)
+      fail($sformatf("ANCHOR_FRACTION of group %0d did not reach 255 in %0d PERIOD writes", g, FRACTION_WRITES));
     checkpoint("PERIOD trimmed while the group runs", NO_DROPS, 80.0, 1);
     check_group_counters(g);
+    base_kept_in_group_reset(g);
     $display("FIGURE drift_ppm %0.0f", drift_ppm);
     $display("FIGURE lag_ns %0.1f", worst_lag_ns);
   endtask

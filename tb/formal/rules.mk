@@ -1,7 +1,8 @@
 # miter proofs of mutants
 # Each proof runs on one thread, one after the other. proofs-bad runs every
-# proof on a changed copy that differs at the outputs, and the two proofs that
-# rest on an environment assumption also without it, where each must fail.
+# proof on a changed copy that differs at the outputs, the two proofs that
+# rest on an environment assumption also without it, and anchor_reset with its
+# outputs compared in every cycle, where each must fail.
 .PHONY: proofs proofs-bad
 
 proofs:
@@ -9,6 +10,7 @@ proofs:
 	tb/formal/run_proof.sh request_valid rtl/group_regs.sv=tests/cases/formal/request_valid_never_reset.sed || status=1; \
 	tb/formal/run_proof.sh ring_performed rtl/group_regs.sv=tests/cases/formal/ring_performed_toggles.sed || status=1; \
 	tb/formal/run_proof.sh run_valid rtl/time_normalizer.sv=tests/cases/formal/run_valid_set_in_stall.sed || status=1; \
+	tb/formal/run_proof.sh anchor_reset rtl/time_normalizer.sv=tests/cases/formal/anchor_fixed_never_reset.sed || status=1; \
 	exit $$status
 
 proofs-bad:
@@ -18,4 +20,6 @@ proofs-bad:
 	tb/formal/run_proof.sh --must-fail run_valid rtl/time_normalizer.sv=tests/cases/formal/marker_taken_in_stall.sed || status=1; \
 	tb/formal/run_proof.sh --must-fail --task free request_valid rtl/group_regs.sv=tests/cases/formal/request_valid_never_reset.sed || status=1; \
 	tb/formal/run_proof.sh --must-fail --task free run_valid rtl/time_normalizer.sv=tests/cases/formal/run_valid_set_in_stall.sed || status=1; \
+	tb/formal/run_proof.sh --must-fail anchor_reset rtl/time_normalizer.sv=tests/cases/formal/anchor_fixed_late_load.sed || status=1; \
+	tb/formal/run_proof.sh --must-fail --task every anchor_reset rtl/time_normalizer.sv=tests/cases/formal/anchor_fixed_never_reset.sed || status=1; \
 	exit $$status
