@@ -51,8 +51,12 @@ step four_state make check-four-state
 step stop_restart make check-restart
 wait
 
+# hand-off views of the signed-off layout, and their read-back as integration would
+step handoff make THREADS="$threads" handoff
+step handoff_check make THREADS="$threads" handoff-check
+
 # verdicts
-expected=14
+expected=16
 passed=0
 failures=""
 for name in $(cat "$out/steps"); do

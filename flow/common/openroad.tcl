@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/common/buffer_chains.tcl
 
 set_thread_count $thread_count
 file mkdir $build_dir/reports
@@ -338,6 +339,15 @@ proc repair_after_clock_tree {} {
     repair_design
     repair_timing -setup -setup_margin $::cts_setup_margin -skip_pin_swap
     repair_timing -hold -hold_margin $::cts_hold_margin -setup_margin $::cts_setup_margin
+
+    # Chains of rebuffer cells left by the repairs are taken out, and their paths repaired again.
+    set chained [buffer_chains [ord::get_db_block]]
+    puts "rebuffer cells in chains: [llength $chained]"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+        repair_timing -setup -setup_margin $::cts_setup_margin -skip_pin_swap
+        repair_timing -hold -hold_margin $::cts_hold_margin -setup_margin $::cts_setup_margin
+    }
     detailed_placement
     check_placement
     estimate_parasitics -placement

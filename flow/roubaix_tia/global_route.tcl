@@ -3,7 +3,6 @@ source flow/roubaix_tia/layout.tcl
 source flow/common/openroad.tcl
 source flow/roubaix_tia/views.tcl
 source flow/roubaix_tia/reports.tcl
-source flow/common/buffer_chains.tcl
 
 read_checkpoint cts
 read_top_libraries $layout_corners

@@ -23,6 +23,17 @@ estimate_parasitics -placement
 repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 
+# buffer chains
+# Setup repair strung 47 rebuffer cells, 7.5 ns, on one path into a sequencer's proposal, whose own
+# logic takes 3.5 ns. Chains are taken out and the paths repaired once more.
+set chained [buffer_chains [ord::get_db_block]]
+puts "rebuffer cells in chains: [llength $chained]"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
+    puts "rebuffer cells in chains after repair: [llength [buffer_chains [ord::get_db_block]]]"
+}
+
 # legal placement
 detailed_placement
 optimize_mirroring
