@@ -35,7 +35,11 @@ proposed, before their RTL was written.
      - stop and restart netlist simulation, with a 32-cycle stop right after
        a 256-edge burst while the other groups stream at full rate, and
        bench run ``test=restart``
-     - bench run ``test=restart`` fails (anchor, listed); netlist simulation planned
+     - bench run ``test=restart`` passes; stop and restart simulation passes
+       on the final netlists of make signoff at 2c8a795 (200 stops, none
+       lost, duplicated or misordered), and on the RTL after freeze with
+       restarts inside drains (seeds 1 to 6); its netlist run on that RTL
+       is planned
    * - R2
      - The bound of a stopping group was removed as soon as the stop was
        seen, and ``wm_time`` followed the capture clock instead of what the
@@ -232,10 +236,13 @@ proposed, before their RTL was written.
        number, so every run keeps its own anchor. The depth follows from the
        longest drain of about 2,450 core cycles and the front-end rule of
        four starts in 3,000 (see R25).
-     - bench run ``test=restart``, two restarts of one group within one
-       drain, checking order and the times that the specification fixes
-     - bench run ``test=queued`` passes (2,050 edges in order); timing of
-       the first run open, listed as a limit
+     - the review's case in bench run ``test=queued`` against the reference
+       model, restarts inside drains in the stop and restart simulation, and
+       the Murphi model
+     - bench run ``test=queued`` passes with every run on its own proposal;
+       stop and restart simulation passes on the RTL (four double restarts
+       in one drain a run); the Murphi model passes and gives a
+       counterexample with one proposal
    * - R16
      - Each group's time is its own count times its ``PERIOD`` register. If
        ``cap_clk0`` runs 1 ppm slower than its register says, group 0's bound
@@ -250,9 +257,11 @@ proposed, before their RTL was written.
        the group runs moves the time base to a later count without a step.
        The *Interface specification* derives the 1 us lag budget and the
        trim procedure that holds it, section "Drift and period trim".
-     - none in the planned runs, since the bench's clocks match their
-       registers exactly
-     - open, listed as a limit
+     - bench run ``test=align`` with one capture clock 0.5% off its
+       ``PERIOD``, measured by snapshots and trimmed while running
+     - bench run ``test=align`` passes: drift measured at 5,680 ppm (5,100
+       true, with chip time's 100 ppm against the bench clock), lag at
+       most 257 ns, every edge time equal to the model's
    * - R17
      - Disabling a group reset the FIFO read pointer but not the write
        pointer. After the group was enabled again, pointers of 100 and 0
@@ -308,7 +317,9 @@ proposed, before their RTL was written.
        own proposal.
      - bench run ``test=restart`` (back-to-back markers) against the reference
        model, and the number assertion in ``restart_anchor`` in every run
-     - planned
+     - bench runs ``test=restart`` and ``test=queued`` pass, with the number
+       assertion in every run; two markers back to back behind a run of 5
+       capture cycles without an edge is not yet a case of its own
    * - R21
      - After a legal stop the capture clock gives 2 edges and stops again. The
        sequencer sees a start and enters a proposal, but the capture reset
@@ -321,7 +332,8 @@ proposed, before their RTL was written.
        whose newest entry already has that number replaces it.
      - bench run ``test=restart`` with runs of 1 and 2 capture edges between
        stops, and the unit bench of ``group_sequencer``
-     - planned
+     - bench run ``test=restart`` and the ``group_sequencer`` unit run
+       ``short`` pass
    * - R22
      - A capture clock is 100 ppm slow and ``PERIOD`` keeps its reset value.
        Its lag grows by 10 us in the first 100 ms, and with a trim clamped to
@@ -332,7 +344,7 @@ proposed, before their RTL was written.
        the first trim is not clamped.
      - bench run ``test=align`` with a capture clock 0.5% off its register,
        trimmed as the procedure says
-     - planned
+     - bench run ``test=align`` passes, its trims scaled to the short run
    * - R23
      - ``CHIP_STEP`` was a whole number of ps (7272 for 7272.73), so chip time
        ran 100 ppm slow and a trim against it would have pulled every
@@ -343,7 +355,7 @@ proposed, before their RTL was written.
        ppm.
      - bench run ``test=align`` (``PERIOD`` stays at its value after a trim
        with exact clocks) and the register checks of ``test=spi``
-     - planned
+     - bench runs ``test=spi`` and ``test=align`` pass
    * - R24
      - A group has run 1 s, so k - k0 is 5 x 10^7, and ``PERIOD`` is raised by
        51/256 ps. If the published bound used the new period while words of
@@ -354,7 +366,8 @@ proposed, before their RTL was written.
        so the bound moves to the new period at the same count.
      - unit bench of the period trim with k - k0 near 5 x 10^7 and trims of
        both signs, and the ``wm_time`` assertion
-     - planned
+     - unit bench ``period_trim`` passes (992 edges and 4,175 bound tokens
+       exact), with ten bad cases failing
    * - R25
      - The longest drain was taken as 2,200 core cycles. The starts' merge
        pauses, the push and take latency, the pipelines and later edges of a
@@ -364,7 +377,8 @@ proposed, before their RTL was written.
        group within any 3,000. A start beyond that extends the newest entry and
        sets ``STATUS[19:16]``.
      - unit bench of ``group_sequencer`` with a full queue
-     - planned
+     - unit run ``full`` and the overrun case in bench run ``test=queued``
+       pass
    * - R26
      - A second ``PERIOD`` write while the first is still pending in one pin
        would move that pin to the second period at a later count while the
@@ -375,7 +389,7 @@ proposed, before their RTL was written.
        ``cfg_err``, and ``STATUS[3]`` shows the pending change.
      - bench run ``test=align`` (second write refused) and the period trim unit
        bench
-     - planned
+     - bench run ``test=overflow`` and unit bench ``period_trim`` pass
    * - R27
      - A group that leads chip time by 800 ns restarts before it has drained,
        and the floor keeps its lead. Software that took the lag as zero after
@@ -384,7 +398,7 @@ proposed, before their RTL was written.
      - The time base in use (``ANCHOR``, ``ANCHOR_FRACTION``, ``BASE_COUNT``)
        is readable, so the lag is measured at every snapshot.
      - bench run ``test=align``, which measures the lag from the registers
-     - planned
+     - bench run ``test=align`` passes
    * - R28
      - A group is enabled while its capture clock runs, and the start enters
        its proposal in the cycle in which the queue is cleared by the end of
@@ -395,7 +409,7 @@ proposed, before their RTL was written.
        comes only after it is released.
      - bench run ``test=resets`` (enable right after a group reset) and the
        unit bench of ``group_sequencer``
-     - planned
+     - unit run ``reenable`` and bench run ``test=resets`` pass
    * - R29
      - In ``shift`` mode the divider's new reset tap, the synchronizer's second
        stage, would reset the divider from a shifted value and corrupt chain 4,
@@ -404,7 +418,7 @@ proposed, before their RTL was written.
      - The divider's reset passes the same test mux as the chip reset, so in
        ``shift`` it comes straight from ``rst_n``.
      - scan shift simulation through chain 4
-     - planned
+     - planned: scan shift simulation on the netlists of the new RTL
    * - R30
      - With the chip reset released one edge later, chip time and
        ``SNAP_CYCLES`` start one core cycle later than the specification said,
@@ -413,7 +427,8 @@ proposed, before their RTL was written.
      - The specification and the reference model count chip time from the
        fourth edge.
      - every bench run against the reference model
-     - planned
+     - every bench run passes against the model; the reset start check passes
+       and fails on the old divider reset
    * - R31
      - A take and a push of one group in the same cycle at a full queue would
        replace an entry for no reason and flag an overrun.
@@ -421,11 +436,11 @@ proposed, before their RTL was written.
      - The take goes first. A take with the queue empty is ignored and asserted
        against.
      - unit bench of ``group_sequencer``
-     - planned
+     - unit run ``meet`` passes
    * - R32
      - The snapshot was given as a 48-bit count while the plan still spoke of a
        40-bit count on the core side.
      - minor
      - The specification states 48 bits, the width of the core-side count.
      - bench run ``test=align`` (``SNAP_COUNT`` read)
-     - planned
+     - bench run ``test=spi`` passes
