@@ -132,16 +132,20 @@ module result_port
 
   assign byte_source = {sending, byte_index, sending ? drain_data : '0};
 
-  // The check starts with the first reset, since power-up values are not judged.
+  // The check starts with the first reset, since power-up values are not judged,
+  // and skips the first cycle after each reset, whose values before were taken
+  // in reset or at power-up.
   bit                      checks_armed = 1'b0;
+  logic                    reset_before;
 
   always_ff @(posedge core_clk) begin
     byte_source_before <= byte_source;
     res_edge_before <= res_edge_next;
+    reset_before <= !rst_n;
     if (!rst_n) begin
       checks_armed <= 1'b1;
     end
-    if (checks_armed && rst_n && res_edge_before) begin
+    if (checks_armed && rst_n && !reset_before && res_edge_before) begin
       assert (byte_source == byte_source_before);
     end
   end

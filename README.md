@@ -23,88 +23,86 @@ the top's band, the record banks at the band's east end, and the pad ring
 
 ## Status
 
-`make signoff` ran as one command at commit 2c8a795, and all 14 of its
-steps passed (`runs/2026-12-26-make-signoff.rst`). Both levels **sign off**
-in that run. The partition `tia_group` gave SIGNOFF PASS with 28 checks
-passed, and the chip `roubaix_tia` gave SIGNOFF PASS with 30 checks
-passed, among them DRC, LVS, the RTL comparison, crossings, setup and hold
-in both modes, slew, capacitance and fanout, the static IR drop, size and
-the record of its figures. The project's own checks all passed, the stop
-and restart netlist simulation among them.
+The design is **not signed off on its current RTL**. The last `make signoff`
+ran at commit 2c8a795, where all 14 steps passed and both levels gave
+SIGNOFF PASS (the partition with 28 checks, the chip with 30;
+`runs/2026-12-26-make-signoff.rst`). Since then the RTL has changed after
+freeze for four reasons given in their commits: each run of a group now takes
+its own anchor from a queue of four proposals with numbered restart markers
+(review R15), software can measure a group's drift and trim `PERIOD` while it
+runs (R16), `CHIP_STEP` has 16 fraction bits, and the chip reset is released
+at the fourth edge with the result clock divider two edges earlier, so that
+the result port reaches its reset from any start state. The flow changed too:
+synthesis sorts after every split, so one commit gives one netlist in every
+folder and at every thread count (`runs/2026-12-26-synthesis-determinism.rst`),
+the reset trees are a scripted stage, the top's grid joins VSS to the ring as
+well as VDD (`runs/2026-12-26-roubaix_tia-ir-drop.rst`), and `make signoff`
+runs at a thread count pinned in the Makefile and ends with the hand-off.
 
-Make keeps a stage whose inputs have not changed, and the run used a build
-folder that held earlier stages. Its partition stages were copied from the
-first make signoff of the day, and the partition's flow and RTL have not
-changed since they were built, so every one was kept. So was every chip
-stage, built in the same folder at commits 602107d and 3430ba1 from the
-same flow files. The chip's figures in `runs/signoff.csv` were recorded on
-that layout with `signoff run --only ... --record` while the partition's
-sign-off ran.
+No `make signoff` from an empty build has run on the new RTL. A trial
+partition, laid out from it in a clean folder, passed every sign-off check
+but four: the crossing entry (fixed since), the outline goal, a gate-level
+run that a result port assertion failed from a random start (fixed since in
+the assertion), and the record of its figures, which a new layout must
+record again. A trial top missed setup by several ns on the
+sequencers' anchor paths, mostly through chains of rebuffer cells left by
+setup repair (`runs/2026-12-26-changes-after-freeze-layout.rst`). The
+functional checks pass on the new RTL: the bench (12 runs in about 22 s),
+coverage and mutants at both levels, the unit benches, the module proofs,
+the Murphi models and the stop and restart simulation at RTL level with
+restarts inside drains.
 
-The RTL is frozen as of commit 9edf8ec: an RTL change needs a reason from a
-report, a review row or a failing test, given in its commit.
+The table gives the figures of the signed-off run at 2c8a795 (old RTL), and
+where a trial of the new RTL has measured a target, that figure beside it.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| partition setup slack, slow, func | 0 or better | +0.143 ns at sign-off | `make signoff` |
-| partition hold slack, fast | 0 or better | +0.066 ns at sign-off | `make signoff` |
-| chip setup slack, slow, func | 0 or better | +0.056 ns at sign-off | `make signoff` |
-| chip hold slack, both modes | 0 or better | +0.057 ns at the fast corner, in func and in shift | `make signoff` |
-| top placed WNS, ideal clocks | -0.36 ns or better | -0.212 ns | `make signoff`, place stage |
-| core_clk pad to partition pin | 4.0 ns budget | 1.94 ns | `make check-clock-tree` |
-| core_clk inside the partition | 2.0 ns budget | 1.72 ns | `make check-clock-tree` |
-| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.34 to 4.38 ns, spread 0.32 ns (rising edge at the source) and 0.38 ns (falling) | `make check-clock-tree` |
-| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.34 ns, spread at most 0.15 ns | `make check-clock-tree` |
-| starting utilization of the partition | 54% | 53.9% at the start of global placement, 56.4% after it | `make tia_group-utilization` |
-| channel between partitions | 40 um at most | 30.0 um in both rows | `make roubaix_tia-channels` |
-| static IR drop, chip | 1.5% per level | 0.83% VDD, 1.44% VSS, fed from the supply pads | `make signoff` |
-| static IR drop, partition | 1.5% per level | 0.089% VDD, 0.099% VSS | `make signoff` |
-| partition cells | about 16,000 | 37,499 at synthesis | `make signoff` |
-| top's own logic cells | about 16,000 (48,000 at most) | 45,186 at 2 windows per pin | `make signoff` |
-| edges released per 1000 core cycles, all groups backlogged | 1000 | 1000 | bench run `test=workload` |
-| bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only design,bench` |
-| mutants caught | 85% at each level | partition 27 of 30, control 20 of 20; top 28 of 30, control 18 of 20 | `make signoff` |
-| coverage | 90% of lines and branches | partition 97.2% and 96.8%; top 98.3% and 97.7% | `make signoff` |
-| stop and restart simulation | no edge lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | final netlists: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 42,993 cycles | `make check-restart` |
-| four-state reset simulation | no control output unknown after reset | chip: 44 outputs over 400 cycles, none unknown | `make check-four-state` |
-| scan shift through every chain | every bit intact | five chains (2,665 x 4 and 7,773 flops) come out whole | `make check-scan-shift` |
-| flat timing across the hierarchy | 0 or better, both modes, slow and fast | all four pass, func slow +0.056 ns, hold +0.057 ns at fast | `make check-flat-timing` |
-| TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | `make check-tm2-spacing` |
-| DRC, LVS, antenna | clean | clean at both levels; the chip's deck run does not count 918 Pad.fR markers inside the pad cells, and its antenna check leaves out the inputs of the pads and the partition, whose LEFs have no antenna data | `make signoff` |
+| Target | Specification | Measured at 2c8a795 | New RTL, trial | Run |
+|---|---|---|---|---|
+| partition setup slack, slow, func | 0 or better | +0.143 ns | +0.115 ns | sign-off |
+| partition hold slack, fast | 0 or better | +0.066 ns | +0.049 ns | sign-off |
+| chip setup slack, slow, func | 0 or better | +0.056 ns (flat) | -8.2 ns at global route | sign-off, trial stage report |
+| chip hold slack, both modes | 0 or better | +0.057 ns at fast, func and shift | not reached | sign-off |
+| recovery and removal, every asynchronous reset, both modes | met | chip recovery +0.056 ns, removal +0.320 ns at fast; partition +0.609 and +0.184 ns | partition +0.675 and +0.148 ns | sign-off `slack` |
+| 18 SRAMs placed | 8 FIFOs, 8 rings, 2 banks | 18, macro checks pass | 4 in the partition, pass | sign-off `macros` |
+| core_clk pad to partition pin | 4.0 ns budget | 1.94 ns | not reached | `make check-clock-tree` |
+| core_clk inside the partition | 2.0 ns budget | 1.72 ns | 1.69 ns mean at the port registers | `make check-clock-tree`, sign-off `clocks` |
+| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.34 to 4.38 ns, spread 0.32 ns (rising edge at the source) and 0.38 ns (falling) | not reached | `make check-clock-tree` |
+| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.34 ns, spread at most 0.15 ns | not reached | `make check-clock-tree` |
+| starting utilization of the partition | 54% | 53.9% | 55.8% after placement | `make tia_group-utilization` |
+| partition outline (goal) | 1,470,000 um2 at most | 1,449,732 um2 | 1,528,422 um2 | sign-off `goals` |
+| chip outline (goal) | 12,900,000 um2 at most | 12,724,588 um2 | 13,378,480 um2 | floorplan |
+| channel between partitions | 40 um at most | 30.0 um in both rows | not reached | `make roubaix_tia-channels` |
+| static IR drop, chip | 1.5% per level | 0.83% VDD, 1.44% VSS | 0.83% VDD, 0.79% VSS on the new grid rebuilt on the signed-off layout | sign-off `ir` |
+| static IR drop, partition | 1.5% per level | 0.089% VDD, 0.099% VSS | 0.085% VDD, 0.083% VSS | sign-off `ir` |
+| partition cells | about 16,000 | 37,499 at synthesis | 41,605 | synthesis |
+| top's own logic cells | about 16,000 (48,000 at most) | 45,186 | 47,839 | synthesis |
+| edges released per 1000 core cycles, all groups backlogged | 1000 | 1000 | 1000 | bench run `test=workload` |
+| group drift with a capture clock 0.5% off, trimmed | lag within 1 us | not built | lag at most 257 ns | bench run `test=align` |
+| bench runs passing | 12 of 12 | 12 of 12 | 12 of 12 | `signoff run --only design,bench` |
+| mutants caught | 85% at each level | partition 27 of 30, top 28 of 30 | partition 3 left, top 2 left (see `signoff/pending`) | `signoff run --only mutants` |
+| coverage | 90% of lines and branches | partition 97.2% and 96.8%; top 98.3% and 97.7% | passes at both levels | `signoff run --only coverage` |
+| stop and restart simulation | none lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | final netlists: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 42,993 cycles | RTL only, restarts inside drains: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, about 47,800 cycles | `make check-restart`, `make check-restart-rtl` |
+| four-state reset simulation | no control output unknown after reset | 44 outputs over 400 cycles, none unknown | reset start check passes on the RTL | `make check-four-state`, `make check-four-state-start` |
+| scan shift through every chain | every bit intact | five chains (2,665 x 4 and 7,773 flops) come out whole | not reached | `make check-scan-shift` |
+| flat timing across the hierarchy | 0 or better, both modes, slow and fast | all four pass, func slow +0.056 ns | not reached | `make check-flat-timing` |
+| TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | 0 on the new grid's supply wires | `make check-tm2-spacing` |
+| DRC, LVS, antenna | clean | clean at both levels | clean in the partition | sign-off |
 
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
-- Four mutants of the top's draw and three of the partition's survive the
-  bench. Four need 2^17 to about 2^36 capture cycles of one group. For the
-  other three, proofs on their modules (`make proofs`) show that one changes
-  no output at all and that the other two change none in the states that
-  the specification allows, while that the chip never leaves those states
-  rests on reading the RTL.
-- An RTL run from random start values in which the chip reset
-  synchronizer starts at 0 leaves the result port's `res_clk` registers at
-  their start values; no bench run draws that state.
-- Group times drift with their capture clocks (review row R16), and a second
-  restart during a drain can time the first run late (R15). The
-  specification states both as limits.
-- Synthesis of the partition depends on the checkout folder and on
-  read_slang's thread count: the wires that `splitnets` adds come out in
-  an order that changes with them, and the later passes depend on that
-  order (`runs/2026-12-26-partition-synthesis-order.rst`). With read_slang
-  at 8 threads, as make signoff runs it, three new clones and the release
-  checkout gave the signed-off 37,499-cell netlist, but a folder of
-  earlier trials did not. Sorting the design after each split gave one
-  netlist (37,874 cells) in every clone and thread count tried. Its
-  partition passed 26 of 27 sign-off checks, and the last once a crossing
-  entry followed the new register names, but the top laid out on it missed
-  setup by 0.199 ns on three registers, after both ECO rounds and the pad
-  buffers, on the `last_time + 1` increment into a group sequencer. A
-  trial stage that moved those registers beside their logic met setup by 3
-  ps, but its new route broke recovery on the chip reset's buffer tree
-  (-0.68 ns), so the flow keeps the unsorted script for now.
+- The closure on the new RTL: a `make signoff` from an empty build, after
+  the top's sequencer paths are brought in at placement and global route.
+- Both outlines are over their goals with the new RTL: the partition by
+  4.0% and the chip by 3.7%.
+- Mutants that survive the bench: two need 2^21 to 2^36 capture cycles of one
+  group (unit benches catch their equivalents), and for two others module
+  proofs (`make proofs`) show that they change nothing that the chip shows.
 - The size bar for the top, 48,000 cells (1.5 times a plan of 32,000),
   is looser than the requirements' estimate of 16,000 for the top's own
-  logic. The top meets the bar and is about 2.8 times the estimate.
+  logic. The top meets the bar with 161 cells to spare and is about 3 times
+  the estimate.
+- The hand-off (`make handoff`) and its read-back have run only on the
+  signed-off layout of the old RTL.
 
 ## Tools
 
@@ -126,6 +124,8 @@ not part of CI.
 | `make proofs` | module proofs of the mutants that the bench leaves, with `make proofs-bad` for their bad inputs |
 | `make check-restart` | the stop and restart simulation on the final netlists |
 | `make model` | the Murphi models of the edge ordering protocol |
+| `make handoff` | the hand-off folder: GDS, netlists, SPEF, LEF, Liberty, stand-alone SDCs, pin list and stop and restart record, with a manifest; `make handoff-check` reads it back |
+| `make check-four-state-start` | the chip reset from a synchronizer that starts low, on the RTL |
 
 `build/` is a link to a cache folder on the development machine and is not
 part of the repository. Every result is rebuilt from committed files.
