@@ -119,7 +119,7 @@ start or restart the top proposes an anchor, the latest of:
 * the latest of the group's edges still waiting in the top's buffer, plus
   1 ps, while the group still has a bound.
 
-The merge pauses for 3 core cycles at each start or restart, so that the last
+The merge pauses for 4 core cycles at each start or restart, so that the last
 released time is settled when the proposal is taken, and ``ANCHOR[g]`` reads
 the proposal of the latest start.
 
@@ -138,7 +138,10 @@ that number, the start before it wrote no marker (its run ended before the
 capture reset was released, or the group was disabled first), and the new
 proposal replaces it. The head entry's proposal and number are shown on
 ``anchor_time`` and ``anchor_number``, and the partition reports each
-decision on ``anchor_taken``, which moves the queue on. The queue is emptied
+decision on ``anchor_taken``, which moves the queue on. An empty queue keeps
+showing the number of the marker last taken, which no waiting marker
+carries, so a marker that reaches its normalizer before its start has
+entered the queue waits for it. The queue is emptied
 while the group reset is asserted.
 
 The partition then settles the anchor ``A`` itself. Each pin holds its restart
@@ -183,7 +186,7 @@ the group's own two FIFOs (512 words), older words of the other six FIFOs
 that sort first (1,536), the top's buffers (32), the pipelines (about 30) and
 up to about 280 later edges of a group that leads by the drift budget of
 2 us. The merge releases one edge per core cycle while they wait, less a
-pause of 3 cycles at each start of any group, so the longest drain is about
+pause of 4 cycles at each start of any group, so the longest drain is about
 2,450 core cycles, and at most four starts fall within it. Marker numbers
 run modulo 8, twice the depth, so no two waiting entries share a number.
 

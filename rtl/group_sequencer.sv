@@ -60,8 +60,8 @@ module group_sequencer
   // its anchor for SETTLE_CYCLES more, long enough for the restart marker to
   // pass the partition's normalizers and refresh its watermark.
   localparam int STEP_BITS = 7;
-  localparam int ANCHOR_STEP = 2;
-  localparam int HOLD_LAST = 3;
+  localparam int ANCHOR_STEP = 3;
+  localparam int HOLD_LAST = 4;
   localparam int SETTLE_CYCLES = 64;
   localparam int SETTLE_LAST = HOLD_LAST + SETTLE_CYCLES;
 
@@ -309,10 +309,18 @@ module group_sequencer
   logic [TIME_BITS-1:0]  offset_time;
   logic [TIME_BITS-1:0]  enable_offset;
 
+  // The compare and both increments are registered a step before the
+  // proposal, since together with the choice they took 8.8 ns at placement.
+  // They sample the merge one step before the anchor step, as the single
+  // anchor register did, so the proposal's value is the same.
+  logic                  bound_later_q;
+  logic [TIME_BITS-1:0]  early_next_q;
+  logic [TIME_BITS-1:0]  bound_next_q;
+
   assign bound_later = bound_valid & time_before(early_anchor, bound_time);
   assign early_next = early_anchor + TIME_BITS'(1);
   assign bound_next = bound_time + TIME_BITS'(1);
-  assign proposal = bound_later ? bound_next : early_next;
+  assign proposal = bound_later_q ? bound_next_q : early_next_q;
   assign anchor_step = step == STEP_BITS'(ANCHOR_STEP);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -325,6 +333,9 @@ module group_sequencer
       early_anchor <= '0;
       proposal_time <= '0;
       push <= 1'b0;
+      bound_later_q <= 1'b0;
+      early_next_q <= '0;
+      bound_next_q <= '0;
       offset_time <= '0;
       enable_offset <= ENABLE_EARLY_PS;
     end else begin
@@ -360,6 +371,9 @@ module group_sequencer
       // The proposal is registered at the anchor step and enters the queue
       // one cycle later, so that the queue's write logic stays off the
       // compare and increment. Its marker waits for the number meanwhile.
+      bound_later_q <= bound_later;
+      early_next_q <= early_next;
+      bound_next_q <= bound_next;
       if (anchor_step) begin
         proposal_time <= proposal;
       end
@@ -444,7 +458,7 @@ module group_sequencer
       entry_valid <= '0;
       entry_proposal <= '0;
       entry_last <= '0;
-      anchor_number <= 3'd1;
+      anchor_number <= 3'd0;
       anchor_overrun <= 1'b0;
     end else if (group_reset) begin
       entry_valid <= '0;
@@ -454,9 +468,12 @@ module group_sequencer
         entry_proposal[i] <= write_proposal[i] ? proposal_time : taken_proposal[i];
         entry_last[i] <= write_last[i] ? push_number : taken_last[i];
       end
+      // An empty queue keeps showing the number of the marker last taken,
+      // which no waiting marker carries, so a marker that arrives ahead of
+      // its push waits for it.
       if (append && !taken_valid[0]) begin
         anchor_number <= push_number;
-      end else begin
+      end else if (taken_valid[0]) begin
         anchor_number <= head_next;
       end
       if (extend) begin

@@ -363,7 +363,7 @@ module group_sequencer_tb;
         if (take_on_start && running && !running_last && marker_numbers.size() != 0) begin
           decide_head();
           take_on_start = 1'b0;
-          take_countdown <= 1;
+          take_countdown <= 2;
         end else if (decide_enabled && marker_numbers.size() != 0 && int'(anchor_number) == marker_numbers[0]
                      && core_cycle - marker_written_at[0] >= longint'(decide_delay)) begin
           decide_head();
@@ -385,6 +385,8 @@ module group_sequencer_tb;
         model_last[i] = model_last[i + 1];
       end
       model_count--;
+      if (model_count == 0)
+        model_head = head;
     end
   endtask
 
@@ -407,7 +409,7 @@ module group_sequencer_tb;
   always @(posedge core_clk) begin
     if (!rst_n) begin
       model_count = 0;
-      model_head = 3'd1;
+      model_head = 3'd0;
       model_overrun = 1'b0;
       model_taken_seen = 1'b0;
       model_pushed = 1'b0;
@@ -456,8 +458,8 @@ module group_sequencer_tb;
       if (hold) begin
         hold_cycles++;
       end else if (hold_cycles != 0) begin
-        if (hold_cycles != 3)
-          fail($sformatf("the merge was held for %0d core cycles at a start, not 3", hold_cycles));
+        if (hold_cycles != 4)
+          fail($sformatf("the merge was held for %0d core cycles at a start, not 4", hold_cycles));
         hold_pulses++;
         hold_cycles = 0;
       end
