@@ -65,18 +65,6 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
-
-# buffer chains
-# As in the partition, a chain of rebuffer cells left by the repairs is taken out and its path
-# repaired again. One trial had 50 of them in a row, 6 ns, ahead of a sequencer's chip_candidate.
-set chained [buffer_chains [ord::get_db_block]]
-puts "rebuffer cells in chains: [llength $chained]"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
-    repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
-    repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
-    puts "rebuffer cells in chains after repair: [llength [buffer_chains [ord::get_db_block]]]"
-}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_repair_congestion.rpt
 estimate_parasitics -global_routing
