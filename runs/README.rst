@@ -50,6 +50,13 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-26  roubaix_tia  ECO, extracted -0.342    n/a       +0.045     0         n/a  second round, on the sorted partition
 2026-12-26  roubaix_tia  routed, GDS    -0.199    -0.427    +0.033     0         n/a  after the pad buffers, on the sorted partition, one-corner sessions
 2026-12-26  roubaix_tia  routed, GDS    +0.003    0.000     +0.046     0         n/a  three registers moved, recovery -0.68 ns, trial stage not in make
+2026-12-26  tia_group    placement      +0.078    0.000     n/a        n/a       n/a  490,095 (37,329 cells), RTL after freeze
+2026-12-26  tia_group    global route   +0.136    0.000     n/a        0         n/a  523,803 (39,266 cells), RTL after freeze
+2026-12-26  tia_group    routed, ECO    +0.092    0.000     +0.049     0         0    524,026 (39,283 cells), RTL after freeze, sign-off 25 passed
+2026-12-26  roubaix_tia  placement      -2.530    -717.1    n/a        n/a       n/a  3,734,371 um2 with pads (60,720 cells), RTL after freeze
+2026-12-26  roubaix_tia  global route   -8.241    -2488.3   n/a        0         n/a  3,833,023 um2 with pads (67,351 cells), rebuffer chains
+2026-12-26  roubaix_tia  placement      -0.720    -6.204    n/a        n/a       n/a  3,781,409 um2 with pads (61,489 cells), two-stage anchor, chains out
+2026-12-26  roubaix_tia  global route   -1.818    -54.94    n/a        0         n/a  3,870,821 um2 with pads (67,853 cells), two-stage anchor, chains out
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -100,3 +107,11 @@ Records:
 * ``2026-12-26-partition-synthesis-order.rst``: why the partition's
   netlist changed with the folder and the thread count, the sorted
   synthesis that repeats, and the layout on it, whose top missed setup.
+* ``2026-12-26-roubaix_tia-ir-drop.rst``: why the top's VSS drop was
+  nearly twice VDD's, and the edge straps that bring it to 0.79% on a
+  rebuilt grid.
+* ``2026-12-26-synthesis-determinism.rst``: one netlist at both levels in
+  two clones and at two thread counts, after the sort.
+* ``2026-12-26-changes-after-freeze-layout.rst``: trial layouts of the RTL
+  after freeze, the partition's sign-off on it, and the top's sequencer
+  paths from -8.2 to -1.8 ns at global route.
