@@ -44,9 +44,12 @@ partition, laid out from it in a clean folder, passed every sign-off check
 but four: the crossing entry (fixed since), the outline goal, a gate-level
 run that a result port assertion failed from a random start (fixed since in
 the assertion), and the record of its figures, which a new layout must
-record again. A trial top missed setup by several ns on the
+record again. The first trial top missed setup by 8.2 ns at global route on the
 sequencers' anchor paths, mostly through chains of rebuffer cells left by
-setup repair (`runs/2026-12-26-changes-after-freeze-layout.rst`). The
+setup repair. After local `OFFSET` registers, a two-stage anchor step and
+chain removal, the fourth trial reached global route at -1.818 ns, where the
+signed-off top stood at -1.395 ns before its ECO rounds
+(`runs/2026-12-26-changes-after-freeze-layout.rst`). The
 functional checks pass on the new RTL: the bench (12 runs in about 22 s),
 coverage and mutants at both levels, the unit benches, the module proofs,
 the Murphi models and the stop and restart simulation at RTL level with
@@ -59,7 +62,7 @@ where a trial of the new RTL has measured a target, that figure beside it.
 |---|---|---|---|---|
 | partition setup slack, slow, func | 0 or better | +0.143 ns | +0.115 ns | sign-off |
 | partition hold slack, fast | 0 or better | +0.066 ns | +0.049 ns | sign-off |
-| chip setup slack, slow, func | 0 or better | +0.056 ns (flat) | -8.2 ns at global route | sign-off, trial stage report |
+| chip setup slack, slow, func | 0 or better | +0.056 ns (flat) | -1.818 ns at global route, before the ECO rounds | sign-off, trial stage report |
 | chip hold slack, both modes | 0 or better | +0.057 ns at fast, func and shift | not reached | sign-off |
 | recovery and removal, every asynchronous reset, both modes | met | chip recovery +0.056 ns, removal +0.320 ns at fast; partition +0.609 and +0.184 ns | partition +0.675 and +0.148 ns | sign-off `slack` |
 | 18 SRAMs placed | 8 FIFOs, 8 rings, 2 banks | 18, macro checks pass | 4 in the partition, pass | sign-off `macros` |
