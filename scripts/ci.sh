@@ -36,8 +36,8 @@ step top_function signoff run signoff/roubaix_tia.toml -j 4 --only lock,design,b
 step group_function signoff run signoff/tia_group.toml -j 4 --only lock,design,bench,coverage --out "$out/group_function"
 
 # unit benches for states out of the top-level bench's reach, and their bad inputs
-step unit make unit
-step unit_bad_input make unit-bad
+step unit make -j4 --output-sync=target unit
+step unit_bad_input make -j4 --output-sync=target unit-bad
 
 # chip reset from a synchronizer that starts low, and its bad input
 step four_state_start make check-four-state-start
