@@ -37,7 +37,7 @@ step group_function signoff run signoff/tia_group.toml -j 4 --only lock,design,b
 
 # unit benches for states out of the top-level bench's reach, and their bad inputs
 step unit make -j4 --output-sync=target unit
-step unit_bad_input make -j4 --output-sync=target unit-bad
+step unit_bad_input make -j4 --output-sync=target unit-bad-ci
 
 # chip reset from a synchronizer that starts low, and its bad input
 step four_state_start make check-four-state-start

@@ -51,12 +51,15 @@ step four_state make check-four-state
 step stop_restart make check-restart
 wait
 
+# every bad case of the unit benches, of which CI runs a part
+step unit_bad make -j4 --output-sync=target unit-bad
+
 # hand-off views of the signed-off layout, and their read-back as integration would
 step handoff make THREADS="$threads" handoff
 step handoff_check make THREADS="$threads" handoff-check
 
 # verdicts
-expected=16
+expected=17
 passed=0
 failures=""
 for name in $(cat "$out/steps"); do

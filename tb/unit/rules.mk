@@ -67,9 +67,15 @@ unit_bad_coarse_count_short := ddr_event_rx rtl/ddr_event_rx.sv=tests/cases/unit
 UNIT_BAD_CASES += count_sync_bit_stuck
 unit_bad_count_sync_bit_stuck := ddr_event_rx rtl/ddr_event_rx.sv=tests/cases/unit/count_sync_bit_stuck.sed
 
-.PHONY: $(addprefix unit-bad-,$(UNIT_BAD_CASES))
+.PHONY: unit-bad-ci $(addprefix unit-bad-,$(UNIT_BAD_CASES))
 
 unit-bad: $(addprefix unit-bad-,$(UNIT_BAD_CASES))
+
+# CI takes every case of the small benches and one of each bench whose build takes minutes (the
+# partition and the normalizer); make signoff runs them all.
+UNIT_BAD_SLOW := $(foreach case,$(UNIT_BAD_CASES),$(if $(filter tia_group time_normalizer period_trim,$(firstword $(unit_bad_$(case)))),$(case)))
+UNIT_BAD_CI := $(filter-out $(UNIT_BAD_SLOW),$(UNIT_BAD_CASES)) decision_ignores_number wrap_behind_high_bit rebase_fraction_dropped
+unit-bad-ci: $(addprefix unit-bad-,$(UNIT_BAD_CI))
 
 $(addprefix unit-bad-,$(UNIT_BAD_CASES)): unit-bad-%:
 	tb/unit/run_bench.sh $(unit_bad_$*)

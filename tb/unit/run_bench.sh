@@ -31,10 +31,15 @@ case $bench in
   time_normalizer)
     sources="rtl/tia_pkg.sv rtl/time_normalizer.sv"
     runs="+run=all"
+
+    # The normalizer's 48-bit product tree took about five minutes of C++
+    # optimization for a run of seconds.
+    flags="$flags -MAKEFLAGS OPT_FAST=-O0"
     ;;
   period_trim)
     sources="rtl/tia_pkg.sv rtl/sync_bit.sv rtl/group_regs.sv rtl/time_normalizer.sv"
     runs="+run=all"
+    flags="$flags -MAKEFLAGS OPT_FAST=-O0"
     ;;
   tia_group)
     partition=$(python3 -c 'import json; print(" ".join(json.load(open("designs/tia_group.json"))["files"]))') || exit 1

@@ -51,7 +51,7 @@ chain removal, the fourth trial reached global route at -1.818 ns, where the
 signed-off top stood at -1.395 ns before its ECO rounds
 (`runs/2026-12-26-changes-after-freeze-layout.rst`). The
 functional checks pass on the new RTL: the bench (12 runs in about 22 s),
-coverage and mutants at both levels, the unit benches, the module proofs,
+coverage and mutants at both levels, the unit benches with the bad cases of their small benches and one of each large one (`make signoff` runs them all), the module proofs,
 the Murphi models and the stop and restart simulation at RTL level with
 restarts inside drains.
 
