@@ -345,7 +345,7 @@ proc repair_after_clock_tree {} {
     puts "rebuffer cells in chains: [llength $chained]"
     if {[llength $chained]} {
         remove_buffers {*}$chained
-        repair_timing -setup -setup_margin $::cts_setup_margin -skip_pin_swap
+        repair_timing -setup -setup_margin $::cts_setup_margin -skip_pin_swap -skip_buffering
         repair_timing -hold -hold_margin $::cts_hold_margin -setup_margin $::cts_setup_margin
     }
     detailed_placement

@@ -25,12 +25,13 @@ repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 
 # buffer chains
 # Setup repair strung 47 rebuffer cells, 7.5 ns, on one path into a sequencer's proposal, whose own
-# logic takes 3.5 ns. Chains are taken out and the paths repaired once more.
+# logic takes 3.5 ns. Chains are taken out and the paths repaired once more without new buffers,
+# since a second repair with buffering strung 267 of them again.
 set chained [buffer_chains [ord::get_db_block]]
 puts "rebuffer cells in chains: [llength $chained]"
 if {[llength $chained]} {
     remove_buffers {*}$chained
-    repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 -skip_buffering
     puts "rebuffer cells in chains after repair: [llength [buffer_chains [ord::get_db_block]]]"
 }
 
