@@ -119,7 +119,7 @@ start or restart the top proposes an anchor, the latest of:
 * the latest of the group's edges still waiting in the top's buffer, plus
   1 ps, while the group still has a bound.
 
-The merge pauses for 4 core cycles at each start or restart, so that the last
+The merge pauses for 6 core cycles at each start or restart, so that the last
 released time is settled when the proposal is taken, and ``ANCHOR[g]`` reads
 the proposal of the latest start.
 
@@ -186,7 +186,7 @@ the group's own two FIFOs (512 words), older words of the other six FIFOs
 that sort first (1,536), the top's buffers (32), the pipelines (about 30) and
 up to about 280 later edges of a group that leads by the drift budget of
 2 us. The merge releases one edge per core cycle while they wait, less a
-pause of 4 cycles at each start of any group, so the longest drain is about
+pause of 6 cycles at each start of any group, so the longest drain is about
 2,450 core cycles, and at most four starts fall within it. Marker numbers
 run modulo 8, twice the depth, so no two waiting entries share a number.
 

@@ -54,14 +54,19 @@ module group_sequencer
 );
 
   // The merge holds still from the first step through HOLD_LAST, so the last
-  // released time is settled when we read it. The anchor is loaded at
-  // ANCHOR_STEP and reaches the merge's comparison registers one cycle later.
-  // After a start from the gated or reset state, the merge bounds the group by
-  // its anchor for SETTLE_CYCLES more, long enough for the restart marker to
-  // pass the partition's normalizers and refresh its watermark.
+  // released time is settled when we read it. The proposal is built one
+  // operation a step and loaded at ANCHOR_STEP, and it enters the queue and
+  // reaches the merge's comparison registers one cycle later. After a start
+  // from the gated or reset state, the merge bounds the group by its anchor
+  // for SETTLE_CYCLES more, long enough for the restart marker to pass the
+  // partition's normalizers and refresh its watermark.
   localparam int STEP_BITS = 7;
-  localparam int ANCHOR_STEP = 3;
-  localparam int HOLD_LAST = 4;
+  localparam int OFFSET_STEP = 1;
+  localparam int LEAD_STEP = 2;
+  localparam int LAST_STEP = 3;
+  localparam int BOUND_STEP = 4;
+  localparam int ANCHOR_STEP = 5;
+  localparam int HOLD_LAST = 6;
   localparam int SETTLE_CYCLES = 64;
   localparam int SETTLE_LAST = HOLD_LAST + SETTLE_CYCLES;
 
@@ -259,7 +264,9 @@ module group_sequencer
       gated <= gated_next;
       core_clk_en <= clock_enable_next;
       wm_include <= include_next;
-      if (start_done && running) begin
+      // A run of one capture cycle can stop before its start is done, and it
+      // still counts.
+      if (start_done) begin
         restart_count <= restart_count + 8'd1;
       end
     end
@@ -287,68 +294,89 @@ module group_sequencer
   localparam logic [TIME_BITS-1:0] FIRST_LAG_PS = TIME_BITS'(20000) + DETECT_PS;
   localparam logic [TIME_BITS-1:0] ENABLE_LEAD_PS = TIME_BITS'(37000);
 
-  // The candidates are held 1 ps early, so that the last released time
-  // enters the first comparison with no increment behind merge4's register.
-  // The anchor step adds the 1 ps back.
+  // The proposal is held 1 ps early until its last step, so that the last
+  // released time and the latest waiting edge enter their comparisons as
+  // they are. The last step adds the 1 ps back.
   localparam logic [TIME_BITS-1:0] RESTART_EARLY_PS = RESTART_LEAD_PS - TIME_BITS'(1);
   localparam logic [TIME_BITS-1:0] FIRST_EARLY_PS = FIRST_LAG_PS + TIME_BITS'(1);
   localparam logic [TIME_BITS-1:0] ENABLE_EARLY_PS = ENABLE_LEAD_PS - TIME_BITS'(1);
 
+  typedef enum logic [1:0] {
+    LEAD_ENABLE,
+    LEAD_FIRST,
+    LEAD_RESTART
+  } lead_kind_t;
+
   logic                  toggle_seen;
   logic                  first_run;
   logic [TIME_BITS-1:0]  start_time;
+  logic                  start_restart;
   logic                  fresh_start;
-  logic [TIME_BITS-1:0]  chip_candidate;
-  logic [TIME_BITS-1:0]  early_anchor;
-  logic                  bound_later;
-  logic [TIME_BITS-1:0]  early_next;
-  logic [TIME_BITS-1:0]  bound_next;
-  logic [TIME_BITS-1:0]  proposal;
-  logic                  anchor_step;
+  lead_kind_t            lead_kind;
+  logic [31:0]           offset_local;
+  logic [TIME_BITS-1:0]  lead;
+  logic [TIME_BITS-1:0]  addend;
+  logic [TIME_BITS-1:0]  sum;
+  logic [ANCHOR_STEP:1]  at_step;
+  logic                  floor_valid;
+  logic [TIME_BITS-1:0]  floor_time;
+  logic                  raise;
+  logic [TIME_BITS-1:0]  building;
   logic                  push;
-  logic [TIME_BITS-1:0]  offset_time;
-  logic [TIME_BITS-1:0]  enable_offset;
 
-  // The compare and both increments are registered a step before the
-  // proposal, since together with the choice they took 8.8 ns at placement.
-  // They sample the merge one step before the anchor step, as the single
-  // anchor register did, so the proposal's value is the same.
-  logic                  bound_later_q;
-  logic [TIME_BITS-1:0]  early_next_q;
-  logic [TIME_BITS-1:0]  bound_next_q;
-
-  assign bound_later = bound_valid & time_before(early_anchor, bound_time);
-  assign early_next = early_anchor + TIME_BITS'(1);
-  assign bound_next = bound_time + TIME_BITS'(1);
-  assign proposal = bound_later_q ? bound_next_q : early_next_q;
-  assign anchor_step = step == STEP_BITS'(ANCHOR_STEP);
+  // We build the proposal in one register while the merge holds, a single
+  // add or comparison a step, since a start is rare and each of them takes
+  // most of a core cycle at the slow corner. Chip time at the start gets
+  // OFFSET and the lead to k0 added, is raised to the last released time and
+  // to the group's latest waiting edge, and gets its 1 ps back. The steps
+  // come from a shift register and each comparison's operand is registered
+  // the step before, so that no step decode or long wire from the merge sits
+  // ahead of a sum.
+  always_comb begin
+    case (lead_kind)
+      LEAD_FIRST: lead = TIME_BITS'(0) - FIRST_EARLY_PS;
+      LEAD_RESTART: lead = RESTART_EARLY_PS;
+      default: lead = ENABLE_EARLY_PS;
+    endcase
+    if (at_step[OFFSET_STEP]) begin
+      addend = {{(TIME_BITS - 32){offset_local[31]}}, offset_local};
+    end else if (at_step[LEAD_STEP]) begin
+      addend = lead;
+    end else begin
+      addend = TIME_BITS'(1);
+    end
+    sum = building + addend;
+    raise = floor_valid & time_before(building, floor_time);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_time <= '0;
+      start_restart <= 1'b0;
       fresh_start <= 1'b0;
       toggle_seen <= 1'b0;
       first_run <= 1'b1;
-      chip_candidate <= '0;
-      early_anchor <= '0;
+      lead_kind <= LEAD_ENABLE;
+      offset_local <= '0;
+      at_step <= '0;
+      floor_valid <= 1'b0;
+      floor_time <= '0;
+      building <= '0;
       proposal_time <= '0;
       push <= 1'b0;
-      bound_later_q <= 1'b0;
-      early_next_q <= '0;
-      bound_next_q <= '0;
-      offset_time <= '0;
-      enable_offset <= ENABLE_EARLY_PS;
     end else begin
       // OFFSET comes from the far end of the die and changes only by register
-      // writes, so we take it into local registers first, with the enable
-      // lead already added.
-      offset_time <= {{(TIME_BITS - 32){offset[31]}}, offset};
-      enable_offset <= ENABLE_EARLY_PS + {{(TIME_BITS - 32){offset[31]}}, offset};
+      // writes, so we take it into a local register first.
+      offset_local <= offset;
 
+      // A start by the capture clock takes chip time when the clock is first
+      // seen running, which can come a few cycles before the start request,
+      // or while the proposal of a run that already stopped is still built.
       if (!running && running_next && group_enable) begin
-        start_time <= toggle_seen ? chip_time + RESTART_EARLY_PS : chip_time - FIRST_EARLY_PS;
+        start_time <= chip_time;
+        start_restart <= toggle_seen;
         fresh_start <= 1'b1;
-      end else if (start_done || !running) begin
+      end else if (start_request || !running) begin
         fresh_start <= 1'b0;
       end
 
@@ -356,28 +384,37 @@ module group_sequencer
         toggle_seen <= 1'b1;
       end
 
-      if (start_request && !fresh_start) begin
-        chip_candidate <= chip_time + enable_offset;
-      end else begin
-        chip_candidate <= start_time + offset_time;
+      if (start_request) begin
+        building <= fresh_start ? start_time : chip_time;
+        if (!fresh_start) begin
+          lead_kind <= LEAD_ENABLE;
+        end else if (start_restart) begin
+          lead_kind <= LEAD_RESTART;
+        end else begin
+          lead_kind <= LEAD_FIRST;
+        end
+      end else if (at_step[OFFSET_STEP] || at_step[LEAD_STEP]) begin
+        building <= sum;
+      end else if ((at_step[LAST_STEP] || at_step[BOUND_STEP]) && raise) begin
+        building <= floor_time;
       end
 
-      if (last_valid && time_before(chip_candidate, last_time)) begin
-        early_anchor <= last_time;
+      at_step <= {at_step[ANCHOR_STEP-1:1], start_request};
+      if (at_step[LAST_STEP - 1]) begin
+        floor_valid <= last_valid;
+        floor_time <= last_time;
       end else begin
-        early_anchor <= chip_candidate;
+        floor_valid <= bound_valid;
+        floor_time <= bound_time;
       end
 
-      // The proposal is registered at the anchor step and enters the queue
-      // one cycle later, so that the queue's write logic stays off the
-      // compare and increment. Its marker waits for the number meanwhile.
-      bound_later_q <= bound_later;
-      early_next_q <= early_next;
-      bound_next_q <= bound_next;
-      if (anchor_step) begin
-        proposal_time <= proposal;
+      // The proposal enters the queue one cycle after it is loaded, so that
+      // the queue's write logic stays off the add. Its marker waits for the
+      // number meanwhile.
+      if (at_step[ANCHOR_STEP]) begin
+        proposal_time <= sum;
       end
-      push <= anchor_step;
+      push <= at_step[ANCHOR_STEP];
       if (push) begin
         first_run <= 1'b0;
       end

@@ -299,10 +299,12 @@ module group_sequencer_tb;
 
   // queue reference
   // The queue as the specification gives it, fed with the sequencer's own
-  // proposal at each push and the count of markers written as the sequencer
-  // sees it through its synchronizer. A decision report is applied before a
-  // push in the same cycle. Its head must be on anchor_time and
-  // anchor_number in every cycle.
+  // proposal at each push. The push takes one more than the count of markers
+  // written, as the sequencer sees it through its synchronizer, taken while
+  // the capture side can write no marker: the clock seen stopped or the
+  // capture reset held. A decision report is applied before a push in the
+  // same cycle. Its head must be on anchor_time and anchor_number in every
+  // cycle.
   localparam int QUEUE_DEPTH = 4;
 
   int                    model_count;
@@ -313,6 +315,7 @@ module group_sequencer_tb;
   bit                    model_taken_seen;
   bit                    model_pushed;
   logic [2:0]            model_seen[3];
+  logic [2:0]            model_number;
   bit                    take_push_met;
 
   // partition stand-in for the anchor decisions
@@ -363,7 +366,7 @@ module group_sequencer_tb;
         if (take_on_start && running && !running_last && marker_numbers.size() != 0) begin
           decide_head();
           take_on_start = 1'b0;
-          take_countdown <= 2;
+          take_countdown <= 4;
         end else if (decide_enabled && marker_numbers.size() != 0 && int'(anchor_number) == marker_numbers[0]
                      && core_cycle - marker_written_at[0] >= longint'(decide_delay)) begin
           decide_head();
@@ -414,6 +417,7 @@ module group_sequencer_tb;
       model_taken_seen = 1'b0;
       model_pushed = 1'b0;
       model_seen = '{3'd0, 3'd0, 3'd0};
+      model_number = 3'd1;
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         model_proposal[i] = '0;
         model_last[i] = '0;
@@ -427,10 +431,12 @@ module group_sequencer_tb;
         if (dut.push) begin
           if (model_taken_seen)
             take_push_met = 1'b1;
-          model_push(dut.proposal_time, model_pushed ? model_seen[2] + 3'd1 : 3'd1);
+          model_push(dut.proposal_time, model_pushed ? model_number : 3'd1);
           model_pushed = 1'b1;
         end
       end
+      if (!running || !cap_rst_n)
+        model_number = model_seen[2] + 3'd1;
       model_taken_seen = anchor_taken;
       model_seen[2] = model_seen[1];
       model_seen[1] = model_seen[0];
@@ -458,8 +464,8 @@ module group_sequencer_tb;
       if (hold) begin
         hold_cycles++;
       end else if (hold_cycles != 0) begin
-        if (hold_cycles != 4)
-          fail($sformatf("the merge was held for %0d core cycles at a start, not 4", hold_cycles));
+        if (hold_cycles != 6)
+          fail($sformatf("the merge was held for %0d core cycles at a start, not 6", hold_cycles));
         hold_pulses++;
         hold_cycles = 0;
       end

@@ -1,2 +1,2 @@
 # The anchor takes the last released time whether or not it is still valid.
-s/if (last_valid && time_before(chip_candidate, last_time))/if (time_before(chip_candidate, last_time))/
+s/        floor_valid <= last_valid;/        floor_valid <= 1'b1;/
