@@ -329,22 +329,15 @@ module group_sequencer
   // most of a core cycle at the slow corner. Chip time at the start gets
   // OFFSET and the lead to k0 added, is raised to the last released time and
   // to the group's latest waiting edge, and gets its 1 ps back. The steps
-  // come from a shift register and each comparison's operand is registered
-  // the step before, so that no step decode or long wire from the merge sits
-  // ahead of a sum.
+  // come from a shift register, and each addend and comparison operand is
+  // registered the step before, so that no step decode or long wire from the
+  // merge sits ahead of a sum.
   always_comb begin
     case (lead_kind)
       LEAD_FIRST: lead = TIME_BITS'(0) - FIRST_EARLY_PS;
       LEAD_RESTART: lead = RESTART_EARLY_PS;
       default: lead = ENABLE_EARLY_PS;
     endcase
-    if (at_step[OFFSET_STEP]) begin
-      addend = {{(TIME_BITS - 32){offset_local[31]}}, offset_local};
-    end else if (at_step[LEAD_STEP]) begin
-      addend = lead;
-    end else begin
-      addend = TIME_BITS'(1);
-    end
     sum = building + addend;
     raise = floor_valid & time_before(building, floor_time);
   end
@@ -359,6 +352,7 @@ module group_sequencer
       lead_kind <= LEAD_ENABLE;
       offset_local <= '0;
       at_step <= '0;
+      addend <= '0;
       floor_valid <= 1'b0;
       floor_time <= '0;
       building <= '0;
@@ -400,6 +394,13 @@ module group_sequencer
       end
 
       at_step <= {at_step[ANCHOR_STEP-1:1], start_request};
+      if (start_request) begin
+        addend <= {{(TIME_BITS - 32){offset_local[31]}}, offset_local};
+      end else if (at_step[LEAD_STEP - 1]) begin
+        addend <= lead;
+      end else begin
+        addend <= TIME_BITS'(1);
+      end
       if (at_step[LAST_STEP - 1]) begin
         floor_valid <= last_valid;
         floor_time <= last_time;
