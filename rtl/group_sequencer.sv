@@ -324,6 +324,30 @@ module group_sequencer
   logic [TIME_BITS-1:0]  building;
   logic                  push;
 
+  // Each add is a carry select over four 10-bit blocks. ABC's area mapping
+  // can turn a plain 40-bit add into a ripple of 30 gates, which missed the
+  // core clock by 0.59 ns at the top's placement.
+  localparam int BLOCK_BITS = 10;
+
+  function automatic logic [TIME_BITS-1:0] select_add(input logic [TIME_BITS-1:0] left,
+                                                      input logic [TIME_BITS-1:0] right);
+    logic [TIME_BITS-1:0]  result;
+    logic                  carry;
+    logic [BLOCK_BITS:0]   without_carry;
+    logic [BLOCK_BITS:0]   with_carry;
+    carry = 1'b0;
+    for (int block = 0; block < TIME_BITS / BLOCK_BITS; block++) begin
+      without_carry = {1'b0, left[block * BLOCK_BITS +: BLOCK_BITS]}
+                    + {1'b0, right[block * BLOCK_BITS +: BLOCK_BITS]};
+      with_carry = {1'b0, left[block * BLOCK_BITS +: BLOCK_BITS]}
+                 + {1'b0, right[block * BLOCK_BITS +: BLOCK_BITS]} + (BLOCK_BITS + 1)'(1);
+      result[block * BLOCK_BITS +: BLOCK_BITS] = carry ? with_carry[BLOCK_BITS-1:0]
+                                                       : without_carry[BLOCK_BITS-1:0];
+      carry = carry ? with_carry[BLOCK_BITS] : without_carry[BLOCK_BITS];
+    end
+    return result;
+  endfunction
+
   // We build the proposal in one register while the merge holds, a single
   // add or comparison a step, since a start is rare and each of them takes
   // most of a core cycle at the slow corner. Chip time at the start gets
@@ -338,7 +362,7 @@ module group_sequencer
       LEAD_RESTART: lead = RESTART_EARLY_PS;
       default: lead = ENABLE_EARLY_PS;
     endcase
-    sum = building + addend;
+    sum = select_add(building, addend);
     raise = floor_valid & time_before(building, floor_time);
   end
 
