@@ -13,17 +13,19 @@ roubaix_tia,setup_slack_ns,0.056178
 roubaix_tia,synth_cells,45252
 roubaix_tia,timed_endpoints,36750
 roubaix_tia,wire_length_um,3.78932e+06
+tia_group,bench_drift_ppm,5680
 tia_group,bench_edges_per_kcycle,1000
-tia_group,cell_area_um2,477118
-tia_group,core_area_um2,1.39493e+06
-tia_group,die_area_um2,1.44413e+06
-tia_group,excepted_endpoints,266
-tia_group,exceptions,21
-tia_group,hold_slack_ns,0.058191
+tia_group,bench_lag_ns,257.3
+tia_group,cell_area_um2,524026
+tia_group,core_area_um2,1.4783e+06
+tia_group,die_area_um2,1.52842e+06
+tia_group,excepted_endpoints,278
+tia_group,exceptions,25
+tia_group,hold_slack_ns,0.048818
 tia_group,max_delays_ns,10
 tia_group,period_ns,7.272
-tia_group,power_mw,23.8105
-tia_group,setup_slack_ns,0.099313
-tia_group,synth_cells,37203
-tia_group,timed_endpoints,12883
-tia_group,wire_length_um,1.61334e+06
+tia_group,power_mw,28.2435
+tia_group,setup_slack_ns,0.115224
+tia_group,synth_cells,41601
+tia_group,timed_endpoints,14666
+tia_group,wire_length_um,1.74868e+06
