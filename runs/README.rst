@@ -57,6 +57,10 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-26  roubaix_tia  global route   -8.241    -2488.3   n/a        0         n/a  3,833,023 um2 with pads (67,351 cells), rebuffer chains
 2026-12-26  roubaix_tia  placement      -0.720    -6.204    n/a        n/a       n/a  3,781,409 um2 with pads (61,489 cells), two-stage anchor, chains out
 2026-12-26  roubaix_tia  global route   -1.818    -54.94    n/a        0         n/a  3,870,821 um2 with pads (67,853 cells), two-stage anchor, chains out
+2026-12-26  roubaix_tia  placement      -0.213    n/a       n/a        n/a       n/a  serial anchor (45,322 cells at synthesis), stopped
+2026-12-26  roubaix_tia  placement      -0.590    n/a       n/a        n/a       n/a  addend registered, ripple add, stopped
+2026-12-26  roubaix_tia  placement      -0.334    -0.451    n/a        n/a       n/a  3,717,506 um2 with pads (56,756 cells), carry select, from an empty folder
+2026-12-26  roubaix_tia  global route   -1.221    -7.014    n/a        0         n/a  3,795,301 um2 with pads (62,442 cells), a 42-cell rebuffer chain
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -115,3 +119,6 @@ Records:
 * ``2026-12-26-changes-after-freeze-layout.rst``: trial layouts of the RTL
   after freeze, the partition's sign-off on it, and the top's sequencer
   paths from -8.2 to -1.8 ns at global route.
+* ``2026-12-26-sequencer-serial-anchor.rst``: the group sequencers build
+  each proposal in one register over the merge's pause, which takes the top
+  from 49,277 to 45,231 cells and its sequencer paths out of the worst list.
