@@ -4,7 +4,7 @@ source flow/common/openroad.tcl
 source flow/roubaix_tia/views.tcl
 source flow/roubaix_tia/repair.tcl
 
-read_checkpoint second_eco
+read_checkpoint third_eco
 read_top_libraries $layout_corners
 open_layout
 set block [ord::get_db_block]
