@@ -56,6 +56,13 @@ foreach iterm $slow_pads {
 }
 puts "pad outputs given a buffer: $index"
 
+# With no buffer the routed database stands as it is, since a new route would only move its wires.
+if {$index == 0} {
+    report_stage pad_buffers
+    save_checkpoint pad_buffers
+    exit
+}
+
 # legal placement
 # Every other cell stays where it is.
 remove_fillers
