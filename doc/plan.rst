@@ -455,6 +455,38 @@ The left edge carries 12 test pads, and ``core_clk`` and ``rst_n`` take its
 two lowest slots. The free slots on every edge take the core and I/O supply
 pads that the IR analysis needs.
 
+Sizes on the layout
+~~~~~~~~~~~~~~~~~~~
+
+The sizes above are the plan's, from our first estimate of 16,000 cells a
+level. The layouts built in one clone from an empty folder (the partition
+at ec621d5, the top at 1ef98e2) replace them. Each partition synthesizes to
+41,601 cells, of which 34,204 stand at the start of global placement with
+464,047 um2, and the same formula at 54% gives a core of 1470.24 x
+1005.48 um. The first synthesis already gave 34,736 cells, more than twice
+the estimate (run record "Cell counts at the first synthesis"), and the
+changes after freeze (the marker numbers and the period rebase) added about
+3,700 more.
+The top's own logic synthesizes to 45,231 cells, most of them in
+``merge4``, ``window_array`` and ``record_writer``, and its band grows to
+718.2 um to hold them at the same utilization.
+
+================================  ======================  =====================================
+Size                              Plan                    Layout
+================================  ======================  =====================================
+partition cells at synthesis      16,000                  41,601
+partition core                    1450 x 790 um           1470.24 x 1005.48 um
+partition outline                                         1486.56 x 1028.16 um, 1,528,422 um2
+top's own cells at synthesis      16,000                  45,231
+band between the partition rows   320 um                  718.2 um
+die                               3620 x 2580 um          3758.0 x 3544.0 um, 13,318,352 um2
+================================  ======================  =====================================
+
+The specification's limits set outline goals of 1,470,000 um2 for the
+partition and 12,900,000 um2 for the chip from the RTL at freeze. With the
+changes after freeze, the partition is 4.0% over its goal and the chip 3.2%
+over its own, while the utilization stays at the plan's 54%.
+
 Clock trees
 -----------
 

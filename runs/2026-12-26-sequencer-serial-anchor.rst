@@ -3,8 +3,8 @@ Serial anchor in the group sequencers
 
 The trial tops of the RTL after freeze missed setup on the group
 sequencers' anchor paths, and the best of them reached global route at
--1.818 ns, chip time through a 40-bit add into ``chip_candidate``
-(``runs/2026-12-26-changes-after-freeze-layout.rst``). A synthesis of
+-1.818 ns, chip time through a 40-bit add into ``chip_candidate`` (run
+record "Trial layouts of the RTL after freeze"). A synthesis of
 ec621d5 in a clean folder also showed that the top had grown to 49,277 cells
 of its own logic, over the size bar of 48,000. The 47,839 that the README
 gave came from 293d583, before the sequencer's pipeline registers for those
