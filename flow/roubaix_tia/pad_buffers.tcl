@@ -57,9 +57,11 @@ foreach iterm $slow_pads {
 puts "pad outputs given a buffer: $index"
 
 # With no buffer the routed database stands as it is, since a new route would only move its wires.
+# The extraction above took the router's patches out of this session's copy, whose saved checkpoint
+# broke Metal2 to Metal4 minimum area 19,300 times at sign-off, so the round's own file is kept.
 if {$index == 0} {
-    report_stage pad_buffers
-    save_checkpoint pad_buffers
+    file copy -force $build_dir/third_eco.odb $build_dir/pad_buffers.odb.partial
+    file rename -force $build_dir/pad_buffers.odb.partial $build_dir/pad_buffers.odb
     exit
 }
 
