@@ -38,8 +38,9 @@ proposed, before their RTL was written.
      - bench run ``test=restart`` passes; stop and restart simulation passes
        on the final netlists of make signoff at 2c8a795 (200 stops, none
        lost, duplicated or misordered), and on the RTL after freeze with
-       restarts inside drains (seeds 1 to 6); its netlist run on that RTL
-       is planned
+       restarts inside drains (seeds 1 to 6) and on the final netlists of
+       its top laid out at 1ef98e2 (200 stops, none lost, duplicated or
+       misordered, worst restart 4 capture cycles, 47,842 core cycles)
    * - R2
      - The bound of a stopping group was removed as soon as the stop was
        seen, and ``wm_time`` followed the capture clock instead of what the
@@ -70,7 +71,9 @@ proposed, before their RTL was written.
      - unit bench of ``time_normalizer`` started just below the wrap,
        checking that successive times differ by exactly the period, and with
        FIFO fields 1 and 2 above the published count
-     - planned (unit bench); not reachable from the pins
+     - unit bench ``time_normalizer`` passes (22,672 edges, 19 words
+       behind and 14 ahead of the published count across a wrap); not
+       reachable from the pins
    * - R4
      - A level flag on a ``cap_clk`` register freezes when the clock stops,
        so it never falls, and a toggle freezes high in half of the stops. A
@@ -140,7 +143,10 @@ proposed, before their RTL was written.
        maximum), and the plan states this reading.
      - partition and top timing of ``cap_data`` on both edges, setup at
        slow and hold at slow and fast
-     - placed partition: ``cap_clk`` setup +3.3 ns; hold after the tree planned
+     - sign-off ``slack`` at slow and fast passes at both levels in make
+       signoff at 2c8a795, and in the partition's sign-off of the new RTL
+       (ec621d5); the top of the new RTL failed ``slack`` only on a
+       ``core_clk`` setup path
    * - R9
      - One pin failing its width at 50 M/s fills both banks in about
        12.4 us, while the port sends one record per 16 core cycles. One
@@ -418,7 +424,9 @@ proposed, before their RTL was written.
      - The divider's reset passes the same test mux as the chip reset, so in
        ``shift`` it comes straight from ``rst_n``.
      - scan shift simulation through chain 4
-     - planned: scan shift simulation on the netlists of the new RTL
+     - scan shift simulation on the final netlists of the top laid out at
+       1ef98e2 passes: chain 4 (8,910 flops) and the partitions' chains come
+       out whole
    * - R30
      - With the chip reset released one edge later, chip time and
        ``SNAP_CYCLES`` start one core cycle later than the specification said,

@@ -61,6 +61,10 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-26  roubaix_tia  placement      -0.590    n/a       n/a        n/a       n/a  addend registered, ripple add, stopped
 2026-12-26  roubaix_tia  placement      -0.334    -0.451    n/a        n/a       n/a  3,717,506 um2 with pads (56,756 cells), carry select, from an empty folder
 2026-12-26  roubaix_tia  global route   -1.221    -7.014    n/a        0         n/a  3,795,301 um2 with pads (62,442 cells), a 42-cell rebuffer chain
+2026-12-26  tia_group    routed, ECO    +0.092    0.000     +0.049     0         0    524,026, from an empty folder at ec621d5, sign-off 27 passed, outline goal open
+2026-12-27  roubaix_tia  ECO, extracted -0.006    n/a       +0.041     0         n/a  first round, 88 chained rebuffer cells removed
+2026-12-27  roubaix_tia  ECO, extracted -0.310    n/a       +0.058     0         n/a  second round, buf_1 fanout splits
+2026-12-27  roubaix_tia  routed, GDS    -0.113    -0.209    +0.045     0         n/a  third round, from an empty folder at 1ef98e2; sign-off fails slack, routing, VSS drop
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -122,3 +126,7 @@ Records:
 * ``2026-12-26-sequencer-serial-anchor.rst``: the group sequencers build
   each proposal in one register over the merge's pause, which takes the top
   from 49,277 to 45,231 cells and its sequencer paths out of the worst list.
+* ``2026-12-27-roubaix_tia-empty-folder-layout.rst``: both levels of the new
+  RTL laid out in one clone from an empty folder, three ECO rounds at the
+  top, and the top's sign-off misses (setup by 0.113 ns, minimum area from a
+  checkpoint saved after extraction, and the VSS drop in the south half).

@@ -24,86 +24,89 @@ the top's band, the record banks at the band's east end, and the pad ring
 ## Status
 
 The design is **not signed off on its current RTL**. The last `make signoff`
-ran at commit 2c8a795, where all 14 steps passed and both levels gave
-SIGNOFF PASS (the partition with 28 checks, the chip with 30;
-`runs/2026-12-26-make-signoff.rst`). Since then the RTL has changed after
-freeze for four reasons given in their commits: each run of a group now takes
-its own anchor from a queue of four proposals with numbered restart markers
-(review R15), software can measure a group's drift and trim `PERIOD` while it
-runs (R16), `CHIP_STEP` has 16 fraction bits, and the chip reset is released
-at the fourth edge with the result clock divider two edges earlier, so that
-the result port reaches its reset from any start state. The flow changed too:
-synthesis sorts after every split, so one commit gives one netlist in every
-folder and at every thread count (`runs/2026-12-26-synthesis-determinism.rst`),
-the reset trees are a scripted stage, the top's grid joins VSS to the ring as
-well as VDD (`runs/2026-12-26-roubaix_tia-ir-drop.rst`), and `make signoff`
-runs at a thread count pinned in the Makefile and ends with the hand-off.
+ran at commit 2c8a795, where both levels gave SIGNOFF PASS (run record
+"make signoff from a clean checkout", 2026-12-26). The RTL has changed since
+for the anchor queue with numbered restart markers (review R15), the period
+trim (R16), the fractional `CHIP_STEP`, the chip reset synchronizer and, at
+325f794 to 85d7c0d, the sequencers' serial anchor, which took the top's own
+logic from 49,277 cells, over its bar of 48,000, to 45,231 (run record
+"Serial anchor in the group sequencers").
 
-No `make signoff` from an empty build has run on the new RTL. A trial
-partition, laid out from it in a clean folder, passed every sign-off check
-but four: the crossing entry (fixed since), the outline goal, a gate-level
-run that a result port assertion failed from a random start (fixed since in
-the assertion), and the record of its figures, which a new layout must
-record again. The first trial top missed setup by 8.2 ns at global route on the
-sequencers' anchor paths, mostly through chains of rebuffer cells left by
-setup repair. After local `OFFSET` registers, a two-stage anchor step and
-chain removal, the fourth trial reached global route at -1.818 ns, where the
-signed-off top stood at -1.395 ns before its ECO rounds
-(`runs/2026-12-26-changes-after-freeze-layout.rst`). The
-functional checks pass on the new RTL: the bench (12 runs in about 22 s),
-coverage and mutants at both levels, the unit benches with the bad cases of their small benches and one of each large one (`make signoff` runs them all), the module proofs,
-the Murphi models and the stop and restart simulation at RTL level with
-restarts inside drains.
+Both levels of the new RTL were laid out in one clone from an empty build
+folder at 8 threads, the partition at ec621d5 and the top at 1ef98e2 (its
+later stages follow the sequencer commits, which the partition does not
+read). No stage was copied in. This is not yet a `make signoff`: the steps
+ran one by one, and the top's layout is not the final one.
 
-The table gives the figures of the signed-off run at 2c8a795 (old RTL), and
-where a trial of the new RTL has measured a target, that figure beside it.
+- The partition's sign-off passed 27 checks and failed only its outline
+  goal, which `signoff/pending` lists. Its figures are recorded in
+  `runs/signoff.csv`.
+- The top's sign-off failed setup by 0.113 ns on three `window_array`
+  endpoints at the slow corner, after three ECO rounds, through chains of
+  `buf_1` fanout splits that the rounds made. Its routing check found
+  Metal2 to Metal4 minimum-area misses, because the pad buffer stage saved a
+  database that extraction had stripped of the router's patches. Its VSS drop
+  was 1.545% against 1.5%, worst in the south half of the die. The first two
+  causes are fixed in the flow since (2eae706, 8449d66) but not yet laid out.
+  The VSS drop is open.
+- On that top, the project's own checks passed but flat timing, which gave
+  the same -0.113 ns: channels and floorplan, clock trees, TopMetal2
+  spacing, scan shift through all five chains, the four-state reset
+  simulation, and the stop and restart simulation on the final netlists
+  (200 stops, none lost, duplicated or misordered, worst restart 4 capture
+  cycles, 47,842 core cycles).
+- The functional checks pass on the current RTL: the bench (19 of 19),
+  coverage and mutants at both levels, the unit benches with all 26 bad
+  cases, the module proofs, and the stop and restart simulation at RTL
+  level. The Murphi models were not rerun after the serial anchor, which
+  they do not model.
 
-| Target | Specification | Measured at 2c8a795 | New RTL, trial | Run |
+| Target | Specification | Signed off at 2c8a795 (old RTL) | New RTL, layout from an empty folder | Run |
 |---|---|---|---|---|
-| partition setup slack, slow, func | 0 or better | +0.143 ns | +0.115 ns | sign-off |
-| partition hold slack, fast | 0 or better | +0.066 ns | +0.049 ns | sign-off |
-| chip setup slack, slow, func | 0 or better | +0.056 ns (flat) | -1.818 ns at global route, before the ECO rounds | sign-off, trial stage report |
-| chip hold slack, both modes | 0 or better | +0.057 ns at fast, func and shift | not reached | sign-off |
-| recovery and removal, every asynchronous reset, both modes | met | chip recovery +0.056 ns, removal +0.320 ns at fast; partition +0.609 and +0.184 ns | partition +0.675 and +0.148 ns | sign-off `slack` |
-| 18 SRAMs placed | 8 FIFOs, 8 rings, 2 banks | 18, macro checks pass | 4 in the partition, pass | sign-off `macros` |
-| core_clk pad to partition pin | 4.0 ns budget | 1.94 ns | not reached | `make check-clock-tree` |
-| core_clk inside the partition | 2.0 ns budget | 1.72 ns | 1.69 ns mean at the port registers | `make check-clock-tree`, sign-off `clocks` |
-| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.34 to 4.38 ns, spread 0.32 ns (rising edge at the source) and 0.38 ns (falling) | not reached | `make check-clock-tree` |
-| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.34 ns, spread at most 0.15 ns | not reached | `make check-clock-tree` |
-| starting utilization of the partition | 54% | 53.9% | 55.8% after placement | `make tia_group-utilization` |
+| partition setup slack, slow, func | 0 or better | +0.143 ns | +0.115 ns | sign-off `slack` |
+| partition hold slack, fast | 0 or better | +0.066 ns | +0.049 ns | sign-off `slack` |
+| chip setup slack, slow, func | 0 or better | +0.056 ns (flat) | -0.113 ns, 3 endpoints (flat and sign-off) | sign-off `slack`, `make check-flat-timing` |
+| chip hold slack, both modes | 0 or better | +0.057 ns at fast, func and shift | +0.045 ns at fast, func and shift (flat) | `make check-flat-timing` |
+| recovery and removal, every asynchronous reset, both modes | met | chip recovery +0.056 ns, removal +0.320 ns at fast; partition +0.609 and +0.184 ns | partition +0.675 and +0.148 ns; chip within sign-off `slack`, whose only miss is the setup above | sign-off `slack` |
+| 18 SRAMs placed | 8 FIFOs, 8 rings, 2 banks | 18, macro checks pass | 18, macro checks pass | sign-off `macros` |
+| core_clk pad to partition pin | 4.0 ns budget | 1.94 ns | 2.06 ns | `make check-clock-tree` |
+| core_clk inside the partition | 2.0 ns budget | 1.72 ns | 1.77 ns | `make check-clock-tree` |
+| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.34 to 4.38 ns, spread 0.32 ns (rising) and 0.38 ns (falling) | 3.48 to 3.83 ns rising, 4.20 to 4.57 ns falling, spread 0.35 and 0.37 ns | `make check-clock-tree` |
+| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.34 ns, spread at most 0.15 ns | 1.17 to 3.87 ns (group 0's clock the latest), spread at most 0.15 ns | `make check-clock-tree` |
+| starting utilization of the partition | 54% | 53.9% | 54.0%, 55.7% after global placement | `make tia_group-utilization` |
 | partition outline (goal) | 1,470,000 um2 at most | 1,449,732 um2 | 1,528,422 um2 | sign-off `goals` |
-| chip outline (goal) | 12,900,000 um2 at most | 12,724,588 um2 | 13,378,480 um2 | floorplan |
-| channel between partitions | 40 um at most | 30.0 um in both rows | not reached | `make roubaix_tia-channels` |
-| static IR drop, chip | 1.5% per level | 0.83% VDD, 1.44% VSS | 0.83% VDD, 0.79% VSS on the new grid rebuilt on the signed-off layout | sign-off `ir` |
+| chip outline (goal) | 12,900,000 um2 at most | 12,724,588 um2 | 13,318,352 um2 | floorplan |
+| channel between partitions | 40 um at most | 30.0 um in both rows | passes | `make roubaix_tia-channels` |
+| static IR drop, chip | 1.5% per level | 0.83% VDD, 1.44% VSS | 0.95% VDD, 1.545% VSS | sign-off `ir` |
 | static IR drop, partition | 1.5% per level | 0.089% VDD, 0.099% VSS | 0.085% VDD, 0.083% VSS | sign-off `ir` |
-| partition cells | about 16,000 | 37,499 at synthesis | 41,605 | synthesis |
-| top's own logic cells | about 16,000 (48,000 at most) | 45,186 | 47,839 | synthesis |
+| partition cells | about 16,000 | 37,499 at synthesis | 41,601 | synthesis |
+| top's own logic cells | about 16,000 (48,000 at most) | 45,186 | 45,231 | synthesis |
 | edges released per 1000 core cycles, all groups backlogged | 1000 | 1000 | 1000 | bench run `test=workload` |
 | group drift with a capture clock 0.5% off, trimmed | lag within 1 us | not built | lag at most 257 ns | bench run `test=align` |
 | bench runs passing | 12 of 12 | 12 of 12 | 12 of 12 | `signoff run --only design,bench` |
 | mutants caught | 85% at each level | partition 27 of 30, top 28 of 30 | partition 3 left, top 2 left (see `signoff/pending`) | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | partition 97.2% and 96.8%; top 98.3% and 97.7% | passes at both levels | `signoff run --only coverage` |
-| stop and restart simulation | none lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | final netlists: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 42,993 cycles | RTL only, restarts inside drains: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, about 47,800 cycles | `make check-restart`, `make check-restart-rtl` |
-| four-state reset simulation | no control output unknown after reset | 44 outputs over 400 cycles, none unknown | reset start check passes on the RTL | `make check-four-state`, `make check-four-state-start` |
-| scan shift through every chain | every bit intact | five chains (2,665 x 4 and 7,773 flops) come out whole | not reached | `make check-scan-shift` |
-| flat timing across the hierarchy | 0 or better, both modes, slow and fast | all four pass, func slow +0.056 ns | not reached | `make check-flat-timing` |
-| TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | 0 on the new grid's supply wires | `make check-tm2-spacing` |
-| DRC, LVS, antenna | clean | clean at both levels | clean in the partition | sign-off |
+| stop and restart simulation | none lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | final netlists: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 42,993 cycles | final netlists, restarts inside drains: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 47,842 cycles | `make check-restart` |
+| four-state reset simulation | no control output unknown after reset | 44 outputs over 400 cycles, none unknown | 52 outputs over 400 cycles, none unknown | `make check-four-state` |
+| scan shift through every chain | every bit intact | five chains (2,665 x 4 and 7,773 flops) come out whole | five chains (3,022 x 4 and 8,910 flops) come out whole | `make check-scan-shift` |
+| flat timing across the hierarchy | 0 or better, both modes, slow and fast | all four pass, func slow +0.056 ns | func slow -0.113 ns; the other three pass | `make check-flat-timing` |
+| TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | 0 violations | `make check-tm2-spacing` |
+| DRC, LVS, antenna | clean | clean at both levels | partition clean; top: antenna passes, routing fails on minimum area (see above) | sign-off |
 
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
-- The closure on the new RTL: a `make signoff` from an empty build, after
-  the top's sequencer paths are brought in at placement and global route.
+- The closure on the new RTL: the top's layout again with the fixed pad
+  buffer stage and the ECO rounds' stronger buffers, a fix for the VSS drop
+  in the south half, and then `make signoff` from an empty build.
 - Both outlines are over their goals with the new RTL: the partition by
-  4.0% and the chip by 3.7%.
+  4.0% and the chip by 3.2%.
 - Mutants that survive the bench: two need 2^21 to 2^36 capture cycles of one
   group (unit benches catch their equivalents), and for two others module
   proofs (`make proofs`) show that they change nothing that the chip shows.
 - The size bar for the top, 48,000 cells (1.5 times a plan of 32,000),
   is looser than the requirements' estimate of 16,000 for the top's own
-  logic. The top meets the bar with 161 cells to spare and is about 3 times
-  the estimate.
+  logic. The top is at 45,231 cells, about 2.8 times the estimate.
 - The hand-off (`make handoff`) and its read-back have run only on the
   signed-off layout of the old RTL.
 
