@@ -43,7 +43,12 @@ The pad buffer stage rerouted the whole chip even when no pad output needed
 a buffer, which took 35 minutes, so we made it keep the database as it was.
 That version saved its session's copy after extraction, which drops the
 router's patches. Sign-off's routing check then found the misses below, and
-the stage now keeps the third round's own file (2eae706).
+the stage now keeps the third round's own file (2eae706). On a copy of this
+build with that fix, the pad buffer stage, finish and GDS ran again, and
+sign-off's routing check alone (``signoff run --only routing``) passed with
+no violation, the 14 Metal2 spacing misses gone too::
+
+   PASS  routing      5 of 5 items passed, 675 s
 
 Sign-off of the top at 1ef98e2::
 

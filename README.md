@@ -46,8 +46,9 @@ ran one by one, and the top's layout is not the final one.
   `buf_1` fanout splits that the rounds made. Its routing check found
   Metal2 to Metal4 minimum-area misses, because the pad buffer stage saved a
   database that extraction had stripped of the router's patches. Its VSS drop
-  was 1.545% against 1.5%, worst in the south half of the die. The first two
-  causes are fixed in the flow since (2eae706, 8449d66) but not yet laid out.
+  was 1.545% against 1.5%, worst in the south half of the die. Both flow
+  causes are fixed since (8449d66, 2eae706). With the second fix the routing
+  check passed on a copy of this layout, and the first is not yet laid out.
   The VSS drop is open.
 - On that top, the project's own checks passed but flat timing, which gave
   the same -0.113 ns: channels and floorplan, clock trees, TopMetal2
