@@ -37,7 +37,20 @@ after the third from ``window_array.edge_time[33]`` through four
 pin loads alone, so they choose the weakest buffer, and the weak driver rule
 catches only drivers whose pins span more than 800 um. We added the third
 round as a stage (6ed45ba) and then barred ``buf_1`` and ``buf_2`` from the
-rounds (8449d66). That last change has not been laid out yet.
+rounds (8449d66). A trial of that on a copy of the routed database did
+worse: its first round read -0.319 ns extracted, against -0.006 ns without
+the bar, since the repair then took a delay cell (``dlygate4sd3_1``) as the
+fanout split behind a sequencer's ``proposal_time``, at 1.75 ns into
+0.24 pF. We took the bar out again. The path itself, a sequencer's
+``sdfrbpq_1`` proposal register driving 0.14 pF towards ``merge4``, comes
+back in every round and wants a fix of its own.
+
+=========================================  ====================  ====================
+First ECO round, extracted, slow setup     rounds as at 1ef98e2  buf_1, buf_2 barred
+=========================================  ====================  ====================
+worst path                                 -0.006 ns             -0.319 ns
+fast hold                                  +0.041 ns             +0.045 ns
+=========================================  ====================  ====================
 
 The pad buffer stage rerouted the whole chip even when no pad output needed
 a buffer, which took 35 minutes, so we made it keep the database as it was.
@@ -93,4 +106,6 @@ sign-off checks that were still running when this record was written (DRC,
 LVS, mutants, levels, goals, record) are in the README once known. The
 top's hand-off views were written on this layout (``make roubaix_tia-views``),
 but ``make handoff`` and its read-back did not run.
-The two flow fixes after 1ef98e2 have not been laid out.
+The pad buffer fix after 1ef98e2 has been checked by the routing check alone
+on a copy, and no full layout has run on it. The trial with small buffers
+barred stopped after its first round.

@@ -98,12 +98,6 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# new buffers
-# The round weighs the nets that it makes with their pin loads alone, and took buf_1 for fanout
-# splits that then drove up to 0.24 pF of routed wire (four in a row took 3.2 ns, -0.113 ns after
-# the third round). Its new and resized buffers are held to buf_4 and up.
-set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
-
 # repair
 # The routed database's guides no longer meet the ports, whose pad pins the route stage took away,
 # so the incremental global route stops at once (GRT-0703). We repair with no global route in the

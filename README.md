@@ -46,10 +46,12 @@ ran one by one, and the top's layout is not the final one.
   `buf_1` fanout splits that the rounds made. Its routing check found
   Metal2 to Metal4 minimum-area misses, because the pad buffer stage saved a
   database that extraction had stripped of the router's patches. Its VSS drop
-  was 1.545% against 1.5%, worst in the south half of the die. Both flow
-  causes are fixed since (8449d66, 2eae706). With the second fix the routing
-  check passed on a copy of this layout, and the first is not yet laid out.
-  The VSS drop is open.
+  was 1.545% against 1.5%, worst in the south half of the die. The pad
+  buffer stage is fixed since (2eae706), and with it the routing check
+  passed on a copy of this layout. Barring small buffers from the ECO rounds
+  made their first round worse on a trial (a delay cell took the fanout
+  split), so it was taken out again, and the setup miss and the VSS drop
+  are open.
 - On that top, the project's own checks passed but flat timing, which gave
   the same -0.113 ns: channels and floorplan, clock trees, TopMetal2
   spacing, scan shift through all five chains, the four-state reset
@@ -97,9 +99,11 @@ ran one by one, and the top's layout is not the final one.
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
-- The closure on the new RTL: the top's layout again with the fixed pad
-  buffer stage and the ECO rounds' stronger buffers, a fix for the VSS drop
-  in the south half, and then `make signoff` from an empty build.
+- The closure on the new RTL: a fix for the sequencers' proposal register
+  that drives long wires into `merge4`, where every ECO round leaves weak
+  fanout splits, a fix for the VSS drop in the south half, the top's layout
+  again with the fixed pad buffer stage, and then `make signoff` from an
+  empty build.
 - Both outlines are over their goals with the new RTL: the partition by
   4.0% and the chip by 3.2%.
 - Mutants that survive the bench: two need 2^21 to 2^36 capture cycles of one
