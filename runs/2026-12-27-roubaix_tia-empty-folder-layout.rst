@@ -101,9 +101,13 @@ stop and restart, netlists     pass      200 stops, 0 lost, 0 duplicated, 0 miso
 Not run or not finished
 -----------------------
 
-The top's figures were not recorded, since its layout will change. Its
-sign-off checks that were still running when this record was written (DRC,
-LVS, mutants, levels, goals, record) are in the README once known. The
+The top's figures were not recorded, since its layout will change. LVS
+(26 items) and mutants (the same two survivors) passed. The DRC check had
+not ended when this record was written, nor had levels, goals and record
+run. Of its decks that had ended, one reported 55,000 Metal2, 11,043 Metal3
+and 3,230 Metal4 minimum-area items (M2.d, M3.d, M4.d), the same cause as
+the routing check's, and another the 930 pad recommendation items
+(Pad.fR_*) that the signed-off top's report also held. The
 top's hand-off views were written on this layout (``make roubaix_tia-views``),
 but ``make handoff`` and its read-back did not run.
 The pad buffer fix after 1ef98e2 has been checked by the routing check alone

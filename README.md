@@ -94,7 +94,7 @@ ran one by one, and the top's layout is not the final one.
 | scan shift through every chain | every bit intact | five chains (2,665 x 4 and 7,773 flops) come out whole | five chains (3,022 x 4 and 8,910 flops) come out whole | `make check-scan-shift` |
 | flat timing across the hierarchy | 0 or better, both modes, slow and fast | all four pass, func slow +0.056 ns | func slow -0.113 ns; the other three pass | `make check-flat-timing` |
 | TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | 0 violations | `make check-tm2-spacing` |
-| DRC, LVS, antenna | clean | clean at both levels | partition clean; top: antenna passes, routing fails on minimum area (see above) | sign-off |
+| DRC, LVS, antenna | clean | clean at both levels | partition clean; top: LVS and antenna pass, routing and DRC fail on minimum area (see above), DRC not ended at this writing | sign-off |
 
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
