@@ -71,8 +71,9 @@ set_max_delay 6.0 -ignore_clock_latency -through $chip_resets -to [get_clocks ca
 # starting slack and limits
 # Slew, capacitance and fanout are counted with the test inputs free, since case analysis hides
 # their nets.
-# The setup margin covers the wires of the nets that the round makes, which the session does not
-# see. A trial round without a margin ended 0.25 ns short of its own figure once routed.
+# The setup margin covers the wires of the nets that the round makes, which the session sees only
+# as estimates. A trial round without a margin, and with pin loads alone on those nets, ended
+# 0.25 ns short of its own figure once routed.
 set eco_setup_margin 0.3
 set eco_hold_margin 0.05
 set setup_start [worst_slack -corner slow -max]
@@ -91,43 +92,13 @@ if {$setup_start >= 0.0 && $hold_start >= 0.0 && $electrical_start == 0} {
     exit
 }
 
-# cells before repair
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-remove_fillers
-
-# repair
-# The routed database's guides no longer meet the ports, whose pad pins the route stage took away,
-# so the incremental global route stops at once (GRT-0703). We repair with no global route in the
-# session, on the extracted wires of the nets the repair leaves alone, and route afresh after.
-repair_design
-report_corner_slack "after repair_design"
-set_case_analysis 0 [get_ports $place_held_inputs]
-# Buffer removal is left out: its slew estimate crashed the partition's round (signal 11 in
-# Resizer::stitchTrees under UnbufferMove).
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-report_corner_slack "after repair_timing"
-
-# Buffers that the timing repair adds can drive more than the fanout limit.
-unset_case_analysis $place_held_inputs
-repair_design
-set_case_analysis 0 [get_ports $place_held_inputs]
-report_corner_slack "after the second repair_design"
-puts "rebuffer cells in chains after the round: [llength [buffer_chains $block]]"
-
-# weak drivers on long wires
-# The round cannot weigh the wire of a buffer that it makes itself, so it leaves small gates
-# driving long routed wires on critical paths (a nand4_1 into 150 fF took 2.2 ns). Every driver
-# with a slow-corner slew over 1 ns and less setup slack than the margin, or with a slew over
-# 2 ns, gets a buf_4 beside it, which takes over its loads. The second group stood within 20 ps
-# of the slew limit before the route and over it after. So does every driver of less than four
-# times the unit strength whose pins span more than 800 um, since the round's own wire buffers
-# are sized for their pin loads alone (a buf_1 that it made drove 1.6 mm and 378 fF once routed,
-# against 300). The reset trees' nets are dont_touch and insert_buffer refuses them, so they are
-# left to their own stage.
+# wires of the nets that the round makes
+# A net that the repair makes or changes loses its extracted wire, and the session then sees only
+# its pin loads, so the repair sized its own fanout buffers for those alone (a buf_1 split drove
+# eight loads over 685 um, 0.154 pF once routed, at 0.98 ns of slew). Each such net gets a wire
+# load from its pin span, at the 0.21 fF per um that the extracted nets of the top's layout show
+# (median over 25,000 nets, p90 0.27), so that later passes size for it.
+set wire_capacitance_per_um 0.00021
 proc pin_span {net} {
     set xs {}
     set ys {}
@@ -145,6 +116,79 @@ proc pin_span {net} {
     set ys [lsort -integer $ys]
     return [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
 }
+proc estimate_new_wires {block} {
+    set estimated 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
+            continue
+        }
+        set sta_net [get_nets -quiet [$net getName]]
+        if {$sta_net eq ""} {
+            continue
+        }
+        sta::redirect_string_begin
+        report_net -digits 6 [get_full_name $sta_net]
+        set text [sta::redirect_string_end]
+        if {![regexp {Wire capacitance: ([0-9.e-]+)} $text -> wire] || $wire > 0.0} {
+            continue
+        }
+        set span [pin_span $net]
+        if {$span > 0.0} {
+            set_load [expr {$span * $::wire_capacitance_per_um}] $sta_net
+            incr estimated
+        }
+    }
+    puts "nets given an estimated wire: $estimated"
+}
+
+# cells before repair
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+
+# repair
+# The routed database's guides no longer meet the ports, whose pad pins the route stage took away,
+# so the incremental global route stops at once (GRT-0703). We repair with no global route in the
+# session, on the extracted wires of the nets the repair leaves alone, and route afresh after.
+repair_design
+estimate_new_wires $block
+report_corner_slack "after repair_design"
+set_case_analysis 0 [get_ports $place_held_inputs]
+# Buffer removal is left out: its slew estimate crashed the partition's round (signal 11 in
+# Resizer::stitchTrees under UnbufferMove).
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
+estimate_new_wires $block
+report_corner_slack "after setup repair, new wires estimated"
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
+estimate_new_wires $block
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+estimate_new_wires $block
+report_corner_slack "after repair_timing"
+
+# Buffers that the timing repair adds can drive more than the fanout limit. The fanout buffers
+# that this pass makes cost setup once their wires are estimated (a trial round went from
+# +0.171 to -0.109 ns here), so setup is repaired once more after it.
+unset_case_analysis $place_held_inputs
+repair_design
+estimate_new_wires $block
+set_case_analysis 0 [get_ports $place_held_inputs]
+report_corner_slack "after the second repair_design"
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
+estimate_new_wires $block
+report_corner_slack "after the last setup repair"
+puts "rebuffer cells in chains after the round: [llength [buffer_chains $block]]"
+
+# weak drivers on long wires
+# The round knows the wires of the nets that it makes only from their pin span, so it can leave
+# small gates driving long routed wires on critical paths (a nand4_1 into 150 fF took 2.2 ns). Every driver
+# with a slow-corner slew over 1 ns and less setup slack than the margin, or with a slew over
+# 2 ns, gets a buf_4 beside it, which takes over its loads. The second group stood within 20 ps
+# of the slew limit before the route and over it after. So does every driver of less than four
+# times the unit strength whose pins span more than 800 um, since a routed wire can run well over
+# its span (a buf_1 that the round made drove 1.6 mm and 378 fF once routed, against 300). The reset trees' nets are dont_touch and insert_buffer refuses them, so they are
+# left to their own stage.
 set weak_drivers {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

@@ -195,6 +195,128 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# fingers across the other net's edge strap
+# On a side where one net's edge strap lies between the other net's ring, the inner one, and that
+# net's first strap, the inner ring reaches the grid only at its east and west ends. The top's VSS
+# drop was worst in the south half for that reason (18.5 mV against 9 to 11 mV in the north).
+# TopMetal2 fingers run from the inner ring across cuts in the edge strap to the first strap, over
+# the inner net's stubs and clear of the edge strap's vias, with 5 um to the cut ends (TM2.bR).
+set finger_width [expr {round($pdn_finger_width * $um)}]
+set finger_pitch [expr {round($pdn_finger_pitch * $um)}]
+set cut_gap [expr {5 * $um}]
+proc y_overlap {a b} {
+    return [expr {[lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}]
+}
+foreach side {south north} {
+    set rings {}
+    foreach net_name {VDD VSS} {
+        foreach box [net_shapes [$block findNet $net_name] TopMetal2 RING] {
+            lassign $box x0 y0 x1 y1
+            if {$x1 - $x0 < $y1 - $y0} continue
+            if {($side eq "south" && $y1 <= [$core yMin]) || ($side eq "north" && $y0 >= [$core yMax])} {
+                dict set rings $net_name $box
+            }
+        }
+    }
+    set inner_net [lindex [dict keys $rings] 0]
+    foreach net_name [dict keys $rings] {
+        set box [dict get $rings $net_name]
+        set inner_box [dict get $rings $inner_net]
+        if {($side eq "south" && [lindex $box 3] > [lindex $inner_box 3]) || ($side eq "north" && [lindex $box 1] < [lindex $inner_box 1])} {
+            set inner_net $net_name
+        }
+    }
+    set outer_net [expr {$inner_net eq "VDD" ? "VSS" : "VDD"}]
+    lassign [dict get $rings $inner_net] ring_x0 ring_y0 ring_x1 ring_y1
+
+    # the inner net's first strap, and the edge strap shapes between it and the ring
+    set first {}
+    foreach box [net_shapes [$block findNet $inner_net] TopMetal2 STRIPE] {
+        if {$side eq "south" && [lindex $box 1] > $ring_y1 && (![llength $first] || [lindex $box 1] < [lindex $first 1])} {
+            set first $box
+        }
+        if {$side eq "north" && [lindex $box 3] < $ring_y0 && (![llength $first] || [lindex $box 3] > [lindex $first 3])} {
+            set first $box
+        }
+    }
+    if {![llength $first]} continue
+    set reach [expr {$side eq "south" ? [list $ring_y0 [lindex $first 3]] : [list [lindex $first 1] $ring_y1]}]
+    set gap_box [expr {$side eq "south" ? [list 0 $ring_y1 0 [lindex $first 1]] : [list 0 [lindex $first 3] 0 $ring_y0]}]
+    set outer [$block findNet $outer_net]
+    set cut_shapes {}
+    set outer_vias {}
+    foreach swire [$outer getSWires] {
+        foreach sbox [$swire getWires] {
+            set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            if {![y_overlap $box $gap_box]} continue
+            if {[$sbox isVia]} {
+                lappend outer_vias $box
+            } elseif {[[$sbox getTechLayer] getName] eq "TopMetal2"} {
+                lappend cut_shapes $sbox
+            }
+        }
+    }
+    if {![llength $cut_shapes]} continue
+
+    # finger places over the inner net's stubs
+    set stubs {}
+    foreach box [net_shapes [$block findNet $inner_net] TopMetal1 STRIPE] {
+        lassign $box sx0 sy0 sx1 sy1
+        if {[y_overlap $box $gap_box] && $sx1 - $sx0 < $sy1 - $sy0} {
+            lappend stubs [expr {($sx0 + $sx1) / 2}]
+        }
+    }
+    set fingers {}
+    set last_finger {}
+    foreach center [lsort -integer -unique $stubs] {
+        set low [expr {$center - $finger_width / 2 - $cut_gap}]
+        set high [expr {$center + $finger_width / 2 + $cut_gap}]
+        if {[llength $last_finger] && $center - $last_finger < $finger_pitch} continue
+        if {$low < $ring_x0 || $high > $ring_x1} continue
+        set clear 1
+        foreach via $outer_vias {
+            if {[lindex $via 0] < $high && $low < [lindex $via 2]} {
+                set clear 0
+                break
+            }
+        }
+        if {!$clear} continue
+        lappend fingers $center
+        set last_finger $center
+    }
+
+    # cut the edge strap and draw the fingers
+    foreach sbox $cut_shapes {
+        set swire [$sbox getSWire]
+        set layer [$sbox getTechLayer]
+        set type [$sbox getWireShapeType]
+        lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] x0 y0 x1 y1
+        odb::dbSBox_destroy $sbox
+        set cursor $x0
+        foreach center $fingers {
+            set low [expr {$center - $finger_width / 2 - $cut_gap}]
+            set high [expr {$center + $finger_width / 2 + $cut_gap}]
+            if {$high <= $cursor || $low >= $x1} continue
+            if {$low > $cursor} {
+                odb::dbSBox_create $swire $layer $cursor $y0 $low $y1 $type
+            }
+            set cursor $high
+        }
+        if {$cursor < $x1} {
+            odb::dbSBox_create $swire $layer $cursor $y0 $x1 $y1 $type
+        }
+    }
+    set swire [odb::dbSWire_create [$block findNet $inner_net] ROUTED]
+    foreach center $fingers {
+        odb::dbSBox_create $swire [$tech findLayer TopMetal2] [expr {$center - $finger_width / 2}] [lindex $reach 0] \
+            [expr {$center + $finger_width / 2}] [lindex $reach 1] STRIPE
+    }
+    puts "$side side: [llength $fingers] $inner_net fingers across the $outer_net edge strap"
+    if {![llength $fingers]} {
+        error "no room for a $inner_net finger across the $outer_net edge strap on the $side side"
+    }
+}
+
 # pad rails to the core ring
 # A supply pad carries the core supply on rails that run along the pad ring and stop short of the
 # pad's core-side edge, so pdngen's -connect_to_pads finds nothing to join. Straps join the rail of

@@ -98,6 +98,8 @@ set pdn_top_strap_width 16.0
 set pdn_top_strap_pitch 75.6
 set pdn_bank_strap_width 2.4
 set pdn_bank_strap_pitch 19.2
+set pdn_finger_width 10.0
+set pdn_finger_pitch 150.0
 
 # placement
 # Placement repairs setup alone, at the slow corner; the fast corner joins for hold after the tree.
