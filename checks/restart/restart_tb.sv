@@ -1072,6 +1072,20 @@ module restart_tb;
   logic [31:0]  final_restarts;
   logic [31:0]  final_status;
 
+  // results per group
+  int      group_stops [4] = '{default: 0};
+  int      group_dropped [4] = '{default: 0};
+  int      group_lost [4] = '{default: 0};
+  int      group_duplicated [4] = '{default: 0};
+  int      group_misordered [4] = '{default: 0};
+  int      group_unmatched [4] = '{default: 0};
+  int      group_released [4] = '{default: 0};
+  int      group_worst_restart [4] = '{default: 0};
+  int      group_measured [4] = '{default: 0};
+  int      group_unmeasured [4] = '{default: 0};
+  longint  group_time_error [4] = '{default: 0};
+  int      stray_records = 0;
+
   // latest time of a run's edges, once its anchor is known
   function automatic bit last_edge_time(int g, int r, output longint latest);
     bit any = 1'b0;
@@ -1163,9 +1177,12 @@ module restart_tb;
       longint       key = (longint'(word[61:59]) << 40) | longint'(word[39:0]);
       bit           in_order = 1'b1;
       int           e;
+      int           g;
+      longint       error;
 
       if (word[63:62] != 2'd2 || word[57:40] != '0) begin
         unexpected++;
+        stray_records++;
         fail($sformatf("record %0d is not a plain trace record: %016h", i, word));
         continue;
       end
@@ -1173,14 +1190,28 @@ module restart_tb;
         in_order = 1'b0;
       if (!edge_of_key.exists(key)) begin
         unexpected++;
+        group_unmatched[word[61:60]]++;
         fail($sformatf("record %0d: no edge of pin %0d is due at %0d ps", i, word[61:59], word[39:0]));
-        if (!in_order)
+        if (!in_order) begin
           misordered++;
+          group_misordered[word[61:60]]++;
+        end
         continue;
       end
       e = edge_of_key[key];
+      g = sent[e].group;
+
+      // time error against the edge's expected time, on the 40-bit circle
+      error = (longint'(word[39:0]) - ((runs[g][sent[e].run].anchor + sent[e].offset) & TIME_MASK)) & TIME_MASK;
+      if (error >= HALF_RANGE)
+        error = (longint'(1) << 40) - error;
+      if (error > group_time_error[g])
+        group_time_error[g] = error;
+      group_released[g]++;
+
       if (matched[e] >= 0) begin
         duplicated++;
+        group_duplicated[g]++;
         fail($sformatf("record %0d repeats record %0d (pin %0d at %0d ps)", i, matched[e],
                        word[61:59], word[39:0]));
         continue;
@@ -1196,6 +1227,7 @@ module restart_tb;
         last_order[word[61:59]] = sent[e].order;
       if (!in_order) begin
         misordered++;
+        group_misordered[g]++;
         fail($sformatf("record %0d (pin %0d at %0d ps) out of order", i, word[61:59], word[39:0]));
       end
     end
@@ -1206,8 +1238,10 @@ module restart_tb;
         continue;
       if (sent[e].may_drop) begin
         dropped_seen++;
+        group_dropped[sent[e].group]++;
       end else begin
         lost++;
+        group_lost[sent[e].group]++;
         fail($sformatf("edge lost: group %0d pin %0d run %0d cycle %0d", sent[e].group, sent[e].pin,
                        sent[e].run, sent[e].cycle));
       end
@@ -1316,6 +1350,7 @@ module restart_tb;
         end
         if (any && previous_known[g] && !time_before(previous_last[g], first_time)) begin
           misordered++;
+          group_misordered[g]++;
           fail($sformatf("group %0d run %0d starts at %0d ps, before its previous run's edge at %0d ps",
                          g, r, first_time, previous_last[g]));
         end
@@ -1340,12 +1375,16 @@ module restart_tb;
         end
         if (unknown) begin
           unmeasured_restarts++;
+          group_unmeasured[g]++;
           continue;
         end
         if (first_cycle > runs[g][r].cycles)
           first_cycle = runs[g][r].cycles + 1;
         if (first_cycle - 1 > worst_restart)
           worst_restart = first_cycle - 1;
+        if (first_cycle - 1 > group_worst_restart[g])
+          group_worst_restart[g] = first_cycle - 1;
+        group_measured[g]++;
       end
     end
 
@@ -1430,6 +1469,7 @@ module restart_tb;
       if (stops[s].final_stop)
         continue;
       restarts++;
+      group_stops[stops[s].group]++;
       odd_stops += stops[s].run_cycles % 2;
       high_stops += int'(stops[s].stop_high);
       short_stops += int'(stops[s].length_ns < MIN_STOP_NS + 13.5);
@@ -1503,6 +1543,42 @@ module restart_tb;
              unexpected, anchor_errors, gate_errors, reset_errors, rule_errors, unmeasured_restarts);
     $display("RESTART stops=%0d lost=%0d duplicated=%0d misordered=%0d worst_restart_cycles=%0d core_cycles=%0d",
              restarts, lost, duplicated, misordered, worst_restart, core_cycles);
+
+    // figures per group
+    // A group's time error is known only when every record with its pin number matched an edge,
+    // none of its edges is lost and every record counted by the chip reached the bench, since a
+    // record with a wrong time or pin shows up as an unmatched record and a lost edge, not as an
+    // error.
+    begin
+      int  lost_sum = 0;
+      int  duplicated_sum = 0;
+      bit  records_whole = stray_records == 0 && final_records == 32'(records.size());
+
+      for (int g = 0; g < 4; g++) begin
+        bit     time_known = records_whole && group_released[g] > 0 && group_unmatched[g] == 0
+                             && group_lost[g] == 0;
+        bit     restart_known = group_measured[g] > 0;
+        string  time_error = time_known ? $sformatf("%0d", group_time_error[g]) : "unknown";
+        string  restart = restart_known ? $sformatf("%0d", group_worst_restart[g]) : "unknown";
+
+        $display("RESTART group %0d stops=%0d edges=%0d dropped=%0d lost=%0d duplicated=%0d misordered=%0d worst_restart_cycles=%0s unmeasured_restarts=%0d worst_time_error_ps=%0s",
+                 g, group_stops[g], sent_count[g], group_dropped[g], group_lost[g], group_duplicated[g], group_misordered[g],
+                 restart, group_unmeasured[g], time_error);
+        if (!time_known)
+          fail($sformatf("group %0d: worst edge time error unknown (%0d records at no expected time, %0d edges lost, %0d stray records)",
+                         g, group_unmatched[g], group_lost[g], stray_records));
+        if (!restart_known)
+          fail($sformatf("group %0d: no restart measured", g));
+        lost_sum += group_lost[g];
+        duplicated_sum += group_duplicated[g];
+      end
+
+      // EDGE_COUNT and the drop counters are chip-wide, so what they add cannot be given a group
+      if (lost_sum != lost || duplicated_sum != duplicated)
+        fail($sformatf("%0d lost and %0d duplicated edges are known from the chip's counters alone, not by group",
+                       lost - lost_sum, duplicated - duplicated_sum));
+    end
+
     if (worst_restart > 4)
       fail($sformatf("a restart took %0d capture cycles", worst_restart));
     if (errors == 0)
