@@ -130,3 +130,9 @@ Records:
   RTL laid out in one clone from an empty folder, three ECO rounds at the
   top, and the top's sign-off misses (setup by 0.113 ns, minimum area from a
   checkpoint saved after extraction, and the VSS drop in the south half).
+* ``2026-12-27-roubaix_tia-vss-fingers.rst``: why VSS reached the grid
+  only at the ring's ends in the south half, and the TopMetal2 fingers
+  across VDD's edge strap that bring it from 1.545% to 0.788% on a rebuilt
+  grid.
+* ``2026-12-27-stop-restart.rst``: the stop and restart simulation on the
+  final netlists of the top at 1ef98e2, with its figures by group.
