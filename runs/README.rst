@@ -65,6 +65,9 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-27  roubaix_tia  ECO, extracted -0.006    n/a       +0.041     0         n/a  first round, 88 chained rebuffer cells removed
 2026-12-27  roubaix_tia  ECO, extracted -0.310    n/a       +0.058     0         n/a  second round, buf_1 fanout splits
 2026-12-27  roubaix_tia  routed, GDS    -0.113    -0.209    +0.045     0         n/a  third round, from an empty folder at 1ef98e2; sign-off fails slack, routing, VSS drop
+2026-12-27  roubaix_tia  ECO, extracted +0.108    n/a       +0.045     0         n/a  first round with estimated wires on the nets it makes, at 0de2e39
+2026-12-27  roubaix_tia  ECO, extracted -0.005    n/a       +0.044     0         n/a  second round, proposal register into merge4
+2026-12-27  roubaix_tia  routed, GDS    +0.110    0.000     +0.059     0         n/a  3,799,113 um2 with pads (62,794 cells), third round, VSS fingers
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -136,3 +139,6 @@ Records:
   grid.
 * ``2026-12-27-stop-restart.rst``: the stop and restart simulation on the
   final netlists of the top at 1ef98e2, with its figures by group.
+* ``2026-12-27-roubaix_tia-eco-wire-estimates.rst``: the ECO rounds give
+  the nets that they make a wire load from their pin span, and the top's
+  third round ends at +0.110 ns where it ended at -0.113 ns.
