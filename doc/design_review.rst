@@ -39,8 +39,9 @@ proposed, before their RTL was written.
        on the final netlists of make signoff at 2c8a795 (200 stops, none
        lost, duplicated or misordered), and on the RTL after freeze with
        restarts inside drains (seeds 1 to 6) and on the final netlists of
-       its top laid out at 1ef98e2 (200 stops, none lost, duplicated or
-       misordered, worst restart 4 capture cycles, 47,842 core cycles)
+       its tops laid out at 1ef98e2 and 0de2e39 (200 stops, none lost,
+       duplicated or misordered, worst restart 4 capture cycles, 47,842 core
+       cycles, one restart unmeasured)
    * - R2
      - The bound of a stopping group was removed as soon as the stop was
        seen, and ``wm_time`` followed the capture clock instead of what the
@@ -424,9 +425,9 @@ proposed, before their RTL was written.
      - The divider's reset passes the same test mux as the chip reset, so in
        ``shift`` it comes straight from ``rst_n``.
      - scan shift simulation through chain 4
-     - scan shift simulation on the final netlists of the top laid out at
-       1ef98e2 passes: chain 4 (8,910 flops) and the partitions' chains come
-       out whole
+     - scan shift simulation on the final netlists of the tops laid out at
+       1ef98e2 and 0de2e39 passes: chain 4 (8,910 flops) and the partitions'
+       chains come out whole
    * - R30
      - With the chip reset released one edge later, chip time and
        ``SNAP_CYCLES`` start one core cycle later than the specification said,
