@@ -154,7 +154,10 @@ marker (four groups "unknown", 747 lost edges known from the counters
 alone), in a run of that case on a copy of the bench that prints more than
 its usual 40 errors.
 
-The chip totals are the same as in the earlier run on this layout.
+The chip totals are the same as in the earlier run on this layout. The
+same bench on the final netlists of the top laid out at 0de2e39 (on the same
+partition), whose ECO rounds changed its netlist, printed the same lines,
+every one of the per-group lines included, and passed.
 
 =========================  =========================  =========
 Figure                     Earlier run, totals alone  This run
