@@ -27,60 +27,60 @@ The design is **not signed off on its current RTL**. The last `make signoff`
 ran at commit 2c8a795, where both levels gave SIGNOFF PASS (run record
 "make signoff from a clean checkout", 2026-12-26). The RTL has changed since
 for the anchor queue with numbered restart markers (review R15), the period
-trim (R16), the fractional `CHIP_STEP`, the chip reset synchronizer and, at
-325f794 to 85d7c0d, the sequencers' serial anchor, which took the top's own
-logic from 49,277 cells, over its bar of 48,000, to 45,231 (run record
-"Serial anchor in the group sequencers").
+trim (R16), the fractional `CHIP_STEP`, the chip reset synchronizer and the
+sequencers' serial anchor, which took the top's own logic from 49,277 cells,
+over its bar of 48,000, to 45,231 (run record "Serial anchor in the group
+sequencers").
 
-Both levels of the new RTL were laid out in one clone from an empty build
-folder at 8 threads, the partition at ec621d5 and the top at 1ef98e2 (its
-later stages follow the sequencer commits, which the partition does not
-read). No stage was copied in. This is not yet a `make signoff`: the steps
-ran one by one, and the top's layout is not the final one.
+The newest layout of this RTL is the top at 0de2e39, at 8 threads, on the
+partition laid out from an empty build folder at ec621d5. The partition's
+stages were copied in from that build, so this is not yet a `make signoff`
+from an empty build. Against the top at 1ef98e2 it adds two flow fixes. TopMetal2
+fingers join the south side of the VSS ring to the grid across VDD's edge
+strap (run record "VSS fingers across the south edge strap"), and the ECO
+rounds give the nets that they make a wire load from their pin span (run
+record "ECO rounds with estimated wires on the nets they make").
 
 - The partition's sign-off passed 27 checks and failed only its outline
   goal, which `signoff/pending` lists. Its figures are recorded in
   `runs/signoff.csv`.
-- The top's sign-off failed setup by 0.113 ns on three `window_array`
-  endpoints at the slow corner, after three ECO rounds, through chains of
-  `buf_1` fanout splits that the rounds made. Its routing check found
-  Metal2 to Metal4 minimum-area misses, because the pad buffer stage saved a
-  database that extraction had stripped of the router's patches. Its VSS drop
-  was 1.545% against 1.5%, worst in the south half of the die. The pad
-  buffer stage is fixed since (2eae706), and with it the routing check
-  passed on a copy of this layout. Barring small buffers from the ECO rounds
-  made their first round worse on a trial (a delay cell took the fanout
-  split), so it was taken out again, and the setup miss and the VSS drop
-  are open.
-- On that top, the project's own checks passed but flat timing, which gave
-  the same -0.113 ns: channels and floorplan, clock trees, TopMetal2
-  spacing, scan shift through all five chains, the four-state reset
-  simulation, and the stop and restart simulation on the final netlists
-  (200 stops, none lost, duplicated or misordered, worst restart 4 capture
-  cycles, 47,842 core cycles).
+- The top's sign-off on that layout passed every check that had ended at
+  this writing: design, size, structure, equivalence, crossings, placement,
+  macros, power, routing, parasitics, coverage, gate-level simulation, RTL
+  equivalence, LVS and mutants, and both IR items (VDD 0.96%, VSS 0.79%).
+  Its IR check also failed the pending row of the VSS drop, which nothing
+  failed under any more and which is now removed. The DRC check had not ended,
+  nor had slack, clocks, electrical, levels, goals and record.
+- On that top every one of the project's own checks passed: flat timing in
+  both modes at both corners (func slow +0.110 ns, hold +0.047 ns at fast),
+  clock insertion and skew, channels and floorplan, TopMetal2 spacing, scan
+  shift through all five chains, the four-state reset simulation, and the
+  stop and restart simulation on the final netlists (200 stops, none lost,
+  duplicated or misordered, worst restart 4 capture cycles, 47,842 core
+  cycles). `make handoff` built every view and its read-back passed.
 - The functional checks pass on the current RTL: the bench (19 of 19),
   coverage and mutants at both levels, the unit benches with all 26 bad
   cases, the module proofs, and the stop and restart simulation at RTL
   level. The Murphi models were not rerun after the serial anchor, which
   they do not model.
 
-| Target | Specification | Signed off at 2c8a795 (old RTL) | New RTL, layout from an empty folder | Run |
+| Target | Specification | Signed off at 2c8a795 (old RTL) | New RTL, top at 0de2e39 | Run |
 |---|---|---|---|---|
 | partition setup slack, slow, func | 0 or better | +0.143 ns | +0.115 ns | sign-off `slack` |
 | partition hold slack, fast | 0 or better | +0.066 ns | +0.049 ns | sign-off `slack` |
-| chip setup slack, slow, func | 0 or better | +0.056 ns (flat) | -0.113 ns, 3 endpoints (flat and sign-off) | sign-off `slack`, `make check-flat-timing` |
-| chip hold slack, both modes | 0 or better | +0.057 ns at fast, func and shift | +0.045 ns at fast, func and shift (flat) | `make check-flat-timing` |
-| recovery and removal, every asynchronous reset, both modes | met | chip recovery +0.056 ns, removal +0.320 ns at fast; partition +0.609 and +0.184 ns | partition +0.675 and +0.148 ns; chip within sign-off `slack`, whose only miss is the setup above | sign-off `slack` |
+| chip setup slack, slow, func | 0 or better | +0.056 ns (flat) | +0.110 ns (flat); sign-off `slack` not ended | sign-off `slack`, `make check-flat-timing` |
+| chip hold slack, both modes | 0 or better | +0.057 ns at fast, func and shift | +0.047 ns at fast, func and shift (flat) | `make check-flat-timing` |
+| recovery and removal, every asynchronous reset, both modes | met | chip recovery +0.056 ns, removal +0.320 ns at fast; partition +0.609 and +0.184 ns | partition +0.675 and +0.148 ns; chip: sign-off `slack` not ended | sign-off `slack` |
 | 18 SRAMs placed | 8 FIFOs, 8 rings, 2 banks | 18, macro checks pass | 18, macro checks pass | sign-off `macros` |
-| core_clk pad to partition pin | 4.0 ns budget | 1.94 ns | 2.06 ns | `make check-clock-tree` |
-| core_clk inside the partition | 2.0 ns budget | 1.72 ns | 1.77 ns | `make check-clock-tree` |
-| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.34 to 4.38 ns, spread 0.32 ns (rising) and 0.38 ns (falling) | 3.48 to 3.83 ns rising, 4.20 to 4.57 ns falling, spread 0.35 and 0.37 ns | `make check-clock-tree` |
-| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.34 ns, spread at most 0.15 ns | 1.17 to 3.87 ns (group 0's clock the latest), spread at most 0.15 ns | `make check-clock-tree` |
+| core_clk pad to partition pin | 4.0 ns budget | 1.94 ns | 2.03 ns | `make check-clock-tree` |
+| core_clk inside the partition | 2.0 ns budget | 1.72 ns | 1.78 ns | `make check-clock-tree` |
+| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.34 to 4.38 ns, spread 0.32 ns (rising) and 0.38 ns (falling) | 3.44 to 3.81 ns rising, 4.17 to 4.55 ns falling, spread 0.36 and 0.38 ns | `make check-clock-tree` |
+| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.34 ns, spread at most 0.15 ns | 1.17 to 3.88 ns (group 0's clock the latest), spread at most 0.15 ns | `make check-clock-tree` |
 | starting utilization of the partition | 54% | 53.9% | 54.0%, 55.7% after global placement | `make tia_group-utilization` |
 | partition outline (goal) | 1,470,000 um2 at most | 1,449,732 um2 | 1,528,422 um2 | sign-off `goals` |
 | chip outline (goal) | 12,900,000 um2 at most | 12,724,588 um2 | 13,318,352 um2 | floorplan |
 | channel between partitions | 40 um at most | 30.0 um in both rows | passes | `make roubaix_tia-channels` |
-| static IR drop, chip | 1.5% per level | 0.83% VDD, 1.44% VSS | 0.95% VDD, 1.545% VSS | sign-off `ir` |
+| static IR drop, chip | 1.5% per level | 0.83% VDD, 1.44% VSS | 0.96% VDD, 0.79% VSS | sign-off `ir` |
 | static IR drop, partition | 1.5% per level | 0.089% VDD, 0.099% VSS | 0.085% VDD, 0.083% VSS | sign-off `ir` |
 | partition cells | about 16,000 | 37,499 at synthesis | 41,601 | synthesis |
 | top's own logic cells | about 16,000 (48,000 at most) | 45,186 | 45,231 | synthesis |
@@ -92,18 +92,19 @@ ran one by one, and the top's layout is not the final one.
 | stop and restart simulation | none lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | final netlists: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 42,993 cycles | final netlists, restarts inside drains: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 47,842 cycles | `make check-restart` |
 | four-state reset simulation | no control output unknown after reset | 44 outputs over 400 cycles, none unknown | 52 outputs over 400 cycles, none unknown | `make check-four-state` |
 | scan shift through every chain | every bit intact | five chains (2,665 x 4 and 7,773 flops) come out whole | five chains (3,022 x 4 and 8,910 flops) come out whole | `make check-scan-shift` |
-| flat timing across the hierarchy | 0 or better, both modes, slow and fast | all four pass, func slow +0.056 ns | func slow -0.113 ns; the other three pass | `make check-flat-timing` |
+| flat timing across the hierarchy | 0 or better, both modes, slow and fast | all four pass, func slow +0.056 ns | all four pass, func slow +0.110 ns | `make check-flat-timing` |
 | TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | 0 violations | `make check-tm2-spacing` |
-| DRC, LVS, antenna | clean | clean at both levels | partition clean; top: LVS and antenna pass, routing and DRC fail on minimum area (see above), DRC not ended at this writing | sign-off |
+| DRC, LVS, antenna | clean | clean at both levels | partition clean; top: LVS passes, routing check passes, DRC and antenna not ended | sign-off |
 
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
-- The closure on the new RTL: a fix for the sequencers' proposal register
-  that drives long wires into `merge4`, where every ECO round leaves weak
-  fanout splits, a fix for the VSS drop in the south half, the top's layout
-  again with the fixed pad buffer stage, and then `make signoff` from an
-  empty build.
+- The closure on the new RTL: `make signoff` from an empty build in a
+  fresh clone, on the commit that records the top's figures. The top's
+  worst path still runs from a sequencer's proposal register over 0.4 pF of
+  wire into `merge4` (-0.005 ns after the second ECO round, +0.110 ns after
+  the third), and wants an RTL fix that starts the merge's comparisons from
+  a register of its own.
 - Both outlines are over their goals with the new RTL: the partition by
   4.0% and the chip by 3.2%.
 - Mutants that survive the bench: two need 2^21 to 2^36 capture cycles of one
@@ -112,8 +113,9 @@ in `doc/design_review.rst` give each case's status. The main ones:
 - The size bar for the top, 48,000 cells (1.5 times a plan of 32,000),
   is looser than the requirements' estimate of 16,000 for the top's own
   logic. The top is at 45,231 cells, about 2.8 times the estimate.
-- The hand-off (`make handoff`) and its read-back have run only on the
-  signed-off layout of the old RTL.
+- The hand-off (`make handoff`) and its read-back ran on the top at
+  0de2e39, not yet from a `make signoff` run, and release 1.0 has not been
+  made.
 
 ## Tools
 
