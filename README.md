@@ -44,13 +44,15 @@ record "ECO rounds with estimated wires on the nets they make").
 - The partition's sign-off passed 27 checks and failed only its outline
   goal, which `signoff/pending` lists. Its figures are recorded in
   `runs/signoff.csv`.
-- The top's sign-off on that layout passed every check that had ended at
-  this writing: design, size, structure, equivalence, crossings, placement,
-  macros, power, routing, parasitics, coverage, gate-level simulation, RTL
-  equivalence, LVS and mutants, and both IR items (VDD 0.96%, VSS 0.79%).
-  Its IR check also failed the pending row of the VSS drop, which nothing
-  failed under any more and which is now removed. The DRC check had not ended,
-  nor had slack, clocks, electrical, levels, goals and record.
+- The top's sign-off on that layout (`signoff run --record`) passed 26
+  checks, among them slack (setup +0.110 ns, hold +0.059 ns), clocks,
+  electrical, DRC, LVS, antenna, routing and mutants, and left the chip's
+  outline goal open. It failed on two items, neither a fault of the layout.
+  The ir check flagged the VSS drop's pending row, which nothing fails under
+  any more (VDD 0.96%, VSS 0.79%), and the row is now removed. The levels
+  check read the partition's report from its empty-folder build, which says
+  FAIL, since that run predates the pending row of the partition's outline
+  goal. The top's figures are recorded in `runs/signoff.csv`.
 - On that top every one of the project's own checks passed: flat timing in
   both modes at both corners (func slow +0.110 ns, hold +0.047 ns at fast),
   clock insertion and skew, channels and floorplan, TopMetal2 spacing, scan
@@ -68,9 +70,9 @@ record "ECO rounds with estimated wires on the nets they make").
 |---|---|---|---|---|
 | partition setup slack, slow, func | 0 or better | +0.143 ns | +0.115 ns | sign-off `slack` |
 | partition hold slack, fast | 0 or better | +0.066 ns | +0.049 ns | sign-off `slack` |
-| chip setup slack, slow, func | 0 or better | +0.056 ns (flat) | +0.110 ns (flat); sign-off `slack` not ended | sign-off `slack`, `make check-flat-timing` |
+| chip setup slack, slow, func | 0 or better | +0.056 ns (flat) | +0.110 ns (flat and sign-off) | sign-off `slack`, `make check-flat-timing` |
 | chip hold slack, both modes | 0 or better | +0.057 ns at fast, func and shift | +0.047 ns at fast, func and shift (flat) | `make check-flat-timing` |
-| recovery and removal, every asynchronous reset, both modes | met | chip recovery +0.056 ns, removal +0.320 ns at fast; partition +0.609 and +0.184 ns | partition +0.675 and +0.148 ns; chip: sign-off `slack` not ended | sign-off `slack` |
+| recovery and removal, every asynchronous reset, both modes | met | chip recovery +0.056 ns, removal +0.320 ns at fast; partition +0.609 and +0.184 ns | partition +0.675 and +0.148 ns; chip within sign-off `slack`, which passes | sign-off `slack` |
 | 18 SRAMs placed | 8 FIFOs, 8 rings, 2 banks | 18, macro checks pass | 18, macro checks pass | sign-off `macros` |
 | core_clk pad to partition pin | 4.0 ns budget | 1.94 ns | 2.03 ns | `make check-clock-tree` |
 | core_clk inside the partition | 2.0 ns budget | 1.72 ns | 1.78 ns | `make check-clock-tree` |
@@ -78,7 +80,7 @@ record "ECO rounds with estimated wires on the nets they make").
 | cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.34 ns, spread at most 0.15 ns | 1.17 to 3.88 ns (group 0's clock the latest), spread at most 0.15 ns | `make check-clock-tree` |
 | starting utilization of the partition | 54% | 53.9% | 54.0%, 55.7% after global placement | `make tia_group-utilization` |
 | partition outline (goal) | 1,470,000 um2 at most | 1,449,732 um2 | 1,528,422 um2 | sign-off `goals` |
-| chip outline (goal) | 12,900,000 um2 at most | 12,724,588 um2 | 13,318,352 um2 | floorplan |
+| chip outline (goal) | 12,900,000 um2 at most | 12,724,588 um2 | 13,318,352 um2 | sign-off `goals` |
 | channel between partitions | 40 um at most | 30.0 um in both rows | passes | `make roubaix_tia-channels` |
 | static IR drop, chip | 1.5% per level | 0.83% VDD, 1.44% VSS | 0.96% VDD, 0.79% VSS | sign-off `ir` |
 | static IR drop, partition | 1.5% per level | 0.089% VDD, 0.099% VSS | 0.085% VDD, 0.083% VSS | sign-off `ir` |
@@ -94,7 +96,7 @@ record "ECO rounds with estimated wires on the nets they make").
 | scan shift through every chain | every bit intact | five chains (2,665 x 4 and 7,773 flops) come out whole | five chains (3,022 x 4 and 8,910 flops) come out whole | `make check-scan-shift` |
 | flat timing across the hierarchy | 0 or better, both modes, slow and fast | all four pass, func slow +0.056 ns | all four pass, func slow +0.110 ns | `make check-flat-timing` |
 | TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | 0 violations | `make check-tm2-spacing` |
-| DRC, LVS, antenna | clean | clean at both levels | partition clean; top: LVS passes, routing check passes, DRC and antenna not ended | sign-off |
+| DRC, LVS, antenna | clean | clean at both levels | clean at both levels (the top on the layout at 0de2e39) | sign-off |
 
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
