@@ -69,6 +69,18 @@ register reaches ``merge4`` only over 0.4 pF of wire. That path wants an RTL
 fix that starts the merge's comparisons from a register of its own, which
 is not yet made.
 
+Sign-off of the top at 0de2e39 (``signoff run --record``) read the same
+slack and passed DRC, LVS, antenna, electrical and clocks::
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed, 7379 s
+   SIGNOFF FAIL roubaix_tia (not signed off): 26 passed; failed: ir, levels; open: goals
+
+The ir check failed only on the pending row of the VSS drop, which nothing
+failed under any more, and levels on the partition's report from its
+empty-folder build, whose run predates the pending row of its outline goal.
+
 Not checked
 -----------
 

@@ -67,7 +67,7 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-27  roubaix_tia  routed, GDS    -0.113    -0.209    +0.045     0         n/a  third round, from an empty folder at 1ef98e2; sign-off fails slack, routing, VSS drop
 2026-12-27  roubaix_tia  ECO, extracted +0.108    n/a       +0.045     0         n/a  first round with estimated wires on the nets it makes, at 0de2e39
 2026-12-27  roubaix_tia  ECO, extracted -0.005    n/a       +0.044     0         n/a  second round, proposal register into merge4
-2026-12-27  roubaix_tia  routed, GDS    +0.110    0.000     +0.059     0         n/a  3,799,113 um2 with pads (62,794 cells), third round, VSS fingers
+2026-12-27  roubaix_tia  routed, GDS    +0.110    0.000     +0.059     0         0    3,799,113 um2 with pads (62,794 cells), at 0de2e39, sign-off 26 passed
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
