@@ -9,20 +9,29 @@ designers need at each of them. What the chip does at its pins and registers is 
 *Interface specification*, and why it is built this way in the *roubaix-tia
 plan*.
 
-The layout figures come from ``make signoff`` at commit 2c8a795, run on
-2026-12-26, in which both levels gave SIGNOFF PASS (run record *Make signoff
-with two ECO rounds, the area mapping and the pad buffers*, section "Commit
-2c8a795: make signoff on the new top", and the sign-off reports of both
-levels from that run). The RTL has changed since then. The changes after RTL
-freeze add the anchor queue with numbered restart markers, the snapshot of
-group counts with the ``PERIOD`` trim, ``CHIP_STEP`` with 16 fraction bits
-and the chip reset released at the fourth ``core_clk`` edge. The layout will
-be rebuilt for these changes, and every layout figure below is from the
-layout before them. The text describes the chip with the changes, as the
-*Interface specification* does.
+The layout figures come from the top laid out at commit 0de2e39, at 8
+threads, on the partition that was laid out from an empty build folder at
+ec621d5. They are read from that layout's reports, from its sign-off run and
+from the project's own checks on it. The layout has the changes after RTL
+freeze, which add the anchor queue with numbered restart markers, the
+snapshot of group counts with the ``PERIOD`` trim, ``CHIP_STEP`` with 16
+fraction bits and the chip reset released at the fourth ``core_clk`` edge.
+The text describes the chip with these changes, as the *Interface
+specification* does.
 
-In that layout the die is 3758 x 3386 um (make signoff at 2c8a795). It has 80
-pad cells of the kit's I/O library, 64 for signals and 16 for supplies, each
+The top's sign-off on this layout passed 26 checks, among them timing in
+both modes at every corner, DRC, LVS and the IR drop of both rails, and gave
+SIGNOFF FAIL. Both levels are larger than their outline goals. The
+partition's report, written before its goal had a pending row, fails on that
+goal alone (run record *Both levels of the new RTL from an empty folder*), so
+the top's level check fails too, and the chip's own area goal stays open. Its
+IR check failed only because a pending row for the VSS drop of an earlier
+layout was still listed, and both drops pass. The last layout to give
+SIGNOFF PASS at both levels is that of make signoff at 2c8a795, which
+predates the changes after RTL freeze.
+
+In the top laid out at 0de2e39 the die is 3758 x 3544 um. It has 80 pad
+cells of the kit's I/O library, 64 for signals and 16 for supplies, each
 with a 70 x 70 um bond pad. Within a cluster the pads sit at a 90 um pitch.
 
 Supplies and pads
@@ -42,7 +51,7 @@ IOVDD    ``sg13g2_IOPadIOVdd``, 4   3.0, 3.3, 3.6 V (the pads' Liberty corners)
 IOVSS    ``sg13g2_IOPadIOVss``, 4   0 V
 =======  =========================  ======================================================
 
-.. list-table:: Pad ring, as placed in the layout of make signoff at 2c8a795
+.. list-table:: Pad ring, as placed in the top laid out at 0de2e39
    :header-rows: 1
    :widths: 12 16 72
 
@@ -83,42 +92,40 @@ as a stand-in for the card's driver.
 
 The static IR drop limit is 3% per rail, shared as 1.5% for the top and 1.5%
 for the partition, since the two drops add at a partition's farthest cell.
-The top's VSS drop at sign-off came close to its share. A change of the
-top's grid (run record *Top IR drop on VSS*) gives VSS, like VDD, a TopMetal2 strap over the
-core's edge rows, widened and joined to every ring stub of its net. That grid
-was rebuilt on the routed database of make signoff at 2c8a795 and checked
-with the sign-off command's IR check alone, with the same instance
-powers and pad sources. It is not a new layout.
+The top's grid gives each net a widened TopMetal2 strap over the core's edge
+rows, joined to every ring stub of its net, VDD's in the south and VSS's in
+the north (run record *Top IR drop on VSS*). VDD's south strap runs between
+the VSS ring and the grid, so the top laid out at 0de2e39 also has 20
+TopMetal2 fingers that cross cuts in that strap from the VSS ring to the
+first VSS strap (run record *VSS fingers across the south edge strap*).
 
-====================================================  ================  ================  =====  ===========================================
-Static IR drop                                        VDD               VSS               Limit  Run
-====================================================  ================  ================  =====  ===========================================
-top, grid as signed off                               0.83% (9.98 mV)   1.44% (17.3 mV)   1.5%   make signoff at 2c8a795
-top, new grid                                         0.83% (9.94 mV)   0.79% (9.46 mV)   1.5%   IR check on the rebuilt grid of that layout
-partition                                             0.089% (1.07 mV)  0.099% (1.19 mV)  1.5%   make signoff at 2c8a795
-sum of the worst figures, grid as signed off          0.92%             1.54%             3%     make signoff at 2c8a795
-sum of the worst figures, new grid                    0.92%             0.89%             3%     both of the above
-====================================================  ================  ================  =====  ===========================================
+==========================  =================  =================  =====  ====================================
+Static IR drop              VDD                VSS                Limit  Run
+==========================  =================  =================  =====  ====================================
+top                         0.96% (11.5 mV)    0.79% (9.45 mV)    1.5%   sign-off of the top at 0de2e39
+partition                   0.084% (1.01 mV)   0.083% (0.998 mV)  1.5%   sign-off of the partition at ec621d5
+sum of the worst figures    1.04%              0.87%              3%     both of the above
+==========================  =================  =================  =====  ====================================
 
 The drop is static, with ideal supplies at the bond pads and the power of
 the bench run ``test=workload``. The pads' own current is left out, and IOVDD
 and IOVSS are not analysed because they feed no core cell. No dynamic drop
 has been analysed.
 
-The same two IR runs show how the core current of about 145 mA divides among
-the pads.
+The IR check of that sign-off shows how the core current of about 165 mA
+divides among the pads.
 
-======  ===============  ===============  =================  =================
-Side    VDD, signed off  VSS, signed off  VDD, new grid      VSS, new grid
-======  ===============  ===============  =================  =================
-north   17.3 mA          16.8 mA          17.6 mA            37.2 mA
-south   29.9 mA          13.0 mA          38.0 mA            6.9 mA
-east    51.4 mA          44.7 mA          44.3 mA            53.6 mA
-west    46.0 mA          70.1 mA          44.6 mA            46.9 mA
-======  ===============  ===============  =================  =================
+======  ========  ========
+Side    VDD       VSS
+======  ========  ========
+north   20.5 mA   43.0 mA
+south   43.7 mA   43.0 mA
+east    49.8 mA   32.9 mA
+west    50.8 mA   45.8 mA
+======  ========  ========
 
-The chip draws 184.1 mW at the typical corner on ``test=workload`` (make
-signoff at 2c8a795), of which each partition takes 23.8 mW and the pads
+The chip draws 208.3 mW at the typical corner on ``test=workload`` (sign-off
+of the top at 0de2e39), of which each partition takes 28.2 mW and the pads
 10.6 mW. The activity comes from a simulation without cell delays, so glitch
 power is left out.
 
@@ -206,21 +213,22 @@ Address                        Register                         Use
 falling edge through two synchronizer stages and loads the MISO register at
 most three ``core_clk`` edges after the edge reaches the first stage.
 Sign-off bounds the path from each SPI input pin to its first synchronizer
-stage, and the path from the MISO register to its pin, to 7.0 ns. Make
-signoff at 2c8a795 measured both at the slow corner (1.08 V, 125 C), and the
-table below adds the synchronizer's fixed latency to them.
+stage, and the path from the MISO register to its pin, to 7.0 ns. The
+sign-off of the top laid out at 0de2e39 measured both at the slow corner
+(1.08 V, 125 C), and the table below adds the synchronizer's fixed latency to
+them.
 
 ==================================================  ========  ==============================================
 ``spi_miso`` after ``spi_sclk`` falls, slow         ns        Source
 ==================================================  ========  ==============================================
-``spi_sclk`` pad to the first synchronizer stage    1.80      measured, 5.20 ns of slack on the 7.0 ns bound
+``spi_sclk`` pad to the first synchronizer stage    1.75      measured, 5.25 ns of slack on the 7.0 ns bound
 wait for the next ``core_clk`` edge                 7.27      one core period at most
 second stage, edge detect and MISO register load    14.54     two core periods
 ``core_clk`` skew between synchronizer and MISO     0.80      chip-wide skew target, not measured here
-MISO register to the ``spi_miso`` pin into 5 pF     4.92      measured, 2.08 ns of slack on the 7.0 ns bound
-total                                               29.33
+MISO register to the ``spi_miso`` pin into 5 pF     4.74      measured, 2.26 ns of slack on the 7.0 ns bound
+total                                               29.10
 required                                            40.00
-margin                                              10.67
+margin                                              10.90
 ==================================================  ========  ==============================================
 
 The margin must cover the board's flight time, from the master to
@@ -257,17 +265,17 @@ captured on the following edge of the other polarity, 10 ns after its launch.
 Both edges are timed, for setup and hold at the slow, typical and fast
 corners.
 
-================  ==========================  ==========================  =======================
+================  ==========================  ==========================  ===================================
 Capture data      Setup margin (ns)           Hold margin (ns)            Run
-================  ==========================  ==========================  =======================
-slow, 1.08 V      1.75 (``cap_data0[6]``)     0.88                        make signoff at 2c8a795
-typical, 1.20 V   3.00                        0.84 (``cap_data1[0]``)     make signoff at 2c8a795
-fast, 1.32 V      3.71                        0.87                        make signoff at 2c8a795
-================  ==========================  ==========================  =======================
+================  ==========================  ==========================  ===================================
+slow, 1.08 V      0.71 (``cap_data0[1]``)     0.87                        sign-off of the top at 0de2e39
+typical, 1.20 V   2.35                        0.84 (``cap_data1[2]``)     sign-off of the top at 0de2e39
+fast, 1.32 V      3.26                        0.88                        sign-off of the top at 0de2e39
+================  ==========================  ==========================  ===================================
 
 These margins are at the partition's pins against its timing model, with
 0.6 ns of setup and 0.05 ns of hold uncertainty on the capture clock. Flat
-timing across the hierarchy passed in the same run. The setup check spans
+timing across the hierarchy passed on the same layout. The setup check spans
 half a capture period, so a high or low phase shorter than 10 ns comes
 straight off the setup margin. A difference in board delay between a
 ``cap_clk`` and its data lines comes off one margin or the other.
@@ -306,12 +314,14 @@ its reset at the third rising edge after a restart, and the group accepts
 edges from its fifth capture cycle. A group that starts more than four times
 within 3,000 core cycles overruns its anchor queue (see "Known limitations").
 
-The stop and restart netlist simulation in make signoff at 2c8a795 made 200
-stops with none lost, duplicated or misordered, every restart within 4
-capture cycles, in 42,993 core cycles. It ran on the netlists before the
-changes after RTL freeze, and spaced the restarts of one group further apart
-than its drain time, as the design then required. The rule of four starts in 3,000 core cycles comes
-with those changes and has not yet been simulated on a netlist.
+The stop and restart simulation on the final netlists of the top laid out
+at 0de2e39 made 200 stops with none lost, duplicated or misordered, in
+47,842 core cycles. It keeps to the rule of four starts in 3,000 core cycles
+and restarts groups 14 times while they still drain. Every restart that it
+measured was within 4 capture cycles. One restart could not be measured,
+because it came during the all-pin burst at the end and the result bank
+dropped the records of its first edges, so only the edge counts cover it
+(run record *Stop and restart on the final netlists*).
 
 Capture clock accuracy and period trim
 --------------------------------------
@@ -354,8 +364,11 @@ after a start is known to about one core cycle (7.3 ns), and ``OFFSET[g]``
 lets software calibrate it. The *Interface specification*, section "Drift
 and period trim", gives the rules in full.
 
-The layout of make signoff at 2c8a795 has neither the group snapshot nor the
-trim without a step, so nothing in this section has been run on a netlist.
+The top laid out at 0de2e39 has the group snapshot and the trim without a
+step. In its sign-off the bench's ``align`` run, which takes snapshots 40,
+140 and 300 us after a group starts and trims its ``PERIOD`` while it runs,
+passed on the final netlist without cell delays. The procedure at its own
+intervals of milliseconds has not been run on a netlist.
 
 Result port
 -----------
@@ -370,13 +383,13 @@ the rising edge. It needs 6.0 ns of setup and 1.0 ns of hold at its pins.
 Sign-off times ``res_data`` and ``res_valid`` against ``res_clk`` at the
 chip's pins, with output delays of 6.0 and -1.0 ns and 5 pF on every pin.
 
-================  ===========================  ===========================  =======================
+================  ===========================  ===========================  ===================================
 Result port       Setup margin (ns)            Hold margin (ns)             Run
-================  ===========================  ===========================  =======================
-slow, 1.08 V      3.89 (``res_data[6]``)       1.87 (``res_data[2]``)       make signoff at 2c8a795
-typical, 1.20 V   4.17                         1.89                         make signoff at 2c8a795
-fast, 1.32 V      4.23                         2.01                         make signoff at 2c8a795
-================  ===========================  ===========================  =======================
+================  ===========================  ===========================  ===================================
+slow, 1.08 V      3.71 (``res_data[7]``)       1.99                         sign-off of the top at 0de2e39
+typical, 1.20 V   4.04                         1.97 (``res_data[1]``)       sign-off of the top at 0de2e39
+fast, 1.32 V      4.14                         2.07                         sign-off of the top at 0de2e39
+================  ===========================  ===========================  ===================================
 
 Because the FPGA's requirement is applied at the chip's pins, any difference
 in board delay between ``res_clk`` and a data line comes off these margins,
@@ -457,10 +470,10 @@ gates are transparent.
 
 The tester changes ``scan_in`` within 10 ns after each rising edge of the
 scan clock at the ``core_clk`` pin, and ``scan_out`` is valid from 10 ns
-before the next rising edge until that edge. In make signoff at 2c8a795 the
-shift mode kept at least 9.28 ns of setup margin at ``scan_in``, 18.9 ns of
-setup margin and 2.72 ns of hold margin at ``scan_out``, over the three
-corners.
+before the next rising edge until that edge. In the sign-off of the top laid
+out at 0de2e39 the shift mode kept at least 9.18 ns of setup margin at
+``scan_in``, 18.3 ns of setup margin and 2.78 ns of hold margin at
+``scan_out``, over the three corners.
 
 Each partition's chain passes its capture registers and then its core
 registers, with a lockup latch between them. Chain 4 runs through the top's
@@ -470,20 +483,18 @@ reset, so ``scan_out`` is known once the chip is out of reset in functional
 mode.
 
 =====  ===============  ================  ============  ===================================  ==============
-Chain  Input            Output            Through       Scan flops, make signoff at 2c8a795  Lockup latches
+Chain  Input            Output            Through       Scan flops, top at 0de2e39           Lockup latches
 =====  ===============  ================  ============  ===================================  ==============
-0      ``scan_in[0]``   ``scan_out[0]``   ``u_group0``  2,665                                1
-1      ``scan_in[1]``   ``scan_out[1]``   ``u_group1``  2,665                                1
-2      ``scan_in[2]``   ``scan_out[2]``   ``u_group2``  2,665                                1
-3      ``scan_in[3]``   ``scan_out[3]``   ``u_group3``  2,665                                1
-4      ``scan_in[4]``   ``scan_out[4]``   the top       7,773                                1
+0      ``scan_in[0]``   ``scan_out[0]``   ``u_group0``  3,022                                1
+1      ``scan_in[1]``   ``scan_out[1]``   ``u_group1``  3,022                                1
+2      ``scan_in[2]``   ``scan_out[2]``   ``u_group2``  3,022                                1
+3      ``scan_in[3]``   ``scan_out[3]``   ``u_group3``  3,022                                1
+4      ``scan_in[4]``   ``scan_out[4]``   the top       8,910                                1
 =====  ===============  ================  ============  ===================================  ==============
 
-A chain takes one shift cycle per scan flop. The scan shift simulation in
-make signoff at 2c8a795 shifted patterns through all five chains on the final
-netlists and found each of them whole, at the lengths above. The changes after
-RTL freeze add registers at both levels, so the chain lengths of the rebuilt
-layout will differ, and its own scan shift simulation will give them.
+A chain takes one shift cycle per scan flop. The scan shift simulation on
+the final netlists of the top laid out at 0de2e39 shifted patterns through all
+five chains and found each of them whole, at the lengths above.
 
 In functional mode the scan inputs carry nothing, and the card should hold
 them at a defined level.
@@ -491,22 +502,17 @@ them at a defined level.
 Known limitations
 -----------------
 
-* Every layout figure in these notes comes from the layout of make signoff at
-  2c8a795, which predates the changes after RTL freeze. The layout will be
-  rebuilt for them, and its figures replace these. The rebuilt layout will
-  also start from a different partition netlist, because the partition's
-  synthesis now sorts the wires that it splits , so the
-  figures can move.
-* The IR figures of the new grid come from that grid rebuilt on the
-  signed-off routed database, not from a layout built with it. No placement,
-  routing, DRC, LVS or full sign-off has run on the new grid.
+* No layout with the changes after RTL freeze has signed off. The top laid
+  out at 0de2e39, which gives the figures in these notes, has not, because
+  both levels are larger than their outline goals and a stale pending row
+  was still listed (see the beginning of these notes).
 * A front end that starts a group more than four times within 3,000 core
   cycles overruns the anchor queue. The newest entry then serves two markers,
   so the older run is timed with the later proposal. Its edges stay in order,
   and the group's bit in ``STATUS[19:16]`` is set until the next chip reset.
 * Group times stay aligned only while software trims ``PERIOD``. The chip
-  measures and applies, but it does not trim by itself, and the trim has not
-  been run on a netlist.
+  measures and applies, but it does not trim by itself, and the trim has run
+  on a netlist only at the bench's short intervals (up to 160 us).
 * The 5 pF board load is above the output pads' own capacitance limit in the
   kit's Liberty (about 2.1 to 2.6 pF), though within their delay tables. The
   pad delays at 5 pF, and so the result port and MISO margins, are estimates,
