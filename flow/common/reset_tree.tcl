@@ -74,7 +74,8 @@ proc reset_tree::roots {release_pattern pins} {
         set nets [list [[$inst findITerm Q] getNet]]
         for {set depth 0} {$depth <= 3 && [llength $nets]} {incr depth} {
             set next {}
-            foreach net $nets {
+            for {set index 0} {$index < [llength $nets]} {incr index} {
+                set net [lindex $nets $index]
                 if {[reset_tree::reset_pin_count $net] > 0} {
                     if {$net ni $roots} {
                         lappend roots $net
@@ -85,12 +86,18 @@ proc reset_tree::roots {release_pattern pins} {
                 }
                 foreach load [$net getITerms] {
                     set gate [$load getInst]
-                    if {![$load isInputSignal] || [[$gate getMaster] isSequential] || [reset_tree::is_buffer $gate]} {
+                    if {![$load isInputSignal] || [[$gate getMaster] isSequential]} {
                         continue
                     }
+                    # A buffer that placement put between two of the bypass gates passes the search
+                    # on at the same depth.
                     foreach iterm [$gate getITerms] {
                         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                            lappend next [$iterm getNet]
+                            if {[reset_tree::is_buffer $gate]} {
+                                lappend nets [$iterm getNet]
+                            } else {
+                                lappend next [$iterm getNet]
+                            }
                         }
                     }
                 }
