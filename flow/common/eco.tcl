@@ -80,18 +80,19 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# incremental global route
-remove_fillers
-global_route -start_incremental
-
 # buffer chains
 # Setup repair can leave long chains of rebuffer cells on a side path, which are taken out before
-# the round repairs the path again.
+# the round repairs the path again. They go before the incremental global route, since
+# remove_buffers with global routes in the session crashes this OpenROAD.
 set chained [buffer_chains $block]
 puts "rebuffer cells in chains: [llength $chained]"
 if {[llength $chained]} {
     remove_buffers {*}$chained
 }
+
+# incremental global route
+remove_fillers
+global_route -start_incremental
 
 # repair
 repair_design

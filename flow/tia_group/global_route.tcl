@@ -38,15 +38,10 @@ repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
 
 # buffer chains
-# A chain left by the repairs is taken out and its path repaired again.
-set chained [buffer_chains [ord::get_db_block]]
-puts "rebuffer cells in chains: [llength $chained]"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
-    repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
-    repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
-    puts "rebuffer cells in chains after repair: [llength [buffer_chains [ord::get_db_block]]]"
-}
+# Chains are counted here and taken out by the ECO round. With global routes in the session,
+# remove_buffers grew past 40 GB inside the incremental route and crashed after it (signal 11 in
+# GlobalRouter::removeNet).
+puts "rebuffer cells in chains: [llength [buffer_chains [ord::get_db_block]]]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_repair_congestion.rpt
 estimate_parasitics -global_routing
