@@ -61,9 +61,20 @@ module pulse_width_checker
     end
   end
 
+  // The time has the normalizer's reset and enable, so that synthesis keeps
+  // one register for it and for the normalizer's last edge time.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_time <= '0;
+    end else if (advance) begin
+      if (token_kind == TOKEN_EDGE) begin
+        previous_time <= token_time;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (push) begin
-      previous_time <= token_time;
       previous_polarity <= token_polarity;
     end
   end

@@ -47,8 +47,17 @@ module restart_anchor
   logic                  floor_valid;
   logic [TIME_BITS-1:0]  floor_time;
   logic                  pin1_later;
+  logic [1:0][TIME_BITS-1:0]  edge_after;
+  logic [TIME_BITS-1:0]  later_edge_after;
 
   assign pin1_later = !last_edge_valid[0] | (last_edge_valid[1] & time_before(last_edge_time[0], last_edge_time[1]));
+
+  // Each pin's time plus 1 ps is formed beside the compare rather than behind
+  // its select, which fans out to all 40 bits. The select is an AND-OR, since
+  // synthesis shares two adders that feed one mux.
+  assign edge_after[0] = last_edge_time[0] + TIME_BITS'(1);
+  assign edge_after[1] = last_edge_time[1] + TIME_BITS'(1);
+  assign later_edge_after = ({TIME_BITS{pin1_later}} & edge_after[1]) | ({TIME_BITS{!pin1_later}} & edge_after[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,7 +66,7 @@ module restart_anchor
     end else begin
       floor_valid <= (|last_edge_valid) | run_anchored;
       if (|last_edge_valid) begin
-        floor_time <= (pin1_later ? last_edge_time[1] : last_edge_time[0]) + TIME_BITS'(1);
+        floor_time <= later_edge_after;
       end else begin
         floor_time <= restart_anchor;
       end

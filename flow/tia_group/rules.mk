@@ -15,7 +15,7 @@ build/tia_group/stamps/design.key: FORCE
 
 # stages
 tia_group_synth = DESIGN_JSON=$(tia_group_design) $(YOSYS) -c flow/tia_group/synth.tcl
-$(eval $(call stage,tia_group,synth,build/tia_group/synth.v,build/tia_group/stamps/design.key $(tia_group_rtl) flow/tia_group/synth.tcl flow/tia_group/settings.tcl $(SYNTH_COMMON),$(tia_group_synth)))
+$(eval $(call stage,tia_group,synth,build/tia_group/synth.v,build/tia_group/stamps/design.key $(tia_group_rtl) flow/tia_group/synth.tcl flow/tia_group/settings.tcl flow/tia_group/abc_area.script $(SYNTH_COMMON),$(tia_group_synth)))
 $(eval $(call stage,tia_group,floorplan,build/tia_group/floorplan.odb,build/tia_group/synth.v flow/tia_group/floorplan.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/floorplan.tcl))
 $(eval $(call stage,tia_group,scan,build/tia_group/scan.odb,build/tia_group/floorplan.odb flow/tia_group/scan.tcl flow/common/scan_chain.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/scan.tcl))
 $(eval $(call stage,tia_group,pdn,build/tia_group/pdn.odb,build/tia_group/scan.odb flow/tia_group/pdn.tcl $(tia_group_flow),$(OPENROAD) flow/tia_group/pdn.tcl))

@@ -21,6 +21,12 @@ set synth_corner slow
 set synth_abc_period_ps 7272
 set synth_abc_driver sg13g2_buf_4
 set synth_abc_load_ff 6.0
+# The delay script duplicates logic for speed, which in the normalizers' product trees costs about
+# 30,000 um2 and put the outline over its goal. It maps only the input cones of the merge, restart
+# anchor and width check registers, whose paths lead setup without it, and the rest is mapped
+# without the delay bias at the same target.
+set synth_abc_delay_registers {u_merge.* u_restart_anchor.* g_pin*.u_width.*}
+set synth_abc_area_script flow/tia_group/abc_area.script
 
 # floorplan
 set floorplan_utilization 0.54
