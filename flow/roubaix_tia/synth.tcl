@@ -42,10 +42,12 @@ hierarchy -check -top $top
 
 # generic synthesis
 # Each module is mapped on its own and flattened last, so that every cell keeps its module's name
-# for placement and for the path reports. The top's modules meet at registers.
+# for placement and for the path reports. The top's modules meet at registers. Constants and
+# unread ports are carried across the module boundaries (-hieropt) before mapping: the window array
+# ties four of every six mask bits low, and without that the record queue kept 512 registers for them.
 yosys proc
-synth -top $top -run coarse:fine
-synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
+synth -top $top -hieropt -run coarse:fine
+synth -top $top -hieropt -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
 chformal -remove
 delete t:\$print
 
