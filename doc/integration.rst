@@ -12,7 +12,9 @@ plan*.
 The layout figures come from the top laid out at commit 0de2e39, at 8
 threads, on the partition that was laid out from an empty build folder at
 ec621d5. They are read from that layout's reports, from its sign-off run and
-from the project's own checks on it. The layout has the changes after RTL
+from the project's own checks on it. The ``make signoff`` run from an empty
+build at def6947 laid out both levels again and came out with the same
+netlists and the same final DEFs, so its figures are the same. The layout has the changes after RTL
 freeze, which add the anchor queue with numbered restart markers, the
 snapshot of group counts with the ``PERIOD`` trim, ``CHIP_STEP`` with 16
 fraction bits and the chip reset released at the fourth ``core_clk`` edge.
@@ -502,10 +504,10 @@ them at a defined level.
 Known limitations
 -----------------
 
-* No layout with the changes after RTL freeze has signed off. The top laid
-  out at 0de2e39, which gives the figures in these notes, has not, because
-  both levels are larger than their outline goals and a stale pending row
-  was still listed (see the beginning of these notes).
+* No layout with the changes after RTL freeze has signed off. The
+  ``make signoff`` run at def6947, whose layout gives the figures in these
+  notes, left both levels open, because both are larger than their outline
+  goals.
 * A front end that starts a group more than four times within 3,000 core
   cycles overruns the anchor queue. The newest entry then serves two markers,
   so the older run is timed with the later proposal. Its edges stay in order,

@@ -459,8 +459,8 @@ Sizes on the layout
 ~~~~~~~~~~~~~~~~~~~
 
 The sizes above are the plan's, from our first estimate of 16,000 cells a
-level. The layouts built in one clone from an empty folder (the partition
-at ec621d5, the top at 1ef98e2) replace them. Each partition synthesizes to
+level. The layouts of the ``make signoff`` run at def6947, built from an
+empty folder, replace them. Each partition synthesizes to
 41,601 cells, of which 34,204 stand at the start of global placement with
 464,047 um2, and the same formula at 54% gives a core of 1470.24 x
 1005.48 um. The first synthesis already gave 34,736 cells, more than twice
@@ -486,6 +486,30 @@ The specification's limits set outline goals of 1,470,000 um2 for the
 partition and 12,900,000 um2 for the chip from the RTL at freeze. With the
 changes after freeze, the partition is 4.0% over its goal and the chip 3.2%
 over its own, while the utilization stays at the plan's 54%.
+
+Margins on the layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The same run's sign-off and clock tree checks give the margins below at the
+slow corner, against the plan's budgets in the sections that follow. The
+``core_clk`` tree came out shorter than planned, because its trunk reaches
+the partitions' pins in about 2.0 ns against a budget of 4.0. The capture
+setup margin is the one far below its plan, and we have not found its whole
+cause. The smallest margins are on group 0's pins, and ``cap_clk0`` reaches
+its partition's pin about 2.2 ns after its pad, where the other three take
+about 0.5 ns. The margin stays positive at every corner.
+
+=========================================  ======================  ===============================
+Margin, slow corner                        Plan                    Layout
+=========================================  ======================  ===============================
+``core_clk`` insertion, pad to any sink    5.2 to 6.0 ns           3.44 to 3.81 ns (rising edge)
+``core_clk`` skew, chip-wide               0.8 ns at most          0.36 ns
+``cap_clk`` insertion                      under 2 ns              1.17 to 3.88 ns
+capture data setup margin                  about 5 ns              0.71 ns (``cap_data0[1]``)
+result port setup and hold at the FPGA     4.03 and 2.15 ns        3.71 and 1.99 ns
+``spi_miso`` after ``spi_sclk`` falls      27.4 ns of 40           29.1 ns of 40
+chip setup slack, mode ``func``            0 or better             +0.110 ns
+=========================================  ======================  ===============================
 
 Clock trees
 -----------

@@ -173,6 +173,16 @@ figures by group           none                       4 lines
 =========================  =========================  =========
 
 The RTL run (``make check-restart-rtl``) gave the same lines and passed.
+
+The ``make signoff`` run from an empty build at def6947 ran the bench as
+one of its steps, on final netlists identical to those of the top at
+0de2e39, in 504 s. Its 18 summary lines equal those of the run at 0de2e39,
+and it passed::
+
+    RESTART group 0 stops=50 edges=876 dropped=512 lost=0 duplicated=0 misordered=0 worst_restart_cycles=4 unmeasured_restarts=0 worst_time_error_ps=0
+    RESTART group 3 stops=50 edges=784 dropped=416 lost=0 duplicated=0 misordered=0 worst_restart_cycles=4 unmeasured_restarts=1 worst_time_error_ps=0
+    RESTART stops=200 lost=0 duplicated=0 misordered=0 worst_restart_cycles=4 core_cycles=47842
+    RESTART PASS
 Each of the three bad cases (``make check-restart-cases``) failed as it
 must. Dropping the restart marker gave 3,267 errors, 1,962 lost and 148
 misordered. Taking the top's proposal without the floor gave 5 anchor

@@ -68,6 +68,13 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-27  roubaix_tia  ECO, extracted +0.108    n/a       +0.045     0         n/a  first round with estimated wires on the nets it makes, at 0de2e39
 2026-12-27  roubaix_tia  ECO, extracted -0.005    n/a       +0.044     0         n/a  second round, proposal register into merge4
 2026-12-27  roubaix_tia  routed, GDS    +0.110    0.000     +0.059     0         0    3,799,113 um2 with pads (62,794 cells), at 0de2e39, sign-off 26 passed
+2026-12-27  tia_group    routed, ECO    +0.092    0.000     +0.049     0         0    524,026 (39,283 cells), make signoff at def6947, empty build, OPEN on outline
+2026-12-27  roubaix_tia  routed, GDS    +0.110    0.000     +0.059     0         0    3,799,113 um2 with pads (62,794 cells), make signoff at def6947, empty build, same DEF as 0de2e39
+2026-12-27  tia_group    placement      +0.099    0.000     n/a        n/a       n/a  453,183 (33,744 cells), area mapping trial, 4 threads
+2026-12-27  tia_group    global route   -0.692    -0.692    n/a        0         n/a  485,152 (35,699 cells), 47-cell rebuffer chain left to the ECO round
+2026-12-27  tia_group    routed, ECO    +0.097    0.000     +0.050     0         n/a  485,138 (35,677 cells), area mapping trial, outline 1,455,372 um2
+2026-12-27  roubaix_tia  placement      -0.074    n/a       n/a        n/a       n/a  3,616,485 um2 with pads (54,024 cells), -hieropt on the trial partition
+2026-12-27  roubaix_tia  global route   -0.646    -5.957    n/a        0         n/a  59,413 cells, -hieropt, res_phase into res_clk_q, then chip_step at -0.316
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -142,3 +149,9 @@ Records:
 * ``2026-12-27-roubaix_tia-eco-wire-estimates.rst``: the ECO rounds give
   the nets that they make a wire load from their pin span, and the top's
   third round ends at +0.110 ns where it ended at -0.113 ns.
+* ``2026-12-27-make-signoff-empty-build.rst``: ``make signoff`` from an
+  empty build at def6947, which reproduces the layouts of ec621d5 and
+  0de2e39 and leaves only the outline goals open.
+* ``2026-12-27-outline-goals.rst``: the partition's area mapping and the
+  top's ``-hieropt``, which meet both outline goals in trial layouts, and
+  two faults of the flow that the smaller netlist met.
