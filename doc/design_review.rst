@@ -35,11 +35,9 @@ proposed, before their RTL was written.
      - stop and restart netlist simulation, with a 32-cycle stop right after
        a 256-edge burst while the other groups stream at full rate, and
        bench run ``test=restart``
-     - bench run ``test=restart`` passes; stop and restart simulation passes
-       on the final netlists of make signoff at 2c8a795 (200 stops, none
-       lost, duplicated or misordered), and on the RTL after freeze with
-       restarts inside drains (seeds 1 to 6) and on the final netlists of
-       its tops laid out at 1ef98e2 and 0de2e39 (200 stops, none lost,
+     - bench run ``test=restart`` passes; stop and restart simulation with
+       restarts inside drains passes on the RTL (seeds 1 to 6) and on the
+       final netlists of make signoff at def6947 (200 stops, none lost,
        duplicated or misordered, worst restart 4 capture cycles, 47,842 core
        cycles, one restart unmeasured)
    * - R2
@@ -132,7 +130,9 @@ proposed, before their RTL was written.
      - top-level timing of ``res_data`` and ``res_valid`` against
        ``res_clk_fwd`` at slow and fast, with output delays of 6.0 and
        -1.0 ns, and the pads' capacitance report
-     - placed top, ideal clocks: ``res_clk_fwd`` +0.142 ns; sign-off planned
+     - sign-off ``slack`` and ``electrical`` of the top pass in make signoff
+       at def6947; at the FPGA's pins the result port keeps 3.71 ns of setup
+       margin (slow) and 1.97 ns of hold margin (typical) at its worst corner
    * - R8
      - Read as a valid window, "valid 1.0 to 4.5 ns after each edge" would
        leave data stable for only 3.5 ns, which capture on the next edge
@@ -145,9 +145,9 @@ proposed, before their RTL was written.
      - partition and top timing of ``cap_data`` on both edges, setup at
        slow and hold at slow and fast
      - sign-off ``slack`` at slow and fast passes at both levels in make
-       signoff at 2c8a795, and in the partition's sign-off of the new RTL
-       (ec621d5); the top of the new RTL failed ``slack`` only on a
-       ``core_clk`` setup path
+       signoff at def6947; the capture data keep 0.71 ns of setup margin
+       (slow, ``cap_data0[1]``) and 0.84 ns of hold margin (typical,
+       ``cap_data1[2]``) at their worst corner
    * - R9
      - One pin failing its width at 50 M/s fills both banks in about
        12.4 us, while the port sends one record per 16 core cycles. One
@@ -425,9 +425,9 @@ proposed, before their RTL was written.
      - The divider's reset passes the same test mux as the chip reset, so in
        ``shift`` it comes straight from ``rst_n``.
      - scan shift simulation through chain 4
-     - scan shift simulation on the final netlists of the tops laid out at
-       1ef98e2 and 0de2e39 passes: chain 4 (8,910 flops) and the partitions'
-       chains come out whole
+     - scan shift simulation on the final netlists of make signoff at
+       def6947 passes: chain 4 (8,910 flops) and the partitions' chains come
+       out whole
    * - R30
      - With the chip reset released one edge later, chip time and
        ``SNAP_CYCLES`` start one core cycle later than the specification said,

@@ -23,101 +23,119 @@ the top's band, the record banks at the band's east end, and the pad ring
 
 ## Status
 
-The design is **not signed off on its current RTL**. The last `make signoff`
-ran at commit 2c8a795, where both levels gave SIGNOFF PASS (run record
-"make signoff from a clean checkout", 2026-12-26). The RTL has changed since
-for the anchor queue with numbered restart markers (review R15), the period
-trim (R16), the fractional `CHIP_STEP`, the chip reset synchronizer and the
-sequencers' serial anchor, which took the top's own logic from 49,277 cells,
-over its bar of 48,000, to 45,231 (run record "Serial anchor in the group
-sequencers").
+The design is **not signed off**. The latest `make signoff` ran from an
+empty build in a fresh clone of commit def6947, with no stage kept, at the
+Makefile's 8 threads (run record "make signoff from an empty build at
+def6947"). The partition gave SIGNOFF OPEN, with every sign-off check
+passed except the outline goal, which `signoff/pending` lists. The top's
+sign-off had not ended at this writing.
 
-The newest layout of this RTL is the top at 0de2e39, at 8 threads, on the
-partition laid out from an empty build folder at ec621d5. The partition's
-stages were copied in from that build, so this is not yet a `make signoff`
-from an empty build. Against the top at 1ef98e2 it adds two flow fixes. TopMetal2
-fingers join the south side of the VSS ring to the grid across VDD's edge
-strap (run record "VSS fingers across the south edge strap"), and the ECO
-rounds give the nets that they make a wire load from their pin span (run
-record "ECO rounds with estimated wires on the nets they make").
+- The partition passed 28 checks (setup +0.115 ns, hold +0.049 ns) and left
+  its outline open at 1,528,422 um2 against the goal of 1,470,000.
+- The top had passed 26 checks, among them slack (setup +0.110 ns, hold
+  +0.059 ns), clocks, electrical, LVS, antenna, IR drop and mutants, with
+  DRC still running. Its outline is 13,318,352 um2 against the goal of
+  12,900,000.
+- The project's own checks passed: flat timing in both modes at both
+  corners, clock insertion and skew, channels and floorplan, TopMetal2
+  spacing, scan shift through all five chains, the four-state reset
+  simulation, and the stop and restart simulation on the final netlists.
+  The unit benches' bad cases and `make handoff` run after the top's
+  sign-off.
+- Both levels came out the same as the layouts built before (the partition
+  at ec621d5 and the top at 0de2e39), with the same synthesis netlists and
+  final DEFs. The top's figures in `runs/signoff.csv` are those of this
+  layout, and the partition's are now those of the trial layout of the area
+  mapping below.
 
-- The partition's sign-off passed 27 checks and failed only its outline
-  goal, which `signoff/pending` lists. Its figures are recorded in
-  `runs/signoff.csv`.
-- The top's sign-off on that layout (`signoff run --record`) passed 26
-  checks, among them slack (setup +0.110 ns, hold +0.059 ns), clocks,
-  electrical, DRC, LVS, antenna, routing and mutants, and left the chip's
-  outline goal open. It failed on two items, neither a fault of the layout.
-  The ir check flagged the VSS drop's pending row, which nothing fails under
-  any more (VDD 0.96%, VSS 0.79%), and the row is now removed. The levels
-  check read the partition's report from its empty-folder build, which says
-  FAIL, since that run predates the pending row of the partition's outline
-  goal. The top's figures are recorded in `runs/signoff.csv`.
-- On that top every one of the project's own checks passed: flat timing in
-  both modes at both corners (func slow +0.110 ns, hold +0.047 ns at fast),
-  clock insertion and skew, channels and floorplan, TopMetal2 spacing, scan
-  shift through all five chains, the four-state reset simulation, and the
-  stop and restart simulation on the final netlists (200 stops, none lost,
-  duplicated or misordered, worst restart 4 capture cycles, 47,842 core
-  cycles). `make handoff` built every view and its read-back passed.
-- The functional checks pass on the current RTL: the bench (19 of 19),
-  coverage and mutants at both levels, the unit benches with all 26 bad
-  cases, the module proofs, and the stop and restart simulation at RTL
-  level. The Murphi models were not rerun after the serial anchor, which
-  they do not model.
+Both outline goals are met in trial layouts of the commits after def6947
+(run record "Outline goals: area mapping in the partition and -hieropt in
+the top"). The partition maps only its merge, restart anchor and width
+checker cones with the delay script and the rest for area, which takes its
+outline to 1,455,372 um2 with sign-off slack of +0.116 ns setup and
++0.050 ns hold on the trial layout. The top's synthesis carries constants
+across module boundaries, and its die comes to 12,822,296 um2 on that
+partition, at -0.074 ns of setup after placement and -0.646 ns at global
+route with no overflow. The same commits fix two
+faults of the flow that the smaller netlist met (a reset tree root behind a
+placement buffer, and `remove_buffers` with global routes in the session).
+No `make signoff` has run on them yet.
 
-| Target | Specification | Signed off at 2c8a795 (old RTL) | New RTL, top at 0de2e39 | Run |
-|---|---|---|---|---|
-| partition setup slack, slow, func | 0 or better | +0.143 ns | +0.115 ns | sign-off `slack` |
-| partition hold slack, fast | 0 or better | +0.066 ns | +0.049 ns | sign-off `slack` |
-| chip setup slack, slow, func | 0 or better | +0.056 ns (flat) | +0.110 ns (flat and sign-off) | sign-off `slack`, `make check-flat-timing` |
-| chip hold slack, both modes | 0 or better | +0.057 ns at fast, func and shift | +0.047 ns at fast, func and shift (flat) | `make check-flat-timing` |
-| recovery and removal, every asynchronous reset, both modes | met | chip recovery +0.056 ns, removal +0.320 ns at fast; partition +0.609 and +0.184 ns | partition +0.675 and +0.148 ns; chip within sign-off `slack`, which passes | sign-off `slack` |
-| 18 SRAMs placed | 8 FIFOs, 8 rings, 2 banks | 18, macro checks pass | 18, macro checks pass | sign-off `macros` |
-| core_clk pad to partition pin | 4.0 ns budget | 1.94 ns | 2.03 ns | `make check-clock-tree` |
-| core_clk inside the partition | 2.0 ns budget | 1.72 ns | 1.78 ns | `make check-clock-tree` |
-| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.34 to 4.38 ns, spread 0.32 ns (rising) and 0.38 ns (falling) | 3.44 to 3.81 ns rising, 4.17 to 4.55 ns falling, spread 0.36 and 0.38 ns | `make check-clock-tree` |
-| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.34 ns, spread at most 0.15 ns | 1.17 to 3.88 ns (group 0's clock the latest), spread at most 0.15 ns | `make check-clock-tree` |
-| starting utilization of the partition | 54% | 53.9% | 54.0%, 55.7% after global placement | `make tia_group-utilization` |
-| partition outline (goal) | 1,470,000 um2 at most | 1,449,732 um2 | 1,528,422 um2 | sign-off `goals` |
-| chip outline (goal) | 12,900,000 um2 at most | 12,724,588 um2 | 13,318,352 um2 | sign-off `goals` |
-| channel between partitions | 40 um at most | 30.0 um in both rows | passes | `make roubaix_tia-channels` |
-| static IR drop, chip | 1.5% per level | 0.83% VDD, 1.44% VSS | 0.96% VDD, 0.79% VSS | sign-off `ir` |
-| static IR drop, partition | 1.5% per level | 0.089% VDD, 0.099% VSS | 0.085% VDD, 0.083% VSS | sign-off `ir` |
-| partition cells | about 16,000 | 37,499 at synthesis | 41,601 | synthesis |
-| top's own logic cells | about 16,000 (48,000 at most) | 45,186 | 45,231 | synthesis |
-| edges released per 1000 core cycles, all groups backlogged | 1000 | 1000 | 1000 | bench run `test=workload` |
-| group drift with a capture clock 0.5% off, trimmed | lag within 1 us | not built | lag at most 257 ns | bench run `test=align` |
-| bench runs passing | 12 of 12 | 12 of 12 | 12 of 12 | `signoff run --only design,bench` |
-| mutants caught | 85% at each level | partition 27 of 30, top 28 of 30 | partition 3 left, top 2 left (see `signoff/pending`) | `signoff run --only mutants` |
-| coverage | 90% of lines and branches | partition 97.2% and 96.8%; top 98.3% and 97.7% | passes at both levels | `signoff run --only coverage` |
-| stop and restart simulation | none lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | final netlists: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 42,993 cycles | final netlists, restarts inside drains: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 47,842 cycles | `make check-restart` |
-| four-state reset simulation | no control output unknown after reset | 44 outputs over 400 cycles, none unknown | 52 outputs over 400 cycles, none unknown | `make check-four-state` |
-| scan shift through every chain | every bit intact | five chains (2,665 x 4 and 7,773 flops) come out whole | five chains (3,022 x 4 and 8,910 flops) come out whole | `make check-scan-shift` |
-| flat timing across the hierarchy | 0 or better, both modes, slow and fast | all four pass, func slow +0.056 ns | all four pass, func slow +0.110 ns | `make check-flat-timing` |
-| TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | 0 violations | `make check-tm2-spacing` |
-| DRC, LVS, antenna | clean | clean at both levels | clean at both levels (the top on the layout at 0de2e39) | sign-off |
+## Release
+
+Release 1.0 is not made. The release bars allow no open item, and
+`signoff run --release` on the partition of the `make signoff` run at
+def6947 failed on the outline goal alone (28 checks passed). A release run
+takes every check, and the top's has not been made. Release 1.0 waits for a
+`make signoff` on the commits that meet the goals.
+
+The hand-off that `make handoff` builds into `build/handoff/` from the
+final layouts:
+
+| File | Contents |
+|---|---|
+| `roubaix_tia.gds` | the chip with seal ring and fill |
+| `roubaix_tia.lef`, `tia_group.lef` | abstracts of the chip and the partition |
+| `roubaix_tia_*.lib`, `tia_group_*.lib` | timing models at the slow, typical and fast corners |
+| `roubaix_tia.v`, `tia_group.v` | final netlists |
+| `roubaix_tia_*.spef`, `tia_group_*.spef` | extracted parasitics at each corner |
+| `*.func.sdc`, `*.shift.sdc` | stand-alone constraints of each mode |
+| `pin_list.rst` | every pad with its side, position, direction, type, clock and budget |
+| `stop_restart.log` | the stop and restart simulation on the final netlists |
+| `manifest.txt` | every file with its checksum, the commit and the run |
+
+| Target | Specification | make signoff at def6947 | Run |
+|---|---|---|---|
+| partition setup slack, slow, func | 0 or better | +0.115 ns | sign-off `slack` |
+| partition hold slack, fast | 0 or better | +0.049 ns | sign-off `slack` |
+| chip setup slack, slow, func | 0 or better | +0.110 ns (sign-off and flat) | sign-off `slack`, `make check-flat-timing` |
+| chip hold slack, both modes | 0 or better | +0.059 ns (sign-off), +0.047 ns at fast (flat) | sign-off `slack`, `make check-flat-timing` |
+| recovery and removal, every asynchronous reset, both modes | met | mode func: partition +0.675 ns recovery (slow) and +0.148 ns removal (fast), chip +1.295 and +0.404 ns; mode shift holds the resets off and has no such arc | sign-off `slack` |
+| 18 SRAMs placed | 8 FIFOs, 8 rings, 2 banks | 18, macro checks pass | sign-off `macros` |
+| core_clk pad to partition pin | 4.0 ns budget | 2.03 ns | `make check-clock-tree` |
+| core_clk inside the partition | 2.0 ns budget | 1.78 ns | `make check-clock-tree` |
+| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.44 to 3.81 ns rising, 4.17 to 4.55 ns falling, spread 0.36 and 0.38 ns | `make check-clock-tree` |
+| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.88 ns (group 0's clock the latest), spread at most 0.15 ns | `make check-clock-tree` |
+| starting utilization of the partition | 54% | 54.0%, 55.7% after global placement | `make tia_group-utilization` |
+| partition outline (goal) | 1,470,000 um2 at most | 1,528,422 um2 (1,455,372 in the trial after) | sign-off `goals` |
+| chip outline (goal) | 12,900,000 um2 at most | 13,318,352 um2 (12,822,296 in the trial after) | sign-off `goals` |
+| channel between partitions | 40 um at most | passes | `make roubaix_tia-channels` |
+| static IR drop, chip | 1.5% per level | 0.96% VDD, 0.79% VSS | sign-off `ir` |
+| static IR drop, partition | 1.5% per level | 0.085% VDD, 0.083% VSS | sign-off `ir` |
+| partition cells | about 16,000 | 41,601 at synthesis | synthesis |
+| top's own logic cells | about 16,000 (48,000 at most) | 45,231 at synthesis | synthesis |
+| edges released per 1000 core cycles, all groups backlogged | 1000 | 1000 | bench run `test=workload` |
+| group drift with a capture clock 0.5% off, trimmed | lag within 1 us | lag at most 257 ns | bench run `test=align` |
+| bench runs passing | every run | partition 16 of 16, top 19 of 19 | sign-off `bench` |
+| mutants caught | 85% at each level | partition 27 of 30 (control draw 20 of 20), top 29 of 30 (control draw 19 of 20); survivors in `signoff/pending` | sign-off `mutants` |
+| coverage | 90% of lines and branches | partition 98.4% and 97.3%, top 98.8% and 97.9% | sign-off `coverage` |
+| stop and restart simulation | none lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | final netlists, restarts inside drains: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 47,842 cycles (run record "Stop and restart on the final netlists") | `make check-restart` |
+| four-state reset simulation | no control output unknown after reset | 52 outputs over 400 cycles, none unknown | `make check-four-state` |
+| scan shift through every chain | every bit intact | five chains (3,022 x 4 and 8,910 flops) come out whole | `make check-scan-shift` |
+| flat timing across the hierarchy | 0 or better, both modes, slow and fast | all four pass, func slow +0.110 ns | `make check-flat-timing` |
+| TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | `make check-tm2-spacing` |
+| DRC, LVS, antenna | clean | clean at both levels | sign-off |
 
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
-- The closure on the new RTL: `make signoff` from an empty build in a
-  fresh clone, on the commit that records the top's figures. The top's
-  worst path still runs from a sequencer's proposal register over 0.4 pF of
-  wire into `merge4` (-0.005 ns after the second ECO round, +0.110 ns after
-  the third), and wants an RTL fix that starts the merge's comparisons from
-  a register of its own.
-- Both outlines are over their goals with the new RTL: the partition by
-  4.0% and the chip by 3.2%.
-- Mutants that survive the bench: two need 2^21 to 2^36 capture cycles of one
-  group (unit benches catch their equivalents), and for two others module
-  proofs (`make proofs`) show that they change nothing that the chip shows.
-- The size bar for the top, 48,000 cells (1.5 times a plan of 32,000),
-  is looser than the requirements' estimate of 16,000 for the top's own
+- Both outlines are over their goals at def6947, by 4.0% and 3.2%. The
+  commits after it meet them in trial layouts and wait for `make signoff`.
+  The partition's synthesis figure in `runs/signoff.csv` moves with them
+  and must be recorded again from their layout.
+- The top's worst path runs from a sequencer's proposal register over
+  0.14 pF of wire into `merge4` (-0.005 ns after the second ECO round,
+  +0.110 ns after the third). A register of the bound ahead of the merge's
+  compares would remove it, and is not made.
+- Mutants that survive the bench: two need 2^21 to 2^36 capture cycles of
+  one group (unit benches catch their equivalents), and for two others
+  module proofs (`make proofs`) show that they change nothing that the chip
+  shows.
+- The size bar for the top, 48,000 cells (1.5 times a plan of 32,000), is
+  looser than the requirements' estimate of 16,000 for the top's own
   logic. The top is at 45,231 cells, about 2.8 times the estimate.
-- The hand-off (`make handoff`) and its read-back ran on the top at
-  0de2e39, not yet from a `make signoff` run, and release 1.0 has not been
-  made.
+- Group 0's capture setup margin is 0.71 ns at the slow corner, against
+  about 5 ns in the plan, and its whole cause is not known.
 
 ## Tools
 
