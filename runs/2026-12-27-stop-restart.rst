@@ -174,6 +174,12 @@ figures by group           none                       4 lines
 
 The RTL run (``make check-restart-rtl``) gave the same lines and passed.
 
+Each of the three bad cases (``make check-restart-cases``) failed as it
+must. Dropping the restart marker gave 3,267 errors, 1,962 lost and 148
+misordered. Taking the top's proposal without the floor gave 5 anchor
+errors and 14 misordered. Writing each start's proposal into the newest
+queued entry gave 4 anchor errors.
+
 The ``make signoff`` run from an empty build at def6947 ran the bench as
 one of its steps, on final netlists identical to those of the top at
 0de2e39, in 504 s. Its 18 summary lines equal those of the run at 0de2e39,
@@ -183,20 +189,15 @@ and it passed::
     RESTART group 3 stops=50 edges=784 dropped=416 lost=0 duplicated=0 misordered=0 worst_restart_cycles=4 unmeasured_restarts=1 worst_time_error_ps=0
     RESTART stops=200 lost=0 duplicated=0 misordered=0 worst_restart_cycles=4 core_cycles=47842
     RESTART PASS
-Each of the three bad cases (``make check-restart-cases``) failed as it
-must. Dropping the restart marker gave 3,267 errors, 1,962 lost and 148
-misordered. Taking the top's proposal without the floor gave 5 anchor
-errors and 14 misordered. Writing each start's proposal into the newest
-queued entry gave 4 anchor errors.
 
 Not run or unchecked
 --------------------
 
 Only seed 1 ran, on the netlists and on the RTL. The simulation has no
 delays, so the reset trees' single register stage and the crossings are
-left to the recovery and timing checks of sign-off. The top at 1ef98e2 fails
-setup by 0.113 ns, and the changes since then have not been laid out. The
-edges dropped in the all-pin burst and the last restart of group 3 are
-checked only by count. Apart from the two bursts, the groups stream sparse
+left to the recovery and timing checks of sign-off. The top at 1ef98e2
+failed setup by 0.113 ns, and the top at 0de2e39, which the make signoff
+at def6947 reproduced, passes it with +0.110 ns. The edges dropped in the
+all-pin burst and the last restart of group 3 are checked only by count. Apart from the two bursts, the groups stream sparse
 edges during another group's stop, and full-rate streaming across a stop
-happens only once, at the end. ``make signoff`` did not run.
+happens only once, at the end.
