@@ -43,8 +43,8 @@ and -hieropt in the top").
 Own checks
 ----------
 
-Every one of the project's own checks passed on the final layout, with the
-same figures as on the top at 0de2e39. Flat timing::
+The project's ten checks on the layouts passed, with the same figures as
+on the top at 0de2e39. Flat timing::
 
     level       mode  corner    setup       tns misses      hold       tns misses  verdict
     roubaix_tia func  fast      1.801     0.000      0     0.047     0.000      0  PASS
@@ -57,4 +57,5 @@ and the stop and restart simulation gave 200 stops with none lost,
 duplicated or misordered, every measured restart within 4 capture cycles,
 in 47,842 core cycles (run record "Stop and restart on the final netlists").
 
-The top's sign-off had not ended at this writing.
+The top's sign-off, and the unit benches' bad cases and the hand-off that
+follow it, had not ended at this writing.
