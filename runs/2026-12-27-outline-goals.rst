@@ -87,6 +87,11 @@ on a chain of rebuffer cells behind a sequencer. RTL changes that would take the
 down to 858,574 um2 were tried and not taken, since the goal is met without
 them and their timing is not known.
 
+A layout of the partition at 8 threads from an empty folder, at 8b742ba,
+came out the same as the 4-thread trial, with the same synthesis netlist and
+the same ``final.def``. The partition's figures recorded from the trial are
+therefore those that the next ``make signoff`` will compare against.
+
 Not run
 -------
 
