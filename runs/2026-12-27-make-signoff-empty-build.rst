@@ -57,5 +57,80 @@ and the stop and restart simulation gave 200 stops with none lost,
 duplicated or misordered, every measured restart within 4 capture cycles,
 in 47,842 core cycles (run record "Stop and restart on the final netlists").
 
-The top's sign-off, and the unit benches' bad cases and the hand-off that
-follow it, had not ended at this writing.
+Top sign-off
+------------
+
+The top's sign-off passed 28 checks, with the same figures as recorded from
+the top at 0de2e39, and left two open. The outline goal is listed in
+``signoff/pending``, and the levels check reads the partition's verdict,
+which is OPEN for the same reason::
+
+    drc   deck ran 863 KLayout rules, density; markers in build/roubaix_tia/signoff/drc
+    ir    drop/VDD 0.95883 % (at most 1.5), 11.5 mV at u_group1 (2652.44, 2646)
+    ir    drop/VSS 0.78725 % (at most 1.5), 9.45 mV at max_length19706 (1894.32, 1773.21)
+    levels  tia_group build/tia_group/signoff/report.json says OPEN
+    goals   die_area_um2 1.3318e+07 (at most 1.29e+07)
+    record  setup_slack_ns 0.1102, recorded as 0.1102 (within 0.145)
+    SIGNOFF OPEN roubaix_tia (not signed off): 28 passed; open: levels, goals; not applicable: lock, frozen, rebuilt, faults
+
+The lock check is not applicable in a clone, which has no copy of the
+specification's locked limits beside it. Its DRC took 5,257 s of the run.
+
+Steps and release
+-----------------
+
+All 17 steps passed::
+
+    --- roubaix_tia_signoff: pass (5265 s)
+    --- unit_bad: pass (762 s)
+    --- handoff: pass (9 s)
+    --- handoff_check: pass (176 s)
+    17 of 17 steps passed
+
+=======================  ==========  ========
+Step                     Verdict     Time (s)
+=======================  ==========  ========
+tia_group_layout         pass        2586
+tia_group_signoff        pass        3003
+roubaix_tia_layout       pass        14490
+tia_group_utilization    pass        2
+tia_group_floorplan      pass        3
+roubaix_tia_channels     pass        3
+roubaix_tia_floorplan    pass        8
+flat_timing              pass        296
+clock_tree               pass        77
+tm2_spacing              pass        5
+scan_shift               pass        166
+four_state               pass        46
+stop_restart             pass        504
+roubaix_tia_signoff      pass        5265
+unit_bad                 pass        762
+handoff                  pass        9
+handoff_check            pass        176
+=======================  ==========  ========
+
+The hand-off's read-back read 258 items and missed none, and the pin list
+that ``make handoff`` wrote is the same as the committed copy.
+
+``signoff run --release`` on the partition's layout, beside the run, failed
+on the outline goal alone, as a release allows no open item::
+
+    FAIL  goals        0 of 1 items passed, 0 s
+    SIGNOFF FAIL tia_group (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, rebuilt, levels, faults
+
+=========================  ====================  ====================
+Figure                     ec621d5 and 0de2e39   make signoff, def6947
+=========================  ====================  ====================
+partition setup, hold      +0.115, +0.049 ns     +0.115, +0.049 ns
+chip setup, hold           +0.110, +0.059 ns     +0.110, +0.059 ns
+IR drop VDD / VSS          0.96% / 0.79%         0.96% / 0.79%
+chip outline               13,318,352 um2        13,318,352 um2
+top verdict                FAIL (ir, levels)     OPEN (levels, goals)
+partition verdict          FAIL (goals)          OPEN (goals)
+=========================  ====================  ====================
+
+Not run: the top's release run, since a release run takes every check and
+the top's takes about 1.5 h, which did not fit after the sign-off in this
+session. The release bars were read only from the partition's run. The
+lock check was not applicable in the clone, and it passes in the
+repository's own checkout (CI).

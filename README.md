@@ -26,22 +26,23 @@ the top's band, the record banks at the band's east end, and the pad ring
 The design is **not signed off**. The latest `make signoff` ran from an
 empty build in a fresh clone of commit def6947, with no stage kept, at the
 Makefile's 8 threads (run record "make signoff from an empty build at
-def6947"). The partition gave SIGNOFF OPEN, with every sign-off check
-passed except the outline goal, which `signoff/pending` lists. The top's
-sign-off had not ended at this writing.
+def6947"). All 17 of its steps passed, and both levels gave SIGNOFF OPEN.
+Every sign-off check passed except the outline goals, which
+`signoff/pending` lists, and the top's levels check, which reads the
+partition's OPEN verdict.
 
 - The partition passed 28 checks (setup +0.115 ns, hold +0.049 ns) and left
   its outline open at 1,528,422 um2 against the goal of 1,470,000.
-- The top had passed 26 checks, among them slack (setup +0.110 ns, hold
-  +0.059 ns), clocks, electrical, LVS, antenna, IR drop and mutants, with
-  DRC still running. Its outline is 13,318,352 um2 against the goal of
-  12,900,000.
+- The top passed 28 checks, among them slack (setup +0.110 ns, hold
+  +0.059 ns), clocks, electrical, DRC, LVS, antenna, IR drop (VDD 0.96%,
+  VSS 0.79%), mutants and record, and left its outline open at 13,318,352
+  um2 against the goal of 12,900,000.
 - The project's own checks passed: flat timing in both modes at both
   corners, clock insertion and skew, channels and floorplan, TopMetal2
   spacing, scan shift through all five chains, the four-state reset
-  simulation, and the stop and restart simulation on the final netlists.
-  The unit benches' bad cases and `make handoff` run after the top's
-  sign-off.
+  simulation, the stop and restart simulation on the final netlists, every
+  bad case of the unit benches, and `make handoff` with its read-back (258
+  items read, none missed). The pin list it wrote equals the committed copy.
 - Both levels came out the same as the layouts built before (the partition
   at ec621d5 and the top at 0de2e39), with the same synthesis netlists and
   final DEFs. The top's figures in `runs/signoff.csv` are those of this
@@ -66,7 +67,7 @@ No `make signoff` has run on them yet.
 Release 1.0 is not made. The release bars allow no open item, and
 `signoff run --release` on the partition of the `make signoff` run at
 def6947 failed on the outline goal alone (28 checks passed). A release run
-takes every check, and the top's has not been made. Release 1.0 waits for a
+takes every check, and the top's (about 1.5 h) has not been made. Release 1.0 waits for a
 `make signoff` on the commits that meet the goals.
 
 The hand-off that `make handoff` builds into `build/handoff/` from the
