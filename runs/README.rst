@@ -69,7 +69,7 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-27  roubaix_tia  ECO, extracted -0.005    n/a       +0.044     0         n/a  second round, proposal register into merge4
 2026-12-27  roubaix_tia  routed, GDS    +0.110    0.000     +0.059     0         0    3,799,113 um2 with pads (62,794 cells), at 0de2e39, sign-off 26 passed
 2026-12-27  tia_group    routed, ECO    +0.092    0.000     +0.049     0         0    524,026 (39,283 cells), make signoff at def6947, empty build, OPEN on outline
-2026-12-27  roubaix_tia  routed, GDS    +0.110    0.000     +0.059     0         0    3,799,113 um2 with pads (62,794 cells), make signoff at def6947, empty build, same DEF as 0de2e39
+2026-12-27  roubaix_tia  routed, GDS    +0.110    0.000     +0.059     0         0    3,799,113 um2 with pads (62,794 cells), make signoff at def6947, empty build, same DEF as 0de2e39, OPEN on outline
 2026-12-27  tia_group    placement      +0.099    0.000     n/a        n/a       n/a  453,183 (33,744 cells), area mapping trial, 4 threads
 2026-12-27  tia_group    global route   -0.692    -0.692    n/a        0         n/a  485,152 (35,699 cells), 47-cell rebuffer chain left to the ECO round
 2026-12-27  tia_group    routed, ECO    +0.097    0.000     +0.050     0         n/a  485,138 (35,677 cells), area mapping trial, outline 1,455,372 um2
