@@ -494,10 +494,15 @@ The same run's sign-off and clock tree checks give the margins below at the
 slow corner, against the plan's budgets in the sections that follow. The
 ``core_clk`` tree came out shorter than planned, because its trunk reaches
 the partitions' pins in about 2.0 ns against a budget of 4.0. The capture
-setup margin is the one far below its plan, and we have not found its whole
-cause. The smallest margins are on group 0's pins, and ``cap_clk0`` reaches
-its partition's pin about 2.2 ns after its pad, where the other three take
-about 0.5 ns. The margin stays positive at every corner.
+setup margin is the one far below its plan. The smallest margins are on
+group 0's pins, and ``cap_clk0`` reaches its partition's pin about 2.2 ns
+after its pad, where the other three take about 0.5 ns. Its clock mux was
+put in the band under the partition rather than beside the pin, because the
+floorplan's row search measures from the partition's box and the rows on
+both sides of it are equally near (run record "Group 0's capture clock
+detour"). Hold repair then delays every ``cap_data0`` path by the extra
+insertion. Measuring from the pin fixes it and is not made on this layout.
+The margin stays positive at every corner.
 
 =========================================  ======================  ===============================
 Margin, slow corner                        Plan                    Layout

@@ -155,3 +155,6 @@ Records:
 * ``2026-12-27-outline-goals.rst``: the partition's area mapping and the
   top's ``-hieropt``, which meet both outline goals in trial layouts, and
   two faults of the flow that the smaller netlist met.
+* ``2026-12-27-capture-clock-detour.rst``: why group 0's capture data
+  keep less setup margin than the other groups (its clock mux lands under
+  the partition on a tie in the floorplan's row search).
