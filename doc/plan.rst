@@ -502,7 +502,10 @@ floorplan's row search measures from the partition's box and the rows on
 both sides of it are equally near (run record "Group 0's capture clock
 detour"). Hold repair then delays every ``cap_data0`` path by the extra
 insertion. Measuring from the pin fixes it and is not made on this layout.
-The margin stays positive at every corner.
+On every group the partition's hold repair adds about 2.1 ns of delay at
+the slow corner, against its budget's earliest data change of 0.0 ns at the
+pin, and that takes most of the rest of the plan's margin. The margin stays
+positive at every corner.
 
 =========================================  ======================  ===============================
 Margin, slow corner                        Plan                    Layout

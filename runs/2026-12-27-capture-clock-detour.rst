@@ -56,9 +56,28 @@ pin's side. That moves the top's floorplan and with it every later stage,
 so it is not made on the layout that is being signed off, and group 0's
 margin stays at about 0.8 ns there.
 
+Delay cells inside the partition
+--------------------------------
+
+The three delay cells on the paths of groups 1 to 3 sit inside the
+partition (``u_group1/hold13709``, ``hold13100`` and ``hold13101``). The
+partition's hold repair puts them there against its own constraints, in
+which the data may change as early as 0.0 ns after the clock at its pin.
+They cost 2.115 ns at the slow corner, which is most of the gap between
+about 2.5 ns and the plan's 5 ns. At the top the same path keeps 1.078 ns
+of hold slack at the fast corner in mode ``func``, and group 0's path,
+with its six more cells at the top, keeps 1.555 ns. Mode ``shift`` times
+no path from ``cap_data``. We read these from a flat session of the def6947
+layout at the fast corner (the flat timing check's own loading), with
+``report_checks -path_delay min -from`` each pin::
+
+    -0.113   10.840   library hold time
+              1.078   slack (MET)
+
 Not checked
 -----------
 
 No floorplan or layout with the fix has been made, so the margin that it
-gives is not measured. The remaining gap between about 2.5 ns on groups 1
-to 3 and the plan's 5 ns was not traced.
+gives is not measured. We did not trace which stage of the top added group
+0's six cells, nor whether the partition's budget of 0.0 ns could be
+narrowed.
