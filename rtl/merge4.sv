@@ -219,15 +219,14 @@ module merge4
       assign move_keep = time_not_after(move_time[g], stay_time[h]);
       assign keep_move = time_not_after(stay_time[g], move_time[h]);
 
+      // The choice is an AND-OR of the three compares rather than a mux. With a
+      // mux, synthesis shares one comparator between two of them behind a select
+      // on release_now, which puts the loop's release ahead of a 40-bit compare.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           ordered <= 1'b0;
-        end else if (release_now[g]) begin
-          ordered <= move_keep;
-        end else if (release_now[h]) begin
-          ordered <= keep_move;
         end else begin
-          ordered <= keep_keep;
+          ordered <= (release_now[g] & move_keep) | (!release_now[g] & release_now[h] & keep_move) | (!release_now[g] & !release_now[h] & keep_keep);
         end
       end
 
@@ -258,13 +257,12 @@ module merge4
           assign move_clear = time_not_after(move_time[g], wm_bound[h]);
         end
 
+        // an AND-OR for the same reason as the head order
         always_ff @(posedge clk or negedge rst_n) begin
           if (!rst_n) begin
             clear <= 1'b0;
-          end else if (release_now[g]) begin
-            clear <= move_clear;
           end else begin
-            clear <= stay_clear;
+            clear <= (release_now[g] & move_clear) | (!release_now[g] & stay_clear);
           end
         end
 
