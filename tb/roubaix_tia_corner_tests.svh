@@ -166,3 +166,44 @@
     read_anchor(g);
     checkpoint($sformatf("restart with pin 1's waiting edges showing marker number %0d", number % 8), NO_DROPS, 80.0);
   endtask
+
+  // Group g restarts twice inside its drain with its times below zero, where bit 37 of every
+  // time is set, and up to 2 us ahead of group 0 and of chip time, so that its last edges wait
+  // above the proposal and the partition's floor sets the anchor. Pin 1's burst ends last in
+  // the first run and pin 0's in the second.
+  task automatic floor_below_zero(int g);
+    longint c;
+    int epoch;
+    time_ps_t proposal;
+    time_ps_t anchor;
+
+    stop_clock(g);
+    wait_stopped(g);
+    wait_ns(1000.0);
+    spi_write(offset_address(g), -32'sd298_000_000);
+    start_clock(g);
+    read_anchor(g);
+    spi_write(offset_address(g), -32'sd300_000_000);
+    for (int last = 1; last >= 0; last--) begin
+      c = next_cycle(g, 4);
+      void'(put_burst(g, 0, c + (last == 1 ? 9 : 10), 20));
+      void'(put_burst(g, 1, c + (last == 0 ? 5 : 6), 24));
+      stop_clock_after(g, c + 33);
+      wait_stopped(g);
+      wait_ns(32.0 * core_period_ns + 0.01);
+      start_clock(g);
+      epoch = model.current_epoch(g);
+      void'(put_burst(g, 0, first_allowed[g], 3));
+      void'(put_burst(g, 1, first_allowed[g], 3));
+      read_anchor(g);
+      checkpoint($sformatf("restart below zero inside the drain, pin %0d last", last), NO_DROPS, 80.0);
+
+      proposal = model.epochs[g][epoch].proposal;
+      anchor = model.epochs[g][epoch].anchor;
+      $display("group %0d restart below zero, pin %0d last: anchor %010h, %0d ps above the proposal", g, last, anchor,
+               anchor - proposal);
+      if (!model.epochs[g][epoch].anchor_known || !earlier(proposal, anchor) || !anchor[37])
+        stimulus_error($sformatf("group %0d restart below zero: anchor %010h is not a floor above the proposal %010h with bit 37 set",
+                                 g, anchor, proposal));
+    end
+  endtask

@@ -1150,6 +1150,7 @@
     check(REG_ID);
 
     starts_below_zero();
+    floor_below_zero(3);
     base_across_group_reset(2);
   endtask
 
