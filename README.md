@@ -24,51 +24,32 @@ the top's band, the record banks at the band's east end, and the pad ring
 ## Status
 
 The design is **not signed off**. The latest `make signoff` ran from an
-empty build in a fresh clone of commit def6947, with no stage kept, at the
-Makefile's 8 threads (run record "make signoff from an empty build at
-def6947"). All 17 of its steps passed, and both levels gave SIGNOFF OPEN.
-Every sign-off check passed except the outline goals, which
-`signoff/pending` lists, and the top's levels check, which reads the
-partition's OPEN verdict.
+empty build in a fresh clone of commit cf1ed8e at the Makefile's 8 threads,
+with no stage kept. Its partition signed off (SIGNOFF PASS, 29 checks,
+setup +0.116 ns, hold +0.050 ns, outline 1,455,372 um2 against the goal of
+1,470,000). We stopped it in the top's first ECO round, because a trial
+layout of the same top, about an hour ahead, had shown the ECO rounds stuck
+at -0.086 ns on paths from the sequencers' `hold` registers into `merge4`.
+Synthesis had shared one comparator between two of each pair's compares
+behind a select on the release, and commit 31034bb writes those selections
+as an AND-OR instead (run record "Comparator sharing in merge4"). A trial
+layout of the top at that commit passed its second ECO round at +0.137 ns
+of setup and +0.058 ns of hold. Commit 931f009 adds the bench case that
+catches the partition's new surviving mutant.
 
-- The partition passed 28 checks (setup +0.115 ns, hold +0.049 ns) and left
-  its outline open at 1,528,422 um2 against the goal of 1,470,000.
-- The top passed 28 checks, among them slack (setup +0.110 ns, hold
-  +0.059 ns), clocks, electrical, DRC, LVS, antenna, IR drop (VDD 0.96%,
-  VSS 0.79%), mutants and record, and left its outline open at 13,318,352
-  um2 against the goal of 12,900,000.
-- The project's own checks passed: flat timing in both modes at both
-  corners, clock insertion and skew, channels and floorplan, TopMetal2
-  spacing, scan shift through all five chains, the four-state reset
-  simulation, the stop and restart simulation on the final netlists, every
-  bad case of the unit benches, and `make handoff` with its read-back (258
-  items read, none missed). The pin list it wrote equals the committed copy.
-- Both levels came out the same as the layouts built before (the partition
-  at ec621d5 and the top at 0de2e39), with the same synthesis netlists and
-  final DEFs. The top's figures in `runs/signoff.csv` are those of this
-  layout, and the partition's are now those of the trial layout of the area
-  mapping below.
-
-Both outline goals are met in trial layouts of the commits after def6947
-(run record "Outline goals: area mapping in the partition and -hieropt in
-the top"). The partition maps only its merge, restart anchor and width
-checker cones with the delay script and the rest for area, which takes its
-outline to 1,455,372 um2 with sign-off slack of +0.116 ns setup and
-+0.050 ns hold on the trial layout. The top's synthesis carries constants
-across module boundaries, and its die comes to 12,822,296 um2 on that
-partition, at -0.074 ns of setup after placement and -0.646 ns at global
-route with no overflow. The same commits fix two
-faults of the flow that the smaller netlist met (a reset tree root behind a
-placement buffer, and `remove_buffers` with global routes in the session).
-No `make signoff` has run on them yet.
+The last complete `make signoff`, at def6947, passed all 17 steps and left
+both levels open on their outline goals alone (run record "make signoff
+from an empty build at def6947"). The target table below gives its figures
+where no later run has replaced them.
 
 ## Release
 
-Release 1.0 is not made. The release bars allow no open item, and
-`signoff run --release` on the partition of the `make signoff` run at
-def6947 failed on the outline goal alone (28 checks passed). A release run
-takes every check, and the top's (about 1.5 h) has not been made. Release 1.0 waits for a
-`make signoff` on the commits that meet the goals.
+Release 1.0 is not made. The release bars allow no open item, and no
+`make signoff` has yet given SIGNOFF PASS at both levels on one commit.
+`signoff run --release` on the partition at def6947 failed on its outline
+goal alone (28 checks passed), and the partition at cf1ed8e, which meets
+the goal, has not had a release run. Release 1.0 waits for a complete
+`make signoff` on the commit with the `merge4` fix.
 
 The hand-off that `make handoff` builds into `build/handoff/` from the
 final layouts:
@@ -120,23 +101,23 @@ final layouts:
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
-- Both outlines are over their goals at def6947, by 4.0% and 3.2%. The
-  commits after it meet them in trial layouts and wait for `make signoff`.
-  The partition's synthesis figure in `runs/signoff.csv` moves with them
-  and must be recorded again from their layout.
-- The top's worst path runs from a sequencer's proposal register over
-  0.14 pF of wire into `merge4` (-0.005 ns after the second ECO round,
-  +0.110 ns after the third). A register of the bound ahead of the merge's
-  compares would remove it, and is not made.
+- The chip's outline keeps only 0.25% in hand at the `merge4` fix
+  (12,867,392 um2 against 12,900,000, from the trial's floorplan), since
+  the fix adds 1,935 cells to the top.
 - Mutants that survive the bench: two need 2^21 to 2^36 capture cycles of
   one group (unit benches catch their equivalents), and for two others
   module proofs (`make proofs`) show that they change nothing that the chip
-  shows.
+  shows. A swap of the restart anchor's two pin times at bit 37 alone would
+  also pass, since no bench case crosses the 2^40 wrap inside a run.
 - The size bar for the top, 48,000 cells (1.5 times a plan of 32,000), is
   looser than the requirements' estimate of 16,000 for the top's own
-  logic. The top is at 45,231 cells, about 2.8 times the estimate.
-- Group 0's capture setup margin is 0.71 ns at the slow corner, against
-  about 5 ns in the plan, and its whole cause is not known.
+  logic. The top is at 45,052 cells at synthesis, about 2.8 times the
+  estimate.
+- Group 0's capture setup margin is about 0.8 ns at the slow corner,
+  against about 2.5 ns on the other groups and about 5 ns in the plan. Its
+  clock mux stands in the band under the partition, on a tie in the
+  floorplan's row search, and the fix is not made (run record "Group 0's
+  capture clock detour").
 
 ## Tools
 
