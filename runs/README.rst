@@ -75,6 +75,11 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-27  tia_group    routed, ECO    +0.097    0.000     +0.050     0         n/a  485,138 (35,677 cells), area mapping trial, outline 1,455,372 um2
 2026-12-27  roubaix_tia  placement      -0.074    n/a       n/a        n/a       n/a  3,616,485 um2 with pads (54,024 cells), -hieropt on the trial partition
 2026-12-27  roubaix_tia  global route   -0.646    -5.957    n/a        0         n/a  59,413 cells, -hieropt, res_phase into res_clk_q, then chip_step at -0.316
+2026-12-27  tia_group    routed, ECO    +0.116    0.000     +0.050     0         0    485,138 (35,677 cells), make signoff at cf1ed8e, empty build, SIGNOFF PASS
+2026-12-27  roubaix_tia  ECO, extracted -0.086    -0.462    +0.063     0         n/a  3,694,822 um2 with pads (59,786 cells), trial at cf1ed8e's netlist, third round gains nothing
+2026-12-27  roubaix_tia  placement      -0.097    -0.251    n/a        n/a       n/a  3,634,025 um2 with pads (55,583 cells), merge4 AND-OR at 31034bb, 8 threads
+2026-12-27  roubaix_tia  global route   -0.475    -3.114    n/a        0         n/a  3,713,995 um2 with pads (61,214 cells), worst in the window array
+2026-12-27  roubaix_tia  ECO, extracted +0.137    0.000     +0.058     0         n/a  3,716,792 um2 with pads (61,454 cells), second round at 31034bb
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -158,3 +163,7 @@ Records:
 * ``2026-12-27-capture-clock-detour.rst``: why group 0's capture data
   keep less setup margin than the other groups (its clock mux lands under
   the partition on a tie in the floorplan's row search).
+* ``2026-12-27-merge4-comparator-sharing.rst``: make signoff at cf1ed8e,
+  whose partition signed off, the top's ECO rounds stuck on a comparator
+  that synthesis shared behind the release select, the AND-OR fix, and the
+  bench case for the restart anchor's new surviving mutant.
