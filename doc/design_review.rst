@@ -147,7 +147,9 @@ proposed, before their RTL was written.
      - sign-off ``slack`` at slow and fast passes at both levels in make
        signoff at def6947; the capture data keep 0.71 ns of setup margin
        (slow, ``cap_data0[1]``) and 0.84 ns of hold margin (typical,
-       ``cap_data1[2]``) at their worst corner
+       ``cap_data1[2]``) at their worst corner; group 0's margin is the
+       smallest because its clock mux stands under the partition (run
+       record "Group 0's capture clock detour")
    * - R9
      - One pin failing its width at 50 M/s fills both banks in about
        12.4 us, while the port sends one record per 16 core cycles. One
