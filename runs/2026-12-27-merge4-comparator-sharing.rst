@@ -101,7 +101,41 @@ deepest cone into the order registers    15 cells        13 cells
 die                                      12,822,296 um2  12,867,392 um2
 setup at placement                       -0.074 ns       -0.097 ns
 core_clk setup at global route           -0.646 ns       -0.475 ns
+setup after the ECO rounds, extracted    -0.086 ns       +0.190 ns
 =======================================  ==============  ==============
+
+Trial layout at 31034bb
+-----------------------
+
+We laid the top out at 8 threads in a clone of 31034bb with the bench case
+of 931f009, on the partition built by the ``make signoff`` run at cf1ed8e.
+The layout took 8,735 s. Read one corner per session, as sign-off reads
+the forwarded clocks, the third round's result keeps +0.190 ns of setup on
+``core_clk``. The round's own figure of -0.027 ns comes from its session
+with all corners loaded, which mixes the generated clocks' latencies::
+
+    core_clk          0.19     0.000     0.185     0.000
+    res_clk          1.914     0.000     0.639     0.000
+    all              0.190     0.000     0.185     0.000
+
+The top's sign-off on that layout passed 28 checks, among them slack,
+electrical, DRC (5,594 s), LVS, antenna, IR drop, mutants and both goals,
+and failed levels alone, because the partition's report was made before
+the ``merge4`` change, which its bench reads::
+
+    fail tia_group: build/tia_group/signoff/report.json says PASS, but changed since: rtl/merge4.sv
+    figures: ... synth_cells=45116 die_area_um2=1.2867e+07 ... power_mw=200 period_ns=7.272 setup_slack_ns=0.19008 hold_slack_ns=0.068949 ...
+    SIGNOFF FAIL roubaix_tia (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, rebuilt, faults, record
+
+It ran with ``--record``, and the top's figures in ``runs/signoff.csv``
+are now this layout's. The project's own checks on it passed: flat timing
+(mode ``func`` +0.116 ns at slow and hold +0.048 ns at fast, mode ``shift``
++4.908 ns), clock trees (``core_clk`` 3.274 to 3.605 ns rising, spread
+0.331 ns), channels, floorplan, TopMetal2 spacing, scan shift, the
+four-state simulation, and the stop and restart simulation (200 stops, none
+lost, duplicated or misordered, worst restart 4 capture cycles, 47,842 core
+cycles). ``signoff run --release`` on the partition at 585ef62, on the
+partition's layout of the run at cf1ed8e, gave SIGNOFF PASS with 29 checks.
 
 A CI dry run on 31034bb passed 20 of 20, with the top's mutants at 29 of 30
 (control draw 19 of 20) and the same survivors as before.
@@ -109,7 +143,9 @@ A CI dry run on 31034bb passed 20 of 20, with the top's mutants at 29 of 30
 Not run
 -------
 
-The rest of ``make signoff`` at cf1ed8e did not run, so the top's sign-off
-and the project's own checks have no result on that commit. The equivalence
-run is not part of the repository, since sign-off's own equivalence checks
-the netlists against the RTL.
+The rest of ``make signoff`` at cf1ed8e did not run, and no ``make
+signoff`` has run on 31034bb, so neither level is signed off from an empty
+build on one commit. The trial top used a partition copied from another
+folder, and its hand-off and the unit bad cases were not run. The
+equivalence run is not part of the repository, since sign-off's own
+equivalence checks the netlists against the RTL.

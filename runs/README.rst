@@ -80,6 +80,7 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-27  roubaix_tia  placement      -0.097    -0.251    n/a        n/a       n/a  3,634,025 um2 with pads (55,583 cells), merge4 AND-OR at 31034bb, 8 threads
 2026-12-27  roubaix_tia  global route   -0.475    -3.114    n/a        0         n/a  3,713,995 um2 with pads (61,214 cells), worst in the window array
 2026-12-27  roubaix_tia  ECO, extracted +0.137    0.000     +0.058     0         n/a  3,716,792 um2 with pads (61,454 cells), second round at 31034bb
+2026-12-27  roubaix_tia  routed, GDS    +0.190    0.000     +0.069     0         0    1,070,900 um2 cells, trial at 31034bb, sign-off 28 passed, levels stale
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:

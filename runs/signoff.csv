@@ -2,19 +2,19 @@ name,figure,value
 roubaix_tia,bench_drift_ppm,5680
 roubaix_tia,bench_edges_per_kcycle,1000
 roubaix_tia,bench_lag_ns,257.3
-roubaix_tia,cell_area_um2,1.10959e+06
-roubaix_tia,core_area_um2,8.51391e+06
-roubaix_tia,die_area_um2,1.33184e+07
-roubaix_tia,excepted_endpoints,179
+roubaix_tia,cell_area_um2,1.0709e+06
+roubaix_tia,core_area_um2,8.14772e+06
+roubaix_tia,die_area_um2,1.28674e+07
+roubaix_tia,excepted_endpoints,173
 roubaix_tia,exceptions,25
-roubaix_tia,hold_slack_ns,0.05938
+roubaix_tia,hold_slack_ns,0.068949
 roubaix_tia,max_delays_ns,7
 roubaix_tia,period_ns,7.272
-roubaix_tia,power_mw,208.299
-roubaix_tia,setup_slack_ns,0.110205
-roubaix_tia,synth_cells,45297
-roubaix_tia,timed_endpoints,42478
-roubaix_tia,wire_length_um,3.86493e+06
+roubaix_tia,power_mw,200.003
+roubaix_tia,setup_slack_ns,0.190079
+roubaix_tia,synth_cells,45116
+roubaix_tia,timed_endpoints,40395
+roubaix_tia,wire_length_um,3.82598e+06
 tia_group,bench_drift_ppm,5680
 tia_group,bench_edges_per_kcycle,1000
 tia_group,bench_lag_ns,257.3

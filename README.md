@@ -33,9 +33,16 @@ at -0.086 ns on paths from the sequencers' `hold` registers into `merge4`.
 Synthesis had shared one comparator between two of each pair's compares
 behind a select on the release, and commit 31034bb writes those selections
 as an AND-OR instead (run record "Comparator sharing in merge4"). A trial
-layout of the top at that commit passed its second ECO round at +0.137 ns
-of setup and +0.058 ns of hold. Commit 931f009 adds the bench case that
-catches the partition's new surviving mutant.
+layout of the top at that commit, on the partition of the run at cf1ed8e,
+passed 28 sign-off checks (setup +0.190 ns, hold +0.069 ns, DRC, LVS, IR
+drop and both goals among them) and every own check of the project. Its
+levels check failed only because the partition's report predates the
+`merge4` change, which the partition's bench reads, and the top's figures
+in `runs/signoff.csv` are recorded from it. `signoff run --release` on that
+partition gave SIGNOFF PASS. Commit 931f009 adds the bench case that
+catches the partition's new surviving mutant. The next `make signoff`, from
+an empty build on the current commit, is the run that can sign off both
+levels.
 
 The last complete `make signoff`, at def6947, passed all 17 steps and left
 both levels open on their outline goals alone (run record "make signoff
