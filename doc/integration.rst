@@ -155,9 +155,9 @@ The capture side of each group leaves the chip reset at the third rising edge
 of its own ``cap_clk``, so the capture clocks need not run during the reset.
 Every group is disabled after the reset (``CTRL.group_enable`` is 0).
 
-SPI frames are ignored during the chip reset, and a frame that is still open
-when the reset ends is not specified, so keep ``spi_cs_n`` high until the
-reset has ended. The first read of ``ID`` (address 0x000) returns
+SPI frames are ignored during the chip reset. A frame that is still open
+when the reset ends is ignored whole, because the slave takes a frame only
+once it has seen ``spi_cs_n`` high after ``rst_n`` rose. The first read of ``ID`` (address 0x000) returns
 0x52544941.
 
 Programming over SPI
@@ -165,11 +165,14 @@ Programming over SPI
 
 The SPI port is a mode 0 slave with ``spi_sclk`` up to 10 MHz. ``spi_mosi``
 is sampled on the rising edge of ``spi_sclk``, and ``spi_miso`` changes after
-its falling edge. ``spi_sclk`` must be low while ``spi_cs_n`` is high. The
-three inputs are oversampled on ``core_clk`` through two-flop synchronizers,
-so they have no setup or hold window against ``core_clk``. Note that
-``spi_miso`` is driven low while ``spi_cs_n`` is high rather than released,
-so it cannot share a MISO line with another slave without a buffer or a mux.
+its falling edge. ``spi_sclk`` must be low while ``spi_cs_n`` is high.
+``spi_cs_n`` must stay high for at least 50 ns between frames, fall at least
+50 ns before the first rising edge of ``spi_sclk`` and rise at least 50 ns
+after its last falling edge. The three inputs are oversampled on
+``core_clk`` through two-flop synchronizers, so they have no setup or hold
+window against ``core_clk``, only these minimum times. Note that
+``spi_miso`` is driven low between frames rather than released, so it
+cannot share a MISO line with another slave without a buffer or a mux.
 
 A frame is 64 bits, most significant bit first.
 
@@ -185,10 +188,11 @@ Bits       Content
 =========  =============================================================
 
 Address bit 12 is 0 for the top's registers and 1 for a group, so register
-``r`` of group ``g`` is at 0x1000 + 0x400 x g + r. A frame cut short by
-``spi_cs_n`` rising performs no write. The registers that these notes use
-are listed below, and the *Interface specification*, sections "Top registers"
-and "Group registers", gives every field.
+``r`` of group ``g`` is at 0x1000 + 0x400 x g + r. A write is made once
+bit 55 has been sampled, and a frame cut short by ``spi_cs_n`` rising before
+bit 55 has been sampled performs no write. The registers that these notes
+use are listed below, and the *Interface specification*, sections "Top
+registers" and "Group registers", gives every field.
 
 =============================  ===============================  ==================================================
 Address                        Register                         Use
@@ -282,11 +286,12 @@ half a capture period, so a high or low phase shorter than 10 ns comes
 straight off the setup margin. A difference in board delay between a
 ``cap_clk`` and its data lines comes off one margin or the other.
 
-Each pin takes one edge per capture cycle (50 M edges/s) and its capture FIFO
-holds 256 words, so a burst of 256 edges at the full rate is never lost. Over
-all eight pins the sustained input must stay at or below 137.5 M edges/s,
-17.2 M/s per pin on average. A word that finds its FIFO full is dropped and
-counted in the group's ``OVERFLOW_COUNT``.
+Each pin takes one edge per capture cycle (50 M edges/s). Its capture FIFO
+takes 252 words and keeps its last four entries for restart markers, so a
+burst of 256 edges at the full rate is never lost while the merge drains the
+pin. Over all eight pins the sustained input must stay at or below
+137.5 M edges/s, 17.2 M/s per pin on average. A word that finds 252 words in
+its FIFO is dropped and counted in the group's ``OVERFLOW_COUNT``.
 
 Stop and restart
 ~~~~~~~~~~~~~~~~
@@ -300,11 +305,16 @@ cycles.
 ==========================================  ====================================================
 Rule                                        Value
 ==========================================  ====================================================
-length of a stop                            at least 32 core cycles (232.7 ns)
+length of a stop                            at least 32 core cycles (232.7 ns),
+                                            measured from the last ``cap_clk`` edge
+                                            of either polarity to the first edge
+                                            of the restart
 quiet cycles                                no edge (valid 0) in the first four capture cycles
                                             after a start or restart, nor in the last four
                                             before a stop
 length of a run that carries an edge        at least 9 capture cycles
+start by ``CTRL.group_enable``, clock runs  no edge from bit 55 of the ``CTRL`` write until
+                                            9 capture cycles after it
 starts and restarts of one group            at most four within any 3,000 core cycles (21.8 us)
 ==========================================  ====================================================
 
@@ -339,9 +349,12 @@ every time is as accurate as the frequency of ``core_clk``.
 
 A write of ``SNAPSHOT`` takes chip time and the published count of every group
 at one ``core_clk`` edge. With the group's time base in use (``ANCHOR``,
-``ANCHOR_FRACTION`` and ``BASE_COUNT``), its time at the snapshot is
-``T = A256 / 256 + (k - k0) x PERIOD / 256``. Its lag L is T minus chip
-time, less the count's latency of 3.5 capture periods. The procedure is:
+``ANCHOR_FRACTION`` and ``BASE_COUNT``), its time at the published count k
+is ``T = A256 / 256 + (k - k0) x PERIOD / 256``. The published count lies
+3 to 4 capture cycles behind the cycle in progress, so the lag L is T plus
+3.5 capture periods, minus chip time. The count stands still in the capture
+reset, so the procedure starts again after each start or restart. The
+procedure is:
 
 1. Take snapshots 1 ms, 10 ms and 100 ms after the group's start, and every
    100 ms after that.

@@ -44,7 +44,7 @@ Port                      Direction  Function
 ``spi_sclk``              in         SPI clock, mode 0, up to 10 MHz
 ``spi_cs_n``              in         SPI chip select, active low
 ``spi_mosi``              in         SPI data in
-``spi_miso``              out        SPI data out, driven low while ``spi_cs_n`` is high
+``spi_miso``              out        SPI data out, driven low from at most three ``core_clk`` edges after ``spi_cs_n`` rises
 ``test_mode``             in         1 in scan modes, 0 in functional mode
 ``scan_en``               in         scan shift enable
 ``scan_in[4:0]``          in         scan chain inputs (chain 0 to 3 through group 0 to 3, chain 4 through the top)
@@ -101,9 +101,12 @@ only while the group is disabled, or stopped and drained. ``PERIOD`` may be
 written at any time (section "Drift and period trim").
 
 Each pin can take one edge per capture cycle (50 M edges/s). Its capture FIFO
-holds 256 words, so a burst of 256 edges at the full rate is never lost, even
-with no draining. A word that finds the FIFO full is dropped, counted in the
-group's ``OVERFLOW_COUNT`` and flagged in its ``STATUS``.
+has 256 entries. Words fill at most 252 of them, and the last four are kept
+for restart markers, so a marker never waits for room while the group's
+anchor queue has room. A burst of 256 edges at the full rate is therefore
+never lost as long as the merge takes four of its words while it lasts. A
+word that finds 252 entries in use is dropped, counted in the group's
+``OVERFLOW_COUNT`` and flagged in its ``STATUS``.
 
 Start, stop and restart
 -----------------------
@@ -114,35 +117,69 @@ top calls a capture clock stopped when the group's activity toggle has not
 changed for 5 core cycles, and running again at its first change. At each
 start or restart the top proposes an anchor, the latest of:
 
-* chip time plus the group's ``OFFSET``,
+* chip time when the start is seen, plus a fixed lead to the marker cycle
+  ``k0``, plus the group's ``OFFSET``,
 * the last released edge time plus 1 ps, while that time is valid,
 * the latest of the group's edges still waiting in the top's buffer, plus
-  1 ps, while the group still has a bound.
+  1 ps, while the group still has a bound,
+* the group's bound in the merge while the proposal is built (below), plus
+  1 ps.
 
-The merge pauses for 6 core cycles at each start or restart, so that the last
-released time is settled when the proposal is taken, and ``ANCHOR[g]`` reads
-the proposal of the latest start.
+For a start by the capture clock, chip time is taken one core cycle before
+the cycle in which the top first sees the activity toggle change, and the
+lead is 36,372 ps. The toggle flips at the first rising edge of every run and
+is seen about 11 ns later, and ``k0`` follows that edge by two capture
+periods. For a start by ``CTRL.group_enable`` while the clock runs, the top
+releases the capture reset at once and waits until it sees the run's marker
+counted on ``marker_gray``, because the release can reach the capture clock at
+any phase. Chip time is then taken two core cycles before that, and the lead
+is -36,356 ps, since the marker is written at the second rising edge after
+``k0``. The leads hold for the nominal ``CHIP_STEP``. Each is about five core
+cycles, so a ``CHIP_STEP`` that is d ps per core cycle off the ``core_clk``
+period moves the anchor by 5 x d ps. The alignment of about one core cycle
+holds while ``CHIP_STEP`` stays within 200 ps per core cycle (13,107,200 in
+its units) of the period. ``ANCHOR[g]`` reads the proposal of the latest
+start.
+
+The merge keeps releasing edges while a proposal is built. A group that starts
+from the gated or reset state has no bound of its own, so from its start the
+merge bounds it by its chip time plus ``OFFSET`` as taken for the start (at the
+request for a start by ``CTRL.group_enable``), and from the moment its proposal
+is queued until 64 core cycles later by the proposal, since its watermark from
+before the stop is stale. The proposal lies above the first bound, so no edge
+that the merge releases meanwhile can lie at or above it.
+
+For a start by ``CTRL.group_enable`` while the clock runs, the front end sends
+no edge from bit 55 of the ``CTRL`` write until 9 capture cycles after it.
+Words before the marker cycle are dropped without a count.
 
 Each start's proposal waits in a queue of four entries per group in the top
 until its restart marker is decided, so a restart that comes while the group
 still drains never changes the anchor of an earlier run. The capture side
 numbers its restart markers modulo 8, from 1 after the chip reset (no other
 reset touches the number), and reports the count of markers written on
-``marker_gray``. A start enters its proposal under the number that its
-marker will carry, one more than the count of markers written so far, which
-the sequencer takes while the capture side can write no marker (the clock
-seen stopped, or the capture reset held). The first start after a chip reset
-always takes number 1, since the capture side can write its first marker
-before its activity toggle starts. When the newest entry already has
-that number, the start before it wrote no marker (its run ended before the
-capture reset was released, or the group was disabled first), and the new
-proposal replaces it. The head entry's proposal and number are shown on
-``anchor_time`` and ``anchor_number``, and the partition reports each
-decision on ``anchor_taken``, which moves the queue on. An empty queue keeps
-showing the number of the marker last taken, which no waiting marker
+``marker_gray``. A start by the capture clock enters its proposal under the
+number that its marker will carry, one more than the count of markers
+written, which the top takes three core cycles after it sees the clock
+running. A run whose clock stopped in the cycle before its marker was due
+writes that marker, with its own count and number, at the first edge of the
+next run, and the count taken then includes it. A start by
+``CTRL.group_enable`` enters its proposal under the number of the marker that
+it waited for. When the newest entry already has the number, the start before
+it wrote no marker (its run ended before its marker cycle, or the group was
+disabled first), and the new proposal replaces it. The head entry's proposal
+and number are shown on ``anchor_time`` and ``anchor_number``, and the
+partition reports each decision on ``anchor_taken``, which moves the queue
+on. An entry serves the markers from the one after the previous entry's
+number, or after the marker last taken, up to its own number. So a marker
+that no start counted, left by a start by ``CTRL.group_enable`` whose clock
+stopped before its marker cycle, is timed with the next start's proposal.
+While the group is disabled, a marker that no entry covers gets a proposal
+of chip time plus ``OFFSET`` of its own, so that it drains. An empty queue
+keeps showing the number of the marker last taken, which no waiting marker
 carries, so a marker that reaches its normalizer before its start has
-entered the queue waits for it. The queue is emptied
-while the group reset is asserted.
+entered the queue waits for it. The queue is emptied while the group reset
+is asserted.
 
 The partition then settles the anchor ``A`` itself. Each pin holds its restart
 marker at the entry of its normalizer until both pins have reached their
@@ -161,9 +198,7 @@ marker is later than all of them.
 So no edge of the restarted group sorts before an edge that was released, is
 waiting in the top or is still inside the partition. This holds even when
 the group's own time ran ahead of chip time by more than the stop (a
-``PERIOD`` above the capture clock's true period, or drift). Until 64 core
-cycles after a restart from the gated state, the group's bound in the merge
-is the proposal, since its watermark from before the stop is stale. The
+``PERIOD`` above the capture clock's true period, or drift). The
 alignment between groups after a start is known to about one core cycle
 (7.3 ns), and ``OFFSET`` lets software calibrate it.
 
@@ -172,22 +207,22 @@ written before the stop keep their times and drain through the merge under
 the group's frozen bound. Once the group has drained, its bound is removed
 and its core-side clock is gated until the capture clock runs again.
 
-The front end keeps to three rules. A stop lasts at least 32 core cycles. A
-run that carries an edge lasts at least 9 capture cycles, since the first
-four and the last four are quiet. A group starts or restarts at most four
-times within any 3,000 core cycles (21.8 us). Within these rules edges are
-never lost, duplicated or reordered across a stop and restart, every run is
-timed with its own anchor, and the restarted group is out of reset within 4
-of its own capture cycles.
+The front end keeps to three rules. A stop lasts at least 32 core cycles,
+measured from the last ``cap_clk`` edge of either polarity to the first edge
+of the restart. A run that carries an edge lasts at least 9 capture cycles,
+since the first four and the last four are quiet. A group starts or restarts
+at most four times within any 3,000 core cycles (21.8 us). Within these
+rules edges are never lost, duplicated or reordered across a stop and
+restart, every run is timed with its own anchor, and the restarted group is
+out of reset within 4 of its own capture cycles.
 
 The four entries follow from the longest drain. A proposal waits until every
 word written ahead of its markers has been normalized. Ahead of them can be
 the group's own two FIFOs (512 words), older words of the other six FIFOs
 that sort first (1,536), the top's buffers (32), the pipelines (about 30) and
 up to about 280 later edges of a group that leads by the drift budget of
-2 us. The merge releases one edge per core cycle while they wait, less a
-pause of 6 cycles at each start of any group, so the longest drain is about
-2,450 core cycles, and at most four starts fall within it. Marker numbers
+2 us. The merge releases one edge per core cycle while they wait, so the
+longest drain is about 2,450 core cycles, and at most four starts fall within it. Marker numbers
 run modulo 8, twice the depth, so no two waiting entries share a number.
 
 A start that finds the queue full is still taken. Its proposal replaces the
@@ -209,14 +244,17 @@ are taken to be within 100 ppm of nominal and to wander by at most 1 ppm per
 second, and software trims each running group's ``PERIOD`` to hold it.
 
 A write of ``SNAPSHOT`` takes chip time (``SNAP_TIME``) and the 48-bit
-published count of every group (``SNAP_COUNT``) at one ``core_clk`` edge.
+published count k of every group (``SNAP_COUNT``) at one ``core_clk`` edge.
 With the group's time base in use (``ANCHOR``, ``ANCHOR_FRACTION`` and
-``BASE_COUNT``), the group's time at the snapshot is
-``T = A256 / 256 + (k - k0) x PERIOD / 256``, and its lag is T minus chip
-time, less the latency of the published count. While the group runs, the
+``BASE_COUNT``), the group's time at the published count is
+``T = A256 / 256 + (k - k0) x PERIOD / 256``. While the group runs, the
 published count lies 3 to 4 capture cycles behind the cycle in progress (one
 capture cycle of publishing after the write pointer, and the two-flop
-synchronizer), so software subtracts 3.5 capture periods. The procedure is:
+synchronizer), so its lag L is T plus 3.5 capture periods, minus chip time
+(``L = T + 3.5 x PERIOD / 256 - SNAP_TIME``). The count advances only outside
+the capture reset, so the true period p is taken from two snapshots of one
+run, and the procedure starts again after each start or restart. The
+procedure is:
 
 1. Take snapshots 1 ms, 10 ms and 100 ms after the group's start, and every
    100 ms after that.
@@ -249,13 +287,16 @@ Consecutive edges of a pin keep their order, because ``fine x BIN`` (at most
 status and no effect. A run takes the ``PERIOD`` that is held when its
 markers are decided, so a run whose markers are decided after the write
 starts with the new ``PERIOD``, and the change at C_s leaves its times as
-they are. A write to a group that is disabled or gated takes effect at its
-next marker. A write to a group that has stopped but is not yet gated leaves
-``STATUS[3]`` set until that marker, and further writes are refused until
-then, so software trims only running groups. Bound tokens of the two counts
-below C_s can follow the rebase, since a word can lead the published count
-by 2, and they take the new base. Their times lie below the rebase token's,
-so they remain lower bounds on the pin's later edges.
+they are. A write to a group that is gated or in group reset sets no
+pending flag, and the next marker takes the value written last. Such a write
+is refused only while a change written before the gating is still pending. A
+write to a group that has stopped but is not yet gated, or that is disabled
+but still drains, leaves ``STATUS[3]`` set until its next marker or its group
+reset, and further writes are refused until then, so software trims only
+running groups. Bound tokens of the two counts below C_s can follow the
+rebase, since a word can lead the published count by 2, and they take the
+new base. Their times lie below the rebase token's, so they remain lower
+bounds on the pin's later edges.
 
 Edge stream and merge
 ---------------------
@@ -346,10 +387,13 @@ Bits     Field
 39:0     time of the arriving edge
 =======  ====================================================================
 
+Bits that the table does not define for a record's kind are 0.
+
 One released edge can make one trace record, one pulse-width record, one
 window record for its own pin (hold windows) and one window record for each
 pin whose reference it is (setup windows), in this order, with the setup
-records in rising pin order. A window record is made only when at least one
+records in rising pin order. Every record of one released edge leaves before
+any record of the next. A window record is made only when at least one
 window is violated. When the two edges of a tie are both checked, the
 record of the second edge holds both kinds for its pin, and the setup bit
 tells which edge arrived.
@@ -384,7 +428,11 @@ SPI
 
 SPI is mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sclk`` and
 ``spi_miso`` changes after its falling edge. ``spi_sclk`` is low while
-``spi_cs_n`` is high. A frame is 64 bits, most significant bit first:
+``spi_cs_n`` is high. ``spi_cs_n`` stays high for at least 50 ns between
+frames, falls at least 50 ns before the first rising edge of ``spi_sclk`` and
+rises at least 50 ns after its last falling edge, because the three inputs
+are sampled on ``core_clk`` through two-flop synchronizers. A frame is 64
+bits, most significant bit first:
 
 =========  =============================================================
 Bits       Content
@@ -397,8 +445,9 @@ Bits       Content
 56:63      status on ``spi_miso``: ``1010 000e``, where e is 1 on an error
 =========  =============================================================
 
-A read is issued once bit 15 has been sampled and a write once bit 55 has
-been sampled. A frame cut short by ``spi_cs_n`` rising performs no write.
+A read is issued once bit 15 has been sampled. A write is made once bit 55
+has been sampled, and a frame cut short by ``spi_cs_n`` rising before bit 55
+has been sampled performs no write.
 Status e is 1 when the address is unused, when a group returns
 ``cfg_err``, or when a group does not answer within 64 core cycles. For a
 read the status belongs to that read. For a write it belongs to the write
@@ -406,6 +455,7 @@ of the same frame.
 
 Address bit 12 selects the space: 0 for the top's registers (address bits
 9:0), 1 for a group (bits 11:10 give the group and bits 9:0 its register).
+Top addresses with bits 11:10 not 00 are unused and give the error status.
 
 Top registers
 -------------
@@ -415,7 +465,7 @@ Address      Name                    Type  Reset         Content
 ===========  ======================  ====  ============  =========================================================
 0x000        ``ID``                  ro    0x52544941    chip identifier
 0x001        ``CTRL``                rw    0x00000060    [3:0] group_enable, [4] trace, [5] width_records, [6] window_records
-0x002        ``STATUS``              ro    0             [3:0] running, [7:4] merged, [11:8] gated, [15:12] drained, [19:16] anchor queue overrun seen
+0x002        ``STATUS``              ro    0             [3:0] running (the group's capture clock is running as the top sees it, whether or not the group is enabled), [7:4] merged, [11:8] gated, [15:12] drained, [19:16] anchor queue overrun seen
 0x003        ``CHIP_TIME_LO``        ro    0             chip time [31:0]; a read latches [39:32] into ``CHIP_TIME_HI``
 0x004        ``CHIP_TIME_HI``        ro    0             [7:0] chip time [39:32] as latched
 0x005        ``CHIP_STEP``           rw    476625455     [31:0] added to chip time per core cycle, in 1/65536 ps
@@ -426,7 +476,7 @@ Address      Name                    Type  Reset         Content
 0x00A        ``RESTART_COUNT``       ro    0             [8g+7:8g] starts and restarts of group g, modulo 256
 0x00B        ``SNAPSHOT``            wo    n/a           any write copies EDGE_COUNT, the core cycle count, chip time and each group's count
 0x00C        ``SNAP_EDGES``          ro    0             EDGE_COUNT at the last snapshot
-0x00D        ``SNAP_CYCLES``         ro    0             core cycles since reset at the last snapshot, modulo 2^32
+0x00D        ``SNAP_CYCLES``         ro    0             core cycles from the edge at which chip time is 0, taken at the write together with ``SNAP_EDGES``, two core cycles before ``SNAP_TIME`` and ``SNAP_COUNT``, modulo 2^32
 0x00E        ``SNAP_TIME_LO``        ro    0             chip time [31:0] at the last snapshot
 0x00F        ``SNAP_TIME_HI``        ro    0             [7:0] chip time [39:32] at the last snapshot
 0x010 + g    ``OFFSET[g]``           rw    0             signed ps added to chip time in group g's anchor
@@ -449,10 +499,10 @@ Address      Name                    Type   Reset         Content
 ===========  ======================  =====  ============  =========================================================
 0x000        ``PERIOD``              rw     0x4E2000      [23:0] capture period, 20000.0 ps
 0x001        ``BIN``                 rw     0x013880      [23:0] fine bin size, 312.5 ps
-0x002        ``WIDTH_MIN0``          rw     0             pin 0 minimum width in ps, 0 disables
-0x003        ``WIDTH_MAX0``          rw     0             pin 0 maximum width in ps, 0 disables
-0x004        ``WIDTH_MIN1``          rw     0             pin 1 minimum width
-0x005        ``WIDTH_MAX1``          rw     0             pin 1 maximum width
+0x002        ``WIDTH_MIN0``          rw     0             [31:0] pin 0 minimum width in ps, 0 disables
+0x003        ``WIDTH_MAX0``          rw     0             [31:0] pin 0 maximum width in ps, 0 disables
+0x004        ``WIDTH_MIN1``          rw     0             [31:0] pin 1 minimum width
+0x005        ``WIDTH_MAX1``          rw     0             [31:0] pin 1 maximum width
 0x006        ``STATUS``              r/w1c  0             [1:0] FIFO overflow seen (write 1 to clear), [2] drained, [3] period change pending
 0x007        ``OVERFLOW_COUNT``      ro     0             [15:0] pin 0, [31:16] pin 1 words dropped, saturating
 0x008        ``RING_INDEX``          ro     0             [7:0] pin 0, [15:8] pin 1: next ring entry to be written
@@ -488,7 +538,9 @@ Where requests meet
   idle, so a record is never sent twice or cut.
 * ``SNAPSHOT`` and edge release in the same cycle: the snapshot holds the
   count before that cycle's release. Chip time and the four groups' counts
-  are taken at the same ``core_clk`` edge.
+  are taken at the same ``core_clk`` edge. ``SNAP_CYCLES`` is taken at the
+  write together with ``SNAP_EDGES``, two core cycles before ``SNAP_TIME``
+  and ``SNAP_COUNT``.
 * A ``PERIOD`` write while a period change is still pending in either pin
   of the group: the write is refused with ``cfg_err`` and has no effect.
 * ``ANCHOR``, ``ANCHOR_FRACTION`` and ``BASE_COUNT`` show the time base in
@@ -514,22 +566,29 @@ capture reset             ``cap_rst_n``      one group's capture pipeline       
 
 The chip reset is asserted asynchronously and released through a
 synchronizer on ``core_clk`` at the fourth rising edge after ``rst_n``
-rises. The result clock divider leaves reset two edges earlier, so
-``res_clk`` rises once while the chip reset is still asserted and every
-``res_clk`` register is clocked in reset, whatever state the synchronizer
-started in. No port accepts a transfer while the logic
-behind it is in reset: SPI frames are ignored during the chip reset, and
-edges are not written while the capture side is in reset. The group and
-capture resets are made by the top. The capture reset is asserted at each
-stop and while a group is disabled, and released while the capture clock is
-still stopped. The group reset is asserted only while a group is disabled,
-once it has drained. The FIFO pointers on both sides and the coarse count
-are cleared by the chip reset alone, so a disable and enable leaves the
-FIFOs empty and replays nothing. The group reset clears each pin's time
-base, and words read after it are dropped until the pin's next restart
-marker. The capture reset acts on the capture pipeline as a synchronous
-clear behind its synchronizer, so a group disabled while its capture clock
-runs never leaves a pointer or the coarse count half updated.
+rises. The result clock divider leaves reset two edges earlier, so the
+internal result clock rises once while the chip reset is still asserted, and
+every ``res_clk`` register is clocked in reset whatever state the
+synchronizer started in. The ``res_clk`` pin stays low until the reset ends.
+No port accepts a transfer while the logic behind it is in reset: SPI frames
+are ignored during the chip reset, and edges are not written while the
+capture side is in reset. The SPI slave takes a frame only once it has seen
+``spi_cs_n`` high after ``rst_n`` rose, so a frame that is still open when the
+reset ends is ignored whole, and the first frame that begins after it is
+taken. The group and capture resets are made by the top.
+The capture reset is asserted at each stop and while a group is disabled,
+and released while the capture clock is still stopped. The group reset is
+asserted only while a group is disabled, once it has drained. The FIFO
+pointers on both sides and the coarse count are cleared by the chip reset
+alone, so a disable and enable leaves the FIFOs empty and replays nothing.
+The coarse count advances only while the capture reset is released, so it
+stands still for the first few capture cycles of each start and restart and
+for as long as a group is disabled, even with its capture clock running. The
+group reset clears each pin's time base, and words read after it are dropped
+until the pin's next restart marker. The capture reset acts on the capture
+pipeline as a synchronous clear behind its synchronizer, so a group disabled
+while its capture clock runs never leaves a pointer or the coarse count half
+updated.
 
 ``tia_group`` ports
 -------------------

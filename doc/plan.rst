@@ -348,7 +348,8 @@ both modes.
    * - capture reset
      - ``cap_rst_n`` from the sequencer
      - two ``cap_clk`` stages, one register stage
-     - the capture pipeline and marker logic, not the pointers or the count
+     - the capture pipeline and marker logic, and it holds the count while
+       asserted; not the pointers
 
 In ``shift`` mode a test mux at each release point takes the reset straight
 from ``rst_n``. The ``res_clk`` divider takes its reset from the chip reset
@@ -693,10 +694,13 @@ Records drain at one per 16 core cycles, 8.6 M records/s, and the two banks
 hold 512. When a pin fails its width check on every edge at 50 M/s, records
 arrive 41.4 M/s faster than they leave, and 512 / 41.4 M/s = 12.4 us fills
 both banks. A bank is freed only once it has been sent whole, so the first
-record is dropped sooner. From an idle port the sends are 1, 5, 29 and 169
-records, and the bank that is filling during the last of these is full
-9.2 us after the first failure. From then on the port delivers 8.6 M
-records/s and the rest are counted in ``DROP_BANK``.
+record is dropped sooner. A send of n records takes 16 n + 4 core cycles,
+with the 2 idle ``res_clk`` cycles between banks, and a record arrives every
+2.75 core cycles meanwhile. From an idle port the sends are therefore 1, 7,
+42 and 246 records, and the bank that is filling during the last of these is
+full once 552 records have arrived, so the next one is dropped 11.0 us after
+the first failure. From then on the port delivers 8.6 M records/s and the rest
+are counted in ``DROP_BANK``.
 
 Power grid
 ----------

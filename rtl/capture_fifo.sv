@@ -12,6 +12,7 @@ module capture_fifo
   input  logic                       write_request,
   input  logic [FIFO_WORD_BITS-1:0]  write_word,
   output logic                       write_full,
+  output logic                       write_words_full,
   input  logic                       read_clk,
   input  logic                       sync_clk,
   input  logic                       read_rst_n,
@@ -44,7 +45,11 @@ module capture_fifo
   logic [POINTER_BITS-1:0]  read_gray_synced;
   logic                     write_accept;
 
+  logic [POINTER_BITS-1:0]  write_fill;
+
   assign write_full = write_gray == {~read_gray_synced[POINTER_BITS-1:POINTER_BITS-2], read_gray_synced[POINTER_BITS-3:0]};
+  assign write_fill = write_pointer - from_gray(read_gray_synced);
+  assign write_words_full = write_fill >= POINTER_BITS'(FIFO_WORD_LIMIT);
   assign write_accept = write_request & !write_full;
   assign write_pointer_next = write_pointer + POINTER_BITS'(1);
 

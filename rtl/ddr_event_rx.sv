@@ -11,9 +11,11 @@ module ddr_event_rx
 (
   input  logic                             cap_clk,
   input  logic                             chip_rst_n,
-  input  logic                             capture_rst_n,
+  input  logic                             direct_rst_n,
+  input  logic                             capture_request_n,
   input  logic [EVENT_BITS-1:0]            cap_data,
   input  logic [1:0]                       write_full,
+  input  logic [1:0]                       write_words_full,
   output logic [1:0]                       write_request,
   output logic [1:0][FIFO_WORD_BITS-1:0]   write_word,
   output logic [1:0]                       overflow_toggle,
@@ -25,9 +27,11 @@ module ddr_event_rx
 );
 
   // Every register here is cleared only by the chip reset. The capture reset
-  // arrives as a synchronous clear, because an asynchronous one while the
-  // clock runs would reach the write pointer and the coarse counter in the
-  // middle of a cycle.
+  // acts as a synchronous clear, because an asynchronous one while the clock
+  // runs would reach the write pointer and the coarse counter in the middle of
+  // a cycle. The activity toggle and the register that takes the capture
+  // reset request are cleared by the chip reset directly, and the rest
+  // through the capture side's chip reset synchronizer.
 
   // event capture
   logic [EVENT_BITS-1:0]  pin0_capture;
@@ -52,6 +56,24 @@ module ddr_event_rx
     end
   end
 
+  // capture reset
+  // The request comes from two synchronizer stages that it clears
+  // asynchronously, so it can fall at any phase of cap_clk. Only this register
+  // samples it, and every register below takes the clear from here, so all of
+  // them see it in the same cycle. It has a whole capture cycle to settle.
+  // It leaves the chip reset ahead of the synchronizer, whose stages hold the
+  // request until then, so that the first run after a chip reset reaches its
+  // marker cycle at the third edge, as every later run does.
+  logic  capture_released;
+
+  always_ff @(posedge cap_clk or negedge direct_rst_n) begin
+    if (!direct_rst_n) begin
+      capture_released <= 1'b0;
+    end else begin
+      capture_released <= capture_request_n;
+    end
+  end
+
   // coarse counter
   // counting is low in the marker cycle and high from the next one, so in
   // every cycle the counter holds the count of the previous cycle, which is
@@ -66,7 +88,7 @@ module ddr_event_rx
       cycle_count <= '0;
       marker_count <= '0;
     end else begin
-      counting <= capture_rst_n;
+      counting <= capture_released;
       if (counting) begin
         cycle_count <= cycle_count + COARSE_BITS'(1);
       end
@@ -89,13 +111,18 @@ module ddr_event_rx
   assign aligned_event[0] = pin0_aligned;
   assign aligned_event[1] = pin1_capture;
 
-  // A marker waits for room in a full FIFO and keeps its own count, and a
-  // word that meets a waiting marker is dropped and counted.
+  // Words stop short of the FIFO's last entries, which are kept for markers,
+  // so a marker finds room unless the top's anchor queue has overrun. A word
+  // that meets the marker's write is dropped and counted.
+  // The clock can stop in the cycle before a marker is due. That marker is
+  // then written at the first edge of the next run, with the count and number
+  // of the run that stopped, before the clear of the new run arrives, and the
+  // top counts it for the run that stopped.
   for (genvar pin = 0; pin < 2; pin++) begin : g_pin
     assign marker_write[pin] = marker_pending[pin] & counting;
     assign word_valid[pin] = counting & aligned_event[pin][EVENT_BITS-1];
-    assign write_request[pin] = marker_write[pin] | word_valid[pin];
-    assign word_dropped[pin] = word_valid[pin] & (marker_write[pin] | write_full[pin]);
+    assign write_request[pin] = marker_write[pin] | (word_valid[pin] & !write_words_full[pin]);
+    assign word_dropped[pin] = word_valid[pin] & (marker_write[pin] | write_words_full[pin]);
     assign marker_written[pin] = marker_write[pin] & !write_full[pin];
 
     always_comb begin
@@ -111,7 +138,7 @@ module ddr_event_rx
         marker_pending[pin] <= 1'b1;
         overflow_toggle[pin] <= 1'b0;
       end else begin
-        if (!capture_rst_n) begin
+        if (!capture_released) begin
           marker_pending[pin] <= 1'b1;
         end else if (marker_written[pin]) begin
           marker_pending[pin] <= 1'b0;
@@ -139,15 +166,25 @@ module ddr_event_rx
     end
   end
 
-  // activity toggle and published count
+  // activity toggle
+  // The toggle flips from the first rising edge of every run, the first one
+  // after a chip reset included, however many edges the clock gave after the
+  // reset. The top reads it only through a synchronizer.
+  always_ff @(posedge cap_clk or negedge direct_rst_n) begin
+    if (!direct_rst_n) begin
+      cap_toggle <= 1'b0;
+    end else begin
+      cap_toggle <= !cap_toggle;
+    end
+  end
+
+  // published count
   logic [COARSE_BITS-1:0]  published_gray;
 
   always_ff @(posedge cap_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
-      cap_toggle <= 1'b0;
       published_gray <= '0;
     end else begin
-      cap_toggle <= !cap_toggle;
       published_gray <= cycle_count ^ (cycle_count >> 1);
     end
   end

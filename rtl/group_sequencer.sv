@@ -1,12 +1,13 @@
 // Enable, reset, clock-stop and anchor sequencing of one channel group.
 // The capture clock counts as stopped after STOP_CYCLES core cycles without a
 // change of the group's activity toggle and as running at its first change.
-// At each start or restart we stall the merge for a few cycles, take the latest
-// of chip time plus OFFSET, the last released time and the group's latest edge
-// still waiting in the merge, and queue it under the number that the start's
-// restart marker will carry. The partition decides the markers in order
-// against the head entry and reports each decision, which moves the head on,
-// so every run is timed with its own proposal while older runs still drain.
+// At each start or restart we build a proposal over a few cycles, the latest
+// of chip time plus OFFSET and a lead to the marker cycle, the last released
+// time and the group's latest edge still waiting in the merge, and queue it
+// under the number that the start's restart marker carries. The partition
+// decides the markers in order against the head entry and reports each
+// decision, which moves the head on, so every run is timed with its own
+// proposal while older runs still drain. The merge never waits for us.
 module group_sequencer
   import tia_pkg::*;
 (
@@ -42,7 +43,7 @@ module group_sequencer
   // merge control
   output logic                  wm_include,
   output logic                  bound_cap,
-  output logic                  hold,
+  output logic [TIME_BITS-1:0]  cap_time,
   output logic                  flush,
 
   // status
@@ -53,18 +54,16 @@ module group_sequencer
   output logic                  anchor_overrun
 );
 
-  // The merge holds still from the first step through HOLD_LAST, so the last
-  // released time is settled when we read it. The proposal is built one
-  // operation a step and loaded at ANCHOR_STEP, and it enters the queue and
-  // reaches the merge's comparison registers one cycle later. After a start
-  // from the gated or reset state, the merge bounds the group by its anchor
-  // for SETTLE_CYCLES more, long enough for the restart marker to pass the
-  // partition's normalizers and refresh its watermark.
+  // The proposal is built one operation a step and loaded at ANCHOR_STEP, and
+  // it enters the queue one cycle later, at HOLD_LAST. After a start from the
+  // gated or reset state, the merge bounds the group by CAP_TIME from the
+  // start until SETTLE_CYCLES after that, long enough for the restart marker
+  // to pass the partition's normalizers and refresh its watermark.
   localparam int STEP_BITS = 7;
-  localparam int OFFSET_STEP = 1;
-  localparam int LEAD_STEP = 2;
-  localparam int LAST_STEP = 3;
-  localparam int BOUND_STEP = 4;
+  localparam int LEAD_STEP = 1;
+  localparam int LAST_STEP = 2;
+  localparam int BOUND_STEP = 3;
+  localparam int CAP_STEP = 4;
   localparam int ANCHOR_STEP = 5;
   localparam int HOLD_LAST = 6;
   localparam int SETTLE_CYCLES = 64;
@@ -105,19 +104,23 @@ module group_sequencer
 
   logic        taken_seen;
   logic [2:0]  markers_written;
-  logic [2:0]  start_number;
+  logic [2:0]  markers_seen;
+  logic        marker_change;
 
   assign markers_written[2] = marker_gray_sync[2];
   assign markers_written[1] = ^marker_gray_sync[2:1];
   assign markers_written[0] = ^marker_gray_sync;
+  assign marker_change = markers_written != markers_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_last <= 1'b0;
+      markers_seen <= '0;
       drained_seen <= 1'b0;
       taken_seen <= 1'b0;
     end else begin
       toggle_last <= toggle_sync;
+      markers_seen <= markers_written;
       drained_seen <= drained;
       taken_seen <= anchor_taken;
     end
@@ -142,19 +145,52 @@ module group_sequencer
   end
 
   // start and restart steps
+  // A start by the capture clock builds its proposal at once. A start by the
+  // enable bit while the clock runs releases the capture reset and waits for
+  // the run's marker, since only the marker tells on which capture edge the
+  // release landed. A marker that no start will count, written while the
+  // group is disabled, gets a proposal of its own, so that it can drain.
+  typedef enum logic [1:0] {
+    KIND_RESTART,
+    KIND_ENABLE,
+    KIND_ORPHAN
+  } start_kind_t;
+
   logic [STEP_BITS-1:0]  step;
   logic [STEP_BITS-1:0]  step_next;
   logic                  started;
   logic                  start_request;
   logic                  start_done;
+  logic                  hold;
+  logic                  waiting;
+  logic                  wait_end;
+  logic                  build_start;
+  logic                  orphan_start;
+  logic                  fresh_start;
+  start_kind_t           kind_next;
+  start_kind_t           start_kind;
   logic                  group_reset;
   logic                  gated;
   logic                  empty_start;
+  logic [2:0]            covered_number;
+  logic [2:0]            uncovered;
+  logic [4:0]            capture_quiet;
 
   always_comb begin
     start_request = group_enable & !group_reset & running & !started & !hold;
-    start_done = hold & (step == STEP_BITS'(HOLD_LAST));
+    start_done = step == STEP_BITS'(HOLD_LAST);
+    wait_end = !running | (!group_enable & (capture_quiet == 5'(QUIET_CYCLES)));
+    uncovered = markers_written - covered_number;
+    orphan_start = !group_enable & !hold & (uncovered != '0) & !uncovered[2];
+    build_start = (start_request & fresh_start) | (waiting & marker_change) | orphan_start;
     if (start_request) begin
+      kind_next = KIND_RESTART;
+    end else if (waiting) begin
+      kind_next = KIND_ENABLE;
+    end else begin
+      kind_next = KIND_ORPHAN;
+    end
+    if (build_start) begin
       step_next = STEP_BITS'(1);
     end else if (step == '0 || step == STEP_BITS'(SETTLE_LAST)) begin
       step_next = '0;
@@ -169,7 +205,6 @@ module group_sequencer
   logic        capture_hold;
   logic        capture_hold_next;
   logic        cap_rst_n_q;
-  logic [4:0]  capture_quiet;
   logic        disabled_drained;
 
   always_comb begin
@@ -180,7 +215,7 @@ module group_sequencer
     end else begin
       pulse_next = '0;
     end
-    capture_hold_next = !group_enable | group_reset | (capture_hold & running & !start_done);
+    capture_hold_next = !group_enable | group_reset | (capture_hold & running & !start_request);
     disabled_drained = !group_enable & drained_seen & (capture_quiet == 5'(QUIET_CYCLES));
   end
 
@@ -206,7 +241,7 @@ module group_sequencer
     if (group_reset) begin
       group_reset_next = !(group_enable & core_clk_en & (reset_count == 3'(GROUP_RESET_CYCLES)));
     end else begin
-      group_reset_next = disabled_drained & queue_empty;
+      group_reset_next = disabled_drained & queue_empty & !hold;
     end
     gated_next = !running & (gated | drained_seen);
     if (group_reset_next) begin
@@ -221,9 +256,10 @@ module group_sequencer
     if (!rst_n) begin
       quiet_count <= 3'(STOP_CYCLES);
       running <= 1'b0;
-      start_number <= 3'd1;
       step <= '0;
       hold <= 1'b0;
+      waiting <= 1'b0;
+      start_kind <= KIND_RESTART;
       bound_cap <= 1'b0;
       empty_start <= 1'b1;
       started <= 1'b0;
@@ -240,15 +276,13 @@ module group_sequencer
     end else begin
       quiet_count <= quiet_next;
       running <= running_next;
-      // The number is taken while the capture side can write no marker, so
-      // a start's own marker, written at its third capture edge, can never
-      // be counted in it.
-      if (!running_next || capture_hold) begin
-        start_number <= markers_written + 3'd1;
-      end
       step <= step_next;
-      hold <= start_request | (hold & !start_done);
-      bound_cap <= start_request ? empty_start : (bound_cap & (step_next != '0));
+      hold <= start_request | orphan_start | (hold & !start_done & !(waiting & wait_end & !marker_change));
+      waiting <= (start_request & !fresh_start) | (waiting & !marker_change & !wait_end);
+      if (build_start) begin
+        start_kind <= kind_next;
+      end
+      bound_cap <= start_request ? empty_start : (bound_cap & (waiting | (step_next != '0)));
       empty_start <= group_reset | gated | (empty_start & !start_done);
       started <= running & group_enable & !group_reset & (started | start_done);
       pulse_count <= pulse_next;
@@ -264,9 +298,9 @@ module group_sequencer
       gated <= gated_next;
       core_clk_en <= clock_enable_next;
       wm_include <= include_next;
-      // A run of one capture cycle can stop before its start is done, and it
-      // still counts.
-      if (start_done) begin
+      // A start counts at its request, also one whose clock stops before
+      // its marker.
+      if (start_request) begin
         restart_count <= restart_count + 8'd1;
       end
     end
@@ -280,39 +314,29 @@ module group_sequencer
   assign grp_rst_n = test_mode ? rst_n : !group_reset;
 
   // anchor
-  // We take chip time in the cycle where the capture clock is first seen
-  // running and move it to the start of the marker cycle k0, the third rising
-  // capture edge, so that every kind of start is timed alike. The toggle is
-  // seen about 11 ns after it flips. It flips from the first capture edge
-  // after a restart, so k0 comes two 20 ns periods after that edge. After a
-  // chip reset the toggle only begins one edge after k0, since the capture
-  // side leaves the chip reset then. A start by the enable bit while the
-  // clock already runs takes chip time at the request, and k0 follows it by
-  // about 37 ns, once the capture reset has crossed into the capture clock.
-  localparam logic [TIME_BITS-1:0] DETECT_PS = TIME_BITS'(10900);
-  localparam logic [TIME_BITS-1:0] RESTART_LEAD_PS = TIME_BITS'(40000) - DETECT_PS;
-  localparam logic [TIME_BITS-1:0] FIRST_LAG_PS = TIME_BITS'(20000) + DETECT_PS;
-  localparam logic [TIME_BITS-1:0] ENABLE_LEAD_PS = TIME_BITS'(37000);
+  // An idle adder forms chip time of the cycle before plus OFFSET in every
+  // cycle. A start by the capture clock takes it in the cycle where the clock
+  // is first seen running, and the lead moves it to the start of the marker
+  // cycle k0, the third rising capture edge of the run. The toggle is seen
+  // about 11 ns after it flips, and it flips from the first rising edge of
+  // every run. A start by the enable bit takes it when the run's marker count
+  // is seen, two cycles later, and the marker count flips at the second
+  // rising edge after k0, so its lead is negative. We take no time at the
+  // request, because the capture reset's release reaches the capture clock at
+  // any phase.
+  localparam logic [TIME_BITS-1:0] RESTART_LEAD_PS = TIME_BITS'(36372);
+  localparam logic [TIME_BITS-1:0] ENABLE_LAG_PS = TIME_BITS'(36356);
 
   // The proposal is held 1 ps early until its last step, so that the last
   // released time and the latest waiting edge enter their comparisons as
   // they are. The last step adds the 1 ps back.
   localparam logic [TIME_BITS-1:0] RESTART_EARLY_PS = RESTART_LEAD_PS - TIME_BITS'(1);
-  localparam logic [TIME_BITS-1:0] FIRST_EARLY_PS = FIRST_LAG_PS + TIME_BITS'(1);
-  localparam logic [TIME_BITS-1:0] ENABLE_EARLY_PS = ENABLE_LEAD_PS - TIME_BITS'(1);
+  localparam logic [TIME_BITS-1:0] ENABLE_EARLY_PS = TIME_BITS'(0) - ENABLE_LAG_PS - TIME_BITS'(1);
+  localparam logic [TIME_BITS-1:0] ORPHAN_EARLY_PS = TIME_BITS'(0) - TIME_BITS'(1);
 
-  typedef enum logic [1:0] {
-    LEAD_ENABLE,
-    LEAD_FIRST,
-    LEAD_RESTART
-  } lead_kind_t;
-
-  logic                  toggle_seen;
-  logic                  first_run;
   logic [TIME_BITS-1:0]  start_time;
-  logic                  start_restart;
-  logic                  fresh_start;
-  lead_kind_t            lead_kind;
+  logic                  adder_idle;
+  logic                  fresh_capture;
   logic [31:0]           offset_local;
   logic [TIME_BITS-1:0]  lead;
   logic [TIME_BITS-1:0]  addend;
@@ -323,6 +347,7 @@ module group_sequencer
   logic                  raise;
   logic [TIME_BITS-1:0]  building;
   logic                  push;
+  logic [2:0]            push_number;
 
   // Each add is a carry select over four 10-bit blocks. ABC's area mapping
   // can turn a plain 40-bit add into a ripple of 30 gates, which missed the
@@ -348,32 +373,46 @@ module group_sequencer
     return result;
   endfunction
 
-  // We build the proposal in one register while the merge holds, a single
-  // add or comparison a step, since a start is rare and each of them takes
-  // most of a core cycle at the slow corner. Chip time at the start gets
-  // OFFSET and the lead to k0 added, is raised to the last released time and
-  // to the group's latest waiting edge, and gets its 1 ps back. The steps
-  // come from a shift register, and each addend and comparison operand is
-  // registered the step before, so that no step decode or long wire from the
-  // merge sits ahead of a sum.
+  // We build the proposal in one register, a single add or comparison a
+  // step, since a start is rare and each of them takes most of a core cycle
+  // at the slow corner. The base gets its lead added, is raised to the last
+  // released time, to the group's latest waiting edge and to CAP_TIME, and
+  // gets its 1 ps back. The steps come from a shift register, and each
+  // addend and comparison operand is registered the step before, so that no
+  // step decode or long wire from the merge sits ahead of a sum.
   always_comb begin
-    case (lead_kind)
-      LEAD_FIRST: lead = TIME_BITS'(0) - FIRST_EARLY_PS;
-      LEAD_RESTART: lead = RESTART_EARLY_PS;
-      default: lead = ENABLE_EARLY_PS;
+    case (kind_next)
+      KIND_RESTART: lead = RESTART_EARLY_PS;
+      KIND_ENABLE: lead = ENABLE_EARLY_PS;
+      default: lead = ORPHAN_EARLY_PS;
     endcase
     sum = select_add(building, addend);
     raise = floor_valid & time_before(building, floor_time);
+    adder_idle = at_step == '0;
+    fresh_capture = !running & running_next & group_enable & adder_idle;
+  end
+
+  // The merge's bound on a group that starts from the gated or reset state.
+  // Until the proposal is queued it is the base of the start, taken before
+  // any lead, which the proposal is raised above. The merge keeps releasing
+  // meanwhile, and nothing that it releases can then lie at or above the
+  // proposal.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_time <= '0;
+    end else if (fresh_capture) begin
+      cap_time <= sum;
+    end else if (start_request && !fresh_start) begin
+      cap_time <= start_time;
+    end else if (push) begin
+      cap_time <= proposal_time;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_time <= '0;
-      start_restart <= 1'b0;
       fresh_start <= 1'b0;
-      toggle_seen <= 1'b0;
-      first_run <= 1'b1;
-      lead_kind <= LEAD_ENABLE;
       offset_local <= '0;
       at_step <= '0;
       addend <= '0;
@@ -382,67 +421,72 @@ module group_sequencer
       building <= '0;
       proposal_time <= '0;
       push <= 1'b0;
+      push_number <= '0;
     end else begin
       // OFFSET comes from the far end of the die and changes only by register
       // writes, so we take it into a local register first.
       offset_local <= offset;
 
-      // A start by the capture clock takes chip time when the clock is first
-      // seen running, which can come a few cycles before the start request,
-      // or while the proposal of a run that already stopped is still built.
-      if (!running && running_next && group_enable) begin
-        start_time <= chip_time;
-        start_restart <= toggle_seen;
+      // A start by the capture clock keeps the base of the cycle where the
+      // clock was first seen running until its request. Otherwise the base
+      // follows the idle adder.
+      if (fresh_capture || (!fresh_start && adder_idle)) begin
+        start_time <= sum;
+      end
+      if (fresh_capture) begin
         fresh_start <= 1'b1;
       end else if (start_request || !running) begin
         fresh_start <= 1'b0;
       end
 
-      if (running_next) begin
-        toggle_seen <= 1'b1;
-      end
+      at_step <= {at_step[ANCHOR_STEP-1:1], build_start};
 
-      if (start_request) begin
-        building <= fresh_start ? start_time : chip_time;
-        if (!fresh_start) begin
-          lead_kind <= LEAD_ENABLE;
-        end else if (start_restart) begin
-          lead_kind <= LEAD_RESTART;
-        end else begin
-          lead_kind <= LEAD_FIRST;
-        end
-      end else if (at_step[OFFSET_STEP] || at_step[LEAD_STEP]) begin
+      if (build_start) begin
+        building <= start_time;
+      end else if (at_step[LEAD_STEP]) begin
         building <= sum;
-      end else if ((at_step[LAST_STEP] || at_step[BOUND_STEP]) && raise) begin
-        building <= floor_time;
+      end else if (at_step[LAST_STEP] || at_step[BOUND_STEP] || at_step[CAP_STEP]) begin
+        if (raise) begin
+          building <= floor_time;
+        end
+      end else begin
+        building <= chip_time;
       end
 
-      at_step <= {at_step[ANCHOR_STEP-1:1], start_request};
-      if (start_request) begin
-        addend <= {{(TIME_BITS - 32){offset_local[31]}}, offset_local};
-      end else if (at_step[LEAD_STEP - 1]) begin
+      if (build_start) begin
         addend <= lead;
-      end else begin
+      end else if (|at_step[CAP_STEP:LEAD_STEP]) begin
         addend <= TIME_BITS'(1);
+      end else begin
+        addend <= {{(TIME_BITS - 32){offset_local[31]}}, offset_local};
       end
-      if (at_step[LAST_STEP - 1]) begin
+
+      if (at_step[LEAD_STEP]) begin
         floor_valid <= last_valid;
         floor_time <= last_time;
-      end else begin
+      end else if (at_step[LAST_STEP]) begin
         floor_valid <= bound_valid;
         floor_time <= bound_time;
+      end else begin
+        floor_valid <= 1'b1;
+        floor_time <= cap_time;
+      end
+
+      // A start by the capture clock counts its marker as the next one. The
+      // number is taken a few cycles after the clock is seen running, once a
+      // marker that the run before left due at this run's first edge has
+      // crossed, and long before this run's own marker can. The other kinds
+      // start from a marker already counted.
+      if (at_step[LAST_STEP]) begin
+        push_number <= markers_written + 3'(start_kind == KIND_RESTART);
       end
 
       // The proposal enters the queue one cycle after it is loaded, so that
-      // the queue's write logic stays off the add. Its marker waits for the
-      // number meanwhile.
+      // the queue's write logic stays off the add.
       if (at_step[ANCHOR_STEP]) begin
         proposal_time <= sum;
       end
       push <= at_step[ANCHOR_STEP];
-      if (push) begin
-        first_run <= 1'b0;
-      end
     end
   end
 
@@ -471,12 +515,6 @@ module group_sequencer
   logic                                   append;
   logic [QUEUE_DEPTH-1:0]                 write_proposal;
   logic [QUEUE_DEPTH-1:0]                 write_last;
-  logic [2:0]                             push_number;
-
-  // After a chip reset the capture side writes its first marker one edge
-  // before its toggle starts, so the count can already hold it at the push.
-  // The first push after a chip reset therefore always takes number 1.
-  assign push_number = first_run ? 3'd1 : start_number;
 
   // take
   assign take = taken_seen & entry_valid[0];
@@ -534,7 +572,7 @@ module group_sequencer
       // which no waiting marker carries, so a marker that arrives ahead of
       // its push waits for it.
       if (append && !taken_valid[0]) begin
-        anchor_number <= push_number;
+        anchor_number <= anchor_number + 3'd1;
       end else if (taken_valid[0]) begin
         anchor_number <= head_next;
       end
@@ -545,6 +583,16 @@ module group_sequencer
   end
 
   assign anchor_time = entry_proposal[0];
+
+  // the last marker number that a queued entry or a decision covers
+  always_comb begin
+    covered_number = anchor_number;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (entry_valid[i]) begin
+        covered_number = entry_last[i];
+      end
+    end
+  end
 
 `ifndef SYNTHESIS
   // queue checks

@@ -23,9 +23,8 @@ module merge4
   // sequencer control
   input  logic [GROUPS-1:0]                   wm_include,
   input  logic [GROUPS-1:0]                   bound_cap,
-  input  logic [GROUPS-1:0][TIME_BITS-1:0]    anchor_time,
+  input  logic [GROUPS-1:0][TIME_BITS-1:0]    cap_time,
   input  logic [GROUPS-1:0]                   flush,
-  input  logic [GROUPS-1:0]                   hold,
 
   // group state for the sequencers
   output logic [GROUPS-1:0]                   queue_empty,
@@ -72,15 +71,15 @@ module merge4
 
   // watermark bounds
   // A group that restarts after it was gated or reset still shows the
-  // watermark from before its stop, so for a while after the restart the
-  // sequencer has us use its new anchor instead. No edge of the group can then
-  // lie below the anchor, and none is left from before the stop.
+  // watermark from before its stop, so from the start until a while after it
+  // the sequencer has us use its CAP_TIME instead. No edge of the group can
+  // then lie below it, and none is left from before the stop.
   logic [GROUPS-1:0][TIME_BITS-1:0]   wm_bound;
   logic [GROUPS-1:0]                  wm_active;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      wm_bound[g] = bound_cap[g] ? anchor_time[g] : wm_in[g];
+      wm_bound[g] = bound_cap[g] ? cap_time[g] : wm_in[g];
     end
   end
 
@@ -289,7 +288,7 @@ module merge4
         end
       end
     end
-    release_now = ready & {GROUPS{~|hold}};
+    release_now = ready;
   end
 
   // released edge

@@ -325,7 +325,7 @@ module roubaix_tia
 
   // merge control
   logic [GROUPS-1:0]                  bound_cap;
-  logic [GROUPS-1:0]                  hold;
+  logic [GROUPS-1:0][TIME_BITS-1:0]   cap_time;
   logic [GROUPS-1:0]                  flush;
   logic [GROUPS-1:0]                  queue_empty;
   logic [GROUPS-1:0]                  bound_valid;
@@ -358,7 +358,7 @@ module roubaix_tia
       .anchor_number(anchor_number[g]),
       .wm_include(wm_include[g]),
       .bound_cap(bound_cap[g]),
-      .hold(hold[g]),
+      .cap_time(cap_time[g]),
       .flush(flush[g]),
       .running(running[g]),
       .drained_seen(drained_seen[g]),
@@ -387,9 +387,8 @@ module roubaix_tia
     .ev_credit(ev_credit),
     .wm_include(wm_include),
     .bound_cap(bound_cap),
-    .anchor_time(proposal_time),
+    .cap_time(cap_time),
     .flush(flush),
-    .hold(hold),
     .queue_empty(queue_empty),
     .bound_valid(bound_valid),
     .bound_time(bound_time),
@@ -501,6 +500,7 @@ module roubaix_tia
   spi_slave u_spi_slave (
     .clk(core_clk_in),
     .rst_n(chip_rst_n),
+    .pin_rst_n(rst_n_in),
     .spi_sclk(spi_sclk_in),
     .spi_cs_n(spi_cs_n_in),
     .spi_mosi(spi_mosi_in),

@@ -6,6 +6,7 @@
 module spi_slave (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,
 
   // SPI pins
   input  logic         spi_sclk,
@@ -45,11 +46,13 @@ module spi_slave (
     .q(sclk_sync)
   );
 
+  // The chip select's synchronizer keeps running through the chip reset, so
+  // that it shows the pin as it was while the reset ended (frame_allowed).
   sync_bit #(
     .RESET_VALUE(1'b1)
   ) u_cs_n_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(spi_cs_n),
     .q(cs_n_sync)
   );
@@ -71,12 +74,26 @@ module spi_slave (
     end
   end
 
+  // A frame counts only once spi_cs_n has been seen high after rst_n rose,
+  // so a frame that was under way when the chip reset ended is ignored whole.
+  // The flag is cleared by the reset pin itself, since the chip reset leaves
+  // its synchronizer a few edges after a frame may already have begun.
+  logic  frame_allowed;
+
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      frame_allowed <= 1'b0;
+    end else if (cs_n_sync) begin
+      frame_allowed <= 1'b1;
+    end
+  end
+
   // clock edges within a frame
   logic  sclk_rise;
   logic  sclk_fall;
 
-  assign sclk_rise = !cs_n_sync & sclk_sync & !sclk_last;
-  assign sclk_fall = !cs_n_sync & !sclk_sync & sclk_last;
+  assign sclk_rise = frame_allowed & !cs_n_sync & sclk_sync & !sclk_last;
+  assign sclk_fall = frame_allowed & !cs_n_sync & !sclk_sync & sclk_last;
 
   // frame receive
   logic [5:0]   bit_count;

@@ -66,7 +66,7 @@ module tia_group
   // thousand flops starts at a register here rather than at the port.
   logic  chip_rst_n;
   logic  capture_chip_rst_n;
-  logic  capture_rst_n;
+  logic  capture_request_n;
   logic  core_rst_n;
 
   reset_sync u_chip_reset (
@@ -89,8 +89,8 @@ module tia_group
     .clk(cap_clk),
     .rst_n_in(cfg_rst_n & cap_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(capture_rst_n),
-    .early_rst_n_out()
+    .rst_n_out(),
+    .early_rst_n_out(capture_request_n)
   );
 
   reset_sync u_core_reset (
@@ -103,6 +103,7 @@ module tia_group
 
   // capture port
   logic [1:0]                      write_full;
+  logic [1:0]                      write_words_full;
   logic [1:0]                      write_request;
   logic [1:0][FIFO_WORD_BITS-1:0]  write_word;
   logic [1:0]                      overflow_toggle;
@@ -111,9 +112,11 @@ module tia_group
   ddr_event_rx u_receiver (
     .cap_clk(cap_clk),
     .chip_rst_n(capture_chip_rst_n),
-    .capture_rst_n(capture_rst_n),
+    .direct_rst_n(cfg_rst_n),
+    .capture_request_n(capture_request_n),
     .cap_data(cap_data),
     .write_full(write_full),
+    .write_words_full(write_words_full),
     .write_request(write_request),
     .write_word(write_word),
     .overflow_toggle(overflow_toggle),
@@ -227,6 +230,7 @@ module tia_group
       .write_request(write_request[pin]),
       .write_word(write_word[pin]),
       .write_full(write_full[pin]),
+      .write_words_full(write_words_full[pin]),
       .read_clk(gated_clk),
       .sync_clk(core_clk),
       .read_rst_n(chip_rst_n),

@@ -11,6 +11,10 @@ package tia_pkg;
   localparam int EVENT_BITS = 8;
   localparam int FIFO_DEPTH = 256;
   localparam int FIFO_ADDR_BITS = 8;
+  // Words may fill the FIFO only up to this many entries. The rest are kept
+  // for restart markers, one for each run that the top's anchor queue holds,
+  // so a marker never waits for room.
+  localparam int FIFO_WORD_LIMIT = FIFO_DEPTH - 4;
 
   // edge stream credits
   localparam int GROUP_CREDITS = 8;
