@@ -160,7 +160,7 @@ proposed, before their RTL was written.
        window mask, so a reference edge makes at most seven window records.
        The queue depth (16) and the sustained rate (8.6 M records/s) are
        specified, and drops are counted by cause. Because a bank is freed
-       only when sent whole, the first drop comes at about 9.2 us.
+       only when sent whole, the first drop comes at about 11.0 us.
      - bench run ``test=widths`` with one pin failing for 20 us, comparing
        the records received and the drop counts with the reference model
      - bench runs ``test=widths`` and ``test=overflow`` pass

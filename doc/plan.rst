@@ -140,7 +140,9 @@ Top
      - Four-way time-ordered merge over an 8-entry buffer per group. A
        group's bound is the earliest of its buffered edges and its
        ``wm_time``, and a disabled group, or a stopped one that has drained,
-       has no bound. Each choice feeds the next, so the selection is a
+       has no bound. A group that starts from that state is bounded by the
+       sequencer's ``cap_time``, so the merge never pauses at a start. Each
+       choice feeds the next, so the selection is a
        single-cycle loop. Pairwise comparisons of the heads and of prefetched
        next entries are kept in registers, and only a small select remains in
        the loop. Ties go to the lower group, then the lower pin. Every time
@@ -287,12 +289,12 @@ is never more than one step behind.
    * - ``marker_gray``
      - ``cap_clk`` to ``core_clk``
      - Three-bit Gray count of restart markers through two flops per bit in
-       the sequencer, read only at a start. The path crosses the partition
-       boundary, so flat timing covers it.
+       the sequencer. The path crosses the partition boundary, so flat
+       timing covers it.
    * - ``cap_rst_n``
      - ``core_clk`` to ``cap_clk``
-     - Asserted asynchronously, released through two ``cap_clk`` stages and
-       one register stage.
+     - Asserted asynchronously into two ``cap_clk`` stages, whose output one
+       register samples as a synchronous clear.
    * - chip reset into the capture side
      - ``core_clk`` to ``cap_clk``
      - ``cfg_rst_n`` asserted asynchronously, released through two
@@ -309,8 +311,11 @@ decides only when the number on ``anchor_number`` matches, so a marker that
 reaches its normalizer before the sequencer has entered its proposal simply
 waits. ``marker_gray`` is a Gray count straight from ``cap_clk`` registers,
 synchronized in the sequencer by two flops per bit like ``cap_toggle``. It
-changes at most once per capture cycle, and the sequencer reads it only at a
-start, at least 32 core cycles after the previous marker was written.
+changes at most once per capture cycle. For a start by the capture clock
+the sequencer reads it three core cycles after it sees the clock running:
+by then a marker that the run before left due, which is written at the
+restart's first edge, has crossed, and the run's own marker, written at its
+fifth edge, cannot have. A start by the enable bit waits for its change.
 Assertions in the sequencer and in ``restart_anchor`` check in every bench
 run that each decision takes the head entry's number and that no take meets
 an empty queue.
@@ -339,7 +344,13 @@ both modes.
    * - chip reset, capture side
      - ``cfg_rst_n`` in each partition
      - two ``cap_clk`` stages, one register stage
-     - FIFO write pointers, coarse count and ``cap_toggle``
+     - FIFO write pointers, coarse count and marker logic
+   * - chip reset, direct
+     - ``cfg_rst_n`` in each partition
+     - none
+     - ``cap_toggle`` and the register that takes the capture reset, so
+       that the first run after a chip reset toggles and reaches its marker
+       cycle at the same edges as every later run
    * - group reset
      - ``grp_rst_n`` from the sequencer
      - one register stage on ``core_clk`` in the partition
@@ -347,7 +358,9 @@ both modes.
        wrap count, thousands of flops
    * - capture reset
      - ``cap_rst_n`` from the sequencer
-     - two ``cap_clk`` stages, one register stage
+     - two ``cap_clk`` stages, then one register in ``ddr_event_rx`` that
+       samples them and gives the clear to every other register, so that a
+       request asserted at any phase reaches all of them in one cycle
      - the capture pipeline and marker logic, and it holds the count while
        asserted; not the pointers
 
@@ -363,8 +376,8 @@ sequencer asserts ``cap_rst_n`` within about 8 core cycles of the stop and
 releases it 8 core cycles later, about 16 core cycles after the stop and well
 inside the shortest stop of 32. At the restart the first ``cap_clk`` edge
 loads the first synchronizer stage, the second edge loads the second stage,
-and the third edge loads the register stage that drives the capture reset
-tree. The tree then has one capture period (20 ns) less the recovery time to
+and the third edge loads the register that gives the capture side its
+clear. The tree then has one capture period (20 ns) less the recovery time to
 reach every flop, so the capture side runs from the fourth edge and the
 group is out of reset within 4 of its capture cycles. The group reset uses
 the same bound when a group is enabled again. Its tree has thousands of flops
