@@ -207,3 +207,261 @@
                                  g, anchor, proposal));
     end
   endtask
+
+  // Runs of exactly four capture cycles
+  // Group 1 stops and then gives exactly four capture edges with valid 0. Group 2 is disabled
+  // with its clock running, enabled again, and gives its last capture edge 23 to 26 core
+  // cycles after bit 55 of that write, which leaves four edges after its capture reset
+  // releases. Whether either run writes a marker is open. Both groups then run twice more,
+  // more than 6 us apart, with edges from their fifth cycle, while group 0 streams. Every
+  // later run must be timed with its own proposal and released, and group 0 must not wait.
+  task automatic four_cycle_runs();
+    longint last;
+    realtime target;
+    real gap;
+    bit [31:0] data;
+    bit error;
+
+    // group 1 stopped, group 2 disabled with its clock running
+    stop_clock(1);
+    wait_stopped(1);
+    set_ctrl(4'b1011, 1, 0, 0);
+    wait_ns(2000.0);
+
+    // four edges after a stop
+    marker_open[1] = 1;
+    start_reading_proposal(1);
+    stop_clock_after(1, run_first_cycle[1] + 3);
+
+    // four edges after an enable
+    fork
+      set_ctrl(4'hF, 1, 0, 0);
+      begin
+        wait (command == COMMAND_WRITE);
+        wait (spi_request == 1);
+        target = $realtime + 50.0 + 55.0 * 2.0 * SPI_HALF_NS + 24.5 * core_period_ns;
+        last = cycle_at(2, target);
+        if (target - rise_time_of(2, last) > cap_half_ns[2])
+          last++;
+        stop_clock_after(2, last);
+      end
+    join
+    wait_stopped(1);
+    wait_stopped(2);
+    marker_open[1] = 0;
+    gap = (rise_time_of(2, cap_cycle[2]) - spi_write_time) / core_period_ns;
+    $display("group 2 enabled with its clock running, last capture edge %0.1f core cycles after bit 55", gap);
+    if (gap < 23.0 || gap > 26.0)
+      stimulus_error($sformatf("group 2's last capture edge came %0.1f core cycles after bit 55 of its enable", gap));
+
+    // The write ends after the stop, so the bench enters the start by the enable itself.
+    void'(model.start_epoch(2, spi_write_cap_cycle[2], 0, spi_write_cycle, spi_write_cap_cycle[2], spi_write_time));
+    read_anchor(2);
+
+    // later runs, with group 0 streaming during the first
+    for (int run = 0; run < 2; run++) begin
+      for (int g = 1; g <= 2; g++) begin
+        wait_ns(6000.0 - ($realtime - cap_stopped_time[g]));
+        start_reading_proposal(g);
+        void'(put_burst(g, 0, first_allowed[g], 6));
+        void'(put_burst(g, 1, first_allowed[g] + 2, 6));
+        stop_clock_after(g, run_first_cycle[g] + 23);
+        if (run == 0 && g == 1)
+          for (int pin = 0; pin < 2; pin++)
+            void'(put_stream(0, pin, next_cycle(0, 4), 300, 30, 0));
+      end
+      wait_stopped(1);
+      wait_stopped(2);
+      if (run == 0) begin
+        spi_read(REG_EDGE_COUNT, data, error);
+        check_streaming(data, spi_read_time, 1500.0);
+      end
+    end
+    checkpoint("runs after runs of four capture cycles", NO_DROPS);
+    check(group_address(1, GREG_EDGE_COUNT0));
+    check(group_address(2, GREG_EDGE_COUNT0));
+  endtask
+
+  // Restarts while one pin's FIFO is full
+  // Group 2 runs 50 us behind chip time, so the merge holds group 1's edges back. Pin 0 of
+  // group 1 sends 300 edges at one per capture cycle and pin 1 none, so pin 0's FIFO fills
+  // and the last words are dropped. Group 1 restarts twice while that FIFO is still full,
+  // the first run with a few edges on pin 1 and the second with none. Once group 2 is
+  // disabled the backlog drains, and two more runs carry edges on both pins. The burst keeps
+  // one polarity and makes no records, while every later edge but the first of its pin in a
+  // run is a short pulse and makes a width record that shows its time. Only the words that
+  // found the FIFO full may be lost, and they must be the last of the burst.
+  localparam int FULL_BURST = 300;
+
+  task automatic restart_with_full_fifo();
+    longint c;
+    realtime burst_start;
+    int dropped;
+    int kept;
+    int sent;
+    bit [31:0] normalized;
+    bit [31:0] data;
+    bit error;
+
+    for (int g = 0; g < 4; g++)
+      if (cap_running[g])
+        stop_clock(g);
+    for (int g = 0; g < 4; g++)
+      wait_stopped(g);
+    apply_reset(random_range(8, 16));
+    spi_write(offset_address(2), -32'sd50_000_000);
+    spi_write(group_address(1, GREG_WIDTH_MIN0), 32'h7FFF_FFFF);
+    spi_write(group_address(1, GREG_WIDTH_MIN1), 32'h7FFF_FFFF);
+    set_ctrl(4'b0110, 0, 1, 0);
+    start_reading_proposal(2);
+    start_reading_proposal(1);
+
+    // the burst
+    c = next_cycle(1, 4);
+    burst_start = $realtime;
+    for (int i = 0; i < FULL_BURST; i++)
+      put_edge(1, 0, c + i, pin_level[2], random_range(0, 63));
+    stop_clock(1);
+    wait_stopped(1);
+    spi_read(group_address(1, GREG_OVERFLOW_COUNT), data, error);
+    dropped = data[15:0];
+    kept = FULL_BURST - dropped;
+    spi_read(group_address(1, GREG_EDGE_COUNT0), normalized, error);
+    $display("group 1 pin 0: %0d of %0d burst edges dropped, %0d normalized at the end of the burst", dropped, FULL_BURST, normalized);
+    if (dropped == 0)
+      stimulus_error("the burst did not fill pin 0's FIFO of group 1");
+    model.drop_last(2, dropped, burst_start);
+
+    // a run with edges on pin 1 only, and one without edges
+    start_reading_proposal(1);
+    void'(put_burst(1, 1, first_allowed[1], 4));
+    stop_clock_after(1, run_first_cycle[1] + 19);
+    wait_stopped(1);
+    wait_ns(32.0 * core_period_ns + 0.01);
+    start_clock(1);
+    stop_clock_after(1, run_first_cycle[1] + 29);
+    spi_read(group_address(1, GREG_EDGE_COUNT0), data, error);
+    if (data != normalized)
+      stimulus_error($sformatf("pin 0's FIFO of group 1 drained to %0d edges before the second restart", data));
+    read_anchor(1);
+
+    // the backlog drains, then two runs on both pins
+    set_ctrl(4'b0010, 0, 1, 0);
+    wait_ns(4000.0);
+    sent = FULL_BURST;
+    for (int run = 0; run < 2; run++) begin
+      wait_stopped(1);
+      wait_ns(32.0 * core_period_ns + 0.01 - ($realtime - cap_stopped_time[1]));
+      start_reading_proposal(1);
+      sent += put_burst(1, 0, first_allowed[1], 6);
+      void'(put_burst(1, 1, first_allowed[1] + 1, 6));
+      stop_clock_after(1, run_first_cycle[1] + 29);
+    end
+    wait_stopped(1);
+    checkpoint("restarts while one pin's FIFO is full", NO_DROPS, 80.0, 1);
+    $display("group 1 pin 0: %0d edges sent, %0d released, %0d counted as dropped", sent, model.pin_edges[2], dropped);
+    check(group_address(1, GREG_OVERFLOW_COUNT));
+    check(group_address(1, GREG_STATUS));
+
+    // The last burst edge kept is in the ring, read while the clock runs, since a gated group
+    // refuses ring reads.
+    wait_ns(32.0 * core_period_ns + 0.01 - ($realtime - cap_stopped_time[1]));
+    start_clock(1);
+    check(ring_address(1, 0, (kept - 1) % RING_ENTRIES));
+    stop_clock(1);
+    wait_stopped(1);
+  endtask
+
+  // First starts after a chip reset
+  // Every capture clock runs through a chip reset of 8 cycles. Groups 1 to 3 then give 1, 2
+  // and 3 capture edges and stop, while group 0 runs on. CTRL then enables all four, so group
+  // 0 starts by its enable bit and the others by their clocks. Each sends an edge on pin 0
+  // in 12 capture cycles, from cycle 5 of a run started by its clock, stops and restarts
+  // with the same edges. An edge's time less chip time at the edge must agree between the
+  // first start and the restart within one core cycle, the alignment known after a start.
+  function automatic real start_alignment(int g);
+    real sum;
+    int count;
+    int epoch;
+    epoch = model.current_epoch(g);
+    sum = 0.0;
+    count = 0;
+    foreach (model.released[i])
+      if (model.released[i].group == g && model.released[i].epoch == epoch) begin
+        realtime at;
+        at = rise_time_of(g, model.released[i].cycle) + real'(model.released[i].fine) * real'(BIN_RESET) / 256000.0;
+        sum += real'(model.released[i].at) - (at - origin_time) * real'(CHIP_STEP_RESET) / 65536.0 / core_period_ns;
+        count++;
+      end
+    if (count == 0)
+      stimulus_error($sformatf("no edge of group %0d in its latest run", g));
+    return count == 0 ? 0.0 : sum / real'(count);
+  endfunction
+
+  task automatic first_starts_after_reset();
+    real first[4];
+    real again[4];
+    bit clear;
+
+    stop_clock(2);
+    wait_stopped(2);
+    wait_ns(32.0 * core_period_ns + 0.01);
+    cap_half_ns[2] = 10.002;
+    for (int g = 0; g < 4; g++)
+      if (!cap_running[g])
+        start_clock(g);
+
+    // A capture edge within 1.5 ns of the core edge that ends the reset may count either way.
+    clear = 0;
+    for (int attempt = 0; attempt < 4 && !clear; attempt++) begin
+      apply_reset(8);
+      wait (origin_time > reset_release_time);
+      clear = 1;
+      for (int g = 1; g < 4; g++)
+        if ($realtime - rise_time_of(g, cap_cycle[g]) < 1.5 || rise_time_of(g, cap_cycle[g] + 1) - $realtime < 1.5)
+          clear = 0;
+    end
+    if (!clear)
+      stimulus_error("every chip reset ended within 1.5 ns of a capture edge");
+    for (int g = 1; g < 4; g++)
+      stop_clock_after(g, cap_cycle[g] + g);
+    for (int g = 1; g < 4; g++)
+      wait_stopped(g);
+
+    set_ctrl(4'hF, 1, 0, 0);
+    for (int i = 0; i < 12; i++)
+      put_toggle(0, 0, first_allowed[0] + i, random_range(0, 63));
+    for (int g = 1; g < 4; g++) begin
+      start_reading_proposal(g);
+      for (int i = 0; i < 12; i++)
+        put_toggle(g, 0, first_allowed[g] + i, random_range(0, 63));
+      stop_clock(g);
+    end
+    read_anchor(0);
+
+    // The ring of a gated group can't be read, so group 0 runs until its k0 is known.
+    resolve_k0(0, 0);
+    stop_clock(0);
+    checkpoint("first starts after a chip reset", NO_DROPS);
+    for (int g = 0; g < 4; g++)
+      first[g] = start_alignment(g);
+
+    for (int g = 0; g < 4; g++) begin
+      wait_stopped(g);
+      start_reading_proposal(g);
+      for (int i = 0; i < 12; i++)
+        put_toggle(g, 0, first_allowed[g] + i, random_range(0, 63));
+      stop_clock(g);
+    end
+    checkpoint("restarts after the first starts", NO_DROPS);
+    for (int g = 0; g < 4; g++) begin
+      string kind;
+      again[g] = start_alignment(g);
+      kind = g == 0 ? "start by its enable bit" : $sformatf("start after %0d capture edges since the chip reset", g);
+      $display("group %0d %s: edge time less chip time %0.1f ns, after its restart %0.1f ns", g, kind, first[g] / 1000.0,
+               again[g] / 1000.0);
+      if (first[g] - again[g] > 1000.0 * core_period_ns || again[g] - first[g] > 1000.0 * core_period_ns)
+        fail($sformatf("group %0d %s is timed %0.1f ns from its restart, more than one core cycle", g, kind,
+                       (first[g] - again[g]) / 1000.0));
+    end
+  endtask

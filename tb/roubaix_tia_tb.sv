@@ -295,14 +295,19 @@ module roubaix_tia_tb;
 
   // The capture side leaves reset at the third capture edge of a run, and the marker follows.
   // A run of one or two capture cycles writes none. Whether a run of three to six cycles
-  // without edges writes one is left open, so the bench makes none.
+  // without edges writes one is left open, so the bench makes none, except in a case that
+  // sets marker_open. Such a case reads the run's proposal and starts the group again late
+  // enough that the next run's anchor is its own proposal either way, and the model keeps
+  // the run's marker, whose anchor is also the one ANCHOR shows if none was written.
+  bit marker_open[4];
+
   function automatic void on_clock_stop(int g);
     longint length;
     length = cap_cycle[g] - run_first_cycle[g] + 1;
     if (judging && run_epoch[g] >= 0 && run_epoch[g] == model.current_epoch(g)) begin
       if (length <= 2)
         model.no_marker(g, run_epoch[g]);
-      else if (length < 7)
+      else if (length < 7 && !marker_open[g])
         stimulus_error($sformatf("group %0d ran %0d capture cycles, which may or may not write a marker", g, length));
     end
     cap_running[g] = 0;
@@ -470,6 +475,10 @@ module roubaix_tia_tb;
   bit [31:0] spi_answer_data;
   bit spi_answer_error;
 
+  // The master sends random turnaround and status bits, or zeros where a case needs every bit
+  // of the frame fixed.
+  bit spi_zero_fill;
+
   initial begin : spi_master
     bit [63:0] mosi_bits;
     bit [63:0] miso_bits;
@@ -480,6 +489,10 @@ module roubaix_tia_tb;
       wait (spi_request == 1);
       resets_before = rst_n ? resets_seen : -1;
       mosi_bits = {spi_request_write, 2'b00, spi_request_address, 8'(random32()), spi_request_data, 8'(random32())};
+      if (spi_zero_fill) begin
+        mosi_bits[47:40] = 0;
+        mosi_bits[7:0] = 0;
+      end
       miso_bits = '0;
       early = 0;
       spi_cs_n = 0;
@@ -1694,6 +1707,8 @@ module roubaix_tia_tb;
     burst_number = 0;
     in_burst = 0;
     random_data_when_idle = 1;
+    spi_zero_fill = 0;
+    sustained_done = 0;
     queue_drop_kept = 0;
     queue_drop_tolerance = 0;
     snapshots_taken = 0;
@@ -1701,6 +1716,7 @@ module roubaix_tia_tb;
     origin_time = 0.0;
     for (int g = 0; g < 4; g++) begin
       timing_write_allowed[g] = 0;
+      marker_open[g] = 0;
       run_epoch[g] = -1;
       rebase_write_cycle[g] = 0;
       rebase_delay[g] = 2;

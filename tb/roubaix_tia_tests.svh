@@ -142,6 +142,8 @@
       check(group_address(g, GREG_EDGE_COUNT0));
       check(group_address(g, GREG_EDGE_COUNT1));
     end
+
+    sustained_with_starts();
   endtask
 
   // Between the snapshots every group had an edge waiting: at each step, an edge launched at least
@@ -172,6 +174,98 @@
         end
       end
     end
+  endtask
+
+  // Sustained input at the limit with starts at the allowed rate
+  // Each group runs 261 capture cycles at exactly 50 MHz and stops for 34 core cycles, so it
+  // starts every 752 core cycles, and the groups start a quarter period apart, 16 starts in
+  // 3,008 core cycles. The eight pins carry 751 edges a period, 99.9% of one edge per core
+  // cycle, spread evenly over cycles 5 to 257 of each run. Records are off and the anchors
+  // are not read, so the case judges counts only. The backlog, edges sent less EDGE_COUNT,
+  // may hold what the interface specification counts in flight, about 30 edges in the
+  // pipelines and 32 in the top's buffers, and about as much again for the uneven input, 128
+  // in all. A merge that falls behind the input at this rate loses edges once the FIFOs fill.
+  localparam int SUSTAINED_RUNS = 8;
+  localparam int BACKLOG_LIMIT = 128;
+  int sustained_done;
+
+  task automatic sustained_group(int g);
+    wait_ns(real'(g) * 188.0 * core_period_ns);
+    for (int run = 0; run < SUSTAINED_RUNS; run++) begin
+      start_clock(g);
+      for (int pin = 0; pin < 2; pin++) begin
+        int count;
+        count = g == 3 && pin == 1 ? 93 : 94;
+        for (int i = 0; i < count; i++)
+          put_toggle(g, pin, run_first_cycle[g] + 4 + longint'($floor((real'(i) + random_real(0.0, 0.6)) * 253.0 / real'(count))),
+                     random_range(0, 63));
+      end
+      stop_clock_after(g, run_first_cycle[g] + 260);
+      wait_stopped(g);
+      wait_ns(34.0 * core_period_ns - ($realtime - cap_stopped_time[g]));
+    end
+    sustained_done++;
+  endtask
+
+  task automatic sustained_with_starts();
+    int unsigned released_before;
+    int unsigned sent;
+    int backlog;
+    int worst;
+    realtime worst_at;
+    realtime started;
+    bit [31:0] data;
+    bit error;
+
+    for (int g = 0; g < 4; g++)
+      if (cap_running[g])
+        stop_clock(g);
+    for (int g = 0; g < 4; g++)
+      wait_stopped(g);
+    for (int g = 0; g < 4; g++)
+      cap_half_ns[g] = 10.0;
+    set_ctrl(4'hF, 0, 0, 0);
+    released_before = model.edge_count;
+    sustained_done = 0;
+    started = $realtime;
+    fork
+      sustained_group(0);
+      sustained_group(1);
+      sustained_group(2);
+      sustained_group(3);
+    join_none
+
+    // backlog while the input runs
+    worst = 0;
+    worst_at = 0.0;
+    while (sustained_done < 4) begin
+      spi_read(REG_EDGE_COUNT, data, error);
+      backlog = model.launched_before(spi_read_time) - int'(data - released_before);
+      $display("sustained input %0.1f us in: backlog %0d edges", (spi_read_time - started) / 1000.0, backlog);
+      if (backlog > worst) begin
+        worst = backlog;
+        worst_at = spi_read_time;
+      end
+    end
+    if (worst > BACKLOG_LIMIT)
+      fail($sformatf("sustained input with 16 starts in 3,008 core cycles: backlog of %0d edges %0.1f us in, above %0d",
+                     worst, (worst_at - started) / 1000.0, BACKLOG_LIMIT));
+
+    // every edge released, none dropped
+    sent = model.pending_count();
+    data = released_before;
+    while (data - released_before != sent && $realtime - started < 200_000.0)
+      spi_read(REG_EDGE_COUNT, data, error);
+    $display("sustained input with 16 starts in 3,008 core cycles: %0d edges sent, %0d released, backlog at most %0d",
+             sent, data - released_before, worst);
+    if (data - released_before != sent)
+      fail($sformatf("sustained input: EDGE_COUNT shows %0d of %0d edges released", data - released_before, sent));
+    for (int g = 0; g < 4; g++)
+      check(group_address(g, GREG_OVERFLOW_COUNT));
+
+    // No later check needs the times of these edges, so the model takes them as released.
+    model.edge_count += sent;
+    model.pending.delete();
   endtask
 
   // bursts
@@ -1149,9 +1243,54 @@
     check(REG_CTRL);
     check(REG_ID);
 
+    frames_across_reset_end();
     starts_below_zero();
     floor_below_zero(3);
     base_across_group_reset(2);
+  endtask
+
+  // SPI frames open when the chip reset ends
+  // The master lowers spi_cs_n while rst_n is low and sends a write of 0x123 to WIDTH_MIN0 of
+  // group 0, with zeros in its turnaround and status bits. The reset ends 1 to 3 ns after
+  // spi_sclk falls in the 3rd, 5th, 8th or 40th bit of the frame, so a slave that counts bits
+  // from the end of the reset takes the rest of the frame for one of its own. The frame must be
+  // ignored whole: no register changes, and spi_miso stays low until spi_cs_n rises.
+  task automatic frames_across_reset_end();
+    int ends[4] = '{3, 5, 8, 40};
+    foreach (ends[i]) begin
+      int cycles;
+      bit miso_high;
+      cycles = int'($ceil(2.0 * SPI_HALF_NS * real'(ends[i]) / core_period_ns)) + 2;
+      miso_high = 0;
+      fork
+        apply_reset(cycles);
+        begin
+          realtime first_edge;
+          bit [31:0] ignored;
+          bit error;
+          wait (rst_n == 0);
+          @(posedge core_clk);
+          first_edge = $realtime;
+          wait_ns(first_edge + real'(cycles - 1) * core_period_ns - 0.2 - 2.0 * SPI_HALF_NS * real'(ends[i]) - $realtime);
+          spi_zero_fill = 1;
+          spi_frame(1, group_address(0, GREG_WIDTH_MIN0), 32'h0000_0123, ignored, error);
+          spi_zero_fill = 0;
+        end
+        begin
+          wait (rst_n == 0);
+          wait (rst_n == 1);
+          while (!spi_cs_n) begin
+            @(posedge core_clk);
+            if (spi_miso !== 1'b0)
+              miso_high = 1;
+          end
+        end
+      join
+      if (miso_high)
+        fail($sformatf("spi_miso rose in a frame that was open when the chip reset ended after %0d of its bits", ends[i]));
+      check(offset_address(0));
+      check(group_address(0, GREG_WIDTH_MIN0));
+    end
   endtask
 
   // stops and restarts
@@ -1360,6 +1499,8 @@
                model.epochs[1][short_epoch + 1].proposal, model.epochs[1][short_epoch + 1].anchor);
     end
     check(REG_RESTART_COUNT);
+
+    four_cycle_runs();
   endtask
 
   // Waits until chip time lies the given ps into a span of 2^24 ps in which its bit 24 is 0.
@@ -1491,6 +1632,7 @@
     edges_like_a_marker(3);
     queue_overrun(0);
     queue_overrun(2);
+    restart_with_full_fifo();
   endtask
 
   // First capture cycle of group g from first on whose rising edge comes exactly two core
@@ -1608,6 +1750,7 @@
       fail($sformatf("the same edge is timed %0d ps apart on two groups, more than one core cycle", worst));
 
     drift_and_trim(2);
+    first_starts_after_reset();
   endtask
 
   // Drift and trim at a scale that a short run shows: one capture clock 0.5% slower than
