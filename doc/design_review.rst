@@ -8,7 +8,9 @@ reports at the commit that last changed it, or says that the test is still
 planned. Rows R20 to R32 come from the same kind of review of the changes
 after RTL freeze (the anchor queue, the snapshot and the period trim, and the
 chip reset synchronizer), held on the specification with the changes
-proposed, before their RTL was written.
+proposed, before their RTL was written. Rows R33 to R39 are faults found after
+layout, each shown at the chip's pins by a case worked through the RTL, and
+each fixed at its cause.
 
 .. list-table::
    :header-rows: 1
@@ -455,3 +457,79 @@ proposed, before their RTL was written.
      - The specification states 48 bits, the width of the core-side count.
      - bench run ``test=align`` (``SNAP_COUNT`` read)
      - bench run ``test=spi`` passes
+   * - R33
+     - A run of exactly four capture cycles stops with its markers due at the
+       next edge. They are written at the first edge of the next run, after
+       the sequencer had taken that run's marker number, so the next run's
+       proposal replaced the stopped run's entry and its own markers waited
+       for a number that no entry had. The group and every other group behind
+       its bound stalled.
+     - serious
+     - A start by the capture clock takes its number three core cycles after
+       the clock is seen, when such a marker has crossed and the run's own
+       cannot have. An entry serves every marker from the one after the last
+       taken, and a marker that no entry covers while the group is disabled
+       gets a proposal of its own.
+     - bench case ``four_cycle_runs`` (run ``test=restart``), with the clock
+       stop and the ``CTRL`` enable as triggers
+     - bench run ``test=restart`` passes, and fails at a192517
+   * - R34
+     - A restart while one pin's FIFO is full left that pin's marker waiting
+       for room into the next run, while the other pin wrote the next run's
+       marker under the same number. The two pins took different base counts.
+     - serious
+     - Words fill at most 252 of the FIFO's 256 entries, and the last four
+       are kept for markers, one for each entry of the anchor queue, so a
+       marker finds room unless the queue has overrun.
+     - bench case ``restart_with_full_fifo`` (run ``test=queued``)
+     - bench run ``test=queued`` passes, and stops on the partition's
+       base-count assertion at a192517
+   * - R35
+     - A disable while the capture clock runs asserts the capture reset at any
+       phase of ``cap_clk``, and three registers sampled it on separate paths.
+       One seeing it an edge before another wrote a marker that no entry
+       matched, and the group never drained.
+     - serious
+     - One register takes the request after its two synchronizer stages, and
+       every register of the marker and count logic takes the clear from it.
+     - unit bench of ``ddr_event_rx`` with the arrival skew emulated at every
+       phase
+     - see the unit bench's status
+   * - R36
+     - The first start after a chip reset, when the capture clock gave one to
+       three edges after the reset, was timed 20 to 60 ns early, because the
+       activity toggle left the chip reset through the capture side's
+       synchronizer and so started at a varying edge.
+     - moderate
+     - The toggle and the capture reset's register leave the chip reset
+       directly, so every run toggles from its first edge and reaches its
+       marker cycle at its third.
+     - bench case ``first_starts_after_reset`` (run ``test=align``)
+     - bench run ``test=align`` passes, and fails at a192517
+   * - R37
+     - A start by ``CTRL.group_enable`` while the clock runs was timed about
+       65 ns early, and a fixed lead cannot do better than one capture period,
+       since the capture reset's release reaches ``cap_clk`` at any phase.
+     - moderate
+     - Such a start releases the capture reset at once, waits for its marker
+       on ``marker_gray`` and takes chip time from it.
+     - bench case ``first_starts_after_reset`` (run ``test=align``)
+     - bench run ``test=align`` passes, and fails at a192517
+   * - R38
+     - The merge paused for 6 core cycles at every start, 96 cycles in 3,000
+       at the allowed start rate, so input at the sustained limit lost edges.
+     - serious
+     - The merge never pauses. A group that starts from the gated or reset
+       state is bounded by chip time plus ``OFFSET`` at its start until its
+       proposal is queued, and the proposal is raised above that bound.
+     - bench case ``sustained_with_starts`` (run ``test=workload``), backlog
+       at most 128 edges and nothing dropped
+     - bench run ``test=workload`` passes, and fails at a192517
+   * - R39
+     - An SPI frame under way when the chip reset ended was executed from its
+       middle.
+     - moderate
+     - A frame counts only once ``spi_cs_n`` has been seen high after
+       ``rst_n`` rose.
+     - bench case ``frames_across_reset_end`` (run ``test=resets``)
+     - bench run ``test=resets`` passes, and fails at a192517
