@@ -139,7 +139,7 @@ cycles, so a ``CHIP_STEP`` that is d ps per core cycle off the ``core_clk``
 period moves the anchor by 5 x d ps. The alignment of about one core cycle
 holds while ``CHIP_STEP`` stays within 200 ps per core cycle (13,107,200 in
 its units) of the period. ``ANCHOR[g]`` reads the proposal of the latest
-start.
+start, and while a start's proposal is built, the bound described next.
 
 The merge keeps releasing edges while a proposal is built. A group that starts
 from the gated or reset state has no bound of its own, so from its start the
@@ -480,7 +480,7 @@ Address      Name                    Type  Reset         Content
 0x00E        ``SNAP_TIME_LO``        ro    0             chip time [31:0] at the last snapshot
 0x00F        ``SNAP_TIME_HI``        ro    0             [7:0] chip time [39:32] at the last snapshot
 0x010 + g    ``OFFSET[g]``           rw    0             signed ps added to chip time in group g's anchor
-0x014 + 2g   ``ANCHOR_LO[g]``        ro    0             proposed anchor [31:0] of group g's latest start
+0x014 + 2g   ``ANCHOR_LO[g]``        ro    0             proposed anchor [31:0] of group g's latest start, its base while it is built
 0x015 + 2g   ``ANCHOR_HI[g]``        ro    0             [7:0] anchor [39:32]
 0x100 + 16p  ``REF[p]``              rw    p xor 1       [2:0] reference pin of chip pin p
 0x101 + 16p  ``WINDOW_CTRL[p][w]``   rw    0             at +2w: [0] enable, [1] kind (0 setup, 1 hold), [3:2] own polarities, [5:4] reference polarities

@@ -56,9 +56,9 @@ module group_sequencer
 
   // The proposal is built one operation a step and loaded at ANCHOR_STEP, and
   // it enters the queue one cycle later, at HOLD_LAST. After a start from the
-  // gated or reset state, the merge bounds the group by CAP_TIME from the
-  // start until SETTLE_CYCLES after that, long enough for the restart marker
-  // to pass the partition's normalizers and refresh its watermark.
+  // gated or reset state, the merge bounds the group by PROPOSAL_TIME from
+  // the start until SETTLE_CYCLES after that, long enough for the restart
+  // marker to pass the partition's normalizers and refresh its watermark.
   localparam int STEP_BITS = 7;
   localparam int LEAD_STEP = 1;
   localparam int LAST_STEP = 2;
@@ -376,8 +376,8 @@ module group_sequencer
   // We build the proposal in one register, a single add or comparison a
   // step, since a start is rare and each of them takes most of a core cycle
   // at the slow corner. The base gets its lead added, is raised to the last
-  // released time, to the group's latest waiting edge and to CAP_TIME, and
-  // gets its 1 ps back. The steps come from a shift register, and each
+  // released time, to the group's latest waiting edge and to the start's
+  // bound, and gets its 1 ps back. The steps come from a shift register, and each
   // addend and comparison operand is registered the step before, so that no
   // step decode or long wire from the merge sits ahead of a sum.
   always_comb begin
@@ -392,22 +392,12 @@ module group_sequencer
     fresh_capture = !running & running_next & group_enable & adder_idle;
   end
 
-  // The merge's bound on a group that starts from the gated or reset state.
-  // Until the proposal is queued it is the base of the start, taken before
-  // any lead, which the proposal is raised above. The merge keeps releasing
-  // meanwhile, and nothing that it releases can then lie at or above the
-  // proposal.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cap_time <= '0;
-    end else if (fresh_capture) begin
-      cap_time <= sum;
-    end else if (start_request && !fresh_start) begin
-      cap_time <= start_time;
-    end else if (push) begin
-      cap_time <= proposal_time;
-    end
-  end
+  // PROPOSAL_TIME is also the merge's bound on a group that starts from the
+  // gated or reset state. Until the proposal is built it holds the base of
+  // the start, taken before any lead, which the proposal is raised above. The
+  // merge keeps releasing meanwhile, and nothing that it releases can then
+  // lie at or above the proposal.
+  assign cap_time = proposal_time;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -469,7 +459,7 @@ module group_sequencer
         floor_time <= bound_time;
       end else begin
         floor_valid <= 1'b1;
-        floor_time <= cap_time;
+        floor_time <= proposal_time;
       end
 
       // A start by the capture clock counts its marker as the next one. The
@@ -483,8 +473,10 @@ module group_sequencer
 
       // The proposal enters the queue one cycle after it is loaded, so that
       // the queue's write logic stays off the add.
-      if (at_step[ANCHOR_STEP]) begin
+      if (fresh_capture || at_step[ANCHOR_STEP]) begin
         proposal_time <= sum;
+      end else if (start_request && !fresh_start) begin
+        proposal_time <= start_time;
       end
       push <= at_step[ANCHOR_STEP];
     end
