@@ -63,9 +63,15 @@ unit_bad_period_pending_not_shown := period_trim rtl/group_regs.sv=tests/cases/u
 UNIT_BAD_CASES += snapshot_without_input_register
 unit_bad_snapshot_without_input_register := period_trim rtl/group_regs.sv=tests/cases/unit/snapshot_without_input_register.sed
 UNIT_BAD_CASES += coarse_count_short
-unit_bad_coarse_count_short := ddr_event_rx rtl/ddr_event_rx.sv=tests/cases/unit/coarse_count_short.sed
+unit_bad_coarse_count_short := ddr_event_rx rtl/ddr_event_rx.sv=tests/cases/unit/coarse_count_short.sed +run=count
 UNIT_BAD_CASES += count_sync_bit_stuck
-unit_bad_count_sync_bit_stuck := ddr_event_rx rtl/ddr_event_rx.sv=tests/cases/unit/count_sync_bit_stuck.sed
+unit_bad_count_sync_bit_stuck := ddr_event_rx rtl/ddr_event_rx.sv=tests/cases/unit/count_sync_bit_stuck.sed +run=count
+UNIT_BAD_CASES += words_past_limit
+unit_bad_words_past_limit := ddr_event_rx rtl/ddr_event_rx.sv=tests/cases/unit/words_past_limit.sed +run=count
+UNIT_BAD_CASES += toggle_after_capture_chip_reset
+unit_bad_toggle_after_capture_chip_reset := ddr_event_rx rtl/ddr_event_rx.sv=tests/cases/unit/toggle_after_capture_chip_reset.sed +run=count
+UNIT_BAD_CASES += marker_pending_takes_request
+unit_bad_marker_pending_takes_request := ddr_event_rx rtl/ddr_event_rx.sv=tests/cases/unit/marker_pending_takes_request.sed +run=disable
 
 .PHONY: unit-bad-ci $(addprefix unit-bad-,$(UNIT_BAD_CASES))
 

@@ -26,7 +26,7 @@ case $bench in
     ;;
   ddr_event_rx)
     sources="rtl/tia_pkg.sv rtl/sync_bit.sv rtl/ddr_event_rx.sv"
-    runs="+run=all"
+    runs="+run=count +run=disable"
     ;;
   time_normalizer)
     sources="rtl/tia_pkg.sv rtl/time_normalizer.sv"
