@@ -2,8 +2,9 @@
 
 // Unit bench of group_sequencer: the anchor proposed at starts and restarts,
 // after short stops and after stops of 0.3 to 1.2 s that the chip time jumps
-// across, and the anchor queue that the partition's decisions move on, with
-// stand-ins for the top's merge and the partition.
+// across, the merge's bound on a group that starts from the gated or reset
+// state, and the anchor queue that the partition's decisions move on, with
+// stand-ins for the top's merge, the partition and its capture side.
 module group_sequencer_tb;
   import tia_pkg::*;
 
@@ -27,6 +28,10 @@ module group_sequencer_tb;
   // capture clock stops, once the top holds none of its edges.
   localparam int DRAIN_CYCLES = 24;
 
+  // The merge bounds a group that starts from the gated or reset state by
+  // its proposal for this many core cycles after the proposal is queued.
+  localparam int BOUND_CYCLES = 64;
+
   logic                  core_clk;
   logic                  rst_n;
   logic                  cap_toggle;
@@ -48,7 +53,7 @@ module group_sequencer_tb;
   logic [2:0]            anchor_number;
   logic                  wm_include;
   logic                  bound_cap;
-  logic                  hold;
+  logic [TIME_BITS-1:0]  cap_time;
   logic                  flush;
   logic                  running;
   logic                  drained_seen;
@@ -79,7 +84,7 @@ module group_sequencer_tb;
     .anchor_number(anchor_number),
     .wm_include(wm_include),
     .bound_cap(bound_cap),
-    .hold(hold),
+    .cap_time(cap_time),
     .flush(flush),
     .running(running),
     .drained_seen(drained_seen),
@@ -142,26 +147,37 @@ module group_sequencer_tb;
   endfunction
 
   // capture clock and its side of the partition
-  // The toggle flips at every rising edge once the capture side is out of the
-  // chip reset, and only the chip reset clears it. Both capture-side resets
-  // are asserted at once and released at the third rising edge, through two
-  // synchronizer stages and one register stage. The marker cycle k0 starts at
-  // the edge that releases the capture reset. The first edge of each start
+  // The toggle flips at every rising edge once the chip reset is released.
+  // The capture reset clears the two stages of its request at once, and the
+  // request leaves them at the second rising edge after the reset ends. One
+  // register takes it, and the marker cycle k0 starts at the edge at which
+  // that register is released, the third edge of a run that starts with the
+  // capture reset released. The counter counts from the next edge, and both
+  // markers of a start are written at the first edge at which it counts
+  // while they are pending: the second edge after k0, or an edge of the next
+  // run when the clock stopped before that. The first edge of each start
   // lies 2.9 ns later against the core clock than the one before, modulo the
-  // core period.
+  // core period, unless the case sets its own delay.
   localparam real CAPTURE_PERIOD_NS = 20.0;
 
-  bit      capture_running;
-  int      start_phase;
-  bit      first_edge_seen;
-  longint  first_edge_chip;
-  bit      first_toggle_seen;
-  int      edges_since_start;
-  bit      marker_seen;
-  longint  marker_chip;
-  int      marker_edge;
-  logic [2:0]  chip_side_stages;
-  logic [2:0]  capture_stages;
+  bit          capture_running;
+  int          start_phase;
+  real         start_delay;
+  bit          stop_before_marker;
+  bit          first_edge_seen;
+  longint      first_edge_chip;
+  bit          first_toggle_seen;
+  int          edges_since_start;
+  bit          k0_seen;
+  longint      k0_chip;
+  int          k0_edge;
+  bit          marker_seen;
+  longint      marker_chip;
+  logic [1:0]  request_stages;
+  bit          request_released;
+  bit          counting;
+  bit          marker_pending;
+  logic [2:0]  run_number;
 
   // Both markers of a start carry the count of markers written, after it
   // has moved on, and the count leaves on marker_gray as a Gray code.
@@ -183,19 +199,25 @@ module group_sequencer_tb;
     forever begin
       @(rst_n or cap_rst_n);
       if (rst_n !== 1'b1) begin
-        chip_side_stages = '0;
         cap_toggle = 1'b0;
+        request_released = 1'b0;
+        counting = 1'b0;
+        marker_pending = 1'b1;
         markers_written = 0;
         marker_gray = '0;
       end
       if (rst_n !== 1'b1 || cap_rst_n !== 1'b1)
-        capture_stages = '0;
+        request_stages = '0;
     end
   end
 
+  // A start by the capture clock takes one more than the markers written up
+  // to its run's second edge, which include a marker that the run before
+  // left due.
   task automatic capture_rising_edge();
+    bit write;
     edges_since_start++;
-    if (chip_side_stages[2]) begin
+    if (rst_n === 1'b1) begin
       cap_toggle = !cap_toggle;
       first_toggle_seen = 1'b1;
     end
@@ -203,37 +225,64 @@ module group_sequencer_tb;
       first_edge_seen = 1'b1;
       first_edge_chip = chip_at_now();
     end
-    if (capture_stages == 3'b011) begin
-      marker_seen = 1'b1;
-      marker_chip = chip_at_now();
-      marker_edge = edges_since_start;
+
+    write = marker_pending && counting;
+    if (write) begin
+      if (k0_seen) begin
+        marker_seen = 1'b1;
+        marker_chip = chip_at_now();
+      end
       write_marker();
     end
+    if (!request_released && request_stages[1]) begin
+      k0_seen = 1'b1;
+      k0_chip = chip_at_now();
+      k0_edge = edges_since_start;
+    end
+    if (edges_since_start <= 2)
+      run_number = 3'(markers_written + 1);
 
-    if (rst_n === 1'b1)
-      chip_side_stages = {chip_side_stages[1:0], 1'b1};
+    if (!request_released)
+      marker_pending = 1'b1;
+    else if (write)
+      marker_pending = 1'b0;
+    counting = request_released;
+    request_released = request_stages[1];
     if (rst_n === 1'b1 && cap_rst_n === 1'b1)
-      capture_stages = {capture_stages[1:0], 1'b1};
+      request_stages = {request_stages[0], 1'b1};
   endtask
 
+  // With stop_before_marker set, the clock stops in the cycle before a
+  // pending marker is due.
   initial begin
     cap_toggle = 1'b0;
     capture_running = 1'b0;
+    stop_before_marker = 1'b0;
     start_phase = 0;
-    chip_side_stages = '0;
-    capture_stages = '0;
+    start_delay = 0.0;
+    request_stages = '0;
     forever begin
       wait (capture_running);
-      case (start_phase)
-        0: #10.0;
-        1: #12.9;
-        2: #15.8;
-        3: #11.428;
-        default: #14.328;
-      endcase
+      if (start_delay != 0.0) begin
+        /* verilator lint_off ZERODLY */
+        #(start_delay);
+        /* verilator lint_on ZERODLY */
+      end else begin
+        case (start_phase)
+          0: #10.0;
+          1: #12.9;
+          2: #15.8;
+          3: #11.428;
+          default: #14.328;
+        endcase
+      end
       edges_since_start = 0;
       while (capture_running) begin
         capture_rising_edge();
+        if (stop_before_marker && counting && marker_pending) begin
+          capture_running = 1'b0;
+          stop_before_marker = 1'b0;
+        end
         #(CAPTURE_PERIOD_NS);
       end
       start_phase = (start_phase + 1) % 5;
@@ -279,7 +328,7 @@ module group_sequencer_tb;
           queue.push_back(chip_now + group_lead - 200_000);
       end
 
-      if (release_allowed && !hold && !flush && queue.size() != 0) begin
+      if (release_allowed && !flush && queue.size() != 0) begin
         last_unwrapped <= queue[0];
         last_time <= to_chip(queue[0]);
         released_any <= 1'b1;
@@ -299,24 +348,31 @@ module group_sequencer_tb;
 
   // queue reference
   // The queue as the specification gives it, fed with the sequencer's own
-  // proposal at each push. The push takes one more than the count of markers
-  // written, as the sequencer sees it through its synchronizer, taken while
-  // the capture side can write no marker: the clock seen stopped or the
-  // capture reset held. A decision report is applied before a push in the
-  // same cycle. Its head must be on anchor_time and anchor_number in every
-  // cycle.
+  // proposal at each push, under the number that the bench expects for the
+  // start that made it. A start by the capture clock takes the number that
+  // its run's marker will carry, a start by the enable bit the number of the
+  // marker that it waited for, and a marker written while the group is
+  // disabled its own number. An entry serves the markers from the one after
+  // the marker last taken, or after the previous entry's number, up to its
+  // own, and an empty queue shows the number of the marker last taken. A
+  // decision report is applied before a push in the same cycle. The head
+  // must be on anchor_time and anchor_number in every cycle.
   localparam int QUEUE_DEPTH = 4;
+
+  // The start in progress of the capture clock takes its run's number when
+  // its proposal is queued.
+  localparam int CAPTURE_START = -1;
 
   int                    model_count;
   logic [TIME_BITS-1:0]  model_proposal[QUEUE_DEPTH];
   logic [2:0]            model_last[QUEUE_DEPTH];
-  logic [2:0]            model_head;
+  logic [2:0]            model_next;
+  logic [2:0]            model_taken;
   bit                    model_overrun;
   bit                    model_taken_seen;
-  bit                    model_pushed;
-  logic [2:0]            model_seen[3];
-  logic [2:0]            model_number;
   bit                    take_push_met;
+  int                    pushes;
+  int                    start_numbers[$];
 
   // partition stand-in for the anchor decisions
   // The first marker in the list is decided once decide_delay core cycles
@@ -380,16 +436,15 @@ module group_sequencer_tb;
     logic [2:0] head;
     if (model_count == 0)
       return;
-    head = model_head;
-    model_head = model_head + 3'd1;
+    head = model_next;
+    model_taken = head;
+    model_next = head + 3'd1;
     if (head == model_last[0]) begin
       for (int i = 0; i < model_count - 1; i++) begin
         model_proposal[i] = model_proposal[i + 1];
         model_last[i] = model_last[i + 1];
       end
       model_count--;
-      if (model_count == 0)
-        model_head = head;
     end
   endtask
 
@@ -402,22 +457,39 @@ module group_sequencer_tb;
       model_overrun = 1'b1;
     end else begin
       if (model_count == 0)
-        model_head = number;
+        model_next = model_taken + 3'd1;
       model_proposal[model_count] = value;
       model_last[model_count] = number;
       model_count++;
     end
   endtask
 
+  function automatic logic [2:0] model_head();
+    return model_count != 0 ? model_next : model_taken;
+  endfunction
+
+  // number of the start whose proposal is queued now
+  task automatic push_expected(output logic [2:0] number);
+    if (start_numbers.size() == 0) begin
+      fail($sformatf("proposal %0d queued under number %0d with no start to queue it", dut.proposal_time, dut.push_number));
+      number = dut.push_number;
+      return;
+    end
+    number = start_numbers[0] == CAPTURE_START ? run_number : 3'(start_numbers[0]);
+    void'(start_numbers.pop_front());
+    if (dut.push_number !== number)
+      fail($sformatf("proposal %0d queued under number %0d, expected %0d", dut.proposal_time, dut.push_number, number));
+  endtask
+
   always @(posedge core_clk) begin
+    logic [2:0] number;
     if (!rst_n) begin
       model_count = 0;
-      model_head = 3'd0;
+      model_next = 3'd1;
+      model_taken = 3'd0;
       model_overrun = 1'b0;
       model_taken_seen = 1'b0;
-      model_pushed = 1'b0;
-      model_seen = '{3'd0, 3'd0, 3'd0};
-      model_number = 3'd1;
+      start_numbers.delete();
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         model_proposal[i] = '0;
         model_last[i] = '0;
@@ -429,47 +501,97 @@ module group_sequencer_tb;
         if (model_taken_seen)
           model_take();
         if (dut.push) begin
+          pushes++;
           if (model_taken_seen)
             take_push_met = 1'b1;
-          model_push(dut.proposal_time, model_pushed ? model_number : 3'd1);
-          model_pushed = 1'b1;
+          push_expected(number);
+          model_push(dut.proposal_time, number);
         end
       end
-      if (!running || !cap_rst_n)
-        model_number = model_seen[2] + 3'd1;
       model_taken_seen = anchor_taken;
-      model_seen[2] = model_seen[1];
-      model_seen[1] = model_seen[0];
-      model_seen[0] = 3'(markers_written % 8);
     end
   end
 
   always @(negedge core_clk) begin
     if (rst_n === 1'b1) begin
-      if (anchor_time !== model_proposal[0] || anchor_number !== model_head || anchor_overrun !== model_overrun)
+      if (anchor_time !== model_proposal[0] || anchor_number !== model_head() || anchor_overrun !== model_overrun)
         $fatal(1, "UNIT FAIL group_sequencer at %0.3f ns in %s: head %0d number %0d overrun %b, expected %0d number %0d overrun %b",
-               $realtime, case_name, anchor_time, anchor_number, anchor_overrun, model_proposal[0], model_head, model_overrun);
+               $realtime, case_name, anchor_time, anchor_number, anchor_overrun, model_proposal[0], model_head(), model_overrun);
     end
   end
 
-  // hold pulses and stop sequencing
-  int  hold_cycles;
-  int  hold_pulses;
+  // merge bound of a group that starts from the gated or reset state
+  // From the start until the proposal is queued, the bound is chip time plus
+  // OFFSET as taken for the start, which must lie within four core cycles
+  // before the bound first shows, and the proposal must lie above it. From
+  // the push it is the proposal, for BOUND_CYCLES core cycles. A start whose
+  // clock stops before it queues a proposal may drop the bound. The group
+  // counts as empty from a group reset or a gated clock until a proposal is
+  // queued.
+  bit                    bound_last;
+  bit                    bound_queued;
+  int                    bound_cycles;
+  logic [TIME_BITS-1:0]  bound_first;
+  logic [TIME_BITS-1:0]  bound_proposal;
+  bit                    bound_seen;
+  int                    bounds_checked;
+  bit                    group_empty;
+
+  always @(posedge core_clk) begin
+    longint  term;
+    longint  bound;
+    if (!rst_n) begin
+      bound_last = 1'b0;
+      bound_queued = 1'b0;
+      bound_cycles = 0;
+      group_empty = 1'b1;
+    end else begin
+      if (bound_cap && !bound_last) begin
+        bound_seen = 1'b1;
+        bound_queued = 1'b0;
+        bound_cycles = 0;
+        bound_first = cap_time;
+        term = chip_now + longint'(signed'(offset));
+        bound = unwrap(cap_time, term);
+        if (bound > term || bound < term - 4 * CHIP_STEP_PS)
+          fail($sformatf("the merge bound at the start is %0d ps from chip time plus OFFSET", bound - term));
+      end
+      if (bound_cap && !bound_queued) begin
+        if (cap_time !== bound_first)
+          fail($sformatf("the merge bound moved from %0d to %0d before the proposal was queued", bound_first, cap_time));
+        if (dut.push) begin
+          bounds_checked++;
+          bound_queued = 1'b1;
+          bound_proposal = dut.proposal_time;
+          if (!time_before(bound_first, dut.proposal_time))
+            fail($sformatf("the proposal %0d does not lie above the merge bound %0d given at the start", dut.proposal_time, bound_first));
+        end
+      end else if (bound_cap) begin
+        bound_cycles++;
+        if (cap_time !== bound_proposal)
+          fail($sformatf("the merge bound is %0d after the proposal %0d was queued", cap_time, bound_proposal));
+      end else if (bound_last) begin
+        if (bound_queued && bound_cycles != BOUND_CYCLES)
+          fail($sformatf("the merge bound was the proposal for %0d core cycles, not %0d", bound_cycles, BOUND_CYCLES));
+        if (!bound_queued && running)
+          fail("the merge bound was removed before the proposal was queued");
+      end
+      bound_last = bound_cap;
+
+      if (!grp_rst_n || !core_clk_en)
+        group_empty = 1'b1;
+      else if (dut.push)
+        group_empty = 1'b0;
+    end
+  end
+
+  // stop sequencing
   int  reset_cycles;
   int  reset_pulses;
   bit  gated_seen;
 
   always @(posedge core_clk) begin
     if (rst_n) begin
-      if (hold) begin
-        hold_cycles++;
-      end else if (hold_cycles != 0) begin
-        if (hold_cycles != 6)
-          fail($sformatf("the merge was held for %0d core cycles at a start, not 6", hold_cycles));
-        hold_pulses++;
-        hold_cycles = 0;
-      end
-
       if (!cap_rst_n) begin
         reset_cycles++;
       end else if (reset_cycles != 0) begin
@@ -543,7 +665,7 @@ module group_sequencer_tb;
   // it, and both ends are then raised to any other term that applies.
   bit  align_run;
 
-  task automatic check_proposal(string name, longint chip_reference, longint extra_term, bit extra_valid);
+  task automatic check_proposal(string name, longint chip_reference, longint reach, longint extra_term, bit extra_valid);
     longint  chip_term;
     longint  chip_low;
     longint  chip_high;
@@ -552,7 +674,7 @@ module group_sequencer_tb;
     longint  proposal;
     chip_term = chip_reference + longint'(signed'(offset));
     chip_low = chip_term - CHIP_STEP_PS;
-    chip_high = chip_term + (align_run ? CHIP_STEP_PS : RESTART_REACH_PS);
+    chip_high = chip_term + reach;
     low = extra_valid ? later(chip_low, extra_term) : chip_low;
     high = extra_valid ? later(chip_high, extra_term) : chip_high;
     proposal = unwrap(proposal_time, low);
@@ -569,32 +691,62 @@ module group_sequencer_tb;
     restarts_checked++;
   endtask
 
+  task automatic wait_push(string what, int limit, int pushes_before);
+    int waited;
+    waited = 0;
+    while (pushes == pushes_before) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s not seen within %0d core cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_bound(bit expected);
+    if (bound_seen && !expected)
+      fail("the merge was given a start bound at a start that was not from the gated or reset state");
+    else if (!bound_seen && expected)
+      fail("no start bound in the merge at a start from the gated or reset state");
+  endtask
+
   // restart of a stopped capture clock
+  // The chip-time term is taken against chip time at the first capture edge,
+  // or in the align run at the start of the marker cycle.
   task automatic restart(string name, longint extra_term, bit extra_valid, longint new_lead);
     logic [7:0] count_before;
     logic [TIME_BITS-1:0] proposal;
+    int pushes_before;
+    bit bound_expected;
     case_name = name;
     count_before = restart_count;
+    pushes_before = pushes;
+    bound_expected = group_empty || grp_rst_n !== 1'b1 || core_clk_en !== 1'b1;
+    bound_seen = 1'b0;
     first_edge_seen = 1'b0;
     first_toggle_seen = 1'b0;
+    k0_seen = 1'b0;
     marker_seen = 1'b0;
     partition_quiet = 1'b0;
+    start_numbers.push_back(CAPTURE_START);
     capture_running = 1'b1;
     wait (first_toggle_seen);
     wait_for("restart detected", 4, running, 1'b1);
-    wait_for("merge hold at the restart", 8, hold, 1'b1);
-    wait_for("end of the merge hold", 8, hold, 1'b0);
+    wait_push("proposal queued at the restart", 12, pushes_before);
     core_cycles(1);
 
     // marker cycle
-    for (int waited = 0; waited < 12 && !marker_seen; waited++)
+    for (int waited = 0; waited < 20 && !marker_seen; waited++)
       core_cycles(1);
     if (!marker_seen)
-      fail("the capture reset is not released after the restart");
-    else if (marker_edge != 3)
-      fail($sformatf("the marker cycle starts at capture edge %0d, not the third", marker_edge));
+      fail("no restart marker after the restart");
+    else if (k0_edge != 3)
+      fail($sformatf("the marker cycle starts at capture edge %0d, not the third", k0_edge));
+    check_bound(bound_expected);
 
-    check_proposal(name, align_run && marker_seen ? marker_chip : first_edge_chip, extra_term, extra_valid);
+    check_proposal(name, align_run ? k0_chip : first_edge_chip, align_run ? CHIP_STEP_PS : RESTART_REACH_PS,
+                   extra_term, extra_valid);
     if (restart_count !== count_before + 8'd1)
       fail($sformatf("RESTART_COUNT went from %0d to %0d", count_before, restart_count));
     if (core_clk_en !== 1'b1 || cap_rst_n !== 1'b1 || grp_rst_n !== 1'b1)
@@ -610,19 +762,36 @@ module group_sequencer_tb;
   endtask
 
   // start by the enable bit while the capture clock runs
+  // The top releases the capture reset and queues its proposal once it has
+  // seen the run's marker, under the marker's number. The chip-time term is
+  // taken against chip time at the start of the marker cycle.
   task automatic enable_running(string name);
-    longint  enabled_at;
     logic [7:0] count_before;
+    int pushes_before;
+    bit bound_expected;
     case_name = name;
     count_before = restart_count;
-    enabled_at = chip_now;
+    pushes_before = pushes;
+    bound_expected = group_empty || grp_rst_n !== 1'b1 || core_clk_en !== 1'b1;
+    bound_seen = 1'b0;
+    k0_seen = 1'b0;
+    marker_seen = 1'b0;
     partition_quiet = 1'b0;
     group_enable = 1'b1;
     wait_for("group reset released", 20, grp_rst_n, 1'b1);
-    wait_for("merge hold at the start", 20, hold, 1'b1);
-    wait_for("end of the merge hold", 8, hold, 1'b0);
+    for (int waited = 0; waited < 40 && !marker_seen; waited++)
+      core_cycles(1);
+    if (!marker_seen) begin
+      fail("no restart marker after the enable");
+      return;
+    end
+    if (pushes != pushes_before)
+      fail("the proposal was queued before the run's marker was written");
+    start_numbers.push_back(markers_written % 8);
+    wait_push("proposal queued at the start", 12, pushes_before);
     core_cycles(1);
-    check_proposal(name, enabled_at, last_unwrapped + 1, last_valid);
+    check_bound(bound_expected);
+    check_proposal(name, k0_chip, CHIP_STEP_PS, last_unwrapped + 1, last_valid);
     if (restart_count !== count_before + 8'd1)
       fail($sformatf("RESTART_COUNT went from %0d to %0d", count_before, restart_count));
     paused = 1'b0;
@@ -678,24 +847,29 @@ module group_sequencer_tb;
     decided_numbers.delete();
   endtask
 
-  // a run of two capture edges, too short for the capture reset to be
-  // released, so that its start writes no marker
-  task automatic short_run(string name);
+  // a run of a few capture edges
+  // With one or two edges the capture reset is not released and the start
+  // writes no marker. With three or four the marker is left due and written
+  // at the first or second edge of the next run.
+  task automatic short_run(string name, int edges);
     int written_before;
+    int pushes_before;
     case_name = name;
     written_before = markers_written;
+    pushes_before = pushes;
     partition_quiet = 1'b0;
     first_toggle_seen = 1'b0;
+    k0_seen = 1'b0;
     edges_since_start = 0;
+    start_numbers.push_back(CAPTURE_START);
     capture_running = 1'b1;
-    wait (edges_since_start == 2);
+    wait (edges_since_start == edges);
     capture_running = 1'b0;
     wait_for("start of the short run", 8, running, 1'b1);
-    wait_for("merge hold at the short run", 8, hold, 1'b1);
-    wait_for("end of the merge hold", 8, hold, 1'b0);
+    wait_push("proposal queued at the short run", 12, pushes_before);
     core_cycles(1);
     stop(0, 1'b0, 40);
-    if (markers_written != written_before)
+    if (edges < 5 && markers_written != written_before)
       fail("bench: the short run wrote a marker");
   endtask
 
@@ -704,12 +878,17 @@ module group_sequencer_tb;
   logic [TIME_BITS-1:0]  short_proposal;
   logic [TIME_BITS-1:0]  queued_proposals[5];
   int                    expected_restarts;
+  logic [7:0]            count_saved;
+  int                    pushes_saved;
+  int                    written_saved;
+  longint                orphan_chip;
 
   initial begin
     errors = 0;
     restarts_checked = 0;
-    hold_cycles = 0;
-    hold_pulses = 0;
+    bound_seen = 1'b0;
+    bounds_checked = 0;
+    pushes = 0;
     reset_cycles = 0;
     reset_pulses = 0;
     gated_seen = 1'b0;
@@ -798,10 +977,10 @@ module group_sequencer_tb;
       restart("restart with edges waiting in the top", later(queue[$], last_unwrapped) + 1, 1'b1, 0);
       core_cycles(100);
 
-      if (!gated_seen || restarts_checked != 8 || hold_pulses != 8 || reset_pulses < 7) begin
+      if (!gated_seen || restarts_checked != 8 || pushes != 8 || bounds_checked != 7 || reset_pulses < 7) begin
         errors++;
-        $display("ERROR: sequence incomplete (%0d proposals checked, %0d holds, %0d capture resets, gated %0d)",
-                 restarts_checked, hold_pulses, reset_pulses, gated_seen);
+        $display("ERROR: sequence incomplete (%0d proposals checked, %0d queued, %0d start bounds, %0d capture resets, gated %0d)",
+                 restarts_checked, pushes, bounds_checked, reset_pulses, gated_seen);
       end
 
     end else if (run_name == "busy") begin
@@ -821,9 +1000,9 @@ module group_sequencer_tb;
       sending = 1'b1;
       core_cycles(100);
 
-      if (restarts_checked != 2 || hold_pulses != 2) begin
+      if (restarts_checked != 2 || pushes != 2) begin
         errors++;
-        $display("ERROR: sequence incomplete (%0d proposals checked, %0d holds)", restarts_checked, hold_pulses);
+        $display("ERROR: sequence incomplete (%0d proposals checked, %0d queued)", restarts_checked, pushes);
       end
 
     end else if (run_name == "starts") begin
@@ -848,9 +1027,10 @@ module group_sequencer_tb;
       enable_running("enable 0.9 s after a disable");
       core_cycles(200);
 
-      if (restarts_checked != 3 || hold_pulses != 3) begin
+      if (restarts_checked != 3 || pushes != 3 || bounds_checked != 3) begin
         errors++;
-        $display("ERROR: sequence incomplete (%0d proposals checked, %0d holds)", restarts_checked, hold_pulses);
+        $display("ERROR: sequence incomplete (%0d proposals checked, %0d queued, %0d start bounds)", restarts_checked, pushes,
+                 bounds_checked);
       end
 
     end else if (run_name == "align") begin
@@ -894,12 +1074,21 @@ module group_sequencer_tb;
       restart("restart after a short stop", last_unwrapped + 1, last_valid, 0);
       core_cycles(100);
 
-      if (restarts_checked != 5 || hold_pulses != 5) begin
-        errors++;
-        $display("ERROR: sequence incomplete (%0d proposals checked, %0d holds)", restarts_checked, hold_pulses);
+      // enables while the clock runs, at several phases of the capture clock
+      for (int i = 0; i < 8; i++) begin
+        disable_group(40 * MS_PS);
+        core_cycles(3 * i);
+        enable_running($sformatf("enable %0d while the clock runs", i + 1));
+        core_cycles(100);
       end
 
-    end else if (run_name == "drain" || run_name == "short" || run_name == "meet" || run_name == "full" || run_name == "reenable") begin
+      if (restarts_checked != 13 || pushes != 13) begin
+        errors++;
+        $display("ERROR: sequence incomplete (%0d proposals checked, %0d queued)", restarts_checked, pushes);
+      end
+
+    end else if (run_name == "drain" || run_name == "short" || run_name == "meet" || run_name == "full" || run_name == "reenable"
+                 || run_name == "late" || run_name == "enable" || run_name == "orphan" || run_name == "discard") begin
       enable_running("start");
       own = '{proposal_time};
       core_cycles(100);
@@ -928,7 +1117,7 @@ module group_sequencer_tb;
         // a start that writes no marker, then a restart
         case_name = "stop before a short run";
         stop(0, 1'b0, 40);
-        short_run("run of two capture edges");
+        short_run("run of two capture edges", 2);
         short_proposal = proposal_time;
         if (anchor_time !== short_proposal)
           fail("the short run's proposal is not at the head");
@@ -1000,9 +1189,10 @@ module group_sequencer_tb;
           fail("the chip reset left the overrun flag set");
         expected_restarts = 7;
 
-      end else begin
-        // enable right after a group reset
-        // The first push after the reset must survive the queue's clear.
+      end else if (run_name == "reenable") begin
+        // enable in the first cycle of a group reset
+        // The start waits for the reset to end and must still queue its
+        // proposal.
         case_name = "disable";
         paused = 1'b1;
         release_allowed = 1'b1;
@@ -1011,6 +1201,113 @@ module group_sequencer_tb;
         partition_quiet = 1'b1;
         wait_for("group reset of the disabled group", 40, grp_rst_n, 1'b0);
         enable_running("enable in the first cycle of a group reset");
+        own = '{proposal_time};
+        expect_decisions(own);
+        expected_restarts = 2;
+
+      end else if (run_name == "late") begin
+        // runs of one to six capture edges, each followed by a restart, the
+        // first edges of both at eight phases of the core clock
+        // A run of one or two edges writes no marker, and the restart's
+        // proposal replaces the run's. A run of three or four leaves its
+        // marker due, and the marker is written at the first or second edge
+        // of the restart with the run's own number, so the restart must count
+        // it and queue its own proposal behind the run's.
+        for (int edges = 1; edges <= 6; edges++) begin
+          for (int phase = 0; phase < 8; phase++) begin
+            start_delay = 10.0 + 0.909 * phase;
+            case_name = "stop before a short run";
+            stop(0, 1'b0, 40);
+            short_run($sformatf("run of %0d capture edges, phase %0d", edges, phase), edges);
+            short_proposal = proposal_time;
+            restart($sformatf("restart after a run of %0d capture edges, phase %0d", edges, phase), last_unwrapped + 1,
+                    last_valid, 0);
+            if (edges < 3)
+              own = '{proposal_time};
+            else
+              own = '{short_proposal, proposal_time};
+            expect_decisions(own);
+          end
+        end
+        start_delay = 0.0;
+        expected_restarts = 49;
+
+      end else if (run_name == "enable") begin
+        // an enable whose clock stops in the cycle before its marker is due
+        // The start counts but queues no proposal. Its marker is written at
+        // the first edge of the restart, and the restart's entry serves it and
+        // the restart's own marker.
+        disable_group(1 * MS_PS);
+        case_name = "enable, clock stopped before the marker";
+        count_saved = restart_count;
+        pushes_saved = pushes;
+        stop_before_marker = 1'b1;
+        partition_quiet = 1'b0;
+        group_enable = 1'b1;
+        wait (!capture_running);
+        stop(0, 1'b0, 40);
+        if (pushes != pushes_saved)
+          fail("a proposal was queued at an enable whose clock stopped before its marker");
+        if (restart_count !== count_saved + 8'd1)
+          fail($sformatf("RESTART_COUNT went from %0d to %0d at an enable", count_saved, restart_count));
+        restart("restart after an enable whose clock stopped before its marker", last_unwrapped + 1, last_valid, 0);
+        own = '{proposal_time, proposal_time};
+        expect_decisions(own);
+        expected_restarts = 2;
+
+      end else if (run_name == "orphan") begin
+        // a marker written while the group is disabled
+        // An enable whose clock stops before its marker, a disable, and the
+        // clock runs again before the group has drained. The marker is
+        // written at the first edge and gets a proposal of chip time plus
+        // OFFSET of its own, with which it is decided, and the group then
+        // drains and resets.
+        offset = 32'd3_000_000;
+        disable_group(1 * MS_PS);
+        case_name = "enable, clock stopped before the marker";
+        stop_before_marker = 1'b1;
+        partition_quiet = 1'b0;
+        group_enable = 1'b1;
+        wait (!capture_running);
+        stop(0, 1'b0, 40);
+        group_enable = 1'b0;
+        core_cycles(10);
+
+        case_name = "clock running while disabled";
+        count_saved = restart_count;
+        pushes_saved = pushes;
+        written_saved = markers_written;
+        capture_running = 1'b1;
+        wait (markers_written != written_saved);
+        orphan_chip = chip_at_now();
+        start_numbers.push_back(markers_written % 8);
+        wait_push("proposal for the marker written while disabled", 20, pushes_saved);
+        core_cycles(1);
+        check_proposal("marker written while disabled", orphan_chip, 4 * CHIP_STEP_PS, last_unwrapped + 1, last_valid);
+        if (restart_count !== count_saved)
+          fail("RESTART_COUNT counted a marker written while the group was disabled");
+        own = '{proposal_time};
+        expect_decisions(own);
+        partition_quiet = 1'b1;
+        wait_for("group reset once the marker was decided", 60, grp_rst_n, 1'b0);
+        offset = 32'd0;
+        enable_running("enable after a marker written while disabled");
+        own = '{proposal_time};
+        expect_decisions(own);
+        expected_restarts = 3;
+
+      end else begin
+        // a start that writes no marker, then a disable
+        // The group reset empties the queue, which then shows the marker last
+        // taken, so the entry of the next start serves the markers from the
+        // one after it.
+        case_name = "stop before a short run";
+        stop(0, 1'b0, 40);
+        short_run("run of two capture edges", 2);
+        disable_group(1 * MS_PS);
+        capture_running = 1'b1;
+        core_cycles(40);
+        enable_running("enable after a group reset that emptied the queue");
         own = '{proposal_time};
         expect_decisions(own);
         expected_restarts = 2;
@@ -1031,6 +1328,8 @@ module group_sequencer_tb;
     core_cycles(decide_delay + 40);
     if (marker_numbers.size() != 0)
       fail($sformatf("%0d markers never decided", marker_numbers.size()));
+    if (start_numbers.size() != 0)
+      fail($sformatf("%0d starts never queued a proposal", start_numbers.size()));
 
     $display("group_sequencer %s: %0d proposals checked", run_name, restarts_checked);
     if (errors == 0) begin

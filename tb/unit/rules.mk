@@ -32,6 +32,16 @@ UNIT_BAD_CASES += overrun_not_flagged
 unit_bad_overrun_not_flagged := group_sequencer rtl/group_sequencer.sv=tests/cases/unit/overrun_not_flagged.sed +run=full
 UNIT_BAD_CASES += queue_cleared_until_start
 unit_bad_queue_cleared_until_start := group_sequencer rtl/group_sequencer.sv=tests/cases/unit/queue_cleared_until_start.sed +run=reenable
+UNIT_BAD_CASES += enable_start_without_marker
+unit_bad_enable_start_without_marker := group_sequencer rtl/group_sequencer.sv=tests/cases/unit/enable_start_without_marker.sed +run=align
+UNIT_BAD_CASES += marker_number_at_request
+unit_bad_marker_number_at_request := group_sequencer rtl/group_sequencer.sv=tests/cases/unit/marker_number_at_request.sed +run=late
+UNIT_BAD_CASES += head_from_push_number
+unit_bad_head_from_push_number := group_sequencer rtl/group_sequencer.sv=tests/cases/unit/head_from_push_number.sed +run=enable
+UNIT_BAD_CASES += disabled_marker_without_proposal
+unit_bad_disabled_marker_without_proposal := group_sequencer rtl/group_sequencer.sv=tests/cases/unit/disabled_marker_without_proposal.sed +run=orphan
+UNIT_BAD_CASES += bound_stale_until_push
+unit_bad_bound_stale_until_push := group_sequencer rtl/group_sequencer.sv=tests/cases/unit/bound_stale_until_push.sed +run=stops
 UNIT_BAD_CASES += floor_after_gating
 unit_bad_floor_after_gating := tia_group rtl/restart_anchor.sv=tests/cases/unit/floor_after_gating.sed
 UNIT_BAD_CASES += decision_ignores_number
