@@ -397,12 +397,15 @@ module tia_group_tb;
 
   // top stand-in: anchor queue
   // Each start's proposal waits under the number that its marker will carry,
-  // one more than the count of markers written when the start is seen, and
-  // replaces the newest entry when that entry already has the number. Each
-  // decision that the partition reports moves the head on. The head is
-  // driven from the falling edge, like the credits.
+  // one more than the count of markers written three core cycles after the
+  // start is seen, and replaces the newest entry when that entry already has
+  // the number. An entry appended to an empty queue serves the markers from
+  // the one after the marker last taken. Each decision that the partition
+  // reports moves the head on. The head is driven from the falling edge,
+  // like the credits.
   logic [TIME_BITS-1:0]  queue_proposal[$];
   logic [2:0]            queue_last[$];
+  logic [2:0]            last_taken;
   int                    decisions;
 
   function automatic logic [2:0] gray_to_binary(logic [2:0] gray);
@@ -421,7 +424,7 @@ module tia_group_tb;
       queue_proposal[$] = to_chip(push_value);
     end else begin
       if (queue_last.size() == 0)
-        anchor_number = push_number;
+        anchor_number = last_taken + 3'd1;
       queue_proposal.push_back(to_chip(push_value));
       queue_last.push_back(push_number);
     end
@@ -445,13 +448,15 @@ module tia_group_tb;
       if (queue_last.size() == 0) begin
         fail("decision reported with no proposal queued");
       end else begin
+        last_taken = anchor_number;
         if (anchor_number == queue_last[0]) begin
           void'(queue_proposal.pop_front());
           void'(queue_last.pop_front());
         end
-        anchor_number = anchor_number + 3'd1;
-        if (queue_proposal.size() != 0)
+        if (queue_proposal.size() != 0) begin
+          anchor_number = anchor_number + 3'd1;
           anchor_time = queue_proposal[0];
+        end
       end
     end
   end
@@ -466,8 +471,8 @@ module tia_group_tb;
       run_capture(edges_total);
       begin
         wait (capture_started);
-        start_number = gray_to_binary(marker_gray) + 3'd1;
         core_cycles(3);
+        start_number = gray_to_binary(marker_gray) + 3'd1;
         @(negedge core_clk);
         core_clk_en = 1'b1;
         core_cycles(3);
@@ -521,6 +526,7 @@ module tia_group_tb;
     cap_rst_n = 1'b0;
     anchor_time = '0;
     anchor_number = '0;
+    last_taken = '0;
     decisions = 0;
     credits_held = 1'b0;
     cfg_req = 1'b0;
