@@ -662,8 +662,11 @@ module group_sequencer_tb;
   // proposal check
   // The proposal must lie in [low, high] in unwrapped time. The chip-time
   // term may lie from one core cycle before the reference to the reach after
-  // it, and both ends are then raised to any other term that applies.
+  // it, and both ends are then raised to any other term that applies. A quiet
+  // case prints only its errors.
   bit  align_run;
+  bit  quiet;
+  int  decisions_checked;
 
   task automatic check_proposal(string name, longint chip_reference, longint reach, longint extra_term, bit extra_valid);
     longint  chip_term;
@@ -682,7 +685,7 @@ module group_sequencer_tb;
       fail($sformatf("proposed anchor %0d ps is %0d ps from the chip-time term; expected %0d to %0d ps",
                      proposal, proposal - chip_term, low - chip_term, high - chip_term));
       proposal = low;
-    end else begin
+    end else if (!quiet) begin
       $display("%s: anchor %0d ps after the chip-time term", name, proposal - chip_term);
     end
 
@@ -841,7 +844,9 @@ module group_sequencer_tb;
         if (decided_proposals[i] !== proposals[i])
           fail($sformatf("marker %0d decided with proposal %0d, expected %0d", decided_numbers[i], decided_proposals[i], proposals[i]));
       end
-      $display("%s: %0d markers decided, each with its expected proposal", case_name, proposals.size());
+      if (!quiet)
+        $display("%s: %0d markers decided, each with its expected proposal", case_name, proposals.size());
+      decisions_checked += proposals.size();
     end
     decided_proposals.delete();
     decided_numbers.delete();
@@ -893,6 +898,8 @@ module group_sequencer_tb;
     reset_pulses = 0;
     gated_seen = 1'b0;
     align_run = 1'b0;
+    quiet = 1'b0;
+    decisions_checked = 0;
     chip_now = 0;
     chip_jump = 0;
     core_edge_at = 0;
@@ -1213,6 +1220,7 @@ module group_sequencer_tb;
         // marker due, and the marker is written at the first or second edge
         // of the restart with the run's own number, so the restart must count
         // it and queue its own proposal behind the run's.
+        quiet = 1'b1;
         for (int edges = 1; edges <= 6; edges++) begin
           for (int phase = 0; phase < 8; phase++) begin
             start_delay = 10.0 + 0.909 * phase;
@@ -1230,6 +1238,8 @@ module group_sequencer_tb;
           end
         end
         start_delay = 0.0;
+        quiet = 1'b0;
+        $display("late: 48 short runs and their restarts, %0d markers decided with their expected proposals", decisions_checked - 1);
         expected_restarts = 49;
 
       end else if (run_name == "enable") begin
