@@ -465,9 +465,9 @@ each fixed at its cause.
        for a number that no entry had. The group and every other group behind
        its bound stalled.
      - serious
-     - A start by the capture clock takes its number three core cycles after
-       the clock is seen, when such a marker has crossed and the run's own
-       cannot have. An entry serves every marker from the one after the last
+     - A start by the capture clock takes its number six core cycles after
+       the clock is seen, when such a marker (written at the next run's first
+       or second edge) has crossed and the run's own cannot have. An entry serves every marker from the one after the last
        taken, and a marker that no entry covers while the group is disabled
        gets a proposal of its own.
      - bench case ``four_cycle_runs`` (run ``test=restart``), with the clock

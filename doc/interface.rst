@@ -145,7 +145,7 @@ The merge keeps releasing edges while a proposal is built. A group that starts
 from the gated or reset state has no bound of its own, so from its start the
 merge bounds it by its chip time plus ``OFFSET`` as taken for the start (at the
 request for a start by ``CTRL.group_enable``), and from the moment its proposal
-is queued until 64 core cycles later by the proposal, since its watermark from
+is built until 64 core cycles after it is queued by the proposal, since its watermark from
 before the stop is stale. The proposal lies above the first bound, so no edge
 that the merge releases meanwhile can lie at or above it.
 
@@ -160,10 +160,10 @@ numbers its restart markers modulo 8, from 1 after the chip reset (no other
 reset touches the number), and reports the count of markers written on
 ``marker_gray``. A start by the capture clock enters its proposal under the
 number that its marker will carry, one more than the count of markers
-written, which the top takes three core cycles after it sees the clock
-running. A run whose clock stopped in the cycle before its marker was due
-writes that marker, with its own count and number, at the first edge of the
-next run, and the count taken then includes it. A start by
+written, which the top takes six core cycles after it sees the clock
+running. A run whose clock stopped in one of the two cycles before its
+marker was due writes that marker, with its own count and number, at the
+first or second edge of the next run, and the count taken then includes it. A start by
 ``CTRL.group_enable`` enters its proposal under the number of the marker that
 it waited for. When the newest entry already has the number, the start before
 it wrote no marker (its run ended before its marker cycle, or the group was
@@ -179,7 +179,8 @@ of chip time plus ``OFFSET`` of its own, so that it drains. An empty queue
 keeps showing the number of the marker last taken, which no waiting marker
 carries, so a marker that reaches its normalizer before its start has
 entered the queue waits for it. The queue is emptied while the group reset
-is asserted.
+is asserted, and its head goes back to the marker last taken, since an
+entry left then belongs to a run that wrote no marker.
 
 The partition then settles the anchor ``A`` itself. Each pin holds its restart
 marker at the entry of its normalizer until both pins have reached their

@@ -312,9 +312,9 @@ reaches its normalizer before the sequencer has entered its proposal simply
 waits. ``marker_gray`` is a Gray count straight from ``cap_clk`` registers,
 synchronized in the sequencer by two flops per bit like ``cap_toggle``. It
 changes at most once per capture cycle. For a start by the capture clock
-the sequencer reads it three core cycles after it sees the clock running:
+the sequencer reads it six core cycles after it sees the clock running:
 by then a marker that the run before left due, which is written at the
-restart's first edge, has crossed, and the run's own marker, written at its
+restart's first or second edge, has crossed, and the run's own marker, written at its
 fifth edge, cannot have. A start by the enable bit waits for its change.
 Assertions in the sequencer and in ``restart_anchor`` check in every bench
 run that each decision takes the head entry's number and that no take meets

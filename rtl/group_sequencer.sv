@@ -463,11 +463,12 @@ module group_sequencer
       end
 
       // A start by the capture clock counts its marker as the next one. The
-      // number is taken a few cycles after the clock is seen running, once a
-      // marker that the run before left due at this run's first edge has
-      // crossed, and long before this run's own marker can. The other kinds
-      // start from a marker already counted.
-      if (at_step[LAST_STEP]) begin
+      // number is taken six cycles after the clock is seen running, once a
+      // marker that the run before left due at this run's first or second
+      // edge has crossed, and long before this run's own marker, written at
+      // its fifth edge, can. The other kinds start from a marker already
+      // counted.
+      if (at_step[ANCHOR_STEP]) begin
         push_number <= markers_written + 3'(start_kind == KIND_RESTART);
       end
 
@@ -553,7 +554,12 @@ module group_sequencer
       anchor_number <= 3'd0;
       anchor_overrun <= 1'b0;
     end else if (group_reset) begin
+      // Entries left at a group reset are of runs that wrote no marker, so
+      // the head goes back to the marker last taken.
       entry_valid <= '0;
+      if (entry_valid[0]) begin
+        anchor_number <= anchor_number - 3'd1;
+      end
     end else begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         entry_valid[i] <= taken_valid[i] | (append & first_free[i]);

@@ -557,7 +557,9 @@ module group_sequencer_tb;
           fail($sformatf("the merge bound at the start is %0d ps from chip time plus OFFSET", bound - term));
       end
       if (bound_cap && !bound_queued) begin
-        if (cap_time !== bound_first)
+        // The bound is the proposal register, which takes the proposal in the
+        // cycle before the push.
+        if (!dut.push && cap_time !== bound_first)
           fail($sformatf("the merge bound moved from %0d to %0d before the proposal was queued", bound_first, cap_time));
         if (dut.push) begin
           bounds_checked++;
