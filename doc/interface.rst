@@ -141,13 +141,14 @@ holds while ``CHIP_STEP`` stays within 200 ps per core cycle (13,107,200 in
 its units) of the period. ``ANCHOR[g]`` reads the proposal of the latest
 start, and while a start's proposal is built, the bound described next.
 
-The merge keeps releasing edges while a proposal is built. A group that starts
-from the gated or reset state has no bound of its own, so from its start the
-merge bounds it by its chip time plus ``OFFSET`` as taken for the start (at the
-request for a start by ``CTRL.group_enable``), and from the moment its proposal
-is built until 64 core cycles after it is queued by the proposal, since its watermark from
-before the stop is stale. The proposal lies above the first bound, so no edge
-that the merge releases meanwhile can lie at or above it.
+The merge keeps releasing edges while a proposal is built. A group that
+starts from the gated or reset state has no bound of its own, and its
+watermark from before the stop is stale. The merge therefore bounds it by the
+chip time plus ``OFFSET`` taken for the start (at the request, for a start by
+``CTRL.group_enable``) until its proposal is built, and by the proposal from
+then until 64 core cycles after the proposal is queued. The proposal lies
+above the first bound, so no edge that the merge releases meanwhile can lie
+at or above it.
 
 For a start by ``CTRL.group_enable`` while the clock runs, the front end sends
 no edge from bit 55 of the ``CTRL`` write until 9 capture cycles after it.
@@ -163,9 +164,9 @@ number that its marker will carry, one more than the count of markers
 written, which the top takes six core cycles after it sees the clock
 running. A run whose clock stopped in one of the two cycles before its
 marker was due writes that marker, with its own count and number, at the
-first or second edge of the next run, and the count taken then includes it. A start by
-``CTRL.group_enable`` enters its proposal under the number of the marker that
-it waited for. When the newest entry already has the number, the start before
+first or second edge of the next run, and the count taken then includes it.
+A start by ``CTRL.group_enable`` enters its proposal under the number of the
+marker that it waited for. When the newest entry already has the number, the start before
 it wrote no marker (its run ended before its marker cycle, or the group was
 disabled first), and the new proposal replaces it. The head entry's proposal
 and number are shown on ``anchor_time`` and ``anchor_number``, and the
