@@ -160,6 +160,29 @@ module group_sequencer_tb;
   // core period, unless the case sets its own delay.
   localparam real CAPTURE_PERIOD_NS = 20.0;
 
+  // skew between the toggle and the marker count
+  // Each crosses on two-flop synchronizers of its own, which can resolve a
+  // core cycle apart. With a skew of 1, every change of marker_gray reaches
+  // the sequencer one core cycle later than it is written, and with -1 every
+  // change of cap_toggle does. The delay is a whole core period, so each
+  // change keeps its phase to the core clock.
+  localparam real CORE_PERIOD_NS = 7.272;
+
+  int          crossing_skew;
+  logic        capture_toggle;
+  logic        toggle_delayed;
+  logic [2:0]  capture_marker_gray;
+  logic [2:0]  marker_gray_delayed;
+
+  always @(capture_toggle)
+    toggle_delayed <= #(CORE_PERIOD_NS) capture_toggle;
+
+  always @(capture_marker_gray)
+    marker_gray_delayed <= #(CORE_PERIOD_NS) capture_marker_gray;
+
+  assign cap_toggle = crossing_skew < 0 ? toggle_delayed : capture_toggle;
+  assign marker_gray = crossing_skew > 0 ? marker_gray_delayed : capture_marker_gray;
+
   bit          capture_running;
   int          start_phase;
   real         start_delay;
@@ -192,19 +215,19 @@ module group_sequencer_tb;
     number = 3'(markers_written % 8);
     marker_numbers.push_back(int'(number));
     marker_written_at.push_back(core_cycle);
-    marker_gray = number ^ (number >> 1);
+    capture_marker_gray = number ^ (number >> 1);
   endtask
 
   initial begin
     forever begin
       @(rst_n or cap_rst_n);
       if (rst_n !== 1'b1) begin
-        cap_toggle = 1'b0;
+        capture_toggle = 1'b0;
         request_released = 1'b0;
         counting = 1'b0;
         marker_pending = 1'b1;
         markers_written = 0;
-        marker_gray = '0;
+        capture_marker_gray = '0;
       end
       if (rst_n !== 1'b1 || cap_rst_n !== 1'b1)
         request_stages = '0;
@@ -218,7 +241,7 @@ module group_sequencer_tb;
     bit write;
     edges_since_start++;
     if (rst_n === 1'b1) begin
-      cap_toggle = !cap_toggle;
+      capture_toggle = !capture_toggle;
       first_toggle_seen = 1'b1;
     end
     if (!first_edge_seen) begin
@@ -255,12 +278,13 @@ module group_sequencer_tb;
   // With stop_before_marker set, the clock stops in the cycle before a
   // pending marker is due.
   initial begin
-    cap_toggle = 1'b0;
+    capture_toggle = 1'b0;
     capture_running = 1'b0;
     stop_before_marker = 1'b0;
     start_phase = 0;
     start_delay = 0.0;
     request_stages = '0;
+    crossing_skew = 0;
     forever begin
       wait (capture_running);
       if (start_delay != 0.0) begin
@@ -737,7 +761,10 @@ module group_sequencer_tb;
     start_numbers.push_back(CAPTURE_START);
     capture_running = 1'b1;
     wait (first_toggle_seen);
-    wait_for("restart detected", 4, running, 1'b1);
+
+    // A toggle that reaches the sequencer a core cycle late is seen a cycle
+    // late.
+    wait_for("restart detected", crossing_skew < 0 ? 5 : 4, running, 1'b1);
     wait_push("proposal queued at the restart", 12, pushes_before);
     core_cycles(1);
 
@@ -915,7 +942,7 @@ module group_sequencer_tb;
     first_edge_chip = 0;
     core_cycle = 0;
     markers_written = 0;
-    marker_gray = '0;
+    capture_marker_gray = '0;
     anchor_taken = 1'b0;
     decide_enabled = 1'b1;
     decide_delay = 20;
@@ -1097,7 +1124,8 @@ module group_sequencer_tb;
       end
 
     end else if (run_name == "drain" || run_name == "short" || run_name == "meet" || run_name == "full" || run_name == "reenable"
-                 || run_name == "late" || run_name == "enable" || run_name == "orphan" || run_name == "discard") begin
+                 || run_name == "late" || run_name == "late_marker_lag" || run_name == "late_toggle_lag"
+                 || run_name == "enable" || run_name == "orphan" || run_name == "discard") begin
       enable_running("start");
       own = '{proposal_time};
       core_cycles(100);
@@ -1214,14 +1242,22 @@ module group_sequencer_tb;
         expect_decisions(own);
         expected_restarts = 2;
 
-      end else if (run_name == "late") begin
+      end else if (run_name == "late" || run_name == "late_marker_lag" || run_name == "late_toggle_lag") begin
         // runs of one to six capture edges, each followed by a restart, the
         // first edges of both at eight phases of the core clock
         // A run of one or two edges writes no marker, and the restart's
         // proposal replaces the run's. A run of three or four leaves its
         // marker due, and the marker is written at the first or second edge
         // of the restart with the run's own number, so the restart must count
-        // it and queue its own proposal behind the run's.
+        // it and queue its own proposal behind the run's. The lag runs repeat
+        // this with marker_gray one core cycle behind cap_toggle, which brings
+        // the late marker a cycle nearer to the cycle where the number is
+        // taken, or one ahead of it, which does the same for the run's own
+        // marker.
+        if (run_name == "late_marker_lag")
+          crossing_skew = 1;
+        else if (run_name == "late_toggle_lag")
+          crossing_skew = -1;
         quiet = 1'b1;
         for (int edges = 1; edges <= 6; edges++) begin
           for (int phase = 0; phase < 8; phase++) begin
@@ -1241,7 +1277,8 @@ module group_sequencer_tb;
         end
         start_delay = 0.0;
         quiet = 1'b0;
-        $display("late: 48 short runs and their restarts, %0d markers decided with their expected proposals", decisions_checked - 1);
+        $display("%s: 48 short runs and their restarts, %0d markers decided with their expected proposals", run_name,
+                 decisions_checked - 1);
         expected_restarts = 49;
 
       end else if (run_name == "enable") begin
