@@ -22,6 +22,8 @@ UNIT_BAD_CASES += bound_valid_ignored
 unit_bad_bound_valid_ignored := group_sequencer rtl/group_sequencer.sv=tests/cases/unit/bound_valid_ignored.sed +run=stops
 UNIT_BAD_CASES += capture_reset_held_to_start
 unit_bad_capture_reset_held_to_start := group_sequencer rtl/group_sequencer.sv=tests/cases/unit/capture_reset_held_to_start.sed +run=starts
+UNIT_BAD_CASES += number_before_late_marker
+unit_bad_number_before_late_marker := group_sequencer rtl/group_sequencer.sv=tests/cases/unit/number_before_late_marker.sed +run=late_marker_lag
 UNIT_BAD_CASES += anchor_head_newest
 unit_bad_anchor_head_newest := group_sequencer rtl/group_sequencer.sv=tests/cases/unit/anchor_head_newest.sed +run=drain
 UNIT_BAD_CASES += orphan_entry_kept
