@@ -70,6 +70,18 @@ scheme = "synchroniser"
 from = ["u_receiver.overflow_toggle*"]
 reason = "overflow toggle per pin from cap_clk into the group registers"
 
+# The activity toggle is cleared by the chip reset directly, so that every run, the first after a
+# chip reset included, toggles from its first edge. A release near a cap_clk edge can leave the
+# toggle unsettled for that edge, which only moves its first flip by one edge, and the toggle is read
+# only through the top's synchronizer, in the chip reset's first cycles while every group is still
+# disabled.
+[[crossing]]
+scheme = "other"
+from = ["cfg_rst_n"]
+to = ["u_receiver.cap_toggle"]
+modes = ["func"]
+reason = "chip reset straight into the free-running activity toggle, which the top reads only through its own two-flop synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n", "cap_rst_n"]
