@@ -57,8 +57,9 @@ ci:
 # The release run is held to one thread count, since placement and routing repeat exactly only at a
 # fixed count.
 SIGNOFF_THREADS := 8
+SIGNOFF_RECORD := 0
 signoff:
-	THREADS=$(SIGNOFF_THREADS) scripts/signoff.sh
+	THREADS=$(SIGNOFF_THREADS) RECORD=$(SIGNOFF_RECORD) scripts/signoff.sh
 
 model:
 	scripts/run_models.sh

@@ -11,6 +11,10 @@ rm -f "$out"/*.verdict "$out"/steps
 threads=${THREADS:?the thread count comes from the Makefile (SIGNOFF_THREADS)}
 echo "threads $threads" >"$out/threads"
 
+# After a change that moves the main figures, RECORD=1 renews runs/signoff.csv from this run.
+record=()
+[ "${RECORD:-0}" = 1 ] && record=(--record)
+
 step() {
   local name=$1
   shift
@@ -32,13 +36,13 @@ step() {
 step tia_group_layout make THREADS="$threads" tia_group-gds tia_group-views
 
 # The partition's sign-off runs beside the top's layout, which reads only the partition's views.
-step tia_group_signoff signoff run signoff/tia_group.toml -j 4 --out build/tia_group/signoff &
+step tia_group_signoff signoff run signoff/tia_group.toml "${record[@]}" -j 4 --out build/tia_group/signoff &
 step roubaix_tia_layout make THREADS="$threads" roubaix_tia-gds roubaix_tia-views
 wait
 
 # The top's sign-off reads the partition's report. The project's own checks read only the
 # layouts, so they run beside it, one at a time.
-step roubaix_tia_signoff signoff run signoff/roubaix_tia.toml -j "$threads" --out build/roubaix_tia/signoff &
+step roubaix_tia_signoff signoff run signoff/roubaix_tia.toml "${record[@]}" -j "$threads" --out build/roubaix_tia/signoff &
 step tia_group_utilization make tia_group-utilization
 step tia_group_floorplan make tia_group-check-floorplan
 step roubaix_tia_channels make roubaix_tia-channels
