@@ -23,26 +23,17 @@ the top's band, the record banks at the band's east end, and the pad ring
 
 ## Status
 
-The design is **not signed off**. The latest `make signoff` ran from an
-empty build in a fresh clone of commit cf1ed8e at the Makefile's 8 threads,
-with no stage kept. Its partition signed off (SIGNOFF PASS, 29 checks,
-setup +0.116 ns, hold +0.050 ns, outline 1,455,372 um2 against the goal of
-1,470,000). We stopped it in the top's first ECO round, because a trial
-layout of the same top, about an hour ahead, had shown the ECO rounds stuck
-at -0.086 ns on paths from the sequencers' `hold` registers into `merge4`.
-Synthesis had shared one comparator between two of each pair's compares
-behind a select on the release, and commit 31034bb writes those selections
-as an AND-OR instead (run record "Comparator sharing in merge4"). A trial
-layout of the top at that commit, on the partition of the run at cf1ed8e,
-passed 28 sign-off checks (setup +0.190 ns, hold +0.069 ns, DRC, LVS, IR
-drop and both goals among them) and every own check of the project. Its
-levels check failed only because the partition's report predates the
-`merge4` change, which the partition's bench reads, and the top's figures
-in `runs/signoff.csv` are recorded from it. `signoff run --release` on that
-partition gave SIGNOFF PASS. Commit 931f009 adds the bench case that
-catches the partition's new surviving mutant. The next `make signoff`, from
-an empty build on the current commit, is the run that can sign off both
-levels.
+The design is **not signed off**. Commit 89c4f5c mends seven faults at the
+capture side's marker logic, the start timing, the merge's pause at starts
+and the SPI slave's first frame after the chip reset (run record "Faults at
+the pins: capture markers, start timing, merge pause and SPI"). Its bench
+cases fail on the RTL before the mend and pass after, and CI passes on it.
+Every RTL change since the last layout goes into one new layout, made by
+`make signoff SIGNOFF_RECORD=1` from an empty build in a fresh clone of
+89c4f5c at 8 threads. In that run the partition gave SIGNOFF PASS (28
+checks, setup +0.098 ns, hold +0.058 ns, outline 1,455,400 um2 against the
+goal of 1,470,000). The top's layout and sign-off had not finished when this
+was written.
 
 The last complete `make signoff`, at def6947, passed all 17 steps and left
 both levels open on their outline goals alone (run record "make signoff
