@@ -4,7 +4,7 @@ source flow/common/openroad.tcl
 source flow/roubaix_tia/views.tcl
 source flow/roubaix_tia/repair.tcl
 
-read_checkpoint third_eco
+read_checkpoint clock_skew
 read_top_libraries $layout_corners
 open_layout
 set block [ord::get_db_block]
@@ -60,7 +60,7 @@ puts "pad outputs given a buffer: $index"
 # The extraction above took the router's patches out of this session's copy, whose saved checkpoint
 # broke Metal2 to Metal4 minimum area 19,300 times at sign-off, so the round's own file is kept.
 if {$index == 0} {
-    file copy -force $build_dir/third_eco.odb $build_dir/pad_buffers.odb.partial
+    file copy -force $build_dir/clock_skew.odb $build_dir/pad_buffers.odb.partial
     file rename -force $build_dir/pad_buffers.odb.partial $build_dir/pad_buffers.odb
     exit
 }

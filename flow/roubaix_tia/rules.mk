@@ -41,8 +41,10 @@ $(eval $(call stage,roubaix_tia,second_eco,build/roubaix_tia/second_eco.odb,buil
 # A third round, for the buffers of the second that its repair weighed with their pin loads alone.
 # It leaves a database that needs nothing as it is.
 $(eval $(call stage,roubaix_tia,third_eco,build/roubaix_tia/third_eco.odb,build/roubaix_tia/second_eco.odb flow/roubaix_tia/eco.tcl flow/roubaix_tia/repair.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),ECO_SOURCE=second_eco ECO_STAGE=third_eco $(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/eco.tcl))
+# a late clock at registers that the rounds leave short of setup
+$(eval $(call stage,roubaix_tia,clock_skew,build/roubaix_tia/clock_skew.odb,build/roubaix_tia/third_eco.odb flow/roubaix_tia/clock_skew.tcl flow/roubaix_tia/repair.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/clock_skew.tcl))
 # a buffer at each pad input that drives a long routed wire
-$(eval $(call stage,roubaix_tia,pad_buffers,build/roubaix_tia/pad_buffers.odb,build/roubaix_tia/third_eco.odb flow/roubaix_tia/pad_buffers.tcl flow/roubaix_tia/repair.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/pad_buffers.tcl))
+$(eval $(call stage,roubaix_tia,pad_buffers,build/roubaix_tia/pad_buffers.odb,build/roubaix_tia/clock_skew.odb flow/roubaix_tia/pad_buffers.tcl flow/roubaix_tia/repair.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/pad_buffers.tcl))
 $(eval $(call stage,roubaix_tia,finish,$(roubaix_tia_final),build/roubaix_tia/pad_buffers.odb flow/roubaix_tia/finish.tcl flow/roubaix_tia/repair.tcl $(roubaix_tia_layout) $(roubaix_tia_flow) $(roubaix_tia_sdc),$(roubaix_tia_env) $(OPENROAD) flow/roubaix_tia/finish.tcl))
 
 # GDS with the partitions' layout, seal ring and fill

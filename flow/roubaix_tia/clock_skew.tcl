@@ -1,0 +1,158 @@
+source flow/roubaix_tia/settings.tcl
+source flow/roubaix_tia/layout.tcl
+source flow/common/openroad.tcl
+source flow/roubaix_tia/views.tcl
+source flow/roubaix_tia/repair.tcl
+
+read_checkpoint third_eco
+read_top_libraries $layout_corners
+open_layout
+set block [ord::get_db_block]
+
+# net names
+rename_instance_nets
+
+# extracted timing
+write_corner_parasitics $build_dir/clock_skew_start $finish_extraction_rules $capacitance_scale
+foreach corner $layout_corners {
+    read_spef -corner $corner $build_dir/clock_skew_start_$corner.spef
+}
+set forwarded [get_clocks {res_clk res_clk_fwd}]
+set_false_path -from $forwarded
+set_false_path -to $forwarded
+report_corner_slack "before the skew"
+
+# late clock at failing registers
+# The ECO rounds leave a few core_clk paths through a sequencer's 40-bit start adder short by
+# up to 50 ps, and no sizing there gains (the adder's gates are unit size on loads of 10 fF, and
+# the next size up is slower). A register whose D misses setup at the slow corner, while its Q
+# and every other input pin keep ample margin, gets a buf_2 between its leaf and its clock pin,
+# which takes its capture edge about 0.15 ns later at the slow corner and 0.06 ns at the fast.
+# The hold margins cover that delay with 50 ps to spare. scan_en is left free for the hold
+# check, so that the scan input's hold in shift mode counts too, and so does removal at the
+# reset pin.
+set skew_cell sg13g2_buf_2
+set skew_q_margin 0.5
+set skew_hold_margin {slow 0.2 fast 0.11}
+# The endpoints are listed first, since a change of case analysis frees the paths found.
+set failing {}
+foreach path [find_timing_paths -path_group core_clk -path_delay max -corner slow -slack_max 0.0 -group_path_count 100] {
+    lappend failing [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set late {}
+foreach {endpoint setup_slack} $failing {
+    set pin [get_pins $endpoint]
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {![llength $clock_pin]} {
+        puts "skipped [get_full_name $pin]: no register"
+        continue
+    }
+    set q_paths [find_timing_paths -path_delay max -corner slow -from $clock_pin]
+    set q_slack [expr {[llength $q_paths] ? [get_property $q_paths slack] : 1e9}]
+    unset_case_analysis [get_ports scan_en]
+    set hold_slack {}
+    set short 0
+    foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        if {[get_property $input lib_pin_name] eq "CLK"} {
+            continue
+        }
+        foreach corner $layout_corners {
+            set hold_paths [find_timing_paths -path_delay min -corner $corner -to $input]
+            if {[llength $hold_paths]} {
+                set slack [get_property $hold_paths slack]
+                lappend hold_slack [format "%s %s %.3f" [get_property $input lib_pin_name] $corner $slack]
+                if {$slack < [dict get $skew_hold_margin $corner]} {
+                    set short 1
+                }
+            }
+        }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    puts [format "%s: setup %.3f ns, from Q %.3f ns, hold at its inputs %s" $endpoint $setup_slack $q_slack [join $hold_slack ", "]]
+    if {$q_slack < $skew_q_margin || $short} {
+        puts "skipped $name: too little margin"
+        continue
+    }
+    lappend late $name
+}
+set index 0
+foreach name [lsort -unique $late] {
+    set clock_pin [get_pins $name/CLK]
+    set leaf [get_nets -of_objects $clock_pin]
+    lassign [[sta::sta_to_db_inst [get_cells $name]] getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    insert_buffer -buffer_cell $skew_cell -net $leaf -load_pins $clock_pin -location $location \
+        -buffer_name clock_skew_$index -net_name clock_skew_${index}_out
+    incr index
+}
+puts "registers given a late clock: $index"
+foreach name [lsort -unique $late] {
+    puts [format "%s: setup %.3f ns after the skew" $name \
+        [get_property [find_timing_paths -path_delay max -corner slow -to [get_pins $name/D]] slack]]
+}
+report_corner_slack "after the skew, new wires as pin loads"
+
+# With no register to move, the routed database stands as it is, and its own file is kept, as
+# in the stage of the pad buffers.
+if {$index == 0} {
+    file copy -force $build_dir/third_eco.odb $build_dir/clock_skew.odb.partial
+    file rename -force $build_dir/clock_skew.odb.partial $build_dir/clock_skew.odb
+    exit
+}
+
+# legal placement
+# Every other cell stays where it is.
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+    if {![string match clock_skew_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# old wires
+# As in the ECO rounds, the guides no longer meet the ports, so the whole design is routed again.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# global route and fill
+global_route -congestion_report_file $build_dir/reports/clock_skew_congestion.rpt -verbose
+filler_placement $route_fill_cells
+check_placement
+global_connect
+
+# detailed route and antennas
+set route_args [list -output_drc $build_dir/reports/clock_skew_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] > 0 && $round < $route_antenna_rounds} {
+    remove_fillers
+    repair_antennas_on_held_nets $route_antenna_diode -iterations 1 -ratio_margin $route_antenna_margin
+    detailed_placement
+    filler_placement $route_fill_cells
+    check_placement
+    global_connect
+    detailed_route {*}$route_args
+    incr round
+}
+check_antennas -report_file $build_dir/reports/clock_skew_antennas.txt
+
+report_stage clock_skew
+save_checkpoint clock_skew
+
+# extracted wires of the result
+write_corner_parasitics $build_dir/clock_skew $finish_extraction_rules $capacitance_scale
+foreach corner $layout_corners {
+    read_spef -corner $corner $build_dir/clock_skew_$corner.spef
+}
+report_corner_slack "extracted, after the skew"
