@@ -404,11 +404,19 @@ module group_sequencer_tb;
   // no decision is being reported. The decision is reported take_delay core
   // cycles later. With take_on_start set, the head marker is decided in the
   // cycle after a restart is first seen, so that the report meets the push.
+  // With take_on_toggle set, it is decided at the first core edge after the
+  // restart's first toggle and reported take_toggle_delay cycles later, which
+  // can reach the queue as early as the cycle where the start's base is
+  // taken.
   bit                    decide_enabled;
   int                    decide_delay;
   int                    take_delay;
   int                    take_countdown;
   bit                    take_on_start;
+  bit                    take_on_toggle;
+  int                    take_toggle_delay;
+  longint                report_cycle;
+  longint                push_cycle;
   bit                    running_last;
   logic [TIME_BITS-1:0]  decided_proposals[$];
   int                    decided_numbers[$];
@@ -447,6 +455,10 @@ module group_sequencer_tb;
           decide_head();
           take_on_start = 1'b0;
           take_countdown <= 4;
+        end else if (take_on_toggle && first_toggle_seen && marker_numbers.size() != 0) begin
+          decide_head();
+          take_on_toggle = 1'b0;
+          take_countdown <= take_toggle_delay;
         end else if (decide_enabled && marker_numbers.size() != 0 && int'(anchor_number) == marker_numbers[0]
                      && core_cycle - marker_written_at[0] >= longint'(decide_delay)) begin
           decide_head();
@@ -522,10 +534,13 @@ module group_sequencer_tb;
       if (!grp_rst_n) begin
         model_count = 0;
       end else begin
-        if (model_taken_seen)
+        if (model_taken_seen) begin
+          report_cycle = core_cycle;
           model_take();
+        end
         if (dut.push) begin
           pushes++;
+          push_cycle = core_cycle;
           if (model_taken_seen)
             take_push_met = 1'b1;
           push_expected(number);
@@ -911,6 +926,8 @@ module group_sequencer_tb;
   logic [TIME_BITS-1:0]  own[$];
   logic [TIME_BITS-1:0]  short_proposal;
   logic [TIME_BITS-1:0]  queued_proposals[5];
+  int                    report_lead;
+  bit                    leads_seen[7];
   int                    expected_restarts;
   logic [7:0]            count_saved;
   int                    pushes_saved;
@@ -949,6 +966,10 @@ module group_sequencer_tb;
     take_delay = 3;
     take_countdown = 0;
     take_on_start = 1'b0;
+    take_on_toggle = 1'b0;
+    take_toggle_delay = 1;
+    report_cycle = 0;
+    push_cycle = 0;
     take_push_met = 1'b0;
     rst_n = 1'b0;
     group_enable = 1'b0;
@@ -1123,7 +1144,8 @@ module group_sequencer_tb;
         $display("ERROR: sequence incomplete (%0d proposals checked, %0d queued)", restarts_checked, pushes);
       end
 
-    end else if (run_name == "drain" || run_name == "short" || run_name == "meet" || run_name == "full" || run_name == "reenable"
+    end else if (run_name == "drain" || run_name == "short" || run_name == "meet" || run_name == "queue_full_decision"
+                 || run_name == "full" || run_name == "reenable"
                  || run_name == "late" || run_name == "late_marker_lag" || run_name == "late_toggle_lag"
                  || run_name == "enable" || run_name == "orphan" || run_name == "discard") begin
       enable_running("start");
@@ -1191,6 +1213,63 @@ module group_sequencer_tb;
         decide_enabled = 1'b1;
         expect_decisions(own);
         expected_restarts = 6;
+
+      end else if (run_name == "queue_full_decision") begin
+        // decision reports while a fifth start is built
+        // Four runs fill the queue, and the fifth restart's run decides the
+        // head marker on its first toggle. Over seven rounds the report
+        // reaches the queue from the cycle where the restart's base is taken
+        // up to its push, so the pop moves the fourth entry down while the
+        // proposal register holds the fifth start's base. The first capture
+        // edge keeps one phase to the core clock, so that each round hits
+        // its own cycle.
+        quiet = 1'b1;
+        start_delay = 10.0;
+        for (int delay = 1; delay <= 7; delay++) begin
+          decide_enabled = 1'b0;
+          own = '{};
+          for (int i = 0; i < 4; i++) begin
+            case_name = "stop while the queue fills";
+            stop(0, 1'b0, 40);
+            restart($sformatf("restart %0d into the queue, round %0d", i + 1, delay), last_unwrapped + 1, last_valid, 0);
+            own.push_back(proposal_time);
+          end
+
+          case_name = "stop with the queue full";
+          stop(0, 1'b0, 40);
+
+          // Armed only here, since the flag of the first toggle still shows
+          // the previous run until the restart clears it.
+          take_on_toggle = 1'b1;
+          take_toggle_delay = delay;
+          restart($sformatf("restart with a decision reported %0d cycles after its first toggle", delay),
+                  last_unwrapped + 1, last_valid, 0);
+          own.push_back(proposal_time);
+          report_lead = int'(push_cycle - report_cycle);
+          if (take_on_toggle)
+            fail("bench: no decision on the fifth restart's first toggle");
+          else if (report_lead < 0 || report_lead > 6)
+            fail($sformatf("bench: the decision reached the queue %0d cycles before the push", report_lead));
+          else
+            leads_seen[report_lead] = 1'b1;
+          if (anchor_overrun !== 1'b0)
+            fail("the queue overran although a decision was reported before the push");
+
+          decide_enabled = 1'b1;
+          expect_decisions(own);
+        end
+        start_delay = 0.0;
+        quiet = 1'b0;
+
+        // Each cycle from the base load (6 before the push) to the push
+        // itself must have met one report.
+        foreach (leads_seen[lead]) begin
+          if (!leads_seen[lead])
+            fail($sformatf("bench: no decision reached the queue %0d cycles before the push", lead));
+        end
+        $display("%s: 7 fifth restarts, decisions reported 0 to 6 cycles before the push, %0d markers decided with their expected proposals",
+                 run_name, decisions_checked - 1);
+        expected_restarts = 36;
 
       end else if (run_name == "full") begin
         // full queue

@@ -30,6 +30,8 @@ UNIT_BAD_CASES += orphan_entry_kept
 unit_bad_orphan_entry_kept := group_sequencer rtl/group_sequencer.sv=tests/cases/unit/orphan_entry_kept.sed +run=short
 UNIT_BAD_CASES += push_before_take
 unit_bad_push_before_take := group_sequencer rtl/group_sequencer.sv=tests/cases/unit/push_before_take.sed +run=meet
+UNIT_BAD_CASES += fourth_entry_takes_proposal
+unit_bad_fourth_entry_takes_proposal := group_sequencer rtl/group_sequencer.sv=tests/cases/unit/fourth_entry_takes_proposal.sed +run=queue_full_decision
 UNIT_BAD_CASES += overrun_not_flagged
 unit_bad_overrun_not_flagged := group_sequencer rtl/group_sequencer.sv=tests/cases/unit/overrun_not_flagged.sed +run=full
 UNIT_BAD_CASES += queue_cleared_until_start

@@ -22,7 +22,7 @@ case $bench in
     ;;
   group_sequencer)
     sources="rtl/tia_pkg.sv rtl/sync_bit.sv rtl/group_sequencer.sv"
-    runs="+run=stops +run=starts +run=busy +run=align +run=drain +run=short +run=meet +run=full +run=reenable +run=late +run=late_marker_lag +run=late_toggle_lag +run=enable +run=orphan +run=discard"
+    runs="+run=stops +run=starts +run=busy +run=align +run=drain +run=short +run=meet +run=queue_full_decision +run=full +run=reenable +run=late +run=late_marker_lag +run=late_toggle_lag +run=enable +run=orphan +run=discard"
     ;;
   ddr_event_rx)
     sources="rtl/tia_pkg.sv rtl/sync_bit.sv rtl/ddr_event_rx.sv"
