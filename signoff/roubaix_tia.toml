@@ -110,6 +110,17 @@ reason = "output pads into the 5 pF board load of the result FPGA, the SPI maste
 name = ["u_result_port.res_clk_q*"]
 reason = "drives the forwarded res_clk pad from core_clk's falling edge; res_data and res_valid are timed against it at the pins"
 
+# The SPI slave's frame flag is cleared by the reset pin itself, so that no frame that began
+# before the chip reset ended is counted. It is set only once spi_cs_n is seen high, and whatever
+# it settles to at the pin's release, the logic that it feeds stays in reset until the chip reset
+# synchronizer releases it some core_clk edges later.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi_slave.frame_allowed"]
+modes = ["func"]
+reason = "reset pin straight into the SPI slave's frame flag, whose loads stay in the synchronized chip reset until well after the pin's release"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
