@@ -1,0 +1,159 @@
+Faults at the pins: capture markers, start timing, merge pause and SPI
+======================================================================
+
+Seven faults were shown at the chip's pins on the RTL of a192517, each with
+a case worked through the RTL. We added a bench case for each, saw it fail
+on a192517, mended the cause, and laid both levels out again in a fresh
+clone with an empty build folder.
+
+Causes and fixes
+----------------
+
+The capture side's marker logic sampled the asynchronously asserted
+capture reset in three registers (``counting`` and both ``marker_pending``
+bits), so a disable while ``cap_clk`` ran could reach them at different
+edges and write a marker that no anchor matched. One register,
+``capture_released``, now samples the request after its two synchronizer
+stages, and the rest take the clear from it. A run that stops with its
+marker due writes that marker at the first or second edge of the next run,
+with its own count and number. The sequencer took the next start's number
+before that marker had crossed, so the next proposal replaced the stopped
+run's entry. A start by the capture clock now takes its number six core
+cycles after the clock is seen, and an entry serves every marker from the
+one after the last taken. A marker left by a start by the enable bit whose
+clock stopped first is timed with the next start's proposal, and one
+written while the group is disabled gets a proposal of its own.
+
+A restart while one pin's FIFO was full left that pin's marker waiting for
+room into the next run, and the two pins paired different base counts.
+Words now fill at most 252 of the 256 entries, and the last four are kept
+for markers, one for each entry of the anchor queue.
+
+The activity toggle left the chip reset through the capture side's
+synchronizer, so after a chip reset it started at an edge that depended on
+how many edges the clock gave after the reset, and the first start's lead
+was wrong by up to three capture periods. The toggle and
+``capture_released`` now leave the chip reset directly, and every run
+toggles from its first edge and reaches its marker cycle at its third. A
+start by ``CTRL.group_enable`` while the clock runs took chip time at the
+request with a lead of 37 ns, but the capture reset's release reaches
+``cap_clk`` at any phase, so no fixed lead can hold one core cycle. Such a
+start now releases the capture reset at once, waits for its marker on
+``marker_gray`` and takes chip time from it.
+
+The merge paused for 6 core cycles at every start, so that the last
+released time was settled when the proposal was built. At four starts per
+group in 3,000 core cycles that is 3.2% of the merge, so input at the
+sustained limit lost edges. The merge no longer pauses. A group that starts
+from the gated or reset state is bounded in the merge by chip time plus
+``OFFSET`` as taken for its start, in the proposal register, and the
+proposal is raised above that bound. A group that restarts with a bound of
+its own needs nothing more, since nothing is released above its watermark.
+
+The SPI slave counted a frame from the first ``spi_sclk`` rise it saw after
+the chip reset. A frame now counts only once ``spi_cs_n`` has been seen high
+after ``rst_n`` rose, by a flag that the reset pin clears directly.
+
+Bench cases
+-----------
+
+Each case lives in an existing run, since the bench keeps to twelve runs.
+On a192517::
+
+    four_cycle_runs         EDGE_COUNT is 5034 at 754074.7 ns, expected 5268 to 5268 while the other groups stream
+    restart_with_full_fifo  group_regs.sv:256: Assertion failed
+    first_starts_after_reset  group 0 (enable) -67.7 ns, k = 1 -21.6 ns, k = 2 -38.2 ns, k = 3 -60.0 ns against the restart
+    sustained_with_starts   backlog of 190 edges 40.9 us in, above 128
+    frames_across_reset_end read of top register 010: 00000918
+
+The disable race cannot show in a zero-delay simulation. The unit bench of
+``ddr_event_rx`` emulates it by forcing the register that samples the
+request to see the fall one edge late, at 40 phases. On a192517, with the
+skew on ``counting``, all 40 skewed disables wrote a marker on both pins and
+moved the marker count. On the new RTL, with the skew on
+``capture_released``, none did.
+
+The unit bench of ``group_sequencer`` then found that a group reset left the
+head on a discarded entry's number (run ``discard``), and that a run of
+three capture edges writes its marker at the second edge of the next run,
+which the number taken three cycles after the clock was seen reached with
+no margin. Commit e97252e puts the head back to the marker last taken at a
+group reset and takes the number six cycles after the clock is seen.
+
+==============================  ==================  ==================
+Case                            a192517             e97252e
+==============================  ==================  ==================
+``four_cycle_runs``             6 errors            passes
+``restart_with_full_fifo``      assertion stop      passes
+``first_starts_after_reset``    5 errors            passes
+``sustained_with_starts``       backlog 190 edges   passes
+``frames_across_reset_end``     register written    passes
+``ddr_event_rx`` disable race   40 of 40 bad        0 of 40 bad
+chip bench runs                 5 of 12 fail        12 of 12 pass
+==============================  ==================  ==================
+
+Area
+----
+
+The first trial of the top at 8d3ff66 grew by 2,245 cells at synthesis,
+2,032 of them in the sequencers, and its floorplan came to 3758.0 x
+3439.0 um, 12,923,762 um2 against the outline goal of 12,900,000. The
+merge's bound had its own 40-bit register in each sequencer. Commit dbfbfd3
+lets the proposal register hold the bound until the proposal is built, so
+``ANCHOR[g]`` shows the start's base meanwhile. The sequencer alone went
+from 44,071 to 40,900 um2 in a generic mapping, and the floorplan to
+3758.0 x 3427.0 um (12,878,666 um2).
+
+Layout and sign-off
+-------------------
+
+We laid both levels out with ``make signoff SIGNOFF_RECORD=1`` from an
+empty build in a fresh clone of 89c4f5c at 8 threads, with no stage kept.
+The partition took 2,691 s to its views and signed off. The top's three
+ECO rounds ended 48 ps short, and its sign-off failed on that and on one
+crossing.
+
+The three failing endpoints are in group 0's sequencer, on the 40-bit
+adder that builds a start's time from chip time, ``OFFSET`` and the lead.
+The path is 24 unit-size gates on loads of 10 fF or less, with no long
+wire, and the same path in group 1 keeps 0.52 ns. Each ECO round's
+``repair_timing`` stopped at -0.039 ns in its own estimate. Sizing the
+path's OR and NAND gates up by hand made it worse (-0.048 to -0.167 ns in
+a trial session), since the next size up is slower on such loads. The
+registers behind the adder keep 2.4 to 5.8 ns at their outputs and 0.18
+ns of hold at the fast corner, so we give them a later clock. Commit
+2f42f2a adds a stage, ``clock_skew``, after the third round. It puts a
+``buf_2`` between the leaf and the clock pin of every register whose D
+misses setup at the slow corner while its Q keeps 0.5 ns and every other
+input keeps 0.2 ns of hold at the slow corner and 0.11 ns at the fast. On
+the release layout it chose the three registers, and its estimate with
+the new wires as pin loads went from -0.048 to +0.034 ns.
+
+The crossing is the SPI slave's ``frame_allowed`` flag (fault 7), which
+the reset pin clears directly. The sign-off took the flag as the first
+stage of a reset synchronizer that feeds 87 registers. Its loads stay in
+the synchronized chip reset until several core_clk edges after the pin's
+release, so whatever it settles to then is settled before it is read.
+Commit 6b968ed lists it as a crossing of its own with that reason, and
+``signoff run --only crossings`` on the release layout then passed 9 of
+9 items. The sign-off notes that such entries are not verified.
+
+Sign-off of the release run at 89c4f5c::
+
+    SIGNOFF PASS tia_group: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    FAIL  crossings    7 of 8 items passed
+            fail reset/rst_n: rst_n to u_spi_slave.frame_allowed: stage 1 of 2 (u_spi_slave.frame_allowed) must feed one flip-flop of its own clock and nothing else
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.048304 ns (at least 0), group_control[0].u_sequencer.addend[1]$_DFF_PN0_/Q to group_control[0].u_sequencer.building[39]$_DFFE_PN0P_/D; 3 of 17345 endpoints miss
+
+==========================  ======================  ======================
+Figure                      tia_group               roubaix_tia
+==========================  ======================  ======================
+cells at synthesis          30,816                  top's own 46,253
+cells after routing         35,738                  62,962
+outline                     1,455,372 um2           12,878,666 um2
+setup, slow, func           +0.098 ns               -0.048 ns
+hold, fast                  +0.058 ns               +0.057 ns (flat)
+mutants caught              27 of 30, control 20    29 of 30, control 18
+stop and restart            (at the top)            200 stops, 0 lost, worst 4 cycles
+==========================  ======================  ======================
