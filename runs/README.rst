@@ -81,6 +81,14 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-27  roubaix_tia  global route   -0.475    -3.114    n/a        0         n/a  3,713,995 um2 with pads (61,214 cells), worst in the window array
 2026-12-27  roubaix_tia  ECO, extracted +0.137    0.000     +0.058     0         n/a  3,716,792 um2 with pads (61,454 cells), second round at 31034bb
 2026-12-27  roubaix_tia  routed, GDS    +0.190    0.000     +0.069     0         0    1,070,900 um2 cells, trial at 31034bb, sign-off 28 passed, levels stale
+2026-12-28  tia_group    placement      +0.103    0.000     n/a        n/a       n/a  454,859 (33,868 cells), make signoff at 89c4f5c
+2026-12-28  tia_group    global route   +0.129    0.000     n/a        0         n/a  485,967 (35,717 cells), make signoff at 89c4f5c
+2026-12-28  tia_group    routed, ECO    +0.098    0.000     +0.058     0         0    486,147 (35,738 cells), make signoff at 89c4f5c, SIGNOFF PASS
+2026-12-28  roubaix_tia  placement      -0.336    -0.572    n/a        n/a       n/a  3,643,932 um2 with pads (56,980 cells), make signoff at 89c4f5c
+2026-12-28  roubaix_tia  global route   -0.546    -9.185    n/a        0         n/a  3,720,474 um2 with pads (62,700 cells), make signoff at 89c4f5c
+2026-12-28  roubaix_tia  ECO, extracted -0.071    n/a       +0.010     0         n/a  first round, 75 chained rebuffer cells removed
+2026-12-28  roubaix_tia  ECO, extracted -0.041    n/a       +0.047     0         n/a  second round
+2026-12-28  roubaix_tia  routed, GDS    -0.048    -0.074    +0.057     0         0    3,723,635 um2 with pads (62,962 cells), third round, make signoff at 89c4f5c, fails slack and crossings
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -168,3 +176,8 @@ Records:
   whose partition signed off, the top's ECO rounds stuck on a comparator
   that synthesis shared behind the release select, the AND-OR fix, and the
   bench case for the restart anchor's new surviving mutant.
+* ``2026-12-28-start-and-capture-faults.rst``: seven faults at the pins
+  (capture markers, start timing, the merge's pause and the SPI slave's
+  first frame), their bench cases, and make signoff at 89c4f5c, whose
+  partition signed off and whose top missed by 48 ps on group 0's start
+  adder and on one crossing.
