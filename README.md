@@ -28,12 +28,24 @@ capture side's marker logic, the start timing, the merge's pause at starts
 and the SPI slave's first frame after the chip reset (run record "Faults at
 the pins: capture markers, start timing, merge pause and SPI"). Its bench
 cases fail on the RTL before the mend and pass after, and CI passes on it.
-Every RTL change since the last layout goes into one new layout, made by
+Every RTL change since the last layout went into one new layout, made by
 `make signoff SIGNOFF_RECORD=1` from an empty build in a fresh clone of
-89c4f5c at 8 threads. In that run the partition gave SIGNOFF PASS (28
-checks, setup +0.098 ns, hold +0.058 ns, outline 1,455,400 um2 against the
-goal of 1,470,000). The top's layout and sign-off had not finished when this
-was written.
+89c4f5c at 8 threads. There are no ECO scripts or metal patches of earlier
+layouts to keep, since every earlier layout was built by the flow itself.
+
+In that run the partition gave SIGNOFF PASS (28 checks, setup +0.098 ns,
+hold +0.058 ns, outline 1,455,372 um2 against the goal of 1,470,000). The
+top's sign-off failed on two checks and passed the other 26 that it had
+reported when this was written, DRC still running. Slack failed at -0.048
+ns on three registers behind group 0's start adder, which the three ECO
+rounds could not mend, and crossings failed on the SPI slave's frame flag,
+which the reset pin clears directly. Commit 2f42f2a adds a flow stage that
+gives such registers a later clock, and commit 6b968ed lists the flag as a
+crossing of its own with its reason. The flat timing check failed on the
+same paths, and every other project check passed, the stop and restart
+simulation on the final netlists among them (200 stops, none lost,
+duplicated or misordered, worst restart 4 capture cycles). Both levels
+need the next `make signoff` from an empty build on the current commit.
 
 The last complete `make signoff`, at def6947, passed all 17 steps and left
 both levels open on their outline goals alone (run record "make signoff
