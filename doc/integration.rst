@@ -9,30 +9,15 @@ designers need at each of them. What the chip does at its pins and registers is 
 *Interface specification*, and why it is built this way in the *roubaix-tia
 plan*.
 
-The layout figures come from the top laid out at commit 0de2e39, at 8
-threads, on the partition that was laid out from an empty build folder at
-ec621d5. They are read from that layout's reports, from its sign-off run and
-from the project's own checks on it. The ``make signoff`` run from an empty
-build at def6947 laid out both levels again and came out with the same
-netlists and the same final DEFs, so its figures are the same. The layout has the changes after RTL
-freeze, which add the anchor queue with numbered restart markers, the
-snapshot of group counts with the ``PERIOD`` trim, ``CHIP_STEP`` with 16
-fraction bits and the chip reset released at the fourth ``core_clk`` edge.
-The text describes the chip with these changes, as the *Interface
-specification* does.
+The layout figures come from the ``make signoff`` run at commit 89c4f5c, at
+8 threads from an empty build folder, and are read from its reports, its
+sign-off runs and the project's own checks on it. That layout has every
+change described here. Its partition signed off, and its top missed setup
+by 48 ps on three registers of group 0's sequencer and failed one crossing
+entry, both mended in the flow and the sign-off setup since, so no layout
+of the present design has signed off at both levels yet.
 
-The top's sign-off on this layout passed 26 checks, among them timing in
-both modes at every corner, DRC, LVS and the IR drop of both rails, and gave
-SIGNOFF FAIL. Both levels are larger than their outline goals. The
-partition's report, written before its goal had a pending row, fails on that
-goal alone (run record *Both levels of the new RTL from an empty folder*), so
-the top's level check fails too, and the chip's own area goal stays open. Its
-IR check failed only because a pending row for the VSS drop of an earlier
-layout was still listed, and both drops pass. The last layout to give
-SIGNOFF PASS at both levels is that of make signoff at 2c8a795, which
-predates the changes after RTL freeze.
-
-In the top laid out at 0de2e39 the die is 3758 x 3544 um. It has 80 pad
+In that layout the die is 3758 x 3427 um. It has 80 pad
 cells of the kit's I/O library, 64 for signals and 16 for supplies, each
 with a 70 x 70 um bond pad. Within a cluster the pads sit at a 90 um pitch.
 
@@ -53,7 +38,7 @@ IOVDD    ``sg13g2_IOPadIOVdd``, 4   3.0, 3.3, 3.6 V (the pads' Liberty corners)
 IOVSS    ``sg13g2_IOPadIOVss``, 4   0 V
 =======  =========================  ======================================================
 
-.. list-table:: Pad ring, as placed in the top laid out at 0de2e39
+.. list-table:: Pad ring, as placed in the top laid out at 89c4f5c
    :header-rows: 1
    :widths: 12 16 72
 
@@ -97,34 +82,22 @@ for the partition, since the two drops add at a partition's farthest cell.
 The top's grid gives each net a widened TopMetal2 strap over the core's edge
 rows, joined to every ring stub of its net, VDD's in the south and VSS's in
 the north (run record *Top IR drop on VSS*). VDD's south strap runs between
-the VSS ring and the grid, so the top laid out at 0de2e39 also has 20
+the VSS ring and the grid, so the top also has
 TopMetal2 fingers that cross cuts in that strap from the VSS ring to the
 first VSS strap (run record *VSS fingers across the south edge strap*).
 
 ==========================  =================  =================  =====  ====================================
 Static IR drop              VDD                VSS                Limit  Run
 ==========================  =================  =================  =====  ====================================
-top                         0.96% (11.5 mV)    0.79% (9.45 mV)    1.5%   sign-off of the top at 0de2e39
-partition                   0.084% (1.01 mV)   0.083% (0.998 mV)  1.5%   sign-off of the partition at ec621d5
-sum of the worst figures    1.04%              0.87%              3%     both of the above
+top                         0.86% (10.3 mV)    0.73% (8.77 mV)    1.5%   sign-off of the top at 89c4f5c
+partition                   0.10% (1.22 mV)    0.09% (1.08 mV)    1.5%   sign-off of the partition at 89c4f5c
+sum of the worst figures    0.96%              0.82%              3%     both of the above
 ==========================  =================  =================  =====  ====================================
 
 The drop is static, with ideal supplies at the bond pads and the power of
 the bench run ``test=workload``. The pads' own current is left out, and IOVDD
 and IOVSS are not analysed because they feed no core cell. No dynamic drop
 has been analysed.
-
-The IR check of that sign-off shows how the core current of about 165 mA
-divides among the pads.
-
-======  ========  ========
-Side    VDD       VSS
-======  ========  ========
-north   20.5 mA   43.0 mA
-south   43.7 mA   43.0 mA
-east    49.8 mA   32.9 mA
-west    50.8 mA   45.8 mA
-======  ========  ========
 
 The chip draws 208.3 mW at the typical corner on ``test=workload`` (sign-off
 of the top at 0de2e39), of which each partition takes 28.2 mW and the pads
@@ -220,19 +193,19 @@ falling edge through two synchronizer stages and loads the MISO register at
 most three ``core_clk`` edges after the edge reaches the first stage.
 Sign-off bounds the path from each SPI input pin to its first synchronizer
 stage, and the path from the MISO register to its pin, to 7.0 ns. The
-sign-off of the top laid out at 0de2e39 measured both at the slow corner
+sign-off of the top laid out at 89c4f5c measured both at the slow corner
 (1.08 V, 125 C), and the table below adds the synchronizer's fixed latency to
 them.
 
 ==================================================  ========  ==============================================
 ``spi_miso`` after ``spi_sclk`` falls, slow         ns        Source
 ==================================================  ========  ==============================================
-``spi_sclk`` pad to the first synchronizer stage    1.75      measured, 5.25 ns of slack on the 7.0 ns bound
+``spi_sclk`` pad to the first synchronizer stage    1.72      measured, 5.28 ns of slack on the 7.0 ns bound
 wait for the next ``core_clk`` edge                 7.27      one core period at most
 second stage, edge detect and MISO register load    14.54     two core periods
 ``core_clk`` skew between synchronizer and MISO     0.80      chip-wide skew target, not measured here
-MISO register to the ``spi_miso`` pin into 5 pF     4.74      measured, 2.26 ns of slack on the 7.0 ns bound
-total                                               29.10
+MISO register to the ``spi_miso`` pin into 5 pF     4.61      measured, 2.39 ns of slack on the 7.0 ns bound
+total                                               28.94
 required                                            40.00
 margin                                              10.90
 ==================================================  ========  ==============================================
@@ -274,9 +247,9 @@ corners.
 ================  ==========================  ==========================  ===================================
 Capture data      Setup margin (ns)           Hold margin (ns)            Run
 ================  ==========================  ==========================  ===================================
-slow, 1.08 V      0.71 (``cap_data0[1]``)     0.87                        sign-off of the top at 0de2e39
-typical, 1.20 V   2.35                        0.84 (``cap_data1[2]``)     sign-off of the top at 0de2e39
-fast, 1.32 V      3.26                        0.88                        sign-off of the top at 0de2e39
+slow, 1.08 V      0.64 (``cap_data0[2]``)     0.84 (``cap_data2[3]``)     sign-off of the top at 89c4f5c
+typical, 1.20 V   2.29                        0.83 (``cap_data2[3]``)     sign-off of the top at 89c4f5c
+fast, 1.32 V      3.21                        0.88                        sign-off of the top at 89c4f5c
 ================  ==========================  ==========================  ===================================
 
 These margins are at the partition's pins against its timing model, with
@@ -327,7 +300,7 @@ edges from its fifth capture cycle. A group that starts more than four times
 within 3,000 core cycles overruns its anchor queue (see "Known limitations").
 
 The stop and restart simulation on the final netlists of the top laid out
-at 0de2e39 made 200 stops with none lost, duplicated or misordered, in
+at 89c4f5c made 200 stops with none lost, duplicated or misordered, in
 47,842 core cycles. It keeps to the rule of four starts in 3,000 core cycles
 and restarts groups 14 times while they still drain. Every restart that it
 measured was within 4 capture cycles. One restart could not be measured,
@@ -379,8 +352,7 @@ after a start is known to about one core cycle (7.3 ns), and ``OFFSET[g]``
 lets software calibrate it. The *Interface specification*, section "Drift
 and period trim", gives the rules in full.
 
-The top laid out at 0de2e39 has the group snapshot and the trim without a
-step. In its sign-off the bench's ``align`` run, which takes snapshots 40,
+In the sign-off of the top laid out at 89c4f5c the bench's ``align`` run, which takes snapshots 40,
 140 and 300 us after a group starts and trims its ``PERIOD`` while it runs,
 passed on the final netlist without cell delays. The procedure at its own
 intervals of milliseconds has not been run on a netlist.
@@ -401,9 +373,9 @@ chip's pins, with output delays of 6.0 and -1.0 ns and 5 pF on every pin.
 ================  ===========================  ===========================  ===================================
 Result port       Setup margin (ns)            Hold margin (ns)             Run
 ================  ===========================  ===========================  ===================================
-slow, 1.08 V      3.71 (``res_data[7]``)       1.99                         sign-off of the top at 0de2e39
-typical, 1.20 V   4.04                         1.97 (``res_data[1]``)       sign-off of the top at 0de2e39
-fast, 1.32 V      4.14                         2.07                         sign-off of the top at 0de2e39
+slow, 1.08 V      4.30 (``res_data[7]``)       1.31 (``res_data[5]``)       sign-off of the top at 89c4f5c
+typical, 1.20 V   4.39                         1.57                         sign-off of the top at 89c4f5c
+fast, 1.32 V      4.33                         1.84                         sign-off of the top at 89c4f5c
 ================  ===========================  ===========================  ===================================
 
 Because the FPGA's requirement is applied at the chip's pins, any difference
@@ -486,8 +458,8 @@ gates are transparent.
 The tester changes ``scan_in`` within 10 ns after each rising edge of the
 scan clock at the ``core_clk`` pin, and ``scan_out`` is valid from 10 ns
 before the next rising edge until that edge. In the sign-off of the top laid
-out at 0de2e39 the shift mode kept at least 9.18 ns of setup margin at
-``scan_in``, 18.3 ns of setup margin and 2.78 ns of hold margin at
+out at 89c4f5c the shift mode kept at least 9.60 ns of setup margin at
+``scan_in``, 18.7 ns of setup margin and 2.77 ns of hold margin at
 ``scan_out``, over the three corners.
 
 Each partition's chain passes its capture registers and then its core
@@ -498,17 +470,17 @@ reset, so ``scan_out`` is known once the chip is out of reset in functional
 mode.
 
 =====  ===============  ================  ============  ===================================  ==============
-Chain  Input            Output            Through       Scan flops, top at 0de2e39           Lockup latches
+Chain  Input            Output            Through       Scan flops, top at 89c4f5c           Lockup latches
 =====  ===============  ================  ============  ===================================  ==============
-0      ``scan_in[0]``   ``scan_out[0]``   ``u_group0``  3,022                                1
-1      ``scan_in[1]``   ``scan_out[1]``   ``u_group1``  3,022                                1
-2      ``scan_in[2]``   ``scan_out[2]``   ``u_group2``  3,022                                1
-3      ``scan_in[3]``   ``scan_out[3]``   ``u_group3``  3,022                                1
-4      ``scan_in[4]``   ``scan_out[4]``   the top       8,910                                1
+0      ``scan_in[0]``   ``scan_out[0]``   ``u_group0``  2,942                                1
+1      ``scan_in[1]``   ``scan_out[1]``   ``u_group1``  2,942                                1
+2      ``scan_in[2]``   ``scan_out[2]``   ``u_group2``  2,942                                1
+3      ``scan_in[3]``   ``scan_out[3]``   ``u_group3``  2,942                                1
+4      ``scan_in[4]``   ``scan_out[4]``   the top       8,395                                1
 =====  ===============  ================  ============  ===================================  ==============
 
 A chain takes one shift cycle per scan flop. The scan shift simulation on
-the final netlists of the top laid out at 0de2e39 shifted patterns through all
+the final netlists of the top laid out at 89c4f5c shifted patterns through all
 five chains and found each of them whole, at the lengths above.
 
 In functional mode the scan inputs carry nothing, and the card should hold
@@ -517,10 +489,10 @@ them at a defined level.
 Known limitations
 -----------------
 
-* No layout with the changes after RTL freeze has signed off. The
-  ``make signoff`` run at def6947, whose layout gives the figures in these
-  notes, left both levels open, because both are larger than their outline
-  goals.
+* No layout of the present design has signed off at both levels. The
+  ``make signoff`` run at 89c4f5c, whose layout gives the figures in these
+  notes, signed off the partition, and its top missed setup by 48 ps and
+  failed one crossing entry.
 * A front end that starts a group more than four times within 3,000 core
   cycles overruns the anchor queue. The newest entry then serves two markers,
   so the older run is timed with the later proposal. Its edges stay in order,

@@ -473,33 +473,30 @@ Sizes on the layout
 ~~~~~~~~~~~~~~~~~~~
 
 The sizes above are the plan's, from our first estimate of 16,000 cells a
-level. The layouts of the ``make signoff`` run at def6947, built from an
-empty folder, replace them. Each partition synthesizes to
-41,601 cells, of which 34,204 stand at the start of global placement with
-464,047 um2, and the same formula at 54% gives a core of 1470.24 x
-1005.48 um. The first synthesis already gave 34,736 cells, more than twice
-the estimate (run record "Cell counts at the first synthesis"), and the
-changes after freeze (the marker numbers and the period rebase) added about
-3,700 more.
-The top's own logic synthesizes to 45,231 cells, most of them in
+level. The layouts of the ``make signoff`` run at 89c4f5c, built from an
+empty folder, replace them. Each partition synthesizes to 30,816 cells
+with the area mapping, of which 30,396 stand at the start of global
+placement with 425,018 um2, and the same formula at 54% gives a core of
+1470.24 x 956.34 um. The first synthesis already gave 34,736 cells, more
+than twice the estimate (run record "Cell counts at the first synthesis").
+The top's own logic synthesizes to 46,253 cells, most of them in
 ``merge4``, ``window_array`` and ``record_writer``, and its band grows to
-718.2 um to hold them at the same utilization.
+699.3 um to hold them at the same utilization.
 
 ================================  ======================  =====================================
 Size                              Plan                    Layout
 ================================  ======================  =====================================
-partition cells at synthesis      16,000                  41,601
-partition core                    1450 x 790 um           1470.24 x 1005.48 um
-partition outline                                         1486.56 x 1028.16 um, 1,528,422 um2
-top's own cells at synthesis      16,000                  45,231
-band between the partition rows   320 um                  718.2 um
-die                               3620 x 2580 um          3758.0 x 3544.0 um, 13,318,352 um2
+partition cells at synthesis      16,000                  30,816
+partition core                    1450 x 790 um           1470.24 x 956.34 um
+partition outline                                         1486.56 x 979.02 um, 1,455,372 um2
+top's own cells at synthesis      16,000                  46,253
+band between the partition rows   320 um                  699.3 um
+die                               3620 x 2580 um          3758.0 x 3427.0 um, 12,878,666 um2
 ================================  ======================  =====================================
 
 The specification's limits set outline goals of 1,470,000 um2 for the
-partition and 12,900,000 um2 for the chip from the RTL at freeze. With the
-changes after freeze, the partition is 4.0% over its goal and the chip 3.2%
-over its own, while the utilization stays at the plan's 54%.
+partition and 12,900,000 um2 for the chip. The partition keeps 1.0% in hand
+and the chip 0.17%, while the utilization stays at the plan's 54%.
 
 Margins on the layout
 ~~~~~~~~~~~~~~~~~~~~~
@@ -507,9 +504,9 @@ Margins on the layout
 The same run's sign-off and clock tree checks give the margins below at the
 slow corner, against the plan's budgets in the sections that follow. The
 ``core_clk`` tree came out shorter than planned, because its trunk reaches
-the partitions' pins in about 2.0 ns against a budget of 4.0. The capture
+the partitions' pins in about 1.8 ns against a budget of 4.0. The capture
 setup margin is the one far below its plan. The smallest margins are on
-group 0's pins, and ``cap_clk0`` reaches its partition's pin about 2.2 ns
+group 0's pins, and ``cap_clk0`` reaches its partition's pin about 2.0 ns
 after its pad, where the other three take about 0.5 ns. Its clock mux was
 put in the band under the partition rather than beside the pin, because the
 floorplan's row search measures from the partition's box and the rows on
@@ -524,13 +521,13 @@ positive at every corner.
 =========================================  ======================  ===============================
 Margin, slow corner                        Plan                    Layout
 =========================================  ======================  ===============================
-``core_clk`` insertion, pad to any sink    5.2 to 6.0 ns           3.44 to 3.81 ns (rising edge)
-``core_clk`` skew, chip-wide               0.8 ns at most          0.36 ns
-``cap_clk`` insertion                      under 2 ns              1.17 to 3.88 ns
-capture data setup margin                  about 5 ns              0.71 ns (``cap_data0[1]``)
-result port setup and hold at the FPGA     4.03 and 2.15 ns        3.71 and 1.99 ns
-``spi_miso`` after ``spi_sclk`` falls      27.4 ns of 40           29.1 ns of 40
-chip setup slack, mode ``func``            0 or better             +0.110 ns
+``core_clk`` insertion, pad to any sink    5.2 to 6.0 ns           3.29 to 3.60 ns (rising edge)
+``core_clk`` skew, chip-wide               0.8 ns at most          0.31 ns (0.40 ns falling)
+``cap_clk`` insertion                      under 2 ns              1.17 to 3.58 ns
+capture data setup margin                  about 5 ns              0.64 ns (``cap_data0[2]``)
+result port setup and hold at the FPGA     4.03 and 2.15 ns        4.30 and 1.31 ns
+``spi_miso`` after ``spi_sclk`` falls      27.4 ns of 40           28.9 ns of 40
+chip setup slack, mode ``func``            0 or better             -0.048 ns, on three registers
 =========================================  ======================  ===============================
 
 Clock trees
