@@ -55,11 +55,9 @@ where no later run has replaced them.
 ## Release
 
 Release 1.0 is not made. The release bars allow no open item, and no
-`make signoff` has yet given SIGNOFF PASS at both levels on one commit.
-`signoff run --release` on the partition at def6947 failed on its outline
-goal alone (28 checks passed), and the partition at cf1ed8e, which meets
-the goal, has not had a release run. Release 1.0 waits for a complete
-`make signoff` on the commit with the `merge4` fix.
+`make signoff` has yet given SIGNOFF PASS at both levels on one commit. The
+partition of the run at 89c4f5c signed off, and Release 1.0 waits for a
+complete `make signoff` with the top's two fixes.
 
 The hand-off that `make handoff` builds into `build/handoff/` from the
 final layouts:
@@ -111,24 +109,36 @@ final layouts:
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
-- The chip's outline keeps only 0.25% in hand at the `merge4` fix
-  (12,867,392 um2 against 12,900,000, from the trial's floorplan), since
-  the fix adds 1,935 cells to the top.
+- The top's setup miss of 48 ps in the run at 89c4f5c is mended by a late
+  clock at three registers (the `clock_skew` stage), which has been tried
+  only on a copy of that layout (run record "Faults at the pins: capture
+  markers, start timing, merge pause and SPI").
+- Two crossings are listed with a reason and not verified by the sign-off:
+  the chip reset straight into the partition's activity toggle, and the
+  reset pin straight into the SPI slave's frame flag.
+- The disable race of the capture side (fault 3 of that run record) cannot
+  show in zero-delay simulation. The unit bench of `ddr_event_rx` emulates
+  it by forcing the request's register to see the fall one edge late, at 40
+  phases of the capture clock, and no chip-level test covers it.
+- The chip's outline keeps only 0.17% in hand (12,878,666 um2 against
+  12,900,000).
 - Mutants that survive the bench: two need 2^21 to 2^36 capture cycles of
   one group (unit benches catch their equivalents), and for two others
   module proofs (`make proofs`) show that they change nothing that the chip
-  shows. A swap of the restart anchor's two pin times at bit 37 alone would
-  also pass, since no bench case crosses the 2^40 wrap inside a run.
+  shows. The sequencer's `write_proposal[3]` stuck at 1 survives the top's
+  control draw; the unit bench of `group_sequencer` catches it, and no chip
+  bench case times a decision into the cycles where it shows. A swap of the
+  restart anchor's two pin times at bit 37 alone would also pass, since no
+  bench case crosses the 2^40 wrap inside a run.
 - The size bar for the top, 48,000 cells (1.5 times a plan of 32,000), is
   looser than the requirements' estimate of 16,000 for the top's own
-  logic. The top is at 45,052 cells at synthesis, about 2.8 times the
+  logic. The top is at 46,253 cells at synthesis, about 2.9 times the
   estimate.
-- Group 0's capture setup margin is about 0.8 ns at the slow corner,
-  against about 2.5 ns on the other groups and about 5 ns in the plan. Its
-  clock mux stands in the band under the partition, on a tie in the
-  floorplan's row search, and the fix is not made (run record "Group 0's
-  capture clock detour").
-
+- Group 0's capture setup margin is 0.64 ns at the slow corner, against
+  about 2.5 ns on the other groups and about 5 ns in the plan. Its clock
+  mux stands in the band under the partition, on a tie in the floorplan's
+  row search, and the fix is not made (run record "Group 0's capture clock
+  detour").
 ## Tools
 
 The project needs the installed sign-off command `signoff` (version 1.6d),
