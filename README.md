@@ -139,6 +139,7 @@ in `doc/design_review.rst` give each case's status. The main ones:
   mux stands in the band under the partition, on a tie in the floorplan's
   row search, and the fix is not made (run record "Group 0's capture clock
   detour").
+
 ## Tools
 
 The project needs the installed sign-off command `signoff` (version 1.6d),
