@@ -74,37 +74,38 @@ final layouts:
 | `stop_restart.log` | the stop and restart simulation on the final netlists |
 | `manifest.txt` | every file with its checksum, the commit and the run |
 
-| Target | Specification | make signoff at def6947 | Run |
+| Target | Specification | make signoff at 89c4f5c | Run |
 |---|---|---|---|
-| partition setup slack, slow, func | 0 or better | +0.115 ns | sign-off `slack` |
-| partition hold slack, fast | 0 or better | +0.049 ns | sign-off `slack` |
-| chip setup slack, slow, func | 0 or better | +0.110 ns (sign-off and flat) | sign-off `slack`, `make check-flat-timing` |
-| chip hold slack, both modes | 0 or better | +0.059 ns (sign-off), +0.047 ns at fast (flat) | sign-off `slack`, `make check-flat-timing` |
-| recovery and removal, every asynchronous reset, both modes | met | mode func: partition +0.675 ns recovery (slow) and +0.148 ns removal (fast), chip +1.295 and +0.404 ns; mode shift holds the resets off and has no such arc | sign-off `slack` |
+| partition setup slack, slow, func | 0 or better | +0.098 ns | sign-off `slack` |
+| partition hold slack, fast | 0 or better | +0.058 ns | sign-off `slack` |
+| chip setup slack, slow, func | 0 or better | -0.048 ns (sign-off and flat), three registers behind group 0's start adder | sign-off `slack`, `make check-flat-timing` |
+| chip hold slack, both modes | 0 or better | +0.057 ns at fast (sign-off and flat) | sign-off `slack`, `make check-flat-timing` |
+| recovery and removal, every asynchronous reset, both modes | met | mode func: partition +0.802 ns recovery (slow) and +0.160 ns removal (fast), chip +1.431 and +0.379 ns; mode shift holds the resets off and has no such arc | sign-off `slack` |
 | 18 SRAMs placed | 8 FIFOs, 8 rings, 2 banks | 18, macro checks pass | sign-off `macros` |
-| core_clk pad to partition pin | 4.0 ns budget | 2.03 ns | `make check-clock-tree` |
-| core_clk inside the partition | 2.0 ns budget | 1.78 ns | `make check-clock-tree` |
-| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.44 to 3.81 ns rising, 4.17 to 4.55 ns falling, spread 0.36 and 0.38 ns | `make check-clock-tree` |
-| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.88 ns (group 0's clock the latest), spread at most 0.15 ns | `make check-clock-tree` |
-| starting utilization of the partition | 54% | 54.0%, 55.7% after global placement | `make tia_group-utilization` |
-| partition outline (goal) | 1,470,000 um2 at most | 1,528,422 um2 (1,455,372 in the trial after) | sign-off `goals` |
-| chip outline (goal) | 12,900,000 um2 at most | 13,318,352 um2 (12,822,296 in the trial after) | sign-off `goals` |
+| core_clk pad to partition pin | 4.0 ns budget | 1.83 ns | `make check-clock-tree` |
+| core_clk inside the partition | 2.0 ns budget | 1.77 ns | `make check-clock-tree` |
+| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.29 to 3.60 ns rising, 3.92 to 4.32 ns falling, spread 0.31 and 0.40 ns | `make check-clock-tree` |
+| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.58 ns (group 0's clock the latest), spread at most 0.14 ns | `make check-clock-tree` |
+| starting utilization of the partition | 54% | 54.0%, 56.0% after global placement | `make tia_group-utilization` |
+| partition outline (goal) | 1,470,000 um2 at most | 1,455,372 um2 | sign-off `goals` |
+| chip outline (goal) | 12,900,000 um2 at most | 12,878,666 um2 | floorplan |
 | channel between partitions | 40 um at most | passes | `make roubaix_tia-channels` |
-| static IR drop, chip | 1.5% per level | 0.96% VDD, 0.79% VSS | sign-off `ir` |
-| static IR drop, partition | 1.5% per level | 0.085% VDD, 0.083% VSS | sign-off `ir` |
-| partition cells | about 16,000 | 41,601 at synthesis | synthesis |
-| top's own logic cells | about 16,000 (48,000 at most) | 45,231 at synthesis | synthesis |
+| static IR drop, chip | 1.5% per level | 0.86% VDD, 0.73% VSS | sign-off `ir` |
+| static IR drop, partition | 1.5% per level | 0.10% VDD, 0.09% VSS | sign-off `ir` |
+| partition cells | about 16,000 | 30,816 at synthesis | sign-off `size` |
+| top's own logic cells | about 16,000 (48,000 at most) | 46,253 at synthesis | synthesis |
 | edges released per 1000 core cycles, all groups backlogged | 1000 | 1000 | bench run `test=workload` |
 | group drift with a capture clock 0.5% off, trimmed | lag within 1 us | lag at most 257 ns | bench run `test=align` |
 | bench runs passing | every run | partition 16 of 16, top 19 of 19 | sign-off `bench` |
-| mutants caught | 85% at each level | partition 27 of 30 (control draw 20 of 20), top 29 of 30 (control draw 19 of 20); survivors in `signoff/pending` | sign-off `mutants` |
-| coverage | 90% of lines and branches | partition 98.4% and 97.3%, top 98.8% and 97.9% | sign-off `coverage` |
-| stop and restart simulation | none lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | final netlists, restarts inside drains: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 47,842 cycles (run record "Stop and restart on the final netlists") | `make check-restart` |
+| mutants caught | 85% at each level | partition 27 of 30 (control draw 20 of 20), top 29 of 30 (control draw 18 of 20); survivors in `signoff/pending` | sign-off `mutants` |
+| coverage | 90% of lines and branches | partition 98.4% and 97.4%, top passes | sign-off `coverage` |
+| stop and restart simulation | none lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | final netlists, restarts inside drains: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 47,842 cycles, one restart unmeasured | `make check-restart` |
 | four-state reset simulation | no control output unknown after reset | 52 outputs over 400 cycles, none unknown | `make check-four-state` |
-| scan shift through every chain | every bit intact | five chains (3,022 x 4 and 8,910 flops) come out whole | `make check-scan-shift` |
-| flat timing across the hierarchy | 0 or better, both modes, slow and fast | all four pass, func slow +0.110 ns | `make check-flat-timing` |
+| scan shift through every chain | every bit intact | five chains (2,942 x 4 and 8,395 flops) come out whole | `make check-scan-shift` |
+| flat timing across the hierarchy | 0 or better, both modes, slow and fast | func slow fails at -0.048 ns, the other three pass | `make check-flat-timing` |
 | TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | `make check-tm2-spacing` |
-| DRC, LVS, antenna | clean | clean at both levels | sign-off |
+| crossings | every crossing synchronized or listed with its reason | partition passes; top fails on the SPI frame flag, listed since | sign-off `crossings` |
+| DRC, LVS, antenna | clean | clean at the partition; top LVS and antenna clean, DRC not yet reported | sign-off |
 
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
