@@ -41,7 +41,9 @@ ns on three registers behind group 0's start adder, which the three ECO
 rounds could not mend, and crossings failed on the SPI slave's frame flag,
 which the reset pin clears directly. Commit 2f42f2a adds a flow stage that
 gives such registers a later clock, and commit 6b968ed lists the flag as a
-crossing of its own with its reason. The flat timing check failed on the
+crossing of its own with its reason. On a copy of that layout the two
+fixes passed the 14 sign-off checks that they can change, slack among them
+at +0.013 ns, and flat timing, with DRC, LVS and the benches left out. The flat timing check failed on the
 same paths, and every other project check passed, the stop and restart
 simulation on the final netlists among them (200 stops, none lost,
 duplicated or misordered, worst restart 4 capture cycles). Both levels
@@ -112,7 +114,7 @@ in `doc/design_review.rst` give each case's status. The main ones:
 
 - The top's setup miss of 48 ps in the run at 89c4f5c is mended by a late
   clock at three registers (the `clock_skew` stage), which has been tried
-  only on a copy of that layout (run record "Faults at the pins: capture
+  only on a copy of that layout and leaves 13 ps of setup margin (run record "Faults at the pins: capture
   markers, start timing, merge pause and SPI").
 - Two crossings are listed with a reason and not verified by the sign-off:
   the chip reset straight into the partition's activity toggle, and the
