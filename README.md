@@ -19,7 +19,8 @@ clocking) and `doc/interface.rst` (ports, registers and behaviour), and
 
 *The chip after routing: the four partitions in R0, MY, MX and R180 around
 the top's band, the record banks at the band's east end, and the pad ring
-(`make roubaix_tia-picture`, from `build/roubaix_tia/final.def`).*
+(`make roubaix_tia-picture`, from `build/roubaix_tia/final.def` of the
+run at 89c4f5c).*
 
 ## Status
 
