@@ -157,3 +157,41 @@ hold, fast                  +0.058 ns               +0.057 ns (flat)
 mutants caught              27 of 30, control 20    29 of 30, control 18
 stop and restart            (at the top)            200 stops, 0 lost, worst 4 cycles
 ==========================  ======================  ======================
+
+Trial of the fixes
+------------------
+
+We ran the ``clock_skew`` stage and the stages after it at 8 threads on a
+copy of the release build, with the new crossing entry, and then the
+sign-off's checks that the route and the netlist can change. The stage
+gave the three registers their buffers, and the full route after it ended
+with no violation. The worst setup path moved to a fourth register of the
+same adder, ``proposal_time[39]``, which the stage had left alone at +0.034
+ns and the new route took to +0.013 ns.
+
+::
+
+    PASS  crossings    9 of 9 items passed
+    PASS  slack        36 of 36 items passed
+    SIGNOFF PARTIAL roubaix_tia (not signed off): 14 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, frozen, macros, grid, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
+
+==========================  ======================  ======================
+Top, slow corner, func      release run             trial with the stage
+==========================  ======================  ======================
+setup slack                 -0.048 ns               +0.013 ns
+hold slack (fast)           +0.057 ns               +0.057 ns
+removal (fast)              +0.379 ns               +0.372 ns
+core_clk rising spread      0.313 ns                0.300 ns
+flat timing                 fails func slow         passes all four
+==========================  ======================  ======================
+
+The trial left out DRC, LVS, IR drop, power, the benches and the record,
+and the stop and restart simulation was not run on its netlist. The margin
+of 13 ps is thin, but the flow repeats exactly at 8 threads, so the next
+``make signoff`` should meet it again. After the trial, the stages that
+reroute a repaired database (the ECO rounds, ``pad_buffers`` and
+``clock_skew``) share one procedure instead of three copies of the same
+commands. As a check of that code, the refactored stage ran at 4 threads through its
+placement, both routes, the detailed route and into an antenna round. It
+was stopped there, so its checkpoint and extraction were not seen, and its
+timing was not compared.

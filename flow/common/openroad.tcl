@@ -283,8 +283,8 @@ proc finish_global_route {} {
 
 # Detailed route, then rounds of antenna repair. A diode needs a free site, so the fill is taken
 # out around each round. On routed wires the repair makes one pass a round.
-proc route_with_antenna_repair {} {
-    set route_args [list -output_drc $::build_dir/reports/route_drc.rpt -droute_end_iter $::route_end_iteration -verbose 1]
+proc route_with_antenna_repair {{stage route}} {
+    set route_args [list -output_drc $::build_dir/reports/${stage}_drc.rpt -droute_end_iter $::route_end_iteration -verbose 1]
     detailed_route {*}$route_args
 
     set round 0
@@ -298,7 +298,7 @@ proc route_with_antenna_repair {} {
         detailed_route {*}$route_args
         incr round
     }
-    check_antennas -report_file $::build_dir/reports/route_antennas.txt
+    check_antennas -report_file $::build_dir/reports/${stage}_antennas.txt
 }
 
 # Final database, DEF and netlist. They are written before extraction, which drops the router's

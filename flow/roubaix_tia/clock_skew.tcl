@@ -101,58 +101,6 @@ if {$index == 0} {
     exit
 }
 
-# legal placement
-# Every other cell stays where it is.
-remove_fillers
-set held {}
-foreach inst [$block getInsts] {
-    if {![string match clock_skew_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-# old wires
-# As in the ECO rounds, the guides no longer meet the ports, so the whole design is routed again.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-
-# global route and fill
-global_route -congestion_report_file $build_dir/reports/clock_skew_congestion.rpt -verbose
-filler_placement $route_fill_cells
-check_placement
-global_connect
-
-# detailed route and antennas
-set route_args [list -output_drc $build_dir/reports/clock_skew_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
-detailed_route {*}$route_args
-set round 0
-while {[check_antennas] > 0 && $round < $route_antenna_rounds} {
-    remove_fillers
-    repair_antennas_on_held_nets $route_antenna_diode -iterations 1 -ratio_margin $route_antenna_margin
-    detailed_placement
-    filler_placement $route_fill_cells
-    check_placement
-    global_connect
-    detailed_route {*}$route_args
-    incr round
-}
-check_antennas -report_file $build_dir/reports/clock_skew_antennas.txt
-
-report_stage clock_skew
-save_checkpoint clock_skew
-
-# extracted wires of the result
-write_corner_parasitics $build_dir/clock_skew $finish_extraction_rules $capacitance_scale
-foreach corner $layout_corners {
-    read_spef -corner $corner $build_dir/clock_skew_$corner.spef
-}
+place_new_cells clock_skew_*
+route_again clock_skew
 report_corner_slack "extracted, after the skew"

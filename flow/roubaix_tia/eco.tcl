@@ -262,47 +262,7 @@ foreach inst $held {
 }
 check_placement
 
-# old wires
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-
-# global route
-global_route -congestion_report_file $build_dir/reports/${eco_stage}_congestion.rpt -verbose
-
-# fill
-filler_placement $route_fill_cells
-check_placement
-global_connect
-
-# detailed route and antennas
-set route_args [list -output_drc $build_dir/reports/${eco_stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
-detailed_route {*}$route_args
-set round 0
-while {[check_antennas] > 0 && $round < $route_antenna_rounds} {
-    remove_fillers
-    repair_antennas_on_held_nets $route_antenna_diode -iterations 1 -ratio_margin $route_antenna_margin
-    detailed_placement
-    filler_placement $route_fill_cells
-    check_placement
-    global_connect
-    detailed_route {*}$route_args
-    incr round
-}
-check_antennas -report_file $build_dir/reports/${eco_stage}_antennas.txt
-
-report_stage $eco_stage
-save_checkpoint $eco_stage
-
-# extracted wires of the result
-# Extraction drops the router's patches, so it follows the checkpoint. The one-corner reports read
-# these files.
-write_corner_parasitics $build_dir/$eco_stage $finish_extraction_rules $capacitance_scale
-foreach corner $layout_corners {
-    read_spef -corner $corner $build_dir/${eco_stage}_$corner.spef
-}
+route_again $eco_stage
 report_corner_slack "extracted, after the round"
 unset_case_analysis $place_held_inputs
 set report $build_dir/reports/${eco_stage}_end_electrical.txt

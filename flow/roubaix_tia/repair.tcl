@@ -36,3 +36,53 @@ proc electrical_violations {file} {
     close $channel
     return [list $core $pad]
 }
+
+# Legal placement of the cells that a stage adds, every other cell staying where it is.
+proc place_new_cells {pattern} {
+    remove_fillers
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+
+# Route of a repaired database, saved as the stage's checkpoint and extracted. The routed guides
+# no longer meet the ports, whose pad pins the route stage took away, so the incremental global
+# route stops at once (GRT-0703), and the whole design is routed again.
+proc route_again {stage} {
+    set block [ord::get_db_block]
+
+    # old wires
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+
+    # global route and fill
+    global_route -congestion_report_file $::build_dir/reports/${stage}_congestion.rpt -verbose
+    filler_placement $::route_fill_cells
+    check_placement
+    global_connect
+
+    # detailed route and antennas
+    route_with_antenna_repair $stage
+
+    report_stage $stage
+    save_checkpoint $stage
+
+    # extracted wires of the result
+    # Extraction drops the router's patches, so it follows the checkpoint.
+    write_corner_parasitics $::build_dir/$stage $::finish_extraction_rules $::capacitance_scale
+    foreach corner $::layout_corners {
+        read_spef -corner $corner $::build_dir/${stage}_$corner.spef
+    }
+}
