@@ -49,6 +49,9 @@ same paths, and every other project check passed, the stop and restart
 simulation on the final netlists among them (200 stops, none lost,
 duplicated or misordered, worst restart 4 capture cycles). Both levels
 need the next `make signoff` from an empty build on the current commit.
+The partition's figures in `runs/signoff.csv` come from the run at
+89c4f5c, and the top's still from an earlier layout, so that run needs
+`SIGNOFF_RECORD=1` for the top's record check.
 
 The last complete `make signoff`, at def6947, passed all 17 steps and left
 both levels open on their outline goals alone (run record "make signoff
