@@ -55,6 +55,14 @@ add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 pdngen
 
 # TopVia2 arrays
+# A via's cuts are drawn about its centre, so the centre is put on the manufacturing grid. The
+# middle of a pad rail or a stub can fall between grid points, and the cuts then fail the kit's
+# grid rule (topvia2_drw_Offgrid). The shift of at most 4 nm comes off the 550 nm enclosure.
+proc on_grid {value} {
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    return [expr {$value / $grid * $grid}]
+}
+
 proc top_via {block rule width height} {
     set name top_via_${width}_${height}
     set via [$block findVia $name]
@@ -181,7 +189,7 @@ foreach net_name {VDD VSS} {
             set high [expr {min($sy1, [lindex $via_span 1])}]
             if {$high - $low < $via_least} continue
             odb::dbSBox_create $swire [top_via $block $rule [expr {$sx1 - $sx0}] [expr {$high - $low}]] \
-                [expr {($sx0 + $sx1) / 2}] [expr {($low + $high) / 2}] STRIPE
+                [on_grid [expr {($sx0 + $sx1) / 2}]] [on_grid [expr {($low + $high) / 2}]] STRIPE
             incr vias
         }
         puts [format "edge strap of %s on the %s side widened to %.2f um, vias to %d of its %d stubs in the edge rows" \
@@ -491,8 +499,8 @@ foreach inst [$block getInsts] {
             set width [expr {$across ? $high - $low : $in_high - $in_low}]
             set height [expr {$across ? $in_high - $in_low : $high - $low}]
             set via [top_via $block $rule $width $height]
-            set x [expr {$across ? ($low + $high) / 2 : ($in_low + $in_high) / 2}]
-            set y [expr {$across ? ($in_low + $in_high) / 2 : ($low + $high) / 2}]
+            set x [on_grid [expr {$across ? ($low + $high) / 2 : ($in_low + $in_high) / 2}]]
+            set y [on_grid [expr {$across ? ($in_low + $in_high) / 2 : ($low + $high) / 2}]]
             odb::dbSBox_create $swire $via $x $y STRIPE
         }
         incr made
