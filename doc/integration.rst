@@ -9,13 +9,13 @@ designers need at each of them. What the chip does at its pins and registers is 
 *Interface specification*, and why it is built this way in the *roubaix-tia
 plan*.
 
-The layout figures come from the ``make signoff`` run at commit 89c4f5c, at
+The layout figures come from the ``make signoff`` run at commit e9cc2dd, at
 8 threads from an empty build folder, and are read from its reports, its
 sign-off runs and the project's own checks on it. That layout has every
-change described here. Its partition signed off, and its top missed setup
-by 48 ps on three registers of group 0's sequencer and failed one crossing
-entry, both mended in the flow and the sign-off setup since, so no layout
-of the present design has signed off at both levels yet.
+change described here. Its partition signed off, and its top passed every
+sign-off check but DRC, which found the cuts of two TopVia2 arrays in the
+supply connections off the kit's grid. The grid script is mended, and the
+layout with that mend has not been made yet.
 
 In that layout the die is 3758 x 3427 um. It has 80 pad
 cells of the kit's I/O library, 64 for signals and 16 for supplies, each
@@ -38,7 +38,7 @@ IOVDD    ``sg13g2_IOPadIOVdd``, 4   3.0, 3.3, 3.6 V (the pads' Liberty corners)
 IOVSS    ``sg13g2_IOPadIOVss``, 4   0 V
 =======  =========================  ======================================================
 
-.. list-table:: Pad ring, as placed in the top laid out at 89c4f5c
+.. list-table:: Pad ring, as placed in the top laid out at e9cc2dd
    :header-rows: 1
    :widths: 12 16 72
 
@@ -89,8 +89,8 @@ first VSS strap (run record *VSS fingers across the south edge strap*).
 ==========================  =================  =================  =====  ====================================
 Static IR drop              VDD                VSS                Limit  Run
 ==========================  =================  =================  =====  ====================================
-top                         0.86% (10.3 mV)    0.73% (8.77 mV)    1.5%   sign-off of the top at 89c4f5c
-partition                   0.10% (1.22 mV)    0.09% (1.08 mV)    1.5%   sign-off of the partition at 89c4f5c
+top                         0.86% (10.3 mV)    0.73% (8.77 mV)    1.5%   sign-off of the top at e9cc2dd
+partition                   0.10% (1.22 mV)    0.09% (1.08 mV)    1.5%   sign-off of the partition at e9cc2dd
 sum of the worst figures    0.96%              0.82%              3%     both of the above
 ==========================  =================  =================  =====  ====================================
 
@@ -193,7 +193,7 @@ falling edge through two synchronizer stages and loads the MISO register at
 most three ``core_clk`` edges after the edge reaches the first stage.
 Sign-off bounds the path from each SPI input pin to its first synchronizer
 stage, and the path from the MISO register to its pin, to 7.0 ns. The
-sign-off of the top laid out at 89c4f5c measured both at the slow corner
+sign-off of the top laid out at e9cc2dd measured both at the slow corner
 (1.08 V, 125 C), and the table below adds the synchronizer's fixed latency to
 them.
 
@@ -207,7 +207,7 @@ second stage, edge detect and MISO register load    14.54     two core periods
 MISO register to the ``spi_miso`` pin into 5 pF     4.61      measured, 2.39 ns of slack on the 7.0 ns bound
 total                                               28.94
 required                                            40.00
-margin                                              10.90
+margin                                              11.06
 ==================================================  ========  ==============================================
 
 The margin must cover the board's flight time, from the master to
@@ -247,9 +247,9 @@ corners.
 ================  ==========================  ==========================  ===================================
 Capture data      Setup margin (ns)           Hold margin (ns)            Run
 ================  ==========================  ==========================  ===================================
-slow, 1.08 V      0.64 (``cap_data0[2]``)     0.84 (``cap_data2[3]``)     sign-off of the top at 89c4f5c
-typical, 1.20 V   2.29                        0.83 (``cap_data2[3]``)     sign-off of the top at 89c4f5c
-fast, 1.32 V      3.21                        0.88                        sign-off of the top at 89c4f5c
+slow, 1.08 V      0.70 (``cap_data0[2]``)     0.85 (``cap_data1[3]``)     sign-off of the top at e9cc2dd
+typical, 1.20 V   2.33                        0.83 (``cap_data1[3]``)     sign-off of the top at e9cc2dd
+fast, 1.32 V      3.24                        0.88                        sign-off of the top at e9cc2dd
 ================  ==========================  ==========================  ===================================
 
 These margins are at the partition's pins against its timing model, with
@@ -300,7 +300,7 @@ edges from its fifth capture cycle. A group that starts more than four times
 within 3,000 core cycles overruns its anchor queue (see "Known limitations").
 
 The stop and restart simulation on the final netlists of the top laid out
-at 89c4f5c made 200 stops with none lost, duplicated or misordered, in
+at e9cc2dd made 200 stops with none lost, duplicated or misordered, in
 47,842 core cycles. It keeps to the rule of four starts in 3,000 core cycles
 and restarts groups 14 times while they still drain. Every restart that it
 measured was within 4 capture cycles. One restart could not be measured,
@@ -352,7 +352,7 @@ after a start is known to about one core cycle (7.3 ns), and ``OFFSET[g]``
 lets software calibrate it. The *Interface specification*, section "Drift
 and period trim", gives the rules in full.
 
-In the sign-off of the top laid out at 89c4f5c the bench's ``align`` run, which takes snapshots 40,
+In the sign-off of the top laid out at e9cc2dd the bench's ``align`` run, which takes snapshots 40,
 140 and 300 us after a group starts and trims its ``PERIOD`` while it runs,
 passed on the final netlist without cell delays. The procedure at its own
 intervals of milliseconds has not been run on a netlist.
@@ -373,9 +373,9 @@ chip's pins, with output delays of 6.0 and -1.0 ns and 5 pF on every pin.
 ================  ===========================  ===========================  ===================================
 Result port       Setup margin (ns)            Hold margin (ns)             Run
 ================  ===========================  ===========================  ===================================
-slow, 1.08 V      4.30 (``res_data[7]``)       1.31 (``res_data[5]``)       sign-off of the top at 89c4f5c
-typical, 1.20 V   4.39                         1.57                         sign-off of the top at 89c4f5c
-fast, 1.32 V      4.33                         1.84                         sign-off of the top at 89c4f5c
+slow, 1.08 V      4.35 (``res_data[7]``)       1.26 (``res_data[5]``)       sign-off of the top at e9cc2dd
+typical, 1.20 V   4.41                         1.54                         sign-off of the top at e9cc2dd
+fast, 1.32 V      4.35                         1.83                         sign-off of the top at e9cc2dd
 ================  ===========================  ===========================  ===================================
 
 Because the FPGA's requirement is applied at the chip's pins, any difference
@@ -458,8 +458,8 @@ gates are transparent.
 The tester changes ``scan_in`` within 10 ns after each rising edge of the
 scan clock at the ``core_clk`` pin, and ``scan_out`` is valid from 10 ns
 before the next rising edge until that edge. In the sign-off of the top laid
-out at 89c4f5c the shift mode kept at least 9.60 ns of setup margin at
-``scan_in``, 18.7 ns of setup margin and 2.77 ns of hold margin at
+out at e9cc2dd the shift mode kept at least 9.60 ns of setup margin at
+``scan_in``, 18.7 ns of setup margin and 2.76 ns of hold margin at
 ``scan_out``, over the three corners.
 
 Each partition's chain passes its capture registers and then its core
@@ -470,7 +470,7 @@ reset, so ``scan_out`` is known once the chip is out of reset in functional
 mode.
 
 =====  ===============  ================  ============  ===================================  ==============
-Chain  Input            Output            Through       Scan flops, top at 89c4f5c           Lockup latches
+Chain  Input            Output            Through       Scan flops, top at e9cc2dd           Lockup latches
 =====  ===============  ================  ============  ===================================  ==============
 0      ``scan_in[0]``   ``scan_out[0]``   ``u_group0``  2,942                                1
 1      ``scan_in[1]``   ``scan_out[1]``   ``u_group1``  2,942                                1
@@ -480,7 +480,7 @@ Chain  Input            Output            Through       Scan flops, top at 89c4f
 =====  ===============  ================  ============  ===================================  ==============
 
 A chain takes one shift cycle per scan flop. The scan shift simulation on
-the final netlists of the top laid out at 89c4f5c shifted patterns through all
+the final netlists of the top laid out at e9cc2dd shifted patterns through all
 five chains and found each of them whole, at the lengths above.
 
 In functional mode the scan inputs carry nothing, and the card should hold
@@ -489,10 +489,9 @@ them at a defined level.
 Known limitations
 -----------------
 
-* No layout of the present design has signed off at both levels. The
-  ``make signoff`` run at 89c4f5c, whose layout gives the figures in these
-  notes, signed off the partition, and its top missed setup by 48 ps and
-  failed one crossing entry.
+* No layout of the present design has signed off at both levels. The top
+  of the ``make signoff`` run at e9cc2dd failed DRC on two TopVia2 arrays
+  off the kit's grid, which the power grid script now places on it.
 * A front end that starts a group more than four times within 3,000 core
   cycles overruns the anchor queue. The newest entry then serves two markers,
   so the older run is timed with the later proposal. Its edges stay in order,
@@ -507,8 +506,8 @@ Known limitations
   integrity analysis has been made.
 * The supply sequence, the dynamic IR drop and the drop on IOVDD and IOVSS
   have not been analysed.
-* One sign-off item stays open on the chip reset. An RTL simulation that
-  starts with the reset synchronizer's last stage at 0 leaves the ``res_clk``
-  registers at their start values. The changes after freeze clock the
-  ``res_clk`` registers once inside every chip reset, and no bench run draws
-  that start state.
+* A chip reset that starts with the reset synchronizer's last stage at 0
+  gives the ``res_clk`` registers no reset edge, so they are clocked once
+  inside every chip reset. The reset start check
+  (``make check-four-state-start``) shows them at their reset values from
+  that start state on the RTL, and no netlist simulation draws it.

@@ -473,7 +473,7 @@ Sizes on the layout
 ~~~~~~~~~~~~~~~~~~~
 
 The sizes above are the plan's, from our first estimate of 16,000 cells a
-level. The layouts of the ``make signoff`` run at 89c4f5c, built from an
+level. The layouts of the ``make signoff`` run at e9cc2dd, built from an
 empty folder, replace them. Each partition synthesizes to 30,816 cells
 with the area mapping, of which 30,396 stand at the start of global
 placement with 425,018 um2, and the same formula at 54% gives a core of
@@ -513,7 +513,7 @@ floorplan's row search measures from the partition's box and the rows on
 both sides of it are equally near (run record "Group 0's capture clock
 detour"). Hold repair then delays every ``cap_data0`` path by the extra
 insertion. Measuring from the pin fixes it and is not made on this layout.
-On every group the partition's hold repair adds about 2.1 ns of delay at
+On every group the partition's hold repair adds 1.5 to 2.1 ns of delay at
 the slow corner, against its budget's earliest data change of 0.0 ns at the
 pin, and that takes most of the rest of the plan's margin. The margin stays
 positive at every corner.
@@ -521,13 +521,13 @@ positive at every corner.
 =========================================  ======================  ===============================
 Margin, slow corner                        Plan                    Layout
 =========================================  ======================  ===============================
-``core_clk`` insertion, pad to any sink    5.2 to 6.0 ns           3.29 to 3.60 ns (rising edge)
-``core_clk`` skew, chip-wide               0.8 ns at most          0.31 ns (0.40 ns falling)
-``cap_clk`` insertion                      under 2 ns              1.17 to 3.58 ns
-capture data setup margin                  about 5 ns              0.64 ns (``cap_data0[2]``)
-result port setup and hold at the FPGA     4.03 and 2.15 ns        4.30 and 1.31 ns
+``core_clk`` insertion, pad to any sink    5.2 to 6.0 ns           3.32 to 3.61 ns (rising edge)
+``core_clk`` skew, chip-wide               0.8 ns at most          0.30 ns (0.41 ns falling)
+``cap_clk`` insertion                      under 2 ns              1.17 to 3.63 ns
+capture data setup margin                  about 5 ns              0.70 ns (``cap_data0[2]``)
+result port setup and hold at the FPGA     4.03 and 2.15 ns        4.35 and 1.26 ns
 ``spi_miso`` after ``spi_sclk`` falls      27.4 ns of 40           28.9 ns of 40
-chip setup slack, mode ``func``            0 or better             -0.048 ns, on three registers
+chip setup slack, mode ``func``            0 or better             +0.013 ns
 =========================================  ======================  ===============================
 
 Clock trees

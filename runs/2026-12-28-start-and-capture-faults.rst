@@ -195,3 +195,63 @@ commands. As a check of that code, the refactored stage ran at 4 threads through
 placement, both routes, the detailed route and into an antenna round. It
 was stopped there, so its checkpoint and extraction were not seen, and its
 timing was not compared.
+
+Make signoff at e9cc2dd
+-----------------------
+
+We ran ``make signoff SIGNOFF_RECORD=1`` from an empty build in a fresh
+clone of e9cc2dd at 8 threads. The partition and the top up to the third
+ECO round gave the same reports as the run at 89c4f5c, byte for byte, and
+the ``clock_skew`` stage gave the same report as the trial. The shared
+routing procedure ran in the three ECO rounds and in ``clock_skew``,
+checkpoints and extraction included, while ``pad_buffers`` found no pad
+output to buffer. The ``clock_skew`` stage took 2,247 s, and the top's
+layout 12,387 s in all.
+
+The partition signed off. The top passed 28 checks, setup and crossings
+among them, and failed DRC::
+
+    SIGNOFF PASS tia_group: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    FAIL  drc          3 of 4 items passed, 5534 s
+            fail rule/topvia2_drw_Offgrid: 152 of '3.1 topvia2_drw_Offgrid: topvia2_drw layer is Offgrid (All features are on a drawing grid of 5 nm)' at (1895.69, 3052.87) in roubaix_tia, (1895.69, 3053.77) in roubaix_tia, (1896.59, 3053.77) in roubaix_tia and 149 more
+    SIGNOFF FAIL roubaix_tia (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, rebuilt, faults, record
+
+The markers are the cuts of TopVia2 arrays that the top's power grid
+script draws itself, where a supply pad's rail meets the ring or a ring
+stub meets an edge strap. The script put each array's centre at the middle of
+the two shapes that it joins, by integer division in database units, and
+the cuts are drawn about that centre. Where the middle is not a multiple of
+5 nm, every cut is off the grid. In the power grid of this run two of the
+137 arrays were, one at the north supply pads (centre at 1896.140,
+3055.277) and one at the west edge (310.500, 1693.212). The run at
+89c4f5c had the same markers, which we had not seen because its DRC had not
+ended. The last run whose top passed DRC, at def6947, had a larger die.
+
+The power grid script now rounds each centre down to the manufacturing
+grid. That moves an array by at most 4 nm, which comes off its 550 nm
+enclosure. We reran the power grid stage with the mend on this run's
+floorplan and read every array's centre: none of the 137 is off the grid,
+and the stage's log is the same as before. The stages after it place cells and
+route on Metal5 and below, so we expect the next layout to repeat this one
+apart from the two arrays. That, and DRC on
+it, wait for the next ``make signoff``.
+
+==========================  ======================  ======================
+Top, slow corner, func      make signoff 89c4f5c    make signoff e9cc2dd
+==========================  ======================  ======================
+setup slack                 -0.048 ns               +0.013 ns
+hold slack (fast)           +0.057 ns               +0.057 ns
+removal (fast)              +0.379 ns               +0.372 ns
+cells after routing         62,962                  63,001
+cell area with pads         3,723,635 um2           3,723,858 um2
+core_clk rising insertion   3.29 to 3.60 ns         3.32 to 3.61 ns
+capture setup, group 0      0.64 ns                 0.70 ns
+result port setup and hold  4.30 and 1.31 ns        4.35 and 1.26 ns
+flat timing                 fails func slow         passes all four
+top sign-off                fails slack, crossings  fails DRC (off-grid cuts)
+==========================  ======================  ======================
+
+The setup margin of 13 ps is thin, and it holds because the flow repeats
+exactly at a fixed thread count. A change anywhere ahead of the
+``clock_skew`` stage can take it away, and the stage then picks its
+registers again from the new timing.

@@ -89,6 +89,8 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-28  roubaix_tia  ECO, extracted -0.071    n/a       +0.010     0         n/a  first round, 75 chained rebuffer cells removed
 2026-12-28  roubaix_tia  ECO, extracted -0.041    n/a       +0.047     0         n/a  second round
 2026-12-28  roubaix_tia  routed, GDS    -0.048    -0.074    +0.057     0         0    3,723,635 um2 with pads (62,962 cells), third round, make signoff at 89c4f5c, fails slack and crossings
+2026-12-28  tia_group    routed, ECO    +0.098    0.000     +0.058     0         0    486,147 (35,738 cells), make signoff at e9cc2dd, the same as at 89c4f5c, SIGNOFF PASS
+2026-12-28  roubaix_tia  routed, GDS    +0.013    0.000     +0.057     0         0    3,723,858 um2 with pads (63,001 cells), clock_skew after the third round, make signoff at e9cc2dd, fails DRC on two off-grid TopVia2 arrays
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -178,6 +180,8 @@ Records:
   bench case for the restart anchor's new surviving mutant.
 * ``2026-12-28-start-and-capture-faults.rst``: seven faults at the pins
   (capture markers, start timing, the merge's pause and the SPI slave's
-  first frame), their bench cases, and make signoff at 89c4f5c, whose
-  partition signed off and whose top missed by 48 ps on group 0's start
-  adder and on one crossing.
+  first frame), their bench cases, make signoff at 89c4f5c, whose top
+  missed by 48 ps on group 0's start adder and on one crossing, the late
+  clock and the crossing entry that mend them, and make signoff at
+  e9cc2dd, whose partition signed off and whose top failed only DRC, on
+  two TopVia2 arrays off the kit's grid.

@@ -20,50 +20,41 @@ clocking) and `doc/interface.rst` (ports, registers and behaviour), and
 *The chip after routing: the four partitions in R0, MY, MX and R180 around
 the top's band, the record banks at the band's east end, and the pad ring
 (`make roubaix_tia-picture`, from `build/roubaix_tia/final.def` of the
-run at 89c4f5c).*
+run at e9cc2dd).*
 
 ## Status
 
-The design is **not signed off**. Commit 89c4f5c mends seven faults at the
-capture side's marker logic, the start timing, the merge's pause at starts
-and the SPI slave's first frame after the chip reset (run record "Faults at
-the pins: capture markers, start timing, merge pause and SPI"). Its bench
-cases fail on the RTL before the mend and pass after, and CI passes on it.
-Every RTL change since the last layout went into one new layout, made by
-`make signoff SIGNOFF_RECORD=1` from an empty build in a fresh clone of
-89c4f5c at 8 threads. There are no ECO scripts or metal patches of earlier
-layouts to keep, since every earlier layout was built by the flow itself.
+The design is **not signed off**. `make signoff SIGNOFF_RECORD=1`, run from
+an empty build in a fresh clone of e9cc2dd at 8 threads, gave SIGNOFF PASS
+for the partition (28 checks). The top passed 28 checks and failed DRC, on
+the cuts of two TopVia2 arrays of the power grid that lie off the kit's
+5 nm grid (152 markers of `topvia2_drw_Offgrid`). Our grid script drew
+them, with each centre at the middle of the two shapes that it joins, and
+that middle can fall between grid points. The
+power grid script now puts every such centre on the grid. Rerun on the same
+floorplan, the power grid stage then leaves no array off the grid and writes
+the same log, but no layout has been made with it yet.
 
-In that run the partition gave SIGNOFF PASS (28 checks, setup +0.098 ns,
-hold +0.058 ns, outline 1,455,372 um2 against the goal of 1,470,000). The
-top's sign-off failed on two checks and passed the other 26 that it had
-reported when this was written, DRC still running. Slack failed at -0.048
-ns on three registers behind group 0's start adder, which the three ECO
-rounds could not mend, and crossings failed on the SPI slave's frame flag,
-which the reset pin clears directly. Commit 2f42f2a adds a flow stage that
-gives such registers a later clock, and commit 6b968ed lists the flag as a
-crossing of its own with its reason. On a copy of that layout the two
-fixes passed the 14 sign-off checks that they can change, slack among them
-at +0.013 ns, and flat timing, with DRC, LVS and the benches left out. The flat timing check failed on the
-same paths, and every other project check passed, the stop and restart
-simulation on the final netlists among them (200 stops, none lost,
-duplicated or misordered, worst restart 4 capture cycles). Both levels
-need the next `make signoff` from an empty build on the current commit.
-The partition's figures in `runs/signoff.csv` come from the run at
-89c4f5c, and the top's still from an earlier layout, so that run needs
-`SIGNOFF_RECORD=1` for the top's record check.
+The layout holds the mends of seven faults at the capture side's marker
+logic, the start timing, the merge's pause at starts and the SPI slave's
+first frame after the chip reset, each with a bench case that fails on the
+RTL before the mend (run record "Faults at the pins: capture markers, start
+timing, merge pause and SPI"). There are no ECO scripts or metal patches of
+earlier layouts to keep, since every layout has been built by the flow
+itself.
 
-The last complete `make signoff`, at def6947, passed all 17 steps and left
-both levels open on their outline goals alone (run record "make signoff
-from an empty build at def6947"). The target table below gives its figures
-where no later run has replaced them.
+The top meets setup by 13 ps, on group 0's start adder. Three registers
+behind that adder get a later clock in the `clock_skew` stage, after the
+three ECO rounds had left them 48 ps short. Every project check passed on
+this layout, flat timing and the stop and restart simulation among them.
+The flow repeats exactly at 8 threads: up to that stage, the run at e9cc2dd
+gave the same reports as the one at 89c4f5c, whose top had the same DRC
+markers.
 
 ## Release
 
 Release 1.0 is not made. The release bars allow no open item, and no
-`make signoff` has yet given SIGNOFF PASS at both levels on one commit. The
-partition of the run at 89c4f5c signed off, and Release 1.0 waits for a
-complete `make signoff` with the top's two fixes.
+`make signoff` has yet given SIGNOFF PASS at both levels on one commit.
 
 The hand-off that `make handoff` builds into `build/handoff/` from the
 final layouts:
@@ -80,18 +71,18 @@ final layouts:
 | `stop_restart.log` | the stop and restart simulation on the final netlists |
 | `manifest.txt` | every file with its checksum, the commit and the run |
 
-| Target | Specification | make signoff at 89c4f5c | Run |
+| Target | Specification | make signoff at e9cc2dd | Run |
 |---|---|---|---|
 | partition setup slack, slow, func | 0 or better | +0.098 ns | sign-off `slack` |
 | partition hold slack, fast | 0 or better | +0.058 ns | sign-off `slack` |
-| chip setup slack, slow, func | 0 or better | -0.048 ns (sign-off and flat), three registers behind group 0's start adder | sign-off `slack`, `make check-flat-timing` |
+| chip setup slack, slow, func | 0 or better | +0.013 ns (sign-off and flat), on group 0's start adder | sign-off `slack`, `make check-flat-timing` |
 | chip hold slack, both modes | 0 or better | +0.057 ns at fast (sign-off and flat) | sign-off `slack`, `make check-flat-timing` |
-| recovery and removal, every asynchronous reset, both modes | met | mode func: partition +0.802 ns recovery (slow) and +0.160 ns removal (fast), chip +1.431 and +0.379 ns; mode shift holds the resets off and has no such arc | sign-off `slack` |
+| recovery and removal, every asynchronous reset, both modes | met | mode func: partition +0.802 ns recovery (slow) and +0.160 ns removal (fast), chip +1.458 and +0.372 ns; mode shift holds the resets off and has no such arc | sign-off `slack` |
 | 18 SRAMs placed | 8 FIFOs, 8 rings, 2 banks | 18, macro checks pass | sign-off `macros` |
-| core_clk pad to partition pin | 4.0 ns budget | 1.83 ns | `make check-clock-tree` |
+| core_clk pad to partition pin | 4.0 ns budget | 1.85 ns | `make check-clock-tree` |
 | core_clk inside the partition | 2.0 ns budget | 1.77 ns | `make check-clock-tree` |
-| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.29 to 3.60 ns rising, 3.92 to 4.32 ns falling, spread 0.31 and 0.40 ns | `make check-clock-tree` |
-| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.58 ns (group 0's clock the latest), spread at most 0.14 ns | `make check-clock-tree` |
+| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.32 to 3.61 ns rising, 3.92 to 4.33 ns falling, spread 0.30 and 0.41 ns | `make check-clock-tree` |
+| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.63 ns (group 0's clock the latest), spread at most 0.14 ns | `make check-clock-tree` |
 | starting utilization of the partition | 54% | 54.0%, 56.0% after global placement | `make tia_group-utilization` |
 | partition outline (goal) | 1,470,000 um2 at most | 1,455,372 um2 | sign-off `goals` |
 | chip outline (goal) | 12,900,000 um2 at most | 12,878,666 um2 | floorplan |
@@ -108,18 +99,20 @@ final layouts:
 | stop and restart simulation | none lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | final netlists, restarts inside drains: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 47,842 cycles, one restart unmeasured | `make check-restart` |
 | four-state reset simulation | no control output unknown after reset | 52 outputs over 400 cycles, none unknown | `make check-four-state` |
 | scan shift through every chain | every bit intact | five chains (2,942 x 4 and 8,395 flops) come out whole | `make check-scan-shift` |
-| flat timing across the hierarchy | 0 or better, both modes, slow and fast | func slow fails at -0.048 ns, the other three pass | `make check-flat-timing` |
+| flat timing across the hierarchy | 0 or better, both modes, slow and fast | all four pass, func slow at +0.013 ns | `make check-flat-timing` |
 | TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | `make check-tm2-spacing` |
-| crossings | every crossing synchronized or listed with its reason | partition passes; top fails on the SPI frame flag, listed since | sign-off `crossings` |
-| DRC, LVS, antenna | clean | clean at the partition; top LVS and antenna clean, DRC not yet reported | sign-off |
+| crossings | every crossing synchronized or listed with its reason | both levels pass; entries listed with a reason are not verified by the sign-off | sign-off `crossings` |
+| DRC, LVS, antenna | clean | clean at the partition; at the top LVS and antenna clean, and DRC fails on 152 TopVia2 cut markers off the 5 nm grid, mended in the power grid script and not yet rerun | sign-off |
 
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
-- The top's setup miss of 48 ps in the run at 89c4f5c is mended by a late
-  clock at three registers (the `clock_skew` stage), which has been tried
-  only on a copy of that layout and leaves 13 ps of setup margin (run record "Faults at the pins: capture
-  markers, start timing, merge pause and SPI").
+- The top's DRC failure on two off-grid TopVia2 arrays is mended in the
+  power grid script and waits for the next `make signoff`.
+- The top's setup margin is 13 ps, on group 0's start adder, and rests on
+  the late clock that the `clock_skew` stage gives three registers behind
+  it (run record "Faults at the pins: capture markers, start timing, merge
+  pause and SPI").
 - Two crossings are listed with a reason and not verified by the sign-off:
   the chip reset straight into the partition's activity toggle, and the
   reset pin straight into the SPI slave's frame flag.
@@ -141,8 +134,8 @@ in `doc/design_review.rst` give each case's status. The main ones:
   looser than the requirements' estimate of 16,000 for the top's own
   logic. The top is at 46,253 cells at synthesis, about 2.9 times the
   estimate.
-- Group 0's capture setup margin is 0.64 ns at the slow corner, against
-  about 2.5 ns on the other groups and about 5 ns in the plan. Its clock
+- Group 0's capture setup margin is 0.70 ns at the slow corner, against
+  about 2.8 ns on the other groups and about 5 ns in the plan. Its clock
   mux stands in the band under the partition, on a tie in the floorplan's
   row search, and the fix is not made (run record "Group 0's capture clock
   detour").
