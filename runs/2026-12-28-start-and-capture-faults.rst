@@ -216,6 +216,15 @@ among them, and failed DRC::
             fail rule/topvia2_drw_Offgrid: 152 of '3.1 topvia2_drw_Offgrid: topvia2_drw layer is Offgrid (All features are on a drawing grid of 5 nm)' at (1895.69, 3052.87) in roubaix_tia, (1895.69, 3053.77) in roubaix_tia, (1896.59, 3053.77) in roubaix_tia and 149 more
     SIGNOFF FAIL roubaix_tia (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, rebuilt, faults, record
 
+The other 16 steps of ``make signoff`` passed, the project's own checks,
+the unit benches' bad cases and the hand-off with its read-back among them::
+
+    --- unit_bad: pass (874 s)
+    --- handoff: pass (10 s)
+    --- handoff_check: pass (150 s)
+    failed steps: roubaix_tia_signoff
+    16 of 17 steps passed
+
 The markers are the cuts of TopVia2 arrays that the top's power grid
 script draws itself, where a supply pad's rail meets the ring or a ring
 stub meets an edge strap. The script put each array's centre at the middle of
