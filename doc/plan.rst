@@ -58,10 +58,11 @@ edge and leave at the core-side interface in its south-east corner.
        is a restart marker.
      - one capture cycle to the FIFO write
    * - ``capture_fifo``, one per pin
-     - Holds 256 words of {event, coarse[23:0]} in the two-port SRAM,
+     - Holds up to 252 words of {event, coarse[23:0]}, and keeps the last
+       four of its 256 entries for restart markers, in the two-port SRAM,
        written on ``cap_clk`` and read on the partition's gated core clock.
-       Pointers and contents survive a stop. A word that finds the FIFO full
-       is dropped and counted.
+       Pointers and contents survive a stop. A word that finds 252 words in
+       it is dropped and counted.
      - two core cycles of pointer synchronization, then the read
    * - ``time_normalizer``, one per pin
      - Extends the 24-bit coarse field to a 48-bit count by its signed
@@ -693,8 +694,9 @@ a run of edges from one group never waits for credits. The workload run
 prints ``FIGURE edges_per_kcycle N``, the edges released per 1000 core
 cycles while all groups are backlogged, and the goal is 1000.
 
-A pin may burst 256 edges at 50 M/s, 5.12 us, and one capture FIFO holds
-them with no draining. When all eight pins burst together, 2048 edges
+A pin may burst 256 edges at 50 M/s, 5.12 us, and its capture FIFO keeps
+them as long as the merge takes four of them meanwhile, since words fill at
+most 252 of its 256 entries. When all eight pins burst together, 2048 edges
 arrive in 5.12 us, the merge releases 704 of them meanwhile, and 1344 are
 left, about 168 per FIFO, which take another 1344 core cycles (9.8 us) to
 drain. Sustained input over all pins must stay at or below 137.5 M edges/s,
