@@ -139,16 +139,22 @@ cycles, so a ``CHIP_STEP`` that is d ps per core cycle off the ``core_clk``
 period moves the anchor by 5 x d ps. The alignment of about one core cycle
 holds while ``CHIP_STEP`` stays within 200 ps per core cycle (13,107,200 in
 its units) of the period. ``ANCHOR[g]`` reads the proposal of the latest
-start, and while a start's proposal is built, the bound described next.
+start, and while a start's proposal is built, the chip time plus ``OFFSET``
+taken for it.
 
-The merge keeps releasing edges while a proposal is built. A group that
-starts from the gated or reset state has no bound of its own, and its
-watermark from before the stop is stale. The merge therefore bounds it by the
-chip time plus ``OFFSET`` taken for the start (at the request, for a start by
-``CTRL.group_enable``) until its proposal is built, and by the proposal from
-then until 64 core cycles after the proposal is queued. The proposal lies
-above the first bound, so no edge that the merge releases meanwhile can lie
-at or above it.
+The merge keeps releasing edges while a proposal is built. From each start
+until 64 core cycles after its proposal is queued, the merge bounds the group
+by the chip time plus ``OFFSET`` taken for the start (at the request, for a
+start by ``CTRL.group_enable``) until the proposal is built, and by the
+proposal from then on. A group that starts from the gated or reset state has
+no edge left from before the start, and its watermark from then is stale, so
+this is its only bound, and the group joins the merge's watermarks only once
+the bound is in force. A group that still has its bound is bounded by the
+earlier of this and its watermark, because that watermark can lie above the
+new run's edges while edges of the run before still wait. A start that comes
+while an earlier start's bound is in force keeps that bound. The proposal
+takes the last released time once the bound is in force, so every edge that
+the merge releases meanwhile lies below the proposal.
 
 For a start by ``CTRL.group_enable`` while the clock runs, the front end sends
 no edge from bit 55 of the ``CTRL`` write until 9 capture cycles after it.
@@ -176,7 +182,12 @@ number, or after the marker last taken, up to its own number. So a marker
 that no start counted, left by a start by ``CTRL.group_enable`` whose clock
 stopped before its marker cycle, is timed with the next start's proposal.
 While the group is disabled, a marker that no entry covers gets a proposal
-of chip time plus ``OFFSET`` of its own, so that it drains. An empty queue
+of chip time plus ``OFFSET`` of its own, so that it drains. That proposal is
+no start, so an enable that lands while it is built makes its start once it
+is queued. A marker counted in the first six core cycles after the clock is
+seen running is one that the run before left, so a start by
+``CTRL.group_enable`` that waits meanwhile waits on for the run's own marker,
+and its entry covers both. An empty queue
 keeps showing the number of the marker last taken, which no waiting marker
 carries, so a marker that reaches its normalizer before its start has
 entered the queue waits for it. The queue is emptied while the group reset

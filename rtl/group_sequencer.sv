@@ -43,6 +43,7 @@ module group_sequencer
   // merge control
   output logic                  wm_include,
   output logic                  bound_cap,
+  output logic                  cap_only,
   output logic [TIME_BITS-1:0]  cap_time,
   output logic                  flush,
 
@@ -55,15 +56,18 @@ module group_sequencer
 );
 
   // The proposal is built one operation a step and loaded at ANCHOR_STEP, and
-  // it enters the queue one cycle later, at HOLD_LAST. After a start from the
-  // gated or reset state, the merge bounds the group by PROPOSAL_TIME from
-  // the start until SETTLE_CYCLES after that, long enough for the restart
-  // marker to pass the partition's normalizers and refresh its watermark.
+  // it enters the queue one cycle later, at HOLD_LAST. From every start the
+  // merge bounds the group by CAP_TIME until SETTLE_CYCLES after that, long
+  // enough for the partition to hold its watermark at the queued proposal.
+  // The last released time is taken at LAST_STEP, the first step at which
+  // that bound is in force in the merge's comparisons, so every edge that
+  // the merge releases lies below the last released time taken or below
+  // the bound.
   localparam int STEP_BITS = 7;
   localparam int LEAD_STEP = 1;
-  localparam int LAST_STEP = 2;
-  localparam int BOUND_STEP = 3;
-  localparam int CAP_STEP = 4;
+  localparam int WAITING_STEP = 2;
+  localparam int CAP_STEP = 3;
+  localparam int LAST_STEP = 4;
   localparam int ANCHOR_STEP = 5;
   localparam int HOLD_LAST = 6;
   localparam int SETTLE_CYCLES = 64;
@@ -73,6 +77,7 @@ module group_sequencer
   // crosses into its capture clock and its FIFO pointers cross back, so its
   // drained flag counts only once the capture reset has been held this long.
   localparam int QUIET_CYCLES = 16;
+  localparam int RUN_SETTLE_CYCLES = 6;
 
   // partition status registers
   logic  toggle_sync;
@@ -164,6 +169,7 @@ module group_sequencer
   logic                  hold;
   logic                  waiting;
   logic                  wait_end;
+  logic                  cap_shared;
   logic                  build_start;
   logic                  orphan_start;
   logic                  fresh_start;
@@ -175,14 +181,24 @@ module group_sequencer
   logic [2:0]            covered_number;
   logic [2:0]            uncovered;
   logic [4:0]            capture_quiet;
+  logic                  own_done;
+  logic [2:0]            run_age;
+  logic                  run_settled;
+
+  // A marker that the run before left due at this run's first or second
+  // edge is counted by the sixth cycle after the clock is seen running. A
+  // start by the enable bit that waits meanwhile leaves it to its own entry,
+  // which covers it, and waits for the run's own marker.
+  assign run_settled = run_age == 3'(RUN_SETTLE_CYCLES);
 
   always_comb begin
     start_request = group_enable & !group_reset & running & !started & !hold;
     start_done = step == STEP_BITS'(HOLD_LAST);
+    own_done = start_done & (start_kind != KIND_ORPHAN);
     wait_end = !running | (!group_enable & (capture_quiet == 5'(QUIET_CYCLES)));
     uncovered = markers_written - covered_number;
     orphan_start = !group_enable & !hold & (uncovered != '0) & !uncovered[2];
-    build_start = (start_request & fresh_start) | (waiting & marker_change) | orphan_start;
+    build_start = (start_request & fresh_start) | (waiting & marker_change & run_settled) | orphan_start;
     if (start_request) begin
       kind_next = KIND_RESTART;
     end else if (waiting) begin
@@ -249,7 +265,10 @@ module group_sequencer
     end else begin
       clock_enable_next = !gated_next;
     end
-    include_next = !group_reset_next & !gated_next & !disabled_drained;
+    // A group that starts from the gated or reset state joins the merge's
+    // watermark only once its bound is CAP_TIME, since its watermark from
+    // before is stale.
+    include_next = !group_reset_next & !gated_next & !disabled_drained & (!empty_start | bound_cap);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -261,6 +280,9 @@ module group_sequencer
       waiting <= 1'b0;
       start_kind <= KIND_RESTART;
       bound_cap <= 1'b0;
+      cap_only <= 1'b1;
+      cap_shared <= 1'b0;
+      run_age <= '0;
       empty_start <= 1'b1;
       started <= 1'b0;
       pulse_count <= '0;
@@ -277,14 +299,31 @@ module group_sequencer
       quiet_count <= quiet_next;
       running <= running_next;
       step <= step_next;
-      hold <= start_request | orphan_start | (hold & !start_done & !(waiting & wait_end & !marker_change));
-      waiting <= (start_request & !fresh_start) | (waiting & !marker_change & !wait_end);
+      hold <= start_request | orphan_start | (hold & !start_done & !(waiting & wait_end & !(marker_change & run_settled)));
+      waiting <= (start_request & !fresh_start) | (waiting & !(marker_change & run_settled) & !wait_end);
       if (build_start) begin
         start_kind <= kind_next;
       end
-      bound_cap <= start_request ? empty_start : (bound_cap & (waiting | (step_next != '0)));
-      empty_start <= group_reset | gated | (empty_start & !start_done);
-      started <= running & group_enable & !group_reset & (started | start_done);
+      if (!running) begin
+        run_age <= '0;
+      end else if (!run_settled) begin
+        run_age <= run_age + 3'd1;
+      end
+
+      // A group that still has its bound is bounded by the earlier of
+      // CAP_TIME and its watermark, which covers the edges of its runs before.
+      // A start that finds the bound in force keeps it as it is, since a run
+      // before may still wait for its marker.
+      bound_cap <= start_request | (bound_cap & (waiting | (step_next != '0)));
+      if (start_request && !bound_cap) begin
+        cap_only <= empty_start;
+      end
+      cap_shared <= bound_cap & (cap_shared | start_request);
+
+      // Only a start's own proposal ends the gated or reset state, and not
+      // one built for a marker left over while the group was disabled.
+      empty_start <= group_reset | gated | (empty_start & !own_done);
+      started <= running & group_enable & !group_reset & (started | own_done);
       pulse_count <= pulse_next;
       capture_hold <= capture_hold_next;
       cap_rst_n_q <= !capture_hold_next & (pulse_next == '0);
@@ -375,9 +414,9 @@ module group_sequencer
 
   // We build the proposal in one register, a single add or comparison a
   // step, since a start is rare and each of them takes most of a core cycle
-  // at the slow corner. The base gets its lead added, is raised to the last
-  // released time, to the group's latest waiting edge and to the start's
-  // bound, and gets its 1 ps back. The steps come from a shift register, and each
+  // at the slow corner. The base gets its lead added, is raised to the
+  // group's latest waiting edge, to its bound in the merge and to the last
+  // released time, and gets its 1 ps back. The steps come from a shift register, and each
   // addend and comparison operand is registered the step before, so that no
   // step decode or long wire from the merge sits ahead of a sum.
   always_comb begin
@@ -392,12 +431,11 @@ module group_sequencer
     fresh_capture = !running & running_next & group_enable & adder_idle;
   end
 
-  // PROPOSAL_TIME is also the merge's bound on a group that starts from the
-  // gated or reset state. Until the proposal is built it holds the base of
-  // the start, taken before any lead, which the proposal is raised above. The
-  // merge keeps releasing meanwhile, and nothing that it releases can then
-  // lie at or above the proposal.
-  assign cap_time = proposal_time;
+  // CAP_TIME is the group's bound in the merge from a start on. It is the
+  // base of the start, taken before any lead, until the proposal is built,
+  // and the proposal from then on. The proposal is raised above it, so
+  // nothing that the merge releases meanwhile can lie at or above the
+  // proposal.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -410,6 +448,7 @@ module group_sequencer
       floor_time <= '0;
       building <= '0;
       proposal_time <= '0;
+      cap_time <= '0;
       push <= 1'b0;
       push_number <= '0;
     end else begin
@@ -435,7 +474,7 @@ module group_sequencer
         building <= start_time;
       end else if (at_step[LEAD_STEP]) begin
         building <= sum;
-      end else if (at_step[LAST_STEP] || at_step[BOUND_STEP] || at_step[CAP_STEP]) begin
+      end else if (at_step[WAITING_STEP] || at_step[CAP_STEP] || at_step[LAST_STEP]) begin
         if (raise) begin
           building <= floor_time;
         end
@@ -445,21 +484,21 @@ module group_sequencer
 
       if (build_start) begin
         addend <= lead;
-      end else if (|at_step[CAP_STEP:LEAD_STEP]) begin
+      end else if (|at_step[LAST_STEP:LEAD_STEP]) begin
         addend <= TIME_BITS'(1);
       end else begin
         addend <= {{(TIME_BITS - 32){offset_local[31]}}, offset_local};
       end
 
       if (at_step[LEAD_STEP]) begin
-        floor_valid <= last_valid;
-        floor_time <= last_time;
-      end else if (at_step[LAST_STEP]) begin
         floor_valid <= bound_valid;
         floor_time <= bound_time;
+      end else if (at_step[WAITING_STEP]) begin
+        floor_valid <= bound_cap;
+        floor_time <= cap_time;
       end else begin
-        floor_valid <= 1'b1;
-        floor_time <= proposal_time;
+        floor_valid <= last_valid;
+        floor_time <= last_time;
       end
 
       // A start by the capture clock counts its marker as the next one. The
@@ -480,6 +519,12 @@ module group_sequencer
         proposal_time <= start_time;
       end
       push <= at_step[ANCHOR_STEP];
+
+      if (!bound_cap && start_request) begin
+        cap_time <= start_time;
+      end else if (at_step[ANCHOR_STEP] && start_kind != KIND_ORPHAN && !cap_shared) begin
+        cap_time <= sum;
+      end
     end
   end
 

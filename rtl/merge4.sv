@@ -23,6 +23,7 @@ module merge4
   // sequencer control
   input  logic [GROUPS-1:0]                   wm_include,
   input  logic [GROUPS-1:0]                   bound_cap,
+  input  logic [GROUPS-1:0]                   cap_only,
   input  logic [GROUPS-1:0][TIME_BITS-1:0]    cap_time,
   input  logic [GROUPS-1:0]                   flush,
 
@@ -70,16 +71,38 @@ module merge4
   end
 
   // watermark bounds
-  // A group that restarts after it was gated or reset still shows the
-  // watermark from before its stop, so from the start until a while after it
-  // the sequencer has us use its CAP_TIME instead. No edge of the group can
-  // then lie below it, and none is left from before the stop.
+  // A group that starts or restarts can show a watermark from before the
+  // start that lies above the new run's edges, so from the start until a
+  // while after it the sequencer has us bound it by its CAP_TIME as well.
+  // After a start from the gated or reset state no edge is left from before
+  // it and its watermark is stale, so CAP_TIME alone is the bound. The
+  // earlier of the two is formed a cycle ahead from the registered
+  // watermark, which is then one cycle old and still below every edge that
+  // the group can send.
   logic [GROUPS-1:0][TIME_BITS-1:0]   wm_bound;
+  logic [GROUPS-1:0][TIME_BITS-1:0]   wm_capped;
+  logic [GROUPS-1:0]                  cap_in_force;
   logic [GROUPS-1:0]                  wm_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wm_capped <= '0;
+      cap_in_force <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (cap_only[g] || time_before(cap_time[g], wm_in[g])) begin
+          wm_capped[g] <= cap_time[g];
+        end else begin
+          wm_capped[g] <= wm_in[g];
+        end
+      end
+      cap_in_force <= bound_cap;
+    end
+  end
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      wm_bound[g] = bound_cap[g] ? cap_time[g] : wm_in[g];
+      wm_bound[g] = cap_in_force[g] ? wm_capped[g] : wm_in[g];
     end
   end
 

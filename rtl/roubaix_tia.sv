@@ -325,6 +325,7 @@ module roubaix_tia
 
   // merge control
   logic [GROUPS-1:0]                  bound_cap;
+  logic [GROUPS-1:0]                  cap_only;
   logic [GROUPS-1:0][TIME_BITS-1:0]   cap_time;
   logic [GROUPS-1:0]                  flush;
   logic [GROUPS-1:0]                  queue_empty;
@@ -358,6 +359,7 @@ module roubaix_tia
       .anchor_number(anchor_number[g]),
       .wm_include(wm_include[g]),
       .bound_cap(bound_cap[g]),
+      .cap_only(cap_only[g]),
       .cap_time(cap_time[g]),
       .flush(flush[g]),
       .running(running[g]),
@@ -387,6 +389,7 @@ module roubaix_tia
     .ev_credit(ev_credit),
     .wm_include(wm_include),
     .bound_cap(bound_cap),
+    .cap_only(cap_only),
     .cap_time(cap_time),
     .flush(flush),
     .queue_empty(queue_empty),

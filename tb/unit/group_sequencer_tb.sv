@@ -53,6 +53,7 @@ module group_sequencer_tb;
   logic [2:0]            anchor_number;
   logic                  wm_include;
   logic                  bound_cap;
+  logic                  cap_only;
   logic [TIME_BITS-1:0]  cap_time;
   logic                  flush;
   logic                  running;
@@ -84,6 +85,7 @@ module group_sequencer_tb;
     .anchor_number(anchor_number),
     .wm_include(wm_include),
     .bound_cap(bound_cap),
+    .cap_only(cap_only),
     .cap_time(cap_time),
     .flush(flush),
     .running(running),
@@ -559,14 +561,18 @@ module group_sequencer_tb;
     end
   end
 
-  // merge bound of a group that starts from the gated or reset state
+  // merge bound at a start
   // From the start until the proposal is queued, the bound is chip time plus
   // OFFSET as taken for the start, which must lie within four core cycles
   // before the bound first shows, and the proposal must lie above it. From
-  // the push it is the proposal, for BOUND_CYCLES core cycles. A start whose
-  // clock stops before it queues a proposal may drop the bound. The group
-  // counts as empty from a group reset or a gated clock until a proposal is
-  // queued.
+  // the push it is the proposal, until BOUND_CYCLES core cycles after the
+  // last push. A start whose clock stops before it queues a proposal may drop
+  // the bound. The bound stands alone after a start from the gated or reset
+  // state: the group counts as empty from a group reset or a gated clock
+  // until a start's own proposal is queued. A start or a proposal for a
+  // left-over marker inside the bound leaves it as it is.
+  bit                    bound_only;
+  bit                    bound_kept;
   bit                    bound_last;
   bit                    bound_queued;
   int                    bound_cycles;
@@ -585,8 +591,14 @@ module group_sequencer_tb;
       bound_cycles = 0;
       group_empty = 1'b1;
     end else begin
+      if (bound_cap && bound_last && dut.start_request) begin
+        bound_seen = 1'b1;
+        bound_kept = 1'b1;
+      end
       if (bound_cap && !bound_last) begin
         bound_seen = 1'b1;
+        bound_kept = 1'b0;
+        bound_only = cap_only;
         bound_queued = 1'b0;
         bound_cycles = 0;
         bound_first = cap_time;
@@ -603,12 +615,12 @@ module group_sequencer_tb;
         if (dut.push) begin
           bounds_checked++;
           bound_queued = 1'b1;
-          bound_proposal = dut.proposal_time;
+          bound_proposal = dut.own_done ? dut.proposal_time : bound_first;
           if (!time_before(bound_first, dut.proposal_time))
             fail($sformatf("the proposal %0d does not lie above the merge bound %0d given at the start", dut.proposal_time, bound_first));
         end
       end else if (bound_cap) begin
-        bound_cycles++;
+        bound_cycles = dut.push ? 0 : bound_cycles + 1;
         if (cap_time !== bound_proposal)
           fail($sformatf("the merge bound is %0d after the proposal %0d was queued", cap_time, bound_proposal));
       end else if (bound_last) begin
@@ -621,7 +633,7 @@ module group_sequencer_tb;
 
       if (!grp_rst_n || !core_clk_en)
         group_empty = 1'b1;
-      else if (dut.push)
+      else if (dut.push && dut.own_done)
         group_empty = 1'b0;
     end
   end
@@ -749,10 +761,14 @@ module group_sequencer_tb;
   endtask
 
   task automatic check_bound(bit expected);
-    if (bound_seen && !expected)
-      fail("the merge was given a start bound at a start that was not from the gated or reset state");
-    else if (!bound_seen && expected)
-      fail("no start bound in the merge at a start from the gated or reset state");
+    if (!bound_seen)
+      fail("no start bound in the merge at a start");
+    else if (bound_kept)
+      return;
+    else if (bound_only && !expected)
+      fail("the start bound stands alone at a start that was not from the gated or reset state");
+    else if (!bound_only && expected)
+      fail("the start bound is joined with a stale watermark at a start from the gated or reset state");
   endtask
 
   // restart of a stopped capture clock
@@ -1034,7 +1050,7 @@ module group_sequencer_tb;
       restart("restart with edges waiting in the top", later(queue[$], last_unwrapped) + 1, 1'b1, 0);
       core_cycles(100);
 
-      if (!gated_seen || restarts_checked != 8 || pushes != 8 || bounds_checked != 7 || reset_pulses < 7) begin
+      if (!gated_seen || restarts_checked != 8 || pushes != 8 || bounds_checked != 8 || reset_pulses < 7) begin
         errors++;
         $display("ERROR: sequence incomplete (%0d proposals checked, %0d queued, %0d start bounds, %0d capture resets, gated %0d)",
                  restarts_checked, pushes, bounds_checked, reset_pulses, gated_seen);
