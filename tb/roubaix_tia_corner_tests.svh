@@ -465,3 +465,127 @@
                        (first[g] - again[g]) / 1000.0));
     end
   endtask
+
+  // Gated starts against a sparse stream
+  // Group 1 starts 24 times from the gated state with OFFSET[1] 400 ns below zero, while
+  // group 0 alone sends an edge in every fourth capture cycle and groups 2 and 3 are stopped.
+  // The starts step through those 80 ns of group 0's stream, so that around some start each
+  // core cycle gets one of group 0's edges. Group 1's first edge lies 40 ns after its
+  // proposal, between two edges of group 0, and the trace records show the order.
+  task automatic gated_starts_against_stream();
+    for (int g = 1; g < 4; g++)
+      if (cap_running[g])
+        stop_clock(g);
+    for (int g = 1; g < 4; g++)
+      wait_stopped(g);
+    if (!cap_running[0]) begin
+      wait_ns(32.0 * core_period_ns + 0.01 - ($realtime - cap_stopped_time[0]));
+      start_clock(0);
+      read_anchor(0);
+    end
+    set_ctrl(4'hF, 1, 0, 0);
+    spi_write(offset_address(1), -32'sd400_000);
+    wait_ns(1500.0);
+
+    for (int i = 0; i < 24; i++) begin
+      longint first;
+      realtime target;
+      while (command_claimed)
+        @(posedge core_clk);
+      first = next_cycle(0, 100);
+      for (int j = 0; j < 20; j++)
+        put_toggle(0, 0, first + 4 * j, random_range(0, 63));
+
+      // The clock starts 1350 ns after the call, 200 ns before bit 15 of the proposal read.
+      target = rise_time_of(0, first + 40) + real'(i) * 80.0 / 24.0;
+      wait_ns(target - 1350.0 - $realtime);
+      start_reading_proposal(1);
+      put_toggle(1, 0, first_allowed[1], 0);
+      stop_clock_after(1, first_allowed[1] + 4);
+      wait_stopped(1);
+      wait_ns(6000.0 - ($realtime - run_start_time[1]));
+    end
+    checkpoint("gated starts against a sparse stream", NO_DROPS);
+    spi_write(offset_address(1), 0);
+  endtask
+
+  // Restarts that keep the bound of the run before
+  // With CHIP_STEP at a quarter of its reset value, chip time falls behind the groups' times.
+  // Group 2 starts from the gated state with OFFSET[2] chosen to put it a stepped lead ahead
+  // of group 0, sends edges for 2 us, stops after six quiet capture cycles and restarts 32
+  // core cycles later while its edges still wait in the top for group 0's bound. The restart
+  // is timed from the floor, 1 ps after its last edge, and its first edge comes 40 ns later.
+  // Group 0 sends edges on both pins from 20 ns to 160 ns after that last edge, and the
+  // trace records show the order.
+  localparam int BOUND_TRIALS = 16;
+  localparam int BOUND_LEAD_FIRST = 230;
+  localparam int BOUND_LEAD_STEP = 10;
+
+  task automatic restart_keeping_bound();
+    int epoch;
+    int base_epoch;
+    longint last;
+    longint cycle;
+    int fine;
+    realtime start_at;
+    time_ps_t group_time;
+    time_ps_t chip_time;
+    time_ps_t predicted;
+    longint offset;
+
+    for (int g = 1; g < 4; g++)
+      if (cap_running[g])
+        stop_clock(g);
+    for (int g = 1; g < 4; g++)
+      wait_stopped(g);
+    spi_write(REG_CHIP_STEP, CHIP_STEP_RESET / 4);
+    wait_ns(1500.0);
+
+    for (int i = 0; i < BOUND_TRIALS; i++) begin
+      longint lead;
+      lead = 1000 * longint'(BOUND_LEAD_FIRST + i * BOUND_LEAD_STEP);
+
+      // OFFSET[2] for a proposal of group 0's time plus the lead, at the start 1,350 ns
+      // after the write, which ends 6,550 ns from here
+      while (command_claimed)
+        @(posedge core_clk);
+      start_at = $realtime + 6550.0 + 1350.0;
+      epoch = model.current_epoch(0);
+      group_time = model.time_of(0, epoch, cycle_at(0, start_at), 0);
+      chip_time = chip_time_low(core_cycle + longint'((start_at - $realtime) / core_period_ns));
+      offset = longint'($signed(group_time - chip_time)) + lead - 36372;
+      spi_write(offset_address(2), 32'(offset));
+      start_reading_proposal(2);
+      base_epoch = model.current_epoch(2);
+
+      // the run with the lead, its last edge in cycle k0 + 96 and six quiet cycles
+      for (int pin = 0; pin < 2; pin++)
+        void'(put_stream(2, pin, first_allowed[2], 90, 20, 0));
+      last = model.epochs[2][base_epoch].cycle_k0 + 96;
+      put_toggle(2, 0, last, 0);
+      stop_clock_after(2, last + 6);
+
+      // group 0's edges after that last edge, from the predicted proposal
+      predicted = group_time + time_ps_t'(lead) + time_ps_t'(96 * 20000);
+      model.cycle_for_time(0, epoch, predicted + 40'd20000, cycle, fine);
+      for (longint c = cycle; c < cycle + 7; c++)
+        for (int pin = 0; pin < 2; pin++)
+          put_toggle(0, pin, c, random_range(0, 63));
+
+      // the restart, with its first edge on pin 0 at fine code 0
+      wait_stopped(2);
+      wait_ns(32.0 * core_period_ns + 0.01);
+      start_clock(2);
+      put_toggle(2, 0, first_allowed[2], 0);
+      put_toggle(2, 1, first_allowed[2] + 2, random_range(0, 63));
+      stop_clock_after(2, first_allowed[2] + 6);
+      read_anchor(2);
+      if (model.settle(2, base_epoch + 1))
+        $display("group 2 restart %0d with a lead of %0d ns: proposals %0d and %0d, last edge %0d, anchor %0d", i, lead / 1000,
+                 model.epochs[2][base_epoch].proposal, model.epochs[2][base_epoch + 1].proposal,
+                 model.time_of(2, base_epoch, last, 0), model.epochs[2][base_epoch + 1].anchor);
+      wait_stopped(2);
+    end
+    checkpoint("restarts that keep the bound of the run before", NO_DROPS, 80.0);
+    spi_write(REG_CHIP_STEP, CHIP_STEP_RESET);
+  endtask

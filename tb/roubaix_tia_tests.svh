@@ -1501,6 +1501,8 @@
     check(REG_RESTART_COUNT);
 
     four_cycle_runs();
+    gated_starts_against_stream();
+    restart_keeping_bound();
   endtask
 
   // Waits until chip time lies the given ps into a span of 2^24 ps in which its bit 24 is 0.
