@@ -589,3 +589,106 @@
     checkpoint("restarts that keep the bound of the run before", NO_DROPS, 80.0);
     spi_write(REG_CHIP_STEP, CHIP_STEP_RESET);
   endtask
+
+  // Random starts and stops of every group
+  // Each group runs 9 to 200 capture cycles with edges on each pin in 30% of the cycles
+  // from the fifth to the fourth before the stop, stops for 32 core cycles to 2.5 us and
+  // starts at most four times in 3,000 core cycles. The clocks are within 100 ppm and the
+  // OFFSETs within 0.4 us of zero. The anchors are not read, so we judge the order of the
+  // trace records that arrive, whatever the banks drop, and the count of released edges.
+  localparam int STRETCH_SEED = 59;
+  localparam real STRETCH_NS = 150_000.0;
+  int stretch_done;
+
+  task automatic random_group_runs(int g, realtime end_at);
+    realtime starts[$];
+    int length;
+    while ($realtime < end_at) begin
+      if (starts.size() == 4) begin
+        wait_ns(3000.0 * core_period_ns + 1.0 - ($realtime - starts[0]));
+        void'(starts.pop_front());
+      end
+      start_clock(g);
+      starts.push_back($realtime);
+      length = random_range(9, 200);
+      for (int pin = 0; pin < 2; pin++)
+        void'(put_stream(g, pin, run_first_cycle[g] + 4, length - 8, 30, 0));
+      stop_clock_after(g, run_first_cycle[g] + length - 1);
+      wait_stopped(g);
+      wait_ns(random_real(32.0 * core_period_ns + 0.01, 2500.0));
+    end
+    stretch_done++;
+  endtask
+
+  task automatic random_starts_and_stops();
+    int unsigned released_before;
+    int unsigned sent;
+    int misordered;
+    string first_misorder;
+    realtime end_at;
+    realtime start;
+    bit [31:0] data;
+    bit error;
+
+    for (int g = 0; g < 4; g++)
+      if (cap_running[g])
+        stop_clock(g);
+    for (int g = 0; g < 4; g++)
+      wait_stopped(g);
+
+    // The stretch draws from a source of its own, so that its stimulus stays the same
+    // whatever ran before it.
+    rng = new(STRETCH_SEED);
+    for (int g = 0; g < 4; g++) begin
+      cap_half_ns[g] = 10.0 * (1.0 + random_real(-100.0e-6, 100.0e-6));
+      spi_write(offset_address(g), 32'(random_range(-400_000, 400_000)));
+    end
+    set_ctrl(4'hF, 1, 0, 0);
+    wait_port_idle(80, 200_000.0);
+    phase_received.delete();
+    released_before = model.edge_count;
+    stretch_done = 0;
+    end_at = $realtime + STRETCH_NS;
+    fork
+      random_group_runs(0, end_at);
+      random_group_runs(1, end_at);
+      random_group_runs(2, end_at);
+      random_group_runs(3, end_at);
+    join_none
+    wait (stretch_done == 4);
+
+    // every edge released
+    sent = model.pending_count();
+    start = $realtime;
+    data = released_before;
+    while (data - released_before != sent && $realtime - start < 100_000.0)
+      spi_read(REG_EDGE_COUNT, data, error);
+    if (data - released_before != sent)
+      fail($sformatf("random starts and stops: EDGE_COUNT shows %0d of %0d edges released", data - released_before, sent));
+    wait_port_idle(80, 400_000.0);
+
+    // trace records in the order of their keys
+    misordered = 0;
+    first_misorder = "";
+    for (int i = 1; i < phase_received.size(); i++) begin
+      record_t previous;
+      record_t current;
+      previous = phase_received[i - 1].data;
+      current = phase_received[i].data;
+      if (earlier(current[39:0], previous[39:0]) || (current[39:0] == previous[39:0] && current[61:59] < previous[61:59])) begin
+        if (misordered == 0)
+          first_misorder = $sformatf("record %0d received at %0.1f ns, %s, follows %s", i, phase_received[i].received,
+                                     record_text(current), record_text(previous));
+        misordered++;
+      end
+    end
+    $display("random starts and stops: %0d edges sent, %0d trace records received", sent, phase_received.size());
+    if (misordered != 0)
+      fail($sformatf("random starts and stops: %0d trace records earlier than the record before them; first: %s", misordered,
+                     first_misorder));
+
+    // No later check needs the times of these edges, so the model takes them as released.
+    model.edge_count += sent;
+    model.pending.delete();
+    phase_received.delete();
+  endtask

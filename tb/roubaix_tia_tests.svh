@@ -144,11 +144,79 @@
     end
 
     sustained_with_starts();
+    enable_under_backlog();
+    random_starts_and_stops();
+  endtask
+
+  // Enable of a running group under a backlog
+  // Group 3 is disabled until its group reset while its clock runs, and groups 0 to 2 build a
+  // backlog on all six pins. CTRL then enables group 3 between two snapshots. Its bound lies
+  // above every waiting edge, so while the other groups stay backlogged one edge must leave
+  // in every core cycle.
+  task automatic enable_under_backlog();
+    longint base[3];
+    bit [31:0] snap_edges[2];
+    bit [31:0] snap_cycles[2];
+    realtime snap_time[2];
+    bit [31:0] data;
+    bit error;
+    int unsigned released_before;
+
+    for (int g = 0; g < 4; g++)
+      if (cap_running[g])
+        stop_clock(g);
+    for (int g = 0; g < 4; g++)
+      wait_stopped(g);
+    set_ctrl(4'b0111, 0, 0, 0);
+    wait_ns(2000.0);
+    spi_read(REG_STATUS, data, error);
+    if (data[10:8] != 3'b111)
+      fail($sformatf("groups 0 to 2 are not all gated 2 us after their stop (STATUS %05h)", data[19:0]));
+    for (int g = 0; g < 4; g++) begin
+      start_clock(g);
+      if (g < 3)
+        model.note_gated(g, model.current_epoch(g));
+    end
+    for (int g = 0; g < 3; g++)
+      read_anchor(g);
+
+    // the backlog
+    for (int g = 0; g < 3; g++)
+      base[g] = next_cycle(g, 6);
+    for (int g = 0; g < 3; g++)
+      for (int pin = 0; pin < 2; pin++) begin
+        void'(put_burst(g, pin, base[g], 40));
+        void'(put_stream(g, pin, base[g] + 40, 1800, 52, 0));
+      end
+
+    // the enable between two snapshots
+    wait_cycle(0, base[0] + 150);
+    spi_write(REG_SNAPSHOT, random32());
+    snap_time[0] = spi_write_time;
+    spi_read(REG_SNAP_EDGES, snap_edges[0], error);
+    spi_read(REG_SNAP_CYCLES, snap_cycles[0], error);
+    set_ctrl(4'hF, 0, 0, 0);
+    spi_write(REG_SNAPSHOT, random32());
+    snap_time[1] = spi_write_time;
+    if (!planned(0) || !planned(1) || !planned(2))
+      stimulus_error("the backlog ended before the second snapshot");
+    spi_read(REG_SNAP_EDGES, snap_edges[1], error);
+    spi_read(REG_SNAP_CYCLES, snap_cycles[1], error);
+
+    released_before = model.edge_count;
+    checkpoint("enable of a running group under a backlog", NO_DROPS, 80.0, 1);
+    check_backlog(snap_time[0], snap_time[1], snap_edges[0] - released_before, snap_edges[1] - released_before, 4'b0111);
+    $display("enable of group 3 under a backlog: %0d edges released in %0d core cycles", snap_edges[1] - snap_edges[0],
+             snap_cycles[1] - snap_cycles[0]);
+    if (snap_edges[1] - snap_edges[0] != snap_cycles[1] - snap_cycles[0])
+      fail($sformatf("%0d edges released in %0d core cycles while groups 0 to 2 were backlogged and group 3 was enabled",
+                     snap_edges[1] - snap_edges[0], snap_cycles[1] - snap_cycles[0]));
   endtask
 
   // Between the snapshots every group had an edge waiting: at each step, an edge launched at least
   // 300 ns earlier that sorts after every edge the merge can have released by then.
-  task automatic check_backlog(realtime first_time, realtime second_time, int unsigned first_count, int unsigned second_count);
+  task automatic check_backlog(realtime first_time, realtime second_time, int unsigned first_count, int unsigned second_count,
+                               bit [3:0] groups = 4'hF);
     if (first_count == 0 || second_count > model.released.size() || second_count <= first_count) begin
       fail($sformatf("snapshots hold %0d and %0d edges of a phase of %0d", first_count, second_count, model.released.size()));
       return;
@@ -162,6 +230,8 @@
       frontier = model.released[index - 1].key;
       for (int g = 0; g < 4; g++) begin
         bit waiting;
+        if (!groups[g])
+          continue;
         waiting = 0;
         foreach (model.released[i])
           if (model.released[i].group == g && model.released[i].key > frontier && model.released[i].launched < at - 300.0) begin
