@@ -590,6 +590,109 @@
     spi_write(REG_CHIP_STEP, CHIP_STEP_RESET);
   endtask
 
+  // Enables that land while a left-over marker drains
+  // Group 0 runs exactly three capture cycles without edges, so the marker due at its fifth
+  // edge is left for the next run, and is then disabled until its group reset. Its clock
+  // starts again while it is disabled, which writes that marker, and CTRL enables it with
+  // bit 55 from 10 to 90 ns after the clock's first edge, over 24 tries. Group 1 streams
+  // throughout and its edges must keep leaving, and each run after an enable must be timed
+  // with its own proposal and released in order.
+  task automatic enables_after_left_over_markers();
+    longint stream_next;
+    longint first;
+    realtime enabled_at;
+    real enabled_after;
+    int unsigned expected;
+    bit [31:0] data;
+    bit error;
+
+    for (int g = 0; g < 4; g++)
+      if (cap_running[g])
+        stop_clock(g);
+    for (int g = 0; g < 4; g++)
+      wait_stopped(g);
+    apply_reset(random_range(8, 16));
+    set_ctrl(4'b0011, 1, 0, 0);
+    start_reading_proposal(1);
+    stream_next = first_allowed[1];
+
+    for (int i = 0; i < 24; i++) begin
+      real lead_ns;
+      lead_ns = 10.0 + real'(i) * 80.0 / 23.0;
+      if (stream_next < next_cycle(1, 4))
+        stream_next = next_cycle(1, 4);
+      for (int pin = 0; pin < 2; pin++)
+        void'(put_stream(1, pin, stream_next, 2000, 5, 0));
+      stream_next += 2000;
+
+      // three capture cycles without edges
+      wait_ns(32.0 * core_period_ns + 0.01 - ($realtime - cap_stopped_time[0]));
+      marker_open[0] = 1;
+      start_clock(0);
+      stop_clock_after(0, run_first_cycle[0] + 2);
+      wait_stopped(0);
+      marker_open[0] = 0;
+
+      // disabled until the group reset
+      wait_ns(32.0 * core_period_ns + 0.01);
+      set_ctrl(4'b0010, 1, 0, 0);
+      wait_ns(2000.0);
+
+      // the clock's first edge lead_ns before bit 55 of the enable
+      fork
+        set_ctrl(4'b0011, 1, 0, 0);
+        begin
+          wait (command == COMMAND_WRITE);
+          wait (spi_request == 1);
+          wait_ns(50.0 + 55.0 * 2.0 * SPI_HALF_NS - lead_ns);
+          start_clock(0);
+        end
+      join
+      enabled_at = spi_write_time;
+      enabled_after = enabled_at - run_start_time[0];
+      $display("group 0 enabled %0.1f ns after its clock's first edge", enabled_after);
+      first = first_allowed[0];
+      for (int k = 0; k < 8; k++) begin
+        put_toggle(0, 0, first + 2 * k, random_range(0, 63));
+        put_toggle(0, 1, first + 2 * k + 1, random_range(0, 63));
+      end
+
+      // A stall of group 1's edges ends the case, since the model can't follow group 0 after it.
+      wait_ns(2000.0);
+      spi_read(REG_EDGE_COUNT, data, error);
+      expected = model.edge_count;
+      foreach (model.pending[k])
+        if (model.pending[k].group == 1 && model.pending[k].launched < spi_read_time - 1500.0)
+          expected++;
+      if (data < expected) begin
+        fail($sformatf("group 1's edges stopped leaving after group 0 was enabled %0.1f ns after its clock's first edge (try %0d): EDGE_COUNT is %0d at %0.1f ns, group 1 alone gives at least %0d",
+                       enabled_after, i, data, spi_read_time, expected));
+        stop_clock(0);
+        wait_stopped(0);
+        return;
+      end
+
+      // every edge of the run normalized before its ring is read
+      read_anchor(0);
+      expected = 0;
+      foreach (model.pending[k])
+        if (model.pending[k].chip_pin == 0 && !model.pending[k].dropped)
+          expected++;
+      spi_read(group_address(0, GREG_EDGE_COUNT0), data, error);
+      if (data != model.pin_edges[0] + expected) begin
+        fail($sformatf("group 0 pin 0 normalized %0d edges by %0.1f us after it was enabled %0.1f ns after its clock's first edge (try %0d), %0d expected",
+                       data, (spi_read_time - enabled_at) / 1000.0, enabled_after, i, model.pin_edges[0] + expected));
+        stop_clock(0);
+        wait_stopped(0);
+        return;
+      end
+      resolve_k0(0, 0);
+      stop_clock(0);
+      wait_stopped(0);
+    end
+    checkpoint("enables that land while a left-over marker drains", NO_DROPS, 80.0, 1);
+  endtask
+
   // Random starts and stops of every group
   // Each group runs 9 to 200 capture cycles with edges on each pin in 30% of the cycles
   // from the fifth to the fourth before the stop, stops for 32 core cycles to 2.5 us and

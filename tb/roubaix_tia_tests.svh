@@ -1705,6 +1705,7 @@
     queue_overrun(0);
     queue_overrun(2);
     restart_with_full_fifo();
+    enables_after_left_over_markers();
   endtask
 
   // First capture cycle of group g from first on whose rising edge comes exactly two core
