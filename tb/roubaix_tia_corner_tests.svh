@@ -465,3 +465,333 @@
                        (first[g] - again[g]) / 1000.0));
     end
   endtask
+
+  // Gated starts against a sparse stream
+  // Group 1 starts 24 times from the gated state with OFFSET[1] 400 ns below zero, while
+  // group 0 alone sends an edge in every fourth capture cycle and groups 2 and 3 are stopped.
+  // The starts step through those 80 ns of group 0's stream, so that around some start each
+  // core cycle gets one of group 0's edges. Group 1's first edge lies 40 ns after its
+  // proposal, between two edges of group 0, and the trace records show the order.
+  task automatic gated_starts_against_stream();
+    for (int g = 1; g < 4; g++)
+      if (cap_running[g])
+        stop_clock(g);
+    for (int g = 1; g < 4; g++)
+      wait_stopped(g);
+    if (!cap_running[0]) begin
+      wait_ns(32.0 * core_period_ns + 0.01 - ($realtime - cap_stopped_time[0]));
+      start_clock(0);
+      read_anchor(0);
+    end
+    set_ctrl(4'hF, 1, 0, 0);
+    spi_write(offset_address(1), -32'sd400_000);
+    wait_ns(1500.0);
+
+    for (int i = 0; i < 24; i++) begin
+      longint first;
+      realtime target;
+      while (command_claimed)
+        @(posedge core_clk);
+      first = next_cycle(0, 100);
+      for (int j = 0; j < 20; j++)
+        put_toggle(0, 0, first + 4 * j, random_range(0, 63));
+
+      // The clock starts 1350 ns after the call, 200 ns before bit 15 of the proposal read.
+      target = rise_time_of(0, first + 40) + real'(i) * 80.0 / 24.0;
+      wait_ns(target - 1350.0 - $realtime);
+      start_reading_proposal(1);
+      put_toggle(1, 0, first_allowed[1], 0);
+      stop_clock_after(1, first_allowed[1] + 4);
+      wait_stopped(1);
+      wait_ns(6000.0 - ($realtime - run_start_time[1]));
+    end
+    checkpoint("gated starts against a sparse stream", NO_DROPS);
+    spi_write(offset_address(1), 0);
+  endtask
+
+  // Restarts that keep the bound of the run before
+  // With CHIP_STEP at a quarter of its reset value, chip time falls behind the groups' times.
+  // Group 2 starts from the gated state with OFFSET[2] chosen to put it a stepped lead ahead
+  // of group 0, sends edges for 2 us, stops after six quiet capture cycles and restarts 32
+  // core cycles later while its edges still wait in the top for group 0's bound. The restart
+  // is timed from the floor, 1 ps after its last edge, and its first edge comes 40 ns later.
+  // Group 0 sends edges on both pins from 20 ns to 160 ns after that last edge, and the
+  // trace records show the order.
+  localparam int BOUND_TRIALS = 16;
+  localparam int BOUND_LEAD_FIRST = 230;
+  localparam int BOUND_LEAD_STEP = 10;
+
+  task automatic restart_keeping_bound();
+    int epoch;
+    int base_epoch;
+    longint last;
+    longint cycle;
+    int fine;
+    realtime start_at;
+    time_ps_t group_time;
+    time_ps_t chip_time;
+    time_ps_t predicted;
+    longint offset;
+
+    for (int g = 1; g < 4; g++)
+      if (cap_running[g])
+        stop_clock(g);
+    for (int g = 1; g < 4; g++)
+      wait_stopped(g);
+    spi_write(REG_CHIP_STEP, CHIP_STEP_RESET / 4);
+    wait_ns(1500.0);
+
+    for (int i = 0; i < BOUND_TRIALS; i++) begin
+      longint lead;
+      lead = 1000 * longint'(BOUND_LEAD_FIRST + i * BOUND_LEAD_STEP);
+
+      // OFFSET[2] for a proposal of group 0's time plus the lead, at the start 1,350 ns
+      // after the write, which ends 6,550 ns from here
+      while (command_claimed)
+        @(posedge core_clk);
+      start_at = $realtime + 6550.0 + 1350.0;
+      epoch = model.current_epoch(0);
+      group_time = model.time_of(0, epoch, cycle_at(0, start_at), 0);
+      chip_time = chip_time_low(core_cycle + longint'((start_at - $realtime) / core_period_ns));
+      offset = longint'($signed(group_time - chip_time)) + lead - 36372;
+      spi_write(offset_address(2), 32'(offset));
+      start_reading_proposal(2);
+      base_epoch = model.current_epoch(2);
+
+      // the run with the lead, its last edge in cycle k0 + 96 and six quiet cycles
+      for (int pin = 0; pin < 2; pin++)
+        void'(put_stream(2, pin, first_allowed[2], 90, 20, 0));
+      last = model.epochs[2][base_epoch].cycle_k0 + 96;
+      put_toggle(2, 0, last, 0);
+      stop_clock_after(2, last + 6);
+
+      // group 0's edges after that last edge, from the predicted proposal
+      predicted = group_time + time_ps_t'(lead) + time_ps_t'(96 * 20000);
+      model.cycle_for_time(0, epoch, predicted + 40'd20000, cycle, fine);
+      for (longint c = cycle; c < cycle + 7; c++)
+        for (int pin = 0; pin < 2; pin++)
+          put_toggle(0, pin, c, random_range(0, 63));
+
+      // the restart, with its first edge on pin 0 at fine code 0
+      wait_stopped(2);
+      wait_ns(32.0 * core_period_ns + 0.01);
+      start_clock(2);
+      put_toggle(2, 0, first_allowed[2], 0);
+      put_toggle(2, 1, first_allowed[2] + 2, random_range(0, 63));
+      stop_clock_after(2, first_allowed[2] + 6);
+      read_anchor(2);
+      if (model.settle(2, base_epoch + 1))
+        $display("group 2 restart %0d with a lead of %0d ns: proposals %0d and %0d, last edge %0d, anchor %0d", i, lead / 1000,
+                 model.epochs[2][base_epoch].proposal, model.epochs[2][base_epoch + 1].proposal,
+                 model.time_of(2, base_epoch, last, 0), model.epochs[2][base_epoch + 1].anchor);
+      wait_stopped(2);
+    end
+    checkpoint("restarts that keep the bound of the run before", NO_DROPS, 80.0);
+    spi_write(REG_CHIP_STEP, CHIP_STEP_RESET);
+  endtask
+
+  // Enables that land while a left-over marker drains
+  // Group 0 runs exactly three capture cycles without edges, so the marker due at its fifth
+  // edge is left for the next run, and is then disabled until its group reset. Its clock
+  // starts again while it is disabled, which writes that marker, and CTRL enables it with
+  // bit 55 from 10 to 90 ns after the clock's first edge, over 24 tries. Group 1 streams
+  // throughout and its edges must keep leaving, and each run after an enable must be timed
+  // with its own proposal and released in order.
+  task automatic enables_after_left_over_markers();
+    longint stream_next;
+    longint first;
+    realtime enabled_at;
+    real enabled_after;
+    int unsigned expected;
+    bit [31:0] data;
+    bit error;
+
+    for (int g = 0; g < 4; g++)
+      if (cap_running[g])
+        stop_clock(g);
+    for (int g = 0; g < 4; g++)
+      wait_stopped(g);
+    apply_reset(random_range(8, 16));
+    set_ctrl(4'b0011, 1, 0, 0);
+    start_reading_proposal(1);
+    stream_next = first_allowed[1];
+
+    for (int i = 0; i < 24; i++) begin
+      real lead_ns;
+      lead_ns = 10.0 + real'(i) * 80.0 / 23.0;
+      if (stream_next < next_cycle(1, 4))
+        stream_next = next_cycle(1, 4);
+      for (int pin = 0; pin < 2; pin++)
+        void'(put_stream(1, pin, stream_next, 2000, 5, 0));
+      stream_next += 2000;
+
+      // three capture cycles without edges
+      wait_ns(32.0 * core_period_ns + 0.01 - ($realtime - cap_stopped_time[0]));
+      marker_open[0] = 1;
+      start_clock(0);
+      stop_clock_after(0, run_first_cycle[0] + 2);
+      wait_stopped(0);
+      marker_open[0] = 0;
+
+      // disabled until the group reset
+      wait_ns(32.0 * core_period_ns + 0.01);
+      set_ctrl(4'b0010, 1, 0, 0);
+      wait_ns(2000.0);
+
+      // the clock's first edge lead_ns before bit 55 of the enable
+      fork
+        set_ctrl(4'b0011, 1, 0, 0);
+        begin
+          wait (command == COMMAND_WRITE);
+          wait (spi_request == 1);
+          wait_ns(50.0 + 55.0 * 2.0 * SPI_HALF_NS - lead_ns);
+          start_clock(0);
+        end
+      join
+      enabled_at = spi_write_time;
+      enabled_after = enabled_at - run_start_time[0];
+      $display("group 0 enabled %0.1f ns after its clock's first edge", enabled_after);
+      first = first_allowed[0];
+      for (int k = 0; k < 8; k++) begin
+        put_toggle(0, 0, first + 2 * k, random_range(0, 63));
+        put_toggle(0, 1, first + 2 * k + 1, random_range(0, 63));
+      end
+
+      // A stall of group 1's edges ends the case, since the model can't follow group 0 after it.
+      wait_ns(2000.0);
+      spi_read(REG_EDGE_COUNT, data, error);
+      expected = model.edge_count;
+      foreach (model.pending[k])
+        if (model.pending[k].group == 1 && model.pending[k].launched < spi_read_time - 1500.0)
+          expected++;
+      if (data < expected) begin
+        fail($sformatf("group 1's edges stopped leaving after group 0 was enabled %0.1f ns after its clock's first edge (try %0d): EDGE_COUNT is %0d at %0.1f ns, group 1 alone gives at least %0d",
+                       enabled_after, i, data, spi_read_time, expected));
+        stop_clock(0);
+        wait_stopped(0);
+        return;
+      end
+
+      // every edge of the run normalized before its ring is read
+      read_anchor(0);
+      expected = 0;
+      foreach (model.pending[k])
+        if (model.pending[k].chip_pin == 0 && !model.pending[k].dropped)
+          expected++;
+      spi_read(group_address(0, GREG_EDGE_COUNT0), data, error);
+      if (data != model.pin_edges[0] + expected) begin
+        fail($sformatf("group 0 pin 0 normalized %0d edges by %0.1f us after it was enabled %0.1f ns after its clock's first edge (try %0d), %0d expected",
+                       data, (spi_read_time - enabled_at) / 1000.0, enabled_after, i, model.pin_edges[0] + expected));
+        stop_clock(0);
+        wait_stopped(0);
+        return;
+      end
+      resolve_k0(0, 0);
+      stop_clock(0);
+      wait_stopped(0);
+    end
+    checkpoint("enables that land while a left-over marker drains", NO_DROPS, 80.0, 1);
+  endtask
+
+  // Random starts and stops of every group
+  // Each group runs 9 to 200 capture cycles with edges on each pin in 30% of the cycles
+  // from the fifth to the fourth before the stop, stops for 32 core cycles to 2.5 us and
+  // starts at most four times in 3,000 core cycles. The clocks are within 100 ppm and the
+  // OFFSETs within 0.4 us of zero. The anchors are not read, so we judge the order of the
+  // trace records that arrive, whatever the banks drop, and the count of released edges.
+  localparam int STRETCH_SEED = 59;
+  localparam real STRETCH_NS = 150_000.0;
+  int stretch_done;
+
+  task automatic random_group_runs(int g, realtime end_at);
+    realtime starts[$];
+    int length;
+    while ($realtime < end_at) begin
+      if (starts.size() == 4) begin
+        wait_ns(3000.0 * core_period_ns + 1.0 - ($realtime - starts[0]));
+        void'(starts.pop_front());
+      end
+      start_clock(g);
+      starts.push_back($realtime);
+      length = random_range(9, 200);
+      for (int pin = 0; pin < 2; pin++)
+        void'(put_stream(g, pin, run_first_cycle[g] + 4, length - 8, 30, 0));
+      stop_clock_after(g, run_first_cycle[g] + length - 1);
+      wait_stopped(g);
+      wait_ns(random_real(32.0 * core_period_ns + 0.01, 2500.0));
+    end
+    stretch_done++;
+  endtask
+
+  task automatic random_starts_and_stops();
+    int unsigned released_before;
+    int unsigned sent;
+    int misordered;
+    string first_misorder;
+    realtime end_at;
+    realtime start;
+    bit [31:0] data;
+    bit error;
+
+    for (int g = 0; g < 4; g++)
+      if (cap_running[g])
+        stop_clock(g);
+    for (int g = 0; g < 4; g++)
+      wait_stopped(g);
+
+    // The stretch draws from a source of its own, so that its stimulus stays the same
+    // whatever ran before it.
+    rng = new(STRETCH_SEED);
+    for (int g = 0; g < 4; g++) begin
+      cap_half_ns[g] = 10.0 * (1.0 + random_real(-100.0e-6, 100.0e-6));
+      spi_write(offset_address(g), 32'(random_range(-400_000, 400_000)));
+    end
+    set_ctrl(4'hF, 1, 0, 0);
+    wait_port_idle(80, 200_000.0);
+    phase_received.delete();
+    released_before = model.edge_count;
+    stretch_done = 0;
+    end_at = $realtime + STRETCH_NS;
+    fork
+      random_group_runs(0, end_at);
+      random_group_runs(1, end_at);
+      random_group_runs(2, end_at);
+      random_group_runs(3, end_at);
+    join_none
+    wait (stretch_done == 4);
+
+    // every edge released
+    sent = model.pending_count();
+    start = $realtime;
+    data = released_before;
+    while (data - released_before != sent && $realtime - start < 100_000.0)
+      spi_read(REG_EDGE_COUNT, data, error);
+    if (data - released_before != sent)
+      fail($sformatf("random starts and stops: EDGE_COUNT shows %0d of %0d edges released", data - released_before, sent));
+    wait_port_idle(80, 400_000.0);
+
+    // trace records in the order of their keys
+    misordered = 0;
+    first_misorder = "";
+    for (int i = 1; i < phase_received.size(); i++) begin
+      record_t previous;
+      record_t current;
+      previous = phase_received[i - 1].data;
+      current = phase_received[i].data;
+      if (earlier(current[39:0], previous[39:0]) || (current[39:0] == previous[39:0] && current[61:59] < previous[61:59])) begin
+        if (misordered == 0)
+          first_misorder = $sformatf("record %0d received at %0.1f ns, %s, follows %s", i, phase_received[i].received,
+                                     record_text(current), record_text(previous));
+        misordered++;
+      end
+    end
+    $display("random starts and stops: %0d edges sent, %0d trace records received", sent, phase_received.size());
+    if (misordered != 0)
+      fail($sformatf("random starts and stops: %0d trace records earlier than the record before them; first: %s", misordered,
+                     first_misorder));
+
+    // No later check needs the times of these edges, so the model takes them as released.
+    model.edge_count += sent;
+    model.pending.delete();
+    phase_received.delete();
+  endtask
