@@ -141,8 +141,9 @@ Top
      - Four-way time-ordered merge over an 8-entry buffer per group. A
        group's bound is the earliest of its buffered edges and its
        ``wm_time``, and a disabled group, or a stopped one that has drained,
-       has no bound. A group that starts from that state is bounded by the
-       sequencer's ``cap_time``, so the merge never pauses at a start. Each
+       has no bound. From each start until a while after it, a group is
+       also bounded by the sequencer's ``cap_time``, so the merge never
+       pauses at a start. Each
        choice feeds the next, so the selection is a
        single-cycle loop. Pairwise comparisons of the heads and of prefetched
        next entries are kept in registers, and only a small select remains in
