@@ -8,7 +8,7 @@ reports at the commit that last changed it, or says that the test is still
 planned. Rows R20 to R32 come from the same kind of review of the changes
 after RTL freeze (the anchor queue, the snapshot and the period trim, and the
 chip reset synchronizer), held on the specification with the changes
-proposed, before their RTL was written. Rows R33 to R39 are faults found after
+proposed, before their RTL was written. Rows R33 to R41 are faults found after
 layout, each shown at the chip's pins by a case worked through the RTL, and
 each fixed at its cause.
 
@@ -534,3 +534,31 @@ each fixed at its cause.
        ``rst_n`` rose.
      - bench case ``frames_across_reset_end`` (run ``test=resets``)
      - bench run ``test=resets`` passes, and fails at a192517
+   * - R40
+     - A start's bound came into force in the merge a cycle after the
+       proposal took the last released time, so an edge released in that
+       cycle could lie above the new run's edges. A group that still had its
+       bound kept its watermark from before the start, which lies above the
+       new run's edges when chip time runs behind the group's own time. The
+       first start after a group reset also cost a release cycle.
+     - serious
+     - Every start bounds its group by ``cap_time`` (joined with the
+       watermark while the group still has its bound), a group from the gated
+       or reset state joins the watermarks only once that bound is in force,
+       and the proposal takes the last released time once it is.
+     - bench cases ``gated_starts_against_stream`` and
+       ``restart_keeping_bound`` (run ``test=restart``),
+       ``random_starts_and_stops`` and ``enable_under_backlog`` (run
+       ``test=workload``)
+     - bench runs ``test=restart`` and ``test=workload`` pass, and fail at
+       3ca404b
+   * - R41
+     - An enable that landed while a marker left over from the run before
+       got its own proposal never made its start, and the group's frozen
+       bound held every edge in the merge.
+     - serious
+     - Only a start's own proposal counts as its start. A start by the enable
+       bit that waits for its marker leaves a marker counted in the first six
+       cycles of the run to its entry, which covers it.
+     - bench case ``enables_after_left_over_markers`` (run ``test=queued``)
+     - bench run ``test=queued`` passes, and fails at 3ca404b
