@@ -46,7 +46,7 @@ set floorplan_channel 30.0
 # The rows within a bank halo of a partition are cut, which leaves two of the five.
 set floorplan_edge_rows 5
 set floorplan_west_sites 50
-set floorplan_band_utilization 0.50
+set floorplan_band_utilization 0.52
 set floorplan_writer_gap 40.0
 set floorplan_port_column 60.0
 set floorplan_group_halo 4.0

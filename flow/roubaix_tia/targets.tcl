@@ -28,7 +28,7 @@ set target_channel_count 2
 
 # utilization of the band at global placement: the top's own cells over the band between the rows
 # of partitions, less the banks and their keep-outs
-set target_band_utilization 0.50
+set target_band_utilization 0.52
 set target_band_utilization_tolerance 0.05
 
 # signal pads: the first pattern that matches a port gives the side of its pad and its span along
