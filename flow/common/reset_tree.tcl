@@ -625,6 +625,9 @@ proc reset_tree::run {roots check mode} {
     # sizes for the slew limit and for recovery at slow
     puts "reset tree buffers resized for slew: [reset_tree::size $buffers]"
     puts "reset tree buffers resized for recovery: [reset_tree::size_for_recovery $roots $buffers]"
+
+    # A buffer sized up for recovery loads its parent's net more, so the slew pass runs again.
+    puts "reset tree buffers resized for slew after recovery: [reset_tree::size $buffers]"
     detailed_placement
     check_placement
     global_connect
