@@ -247,11 +247,17 @@ proc reset_tree::build {root name} {
     # levels
     set buffers {}
     set level 0
-    while {[llength $nodes] > $::reset_tree_cluster_size} {
+    # With reset_tree_split_last set, the last level is split too while its nodes spread over the
+    # buffer distance, so that the line's end never drives a long wire to all of them.
+    while {[llength [set clusters [reset_tree::clusters $nodes $::reset_tree_cluster_size]]] > 1} {
+        if {[llength $nodes] <= $::reset_tree_cluster_size
+                && !([info exists ::reset_tree_split_last] && $::reset_tree_split_last)} {
+            break
+        }
         incr level
         set index 0
         set next {}
-        foreach cluster [reset_tree::clusters $nodes $::reset_tree_cluster_size] {
+        foreach cluster $clusters {
             lassign [reset_tree::centre $cluster] x y
             set inst [reset_tree::buffer ${name}_${level}_$index $x $y]
             set output [[$inst findITerm X] getNet]

@@ -11,6 +11,8 @@ set reset_tree_fanout 8
 set reset_tree_cluster_size 7
 set reset_tree_max_slew 0.4
 set reset_tree_buffer_distance 400
+# The chip reset's last level spans the band, 1,500 um, so it is split like the others.
+set reset_tree_split_last 1
 # The stage times with ideal clocks, so recovery is sized with a margin for the skew that the
 # clock tree will add.
 set reset_tree_recovery_margin 0.2
