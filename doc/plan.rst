@@ -475,15 +475,17 @@ Sizes on the layout
 ~~~~~~~~~~~~~~~~~~~
 
 The sizes above are the plan's, from our first estimate of 16,000 cells a
-level. The layouts of the ``make signoff`` run at e9cc2dd, built from an
-empty folder, replace them. Each partition synthesizes to 30,816 cells
+level. For the partition, its layout in the ``make signoff`` run at
+e9cc2dd, built from an empty folder, replaces them, and for the top the
+floorplan at dd10b8e. Each partition synthesizes to 30,816 cells
 with the area mapping, of which 30,396 stand at the start of global
 placement with 425,018 um2, and the same formula at 54% gives a core of
 1470.24 x 956.34 um. The first synthesis already gave 34,736 cells, more
 than twice the estimate (run record "Cell counts at the first synthesis").
-The top's own logic synthesizes to 46,253 cells, most of them in
-``merge4``, ``window_array`` and ``record_writer``, and its band grows to
-699.3 um to hold them at the same utilization.
+The top's own logic synthesizes to 47,904 cells, most of them in
+``merge4``, ``window_array`` and ``record_writer``. Its band is sized for
+52% utilization, above the plan's 50%, so that the die stays within its
+outline goal, and the floorplan at dd10b8e gives it 695.5 um.
 
 ================================  ======================  =====================================
 Size                              Plan                    Layout
@@ -491,14 +493,15 @@ Size                              Plan                    Layout
 partition cells at synthesis      16,000                  30,816
 partition core                    1450 x 790 um           1470.24 x 956.34 um
 partition outline                                         1486.56 x 979.02 um, 1,455,372 um2
-top's own cells at synthesis      16,000                  46,253
-band between the partition rows   320 um                  699.3 um
-die                               3620 x 2580 um          3758.0 x 3427.0 um, 12,878,666 um2
+top's own cells at synthesis      16,000                  47,904
+band between the partition rows   320 um                  695.5 um
+die                               3620 x 2580 um          3758.0 x 3424.0 um, 12,867,392 um2
 ================================  ======================  =====================================
 
 The specification's limits set outline goals of 1,470,000 um2 for the
 partition and 12,900,000 um2 for the chip. The partition keeps 1.0% in hand
-and the chip 0.17%, while the utilization stays at the plan's 54%.
+and the chip 0.25%, while the partition's utilization stays at the plan's
+54%.
 
 Margins on the layout
 ~~~~~~~~~~~~~~~~~~~~~
