@@ -2,7 +2,8 @@
 module time_normalizer_miter
   import tia_pkg::*;
 #(
-  parameter bit FIRST_MARKER_ADVANCES = 1'b0
+  parameter bit FIRST_MARKER_ADVANCES = 1'b0,
+  parameter bit WRITTEN_WORDS = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -55,13 +56,25 @@ module time_normalizer_miter
   logic                  mutant_base_settled;
   logic                  mutant_edge_normalized;
 
+  // words as ddr_event_rx writes them
+  // With WRITTEN_WORDS set, every word is an edge with its valid bit or carries bit 6 of the
+  // event, as the marker code does.
+  logic [FIFO_WORD_BITS-1:0]  word;
+
+  always_comb begin
+    word = head_word;
+    if (WRITTEN_WORDS && !head_word[FIFO_WORD_BITS-1]) begin
+      word[FIFO_WORD_BITS-2] = 1'b1;
+    end
+  end
+
   time_normalizer u_original (
     .clk(clk),
     .rst_n(rst_n),
     .chip_rst_n(chip_rst_n),
     .advance(advance),
     .head_valid(head_valid),
-    .head_word(head_word),
+    .head_word(word),
     .fifo_idle(fifo_idle),
     .published_count(published_count),
     .period(period),
@@ -95,7 +108,7 @@ module time_normalizer_miter
     .chip_rst_n(chip_rst_n),
     .advance(advance),
     .head_valid(head_valid),
-    .head_word(head_word),
+    .head_word(word),
     .fifo_idle(fifo_idle),
     .published_count(published_count),
     .period(period),
