@@ -32,6 +32,10 @@ step() {
   grep -E "^SIGNOFF|^(PASS|FAIL|OPEN) " "$out/$name.log" | tail -n 40 || true
 }
 
+# Every bad case of the unit benches, of which CI runs a part. They read only the RTL, so they run
+# beside the partition's layout, two at a time on two threads each.
+step unit_bad make -j2 --output-sync=target unit-bad &
+
 # partition
 step tia_group_layout make THREADS="$threads" tia_group-gds tia_group-views
 
@@ -54,9 +58,6 @@ step scan_shift make check-scan-shift
 step four_state make check-four-state
 step stop_restart make check-restart
 wait
-
-# every bad case of the unit benches, of which CI runs a part
-step unit_bad make -j4 --output-sync=target unit-bad
 
 # hand-off views of the signed-off layout, and their read-back as integration would
 step handoff make THREADS="$threads" handoff
