@@ -145,7 +145,7 @@ taken for it.
 The merge keeps releasing edges while a proposal is built. From each start
 until 64 core cycles after its proposal is queued, the merge bounds the group
 by the chip time plus ``OFFSET`` taken for the start (at the request, for a
-start by ``CTRL.group_enable``) until the proposal is built, and by the
+start by ``CTRL.group_enable``) until the proposal is queued, and by the
 proposal from then on. A group that starts from the gated or reset state has
 no edge left from before the start, and its watermark from then is stale, so
 this is its only bound, and the group joins the merge's watermarks only once

@@ -432,7 +432,7 @@ module group_sequencer
   end
 
   // CAP_TIME is the group's bound in the merge from a start on. It is the
-  // base of the start, taken before any lead, until the proposal is built,
+  // base of the start, taken before any lead, until the proposal is queued,
   // and the proposal from then on. The proposal is raised above it, so
   // nothing that the merge releases meanwhile can lie at or above the
   // proposal.
@@ -520,10 +520,12 @@ module group_sequencer
       end
       push <= at_step[ANCHOR_STEP];
 
+      // The bound takes the proposal from the proposal register as it is
+      // queued, since another load on the adder's sum missed the core clock.
       if (!bound_cap && start_request) begin
         cap_time <= start_time;
-      end else if (at_step[ANCHOR_STEP] && start_kind != KIND_ORPHAN && !cap_shared) begin
-        cap_time <= sum;
+      end else if (push && start_kind != KIND_ORPHAN && !cap_shared) begin
+        cap_time <= proposal_time;
       end
     end
   end
