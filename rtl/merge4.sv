@@ -52,9 +52,16 @@ module merge4
   localparam int POL_BIT = TIME_BITS + 1;
 
   // input registers
+  // A group that starts or restarts can show a watermark from before the
+  // start that lies above the new run's edges, so from the start until a
+  // while after it the sequencer has us bound it by its CAP_TIME as well,
+  // taken here into the watermark's input register. After a start from the
+  // gated or reset state no edge is left from before it and its watermark is
+  // stale, so CAP_TIME alone is the bound.
   logic [GROUPS-1:0]                  in_valid;
   logic [GROUPS-1:0][ENTRY_BITS-1:0]  in_entry;
   logic [GROUPS-1:0][TIME_BITS-1:0]   wm_in;
+  logic [GROUPS-1:0]                  wm_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -65,44 +72,12 @@ module merge4
       in_valid <= ev_valid;
       for (int g = 0; g < GROUPS; g++) begin
         in_entry[g] <= {ev_width[g], ev_pol[g], ev_pin[g], ev_time[g]};
-      end
-      wm_in <= wm_time;
-    end
-  end
-
-  // watermark bounds
-  // A group that starts or restarts can show a watermark from before the
-  // start that lies above the new run's edges, so from the start until a
-  // while after it the sequencer has us bound it by its CAP_TIME as well.
-  // After a start from the gated or reset state no edge is left from before
-  // it and its watermark is stale, so CAP_TIME alone is the bound. The
-  // earlier of the two is formed a cycle ahead from the registered
-  // watermark, which is then one cycle old and still below every edge that
-  // the group can send.
-  logic [GROUPS-1:0][TIME_BITS-1:0]   wm_bound;
-  logic [GROUPS-1:0][TIME_BITS-1:0]   wm_capped;
-  logic [GROUPS-1:0]                  cap_in_force;
-  logic [GROUPS-1:0]                  wm_active;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wm_capped <= '0;
-      cap_in_force <= '0;
-    end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        if (cap_only[g] || time_before(cap_time[g], wm_in[g])) begin
-          wm_capped[g] <= cap_time[g];
+        if (bound_cap[g] && (cap_only[g] || time_before(cap_time[g], wm_time[g]))) begin
+          wm_in[g] <= cap_time[g];
         end else begin
-          wm_capped[g] <= wm_in[g];
+          wm_in[g] <= wm_time[g];
         end
       end
-      cap_in_force <= bound_cap;
-    end
-  end
-
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      wm_bound[g] = cap_in_force[g] ? wm_capped[g] : wm_in[g];
     end
   end
 
@@ -272,11 +247,11 @@ module merge4
         logic clear;
 
         if (h < g) begin : strict
-          assign stay_clear = time_before(stay_time[g], wm_bound[h]);
-          assign move_clear = time_before(move_time[g], wm_bound[h]);
+          assign stay_clear = time_before(stay_time[g], wm_in[h]);
+          assign move_clear = time_before(move_time[g], wm_in[h]);
         end else begin : equal
-          assign stay_clear = time_not_after(stay_time[g], wm_bound[h]);
-          assign move_clear = time_not_after(move_time[g], wm_bound[h]);
+          assign stay_clear = time_not_after(stay_time[g], wm_in[h]);
+          assign move_clear = time_not_after(move_time[g], wm_in[h]);
         end
 
         // an AND-OR for the same reason as the head order
@@ -410,7 +385,7 @@ module merge4
       assert ((ready & (ready - GROUPS'(1))) == '0);
       for (int g = 0; g < GROUPS; g++) begin
         if (ev_valid[g] && wm_active[g]) begin
-          assert (time_not_after(wm_bound[g], ev_time[g]));
+          assert (time_not_after(wm_in[g], ev_time[g]));
         end
         if (in_write[g] && !release_now[g]) begin
           assert (fill[g] < FILL_BITS'(DEPTH));
