@@ -91,6 +91,10 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-28  roubaix_tia  routed, GDS    -0.048    -0.074    +0.057     0         0    3,723,635 um2 with pads (62,962 cells), third round, make signoff at 89c4f5c, fails slack and crossings
 2026-12-28  tia_group    routed, ECO    +0.098    0.000     +0.058     0         0    486,147 (35,738 cells), make signoff at e9cc2dd, the same as at 89c4f5c, SIGNOFF PASS
 2026-12-28  roubaix_tia  routed, GDS    +0.013    0.000     +0.057     0         0    3,723,858 um2 with pads (63,001 cells), clock_skew after the third round, make signoff at e9cc2dd, fails DRC on two off-grid TopVia2 arrays
+2026-12-29  roubaix_tia  ECO, trial     -0.211    -1.739    +0.047     0         n/a  3,760,470 um2 with pads (64,749 cells), first round, trial at dd10b8e, start adders
+2026-12-29  roubaix_tia  placement      -0.086    -0.155    n/a        n/a       n/a  3,676,576 um2 with pads (58,901 cells), trial at 4b2e72a
+2026-12-29  roubaix_tia  global route   -0.711    -6.911    n/a        0         n/a  3,758,228 um2 with pads (64,589 cells), trial at 4b2e72a
+2026-12-29  roubaix_tia  ECO, trial     +0.057    n/a       +0.008     0         n/a  first round after repair, estimated wires, trial at 4b2e72a, stopped there
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -185,3 +189,8 @@ Records:
   clock and the crossing entry that mend them, and make signoff at
   e9cc2dd, whose partition signed off and whose top failed only DRC, on
   two TopVia2 arrays off the kit's grid.
+* ``2026-12-29-merge-order-at-starts.rst``: the merge's order around
+  starts and an enable during a left-over marker's proposal, their bench
+  cases, the band at 52% for the outline goal, the reset tree's last level,
+  and trials of the top whose start adders first lost 0.23 ns to a fourth
+  load on their sum.

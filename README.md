@@ -24,32 +24,37 @@ run at e9cc2dd).*
 
 ## Status
 
-The design is **not signed off**. `make signoff SIGNOFF_RECORD=1`, run from
-an empty build in a fresh clone of e9cc2dd at 8 threads, gave SIGNOFF PASS
-for the partition (28 checks). The top passed 28 checks and failed DRC, on
-the cuts of two TopVia2 arrays of the power grid that lie off the kit's
-5 nm grid (152 markers of `topvia2_drw_Offgrid`). Our grid script drew
-them, with each centre at the middle of the two shapes that it joins, and
-that middle can fall between grid points. The
-power grid script now puts every such centre on the grid. Rerun on the same
-floorplan, the power grid stage then leaves no array off the grid and writes
-the same log, but no layout has been made with it yet.
+The design is **not signed off**. Since the last `make signoff`, the RTL
+mends two more faults shown at the chip's pins. Around a start, the merge
+could release an edge of another group that lay above the starting group's
+new anchor, and an enable that landed while a marker left over from the run
+before got its own proposal never made its start, which held every edge in
+the merge. Each has bench cases that fail on 3ca404b (run record "The
+merge's order around starts, and an enable during a left-over marker's
+proposal"). No `make signoff` has run on this RTL. The top has been laid out
+with it only in trials on the unchanged partition, the last at 4b2e72a, one
+commit before the merge's final form. That trial met setup by +0.057 ns with
+estimated wires after the first ECO round's repair, and was stopped there.
+The commit after it takes the top from 48,097 logic cells to 47,773,
+under the size bar of 48,000, and has passed the bench but has not been
+laid out.
 
-The layout holds the mends of seven faults at the capture side's marker
-logic, the start timing, the merge's pause at starts and the SPI slave's
-first frame after the chip reset, each with a bench case that fails on the
-RTL before the mend (run record "Faults at the pins: capture markers, start
-timing, merge pause and SPI"). There are no ECO scripts or metal patches of
-earlier layouts to keep, since every layout has been built by the flow
-itself.
+The last `make signoff SIGNOFF_RECORD=1`, run from an empty build in a fresh
+clone of e9cc2dd at 8 threads, gave SIGNOFF PASS for the partition (28
+checks), whose RTL and flow have not changed since. The top passed 28
+checks and failed DRC, on the cuts of two TopVia2 arrays of the power grid
+that lay off the kit's 5 nm grid (152 markers of `topvia2_drw_Offgrid`).
+The power grid script now puts every array's centre on the grid, and no
+layout with it has been through DRC yet.
 
-The top meets setup by 13 ps, on group 0's start adder. Three registers
-behind that adder get a later clock in the `clock_skew` stage, after the
-three ECO rounds had left them 48 ps short. Every project check passed on
-this layout, flat timing and the stop and restart simulation among them.
-The flow repeats exactly at 8 threads: up to that stage, the run at e9cc2dd
-gave the same reports as the one at 89c4f5c, whose top had the same DRC
-markers.
+That layout held the mends of seven earlier faults at the capture side's
+marker logic, the start timing, the merge's pause at starts and the SPI
+slave's first frame after the chip reset (run record "Faults at the pins:
+capture markers, start timing, merge pause and SPI"). Its top met setup by
+13 ps, on group 0's start adder, with three registers behind that adder on
+a later clock from the `clock_skew` stage. There are no ECO scripts or
+metal patches of earlier layouts to keep, since every layout has been built
+by the flow itself.
 
 ## Release
 
@@ -70,6 +75,9 @@ final layouts:
 | `pin_list.rst` | every pad with its side, position, direction, type, clock and budget |
 | `stop_restart.log` | the stop and restart simulation on the final netlists |
 | `manifest.txt` | every file with its checksum, the commit and the run |
+
+The table gives the figures of the `make signoff` run at e9cc2dd, whose RTL
+predates the two latest mends.
 
 | Target | Specification | make signoff at e9cc2dd | Run |
 |---|---|---|---|
@@ -107,12 +115,15 @@ final layouts:
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
+- No `make signoff` has run on the RTL with the two latest mends, so
+  neither level is signed off on it.
 - The top's DRC failure on two off-grid TopVia2 arrays is mended in the
   power grid script and waits for the next `make signoff`.
-- The top's setup margin is 13 ps, on group 0's start adder, and rests on
-  the late clock that the `clock_skew` stage gives three registers behind
-  it (run record "Faults at the pins: capture markers, start timing, merge
-  pause and SPI").
+- The top's setup margin rests on the late clock that the `clock_skew`
+  stage gives registers behind group 0's start adder: 13 ps in the layout
+  at e9cc2dd (run record "Faults at the pins: capture markers, start
+  timing, merge pause and SPI"). The trial at 4b2e72a had not reached that
+  stage when it was stopped.
 - Two crossings are listed with a reason and not verified by the sign-off:
   the chip reset straight into the partition's activity toggle, and the
   reset pin straight into the SPI slave's frame flag.
@@ -120,8 +131,9 @@ in `doc/design_review.rst` give each case's status. The main ones:
   show in zero-delay simulation. The unit bench of `ddr_event_rx` emulates
   it by forcing the request's register to see the fall one edge late, at 40
   phases of the capture clock, and no chip-level test covers it.
-- The chip's outline keeps only 0.17% in hand (12,878,666 um2 against
-  12,900,000).
+- The chip's outline keeps only 0.25% in hand in the floorplan of the
+  trials (12,867,392 um2 against 12,900,000), with the band sized for 52%
+  utilization.
 - Mutants that survive the bench: two need 2^21 to 2^36 capture cycles of
   one group (unit benches catch their equivalents), and for two others
   module proofs (`make proofs`) show that they change nothing that the chip
@@ -129,11 +141,14 @@ in `doc/design_review.rst` give each case's status. The main ones:
   control draw; the unit bench of `group_sequencer` catches it, and no chip
   bench case times a decision into the cycles where it shows. A swap of the
   restart anchor's two pin times at bit 37 alone would also pass, since no
-  bench case crosses the 2^40 wrap inside a run.
+  bench case crosses the 2^40 wrap inside a run. The top's draw in a CI
+  run at 3ef948f also left the normalizer's `entry_kind` taking bit 6 of the
+  event as 1 for a word without its valid bit; a module proof shows that
+  it changes nothing for the words that `ddr_event_rx` writes.
 - The size bar for the top, 48,000 cells (1.5 times a plan of 32,000), is
   looser than the requirements' estimate of 16,000 for the top's own
-  logic. The top is at 46,253 cells at synthesis, about 2.9 times the
-  estimate.
+  logic. The top is at 47,773 cells at synthesis, about 3.0 times the
+  estimate and 227 cells under the bar.
 - Group 0's capture setup margin is 0.70 ns at the slow corner, against
   about 2.8 ns on the other groups and about 5 ns in the plan. Its clock
   mux stands in the band under the partition, on a tie in the floorplan's
