@@ -80,6 +80,14 @@ in a counterexample without that restriction and on a copy that ignores
 released markers. That ``ddr_event_rx`` writes no other word rests on
 reading it.
 
+A run of the top's sign-off on 8a0d9e4 (bench, coverage and mutants)
+passed, with mutants at 28 of 30 and the control draw at 18 of 20. Its draw
+leaves a survivor in the new logic: bit 15 of group 1's ``cap_time`` stuck
+at 0 in ``merge4``'s comparison of the start bound with the watermark. It
+shows only while a restarted group that still has its bound has the two
+close enough for that bit to decide the earlier, and no bench case puts
+them there yet. It needs a better test.
+
 Layout
 ------
 

@@ -144,7 +144,10 @@ in `doc/design_review.rst` give each case's status. The main ones:
   bench case crosses the 2^40 wrap inside a run. The top's draw in a CI
   run at 3ef948f also left the normalizer's `entry_kind` taking bit 6 of the
   event as 1 for a word without its valid bit; a module proof shows that
-  it changes nothing for the words that `ddr_event_rx` writes.
+  it changes nothing for the words that `ddr_event_rx` writes. At
+  8a0d9e4 the draw leaves bit 15 of group 1's `cap_time` stuck at 0 in the
+  merge's comparison of the start bound with the watermark, which no bench
+  case reaches yet; it needs a better test.
 - The size bar for the top, 48,000 cells (1.5 times a plan of 32,000), is
   looser than the requirements' estimate of 16,000 for the top's own
   logic. The top is at 47,773 cells at synthesis, about 3.0 times the
