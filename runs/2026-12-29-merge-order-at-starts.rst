@@ -137,10 +137,12 @@ placement, WNS                              -0.336 ns       -0.163 ns       -0.0
 global route, WNS                           -0.546 ns       -1.157 ns       -0.711 ns
 first ECO round, before repair, extracted   -0.362 ns       -0.560 ns       -0.193 ns
 first ECO round, after repair, estimated    0.000 ns        -0.218 ns       +0.057 ns
+first ECO round, routed and extracted       -0.071 ns       -0.211 ns       -0.030 ns
 ==========================================  ==============  ==============  ==============
 
 Global routing overflowed nowhere in any of them. The trial at 4b2e72a was
-stopped in its first ECO round's detailed route, at the end of the session.
+stopped in its second ECO round, at the end of the session. Hold after the
+first round was +0.062 ns at fast.
 
 Its 48,097 logic cells are over the size bar of 48,000. At 8a0d9e4 the
 merge takes the bound into its watermark's input register instead of a

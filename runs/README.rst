@@ -94,7 +94,7 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-29  roubaix_tia  ECO, trial     -0.211    -1.739    +0.047     0         n/a  3,760,470 um2 with pads (64,749 cells), first round, trial at dd10b8e, start adders
 2026-12-29  roubaix_tia  placement      -0.086    -0.155    n/a        n/a       n/a  3,676,576 um2 with pads (58,901 cells), trial at 4b2e72a
 2026-12-29  roubaix_tia  global route   -0.711    -6.911    n/a        0         n/a  3,758,228 um2 with pads (64,589 cells), trial at 4b2e72a
-2026-12-29  roubaix_tia  ECO, trial     +0.057    n/a       +0.008     0         n/a  first round after repair, estimated wires, trial at 4b2e72a, stopped there
+2026-12-29  roubaix_tia  ECO, extracted -0.030    n/a       +0.062     0         n/a  first round, trial at 4b2e72a, stopped in the second
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:

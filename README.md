@@ -33,8 +33,10 @@ the merge. Each has bench cases that fail on 3ca404b (run record "The
 merge's order around starts, and an enable during a left-over marker's
 proposal"). No `make signoff` has run on this RTL. The top has been laid out
 with it only in trials on the unchanged partition, the last at 4b2e72a, one
-commit before the merge's final form. That trial met setup by +0.057 ns with
-estimated wires after the first ECO round's repair, and was stopped there.
+commit before the merge's final form. After its first ECO round the top
+was 30 ps short of setup, extracted at slow (the layout at e9cc2dd was 71 ps
+short at that point and met setup after two more rounds and the
+`clock_skew` stage), and the trial was stopped there.
 The commit after it takes the top from 48,097 logic cells to 47,773,
 under the size bar of 48,000, and has passed the bench but has not been
 laid out.
