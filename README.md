@@ -36,7 +36,7 @@ with it only in trials on the unchanged partition, the last at 4b2e72a, one
 commit before the merge's final form. After its first ECO round the top
 was 30 ps short of setup, extracted at slow (the layout at e9cc2dd was 71 ps
 short at that point and met setup after two more rounds and the
-`clock_skew` stage), and the trial was stopped there.
+`clock_skew` stage), and the trial was stopped in its second round.
 The commit after it takes the top from 48,097 logic cells to 47,773,
 under the size bar of 48,000, and has passed the bench but has not been
 laid out.
