@@ -43,7 +43,9 @@ laid out.
 
 The last `make signoff SIGNOFF_RECORD=1`, run from an empty build in a fresh
 clone of e9cc2dd at 8 threads, gave SIGNOFF PASS for the partition (28
-checks), whose RTL and flow have not changed since. The top passed 28
+checks). Its RTL has not changed since, and its reset tree stage, the only
+flow change that reaches it, gives the same database byte for byte. The top
+passed 28
 checks and failed DRC, on the cuts of two TopVia2 arrays of the power grid
 that lay off the kit's 5 nm grid (152 markers of `topvia2_drw_Offgrid`).
 The power grid script now puts every array's centre on the grid, and no
