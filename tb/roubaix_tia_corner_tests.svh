@@ -590,6 +590,122 @@
     spi_write(REG_CHIP_STEP, CHIP_STEP_RESET);
   endtask
 
+  // Restarts with the bound just above the watermark
+  // Group 1 runs 700 ns further ahead of group 0 than a stepped lead, so that its edges wait
+  // in the top for group 0's bound. It restarts 32 core cycles after its stop with OFFSET[1]
+  // lowered, so that the proposal lies the lead ahead of group 0, among edges of the run
+  // before that still wait. Both pins have an edge in every capture cycle from 300 ns below
+  // the proposal to 60 ns above it. From the push the merge bounds group 1 by the earlier of
+  // the proposal and its watermark, and the watermark climbs to within 32.8 ns below the
+  // proposal while the partition still sends those edges. Each proposal is aimed at bit 15
+  // set, where a comparison that loses the bit would take the proposal as the bound.
+  localparam int NEAR_TRIALS = 16;
+  localparam int NEAR_LEAD_FIRST = 100;
+  localparam int NEAR_LEAD_STEP = 20;
+  localparam int NEAR_AHEAD = 700;
+
+  task automatic restart_bound_near_watermark();
+    int epoch;
+    int run;
+    int fine;
+    int near_edges;
+    longint last;
+    longint first;
+    longint cycle;
+    longint restart_cycle;
+    longint offset;
+    realtime start_at;
+    realtime restart_at;
+    time_ps_t group_time;
+    time_ps_t chip_time;
+    time_ps_t start_chip_time;
+    time_ps_t target;
+    time_ps_t proposal;
+
+    for (int g = 1; g < 4; g++)
+      if (cap_running[g])
+        stop_clock(g);
+    for (int g = 1; g < 4; g++)
+      wait_stopped(g);
+    wait_ns(1500.0);
+
+    for (int i = 0; i < NEAR_TRIALS; i++) begin
+      longint lead;
+      lead = 1000 * longint'(NEAR_LEAD_FIRST + i * NEAR_LEAD_STEP);
+
+      // the run before, started 1,350 ns after the write
+      while (command_claimed)
+        @(posedge core_clk);
+      start_at = $realtime + 6550.0 + 1350.0;
+      epoch = model.current_epoch(0);
+      group_time = model.time_of(0, epoch, cycle_at(0, start_at), 0);
+      chip_time = chip_time_low(core_cycle + longint'((start_at - $realtime) / core_period_ns));
+      offset = longint'($signed(group_time - chip_time)) + lead + 1000 * NEAR_AHEAD - 36372;
+      spi_write(offset_address(1), 32'(offset));
+      start_reading_proposal(1);
+      run = model.current_epoch(1);
+      while (command_claimed)
+        @(posedge core_clk);
+
+      // OFFSET[1] for the restart
+      // We take chip time from the proposal just read, because the CHIP_STEP writes before
+      // leave chip_time_low up to 16 core cycles of the old step behind. The proposal is
+      // aimed at 0xC000 in its low 16 bits, 16 ns clear of both ends of bit 15.
+      start_chip_time = model.epochs[1][run].proposal - time_ps_t'(offset) - 40'd36372;
+      last = cap_cycle[1] + 360;
+      restart_at = rise_time_of(1, last) + 2.0 * cap_half_ns[1] + 32.5 * core_period_ns;
+      restart_cycle = core_cycle + longint'((restart_at - $realtime) / core_period_ns);
+      chip_time = start_chip_time + chip_time_low(restart_cycle) - chip_time_low(model.epochs[1][run].start_cycle);
+      group_time = model.time_of(0, epoch, cycle_at(0, restart_at), 0);
+      target = group_time + time_ps_t'(lead);
+      target = target + time_ps_t'(16'(16'hC000 - target[15:0]));
+      offset = longint'($signed(target - chip_time)) - 36372;
+
+      // edges around the proposal
+      model.cycle_for_time(1, run, target - 40'd300000, first, fine);
+      first++;
+      cycle = first;
+      while (earlier(model.time_of(1, run, cycle, 0), target + 40'd60000)) begin
+        put_toggle(1, 0, cycle, random_range(0, 63));
+        put_toggle(1, 1, cycle, random_range(0, 63));
+        cycle++;
+      end
+      if (first <= cap_cycle[1] + 2 || cycle > last - 4)
+        stimulus_error($sformatf("group 1 edges in cycles %0d to %0d do not fit between cycle %0d and the stop after %0d",
+                                 first, cycle - 1, cap_cycle[1], last));
+      stop_clock_after(1, last);
+      spi_write(offset_address(1), 32'(offset));
+
+      // the restart
+      wait_stopped(1);
+      wait_ns(32.0 * core_period_ns + 0.01);
+      start_clock(1);
+      put_toggle(1, 0, first_allowed[1], 0);
+      put_toggle(1, 1, first_allowed[1] + 2, random_range(0, 63));
+      stop_clock_after(1, first_allowed[1] + 6);
+      read_anchor(1);
+
+      // edges still waiting within 32.8 ns below the proposal
+      proposal = model.epochs[1][run + 1].proposal;
+      near_edges = 0;
+      foreach (model.group_edges[1][j])
+        if (model.group_edges[1][j].epoch == run) begin
+          time_ps_t at;
+          at = model.time_of(1, run, model.group_edges[1][j].cycle, model.group_edges[1][j].fine);
+          if (earlier(at, proposal) && proposal - at < 40'd32768 && earlier(group_time, at))
+            near_edges++;
+        end
+      $display("group 1 restart %0d: proposal %0d, bit 15 %0d, %0d ns ahead of group 0, %0d waiting edges within 32.8 ns below it",
+               i, proposal, proposal[15], longint'($signed(proposal - group_time)) / 1000, near_edges);
+      if (!proposal[15] || near_edges == 0)
+        stimulus_error($sformatf("group 1 restart %0d: proposal %0d has bit 15 clear or no waiting edge within 32.8 ns below it",
+                                 i, proposal));
+      wait_stopped(1);
+    end
+    checkpoint("restarts with the bound just above the watermark", NO_DROPS, 80.0);
+    spi_write(offset_address(1), 0);
+  endtask
+
   // Enables that land while a left-over marker drains
   // Group 0 runs exactly three capture cycles without edges, so the marker due at its fifth
   // edge is left for the next run, and is then disabled until its group reset. Its clock

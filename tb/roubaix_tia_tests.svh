@@ -1573,6 +1573,7 @@
     four_cycle_runs();
     gated_starts_against_stream();
     restart_keeping_bound();
+    restart_bound_near_watermark();
   endtask
 
   // Waits until chip time lies the given ps into a span of 2^24 ps in which its bit 24 is 0.

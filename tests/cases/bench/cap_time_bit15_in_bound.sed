@@ -1,0 +1,2 @@
+# Group 1's cap_time has bit 15 stuck at 0 in merge4's comparison of the start bound with the watermark, so a bound up to 32.8 ns above the watermark wins.
+s/^        if (bound_cap\[g\] && (cap_only\[g\] || time_before(cap_time\[g\], wm_time\[g\]))) begin$/        if (bound_cap[g] \&\& (cap_only[g] || time_before((g == 1) ? (cap_time[g] \& ~(TIME_BITS'(1) << 15)) : cap_time[g], wm_time[g]))) begin/
