@@ -591,36 +591,53 @@
   endtask
 
   // Restarts with the bound just above the watermark
-  // Group 1 runs 700 ns further ahead of group 0 than a stepped lead, so that its edges wait
-  // in the top for group 0's bound. It restarts 32 core cycles after its stop with OFFSET[1]
-  // lowered, so that the proposal lies the lead ahead of group 0, among edges of the run
-  // before that still wait. Both pins have an edge in every capture cycle from 300 ns below
-  // the proposal to 60 ns above it. From the push the merge bounds group 1 by the earlier of
-  // the proposal and its watermark, and the watermark climbs to within 32.8 ns below the
-  // proposal while the partition still sends those edges. Each proposal is aimed at bit 15
-  // set, where a comparison that loses the bit would take the proposal as the bound.
+  // Group 1 counts 2.5 ns a capture cycle here, so that a run's first edge lies 5 ns after its
+  // anchor. Each trial has three runs of group 1. The first runs about 13 us ahead of group 0
+  // and ends with an edge on both pins in each of seven cycles. Eight of them wait in the top
+  // for group 0's bound and six in the partition, ahead of the second run's marker. The second
+  // run starts with its proposal read, which is raised to 1 ps above the eighth edge, the
+  // latest one waiting in the top, and has one edge. The third starts 900 ns later with
+  // OFFSET[1] set for a proposal 23 ns above the second one, with bit 15 set, while the second
+  // run's entry still heads the anchor queue. Group 0 has one edge, 1 ns after the second
+  // run's edge.
+  //
+  // The first run's edges leave once group 0's bound passes them, during the third start's
+  // bound. While the second marker waits, each pin's bound is held at the second proposal, so
+  // the partition keeps pin 1's last edge behind pin 0's bound and the top's buffer of group 1
+  // runs empty. The merge must then bound group 1 by that watermark, 23 ns below the third
+  // proposal, and keep group 0's edge until the last edges of group 1 have left. The trials
+  // step the first run's edges through 195 ns of group 0's time, and the aim at bit 15 moves
+  // them by up to 32.8 ns more, since the bench does not know when group 0's bound passes them.
   localparam int NEAR_TRIALS = 16;
-  localparam int NEAR_LEAD_FIRST = 100;
-  localparam int NEAR_LEAD_STEP = 20;
-  localparam int NEAR_AHEAD = 700;
+  localparam int NEAR_AHEAD_FIRST = 0;
+  localparam int NEAR_AHEAD_STEP = 13;
+  localparam int NEAR_TAIL = 7;
+  localparam bit [23:0] NEAR_PERIOD = 24'(2500 * 256);
+  localparam int NEAR_ABOVE = 23000;
+  localparam int NEAR_EIGHTH = 8750;
 
   task automatic restart_bound_near_watermark();
     int epoch;
     int run;
     int fine;
-    int near_edges;
-    longint last;
-    longint first;
     longint cycle;
-    longint restart_cycle;
+    longint first;
+    longint last;
+    longint late_cycle;
+    longint second_cycle;
     longint offset;
     realtime start_at;
-    realtime restart_at;
+    realtime second_at;
     time_ps_t group_time;
     time_ps_t chip_time;
     time_ps_t start_chip_time;
+    time_ps_t eighth;
     time_ps_t target;
+    time_ps_t late;
+    time_ps_t other;
     time_ps_t proposal;
+    time_ps_t next_proposal;
+    bit [23:0] period;
 
     for (int g = 1; g < 4; g++)
       if (cap_running[g])
@@ -628,82 +645,100 @@
     for (int g = 1; g < 4; g++)
       wait_stopped(g);
     wait_ns(1500.0);
+    period = model.period[1];
+    write_timing(1, GREG_PERIOD, NEAR_PERIOD);
 
     for (int i = 0; i < NEAR_TRIALS; i++) begin
-      longint lead;
-      lead = 1000 * longint'(NEAR_LEAD_FIRST + i * NEAR_LEAD_STEP);
+      longint ahead;
+      ahead = 1000 * longint'(NEAR_AHEAD_FIRST + i * NEAR_AHEAD_STEP);
 
-      // the run before, started 1,350 ns after the write
+      // the first run, about 13 us ahead of group 0, started 1,350 ns after the write
       while (command_claimed)
         @(posedge core_clk);
       start_at = $realtime + 6550.0 + 1350.0;
       epoch = model.current_epoch(0);
       group_time = model.time_of(0, epoch, cycle_at(0, start_at), 0);
       chip_time = chip_time_low(core_cycle + longint'((start_at - $realtime) / core_period_ns));
-      offset = longint'($signed(group_time - chip_time)) + lead + 1000 * NEAR_AHEAD - 36372;
+      offset = longint'($signed(group_time - chip_time)) + 13_000_000 + ahead - 36372;
       spi_write(offset_address(1), 32'(offset));
       start_reading_proposal(1);
       run = model.current_epoch(1);
       while (command_claimed)
         @(posedge core_clk);
 
-      // OFFSET[1] for the restart
-      // We take chip time from the proposal just read, because the CHIP_STEP writes before
-      // leave chip_time_low up to 16 core cycles of the old step behind. The proposal is
-      // aimed at 0xC000 in its low 16 bits, 16 ns clear of both ends of bit 15.
+      // The second run starts 7,900 ns from here, after the OFFSET write, and the third 900 ns
+      // after it. We take chip time from the proposal just read, and the top takes it one
+      // core cycle after the restart.
       start_chip_time = model.epochs[1][run].proposal - time_ps_t'(offset) - 40'd36372;
-      last = cap_cycle[1] + 360;
-      restart_at = rise_time_of(1, last) + 2.0 * cap_half_ns[1] + 32.5 * core_period_ns;
-      restart_cycle = core_cycle + longint'((restart_at - $realtime) / core_period_ns);
-      chip_time = start_chip_time + chip_time_low(restart_cycle) - chip_time_low(model.epochs[1][run].start_cycle);
-      group_time = model.time_of(0, epoch, cycle_at(0, restart_at), 0);
-      target = group_time + time_ps_t'(lead);
-      target = target + time_ps_t'(16'(16'hC000 - target[15:0]));
+      second_at = $realtime + 6550.0 + 1350.0 + 900.0;
+      second_cycle = core_cycle + longint'((second_at - $realtime) / core_period_ns) + 1;
+      chip_time = start_chip_time + chip_time_low(second_cycle) - chip_time_low(model.epochs[1][run].start_cycle);
+      group_time = model.time_of(0, epoch, cycle_at(0, second_at), 0);
+
+      // the first run's last edges, placed so that the third proposal gets bit 15
+      target = group_time + time_ps_t'(ahead) + time_ps_t'(NEAR_EIGHTH + 1 + NEAR_ABOVE);
+      target = target + time_ps_t'(longint'($signed(16'(16'hC000 - target[15:0]))));
+      target = target - time_ps_t'(NEAR_EIGHTH + 1 + NEAR_ABOVE);
+      model.cycle_for_time(1, run, target, first, fine);
+      while (earlier(model.time_of(1, run, first, 0), target))
+        first++;
+      last = cycle_at(1, $realtime + 6000.0);
+      if (first <= cap_cycle[1] + 2 || first + NEAR_TAIL - 1 > last - 4)
+        stimulus_error($sformatf("group 1 edges in cycles %0d to %0d do not fit between cycle %0d and the stop after %0d",
+                                 first, first + NEAR_TAIL - 1, cap_cycle[1], last));
+      for (longint c = first; c < first + NEAR_TAIL; c++) begin
+        put_toggle(1, 0, c, 0);
+        put_toggle(1, 1, c, 4);
+      end
+      stop_clock_after(1, last);
+      eighth = model.time_of(1, run, first + 3, 4);
+      target = eighth + 40'd1 + time_ps_t'(NEAR_ABOVE);
       offset = longint'($signed(target - chip_time)) - 36372;
 
-      // edges around the proposal
-      model.cycle_for_time(1, run, target - 40'd300000, first, fine);
-      first++;
-      cycle = first;
-      while (earlier(model.time_of(1, run, cycle, 0), target + 40'd60000)) begin
-        put_toggle(1, 0, cycle, random_range(0, 63));
-        put_toggle(1, 1, cycle, random_range(0, 63));
-        cycle++;
-      end
-      if (first <= cap_cycle[1] + 2 || cycle > last - 4)
-        stimulus_error($sformatf("group 1 edges in cycles %0d to %0d do not fit between cycle %0d and the stop after %0d",
-                                 first, cycle - 1, cap_cycle[1], last));
-      stop_clock_after(1, last);
+      // Group 0's edge, 1 ns after the second run's edge, which lies two cycles after its
+      // anchor, 1 ps above the first run's last edge.
+      late = model.time_of(1, run, first + NEAR_TAIL - 1, 4) + 40'd1 + 40'd5000;
+      model.cycle_for_time(0, epoch, late + 40'd1000, cycle, fine);
+      put_toggle(0, 0, cycle, fine);
+      other = model.time_of(0, epoch, cycle, fine);
       spi_write(offset_address(1), 32'(offset));
 
-      // the restart
+      // the second run
       wait_stopped(1);
-      wait_ns(32.0 * core_period_ns + 0.01);
+      start_reading_proposal(1);
+      late_cycle = first_allowed[1];
+      put_toggle(1, 0, late_cycle, 0);
+      stop_clock_after(1, first_allowed[1] + 20);
+
+      // the third run
+      wait_stopped(1);
+      if ($realtime > second_at - 32.0 * core_period_ns)
+        stimulus_error($sformatf("group 1 restart %0d: the second run stopped at %0.1f ns, too late for the third start at %0.1f ns",
+                                 i, $realtime, second_at));
+      wait_ns(second_at - $realtime);
       start_clock(1);
       put_toggle(1, 0, first_allowed[1], 0);
-      put_toggle(1, 1, first_allowed[1] + 2, random_range(0, 63));
+      put_toggle(1, 1, first_allowed[1] + 2, random_range(0, 7));
       stop_clock_after(1, first_allowed[1] + 6);
       read_anchor(1);
 
-      // edges still waiting within 32.8 ns below the proposal
+      // proposals and edges around the bound
       proposal = model.epochs[1][run + 1].proposal;
-      near_edges = 0;
-      foreach (model.group_edges[1][j])
-        if (model.group_edges[1][j].epoch == run) begin
-          time_ps_t at;
-          at = model.time_of(1, run, model.group_edges[1][j].cycle, model.group_edges[1][j].fine);
-          if (earlier(at, proposal) && proposal - at < 40'd32768 && earlier(group_time, at))
-            near_edges++;
-        end
-      $display("group 1 restart %0d: proposal %0d, bit 15 %0d, %0d ns ahead of group 0, %0d waiting edges within 32.8 ns below it",
-               i, proposal, proposal[15], longint'($signed(proposal - group_time)) / 1000, near_edges);
-      if (!proposal[15] || near_edges == 0)
-        stimulus_error($sformatf("group 1 restart %0d: proposal %0d has bit 15 clear or no waiting edge within 32.8 ns below it",
-                                 i, proposal));
+      next_proposal = model.epochs[1][run + 2].proposal;
+      if (model.settle(1, run + 1))
+        late = model.time_of(1, run + 1, late_cycle, 0);
+      $display("group 1 restart %0d: proposals %0d and %0d (bit 15 %0d), edges %0d of group 1 and %0d of group 0, the first run's last edges from %0d ps ahead of group 0",
+               i, proposal, next_proposal, next_proposal[15], late, other,
+               longint'($signed(proposal - time_ps_t'(NEAR_EIGHTH + 1) - group_time)));
+      if (proposal != eighth + 40'd1 || !next_proposal[15] || earlier(next_proposal, proposal) || next_proposal - proposal >= 40'd32768
+          || !earlier(late, other) || earlier(next_proposal, other))
+        stimulus_error($sformatf("group 1 restart %0d: proposals %0d and %0d do not put group 0's edge %0d above %0d within the bound",
+                                 i, proposal, next_proposal, other, late));
       wait_stopped(1);
     end
     checkpoint("restarts with the bound just above the watermark", NO_DROPS, 80.0);
     spi_write(offset_address(1), 0);
+    write_timing(1, GREG_PERIOD, period);
   endtask
 
   // Enables that land while a left-over marker drains
