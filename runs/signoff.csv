@@ -26,7 +26,7 @@ tia_group,exceptions,25
 tia_group,hold_slack_ns,0.057763
 tia_group,max_delays_ns,10
 tia_group,period_ns,7.272
-tia_group,power_mw,24.7153
+tia_group,power_mw,22.36
 tia_group,setup_slack_ns,0.098342
 tia_group,synth_cells,30816
 tia_group,timed_endpoints,14346
