@@ -24,7 +24,7 @@ report_corner_slack "before the skew"
 
 # late clock at failing registers
 # The ECO rounds leave a few core_clk paths through a sequencer's 40-bit start adder short by
-# up to 50 ps, and no sizing there gains (the adder's gates are unit size on loads of 10 fF, and
+# up to 0.2 ns, and no sizing there gains (the adder's gates are unit size on loads of 10 fF, and
 # the next size up is slower). A register whose D misses setup at the slow corner, while its Q
 # and every other input pin keep ample margin, gets a buf_2 between its leaf and its clock pin,
 # which takes its capture edge about 0.15 ns later at the slow corner and 0.06 ns at the fast.
@@ -34,62 +34,72 @@ report_corner_slack "before the skew"
 set skew_cell sg13g2_buf_2
 set skew_q_margin 0.5
 set skew_hold_margin {slow 0.2 fast 0.11}
-# The endpoints are listed first, since a change of case analysis frees the paths found.
-set failing {}
-foreach path [find_timing_paths -path_group core_clk -path_delay max -corner slow -slack_max 0.0 -group_path_count 100] {
-    lappend failing [get_full_name [get_property $path endpoint]] [get_property $path slack]
-}
-set late {}
-foreach {endpoint setup_slack} $failing {
-    set pin [get_pins $endpoint]
-    set name [get_full_name [get_cells -of_objects $pin]]
-    set clock_pin [get_pins -quiet $name/CLK]
-    if {![llength $clock_pin]} {
-        puts "skipped [get_full_name $pin]: no register"
-        continue
+# Routing the new buffers takes up to about 20 ps from the estimate, so registers within 30 ps of
+# a miss are taken too.
+set skew_setup_margin 0.03
+# A register that still misses after one buffer gets a second one in a later pass, behind the
+# first, if its Q and hold margins, taken again with the first buffer in place, allow it.
+set index 0
+foreach pass {1 2} {
+    # The endpoints are listed first, since a change of case analysis frees the paths found.
+    set failing {}
+    foreach path [find_timing_paths -path_group core_clk -path_delay max -corner slow -slack_max $skew_setup_margin -group_path_count 100] {
+        lappend failing [get_full_name [get_property $path endpoint]] [get_property $path slack]
     }
-    set q_paths [find_timing_paths -path_delay max -corner slow -from $clock_pin]
-    set q_slack [expr {[llength $q_paths] ? [get_property $q_paths slack] : 1e9}]
-    unset_case_analysis [get_ports scan_en]
-    set hold_slack {}
-    set short 0
-    foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-        if {[get_property $input lib_pin_name] eq "CLK"} {
+    set late {}
+    foreach {endpoint setup_slack} $failing {
+        set pin [get_pins $endpoint]
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set clock_pin [get_pins -quiet $name/CLK]
+        if {![llength $clock_pin]} {
+            puts "skipped [get_full_name $pin]: no register"
             continue
         }
-        foreach corner $layout_corners {
-            set hold_paths [find_timing_paths -path_delay min -corner $corner -to $input]
-            if {[llength $hold_paths]} {
-                set slack [get_property $hold_paths slack]
-                lappend hold_slack [format "%s %s %.3f" [get_property $input lib_pin_name] $corner $slack]
-                if {$slack < [dict get $skew_hold_margin $corner]} {
-                    set short 1
+        set q_paths [find_timing_paths -path_delay max -corner slow -from $clock_pin]
+        set q_slack [expr {[llength $q_paths] ? [get_property $q_paths slack] : 1e9}]
+        unset_case_analysis [get_ports scan_en]
+        set hold_slack {}
+        set short 0
+        foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+            if {[get_property $input lib_pin_name] eq "CLK"} {
+                continue
+            }
+            foreach corner $layout_corners {
+                set hold_paths [find_timing_paths -path_delay min -corner $corner -to $input]
+                if {[llength $hold_paths]} {
+                    set slack [get_property $hold_paths slack]
+                    lappend hold_slack [format "%s %s %.3f" [get_property $input lib_pin_name] $corner $slack]
+                    if {$slack < [dict get $skew_hold_margin $corner]} {
+                        set short 1
+                    }
                 }
             }
         }
+        set_case_analysis 0 [get_ports scan_en]
+        puts [format "%s: setup %.3f ns, from Q %.3f ns, hold at its inputs %s" $endpoint $setup_slack $q_slack [join $hold_slack ", "]]
+        if {$q_slack < $skew_q_margin || $short} {
+            puts "skipped $name: too little margin"
+            continue
+        }
+        lappend late $name
     }
-    set_case_analysis 0 [get_ports scan_en]
-    puts [format "%s: setup %.3f ns, from Q %.3f ns, hold at its inputs %s" $endpoint $setup_slack $q_slack [join $hold_slack ", "]]
-    if {$q_slack < $skew_q_margin || $short} {
-        puts "skipped $name: too little margin"
-        continue
+    foreach name [lsort -unique $late] {
+        set clock_pin [get_pins $name/CLK]
+        set leaf [get_nets -of_objects $clock_pin]
+        lassign [[sta::sta_to_db_inst [get_cells $name]] getLocation] x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        insert_buffer -buffer_cell $skew_cell -net $leaf -load_pins $clock_pin -location $location \
+            -buffer_name clock_skew_$index -net_name clock_skew_${index}_out
+        incr index
     }
-    lappend late $name
-}
-set index 0
-foreach name [lsort -unique $late] {
-    set clock_pin [get_pins $name/CLK]
-    set leaf [get_nets -of_objects $clock_pin]
-    lassign [[sta::sta_to_db_inst [get_cells $name]] getLocation] x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    insert_buffer -buffer_cell $skew_cell -net $leaf -load_pins $clock_pin -location $location \
-        -buffer_name clock_skew_$index -net_name clock_skew_${index}_out
-    incr index
-}
-puts "registers given a late clock: $index"
-foreach name [lsort -unique $late] {
-    puts [format "%s: setup %.3f ns after the skew" $name \
-        [get_property [find_timing_paths -path_delay max -corner slow -to [get_pins $name/D]] slack]]
+    puts "pass $pass: registers given a late clock: [llength [lsort -unique $late]]"
+    foreach name [lsort -unique $late] {
+        puts [format "%s: setup %.3f ns after the skew" $name \
+            [get_property [find_timing_paths -path_delay max -corner slow -to [get_pins $name/D]] slack]]
+    }
+    if {![llength $late]} {
+        break
+    }
 }
 report_corner_slack "after the skew, new wires as pin loads"
 
