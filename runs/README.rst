@@ -95,6 +95,14 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-29  roubaix_tia  placement      -0.086    -0.155    n/a        n/a       n/a  3,676,576 um2 with pads (58,901 cells), trial at 4b2e72a
 2026-12-29  roubaix_tia  global route   -0.711    -6.911    n/a        0         n/a  3,758,228 um2 with pads (64,589 cells), trial at 4b2e72a
 2026-12-29  roubaix_tia  ECO, extracted -0.030    n/a       +0.062     0         n/a  first round, trial at 4b2e72a, stopped in the second
+2026-12-29  tia_group    routed, ECO    +0.098    0.000     +0.058     0         0    486,147 (35,738 cells), make signoff at c2ee56c, the same as at e9cc2dd, SIGNOFF PASS
+2026-12-29  roubaix_tia  placement      -0.081    -0.246    n/a        n/a       n/a  3,656,449 um2 with pads (58,071 cells), make signoff at c2ee56c
+2026-12-29  roubaix_tia  global route   -1.722    -32.38    n/a        0         n/a  3,740,608 um2 with pads (64,255 cells), make signoff at c2ee56c, group 3's adder behind 38 chained rebuffer cells
+2026-12-29  roubaix_tia  ECO, extracted -0.140    n/a       +0.066     0         n/a  first round, 179 chained rebuffer cells removed
+2026-12-29  roubaix_tia  ECO, extracted -0.198    n/a       +0.064     0         n/a  second round
+2026-12-29  roubaix_tia  ECO, extracted -0.158    n/a       +0.067     0         n/a  third round
+2026-12-29  roubaix_tia  routed, GDS    -0.054    -0.112    +0.058     0         n/a  3,745,164 um2 with pads (64,652 cells), clock_skew with one pass, make signoff at c2ee56c, fails setup on group 1's start adder, DRC not yet ended
+2026-12-29  roubaix_tia  routed, trial  +0.045    n/a       +0.070     0         n/a  clock_skew with a second pass, alone on the third round's database, 3 threads
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -194,3 +202,7 @@ Records:
   cases, the band at 52% for the outline goal, the reset tree's last level,
   and trials of the top whose start adders first lost 0.23 ns to a fourth
   load on their sum.
+* ``2026-12-29-make-signoff-c2ee56c.rst``: make signoff at c2ee56c, whose
+  partition signed off and whose top missed setup by 54 ps behind group 1's
+  start adder after one late clock, and the ``clock_skew`` stage's second
+  pass.

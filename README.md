@@ -20,45 +20,42 @@ clocking) and `doc/interface.rst` (ports, registers and behaviour), and
 *The chip after routing: the four partitions in R0, MY, MX and R180 around
 the top's band, the record banks at the band's east end, and the pad ring
 (`make roubaix_tia-picture`, from `build/roubaix_tia/final.def` of the
-run at e9cc2dd).*
+run at c2ee56c).*
 
 ## Status
 
-The design is **not signed off**. Since the last `make signoff`, the RTL
-mends two more faults shown at the chip's pins. Around a start, the merge
-could release an edge of another group that lay above the starting group's
-new anchor, and an enable that landed while a marker left over from the run
-before got its own proposal never made its start, which held every edge in
-the merge. Each has bench cases that fail on 3ca404b (run record "The
-merge's order around starts, and an enable during a left-over marker's
-proposal"). No `make signoff` has run on this RTL. The top has been laid out
-with it only in trials on the unchanged partition, the last at 4b2e72a, one
-commit before the merge's final form. After its first ECO round the top
-was 30 ps short of setup, extracted at slow (the layout at e9cc2dd was 71 ps
-short at that point and met setup after two more rounds and the
-`clock_skew` stage), and the trial was stopped in its second round.
-The commit after it takes the top from 48,097 logic cells to 47,773,
-under the size bar of 48,000, and has passed the bench but has not been
-laid out.
+The design is **not signed off**. `make signoff SIGNOFF_RECORD=1`, run from
+an empty build in a fresh clone of c2ee56c at 8 threads, laid out both
+levels with the mends of the merge's order around starts and of the enable
+during a left-over marker's proposal (run record "The merge's order around
+starts, and an enable during a left-over marker's proposal"), and with the
+power grid's TopVia2 arrays on the 5 nm grid. The partition signed off
+again (SIGNOFF PASS, 28 checks, the same figures as at e9cc2dd). The top
+failed setup by 54 ps on three registers of group 1's start adder, in the
+sign-off and in flat timing (run record "make signoff at c2ee56c, and a
+second late clock for the start adders").
 
-The last `make signoff SIGNOFF_RECORD=1`, run from an empty build in a fresh
-clone of e9cc2dd at 8 threads, gave SIGNOFF PASS for the partition (28
-checks). Its RTL has not changed since, and its reset tree stage, the only
-flow change that reaches it, gives the same database byte for byte. The top
-passed 28
-checks and failed DRC, on the cuts of two TopVia2 arrays of the power grid
-that lay off the kit's 5 nm grid (152 markers of `topvia2_drw_Offgrid`).
-The power grid script now puts every array's centre on the grid, and no
-layout with it has been through DRC yet.
+| Check of the top, make signoff at c2ee56c | Result |
+|---|---|
+| setup, slow, func | -0.054 ns, 3 of 17,715 endpoints, all behind group 1's start adder |
+| hold, fast | +0.058 ns (flat timing) |
+| LVS, antenna, IR drop, electrical, clocks, crossings, equivalence | pass |
+| bench, gate-level simulation, coverage | pass |
+| DRC | still running when this was written, so no verdict |
+| stop and restart simulation on the final netlists | pass: 200 stops, 0 lost, duplicated or misordered, worst restart 4 capture cycles, 47,842 core cycles |
+| clock tree, scan shift, four-state, TopMetal2 spacing, channels, floorplans | pass |
+| flat timing | fails on the same setup paths |
 
-That layout held the mends of seven earlier faults at the capture side's
-marker logic, the start timing, the merge's pause at starts and the SPI
-slave's first frame after the chip reset (run record "Faults at the pins:
-capture markers, start timing, merge pause and SPI"). Its top met setup by
-13 ps, on group 0's start adder, with three registers behind that adder on
-a later clock from the `clock_skew` stage. There are no ECO scripts or
-metal patches of earlier layouts to keep, since every layout has been built
-by the flow itself.
+The `clock_skew` stage gave those registers a late clock of one buffer,
+about 0.15 ns at slow, which had been enough at e9cc2dd. The stage now
+runs a second pass for registers still within 30 ps of a miss. Run alone on the layout's database from the third ECO round, the
+stage gave 20 buffers on 13 registers and +0.045 ns of setup, with hold at
++0.070 ns at fast, extracted by the flow.
+No `make signoff` has run with the second pass.
+
+The bench now makes the top's surviving mutant in the merge's start bound
+(bit 15 of group 1's `cap_time` in the comparison with the watermark) show
+at the pins, and the top's draw at 477b90a catches it.
 
 ## Release
 
@@ -81,7 +78,8 @@ final layouts:
 | `manifest.txt` | every file with its checksum, the commit and the run |
 
 The table gives the figures of the `make signoff` run at e9cc2dd, whose RTL
-predates the two latest mends.
+predates the two latest mends. The run at c2ee56c repeated the partition's
+figures, and its top's results are in the table under Status.
 
 | Target | Specification | make signoff at e9cc2dd | Run |
 |---|---|---|---|
@@ -119,15 +117,13 @@ predates the two latest mends.
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
-- No `make signoff` has run on the RTL with the two latest mends, so
-  neither level is signed off on it.
-- The top's DRC failure on two off-grid TopVia2 arrays is mended in the
-  power grid script and waits for the next `make signoff`.
-- The top's setup margin rests on the late clock that the `clock_skew`
-  stage gives registers behind group 0's start adder: 13 ps in the layout
-  at e9cc2dd (run record "Faults at the pins: capture markers, start
-  timing, merge pause and SPI"). The trial at 4b2e72a had not reached that
-  stage when it was stopped.
+- The top misses setup by 54 ps in the layout of c2ee56c, on three
+  registers behind group 1's start adder, whose launch and capture clocks
+  differ by 0.40 ns. The `clock_skew` stage's second pass, which a trial
+  on that layout gave +0.045 ns, has not been through `make signoff`.
+  Setup at the top rests on that stage in every layout so far.
+- The top's DRC with the TopVia2 arrays on the 5 nm grid has no verdict
+  yet, since the sign-off run was still in it.
 - Two crossings are listed with a reason and not verified by the sign-off:
   the chip reset straight into the partition's activity toggle, and the
   reset pin straight into the SPI slave's frame flag.
@@ -135,9 +131,9 @@ in `doc/design_review.rst` give each case's status. The main ones:
   show in zero-delay simulation. The unit bench of `ddr_event_rx` emulates
   it by forcing the request's register to see the fall one edge late, at 40
   phases of the capture clock, and no chip-level test covers it.
-- The chip's outline keeps only 0.25% in hand in the floorplan of the
-  trials (12,867,392 um2 against 12,900,000), with the band sized for 52%
-  utilization.
+- The chip's outline keeps only 0.49% in hand in the layout of c2ee56c
+  (3758.0 x 3416.0 um, 12,837,328 um2 against 12,900,000), with the band
+  sized for 52% utilization.
 - Mutants that survive the bench: two need 2^21 to 2^36 capture cycles of
   one group (unit benches catch their equivalents), and for two others
   module proofs (`make proofs`) show that they change nothing that the chip
@@ -148,10 +144,13 @@ in `doc/design_review.rst` give each case's status. The main ones:
   bench case crosses the 2^40 wrap inside a run. The top's draw in a CI
   run at 3ef948f also left the normalizer's `entry_kind` taking bit 6 of the
   event as 1 for a word without its valid bit; a module proof shows that
-  it changes nothing for the words that `ddr_event_rx` writes. At
-  8a0d9e4 the draw leaves bit 15 of group 1's `cap_time` stuck at 0 in the
-  merge's comparison of the start bound with the watermark, which no bench
-  case reaches yet; it needs a better test.
+  it changes nothing for the words that `ddr_event_rx` writes. Bit 15
+  of group 1's `cap_time` stuck at 0 in the merge's comparison of the start
+  bound with the watermark, a survivor at 8a0d9e4, is caught at 477b90a by
+  a restart case that shows the misorder at the pins. That case hits the
+  window only for group 1 leads over group 0 of about -68 to +270 ns, and
+  nothing in the bench checks that a later change of latency keeps its
+  trials inside it.
 - The size bar for the top, 48,000 cells (1.5 times a plan of 32,000), is
   looser than the requirements' estimate of 16,000 for the top's own
   logic. The top is at 47,773 cells at synthesis, about 3.0 times the
