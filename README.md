@@ -40,7 +40,7 @@ second late clock for the start adders").
 | setup, slow, func | -0.054 ns, 3 of 17,715 endpoints, all behind group 1's start adder |
 | hold, fast | +0.058 ns (flat timing) |
 | LVS, antenna, IR drop, electrical, clocks, crossings, equivalence | pass |
-| bench, gate-level simulation, coverage | pass |
+| bench, gate-level simulation, coverage, mutants | pass |
 | DRC | still running when this was written, so no verdict |
 | stop and restart simulation on the final netlists | pass: 200 stops, 0 lost, duplicated or misordered, worst restart 4 capture cycles, 47,842 core cycles |
 | clock tree, scan shift, four-state, TopMetal2 spacing, channels, floorplans | pass |
@@ -48,10 +48,11 @@ second late clock for the start adders").
 
 The `clock_skew` stage gave those registers a late clock of one buffer,
 about 0.15 ns at slow, which had been enough at e9cc2dd. The stage now
-runs a second pass for registers still within 30 ps of a miss. Run alone on the layout's database from the third ECO round, the
-stage gave 20 buffers on 13 registers and +0.045 ns of setup, with hold at
-+0.070 ns at fast, extracted by the flow.
-No `make signoff` has run with the second pass.
+runs a second pass for registers still within 30 ps of a miss. Run alone
+on the layout's database from the third ECO round, the stage gave 20
+buffers on 13 registers and +0.045 ns of setup, with hold at +0.070 ns at
+fast, extracted by the flow. No `make signoff` has run with the second
+pass.
 
 The bench now makes the top's surviving mutant in the merge's start bound
 (bit 15 of group 1's `cap_time` in the comparison with the watermark) show
