@@ -2,19 +2,19 @@ name,figure,value
 roubaix_tia,bench_drift_ppm,5680
 roubaix_tia,bench_edges_per_kcycle,1000
 roubaix_tia,bench_lag_ns,257.3
-roubaix_tia,cell_area_um2,1.07646e+06
-roubaix_tia,core_area_um2,8.15916e+06
-roubaix_tia,die_area_um2,1.28787e+07
-roubaix_tia,excepted_endpoints,173
+roubaix_tia,cell_area_um2,1.10182e+06
+roubaix_tia,core_area_um2,8.12483e+06
+roubaix_tia,die_area_um2,1.28373e+07
+roubaix_tia,excepted_endpoints,179
 roubaix_tia,exceptions,25
-roubaix_tia,hold_slack_ns,0.057335
+roubaix_tia,hold_slack_ns,0.070164
 roubaix_tia,max_delays_ns,7
 roubaix_tia,period_ns,7.272
-roubaix_tia,power_mw,190.893
-roubaix_tia,setup_slack_ns,0.012931
-roubaix_tia,synth_cells,46317
-roubaix_tia,timed_endpoints,40397
-roubaix_tia,wire_length_um,4.00986e+06
+roubaix_tia,power_mw,187.563
+roubaix_tia,setup_slack_ns,0.044616
+roubaix_tia,synth_cells,47839
+roubaix_tia,timed_endpoints,41320
+roubaix_tia,wire_length_um,4.0842e+06
 tia_group,bench_drift_ppm,5680
 tia_group,bench_edges_per_kcycle,1000
 tia_group,bench_lag_ns,257.3
