@@ -101,8 +101,10 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-29  roubaix_tia  ECO, extracted -0.140    n/a       +0.066     0         n/a  first round, 179 chained rebuffer cells removed
 2026-12-29  roubaix_tia  ECO, extracted -0.198    n/a       +0.064     0         n/a  second round
 2026-12-29  roubaix_tia  ECO, extracted -0.158    n/a       +0.067     0         n/a  third round
-2026-12-29  roubaix_tia  routed, GDS    -0.054    -0.112    +0.058     0         n/a  3,745,164 um2 with pads (64,652 cells), clock_skew with one pass, make signoff at c2ee56c, fails setup on group 1's start adder, DRC not yet ended
+2026-12-29  roubaix_tia  routed, GDS    -0.054    -0.112    +0.058     0         0    3,745,164 um2 with pads (64,652 cells), clock_skew with one pass, make signoff at c2ee56c, fails setup on group 1's start adder
 2026-12-29  roubaix_tia  routed, trial  +0.045    n/a       +0.070     0         n/a  clock_skew with a second pass, alone on the third round's database, 3 threads
+2026-12-30  tia_group    routed, ECO    +0.098    0.000     +0.058     0         0    486,147 (35,738 cells), make signoff at e415cfe, stages kept from c2ee56c, SIGNOFF PASS
+2026-12-30  roubaix_tia  routed, GDS    +0.045    0.000     +0.070     0         0    3,745,256 um2 with pads (64,663 cells), clock_skew with a second pass, make signoff at e415cfe, SIGNOFF PASS
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -206,3 +208,6 @@ Records:
   partition signed off and whose top missed setup by 54 ps behind group 1's
   start adder after one late clock, and the ``clock_skew`` stage's second
   pass.
+* ``2026-12-30-make-signoff-e415cfe.rst``: make signoff at e415cfe on the
+  stages of the run at c2ee56c, with the late clock's second pass, which
+  signed off both levels.
