@@ -39,7 +39,7 @@ each fixed at its cause.
        bench run ``test=restart``
      - bench run ``test=restart`` passes; stop and restart simulation with
        restarts inside drains passes on the RTL (seeds 1 to 6) and on the
-       final netlists of make signoff at e9cc2dd (200 stops, none lost,
+       final netlists of make signoff at e415cfe (200 stops, none lost,
        duplicated or misordered, worst restart 4 capture cycles, 47,842 core
        cycles, one restart unmeasured)
    * - R2
@@ -132,9 +132,9 @@ each fixed at its cause.
      - top-level timing of ``res_data`` and ``res_valid`` against
        ``res_clk_fwd`` at slow and fast, with output delays of 6.0 and
        -1.0 ns, and the pads' capacitance report
-     - in make signoff at e9cc2dd the result port's paths pass the top's
+     - in make signoff at e415cfe the result port's paths pass the top's
        sign-off ``slack`` and ``electrical``; at the FPGA's pins the port
-       keeps 4.35 ns of setup margin and 1.26 ns of hold margin, both at the
+       keeps 4.36 ns of setup margin and 1.32 ns of hold margin, both at the
        slow corner
    * - R8
      - Read as a valid window, "valid 1.0 to 4.5 ns after each edge" would
@@ -148,9 +148,9 @@ each fixed at its cause.
      - partition and top timing of ``cap_data`` on both edges, setup at
        slow and hold at slow and fast
      - the ``cap_data`` paths pass sign-off ``slack`` at both levels in make
-       signoff at e9cc2dd; the capture data keep 0.70 ns of setup margin
-       (slow, ``cap_data0[2]``) and 0.83 ns of hold margin (typical,
-       ``cap_data1[3]``) at their worst corner; group 0's margin is the
+       signoff at e415cfe; the capture data keep 0.63 ns of setup margin
+       (slow, ``cap_data0[0]``) and 0.83 ns of hold margin (typical,
+       ``cap_data2[3]``) at their worst corner; group 0's margin is the
        smallest because its clock mux stands under the partition (run
        record "Group 0's capture clock detour")
    * - R9
@@ -431,7 +431,7 @@ each fixed at its cause.
        ``shift`` it comes straight from ``rst_n``.
      - scan shift simulation through chain 4
      - scan shift simulation on the final netlists of make signoff at
-       e9cc2dd passes: chain 4 (8,395 flops) and the partitions' chains come
+       e415cfe passes: chain 4 (8,579 flops) and the partitions' chains come
        out whole
    * - R30
      - With the chip reset released one edge later, chip time and

@@ -9,15 +9,16 @@ designers need at each of them. What the chip does at its pins and registers is 
 *Interface specification*, and why it is built this way in the *roubaix-tia
 plan*.
 
-The layout figures come from the ``make signoff`` run at commit e9cc2dd, at
-8 threads from an empty build folder, and are read from its reports, its
-sign-off runs and the project's own checks on it. That layout has every
-change described here. Its partition signed off, and its top passed every
-sign-off check but DRC, which found the cuts of two TopVia2 arrays in the
-supply connections off the kit's grid. The grid script is mended, and the
-layout with that mend has not been made yet.
+The layout figures come from the ``make signoff`` run at commit e415cfe and
+are read from its reports, its sign-off runs and the project's own checks on
+it. That run used 8 threads in a clone whose build folder held the stages of
+the run from an empty build at c2ee56c. Their inputs were the same by
+content, so make redid the top's ``clock_skew`` stage and everything after it
+(the GDS, the views, both sign-off runs, the project's checks and the
+hand-off). That layout has every change described here, and both the
+partition and the top signed off in that run.
 
-In that layout the die is 3758 x 3427 um. It has 80 pad
+In that layout the die is 3758 x 3416 um. It has 80 pad
 cells of the kit's I/O library, 64 for signals and 16 for supplies, each
 with a 70 x 70 um bond pad. Within a cluster the pads sit at a 90 um pitch.
 
@@ -38,7 +39,7 @@ IOVDD    ``sg13g2_IOPadIOVdd``, 4   3.0, 3.3, 3.6 V (the pads' Liberty corners)
 IOVSS    ``sg13g2_IOPadIOVss``, 4   0 V
 =======  =========================  ======================================================
 
-.. list-table:: Pad ring, as placed in the top laid out at e9cc2dd
+.. list-table:: Pad ring, as placed in the top laid out at e415cfe
    :header-rows: 1
    :widths: 12 16 72
 
@@ -89,9 +90,9 @@ first VSS strap (run record *VSS fingers across the south edge strap*).
 ==========================  =================  =================  =====  ====================================
 Static IR drop              VDD                VSS                Limit  Run
 ==========================  =================  =================  =====  ====================================
-top                         0.86% (10.3 mV)    0.73% (8.77 mV)    1.5%   sign-off of the top at e9cc2dd
-partition                   0.10% (1.22 mV)    0.09% (1.08 mV)    1.5%   sign-off of the partition at e9cc2dd
-sum of the worst figures    0.96%              0.82%              3%     both of the above
+top                         0.81% (9.74 mV)    0.74% (8.85 mV)    1.5%   sign-off of the top at e415cfe
+partition                   0.10% (1.17 mV)    0.08% (0.96 mV)    1.5%   sign-off of the partition at e415cfe
+sum of the worst figures    0.91%              0.82%              3%     both of the above
 ==========================  =================  =================  =====  ====================================
 
 The drop is static, with ideal supplies at the bond pads and the power of
@@ -99,10 +100,10 @@ the bench run ``test=workload``. The pads' own current is left out, and IOVDD
 and IOVSS are not analysed because they feed no core cell. No dynamic drop
 has been analysed.
 
-The chip draws 208.3 mW at the typical corner on ``test=workload`` (sign-off
-of the top at 0de2e39), of which each partition takes 28.2 mW and the pads
-10.6 mW. The activity comes from a simulation without cell delays, so glitch
-power is left out.
+The chip draws 187.6 mW at the typical corner on ``test=workload`` (sign-off
+of the top at e415cfe), of which each partition takes 22.36 mW, the figure of
+its own workload run, and the pads 11.65 mW. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 Power-up and chip reset
 -----------------------
@@ -193,21 +194,21 @@ falling edge through two synchronizer stages and loads the MISO register at
 most three ``core_clk`` edges after the edge reaches the first stage.
 Sign-off bounds the path from each SPI input pin to its first synchronizer
 stage, and the path from the MISO register to its pin, to 7.0 ns. The
-sign-off of the top laid out at e9cc2dd measured both at the slow corner
+sign-off of the top laid out at e415cfe measured both at the slow corner
 (1.08 V, 125 C), and the table below adds the synchronizer's fixed latency to
 them.
 
 ==================================================  ========  ==============================================
 ``spi_miso`` after ``spi_sclk`` falls, slow         ns        Source
 ==================================================  ========  ==============================================
-``spi_sclk`` pad to the first synchronizer stage    1.72      measured, 5.28 ns of slack on the 7.0 ns bound
+``spi_sclk`` pad to the first synchronizer stage    1.78      measured, 5.22 ns of slack on the 7.0 ns bound
 wait for the next ``core_clk`` edge                 7.27      one core period at most
 second stage, edge detect and MISO register load    14.54     two core periods
 ``core_clk`` skew between synchronizer and MISO     0.80      chip-wide skew target, not measured here
-MISO register to the ``spi_miso`` pin into 5 pF     4.61      measured, 2.39 ns of slack on the 7.0 ns bound
-total                                               28.94
+MISO register to the ``spi_miso`` pin into 5 pF     5.06      measured, 1.94 ns of slack on the 7.0 ns bound
+total                                               29.45
 required                                            40.00
-margin                                              11.06
+margin                                              10.55
 ==================================================  ========  ==============================================
 
 The margin must cover the board's flight time, from the master to
@@ -247,9 +248,9 @@ corners.
 ================  ==========================  ==========================  ===================================
 Capture data      Setup margin (ns)           Hold margin (ns)            Run
 ================  ==========================  ==========================  ===================================
-slow, 1.08 V      0.70 (``cap_data0[2]``)     0.85 (``cap_data1[3]``)     sign-off of the top at e9cc2dd
-typical, 1.20 V   2.33                        0.83 (``cap_data1[3]``)     sign-off of the top at e9cc2dd
-fast, 1.32 V      3.24                        0.88                        sign-off of the top at e9cc2dd
+slow, 1.08 V      0.63 (``cap_data0[0]``)     0.84 (``cap_data2[3]``)     sign-off of the top at e415cfe
+typical, 1.20 V   2.30                        0.83 (``cap_data2[3]``)     sign-off of the top at e415cfe
+fast, 1.32 V      3.22                        0.88                        sign-off of the top at e415cfe
 ================  ==========================  ==========================  ===================================
 
 These margins are at the partition's pins against its timing model, with
@@ -300,7 +301,7 @@ edges from its fifth capture cycle. A group that starts more than four times
 within 3,000 core cycles overruns its anchor queue (see "Known limitations").
 
 The stop and restart simulation on the final netlists of the top laid out
-at e9cc2dd made 200 stops with none lost, duplicated or misordered, in
+at e415cfe made 200 stops with none lost, duplicated or misordered, in
 47,842 core cycles. It keeps to the rule of four starts in 3,000 core cycles
 and restarts groups 14 times while they still drain. Every restart that it
 measured was within 4 capture cycles. One restart could not be measured,
@@ -352,7 +353,7 @@ after a start is known to about one core cycle (7.3 ns), and ``OFFSET[g]``
 lets software calibrate it. The *Interface specification*, section "Drift
 and period trim", gives the rules in full.
 
-In the sign-off of the top laid out at e9cc2dd the bench's ``align`` run, which takes snapshots 40,
+In the sign-off of the top laid out at e415cfe the bench's ``align`` run, which takes snapshots 40,
 140 and 300 us after a group starts and trims its ``PERIOD`` while it runs,
 passed on the final netlist without cell delays. The procedure at its own
 intervals of milliseconds has not been run on a netlist.
@@ -373,9 +374,9 @@ chip's pins, with output delays of 6.0 and -1.0 ns and 5 pF on every pin.
 ================  ===========================  ===========================  ===================================
 Result port       Setup margin (ns)            Hold margin (ns)             Run
 ================  ===========================  ===========================  ===================================
-slow, 1.08 V      4.35 (``res_data[7]``)       1.26 (``res_data[5]``)       sign-off of the top at e9cc2dd
-typical, 1.20 V   4.41                         1.54                         sign-off of the top at e9cc2dd
-fast, 1.32 V      4.35                         1.83                         sign-off of the top at e9cc2dd
+slow, 1.08 V      4.36 (``res_data[7]``)       1.32 (``res_data[3]``)       sign-off of the top at e415cfe
+typical, 1.20 V   4.43                         1.56                         sign-off of the top at e415cfe
+fast, 1.32 V      4.38                         1.81                         sign-off of the top at e415cfe
 ================  ===========================  ===========================  ===================================
 
 Because the FPGA's requirement is applied at the chip's pins, any difference
@@ -458,8 +459,8 @@ gates are transparent.
 The tester changes ``scan_in`` within 10 ns after each rising edge of the
 scan clock at the ``core_clk`` pin, and ``scan_out`` is valid from 10 ns
 before the next rising edge until that edge. In the sign-off of the top laid
-out at e9cc2dd the shift mode kept at least 9.60 ns of setup margin at
-``scan_in``, 18.7 ns of setup margin and 2.76 ns of hold margin at
+out at e415cfe the shift mode kept at least 9.46 ns of setup margin at
+``scan_in``, 18.6 ns of setup margin and 2.74 ns of hold margin at
 ``scan_out``, over the three corners.
 
 Each partition's chain passes its capture registers and then its core
@@ -470,17 +471,17 @@ reset, so ``scan_out`` is known once the chip is out of reset in functional
 mode.
 
 =====  ===============  ================  ============  ===================================  ==============
-Chain  Input            Output            Through       Scan flops, top at e9cc2dd           Lockup latches
+Chain  Input            Output            Through       Scan flops, top at e415cfe           Lockup latches
 =====  ===============  ================  ============  ===================================  ==============
 0      ``scan_in[0]``   ``scan_out[0]``   ``u_group0``  2,942                                1
 1      ``scan_in[1]``   ``scan_out[1]``   ``u_group1``  2,942                                1
 2      ``scan_in[2]``   ``scan_out[2]``   ``u_group2``  2,942                                1
 3      ``scan_in[3]``   ``scan_out[3]``   ``u_group3``  2,942                                1
-4      ``scan_in[4]``   ``scan_out[4]``   the top       8,395                                1
+4      ``scan_in[4]``   ``scan_out[4]``   the top       8,579                                1
 =====  ===============  ================  ============  ===================================  ==============
 
 A chain takes one shift cycle per scan flop. The scan shift simulation on
-the final netlists of the top laid out at e9cc2dd shifted patterns through all
+the final netlists of the top laid out at e415cfe shifted patterns through all
 five chains and found each of them whole, at the lengths above.
 
 In functional mode the scan inputs carry nothing, and the card should hold
@@ -489,9 +490,6 @@ them at a defined level.
 Known limitations
 -----------------
 
-* No layout of the present design has signed off at both levels. The top
-  of the ``make signoff`` run at e9cc2dd failed DRC on two TopVia2 arrays
-  off the kit's grid, which the power grid script now places on it.
 * A front end that starts a group more than four times within 3,000 core
   cycles overruns the anchor queue. The newest entry then serves two markers,
   so the older run is timed with the later proposal. Its edges stay in order,

@@ -475,17 +475,16 @@ Sizes on the layout
 ~~~~~~~~~~~~~~~~~~~
 
 The sizes above are the plan's, from our first estimate of 16,000 cells a
-level. For the partition, its layout in the ``make signoff`` run at
-e9cc2dd, built from an empty folder, replaces them, and for the top the
-floorplan at dd10b8e. Each partition synthesizes to 30,816 cells
+level. The layouts of the ``make signoff`` run at e415cfe replace them at
+both levels. Each partition synthesizes to 30,816 cells
 with the area mapping, of which 30,396 stand at the start of global
 placement with 425,018 um2, and the same formula at 54% gives a core of
 1470.24 x 956.34 um. The first synthesis already gave 34,736 cells, more
 than twice the estimate (run record "Cell counts at the first synthesis").
-The top's own logic synthesizes to 47,904 cells, most of them in
-``merge4``, ``window_array`` and ``record_writer``. Its band is sized for
+The top's own logic synthesizes to 47,773 cells, buffers and ties aside,
+most of them in ``merge4``, ``window_array`` and ``record_writer``. Its band is sized for
 52% utilization, above the plan's 50%, so that the die stays within its
-outline goal, and the floorplan at dd10b8e gives it 695.5 um.
+outline goal, and the floorplan gives it 688.0 um.
 
 ================================  ======================  =====================================
 Size                              Plan                    Layout
@@ -493,9 +492,9 @@ Size                              Plan                    Layout
 partition cells at synthesis      16,000                  30,816
 partition core                    1450 x 790 um           1470.24 x 956.34 um
 partition outline                                         1486.56 x 979.02 um, 1,455,372 um2
-top's own cells at synthesis      16,000                  47,904
-band between the partition rows   320 um                  695.5 um
-die                               3620 x 2580 um          3758.0 x 3424.0 um, 12,867,392 um2
+top's own cells at synthesis      16,000                  47,773
+band between the partition rows   320 um                  688.0 um
+die                               3620 x 2580 um          3758.0 x 3416.0 um, 12,837,328 um2
 ================================  ======================  =====================================
 
 The specification's limits set outline goals of 1,470,000 um2 for the

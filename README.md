@@ -20,48 +20,45 @@ clocking) and `doc/interface.rst` (ports, registers and behaviour), and
 *The chip after routing: the four partitions in R0, MY, MX and R180 around
 the top's band, the record banks at the band's east end, and the pad ring
 (`make roubaix_tia-picture`, from `build/roubaix_tia/final.def` of the
-run at c2ee56c).*
+run at e415cfe).*
 
 ## Status
 
-The design is **not signed off**. `make signoff SIGNOFF_RECORD=1`, run from
-an empty build in a fresh clone of c2ee56c at 8 threads, laid out both
-levels with the mends of the merge's order around starts and of the enable
-during a left-over marker's proposal (run record "The merge's order around
-starts, and an enable during a left-over marker's proposal"), and with the
-power grid's TopVia2 arrays on the 5 nm grid. The partition signed off
-again (SIGNOFF PASS, 28 checks, the same figures as at e9cc2dd). The top
-failed setup by 54 ps on three registers of group 1's start adder, in the
-sign-off and in flat timing (run record "make signoff at c2ee56c, and a
-second late clock for the start adders").
+Both levels give SIGNOFF PASS in `make signoff SIGNOFF_RECORD=1` at
+e415cfe, run at 8 threads, and all 17 steps of that run passed, the
+project's own checks and the stop and restart simulation on the final
+netlists among them (run record "make signoff at e415cfe, with the late
+clock's second pass"). The layout has every mend of the design so far and
+the power grid's TopVia2 arrays on the 5 nm grid.
 
-| Check of the top, make signoff at c2ee56c | Result |
-|---|---|
-| setup, slow, func | -0.054 ns, 3 of 17,715 endpoints, all behind group 1's start adder |
-| hold, fast | +0.058 ns (flat timing) |
-| LVS, antenna, IR drop, electrical, clocks, crossings, equivalence | pass |
-| bench, gate-level simulation, coverage, mutants | pass |
-| DRC | still running when this was written, so no verdict |
-| stop and restart simulation on the final netlists | pass: 200 stops, 0 lost, duplicated or misordered, worst restart 4 capture cycles, 47,842 core cycles |
-| clock tree, scan shift, four-state, TopMetal2 spacing, channels, floorplans | pass |
-| flat timing | fails on the same setup paths |
+That run started from a copy of the build folder of the run at c2ee56c,
+which had started from an empty build. The inputs of every stage up to the
+top's third ECO round have the same content at both commits, so make kept
+those stages and redid the top's `clock_skew` stage and all that follows
+it. No `make signoff` from an empty build has run to its end at e415cfe,
+and `signoff/pending` lists that.
 
-The `clock_skew` stage gave those registers a late clock of one buffer,
-about 0.15 ns at slow, which had been enough at e9cc2dd. The stage now
-runs a second pass for registers still within 30 ps of a miss. Run alone
-on the layout's database from the third ECO round, the stage gave 20
-buffers on 13 registers and +0.045 ns of setup, with hold at +0.070 ns at
-fast, extracted by the flow. No `make signoff` has run with the second
-pass.
+| Check, make signoff at e415cfe | Partition | Top |
+|---|---|---|
+| sign-off verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| setup, slow, func | +0.098 ns | +0.045 ns, on group 1's start adder |
+| hold, fast | +0.058 ns | +0.070 ns |
+| DRC, LVS, antenna | clean | clean |
+| bench, gate-level simulation, coverage, mutants | pass | pass |
+| stop and restart simulation on the final netlists | | pass: 200 stops, 0 lost, duplicated or misordered, worst restart 4 capture cycles, 47,842 core cycles |
+| flat timing, clock trees, scan shift, four-state, TopMetal2 spacing, channels, floorplans | | pass |
+| hand-off and its read-back | | pass |
 
-The bench now makes the top's surviving mutant in the merge's start bound
-(bit 15 of group 1's `cap_time` in the comparison with the watermark) show
-at the pins, and the top's draw at 477b90a catches it.
+The top's setup margin rests on the `clock_skew` stage, which gives the
+registers of a start adder that would miss a late clock of one or two
+buffers. In this layout 13 registers of group 1's sequencer got one and 7
+of them a second.
 
 ## Release
 
-Release 1.0 is not made. The release bars allow no open item, and no
-`make signoff` has yet given SIGNOFF PASS at both levels on one commit.
+Release 1.0 is not made. The release bars allow no open item, and
+`signoff/pending` still lists a run from an empty build at the signed-off
+commit and the surviving mutants.
 
 The hand-off that `make handoff` builds into `build/handoff/` from the
 final layouts:
@@ -78,61 +75,60 @@ final layouts:
 | `stop_restart.log` | the stop and restart simulation on the final netlists |
 | `manifest.txt` | every file with its checksum, the commit and the run |
 
-The table gives the figures of the `make signoff` run at e9cc2dd, whose RTL
-predates the two latest mends. The run at c2ee56c repeated the partition's
-figures, and its top's results are in the table under Status.
+The table gives the figures of the `make signoff` run at e415cfe.
 
-| Target | Specification | make signoff at e9cc2dd | Run |
+| Target | Specification | make signoff at e415cfe | Run |
 |---|---|---|---|
 | partition setup slack, slow, func | 0 or better | +0.098 ns | sign-off `slack` |
 | partition hold slack, fast | 0 or better | +0.058 ns | sign-off `slack` |
-| chip setup slack, slow, func | 0 or better | +0.013 ns (sign-off and flat), on group 0's start adder | sign-off `slack`, `make check-flat-timing` |
-| chip hold slack, both modes | 0 or better | +0.057 ns at fast (sign-off and flat) | sign-off `slack`, `make check-flat-timing` |
-| recovery and removal, every asynchronous reset, both modes | met | mode func: partition +0.802 ns recovery (slow) and +0.160 ns removal (fast), chip +1.458 and +0.372 ns; mode shift holds the resets off and has no such arc | sign-off `slack` |
+| chip setup slack, slow, func | 0 or better | +0.045 ns (sign-off and flat), on group 1's start adder | sign-off `slack`, `make check-flat-timing` |
+| chip hold slack, both modes | 0 or better | +0.070 ns at fast in the top's sign-off, +0.058 ns in flat timing, inside the partition | sign-off `slack`, `make check-flat-timing` |
+| recovery and removal, every asynchronous reset, both modes | met | mode func: partition +0.802 ns recovery (slow) and +0.160 ns removal (fast), chip +1.716 and +0.342 ns; mode shift holds the resets off and has no such arc | sign-off `slack` |
 | 18 SRAMs placed | 8 FIFOs, 8 rings, 2 banks | 18, macro checks pass | sign-off `macros` |
-| core_clk pad to partition pin | 4.0 ns budget | 1.85 ns | `make check-clock-tree` |
+| core_clk pad to partition pin | 4.0 ns budget | 1.84 ns | `make check-clock-tree` |
 | core_clk inside the partition | 2.0 ns budget | 1.77 ns | `make check-clock-tree` |
-| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.32 to 3.61 ns rising, 3.92 to 4.33 ns falling, spread 0.30 and 0.41 ns | `make check-clock-tree` |
-| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.63 ns (group 0's clock the latest), spread at most 0.14 ns | `make check-clock-tree` |
+| core_clk insertion and skew, chip | 6.0 ns, 0.8 ns | 3.32 to 3.68 ns rising, 3.93 to 4.39 ns falling, spread 0.36 and 0.46 ns | `make check-clock-tree` |
+| cap_clk insertion and skew, chip | 6.0 ns, 0.5 ns | 1.17 to 3.80 ns (group 0's clock the latest), spread at most 0.14 ns | `make check-clock-tree` |
 | starting utilization of the partition | 54% | 54.0%, 56.0% after global placement | `make tia_group-utilization` |
 | partition outline (goal) | 1,470,000 um2 at most | 1,455,372 um2 | sign-off `goals` |
-| chip outline (goal) | 12,900,000 um2 at most | 12,878,666 um2 | floorplan |
+| chip outline (goal) | 12,900,000 um2 at most | 12,837,328 um2 | sign-off `goals` |
 | channel between partitions | 40 um at most | passes | `make roubaix_tia-channels` |
-| static IR drop, chip | 1.5% per level | 0.86% VDD, 0.73% VSS | sign-off `ir` |
-| static IR drop, partition | 1.5% per level | 0.10% VDD, 0.09% VSS | sign-off `ir` |
+| static IR drop, chip | 1.5% per level | 0.81% VDD, 0.74% VSS | sign-off `ir` |
+| static IR drop, partition | 1.5% per level | 0.10% VDD, 0.08% VSS | sign-off `ir` |
 | partition cells | about 16,000 | 30,816 at synthesis | sign-off `size` |
-| top's own logic cells | about 16,000 (48,000 at most) | 46,253 at synthesis | synthesis |
+| top's own logic cells | about 16,000 (48,000 at most) | 47,773 at synthesis | sign-off `size` |
 | edges released per 1000 core cycles, all groups backlogged | 1000 | 1000 | bench run `test=workload` |
 | group drift with a capture clock 0.5% off, trimmed | lag within 1 us | lag at most 257 ns | bench run `test=align` |
 | bench runs passing | every run | partition 16 of 16, top 19 of 19 | sign-off `bench` |
 | mutants caught | 85% at each level | partition 27 of 30 (control draw 20 of 20), top 29 of 30 (control draw 18 of 20); survivors in `signoff/pending` | sign-off `mutants` |
-| coverage | 90% of lines and branches | partition 98.4% and 97.4%, top passes | sign-off `coverage` |
+| coverage | 90% of lines and branches | partition 98.4% and 97.4%, top 98.9% and 97.9% | sign-off `coverage` |
 | stop and restart simulation | none lost, duplicated or misordered; restart within 4 capture cycles; under 50,000 core cycles | final netlists, restarts inside drains: 200 stops, 0 lost, 0 duplicated, 0 misordered, worst 4, 47,842 cycles, one restart unmeasured | `make check-restart` |
 | four-state reset simulation | no control output unknown after reset | 52 outputs over 400 cycles, none unknown | `make check-four-state` |
-| scan shift through every chain | every bit intact | five chains (2,942 x 4 and 8,395 flops) come out whole | `make check-scan-shift` |
-| flat timing across the hierarchy | 0 or better, both modes, slow and fast | all four pass, func slow at +0.013 ns | `make check-flat-timing` |
+| scan shift through every chain | every bit intact | five chains (2,942 x 4 and 8,579 flops) come out whole | `make check-scan-shift` |
+| flat timing across the hierarchy | 0 or better, both modes, slow and fast | all four pass, func slow at +0.045 ns | `make check-flat-timing` |
 | TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | `make check-tm2-spacing` |
 | crossings | every crossing synchronized or listed with its reason | both levels pass; entries listed with a reason are not verified by the sign-off | sign-off `crossings` |
-| DRC, LVS, antenna | clean | clean at the partition; at the top LVS and antenna clean, and DRC fails on 152 TopVia2 cut markers off the 5 nm grid, mended in the power grid script and not yet rerun | sign-off |
+| DRC, LVS, antenna | clean | clean at both levels | sign-off |
 
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
-- The top misses setup by 54 ps in the layout of c2ee56c, on three
-  registers behind group 1's start adder, whose launch and capture clocks
-  differ by 0.40 ns. The `clock_skew` stage's second pass, which a trial
-  on that layout gave +0.045 ns, has not been through `make signoff`.
-  Setup at the top rests on that stage in every layout so far.
-- The top's DRC with the TopVia2 arrays on the 5 nm grid has no verdict
-  yet, since the sign-off run was still in it.
+- No `make signoff` from an empty build has run to its end at e415cfe.
+  The signed-off run kept the stages up to the top's third ECO round from
+  the run at c2ee56c, whose inputs they match by content.
+- The top's setup margin of 45 ps rests on the `clock_skew` stage, which
+  gives the registers behind the start adders a late clock, as in every
+  layout so far. The adders' launch and capture clocks differ by about
+  0.4 ns, and any change ahead of that stage moves the margin.
 - Two crossings are listed with a reason and not verified by the sign-off:
   the chip reset straight into the partition's activity toggle, and the
   reset pin straight into the SPI slave's frame flag.
-- The disable race of the capture side (fault 3 of that run record) cannot
+- The disable race of the capture side (fault 3 of the run record "Faults
+  at the pins: capture markers, start timing, merge pause and SPI") cannot
   show in zero-delay simulation. The unit bench of `ddr_event_rx` emulates
   it by forcing the request's register to see the fall one edge late, at 40
   phases of the capture clock, and no chip-level test covers it.
-- The chip's outline keeps only 0.49% in hand in the layout of c2ee56c
+- The chip's outline keeps only 0.49% in hand in the layout of e415cfe
   (3758.0 x 3416.0 um, 12,837,328 um2 against 12,900,000), with the band
   sized for 52% utilization.
 - Mutants that survive the bench: two need 2^21 to 2^36 capture cycles of
@@ -156,7 +152,7 @@ in `doc/design_review.rst` give each case's status. The main ones:
   looser than the requirements' estimate of 16,000 for the top's own
   logic. The top is at 47,773 cells at synthesis, about 3.0 times the
   estimate and 227 cells under the bar.
-- Group 0's capture setup margin is 0.70 ns at the slow corner, against
+- Group 0's capture setup margin is 0.63 ns at the slow corner, against
   about 2.8 ns on the other groups and about 5 ns in the plan. Its clock
   mux stands in the band under the partition, on a tie in the floorplan's
   row search, and the fix is not made (run record "Group 0's capture clock
