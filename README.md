@@ -29,7 +29,8 @@ e415cfe, run at 8 threads, and all 17 steps of that run passed, the
 project's own checks and the stop and restart simulation on the final
 netlists among them (run record "make signoff at e415cfe, with the late
 clock's second pass"). The layout has every mend of the design so far and
-the power grid's TopVia2 arrays on the 5 nm grid.
+the power grid's TopVia2 arrays on the 5 nm grid. The commits after
+e415cfe change only documents and recorded figures.
 
 That run started from a copy of the build folder of the run at c2ee56c,
 which had started from an empty build. The inputs of every stage up to the
