@@ -76,8 +76,16 @@ hand-off was built from this layout and read back.
 Not run
 -------
 
-No ``make signoff`` from an empty build has run at e415cfe. The stages up
-to the top's third ECO round come from the run at c2ee56c, which did start
-from an empty build. The top's setup margin of 45 ps rests on the
+No ``make signoff`` from an empty build has run to its end at e415cfe.
+The stages up to the top's third ECO round come from the run at c2ee56c,
+which did start from an empty build. We then started ``make signoff`` from
+an empty build at e415cfe, at 8 threads, and stopped it in the top's second
+ECO round, so that the session could end between runs. The partition's
+final netlist, DEF and database were identical, byte for byte, to the kept
+ones, and its sign-off gave SIGNOFF PASS (29 checks, the recorded figures
+matching). Each top stage that ended, from synthesis to the first ECO
+round, wrote a database identical to the kept one. The top's second and
+third ECO rounds, ``clock_skew`` and the top's sign-off were not reached in
+that run. The top's setup margin of 45 ps rests on the
 ``clock_skew`` stage, as in every layout so far, and will change with any
 change ahead of it.

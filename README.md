@@ -37,7 +37,9 @@ which had started from an empty build. The inputs of every stage up to the
 top's third ECO round have the same content at both commits, so make kept
 those stages and redid the top's `clock_skew` stage and all that follows
 it. No `make signoff` from an empty build has run to its end at e415cfe,
-and `signoff/pending` lists that.
+and `signoff/pending` lists that. One that was stopped in the top's second
+ECO round had signed off the partition, and every stage that it ended, at
+both levels, wrote a file identical to the kept one.
 
 | Check, make signoff at e415cfe | Partition | Top |
 |---|---|---|
@@ -116,7 +118,9 @@ in `doc/design_review.rst` give each case's status. The main ones:
 
 - No `make signoff` from an empty build has run to its end at e415cfe.
   The signed-off run kept the stages up to the top's third ECO round from
-  the run at c2ee56c, whose inputs they match by content.
+  the run at c2ee56c, whose inputs they match by content. A run from an
+  empty build at e415cfe reproduced them up to the top's first ECO round
+  and was stopped there.
 - The top's setup margin of 45 ps rests on the `clock_skew` stage, which
   gives the registers behind the start adders a late clock, as in every
   layout so far. The adders' launch and capture clocks differ by about
