@@ -38,8 +38,9 @@ top's third ECO round have the same content at both commits, so make kept
 those stages and redid the top's `clock_skew` stage and all that follows
 it. No `make signoff` from an empty build has run to its end at e415cfe,
 and `signoff/pending` lists that. One that was stopped in the top's second
-ECO round had signed off the partition, and every stage that it ended, at
-both levels, wrote a file identical to the kept one.
+ECO round had signed off the partition, whose final files were identical
+to the kept ones, and every top stage that it ended wrote a database
+identical to the kept one.
 
 | Check, make signoff at e415cfe | Partition | Top |
 |---|---|---|
