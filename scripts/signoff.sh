@@ -39,8 +39,12 @@ step unit_bad make -j2 --output-sync=target unit-bad &
 # partition
 step tia_group_layout make THREADS="$threads" tia_group-gds tia_group-views
 
-# The partition's sign-off runs beside the top's layout, which reads only the partition's views.
-step tia_group_signoff signoff run signoff/tia_group.toml "${record[@]}" -j 4 --out build/tia_group/signoff &
+# The partition's sign-off and its antenna check on the GDS run beside the top's layout, which
+# reads only the partition's views.
+{
+  step tia_group_signoff signoff run signoff/tia_group.toml "${record[@]}" -j 4 --out build/tia_group/signoff
+  step tia_group_antenna_gds make check-antenna-gds-partition
+} &
 step roubaix_tia_layout make THREADS="$threads" roubaix_tia-gds roubaix_tia-views
 wait
 
@@ -57,6 +61,7 @@ step tm2_spacing make check-tm2-spacing
 step scan_shift make check-scan-shift
 step four_state make check-four-state
 step stop_restart make check-restart
+step roubaix_tia_antenna_gds make check-antenna-gds
 wait
 
 # hand-off views of the signed-off layout, and their read-back as integration would
@@ -64,7 +69,7 @@ step handoff make THREADS="$threads" handoff
 step handoff_check make THREADS="$threads" handoff-check
 
 # verdicts
-expected=17
+expected=19
 passed=0
 failures=""
 for name in $(cat "$out/steps"); do

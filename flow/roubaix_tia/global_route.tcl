@@ -3,6 +3,7 @@ source flow/roubaix_tia/layout.tcl
 source flow/common/openroad.tcl
 source flow/roubaix_tia/views.tcl
 source flow/roubaix_tia/reports.tcl
+source flow/common/sram_diodes.tcl
 
 read_checkpoint cts
 read_top_libraries $layout_corners
@@ -51,6 +52,7 @@ foreach group [$block getInsts] {
     }
 }
 puts "partition diodes: $diodes"
+add_sram_diodes $macros
 detailed_placement
 check_placement
 global_connect

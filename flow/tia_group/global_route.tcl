@@ -1,6 +1,7 @@
 source flow/tia_group/settings.tcl
 source flow/common/openroad.tcl
 source flow/common/buffer_chains.tcl
+source flow/common/sram_diodes.tcl
 
 read_checkpoint cts
 read_libraries $layout_corners $macros
@@ -23,7 +24,9 @@ foreach bterm [$block getBTerms] {
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
 }
+add_sram_diodes $macros
 detailed_placement
+check_placement
 global_connect
 
 # global route

@@ -28,7 +28,7 @@ tia_group_reset_tree = ($(OPENROAD) flow/tia_group/reset_tree.tcl && \
 $(eval $(call stage,tia_group,reset_tree,build/tia_group/reset_tree.odb,build/tia_group/place.odb flow/tia_group/reset_tree.tcl flow/common/reset_tree.tcl $(tia_group_flow) $(tia_group_sdc),$(tia_group_reset_tree)))
 
 $(eval $(call stage,tia_group,cts,build/tia_group/cts.odb,build/tia_group/reset_tree.odb flow/tia_group/cts.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/cts.tcl))
-$(eval $(call stage,tia_group,global_route,build/tia_group/global_route.odb,build/tia_group/cts.odb flow/tia_group/global_route.tcl flow/common/buffer_chains.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/global_route.tcl))
+$(eval $(call stage,tia_group,global_route,build/tia_group/global_route.odb,build/tia_group/cts.odb flow/tia_group/global_route.tcl flow/common/buffer_chains.tcl flow/common/sram_diodes.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/global_route.tcl))
 $(eval $(call stage,tia_group,route,build/tia_group/route.odb,build/tia_group/global_route.odb flow/tia_group/route.tcl $(tia_group_flow) $(tia_group_sdc),$(OPENROAD) flow/tia_group/route.tcl))
 tia_group_final := build/tia_group/final.odb build/tia_group/final.def build/tia_group/final.v build/tia_group/final.spef \
     $(foreach corner,$(tia_group_corners),build/tia_group/final_$(corner).spef)
