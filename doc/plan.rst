@@ -759,6 +759,26 @@ from its TopMetal1 pins, and the top's drop from the pads to those pins, so
 the two drops add at a partition's farthest cell. Each level gets 1.5%,
 about 18 mV of the 1.2 V supply.
 
+Antenna protection
+------------------
+
+The router and its antenna repair know of an SRAM or a partition only what
+its LEF states, which leaves out the metal and gates inside it. So before
+global routing we place a diode (``sg13g2_antennanp``) on every net that
+crosses a macro's edge. In the partition each SRAM input gets one beside
+its pin, each gate that an SRAM output drives gets one beside it, and each
+partition input gets one beside its load. In the top each record bank
+input and each wire that ends on a partition input gets one beside the
+pin, and each gate that a partition or bank output drives gets one beside
+it. An SRAM input held by a tie cell gets none, since the tie cell is
+placed beside the pin and its own diffusion joins the net on Metal1.
+Routing then repairs whatever ``check_antennas`` still finds.
+
+We check the final GDS of each level with a strict copy of the kit's
+antenna deck, which counts the metal inside the macros and lets a diode or
+driver protect a layer only once that layer or a lower one joins it to the
+gate.
+
 Verification
 ------------
 

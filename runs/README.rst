@@ -105,6 +105,7 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-29  roubaix_tia  routed, trial  +0.045    n/a       +0.070     0         n/a  clock_skew with a second pass, alone on the third round's database, 3 threads
 2026-12-30  tia_group    routed, ECO    +0.098    0.000     +0.058     0         0    486,147 (35,738 cells), make signoff at e415cfe, stages kept from c2ee56c, SIGNOFF PASS
 2026-12-30  roubaix_tia  routed, GDS    +0.045    0.000     +0.070     0         0    3,745,256 um2 with pads (64,663 cells), clock_skew with a second pass, make signoff at e415cfe, SIGNOFF PASS
+2026-12-30  tia_group    routed, ECO    +0.230    0.000     +0.052     0         0    487,985 (36,105 cells), 378 SRAM diodes, make signoff at 409f2b6 from an empty build, SIGNOFF PASS, antenna check on the GDS passes
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -211,3 +212,6 @@ Records:
 * ``2026-12-30-make-signoff-e415cfe.rst``: make signoff at e415cfe on the
   stages of the run at c2ee56c, with the late clock's second pass, which
   signed off both levels.
+* ``2026-12-30-antenna-inside-macros.rst``: a net into an SRAM over the
+  antenna limit in the partition's GDS, which sign-off does not see, the
+  diodes at the SRAM pins and the antenna check on the GDS.

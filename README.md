@@ -24,34 +24,33 @@ run at e415cfe).*
 
 ## Status
 
-Both levels give SIGNOFF PASS in `make signoff SIGNOFF_RECORD=1` at
-e415cfe, run at 8 threads, and all 17 steps of that run passed, the
-project's own checks and the stop and restart simulation on the final
-netlists among them (run record "make signoff at e415cfe, with the late
-clock's second pass"). The layout has every mend of the design so far and
-the power grid's TopVia2 arrays on the 5 nm grid. The commits after
-e415cfe change only documents and recorded figures.
+The chip is not signed off at this commit. The partition now has a diode
+beside every SRAM input and every gate that an SRAM output drives. In
+`make signoff SIGNOFF_RECORD=1` at 409f2b6, from an empty build at 8
+threads, it gave SIGNOFF PASS with 29 checks, and its GDS passed the
+project's antenna check, which counts the metal and gates inside the SRAMs
+(run record "Antennas inside the SRAMs"). The top has not yet been laid out
+to its end with that partition, so neither its sign-off nor its antenna
+check on the GDS has run on it.
 
-That run started from a copy of the build folder of the run at c2ee56c,
-which had started from an empty build. The inputs of every stage up to the
-top's third ECO round have the same content at both commits, so make kept
-those stages and redid the top's `clock_skew` stage and all that follows
-it. No `make signoff` from an empty build has run to its end at e415cfe,
-and `signoff/pending` lists that. One that was stopped in the top's second
-ECO round had signed off the partition, whose final files were identical
-to the kept ones, and every top stage that it ended wrote a database
-identical to the kept one.
+The last layout that signed off at both levels is that of `make signoff` at
+e415cfe (run record "make signoff at e415cfe, with the late clock's second
+pass"), and the figures below come from it unless a column names 409f2b6.
+Its partition has no diodes at the SRAM pins, and in its GDS a net into a
+history SRAM's address pin stands at 260 on Metal4 against the limit of 200.
+Sign-off's antenna check reads of an SRAM only its LEF and does not see it.
 
-| Check, make signoff at e415cfe | Partition | Top |
-|---|---|---|
-| sign-off verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| setup, slow, func | +0.098 ns | +0.045 ns, on group 1's start adder |
-| hold, fast | +0.058 ns | +0.070 ns |
-| DRC, LVS, antenna | clean | clean |
-| bench, gate-level simulation, coverage, mutants | pass | pass |
-| stop and restart simulation on the final netlists | | pass: 200 stops, 0 lost, duplicated or misordered, worst restart 4 capture cycles, 47,842 core cycles |
-| flat timing, clock trees, scan shift, four-state, TopMetal2 spacing, channels, floorplans | | pass |
-| hand-off and its read-back | | pass |
+| Check | Partition, 409f2b6 | Partition, e415cfe | Top, e415cfe |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| setup, slow, func | +0.230 ns | +0.098 ns | +0.045 ns, on group 1's start adder |
+| hold, fast | +0.052 ns | +0.058 ns | +0.070 ns |
+| DRC, LVS, sign-off's antenna check | clean | clean | clean |
+| antenna ratios in the GDS, SRAM metal counted | 0 nets over 200 | 1 net at 260 on Metal4 | not run |
+| bench, gate-level simulation, coverage, mutants | pass | pass | pass |
+| stop and restart simulation on the final netlists | | | pass: 200 stops, 0 lost, duplicated or misordered, worst restart 4 capture cycles, 47,842 core cycles |
+| flat timing, clock trees, scan shift, four-state, TopMetal2 spacing, channels, floorplans | | | pass |
+| hand-off and its read-back | | | pass |
 
 The top's setup margin rests on the `clock_skew` stage, which gives the
 registers of a start adder that would miss a late clock of one or two
@@ -61,8 +60,9 @@ of them a second.
 ## Release
 
 Release 1.0 is not made. The release bars allow no open item, and
-`signoff/pending` still lists a run from an empty build at the signed-off
-commit and the surviving mutants.
+`signoff/pending` still lists the top's layout with the new partition, the
+antenna check that stands in for sign-off's inside the macros, and the
+surviving mutants.
 
 The hand-off that `make handoff` builds into `build/handoff/` from the
 final layouts:
@@ -83,8 +83,8 @@ The table gives the figures of the `make signoff` run at e415cfe.
 
 | Target | Specification | make signoff at e415cfe | Run |
 |---|---|---|---|
-| partition setup slack, slow, func | 0 or better | +0.098 ns | sign-off `slack` |
-| partition hold slack, fast | 0 or better | +0.058 ns | sign-off `slack` |
+| partition setup slack, slow, func | 0 or better | +0.098 ns (+0.230 ns at 409f2b6) | sign-off `slack` |
+| partition hold slack, fast | 0 or better | +0.058 ns (+0.052 ns at 409f2b6) | sign-off `slack` |
 | chip setup slack, slow, func | 0 or better | +0.045 ns (sign-off and flat), on group 1's start adder | sign-off `slack`, `make check-flat-timing` |
 | chip hold slack, both modes | 0 or better | +0.070 ns at fast in the top's sign-off, +0.058 ns in flat timing, inside the partition | sign-off `slack`, `make check-flat-timing` |
 | recovery and removal, every asynchronous reset, both modes | met | mode func: partition +0.802 ns recovery (slow) and +0.160 ns removal (fast), chip +1.716 and +0.342 ns; mode shift holds the resets off and has no such arc | sign-off `slack` |
@@ -113,15 +113,21 @@ The table gives the figures of the `make signoff` run at e415cfe.
 | TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | `make check-tm2-spacing` |
 | crossings | every crossing synchronized or listed with its reason | both levels pass; entries listed with a reason are not verified by the sign-off | sign-off `crossings` |
 | DRC, LVS, antenna | clean | clean at both levels | sign-off |
+| antenna ratio in the GDS, metal inside SRAMs and partitions counted | 200 at most (technology LEF) | partition at e415cfe: 1 net at 260 on Metal4; partition at 409f2b6: 0 nets over 200; top not run | `make check-antenna-gds-partition`, `make check-antenna-gds` |
 
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
-- No `make signoff` from an empty build has run to its end at e415cfe.
-  The signed-off run kept the stages up to the top's third ECO round from
-  the run at c2ee56c, whose inputs they match by content. A run from an
-  empty build at e415cfe reproduced them up to the top's first ECO round
-  and was stopped there.
+- The top has not been laid out to its end with the partition that has
+  the SRAM diodes, nor with its own record banks' diodes. `make signoff` at
+  409f2b6 from an empty build signed off the partition and was stopped in
+  the top's layout. Until a run ends, the chip is not signed off at this
+  commit, and the top's antenna check on the GDS has not run on any layout.
+- Sign-off's antenna check reads of an SRAM or a partition only its LEF.
+  The project's check on the final GDS of each level stands in for the
+  metal and gates inside them (`checks/antenna_gds`, a strict copy of the
+  kit's antenna deck made at run time), and `signoff/pending` lists it as
+  a tool item.
 - The top's setup margin of 45 ps rests on the `clock_skew` stage, which
   gives the registers behind the start adders a late clock, as in every
   layout so far. The adders' launch and capture clocks differ by about
@@ -169,7 +175,9 @@ in `doc/design_review.rst` give each case's status. The main ones:
 The project needs the installed sign-off command `signoff` (version 1.6d),
 which judges every level, together with Yosys (with `read_slang`),
 OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout, and the IHP
-SG13G2 kit in `$PDK_ROOT`. `make model` needs `rumur` (Debian package) and is
+SG13G2 kit in `$PDK_ROOT`. Sign-off's antenna check does not count the
+metal inside macros and partitions, and the project's own check on the GDS
+stands in for that part (`signoff/pending`, row `antenna_in_gds`). `make model` needs `rumur` (Debian package) and is
 not part of CI.
 
 ## Use
@@ -183,6 +191,7 @@ not part of CI.
 | `make unit` | unit benches for states that the top-level bench cannot reach |
 | `make proofs` | module proofs of the mutants that the bench leaves, with `make proofs-bad` for their bad inputs |
 | `make check-restart` | the stop and restart simulation on the final netlists |
+| `make check-antenna-gds-partition`, `make check-antenna-gds` | antenna ratios in the final GDS of each level, with the metal inside macros and partitions; `make check-antenna-gds-bad` for its bad inputs |
 | `make model` | the Murphi models of the edge ordering protocol |
 | `make handoff` | the hand-off folder: GDS, netlists, SPEF, LEF, Liberty, stand-alone SDCs, pin list and stop and restart record, with a manifest; `make handoff-check` reads it back |
 | `make check-four-state-start` | the chip reset from a synchronizer that starts low, on the RTL |
