@@ -3,9 +3,25 @@ Antennas inside the SRAMs
 
 A check of the partition's GDS from the run at e415cfe, with a strict copy
 of the kit's antenna deck, found a net into a history SRAM's address pin
-over the technology LEF's limit, while sign-off's antenna check passed::
+over the technology LEF's limit, ``g_pin[1].u_history.u_memory.u_macro/A_ADDR[5]``
+(net10132) at about 260 on Metal4 against 200, while sign-off's antenna
+check passed.
 
-    g_pin[1].u_history.u_memory.u_macro/A_ADDR[5] (net net10132): 260 on Metal4, against 200
+We reproduced it with the project's check (``checks/antenna_gds``, below).
+The partition's stages are unchanged from e415cfe to 8bbe561, so we rebuilt
+8bbe561's flow at 8 threads from the clock tree stage of the run at
+409f2b6, which has the same inputs, and checked its GDS::
+
+    Ant.b_Metal4: 2
+      gate at (928.235, 86.010) to (928.365, 86.995), ratio 259.0
+      gate at (928.235, 84.410) to (928.365, 84.970), ratio 259.0
+    8 violations in 31 antenna rules
+    ANTENNA GDS FAIL
+
+Both gates lie inside the SRAM of ``g_pin[1].u_history``, between its
+``A_ADDR[5]`` pin (net10132) and its tied ``A_BIST_ADDR[5]`` pin, and the
+same two gates are counted again at Metal5, TopMetal1 and TopMetal2, since
+the rules are cumulative.
 
 Cause
 -----
@@ -53,7 +69,8 @@ Results
 -------
 
 ``make signoff SIGNOFF_RECORD=1`` at 409f2b6 from an empty build, at 8
-threads, built the partition with the diodes and signed it off::
+threads, built the partition with the diodes and signed it off. Its
+antenna check on the GDS took 629 s at 4 threads::
 
     SRAM diodes: 378
     [INFO ANT-0002] Found 0 net violations.
@@ -62,17 +79,15 @@ threads, built the partition with the diodes and signed it off::
     ANTENNA GDS PASS
 
 ==========================================  ===================  ===================
-Partition                                   e415cfe              409f2b6
+Partition                                   8bbe561 (e415cfe)    409f2b6
 ==========================================  ===================  ===================
 SRAM diodes                                 0                    378
-nets over 200 in the strict deck            1 (260 on Metal4)    0
+nets over 200 in the strict deck            1 (259.0, Metal4)    0
 check_antennas after routing                0                    0
 setup, slow, func                           +0.098 ns            +0.230 ns
 hold, fast                                  +0.058 ns            +0.052 ns
 cell area                                   486,147 um2          487,985 um2
 ==========================================  ===================  ===================
-
-The strict deck took 12 minutes on the partition at 3 threads.
 
 Not checked
 -----------

@@ -37,7 +37,7 @@ The last layout that signed off at both levels is that of `make signoff` at
 e415cfe (run record "make signoff at e415cfe, with the late clock's second
 pass"), and the figures below come from it unless a column names 409f2b6.
 Its partition has no diodes at the SRAM pins, and in its GDS a net into a
-history SRAM's address pin stands at 260 on Metal4 against the limit of 200.
+history SRAM's address pin stands at 259 on Metal4 against the limit of 200.
 Sign-off's antenna check reads of an SRAM only its LEF and does not see it.
 
 | Check | Partition, 409f2b6 | Partition, e415cfe | Top, e415cfe |
@@ -46,7 +46,7 @@ Sign-off's antenna check reads of an SRAM only its LEF and does not see it.
 | setup, slow, func | +0.230 ns | +0.098 ns | +0.045 ns, on group 1's start adder |
 | hold, fast | +0.052 ns | +0.058 ns | +0.070 ns |
 | DRC, LVS, sign-off's antenna check | clean | clean | clean |
-| antenna ratios in the GDS, SRAM metal counted | 0 nets over 200 | 1 net at 260 on Metal4 | not run |
+| antenna ratios in the GDS, SRAM metal counted | 0 nets over 200 | 1 net at 259 on Metal4 | not run |
 | bench, gate-level simulation, coverage, mutants | pass | pass | pass |
 | stop and restart simulation on the final netlists | | | pass: 200 stops, 0 lost, duplicated or misordered, worst restart 4 capture cycles, 47,842 core cycles |
 | flat timing, clock trees, scan shift, four-state, TopMetal2 spacing, channels, floorplans | | | pass |
@@ -113,7 +113,7 @@ The table gives the figures of the `make signoff` run at e415cfe.
 | TopMetal2 spacing beside wide lines | 5 um over 50 um | 0 violations | `make check-tm2-spacing` |
 | crossings | every crossing synchronized or listed with its reason | both levels pass; entries listed with a reason are not verified by the sign-off | sign-off `crossings` |
 | DRC, LVS, antenna | clean | clean at both levels | sign-off |
-| antenna ratio in the GDS, metal inside SRAMs and partitions counted | 200 at most (technology LEF) | partition at e415cfe: 1 net at 260 on Metal4; partition at 409f2b6: 0 nets over 200; top not run | `make check-antenna-gds-partition`, `make check-antenna-gds` |
+| antenna ratio in the GDS, metal inside SRAMs and partitions counted | 200 at most (technology LEF) | partition at e415cfe: 1 net at 259 on Metal4 (rebuilt from its flow at 8 threads); partition at 409f2b6: 0 nets over 200; top not run | `make check-antenna-gds-partition`, `make check-antenna-gds` |
 
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
