@@ -92,7 +92,16 @@ cell area                                   486,147 um2          487,985 um2
 Not checked
 -----------
 
-The top has not been laid out again with the new partition and its own
-SRAM diodes in this run, so its strict check has not run on any layout.
+The top's layout in this run, with the new partition and 254 diodes at its
+record banks, got through global routing, detailed routing and the first
+ECO round before the run was stopped. After that round it read -0.236 ns
+of setup at slow and +0.043 ns of hold at fast on extracted wires, against
+-0.140 ns after the first round at c2ee56c, so its closure is open. Its
+sign-off and its strict check have not run on any layout::
+
+    partition diodes: 1822
+    SRAM diodes: 254
+    extracted, after the round, slow: setup -0.2363371787389176 ns, hold 0.13204415712365186 ns
+    extracted, after the round, fast: setup 2.0976156960671126 ns, hold 0.04300926403424638 ns
 The layout at e415cfe, the last one that signed off at both levels, holds
 the partition without the SRAM diodes.

@@ -106,6 +106,7 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-30  tia_group    routed, ECO    +0.098    0.000     +0.058     0         0    486,147 (35,738 cells), make signoff at e415cfe, stages kept from c2ee56c, SIGNOFF PASS
 2026-12-30  roubaix_tia  routed, GDS    +0.045    0.000     +0.070     0         0    3,745,256 um2 with pads (64,663 cells), clock_skew with a second pass, make signoff at e415cfe, SIGNOFF PASS
 2026-12-30  tia_group    routed, ECO    +0.230    0.000     +0.052     0         0    487,985 (36,105 cells), 378 SRAM diodes, make signoff at 409f2b6 from an empty build, SIGNOFF PASS, antenna check on the GDS passes
+2026-12-30  roubaix_tia  ECO, extracted -0.236    n/a       +0.043     0         n/a  first round, make signoff at 409f2b6 with 254 bank diodes, stopped in the second round
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
