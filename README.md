@@ -31,7 +31,9 @@ threads, it gave SIGNOFF PASS with 29 checks, and its GDS passed the
 project's antenna check, which counts the metal and gates inside the SRAMs
 (run record "Antennas inside the SRAMs"). The top has not yet been laid out
 to its end with that partition, so neither its sign-off nor its antenna
-check on the GDS has run on it.
+check on the GDS has run on it. In that run the top's layout was stopped in
+its second ECO round, and after the first it read -0.236 ns of setup at the
+slow corner, so its closure with the new diodes is open.
 
 The last layout that signed off at both levels is that of `make signoff` at
 e415cfe (run record "make signoff at e415cfe, with the late clock's second
