@@ -24,10 +24,10 @@ report_corner_slack "before the skew"
 
 # late clock at failing registers
 # The ECO rounds leave a few core_clk paths through a sequencer's 40-bit start adder short by
-# up to 0.2 ns, and no sizing there gains (the adder's gates are unit size on loads of 10 fF, and
+# up to 0.25 ns, and no sizing there gains (the adder's gates are unit size on loads of 10 fF, and
 # the next size up is slower). A register whose D misses setup at the slow corner, while its Q
 # and every other input pin keep ample margin, gets a buf_2 between its leaf and its clock pin,
-# which takes its capture edge about 0.15 ns later at the slow corner and 0.06 ns at the fast.
+# which takes its capture edge about 0.09 ns later at the slow corner and 0.04 ns at the fast.
 # The hold margins cover that delay with 50 ps to spare. scan_en is left free for the hold
 # check, so that the scan input's hold in shift mode counts too, and so does removal at the
 # reset pin.
@@ -37,10 +37,10 @@ set skew_hold_margin {slow 0.2 fast 0.11}
 # Routing the new buffers takes up to about 20 ps from the estimate, so registers within 30 ps of
 # a miss are taken too.
 set skew_setup_margin 0.03
-# A register that still misses after one buffer gets a second one in a later pass, behind the
-# first, if its Q and hold margins, taken again with the first buffer in place, allow it.
+# A register that still misses after a buffer gets another behind it in the next pass, up to
+# four in all, if its Q and hold margins, taken again with the earlier buffers in place, allow it.
 set index 0
-foreach pass {1 2} {
+foreach pass {1 2 3 4} {
     # The endpoints are listed first, since a change of case analysis frees the paths found.
     set failing {}
     foreach path [find_timing_paths -path_group core_clk -path_delay max -corner slow -slack_max $skew_setup_margin -group_path_count 100] {
