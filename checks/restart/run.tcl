@@ -100,9 +100,6 @@ if {$level eq "rtl"} {
     }
 } else {
     set top build/roubaix_tia/final.v
-    if {![file isfile $top]} {
-        set top build/roubaix_tia/synth.v
-    }
     set sources [list [need $top] [need build/tia_group/final.v]]
     puts "restart: netlists $sources"
 
