@@ -3,11 +3,11 @@
 
 antenna_gds_run := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3) checks/antenna_gds/antenna_gds.py --threads 4
 
-check-antenna-gds-partition: build/tia_group/final.gds
+check-antenna-gds-partition:
 	$(antenna_gds_run) build/tia_group/final.gds --top tia_group --work build/checks/antenna_gds/tia_group \
 	    --report build/checks/antenna_gds/tia_group.txt
 
-check-antenna-gds: build/roubaix_tia/final.gds
+check-antenna-gds:
 	$(antenna_gds_run) build/roubaix_tia/final.gds --top roubaix_tia --work build/checks/antenna_gds/roubaix_tia \
 	    --report build/checks/antenna_gds/roubaix_tia.txt
 
