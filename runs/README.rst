@@ -107,6 +107,10 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-30  roubaix_tia  routed, GDS    +0.045    0.000     +0.070     0         0    3,745,256 um2 with pads (64,663 cells), clock_skew with a second pass, make signoff at e415cfe, SIGNOFF PASS
 2026-12-30  tia_group    routed, ECO    +0.230    0.000     +0.052     0         0    487,985 (36,105 cells), 378 SRAM diodes, make signoff at 409f2b6 from an empty build, SIGNOFF PASS, antenna check on the GDS passes
 2026-12-30  roubaix_tia  ECO, extracted -0.236    n/a       +0.043     0         n/a  first round, make signoff at 409f2b6 with 254 bank diodes, stopped in the second round
+2026-12-30  roubaix_tia  skew, trial    -0.062    n/a       +0.051     0         n/a  two late-clock passes on the first round's database, extracted
+2026-12-31  roubaix_tia  ECO, extracted -0.219    n/a       +0.059     0         n/a  second round, make signoff at 888c9c9 resumed on the build of 409f2b6
+2026-12-31  roubaix_tia  ECO, extracted -0.171    n/a       +0.061     0         n/a  third round, read at the start of the clock_skew stage
+2026-12-31  roubaix_tia  skew, routed   +0.016    n/a       +0.055     0         n/a  four late-clock passes; database deleted after a script error, stage run again
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -216,3 +220,7 @@ Records:
 * ``2026-12-30-antenna-inside-macros.rst``: a net into an SRAM over the
   antenna limit in the partition's GDS, which sign-off does not see, the
   diodes at the SRAM pins and the antenna check on the GDS.
+* ``2026-12-31-roubaix_tia-late-clock-passes.rst``: the top with the SRAM
+  diodes through its three ECO rounds, the ``clock_skew`` stage with four
+  passes at +0.016 ns, and two project checks that misbehaved after a
+  failed layout.

@@ -24,16 +24,22 @@ run at e415cfe).*
 
 ## Status
 
-The chip is not signed off at this commit. The partition now has a diode
+The chip is not signed off at this commit. The partition has a diode
 beside every SRAM input and every gate that an SRAM output drives. In
 `make signoff SIGNOFF_RECORD=1` at 409f2b6, from an empty build at 8
 threads, it gave SIGNOFF PASS with 29 checks, and its GDS passed the
 project's antenna check, which counts the metal and gates inside the SRAMs
-(run record "Antennas inside the SRAMs"). The top has not yet been laid out
-to its end with that partition, so neither its sign-off nor its antenna
-check on the GDS has run on it. In that run the top's layout was stopped in
-its second ECO round, and after the first it read -0.236 ns of setup at the
-slow corner, so its closure with the new diodes is open.
+(run record "Antennas inside the SRAMs"). The same layout signed off again
+in the run resumed at 888c9c9.
+
+The top with that partition has been laid out through its three ECO rounds
+and its `clock_skew` stage, which now gives a register up to four late-clock
+buffers and reached +0.016 ns of setup at slow and +0.055 ns of hold at fast
+on extracted wires (run record "The top with the SRAM diodes, and the late
+clock in four passes"). That stage's database was lost to a script error
+after its route, and the stage has to run again, so the top's GDS, its
+sign-off and its antenna check on the GDS have not run with the new
+partition.
 
 The last layout that signed off at both levels is that of `make signoff` at
 e415cfe (run record "make signoff at e415cfe, with the late clock's second
@@ -55,9 +61,9 @@ Sign-off's antenna check reads of an SRAM only its LEF and does not see it.
 | hand-off and its read-back | | | pass |
 
 The top's setup margin rests on the `clock_skew` stage, which gives the
-registers of a start adder that would miss a late clock of one or two
-buffers. In this layout 13 registers of group 1's sequencer got one and 7
-of them a second.
+registers of a start adder that would miss a late clock of up to four
+buffers. In the layout at e415cfe, built with two passes, 13 registers of
+group 1's sequencer got one and 7 of them a second.
 
 ## Release
 
@@ -121,19 +127,21 @@ Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
 - The top has not been laid out to its end with the partition that has
-  the SRAM diodes, nor with its own record banks' diodes. `make signoff` at
-  409f2b6 from an empty build signed off the partition and was stopped in
-  the top's layout. Until a run ends, the chip is not signed off at this
-  commit, and the top's antenna check on the GDS has not run on any layout.
+  the SRAM diodes, nor with its own record banks' diodes. Its layout reached
+  the `clock_skew` stage, at +0.016 ns of setup by the flow's own figures.
+  Until a run ends, the chip is not signed off at this commit, and the
+  top's antenna check on the GDS has not run on any layout.
 - Sign-off's antenna check reads of an SRAM or a partition only its LEF.
   The project's check on the final GDS of each level stands in for the
   metal and gates inside them (`checks/antenna_gds`, a strict copy of the
   kit's antenna deck made at run time), and `signoff/pending` lists it as
   a tool item.
-- The top's setup margin of 45 ps rests on the `clock_skew` stage, which
-  gives the registers behind the start adders a late clock, as in every
-  layout so far. The adders' launch and capture clocks differ by about
-  0.4 ns, and any change ahead of that stage moves the margin.
+- The top's setup margin rests on the `clock_skew` stage, which gives the
+  registers behind the start adders a late clock, as in every layout so
+  far. The adders' launch and capture clocks differ by about 0.4 ns, and
+  any change ahead of that stage moves the margin. It was 45 ps at
+  e415cfe and 16 ps with the new partition, and a register whose scan
+  input's hold margin is short gets no further buffer.
 - Two crossings are listed with a reason and not verified by the sign-off:
   the chip reset straight into the partition's activity toggle, and the
   reset pin straight into the SPI slave's frame flag.
