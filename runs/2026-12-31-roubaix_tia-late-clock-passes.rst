@@ -42,8 +42,17 @@ database. A later step of the same ``make signoff``, ``make
 check-antenna-gds``, named the top's GDS as a make prerequisite and started
 the top's layout again, which overwrote the stage's log, and we stopped the
 run. The per-pass lines of the run that reached +0.016 ns are therefore
-lost. The restarted stage's first pass, which we read before stopping it,
-gave 12 registers a buffer.
+lost. We then ran the stage again at 1b1031a on the same third-round
+database, and its passes read::
+
+    pass 1: registers given a late clock: 12
+    pass 2: registers given a late clock: 6
+    pass 3: registers given a late clock: 1
+    pass 4: registers given a late clock: 0
+    after the skew, new wires as pin loads, slow: setup 0.038236082049480646 ns, hold 0.18455903994127365 ns
+
+The 22 ps between that estimate and the first run's extracted figure lie
+within the 30 ps that the stage keeps for routing its buffers.
 
 Figures
 -------
@@ -65,8 +74,9 @@ after the skew, hold, fast                  +0.070 ns       +0.055 ns
 Not done
 --------
 
-The top's ``clock_skew`` stage is being run again at 1b1031a, and nothing
-after it has run with this partition: the top's GDS, its sign-off, its
+The top's ``clock_skew`` stage run again at 1b1031a had not finished its
+route when this record was written, and nothing after it has run with this
+partition: the top's GDS, its sign-off, its
 antenna check on the GDS, the flat timing, the stop and restart simulation
 and the hand-off. So the chip is not signed off at this commit.
 
