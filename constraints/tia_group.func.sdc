@@ -88,13 +88,19 @@ set_false_path -hold -from [get_clocks core_clk] -to $capture_synchronizers
 # resets into cap_clk
 # cfg_rst_n, and cap_rst_n with it, assert the capture side's reset synchronizers directly and
 # leave them through two stages, so only a bound on the wire to their reset pins applies. cap_rst_n
-# comes from a core_clk register in the top and reaches nothing else, so it has no input delay.
+# comes from a core_clk register in the top and is treated as asynchronous, so it has no input delay.
 # cfg_rst_n also clears the activity toggle and the capture reset's last register directly. A
 # release near a cap_clk edge only moves the toggle's first flip by one edge while the group is still
 # disabled after the chip reset, and the register samples a request that is still asserted then.
 set capture_reset_pins [get_pins {u_capture_chip_reset.*$*/RESET_B u_capture_reset.*$*/RESET_B u_receiver.cap_toggle$*/RESET_B u_receiver.capture_released$*/RESET_B}]
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {cfg_rst_n cap_rst_n}] -to $capture_reset_pins
 set_false_path -hold -from [get_ports {cfg_rst_n cap_rst_n}] -to $capture_reset_pins
+
+# capture reset request into core_clk
+# The core side counts how long the request has stood through a two-flop synchronizer of its own.
+set request_synchronizer [get_pins {u_capture_request.first_stage$*/D}]
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports cap_rst_n] -to $request_synchronizer
+set_false_path -hold -from [get_ports cap_rst_n] -to $request_synchronizer
 
 # activity toggle
 # cap_toggle leaves straight from its cap_clk register and is synchronized on core_clk in the top.

@@ -411,7 +411,9 @@ reset clears them, so ``PERIOD``, ``BIN`` and the width limits are best
 written before the group is enabled.
 
 Clearing the bit disables the group. Its capture reset is asserted, and the
-words already in its FIFOs drain with their times. Once the group has
+words already in its FIFOs drain with their times, together with those that
+the front end sends until the reset reaches the capture side (*Interface
+specification*, section "Start, stop and restart"). Once the group has
 drained, the top asserts its group reset and gates its core-side clock, which
 the top's ``STATUS`` shows as drained and gated. Only the chip reset clears the FIFO pointers and the coarse count, so
 a disable and enable leaves the FIFOs empty and replays nothing. The capture

@@ -160,6 +160,17 @@ For a start by ``CTRL.group_enable`` while the clock runs, the front end sends
 no edge from bit 55 of the ``CTRL`` write until 9 capture cycles after it.
 Words before the marker cycle are dropped without a count.
 
+A group can be disabled at any time, also while its capture clock runs and
+its pins send, and the front end keeps no quiet cycles before a disable. The
+capture reset then stops the capture side at a capture cycle that depends on
+the clock's phase. Every word of a capture cycle that begins up to 35 ns
+after the rising edge of ``spi_sclk`` that samples bit 55 of the ``CTRL``
+write is written, and no word of a cycle that begins more than 70 ns after
+it. In between, the words are written up to some cycle and none after it.
+The words written drain with their times like any others, while the edges
+of the other groups keep leaving. The group is then drained, gated and out
+of the merge, which ``STATUS`` shows.
+
 Each start's proposal waits in a queue of four entries per group in the top
 until its restart marker is decided, so a restart that comes while the group
 still drains never changes the anchor of an earlier run. The capture side

@@ -87,7 +87,9 @@ edge and leave at the core-side interface in its south-east corner.
      - Releases the earlier head of the two pins when it is no later than
        the other pin's head or, while that pin has nothing pending, than the
        published bound, (published count - 1) x period + anchor. A pin that
-       holds its restart marker with nothing queued holds nothing back. It
+       holds its restart marker with nothing queued holds nothing back, and
+       neither does a pin whose FIFO and normalizer are empty once the
+       capture reset has been requested for 24 core cycles. It
        drives ``wm_time``, the minimum of every pending edge time (FIFO,
        normalizer, merge and boundary registers) and the published bound,
        and sends edges to the top against credits.
@@ -297,6 +299,11 @@ is never more than one step behind.
      - ``core_clk`` to ``cap_clk``
      - Asserted asynchronously into two ``cap_clk`` stages, whose output one
        register samples as a synchronous clear.
+   * - ``cap_rst_n`` to the merge
+     - ``core_clk`` to ``core_clk``
+     - Two flops in the partition, although the request leaves a ``core_clk``
+       register, because every other path from the port is timed as
+       asynchronous. A cycle more or less only moves the count below.
    * - chip reset into the capture side
      - ``core_clk`` to ``cap_clk``
      - ``cfg_rst_n`` asserted asynchronously, released through two
@@ -321,6 +328,28 @@ fifth edge, cannot have. A start by the enable bit waits for its change.
 Assertions in the sequencer and in ``restart_anchor`` check in every bench
 run that each decision takes the head entry's number and that no take meets
 an empty queue.
+
+A group disabled while its capture clock runs stops counting one count
+above its last words, so a pin with nothing pending keeps a bound of that
+last cycle at fine code 0, below the other pin's words of the same cycle
+with a higher code. The merge therefore stops waiting for a pin whose FIFO
+and normalizer are empty once the partition has seen the request for 24 core
+cycles, since that pin's next word follows a restart marker. The 24 cycles
+cover the slowest path from the request to the last word's pointer:
+
+==========================================================  ===============
+Step                                                        Core cycles
+==========================================================  ===============
+request from the sequencer's register to the capture side   1 (7.0 ns bound)
+first ``cap_clk`` rising edge that samples it                up to 5
+next rising edge, which writes the last words               up to 5
+write pointer through its two flops and the binary register  4
+==========================================================  ===============
+
+That is 15 cycles even for a capture clock of 36 ns, the slowest that the
+sequencer still calls running (5 core cycles without a toggle), and 11 at
+the rated 20 ns. The count itself starts two cycles late behind its own
+synchronizer, so the margin is at least 11 cycles.
 
 Resets
 ------
@@ -364,7 +393,8 @@ both modes.
        samples them and gives the clear to every other register, so that a
        request asserted at any phase reaches all of them in one cycle
      - the capture pipeline and marker logic, and it holds the count while
-       asserted; not the pointers
+       asserted; not the pointers. A two-flop synchronizer on ``core_clk``
+       also tells the merge how long the request has stood
 
 In ``shift`` mode a test mux at each release point takes the reset straight
 from ``rst_n``. The ``res_clk`` divider takes its reset from the chip reset

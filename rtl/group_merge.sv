@@ -16,6 +16,7 @@ module group_merge
   input  logic [1:0][1:0]             push_width,
   input  logic [1:0][TIME_BITS-1:0]   pin_bound,
   input  logic [1:0]                  marker_waiting,
+  input  logic [1:0]                  run_closed,
   input  logic [1:0]                  history_ready,
   output logic [1:0]                  advance,
   output logic [1:0]                  send,
@@ -95,16 +96,19 @@ module group_merge
   logic                    credit_left;
   logic                    sent;
 
-  // A pin that holds its restart marker with nothing queued can only send
-  // edges from after the restart, which are later than every edge of the
-  // other pin from before it, so it holds nothing back.
-  logic [1:0]  held_at_marker;
+  // A pin that holds its restart marker, or whose run was closed by a capture
+  // reset, with nothing queued can only send edges from after its next
+  // restart, which are later than every edge of the other pin from before
+  // it, so it holds nothing back. A closed pin's bound stays one capture
+  // cycle short of the last words written, and waiting for it would stall
+  // the group for as long as it stays disabled.
+  logic [1:0]  waits_for_marker;
 
-  assign held_at_marker = marker_waiting & ~head_valid;
+  assign waits_for_marker = (marker_waiting | run_closed) & ~head_valid;
   assign pin0_first = time_not_after(lower[0], lower[1]);
   assign credit_left = credits != '0;
-  assign send[0] = head_valid[0] & (pin0_first | held_at_marker[1]) & credit_left & history_ready[0];
-  assign send[1] = head_valid[1] & (!pin0_first | held_at_marker[0]) & credit_left & history_ready[1];
+  assign send[0] = head_valid[0] & (pin0_first | waits_for_marker[1]) & credit_left & history_ready[0];
+  assign send[1] = head_valid[1] & (!pin0_first | waits_for_marker[0]) & credit_left & history_ready[1];
   assign sent = send[0] | send[1];
 
   // credits

@@ -323,6 +323,41 @@ module tia_group
     .anchor_taken(anchor_taken)
   );
 
+  // closed runs
+  // A disable holds the capture reset while the capture clock may run, and
+  // the count then stops one above the last words written, so a pin's bound
+  // never passes the other pin's words of that last cycle. Once the request
+  // has stood for CAPTURE_CLOSE_CYCLES, a pin with an idle FIFO and nothing
+  // in its normalizer writes again only after a restart marker. The request
+  // is taken through a synchronizer, since everywhere else it is treated as
+  // asynchronous, and a cycle more or less only moves the count.
+  logic                                       capture_requested_n;
+  logic [$clog2(CAPTURE_CLOSE_CYCLES+1)-1:0]  capture_request_age;
+  logic                                       capture_closed;
+  logic [1:0]                                 run_closed;
+
+  sync_bit #(
+    .RESET_VALUE(1'b1)
+  ) u_capture_request (
+    .clk(core_clk),
+    .rst_n(chip_rst_n),
+    .d(cap_rst_n),
+    .q(capture_requested_n)
+  );
+
+  always_ff @(posedge core_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      capture_request_age <= '0;
+    end else if (capture_requested_n) begin
+      capture_request_age <= '0;
+    end else if (!capture_closed) begin
+      capture_request_age <= capture_request_age + 1'b1;
+    end
+  end
+
+  assign capture_closed = capture_request_age == ($clog2(CAPTURE_CLOSE_CYCLES+1))'(CAPTURE_CLOSE_CYCLES);
+  assign run_closed = {2{capture_closed}} & fifo_idle & ~pipeline_busy;
+
   // merge
   group_merge u_merge (
     .clk(gated_clk),
@@ -334,6 +369,7 @@ module tia_group
     .push_width(push_width),
     .pin_bound(pin_bound),
     .marker_waiting(marker_waiting),
+    .run_closed(run_closed),
     .history_ready(history_ready),
     .advance(advance),
     .send(send),

@@ -40,6 +40,10 @@ package tia_pkg;
   // top sequencing
   localparam int STOP_CYCLES = 5;
   localparam int CAPTURE_RESET_CYCLES = 8;
+  // A capture reset held this long has stopped the capture side and every
+  // word written before it has reached the core side's FIFO pointer, even
+  // for the slowest capture clock that the top still calls running.
+  localparam int CAPTURE_CLOSE_CYCLES = 24;
   localparam int GROUP_RESET_CYCLES = 4;
   localparam int CONFIG_TIMEOUT_CYCLES = 64;
 

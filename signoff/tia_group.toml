@@ -83,6 +83,13 @@ modes = ["func"]
 reason = "chip reset straight into the free-running activity toggle, which the top reads only through its own two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["cap_rst_n"]
+to = ["u_capture_request.*"]
+modes = ["func"]
+reason = "capture reset request into the core clock, where a two-flop synchronizer feeds the count of how long it has stood"
+
+[[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n", "cap_rst_n"]
 modes = ["func"]
