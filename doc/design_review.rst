@@ -8,7 +8,7 @@ reports at the commit that last changed it, or says that the test is still
 planned. Rows R20 to R32 come from the same kind of review of the changes
 after RTL freeze (the anchor queue, the snapshot and the period trim, and the
 chip reset synchronizer), held on the specification with the changes
-proposed, before their RTL was written. Rows R33 to R41 are faults found after
+proposed, before their RTL was written. Rows R33 to R42 are faults found after
 layout, each shown at the chip's pins by a case worked through the RTL, and
 each fixed at its cause.
 
@@ -562,3 +562,16 @@ each fixed at its cause.
        cycles of the run to its entry, which covers it.
      - bench case ``enables_after_left_over_markers`` (run ``test=queued``)
      - bench run ``test=queued`` passes, and fails at 3ca404b
+   * - R42
+     - A group disabled while its capture clock runs and a pin sends stops
+       its count one above the last words written. An idle pin's bound then
+       stays below the other pin's last word whenever that word's fine code
+       is above 0, the word never leaves, the group never drains, and its
+       frozen watermark stops every other group's edges until it is enabled
+       again.
+     - serious
+     - The merge stops waiting for a pin whose FIFO and normalizer are empty
+       once the partition has seen the capture reset requested for 24 core
+       cycles, since that pin writes again only after a restart marker.
+     - bench case ``disables_while_sending`` (run ``test=resets``)
+     - bench run ``test=resets`` passes, and fails at 412ede8

@@ -832,8 +832,9 @@ Run                  Content
 ``test=spi``         SPI access, collisions, and access to stopped, gated and reset
                      groups
 ``test=resets``      each reset alone and together in mid-traffic, at its minimum
-                     length, with an access in the first cycle after each, and a
-                     disable and enable after traffic
+                     length, with an access in the first cycle after each, a
+                     disable and enable after traffic, and disables while the
+                     pins send
 ``test=restart``     short stops and restarts, with backlogs and odd and even
                      toggle phases
 ``test=align``       the same edges on pins of two groups across restarts

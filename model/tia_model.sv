@@ -15,6 +15,12 @@ package tia_model;
   localparam time_ps_t HALF_RANGE = 40'h80_0000_0000;
   localparam longint unsigned WIDTH_EXPIRY = 64'h40_0000_0000;
 
+  // A disable writes every word of a capture cycle that begins up to DISABLE_WRITTEN_NS after
+  // the spi_sclk edge that samples bit 55 of the CTRL write, and none of a cycle that begins
+  // more than DISABLE_CLOSED_NS after it.
+  localparam real DISABLE_WRITTEN_NS = 35.0;
+  localparam real DISABLE_CLOSED_NS = 70.0;
+
   // top registers
   localparam bit [12:0] REG_ID = 13'h000;
   localparam bit [12:0] REG_CTRL = 13'h001;
@@ -175,6 +181,8 @@ package tia_model;
     bit polarity;
     int fine;
     realtime launched;
+    realtime begins;
+    bit open;
     bit dropped;
     time_ps_t at;
     bit short_flag;
@@ -1021,7 +1029,7 @@ package tia_model;
 
     // edges
 
-    function void add_edge(int g, int pin, longint cycle, bit polarity, int fine, realtime launched);
+    function void add_edge(int g, int pin, longint cycle, bit polarity, int fine, realtime launched, realtime begins);
       edge_t e;
       e.group = g;
       e.pin = pin;
@@ -1031,6 +1039,8 @@ package tia_model;
       e.polarity = polarity;
       e.fine = fine;
       e.launched = launched;
+      e.begins = begins;
+      e.open = 0;
       e.dropped = 0;
       e.at = 0;
       e.short_flag = 0;
@@ -1041,7 +1051,7 @@ package tia_model;
       group_edges[g].push_back(e);
     endfunction
 
-    // Edges of the phase launched before a time, not lost at a FIFO.
+    // Edges of the phase launched before a time and written, not lost at a full FIFO or a disable.
     function int launched_before(realtime at);
       int n;
       n = 0;
@@ -1076,11 +1086,89 @@ package tia_model;
         overflow_seen[chip_pin] = 1;
     endfunction
 
-    // Every edge of the phase needs its epoch's anchor and k0.
+    // Edges of a group disabled while its pins send, sorted by the time at which their
+    // capture cycle began against the spi_sclk edge of bit 55. Cycles from the first one
+    // that may be cut off are open until the pins' edge counters tell how far the chip wrote.
+    function void disable_cut(int g, realtime sampled);
+      foreach (pending[i]) begin
+        if (pending[i].group != g || pending[i].dropped)
+          continue;
+        if (pending[i].begins > sampled + DISABLE_CLOSED_NS) begin
+          pending[i].dropped = 1;
+          dropped_serial[pending[i].serial] = 1;
+        end else if (pending[i].begins > sampled + DISABLE_WRITTEN_NS) begin
+          pending[i].open = 1;
+        end
+      end
+    endfunction
+
+    function int open_edges(int chip_pin);
+      int n;
+      n = 0;
+      foreach (pending[i])
+        if (pending[i].chip_pin == chip_pin && pending[i].open)
+          n++;
+      return n;
+    endfunction
+
+    // What the pin's edge counter reads once every edge that is certainly written has been
+    // normalized.
+    function int unsigned written_count(int chip_pin);
+      int unsigned n;
+      n = pin_edges[chip_pin];
+      foreach (pending[i])
+        if (pending[i].chip_pin == chip_pin && !pending[i].dropped && !pending[i].open)
+          n++;
+      return n;
+    endfunction
+
+    // Each pin keeps the first written[pin] of its open edges and loses the rest. Words are
+    // written up to some capture cycle and none after it, so the cycles that the two pins
+    // leave for that last cycle must overlap.
+    function string keep_open(int g, int written[2]);
+      longint last_at_least;
+      longint last_at_most;
+      longint kept_cycle[2];
+      longint lost_cycle[2];
+      last_at_least = -1;
+      last_at_most = 64'h7FFF_FFFF_FFFF_FFFF;
+      for (int pin = 0; pin < 2; pin++) begin
+        int n;
+        n = 0;
+        kept_cycle[pin] = -1;
+        lost_cycle[pin] = -1;
+        foreach (pending[i]) begin
+          if (pending[i].chip_pin != 2 * g + pin || !pending[i].open)
+            continue;
+          pending[i].open = 0;
+          if (n < written[pin]) begin
+            kept_cycle[pin] = pending[i].cycle;
+            if (pending[i].cycle > last_at_least)
+              last_at_least = pending[i].cycle;
+          end else begin
+            pending[i].dropped = 1;
+            dropped_serial[pending[i].serial] = 1;
+            if (lost_cycle[pin] < 0)
+              lost_cycle[pin] = pending[i].cycle;
+            if (pending[i].cycle - 1 < last_at_most)
+              last_at_most = pending[i].cycle - 1;
+          end
+          n++;
+        end
+      end
+      if (last_at_least > last_at_most)
+        return $sformatf("pin 0 wrote up to cycle %0d and lost cycle %0d, pin 1 wrote up to cycle %0d and lost cycle %0d",
+                         kept_cycle[0], lost_cycle[0], kept_cycle[1], lost_cycle[1]);
+      return "";
+    endfunction
+
+    // Every edge of the phase needs its epoch's anchor and k0, and no edge may be left open.
     function string unresolved();
       foreach (pending[i]) begin
         epoch_t e;
         bit settled;
+        if (pending[i].open)
+          return $sformatf("group %0d has edges that a disable left open", pending[i].group);
         settled = settle(pending[i].group, pending[i].epoch);
         e = epochs[pending[i].group][pending[i].epoch];
         if (!settled || !e.k0_known)

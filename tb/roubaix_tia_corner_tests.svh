@@ -946,3 +946,156 @@
     model.pending.delete();
     phase_received.delete();
   endtask
+
+  // Disables while the pins send
+  // Group 2 is disabled while its capture clock runs and its pins send around bit 55 of the
+  // CTRL write, and group 3 sends on both pins in about a tenth of its cycles throughout.
+  // Cycles that begin up to 35 ns after bit 55 must be written, cycles that begin more than
+  // 70 ns after it must not, and the pins' edge counters tell us how far the chip wrote in
+  // between. The group must then drain, be gated and leave the merge while group 3's edges
+  // keep leaving. Each case places a capture cycle of group 2 at its own lead after bit 55,
+  // so that different cycles are the last ones written.
+  localparam int DISABLE_PIN1 = 0;
+  localparam int DISABLE_LONE = 1;
+  localparam int DISABLE_BOTH = 2;
+  localparam int DISABLE_AT_START = 3;
+  localparam int DISABLE_DRAIN_CYCLES = 3000;
+  localparam real SPI_BIT55_NS = SPI_HALF_NS + 55.0 * 2.0 * SPI_HALF_NS;
+
+  task automatic disables_while_sending();
+    disable_while_sending(DISABLE_PIN1, random_real(0.0, 6.6));
+    disable_while_sending(DISABLE_PIN1, random_real(6.7, 13.3));
+    disable_while_sending(DISABLE_PIN1, random_real(13.4, 20.0));
+    disable_while_sending(DISABLE_LONE, 32.0);
+    disable_while_sending(DISABLE_BOTH, random_real(36.0, 39.0));
+    disable_while_sending(DISABLE_BOTH, random_real(45.0, 52.0));
+    disable_while_sending(DISABLE_AT_START, -random_real(0.0, 20.0));
+    enable_by_clock(2);
+  endtask
+
+  task automatic enable_by_clock(int g);
+    if (cap_running[g])
+      stop_clock(g);
+    wait_stopped(g);
+    set_ctrl(model.ctrl[3:0] | 4'(1 << g), model.ctrl[CTRL_TRACE], model.ctrl[CTRL_WIDTH_RECORDS], model.ctrl[CTRL_WINDOW_RECORDS]);
+    wait_ns(32.0 * core_period_ns + 0.01 - ($realtime - cap_stopped_time[g]));
+    start_clock(g);
+    read_anchor(g);
+  endtask
+
+  // A capture cycle of group 2 begins lead ns after bit 55 of the disable. With
+  // DISABLE_AT_START that cycle is the first one allowed after a start by the clock.
+  task automatic disable_while_sending(int kind, real lead);
+    string labels[4] = '{"disable while pin 1 sends", "disable after a lone edge", "disable while both pins send",
+                         "disable in the first cycles of a run"};
+    real period;
+    realtime sampled;
+    longint lead_cycle;
+    longint cycle;
+    int written[2];
+    string problem;
+
+    // group 2 running, or enabled with its clock stopped
+    period = 2.0 * cap_half_ns[2];
+    if (kind == DISABLE_AT_START) begin
+      stop_clock(2);
+      wait_stopped(2);
+      set_ctrl(model.ctrl[3:0] | 4'b0100, model.ctrl[CTRL_TRACE], model.ctrl[CTRL_WIDTH_RECORDS], model.ctrl[CTRL_WINDOW_RECORDS]);
+    end else begin
+      if (!model.enabled[2])
+        enable_by_clock(2);
+      @(posedge cap_clk[2]);
+      wait_ns($ceil((SPI_BIT55_NS + lead) / period) * period - SPI_BIT55_NS - lead);
+    end
+
+    // disable, with the edges planned once the frame has begun
+    fork
+      set_ctrl(model.ctrl[3:0] & 4'b1011, model.ctrl[CTRL_TRACE], model.ctrl[CTRL_WIDTH_RECORDS], model.ctrl[CTRL_WINDOW_RECORDS]);
+      begin
+        wait (command == COMMAND_WRITE);
+        wait (spi_request == 1);
+        sampled = $realtime + SPI_BIT55_NS;
+        lead_cycle = cycle_at(2, sampled + lead + period / 2.0);
+        for (int pin = 0; pin < 2; pin++)
+          void'(put_stream(3, pin, next_cycle(3, 4), int'(cycle_at(3, sampled + 2000.0) - cap_cycle[3]), 10, 5));
+        case (kind)
+          DISABLE_PIN1, DISABLE_BOTH:
+            for (longint c = cycle_at(2, sampled - 300.0); c <= cycle_at(2, sampled + DISABLE_CLOSED_NS) + 6; c++) begin
+              put_toggle(2, 1, c, random_range(0, 63));
+              if (kind == DISABLE_BOTH)
+                put_toggle(2, 0, c, random_range(0, 63));
+            end
+          DISABLE_LONE:
+            put_toggle(2, 0, lead_cycle, 5);
+          default: begin
+            wait_ns(sampled + lead - 4.0 * period - $realtime);
+            start_clock(2);
+            lead_cycle = first_allowed[2];
+            for (int i = 0; i < 8; i++)
+              for (int pin = 0; pin < 2; pin++)
+                put_toggle(2, pin, first_allowed[2] + i, random_range(0, 63));
+          end
+        endcase
+      end
+    join
+    if (spi_write_time - sampled > 0.01 || sampled - spi_write_time > 0.01 || rise_time_of(2, lead_cycle) - sampled - lead > 0.5
+        || sampled + lead - rise_time_of(2, lead_cycle) > 0.5)
+      stimulus_error($sformatf("%s: capture cycle %0d began %0.3f ns after bit 55, which came at %0.3f ns, planned %0.3f ns and %0.3f ns",
+                               labels[kind], lead_cycle, rise_time_of(2, lead_cycle) - spi_write_time, spi_write_time, lead, sampled));
+    cycle = cycle_at(2, sampled);
+    $display("group 2 disabled %0.1f ns into capture cycle %0d, with %0d edges open on pin 0 and %0d on pin 1", sampled - rise_time_of(2, cycle),
+             cycle, model.open_edges(4), model.open_edges(5));
+    wait_disabled_drained(2, spi_write_cycle);
+    if (kind == DISABLE_AT_START)
+      read_anchor(2);
+
+    // open edges, decided by the pins' counters
+    for (int pin = 0; pin < 2; pin++) begin
+      bit [31:0] count;
+      bit error;
+      int open_edges;
+      written[pin] = 0;
+      open_edges = model.open_edges(4 + pin);
+      if (open_edges == 0)
+        continue;
+      spi_read(group_address(2, GREG_EDGE_COUNT0 + pin), count, error);
+      written[pin] = int'(count - model.written_count(4 + pin));
+      if (error || written[pin] < 0 || written[pin] > open_edges)
+        fail($sformatf("%s: group 2 EDGE_COUNT%0d reads %0d, expected %0d to %0d", labels[kind], pin, count,
+                       model.written_count(4 + pin), model.written_count(4 + pin) + open_edges));
+      written[pin] = written[pin] < 0 ? 0 : written[pin] > open_edges ? open_edges : written[pin];
+    end
+    problem = model.keep_open(2, written);
+    if (problem != "")
+      fail($sformatf("%s: the pins disagree on the last capture cycle written: %s", labels[kind], problem));
+    foreach (model.pending[i])
+      if (model.pending[i].group == 2 && !model.pending[i].dropped)
+        cycle = model.pending[i].cycle;
+    $display("group 2 wrote %0d open edges of pin 0 and %0d of pin 1, up to capture cycle %0d, which began %0.1f ns after bit 55",
+             written[0], written[1], cycle, rise_time_of(2, cycle) - sampled);
+
+    checkpoint(labels[kind], NO_DROPS);
+    check(REG_EDGE_COUNT);
+  endtask
+
+  // Polls STATUS until the disabled group shows drained, gated and out of the merge.
+  task automatic wait_disabled_drained(int g, longint disabled_cycle);
+    bit [31:0] status;
+    bit error;
+    bit done;
+    expectation_t e;
+    done = 0;
+    while (!done && core_cycle - disabled_cycle < DISABLE_DRAIN_CYCLES) begin
+      spi_read(REG_STATUS, status, error);
+      done = status[g] && !status[4 + g] && status[8 + g] && status[12 + g];
+    end
+    if (!done) begin
+      fail($sformatf("group %0d is not drained, gated and out of the merge %0d core cycles after its disable: STATUS %05h", g,
+                     spi_read_cycle - disabled_cycle, status[19:0]));
+      return;
+    end
+    e = model.expect_status();
+    if (error || ((status ^ e.value) & e.mask) != 0)
+      fail($sformatf("STATUS is %05h once group %0d has drained, expected %05h under mask %05h", status[19:0], g, e.value[19:0],
+                     e.mask[19:0]));
+  endtask

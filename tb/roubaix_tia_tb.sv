@@ -270,8 +270,11 @@ module roubaix_tia_tb;
       w = plan[p][cycle];
       plan[p].delete(cycle);
       cap_data[g] = w;
-      if (judging)
-        model.add_edge(g, pin, cycle, w[6], w[5:0], $realtime);
+
+      // A disable can leave planned edges behind, which the front end still sends and the
+      // capture side, held in reset, never writes.
+      if (judging && model.enabled[g])
+        model.add_edge(g, pin, cycle, w[6], w[5:0], $realtime, cap_rise_time[g]);
     end else begin
       cap_data[g] = random_data_when_idle ? idle_word() : 8'h00;
     end
@@ -592,6 +595,8 @@ module roubaix_tia_tb;
       bit now_enabled;
       now_enabled = data[g];
       model.enabled[g] = now_enabled;
+      if (now_enabled && !enable_before[g] && planned(g))
+        stimulus_error($sformatf("group %0d enabled with edges still planned from before its disable", g));
       if (now_enabled && !enable_before[g] && cap_running[g]) begin
         void'(model.start_epoch(g, spi_write_cap_cycle[g], 0, spi_write_cycle, spi_write_cap_cycle[g], spi_write_time));
         first_allowed[g] = spi_write_cap_cycle[g] + 16;
@@ -600,8 +605,7 @@ module roubaix_tia_tb;
       end
       if (!now_enabled && enable_before[g]) begin
         model.group_disabled(g);
-        if (planned(g))
-          stimulus_error($sformatf("group %0d disabled with edges planned", g));
+        model.disable_cut(g, bench_fault("disable_window") ? spi_write_time - 50.0 : spi_write_time);
         first_allowed[g] = NEVER;
       end
     end

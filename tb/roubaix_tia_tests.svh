@@ -1266,6 +1266,7 @@
     resolve_k0(1, 0);
     put_traffic(4'b0010, 30, 50);
     checkpoint("group reset in traffic", BANK_DROPS);
+    disables_while_sending();
 
     // capture reset in traffic: group 2 stops for 32 cycles behind a backlog, then takes edges from its fifth cycle
     put_traffic(4'b1011, 50, 60);
