@@ -478,18 +478,19 @@ reset, so ``scan_out`` is known once the chip is out of reset in functional
 mode.
 
 =====  ===============  ================  ============  ===================================  ==============
-Chain  Input            Output            Through       Scan flops, top at e415cfe           Lockup latches
+Chain  Input            Output            Through       Scan flops, layout at bd4a4e3        Lockup latches
 =====  ===============  ================  ============  ===================================  ==============
-0      ``scan_in[0]``   ``scan_out[0]``   ``u_group0``  2,942                                1
-1      ``scan_in[1]``   ``scan_out[1]``   ``u_group1``  2,942                                1
-2      ``scan_in[2]``   ``scan_out[2]``   ``u_group2``  2,942                                1
-3      ``scan_in[3]``   ``scan_out[3]``   ``u_group3``  2,942                                1
+0      ``scan_in[0]``   ``scan_out[0]``   ``u_group0``  2,949                                1
+1      ``scan_in[1]``   ``scan_out[1]``   ``u_group1``  2,949                                1
+2      ``scan_in[2]``   ``scan_out[2]``   ``u_group2``  2,949                                1
+3      ``scan_in[3]``   ``scan_out[3]``   ``u_group3``  2,949                                1
 4      ``scan_in[4]``   ``scan_out[4]``   the top       8,579                                1
 =====  ===============  ================  ============  ===================================  ==============
 
-A chain takes one shift cycle per scan flop. The scan shift simulation on
-the final netlists of the top laid out at e415cfe shifted patterns through all
-five chains and found each of them whole, at the lengths above.
+A chain takes one shift cycle per scan flop. The lengths are those of the
+scan stages of the layout at bd4a4e3. The scan shift simulation last ran on
+the final netlists of the top laid out at e415cfe, whose partition chains
+held 2,942 flops, and it found all five chains whole.
 
 In functional mode the scan inputs carry nothing, and the card should hold
 them at a defined level.

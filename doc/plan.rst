@@ -337,14 +337,14 @@ and normalizer are empty once the partition has seen the request for 24 core
 cycles, since that pin's next word follows a restart marker. The 24 cycles
 cover the slowest path from the request to the last word's pointer:
 
-==========================================================  ===============
-Step                                                        Core cycles
-==========================================================  ===============
-request from the sequencer's register to the capture side   1 (7.0 ns bound)
+===========================================================  ================
+Step                                                         Core cycles
+===========================================================  ================
+request from the sequencer's register to the capture side    1 (7.0 ns bound)
 first ``cap_clk`` rising edge that samples it                up to 5
-next rising edge, which writes the last words               up to 5
+next rising edge, which writes the last words                up to 5
 write pointer through its two flops and the binary register  4
-==========================================================  ===============
+===========================================================  ================
 
 That is 15 cycles even for a capture clock of 36 ns, the slowest that the
 sequencer still calls running (5 core cycles without a toggle), and 11 at
