@@ -48,8 +48,9 @@ Both levels were laid out again from an empty build at 8 threads with
 roubaix_tia-views`` at bd4a4e3. The partition took 34 minutes. Its
 sign-off at ab52346 (``signoff run`` without ``make signoff``, 4 threads)
 passed every check but the record, which failed on the two exceptions of
-the new synchronizer (27 against 25 recorded), and passed with ``--record``,
-which renewed the partition's rows of ``runs/signoff.csv``. The project's
+the new synchronizer (27 against 25 recorded). Run again with ``--record``,
+it gave ``SIGNOFF PASS tia_group: 29 passed`` and renewed the partition's
+rows of ``runs/signoff.csv``. The project's
 antenna check on its GDS found no net over the limit::
 
     setup/func/slow: +0.125 ns, hold/func/fast: +0.059 ns
@@ -65,9 +66,16 @@ cells at the end                           36,105          36,136
 antenna ratio in the GDS over 200          0 nets          0 nets
 =========================================  ==============  ==============
 
-The top with this partition reached global route at -0.531 ns, and its
-first ECO round ended at -0.218 ns extracted, with +0.045 ns of hold at fast
-(the run at 409f2b6 read -0.236 ns and +0.043 ns there).
+The top with this partition reached global route at -0.531 ns. Its ECO
+rounds read, extracted, at slow for setup and at fast for hold:
+
+=========================================  ====================  ====================
+Top, after the round                       409f2b6 and 888c9c9   bd4a4e3
+=========================================  ====================  ====================
+first ECO round                            -0.236 ns, +0.043 ns  -0.218 ns, +0.045 ns
+second ECO round                           -0.219 ns, +0.059 ns  -0.169 ns, +0.060 ns
+=========================================  ====================  ====================
+
 
 Not done
 --------

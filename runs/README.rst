@@ -111,6 +111,10 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-31  roubaix_tia  ECO, extracted -0.219    n/a       +0.059     0         n/a  second round, make signoff at 888c9c9 resumed on the build of 409f2b6
 2026-12-31  roubaix_tia  ECO, extracted -0.171    n/a       +0.061     0         n/a  third round, read at the start of the clock_skew stage
 2026-12-31  roubaix_tia  skew, routed   +0.016    n/a       +0.055     0         n/a  four late-clock passes; database deleted after a script error, stage run again
+2026-12-31  tia_group    routed, ECO    +0.125    0.000     +0.059     0         0    488,585 (36,136 cells), disable mend at bd4a4e3 from an empty build, SIGNOFF PASS, antenna check on the GDS passes
+2026-12-31  roubaix_tia  global route   -0.531    -12.791   n/a        0         n/a  on the partition of bd4a4e3, from an empty build
+2026-12-31  roubaix_tia  ECO, extracted -0.218    n/a       +0.045     0         n/a  first round, bd4a4e3
+2026-12-31  roubaix_tia  ECO, extracted -0.169    n/a       +0.060     0         n/a  second round, bd4a4e3
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:

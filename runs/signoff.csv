@@ -18,16 +18,16 @@ roubaix_tia,wire_length_um,4.0842e+06
 tia_group,bench_drift_ppm,5680
 tia_group,bench_edges_per_kcycle,1000
 tia_group,bench_lag_ns,257.3
-tia_group,cell_area_um2,487985
-tia_group,core_area_um2,1.40605e+06
-tia_group,die_area_um2,1.45537e+06
-tia_group,excepted_endpoints,280
-tia_group,exceptions,25
-tia_group,hold_slack_ns,0.052044
+tia_group,cell_area_um2,488585
+tia_group,core_area_um2,1.41161e+06
+tia_group,die_area_um2,1.46099e+06
+tia_group,excepted_endpoints,282
+tia_group,exceptions,27
+tia_group,hold_slack_ns,0.058776
 tia_group,max_delays_ns,10
 tia_group,period_ns,7.272
-tia_group,power_mw,22.3723
-tia_group,setup_slack_ns,0.229914
-tia_group,synth_cells,30816
-tia_group,timed_endpoints,14346
-tia_group,wire_length_um,1.675e+06
+tia_group,power_mw,22.3757
+tia_group,setup_slack_ns,0.125121
+tia_group,synth_cells,30866
+tia_group,timed_endpoints,14380
+tia_group,wire_length_um,1.65049e+06
