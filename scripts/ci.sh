@@ -49,6 +49,7 @@ step proofs_bad_input make proofs-bad
 
 # partition flow through placement, with its own checks
 step group_flow make tia_group-place tia_group-ci-checks
+step group_flow_bad_input make tia_group-ci-checks-bad
 step group_floorplan make tia_group-check-floorplan
 step group_floorplan_bad_input make tia_group-check-floorplan-bad
 step group_utilization make tia_group-utilization

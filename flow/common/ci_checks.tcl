@@ -13,11 +13,31 @@ foreach warning $::constraint_warnings {
 }
 
 # unconstrained endpoints and clocks
+# check_setup counts an endpoint as unconstrained when no clocked path reaches it, even when a
+# set_max_delay from an unclocked port bounds it (the capture reset request into its synchronizer).
+# Such an endpoint passes only if the timer reports a path delay check at it.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set listing {}
 foreach line [split [utl::teeStringEnd] \n] {
-    if {[string match Warning:* $line]} {
+    if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
+        set listing endpoints
+    } elseif {[string match Warning:* $line]} {
+        set listing {}
         lappend failures "check_setup: $line"
+    } elseif {$listing eq "endpoints" && [regexp {^\s+(\S+)$} $line -> pin]} {
+        set bounded 0
+        foreach path_end [find_timing_paths -to [get_pins $pin] -path_delay max] {
+            if {[$path_end is_path_delay] && ![$path_end is_unconstrained]} {
+                set bounded 1
+            }
+        }
+        if {!$bounded} {
+            lappend failures "unconstrained endpoint $pin"
+        }
+    } elseif {[string trim $line] ne ""} {
+        set listing {}
+        lappend failures "check_setup: unparsed line: $line"
     }
 }
 

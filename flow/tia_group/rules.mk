@@ -51,7 +51,7 @@ tia_group_abstract = for corner in $(tia_group_corners); do CORNER=$$$$corner $(
 $(eval $(call stage,tia_group,views,$(tia_group_views),$(tia_group_final) flow/tia_group/views.tcl $(tia_group_flow) $(tia_group_sdc),$(tia_group_abstract)))
 
 # checks
-.PHONY: tia_group-reset-tree-bad tia_group-check-floorplan tia_group-check-floorplan-bad tia_group-utilization tia_group-ci-checks tia_group-early tia_group-clean
+.PHONY: tia_group-reset-tree-bad tia_group-check-floorplan tia_group-check-floorplan-bad tia_group-utilization tia_group-ci-checks tia_group-ci-checks-bad tia_group-early tia_group-clean
 
 tia_group-check-floorplan: build/tia_group/place.odb
 	CHECK_DB=build/tia_group/place.odb CHECK_START_DB=build/tia_group/pdn.odb CHECK_TARGETS=flow/tia_group/targets.tcl LEVEL=tia_group \
@@ -76,6 +76,12 @@ tia_group-ci-checks: build/tia_group/place.odb
 	for sdc in $(tia_group_sdc); do \
 	    LEVEL=tia_group SOURCE=place SDC=$$sdc $(OPENROAD) flow/common/ci_checks.tcl || exit 1; \
 	done 2>&1 | tee build/tia_group/reports/ci_checks.txt
+
+# The checks must refuse the functional constraints with the capture reset request left unbounded.
+tia_group-ci-checks-bad: build/tia_group/place.odb
+	! LEVEL=tia_group SOURCE=place SDC=tests/cases/ci_checks/tia_group_unbounded_request.sdc \
+	    $(OPENROAD) flow/common/ci_checks.tcl 2>&1 | tee build/tia_group/reports/ci_checks_bad.txt
+	grep -q "unconstrained endpoint u_capture_request" build/tia_group/reports/ci_checks_bad.txt
 
 tia_group-early: build/tia_group/place.odb
 	$(SIGNOFF) run signoff/tia_group.toml --early build/tia_group/place.odb --out build/tia_group/early -j $(THREADS)
