@@ -39,7 +39,36 @@ set skew_hold_margin {slow 0.2 fast 0.11}
 set skew_setup_margin 0.03
 # A register that still misses after a buffer gets another behind it in the next pass, up to
 # four in all, if its Q and hold margins, taken again with the earlier buffers in place, allow it.
+# Where only the scan input's hold is short, that input gets a delay cell first. The scan path
+# is a single wire from the chain's previous flop, which its own clock launches, and it has the
+# whole core_clk period to spare at slow, or 40 ns in shift mode.
+set scan_delay_cell sg13g2_dlygate4sd1_1
 set index 0
+set scan_index 0
+
+# hold margins at a register's inputs, and those short of the margins
+proc short_hold_inputs {name} {
+    set short {}
+    set hold_slack {}
+    foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        set pin_name [get_property $input lib_pin_name]
+        if {$pin_name eq "CLK"} {
+            continue
+        }
+        foreach corner $::layout_corners {
+            set hold_paths [find_timing_paths -path_delay min -corner $corner -to $input]
+            if {[llength $hold_paths]} {
+                set slack [get_property $hold_paths slack]
+                lappend hold_slack [format "%s %s %.3f" $pin_name $corner $slack]
+                if {$slack < [dict get $::skew_hold_margin $corner]} {
+                    lappend short $pin_name
+                }
+            }
+        }
+    }
+    return [list [lsort -unique $short] $hold_slack]
+}
+
 foreach pass {1 2 3 4} {
     # The endpoints are listed first, since a change of case analysis frees the paths found.
     set failing {}
@@ -58,26 +87,20 @@ foreach pass {1 2 3 4} {
         set q_paths [find_timing_paths -path_delay max -corner slow -from $clock_pin]
         set q_slack [expr {[llength $q_paths] ? [get_property $q_paths slack] : 1e9}]
         unset_case_analysis [get_ports scan_en]
-        set hold_slack {}
-        set short 0
-        foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-            if {[get_property $input lib_pin_name] eq "CLK"} {
-                continue
-            }
-            foreach corner $layout_corners {
-                set hold_paths [find_timing_paths -path_delay min -corner $corner -to $input]
-                if {[llength $hold_paths]} {
-                    set slack [get_property $hold_paths slack]
-                    lappend hold_slack [format "%s %s %.3f" [get_property $input lib_pin_name] $corner $slack]
-                    if {$slack < [dict get $skew_hold_margin $corner]} {
-                        set short 1
-                    }
-                }
-            }
+        lassign [short_hold_inputs $name] short hold_slack
+        if {$q_slack >= $skew_q_margin && $short eq "SCD"} {
+            set scan_input [get_pins $name/SCD]
+            lassign [[sta::sta_to_db_inst [get_cells $name]] getLocation] x y
+            insert_buffer -buffer_cell $scan_delay_cell -net [get_nets -of_objects $scan_input] -load_pins $scan_input \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clock_skew_scan_$scan_index -net_name clock_skew_scan_${scan_index}_out
+            incr scan_index
+            puts [format "%s: scan input delayed, hold at its inputs before %s" $name [join $hold_slack ", "]]
+            lassign [short_hold_inputs $name] short hold_slack
         }
         set_case_analysis 0 [get_ports scan_en]
         puts [format "%s: setup %.3f ns, from Q %.3f ns, hold at its inputs %s" $endpoint $setup_slack $q_slack [join $hold_slack ", "]]
-        if {$q_slack < $skew_q_margin || $short} {
+        if {$q_slack < $skew_q_margin || [llength $short]} {
             puts "skipped $name: too little margin"
             continue
         }

@@ -74,13 +74,13 @@ tia_group-utilization: build/tia_group/place.odb
 
 tia_group-ci-checks: build/tia_group/place.odb
 	for sdc in $(tia_group_sdc); do \
-	    LEVEL=tia_group SOURCE=place SDC=$$sdc $(OPENROAD) flow/common/ci_checks.tcl || exit 1; \
+	    LEVEL=tia_group SOURCE=place SDC=$$sdc $(OPENROAD) scripts/ci_checks.tcl || exit 1; \
 	done 2>&1 | tee build/tia_group/reports/ci_checks.txt
 
 # The checks must refuse the functional constraints with the capture reset request left unbounded.
 tia_group-ci-checks-bad: build/tia_group/place.odb
 	! LEVEL=tia_group SOURCE=place SDC=tests/cases/ci_checks/tia_group_unbounded_request.sdc \
-	    $(OPENROAD) flow/common/ci_checks.tcl 2>&1 | tee build/tia_group/reports/ci_checks_bad.txt
+	    $(OPENROAD) scripts/ci_checks.tcl 2>&1 | tee build/tia_group/reports/ci_checks_bad.txt
 	grep -q "unconstrained endpoint u_capture_request" build/tia_group/reports/ci_checks_bad.txt
 
 tia_group-early: build/tia_group/place.odb
