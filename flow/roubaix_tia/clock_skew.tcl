@@ -137,3 +137,48 @@ if {$index == 0} {
 place_new_cells clock_skew_*
 route_again clock_skew
 report_corner_slack "extracted, after the skew"
+
+# antennas within the margin
+# repair_antennas applies its ratio margin to partial ratios only, and the kit's limits on metal are
+# cumulative, so the route's repair passes every net under 200. The kit's deck on the GDS measures
+# gate area a little smaller and found two nets of the layout at bd4a4e3 at 200.2 and 202.3 on
+# Metal4, which OpenROAD put at 199.5 and 199.9. We scale the limits down by the margin for more
+# rounds of repair, as in the route, and put them back before the checkpoint is saved.
+set antenna_rules {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+        set rule [$layer getDefaultAntennaRule]
+        lappend antenna_rules $rule [$rule getPAR] [$rule getCAR]
+        $rule setPAR [expr {[$rule getPAR] * (1.0 - $route_antenna_margin / 100.0)}]
+        $rule setCAR [expr {[$rule getCAR] * (1.0 - $route_antenna_margin / 100.0)}]
+    }
+}
+set near_limit [check_antennas]
+puts "nets within $route_antenna_margin% of an antenna limit: $near_limit"
+set round 0
+while {$near_limit > 0 && $round < $route_antenna_rounds} {
+    remove_fillers
+    repair_antennas_on_held_nets $route_antenna_diode -iterations 1
+    detailed_placement
+    filler_placement $route_fill_cells
+    check_placement
+    global_connect
+    detailed_route -output_drc $build_dir/reports/clock_skew_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    incr round
+    set near_limit [check_antennas]
+    puts "nets within $route_antenna_margin% of an antenna limit after round $round: $near_limit"
+}
+foreach {rule par car} $antenna_rules {
+    $rule setPAR $par
+    $rule setCAR $car
+}
+if {$round > 0} {
+    check_antennas -report_file $build_dir/reports/clock_skew_antennas.txt
+    report_stage clock_skew
+    save_checkpoint clock_skew
+    write_corner_parasitics $build_dir/clock_skew $finish_extraction_rules $capacitance_scale
+    foreach corner $layout_corners {
+        read_spef -corner $corner $build_dir/clock_skew_$corner.spef
+    }
+    report_corner_slack "extracted, after the antenna repair"
+}
