@@ -18,10 +18,10 @@ content, so make redid the top's ``clock_skew`` stage and everything after it
 hand-off). Both the partition and the top signed off in that run. Since
 then the flow places a diode beside every SRAM input and every gate that an
 SRAM output drives, since the partition's GDS at e415cfe has one net into
-an SRAM over the antenna limit, which sign-off does not see. The layout
-with these diodes has not yet been built to its end at the top, so the
-chip is not signed off at this commit. The diodes change no pad, pin or
-clock.
+an SRAM over the antenna limit, which sign-off does not see, and the
+partition no longer holds the merge when it is disabled while a pin sends.
+No ``make signoff`` has run on the layout with these changes, so the chip
+is not signed off at this commit. They change no pad, pin or clock.
 
 In that layout the die is 3758 x 3416 um. It has 80 pad
 cells of the kit's I/O library, 64 for signals and 16 for supplies, each

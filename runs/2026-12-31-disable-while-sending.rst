@@ -74,16 +74,21 @@ Top, after the round                       409f2b6 and 888c9c9   bd4a4e3
 =========================================  ====================  ====================
 first ECO round                            -0.236 ns, +0.043 ns  -0.218 ns, +0.045 ns
 second ECO round                           -0.219 ns, +0.059 ns  -0.169 ns, +0.060 ns
+third ECO round                            -0.171 ns, +0.061 ns  -0.223 ns, +0.075 ns
+``clock_skew``, four passes                +0.016 ns, +0.055 ns  -0.112 ns, +0.067 ns
 =========================================  ====================  ====================
+
+The top's layout ran to its GDS and views in 3 hours 45 minutes of stage time. Its
+``clock_skew`` stage left group 1's ``proposal_time[39]`` short by 0.112 ns,
+which the run record "The last setup miss of the top, held back by a scan
+input" follows up.
 
 
 Not done
 --------
 
-The top's layout was still running its ECO rounds when this record was
-written. The top's sign-off, its antenna check on the GDS, the flat timing,
-the clock trees, the stop and restart simulation on the final netlists and
-the hand-off have not run on this layout, and no ``make signoff`` has run at
-these commits. The mutant in which bit 4 of ``capture_request_age`` is stuck
-at 1 survives the chip bench, since it closes a pin early enough to matter
-only for a capture clock slower than about 25 ns.
+No sign-off of the top ran on this layout, since its setup miss was known
+from the flow's own figures. The mutant in which bit 4 of
+``capture_request_age`` is stuck at 1 survives the chip bench, since it
+closes a pin early enough to matter only for a capture clock slower than
+about 25 ns.

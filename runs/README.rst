@@ -115,6 +115,10 @@ Date        Level        Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 2026-12-31  roubaix_tia  global route   -0.531    -12.791   n/a        0         n/a  on the partition of bd4a4e3, from an empty build
 2026-12-31  roubaix_tia  ECO, extracted -0.218    n/a       +0.045     0         n/a  first round, bd4a4e3
 2026-12-31  roubaix_tia  ECO, extracted -0.169    n/a       +0.060     0         n/a  second round, bd4a4e3
+2026-12-31  roubaix_tia  ECO, extracted -0.223    n/a       +0.075     0         n/a  third round, bd4a4e3
+2026-12-31  roubaix_tia  skew, routed   -0.112    n/a       +0.067     0         n/a  four passes, group 1's proposal_time[39] refused for its scan input's hold, bd4a4e3
+2026-12-31  roubaix_tia  routed, trial  +0.046    0.000     +0.071     0         0    3,749,660 um2 with pads (64,896 cells), clock_skew of 133e5f7 on bd4a4e3's third round, sign-off fails record, GDS antenna check 2 nets
+2026-12-31  roubaix_tia  routed, GDS    +0.046    n/a       +0.071     0         n/a  3,749,824 um2 with pads (64,926 cells), 00373e4 from synthesis, 19 nets repaired within the antenna margin
 ==========  ===========  ============== ========  ========  =========  ========  ===  ================================
 
 Records:
@@ -228,3 +232,10 @@ Records:
   diodes through its three ECO rounds, the ``clock_skew`` stage with four
   passes at +0.016 ns, and two project checks that misbehaved after a
   failed layout.
+* ``2026-12-31-disable-while-sending.rst``: a group disabled while a pin
+  sent never drained and stopped the merge, the mend in the group merge, the
+  chip bench case, and both levels laid out again at bd4a4e3.
+* ``2026-12-31-scan-input-delay.rst``: the top's last setup miss at
+  bd4a4e3, held back by a scan input's hold, the delay cell that the
+  ``clock_skew`` stage now puts there, and the CI check that counted a
+  bounded synchronizer input as unconstrained.

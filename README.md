@@ -20,55 +20,79 @@ clocking) and `doc/interface.rst` (ports, registers and behaviour), and
 *The chip after routing: the four partitions in R0, MY, MX and R180 around
 the top's band, the record banks at the band's east end, and the pad ring
 (`make roubaix_tia-picture`, from `build/roubaix_tia/final.def` of the
-run at e415cfe).*
+layout at 00373e4).*
 
 ## Status
 
-The chip is not signed off at this commit. The partition has a diode
-beside every SRAM input and every gate that an SRAM output drives. In
-`make signoff SIGNOFF_RECORD=1` at 409f2b6, from an empty build at 8
-threads, it gave SIGNOFF PASS with 29 checks, and its GDS passed the
-project's antenna check, which counts the metal and gates inside the SRAMs
-(run record "Antennas inside the SRAMs"). The same layout signed off again
-in the run resumed at 888c9c9.
+The chip is not signed off at this commit. The RTL has the mend of the
+disable while a pin sends (bd4a4e3), and both levels place a diode beside
+every SRAM input and every gate that an SRAM output drives.
 
-The top with that partition has been laid out through its three ECO rounds
-and its `clock_skew` stage, which now gives a register up to four late-clock
-buffers and reached +0.016 ns of setup at slow and +0.055 ns of hold at fast
-on extracted wires (run record "The top with the SRAM diodes, and the late
-clock in four passes"). That stage's database was lost to a script error
-after its route, and the stage has to run again, so the top's GDS, its
-sign-off and its antenna check on the GDS have not run with the new
-partition.
+The partition was laid out at bd4a4e3 from an empty build at 8 threads,
+and no input of its stages has changed since. `signoff run` on it gave
+SIGNOFF PASS with 29 checks at ab52346 (with `--record`) and with 30 at
+00373e4, where the lock check also ran. Setup is +0.125 ns at slow and
+hold +0.059 ns at fast, and its GDS has no net over the antenna limit in
+the project's check, which counts the metal and gates inside the SRAMs.
 
-The last layout that signed off at both levels is that of `make signoff` at
+The top laid out on that partition at bd4a4e3 ended 0.112 ns short of
+setup at slow, on a register whose scan input held back its late clock
+(run record "The last setup miss of the top, held back by a scan input").
+The `clock_skew` stage of 133e5f7, run as a trial on that layout's third
+ECO round, closed it at +0.046 ns. On that trial layout `signoff run`
+passed 29 checks and failed only `record`, since the excepted endpoints
+moved from the recorded 179 to 183, which only a recorded run renews. The
+flat timing, clock trees, stop and restart simulation, scan shift,
+four-state simulation and TopMetal2 spacing passed on it. The project's
+antenna check on its GDS found two nets at 200.2 and 202.3 on Metal4,
+which OpenROAD's check puts just under 200, and 00373e4 adds a round of
+antenna repair with the limits scaled down by 10% to the `clock_skew`
+stage.
+
+Moving the CI checks out of `flow/common` at 133e5f7 changed the inputs of
+every top stage, so the top was laid out again at 00373e4, from synthesis and at 8
+threads. Its stages up to the third ECO round repeat the run at bd4a4e3
+line for line, and its `clock_skew` stage delayed the same scan input,
+gave the same 26 late clocks and repaired 19 nets within 10% of an antenna
+limit. On that layout `signoff run` (with `--record`, 8 threads) passed every check that ended before this commit was made, among them slack (setup
++0.046 ns at slow, hold +0.071 ns at fast), LVS, electrical, IR drop,
+gate-level simulation and mutants. Its DRC was still running. The flat
+timing (setup +0.046 ns at slow, hold +0.057 ns at fast),
+clock trees, stop and restart simulation (200 stops, none lost, duplicated
+or misordered, worst restart 4 capture cycles), scan shift, four-state
+simulation, TopMetal2 spacing, channel and floorplan checks passed.
+The project's antenna check found no net over
+the limit in its GDS. No `make signoff` has run on it, so the hand-off has not been
+built from it.
+
+The last layout signed off at both levels in one `make signoff` is that of
 e415cfe (run record "make signoff at e415cfe, with the late clock's second
-pass"), and the figures below come from it unless a column names 409f2b6.
-Its partition has no diodes at the SRAM pins, and in its GDS a net into a
-history SRAM's address pin stands at 259 on Metal4 against the limit of 200.
-Sign-off's antenna check reads of an SRAM only its LEF and does not see it.
+pass"). Its partition has no diodes at the SRAM pins, and in its GDS a net
+into a history SRAM's address pin stands at 259 on Metal4 against 200. Its
+RTL still stops the merge when a group is disabled while a pin sends.
 
-| Check | Partition, 409f2b6 | Partition, e415cfe | Top, e415cfe |
+| Check | Partition, bd4a4e3 | Top, 00373e4 | Top, e415cfe |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| setup, slow, func | +0.230 ns | +0.098 ns | +0.045 ns, on group 1's start adder |
-| hold, fast | +0.052 ns | +0.058 ns | +0.070 ns |
-| DRC, LVS, sign-off's antenna check | clean | clean | clean |
-| antenna ratios in the GDS, SRAM metal counted | 0 nets over 200 | 1 net at 259 on Metal4 | not run |
+| sign-off verdict | SIGNOFF PASS, 30 checks | not ended: 31 checks passed, DRC still running | SIGNOFF PASS, 29 checks |
+| setup, slow, func | +0.125 ns | +0.046 ns in sign-off's slack check, on group 1's start adder | +0.045 ns |
+| hold, fast | +0.059 ns | +0.071 ns | +0.070 ns |
+| DRC, LVS, sign-off's antenna check | clean | LVS and antenna clean, DRC not ended | clean |
+| antenna ratios in the GDS, SRAM metal counted | 0 nets over 200 | 0 nets over 200 | not run |
 | bench, gate-level simulation, coverage, mutants | pass | pass | pass |
-| stop and restart simulation on the final netlists | | | pass: 200 stops, 0 lost, duplicated or misordered, worst restart 4 capture cycles, 47,842 core cycles |
-| flat timing, clock trees, scan shift, four-state, TopMetal2 spacing, channels, floorplans | | | pass |
-| hand-off and its read-back | | | pass |
+| stop and restart simulation on the final netlists | | pass: 200 stops, 0 lost, duplicated or misordered, worst restart 4 capture cycles, 47,842 core cycles | pass, the same figures |
+| flat timing, clock trees, scan shift, four-state, TopMetal2 spacing, channels, floorplans | | pass, flat setup +0.046 ns and hold +0.057 ns | pass |
+| hand-off and its read-back | | not run | pass |
 
 The top's setup margin rests on the `clock_skew` stage, which gives the
 registers of a start adder that would miss a late clock of up to four
-buffers. In the layout at e415cfe, built with two passes, 13 registers of
-group 1's sequencer got one and 7 of them a second.
+buffers, and delays a scan input that would otherwise hold one back. On
+the trial layout, 26 buffers went to 13 registers, 12 of them in group 1's
+sequencer and one in the window array.
 
 ## Release
 
 Release 1.0 is not made. The release bars allow no open item, and
-`signoff/pending` still lists the top's layout with the new partition, the
+`signoff/pending` still lists the sign-off of the present design, the
 antenna check that stands in for sign-off's inside the macros, and the
 surviving mutants.
 
@@ -126,11 +150,16 @@ The table gives the figures of the `make signoff` run at e415cfe.
 Open items stand with their figures in `signoff/pending`, and the review rows
 in `doc/design_review.rst` give each case's status. The main ones:
 
-- The top has not been laid out to its end with the partition that has
-  the SRAM diodes, nor with its own record banks' diodes. Its layout reached
-  the `clock_skew` stage, at +0.016 ns of setup by the flow's own figures.
-  Until a run ends, the chip is not signed off at this commit, and the
-  top's antenna check on the GDS has not run on any layout.
+- No `make signoff` has run on the present design. Its partition signed
+  off in `signoff run`, and the top's trial layout passed every sign-off
+  check but `record` and the project's antenna check on its GDS. The top
+  at this commit, with the antenna repair within the margin, has not been
+  signed off.
+- The disable window of the chip bench's case `disables_while_sending`
+  reaches only the low end of the window that the interface specification
+  leaves to the design (35 to 70 ns after bit 55), only group 2 is
+  disabled, and the 3,000 cycles that it allows a group to drain are the
+  bench's own choice.
 - Sign-off's antenna check reads of an SRAM or a partition only its LEF.
   The project's check on the final GDS of each level stands in for the
   metal and gates inside them (`checks/antenna_gds`, a strict copy of the
@@ -140,8 +169,8 @@ in `doc/design_review.rst` give each case's status. The main ones:
   registers behind the start adders a late clock, as in every layout so
   far. The adders' launch and capture clocks differ by about 0.4 ns, and
   any change ahead of that stage moves the margin. It was 45 ps at
-  e415cfe and 16 ps with the new partition, and a register whose scan
-  input's hold margin is short gets no further buffer.
+  e415cfe and 46 ps on the trial layout of 133e5f7, where one register
+  needed its scan input delayed to take its third buffer.
 - Two crossings are listed with a reason and not verified by the sign-off:
   the chip reset straight into the partition's activity toggle, and the
   reset pin straight into the SPI slave's frame flag.
@@ -169,7 +198,10 @@ in `doc/design_review.rst` give each case's status. The main ones:
   a restart case that shows the misorder at the pins. That case hits the
   window only for group 1 leads over group 0 of about -68 to +270 ns, and
   nothing in the bench checks that a later change of latency keeps its
-  trials inside it.
+  trials inside it. Bit 4 of the partition's `capture_request_age` stuck
+  at 1 survives as well, since it closes a disabled pin after 8 core
+  cycles instead of 24, which shows only with a capture clock slower than
+  about 25 ns, and no bench runs one.
 - The size bar for the top, 48,000 cells (1.5 times a plan of 32,000), is
   looser than the requirements' estimate of 16,000 for the top's own
   logic. The top is at 47,773 cells at synthesis, about 3.0 times the
